@@ -1,0 +1,763 @@
+=========================
+Jaconet-TNR specification
+=========================
+
+Jaconet-TNR is the temporal noise reducer of a 1080p60 endoscopy camera
+processor, built in IHP SG13G2 for a core clock of 137 MHz. It filters each
+16x16 block of the current frame against four motion-aligned past frames and
+takes one pixel per clock in steady state. What is seen at the ports and
+registers is specified in *Jaconet-TNR interface*, which wins wherever this
+document differs from it.
+
+Function
+========
+
+Frames are 10-bit 4:2:2 YCbCr in DRAM. For each block the motion estimator
+sends four half-pel vectors, one for each past frame. The block fetches the
+current block and four 17x17 reference blocks over a 256-bit AXI4 read master
+and writes the filtered block over a 128-bit AXI4 write master.
+
+Each past frame is served by one reference partition. The partition
+interpolates its reference block at half pel, takes the absolute luma
+difference to the current pixel and sums the clipped differences over a 3x3
+window. The sum is scaled by the reciprocal noise level and mapped through a
+32-segment weight curve to a weight w, and the partition returns w, w x Y and
+w x C. The top adds the four results to the current pixel's own term and
+normalizes by the reciprocal of the summed weights. Every output bit is
+defined under "Filter arithmetic" at the end of this document.
+
+Levels and instances
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells (estimate)
+   * - ``tnr_top``
+     - one
+     - AXI masters, vector stream, APB bridge and registers, fetch,
+       current-block buffer (2 SRAMs), sum, normalization and packer
+     - 14,000 of its own
+   * - ``tnr_ref``
+     - ``u_ref0`` to ``u_ref3``
+     - reference slots (4 SRAMs), interpolation, residual window, weight
+       curve and weighting
+     - 16,000 each
+   * - Die
+     -
+     -
+     - 78,000 placed, 30,000 unique
+
+Instance ``u_refK`` serves past frame t-1-K. The partition is hardened once
+and placed four times, and one set of port budgets must hold in all four
+placements.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in ``func``
+     - Period in ``shift``
+     - Clocks
+   * - ``clk``
+     - north edge
+     - 7.299 ns (137 MHz)
+     - 40 ns
+     - core, both AXI masters, vector stream, partitions
+   * - ``apb_clk``
+     - west edge
+     - 20 ns (50 MHz)
+     - 40 ns
+     - APB half of the register bridge, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 25 MHz
+
+Data formats
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Format
+   * - Pixel pair in DRAM
+     - five bytes, the 40-bit little-endian word ``{Y1, Cr, Y0, Cb}``
+   * - Block row in DRAM
+     - eight pairs (40 bytes) starting on a byte
+   * - Line in DRAM
+     - starts on a 32-byte boundary, line stride from ``STRIDE``
+   * - Vector
+     - ``{vy[7:0], vx[7:0]}``, signed, in half pels
+   * - Vector beat
+     - ``{v3, v2, v1, v0}``, one beat a block
+   * - Partition SRAM word
+     - ``{2'b0, Cr, Cb, Y}``, one reference pixel
+   * - Current-block SRAM word
+     - ``{12'b0, C, Y}``, with C = Cb at even x and Cr at odd x
+   * - Partition result
+     - ``res_w`` (8 bits), ``res_y`` and ``res_c`` (18 bits each)
+
+A 1920 x 1080 picture is processed as 120 x 68 blocks, 8,160 a frame. The
+last eight of the 1,088 lines processed are padding, which software allocates
+in the current and output frames. Reference coordinates are clamped to the
+picture row by row and column by column. A reference block that reaches
+past an edge repeats the edge row or column, and a zero vector stays zero.
+
+A reference row is fetched as nine pairs (45 bytes), which hold its 17
+columns and the chroma that their interpolation needs at either column
+parity. Reference pixels carry both chroma components so that chroma is
+interpolated with the same 2x2 weights as luma.
+
+Pipeline
+========
+
+1. The vector FIFO (four entries) takes one beat per block. The fetch unit
+   turns each beat into 68 reference rows and 16 current rows, one INCR burst
+   per row on a single ID, in the order given under "Fetch order" below.
+2. Read beats are registered at the north edge, piped down the spine and
+   broadcast on ``fill_data`` to the four partitions and to the current-block
+   writer. The destination's ``fill_valid`` marks each beat.
+3. A partition writes a reference row into its slot through port A of its
+   four SRAMs, two pixels a cycle. The top writes a current row into the idle
+   half of its ping-pong buffer through both ports of that SRAM, also two
+   pixels a cycle.
+4. When the slot of block n is full in all four partitions and its current
+   block is complete, the top pulses ``pix_start`` with ``pix_slot`` to all
+   four partitions in one cycle, four cycles before it reads pixel 0 from the
+   active half on port B. Pixel i is read in cycle i, registered and broadcast
+   on ``pix_y``. Its Y and C go down a delay line to the sum, and the half is
+   released at its last read.
+5. Each partition reads the 2x2 neighborhood on port B into registers beside
+   the SRAM pins, interpolates Y, Cb and Cr, and takes the absolute luma
+   difference against ``pix_y``. The differences are clipped and summed over
+   the window, scaled by the noise level and mapped through the curve to w.
+   Interpolated Y and C wait in a delay line while the window completes. The
+   products w x Y and w x C leave on ``res_*`` from boundary registers.
+6. The top registers the four results and adds them to the own term
+   (``OWN_WEIGHT`` times the current pixel) in one cycle. It then forms the
+   denominator, its reciprocal and the normalized Y and C. The packer writes
+   each 40-byte block row as three 128-bit beats with byte strobes at both
+   ends, and splits a burst that would cross a 4 KB boundary as the fetch
+   does.
+
+Latency
+-------
+
+Cycle 0 is the read of pixel i from the top's current buffer. The table is
+for the 3x3 window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Stage
+   * - -4
+     - top
+     - ``pix_start`` leaves its register
+   * - -3
+     - partition
+     - input register
+   * - -2
+     - partition
+     - SRAM address register, beside the pins
+   * - -1
+     - partition
+     - SRAM read register (2x2 neighborhood)
+   * - 0
+     - both
+     - top SRAM read, partition interpolation register
+   * - 1
+     - top
+     - read register
+   * - 2
+     - top
+     - broadcast register (``pix_y``)
+   * - 3
+     - partition
+     - input register
+   * - 4
+     - partition
+     - absolute difference
+   * - 21
+     - partition
+     - window complete (4 + 17 cycles of look-ahead)
+   * - 22 to 23
+     - partition
+     - clip and window sum
+   * - 24
+     - partition
+     - noise scaling
+   * - 25 to 26
+     - partition
+     - curve look-up and interpolation
+   * - 27
+     - partition
+     - w x Y and w x C
+   * - 28
+     - partition
+     - output register
+   * - 29
+     - top
+     - input register
+   * - 30
+     - top
+     - four-way sum with the own term
+
+Cycle -4 of this table is cycle 0 of "Pixel timing" in *Jaconet-TNR
+interface*. The pixel's luma is therefore at the partition inputs in its cycle
+6, and the partition's result in its cycle ``REF_LATENCY`` = 32. The sum at
+cycle 30 is two cycles inside the limit of 32 cycles from the buffer read. An
+assertion in the RTL measures that distance and fails above 32.
+
+Window size
+-----------
+
+The window needs the difference of the pixel one row and one column ahead,
+so its look-ahead is 16 x (``WINDOW_HEIGHT`` - 1) / 2 + (``WINDOW_WIDTH`` -
+1) / 2 cycles. Every later stage moves with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Look-ahead
+     - Window complete
+     - Sum
+     - ``REF_LATENCY``
+   * - 3x1
+     - 1
+     - 5
+     - 14
+     - 16
+   * - 5x1
+     - 2
+     - 6
+     - 15
+     - 17
+   * - 3x3
+     - 17
+     - 21
+     - 30
+     - 32
+   * - 5x3
+     - 18
+     - 22
+     - 31
+     - 33
+
+The widest accepted window (5x3) leaves one cycle of margin to the limit.
+The top's own-term delay line follows the same parameters. Throughput does
+not depend on the window.
+
+Flow control
+============
+
+The partitions and the top's filter pipeline advance on one enable,
+``pix_run``. The top drives it from one register to all four partitions,
+which use it without a boundary register, and all pipeline registers hold in
+the same cycle. While it is low the partitions' SRAM read ports are disabled.
+A stalled cycle counts in no latency figure.
+
+``pix_run`` falls only when the output FIFO could overflow. Write
+back-pressure then stalls the whole pipeline in lockstep and no result is
+lost. The FIFO holds about four 128-bit beats. It must take the three beats
+of a block row and the beat that the packer can still push in the cycle that
+the registered ``pix_run`` takes to act.
+
+The fill side does not use ``pix_run``. Reference and current prefetch go on
+during a stall until the free slots and the free half are full.
+
+Fetch order
+===========
+
+The RTL requests read bursts by these rules:
+
+1. Blocks are fetched in the order of their vector beats. Block n uses
+   partition slot n mod 3 and current half n mod 2.
+2. The 68 reference rows of block n are requested as soon as its slot is
+   free, that is once block n-3 has had its last pixel read. They are
+   interleaved across the partitions: row i for partitions 0, 1, 2 and 3,
+   then row i+1.
+3. The 16 current rows of block n are requested only once its half is free,
+   when block n-2 has had its last pixel read.
+4. While rows of both kinds wait, one current row follows every three
+   reference rows.
+5. A row that would cross a 4 KB boundary is split into two bursts, each with
+   a tag entry.
+6. At most 32 bursts are outstanding. Data returns in request order, and a
+   tag FIFO gives the destination of each burst.
+7. Each destination has two row buffers (nine pairs for a reference row,
+   eight for a current row) and returns a credit per row. ``rd_rready``
+   falls only when the destination of the next beat has no free row buffer.
+
+In-order return cannot deadlock, because a row is requested only when its slot
+or half is free and its row buffer can always drain. Reference prefetch runs
+ahead while current rows wait for a half, and a waiting current row does not
+hold reference data behind it.
+
+Bandwidth
+=========
+
+At one pixel per clock a block takes 256 cycles. 1080p60 needs 8,160 blocks
+60 times a second, which at 137 MHz is 279 cycles a block (279.8, rounded
+down) or 915 pixels per 1,000 cycles.
+
+A current row of 40 bytes starts at byte 0, 8, 16 or 24 of a beat and always
+takes two beats. A reference row of 45 bytes
+starts at byte 5q of its line. Because 5 and 32 have no common factor, all 32
+offsets within a beat occur. A row that starts in bytes 0 to 19 takes two
+beats and one that starts in bytes 20 to 31 takes three, 2.375 beats on
+average. The payload counts 20 bits a pixel over 256 current and 4 x 289
+reference pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Beats a block
+     - Share at 256 cycles a block
+     - Share at 279 cycles a block
+   * - Current block (16 rows of 2 beats)
+     - 32
+     - 12.5%
+     - 11%
+   * - Four reference blocks, average (68 x 2.375)
+     - 161.5
+     - 63%
+     - 58%
+   * - Four reference blocks, worst (68 x 3)
+     - 204
+     - 80%
+     - 73%
+   * - Read port, average
+     - 193.5
+     - 76%
+     - 69%
+   * - Read port, worst
+     - 236
+     - 92%
+     - 85%
+   * - Read payload alone
+     - 110
+     - 43%
+     - 39%
+   * - Write port (16 rows of 3 beats)
+     - 48
+     - 19%
+     - 17%
+
+The payload alone is 43% of the port, which is the read-port share of about
+40% planned for the design. Because 32-byte beats carry 45-byte rows, the
+beats take 76% of the port on average, and that occupancy is what the memory
+fabric must serve. Bursts
+split at 4 KB add bursts but no beats, since 4 KB is a whole number of beats.
+
+The writers set a second limit. A current row lands in two beats but takes 8
+cycles to write at two pixels a cycle. The 16 current rows of a block,
+requested together, would hold the in-order read data for about 128 cycles,
+half of the block time, while reference rows waited behind them. With one
+current row after every three reference rows, current rows come at least
+3 x 2 + 2 = 8 beats apart, which the writer keeps up with. A reference row
+takes 9 cycles to write into its partition, and a partition gets one
+reference row in four, at least 8 beats apart and at least 10 while current
+rows are interleaved. In a stretch of reference rows alone that all take two
+beats, the partitions' writes set the pace at 8 beats in 9 cycles, which
+happens only where the port's load is lightest.
+
+Memories
+========
+
+All 18 SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um, all
+pins on one long edge, blocking Metal1 to Metal4) behind the wrapper
+``sram_2p_256x32``. The wrapper ties the BIST inputs off, holds the DLY pins
+high and writes whole words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Level
+     - Use
+     - Port A
+     - Port B
+   * - 4 in each partition, 16 in all
+     - ``tnr_ref``
+     - reference slots, one bank each
+     - fill writes
+     - 2x2 neighborhood reads
+   * - 2
+     - ``tnr_top``
+     - current-block ping-pong, one block each
+     - fill writes to the idle half
+     - fill writes to the idle half, pixel reads from the active half
+
+A partition bank is selected by ``{row[0], col[0]}`` of the reference pixel.
+A 2x2 neighborhood then takes one word from each bank in one cycle. Each
+bank holds three slots of 81 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ``{row[0], col[0]}``
+     - Rows x columns of a 17x17 block
+     - Words a slot
+   * - 0
+     - 9 x 9
+     - 81
+   * - 1
+     - 9 x 8
+     - 72
+   * - 2
+     - 8 x 9
+     - 72
+   * - 3
+     - 8 x 8
+     - 64
+
+Three slots of 81 words take 243 of the 256 words. Port A writes a slot that
+port B is not reading, and a current half is refilled only after its last
+read. No word is addressed on both ports in one cycle.
+
+Clock-to-output is about 5.3 ns at the slow corner. After 0.22 ns of setup
+uncertainty that leaves about 1.8 ns of the 7.299 ns period, and each read
+data bit goes straight into a register beside the pins. Address and data hold
+is up to 1.03 ns at the slow corner. To keep the hold buffers at the SRAM
+inputs few, the SRAM clock pins may be clocked up to 0.3 ns ahead of the
+flops that drive them.
+
+Frame handling
+==============
+
+The working set of registers (geometry, stride, base addresses, noise scale,
+clip level, own weight and curve) is copied when a frame starts. You can
+write the next frame's values while a frame runs. A frame starts once
+``CTRL.ARM`` has been written, no frame is active and ``STOP`` is 0. The
+curve, clip level and noise scale are then sent to the partitions over
+``cfg_*`` before ``vec_tready`` rises.
+
+``vec_tready`` falls after the beat with ``vec_tlast`` and stays low until the
+next frame starts. No block of the next frame enters while this one drains. The
+frame ends when the write response of the last burst of its last block arrives.
+``FRAME_DONE`` then sets and raises ``irq`` if enabled.
+
+To reset the block through ``rst_n`` while its interconnect keeps running, set
+``STOP``, wait for ``STATUS.IDLE`` and then reset. The full sequence is given
+in "Frame registers and frame control" in *Jaconet-TNR interface*.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously in their domain.
+Each is released through a two-stage synchronizer, and each partition has its
+own. In test mode the synchronizers pass the reset pin through to avoid
+disturbing shift. Effects and lengths are specified in "Resets" in *Jaconet-TNR
+interface*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Resets
+     - Leaves running
+   * - ``rst_n``
+     - 8 periods of ``apb_clk`` and 8 of ``clk`` (160 ns at the nominal
+       clocks)
+     - all ``clk`` registers, including both AXI masters, the partitions and
+       the ``clk`` half of the APB bridge, and the ``apb_clk`` half through a
+       synchronous clear
+     - SRAM contents, which are written again before they are read
+   * - ``apb_rst_n``
+     - 8 periods of ``apb_clk``
+     - the ``apb_clk`` half of the bridge, and the ``clk`` half through a
+       synchronous clear
+     - registers, the running frame and both AXI masters
+
+Each reset reaches the other half of the bridge through a two-stage
+synchronizer and the register that clears it. That half is cleared within
+three edges of its own clock and held until three edges after the release,
+which keeps an asynchronous edge out of its domain. The toggle synchronizers
+have three stages, one more than that reset path, and a toggle that the reset
+changes cannot reach the other half before its clear does.
+
+The lengths give these margins:
+
+* Reaching the other half takes three edges, and a further period covers an
+  assertion that just misses an edge. Three more edges with the clear held
+  flush the three-stage toggle synchronizers. That is seven periods of the
+  other half's clock, and both resets last at least eight periods of
+  ``apb_clk``, the slower clock.
+* The ``clk`` side needs only the two edges of its release synchronizers, and
+  8 ``clk`` periods exceed them.
+* ``rst_n`` is also the reset of the interconnect ports on ``rd_*`` and
+  ``wr_*``, for the same minimum time, so no beat of a burst from before the
+  reset arrives after it.
+
+Test
+====
+
+The design has full scan. Scan flip-flops are swapped in after the
+floorplan, and the chains are stitched by location after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - ``scan_in`` and ``scan_out`` bits
+   * - four in each partition, declared in its RTL
+     - ``clk``
+     - 4K+3 to 4K for ``u_refK``
+   * - four in the top
+     - ``clk``
+     - 19 to 16
+   * - one in the top
+     - ``apb_clk``
+     - 20
+
+Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with
+their test enable on ``scan_en``, which keeps gated registers shifting. Scan
+ports are on the south edge with a budget of 12 ns of the 40 ns shift period.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition (R0, port edge east) is about 1,000 x 970 um. Its four SRAMs
+lie along the west side in two facing pairs, with the even-row banks in the
+north half and the odd-row banks in the south half. Each pair turns its pin
+edges toward a shared 70 um channel that holds the read and write-data
+registers. The interpolator, residual, window and weight logic lie between
+the pairs and in the east column.
+
+All ports are on the east edge, grouped at its south end, and the clock pin
+is the one nearest the corner. Mirrored, each instance has its pins near the
+die center. The partition routes on Metal1 to Metal5. Its grid is Metal5
+horizontal straps, which also cross the SRAMs' Metal4 supply pins, and
+TopMetal1 vertical straps, which are its supply pins.
+
+Top
+---
+
+The die is about 2,500 x 2,020 um. Two partition columns of 1,000 um and the
+440 um spine give 2,440 um, and two partition rows of 970 um with a 40 um
+channel give 1,980 um. The rest is margin at the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Place
+   * - ``u_ref0``
+     - R0
+     - upper left
+   * - ``u_ref1``
+     - MY
+     - upper right
+   * - ``u_ref2``
+     - MX
+     - lower left
+   * - ``u_ref3``
+     - R180
+     - lower right
+
+The spine runs the full height. Its two SRAMs stand upright (R90), one north
+and one south of a center band of about 260 um, which holds the broadcast,
+the own-term delay line, the result registers, the sum and normalization. The
+output FIFO, packer, register file and current-block writer are placed in the
+columns beside the SRAMs. The AXI registers are at the north end of the
+spine. The vector and APB logic is at the west side of the center band.
+
+The upper and lower partitions are 40 um apart on each side. The west channel
+is the only path from the vector and APB pins to the spine. Its 151 wires run
+on Metal1, Metal3 and Metal5, which give 3 x 95 = 285 tracks at the 0.42 um
+pitch across 40 um.
+
+The 256-bit read data fans out to four partitions while the pixel broadcast
+and four result buses meet at the center band, beside the SRAM strips, in
+channels that the clock trunk shares. Bus pins are ordered to match and
+routed on Metal4, Metal5 and TopMetal1. The top routes to TopMetal1. Its grid
+is TopMetal1 over the spine and TopMetal2 over the whole die, joined to each
+partition's TopMetal1 pins, and the chip's grid feeds the TopMetal2 straps at
+the west and east die edges.
+
+Utilization
+-----------
+
+Utilization is standard-cell area, measured after scan insertion at global
+placement, over the core area less macros and their 10 um halos. An SRAM
+with halos covers 722.83 x 156.97 = 113,460 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Outline (um2)
+     - SRAMs with halos (um2)
+     - Placeable (um2)
+     - Cell area at 56% (um2)
+   * - Partition, 1,000 x 970 um
+     - 970,000
+     - 453,850
+     - 516,150
+     - 289,000
+   * - Spine, 440 x 2,020 um
+     - 888,800
+     - 226,930
+     - 661,870
+     - 370,650
+
+The top's 14,000 cells, about 3,600 of them flops, are estimated at 332,000
+um2. At 56% they need 592,900 um2 beside the two SRAMs, which is a spine of
+406 um. The 440 um spine keeps 34 um in hand, and both outlines are set from
+the cell area of the trial synthesis so that each region is at 56%. Hold
+buffers up to 10% of cell area would raise a region to about 62%.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Clock
+     - Budget
+   * - AXI4 read master (``rd_*``)
+     - 303
+     - north
+     - ``clk``
+     - 3.6 ns
+   * - AXI4 write master (``wr_*``)
+     - 193
+     - north
+     - ``clk``
+     - 3.6 ns
+   * - ``clk``, ``rst_n``
+     - 2
+     - north
+     -
+     -
+   * - Vector stream (``vec_*``)
+     - 67
+     - west
+     - ``clk``
+     - 2.9 ns
+   * - APB (``apb_p*``)
+     - 81
+     - west
+     - ``apb_clk``
+     - 9 ns
+   * - ``irq``
+     - 1
+     - west
+     - ``clk``
+     - 3.6 ns
+   * - ``apb_clk``, ``apb_rst_n``
+     - 2
+     - west
+     -
+     -
+   * - Scan (``scan_*``, ``test_mode``)
+     - 44
+     - south
+     - ``clk``, ``apb_clk``
+     - 12 ns
+
+Clocking
+========
+
+``clk`` enters at the north edge at the spine. A trunk runs down the spine to
+the center band, where it branches to the four partition clock pins and to
+the top's tree. Each partition's tree has an insertion delay Lp from its
+clock pin, which its timing view carries. The top delays its own sinks by
+Lp. All flops and SRAM clock pins in the die then see the edge within 0.6 ns
+of each other and under 5.1 ns after the pin. ``apb_clk`` has a small tree of
+its own in the spine.
+
+The SRAM clock pins may lead the flops that drive them by up to 0.3 ns, which
+is inside the 0.6 ns skew and lowers the hold buffers needed at the SRAM
+inputs. Hold at the partition boundaries and at the SRAM read registers must
+close in flat timing.
+
+Port budgets are counted from the edge at the ``clk`` pin, and the insertion
+delay L of a port register lies inside them. An AXI output register leaves
+7.299 - 3.6 - 0.22 = 3.48 ns for L, its clock-to-output and the wire to the
+pin. An input register with the minimum input delay of 0 ns needs a data path
+delay of at least L + 0.05 ns for hold. For the port registers the budgets
+therefore bound L more tightly than the 5.1 ns limit.
+
+The 3% IR-drop limit is split into 1.5% in the partitions and 1.5% at the
+top, since the drops of the two levels add.
+
+Targets
+=======
+
+All targets hold at the slow corner (1.08 V, 125 C) with OCV, and hold is
+checked at the fast corner too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 137 MHz (7.299 ns)
+   * - APB clock ``apb_clk``
+     - 50 MHz (20 ns), asynchronous
+   * - Scan shift
+     - 25 MHz (40 ns)
+   * - Clock uncertainty
+     - 0.22 ns setup, 50 ps hold
+   * - Port budget, AXI4 and ``irq``
+     - 3.6 ns input and output delay
+   * - Port budget, vector stream
+     - 2.9 ns
+   * - Port budget, APB
+     - 9 ns
+   * - Port budget, scan ports in shift
+     - 12 ns
+   * - Clock insertion delay
+     - under 5.1 ns
+   * - Clock skew across the hierarchy
+     - within 0.6 ns
+   * - Hold buffers
+     - under 10% of cell area
+   * - Static IR drop
+     - 1.5% in each level, 3% per rail in all
+   * - Utilization, partitions and spine
+     - 56%
+   * - Channels between partitions
+     - at most 40 um
+   * - Throughput
+     - at least 915 pixels per 1,000 cycles
+   * - Buffer read to sum
+     - at most 32 cycles
+
+.. include:: arithmetic.rst
