@@ -1,0 +1,173 @@
+=============
+Design review
+=============
+
+The plan of Jaconet-TNR was worked through concrete cases before design work
+began: area and pins against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each
+row below is a fault that a case showed, the change made to the plan, and the
+test or run that covers it. Tests are runs of the testbench, named by their
+``+test`` argument. A later change to the architecture is checked the same
+way and adds its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 25 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1. Row bursts cross 4 KB boundaries on both masters
+     - With a 4,800-byte stride and a 4 KB aligned base, block column 102 of
+       line 0 covers bytes 4,080 to 4,119. Its two-beat read at 4,064 and
+       its three-beat write at 4,080 both cross 4,096. About 0.85 read
+       bursts a block cross such a boundary.
+     - serious
+     - A row burst that would cross 4 KB is split into two bursts, each with
+       a tag entry, on the read and the write master.
+     - ``boundary``, with a 4,800-byte stride. The memory model asserts that
+       no burst crosses 4 KB.
+   * - R2. Port A of the current buffer is claimed twice
+     - The own term re-read pixels 229 to 255 of block n on port A in cycles
+       256 to 282, while the fill of block n+2 wanted both ports of that half
+       from cycle 256. With write back-pressure at the block boundary the
+       fill overwrote those pixels before their own term was read, and the
+       output was wrong without an error.
+     - serious
+     - No re-read. Each pixel's Y and C go down a delay line to the sum, and
+       a half is released at its last read.
+     - ``stalls``, with back-to-back blocks and long write back-pressure at
+       block boundaries, checked pixel by pixel against the model.
+   * - R3. The APB toggle handshake breaks under a reset of one domain
+     - A core reset alone after an odd-numbered write clears the core's copy
+       of the request while the APB side keeps it at 1, and the core runs the
+       held write again after the release. An APB reset alone clears the
+       request against an acknowledge of 1, which makes a phantom transfer
+       and leaves later transfers one out of step.
+     - serious
+     - Either reset clears both halves of the bridge, synchronized into each
+       half's domain. A transfer while either half is in reset completes
+       with ``apb_pslverr``. The minimum reset lengths cover both
+       synchronizers and the turnaround.
+     - ``resets`` and ``crossing``: each reset alone at its minimum length,
+       in each cycle of an APB transfer and in mid-traffic, then an access in
+       the first cycle after the release, with read-back.
+   * - R4. Clamping the vector at the picture edge moves zero vectors
+     - Zero vectors in block column 119 (x0 = 1,904) became -0.5 pel, and
+       in block row 67 of a 1,080-line picture -8.5 lines. The bottom lines
+       were filtered against the wrong content or left unfiltered.
+     - serious
+     - Each reference row and column is clamped to the picture, which
+       repeats the edge row or column.
+     - ``edges``, with zero and extreme vectors (-64 and +63.5 pels) at the
+       picture edges, against the model.
+   * - R5. The normalization denominator can be zero
+     - Own weight 0 and all four weights 0, as after a scene cut with all
+       residuals past the last curve point.
+     - moderate
+     - A zero denominator passes the current pixel unchanged.
+     - ``zero``, with own weight 0 and an all-zero curve.
+   * - R6. The spine does not close at 56%
+     - A 370 um spine leaves 520,000 um2 beside its two SRAMs, room for
+       291,000 um2 of cells, against about 332,000 um2 for the top's 14,000
+       cells (64%). The center band was overfull and the output FIFO had no
+       place.
+     - serious
+     - Spine about 440 um wide and die about 2,500 x 2,020 um. Output FIFO,
+       packer and register file beside the SRAM strips. Outline set from the
+       trial synthesis.
+     - Floorplan check at global placement, utilization per region at both
+       levels.
+   * - R7. Read-port traffic exceeds the planned 40%
+     - The payload is 43% of the port at one pixel per clock (39% at
+       1080p60), but 32-byte beats over 45-byte rows give 194 beats a block
+       on average and 236 at worst. That is 76% and 92% of the port, and 69%
+       and 85% at 1080p60.
+     - serious
+     - No change to the architecture, because the 40% is the payload's
+       share. The specification states the beat occupancy as what the memory
+       fabric must serve.
+     - ``workload``, which prints the beats a block and the pixels per 1,000
+       cycles at the memory model's stated latency.
+   * - R8. The fill side cannot sustain one pixel per clock
+     - Current rows of block n+2 interleaved with its reference rows stall
+       the in-order read data until a current half is free, and prefetch is
+       lost. A single landing buffer per destination needs 3 cycles in, 9 to
+       drain and 2 to 3 for the credit, 14 to 16 cycles a row against 10
+       between rows (71%).
+     - serious
+     - Reference rows are requested as soon as their slot is free and
+       current rows only once a half is released. Each destination has two
+       row buffers and a credit per row.
+     - ``workload``, ``alignment`` (every row three beats) and ``stalls`` (a
+       50-cycle read stall), each at 915 pixels per 1,000 cycles or more.
+   * - R9. The latency table left out the partition's SRAM read
+     - With ``pix_start`` sent with the first buffer read, the difference
+       lands at cycle 5 or 6 and the sum at 32 to 33 for the accepted 5x3
+       window.
+     - moderate
+     - ``pix_start`` leads the first buffer read by four cycles, and the
+       table lists the partition's read stages.
+     - Latency assertion in the RTL: buffer read to sum in 32 cycles or
+       fewer.
+   * - R10. The residual window reads padding below the picture
+     - In block row 67 of a 1,080-line picture the window for line 1,079
+       takes line 1,080 from padding, and the line is filtered by whatever
+       the padding holds.
+     - moderate
+     - Picture width and height registers. The window repeats the last
+       picture line.
+     - ``edges``, with a picture height that is not a multiple of 16 and
+       random padding, against the model.
+   * - C1. Chroma of an output pair comes from two reference positions
+     - Cb of an output pair came from the interpolation at its even pixel
+       and Cr from that at its odd pixel, one pixel apart. An odd reference
+       column also repeated its pair's chroma, which is sited at the even
+       pixel.
+     - serious
+     - Odd reference columns carry the mean chroma of the pairs on either
+       side. Both chroma components of an output pair come from its even
+       pixel's interpolation.
+     - ``alignment``, with odd and half-pel horizontal vectors, against the
+       model.
+   * - C2. Current rows hold the read port on a simple pan
+     - On a steady pan the reference slots run full, and a released half has
+       its 16 current rows requested together. At 8 cycles a row to write
+       they hold the in-order read data for about 128 cycles while the next
+       reference rows wait.
+     - serious
+     - One current row follows every three reference rows. The current rows'
+       write time is counted in the bandwidth budget.
+     - ``pan``, with equal vectors in all blocks, at 915 pixels per 1,000
+       cycles or more.
+   * - C3. Nothing separates consecutive frames
+     - Base addresses written for the next frame change under the blocks of
+       the running frame that are still being fetched, and software cannot
+       tell when the frame's output is in memory.
+     - serious
+     - The working set is copied at frame start (``CTRL.ARM``). The vector
+       stream closes after ``vec_tlast`` until the frame's last write
+       response, which sets ``FRAME_DONE`` and raises ``irq``.
+     - ``frames`` and ``registers``.
+   * - C4. A reset of one domain disturbs the other asynchronously
+     - A reset that cleared both halves of the bridge at its assertion
+       reached the other half at any point in that half's clock cycle, and
+       registers fed from it could capture a changing value.
+     - serious
+     - The other domain's reset is synchronized at assertion too and clears
+       the bridge half synchronously. The toggles get one more synchronizer
+       stage, which keeps a toggle changed by the reset from arriving before
+       the clear.
+     - ``crossing`` (each reset in each cycle of a transfer between the
+       clocks) and ``resets``.
+   * - C5. Old AXI read data is taken as new after a core reset
+     - ``rst_n`` is asserted with read bursts outstanding. The interconnect
+       returns their beats after the release, and the new fetch takes them
+       as data for its first requests.
+     - serious
+     - ``rst_n`` is specified as the reset of the AXI interfaces too.
+       ``STOP`` and ``IDLE`` let software reset the block alone.
+     - ``resets``, with ``rst_n`` in mid-traffic and with ``STOP``,
+       ``IDLE`` and then ``rst_n`` alone.
