@@ -282,9 +282,9 @@ A stalled cycle counts in no latency figure.
 
 ``pix_run`` falls only when the output FIFO could overflow. Write
 back-pressure then stalls the whole pipeline in lockstep and no result is
-lost. The FIFO holds about four 128-bit beats. It must take the three beats
-of a block row and the beat that the packer can still push in the cycle that
-the registered ``pix_run`` takes to act.
+lost. The FIFO holds four 128-bit beats, and ``pix_run`` falls while fewer
+than two entries would stay free. Those two entries take the beats that are
+already on their way when the registered ``pix_run`` acts.
 
 The fill side does not use ``pix_run``. Reference and current prefetch go on
 during a stall until the free slots and the free half are full.
