@@ -47,8 +47,8 @@ This gives IY, ICb and ICr for i and j from 0 to 15.
 Residual window
 ---------------
 
-With the current block's luma Y(i, j), the residual is D(i, j) = min(|IY(i, j)
-- Y(i, j)|, CLIP_LEVEL). Let L be the last block row inside the picture,
+With the current block's luma Y(i, j), the residual is D(i, j) = min(abs(IY(i, j)
+- Y(i, j)), CLIP_LEVEL). Let L be the last block row inside the picture,
 min(15, H - 1 - 16 by). The window sum at (i, j) is
 
     S(i, j) = sum of D(clamp(i + di, 0, L), clamp(j + dj, 0, 15))

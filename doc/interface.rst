@@ -19,6 +19,7 @@ AXI4 read master (256 bit)
 The read master carries no ID, size, burst, cache, protection or lock
 signals. An interconnect must take every burst as INCR with a size of
 32 bytes and ID 0, and must return read data in the order of the requests.
+At most 32 read bursts are outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +126,8 @@ AXI4 write master (128 bit)
      - 2
      - Response; any value other than OKAY sets ``WRITE_ERROR``
 
-The write data of a burst never leads its address: ``wr_wvalid`` of the
+The write master has the same form: every burst is INCR with a size of 16
+bytes and ID 0. The write data of a burst never leads its address: ``wr_wvalid`` of the
 first beat rises at the earliest in the cycle after the address handshake.
 
 Vector stream
@@ -404,9 +406,9 @@ Request order and conflicts
        before the next can start
    * - APB write to a working register during a frame
      - Visible to reads at once; used from the next frame start
-   * - APB write of 1 to ``INT_STATUS`` bit in the cycle that the same bit
-     - The set wins; the bit stays 1
+   * - APB write of 1 to an ``INT_STATUS`` bit in the cycle that the bit
        sets
+     - The set wins; the bit stays 1
    * - APB write to ``CTRL.ARM`` while ``ARMED`` is already set
      - No further effect; one frame is armed
    * - Read bursts of reference rows and of current rows
