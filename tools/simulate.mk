@@ -1,0 +1,16 @@
+# Four-state simulation
+
+SIM_TOOL ?= poppy
+SIM_SEED ?= 1
+SIM_THREADS ?= 2
+
+# Keep the default goal of the makefile that includes this one
+simulate_default_goal := $(.DEFAULT_GOAL)
+
+# Run SIM_TOP from the file list SIM_FILES, with SIM_MODELS as cell and macro libraries
+sim-four-state:
+	$(SIM_TOOL) sim -f $(SIM_FILES) $(addprefix -v ,$(SIM_MODELS)) $(addprefix -D,$(SIM_DEFINES)) \
+	  --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) -nospecify
+
+.PHONY: sim-four-state
+.DEFAULT_GOAL := $(simulate_default_goal)
