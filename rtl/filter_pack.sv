@@ -1,0 +1,195 @@
+// Output pair packer and row addresses
+
+module filter_pack (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         pix_run,
+  input  logic [31:0]  output_base,
+  input  logic [15:0]  stride,
+  input  logic         context_load,
+  input  logic [7:0]   context_x,
+  input  logic [7:0]   context_y,
+  input  logic         context_last,
+  input  logic         out_valid,
+  input  logic [9:0]   out_y,
+  input  logic [9:0]   out_c,
+  output logic         row_push,
+  output logic [27:0]  row_address,
+  output logic         row_final,
+  output logic         beat_push,
+  output logic [127:0] beat_data,
+  output logic [1:0]   beat_index,
+  output logic         beat_offset,
+  output logic         beat_last
+);
+
+  // Block base address, built by shift and add after each start
+  logic [3:0]  base_step;
+  logic [31:0] base_address;
+  logic [7:0]  base_rows;
+  logic [31:0] base_stride;
+  logic [31:0] base_addend;
+
+  // Row state
+  logic [7:0]  pixel;
+  logic [3:0]  column;
+  logic        block_final;
+  logic [31:0] next_row;
+  logic [31:0] row_start;
+  logic        row_offset;
+  logic [1:0]  row_split;            // beats in the first burst of a row split at 4 KB, else 0
+
+  // Pair assembly
+  logic        pack_clk;
+  logic [9:0]  even_y;
+  logic [9:0]  even_c;
+  logic [39:0] pair;
+  logic [2:0]  pair_index;
+  logic [4:0]  pair_byte;
+  logic        pair_done;
+  logic [1:0]  pair_beat;
+  logic [7:0]  row_bytes [32];
+
+  // Add 32x, then 8x, then each bit of y times 16 strides
+  always_comb begin
+    if (base_step == 4'd1) begin
+      base_addend = {19'd0, context_x, 5'd0};
+    end else if (base_step == 4'd2) begin
+      base_addend = {21'd0, context_x, 3'd0};
+    end else if (base_rows[0]) begin
+      base_addend = base_stride;
+    end else begin
+      base_addend = 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_step <= 4'd0;
+      base_address <= 32'd0;
+      base_rows <= 8'd0;
+      base_stride <= 32'd0;
+    end else if (context_load) begin
+      base_step <= 4'd1;
+      base_address <= output_base;
+      base_rows <= context_y;
+      base_stride <= {12'd0, stride, 4'd0};
+    end else if (base_step != 4'd0) begin
+      base_step <= (base_step == 4'd10) ? 4'd0 : base_step + 4'd1;
+      base_address <= base_address + base_addend;
+      if (base_step >= 4'd3) begin
+        base_rows <= {1'b0, base_rows[7:1]};
+        base_stride <= {base_stride[30:0], 1'b0};
+      end
+    end
+  end
+
+  // Count pixels of the block in raster order
+  assign column = pixel[3:0];
+  assign row_start = (pixel == 8'd0) ? base_address : next_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel <= 8'd0;
+      next_row <= 32'd0;
+      block_final <= 1'b0;
+      row_offset <= 1'b0;
+      row_split <= 2'd0;
+    end else if (pix_run && out_valid) begin
+      pixel <= pixel + 8'd1;
+      if (pixel == 8'd0) begin
+        block_final <= context_last;
+      end
+      if (column == 4'd0) begin
+        next_row <= row_start + {16'd0, stride};
+        row_offset <= row_start[3];
+        row_split <= (row_start[11:4] == 8'd254) ? 2'd2 : (row_start[11:4] == 8'd255) ? 2'd1 : 2'd0;
+      end
+    end
+  end
+
+  // Send each row's address ahead of its data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_push <= 1'b0;
+      row_address <= 28'd0;
+      row_final <= 1'b0;
+    end else begin
+      row_push <= pix_run && out_valid && column == 4'd0;
+      if (pix_run && out_valid && column == 4'd0) begin
+        row_address <= row_start[31:4];
+        row_final <= block_final && pixel[7:4] == 4'd15;
+      end
+    end
+  end
+
+  clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (pix_run),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clk)
+  );
+
+  // Pair q of the row goes to byte 8 * offset + 5q, modulo the two-beat buffer
+  assign pair = {out_y, out_c, even_y, even_c};
+  assign pair_index = column[3:1];
+  assign pair_byte = {1'b0, row_offset, 3'd0} + {2'd0, pair_index} + {pair_index, 2'd0};
+
+  always_ff @(posedge pack_clk) begin
+    if (out_valid && !column[0]) begin
+      even_y <= out_y;
+      even_c <= out_c;
+    end
+    if (out_valid && column[0]) begin
+      for (int position = 0; position < 32; position++) begin
+        if (5'(position - pair_byte) < 5'd5) begin
+          row_bytes[position] <= pair[8 * 5'(position - pair_byte) +: 8];
+        end
+      end
+    end
+  end
+
+  // Pairs that complete a beat: 3, 6 and 7 at offset 0, else 1, 4 and 7
+  always_comb begin
+    pair_done = 1'b1;
+    pair_beat = 2'd2;
+    case ({row_offset, pair_index})
+      4'b0_011: pair_beat = 2'd0;
+      4'b0_110: pair_beat = 2'd1;
+      4'b1_001: pair_beat = 2'd0;
+      4'b1_100: pair_beat = 2'd1;
+      4'b0_111: pair_beat = 2'd2;
+      4'b1_111: pair_beat = 2'd2;
+      default:  pair_done = 1'b0;
+    endcase
+  end
+
+  // Hand a finished beat over in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_push <= 1'b0;
+      beat_index <= 2'd0;
+      beat_offset <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_push <= pix_run && out_valid && column[0] && pair_done;
+      if (pix_run && out_valid && column[0] && pair_done) begin
+        beat_index <= pair_beat;
+        beat_offset <= row_offset;
+        beat_last <= pair_beat == 2'd2 || {1'b0, pair_beat} + 3'd1 == {1'b0, row_split};
+      end
+    end
+  end
+
+  for (genvar position = 0; position < 16; position++) begin : g_beat
+    assign beat_data[8 * position +: 8] = beat_index[0] ? row_bytes[position + 16] : row_bytes[position];
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  // The base address must be ready before the block reaches the packer
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pix_run && out_valid && pixel == 8'd0 |-> base_step == 4'd0);
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,144 @@
+// Frame control and configuration broadcast
+
+module top_frame (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         armed,
+  input  logic         stop,
+  input  logic [7:0]   width_blocks,
+  input  logic [7:0]   height_blocks,
+  input  logic [11:0]  picture_width,
+  input  logic [11:0]  picture_height,
+  input  logic [15:0]  stride,
+  input  logic [31:0]  current_base,
+  input  logic [31:0]  output_base,
+  input  logic [127:0] reference_base,
+  input  logic [15:0]  noise_scale,
+  input  logic [9:0]   clip_level,
+  input  logic [7:0]   own_weight,
+  input  logic [263:0] curve,
+  input  logic         frame_done_event,
+  input  logic         read_idle,
+  input  logic         write_idle,
+  output logic         frame_start,
+  output logic         frame_active,
+  output logic         idle,
+  output logic         vec_enable,
+  output logic [7:0]   frame_width_blocks,
+  output logic [7:0]   frame_height_blocks,
+  output logic [11:0]  frame_picture_width,
+  output logic [11:0]  frame_picture_height,
+  output logic [15:0]  frame_stride,
+  output logic [31:0]  frame_current_base,
+  output logic [31:0]  frame_output_base,
+  output logic [127:0] frame_reference_base,
+  output logic [7:0]   frame_own_weight,
+  output logic         cfg_valid,
+  output logic [5:0]   cfg_addr,
+  output logic [15:0]  cfg_data
+);
+
+  import tnr_pkg::*;
+
+  logic         start_now;
+  logic         copy_clk;
+  logic         curve_clk;
+  logic         sending;
+  logic [5:0]   cfg_index;
+  logic [263:0] curve_shift;
+  logic [15:0]  noise_copy;
+  logic [9:0]   clip_copy;
+
+  // Start when armed, idle and not stopped
+  assign start_now = armed && !frame_active && !stop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+      frame_active <= 1'b0;
+      vec_enable <= 1'b0;
+      idle <= 1'b1;
+    end else begin
+      frame_start <= start_now;
+      if (start_now) begin
+        frame_active <= 1'b1;
+      end else if (frame_done_event) begin
+        frame_active <= 1'b0;
+      end
+      if (cfg_valid && cfg_addr == 6'(CFG_NOISE_SCALE)) begin
+        vec_enable <= 1'b1;
+      end else if (frame_done_event) begin
+        vec_enable <= 1'b0;
+      end
+      idle <= read_idle && write_idle;
+    end
+  end
+
+  // Copy the working set at the start
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (start_now),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    frame_width_blocks <= width_blocks;
+    frame_height_blocks <= height_blocks;
+    frame_picture_width <= picture_width;
+    frame_picture_height <= picture_height;
+    frame_stride <= stride;
+    frame_current_base <= current_base;
+    frame_output_base <= output_base;
+    frame_reference_base <= reference_base;
+    frame_own_weight <= own_weight;
+    noise_copy <= noise_scale;
+    clip_copy <= clip_level;
+  end
+
+  // Shift the curve out one point a cycle
+  clock_gate u_curve_gate (
+    .clk         (clk),
+    .enable      (start_now || sending),
+    .test_enable (scan_en),
+    .gated_clk   (curve_clk)
+  );
+
+  always_ff @(posedge curve_clk) begin
+    if (start_now) begin
+      curve_shift <= curve;
+    end else begin
+      curve_shift <= {8'd0, curve_shift[263:8]};
+    end
+  end
+
+  // Send 33 curve points, the clip level and the noise scale
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      cfg_index <= 6'd0;
+      cfg_valid <= 1'b0;
+      cfg_addr <= 6'd0;
+      cfg_data <= 16'd0;
+    end else begin
+      cfg_valid <= sending;
+      if (start_now) begin
+        sending <= 1'b1;
+        cfg_index <= 6'd0;
+      end else if (sending) begin
+        sending <= cfg_index != 6'(CFG_NOISE_SCALE);
+        cfg_index <= cfg_index + 6'd1;
+        cfg_addr <= cfg_index;
+        if (cfg_index == 6'(CFG_NOISE_SCALE)) begin
+          cfg_data <= noise_copy;
+        end else if (cfg_index == 6'(CFG_CLIP_LEVEL)) begin
+          cfg_data <= {6'd0, clip_copy};
+        end else begin
+          cfg_data <= {8'd0, curve_shift[7:0]};
+        end
+      end
+    end
+  end
+
+endmodule
