@@ -1,0 +1,284 @@
+// Read data capture and fill broadcast
+
+module fetch_read_data (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         rd_rvalid,
+  output logic         rd_rready,
+  input  logic [255:0] rd_rdata,
+  input  logic [1:0]   rd_rresp,
+  input  logic         rd_rlast,
+  input  logic         tag_valid,
+  input  logic [2:0]   tag_destination,
+  input  logic [4:0]   tag_row,
+  input  logic [1:0]   tag_slot,
+  input  logic [1:0]   tag_beats,
+  input  logic         tag_first,
+  input  logic         tag_last,
+  output logic         tag_pop,
+  output logic         burst_done,
+  input  logic         descriptor_write,
+  input  logic         descriptor_reference,
+  input  logic [1:0]   descriptor_part,
+  input  logic [1:0]   descriptor_slot,
+  input  logic [4:0]   descriptor_offset,
+  input  logic [5:0]   descriptor_shift,
+  input  logic [1:0]   descriptor_frac,
+  input  logic [3:0]   fill_credit,
+  input  logic         writer_credit,
+  output logic [4:0]   beat_valid,
+  output logic [255:0] fill_data,
+  output logic         fill_first,
+  output logic         fill_last,
+  output logic [4:0]   fill_offset,
+  output logic [4:0]   fill_row,
+  output logic [1:0]   fill_slot,
+  output logic [5:0]   fill_shift,
+  output logic [1:0]   fill_frac,
+  output logic         read_error_event
+);
+
+  logic         accept;
+  logic         main_valid;
+  logic [255:0] main_data;
+  logic [1:0]   main_resp;
+  logic         main_last;
+  logic         main_free;
+  logic         main_load;
+  logic         main_advance;
+  logic         main_clock;
+  logic         skid_valid;
+  logic         skid_next;
+  logic [255:0] skid_data;
+  logic [1:0]   skid_resp;
+  logic         skid_last;
+  logic         skid_load;
+  logic         skid_clock;
+
+  logic         burst_valid;
+  logic [2:0]   burst_destination;
+  logic [4:0]   burst_row;
+  logic [1:0]   burst_slot;
+  logic [1:0]   burst_beats;
+  logic         burst_first;
+  logic         burst_last;
+  logic [1:0]   burst_beat;
+  logic         burst_final;
+  logic         row_start;
+
+  logic [1:0]   credits [5];
+  logic [4:0]   credit_return;
+  logic [4:0]   credit_take;
+  logic [4:0]   destination_select;
+  logic [4:0]   credit_left;
+  logic         credit_free;
+
+  // Descriptor of each slot and partition {offset, shift, frac}, and the
+  // byte offset of each current half
+  logic [12:0]  reference_descriptors [3][4];
+  logic [1:0]   current_offsets [2];
+  logic [12:0]  descriptor;
+
+  logic [4:0]   stage1_valid;
+  logic [255:0] stage1_data;
+  logic         stage1_first;
+  logic         stage1_last;
+  logic [4:0]   stage1_offset;
+  logic [4:0]   stage1_row;
+  logic [1:0]   stage1_slot;
+  logic [5:0]   stage1_shift;
+  logic [1:0]   stage1_frac;
+  logic         stage1_clock;
+  logic         stage2_clock;
+
+  // Input register and skid buffer. rd_rready is registered, so a beat can
+  // still arrive in the cycle after the main register stalls; the skid
+  // register takes it and ready stays low until the skid drains.
+  assign accept = rd_rvalid && rd_rready;
+  assign main_free = !main_valid || main_advance;
+  assign main_load = main_free && (skid_valid || accept);
+  assign skid_load = accept && !main_free;
+  assign skid_next = skid_valid ? !main_free : skid_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      rd_rready <= 1'b0;
+    end else begin
+      main_valid <= main_free ? skid_valid || accept : 1'b1;
+      skid_valid <= skid_next;
+      rd_rready <= !skid_next;
+    end
+  end
+
+  clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (scan_en),
+    .gated_clk   (main_clock)
+  );
+
+  always_ff @(posedge main_clock) begin
+    main_data <= skid_valid ? skid_data : rd_rdata;
+    main_resp <= skid_valid ? skid_resp : rd_rresp;
+    main_last <= skid_valid ? skid_last : rd_rlast;
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= rd_rdata;
+    skid_resp <= rd_rresp;
+    skid_last <= rd_rlast;
+  end
+
+  // Burst being received, loaded from the tag FIFO
+  assign row_start = burst_first && burst_beat == 2'd0;
+  assign destination_select = 5'd1 << burst_destination;
+  assign credit_free = (credit_left & destination_select) != 5'd0;
+  assign main_advance = main_valid && burst_valid && (!row_start || credit_free);
+  assign burst_final = burst_beat == burst_beats - 2'd1;
+  assign burst_done = main_advance && burst_final;
+  assign tag_pop = tag_valid && (!burst_valid || burst_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_valid <= 1'b0;
+      burst_destination <= 3'd0;
+      burst_row <= 5'd0;
+      burst_slot <= 2'd0;
+      burst_beats <= 2'd0;
+      burst_first <= 1'b0;
+      burst_last <= 1'b0;
+      burst_beat <= 2'd0;
+    end else if (!burst_valid || burst_done) begin
+      burst_valid <= tag_valid;
+      burst_beat <= 2'd0;
+      if (tag_valid) begin
+        burst_destination <= tag_destination;
+        burst_row <= tag_row;
+        burst_slot <= tag_slot;
+        burst_beats <= tag_beats;
+        burst_first <= tag_first;
+        burst_last <= tag_last;
+      end
+    end else if (main_advance) begin
+      burst_beat <= burst_beat + 2'd1;
+    end
+  end
+
+  // Row buffer credits, two for each partition and for the current writer
+  assign credit_return = {writer_credit, fill_credit};
+  assign credit_take = destination_select & {5{main_advance && row_start}};
+
+  for (genvar index = 0; index < 5; index++) begin : g_credit
+    assign credit_left[index] = credits[index] != 2'd0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 5; index++) begin
+        credits[index] <= 2'd2;
+      end
+    end else begin
+      for (int index = 0; index < 5; index++) begin
+        credits[index] <= credits[index] + {1'b0, credit_return[index]} - {1'b0, credit_take[index]};
+      end
+    end
+  end
+
+  // Descriptor tables, written with each row's address request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int part = 0; part < 4; part++) begin
+          reference_descriptors[slot][part] <= 13'd0;
+        end
+      end
+      current_offsets[0] <= 2'd0;
+      current_offsets[1] <= 2'd0;
+    end else if (descriptor_write) begin
+      if (descriptor_reference) begin
+        reference_descriptors[descriptor_slot][descriptor_part] <= {descriptor_offset, descriptor_shift, descriptor_frac};
+      end else begin
+        current_offsets[descriptor_slot[0]] <= descriptor_offset[4:3];
+      end
+    end
+  end
+
+  assign descriptor = burst_slot[1] ? reference_descriptors[2][burst_destination[1:0]] : reference_descriptors[{1'b0, burst_slot[0]}][burst_destination[1:0]];
+
+  // Stage 1 of the broadcast
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 5'd0;
+      read_error_event <= 1'b0;
+    end else begin
+      stage1_valid <= destination_select & {5{main_advance}};
+      read_error_event <= main_advance && (main_resp != 2'd0 || main_last != burst_final);
+    end
+  end
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (main_advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
+    stage1_data <= main_data;
+    stage1_first <= row_start;
+    stage1_last <= burst_last && burst_final;
+    stage1_row <= burst_row;
+    stage1_slot <= burst_slot;
+    stage1_offset <= burst_destination[2] ? {current_offsets[burst_slot[0]], 3'd0} : descriptor[12:8];
+    stage1_shift <= descriptor[7:2];
+    stage1_frac <= descriptor[1:0];
+  end
+
+  // Stage 2 drives the partitions and the current writer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 5'd0;
+    end else begin
+      beat_valid <= stage1_valid;
+    end
+  end
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid != 5'd0),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
+    fill_data <= stage1_data;
+    fill_first <= stage1_first;
+    fill_last <= stage1_last;
+    fill_offset <= stage1_offset;
+    fill_row <= stage1_row;
+    fill_slot <= stage1_slot;
+    fill_shift <= stage1_shift;
+    fill_frac <= stage1_frac;
+  end
+
+  // Credits and handshakes stay consistent
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && accept));
+  assert property (@(posedge clk) disable iff (!rst_n) accept |-> tag_valid || burst_valid || main_valid);
+  for (genvar index = 0; index < 5; index++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(credit_take[index] && credits[index] == 2'd0));
+    assert property (@(posedge clk) disable iff (!rst_n) credits[index] + {1'b0, credit_return[index]} <= 2'd2 + {1'b0, credit_take[index]});
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
