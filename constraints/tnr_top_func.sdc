@@ -1,0 +1,44 @@
+# Jaconet-TNR top, functional mode
+
+# Clocks
+create_clock -name clk -period 7.299 [get_ports clk]
+create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
+
+# Test inputs
+# Functional mode holds scan shift and the reset bypass off. The layout flow
+# sets TNR_TEST_INPUTS_FREE to leave both free, so that the scan paths are
+# timed and get hold repair there too.
+if {![info exists ::env(TNR_TEST_INPUTS_FREE)]} {
+  # Scan shift is off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  # Reset synchronizers are in use in functional mode
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Port budgets, the specification's
+set axi_budget 3.6
+set vector_budget 2.9
+set apb_budget 9.0
+set irq_budget 3.6
+
+# Scan ports carry nothing in this mode. They keep the share of the period
+# that they have in shift (12 ns of 40), so that no endpoint is left open.
+set scan_budget 2.19
+
+# Crossing bounds: one period of the clock that samples the crossing
+set to_core_bound 7.299
+set to_apb_bound 20.0
+
+source [file join [file dirname [file normalize [info script]]] tnr_top_common.sdc]
+
+# Free test inputs in the flow
+# scan_en and test_mode are timed from clk like the scan ports, so that
+# scan_en gets a buffer tree. Their paths into the apb_clk registers would
+# be timed between unrelated clocks, and both inputs are static in every
+# mode, so the flow leaves those paths out.
+if {[info exists ::env(TNR_TEST_INPUTS_FREE)]} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -max $scan_budget $test_inputs
+  set_input_delay {*}$core -min 0.0 $test_inputs
+  set_false_path -from $test_inputs -to [get_clocks apb_clk]
+}
