@@ -1,0 +1,39 @@
+# Tools of the flow and their options
+
+# Synthesis, by a script that takes the SYNTH_* settings from the environment
+SYNTH_TOOL = gatesyn
+SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_RTL="$(RTL_FILES)" \
+  SYNTH_SDC="$(FLOW_SDC)" SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+  $(SYNTH_TOOL) tools/synth.tcl
+
+# Reference of the RTL for equivalence, without the ports that scan rewires
+SYNTH_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+  $(foreach module,$(BLACKBOXES),--blackbox $(module)) \
+  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --threads $(THREADS)
+
+# Layout: the ORFS flow and our scripts run on the router
+LAYOUT_TOOL = laypnr
+LAYOUT_BATCH = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL)) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth.v)
+
+# Simulation
+SIM_TOOL = poppy
+
+# Equivalence: a job file from tools/eqcheck.yaml, run in its own real folder
+EQUIV_TOOL = eqcheck
+EQUIV_RUN = $(EQUIV_TOOL) --config job.yaml
+EQUIV_JOB = tools/eqcheck.yaml
+
+# Versions, for the run records
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
+  $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# Check that every tool is installed, and print its version
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@$(TOOL_VERSIONS)
