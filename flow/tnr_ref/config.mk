@@ -1,0 +1,69 @@
+# Reference partition layout settings
+
+export DESIGN_NAME = tnr_ref
+export DESIGN_NICKNAME = tnr_ref
+export PLATFORM = ihp-sg13g2
+
+TNR_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TNR_FLOW := $(TNR_HOME)/flow/tnr_ref
+TNR_COMMON := $(TNR_HOME)/flow/common
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Libraries and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Constraints
+# The flow times scan shift and the reset bypass along with the functional
+# paths, so that the scan chains get hold repair.
+export SDC_FILE = $(TNR_HOME)/constraints/tnr_ref_func.sdc
+export TNR_TEST_INPUTS_FREE = 1
+
+# Floorplan
+#
+# The outline follows the first synthesis of the partition, with the 3x3
+# window: 11,903 cells of 228,700 um2, of which 2,906 registers take
+# 142,400 um2. Scan twins add 30% to the registers, and the tie cells and
+# repair buffers of placement another 21,500 um2, so the placed cells take
+# 292,400 um2 and need 522,000 um2 of rows at 56%. The SRAMs with their
+# 10 um halos keep 436,800 um2 of the core free of rows: each pair is
+# 712.83 um wide (SRAM and east halo) and 353.94 um high (two SRAMs, the
+# 70 um channel and the halo on its inner side), less the 50 um of rows in
+# the channel. The core thus needs about 958,800 um2. Its height of 963.9 um
+# holds both pairs (2 x 343.94 um) and a logic band of 276 um between them,
+# so its width is 990.72 um, and a margin of one row and ten sites gives the
+# die.
+export DIE_AREA = 0 0 1000.32 971.46
+export CORE_AREA = 4.8 3.78 995.52 967.68
+export TNR_UTILIZATION = 56
+export SRAM_CHANNEL = 70
+export MAKE_TRACKS = $(TNR_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TNR_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(TNR_FLOW)/floorplan.tcl
+export SCAN_SWAP_TCL = $(TNR_COMMON)/scan_swap.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(TNR_FLOW)/rows.tcl
+export PDN_TCL = $(TNR_FLOW)/pdn.tcl
+export SUPPLY_PIN_LAYER = TopMetal1
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TNR_COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_BUFFER = sg13g2_buf_2
+# A chain must not end on the first stage of a synchronizer, whose output
+# would then reach a port.
+export SCAN_FIRST_STAGE_PATTERN = (^|[./])stages\[0\]
+
+# Timing repair
+# Hold into the SRAMs needs this margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
