@@ -1,0 +1,326 @@
+// Jaconet-TNR reference model
+
+package tnr_model_pkg;
+
+  localparam int MEMORY_BYTES = 1 << 22;
+  localparam int CURVE_POINTS = 33;
+  localparam int PARTITIONS = 4;
+
+  // Hold the memory behind both AXI masters. It is allocated at run time because a
+  // fixed 4 MB array makes the simulator's build very slow.
+  bit [7:0] memory [];
+
+  // Describe the working set of one frame
+  typedef struct {
+    int width_blocks;
+    int height_blocks;
+    int width;
+    int height;
+    int stride;
+    int unsigned current_base;
+    int unsigned output_base;
+    int unsigned reference_base [PARTITIONS];
+    int noise_scale;
+    int clip_level;
+    int own_weight;
+    int curve [CURVE_POINTS];
+    int window_width;
+    int window_height;
+  } frame_config_t;
+
+  // Keep loop bounds in variables, not constants, so that simulators do not
+  // unroll the block loops into very large code
+  int block_size = 16;
+  int reference_size = 17;
+  int pair_bytes = 5;
+
+  typedef int block_plane_t [16][16];
+  typedef int reference_plane_t [17][17];
+  typedef bit [7:0] block_bytes_t [16][40];
+
+  // Clamp and absolute value
+  function automatic int clamp(int value, int low, int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic int absolute(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic void allocate_memory();
+    if (memory.size() != MEMORY_BYTES) memory = new[MEMORY_BYTES];
+  endfunction
+
+  function automatic bit [7:0] memory_byte(longint unsigned address);
+    return memory[address % MEMORY_BYTES];
+  endfunction
+
+  // Read pair q of a line as the 40-bit word {Y1, Cr, Y0, Cb}
+  function automatic bit [39:0] read_pair(longint unsigned line_address, int pair);
+    bit [39:0] word;
+    for (int b = 0; b < pair_bytes; b++) word[8*b +: 8] = memory_byte(line_address + 5 * pair + b);
+    return word;
+  endfunction
+
+  function automatic int pair_luma(bit [39:0] word, int x);
+    return (x % 2 == 0) ? int'(word[19:10]) : int'(word[39:30]);
+  endfunction
+
+  // Read a past-frame pixel with both chroma components
+  function automatic void past_pixel(input frame_config_t frame, input int partition, input int x,
+                                     input int y, output int luma, output int blue, output int red);
+    longint unsigned line_address;
+    bit [39:0] left;
+    bit [39:0] right;
+
+    line_address = longint'(frame.reference_base[partition]) + longint'(y) * frame.stride;
+    left = read_pair(line_address, x / 2);
+    luma = pair_luma(left, x);
+    if (x % 2 == 0) begin
+      blue = left[9:0];
+      red = left[29:20];
+    end else begin
+      right = read_pair(line_address, (x + 1) / 2 < frame.width / 2 - 1 ? (x + 1) / 2 : frame.width / 2 - 1);
+      blue = (int'(left[9:0]) + int'(right[9:0]) + 1) / 2;
+      red = (int'(left[29:20]) + int'(right[29:20]) + 1) / 2;
+    end
+  endfunction
+
+  // Read a current pixel with Cb at even x and Cr at odd x
+  function automatic void current_pixel(input frame_config_t frame, input int x, input int y,
+                                        output int luma, output int chroma);
+    bit [39:0] word;
+
+    word = read_pair(longint'(frame.current_base) + longint'(y) * frame.stride, x / 2);
+    luma = pair_luma(word, x);
+    chroma = (x % 2 == 0) ? int'(word[9:0]) : int'(word[29:20]);
+  endfunction
+
+  // Interpolate at half pel
+  function automatic int interpolate(int a, int b, int c, int d, int fx, int fy);
+    return (a * (2 - fx) * (2 - fy) + b * fx * (2 - fy) + c * (2 - fx) * fy + d * fx * fy + 2) >>> 2;
+  endfunction
+
+  // Map a window sum through the weight curve
+  function automatic int curve_weight(input frame_config_t frame, input int window_sum);
+    longint scaled;
+    int segment;
+    int fraction;
+    int low;
+    int high;
+
+    scaled = (longint'(window_sum) * frame.noise_scale) >>> 8;
+    if (scaled > 4095) scaled = 4095;
+    segment = int'(scaled) / 128;
+    fraction = int'(scaled) % 128;
+    low = frame.curve[segment];
+    high = frame.curve[segment + 1];
+    return low + (((high - low) * fraction + 64) >>> 7);
+  endfunction
+
+  // Normalize by reciprocal, for a non-zero denominator
+  function automatic int normalize(longint numerator, int denominator);
+    int shift;
+    longint reciprocal;
+    longint value;
+
+    shift = 0;
+    while ((denominator << shift) < 1024) shift++;
+    reciprocal = (longint'(1) << 22) / (longint'(denominator) << shift);
+    value = (numerator * reciprocal + (longint'(1) << (21 - shift))) >>> (22 - shift);
+    return value > 1023 ? 1023 : int'(value);
+  endfunction
+
+  // Take one vector from a stream beat
+  function automatic void split_vector(input bit [63:0] vectors, input int partition,
+                                       output int vx, output int vy);
+    bit [15:0] vector;
+
+    vector = vectors[16 * partition +: 16];
+    vx = int'(signed'(vector[7:0]));
+    vy = int'(signed'(vector[15:8]));
+  endfunction
+
+  // Fetch the clamped 17x17 reference block of one partition
+  function automatic void reference_block(input frame_config_t frame, input int partition,
+                                          input int bx, input int by, input bit [63:0] vectors,
+                                          output reference_plane_t luma, output reference_plane_t blue,
+                                          output reference_plane_t red, output int fx, output int fy);
+    int vx;
+    int vy;
+    int x0;
+    int y0;
+
+    split_vector(vectors, partition, vx, vy);
+    x0 = 16 * bx + (vx >>> 1);
+    y0 = 16 * by + (vy >>> 1);
+    fx = vx & 1;
+    fy = vy & 1;
+    for (int i = 0; i < reference_size; i++)
+      for (int j = 0; j < reference_size; j++)
+        past_pixel(frame, partition, clamp(x0 + j, 0, frame.width - 1), clamp(y0 + i, 0, frame.height - 1),
+                   luma[i][j], blue[i][j], red[i][j]);
+  endfunction
+
+  // Fetch the current block, padding lines included
+  function automatic void current_block(input frame_config_t frame, input int bx, input int by,
+                                        output block_plane_t luma, output block_plane_t chroma);
+    for (int i = 0; i < block_size; i++)
+      for (int j = 0; j < block_size; j++)
+        current_pixel(frame, 16 * bx + j, 16 * by + i, luma[i][j], chroma[i][j]);
+  endfunction
+
+  // Find the last block row inside the picture
+  function automatic int last_row(input frame_config_t frame, input int by);
+    int rows;
+
+    rows = frame.height - 1 - 16 * by;
+    return rows < 15 ? rows : 15;
+  endfunction
+
+  // Compute the weight and weighted terms of one partition
+  function automatic void partition_block(input frame_config_t frame, input int partition,
+                                          input int bx, input int by, input bit [63:0] vectors,
+                                          input block_plane_t current_luma,
+                                          output block_plane_t weight, output block_plane_t weighted_luma,
+                                          output block_plane_t weighted_chroma);
+    reference_plane_t luma;
+    reference_plane_t blue;
+    reference_plane_t red;
+    block_plane_t interpolated_luma;
+    block_plane_t interpolated_blue;
+    block_plane_t interpolated_red;
+    block_plane_t residual;
+    int fx;
+    int fy;
+    int last;
+    int half_width;
+    int half_height;
+    int window_sum;
+
+    reference_block(frame, partition, bx, by, vectors, luma, blue, red, fx, fy);
+
+    // Interpolate every component
+    for (int i = 0; i < block_size; i++)
+      for (int j = 0; j < block_size; j++) begin
+        interpolated_luma[i][j] = interpolate(luma[i][j], luma[i][j + 1], luma[i + 1][j], luma[i + 1][j + 1], fx, fy);
+        interpolated_blue[i][j] = interpolate(blue[i][j], blue[i][j + 1], blue[i + 1][j], blue[i + 1][j + 1], fx, fy);
+        interpolated_red[i][j] = interpolate(red[i][j], red[i][j + 1], red[i + 1][j], red[i + 1][j + 1], fx, fy);
+      end
+
+    // Clip the luma residual
+    for (int i = 0; i < block_size; i++)
+      for (int j = 0; j < block_size; j++) begin
+        residual[i][j] = absolute(interpolated_luma[i][j] - current_luma[i][j]);
+        if (residual[i][j] > frame.clip_level) residual[i][j] = frame.clip_level;
+      end
+
+    // Sum the window and map it through the curve
+    last = last_row(frame, by);
+    half_width = (frame.window_width - 1) / 2;
+    half_height = (frame.window_height - 1) / 2;
+    for (int i = 0; i < block_size; i++)
+      for (int j = 0; j < block_size; j++) begin
+        window_sum = 0;
+        for (int di = -half_height; di <= half_height; di++)
+          for (int dj = -half_width; dj <= half_width; dj++)
+            window_sum += residual[clamp(i + di, 0, last)][clamp(j + dj, 0, 15)];
+        weight[i][j] = curve_weight(frame, window_sum);
+      end
+
+    // Weight luma and the pair's chroma
+    for (int i = 0; i < block_size; i++)
+      for (int j = 0; j < block_size; j++) begin
+        weighted_luma[i][j] = weight[i][j] * interpolated_luma[i][j];
+        if (j % 2 == 0) weighted_chroma[i][j] = weight[i][j] * interpolated_blue[i][j];
+        else weighted_chroma[i][j] = weight[i][j] * interpolated_red[i][j - 1];
+      end
+  endfunction
+
+  // Sum and normalize the pixels of one block
+  function automatic void filter_pixels(input frame_config_t frame, input int bx, input int by,
+                                        input bit [63:0] vectors,
+                                        output block_plane_t out_luma, output block_plane_t out_chroma);
+    block_plane_t current_luma;
+    block_plane_t current_chroma;
+    block_plane_t weight [PARTITIONS];
+    block_plane_t weighted_luma [PARTITIONS];
+    block_plane_t weighted_chroma [PARTITIONS];
+    longint sum_luma;
+    longint sum_chroma;
+    int denominator;
+
+    current_block(frame, bx, by, current_luma, current_chroma);
+    for (int k = 0; k < PARTITIONS; k++)
+      partition_block(frame, k, bx, by, vectors, current_luma, weight[k], weighted_luma[k], weighted_chroma[k]);
+
+    for (int i = 0; i < block_size; i++)
+      for (int j = 0; j < block_size; j++) begin
+        sum_luma = longint'(frame.own_weight) * current_luma[i][j];
+        sum_chroma = longint'(frame.own_weight) * current_chroma[i][j];
+        denominator = frame.own_weight;
+        for (int k = 0; k < PARTITIONS; k++) begin
+          sum_luma += weighted_luma[k][i][j];
+          sum_chroma += weighted_chroma[k][i][j];
+          denominator += weight[k][i][j];
+        end
+        if (denominator == 0) begin
+          out_luma[i][j] = current_luma[i][j];
+          out_chroma[i][j] = current_chroma[i][j];
+        end else begin
+          out_luma[i][j] = normalize(sum_luma, denominator);
+          out_chroma[i][j] = normalize(sum_chroma, denominator);
+        end
+      end
+  endfunction
+
+  // Pack pixels 2q and 2q + 1 as {Y(2q+1), C(2q+1), Y(2q), C(2q)}
+  function automatic bit [39:0] pack_pair(int luma_even, int chroma_even, int luma_odd, int chroma_odd);
+    return {luma_odd[9:0], chroma_odd[9:0], luma_even[9:0], chroma_even[9:0]};
+  endfunction
+
+  // Compute every block row as the write master stores it
+  function automatic void filter_block(input frame_config_t frame, input int bx, input int by,
+                                       input bit [63:0] vectors, output block_bytes_t bytes);
+    block_plane_t out_luma;
+    block_plane_t out_chroma;
+    bit [39:0] word;
+
+    filter_pixels(frame, bx, by, vectors, out_luma, out_chroma);
+    for (int i = 0; i < block_size; i++)
+      for (int q = 0; q < block_size / 2; q++) begin
+        word = pack_pair(out_luma[i][2 * q], out_chroma[i][2 * q], out_luma[i][2 * q + 1], out_chroma[i][2 * q + 1]);
+        for (int b = 0; b < pair_bytes; b++) bytes[i][5 * q + b] = word[8 * b +: 8];
+      end
+  endfunction
+
+  // Locate byte b of block row i
+  function automatic longint unsigned output_address(input frame_config_t frame, input int bx, input int by,
+                                                     input int i, input int b);
+    return longint'(frame.output_base) + longint'(16 * by + i) * frame.stride + 40 * bx + b;
+  endfunction
+
+  // Return the working set after reset
+  function automatic frame_config_t reset_config();
+    frame_config_t frame;
+
+    frame.width_blocks = 120;
+    frame.height_blocks = 68;
+    frame.width = 1920;
+    frame.height = 1080;
+    frame.stride = 4800;
+    frame.current_base = 0;
+    frame.output_base = 0;
+    for (int k = 0; k < PARTITIONS; k++) frame.reference_base[k] = 0;
+    frame.noise_scale = 256;
+    frame.clip_level = 1023;
+    frame.own_weight = 64;
+    for (int k = 0; k < CURVE_POINTS; k++) frame.curve[k] = 255 - 8 * k > 0 ? 255 - 8 * k : 0;
+    frame.window_width = 3;
+    frame.window_height = 3;
+    return frame;
+  endfunction
+
+endpackage
