@@ -32,13 +32,15 @@ set to_apb_bound 20.0
 source [file join [file dirname [file normalize [info script]]] tnr_top_common.sdc]
 
 # Free test inputs in the flow
-# scan_en and test_mode are timed from clk like the scan ports, so that
-# scan_en gets a buffer tree. Their paths into the apb_clk registers would
-# be timed between unrelated clocks, and both inputs are static in every
-# mode, so the flow leaves those paths out.
+# scan_en is timed from clk like the scan ports, so that it gets a buffer
+# tree. test_mode changes only on entry to test mode and is given the whole
+# period, so that the reset bypass does not load the reset tree with
+# repair. Paths from both into the apb_clk registers would be timed between
+# unrelated clocks, and both inputs are static in every mode, so the flow
+# leaves those paths out.
 if {[info exists ::env(TNR_TEST_INPUTS_FREE)]} {
-  set test_inputs [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -max $scan_budget $test_inputs
-  set_input_delay {*}$core -min 0.0 $test_inputs
-  set_false_path -from $test_inputs -to [get_clocks apb_clk]
+  set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core -max 0.0 [get_ports test_mode]
+  set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
 }

@@ -1,0 +1,60 @@
+# Jaconet-TNR top level
+
+export DESIGN_NAME = tnr_top
+export DESIGN_NICKNAME = tnr_top
+export PLATFORM = ihp-sg13g2
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export NUM_CORES = 8
+
+# Netlist and constraints
+# The flow leaves scan_en and test_mode free, so that hold repair also sees
+# the shift paths; sign-off holds them in each mode.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/tnr_top/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/tnr_top_func.sdc
+export TNR_TEST_INPUTS_FREE = 1
+
+# Macros: the current-block SRAMs and the reference partition's views
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export REF_VIEWS ?= $(PROJECT_DIR)/build/tnr_ref/views
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(REF_VIEWS)/tnr_ref.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(REF_VIEWS)/tnr_ref.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(REF_VIEWS)/tnr_ref_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(REF_VIEWS)/tnr_ref_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(REF_VIEWS)/tnr_ref_typ.lib
+export CORNERS = slow fast
+
+# Floorplan, power grid and ports
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# The floorplan hook already cuts the rows around every macro, so the macro
+# step adds no halo of its own.
+export MACRO_PLACE_HALO = 0 0
+
+# The west channel is 40 um tall and takes 151 pins, so pins there sit on
+# adjacent tracks of two layers.
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# Scan: flip-flops swapped before the grid, chains stitched by location
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+
+# Placement and repair
+# The spine is filled to 56%, so the placer's target sits a little above.
+# Hold into the SRAMs needs the margin at the fast corner.
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,63 @@
+# Top floorplan sizes
+
+# Spine width
+# The spine holds every standard cell of the top beside its two SRAMs, at
+# 56% of what its rows leave free. From the first synthesis of the top:
+#   cells               563,777 um2, of them 7,814 registers
+#   scan swap           + 7,814 x 14.52 um2 = 113,458 um2
+#   top cells A         677,235 um2
+#   SRAMs with halos    2 x (136.97 + 20.16) x (702.83 + 20.16) = 227,207 um2
+#   rows in the spine   S x 2003.40 um (530 rows)
+#   S = (A / 0.56 + 227,207) / 2003.40 = 717.1 um
+set ::spine_width 717.12
+
+# Margins
+# Partitions sit one edge margin from the die edge, the upper and lower pairs
+# one channel apart, and each leaves a gap free of rows beside the spine so
+# that the top's wires can reach its port edge.
+set ::edge_margin 20.16
+set ::channel 40.32
+set ::partition_gap 10.08
+
+# Centre band between the two SRAMs, and the SRAM halo
+set ::band_height 260.4
+set ::sram_halo 10.08
+
+# Site grid: rows are 3.78 um tall, and every horizontal layer's tracks are
+# 0.42 um apart, so y snaps to 0.42 and x to the 0.48 um site.
+proc ::snap {value step} {
+  format %.2f [expr {round($value / $step) * $step}]
+}
+
+# Partition size, from its view
+set block [ord::get_db_block]
+set ::partition_master ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match u_ref* [$inst getName]]} {
+    set ::partition_master $master
+    break
+  }
+}
+if {$::partition_master eq ""} {
+  error "no partition instance u_ref* found in the netlist"
+}
+set dbu [$block getDbUnitsPerMicron]
+set ::partition_width [expr {[$::partition_master getWidth] / double($dbu)}]
+set ::partition_height [expr {[$::partition_master getHeight] / double($dbu)}]
+
+# Die and core
+# The core reaches close to the die edge, so that the spine's rows run the
+# full height; its margins are whole sites and rows.
+set ::core_margin_x 10.08
+set ::core_margin_y 7.56
+set ::die_width [snap [expr {2 * ($::edge_margin + $::partition_width + $::partition_gap) + $::spine_width}] 0.48]
+set ::die_height [snap [expr {2 * ($::edge_margin + $::partition_height) + $::channel}] 0.42]
+set ::core_box [list $::core_margin_x $::core_margin_y \
+  [format %.2f [expr {$::die_width - $::core_margin_x}]] [format %.2f [expr {$::die_height - $::core_margin_y}]]]
+
+# Spine and its centre lines
+set ::spine_left [snap [expr {$::edge_margin + $::partition_width + $::partition_gap}] 0.48]
+set ::spine_right [format %.2f [expr {$::spine_left + $::spine_width}]]
+set ::centre_x [expr {($::spine_left + $::spine_right) / 2}]
+set ::centre_y [expr {$::die_height / 2}]
