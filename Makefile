@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 SHELL := /bin/bash
 .SUFFIXES:
-.PHONY: all synth floorplan place eqcheck early check-floorplan test signoff final views clean FORCE
+.PHONY: all synth floorplan place final abstract eqcheck early check-floorplan test signoff views clean FORCE
 all: place
 
 BUILD = build/$(LEVEL)
@@ -107,6 +107,60 @@ $(BUILD)/place.def: $(BUILD)/floorplan.def
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q "^flow checks passed" $(BUILD)/flow_checks.log
 	@mv $(BUILD)/place.tmp.def $@
 
+# Clock tree, routing and the final database
+final: $(BUILD)/final.def
+
+$(BUILD)/final.def: $(BUILD)/place.def
+	@echo "Clock tree, routing and finish of $(LEVEL), logs in $(ORFS_WORK)/logs"
+	@$(ORFS) do-cts do-route do-finish do-gds > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	@LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(BUILD)/final.tmp.def LAYOUT_NETLIST=$(BUILD)/final.v \
+	  $(EXPORT) > $(BUILD)/final_export.log 2>&1 || { tail -30 $(BUILD)/final_export.log; exit 1; }
+	@cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	@mv $(BUILD)/final.tmp.def $@
+
+# Timing views and abstract of a partition for the top, one corner a session,
+# from its placed database unless ABSTRACT_STAGE=final
+ABSTRACT_STAGE ?= place
+ABSTRACT_DB_place = 3_place
+ABSTRACT_DB_final = 6_final
+VIEWS = $(BUILD)/views
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+VIEW_CORNERS = slow fast typ
+
+abstract: $(VIEWS)/$(LEVEL).lef
+
+$(VIEWS)/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_STAGE).def
+	@echo "Views of $(LEVEL) from its $(ABSTRACT_STAGE) database"
+	@mkdir -p $(VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+	  libs="$(VIEW_LIBS_slow)"; lef=; \
+	  [ $$corner = slow ] && lef=VIEW_LEF=$(VIEWS)/$(LEVEL).tmp.lef; \
+	  [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+	  [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
+	  env TNR_VIEW_WITHOUT_DRIVERS=1 VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_SDC) \
+	    VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_CLOCK_TREE=$(if $(filter final,$(ABSTRACT_STAGE)),1,0) \
+	    LAYOUT_IN=$(ORFS_RESULTS)/$(ABSTRACT_DB_$(ABSTRACT_STAGE)).odb VIEW_LIB=$(VIEWS)/$(LEVEL)_$$corner.lib $$lef \
+	    $(LAYOUT_BATCH) flow/common/abstract.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	@mv $(VIEWS)/$(LEVEL).tmp.lef $@
+
+# Hand-off views of the finished level
+HANDOFF = build/handoff/$(LEVEL)
+
+views: $(BUILD)/final.def
+	@$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=final
+	@mkdir -p $(HANDOFF)
+	@cp $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_*.lib $(SDC_FILES) $(HANDOFF)/
+	@cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef 2>/dev/null || echo "views: no SPEF from the flow yet"
+	@ls $(HANDOFF)
+
+# Every level to GDS, then the sign-off command on each
+signoff:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory final LEVEL=$$level || exit 1; done
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level; done
+
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/$(LEVEL)/eqcheck
 
@@ -147,6 +201,7 @@ test:
 	$(call ci_step,bench_tnr_top,signoff run signoff/tnr_top.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top)
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
 	$(call ci_step,eqcheck_tnr_ref,$(MAKE) --no-print-directory eqcheck LEVEL=tnr_ref)
+	$(call ci_step,views_tnr_ref,$(MAKE) --no-print-directory abstract LEVEL=tnr_ref)
 	$(call ci_step,early_tnr_ref,$(MAKE) --no-print-directory early LEVEL=tnr_ref)
 	$(call ci_step,early_tnr_top,$(MAKE) --no-print-directory early LEVEL=tnr_top)
 	$(call ci_step,floorplan_tnr_ref,$(MAKE) --no-print-directory check-floorplan LEVEL=tnr_ref)

@@ -12,8 +12,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
 # The top places its first repeater beside the partition's pins, so an output
-# drives about 100 um of Metal4 (17 fF) and one buffer input.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# drives about 100 um of Metal4 (17 fF) and one buffer input. The partition's
+# timing views are written without the drivers, which the timing model would
+# otherwise count into every arc.
+if {![info exists ::env(TNR_VIEW_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -64,6 +64,14 @@ export SCAN_BUFFER = sg13g2_buf_2
 # would then reach a port.
 export SCAN_FIRST_STAGE_PATTERN = (^|[./])stages\[0\]
 
+# Clock tree
+# The kit's fanout limit of 8 binds the tree's leaves too. Repair waits for
+# the hook, which reads the constraints again against the built tree.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TNR_FLOW)/cts.tcl
+export TNR_SDC = $(SDC_FILE)
+
 # Timing repair
 # Hold into the SRAMs needs this margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
