@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 SHELL := /bin/bash
 .SUFFIXES:
-.PHONY: all synth floorplan place final abstract eqcheck early check-floorplan test signoff views clean FORCE
+.PHONY: all synth floorplan place final abstract timing eqcheck early check-floorplan test signoff views clean FORCE
 all: place
 
 BUILD = build/$(LEVEL)
@@ -176,6 +176,17 @@ eqcheck: $(BUILD)/place.def
 	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	@if [ $(words $(CLOCKS)) -gt 1 ]; then echo "control_rule: off" >> $(EQUIV_DIR)/job.yaml; fi
 	@cd $(EQUIV_DIR) && $(EQUIV_RUN) > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status
+
+# Placed timing: setup at the slow corner and hold at the fast one, in
+# functional mode
+timing: $(BUILD)/place.def
+	@for corner in slow fast; do \
+	  libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+	  TIMING_CORNER=$$corner TIMING_LIBS="$$libs" LAYOUT_IN=$(ORFS_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_SDC) \
+	    TIMING_RC=$(PLATFORM_DIR)/setRC.tcl $(LAYOUT_BATCH) flow/common/report_timing.tcl > $(BUILD)/timing_$$corner.txt 2>&1 \
+	    || { tail -20 $(BUILD)/timing_$$corner.txt; exit 1; }; \
+	  grep -h "^timing at\|^worst slack\|^wns\|^tns" $(BUILD)/timing_$$corner.txt; \
+	done
 
 # Constraints and taps before routing, judged by the sign-off command
 early: $(EARLY_INPUT)
