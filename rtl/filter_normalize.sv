@@ -30,27 +30,28 @@ module filter_normalize (
   logic [20:0] first_y;
   logic [20:0] first_c;
 
-  // Divide stages
-  logic [10:0] remainder [DIVIDE_STAGES];
-  logic [12:0] quotient [DIVIDE_STAGES];
-  logic [10:0] divisor [DIVIDE_STAGES];
-  logic [3:0]  divide_shift [DIVIDE_STAGES];
-  logic [20:0] divide_y [DIVIDE_STAGES];
-  logic [20:0] divide_c [DIVIDE_STAGES];
+  // Outputs of the divide stages
+  logic [10:0] stage_remainder [DIVIDE_STAGES];
+  logic [12:0] stage_quotient [DIVIDE_STAGES];
+  logic [10:0] stage_divisor [DIVIDE_STAGES];
+  logic [3:0]  stage_shift [DIVIDE_STAGES];
+  logic [20:0] stage_y [DIVIDE_STAGES];
+  logic [20:0] stage_c [DIVIDE_STAGES];
 
   // Multiply stages
-  logic [27:0] low_y;
-  logic [27:0] low_c;
-  logic [26:0] high_y;
-  logic [26:0] high_c;
-  logic [3:0]  low_shift;
-  logic [33:0] product_y;
-  logic [33:0] product_c;
+  logic [12:0] reciprocal;
+  logic [24:0] part0_y;
+  logic [24:0] part1_y;
+  logic [25:0] part2_y;
+  logic [24:0] part0_c;
+  logic [24:0] part1_c;
+  logic [25:0] part2_c;
+  logic [3:0]  part_shift;
+  logic [21:0] product_y;
+  logic [21:0] product_c;
   logic [3:0]  product_shift;
-  logic [34:0] rounded_y;
-  logic [34:0] rounded_c;
-  logic [34:0] shifted_y;
-  logic [34:0] shifted_c;
+  logic [21:0] scaled_y;
+  logic [21:0] scaled_c;
 
   clock_gate u_norm_gate (
     .clk         (clk),
@@ -89,77 +90,118 @@ module filter_normalize (
     first_c <= sum_c;
   end
 
-  // Divide 2^22 by the normalized d
+  // Divide 2^22 by the normalized d, two quotient bits a stage
   for (genvar stage = 0; stage < DIVIDE_STAGES; stage++) begin : g_divide
-    logic [10:0] part_in;
-    logic [12:0] bits_in;
-    logic [10:0] by_in;
-    logic [3:0]  shift_in;
-    logic [20:0] y_in;
-    logic [20:0] c_in;
-    logic [10:0] part_out;
-    logic [12:0] bits_out;
+    localparam int FIRST = stage * STEPS_PER_STAGE;
+    localparam int DONE = (FIRST + STEPS_PER_STAGE < STEPS) ? FIRST + STEPS_PER_STAGE : STEPS;
+    localparam int FRESH = DONE - FIRST;
+
+    logic [10:0]      part_in;
+    logic [10:0]      by_in;
+    logic [3:0]       shift_in;
+    logic [20:0]      y_in;
+    logic [20:0]      c_in;
+    logic [10:0]      part_out;
+    logic [FRESH-1:0] fresh_bits;
+    logic [DONE-1:0]  bits_q;
+    logic [3:0]       shift_q;
+    logic [20:0]      y_q;
+    logic [20:0]      c_q;
+
+    always_comb begin
+      part_out = part_in;
+      for (int step = 0; step < FRESH; step++) begin
+        {fresh_bits[FRESH - 1 - step], part_out} = divide_step(part_out, by_in);
+      end
+    end
 
     if (stage == 0) begin : g_first
       assign part_in = 11'd512;
-      assign bits_in = 13'd0;
       assign by_in = first_divisor;
       assign shift_in = first_shift;
       assign y_in = first_y;
       assign c_in = first_c;
-    end else begin : g_next
-      assign part_in = remainder[stage - 1];
-      assign bits_in = quotient[stage - 1];
-      assign by_in = divisor[stage - 1];
-      assign shift_in = divide_shift[stage - 1];
-      assign y_in = divide_y[stage - 1];
-      assign c_in = divide_c[stage - 1];
-    end
 
-    always_comb begin
-      part_out = part_in;
-      bits_out = bits_in;
-      for (int step = 0; step < STEPS_PER_STAGE; step++) begin
-        if (stage * STEPS_PER_STAGE + step < STEPS) begin
-          {bits_out[STEPS - 1 - stage * STEPS_PER_STAGE - step], part_out} = divide_step(part_out, by_in);
-        end
+      always_ff @(posedge norm_clk) begin
+        bits_q <= fresh_bits;
+      end
+    end else begin : g_next
+      assign part_in = stage_remainder[stage - 1];
+      assign by_in = stage_divisor[stage - 1];
+      assign shift_in = stage_shift[stage - 1];
+      assign y_in = stage_y[stage - 1];
+      assign c_in = stage_c[stage - 1];
+
+      always_ff @(posedge norm_clk) begin
+        bits_q <= {stage_quotient[stage - 1][FIRST-1:0], fresh_bits};
       end
     end
 
     always_ff @(posedge norm_clk) begin
-      remainder[stage] <= part_out;
-      quotient[stage] <= bits_out;
-      divisor[stage] <= by_in;
-      divide_shift[stage] <= shift_in;
-      divide_y[stage] <= y_in;
-      divide_c[stage] <= c_in;
+      shift_q <= shift_in;
+      y_q <= y_in;
+      c_q <= c_in;
+    end
+
+    // Quotient bits so far, right-aligned
+    assign stage_quotient[stage] = 13'(bits_q);
+    assign stage_shift[stage] = shift_q;
+    assign stage_y[stage] = y_q;
+    assign stage_c[stage] = c_q;
+
+    // The last stage needs neither remainder nor divisor
+    if (DONE < STEPS) begin : g_carry
+      logic [10:0] part_q;
+      logic [10:0] by_q;
+
+      always_ff @(posedge norm_clk) begin
+        part_q <= part_out;
+        by_q <= by_in;
+      end
+
+      assign stage_remainder[stage] = part_q;
+      assign stage_divisor[stage] = by_q;
+    end else begin : g_end
+      assign stage_remainder[stage] = 11'd0;
+      assign stage_divisor[stage] = 11'd0;
     end
   end
 
-  // Multiply n by the reciprocal, in two halves of r
+  // Multiply n by the reciprocal in three partial products
+  assign reciprocal = stage_quotient[DIVIDE_STAGES - 1];
+
   always_ff @(posedge norm_clk) begin
-    low_y <= {7'd0, divide_y[DIVIDE_STAGES - 1]} * {21'd0, quotient[DIVIDE_STAGES - 1][6:0]};
-    low_c <= {7'd0, divide_c[DIVIDE_STAGES - 1]} * {21'd0, quotient[DIVIDE_STAGES - 1][6:0]};
-    high_y <= {6'd0, divide_y[DIVIDE_STAGES - 1]} * {21'd0, quotient[DIVIDE_STAGES - 1][12:7]};
-    high_c <= {6'd0, divide_c[DIVIDE_STAGES - 1]} * {21'd0, quotient[DIVIDE_STAGES - 1][12:7]};
-    low_shift <= divide_shift[DIVIDE_STAGES - 1];
+    part0_y <= {4'd0, stage_y[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[3:0]};
+    part1_y <= {4'd0, stage_y[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[7:4]};
+    part2_y <= {5'd0, stage_y[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[12:8]};
+    part0_c <= {4'd0, stage_c[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[3:0]};
+    part1_c <= {4'd0, stage_c[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[7:4]};
+    part2_c <= {5'd0, stage_c[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[12:8]};
+    part_shift <= stage_shift[DIVIDE_STAGES - 1];
   end
 
+  // Keep n x r >> 11: with s at most 10 the rounding never reads the lower bits
   always_ff @(posedge norm_clk) begin
-    product_y <= {6'd0, low_y} + {high_y, 7'd0};
-    product_c <= {6'd0, low_c} + {high_c, 7'd0};
-    product_shift <= low_shift;
+    product_y <= 22'(({9'd0, part0_y} + {5'd0, part1_y, 4'd0} + {part2_y, 8'd0}) >> 11);
+    product_c <= 22'(({9'd0, part0_c} + {5'd0, part1_c, 4'd0} + {part2_c, 8'd0}) >> 11);
+    product_shift <= part_shift;
   end
 
-  // Round at bit 21 - s, drop 22 - s bits and saturate
-  assign rounded_y = {1'b0, product_y} + (35'd1 << (5'd21 - {1'b0, product_shift}));
-  assign rounded_c = {1'b0, product_c} + (35'd1 << (5'd21 - {1'b0, product_shift}));
-  assign shifted_y = rounded_y >> (5'd22 - {1'b0, product_shift});
-  assign shifted_c = rounded_c >> (5'd22 - {1'b0, product_shift});
+  // Round half up and saturate: (n x r + 2^(21-s)) >> (22-s) is (t + 1) >> 1 with t = (n x r) >> (21-s)
+  assign scaled_y = product_y >> (4'd10 - product_shift);
+  assign scaled_c = product_c >> (4'd10 - product_shift);
 
   always_ff @(posedge norm_clk) begin
-    out_y <= (shifted_y[34:10] != 25'd0) ? 10'd1023 : shifted_y[9:0];
-    out_c <= (shifted_c[34:10] != 25'd0) ? 10'd1023 : shifted_c[9:0];
+    if (scaled_y[21:11] != 11'd0 || scaled_y[10:0] == 11'h7ff) begin
+      out_y <= 10'd1023;
+    end else begin
+      out_y <= 10'((scaled_y[10:0] + 11'd1) >> 1);
+    end
+    if (scaled_c[21:11] != 11'd0 || scaled_c[10:0] == 11'h7ff) begin
+      out_c <= 10'd1023;
+    end else begin
+      out_c <= 10'((scaled_c[10:0] + 11'd1) >> 1);
+    end
   end
 
   // Track valid pixels

@@ -143,9 +143,14 @@ module filter_pack (
     end
     if (out_valid && column[0]) begin
       for (int position = 0; position < 32; position++) begin
-        if (5'(position - pair_byte) < 5'd5) begin
-          row_bytes[position] <= pair[8 * 5'(position - pair_byte) +: 8];
-        end
+        case (5'(position - pair_byte))
+          5'd0:    row_bytes[position] <= pair[7:0];
+          5'd1:    row_bytes[position] <= pair[15:8];
+          5'd2:    row_bytes[position] <= pair[23:16];
+          5'd3:    row_bytes[position] <= pair[31:24];
+          5'd4:    row_bytes[position] <= pair[39:32];
+          default: row_bytes[position] <= row_bytes[position];
+        endcase
       end
     end
   end

@@ -33,7 +33,7 @@ module filter_write (
 
   localparam int BEAT_DEPTH = 4;
   localparam int ROW_DEPTH = 4;
-  localparam int MAX_OUTSTANDING = 30;
+  localparam int MAX_OUTSTANDING = 32;
 
   // Beat FIFO
   logic [127:0] beat_store [BEAT_DEPTH];
@@ -152,7 +152,7 @@ module filter_write (
 
   assign aw_free = !wr_awvalid || wr_awready;
   assign aw_handshake = wr_awvalid && wr_awready;
-  assign aw_allowed = !stop && outstanding < 6'(MAX_OUTSTANDING);
+  assign aw_allowed = !stop && outstanding + {5'd0, wr_awvalid} < 6'(MAX_OUTSTANDING);
   assign row_pop = aw_free && aw_allowed && !second_pending && row_count != 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
