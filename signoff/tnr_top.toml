@@ -33,48 +33,48 @@ lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.
 # die edges, 5 um in from the edge.
 [power]
 sources.VDD = [
-  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2773.24, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2773.24, 92.56],
-  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2773.24, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2773.24, 192.56],
-  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2773.24, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2773.24, 292.56],
-  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2773.24, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2773.24, 392.56],
-  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2773.24, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2773.24, 492.56],
-  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2773.24, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2773.24, 592.56],
-  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2773.24, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2773.24, 692.56],
-  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2773.24, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2773.24, 792.56],
-  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2773.24, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2773.24, 892.56],
-  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2773.24, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2773.24, 992.56],
-  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2773.24, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2773.24, 1092.56],
-  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2773.24, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2773.24, 1192.56],
-  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2773.24, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2773.24, 1292.56],
-  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2773.24, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2773.24, 1392.56],
-  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2773.24, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2773.24, 1492.56],
-  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2773.24, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2773.24, 1592.56],
-  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2773.24, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2773.24, 1692.56],
-  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2773.24, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2773.24, 1792.56],
-  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2773.24, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2773.24, 1892.56],
-  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2773.24, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2773.24, 1992.56],
+  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2806.36, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2806.36, 92.56],
+  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2806.36, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2806.36, 192.56],
+  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2806.36, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2806.36, 292.56],
+  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2806.36, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2806.36, 392.56],
+  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2806.36, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2806.36, 492.56],
+  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2806.36, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2806.36, 592.56],
+  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2806.36, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2806.36, 692.56],
+  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2806.36, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2806.36, 792.56],
+  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2806.36, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2806.36, 892.56],
+  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2806.36, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2806.36, 992.56],
+  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2806.36, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2806.36, 1092.56],
+  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2806.36, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2806.36, 1192.56],
+  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2806.36, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2806.36, 1292.56],
+  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2806.36, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2806.36, 1392.56],
+  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2806.36, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2806.36, 1492.56],
+  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2806.36, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2806.36, 1592.56],
+  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2806.36, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2806.36, 1692.56],
+  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2806.36, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2806.36, 1792.56],
+  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2806.36, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2806.36, 1892.56],
+  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2806.36, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2806.36, 1992.56],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2773.24, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2773.24, 67.56],
-  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2773.24, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2773.24, 167.56],
-  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2773.24, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2773.24, 267.56],
-  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2773.24, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2773.24, 367.56],
-  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2773.24, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2773.24, 467.56],
-  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2773.24, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2773.24, 567.56],
-  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2773.24, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2773.24, 667.56],
-  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2773.24, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2773.24, 767.56],
-  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2773.24, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2773.24, 867.56],
-  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2773.24, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2773.24, 967.56],
-  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2773.24, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2773.24, 1067.56],
-  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2773.24, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2773.24, 1167.56],
-  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2773.24, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2773.24, 1267.56],
-  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2773.24, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2773.24, 1367.56],
-  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2773.24, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2773.24, 1467.56],
-  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2773.24, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2773.24, 1567.56],
-  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2773.24, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2773.24, 1667.56],
-  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2773.24, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2773.24, 1767.56],
-  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2773.24, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2773.24, 1867.56],
-  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2773.24, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2773.24, 1967.56],
+  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2806.36, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2806.36, 67.56],
+  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2806.36, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2806.36, 167.56],
+  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2806.36, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2806.36, 267.56],
+  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2806.36, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2806.36, 367.56],
+  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2806.36, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2806.36, 467.56],
+  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2806.36, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2806.36, 567.56],
+  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2806.36, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2806.36, 667.56],
+  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2806.36, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2806.36, 767.56],
+  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2806.36, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2806.36, 867.56],
+  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2806.36, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2806.36, 967.56],
+  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2806.36, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2806.36, 1067.56],
+  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2806.36, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2806.36, 1167.56],
+  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2806.36, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2806.36, 1267.56],
+  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2806.36, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2806.36, 1367.56],
+  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2806.36, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2806.36, 1467.56],
+  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2806.36, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2806.36, 1567.56],
+  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2806.36, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2806.36, 1667.56],
+  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2806.36, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2806.36, 1767.56],
+  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2806.36, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2806.36, 1867.56],
+  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2806.36, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2806.36, 1967.56],
 ]
 
 # Scan ports in functional mode, where they carry nothing: the share of the

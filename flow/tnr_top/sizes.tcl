@@ -2,14 +2,16 @@
 
 # Spine width
 # The spine holds every standard cell of the top beside its two SRAMs, at
-# 56% of what its rows leave free. From the first synthesis of the top:
-#   cells               563,777 um2, of them 7,814 registers
-#   scan swap           + 7,814 x 14.52 um2 = 113,458 um2
-#   top cells A         677,235 um2
-#   SRAMs with halos    2 x (136.97 + 20.16) x (702.83 + 20.16) = 227,207 um2
-#   rows in the spine   S x 2003.40 um (530 rows)
-#   S = (A / 0.56 + 227,207) / 2003.40 = 717.1 um
-set ::spine_width 717.12
+# 56% of what its rows leave free once the design is placed. From the trial
+# synthesis of the top and its first placement:
+#   synthesized cells       557,949 um2, of them 7,838 registers
+#   scan swap               + 7,838 x 14.5 um2 = 113,872 um2
+#   port buffers, scan_en tree and placement repair   + 43,931 um2
+#   placed cells A          715,752 um2
+#   SRAMs with halos        2 x (136.97 + 20.16) x (702.83 + 20.16) = 227,207 um2
+#   rows in the spine       S x 2007.18 um (531 rows)
+#   S = (A / 0.56 + 227,207) / 2007.18 = 749.9 um
+set ::spine_width 750.24
 
 # Margins
 # Partitions sit one edge margin from the die edge, the upper and lower pairs
