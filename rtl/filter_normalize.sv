@@ -26,26 +26,26 @@ module filter_normalize (
   // Shift stage
   logic [3:0]  shift;
   logic [3:0]  first_shift;
-  logic [10:0] first_divisor;
+  logic [9:0]  first_divisor;
   logic [20:0] first_y;
   logic [20:0] first_c;
 
   // Outputs of the divide stages
   logic [10:0] stage_remainder [DIVIDE_STAGES];
   logic [12:0] stage_quotient [DIVIDE_STAGES];
-  logic [10:0] stage_divisor [DIVIDE_STAGES];
+  logic [9:0]  stage_divisor [DIVIDE_STAGES];
   logic [3:0]  stage_shift [DIVIDE_STAGES];
   logic [20:0] stage_y [DIVIDE_STAGES];
   logic [20:0] stage_c [DIVIDE_STAGES];
 
   // Multiply stages
   logic [12:0] reciprocal;
-  logic [24:0] part0_y;
+  logic [20:0] part0_y;
   logic [24:0] part1_y;
-  logic [25:0] part2_y;
-  logic [24:0] part0_c;
+  logic [24:0] part2_y;
+  logic [20:0] part0_c;
   logic [24:0] part1_c;
-  logic [25:0] part2_c;
+  logic [24:0] part2_c;
   logic [3:0]  part_shift;
   logic [21:0] product_y;
   logic [21:0] product_c;
@@ -60,13 +60,14 @@ module filter_normalize (
     .gated_clk   (norm_clk)
   );
 
-  // One restoring step: double the remainder and subtract the divisor where it fits
-  function automatic logic [11:0] divide_step(input logic [10:0] part, input logic [10:0] by);
+  // One restoring step: double the remainder and subtract the divisor where it fits.
+  // The divisor's top bit is always set, so only its lower ten bits are carried.
+  function automatic logic [11:0] divide_step(input logic [10:0] part, input logic [9:0] by);
     logic [11:0] doubled;
     logic [10:0] difference;
     doubled = {part, 1'b0};
-    difference = doubled[10:0] - by;
-    if (doubled >= {1'b0, by}) begin
+    difference = doubled[10:0] - {1'b1, by};
+    if (doubled >= {2'b01, by}) begin
       divide_step = {1'b1, difference};
     end else begin
       divide_step = {1'b0, doubled[10:0]};
@@ -85,7 +86,7 @@ module filter_normalize (
 
   always_ff @(posedge norm_clk) begin
     first_shift <= shift;
-    first_divisor <= sum_weight << shift;
+    first_divisor <= 10'(sum_weight << shift);
     first_y <= sum_y;
     first_c <= sum_c;
   end
@@ -97,7 +98,7 @@ module filter_normalize (
     localparam int FRESH = DONE - FIRST;
 
     logic [10:0]      part_in;
-    logic [10:0]      by_in;
+    logic [9:0]       by_in;
     logic [3:0]       shift_in;
     logic [20:0]      y_in;
     logic [20:0]      c_in;
@@ -152,7 +153,7 @@ module filter_normalize (
     // The last stage needs neither remainder nor divisor
     if (DONE < STEPS) begin : g_carry
       logic [10:0] part_q;
-      logic [10:0] by_q;
+      logic [9:0]  by_q;
 
       always_ff @(posedge norm_clk) begin
         part_q <= part_out;
@@ -163,27 +164,28 @@ module filter_normalize (
       assign stage_divisor[stage] = by_q;
     end else begin : g_end
       assign stage_remainder[stage] = 11'd0;
-      assign stage_divisor[stage] = 11'd0;
+      assign stage_divisor[stage] = 10'd0;
     end
   end
 
-  // Multiply n by the reciprocal in three partial products
+  // Multiply n by the reciprocal in three partial products. The lowest four bits of the
+  // first never reach bit 11 of the sum, and n x r stays below 2^33, so neither is kept.
   assign reciprocal = stage_quotient[DIVIDE_STAGES - 1];
 
   always_ff @(posedge norm_clk) begin
-    part0_y <= {4'd0, stage_y[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[3:0]};
+    part0_y <= 21'(({4'd0, stage_y[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[3:0]}) >> 4);
     part1_y <= {4'd0, stage_y[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[7:4]};
-    part2_y <= {5'd0, stage_y[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[12:8]};
-    part0_c <= {4'd0, stage_c[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[3:0]};
+    part2_y <= 25'({5'd0, stage_y[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[12:8]});
+    part0_c <= 21'(({4'd0, stage_c[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[3:0]}) >> 4);
     part1_c <= {4'd0, stage_c[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[7:4]};
-    part2_c <= {5'd0, stage_c[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[12:8]};
+    part2_c <= 25'({5'd0, stage_c[DIVIDE_STAGES - 1]} * {21'd0, reciprocal[12:8]});
     part_shift <= stage_shift[DIVIDE_STAGES - 1];
   end
 
   // Keep n x r >> 11: with s at most 10 the rounding never reads the lower bits
   always_ff @(posedge norm_clk) begin
-    product_y <= 22'(({9'd0, part0_y} + {5'd0, part1_y, 4'd0} + {part2_y, 8'd0}) >> 11);
-    product_c <= 22'(({9'd0, part0_c} + {5'd0, part1_c, 4'd0} + {part2_c, 8'd0}) >> 11);
+    product_y <= 22'(({9'd0, part0_y} + {5'd0, part1_y} + {1'b0, part2_y, 4'd0}) >> 7);
+    product_c <= 22'(({9'd0, part0_c} + {5'd0, part1_c} + {1'b0, part2_c, 4'd0}) >> 7);
     product_shift <= part_shift;
   end
 

@@ -24,19 +24,19 @@ module filter_pack (
   output logic         beat_last
 );
 
-  // Block base address, built by shift and add after each start
+  // Block base in units of 8 bytes, built by shift and add after each start
   logic [3:0]  base_step;
-  logic [31:0] base_address;
   logic [7:0]  base_rows;
-  logic [31:0] base_stride;
-  logic [31:0] base_addend;
+  logic [18:0] base_product;
+  logic [28:0] base_address;
+  logic [28:0] base_addend;
 
   // Row state
   logic [7:0]  pixel;
   logic [3:0]  column;
   logic        block_final;
-  logic [31:0] next_row;
-  logic [31:0] row_start;
+  logic [28:0] next_row;
+  logic [28:0] row_start;
   logic        row_offset;
   logic [1:0]  row_split;            // beats in the first burst of a row split at 4 KB, else 0
 
@@ -51,36 +51,33 @@ module filter_pack (
   logic [1:0]  pair_beat;
   logic [7:0]  row_bytes [32];
 
-  // Add 32x, then 8x, then each bit of y times 16 strides
+  // Multiply y by stride / 32 from the top bit of y, then add 16 y strides, 32 x and 8 x
   always_comb begin
-    if (base_step == 4'd1) begin
-      base_addend = {19'd0, context_x, 5'd0};
-    end else if (base_step == 4'd2) begin
-      base_addend = {21'd0, context_x, 3'd0};
-    end else if (base_rows[0]) begin
-      base_addend = base_stride;
-    end else begin
-      base_addend = 32'd0;
-    end
+    case (base_step)
+      4'd9:    base_addend = {4'd0, base_product, 6'd0};
+      4'd10:   base_addend = {19'd0, context_x, 2'd0};
+      default: base_addend = {21'd0, context_x};
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_step <= 4'd0;
-      base_address <= 32'd0;
       base_rows <= 8'd0;
-      base_stride <= 32'd0;
+      base_product <= 19'd0;
+      base_address <= 29'd0;
     end else if (context_load) begin
       base_step <= 4'd1;
-      base_address <= output_base;
       base_rows <= context_y;
-      base_stride <= {12'd0, stride, 4'd0};
+      base_product <= 19'd0;
+      base_address <= output_base[31:3];
     end else if (base_step != 4'd0) begin
-      base_step <= (base_step == 4'd10) ? 4'd0 : base_step + 4'd1;
-      base_address <= base_address + base_addend;
-      if (base_step >= 4'd3) begin
-        base_rows <= {1'b0, base_rows[7:1]};
-        base_stride <= {base_stride[30:0], 1'b0};
+      base_step <= (base_step == 4'd11) ? 4'd0 : base_step + 4'd1;
+      if (base_step <= 4'd8) begin
+        base_product <= {base_product[17:0], 1'b0} + (base_rows[7] ? {8'd0, stride[15:5]} : 19'd0);
+        base_rows <= {base_rows[6:0], 1'b0};
+      end else begin
+        base_address <= base_address + base_addend;
       end
     end
   end
@@ -92,7 +89,7 @@ module filter_pack (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel <= 8'd0;
-      next_row <= 32'd0;
+      next_row <= 29'd0;
       block_final <= 1'b0;
       row_offset <= 1'b0;
       row_split <= 2'd0;
@@ -102,9 +99,9 @@ module filter_pack (
         block_final <= context_last;
       end
       if (column == 4'd0) begin
-        next_row <= row_start + {16'd0, stride};
-        row_offset <= row_start[3];
-        row_split <= (row_start[11:4] == 8'd254) ? 2'd2 : (row_start[11:4] == 8'd255) ? 2'd1 : 2'd0;
+        next_row <= row_start + {16'd0, stride[15:5], 2'd0};
+        row_offset <= row_start[0];
+        row_split <= (row_start[8:1] == 8'd254) ? 2'd2 : (row_start[8:1] == 8'd255) ? 2'd1 : 2'd0;
       end
     end
   end
@@ -118,7 +115,7 @@ module filter_pack (
     end else begin
       row_push <= pix_run && out_valid && column == 4'd0;
       if (pix_run && out_valid && column == 4'd0) begin
-        row_address <= row_start[31:4];
+        row_address <= row_start[28:1];
         row_final <= block_final && pixel[7:4] == 4'd15;
       end
     end
@@ -195,6 +192,9 @@ module filter_pack (
   // The base address must be ready before the block reaches the packer
   assert property (@(posedge clk) disable iff (!rst_n)
     pix_run && out_valid && pixel == 8'd0 |-> base_step == 4'd0);
+
+  // Stride and base are multiples of 32
+  assert property (@(posedge clk) disable iff (!rst_n) stride[4:0] == 5'd0 && output_base[4:0] == 5'd0);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -58,11 +58,13 @@ module filter_write (
   logic         aw_handshake;
   logic         aw_allowed;
   logic         aw_final;
+  logic [27:0]  aw_address;
+  logic [1:0]   aw_length;
   logic         second_pending;
-  logic [31:0]  second_address;
-  logic [7:0]   second_length;
+  logic [19:0]  second_page;
+  logic         second_length;
   logic         second_final;
-  logic [7:0]   first_length;
+  logic [1:0]   first_length;
 
   // Data and response channels
   logic         w_free;
@@ -144,9 +146,9 @@ module filter_write (
   // Split a row that crosses 4 KB after its beat 254 or 255 of the page
   always_comb begin
     case (head_address[7:0])
-      8'd254:  first_length = 8'd1;
-      8'd255:  first_length = 8'd0;
-      default: first_length = 8'd2;
+      8'd254:  first_length = 2'd1;
+      8'd255:  first_length = 2'd0;
+      default: first_length = 2'd2;
     endcase
   end
 
@@ -158,34 +160,38 @@ module filter_write (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_awvalid <= 1'b0;
-      wr_awaddr <= 32'd0;
-      wr_awlen <= 8'd0;
+      aw_address <= 28'd0;
+      aw_length <= 2'd0;
       aw_final <= 1'b0;
       second_pending <= 1'b0;
-      second_address <= 32'd0;
-      second_length <= 8'd0;
+      second_page <= 20'd0;
+      second_length <= 1'b0;
       second_final <= 1'b0;
     end else if (aw_free) begin
       if (aw_allowed && second_pending) begin
         wr_awvalid <= 1'b1;
-        wr_awaddr <= second_address;
-        wr_awlen <= second_length;
+        aw_address <= {second_page, 8'd0};
+        aw_length <= {1'b0, second_length};
         aw_final <= second_final;
         second_pending <= 1'b0;
       end else if (row_pop) begin
         wr_awvalid <= 1'b1;
-        wr_awaddr <= {head_address, 4'd0};
-        wr_awlen <= first_length;
-        aw_final <= head_final && first_length == 8'd2;
-        second_pending <= first_length != 8'd2;
-        second_address <= {head_address[27:8] + 20'd1, 12'd0};
-        second_length <= 8'd1 - first_length;
+        aw_address <= head_address;
+        aw_length <= first_length;
+        aw_final <= head_final && first_length == 2'd2;
+        second_pending <= first_length != 2'd2;
+        second_page <= head_address[27:8] + 20'd1;
+        second_length <= first_length == 2'd0;
         second_final <= head_final;
       end else begin
         wr_awvalid <= 1'b0;
       end
     end
   end
+
+  // Bursts are 16-byte aligned and one to three beats long
+  assign wr_awaddr = {aw_address, 4'd0};
+  assign wr_awlen = {6'd0, aw_length};
 
   // Send data only for bursts whose address has been accepted
   assign w_free = !wr_wvalid || wr_wready;

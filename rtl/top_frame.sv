@@ -42,6 +42,10 @@ module top_frame (
   import tnr_pkg::*;
 
   logic         start_now;
+  logic [10:0]  stride_copy;
+  logic [26:0]  current_copy;
+  logic [26:0]  output_copy;
+  logic [26:0]  reference_copy [4];
   logic         copy_clk;
   logic         curve_clk;
   logic         sending;
@@ -88,13 +92,24 @@ module top_frame (
     frame_height_blocks <= height_blocks;
     frame_picture_width <= picture_width;
     frame_picture_height <= picture_height;
-    frame_stride <= stride;
-    frame_current_base <= current_base;
-    frame_output_base <= output_base;
-    frame_reference_base <= reference_base;
+    stride_copy <= stride[15:5];
+    current_copy <= current_base[31:5];
+    output_copy <= output_base[31:5];
+    for (int frame = 0; frame < 4; frame++) begin
+      reference_copy[frame] <= reference_base[32 * frame + 5 +: 27];
+    end
     frame_own_weight <= own_weight;
     noise_copy <= noise_scale;
     clip_copy <= clip_level;
+  end
+
+  // Stride and bases are multiples of 32
+  assign frame_stride = {stride_copy, 5'd0};
+  assign frame_current_base = {current_copy, 5'd0};
+  assign frame_output_base = {output_copy, 5'd0};
+
+  for (genvar frame = 0; frame < 4; frame++) begin : g_reference
+    assign frame_reference_base[32 * frame +: 32] = {reference_copy[frame], 5'd0};
   end
 
   // Shift the curve out one point a cycle
@@ -140,5 +155,14 @@ module top_frame (
       end
     end
   end
+
+  /* verilator lint_off SYNCASYNCNET */
+  // The register file reads the low five bits of stride and bases as 0
+  assert property (@(posedge clk) disable iff (!rst_n)
+    stride[4:0] == 5'd0 && current_base[4:0] == 5'd0 && output_base[4:0] == 5'd0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    reference_base[4:0] == 5'd0 && reference_base[36:32] == 5'd0
+    && reference_base[68:64] == 5'd0 && reference_base[100:96] == 5'd0);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
