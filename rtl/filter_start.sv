@@ -150,7 +150,7 @@ module filter_start (
     end
   end
 
-  // The SRAM port holds its output while idle, so it acts as a stage on pix_run
+  // Read only in cycles that advance the pipeline
   assign current_read_enable = read_active & pix_run;
 
   // Release the half at its last read
