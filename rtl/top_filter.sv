@@ -220,25 +220,26 @@ module top_filter (
     end
   end
 
-  // Check that every pixel reaches the sum within 32 pipeline cycles of its buffer read
+  // Check that every pixel reaches the sum within 32 pipeline cycles of its buffer read.
+  // Times are kept modulo 64, which is exact because the oldest pixel is checked every cycle.
   localparam int SUM_LIMIT = 32;
 
-  logic [15:0] counted_cycle;
-  logic [15:0] read_time [64];
-  logic [5:0]  read_pointer;
-  logic [5:0]  sum_pointer;
-  logic        sum_event;
+  logic [5:0] counted_cycle;
+  logic [5:0] read_time [64];
+  logic [5:0] read_pointer;
+  logic [5:0] sum_pointer;
+  logic       sum_event;
 
   assign sum_event = pix_run && own_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counted_cycle <= 16'd0;
+      counted_cycle <= 6'd0;
       read_pointer <= 6'd0;
       sum_pointer <= 6'd0;
     end else begin
       if (pix_run) begin
-        counted_cycle <= counted_cycle + 16'd1;
+        counted_cycle <= counted_cycle + 6'd1;
       end
       if (current_read_enable) begin
         read_pointer <= read_pointer + 6'd1;
@@ -257,13 +258,13 @@ module top_filter (
 
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)
-    sum_event |-> read_pointer != sum_pointer && counted_cycle - read_time[sum_pointer] <= 16'(SUM_LIMIT));
+    sum_event |-> read_pointer != sum_pointer && counted_cycle - read_time[sum_pointer] <= 6'(SUM_LIMIT));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     current_read_enable |-> read_pointer + 6'd1 != sum_pointer);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    pix_run && read_pointer != sum_pointer |-> counted_cycle - read_time[sum_pointer] <= 16'(SUM_LIMIT));
+    pix_run && read_pointer != sum_pointer |-> counted_cycle - read_time[sum_pointer] <= 6'(SUM_LIMIT));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
