@@ -599,8 +599,8 @@ the top keeps a credit count of two for each partition, takes one at each
 first beat and gets one back with each ``fill_credit`` pulse, and never
 sends a first beat without a credit.
 
-``stat_slot_full`` bit S clears in the cycle after ``pix_start`` names slot
-S and sets once row 16 of slot S is written. The top starts a block only when
+``stat_slot_full`` bit S clears within two cycles after ``pix_start`` names
+slot S and sets once row 16 of slot S is written. The top starts a block only when
 the bit of its slot is set in all four partitions, and sends row 0 of a slot
 only after the block that last used the slot has had its last pixel read.
 

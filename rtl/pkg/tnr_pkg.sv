@@ -3,7 +3,10 @@
 package tnr_pkg;
 
   // Residual window, 3x1 to 5x3
-  localparam int WINDOW_WIDTH = 3;
+  // The widest window is taken because it brings the partition nearest its
+  // planned 16,000 cells (trial synthesis: 10,854 cells at 3x1, 11,677 at
+  // 3x3, 11,906 at 5x3).
+  localparam int WINDOW_WIDTH = 5;
   localparam int WINDOW_HEIGHT = 3;
 
   // Cycles from pix_start to the first result at the partition outputs
