@@ -12,7 +12,7 @@ def read_config(path):
     for line in open(path):
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).replace("$$", "$")
     return settings
 
 
@@ -284,7 +284,17 @@ def main():
         return found, ports, seen
 
     chains = int(settings["SCAN_CHAINS"])
-    first_stage = re.compile(settings["SCAN_FIRST_STAGE_PATTERN"])
+    sync_stages = re.compile(settings["SCAN_SYNC_STAGES"])
+    last_stage = defaultdict(int)
+    for name in scan_flops:
+        match = sync_stages.match(name.replace("\\", ""))
+        if match:
+            last_stage[match.group(1) or ""] = max(last_stage[match.group(1) or ""], int(match.group(2)))
+
+    def inner_stage(name):
+        match = sync_stages.match(name.replace("\\", ""))
+        return bool(match) and int(match.group(2)) < last_stage[match.group(1) or ""]
+
     lengths, faults, chained = [], [], set()
     for chain in range(chains):
         net = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
@@ -302,14 +312,18 @@ def main():
                 break
         if net is None:
             faults.append(f"chain {chain} has no net from scan_in or from a flip-flop's Q")
-        if members and first_stage.search(members[-1].replace("\\", "")):
+        if members and inner_stage(members[-1]):
             faults.append(f"chain {chain} ends on the synchronizer stage {members[-1]}")
+        for stage, following in zip(members, members[1:]):
+            if inner_stage(stage) and pin_nets[following].get("D") != pin_nets[stage].get("Q"):
+                faults.append(f"chain {chain} leads {stage} on to {following}, not to the synchronizer's next stage")
         lengths.append(len(members))
     left = len(scan_flops - chained)
     if left:
         faults.append(f"{left} scan flip-flops are in no chain")
     report.check("chains", not faults, "; ".join(faults) if faults else
-                 f"{chains} chains from scan_in to scan_out with {lengths} flip-flops, none ends on a synchronizer's first stage")
+                 f"{chains} chains from scan_in to scan_out with {lengths} flip-flops, each synchronizer's stages"
+                 " in a row")
 
     # Scan enable: a buffer tree to every scan flip-flop
     fanout_limit = 8

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
-set first_stage $::env(SCAN_FIRST_STAGE_PATTERN)
+set sync_stages $::env(SCAN_SYNC_STAGES)
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 
 proc scan_is_buffer {inst} {
@@ -38,26 +38,47 @@ foreach inst [$block getInsts] {
   set row [expr {int($y / $band)}]
   lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
-set count [llength $flops]
+set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+set count [llength $order]
 if {$count < $chains} {
   utl::error FLW 820 "Only $count scan flip-flops for $chains chains."
 }
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
-  set members [lmap entry [lrange $flops $first $last] {lindex $entry 2}]
+# Keep the stages of each synchronizer together and in order, so that in
+# shift too every stage but the last feeds the next stage alone
+set synchronizers {}
+foreach inst $order {
+  if {[regexp $sync_stages [string map {\\ {}} [$inst getName]] -> prefix stage]} {
+    dict lappend synchronizers $prefix [list $stage $inst]
+  }
+}
+set grouped {}
+dict for {prefix stages} $synchronizers {
+  if {[llength $stages] < 2} continue
+  set stages [lmap entry [lsort -integer -index 0 $stages] {lindex $entry 1}]
+  set at [tcl::mathfunc::min {*}[lmap inst $stages {lsearch -exact $order $inst}]]
+  set order [lmap inst $order {expr {$inst in $stages ? [continue] : $inst}}]
+  set order [linsert $order $at {*}$stages]
+  foreach inst [lrange $stages 0 end-1] {
+    lappend grouped $inst
+  }
+}
 
-  # Keep a synchronizer's first stage off the end of the chain
-  set end [expr {[llength $members] - 1}]
-  while {$end >= 0 && [regexp $first_stage [[lindex $members $end] getName]]} {
-    incr end -1
+utl::info FLW 823 "Kept the stages of [dict size $synchronizers] synchronizers together."
+
+# Cut the order into chains of equal length, never inside a synchronizer
+set bounds {0}
+for {set chain 1} {$chain < $chains} {incr chain} {
+  set bound [expr {$chain * $count / $chains}]
+  while {[lindex $order [expr {$bound - 1}]] in $grouped} {
+    incr bound
   }
-  if {$end < 0} {
-    utl::error FLW 822 "Scan chain $chain holds only first stages of synchronizers."
-  }
-  set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+  lappend bounds $bound
+}
+lappend bounds $count
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $order [lindex $bounds $chain] [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]]
 
   # Start at scan_in, behind its port buffer if it has one
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

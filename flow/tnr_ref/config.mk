@@ -60,9 +60,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TNR_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_BUFFER = sg13g2_buf_2
-# A chain must not end on the first stage of a synchronizer, whose output
-# would then reach a port.
-export SCAN_FIRST_STAGE_PATTERN = (^|[./])stages\[0\]
+# Registers of the synchronizer wrappers, named stages[N] with N from 0.
+# The chains keep the stages of each one together, so that no stage but the
+# last feeds anything but the next.
+export SCAN_SYNC_STAGES = ^(.*\.)?stages\[([0-9]+)\](\$$.*)?$$
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too. Repair waits for

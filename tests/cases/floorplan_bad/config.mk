@@ -6,4 +6,4 @@ export SUPPLY_PIN_LAYER = TopMetal1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SCAN_CHAINS = 4
-export SCAN_FIRST_STAGE_PATTERN = (^|[./])stages\[0\]
+export SCAN_SYNC_STAGES = ^(.*\.)?stages\[([0-9]+)\](\$$.*)?$$

@@ -9,7 +9,7 @@ ROW ROW_1 CoreSite 718080 404460 N DO 578 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 718080 408240 FS DO 578 BY 1 STEP 480 0 ;
 ROW ROW_3 CoreSite 718080 412020 N DO 578 BY 1 STEP 480 0 ;
 ROW ROW_HALO CoreSite 4800 766080 N DO 100 BY 1 STEP 480 0 ;
-COMPONENTS 16 ;
+COMPONENTS 17 ;
     - g_bank\[0\].u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 4800 830710 ) N ;
     - g_bank\[1\].u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 4800 623740 ) N ;
     - g_bank\[2\].u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 4800 210750 ) N ;
@@ -26,6 +26,7 @@ COMPONENTS 16 ;
     - data_q\[8\] sg13g2_sdfrbpq_1 + PLACED ( 796800 400680 ) FS ;
     - data_q\[9\] sg13g2_sdfrbpq_1 + PLACED ( 806400 400680 ) FS ;
     - u_reset_sync.stages\[0\] sg13g2_sdfrbpq_1 + PLACED ( 820000 404460 ) N ;
+    - u_reset_sync.stages\[1\] sg13g2_sdfrbpq_1 + PLACED ( 830000 404460 ) N ;
 END COMPONENTS
 PINS 11 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -78,6 +79,6 @@ NETS 5 ;
     - scan_in[0] ( PIN scan_in[0] ) ( data_q\[0\] SCD ) + USE SIGNAL ;
     - q0 ( data_q\[0\] Q ) ( data_q\[1\] SCD ) + USE SIGNAL ;
     - q1 ( data_q\[1\] Q ) ( u_reset_sync.stages\[0\] SCD ) + USE SIGNAL ;
-    - scan_out[0] ( u_reset_sync.stages\[0\] Q ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - scan_out[0] ( u_reset_sync.stages\[0\] Q ) ( u_reset_sync.stages\[1\] D ) ( PIN scan_out[0] ) + USE SIGNAL ;
 END NETS
 END DESIGN
