@@ -26,20 +26,20 @@ export TNR_TEST_INPUTS_FREE = 1
 
 # Floorplan
 #
-# The outline follows the first synthesis of the partition, with the 3x3
-# window: 11,903 cells of 228,700 um2, of which 2,906 registers take
-# 142,400 um2. Scan twins add 30% to the registers, and the tie cells and
-# repair buffers of placement another 21,500 um2, so the placed cells take
-# 292,400 um2 and need 522,000 um2 of rows at 56%. The SRAMs with their
+# The outline follows the first synthesis of the partition, with the 5x3
+# window: 12,147 cells of 232,700 um2, of which 2,951 registers take
+# 144,600 um2. Scan twins add 30% to the registers, and the tie cells and
+# repair buffers of placement another 21,600 um2, so the placed cells take
+# 297,100 um2 and need 530,600 um2 of rows at 56%. The SRAMs with their
 # 10 um halos keep 436,800 um2 of the core free of rows: each pair is
 # 712.83 um wide (SRAM and east halo) and 353.94 um high (two SRAMs, the
 # 70 um channel and the halo on its inner side), less the 50 um of rows in
-# the channel. The core thus needs about 958,800 um2. Its height of 963.9 um
+# the channel. The core thus needs about 967,400 um2. Its height of 963.9 um
 # holds both pairs (2 x 343.94 um) and a logic band of 276 um between them,
-# so its width is 990.72 um, and a margin of one row and ten sites gives the
-# die.
-export DIE_AREA = 0 0 1000.32 971.46
-export CORE_AREA = 4.8 3.78 995.52 967.68
+# so its width is 1,003.68 um on the site grid, and a margin of one row and
+# ten sites gives the die.
+export DIE_AREA = 0 0 1013.28 971.46
+export CORE_AREA = 4.8 3.78 1008.48 967.68
 export TNR_UTILIZATION = 56
 export SRAM_CHANNEL = 70
 export MAKE_TRACKS = $(TNR_FLOW)/tracks.tcl
