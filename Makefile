@@ -61,7 +61,7 @@ FLOW_FILES = $(wildcard flow/$(LEVEL)/*) $(wildcard flow/common/*) $(SDC_FILES) 
 # Synthesis
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.key: FORCE
+$(BUILD)/synth.key: FORCE $(EXTRA_SLOW_LIBS) $(EXTRA_LEFS)
 	$(call stamp,$(TOP) $(SYNTH_DONT_USE) $(BLACKBOXES) $(FLOW_ENV),$(RTL_FILES) $(SDC_FILES) \
 	  $(SLOW_LIBS) $(LEFS) tools/synth.tcl tools/tools.mk)
 
@@ -82,7 +82,7 @@ EXPORT = $(LAYOUT_BATCH) flow/common/export.tcl
 floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/place.def
 
-$(BUILD)/layout.key: FORCE
+$(BUILD)/layout.key: FORCE $(BUILD)/synth.v
 	$(call stamp,$(THREADS),$(BUILD)/synth.v $(FLOW_FILES))
 
 $(BUILD)/floorplan.def: $(BUILD)/layout.key $(BUILD)/synth.v
@@ -145,6 +145,12 @@ $(VIEWS)/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_STAGE).def
 	    $(LAYOUT_BATCH) flow/common/abstract.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 	@mv $(VIEWS)/$(LEVEL).tmp.lef $@
+
+# A level that holds the partition builds its views first
+ifneq ($(LEVEL),tnr_ref)
+build/tnr_ref/views/%:
+	@$(MAKE) --no-print-directory abstract LEVEL=tnr_ref
+endif
 
 # Hand-off views of the finished level
 HANDOFF = build/handoff/$(LEVEL)
