@@ -27,9 +27,9 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.le
   $(SRAM_DIR)/lef/$(SRAM).lef $(EXTRA_LEFS)
 
 # Design description of the level
-design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join($(2)))' designs/$(LEVEL).json)
-RTL_FILES ?= $(wildcard $(call design_field,,json.load(open(sys.argv[1]))["files"]))
-CLOCKS = $(call design_field,,c["port"] for c in json.load(open(sys.argv[1]))["clocks"])
+design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join($(1)))' designs/$(LEVEL).json)
+RTL_FILES ?= $(wildcard $(call design_field,json.load(open(sys.argv[1]))["files"]))
+CLOCKS = $(call design_field,c["port"] for c in json.load(open(sys.argv[1]))["clocks"])
 
 # Settings of each level
 FLOW_SDC = constraints/$(LEVEL)_func.sdc
