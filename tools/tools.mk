@@ -13,18 +13,22 @@ SYNTH_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--li
   $(foreach module,$(BLACKBOXES),--blackbox $(module)) \
   $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --threads $(THREADS)
 
+# Lines of the synthesis report that the build prints
+SYNTH_SUMMARY = grep -h "^cells\|^registers\|^area\|^worst slack"
+
 # Layout: the ORFS flow and our scripts run on the router
 LAYOUT_TOOL = laypnr
 LAYOUT_BATCH = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth.v)
+TIMING_SUMMARY = grep -h "^timing at\|^worst slack\|^wns\|^tns"
 
 # Simulation
 SIM_TOOL = poppy
 
 # Equivalence: a job file from tools/eqcheck.yaml, run in its own real folder
 EQUIV_TOOL = eqcheck
-EQUIV_RUN = $(EQUIV_TOOL) --config job.yaml
+EQUIV_RUN = $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status
 EQUIV_JOB = tools/eqcheck.yaml
 
 # Versions, for the run records
