@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 SHELL := /bin/bash
 .SUFFIXES:
-.PHONY: all synth floorplan place final abstract timing eqcheck early check-floorplan test signoff views clean FORCE
+.PHONY: all synth floorplan place final abstract timing equivalence early check-floorplan test signoff views clean FORCE
 all: place
 
 BUILD = build/$(LEVEL)
@@ -69,7 +69,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.key
 	@echo "Synthesis of $(LEVEL): $(words $(RTL_FILES)) files, log in $(BUILD)/synth.log"
 	@test -n "$(RTL_FILES)" || { echo "No RTL files for $(LEVEL)"; exit 1; }
 	@$(FLOW_ENV) $(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
-	@grep -h "^cells\|^registers\|^area\|^worst slack" $(BUILD)/synth_results.txt
+	@$(SYNTH_SUMMARY) $(BUILD)/synth_results.txt
 
 # Layout through the ORFS flow, on our netlist and hooks
 ORFS_WORK = $(BUILD)/orfs
@@ -168,9 +168,9 @@ signoff:
 	@for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level; done
 
 # Equivalence of the placed netlist with the RTL, in functional mode
-EQUIV_DIR = $(realpath build)/$(LEVEL)/eqcheck
+EQUIV_DIR = $(realpath build)/$(LEVEL)/equivalence
 
-eqcheck: $(BUILD)/place.def
+equivalence: $(BUILD)/place.def
 	@echo "Equivalence of the placed $(LEVEL) with its RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(SYNTH_REFERENCE) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
@@ -181,7 +181,7 @@ eqcheck: $(BUILD)/place.def
 	  -e "s|@CLOCKS@|$(foreach clock,$(CLOCKS),'$(clock)',)|;s|,\]|]|" -e 's|@THREADS@|$(THREADS)|' \
 	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	@if [ $(words $(CLOCKS)) -gt 1 ]; then echo "control_rule: off" >> $(EQUIV_DIR)/job.yaml; fi
-	@cd $(EQUIV_DIR) && $(EQUIV_RUN) > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status
+	@cd $(EQUIV_DIR) && $(EQUIV_RUN)
 
 # Placed timing: setup at the slow corner and hold at the fast one, in
 # functional mode
@@ -191,7 +191,7 @@ timing: $(BUILD)/place.def
 	  TIMING_CORNER=$$corner TIMING_LIBS="$$libs" LAYOUT_IN=$(ORFS_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_SDC) \
 	    TIMING_RC=$(PLATFORM_DIR)/setRC.tcl $(LAYOUT_BATCH) flow/common/report_timing.tcl > $(BUILD)/timing_$$corner.txt 2>&1 \
 	    || { tail -20 $(BUILD)/timing_$$corner.txt; exit 1; }; \
-	  grep -h "^timing at\|^worst slack\|^wns\|^tns" $(BUILD)/timing_$$corner.txt; \
+	  $(TIMING_SUMMARY) $(BUILD)/timing_$$corner.txt; \
 	done
 
 # Constraints and taps before routing, judged by the sign-off command
@@ -217,7 +217,7 @@ test:
 	$(call ci_step,bench_tnr_ref,signoff run signoff/tnr_ref.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_ref)
 	$(call ci_step,bench_tnr_top,signoff run signoff/tnr_top.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top)
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
-	$(call ci_step,eqcheck_tnr_ref,$(MAKE) --no-print-directory eqcheck LEVEL=tnr_ref)
+	$(call ci_step,equivalence_tnr_ref,$(MAKE) --no-print-directory equivalence LEVEL=tnr_ref)
 	$(call ci_step,views_tnr_ref,$(MAKE) --no-print-directory abstract LEVEL=tnr_ref)
 	$(call ci_step,early_tnr_ref,$(MAKE) --no-print-directory early LEVEL=tnr_ref)
 	$(call ci_step,early_tnr_top,$(MAKE) --no-print-directory early LEVEL=tnr_top)
