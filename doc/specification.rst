@@ -706,12 +706,13 @@ is inside the 0.6 ns skew and lowers the hold buffers needed at the SRAM
 inputs. Hold at the partition boundaries and at the SRAM read registers must
 close in flat timing.
 
-Port budgets are counted from the edge at the ``clk`` pin, and the insertion
-delay L of a port register lies inside them. An AXI output register leaves
-7.299 - 3.6 - 0.22 = 3.48 ns for L, its clock-to-output and the wire to the
-pin. An input register with the minimum input delay of 0 ns needs a data path
-delay of at least L + 0.05 ns for hold. For the port registers the budgets
-therefore bound L more tightly than the 5.1 ns limit.
+Port budgets are counted from the mean clock arrival at the port registers,
+not from the edge at the ``clk`` pin, so the insertion delay does not eat
+into them. An AXI output register has 7.299 - 3.6 - 0.22 = 3.48 ns for its
+clock-to-output, its own lateness against that mean and the wire to the pin.
+What binds is therefore the spread of the port registers' arrivals, which
+must stay within 3% of the period or 500 ps of their mean, so the port
+registers of each interface sit on one branch of the tree near their pins.
 
 The 3% IR-drop limit is split into 1.5% in the partitions and 1.5% at the
 top, since the drops of the two levels add.
