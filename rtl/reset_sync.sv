@@ -18,7 +18,14 @@ module reset_sync (
     end
   end
 
-  // Bypass in test mode so that shift sees the pin
-  assign rst_n_sync = test_mode ? rst_n : stages[1];
+  // Bypass in test mode so that shift sees the pin.
+  // A kit mux is placed so that the choice cannot be rebuilt from gates that
+  // could pulse the asynchronous clears.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule
