@@ -74,6 +74,11 @@ set_output_delay {*}$apb -min 0.0 [get_ports scan_out[20]]
 # period.
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # Bound on the spread of both resets, with the hold check above removed
+# Both pins also feed the D input of synchronizers that show one domain's
+# reset to the other. Each pin gets an input delay in its own domain, since
+# without one those first stages have no path for the bound to hold.
+set_input_delay {*}$core -max 0.0 [get_ports rst_n]
+set_input_delay {*}$apb -max 0.0 [get_ports apb_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] $to_core_bound
 
 # APB bridge, apb_clk to clk

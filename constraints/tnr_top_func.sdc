@@ -43,4 +43,9 @@ if {[info exists ::env(TNR_TEST_INPUTS_FREE)]} {
   set_input_delay {*}$core -max 0.0 [get_ports test_mode]
   set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
   set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]
+  # Both reset pins reach the asynchronous clears through the test bypass
+  # only in test mode, where the shift period bounds them. Bound those paths
+  # as there, so that repair does not rebuild the reset tree for them.
+  set_max_delay -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] \
+    -through [get_pins {u_core_reset.u_bypass/A1 u_regs.u_apb_reset.u_bypass/A1}] 40.0
 }
