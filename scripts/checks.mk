@@ -1,0 +1,103 @@
+# Checks that the sign-off command leaves to the project
+
+checks_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+ifndef LAYOUT_BATCH
+include tools/tools.mk
+endif
+
+CHECKS = build/checks
+CHECK_THREADS = 4
+
+# Data of each level: final (routed, and extracted by the sign-off run) or
+# place (the placed database, with estimated parasitics and ideal clocks)
+CHECK_STAGE ?= final
+CHECK_STAGE_tnr_ref ?= $(CHECK_STAGE)
+CHECK_STAGE_tnr_top ?= $(CHECK_STAGE)
+CHECK_DATA_tnr_ref ?= $(if $(filter place,$(CHECK_STAGE_tnr_ref)),$(CHECKS)/placed,build/signoff)/tnr_ref
+CHECK_DATA_tnr_top ?= $(if $(filter place,$(CHECK_STAGE_tnr_top)),$(CHECKS)/placed,build/signoff)/tnr_top
+CHECK_PLACED = $(foreach level,tnr_ref tnr_top,$(if $(filter place,$(CHECK_STAGE_$(level))),$(CHECKS)/placed/$(level)/layout/final.v))
+
+# Cell views, and the libraries of each corner
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECK_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CHECK_LIBS_slow = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHECK_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+CHECK_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CHECK_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Settings of every flat run
+CHECK_FLAT = FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref \
+  FLAT_TOP_DIR=$(CHECK_DATA_tnr_top) FLAT_PARTITION_DIR=$(CHECK_DATA_tnr_ref) FLAT_LEFS="$(CHECK_LEFS)" \
+  FLAT_LIBS_slow="$(CHECK_LIBS_slow)" FLAT_LIBS_fast="$(CHECK_LIBS_fast)" \
+  FLAT_SPEF_slow=slow_1p08V_125C.spef FLAT_SPEF_fast=fast_1p32V_m40C.spef \
+  FLAT_IDEAL_CLOCKS=$(if $(filter place,$(CHECK_STAGE_tnr_top)),1,0)
+
+.PHONY: scan-shift flat-timing clock-report reset-xcheck own-checks check-bad-cases
+
+# Scan shift through every chain of each level
+scan-shift:
+	@failed=0; \
+	scripts/scan_shift.sh $(CHECKS)/scan_shift/tnr_ref tnr_ref build/tnr_ref/$(CHECK_STAGE_tnr_ref).v || failed=1; \
+	scripts/scan_shift.sh $(CHECKS)/scan_shift/tnr_top tnr_top build/tnr_top/$(CHECK_STAGE_tnr_top).v \
+	  tnr_ref build/tnr_ref/$(CHECK_STAGE_tnr_ref).v || failed=1; \
+	exit $$failed
+
+# Placed netlist and estimated parasitics of a level, for checks on placed data
+define check_placed_rule
+$(CHECKS)/placed/$(1)/layout/final.v: override THREADS = $(CHECK_THREADS)
+$(CHECKS)/placed/$(1)/layout/final.v: build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/3_place.odb
+	@echo "Placed data of $(1) for the flat checks"
+	@mkdir -p $(CHECKS)/placed
+	@FLAT_LIBS="$(CHECK_LIBS_slow) $(2)" FLAT_DB=$$< FLAT_RC=$(CHECK_PLATFORM)/setRC.tcl \
+	  FLAT_OUT=$(CHECKS)/placed/$(1) $$(LAYOUT_BATCH) scripts/flat_timing_placed.tcl > $(CHECKS)/placed/$(1).log 2>&1 \
+	  || { tail -20 $(CHECKS)/placed/$(1).log; exit 1; }
+endef
+$(eval $(call check_placed_rule,tnr_ref,))
+$(eval $(call check_placed_rule,tnr_top,build/tnr_ref/views/tnr_ref_slow.lib))
+
+# Flat timing of the die in both modes at the slow and fast corners
+flat-timing: override THREADS = $(CHECK_THREADS)
+flat-timing: $(CHECK_PLACED)
+	@$(CHECK_FLAT) FLAT_OUT=$(CHECKS)/flat_timing FLAT_MODES="func shift" FLAT_CORNERS="slow fast" \
+	  scripts/flat_timing.sh
+
+# Clock insertion delay, skew and hold buffers of the flat die, against the
+# specification's targets at the slow corner. Hold buffers are the cells that
+# the flow's hold repair names holdN.
+CLOCK_TARGETS = CLOCK_INSERTION_NS=5.1 CLOCK_SKEW_NS=0.6 HOLD_SHARE_PCT=10 HOLD_PATTERN='^hold[0-9]+$$' CLOCK_JUDGED=slow
+
+clock-report: override THREADS = $(CHECK_THREADS)
+clock-report: $(CHECK_PLACED)
+	@$(CHECK_FLAT) $(CLOCK_TARGETS) FLAT_OUT=$(CHECKS)/clock_report FLAT_CORNERS="slow fast" \
+	  scripts/clock_report.sh
+
+# Four-state reset check of the top
+reset-xcheck:
+	@RESET_XCHECK_OUT=$(abspath $(CHECKS)/reset_xcheck) scripts/reset_xcheck.sh
+
+# Every check, each run whatever the others gave
+own-checks:
+	@failed=0; \
+	for check in scan-shift flat-timing clock-report reset-xcheck; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$((4 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Bad inputs that each check must refuse, with a scratch copy of the
+# partition's netlist for the scan shift
+check-bad-cases: override THREADS = 1
+check-bad-cases:
+	@failed=0; \
+	tests/cases/scan_shift_bad/run build/tnr_ref/$(CHECK_STAGE_tnr_ref).v || failed=$$((failed + 1)); \
+	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/flat_timing_bad/run || failed=$$((failed + 1)); \
+	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/clock_report_bad/run || failed=$$((failed + 1)); \
+	echo "bad cases: $$((3 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.DEFAULT_GOAL := $(if $(checks_default_goal),$(checks_default_goal),own-checks)
