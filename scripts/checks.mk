@@ -11,14 +11,21 @@ endif
 CHECKS = build/checks
 CHECK_THREADS = 4
 
-# Data of each level: final (routed, and extracted by the sign-off run) or
-# place (the placed database, with estimated parasitics and ideal clocks)
+# Data of each level: final (routed, and extracted by the sign-off run), or
+# the database after placement or clock tree, with parasitics estimated from
+# the placement. Placed data is timed with ideal clocks.
 CHECK_STAGE ?= final
 CHECK_STAGE_tnr_ref ?= $(CHECK_STAGE)
 CHECK_STAGE_tnr_top ?= $(CHECK_STAGE)
-CHECK_DATA_tnr_ref ?= $(if $(filter place,$(CHECK_STAGE_tnr_ref)),$(CHECKS)/placed,build/signoff)/tnr_ref
-CHECK_DATA_tnr_top ?= $(if $(filter place,$(CHECK_STAGE_tnr_top)),$(CHECKS)/placed,build/signoff)/tnr_top
-CHECK_PLACED = $(foreach level,tnr_ref tnr_top,$(if $(filter place,$(CHECK_STAGE_$(level))),$(CHECKS)/placed/$(level)/layout/final.v))
+CHECK_DB_place = 3_place
+CHECK_DB_cts = 4_cts
+check_data = $(if $(filter final,$(CHECK_STAGE_$(1))),build/signoff/$(1),$(CHECKS)/$(CHECK_STAGE_$(1))/$(1))
+CHECK_DATA_tnr_ref ?= $(call check_data,tnr_ref)
+CHECK_DATA_tnr_top ?= $(call check_data,tnr_top)
+CHECK_ESTIMATES = $(foreach level,tnr_ref tnr_top,$(if $(filter-out final,$(CHECK_STAGE_$(level))),$(CHECK_DATA_$(level))/layout/final.v))
+
+# Netlists for the scan shift: the flow's final one, or that of the estimate
+check_netlist = $(if $(filter final,$(CHECK_STAGE_$(1))),build/$(1)/final.v,$(CHECK_DATA_$(1))/layout/final.v)
 
 # Cell views, and the libraries of each corner
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -35,34 +42,35 @@ CHECK_FLAT = FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref 
   FLAT_TOP_DIR=$(CHECK_DATA_tnr_top) FLAT_PARTITION_DIR=$(CHECK_DATA_tnr_ref) FLAT_LEFS="$(CHECK_LEFS)" \
   FLAT_LIBS_slow="$(CHECK_LIBS_slow)" FLAT_LIBS_fast="$(CHECK_LIBS_fast)" \
   FLAT_SPEF_slow=slow_1p08V_125C.spef FLAT_SPEF_fast=fast_1p32V_m40C.spef \
-  FLAT_IDEAL_CLOCKS=$(if $(filter place,$(CHECK_STAGE_tnr_top)),1,0)
+  FLAT_IDEAL_CLOCKS=$(if $(filter place,$(CHECK_STAGE_tnr_ref) $(CHECK_STAGE_tnr_top)),1,0) \
+  FLAT_ESTIMATED=$(if $(CHECK_ESTIMATES),1,0)
 
 .PHONY: scan-shift flat-timing clock-report reset-xcheck own-checks check-bad-cases
 
 # Scan shift through every chain of each level
-scan-shift:
+scan-shift: $(CHECK_ESTIMATES)
 	@failed=0; \
-	scripts/scan_shift.sh $(CHECKS)/scan_shift/tnr_ref tnr_ref build/tnr_ref/$(CHECK_STAGE_tnr_ref).v || failed=1; \
-	scripts/scan_shift.sh $(CHECKS)/scan_shift/tnr_top tnr_top build/tnr_top/$(CHECK_STAGE_tnr_top).v \
-	  tnr_ref build/tnr_ref/$(CHECK_STAGE_tnr_ref).v || failed=1; \
+	scripts/scan_shift.sh $(CHECKS)/scan_shift/tnr_ref tnr_ref $(call check_netlist,tnr_ref) || failed=1; \
+	scripts/scan_shift.sh $(CHECKS)/scan_shift/tnr_top tnr_top $(call check_netlist,tnr_top) \
+	  tnr_ref $(call check_netlist,tnr_ref) || failed=1; \
 	exit $$failed
 
-# Placed netlist and estimated parasitics of a level, for checks on placed data
-define check_placed_rule
-$(CHECKS)/placed/$(1)/layout/final.v: override THREADS = $(CHECK_THREADS)
-$(CHECKS)/placed/$(1)/layout/final.v: build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/3_place.odb
-	@echo "Placed data of $(1) for the flat checks"
-	@mkdir -p $(CHECKS)/placed
-	@FLAT_LIBS="$(CHECK_LIBS_slow) $(2)" FLAT_DB=$$< FLAT_RC=$(CHECK_PLATFORM)/setRC.tcl \
-	  FLAT_OUT=$(CHECKS)/placed/$(1) $$(LAYOUT_BATCH) scripts/flat_timing_placed.tcl > $(CHECKS)/placed/$(1).log 2>&1 \
-	  || { tail -20 $(CHECKS)/placed/$(1).log; exit 1; }
+# Netlist and estimated parasitics of a level before routing
+define check_estimate_rule
+$(CHECKS)/$(2)/$(1)/layout/final.v: override THREADS = $(CHECK_THREADS)
+$(CHECKS)/$(2)/$(1)/layout/final.v: build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/$(CHECK_DB_$(2)).odb
+	@echo "Netlist and parasitic estimate of $(1) after $(2), for the checks"
+	@mkdir -p $(CHECKS)/$(2)
+	@FLAT_LIBS="$(CHECK_LIBS_slow) $(3)" FLAT_DB=$$< FLAT_RC=$(CHECK_PLATFORM)/setRC.tcl \
+	  FLAT_OUT=$(CHECKS)/$(2)/$(1) $$(LAYOUT_BATCH) scripts/flat_timing_estimate.tcl > $(CHECKS)/$(2)/$(1).log 2>&1 \
+	  || { tail -20 $(CHECKS)/$(2)/$(1).log; exit 1; }
 endef
-$(eval $(call check_placed_rule,tnr_ref,))
-$(eval $(call check_placed_rule,tnr_top,build/tnr_ref/views/tnr_ref_slow.lib))
+$(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_ref,$(stage),)))
+$(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_top,$(stage),build/tnr_ref/views/tnr_ref_slow.lib)))
 
 # Flat timing of the die in both modes at the slow and fast corners
 flat-timing: override THREADS = $(CHECK_THREADS)
-flat-timing: $(CHECK_PLACED)
+flat-timing: $(CHECK_ESTIMATES)
 	@$(CHECK_FLAT) FLAT_OUT=$(CHECKS)/flat_timing FLAT_MODES="func shift" FLAT_CORNERS="slow fast" \
 	  scripts/flat_timing.sh
 
@@ -72,7 +80,7 @@ flat-timing: $(CHECK_PLACED)
 CLOCK_TARGETS = CLOCK_INSERTION_NS=5.1 CLOCK_SKEW_NS=0.6 HOLD_SHARE_PCT=10 HOLD_PATTERN='^hold[0-9]+$$' CLOCK_JUDGED=slow
 
 clock-report: override THREADS = $(CHECK_THREADS)
-clock-report: $(CHECK_PLACED)
+clock-report: $(CHECK_ESTIMATES)
 	@$(CHECK_FLAT) $(CLOCK_TARGETS) FLAT_OUT=$(CHECKS)/clock_report FLAT_CORNERS="slow fast" \
 	  scripts/clock_report.sh
 
@@ -92,9 +100,9 @@ own-checks:
 # Bad inputs that each check must refuse, with a scratch copy of the
 # partition's netlist for the scan shift
 check-bad-cases: override THREADS = 1
-check-bad-cases:
+check-bad-cases: $(CHECK_ESTIMATES)
 	@failed=0; \
-	tests/cases/scan_shift_bad/run build/tnr_ref/$(CHECK_STAGE_tnr_ref).v || failed=$$((failed + 1)); \
+	tests/cases/scan_shift_bad/run $(call check_netlist,tnr_ref) || failed=$$((failed + 1)); \
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/flat_timing_bad/run || failed=$$((failed + 1)); \
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/clock_report_bad/run || failed=$$((failed + 1)); \
 	echo "bad cases: $$((3 - failed)) passed, $$failed failed"; \

@@ -15,6 +15,8 @@ mkdir -p "$FLAT_OUT" || fail "cannot make $FLAT_OUT"
 export FLAT_OUT FLAT_TOP FLAT_PARTITION FLAT_IDEAL_CLOCKS=0 FLAT_MODE=func
 export FLAT_TOP_NETLIST=$FLAT_TOP_DIR/layout/final.v
 export FLAT_PARTITION_NETLIST=$FLAT_PARTITION_DIR/layout/final.v
+echo "clock report: $FLAT_TOP from $FLAT_TOP_DIR, $FLAT_PARTITION from $FLAT_PARTITION_DIR"
+[ "${FLAT_ESTIMATED:-0}" = 1 ] && echo "clock report: parasitics estimated before routing, not a sign-off"
 
 # Report each corner in a session of its own, in functional mode
 failed=0
@@ -38,4 +40,8 @@ for corner in $FLAT_CORNERS; do
 done
 
 [ $failed -eq 0 ] || fail "$failed of the corners failed, see $FLAT_OUT"
-echo "CLOCK REPORT PASS"
+if [ "${FLAT_ESTIMATED:-0}" = 1 ]; then
+  echo "CLOCK REPORT ESTIMATE: every target met on data before routing"
+else
+  echo "CLOCK REPORT PASS"
+fi

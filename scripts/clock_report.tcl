@@ -46,26 +46,27 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
 
   puts "clock report $flat_label: $clock, arrival in ns at each sink"
-  puts [format "  %-10s %7s %6s %8s %8s %8s %8s" owner flops srams min max sram_min sram_max]
+  puts [format "  %-10s %7s %8s %8s %6s %8s %8s" owner flops min max srams min max]
   set all {}
   foreach owner $owners {
     if {![dict exists $arrivals $owner]} continue
-    set times {}
-    set srams {}
-    set flops 0
+    set times {flop {} sram {}}
     foreach sink [dict get $arrivals $owner] {
       lassign $sink kind time
-      lappend times $time
-      if {$kind eq "sram"} {
-        lappend srams $time
+      dict lappend times $kind $time
+      lappend all $time
+    }
+    set line [format "  %-10s" $owner]
+    foreach kind {flop sram} width {7 6} {
+      set values [dict get $times $kind]
+      if {[llength $values]} {
+        append line [format " %${width}d %8.3f %8.3f" [llength $values] \
+          [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
       } else {
-        incr flops
+        append line [format " %${width}d %8s %8s" 0 - -]
       }
     }
-    lappend all {*}$times
-    set sram_range [expr {[llength $srams] ? [format "%8.3f %8.3f" [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]] : ""}]
-    puts [format "  %-10s %7d %6d %8.3f %8.3f %s" $owner $flops [llength $srams] \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sram_range]
+    puts $line
   }
   set insertion [tcl::mathfunc::max {*}$all]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]

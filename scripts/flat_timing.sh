@@ -15,7 +15,9 @@ mkdir -p "$FLAT_OUT" || fail "cannot make $FLAT_OUT"
 export FLAT_TOP FLAT_PARTITION FLAT_IDEAL_CLOCKS=${FLAT_IDEAL_CLOCKS:-0}
 export FLAT_TOP_NETLIST=$FLAT_TOP_DIR/layout/final.v
 export FLAT_PARTITION_NETLIST=$FLAT_PARTITION_DIR/layout/final.v
-[ "$FLAT_IDEAL_CLOCKS" = 1 ] && echo "flat timing: ideal clocks and estimated parasitics, not a sign-off"
+echo "flat timing: $FLAT_TOP from $FLAT_TOP_DIR, $FLAT_PARTITION from $FLAT_PARTITION_DIR"
+[ "${FLAT_ESTIMATED:-0}" = 1 ] && echo "flat timing: parasitics estimated before routing, not a sign-off"
+[ "$FLAT_IDEAL_CLOCKS" = 1 ] && echo "flat timing: ideal clocks, not a sign-off"
 
 # Time each mode at each corner in a session of its own
 failed=0
@@ -41,8 +43,8 @@ for mode in $FLAT_MODES; do
 done
 
 [ $failed -eq 0 ] || fail "$failed of the mode and corner runs failed, see $FLAT_OUT"
-if [ "$FLAT_IDEAL_CLOCKS" = 1 ]; then
-  echo "FLAT TIMING ESTIMATE: every slack met on placed data"
+if [ "$FLAT_IDEAL_CLOCKS" = 1 ] || [ "${FLAT_ESTIMATED:-0}" = 1 ]; then
+  echo "FLAT TIMING ESTIMATE: every slack met on data before routing"
 else
   echo "FLAT TIMING PASS"
 fi

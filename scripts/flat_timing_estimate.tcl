@@ -1,4 +1,4 @@
-# Placed netlist and estimated parasitics of one level
+# Netlist and estimated parasitics of one level before routing
 
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
@@ -13,4 +13,4 @@ file mkdir [file join $::env(FLAT_OUT) layout] $parasitics
 write_verilog [file join $::env(FLAT_OUT) layout final.v]
 estimate_parasitics -placement -spef_file [file join $parasitics slow_1p08V_125C.spef]
 file copy -force [file join $parasitics slow_1p08V_125C.spef] [file join $parasitics fast_1p32V_m40C.spef]
-puts "flat timing: wrote the placed netlist and estimated parasitics of [[ord::get_db_block] getName] to $::env(FLAT_OUT)"
+puts "flat timing: wrote the netlist and estimated parasitics of [file tail $::env(FLAT_DB)] to $::env(FLAT_OUT)"
