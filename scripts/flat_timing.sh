@@ -33,6 +33,7 @@ for mode in $FLAT_MODES; do
       FLAT_TOP_SPEF=$FLAT_TOP_DIR/parasitics/${!spef} FLAT_PARTITION_SPEF=$FLAT_PARTITION_DIR/parasitics/${!spef} \
       $FLAT_RUN "$root/scripts/flat_timing.tcl" > "$log" 2>&1
     status=$?
+    grep "^flat timing $mode $corner: boundary" "$log"
     result=$(grep "^flat timing $mode $corner: setup" "$log")
     if [ $status -ne 0 ] || [ -z "$result" ] || [[ "$result" != *": pass" ]]; then
       failed=$((failed + 1))

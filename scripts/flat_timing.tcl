@@ -2,8 +2,10 @@
 
 source [file join [file dirname [file normalize [info script]]] flat_timing_design.tcl]
 
-# Run a report, print it and return the least of the figures next to the pattern
+# Run a report, print it and return the least of the figures next to the
+# pattern, with the report's text in the caller's variable report
 proc flat_figure {command pattern} {
+  upvar report text
   with_output_to_variable text {{*}$command}
   puts -nonewline $text
   set values [concat [regexp -all -inline -- "$pattern +(\[-0-9.eE+]+)" $text] \
@@ -31,8 +33,14 @@ set boundary [get_pins -of_objects [get_cells $flat_instances]]
 puts "flat timing $flat_label: worst paths across the partition boundary"
 report_checks -through $boundary -path_delay max -format end -group_path_count 5
 report_checks -through $boundary -path_delay min -format end -group_path_count 5
-set boundary_setup [flat_figure [list report_checks -through $boundary -path_delay max -digits 3 -fields {slew cap fanout}] {slack \((?:MET|VIOLATED)\)}]
-set boundary_hold [flat_figure [list report_checks -through $boundary -path_delay min -digits 3 -fields {slew cap fanout}] {slack \((?:MET|VIOLATED)\)}]
+foreach side {max min} check {setup hold} {
+  set command [list report_checks -through $boundary -path_delay $side -sort_by_slack -digits 3 -fields {slew cap fanout}]
+  set boundary_$check [flat_figure $command {slack \((?:MET|VIOLATED)\)}]
+  if {![regexp {Startpoint: (\S+)} $report -> start] || ![regexp {Endpoint: (\S+)} $report -> end]} {
+    flat_fail "cannot read the worst $check path across the boundary"
+  }
+  puts [format "flat timing %s: boundary %s %.3f ns from %s to %s" $flat_label $check [set boundary_$check] $start $end]
+}
 
 # Worst paths anywhere
 puts "flat timing $flat_label: worst paths of the die"
