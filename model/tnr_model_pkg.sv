@@ -6,6 +6,10 @@ package tnr_model_pkg;
   localparam int CURVE_POINTS = 33;
   localparam int PARTITIONS = 4;
 
+  // Residual window chosen in the specification
+  localparam int WINDOW_WIDTH = 5;
+  localparam int WINDOW_HEIGHT = 3;
+
   // Hold the memory behind both AXI masters. It is allocated at run time because a
   // fixed 4 MB array makes the simulator's build very slow.
   bit [7:0] memory [];
@@ -34,9 +38,26 @@ package tnr_model_pkg;
   int reference_size = 17;
   int pair_bytes = 5;
 
-  typedef int block_plane_t [16][16];
-  typedef int reference_plane_t [17][17];
-  typedef bit [7:0] block_bytes_t [16][40];
+  // Hold the planes of the block in progress. Results land in these package arrays
+  // because passing whole planes through function arguments makes simulators copy
+  // them element by element.
+  int reference_luma [17][17];
+  int reference_blue [17][17];
+  int reference_red [17][17];
+  int fraction_x;
+  int fraction_y;
+  int current_luma [16][16];
+  int current_chroma [16][16];
+  int interpolated_luma [16][16];
+  int interpolated_blue [16][16];
+  int interpolated_red [16][16];
+  int residual [16][16];
+  int partition_weight [PARTITIONS][16][16];
+  int partition_luma [PARTITIONS][16][16];
+  int partition_chroma [PARTITIONS][16][16];
+  int output_luma [16][16];
+  int output_chroma [16][16];
+  bit [7:0] output_bytes [16][40];
 
   // Clamp and absolute value
   function automatic int clamp(int value, int low, int high);
@@ -144,32 +165,42 @@ package tnr_model_pkg;
   endfunction
 
   // Fetch the clamped 17x17 reference block of one partition
-  function automatic void reference_block(input frame_config_t frame, input int partition,
-                                          input int bx, input int by, input bit [63:0] vectors,
-                                          output reference_plane_t luma, output reference_plane_t blue,
-                                          output reference_plane_t red, output int fx, output int fy);
+  function automatic void reference_block(input frame_config_t frame, input int partition, input int bx,
+                                          input int by, input bit [63:0] vectors);
     int vx;
     int vy;
     int x0;
     int y0;
+    int luma;
+    int blue;
+    int red;
 
     split_vector(vectors, partition, vx, vy);
     x0 = 16 * bx + (vx >>> 1);
     y0 = 16 * by + (vy >>> 1);
-    fx = vx & 1;
-    fy = vy & 1;
+    fraction_x = vx & 1;
+    fraction_y = vy & 1;
     for (int i = 0; i < reference_size; i++)
-      for (int j = 0; j < reference_size; j++)
+      for (int j = 0; j < reference_size; j++) begin
         past_pixel(frame, partition, clamp(x0 + j, 0, frame.width - 1), clamp(y0 + i, 0, frame.height - 1),
-                   luma[i][j], blue[i][j], red[i][j]);
+                   luma, blue, red);
+        reference_luma[i][j] = luma;
+        reference_blue[i][j] = blue;
+        reference_red[i][j] = red;
+      end
   endfunction
 
   // Fetch the current block, padding lines included
-  function automatic void current_block(input frame_config_t frame, input int bx, input int by,
-                                        output block_plane_t luma, output block_plane_t chroma);
+  function automatic void current_block(input frame_config_t frame, input int bx, input int by);
+    int luma;
+    int chroma;
+
     for (int i = 0; i < block_size; i++)
-      for (int j = 0; j < block_size; j++)
-        current_pixel(frame, 16 * bx + j, 16 * by + i, luma[i][j], chroma[i][j]);
+      for (int j = 0; j < block_size; j++) begin
+        current_pixel(frame, 16 * bx + j, 16 * by + i, luma, chroma);
+        current_luma[i][j] = luma;
+        current_chroma[i][j] = chroma;
+      end
   endfunction
 
   // Find the last block row inside the picture
@@ -180,34 +211,30 @@ package tnr_model_pkg;
     return rows < 15 ? rows : 15;
   endfunction
 
-  // Compute the weight and weighted terms of one partition
-  function automatic void partition_block(input frame_config_t frame, input int partition,
-                                          input int bx, input int by, input bit [63:0] vectors,
-                                          input block_plane_t current_luma,
-                                          output block_plane_t weight, output block_plane_t weighted_luma,
-                                          output block_plane_t weighted_chroma);
-    reference_plane_t luma;
-    reference_plane_t blue;
-    reference_plane_t red;
-    block_plane_t interpolated_luma;
-    block_plane_t interpolated_blue;
-    block_plane_t interpolated_red;
-    block_plane_t residual;
+  // Compute the weight and weighted terms of one partition against the current block
+  function automatic void partition_block(input frame_config_t frame, input int partition, input int bx,
+                                          input int by, input bit [63:0] vectors);
     int fx;
     int fy;
     int last;
     int half_width;
     int half_height;
     int window_sum;
+    int weight;
 
-    reference_block(frame, partition, bx, by, vectors, luma, blue, red, fx, fy);
+    reference_block(frame, partition, bx, by, vectors);
+    fx = fraction_x;
+    fy = fraction_y;
 
     // Interpolate every component
     for (int i = 0; i < block_size; i++)
       for (int j = 0; j < block_size; j++) begin
-        interpolated_luma[i][j] = interpolate(luma[i][j], luma[i][j + 1], luma[i + 1][j], luma[i + 1][j + 1], fx, fy);
-        interpolated_blue[i][j] = interpolate(blue[i][j], blue[i][j + 1], blue[i + 1][j], blue[i + 1][j + 1], fx, fy);
-        interpolated_red[i][j] = interpolate(red[i][j], red[i][j + 1], red[i + 1][j], red[i + 1][j + 1], fx, fy);
+        interpolated_luma[i][j] = interpolate(reference_luma[i][j], reference_luma[i][j + 1],
+                                              reference_luma[i + 1][j], reference_luma[i + 1][j + 1], fx, fy);
+        interpolated_blue[i][j] = interpolate(reference_blue[i][j], reference_blue[i][j + 1],
+                                              reference_blue[i + 1][j], reference_blue[i + 1][j + 1], fx, fy);
+        interpolated_red[i][j] = interpolate(reference_red[i][j], reference_red[i][j + 1],
+                                             reference_red[i + 1][j], reference_red[i + 1][j + 1], fx, fy);
       end
 
     // Clip the luma residual
@@ -217,7 +244,7 @@ package tnr_model_pkg;
         if (residual[i][j] > frame.clip_level) residual[i][j] = frame.clip_level;
       end
 
-    // Sum the window and map it through the curve
+    // Sum the window, map it through the curve and weight luma and the pair's chroma
     last = last_row(frame, by);
     half_width = (frame.window_width - 1) / 2;
     half_height = (frame.window_height - 1) / 2;
@@ -227,34 +254,23 @@ package tnr_model_pkg;
         for (int di = -half_height; di <= half_height; di++)
           for (int dj = -half_width; dj <= half_width; dj++)
             window_sum += residual[clamp(i + di, 0, last)][clamp(j + dj, 0, 15)];
-        weight[i][j] = curve_weight(frame, window_sum);
-      end
-
-    // Weight luma and the pair's chroma
-    for (int i = 0; i < block_size; i++)
-      for (int j = 0; j < block_size; j++) begin
-        weighted_luma[i][j] = weight[i][j] * interpolated_luma[i][j];
-        if (j % 2 == 0) weighted_chroma[i][j] = weight[i][j] * interpolated_blue[i][j];
-        else weighted_chroma[i][j] = weight[i][j] * interpolated_red[i][j - 1];
+        weight = curve_weight(frame, window_sum);
+        partition_weight[partition][i][j] = weight;
+        partition_luma[partition][i][j] = weight * interpolated_luma[i][j];
+        if (j % 2 == 0) partition_chroma[partition][i][j] = weight * interpolated_blue[i][j];
+        else partition_chroma[partition][i][j] = weight * interpolated_red[i][j - 1];
       end
   endfunction
 
-  // Sum and normalize the pixels of one block
+  // Sum and normalize the pixels of one block into output_luma and output_chroma
   function automatic void filter_pixels(input frame_config_t frame, input int bx, input int by,
-                                        input bit [63:0] vectors,
-                                        output block_plane_t out_luma, output block_plane_t out_chroma);
-    block_plane_t current_luma;
-    block_plane_t current_chroma;
-    block_plane_t weight [PARTITIONS];
-    block_plane_t weighted_luma [PARTITIONS];
-    block_plane_t weighted_chroma [PARTITIONS];
+                                        input bit [63:0] vectors);
     longint sum_luma;
     longint sum_chroma;
     int denominator;
 
-    current_block(frame, bx, by, current_luma, current_chroma);
-    for (int k = 0; k < PARTITIONS; k++)
-      partition_block(frame, k, bx, by, vectors, current_luma, weight[k], weighted_luma[k], weighted_chroma[k]);
+    current_block(frame, bx, by);
+    for (int k = 0; k < PARTITIONS; k++) partition_block(frame, k, bx, by, vectors);
 
     for (int i = 0; i < block_size; i++)
       for (int j = 0; j < block_size; j++) begin
@@ -262,16 +278,16 @@ package tnr_model_pkg;
         sum_chroma = longint'(frame.own_weight) * current_chroma[i][j];
         denominator = frame.own_weight;
         for (int k = 0; k < PARTITIONS; k++) begin
-          sum_luma += weighted_luma[k][i][j];
-          sum_chroma += weighted_chroma[k][i][j];
-          denominator += weight[k][i][j];
+          sum_luma += partition_luma[k][i][j];
+          sum_chroma += partition_chroma[k][i][j];
+          denominator += partition_weight[k][i][j];
         end
         if (denominator == 0) begin
-          out_luma[i][j] = current_luma[i][j];
-          out_chroma[i][j] = current_chroma[i][j];
+          output_luma[i][j] = current_luma[i][j];
+          output_chroma[i][j] = current_chroma[i][j];
         end else begin
-          out_luma[i][j] = normalize(sum_luma, denominator);
-          out_chroma[i][j] = normalize(sum_chroma, denominator);
+          output_luma[i][j] = normalize(sum_luma, denominator);
+          output_chroma[i][j] = normalize(sum_chroma, denominator);
         end
       end
   endfunction
@@ -281,18 +297,17 @@ package tnr_model_pkg;
     return {luma_odd[9:0], chroma_odd[9:0], luma_even[9:0], chroma_even[9:0]};
   endfunction
 
-  // Compute every block row as the write master stores it
+  // Compute every block row into output_bytes as the write master stores it
   function automatic void filter_block(input frame_config_t frame, input int bx, input int by,
-                                       input bit [63:0] vectors, output block_bytes_t bytes);
-    block_plane_t out_luma;
-    block_plane_t out_chroma;
+                                       input bit [63:0] vectors);
     bit [39:0] word;
 
-    filter_pixels(frame, bx, by, vectors, out_luma, out_chroma);
+    filter_pixels(frame, bx, by, vectors);
     for (int i = 0; i < block_size; i++)
       for (int q = 0; q < block_size / 2; q++) begin
-        word = pack_pair(out_luma[i][2 * q], out_chroma[i][2 * q], out_luma[i][2 * q + 1], out_chroma[i][2 * q + 1]);
-        for (int b = 0; b < pair_bytes; b++) bytes[i][5 * q + b] = word[8 * b +: 8];
+        word = pack_pair(output_luma[i][2 * q], output_chroma[i][2 * q], output_luma[i][2 * q + 1],
+                         output_chroma[i][2 * q + 1]);
+        for (int b = 0; b < pair_bytes; b++) output_bytes[i][5 * q + b] = word[8 * b +: 8];
       end
   endfunction
 
@@ -318,8 +333,8 @@ package tnr_model_pkg;
     frame.clip_level = 1023;
     frame.own_weight = 64;
     for (int k = 0; k < CURVE_POINTS; k++) frame.curve[k] = 255 - 8 * k > 0 ? 255 - 8 * k : 0;
-    frame.window_width = 3;
-    frame.window_height = 3;
+    frame.window_width = WINDOW_WIDTH;
+    frame.window_height = WINDOW_HEIGHT;
     return frame;
   endfunction
 

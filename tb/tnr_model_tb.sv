@@ -51,6 +51,8 @@ module tnr_model_tb;
     frame.current_base = 'h0_0000;
     for (int k = 0; k < PARTITIONS; k++) frame.reference_base[k] = 'h1_0000 * (k + 1);
     frame.output_base = 'h8_0000;
+    frame.window_width = 3;
+    frame.window_height = 3;
   endfunction
 
   // Constant frames, optionally with the past frames offset
@@ -115,6 +117,10 @@ module tnr_model_tb;
       "offset": build_constant(1);
       "gradient": build_gradient();
       "window": build_window();
+      "window5": begin
+        build_window();
+        frame.window_width = 5;
+      end
       "zero": build_zero();
       default: begin
         failures++;
@@ -134,9 +140,6 @@ module tnr_model_tb;
     string name;
     int a, b, c, d, e, f, g, h, i;
     int count;
-    block_plane_t luma;
-    block_plane_t chroma;
-    block_bytes_t bytes;
     bit [39:0] word;
     frame_config_t curve_frame;
 
@@ -185,31 +188,31 @@ module tnr_model_tb;
       "uniform": begin
         count = $sscanf(line, "%s %s %d %d %d %d %d %d %d", keyword, name, a, b, c, d, e, f, g);
         build_scene(name);
-        filter_pixels(frame, a, b, vectors, luma, chroma);
+        filter_pixels(frame, a, b, vectors);
         for (int row = c; row <= d; row++)
           for (int column = 0; column < block_size; column++) begin
-            expect_equal($sformatf("%s: luma (%0d, %0d)", line, row, column), luma[row][column], e);
-            expect_equal($sformatf("%s: chroma (%0d, %0d)", line, row, column), chroma[row][column],
+            expect_equal($sformatf("%s: luma (%0d, %0d)", line, row, column), output_luma[row][column], e);
+            expect_equal($sformatf("%s: chroma (%0d, %0d)", line, row, column), output_chroma[row][column],
                          column % 2 == 0 ? f : g);
           end
       end
       "pixel": begin
         count = $sscanf(line, "%s %s %d %d %d %d %d %d", keyword, name, a, b, c, d, e, f);
         build_scene(name);
-        filter_pixels(frame, a, b, vectors, luma, chroma);
-        expect_equal({line, " luma"}, luma[c][d], e);
-        expect_equal({line, " chroma"}, chroma[c][d], f);
+        filter_pixels(frame, a, b, vectors);
+        expect_equal({line, " luma"}, output_luma[c][d], e);
+        expect_equal({line, " chroma"}, output_chroma[c][d], f);
       end
       "unchanged": begin
         count = $sscanf(line, "%s %s", keyword, name);
         build_scene(name);
         for (int by = 0; by < frame.height_blocks; by++)
           for (int bx = 0; bx < frame.width_blocks; bx++) begin
-            filter_block(frame, bx, by, vectors, bytes);
+            filter_block(frame, bx, by, vectors);
             for (int row = 0; row < block_size; row++)
               for (int column = 0; column < 5 * block_size / 2; column++)
                 expect_equal($sformatf("%s: block (%0d, %0d) row %0d byte %0d", line, bx, by, row, column),
-                             bytes[row][column],
+                             output_bytes[row][column],
                              memory[frame.current_base + (16 * by + row) * frame.stride + 40 * bx + column]);
           end
       end
