@@ -37,7 +37,18 @@
     "instance": "dut.u_ref0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=edges",
+      "+test=crossing",
+      "+test=boundary",
+      "+test=alignment",
+      "+test=zero",
+      "+test=resets",
+      "+test=errors",
+      "+test=frames",
+      "+test=pan",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

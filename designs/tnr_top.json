@@ -38,7 +38,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=edges",
+      "+test=crossing",
+      "+test=boundary",
+      "+test=alignment",
+      "+test=zero",
+      "+test=resets",
+      "+test=errors",
+      "+test=frames",
+      "+test=pan",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1836 @@
+// Jaconet-TNR top-level testbench
+
+`timescale 1ns / 1ps
+
+module tnr_tb;
+
+  import tnr_model_pkg::*;
+
+  localparam real APB_PERIOD_NS = 20.0;
+  localparam real RESET_LOW_NS = 8 * APB_PERIOD_NS;
+  localparam int APB_TIMEOUT = 64;
+  localparam int THROUGHPUT_GOAL = 915;
+
+  // Register offsets
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] INT_ENABLE = 12'h008;
+  localparam bit [11:0] INT_STATUS = 12'h00C;
+  localparam bit [11:0] BLOCKS = 12'h010;
+  localparam bit [11:0] PICTURE = 12'h014;
+  localparam bit [11:0] STRIDE = 12'h018;
+  localparam bit [11:0] CURRENT_BASE = 12'h020;
+  localparam bit [11:0] OUTPUT_BASE = 12'h024;
+  localparam bit [11:0] REFERENCE_BASE = 12'h028;
+  localparam bit [11:0] NOISE_SCALE = 12'h040;
+  localparam bit [11:0] CLIP_LEVEL = 12'h044;
+  localparam bit [11:0] OWN_WEIGHT = 12'h048;
+  localparam bit [11:0] CURVE = 12'h080;
+
+  localparam bit [31:0] FRAME_DONE = 32'h1;
+  localparam bit [31:0] READ_ERROR = 32'h2;
+  localparam bit [31:0] WRITE_ERROR = 32'h4;
+  localparam bit [31:0] VECTOR_ERROR = 32'h8;
+
+  localparam bit [31:0] ACTIVE = 32'h1;
+  localparam bit [31:0] ARMED = 32'h2;
+  localparam bit [31:0] IDLE = 32'h4;
+
+  // Run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real clk_period_ns = 7.299;
+  real apb_phase_ns = 3.1;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+  bit reset_applied = 1'b0;
+  bit clocks_running = 1'b0;
+
+  always begin
+    wait (clocks_running);
+    #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  always begin
+    wait (clocks_running);
+    #(apb_phase_ns);
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  // Design ports
+  logic rd_arvalid;
+  logic rd_arready = 1'b0;
+  logic [31:0] rd_araddr;
+  logic [7:0] rd_arlen;
+  logic rd_rvalid;
+  logic rd_rready;
+  logic [255:0] rd_rdata = '0;
+  logic [1:0] rd_rresp = '0;
+  logic rd_rlast = 1'b0;
+  logic wr_awvalid;
+  logic wr_awready = 1'b0;
+  logic [31:0] wr_awaddr;
+  logic [7:0] wr_awlen;
+  logic wr_wvalid;
+  logic wr_wready = 1'b0;
+  logic [127:0] wr_wdata;
+  logic [15:0] wr_wstrb;
+  logic wr_wlast;
+  logic wr_bvalid;
+  logic wr_bready;
+  logic [1:0] wr_bresp = '0;
+  logic vec_tvalid = 1'b0;
+  logic vec_tready;
+  logic [63:0] vec_tdata = '0;
+  logic vec_tlast = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  tnr_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .rd_arvalid  (rd_arvalid),
+    .rd_arready  (rd_arready),
+    .rd_araddr   (rd_araddr),
+    .rd_arlen    (rd_arlen),
+    .rd_rvalid   (rd_rvalid),
+    .rd_rready   (rd_rready),
+    .rd_rdata    (rd_rdata),
+    .rd_rresp    (rd_rresp),
+    .rd_rlast    (rd_rlast),
+    .wr_awvalid  (wr_awvalid),
+    .wr_awready  (wr_awready),
+    .wr_awaddr   (wr_awaddr),
+    .wr_awlen    (wr_awlen),
+    .wr_wvalid   (wr_wvalid),
+    .wr_wready   (wr_wready),
+    .wr_wdata    (wr_wdata),
+    .wr_wstrb    (wr_wstrb),
+    .wr_wlast    (wr_wlast),
+    .wr_bvalid   (wr_bvalid),
+    .wr_bready   (wr_bready),
+    .wr_bresp    (wr_bresp),
+    .vec_tvalid  (vec_tvalid),
+    .vec_tready  (vec_tready),
+    .vec_tdata   (vec_tdata),
+    .vec_tlast   (vec_tlast),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Random numbers, one xorshift stream per bus model
+  function automatic int unsigned next_random(int unsigned state);
+    int unsigned value;
+
+    value = (state == 0) ? 32'h9E37_79B9 : state;
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  int unsigned test_random = 1;
+
+  function automatic int random_range(int low, int high);
+    test_random = next_random(test_random);
+    return low + int'(test_random % (high - low + 1));
+  endfunction
+
+  // Report failures
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("FAIL: %t: %s", $realtime, message);
+    if (errors == 40) $display("FAIL: further failures are counted only");
+  endfunction
+
+  // Count core cycles and track the resets
+  longint cycle = 0;
+  int core_reset_cycles = 0;
+  int core_reset_apb_edges = 0;
+  bit first_reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    core_reset_cycles <= rst_n ? 0 : core_reset_cycles + 1;
+  end
+
+  always @(posedge apb_clk) core_reset_apb_edges <= rst_n ? 0 : core_reset_apb_edges + 1;
+
+  always @(posedge rst_n or posedge apb_rst_n) if (rst_n && apb_rst_n) first_reset_done = 1'b1;
+
+  // Check that no port accepts a transfer in reset
+  always @(posedge clk) begin
+    if (!rst_n && (first_reset_done || core_reset_cycles > 0)) begin
+      if (rd_arvalid !== 1'b0) fail("rd_arvalid not low during rst_n");
+      if (rd_rready !== 1'b0) fail("rd_rready not low during rst_n");
+      if (wr_awvalid !== 1'b0) fail("wr_awvalid not low during rst_n");
+      if (wr_wvalid !== 1'b0) fail("wr_wvalid not low during rst_n");
+      if (wr_bready !== 1'b0) fail("wr_bready not low during rst_n");
+      if (vec_tready !== 1'b0) fail("vec_tready not low during rst_n");
+      if (irq !== 1'b0) fail("irq not low during rst_n");
+    end
+  end
+
+  // Check that the APB outputs move only at apb_clk edges
+  realtime last_apb_edge = -1.0;
+
+  always @(posedge apb_clk or negedge apb_clk) last_apb_edge = $realtime;
+
+  always @(apb_pready or apb_pslverr)
+    if (first_reset_done && $realtime != last_apb_edge)
+      fail("apb_pready or apb_pslverr changed between apb_clk edges");
+
+  // Check that valid requests hold with stable contents until accepted
+  logic ar_waiting = 1'b0;
+  logic [39:0] ar_held = '0;
+  logic aw_waiting = 1'b0;
+  logic [39:0] aw_held = '0;
+  logic w_waiting = 1'b0;
+  logic [144:0] w_held = '0;
+
+  always @(posedge clk) begin
+    if (rst_n && reset_applied) begin
+      if (ar_waiting && (rd_arvalid !== 1'b1 || {rd_araddr, rd_arlen} !== ar_held))
+        fail("rd_arvalid dropped or the read address changed before rd_arready");
+      if (aw_waiting && (wr_awvalid !== 1'b1 || {wr_awaddr, wr_awlen} !== aw_held))
+        fail("wr_awvalid dropped or the write address changed before wr_awready");
+      if (w_waiting && (wr_wvalid !== 1'b1 || {wr_wdata, wr_wstrb, wr_wlast} !== w_held))
+        fail("wr_wvalid dropped or the write data changed before wr_wready");
+    end
+    ar_waiting <= rst_n && reset_applied && rd_arvalid && !rd_arready;
+    ar_held <= {rd_araddr, rd_arlen};
+    aw_waiting <= rst_n && reset_applied && wr_awvalid && !wr_awready;
+    aw_held <= {wr_awaddr, wr_awlen};
+    w_waiting <= rst_n && reset_applied && wr_wvalid && !wr_wready;
+    w_held <= {wr_wdata, wr_wstrb, wr_wlast};
+  end
+
+  // Frames in flight, oldest first
+  class frame_job;
+    frame_config_t frame;
+    bit [63:0] vectors [$];
+    int last_index;
+    bit compare;
+    int number;
+    bit [7:0] snapshot [];
+    longint first_write;
+    longint last_write;
+    longint read_beats_at_start;
+    longint read_beats_at_end;
+    longint written_beats;
+
+    function new();
+      compare = 1'b1;
+      first_write = -1;
+      last_write = -1;
+      written_beats = 0;
+    endfunction
+  endclass
+
+  frame_job jobs [$];
+  int jobs_started = 0;
+
+  // Read memory
+  typedef struct {
+    longint unsigned address;
+    bit last;
+    bit [1:0] response;
+    longint ready_cycle;
+  } read_beat_t;
+
+  read_beat_t read_queue [$];
+  int read_latency = 20;
+  int ar_throttle = 0;
+  int r_throttle = 0;
+  longint read_stall_at = -1;
+  int read_stall_cycles = 0;
+  longint read_stall_until = 0;
+  longint read_error_burst = -1;
+  longint rlast_error_burst = -1;
+  longint read_bursts = 0;
+  longint read_beats = 0;
+  longint read_bursts_on_4k = 0;
+  bit offer_in_reset = 1'b0;
+  logic r_valid_q = 1'b0;
+  int unsigned ar_random = 11;
+  int unsigned r_random = 12;
+
+  assign rd_rvalid = r_valid_q;
+
+  function automatic bit [255:0] read_data(longint unsigned address);
+    bit [255:0] data;
+
+    for (int b = 0; b < 32; b++) data[8 * b +: 8] = memory_byte(address + b);
+    return data;
+  endfunction
+
+  function automatic void accept_read_burst(longint unsigned address, int length);
+    read_beat_t beat;
+
+    if (address % 32 != 0) fail($sformatf("read burst at 0x%0h is not 32-byte aligned", address));
+    if (length > 2) fail($sformatf("read burst at 0x%0h has rd_arlen %0d", address, length));
+    if ((address % 4096) + 32 * (length + 1) > 4096)
+      fail($sformatf("read burst at 0x%0h of %0d beats crosses 4 KB", address, length + 1));
+    if (address + 96 > MEMORY_BYTES) fail($sformatf("read burst at 0x%0h is outside the memory", address));
+    if (address % 4096 == 0) read_bursts_on_4k++;
+
+    for (int b = 0; b <= length; b++) begin
+      beat.address = address + 32 * b;
+      beat.last = (b == length);
+      if (read_bursts == rlast_error_burst && length > 0) beat.last = (b == 0);
+      beat.response = (read_bursts == read_error_burst) ? 2'b10 : 2'b00;
+      beat.ready_cycle = cycle + read_latency;
+      read_queue.push_back(beat);
+    end
+    read_bursts++;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n || !reset_applied) begin
+      read_queue.delete();
+      r_valid_q <= offer_in_reset;
+      rd_arready <= 1'b0;
+      rd_rlast <= 1'b0;
+      rd_rresp <= 2'b00;
+    end else begin
+      // Take a read address
+      if (rd_arvalid && rd_arready) accept_read_burst(rd_araddr, rd_arlen);
+
+      // Retire a read beat
+      if (r_valid_q && rd_rready) begin
+        void'(read_queue.pop_front());
+        read_beats++;
+        if (read_beats == read_stall_at) read_stall_until = cycle + read_stall_cycles;
+      end
+
+      // Offer the next read beat, holding one that waits but not a beat offered in reset
+      if (!(r_valid_q && !rd_rready) || read_queue.size() == 0) begin
+        r_random = next_random(r_random);
+        if (read_queue.size() > 0 && read_queue[0].ready_cycle <= cycle + 1 && cycle + 1 >= read_stall_until &&
+            r_random % 100 >= r_throttle) begin
+          r_valid_q <= 1'b1;
+          rd_rdata <= read_data(read_queue[0].address);
+          rd_rresp <= read_queue[0].response;
+          rd_rlast <= read_queue[0].last;
+        end else begin
+          r_valid_q <= 1'b0;
+        end
+      end
+
+      ar_random = next_random(ar_random);
+      rd_arready <= (ar_random % 100 >= ar_throttle);
+    end
+  end
+
+  // Write memory
+  typedef struct {
+    longint unsigned address;
+    int length;
+    int beats;
+    bit [1:0] response;
+    int job;
+    int line;
+    int column_block;
+  } write_burst_t;
+
+  typedef struct {
+    longint ready_cycle;
+    bit [1:0] response;
+  } write_response_t;
+
+  int strobe_bytes = 16;
+  write_burst_t write_queue [$];
+  write_response_t response_queue [$];
+  int aw_throttle = 0;
+  int w_throttle = 0;
+  int b_delay_max = 0;
+  int boundary_stall = 0;
+  longint write_stall_until = 0;
+  longint write_bursts = 0;
+  longint write_error_burst = -1;
+  longint write_bursts_on_4k = 0;
+  int last_aw_line_block = -1;
+  logic aw_ready_q = 1'b0;
+  logic w_ready_q = 1'b0;
+  logic b_valid_q = 1'b0;
+  int unsigned aw_random = 21;
+  int unsigned w_random = 22;
+  int unsigned b_random = 23;
+
+  assign wr_bvalid = b_valid_q;
+
+  // Find the block row of an output byte in a running frame
+  function automatic bit output_location(frame_config_t frame, longint unsigned address, output int line,
+                                         output int column_block);
+    longint offset;
+
+    line = -1;
+    column_block = -1;
+    if (address < frame.output_base) return 1'b0;
+    offset = address - frame.output_base;
+    line = int'(offset / frame.stride);
+    column_block = int'((offset % frame.stride) / 40);
+    return line < 16 * frame.height_blocks && (offset % frame.stride) < 40 * frame.width_blocks;
+  endfunction
+
+  function automatic void store_write_beat(ref write_burst_t burst, input bit [127:0] data,
+                                           input bit [15:0] strobes);
+    longint unsigned address;
+    int line;
+    int column_block;
+    bit placed;
+
+    address = burst.address + 16 * burst.beats;
+    for (int b = 0; b < strobe_bytes; b++) begin
+      if (!strobes[b]) continue;
+      placed = 1'b0;
+      for (int j = 0; j < jobs.size() && !placed; j++)
+        if (output_location(jobs[j].frame, address + b, line, column_block)) begin
+          if (burst.job < 0) begin
+            burst.job = j;
+            burst.line = line;
+            burst.column_block = column_block;
+          end
+          placed = (burst.job == j && burst.line == line && burst.column_block == column_block);
+        end
+      if (!placed)
+        fail($sformatf("write strobe at 0x%0h is outside the block row of its burst at 0x%0h", address + b,
+                       burst.address));
+      else memory[(address + b) % MEMORY_BYTES] = data[8 * b +: 8];
+    end
+    if (burst.job >= 0) begin
+      if (jobs[burst.job].first_write < 0) jobs[burst.job].first_write = cycle;
+      jobs[burst.job].last_write = cycle;
+      jobs[burst.job].written_beats++;
+    end
+  endfunction
+
+  function automatic void accept_write_burst(longint unsigned address, int length);
+    write_burst_t burst;
+
+    if (address % 16 != 0) fail($sformatf("write burst at 0x%0h is not 16-byte aligned", address));
+    if (length > 2) fail($sformatf("write burst at 0x%0h has wr_awlen %0d", address, length));
+    if ((address % 4096) + 16 * (length + 1) > 4096)
+      fail($sformatf("write burst at 0x%0h of %0d beats crosses 4 KB", address, length + 1));
+    if (address % 4096 == 0) write_bursts_on_4k++;
+
+    burst.address = address;
+    burst.length = length + 1;
+    burst.beats = 0;
+    burst.response = (write_bursts == write_error_burst) ? 2'b10 : 2'b00;
+    burst.job = -1;
+    burst.line = -1;
+    burst.column_block = -1;
+    write_queue.push_back(burst);
+    write_bursts++;
+  endfunction
+
+  // Name the block of a write address by its line block and column
+  function automatic int write_block(longint unsigned address);
+    int line;
+    int column_block;
+
+    if (jobs.size() == 0) return -1;
+    void'(output_location(jobs[0].frame, address + 15, line, column_block));
+    return (line / 16) * 4096 + column_block;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    write_burst_t burst;
+    write_response_t response;
+
+    if (!rst_n || !reset_applied) begin
+      write_queue.delete();
+      response_queue.delete();
+      aw_ready_q <= 1'b0;
+      w_ready_q <= 1'b0;
+      b_valid_q <= offer_in_reset;
+      wr_bresp <= 2'b00;
+    end else begin
+      // Write data must follow its address
+      if (wr_wvalid && write_queue.size() == 0) fail("wr_wvalid high before the address of its burst was accepted");
+
+      // Store a write beat
+      if (wr_wvalid && wr_wready && write_queue.size() > 0) begin
+        burst = write_queue.pop_front();
+        store_write_beat(burst, wr_wdata, wr_wstrb);
+        if (wr_wlast !== (burst.beats == burst.length - 1))
+          fail($sformatf("wr_wlast is %0b on beat %0d of a %0d-beat burst at 0x%0h", wr_wlast, burst.beats,
+                         burst.length, burst.address));
+        burst.beats++;
+        if (burst.beats == burst.length) begin
+          b_random = next_random(b_random);
+          response.ready_cycle = cycle + 1 + (b_delay_max > 0 ? b_random % (b_delay_max + 1) : 0);
+          response.response = burst.response;
+          response_queue.push_back(response);
+        end else begin
+          write_queue.push_front(burst);
+        end
+      end
+
+      // Take a write address
+      if (wr_awvalid && wr_awready) accept_write_burst(wr_awaddr, wr_awlen);
+
+      // Hold back a new block at its first address
+      if (boundary_stall > 0 && wr_awvalid && !wr_awready && write_block(wr_awaddr) != last_aw_line_block) begin
+        last_aw_line_block = write_block(wr_awaddr);
+        write_stall_until = cycle + boundary_stall;
+      end
+
+      // Give write responses in order
+      if (b_valid_q && wr_bready && response_queue.size() > 0) void'(response_queue.pop_front());
+      if (b_valid_q && !wr_bready && response_queue.size() > 0)
+        fail("wr_bready low while a write response is offered");
+      if (!(b_valid_q && !wr_bready) || response_queue.size() == 0) begin
+        if (response_queue.size() > 0 && response_queue[0].ready_cycle <= cycle + 1) begin
+          b_valid_q <= 1'b1;
+          wr_bresp <= response_queue[0].response;
+        end else begin
+          b_valid_q <= 1'b0;
+        end
+      end
+
+      aw_random = next_random(aw_random);
+      w_random = next_random(w_random);
+      if (boundary_stall > 0)
+        aw_ready_q <= wr_awvalid && !wr_awready && cycle + 1 >= write_stall_until &&
+                      write_block(wr_awaddr) == last_aw_line_block;
+      else aw_ready_q <= (aw_random % 100 >= aw_throttle) && cycle + 1 >= write_stall_until;
+      w_ready_q <= (w_random % 100 >= w_throttle) && cycle + 1 >= write_stall_until;
+    end
+  end
+
+  assign wr_awready = aw_ready_q;
+  assign wr_wready = w_ready_q;
+
+  // Interrupt watcher
+  logic irq_previous = 1'b0;
+  int irq_rises = 0;
+  bit irq_rise_idle = 1'b0;
+
+  always @(posedge clk) begin
+    irq_previous <= irq;
+    if (rst_n && reset_applied && irq === 1'b1 && irq_previous !== 1'b1) begin
+      irq_rises++;
+      irq_rise_idle = (write_queue.size() == 0 && response_queue.size() == 0 && read_queue.size() == 0);
+    end
+  end
+
+  // Vector source
+  typedef struct {
+    bit [63:0] data;
+    bit last;
+  } vector_beat_t;
+
+  vector_beat_t vector_queue [$];
+  int vector_opens = 0;
+  int vector_opens_seen = 0;
+  int vector_gap = 0;
+  int vector_interval = 0;
+  longint vector_last_accept = -100000;
+  longint vectors_accepted = 0;
+  bit vector_closed = 1'b0;
+  int unsigned vector_random = 31;
+
+  always @(posedge clk) begin
+    // Reopen at a reset, at irq and when a frame is armed with none running
+    if (!rst_n || (irq === 1'b1 && irq_previous !== 1'b1) || vector_opens != vector_opens_seen) begin
+      vector_closed <= 1'b0;
+      vector_opens_seen <= vector_opens;
+    end else if (vec_tready && vector_closed) begin
+      fail("vec_tready high after the last beat of a frame before the next frame");
+    end
+
+    if (vec_tvalid && vec_tready && rst_n && reset_applied) begin
+      void'(vector_queue.pop_front());
+      vectors_accepted++;
+      vector_last_accept = cycle;
+      if (vec_tlast) vector_closed <= 1'b1;
+    end
+
+    // Offer the next beat unless one is waiting; the bench may withdraw a waiting beat by emptying the queue
+    if (!(vec_tvalid && !(vec_tready && rst_n && reset_applied)) || vector_queue.size() == 0) begin
+      vector_random = next_random(vector_random);
+      if (vector_queue.size() > 0 && vector_random % 100 >= vector_gap &&
+          cycle + 1 >= vector_last_accept + vector_interval) begin
+        vec_tvalid <= 1'b1;
+        vec_tdata <= vector_queue[0].data;
+        vec_tlast <= vector_queue[0].last;
+      end else begin
+        vec_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // APB master on apb_clk; it is reset by neither reset so that it can probe the bridge in reset.
+  // The bench class posts requests here because simulators do not propagate signals that class
+  // methods write into the design's combinational logic.
+  int apb_requests = 0;
+  int apb_completions = 0;
+  bit apb_request_write = 1'b0;
+  bit [11:0] apb_request_address = '0;
+  bit [31:0] apb_request_data = '0;
+  bit apb_busy = 1'b0;
+  bit apb_access = 1'b0;
+  int apb_waited = 0;
+  bit apb_in_reset = 1'b0;
+  bit [31:0] apb_last_read = '0;
+  bit apb_last_error = 1'b0;
+  bit apb_last_in_reset = 1'b0;
+  bit apb_last_timeout = 1'b0;
+  int apb_last_cycles = 0;
+
+  function automatic bit apb_side_in_reset();
+    return !apb_rst_n || core_reset_apb_edges >= 3;
+  endfunction
+
+  always @(posedge apb_clk) begin
+    if (!apb_busy) begin
+      // Start the setup phase of a posted transfer
+      if (apb_requests != apb_completions) begin
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= apb_request_write;
+        apb_paddr <= apb_request_address;
+        apb_pwdata <= apb_request_data;
+        apb_busy <= 1'b1;
+        apb_access <= 1'b0;
+      end
+    end else if (!apb_access) begin
+      apb_penable <= 1'b1;
+      apb_access <= 1'b1;
+      apb_waited <= 0;
+      apb_in_reset <= apb_side_in_reset();
+    end else if (apb_pready === 1'b1 || apb_waited + 1 >= APB_TIMEOUT) begin
+      // Complete the transfer
+      apb_last_read <= apb_prdata;
+      apb_last_error <= (apb_pslverr === 1'b1);
+      apb_last_in_reset <= apb_in_reset && apb_side_in_reset();
+      apb_last_timeout <= (apb_pready !== 1'b1);
+      apb_last_cycles <= apb_waited + 2;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_busy <= 1'b0;
+      apb_completions <= apb_completions + 1;
+    end else begin
+      apb_waited <= apb_waited + 1;
+      apb_in_reset <= apb_in_reset && apb_side_in_reset();
+    end
+  end
+
+  // Reset driver: a pulse at an offset from an apb_clk edge, or from the start of the next APB transfer
+  int reset_requests = 0;
+  int reset_completions = 0;
+  bit reset_core = 1'b0;
+  bit reset_apb = 1'b0;
+  bit reset_with_transfer = 1'b0;
+  real reset_offset_ns = 0.0;
+
+  always @(posedge apb_clk) begin
+    if (reset_requests != reset_completions &&
+        (!reset_with_transfer || (!apb_busy && apb_requests != apb_completions))) begin
+      #(reset_offset_ns);
+      if (reset_core) rst_n = 1'b0;
+      if (reset_apb) apb_rst_n = 1'b0;
+      reset_applied = 1'b1;
+      #(RESET_LOW_NS);
+      if (reset_core) rst_n = 1'b1;
+      if (reset_apb) apb_rst_n = 1'b1;
+      reset_completions = reset_requests;
+    end
+  end
+
+  // Register shadow of what the design holds
+  bit [31:0] shadow [int];
+
+  // Bench procedures. They are static methods of a class because simulators inline
+  // plain tasks at every call site, which multiplies the build time.
+  class bench;
+
+    // Post one transfer to the APB master and wait for it
+    static task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data);
+      int ticket;
+
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_data = data;
+      apb_requests++;
+      ticket = apb_requests;
+      wait (apb_completions == ticket);
+
+      if (apb_last_timeout) fail($sformatf("APB transfer to 0x%03h never completed", address));
+      if (apb_last_in_reset && !apb_last_error)
+        fail($sformatf("APB transfer to 0x%03h inside a reset completed without apb_pslverr", address));
+    endtask
+
+    // Post a reset pulse of the minimum length
+    static task post_reset(bit core, bit apb, real offset_ns, bit with_transfer);
+      reset_core = core;
+      reset_apb = apb;
+      reset_offset_ns = offset_ns;
+      reset_with_transfer = with_transfer;
+      reset_requests++;
+    endtask
+
+    static task pulse_reset(bit core, bit apb, real offset_ns);
+      post_reset(core, apb, offset_ns, 1'b0);
+      wait (reset_completions == reset_requests);
+    endtask
+
+    static function bit [31:0] register_reset(bit [11:0] address);
+      case (address)
+        STATUS: return IDLE;
+        BLOCKS: return 32'h0044_0078;
+        PICTURE: return 32'h0438_0780;
+        STRIDE: return 32'h0000_12C0;
+        NOISE_SCALE: return 32'h0000_0100;
+        CLIP_LEVEL: return 32'h0000_03FF;
+        OWN_WEIGHT: return 32'h0000_0040;
+        default:
+          if (address >= CURVE && address <= CURVE + 4 * 32)
+            return (255 - 8 * int'((address - CURVE) / 4)) > 0 ? 32'(255 - 8 * int'((address - CURVE) / 4)) : 0;
+          else return 0;
+      endcase
+    endfunction
+
+    static function bit [31:0] register_mask(bit [11:0] address);
+      case (address)
+        CTRL: return 32'h0000_0002;
+        INT_ENABLE: return 32'h0000_000F;
+        BLOCKS: return 32'h00FF_00FF;
+        PICTURE: return 32'h0FFF_0FFF;
+        STRIDE: return 32'h0000_FFE0;
+        CURRENT_BASE, OUTPUT_BASE: return 32'hFFFF_FFE0;
+        NOISE_SCALE: return 32'h0000_FFFF;
+        CLIP_LEVEL: return 32'h0000_03FF;
+        OWN_WEIGHT: return 32'h0000_00FF;
+        default:
+          if (address >= REFERENCE_BASE && address < REFERENCE_BASE + 16) return 32'hFFFF_FFE0;
+          else if (address >= CURVE && address <= CURVE + 4 * 32) return 32'h0000_00FF;
+          else return 0;
+      endcase
+    endfunction
+
+    static function bit register_listed(bit [11:0] address);
+      bit [11:0] word;
+
+      word = {address[11:2], 2'b00};
+      return word inside {CTRL, STATUS, INT_ENABLE, INT_STATUS} || register_mask(word) != 0;
+    endfunction
+
+    static function void reset_shadow();
+      shadow.delete();
+      for (int address = 0; address < 'h104; address += 4)
+        if (register_listed(12'(address))) shadow[address] = register_reset(12'(address));
+    endfunction
+
+    static task apb_write(bit [11:0] address, bit [31:0] data);
+      apb_transfer(1'b1, address, data);
+      if (apb_last_error) fail($sformatf("APB write to 0x%03h completed with apb_pslverr", address));
+      else if (register_mask(address) != 0) shadow[address] = data & register_mask(address);
+    endtask
+
+    static task apb_read(input bit [11:0] address, output bit [31:0] data);
+      apb_transfer(1'b0, address, 32'h0);
+      if (apb_last_error) fail($sformatf("APB read of 0x%03h completed with apb_pslverr", address));
+      data = apb_last_read;
+    endtask
+
+    static task apb_expect(bit [11:0] address, bit [31:0] expected, string what);
+      bit [31:0] data;
+
+      apb_read(address, data);
+      if (data !== expected) fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data,
+                                            expected));
+    endtask
+
+    // Write a register only where the design differs from the wanted value
+    static task apb_update(bit [11:0] address, bit [31:0] data);
+      if (!shadow.exists(address) || shadow[address] != (data & register_mask(address))) apb_write(address, data);
+    endtask
+
+    static task wait_apb_edge();
+      @(posedge apb_clk);
+    endtask
+
+    static task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    // Drop what a core reset throws away
+    static function void forget_frames();
+      jobs.delete();
+      vector_queue.delete();
+      reset_shadow();
+    endfunction
+
+    // Working set and geometry
+    static function frame_config_t make_frame(int width_blocks, int height_blocks, int height, int stride,
+                                                 int unsigned base);
+      frame_config_t frame;
+
+      frame = reset_config();
+      frame.width_blocks = width_blocks;
+      frame.height_blocks = height_blocks;
+      frame.width = 16 * width_blocks;
+      frame.height = height;
+      frame.stride = stride;
+      frame.current_base = base;
+      frame.output_base = base + 'h5_0000;
+      for (int k = 0; k < PARTITIONS; k++) frame.reference_base[k] = base + 'h1_0000 * (k + 1);
+      return frame;
+    endfunction
+
+    // Write the whole working set, so that pixel runs do not rest on reset values
+    static task program_frame(frame_config_t frame);
+      bit [11:0] addresses [$];
+      bit [31:0] values [$];
+
+      addresses = '{BLOCKS, PICTURE, STRIDE, CURRENT_BASE, OUTPUT_BASE, NOISE_SCALE, CLIP_LEVEL, OWN_WEIGHT};
+      values = '{{8'h0, 8'(frame.height_blocks), 8'h0, 8'(frame.width_blocks)},
+                 {4'h0, 12'(frame.height), 4'h0, 12'(frame.width)}, 32'(frame.stride), frame.current_base,
+                 frame.output_base, 32'(frame.noise_scale), 32'(frame.clip_level), 32'(frame.own_weight)};
+      for (int k = 0; k < PARTITIONS; k++) begin
+        addresses.push_back(REFERENCE_BASE + 12'(4 * k));
+        values.push_back(frame.reference_base[k]);
+      end
+      for (int k = 0; k < CURVE_POINTS; k++) begin
+        addresses.push_back(CURVE + 12'(4 * k));
+        values.push_back(32'(frame.curve[k]));
+      end
+      foreach (addresses[n]) apb_write(addresses[n], values[n]);
+    endtask
+
+    // Queue a frame's vectors and the expected result
+    static function frame_job new_job(frame_config_t frame, bit [63:0] vectors [$]);
+      frame_job job;
+      longint span;
+
+      job = new();
+      job.frame = frame;
+      job.vectors = vectors;
+      job.last_index = vectors.size() - 1;
+      job.number = jobs_started++;
+      span = longint'(16 * frame.height_blocks - 1) * frame.stride + 40 * frame.width_blocks;
+      job.snapshot = new[span];
+      for (longint a = 0; a < span; a++) job.snapshot[a] = memory_byte(frame.output_base + a);
+      return job;
+    endfunction
+
+    static function void send_vectors(frame_job job);
+      vector_beat_t beat;
+
+      for (int n = 0; n <= job.last_index; n++) begin
+        beat.data = job.vectors[n];
+        beat.last = (n == job.last_index);
+        vector_queue.push_back(beat);
+      end
+    endfunction
+
+    static task start_frame(frame_job job);
+      job.read_beats_at_start = read_beats;
+      if (jobs.size() == 0) vector_opens++;
+      jobs.push_back(job);
+      send_vectors(job);
+      apb_transfer(1'b1, CTRL, shadow[CTRL] | 32'h1);
+      if (apb_last_error) fail("ARM write completed with apb_pslverr");
+    endtask
+
+    static function string pair_difference(bit [39:0] got, bit [39:0] expected, bit filtered);
+      string text;
+
+      text = $sformatf("Y %0d %0d C %0d %0d, expected Y %0d %0d C %0d %0d", got[19:10], got[39:30], got[9:0],
+                       got[29:20], expected[19:10], expected[39:30], expected[9:0], expected[29:20]);
+      if (!filtered) text = {text, " unchanged, as the block is not in the frame"};
+      return text;
+    endfunction
+
+    // Compare every output byte of a frame with the model
+    static function void check_frame(frame_job job);
+      int last_beat [int];
+      int blocks;
+      int mismatches;
+      int block;
+      int bx;
+      int by;
+      longint unsigned address;
+      bit [39:0] expected_pair;
+      bit [39:0] got_pair;
+
+      blocks = job.frame.width_blocks * job.frame.height_blocks;
+      for (int n = 0; n <= job.last_index; n++) last_beat[n % blocks] = n;
+
+      mismatches = 0;
+      for (block = 0; block < blocks; block++) begin
+        bx = block % job.frame.width_blocks;
+        by = block / job.frame.width_blocks;
+        if (last_beat.exists(block)) filter_block(job.frame, bx, by, job.vectors[last_beat[block]]);
+        for (int i = 0; i < block_size; i++)
+          for (int q = 0; q < block_size / 2; q++) begin
+            address = output_address(job.frame, bx, by, i, 5 * q);
+            for (int b = 0; b < pair_bytes; b++) begin
+              got_pair[8 * b +: 8] = memory_byte(address + b);
+              if (last_beat.exists(block)) expected_pair[8 * b +: 8] = output_bytes[i][5 * q + b];
+              else expected_pair[8 * b +: 8] = job.snapshot[address + b - job.frame.output_base];
+            end
+            if (got_pair != expected_pair) begin
+              mismatches++;
+              if (mismatches <= 8)
+                fail($sformatf("frame %0d block (%0d, %0d) row %0d pixels %0d-%0d: %s", job.number, bx, by, i, 2 * q,
+                               2 * q + 1, pair_difference(got_pair, expected_pair, last_beat.exists(block))));
+            end
+          end
+      end
+      if (mismatches > 0) fail($sformatf("frame %0d: %0d output pairs differ from the model", job.number, mismatches));
+      else $display("frame %0d: all %0d blocks match the model", job.number, last_beat.size());
+    endfunction
+
+    // Wait for FRAME_DONE through irq, clear it and check the frame
+    static task finish_frame(longint timeout_cycles, bit [31:0] other_status = 0);
+      frame_job job;
+      longint deadline;
+      bit [31:0] status;
+      int rises;
+
+      deadline = cycle + timeout_cycles;
+      rises = irq_rises;
+      status = 0;
+      while (!(status & FRAME_DONE)) begin
+        while (irq !== 1'b1 && cycle < deadline) @(posedge clk);
+        if (cycle >= deadline) begin
+          fail($sformatf("frame %0d did not finish within %0d cycles", jobs.size() > 0 ? jobs[0].number : -1,
+                         timeout_cycles));
+          return;
+        end
+        apb_read(INT_STATUS, status);
+        if (!(status & FRAME_DONE)) wait_cycles(20);
+      end
+
+      if ((status & ~FRAME_DONE) != other_status)
+        fail($sformatf("INT_STATUS is 0x%0h at the end of the frame, expected 0x%0h", status,
+                       other_status | FRAME_DONE));
+      if (other_status == 0 && irq_rises > rises && !irq_rise_idle)
+        fail("FRAME_DONE raised irq while write responses or read data were still outstanding");
+
+      apb_write(INT_STATUS, FRAME_DONE);
+      wait_cycles(4);
+      if (other_status == 0 && irq !== 1'b0) fail("irq still high after FRAME_DONE was cleared");
+
+      if (jobs.size() == 0) begin
+        fail("FRAME_DONE with no frame running");
+        return;
+      end
+      job = jobs.pop_front();
+      job.read_beats_at_end = read_beats;
+      if (job.compare) check_frame(job);
+    endtask
+
+    // Report throughput of a finished frame
+    static function int pixels_per_kcycle(frame_job job);
+      longint pixels;
+
+      pixels = 256 * longint'(job.last_index + 1);
+      if (job.first_write < 0 || job.last_write <= job.first_write) return 0;
+      return int'((pixels * 1000) / (job.last_write - job.first_write + 1));
+    endfunction
+
+    static function real read_beats_per_block(frame_job job);
+      return real'(job.read_beats_at_end - job.read_beats_at_start) / (job.last_index + 1);
+    endfunction
+
+    // Scene content: a sawtooth picture, panned for each past frame, with noise
+    static function int scene_luma(int x, int y);
+      x += 4096;
+      return 100 + ((9 * x + 5 * y) % 512) + (((x / 8) + (y / 8)) % 2) * 200;
+    endfunction
+
+    static function int scene_blue(int x, int y);
+      x += 4096;
+      return 300 + ((3 * x + 2 * y) % 300);
+    endfunction
+
+    static function int scene_red(int x, int y);
+      x += 4096;
+      return 350 + ((2 * x + 5 * y) % 250);
+    endfunction
+
+    static function int add_noise(int value, int noise);
+      int result;
+
+      if (noise == 0) return value;
+      result = value + random_range(-noise, noise);
+      return result < 0 ? 0 : (result > 1023 ? 1023 : result);
+    endfunction
+
+    static function void store_pair(longint unsigned line_address, int pair, int blue, int luma_even, int red,
+                                       int luma_odd);
+      bit [39:0] word;
+
+      word = pack_pair(luma_even, blue, luma_odd, red);
+      for (int b = 0; b < pair_bytes; b++) memory[(line_address + 5 * pair + b) % MEMORY_BYTES] = word[8 * b +: 8];
+    endfunction
+
+    static function void fill_random(longint unsigned start, longint unsigned bytes);
+      for (longint unsigned a = start; a < start + bytes; a++) memory[a % MEMORY_BYTES] = 8'(random_range(0, 255));
+    endfunction
+
+    // Write the picture lines of a frame; padding and stride gaps keep random bytes
+    static function void fill_scene(frame_config_t frame, int pan, int noise);
+      int shift;
+      longint unsigned base;
+
+      for (int k = -1; k < PARTITIONS; k++) begin
+        base = (k < 0) ? frame.current_base : frame.reference_base[k];
+        shift = (k < 0) ? 0 : pan * (k + 1);
+        for (int y = 0; y < frame.height; y++)
+          for (int q = 0; q < frame.width / 2; q++)
+            store_pair(base + longint'(y) * frame.stride, q, add_noise(scene_blue(2 * q - shift, y), noise),
+                       add_noise(scene_luma(2 * q - shift, y), noise), add_noise(scene_red(2 * q - shift, y), noise),
+                       add_noise(scene_luma(2 * q + 1 - shift, y), noise));
+      end
+    endfunction
+
+    // Vector sets
+    static function bit [15:0] vector(int vx, int vy);
+      return {8'(vy), 8'(vx)};
+    endfunction
+
+    static function void random_vectors(frame_config_t frame, int range, ref bit [63:0] vectors [$]);
+      bit [63:0] beat;
+
+      vectors.delete();
+      for (int n = 0; n < frame.width_blocks * frame.height_blocks; n++) begin
+        for (int k = 0; k < PARTITIONS; k++) beat[16 * k +: 16] = vector(random_range(-range, range - 1),
+                                                                          random_range(-range, range - 1));
+        vectors.push_back(beat);
+      end
+    endfunction
+
+    static function void pan_vectors(frame_config_t frame, int pan, ref bit [63:0] vectors [$]);
+      bit [63:0] beat;
+
+      vectors.delete();
+      for (int k = 0; k < PARTITIONS; k++) beat[16 * k +: 16] = vector(2 * pan * (k + 1), 0);
+      for (int n = 0; n < frame.width_blocks * frame.height_blocks; n++) vectors.push_back(beat);
+    endfunction
+
+    // Mix zero and extreme half-pel vectors over the blocks and partitions
+    static function void extreme_vectors(frame_config_t frame, int offset, ref bit [63:0] vectors [$]);
+      int extremes [3] = '{0, -128, 127};
+      bit [63:0] beat;
+      int pick;
+
+      vectors.delete();
+      for (int n = 0; n < frame.width_blocks * frame.height_blocks; n++) begin
+        for (int k = 0; k < PARTITIONS; k++) begin
+          pick = (n + 3 * k + offset) % 9;
+          beat[16 * k +: 16] = vector(extremes[pick % 3], extremes[pick / 3]);
+        end
+        vectors.push_back(beat);
+      end
+    endfunction
+
+    // Choose vectors whose reference rows each need three read beats
+    static function void worst_alignment_vectors(frame_config_t frame, ref bit [63:0] vectors [$]);
+      bit [63:0] beat;
+      int candidates [$];
+      int bx;
+      int by;
+      int x0;
+      int y_low;
+      int y_high;
+
+      vectors.delete();
+      for (int n = 0; n < frame.width_blocks * frame.height_blocks; n++) begin
+        bx = n % frame.width_blocks;
+        by = n / frame.width_blocks;
+        for (int k = 0; k < PARTITIONS; k++) begin
+          candidates.delete();
+          for (int vx = -40; vx < 40; vx++) begin
+            x0 = 16 * bx + (vx >>> 1);
+            if (x0 >= 0 && x0 + 16 <= frame.width - 1 && (5 * (x0 >>> 1)) % 32 >= 20) candidates.push_back(vx);
+          end
+          y_low = -2 * 16 * by;
+          y_high = 2 * (frame.height - 17 - 16 * by);
+          if (y_low < -8) y_low = -8;
+          if (y_high > 7) y_high = 7;
+          if (y_high < y_low) y_high = y_low;
+          if (candidates.size() == 0) fail($sformatf("no worst-alignment vector for block %0d", n));
+          else beat[16 * k +: 16] = vector(candidates[random_range(0, candidates.size() - 1)],
+                                            random_range(y_low, y_high));
+        end
+        vectors.push_back(beat);
+      end
+    endfunction
+
+    // Count lines whose bytes straddle a 4 KB boundary
+    static function int straddling_lines(longint unsigned base, frame_config_t frame);
+      int count;
+      longint unsigned start;
+      longint unsigned finish;
+
+      count = 0;
+      for (int y = 0; y < 16 * frame.height_blocks; y++) begin
+        start = base + longint'(y) * frame.stride;
+        finish = start + 40 * frame.width_blocks;
+        if (start / 4096 != (finish - 1) / 4096 && finish % 4096 != 0) count++;
+      end
+      return count;
+    endfunction
+
+    static function longint unsigned straddling_base(longint unsigned region, frame_config_t frame);
+      longint unsigned best;
+      int best_count;
+
+      best = region;
+      best_count = -1;
+      for (int offset = 0; offset < 4096; offset += 32)
+        if (straddling_lines(region + offset, frame) > best_count) begin
+          best_count = straddling_lines(region + offset, frame);
+          best = region + offset;
+        end
+      return best;
+    endfunction
+
+    // Reset the bus models' knobs between phases
+    static function void quiet_bus();
+      ar_throttle = 0;
+      r_throttle = 0;
+      aw_throttle = 0;
+      w_throttle = 0;
+      b_delay_max = 0;
+      boundary_stall = 0;
+      vector_gap = 0;
+      vector_interval = 0;
+      read_stall_at = -1;
+      read_error_burst = -1;
+      rlast_error_burst = -1;
+      write_error_burst = -1;
+      offer_in_reset = 1'b0;
+    endfunction
+
+    static function longint frame_timeout(frame_config_t frame, int slowdown);
+      return 5000 + longint'(frame.width_blocks) * frame.height_blocks * 300 * slowdown;
+    endfunction
+
+    // Run one frame from programming to the check
+    static task run_frame(frame_config_t frame, bit [63:0] vectors [$], int slowdown, output frame_job job);
+      job = new_job(frame, vectors);
+      program_frame(frame);
+      apb_update(INT_ENABLE, FRAME_DONE);
+      start_frame(job);
+      finish_frame(frame_timeout(frame, slowdown));
+    endtask
+
+    // Power up with both resets high for a few cycles so that the first reset has an edge
+    static task apply_first_reset();
+      wait_cycles(4);
+      wait_apb_edge();
+      pulse_reset(1'b1, 1'b1, 0.0);
+      reset_shadow();
+      wait_cycles(8);
+      wait_apb_edge();
+      wait_apb_edge();
+    endtask
+
+    // -------------------------------------------------------------------------------------------
+    // Runs
+
+    static task test_workload();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      int figure;
+
+      frame = make_frame(8, 4, 64, 320, 'h0);
+      fill_random(0, 'h9_0000);
+      fill_scene(frame, 1, 6);
+      random_vectors(frame, 16, vectors);
+      run_frame(frame, vectors, 1, job);
+
+      figure = pixels_per_kcycle(job);
+      $display("workload: %0d blocks, read beats per block %0.1f, write beats %0d", job.last_index + 1,
+               read_beats_per_block(job), job.written_beats);
+      $display("FIGURE pixels_per_kcycle %0d", figure);
+      if (figure < THROUGHPUT_GOAL)
+        fail($sformatf("workload throughput %0d pixels per kcycle is below %0d", figure, THROUGHPUT_GOAL));
+    endtask
+
+    static task test_stalls();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+
+      frame = make_frame(4, 3, 48, 160, 'h0);
+      fill_random(0, 'h6_0000);
+      fill_scene(frame, 2, 20);
+      random_vectors(frame, 24, vectors);
+      ar_throttle = 40;
+      r_throttle = 40;
+      aw_throttle = 50;
+      w_throttle = 50;
+      b_delay_max = 12;
+      vector_gap = 70;
+      $display("stalls: back-pressure on every channel and gaps in the vector stream");
+      run_frame(frame, vectors, 4, job);
+    endtask
+
+    static task test_edges();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+
+      // Height 40 in three block rows, padding random
+      frame = make_frame(4, 3, 40, 160, 'h0);
+      fill_random(0, 'h6_0000);
+      fill_scene(frame, 0, 3);
+      extreme_vectors(frame, 0, vectors);
+      $display("edges: 64 x 40 picture, zero and extreme vectors");
+      run_frame(frame, vectors, 1, job);
+
+      // Minimum width, one picture line in the last block row
+      frame = make_frame(2, 2, 17, 96, 'h0);
+      frame.noise_scale = 'h40;
+      fill_random(0, 'h6_0000);
+      fill_scene(frame, 0, 3);
+      extreme_vectors(frame, 4, vectors);
+      $display("edges: 32 x 17 picture, zero and extreme vectors");
+      run_frame(frame, vectors, 1, job);
+    endtask
+
+    static task test_crossing();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      int read_lines;
+      int write_lines;
+      longint read_on_4k;
+      longint write_on_4k;
+
+      frame = make_frame(8, 2, 32, 4800, 'h0);
+      frame.current_base = straddling_base('h00_0000, frame);
+      for (int k = 0; k < PARTITIONS; k++)
+        frame.reference_base[k] = straddling_base('h04_0000 * (k + 1) + 'h400 * k, frame);
+      frame.output_base = straddling_base('h14_0000 + 'h800, frame);
+      read_lines = straddling_lines(frame.current_base, frame);
+      for (int k = 0; k < PARTITIONS; k++) read_lines += straddling_lines(frame.reference_base[k], frame);
+      write_lines = straddling_lines(frame.output_base, frame);
+      $display("crossing: stride 4800, %0d read lines and %0d output lines straddle 4 KB", read_lines, write_lines);
+      if (read_lines == 0 || write_lines == 0) fail("crossing: the chosen bases put no line across 4 KB");
+
+      fill_random(0, 'h1C_0000);
+      fill_scene(frame, 1, 6);
+      random_vectors(frame, 12, vectors);
+      read_on_4k = read_bursts_on_4k;
+      write_on_4k = write_bursts_on_4k;
+      run_frame(frame, vectors, 1, job);
+      $display("crossing: %0d read bursts and %0d write bursts started on a 4 KB boundary",
+               read_bursts_on_4k - read_on_4k, write_bursts_on_4k - write_on_4k);
+    endtask
+
+    static task test_boundary();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+
+      frame = make_frame(4, 3, 48, 160, 'h0);
+      fill_random(0, 'h6_0000);
+      fill_scene(frame, 1, 4);
+      random_vectors(frame, 8, vectors);
+      boundary_stall = 300;
+      $display("boundary: write back-pressure of %0d cycles at every block boundary", boundary_stall);
+      run_frame(frame, vectors, 3, job);
+    endtask
+
+    static task test_alignment();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      int figure;
+
+      frame = make_frame(8, 4, 64, 320, 'h0);
+      fill_random(0, 'h9_0000);
+      fill_scene(frame, 1, 6);
+      worst_alignment_vectors(frame, vectors);
+      read_stall_at = read_beats + 2500;
+      read_stall_cycles = 50;
+      run_frame(frame, vectors, 1, job);
+
+      figure = pixels_per_kcycle(job);
+      $display("alignment: read beats per block %0.1f, one read stall of %0d cycles", read_beats_per_block(job),
+               read_stall_cycles);
+      $display("alignment: pixels per kcycle %0d", figure);
+      if (figure < THROUGHPUT_GOAL)
+        fail($sformatf("worst-alignment throughput %0d pixels per kcycle is below %0d", figure, THROUGHPUT_GOAL));
+    endtask
+
+    static task test_zero();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+
+      // Zero denominator everywhere
+      frame = make_frame(4, 2, 32, 160, 'h0);
+      frame.own_weight = 0;
+      for (int k = 0; k < CURVE_POINTS; k++) frame.curve[k] = 0;
+      fill_random(0, 'h6_0000);
+      fill_scene(frame, 0, 30);
+      random_vectors(frame, 8, vectors);
+      $display("zero: own weight 0 and an all-zero curve");
+      run_frame(frame, vectors, 1, job);
+
+      // Zero denominator only where the residual is large
+      frame.curve[0] = 255;
+      frame.noise_scale = 'h800;
+      random_vectors(frame, 8, vectors);
+      $display("zero: own weight 0 with a curve that reaches 0");
+      run_frame(frame, vectors, 1, job);
+    endtask
+
+    static task test_errors();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      bit [31:0] status;
+
+      frame = make_frame(4, 2, 32, 160, 'h0);
+      fill_random(0, 'h6_0000);
+      fill_scene(frame, 1, 6);
+      apb_update(INT_ENABLE, 32'hF);
+
+      // Read error response and a wrong rd_rlast
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      job.compare = 1'b0;
+      program_frame(frame);
+      read_error_burst = read_bursts + 40;
+      rlast_error_burst = read_bursts + 90;
+      $display("errors: SLVERR on read burst %0d, early rd_rlast on read burst %0d", read_error_burst,
+               rlast_error_burst);
+      start_frame(job);
+      finish_frame(frame_timeout(frame, 1), READ_ERROR);
+      apb_expect(INT_STATUS, READ_ERROR, "READ_ERROR after a read error response");
+      if (irq !== 1'b1) fail("irq low while READ_ERROR is set and enabled");
+      apb_write(INT_STATUS, READ_ERROR);
+      wait_cycles(4);
+      apb_expect(INT_STATUS, 0, "INT_STATUS after clearing READ_ERROR");
+      if (irq !== 1'b0) fail("irq high after READ_ERROR was cleared");
+      quiet_bus();
+
+      // Write error response
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      write_error_burst = write_bursts + 30;
+      $display("errors: SLVERR on write burst %0d", write_error_burst);
+      start_frame(job);
+      finish_frame(frame_timeout(frame, 1), WRITE_ERROR);
+      if (irq !== 1'b1) fail("irq low while WRITE_ERROR is set and enabled");
+      apb_write(INT_STATUS, WRITE_ERROR);
+      wait_cycles(4);
+      apb_expect(INT_STATUS, 0, "INT_STATUS after clearing WRITE_ERROR");
+      quiet_bus();
+
+      // Early vec_tlast: the frame ends there and the rest of the output is untouched
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      job.last_index = 4;
+      $display("errors: vec_tlast on beat 4 of an 8-block frame");
+      start_frame(job);
+      finish_frame(frame_timeout(frame, 1), VECTOR_ERROR);
+      apb_write(INT_STATUS, VECTOR_ERROR);
+
+      // Late vec_tlast: block coordinates wrap
+      random_vectors(frame, 8, vectors);
+      vectors.push_back(vectors[0] ^ 64'h0003_0003_0003_0003);
+      vectors.push_back(vectors[1] ^ 64'h0300_0300_0300_0300);
+      job = new_job(frame, vectors);
+      $display("errors: vec_tlast on beat 9 of an 8-block frame");
+      start_frame(job);
+      finish_frame(frame_timeout(frame, 2), VECTOR_ERROR);
+      apb_write(INT_STATUS, VECTOR_ERROR);
+      wait_cycles(4);
+      apb_expect(INT_STATUS, 0, "INT_STATUS after clearing VECTOR_ERROR");
+      if (irq !== 1'b0) fail("irq high with INT_STATUS clear");
+
+      // Masked status raises no interrupt
+      apb_write(INT_ENABLE, 0);
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      start_frame(job);
+      wait_cycles(int'(frame_timeout(frame, 1)));
+      if (irq !== 1'b0) fail("irq high with every interrupt disabled");
+      apb_read(INT_STATUS, status);
+      if (status != FRAME_DONE) fail($sformatf("INT_STATUS 0x%0h after a masked frame, expected FRAME_DONE", status));
+      apb_write(INT_ENABLE, FRAME_DONE);
+      wait_cycles(4);
+      if (irq !== 1'b1) fail("irq low after FRAME_DONE was enabled");
+      finish_frame(100);
+    endtask
+
+    static task test_frames();
+      frame_config_t first;
+      frame_config_t second;
+      bit [63:0] first_vectors [$];
+      bit [63:0] second_vectors [$];
+      frame_job first_job;
+      frame_job second_job;
+      bit [31:0] status;
+      longint requests;
+      int rises;
+
+      first = make_frame(6, 2, 32, 256, 'h0);
+      second = make_frame(6, 3, 41, 256, 'h8_0000);
+      second.noise_scale = 'h200;
+      second.clip_level = 'h80;
+      second.own_weight = 'h20;
+      for (int k = 0; k < CURVE_POINTS; k++) second.curve[k] = (k * 37) % 256;
+      fill_random(0, 'h10_0000);
+      fill_scene(first, 1, 6);
+      fill_scene(second, 2, 10);
+      random_vectors(first, 8, first_vectors);
+      random_vectors(second, 10, second_vectors);
+
+      // Start the first frame
+      first_job = new_job(first, first_vectors);
+      second_job = new_job(second, second_vectors);
+      program_frame(first);
+      apb_update(INT_ENABLE, FRAME_DONE);
+      start_frame(first_job);
+      wait_cycles(300);
+      apb_read(STATUS, status);
+      if ((status & ACTIVE) == 0) fail("STATUS.ACTIVE low while the first frame runs");
+
+      // Rewrite the working set and arm twice while the first frame runs
+      $display("frames: working set rewritten and ARM written twice during the first frame");
+      program_frame(second);
+      apb_expect(PICTURE, {4'h0, 12'(second.height), 4'h0, 12'(second.width)}, "PICTURE read during the frame");
+      apb_read(STATUS, status);
+      if ((status & ACTIVE) == 0) fail("the first frame ended before the working set was rewritten");
+      rises = irq_rises;
+      start_frame(second_job);
+      apb_transfer(1'b1, CTRL, 32'h1);
+      apb_read(STATUS, status);
+      if ((status & (ACTIVE | ARMED)) != (ACTIVE | ARMED) && irq_rises == rises)
+        fail($sformatf("STATUS 0x%0h after ARM during a frame, expected ACTIVE and ARMED", status));
+      apb_read(CTRL, status);
+      if ((status & 1) != 1 && irq_rises == rises) fail("CTRL.ARM does not read as ARMED");
+
+      finish_frame(frame_timeout(first, 1));
+
+      // Quiesce the second frame with STOP, then let it finish
+      wait_cycles(600);
+      apb_write(CTRL, 32'h2);
+      status = 0;
+      for (int poll = 0; poll < 200 && !(status & IDLE); poll++) apb_read(STATUS, status);
+      if (!(status & IDLE)) fail("STATUS.IDLE never set after STOP");
+      requests = read_bursts + write_bursts;
+      wait_cycles(400);
+      if (read_bursts + write_bursts != requests) fail("a burst was requested while STOP was set and IDLE reported");
+      if (rd_arvalid === 1'b1 || wr_awvalid === 1'b1) fail("a request is pending while STOP was set and IDLE reported");
+      $display("frames: STOP held the second frame idle for 400 cycles");
+      apb_write(CTRL, 32'h0);
+      finish_frame(frame_timeout(second, 1));
+
+      // Only one frame was armed
+      wait_cycles(100);
+      apb_read(STATUS, status);
+      if ((status & (ACTIVE | ARMED)) != 0)
+        fail($sformatf("STATUS 0x%0h after the second frame: a third frame ran", status));
+      if (read_queue.size() != 0 || write_queue.size() != 0) fail("bus traffic after the last armed frame");
+    endtask
+
+    static task test_pan();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+
+      frame = make_frame(8, 3, 48, 320, 'h0);
+      fill_random(0, 'h9_0000);
+      fill_scene(frame, 2, 4);
+      pan_vectors(frame, 2, vectors);
+
+      // 1080p60 needs 120 x 68 blocks 60 times a second: one block per 279.8 cycles at 137 MHz
+      vector_interval = 280;
+      $display("pan: two-pixel pan, one block every %0d cycles", vector_interval);
+      run_frame(frame, vectors, 2, job);
+      $display("pan: pixels per kcycle %0d, read beats per block %0.1f", pixels_per_kcycle(job),
+               read_beats_per_block(job));
+    endtask
+
+    // Check one register's reset value, write mask and read-back
+    static task check_register(bit [11:0] address);
+      bit [31:0] mask;
+      bit [31:0] value;
+
+      mask = register_mask(address);
+      apb_expect(address, register_reset(address), "reset value");
+      if (mask == 0) return;
+      apb_write(address, 32'hFFFF_FFFF);
+      apb_expect(address, mask, "all ones written");
+      value = {random_range(0, 65535), random_range(0, 65535)};
+      apb_write(address, value);
+      apb_expect(address, value & mask, "random value written");
+      apb_write(address, 0);
+      apb_expect(address, 0, "zero written");
+      apb_write(address, register_reset(address));
+    endtask
+
+    static task test_registers();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      bit [11:0] unlisted [$] = '{12'h01C, 12'h038, 12'h03C, 12'h04C, 12'h07C, 12'h104, 12'h200, 12'hFFC};
+      bit [31:0] status;
+
+      $display("registers: reset values and read-back");
+      for (int address = 0; address < 'h104; address += 4)
+        if (register_listed(12'(address)) && address != CTRL) check_register(12'(address));
+
+      // STATUS is read-only and ignores writes
+      apb_write(STATUS, 32'hFFFF_FFFF);
+      apb_expect(STATUS, IDLE, "STATUS after a write");
+
+      // Byte lanes of the address are ignored
+      apb_write(OWN_WEIGHT, 32'h5A);
+      apb_expect(OWN_WEIGHT + 3, 32'h5A, "OWN_WEIGHT through address bits 1:0");
+      apb_write(OWN_WEIGHT, 32'h40);
+
+      // Unlisted addresses fail and change nothing
+      $display("registers: apb_pslverr on unlisted addresses");
+      foreach (unlisted[n]) begin
+        apb_transfer(1'b1, unlisted[n], 32'hFFFF_FFFF);
+        if (!apb_last_error) fail($sformatf("write to unlisted 0x%03h completed without apb_pslverr", unlisted[n]));
+        apb_transfer(1'b0, unlisted[n], 0);
+        if (!apb_last_error) fail($sformatf("read of unlisted 0x%03h completed without apb_pslverr", unlisted[n]));
+      end
+      for (int address = 0; address < 'h104; address += 4)
+        if (register_listed(12'(address)) && address != CTRL)
+          apb_expect(12'(address), shadow[address], "after unlisted accesses");
+
+      // ARM with STOP set arms without starting, then clearing STOP starts the frame
+      frame = make_frame(2, 1, 16, 96, 'h0);
+      fill_random(0, 'h6_0000);
+      fill_scene(frame, 1, 8);
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      program_frame(frame);
+      apb_write(INT_ENABLE, FRAME_DONE);
+      apb_write(CTRL, 32'h2);
+      apb_expect(CTRL, 32'h2, "CTRL with STOP");
+      jobs.push_back(job);
+      send_vectors(job);
+      apb_write(CTRL, 32'h3);
+      wait_cycles(100);
+      apb_expect(CTRL, 32'h3, "CTRL armed with STOP");
+      apb_expect(STATUS, ARMED | IDLE, "STATUS armed with STOP");
+      if (vectors_accepted != 0) fail("vector accepted while STOP held the frame");
+      apb_write(CTRL, 32'h0);
+      finish_frame(frame_timeout(frame, 1));
+
+      // INT_STATUS is write-one-to-clear
+      apb_write(INT_ENABLE, 0);
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      start_frame(job);
+      wait_cycles(int'(frame_timeout(frame, 1)));
+      apb_expect(INT_STATUS, FRAME_DONE, "INT_STATUS after a frame");
+      apb_write(INT_STATUS, 32'hFFFF_FFFE);
+      apb_expect(INT_STATUS, FRAME_DONE, "INT_STATUS after writing zero to FRAME_DONE");
+      apb_write(INT_ENABLE, FRAME_DONE);
+      wait_cycles(3);
+      if (irq !== 1'b1) fail("irq low with FRAME_DONE set and enabled");
+      apb_write(INT_STATUS, FRAME_DONE);
+      apb_expect(INT_STATUS, 0, "INT_STATUS after writing one to FRAME_DONE");
+      wait_cycles(3);
+      if (irq !== 1'b0) fail("irq high after FRAME_DONE was cleared");
+      apb_read(STATUS, status);
+      if (status != IDLE) fail($sformatf("STATUS 0x%0h at rest, expected IDLE", status));
+      job = jobs.pop_front();
+      check_frame(job);
+    endtask
+
+    // -------------------------------------------------------------------------------------------
+    // Resets
+
+    // Check the registers against the shadow, reset values after a core reset
+    static task check_shadow(string what);
+      for (int address = 'h8; address < 'h104; address += 4)
+        if (register_mask(12'(address)) != 0) apb_expect(12'(address), shadow[address], what);
+    endtask
+
+    // Access the bridge in the first apb_clk cycle after a release
+    static task access_after_release(string what);
+      bit [31:0] old_value;
+      bit [31:0] value;
+
+      old_value = shadow[NOISE_SCALE];
+      value = 32'(random_range(1, 65535));
+      apb_transfer(1'b1, NOISE_SCALE, value);
+      if (!apb_last_error) shadow[NOISE_SCALE] = value;
+      wait_apb_edge();
+      for (int tries = 0; tries < 8; tries++) begin
+        apb_transfer(1'b0, NOISE_SCALE, 0);
+        if (!apb_last_error) break;
+        wait_apb_edge();
+      end
+      if (apb_last_error) fail($sformatf("%s: the bridge still answers apb_pslverr long after the reset", what));
+      else if (apb_last_read != shadow[NOISE_SCALE])
+        fail($sformatf("%s: NOISE_SCALE reads 0x%0h after a first-cycle write of 0x%0h (old 0x%0h, accepted %0b)",
+                       what, apb_last_read, value, old_value, shadow[NOISE_SCALE] == value));
+    endtask
+
+    // Check that transfers run in step: distinct values in two registers
+    static task check_in_step(string what);
+      bit [31:0] first;
+      bit [31:0] second;
+
+      first = 32'(random_range(0, 1023));
+      second = 32'(random_range(0, 255));
+      apb_write(CLIP_LEVEL, first);
+      apb_write(OWN_WEIGHT, second);
+      apb_expect(CLIP_LEVEL, first, what);
+      apb_expect(OWN_WEIGHT, second, what);
+      apb_expect(CLIP_LEVEL, first, what);
+    endtask
+
+    // Assert resets at an offset into an APB write
+    static task reset_in_transfer(bit core, bit apb, real offset_ns);
+      bit [31:0] value;
+      bit [31:0] old_value;
+      bit [31:0] read_value;
+
+      old_value = shadow[NOISE_SCALE];
+      value = old_value ^ 32'h5A5A;
+      // Post both between edges, so that the transfer and the reset start from the same apb_clk edge
+      @(negedge apb_clk);
+      post_reset(core, apb, offset_ns, 1'b1);
+      apb_transfer(1'b1, NOISE_SCALE, value);
+      wait (reset_completions == reset_requests);
+      if (core) reset_shadow();
+
+      // Let both halves leave reset, then read back
+      repeat (6) wait_apb_edge();
+      apb_read(NOISE_SCALE, read_value);
+      if (core && read_value != register_reset(NOISE_SCALE))
+        fail($sformatf("core reset %0.1f ns into a write: NOISE_SCALE 0x%0h, expected its reset value", offset_ns,
+                       read_value));
+      if (!core && read_value != old_value && read_value != value)
+        fail($sformatf("APB reset %0.1f ns into a write: NOISE_SCALE 0x%0h, neither old nor new", offset_ns,
+                       read_value));
+      shadow[NOISE_SCALE] = read_value;
+      check_in_step($sformatf("after a reset %0.1f ns into a write (core %0b, APB %0b)", offset_ns, core, apb));
+    endtask
+
+    static task reset_mid_frame(bit core, bit apb, bit quiesce);
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      bit [31:0] status;
+      longint accepted;
+      vector_beat_t stray;
+
+      stray.data = 64'h0;
+      stray.last = 1'b1;
+      frame = make_frame(4, 2, 32, 160, 'h0);
+      fill_random(0, 'h6_0000);
+      fill_scene(frame, 1, 6);
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      program_frame(frame);
+      apb_update(INT_ENABLE, FRAME_DONE);
+      start_frame(job);
+      vector_gap = 30;
+      r_throttle = 20;
+      wait_cycles(1200);
+
+      // Quiesce first when asked
+      if (quiesce) begin
+        apb_write(CTRL, 32'h2);
+        status = 0;
+        for (int poll = 0; poll < 200 && !(status & IDLE); poll++) apb_read(STATUS, status);
+        if (!(status & IDLE)) fail("STATUS.IDLE never set after STOP");
+      end
+
+      $display("resets: rst_n %0b, apb_rst_n %0b, STOP first %0b, in mid-traffic", core, apb, quiesce);
+      offer_in_reset = core;
+      pulse_reset(core, apb, random_range(0, 199) / 10.0);
+      offer_in_reset = 1'b0;
+
+      // Access both sides in the first cycle after the release
+      if (core) begin
+        forget_frames();
+        accepted = vectors_accepted;
+        vector_queue.push_back(stray);
+        access_after_release("core reset");
+        if (vectors_accepted != accepted) fail("vector accepted after a core reset with no frame armed");
+        vector_queue.delete();
+        check_shadow("after a core reset in mid-traffic");
+        quiet_bus();
+        run_frame(frame, vectors, 1, job);
+      end else begin
+        access_after_release("APB reset");
+        quiet_bus();
+        finish_frame(frame_timeout(frame, 2));
+        check_shadow("after an APB reset in mid-traffic");
+      end
+    endtask
+
+    static task test_resets();
+      real transfer_ns;
+      bit [11:0] address;
+
+      // Each reset alone and both together in mid-traffic
+      reset_mid_frame(1'b1, 1'b0, 1'b0);
+      reset_mid_frame(1'b0, 1'b1, 1'b0);
+      reset_mid_frame(1'b1, 1'b1, 1'b0);
+      reset_mid_frame(1'b1, 1'b0, 1'b1);
+
+      // Resets at their minimum length from random register states
+      $display("resets: minimum-length resets from random states");
+      for (int round = 0; round < 6; round++) begin
+        for (int n = 0; n < 6; n++) begin
+          address = 12'(4 * random_range(4, 'h40));
+          if (register_mask(address) != 0) apb_write(address, {random_range(0, 65535), random_range(0, 65535)});
+        end
+        case (round % 3)
+          0: pulse_reset(1'b1, 1'b0, random_range(0, 199) / 10.0);
+          1: pulse_reset(1'b0, 1'b1, random_range(0, 199) / 10.0);
+          default: pulse_reset(1'b1, 1'b1, random_range(0, 199) / 10.0);
+        endcase
+        if (round % 3 != 1) reset_shadow();
+        access_after_release($sformatf("minimum-length reset %0d", round));
+        check_shadow($sformatf("after minimum-length reset %0d", round));
+      end
+
+      // Transfers while each reset is held fail and change nothing
+      $display("resets: APB transfers while each reset is held");
+      for (int kind = 0; kind < 3; kind++) begin
+        bit [31:0] value;
+
+        value = shadow[OWN_WEIGHT];
+        post_reset(kind != 1, kind != 0, 0.0, 1'b0);
+        wait (!rst_n || !apb_rst_n);
+        repeat (4) wait_apb_edge();
+        apb_transfer(1'b1, OWN_WEIGHT, ~value);
+        if (!apb_last_in_reset) fail("APB write meant to fall inside a reset did not");
+        apb_transfer(1'b0, OWN_WEIGHT, 0);
+        wait (reset_completions == reset_requests);
+        if (kind != 1) reset_shadow();
+        repeat (6) wait_apb_edge();
+        apb_expect(OWN_WEIGHT, shadow[OWN_WEIGHT], "after a write inside a reset");
+      end
+
+      // Resets in each cycle of an APB write
+      wait_apb_edge();
+      apb_write(NOISE_SCALE, 32'h1234);
+      transfer_ns = (apb_last_cycles + 1) * APB_PERIOD_NS;
+      $display("resets: APB write takes %0d apb_clk cycles, resets swept across it", apb_last_cycles);
+      for (int kind = 0; kind < 3; kind++)
+        for (real offset = 0.0; offset <= transfer_ns; offset += clk_period_ns) begin
+          wait_apb_edge();
+          reset_in_transfer(kind != 1, kind != 0, offset);
+        end
+
+      // The design still runs a frame
+      begin
+        frame_config_t frame;
+        bit [63:0] vectors [$];
+        frame_job job;
+
+        frame = make_frame(2, 1, 16, 96, 'h0);
+        fill_random(0, 'h6_0000);
+        fill_scene(frame, 1, 6);
+        random_vectors(frame, 8, vectors);
+        run_frame(frame, vectors, 1, job);
+      end
+    endtask
+
+  endclass
+
+  // -------------------------------------------------------------------------------------------
+  // Main
+
+  longint watchdog_cycles = 150000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    apb_phase_ns = 1.0 + (seed % 17);
+    clocks_running = 1'b1;
+    allocate_memory();
+    test_random = next_random(seed * 32'h2545_F491 + 7);
+    ar_random = next_random(seed + 11);
+    r_random = next_random(seed + 12);
+    aw_random = next_random(seed + 21);
+    w_random = next_random(seed + 22);
+    b_random = next_random(seed + 23);
+    vector_random = next_random(seed + 31);
+    $timeformat(-9, 1, " ns", 0);
+    $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    bench::apply_first_reset();
+
+    case (test_name)
+      "workload": bench::test_workload();
+      "stalls": bench::test_stalls();
+      "edges": bench::test_edges();
+      "crossing": bench::test_crossing();
+      "boundary": bench::test_boundary();
+      "alignment": bench::test_alignment();
+      "zero": bench::test_zero();
+      "resets": bench::test_resets();
+      "errors": bench::test_errors();
+      "frames": bench::test_frames();
+      "pan": bench::test_pan();
+      "registers": bench::test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    bench::wait_cycles(10);
+    if (jobs.size() != 0) fail($sformatf("%0d frames never finished", jobs.size()));
+    $display("tnr_tb: %0d cycles", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  always @(posedge clk)
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: no verdict after %0d cycles", cycle));
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+
+endmodule
