@@ -23,6 +23,18 @@ ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL)) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth.v)
 TIMING_SUMMARY = grep -h "^timing at\|^worst slack\|^wns\|^tns"
 
+# Lines of the layout logs that the build prints: the clock tree, the hold
+# buffers after it, and the last detailed routing pass with its antennas
+CLOCK_TREE_SUMMARY = grep -h "CTS-0901\|RSZ-0032"
+ROUTE_SUMMARY = awk '/DRT-0199/ {violations = $$0} /ANT-0002/ {antennas = $$0} /^Total wire length =/ {wire = $$0} \
+  END {print violations; print antennas; print wire; if (violations == "" || antennas == "") exit 1}'
+
+# Overflow left by the last global route of a stage log: the router reports
+# it as GRT-9010 after each route, and only the last route counts
+ROUTE_OVERFLOW = awk '/^global_route/ {routes++; overflow = ""} /GRT-9010/ {overflow = $$0} \
+  END {if (!routes) {print "no global route in the log"; exit 1} if (overflow != "") {print overflow; exit 1} \
+  print "global route: no overflow after " routes " routes"}'
+
 # Simulation
 SIM_TOOL = poppy
 
