@@ -30,10 +30,48 @@ check_result constraints [expr {!$unmatched}] \
   [expr {$unmatched ? $message : "every query in $::env(LAYOUT_SDC) matches"}]
 
 # Unconstrained endpoints
-sta::with_output_to_variable text {check_setup -unconstrained_endpoints -no_clock}
-set report [string trim $text]
-check_result endpoints [expr {$report eq ""}] \
-  [expr {$report eq "" ? "every endpoint is constrained and clocked" : $report}]
+#
+# The timer counts an endpoint as unconstrained when no clocked check ends
+# there, even where a set_max_delay from an asynchronous input bounds it, as
+# at the first stage of a synchronizer of a reset pin. Such an endpoint is
+# constrained, as in sign-off. Every line of the report must be read.
+sta::with_output_to_variable text {check_setup -unconstrained_endpoints -no_clock -verbose}
+set faults {}
+set bounded {}
+set section ""
+foreach line [split [string trim $text] \n] {
+  if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
+  if {$section eq "" || ![regexp {^\s+(\S.*)$} $line -> name]} {
+    lappend faults "unread line of the report: $line"
+    continue
+  }
+  if {[string match "unconstrained endpoint*" $section]} {
+    set pins [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+    if {[llength $pins] != 1} {
+      lappend faults "$name ($section) is not one pin"
+      continue
+    }
+    set limited 0
+    foreach end [find_timing_paths -to $pins -path_delay max] {
+      if {[$end is_path_delay]} {
+        set limited 1
+      }
+    }
+    if {$limited} {
+      lappend bounded $name
+      continue
+    }
+  }
+  lappend faults "$name ($section)"
+}
+set detail "every endpoint is constrained and clocked"
+if {[llength $bounded]} {
+  append detail ", [llength $bounded] by set_max_delay alone"
+}
+if {[llength $faults]} {
+  set detail "[llength $faults] found, such as [join [lrange $faults 0 4] {; }]"
+}
+check_result endpoints [expr {![llength $faults]}] $detail
 
 # Macros: placed and fixed, inside the core, on the grid, apart
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
