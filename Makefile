@@ -2,7 +2,7 @@
 
 LEVEL ?= tnr_ref
 LEVELS = tnr_ref tnr_top
-THREADS ?= 8
+THREADS ?= 6
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -47,6 +47,7 @@ BENCH_CHECKS = lock,design,bench
 include tools/tools.mk
 -include tools/simulate.mk
 -include flow/tnr_top/top.mk
+-include scripts/checks.mk
 
 # Stamps that change only with the content of a stage's inputs:
 # $(call stamp,settings,files)
@@ -56,7 +57,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-FLOW_FILES = $(wildcard flow/$(LEVEL)/*) $(wildcard flow/common/*) $(SDC_FILES) tools/tools.mk
+# Files of the floorplan and placement. The later stages of a level keep
+# their settings and hooks apart, so that a change there restarts the layout
+# from the stage before it.
+LATER_FILES = $(wildcard flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.mk)
+PLACE_COMMON = $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl export.tcl check_flow.tcl)
+FLOW_FILES = $(filter-out $(LATER_FILES),$(wildcard flow/$(LEVEL)/*)) $(PLACE_COMMON) $(SDC_FILES) tools/tools.mk
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -85,9 +91,11 @@ place: $(BUILD)/place.def
 $(BUILD)/layout.key: FORCE $(BUILD)/synth.v
 	$(call stamp,$(THREADS),$(BUILD)/synth.v $(FLOW_FILES))
 
+# A new floorplan starts the flow's databases afresh, so the keys of the
+# later stages go with them
 $(BUILD)/floorplan.def: $(BUILD)/layout.key $(BUILD)/synth.v
 	@echo "Floorplan of $(LEVEL), logs in $(ORFS_WORK)/logs"
-	@rm -rf $(ORFS_WORK)
+	@rm -rf $(ORFS_WORK) $(BUILD)/cts.key $(BUILD)/grt.key
 	@mkdir -p $(ORFS_RESULTS)
 	@cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
 	@echo "source $(abspath $(FLOW_SDC))" > $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -107,20 +115,89 @@ $(BUILD)/place.def: $(BUILD)/floorplan.def
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q "^flow checks passed" $(BUILD)/flow_checks.log
 	@mv $(BUILD)/place.tmp.def $@
 
-# Clock tree, routing and the final database
-final: $(BUILD)/final.def
+# Timing of a layout stage at the slow and the fast corner:
+# $(call stage_timing,database,stage,clock tree built,parasitics)
+define stage_timing
+	@for corner in slow fast; do \
+	  libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+	  TIMING_CORNER=$$corner TIMING_LIBS="$$libs" LAYOUT_IN=$(1) TIMING_SDC=$(FLOW_SDC) \
+	    TIMING_RC=$(PLATFORM_DIR)/setRC.tcl TIMING_CLOCK_TREE=$(3) TIMING_PARASITICS=$(subst CORNER,$$corner,$(4)) \
+	    $(LAYOUT_BATCH) flow/common/report_timing.tcl > $(BUILD)/timing_$(2)_$$corner.txt 2>&1 \
+	    || { tail -20 $(BUILD)/timing_$(2)_$$corner.txt; exit 1; }; \
+	  $(TIMING_SUMMARY) $(BUILD)/timing_$(2)_$$corner.txt; \
+	done
+endef
 
-$(BUILD)/final.def: $(BUILD)/place.def
-	@echo "Clock tree, routing and finish of $(LEVEL), logs in $(ORFS_WORK)/logs"
-	@$(ORFS) do-cts do-route do-finish do-gds > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+# Final layout of any level, as its own rules build it
+final: $(BUILD)/final.gds
+
+ifeq ($(LEVEL),tnr_ref)
+.PHONY: cts grt route
+cts: $(BUILD)/cts.def
+grt: $(BUILD)/grt.def
+route: $(BUILD)/route.def
+
+# Clock tree and the timing repair behind it
+$(BUILD)/cts.key: FORCE $(BUILD)/place.def
+	$(call stamp,$(THREADS),$(BUILD)/place.def flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl)
+
+$(BUILD)/cts.def: $(BUILD)/cts.key
+	@echo "Clock tree of $(LEVEL), log in $(BUILD)/cts.log"
+	@$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	@$(CLOCK_TREE_SUMMARY) $(BUILD)/cts.log
+	$(call stage_timing,$(ORFS_RESULTS)/4_cts.odb,cts,1,placement)
+	@LAYOUT_IN=$(ORFS_RESULTS)/4_cts.odb LAYOUT_DEF=$(BUILD)/cts.tmp.def $(EXPORT) > $(BUILD)/cts_export.log 2>&1 \
+	  || { tail -30 $(BUILD)/cts_export.log; exit 1; }
+	@mv $(BUILD)/cts.tmp.def $@
+
+# Global route with repair and antenna diodes. Detailed routing starts only
+# from a global route without overflow.
+$(BUILD)/grt.key: FORCE $(BUILD)/cts.def
+	$(call stamp,$(THREADS),$(BUILD)/cts.def flow/$(LEVEL)/route.mk)
+
+$(BUILD)/grt.def: $(BUILD)/grt.key
+	@echo "Global route of $(LEVEL), log in $(BUILD)/grt.log"
+	@$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
+	@$(ROUTE_OVERFLOW) $(BUILD)/grt.log || { echo "Global route of $(LEVEL) left overflow, see \
+	  $(ORFS_WORK)/reports/ihp-sg13g2/$(LEVEL)/base/congestion.rpt"; exit 1; }
+	$(call stage_timing,$(ORFS_RESULTS)/5_1_grt.odb,grt,1,global_routing)
+	@LAYOUT_IN=$(ORFS_RESULTS)/5_1_grt.odb LAYOUT_DEF=$(BUILD)/grt.tmp.def $(EXPORT) > $(BUILD)/grt_export.log 2>&1 \
+	  || { tail -30 $(BUILD)/grt_export.log; exit 1; }
+	@mv $(BUILD)/grt.tmp.def $@
+
+# Detailed route, antenna repair and filler cells
+$(BUILD)/route.def: $(BUILD)/grt.def
+	@echo "Detailed route of $(LEVEL), log in $(BUILD)/route.log"
+	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 \
+	  || { tail -30 $(BUILD)/route.log; exit 1; }
+	@$(ROUTE_SUMMARY) $(BUILD)/route.log
+	@LAYOUT_IN=$(ORFS_RESULTS)/5_route.odb LAYOUT_DEF=$(BUILD)/route.tmp.def $(EXPORT) > $(BUILD)/route_export.log 2>&1 \
+	  || { tail -30 $(BUILD)/route_export.log; exit 1; }
+	@mv $(BUILD)/route.tmp.def $@
+
+# Final database, DEF, netlist and GDS, and the parasitics of each corner,
+# which the final timing reads
+$(BUILD)/final.gds: $(BUILD)/route.def
+	@echo "Finish and GDS of $(LEVEL), log in $(BUILD)/final.log"
+	@$(ORFS) do-finish do-gds > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
 	@LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(BUILD)/final.tmp.def LAYOUT_NETLIST=$(BUILD)/final.v \
 	  $(EXPORT) > $(BUILD)/final_export.log 2>&1 || { tail -30 $(BUILD)/final_export.log; exit 1; }
-	@cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
-	@mv $(BUILD)/final.tmp.def $@
+	@LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(BUILD)/final $(LAYOUT_BATCH) flow/common/extract.tcl > $(BUILD)/extract.log 2>&1 \
+	  || { tail -30 $(BUILD)/extract.log; exit 1; }
+	$(call stage_timing,$(ORFS_RESULTS)/6_final.odb,final,1,$(BUILD)/final_CORNER.spef)
+	@mv $(BUILD)/final.tmp.def $(BUILD)/final.def
+	@cp $(ORFS_RESULTS)/6_final.gds $@
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
+endif
 
 # Timing views and abstract of a partition for the top, one corner a session,
-# from its placed database unless ABSTRACT_STAGE=final
-ABSTRACT_STAGE ?= place
+# from its final database once there is one, else from its placed one
+ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/final.gds),final,place)
+ABSTRACT_INPUT_place = $(BUILD)/place.def
+ABSTRACT_INPUT_final = $(BUILD)/final.gds
+ABSTRACT_INPUT = $(ABSTRACT_INPUT_$(ABSTRACT_STAGE))
 ABSTRACT_DB_place = 3_place
 ABSTRACT_DB_final = 6_final
 VIEWS = $(BUILD)/views
@@ -129,21 +206,36 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_D
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 VIEW_CORNERS = slow fast typ
 
+# The final views read the extracted parasitics of each corner and record
+# the clock latency and the pin order
+VIEW_FINAL_slow = VIEW_SPEF=$(BUILD)/final_slow.spef VIEW_LATENCY=$(VIEWS)/latency_slow.csv VIEW_PINS=$(VIEWS)/$(LEVEL)_pins.csv
+VIEW_FINAL_fast = VIEW_SPEF=$(BUILD)/final_fast.spef VIEW_LATENCY=$(VIEWS)/latency_fast.csv
+VIEW_FINAL_typ = VIEW_SPEF=$(BUILD)/final_typ.spef VIEW_LATENCY=$(VIEWS)/latency_typ.csv
+
 abstract: $(VIEWS)/$(LEVEL).lef
 
-$(VIEWS)/$(LEVEL).lef: $(BUILD)/$(ABSTRACT_STAGE).def
+$(VIEWS)/views.key: FORCE $(ABSTRACT_INPUT)
+	$(call stamp,$(ABSTRACT_STAGE),$(ABSTRACT_INPUT) flow/common/abstract.tcl $(SDC_FILES))
+
+# Scan shift and the reset bypass are left free, so that one model serves
+# both modes
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/views.key
 	@echo "Views of $(LEVEL) from its $(ABSTRACT_STAGE) database"
-	@mkdir -p $(VIEWS)
+	@rm -f $(VIEWS)/latency_*.csv
 	@for corner in $(VIEW_CORNERS); do \
-	  libs="$(VIEW_LIBS_slow)"; lef=; \
+	  libs="$(VIEW_LIBS_slow)"; lef=; final="$(VIEW_FINAL_slow)"; \
 	  [ $$corner = slow ] && lef=VIEW_LEF=$(VIEWS)/$(LEVEL).tmp.lef; \
-	  [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
-	  [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
-	  env TNR_VIEW_WITHOUT_DRIVERS=1 VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_SDC) \
-	    VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_CLOCK_TREE=$(if $(filter final,$(ABSTRACT_STAGE)),1,0) \
-	    LAYOUT_IN=$(ORFS_RESULTS)/$(ABSTRACT_DB_$(ABSTRACT_STAGE)).odb VIEW_LIB=$(VIEWS)/$(LEVEL)_$$corner.lib $$lef \
+	  [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)" && final="$(VIEW_FINAL_fast)"; \
+	  [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)" && final="$(VIEW_FINAL_typ)"; \
+	  [ $(ABSTRACT_STAGE) = final ] || final=; \
+	  env TNR_VIEW_WITHOUT_DRIVERS=1 TNR_TEST_INPUTS_FREE=1 VIEW_LIBS="$$libs" VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(FLOW_SDC) VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_CLOCK_TREE=$(if $(filter final,$(ABSTRACT_STAGE)),1,0) \
+	    LAYOUT_IN=$(ORFS_RESULTS)/$(ABSTRACT_DB_$(ABSTRACT_STAGE)).odb VIEW_LIB=$(VIEWS)/$(LEVEL)_$$corner.lib $$lef $$final \
 	    $(LAYOUT_BATCH) flow/common/abstract.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
+	@if [ $(ABSTRACT_STAGE) = final ]; then \
+	  { head -1 $(VIEWS)/latency_slow.csv; for corner in slow typ fast; do tail -1 $(VIEWS)/latency_$$corner.csv; done; } \
+	    > $(VIEWS)/$(LEVEL)_clock.csv && rm $(VIEWS)/latency_*.csv && cat $(VIEWS)/$(LEVEL)_clock.csv; fi
 	@mv $(VIEWS)/$(LEVEL).tmp.lef $@
 
 # A level that holds the partition builds its views first
@@ -152,20 +244,33 @@ build/tnr_ref/views/%:
 	@$(MAKE) --no-print-directory abstract LEVEL=tnr_ref
 endif
 
-# Hand-off views of the finished level
-HANDOFF = build/handoff/$(LEVEL)
-
-views: $(BUILD)/final.def
+# Hand-off views of the routed partition: abstract, Liberty, clock latency
+# and pin order, GDS, netlist, parasitics of each corner and the constraints
+# of each mode
+ifeq ($(LEVEL),tnr_ref)
+views: $(BUILD)/final.gds
 	@$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=final
-	@mkdir -p $(HANDOFF)
-	@cp $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_*.lib $(SDC_FILES) $(HANDOFF)/
-	@cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef 2>/dev/null || echo "views: no SPEF from the flow yet"
-	@ls $(HANDOFF)
+	@cp $(BUILD)/final.gds $(VIEWS)/$(LEVEL).gds
+	@cp $(BUILD)/final.v $(VIEWS)/$(LEVEL).v
+	@for corner in slow typ fast; do cp $(BUILD)/final_$$corner.spef $(VIEWS)/$(LEVEL)_$$corner.spef; done
+	@for mode in func shift; do \
+	  VIEW_LIBS="$(VIEW_LIBS_slow)" LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb VIEW_SDC=constraints/$(LEVEL)_$$mode.sdc \
+	    VIEW_SDC_OUT=$(VIEWS)/$(LEVEL)_$$mode.sdc $(LAYOUT_BATCH) flow/common/mode_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
+	@ls $(VIEWS)
+endif
 
-# Every level to GDS, then the sign-off command on each
+# Every level to GDS from a clean checkout, the partition's hand-off views
+# before the top, then the sign-off command on each level and the project's
+# own checks
 signoff:
-	@for level in $(LEVELS); do $(MAKE) --no-print-directory final LEVEL=$$level || exit 1; done
-	@for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level; done
+	@$(MAKE) --no-print-directory views LEVEL=tnr_ref
+	@$(MAKE) --no-print-directory final LEVEL=tnr_top
+	@failed=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; done; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks || failed=1;) \
+	exit $$failed
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/$(LEVEL)/equivalence

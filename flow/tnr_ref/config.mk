@@ -42,6 +42,8 @@ export DIE_AREA = 0 0 1013.28 971.46
 export CORE_AREA = 4.8 3.78 1008.48 967.68
 export TNR_UTILIZATION = 56
 export SRAM_CHANNEL = 70
+export SRAM_END_WIDTH = 80
+export SRAM_END_DENSITY = 50
 export MAKE_TRACKS = $(TNR_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(TNR_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TNR_FLOW)/floorplan.tcl
@@ -57,7 +59,8 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(TNR_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TNR_FLOW)/global_place.tcl
+export SCAN_STITCH_TCL = $(TNR_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_BUFFER = sg13g2_buf_2
 # Registers of the synchronizer wrappers, named stages[N] with N from 0.
@@ -65,14 +68,7 @@ export SCAN_BUFFER = sg13g2_buf_2
 # last feeds anything but the next.
 export SCAN_SYNC_STAGES = ^(.*\.)?stages\[([0-9]+)\](\$$.*)?$$
 
-# Clock tree
-# The kit's fanout limit of 8 binds the tree's leaves too. Repair waits for
-# the hook, which reads the constraints again against the built tree.
-export CTS_CLUSTER_SIZE = 8
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TNR_FLOW)/cts.tcl
-export TNR_SDC = $(SDC_FILE)
-
-# Timing repair
-# Hold into the SRAMs needs this margin at the fast corner.
-export HOLD_SLACK_MARGIN = 0.1
+# Later stages, each in a file of its own so that a change restarts the
+# layout from the stage before it
+include $(TNR_FLOW)/clock.mk
+include $(TNR_FLOW)/route.mk

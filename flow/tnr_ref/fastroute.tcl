@@ -2,8 +2,8 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Keep more of Metal2 and Metal3 free for pin access
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Keep 15% of every layer for the detailed router. The channels in front of
+# the SRAMs reach the logic band only past the SRAMs' ends, and the 65% kept
+# on Metal2 and 50% on Metal3 left 210 tracks of overflow there. Detailed
+# routing of the partition takes seconds either way.
+set_global_routing_layer_adjustment Metal2-Metal5 0.15

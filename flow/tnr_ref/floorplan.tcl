@@ -79,5 +79,70 @@ foreach {bank y orientation} [list 0 $north_upper R0 1 $north_lower MX 2 $south_
   $inst setPlacementStatus FIRM
 }
 
+# Routing room beside the SRAM ends
+#
+# The nets between a channel and the logic band pass the east end of the
+# SRAM between them, through the rows beside it. Cells there are kept at half
+# density, from the far side of the channel to the band, so that global
+# routing has the tracks for about 160 nets a channel.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set end_width $::env(SRAM_END_WIDTH)
+foreach {inner_bank outer_bank} {1 0 2 3} {
+  set inner [[dict get $banks $inner_bank] getBBox]
+  set outer [[dict get $banks $outer_bank] getBBox]
+  set x_low [expr {[$inner xMax] + round($halo_x * $dbu)}]
+  set x_high [expr {$x_low + round($end_width * $dbu)}]
+  if {[$inner yMin] > [$outer yMin]} {
+    set y_low [$outer yMax]
+    set y_high [expr {[$inner yMax] + round($halo_y * $dbu)}]
+  } else {
+    set y_low [expr {[$inner yMin] - round($halo_y * $dbu)}]
+    set y_high [$outer yMin]
+  }
+  set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+  $blockage setMaxDensity $::env(SRAM_END_DENSITY)
+}
+
 # Scan flip-flops
 source $::env(SCAN_SWAP_TCL)
+
+# Registers at the SRAM pins
+#
+# The read data, write data, address and enable registers of each bank are
+# kept in the half of the channel in front of its pins. Left free, the placer
+# pulls them 200 um and more into the logic band, towards their fan-out, and
+# the read data then reach their registers late and with slow edges. The
+# fences are found from the netlist: every flip-flop on a signal net of the
+# bank's SRAM.
+foreach bank {0 1 2 3} {
+  set inst [dict get $banks $bank]
+  set box [$inst getBBox]
+  set reach [expr {round($channel / 2.0 * $dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set y_low [expr {[$box yMin] - $reach}]
+    set y_high [$box yMin]
+  } else {
+    set y_low [$box yMax]
+    set y_high [expr {[$box yMax] + $reach}]
+  }
+  set region [odb::dbRegion_create $block sram_registers_$bank]
+  odb::dbBox_create $region [$box xMin] $y_low [$box xMax] $y_high
+  set group [odb::dbGroup_create $region sram_registers_$bank]
+
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} continue
+    foreach other [$net getITerms] {
+      set register [$other getInst]
+      set master [$register getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        dict set registers [$register getName] $register
+      }
+    }
+  }
+  foreach register [dict values $registers] {
+    $group addInst $register
+  }
+  utl::info FLW 805 "Fenced [dict size $registers] registers of bank $bank in front of its SRAM pins."
+}

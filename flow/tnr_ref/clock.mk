@@ -1,0 +1,23 @@
+# Reference partition clock tree and timing repair
+
+# Clock tree
+#
+# The kit's fanout limit of 8 binds the tree's leaves too, so sink clusters
+# hold 8 pins at most. The tree builder spends skew on timing unless
+# -max_skew bounds it: unbounded, it clocked the SRAMs 1.1 ns ahead of the
+# registers that drive them, where the specification allows 0.3 ns. At
+# 0.1 ns the SRAM clock pins lead the registers by 0 to 0.08 ns. No buffer
+# distance is given: the builder's least, 151 um, made the tree 0.6 ns
+# longer with no gain in skew.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.1
+
+# Timing repair against the built tree
+# Repair waits for the hook, which reads the constraints again, so that the
+# port budgets count from the mean arrival of the tree at the registers.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TNR_FLOW)/cts.tcl
+export TNR_SDC = $(SDC_FILE)
+
+# Hold into the SRAMs needs this margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
