@@ -45,7 +45,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     flat_fail "$clock reaches no flip-flop or SRAM"
   }
 
-  puts "clock report $flat_label: $clock, arrival in ns at each sink"
+  puts "clock report $flat_label: $clock, arrival of the rising edge in ns, midway between early and late"
   puts [format "  %-10s %7s %8s %8s %6s %8s %8s" owner flops min max srams min max]
   set all {}
   foreach owner $owners {
