@@ -261,6 +261,16 @@ views: $(BUILD)/final.gds
 	@ls $(VIEWS)
 endif
 
+# Picture of the final layout, 480 pixels high and under 300 KB, for the
+# documents
+.PHONY: picture
+picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.gds
+	@PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	@test -s $@ && echo "Picture of $(LEVEL) in $@"
+
 # Every level to GDS from a clean checkout, the partition's hand-off views
 # before the top, then the sign-off command on each level and the project's
 # own checks
