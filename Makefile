@@ -137,11 +137,16 @@ cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
 route: $(BUILD)/route.def
 
+# The flow's database of each stage. A new floorplan removes them all, and
+# the stage that made one then runs again, even where its inputs are as
+# before.
+$(addprefix $(ORFS_RESULTS)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb):
+
 # Clock tree and the timing repair behind it
 $(BUILD)/cts.key: FORCE $(BUILD)/place.def
 	$(call stamp,$(THREADS),$(BUILD)/place.def flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl)
 
-$(BUILD)/cts.def: $(BUILD)/cts.key
+$(BUILD)/cts.def: $(BUILD)/cts.key $(ORFS_RESULTS)/4_cts.odb
 	@echo "Clock tree of $(LEVEL), log in $(BUILD)/cts.log"
 	@$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
 	@$(CLOCK_TREE_SUMMARY) $(BUILD)/cts.log
@@ -155,7 +160,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.key
 $(BUILD)/grt.key: FORCE $(BUILD)/cts.def
 	$(call stamp,$(THREADS),$(BUILD)/cts.def flow/$(LEVEL)/route.mk)
 
-$(BUILD)/grt.def: $(BUILD)/grt.key
+$(BUILD)/grt.def: $(BUILD)/grt.key $(ORFS_RESULTS)/5_1_grt.odb
 	@echo "Global route of $(LEVEL), log in $(BUILD)/grt.log"
 	@$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
 	@$(ROUTE_OVERFLOW) $(BUILD)/grt.log || { echo "Global route of $(LEVEL) left overflow, see \
@@ -166,7 +171,7 @@ $(BUILD)/grt.def: $(BUILD)/grt.key
 	@mv $(BUILD)/grt.tmp.def $@
 
 # Detailed route, antenna repair and filler cells
-$(BUILD)/route.def: $(BUILD)/grt.def
+$(BUILD)/route.def: $(BUILD)/grt.def $(ORFS_RESULTS)/5_route.odb
 	@echo "Detailed route of $(LEVEL), log in $(BUILD)/route.log"
 	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 \
 	  || { tail -30 $(BUILD)/route.log; exit 1; }
@@ -177,7 +182,7 @@ $(BUILD)/route.def: $(BUILD)/grt.def
 
 # Final database, DEF, netlist and GDS, and the parasitics of each corner,
 # which the final timing reads
-$(BUILD)/final.gds: $(BUILD)/route.def
+$(BUILD)/final.gds: $(BUILD)/route.def $(ORFS_RESULTS)/6_final.odb
 	@echo "Finish and GDS of $(LEVEL), log in $(BUILD)/final.log"
 	@$(ORFS) do-finish do-gds > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
 	@LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(BUILD)/final.tmp.def LAYOUT_NETLIST=$(BUILD)/final.v \
