@@ -2,7 +2,7 @@
 
 package tnr_model_pkg;
 
-  localparam int MEMORY_BYTES = 1 << 22;
+  localparam int MEMORY_BYTES = 1 << 24;
   localparam int CURVE_POINTS = 33;
   localparam int PARTITIONS = 4;
 
@@ -10,9 +10,11 @@ package tnr_model_pkg;
   localparam int WINDOW_WIDTH = 5;
   localparam int WINDOW_HEIGHT = 3;
 
-  // Hold the memory behind both AXI masters. It is allocated at run time because a
-  // fixed 4 MB array makes the simulator's build very slow.
+  // Hold the memory behind both AXI masters, a window of MEMORY_BYTES from
+  // memory_origin. It is allocated at run time because a fixed array of this size
+  // makes the simulator's build very slow.
   bit [7:0] memory [];
+  longint unsigned memory_origin = 0;
 
   // Describe the working set of one frame
   typedef struct {
@@ -74,8 +76,12 @@ package tnr_model_pkg;
     if (memory.size() != MEMORY_BYTES) memory = new[MEMORY_BYTES];
   endfunction
 
+  function automatic longint unsigned memory_index(longint unsigned address);
+    return (address - memory_origin) % MEMORY_BYTES;
+  endfunction
+
   function automatic bit [7:0] memory_byte(longint unsigned address);
-    return memory[address % MEMORY_BYTES];
+    return memory[memory_index(address)];
   endfunction
 
   // Read pair q of a line as the 40-bit word {Y1, Cr, Y0, Cb}

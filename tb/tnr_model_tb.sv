@@ -34,7 +34,7 @@ module tnr_model_tb;
     bit [39:0] word;
 
     word = pack_pair(luma_even, blue, luma_odd, red);
-    for (int b = 0; b < pair_bytes; b++) memory[(line_address + 5 * pair + b) % MEMORY_BYTES] = word[8 * b +: 8];
+    for (int b = 0; b < pair_bytes; b++) memory[memory_index(line_address + 5 * pair + b)] = word[8 * b +: 8];
   endfunction
 
   function automatic void fill_random();

@@ -275,6 +275,8 @@ module tnr_tb;
   longint read_stall_at = -1;
   int read_stall_cycles = 0;
   longint read_stall_until = 0;
+  int read_burst_chance = 0;
+  int read_burst_length = 0;
   longint read_error_burst = -1;
   longint rlast_error_burst = -1;
   longint read_bursts = 0;
@@ -286,6 +288,10 @@ module tnr_tb;
   int unsigned r_random = 12;
 
   assign rd_rvalid = r_valid_q;
+
+  function automatic bit in_window(longint unsigned address, longint unsigned bytes);
+    return address >= memory_origin && address + bytes <= memory_origin + MEMORY_BYTES;
+  endfunction
 
   function automatic bit [255:0] read_data(longint unsigned address);
     bit [255:0] data;
@@ -301,7 +307,8 @@ module tnr_tb;
     if (length > 2) fail($sformatf("read burst at 0x%0h has rd_arlen %0d", address, length));
     if ((address % 4096) + 32 * (length + 1) > 4096)
       fail($sformatf("read burst at 0x%0h of %0d beats crosses 4 KB", address, length + 1));
-    if (address + 96 > MEMORY_BYTES) fail($sformatf("read burst at 0x%0h is outside the memory", address));
+    if (!in_window(address, 32 * (length + 1)))
+      fail($sformatf("read burst at 0x%0h is outside the memory window", address));
     if (address % 4096 == 0) read_bursts_on_4k++;
 
     for (int b = 0; b <= length; b++) begin
@@ -347,6 +354,11 @@ module tnr_tb;
         end
       end
 
+      // Start a random read stall
+      ar_random = next_random(ar_random);
+      if (read_burst_chance > 0 && cycle >= read_stall_until && ar_random % 1000 < read_burst_chance)
+        read_stall_until = cycle + 1 + (ar_random >> 10) % read_burst_length;
+
       ar_random = next_random(ar_random);
       rd_arready <= (ar_random % 100 >= ar_throttle);
     end
@@ -376,6 +388,8 @@ module tnr_tb;
   int b_delay_max = 0;
   int boundary_stall = 0;
   longint write_stall_until = 0;
+  int write_burst_chance = 0;
+  int write_burst_length = 0;
   longint write_bursts = 0;
   longint write_error_burst = -1;
   longint write_bursts_on_4k = 0;
@@ -426,7 +440,7 @@ module tnr_tb;
       if (!placed)
         fail($sformatf("write strobe at 0x%0h is outside the block row of its burst at 0x%0h", address + b,
                        burst.address));
-      else memory[(address + b) % MEMORY_BYTES] = data[8 * b +: 8];
+      else memory[memory_index(address + b)] = data[8 * b +: 8];
     end
     if (burst.job >= 0) begin
       if (jobs[burst.job].first_write < 0) jobs[burst.job].first_write = cycle;
@@ -519,6 +533,11 @@ module tnr_tb;
           b_valid_q <= 1'b0;
         end
       end
+
+      // Start a random write stall
+      w_random = next_random(w_random);
+      if (write_burst_chance > 0 && cycle >= write_stall_until && w_random % 1000 < write_burst_chance)
+        write_stall_until = cycle + 1 + (w_random >> 10) % write_burst_length;
 
       aw_random = next_random(aw_random);
       w_random = next_random(w_random);
@@ -673,6 +692,10 @@ module tnr_tb;
   // Register shadow of what the design holds
   bit [31:0] shadow [int];
 
+  // Slots of the memory window that hold frames
+  localparam int SLOT_BYTES = 'h2_0000;
+  bit slot_used [int];
+
   // Bench procedures. They are static methods of a class because simulators inline
   // plain tasks at every call site, which multiplies the build time.
   class bench;
@@ -794,10 +817,38 @@ module tnr_tb;
       reset_shadow();
     endfunction
 
-    // Working set and geometry
-    static function frame_config_t make_frame(int width_blocks, int height_blocks, int height, int stride,
-                                                 int unsigned base);
+    // Place a region at a random 32-byte boundary in free slots of the memory window, with 4 KB to spare
+    static function int unsigned place_region(longint unsigned bytes);
+      int slots;
+      int first;
+      bit free;
+
+      // Take random slots for small regions and the first free run for large ones, which would fragment the window
+      slots = int'((bytes + 4096 + 64 + SLOT_BYTES - 1) / SLOT_BYTES);
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        first = (slots <= 4) ? random_range(0, MEMORY_BYTES / SLOT_BYTES - slots) : attempt;
+        if (first + slots > MEMORY_BYTES / SLOT_BYTES) break;
+        free = 1'b1;
+        for (int n = first; n < first + slots; n++)
+          if (slot_used.exists(n)) free = 1'b0;
+        if (free) begin
+          for (int n = first; n < first + slots; n++) slot_used[n] = 1'b1;
+          return 32'(memory_origin + longint'(first) * SLOT_BYTES +
+                     32 * random_range(0, int'((longint'(slots) * SLOT_BYTES - bytes - 4096 - 64) / 32)));
+        end
+      end
+      fail("no free space left in the memory window");
+      return 32'(memory_origin);
+    endfunction
+
+    static function void free_memory();
+      slot_used.delete();
+    endfunction
+
+    // Working set and geometry, with every frame placed at random in the memory window
+    static function frame_config_t make_frame(int width_blocks, int height_blocks, int height, int stride);
       frame_config_t frame;
+      longint unsigned span;
 
       frame = reset_config();
       frame.width_blocks = width_blocks;
@@ -805,9 +856,10 @@ module tnr_tb;
       frame.width = 16 * width_blocks;
       frame.height = height;
       frame.stride = stride;
-      frame.current_base = base;
-      frame.output_base = base + 'h5_0000;
-      for (int k = 0; k < PARTITIONS; k++) frame.reference_base[k] = base + 'h1_0000 * (k + 1);
+      span = longint'(16 * height_blocks) * stride + 64;
+      frame.current_base = place_region(span);
+      frame.output_base = place_region(span);
+      for (int k = 0; k < PARTITIONS; k++) frame.reference_base[k] = place_region(span);
       return frame;
     endfunction
 
@@ -997,17 +1049,23 @@ module tnr_tb;
       bit [39:0] word;
 
       word = pack_pair(luma_even, blue, luma_odd, red);
-      for (int b = 0; b < pair_bytes; b++) memory[(line_address + 5 * pair + b) % MEMORY_BYTES] = word[8 * b +: 8];
+      for (int b = 0; b < pair_bytes; b++) memory[memory_index(line_address + 5 * pair + b)] = word[8 * b +: 8];
     endfunction
 
     static function void fill_random(longint unsigned start, longint unsigned bytes);
-      for (longint unsigned a = start; a < start + bytes; a++) memory[a % MEMORY_BYTES] = 8'(random_range(0, 255));
+      for (longint unsigned a = start; a < start + bytes; a++) memory[memory_index(a)] = 8'(random_range(0, 255));
     endfunction
 
-    // Write the picture lines of a frame; padding and stride gaps keep random bytes
+    // Fill every line of a frame's regions with random bytes, then write the picture lines of the scene
     static function void fill_scene(frame_config_t frame, int pan, int noise);
       int shift;
       longint unsigned base;
+
+      for (int region = -2; region < PARTITIONS; region++) begin
+        base = (region == -2) ? frame.output_base : (region == -1) ? frame.current_base : frame.reference_base[region];
+        for (int y = 0; y < 16 * frame.height_blocks; y++)
+          fill_random(base + longint'(y) * frame.stride, 40 * frame.width_blocks + 64);
+      end
 
       for (int k = -1; k < PARTITIONS; k++) begin
         base = (k < 0) ? frame.current_base : frame.reference_base[k];
@@ -1133,6 +1191,8 @@ module tnr_tb;
       vector_gap = 0;
       vector_interval = 0;
       read_stall_at = -1;
+      read_burst_chance = 0;
+      write_burst_chance = 0;
       read_error_burst = -1;
       rlast_error_burst = -1;
       write_error_burst = -1;
@@ -1150,6 +1210,7 @@ module tnr_tb;
       apb_update(INT_ENABLE, FRAME_DONE);
       start_frame(job);
       finish_frame(frame_timeout(frame, slowdown));
+      free_memory();
     endtask
 
     // Power up with both resets high for a few cycles so that the first reset has an edge
@@ -1172,8 +1233,7 @@ module tnr_tb;
       frame_job job;
       int figure;
 
-      frame = make_frame(8, 4, 64, 320, 'h0);
-      fill_random(0, 'h9_0000);
+      frame = make_frame(8, 4, 64, 352);
       fill_scene(frame, 1, 6);
       random_vectors(frame, 16, vectors);
       run_frame(frame, vectors, 1, job);
@@ -1191,8 +1251,7 @@ module tnr_tb;
       bit [63:0] vectors [$];
       frame_job job;
 
-      frame = make_frame(4, 3, 48, 160, 'h0);
-      fill_random(0, 'h6_0000);
+      frame = make_frame(4, 3, 48, 224);
       fill_scene(frame, 2, 20);
       random_vectors(frame, 24, vectors);
       ar_throttle = 40;
@@ -1203,6 +1262,16 @@ module tnr_tb;
       vector_gap = 70;
       $display("stalls: back-pressure on every channel and gaps in the vector stream");
       run_frame(frame, vectors, 4, job);
+
+      // Long stalls at random points, which stop the pipeline at any pixel
+      quiet_bus();
+      random_vectors(frame, 24, vectors);
+      read_burst_chance = 8;
+      read_burst_length = 60;
+      write_burst_chance = 15;
+      write_burst_length = 120;
+      $display("stalls: random read and write stalls of up to 60 and 120 cycles");
+      run_frame(frame, vectors, 4, job);
     endtask
 
     static task test_edges();
@@ -1211,24 +1280,30 @@ module tnr_tb;
       frame_job job;
 
       // Height 40 in three block rows, padding random
-      frame = make_frame(4, 3, 40, 160, 'h0);
-      fill_random(0, 'h6_0000);
+      frame = make_frame(4, 3, 40, 'h3E0);
       fill_scene(frame, 0, 3);
       extreme_vectors(frame, 0, vectors);
       $display("edges: 64 x 40 picture, zero and extreme vectors");
       run_frame(frame, vectors, 1, job);
 
       // Minimum width, one picture line in the last block row
-      frame = make_frame(2, 2, 17, 96, 'h0);
+      frame = make_frame(2, 2, 17, 'hFFE0);
       frame.noise_scale = 'h40;
-      fill_random(0, 'h6_0000);
       fill_scene(frame, 0, 3);
       extreme_vectors(frame, 4, vectors);
       $display("edges: 32 x 17 picture, zero and extreme vectors");
       run_frame(frame, vectors, 1, job);
     endtask
 
-    static task test_crossing();
+    // Move each region of a frame within its 4 KB so that the most lines straddle a boundary
+    static function void straddle_frame(ref frame_config_t frame);
+      frame.current_base = 32'(straddling_base(frame.current_base / 4096 * 4096, frame));
+      frame.output_base = 32'(straddling_base(frame.output_base / 4096 * 4096, frame));
+      for (int k = 0; k < PARTITIONS; k++)
+        frame.reference_base[k] = 32'(straddling_base(frame.reference_base[k] / 4096 * 4096, frame));
+    endfunction
+
+    static task crossing_frame(int stride);
       frame_config_t frame;
       bit [63:0] vectors [$];
       frame_job job;
@@ -1237,18 +1312,15 @@ module tnr_tb;
       longint read_on_4k;
       longint write_on_4k;
 
-      frame = make_frame(8, 2, 32, 4800, 'h0);
-      frame.current_base = straddling_base('h00_0000, frame);
-      for (int k = 0; k < PARTITIONS; k++)
-        frame.reference_base[k] = straddling_base('h04_0000 * (k + 1) + 'h400 * k, frame);
-      frame.output_base = straddling_base('h14_0000 + 'h800, frame);
+      frame = make_frame(8, 2, 32, stride);
+      straddle_frame(frame);
       read_lines = straddling_lines(frame.current_base, frame);
       for (int k = 0; k < PARTITIONS; k++) read_lines += straddling_lines(frame.reference_base[k], frame);
       write_lines = straddling_lines(frame.output_base, frame);
-      $display("crossing: stride 4800, %0d read lines and %0d output lines straddle 4 KB", read_lines, write_lines);
+      $display("crossing: stride %0d, %0d read lines and %0d output lines straddle 4 KB", stride, read_lines,
+               write_lines);
       if (read_lines == 0 || write_lines == 0) fail("crossing: the chosen bases put no line across 4 KB");
 
-      fill_random(0, 'h1C_0000);
       fill_scene(frame, 1, 6);
       random_vectors(frame, 12, vectors);
       read_on_4k = read_bursts_on_4k;
@@ -1258,13 +1330,18 @@ module tnr_tb;
                read_bursts_on_4k - read_on_4k, write_bursts_on_4k - write_on_4k);
     endtask
 
+    // The case of the review, then a stride that walks the boundary across every position of a line
+    static task test_crossing();
+      crossing_frame(4800);
+      crossing_frame(4128);
+    endtask
+
     static task test_boundary();
       frame_config_t frame;
       bit [63:0] vectors [$];
       frame_job job;
 
-      frame = make_frame(4, 3, 48, 160, 'h0);
-      fill_random(0, 'h6_0000);
+      frame = make_frame(4, 3, 48, 160);
       fill_scene(frame, 1, 4);
       random_vectors(frame, 8, vectors);
       boundary_stall = 300;
@@ -1278,8 +1355,7 @@ module tnr_tb;
       frame_job job;
       int figure;
 
-      frame = make_frame(8, 4, 64, 320, 'h0);
-      fill_random(0, 'h9_0000);
+      frame = make_frame(8, 4, 64, 320);
       fill_scene(frame, 1, 6);
       worst_alignment_vectors(frame, vectors);
       read_stall_at = read_beats + 2500;
@@ -1300,10 +1376,9 @@ module tnr_tb;
       frame_job job;
 
       // Zero denominator everywhere
-      frame = make_frame(4, 2, 32, 160, 'h0);
+      frame = make_frame(4, 2, 32, 192);
       frame.own_weight = 0;
       for (int k = 0; k < CURVE_POINTS; k++) frame.curve[k] = 0;
-      fill_random(0, 'h6_0000);
       fill_scene(frame, 0, 30);
       random_vectors(frame, 8, vectors);
       $display("zero: own weight 0 and an all-zero curve");
@@ -1323,8 +1398,7 @@ module tnr_tb;
       frame_job job;
       bit [31:0] status;
 
-      frame = make_frame(4, 2, 32, 160, 'h0);
-      fill_random(0, 'h6_0000);
+      frame = make_frame(4, 2, 32, 'h7E0);
       fill_scene(frame, 1, 6);
       apb_update(INT_ENABLE, 32'hF);
 
@@ -1408,13 +1482,12 @@ module tnr_tb;
       longint requests;
       int rises;
 
-      first = make_frame(6, 2, 32, 256, 'h0);
-      second = make_frame(6, 3, 41, 256, 'h8_0000);
+      first = make_frame(6, 2, 32, 256);
+      second = make_frame(6, 3, 41, 'hBE0);
       second.noise_scale = 'h200;
       second.clip_level = 'h80;
       second.own_weight = 'h20;
       for (int k = 0; k < CURVE_POINTS; k++) second.curve[k] = (k * 37) % 256;
-      fill_random(0, 'h10_0000);
       fill_scene(first, 1, 6);
       fill_scene(second, 2, 10);
       random_vectors(first, 8, first_vectors);
@@ -1474,8 +1547,7 @@ module tnr_tb;
       bit [63:0] vectors [$];
       frame_job job;
 
-      frame = make_frame(8, 3, 48, 320, 'h0);
-      fill_random(0, 'h9_0000);
+      frame = make_frame(8, 3, 48, 320);
       fill_scene(frame, 2, 4);
       pan_vectors(frame, 2, vectors);
 
@@ -1538,8 +1610,7 @@ module tnr_tb;
           apb_expect(12'(address), shadow[address], "after unlisted accesses");
 
       // ARM with STOP set arms without starting, then clearing STOP starts the frame
-      frame = make_frame(2, 1, 16, 96, 'h0);
-      fill_random(0, 'h6_0000);
+      frame = make_frame(2, 1, 16, 96);
       fill_scene(frame, 1, 8);
       random_vectors(frame, 8, vectors);
       job = new_job(frame, vectors);
@@ -1661,8 +1732,7 @@ module tnr_tb;
 
       stray.data = 64'h0;
       stray.last = 1'b1;
-      frame = make_frame(4, 2, 32, 160, 'h0);
-      fill_random(0, 'h6_0000);
+      frame = make_frame(4, 2, 32, 'h5E0);
       fill_scene(frame, 1, 6);
       random_vectors(frame, 8, vectors);
       job = new_job(frame, vectors);
@@ -1671,7 +1741,7 @@ module tnr_tb;
       start_frame(job);
       vector_gap = 30;
       r_throttle = 20;
-      wait_cycles(1200);
+      wait_cycles(random_range(300, 2000));
 
       // Quiesce first when asked
       if (quiesce) begin
@@ -1767,8 +1837,7 @@ module tnr_tb;
         bit [63:0] vectors [$];
         frame_job job;
 
-        frame = make_frame(2, 1, 16, 96, 'h0);
-        fill_random(0, 'h6_0000);
+        frame = make_frame(2, 1, 16, 96);
         fill_scene(frame, 1, 6);
         random_vectors(frame, 8, vectors);
         run_frame(frame, vectors, 1, job);
@@ -1796,8 +1865,25 @@ module tnr_tb;
     w_random = next_random(seed + 22);
     b_random = next_random(seed + 23);
     vector_random = next_random(seed + 31);
+    // Give each run its own high address bits, so that every base register bit is seen both ways
+    case (test_name)
+      "workload": memory_origin = 'hA5;
+      "stalls": memory_origin = 'h5A;
+      "edges": memory_origin = 'hC3;
+      "crossing": memory_origin = 'h3C;
+      "boundary": memory_origin = 'h96;
+      "alignment": memory_origin = 'h69;
+      "zero": memory_origin = 'hF0;
+      "resets": memory_origin = 'h0F;
+      "errors": memory_origin = 'h81;
+      "frames": memory_origin = 'h7E;
+      "pan": memory_origin = 'hE7;
+      default: memory_origin = 'h18;
+    endcase
+    memory_origin = ((memory_origin ^ (seed - 1)) & 'hFF) * MEMORY_BYTES;
     $timeformat(-9, 1, " ns", 0);
-    $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    $display("tnr_tb: test %s, seed %0d, clk period %0.3f ns, memory at 0x%08h", test_name, seed, clk_period_ns,
+             memory_origin);
 
     bench::apply_first_reset();
 
