@@ -42,7 +42,7 @@ SCAN_OUTPUTS = scan_out
 EARLY_INPUT_tnr_ref = $(BUILD)/place.def
 EARLY_INPUT_tnr_top = $(BUILD)/synth.v
 EARLY_INPUT = $(EARLY_INPUT_$(LEVEL))
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,mutants,coverage
 
 include tools/tools.mk
 -include tools/simulate.mk
