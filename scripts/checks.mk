@@ -11,9 +11,10 @@ endif
 CHECKS = build/checks
 CHECK_THREADS = 4
 
-# Data of each level: final (routed, and extracted by the sign-off run), or
-# the database after placement or clock tree, with parasitics estimated from
-# the placement. Placed data is timed with ideal clocks.
+# Data of each level: final (routed, and extracted by the sign-off run),
+# routed (the same layout as the flow extracted it), or the database after
+# placement or clock tree with parasitics estimated from the placement.
+# Placed data is timed with ideal clocks.
 CHECK_STAGE ?= final
 CHECK_STAGE_tnr_ref ?= $(CHECK_STAGE)
 CHECK_STAGE_tnr_top ?= $(CHECK_STAGE)
@@ -22,10 +23,11 @@ CHECK_DB_cts = 4_cts
 check_data = $(if $(filter final,$(CHECK_STAGE_$(1))),build/signoff/$(1),$(CHECKS)/$(CHECK_STAGE_$(1))/$(1))
 CHECK_DATA_tnr_ref ?= $(call check_data,tnr_ref)
 CHECK_DATA_tnr_top ?= $(call check_data,tnr_top)
-CHECK_ESTIMATES = $(foreach level,tnr_ref tnr_top,$(if $(filter-out final,$(CHECK_STAGE_$(level))),$(CHECK_DATA_$(level))/layout/final.v))
+CHECK_PREPARED = $(foreach level,tnr_ref tnr_top,$(if $(filter-out final,$(CHECK_STAGE_$(level))),$(CHECK_DATA_$(level))/layout/final.v))
+CHECK_ESTIMATED = $(filter place cts,$(CHECK_STAGE_tnr_ref) $(CHECK_STAGE_tnr_top))
 
 # Netlists for the scan shift: the flow's final one, or that of the estimate
-check_netlist = $(if $(filter final,$(CHECK_STAGE_$(1))),build/$(1)/final.v,$(CHECK_DATA_$(1))/layout/final.v)
+check_netlist = $(if $(filter final routed,$(CHECK_STAGE_$(1))),build/$(1)/final.v,$(CHECK_DATA_$(1))/layout/final.v)
 
 # Cell views, and the libraries of each corner
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -43,12 +45,12 @@ CHECK_FLAT = FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref 
   FLAT_LIBS_slow="$(CHECK_LIBS_slow)" FLAT_LIBS_fast="$(CHECK_LIBS_fast)" \
   FLAT_SPEF_slow=slow_1p08V_125C.spef FLAT_SPEF_fast=fast_1p32V_m40C.spef \
   FLAT_IDEAL_CLOCKS=$(if $(filter place,$(CHECK_STAGE_tnr_ref) $(CHECK_STAGE_tnr_top)),1,0) \
-  FLAT_ESTIMATED=$(if $(CHECK_ESTIMATES),1,0)
+  FLAT_ESTIMATED=$(if $(CHECK_ESTIMATED),1,0)
 
 .PHONY: scan-shift flat-timing clock-report reset-xcheck own-checks check-bad-cases
 
 # Scan shift through every chain of each level
-scan-shift: $(CHECK_ESTIMATES)
+scan-shift: $(CHECK_PREPARED)
 	@failed=0; \
 	scripts/scan_shift.sh $(CHECKS)/scan_shift/tnr_ref tnr_ref $(call check_netlist,tnr_ref) || failed=1; \
 	scripts/scan_shift.sh $(CHECKS)/scan_shift/tnr_top tnr_top $(call check_netlist,tnr_top) \
@@ -68,9 +70,18 @@ endef
 $(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_ref,$(stage),)))
 $(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_top,$(stage),build/tnr_ref/views/tnr_ref_slow.lib)))
 
+# The flow's own netlist and extraction of a routed level, laid out as the
+# sign-off run keeps its own
+$(CHECKS)/routed/%/layout/final.v: build/%/final.v build/%/final_slow.spef build/%/final_fast.spef
+	@echo "Routed netlist and extraction of $* from the flow, for the checks"
+	@mkdir -p $(CHECKS)/routed/$*/layout $(CHECKS)/routed/$*/parasitics
+	@ln -sf $(abspath build/$*/final_slow.spef) $(CHECKS)/routed/$*/parasitics/slow_1p08V_125C.spef
+	@ln -sf $(abspath build/$*/final_fast.spef) $(CHECKS)/routed/$*/parasitics/fast_1p32V_m40C.spef
+	@ln -sf $(abspath build/$*/final.v) $@
+
 # Flat timing of the die in both modes at the slow and fast corners
 flat-timing: override THREADS = $(CHECK_THREADS)
-flat-timing: $(CHECK_ESTIMATES)
+flat-timing: $(CHECK_PREPARED)
 	@$(CHECK_FLAT) FLAT_OUT=$(CHECKS)/flat_timing FLAT_MODES="func shift" FLAT_CORNERS="slow fast" \
 	  scripts/flat_timing.sh
 
@@ -80,7 +91,7 @@ flat-timing: $(CHECK_ESTIMATES)
 CLOCK_TARGETS = CLOCK_INSERTION_NS=5.1 CLOCK_SKEW_NS=0.6 HOLD_SHARE_PCT=10 HOLD_PATTERN='^hold[0-9]+$$' CLOCK_JUDGED=slow
 
 clock-report: override THREADS = $(CHECK_THREADS)
-clock-report: $(CHECK_ESTIMATES)
+clock-report: $(CHECK_PREPARED)
 	@$(CHECK_FLAT) $(CLOCK_TARGETS) FLAT_OUT=$(CHECKS)/clock_report FLAT_CORNERS="slow fast" \
 	  scripts/clock_report.sh
 
@@ -100,7 +111,7 @@ own-checks:
 # Bad inputs that each check must refuse, with a scratch copy of the
 # partition's netlist for the scan shift
 check-bad-cases: override THREADS = 1
-check-bad-cases: $(CHECK_ESTIMATES)
+check-bad-cases: $(CHECK_PREPARED)
 	@failed=0; \
 	tests/cases/scan_shift_bad/run $(call check_netlist,tnr_ref) || failed=$$((failed + 1)); \
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/flat_timing_bad/run || failed=$$((failed + 1)); \

@@ -83,7 +83,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 close $sinks_file
 
 # Hold buffers: the cells whose names the hold repair gives, against every
-# standard cell of the same owner
+# standard cell of the same owner but fillers and decaps, which the sign-off
+# netlist leaves out too
 set areas {}
 foreach lib_cell [get_lib_cells */*] {
   dict set areas [get_name $lib_cell] [get_property $lib_cell area]
@@ -98,7 +99,8 @@ foreach owner $owners {
 }
 foreach cell [get_cells -hierarchical *] {
   set reference [get_property $cell ref_name]
-  if {[get_property $cell is_hierarchical] || [string match RM_* $reference]} continue
+  if {[get_property $cell is_hierarchical] || [string match RM_* $reference]
+      || [string match *_fill_* $reference] || [string match *_decap_* $reference]} continue
   if {![dict exists $areas $reference]} {
     flat_fail "[get_full_name $cell] is a $reference, which no library gives an area"
   }
