@@ -1,0 +1,116 @@
+Layout runs
+===========
+
+Each row is a run of the layout flow that decided something, and its record
+is named in the last column. WNS is the worst setup slack at the slow corner
+and the worst hold slack is at the fast corner, both in functional mode. They
+use the parasitics of the stage reached: placement estimates up to the clock
+tree, global routes after it, and extraction once routed (from the sign-off
+command where it ran). Positive WNS means that every path meets. Overflow is
+in global-routing tracks over the adjusted capacity after the last route of
+the stage, DRC is the detailed router's count, and area is the standard-cell
+area without fill. Commits marked "+ trial" ran on the working copy of that
+commit with the change that the record describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - First placement, stock tree
+     - ``tnr_ref``
+     - 435369f
+     - GDS
+     - 0.774
+     - 0
+     - 0.063
+     - 247
+     - 0
+     - 311,811
+     - ``tnr_ref/sram_registers.rst``
+   * - SRAM fences kept, ``-max_skew 0.15``
+     - ``tnr_ref``
+     - 435369f + trial
+     - clock tree
+     - 0.85
+     - 0
+     - 0.09
+     -
+     -
+     - 304,891
+     - ``tnr_ref/sram_registers.rst``
+   * - Fences released, ``-max_skew 0.1``
+     - ``tnr_ref``
+     - 435369f + trial
+     - clock tree
+     - 1.10
+     - 0
+     - 0.10
+     -
+     -
+     - 305,185
+     - ``tnr_ref/clock_skew.rst``
+   * - Layer adjustments as they were
+     - ``tnr_ref``
+     - 435369f + trial
+     - global route
+     - 1.09
+     - 0
+     -
+     - 210
+     -
+     - 315,124
+     - ``tnr_ref/route_overflow.rst``
+   * - SRAMs 4.8 um further in
+     - ``tnr_ref``
+     - 435369f + trial
+     - global route
+     - 1.07
+     - 0
+     -
+     - 449
+     -
+     - 315,995
+     - ``tnr_ref/route_overflow.rst``
+   * - 15% on every layer
+     - ``tnr_ref``
+     - 435369f + trial
+     - global route
+     - 1.05
+     - 0
+     -
+     - 0
+     -
+     - 315,192
+     - ``tnr_ref/route_overflow.rst``
+   * - First build of the flow
+     - ``tnr_ref``
+     - 435369f + trial
+     - global route, stopped
+     - 1.09
+     - 0
+     -
+     - 1
+     -
+     -
+     - ``tnr_ref/route_overflow.rst``
+   * - Half density beside the SRAM ends
+     - ``tnr_ref``
+     - 25f0c5b
+     - GDS, open on the bench alone
+     - 0.553
+     - 0
+     - 0.060
+     - 0
+     - 0
+     - 315,156
+     - ``tnr_ref/signoff.rst``
