@@ -21,6 +21,9 @@ proc owner {name} {
 }
 
 set owners [concat $flat_instances $::env(FLAT_TOP)]
+
+# Print the timer's own latency summary, which also brings the timing up to
+# date before any arrival is read
 report_clock_latency
 set sinks_file [open [file join $::env(FLAT_OUT) sinks_$::env(FLAT_CORNER).tsv] w]
 puts $sinks_file "clock\tsink\towner\tearly_ns\tlate_ns"
