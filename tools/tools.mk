@@ -16,11 +16,14 @@ SYNTH_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--li
 # Lines of the synthesis report that the build prints
 SYNTH_SUMMARY = grep -h "^cells\|^registers\|^area\|^worst slack"
 
-# Layout: the ORFS flow and our scripts run on the router
+# Layout: the ORFS flow and our scripts run on the router. A level's
+# settings reach the tree builder's own skew bound through the hook
+# CTS_SKEW_TCL.
 LAYOUT_TOOL = laypnr
 LAYOUT_BATCH = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+LAYOUT_HOOK_FILES = tools/cts_skew.tcl
 ORFS_TOOLS = OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL)) \
-  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth.v)
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth.v) CTS_SKEW_TCL=$(abspath tools/cts_skew.tcl)
 TIMING_SUMMARY = grep -h "^timing at\|^worst slack\|^wns\|^tns"
 
 # Lines of the layout logs that the build prints: the clock tree, the hold
