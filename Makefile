@@ -144,7 +144,7 @@ $(addprefix $(ORFS_RESULTS)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb):
 
 # Clock tree and the timing repair behind it
 $(BUILD)/cts.key: FORCE $(BUILD)/place.def
-	$(call stamp,$(THREADS),$(BUILD)/place.def flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl)
+	$(call stamp,$(THREADS),$(BUILD)/place.def flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl $(LAYOUT_HOOK_FILES))
 
 $(BUILD)/cts.def: $(BUILD)/cts.key $(ORFS_RESULTS)/4_cts.odb
 	@echo "Clock tree of $(LEVEL), log in $(BUILD)/cts.log"

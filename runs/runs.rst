@@ -10,7 +10,8 @@ command where it ran). Positive WNS means that every path meets. Overflow is
 in global-routing tracks over the adjusted capacity after the last route of
 the stage, DRC is the detailed router's count, and area is the standard-cell
 area without fill. Commits marked "+ trial" ran on the working copy of that
-commit with the change that the record describes.
+commit with the change that the record describes. The router's own log lines
+behind the partition's records are kept with the tool notes.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ commit with the change that the record describes.
      - 0
      - 311,811
      - ``tnr_ref/sram_registers.rst``
-   * - SRAM fences kept, ``-max_skew 0.15``
+   * - SRAM fences kept, skew bound 0.15 ns
      - ``tnr_ref``
      - 435369f + trial
      - clock tree
@@ -48,7 +49,7 @@ commit with the change that the record describes.
      -
      - 304,891
      - ``tnr_ref/sram_registers.rst``
-   * - Fences released, ``-max_skew 0.1``
+   * - Fences released, skew bound 0.1 ns
      - ``tnr_ref``
      - 435369f + trial
      - clock tree

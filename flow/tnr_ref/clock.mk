@@ -3,14 +3,17 @@
 # Clock tree
 #
 # The kit's fanout limit of 8 binds the tree's leaves too, so sink clusters
-# hold 8 pins at most. The tree builder spends skew on timing unless
-# -max_skew bounds it: unbounded, it clocked the SRAMs 1.1 ns ahead of the
-# registers that drive them, where the specification allows 0.3 ns. At
-# 0.1 ns the SRAM clock pins lead the registers by 0 to 0.08 ns. No buffer
-# distance is given: the builder's least, 151 um, made the tree 0.6 ns
-# longer with no gain in skew.
+# hold 8 pins at most. The skew of the whole tree is bounded at 0.1 ns:
+# unbounded, the tree builder spent skew on timing and clocked the SRAMs
+# 1.1 ns ahead of the registers that drive them, where the specification
+# allows 0.3 ns. At 0.1 ns no SRAM clock pin leads a register by more than
+# 0.16 ns. The tool settings' hook hands the bound to the tree builder. No
+# buffer distance is given: the builder's least, 151 um, made the tree
+# 0.6 ns longer with no gain in skew.
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.1
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE)
+export CTS_MAX_SKEW = 0.1
+export PRE_CTS_TCL = $(CTS_SKEW_TCL)
 
 # Timing repair against the built tree
 # Repair waits for the hook, which reads the constraints again, so that the

@@ -1,11 +1,10 @@
 Clock tree skew and the SRAM clocks
 ===================================
 
-The tree builder spends skew on timing unless ``-max_skew`` bounds it. On the
+The tree builder spends skew on timing unless the flow bounds it. On the
 first placement it clocked the four SRAMs straight from the second level of
-the tree, far ahead of their registers::
-
-    [INFO CTS-0901]  Latency 676.6 - 1758.2 ps, skew 1081.6 ps, largest slew at a register 99.8 ps
+the tree, far ahead of their registers. It reported latencies of 0.68 to
+1.76 ns and a skew of 1.08 ns, and the arrivals at the slow corner were::
 
     macro {g_bank[0].u_sram.u_macro/B_CLK} 0.768187
     flops 2951 min 1.771518 p5 1.796594 median 1.813581 p95 1.836931 max 1.846171
@@ -18,7 +17,8 @@ command's clock check does not look at this lead, so it passed.
 Fix
 ---
 
-``-max_skew`` bounds all skew of the tree, the lead of the SRAMs included.
+A bound on the skew of the whole tree (``CTS_MAX_SKEW``) takes in the lead
+of the SRAMs too.
 Each run below was judged at the clock tree stage, with the tree propagated
 and placement estimates, at the slow corner (arrivals are late arrivals with
 the 5% derate). Runs 2 to 4 still kept the SRAM fences to the end (see
@@ -45,39 +45,39 @@ the 5% derate). Runs 2 to 4 still kept the SRAM fences to the end (see
      - 312
      - 491
      - 0.66
-   * - 3. Fenced, ``-max_skew 0.3``
+   * - 3. Fenced, bound 0.3 ns
      - 1.44 to 1.90
      - 1.39 to 1.40
      - 315
      - 711
      - 1.03
-   * - 4. Fenced, ``-max_skew 0.15``
+   * - 4. Fenced, bound 0.15 ns
      - 1.33 to 1.59
      - 1.32 to 1.35
      - 357
      - 720
      - 0.85
-   * - 5. Fences released, ``-max_skew 0.15``
+   * - 5. Fences released, bound 0.15 ns
      - 1.48 to 1.58
      - 1.40 to 1.43
      - 113
      - 723
      - 0.56
-   * - 6. As 5, with ``-distance_between_buffers 151``
+   * - 6. As 5, buffers at most 151 um apart
      - 2.08 to 2.20
      -
      - 83
      - 736
      - 1.05
-   * - 7. Fences released, ``-max_skew 0.1``
+   * - 7. Fences released, bound 0.1 ns
      - 1.36 to 1.46
      - 1.38
      - 101
      - 708
      - 1.10
 
-Run 7 is the flow's setting. The buffer distance of run 6 is the builder's
-least (151.2 um). It made the tree 0.6 ns longer for no gain in skew, so no
+Run 7 is the flow's setting. The buffer distance of run 6 is the least that
+the tree builder takes (151.2 um). It made the tree 0.6 ns longer for no gain in skew, so no
 distance is given. Clusters stay at 8 sinks because of the kit's fanout limit
 of 8, which binds clock nets too.
 

@@ -5,14 +5,10 @@ With the SRAM registers in the channels, about 160 nets a channel must reach
 the logic band, and the SRAMs block Metal1 to Metal4 between them. The only
 ways are the 4.8 um strip between the SRAMs' west ends and the die edge, and
 the rows beside their east ends. With the layer adjustments that the flow had
-(65% on Metal2, 50% on Metal3, 15% above), global routing ended with overflow::
-
-    [INFO GRT-9010] 204 gcell edges exceed the adjusted capacity by 428 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (0.0, 216.0) (28.8, 244.8) um: 126% of what detailed routing can fill; 0.4% of the die is above 100%.
-    ...
-    [INFO GRT-9010] 126 gcell edges exceed the adjusted capacity by 210 tracks; all have free tracks.
-
-The congestion report put the overflow in three places: the west strip beside
+(65% on Metal2, 50% on Metal3, 15% above), the first route left 428 tracks
+of overflow on 204 gcell edges, and the stage ended with 210 tracks on 126
+edges. The tightest area, (0, 216) to (28.8, 244.8) um, needed 126% of what
+detailed routing can fill. The congestion report put the overflow in three places: the west strip beside
 banks 1 and 2 (capacity 11, usage 18 on every gcell edge; the nets were the
 read data ``u_read.g_bank[*].data``), the port column on the east edge
 (26 against 27 to 29) and the rows beside the east end of bank 2 (19 against
@@ -36,12 +32,12 @@ The reserve of 65% on Metal2 and 50% on Metal3 is for pin access, and buys
 speed in detailed routing. This partition routes in seconds, so every layer
 now keeps 15%. That cleared the overflow in a trial, and the detailed router
 finished it with 0 violations. The first build of the flow, from a synthesis
-run with 6 threads in place of 8 (12,154 cells), still left one track::
+run with 6 threads in place of 8 (12,154 cells), still left one track, and
+the build stopped::
 
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
     Global route of tnr_ref left overflow, see build/tnr_ref/orfs/reports/ihp-sg13g2/tnr_ref/base/congestion.rpt
 
-It was at (741.6, 316.8) um, beside the east end of bank 2, where the nets of
+The track was at (741.6, 316.8) um, beside the east end of bank 2, where the nets of
 the south channel turn into the band. The rows beside the east end of each
 inner SRAM, 80 um wide from the far side of the channel to the band, now take
 cells at half density. Global routing then ends clean, and ``make grt`` stops

@@ -38,9 +38,9 @@ SRAMs, in the logic band, and reached the channel the long way round::
     net clknet_leaf_39_clk
        clkbuf_leaf_39_clk/X  380.069 364.947 DRIVER
        g_bank\[3\].u_sram.u_macro/A_CLK  370.905 140.62
-    [INFO CTS-0901]  Latency 1257.5 - 1506.0 ps, skew 248.5 ps, largest slew at a register 356.9 ps
 
-The SRAM clock pins saw 0.47 ns edges at the slow corner. The fences are
+The SRAM clock pins saw 0.47 ns edges at the slow corner, and the largest
+clock slew at a register was 357 ps. The fences are
 therefore released right after global placement, once the scan chains are
 stitched, and the registers stay where they were placed.
 
