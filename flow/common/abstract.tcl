@@ -27,15 +27,23 @@ if {$::env(VIEW_CLOCK_TREE)} {
 if {[info exists ::env(VIEW_LATENCY)]} {
   set registers {}
   set macros {}
+  set unreached {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     set arrival [get_property $pin arrival_max_rise]
-    # Skip the tied BIST clocks, which no clock reaches
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    set macro [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      # The SRAMs' BIST clocks are tied off and see no edge
+      if {![$macro isBlock]} {
+        lappend unreached [get_full_name $pin]
+      }
+    } elseif {[$macro isBlock]} {
       lappend macros $arrival
     } else {
       lappend registers $arrival
     }
+  }
+  if {[llength $unreached]} {
+    error "[llength $unreached] register clock pins see no clock edge, such as [lrange $unreached 0 2]"
   }
   if {![llength $registers] || ![llength $macros]} {
     error "no clock arrival at the registers or at the SRAMs"
