@@ -96,6 +96,10 @@ After routing, with extracted parasitics, the hand-off record
     typ,2951,0.693,0.735,0.777,8,0.683,0.735
     fast,2951,0.457,0.482,0.510,8,0.445,0.474
 
+The record is refused when a register's clock pin sees no edge. With the
+clock pin of ``u_config.noise_scale[9]`` cut in a copy of the final database,
+the views stopped on "1 register clock pins see no clock edge".
+
 The registers spread over 0.15 ns at the slow corner, and no SRAM clock pin
 is more than 0.16 ns ahead of any register. The partition's latency Lp is
 1.18 ns (mean, slow corner), which leaves the top 3.9 ns of the 5.1 ns
