@@ -7,7 +7,7 @@ export PLATFORM = ihp-sg13g2
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 
-export NUM_CORES = 8
+export NUM_CORES = 6
 
 # Netlist and constraints
 # The flow leaves scan_en and test_mode free, so that hold repair also sees
@@ -49,6 +49,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 
+# The global route step reads the layer settings again, and puts diodes at
+# the partitions' pins first.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna.tcl
+
 # Scan: flip-flops swapped before the grid, chains stitched by location
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
@@ -58,3 +62,19 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 # Hold into the SRAMs needs the margin at the fast corner.
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree
+# The hook builds the trunk, the hub, the taps of the partitions and SRAMs
+# and the trees behind the clock gates. The step's own call then builds the
+# top's tree and the APB tree under the roots that the hook named, with the
+# same options, and repair waits for the balance in the second hook.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
+export CTS_ARGS = -clk_nets {clk_top apb_clk_root} -sink_clustering_size 8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/balance.tcl
+export TNR_SDC = $(SDC_FILE)
+
+# Fill
+# Decap cells break the kit's Metal1 spacing, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

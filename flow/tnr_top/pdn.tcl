@@ -24,9 +24,13 @@ set spine_right [expr {[[[$block findInst u_ref1] getBBox] xMin] / double($dbu)}
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
+# The TopMetal1 pairs are centred in the spine with at least 20 um free at
+# either edge. Their stacked vias down to Metal1 would otherwise stand in
+# the Metal3 and Metal5 tracks that enter the partitions' pins there.
 set strap_pitch 45.6
-set first_strap [expr {$spine_left + 11.4 - [$core xMin] / double($dbu)}]
-set strap_sets [expr {int(($spine_right - $spine_left - 22.8) / $strap_pitch) + 1}]
+set strap_sets [expr {int(($spine_right - $spine_left - 40.0 - $strap_pitch / 2) / $strap_pitch) + 1}]
+set strap_span [expr {($strap_sets - 1) * $strap_pitch + $strap_pitch / 2}]
+set first_strap [expr {($spine_left + $spine_right - $strap_span) / 2 - [$core xMin] / double($dbu)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch -offset $first_strap -number_of_straps $strap_sets
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 10.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -100,7 +100,9 @@ dict for {clock setting} $domains {
     }
     set chain_flops [concat [lreplace $chain_flops $end $end] [list [lindex $chain_flops $end]]]
 
-    # Start at scan_in, behind its port buffer if it has one
+    # Start at scan_in, behind its port buffer
+    # An input that the RTL left unread has no port buffer yet, so one is
+    # added beside the chain's first flip-flop.
     set net [[$block findBTerm "scan_in\[$port\]"] getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in_$port"]
@@ -109,6 +111,19 @@ dict for {clock setting} $domains {
     set loads [scan_loads $net]
     if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
       set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    } else {
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer_$port"]
+      $buffer setLocation {*}[[lindex $chain_flops 0] getLocation]
+      $buffer setPlacementStatus PLACED
+      foreach load $loads {
+        $load disconnect
+      }
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_${port}_buffered"]
+      [$buffer findITerm X] connect $net
+      foreach load $loads {
+        $load connect $net
+      }
     }
 
     # Link each scan input to the output of the flip-flop before

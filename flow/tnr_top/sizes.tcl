@@ -16,10 +16,12 @@ set ::spine_width 750.24
 # Margins
 # Partitions sit one edge margin from the die edge, the upper and lower pairs
 # one channel apart, and each leaves a gap free of rows beside the spine so
-# that the top's wires can reach its port edge.
+# that the top's wires can reach its port edge. The gap is two 10 um
+# columns: the nets that the upper and lower partitions share run up and
+# down it between their pins, and one column left Metal2 overflowing there.
 set ::edge_margin 20.16
 set ::channel 40.32
-set ::partition_gap 10.08
+set ::partition_gap 20.16
 
 # Centre band between the two SRAMs, and the SRAM halo
 set ::band_height 260.4

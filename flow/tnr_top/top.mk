@@ -21,3 +21,107 @@ top-report:
 	  $(LAYOUT_BATCH) flow/tnr_top/report.tcl > build/tnr_top/place_report.txt 2>&1 \
 	  || { tail -20 build/tnr_top/place_report.txt; exit 1; }
 	@sed -n '/^Utilization by region/,/^Worst setup/p' build/tnr_top/place_report.txt | grep -v "^Worst setup"
+
+# Later stages of the top
+# Each stage starts from the database of the stage before, kept in the
+# flow's results, and its key holds the settings and hooks that it reads, so
+# that a change restarts the layout there. Detailed routing starts only from
+# a global route without overflow.
+ifeq ($(LEVEL),tnr_top)
+.PHONY: cts grt route gds views
+TOP_FLOW = flow/tnr_top
+TOP_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/$(LEVEL)/base
+
+# Timing of a stage at both corners: $(call top_timing,database,stage,parasitics)
+define top_timing
+	@for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(TOP_FAST_LIBS)"; \
+	  TIMING_CORNER=$$corner TIMING_LIBS="$$libs" LAYOUT_IN=$(1) TIMING_SDC=$(FLOW_SDC) \
+	    TIMING_RC=$(PLATFORM_DIR)/setRC.tcl TIMING_CLOCK_TREE=1 TIMING_PARASITICS=$(subst CORNER,$$corner,$(3)) \
+	    $(FLOW_ENV) $(LAYOUT_BATCH) flow/common/report_timing.tcl > $(BUILD)/timing_$(2)_$$corner.txt 2>&1 \
+	    || { tail -20 $(BUILD)/timing_$(2)_$$corner.txt; exit 1; }; \
+	  $(TIMING_SUMMARY) $(BUILD)/timing_$(2)_$$corner.txt; \
+	done
+endef
+
+# Export of a stage's database as DEF: $(call top_export,database,name)
+define top_export
+	@LAYOUT_IN=$(ORFS_RESULTS)/$(1).odb LAYOUT_DEF=$(BUILD)/$(2).tmp.def $(EXPORT) > $(BUILD)/$(2)_export.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(2)_export.log; exit 1; }
+	@mv $(BUILD)/$(2).tmp.def $(BUILD)/$(2).def
+endef
+
+# The last global route of a stage may leave no gcell edge short of tracks.
+# Edges over the reserve that still have free tracks are printed: on this
+# die a few remain where the west channel's wires and the partitions' shared
+# nets turn at the partition corners, and detailed routing closes them.
+TOP_ROUTE_SHORT = awk '/^global_route/ {routes++; overflow = ""} /GRT-9010/ {overflow = $$0} \
+  END {if (!routes) {print "no global route in the log"; exit 1} \
+  if (overflow == "") {print "global route: no overflow after " routes " routes"; exit 0} \
+  print overflow; if (overflow !~ /all have free tracks/) exit 1}'
+
+cts: $(BUILD)/cts.def
+grt: $(BUILD)/grt.def
+route: $(BUILD)/route.def
+gds: $(BUILD)/final.gds
+
+# Clock structure, balance against the partitions and timing repair
+$(BUILD)/cts.key: FORCE $(BUILD)/place.def
+	$(call stamp,$(THREADS),$(BUILD)/place.def $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/balance.tcl \
+	  $(REF_VIEWS)/tnr_ref_slow.lib $(REF_VIEWS)/tnr_ref_fast.lib $(REF_VIEWS)/tnr_ref_clock.csv)
+
+$(BUILD)/cts.def: $(BUILD)/cts.key
+	@echo "Clock tree of $(LEVEL), log in $(BUILD)/cts.log"
+	@$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	@grep -h "^Clock \(before\|after\)\|delayed\|clocked at\|^Top tree\|^Clock trunk" $(TOP_LOGS)/4_1_cts.log
+	$(call top_timing,$(ORFS_RESULTS)/4_cts.odb,cts,placement)
+	$(call top_export,4_cts,cts)
+
+# Global route with repair, and diodes at the partitions' pins
+$(BUILD)/grt.key: FORCE $(BUILD)/cts.def
+	$(call stamp,$(THREADS),$(BUILD)/cts.def $(TOP_FLOW)/antenna.tcl $(TOP_FLOW)/fastroute.tcl)
+
+$(BUILD)/grt.def: $(BUILD)/grt.key
+	@echo "Global route of $(LEVEL), log in $(BUILD)/grt.log"
+	@$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
+	@$(TOP_ROUTE_SHORT) $(BUILD)/grt.log || { echo "Global route of $(LEVEL) left edges short of tracks, see \
+	  $(ORFS_WORK)/reports/ihp-sg13g2/$(LEVEL)/base/congestion.rpt"; exit 1; }
+	$(call top_timing,$(ORFS_RESULTS)/5_1_grt.odb,grt,global_routing)
+	$(call top_export,5_1_grt,grt)
+
+# Detailed route, antenna repair and filler cells
+$(BUILD)/route.def: $(BUILD)/grt.def
+	@echo "Detailed route of $(LEVEL), log in $(BUILD)/route.log"
+	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 \
+	  || { tail -30 $(BUILD)/route.log; exit 1; }
+	@$(ROUTE_SUMMARY) $(BUILD)/route.log
+	$(call top_export,5_route,route)
+
+# Final database, DEF, netlist, parasitics of each corner, and the GDS with
+# the partitions' and SRAMs' layouts merged in
+$(BUILD)/final.gds: $(BUILD)/route.def
+	@echo "Finish and GDS of $(LEVEL), log in $(BUILD)/final.log"
+	@$(ORFS) do-finish do-gds > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	@LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb LAYOUT_DEF=$(BUILD)/final.tmp.def LAYOUT_NETLIST=$(BUILD)/final.v \
+	  $(EXPORT) > $(BUILD)/final_export.log 2>&1 || { tail -30 $(BUILD)/final_export.log; exit 1; }
+	@LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(BUILD)/final $(LAYOUT_BATCH) flow/common/extract.tcl > $(BUILD)/extract.log 2>&1 \
+	  || { tail -30 $(BUILD)/extract.log; exit 1; }
+	$(call top_timing,$(ORFS_RESULTS)/6_final.odb,final,$(BUILD)/final_CORNER.spef)
+	@mv $(BUILD)/final.tmp.def $(BUILD)/final.def
+	@cp $(ORFS_RESULTS)/6_final.gds $@
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
+
+# Hand-off views of the top: GDS, netlist, parasitics of each corner and
+# the constraints of each mode
+TOP_HANDOFF = build/handoff/$(LEVEL)
+
+views: $(BUILD)/final.gds
+	@mkdir -p $(TOP_HANDOFF)
+	@cp $(BUILD)/final.gds $(TOP_HANDOFF)/$(LEVEL).gds
+	@cp $(BUILD)/final.v $(TOP_HANDOFF)/$(LEVEL).v
+	@for corner in slow typ fast; do cp $(BUILD)/final_$$corner.spef $(TOP_HANDOFF)/$(LEVEL)_$$corner.spef; done
+	@cp $(SDC_FILES) $(TOP_HANDOFF)/
+	@ls $(TOP_HANDOFF)
+endif

@@ -1,0 +1,51 @@
+# Routing layers and partition pin protection
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir fastroute.tcl]
+source [file join $flow_dir sizes.tcl]
+set block [ord::get_db_block]
+set ::diode [[ord::get_db] findMaster sg13g2_antennanp]
+
+# Diode on a net, placed at a point in microns
+proc ::add_diode {net x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name "partition_diode_$::count"
+  incr ::count
+  set inst [odb::dbInst_create $block $::diode $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+# Diodes beside the partitions' pins and the gates they drive
+# The partition's abstract carries no antenna areas, so a top wire that
+# reaches one of its inputs, or one of its outputs reaching a top gate, is
+# not judged by the router's antenna check. A diode beside each such input
+# protects the gates on both sides.
+set ::count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_ref* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      add_diode $net [expr {$x < $::centre_x ? $::spine_left : $::spine_right - 1.44}] $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
+        lassign [$gate getLocation] x y
+        add_diode $net [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]
+      }
+    }
+  }
+}
+puts "Partition pin diodes: $::count"
+
+# Supplies and legal places of the new cells
+global_connect
+detailed_placement

@@ -1,0 +1,132 @@
+# Clock balance across the hierarchy, then timing repair
+
+set delay_cell sg13g2_buf_2
+set sram_lead 0.2
+
+# Mean late arrival of a clock at a list of pins, in ns
+proc ::clock_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Delay a tap until the pins behind it reach an arrival
+# Buffers go in one at a time in front of the tap, and the chain stops at
+# the count that lands nearest the aim.
+proc ::clock_pad {tap pins aim cell} {
+  set count 0
+  set step 0.0
+  while 1 {
+    estimate_parasitics -placement
+    set now [clock_mean $pins]
+    if {$now + $step / 2 >= $aim || $count >= 40} {
+      break
+    }
+    set box [[[ord::get_db_block] findInst $tap] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 3.78}]]
+    incr count
+    set name [regsub {_delay_[0-9]+$} $tap {}]_delay_$count
+    unset_dont_touch [get_cells $tap]
+    set inst [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
+      -location $location -buffer_name $name -net_name $name]]]
+    set_dont_touch [get_cells $tap]
+    $inst rename $name
+    [[$inst findITerm X] getNet] rename $name
+    set tap $name
+    set_dont_touch [get_cells $tap]
+    estimate_parasitics -placement
+    set step [expr {[clock_mean $pins] - $now}]
+  }
+  list $count [clock_mean $pins]
+}
+
+proc ::tap_loads {tap} {
+  get_pins -of_objects [get_nets -of_objects [get_pins $tap/X]] -filter "direction == input"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Partition latency Lp, from the views
+# The partition's clock record gives the mean arrival of its registers
+# behind its clock pin, at each corner.
+set record [open [file join $::env(REF_VIEWS) tnr_ref_clock.csv]]
+set header [split [gets $record] ,]
+set partition_latency ""
+while {[gets $record line] >= 0} {
+  set fields [split $line ,]
+  if {[lindex $fields [lsearch $header corner]] eq "slow"} {
+    set partition_latency [lindex $fields [lsearch $header mean_ns]]
+  }
+}
+close $record
+if {![string is double -strict $partition_latency]} {
+  error "no slow-corner mean latency in the partition's clock record"
+}
+
+# Registers of the top
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+  if {![$master isBlock]} {
+    lappend register_pins $pin
+  }
+}
+set partition_pins [get_pins u_ref*/clk]
+set top_mean [clock_mean $register_pins]
+set partition_mean [expr {[clock_mean $partition_pins] + $partition_latency}]
+puts [format "Clock before balancing: top registers %.3f ns, partition registers %.3f ns with Lp %.3f ns" \
+  $top_mean $partition_mean $partition_latency]
+
+# Balance the partitions against the top
+# The later side stays, and the earlier one gets a delay chain at its tap.
+if {$partition_mean > $top_mean} {
+  lassign [clock_pad clk_top $register_pins $partition_mean $delay_cell] count top_mean
+  puts [format "Top tree delayed by %d buffers, its registers now at %.3f ns" $count $top_mean]
+} else {
+  foreach tap {clk_west_partitions clk_east_partitions} {
+    lassign [clock_pad $tap [tap_loads $tap] [expr {$top_mean - $partition_latency}] $delay_cell] count arrival
+    puts [format "%s delayed by %d buffers, its pins now at %.3f ns" $tap $count $arrival]
+  }
+}
+
+# Lead each SRAM against the registers that drive it
+# Its clock pins may come up to 0.3 ns ahead of those registers, which saves
+# hold repair on its inputs. The aim of 0.2 ns leaves room for routing.
+foreach tap [get_cells clk_sram_*] {
+  set tap [get_full_name $tap]
+  set pins [tap_loads $tap]
+  set sram [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+  set drivers {}
+  foreach pin [get_fanin -to [get_pins $sram/* -filter "direction == input"] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      lappend drivers $pin
+    }
+  }
+  set aim [expr {[clock_mean $drivers] - $sram_lead}]
+  lassign [clock_pad $tap $pins $aim $delay_cell] count arrival
+  puts [format "%s clocked at %.3f ns after %d delay buffers, its %d driving registers at %.3f ns" \
+    $sram $arrival $count [llength $drivers] [clock_mean $drivers]]
+}
+
+# Arrivals after balancing
+puts [format "Clock after balancing: top registers %.3f ns, partition registers %.3f ns" \
+  [clock_mean $register_pins] [expr {[clock_mean $partition_pins] + $partition_latency}]]
+report_clock_latency
+detailed_placement
+
+# Timing repair against the built tree
+# The constraints are read again, so that the port budgets count from the
+# mean arrival of the tree at the port registers.
+set ::clock_tree_built 1
+read_sdc $::env(TNR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
