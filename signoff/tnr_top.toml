@@ -33,48 +33,48 @@ lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.
 # die edges, 5 um in from the edge.
 [power]
 sources.VDD = [
-  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2832.28, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2832.28, 92.56],
-  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2832.28, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2832.28, 192.56],
-  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2832.28, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2832.28, 292.56],
-  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2832.28, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2832.28, 392.56],
-  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2832.28, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2832.28, 492.56],
-  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2832.28, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2832.28, 592.56],
-  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2832.28, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2832.28, 692.56],
-  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2832.28, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2832.28, 792.56],
-  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2832.28, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2832.28, 892.56],
-  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2832.28, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2832.28, 992.56],
-  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2832.28, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2832.28, 1092.56],
-  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2832.28, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2832.28, 1192.56],
-  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2832.28, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2832.28, 1292.56],
-  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2832.28, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2832.28, 1392.56],
-  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2832.28, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2832.28, 1492.56],
-  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2832.28, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2832.28, 1592.56],
-  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2832.28, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2832.28, 1692.56],
-  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2832.28, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2832.28, 1792.56],
-  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2832.28, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2832.28, 1892.56],
-  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2832.28, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2832.28, 1992.56],
+  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2852.44, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2852.44, 92.56],
+  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2852.44, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2852.44, 192.56],
+  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2852.44, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2852.44, 292.56],
+  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2852.44, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2852.44, 392.56],
+  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2852.44, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2852.44, 492.56],
+  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2852.44, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2852.44, 592.56],
+  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2852.44, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2852.44, 692.56],
+  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2852.44, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2852.44, 792.56],
+  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2852.44, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2852.44, 892.56],
+  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2852.44, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2852.44, 992.56],
+  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2852.44, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2852.44, 1092.56],
+  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2852.44, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2852.44, 1192.56],
+  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2852.44, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2852.44, 1292.56],
+  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2852.44, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2852.44, 1392.56],
+  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2852.44, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2852.44, 1492.56],
+  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2852.44, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2852.44, 1592.56],
+  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2852.44, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2852.44, 1692.56],
+  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2852.44, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2852.44, 1792.56],
+  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2852.44, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2852.44, 1892.56],
+  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2852.44, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2852.44, 1992.56],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2832.28, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2832.28, 67.56],
-  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2832.28, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2832.28, 167.56],
-  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2832.28, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2832.28, 267.56],
-  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2832.28, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2832.28, 367.56],
-  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2832.28, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2832.28, 467.56],
-  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2832.28, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2832.28, 567.56],
-  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2832.28, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2832.28, 667.56],
-  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2832.28, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2832.28, 767.56],
-  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2832.28, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2832.28, 867.56],
-  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2832.28, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2832.28, 967.56],
-  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2832.28, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2832.28, 1067.56],
-  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2832.28, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2832.28, 1167.56],
-  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2832.28, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2832.28, 1267.56],
-  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2832.28, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2832.28, 1367.56],
-  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2832.28, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2832.28, 1467.56],
-  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2832.28, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2832.28, 1567.56],
-  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2832.28, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2832.28, 1667.56],
-  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2832.28, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2832.28, 1767.56],
-  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2832.28, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2832.28, 1867.56],
-  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2832.28, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2832.28, 1967.56],
+  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2852.44, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2852.44, 67.56],
+  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2852.44, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2852.44, 167.56],
+  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2852.44, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2852.44, 267.56],
+  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2852.44, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2852.44, 367.56],
+  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2852.44, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2852.44, 467.56],
+  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2852.44, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2852.44, 567.56],
+  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2852.44, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2852.44, 667.56],
+  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2852.44, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2852.44, 767.56],
+  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2852.44, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2852.44, 867.56],
+  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2852.44, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2852.44, 967.56],
+  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2852.44, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2852.44, 1067.56],
+  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2852.44, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2852.44, 1167.56],
+  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2852.44, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2852.44, 1267.56],
+  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2852.44, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2852.44, 1367.56],
+  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2852.44, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2852.44, 1467.56],
+  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2852.44, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2852.44, 1567.56],
+  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2852.44, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2852.44, 1667.56],
+  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2852.44, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2852.44, 1767.56],
+  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2852.44, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2852.44, 1867.56],
+  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2852.44, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2852.44, 1967.56],
 ]
 
 # Scan ports in functional mode, where they carry nothing: the share of the
@@ -84,6 +84,17 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.19]
 output_ns = [0.0, 2.19]
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["wr_awaddr[0]", "wr_awaddr[1]", "wr_awaddr[2]", "wr_awaddr[3]"]
+reason = "every write burst starts on a 16-byte boundary, so the low four address bits are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_awlen[2]", "wr_awlen[3]", "wr_awlen[4]", "wr_awlen[5]", "wr_awlen[6]", "wr_awlen[7]"]
+reason = "a write burst has at most three beats, so its length field is 0, 1 or 2"
 
 # Scan of the top's own registers
 [[inserted]]
