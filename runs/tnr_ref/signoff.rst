@@ -2,9 +2,10 @@ Sign-off of the routed partition
 ================================
 
 The layout of commit 25f0c5b, built by ``make views LEVEL=tnr_ref``, was run
-through the whole sign-off command with ``--record``. Every check of the
-layout, the decks, timing and logic passed. What stays open is the bench's,
-and stands in ``signoff/pending``::
+through the whole sign-off command with ``--record``, and again at commit
+3e83d91, whose clean build gives the same DEF. Every check of the layout,
+the decks, timing and logic passed. What stays open is the bench's, and
+stands in ``signoff/pending``. From the first run::
 
     PASS  slack        39 of 39 items passed, 69 s
     PASS  electrical   19 of 19 items passed, 62 s
@@ -16,6 +17,11 @@ and stands in ``signoff/pending``::
     OPEN  gatesim      0 of 24 items passed, 127 s
     OPEN  mutants      1 of 2 items passed, 182 s
     SIGNOFF OPEN tnr_ref (not signed off): 26 passed; open: mutants, gatesim; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The second run held the figures to the record::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN tnr_ref (not signed off): 27 passed; open: mutants, gatesim; not applicable: frozen, rebuilt, levels, goals, faults
 
 Every run of the gate-level bench stops 4 ns in, from the all-ones and the
 seed-3 start, on an assertion in the top's fetch RTL (``outstanding <= 32``
