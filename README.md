@@ -1,0 +1,87 @@
+# Jaconet-TNR
+
+Jaconet-TNR is the temporal noise reducer of a 1080p60 endoscopy camera
+processor, in IHP SG13G2 at 137 MHz. Each 16x16 block of 10-bit 4:2:2 video is
+averaged with four motion-aligned past frames at one pixel per clock. The
+reference partition `tnr_ref` serves one past frame and is placed four times
+(`u_ref0` to `u_ref3`) around a central spine that holds the top level
+`tnr_top`: AXI4 read and write masters, the vector stream, the APB register
+file, the current-block buffer, the four-way sum and the normalization. The
+die holds 18 two-port SRAMs of 256 x 32 bits.
+
+![Final layout of the reference partition](runs/tnr_ref/final.png)
+
+The design is **not signed off yet**: the open items are listed below and in
+`signoff/pending`.
+
+## Targets and results
+
+Figures are from the sign-off command's extraction unless the run says
+otherwise. Slack is in ns at the slow corner (1.08 V, 125 C) for setup and
+the fast corner for hold, with 5% OCV and the specified uncertainty.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock `clk` | 137 MHz (7.299 ns) | partition setup +0.553, hold +0.060 | `runs/tnr_ref/signoff.rst` |
+| Scan shift | 25 MHz | partition setup +3.722, hold +0.060 | `runs/tnr_ref/signoff.rst` |
+| Throughput | at least 915 pixels per 1,000 cycles | 1,000 (workload), 994 at worst alignment with a 50-cycle read stall | testbench `+test=workload`, `+test=alignment` |
+| Partition size | about 16,000 cells | 12,151 cells at the 5x3 window, the largest accepted | `make synth LEVEL=tnr_ref` |
+| Top size | about 14,000 cells of its own | 26,569 cells | `make synth LEVEL=tnr_top` |
+| Utilization | 56% in the partitions and the spine | partition 55.5%, spine 55.7% at global placement | `runs/tnr_ref/signoff.rst`, `runs/tnr_top` |
+| Clock insertion delay | under 5.1 ns | see the top's run record | `make clock-report` |
+| Clock skew across the hierarchy | within 0.6 ns | see the top's run record | `make clock-report` |
+| Hold buffers | under 10% of cell area | partition 3.2% | `runs/tnr_ref/signoff.rst` |
+| Static IR drop | under 3% per rail (1.5% at each level) | partition 0.087% | `runs/tnr_ref/signoff.rst` |
+| Read-to-sum latency | at most 32 cycles | 31 cycles by construction; an RTL assertion checks every pixel | every testbench run |
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs the testbench, coverage and mutants at both levels through the
+sign-off command, the partition's flow through global placement with its
+flow checks, equivalence of the placed partition with its RTL, the early
+sign-off of both levels and the floorplan check. It ends with a line
+`N passed, M failed`.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth LEVEL=tnr_ref` (or `tnr_top`) | synthesis of one level into `build/LEVEL/synth.v` |
+| `make place`, `cts`, `grt`, `route`, `final` | the layout stages of a level, each from the database before it |
+| `make views LEVEL=tnr_ref` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order, clock latency |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the project's own checks |
+| `make own-checks` | scan shift simulation, flat timing, flat clock report and the four-state reset check |
+
+`build/` holds every generated file and is never committed; it may be a link
+to a larger disk.
+
+## What the project needs
+
+- The `signoff` command, which is the project's sign-off: only SIGNOFF PASS
+  at every level, with the project's own checks passing, signs the design
+  off.
+- OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, the
+  IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Verilator.
+- The synthesis, layout, simulation and equivalence tools named in
+  `tools/README.rst`, which also says which tool runs each step.
+
+## Documents
+
+- `doc/specification.rst`: the design, its pipeline, bandwidth, floorplan
+  and clocking, with the main sizes derived.
+- `doc/interface.rst`: every port and register, the resets and the
+  partition protocol.
+- `doc/arithmetic.rst`: the filter arithmetic, bit by bit.
+- `doc/integration.rst`: notes for chip integration.
+- `doc/design_review.rst`: the review findings and the tests that cover
+  them.
+- `runs/runs.rst`: the table of layout runs, with a record of each run that
+  decided something.
+
+## Open items
+
+See `signoff/pending` for the rows with their figures.
