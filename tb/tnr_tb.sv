@@ -1057,7 +1057,7 @@ module tnr_tb;
     endfunction
 
     // Fill every line of a frame's regions with random bytes, then write the picture lines of the scene
-    static function void fill_scene(frame_config_t frame, int pan, int noise);
+    static function void fill_scene(frame_config_t frame, int pan, int noise, bit equal_shift = 1'b0);
       int shift;
       longint unsigned base;
 
@@ -1069,7 +1069,7 @@ module tnr_tb;
 
       for (int k = -1; k < PARTITIONS; k++) begin
         base = (k < 0) ? frame.current_base : frame.reference_base[k];
-        shift = (k < 0) ? 0 : pan * (k + 1);
+        shift = (k < 0) ? 0 : (equal_shift ? pan : pan * (k + 1));
         for (int y = 0; y < frame.height; y++)
           for (int q = 0; q < frame.width / 2; q++)
             store_pair(base + longint'(y) * frame.stride, q, add_noise(scene_blue(2 * q - shift, y), noise),
@@ -1094,11 +1094,12 @@ module tnr_tb;
       end
     endfunction
 
-    static function void pan_vectors(frame_config_t frame, int pan, ref bit [63:0] vectors [$]);
+    // Give every block and partition the same vector
+    static function void equal_vectors(frame_config_t frame, int vx, int vy, ref bit [63:0] vectors [$]);
       bit [63:0] beat;
 
       vectors.delete();
-      for (int k = 0; k < PARTITIONS; k++) beat[16 * k +: 16] = vector(2 * pan * (k + 1), 0);
+      for (int k = 0; k < PARTITIONS; k++) beat[16 * k +: 16] = vector(vx, vy);
       for (int n = 0; n < frame.width_blocks * frame.height_blocks; n++) vectors.push_back(beat);
     endfunction
 
@@ -1546,17 +1547,23 @@ module tnr_tb;
       frame_config_t frame;
       bit [63:0] vectors [$];
       frame_job job;
+      int figure;
 
-      frame = make_frame(8, 3, 48, 320);
-      fill_scene(frame, 2, 4);
-      pan_vectors(frame, 2, vectors);
-
-      // 1080p60 needs 120 x 68 blocks 60 times a second: one block per 279.8 cycles at 137 MHz
-      vector_interval = 280;
-      $display("pan: two-pixel pan, one block every %0d cycles", vector_interval);
-      run_frame(frame, vectors, 2, job);
-      $display("pan: pixels per kcycle %0d, read beats per block %0.1f", pixels_per_kcycle(job),
-               read_beats_per_block(job));
+      // At full rate, then with one block every 279 cycles, the 1080p60 rate at 137 MHz rounded down
+      for (int pass = 0; pass < 2; pass++) begin
+        frame = make_frame(8, 3, 48, 320);
+        fill_scene(frame, 2, 4, 1'b1);
+        equal_vectors(frame, 4, 0, vectors);
+        vector_interval = (pass == 0) ? 0 : 279;
+        if (pass == 0) $display("pan: two-pixel pan, vector (4, 0) in every block and partition, vectors at once");
+        else $display("pan: two-pixel pan, vector (4, 0) in every block and partition, one block every %0d cycles",
+                      vector_interval);
+        run_frame(frame, vectors, 2, job);
+        figure = pixels_per_kcycle(job);
+        $display("pan: pixels per kcycle %0d, read beats per block %0.1f", figure, read_beats_per_block(job));
+        if (figure < THROUGHPUT_GOAL)
+          fail($sformatf("pan throughput %0d pixels per kcycle is below %0d", figure, THROUGHPUT_GOAL));
+      end
     endtask
 
     // Check one register's reset value, write mask and read-back
