@@ -83,6 +83,21 @@ module tnr_model_tb;
     vectors = {4{16'hFD03}};
   endfunction
 
+  // Past frames with luma 300, chroma (400, 600) in pair 0, (600, 400) in pair 1 and 512 beyond, fetched
+  // one whole pixel to the right at full reference weight
+  function automatic void build_siting();
+    small_geometry(16);
+    fill_random();
+    frame.own_weight = 0;
+    for (int k = 0; k < CURVE_POINTS; k++) frame.curve[k] = 255;
+    for (int y = 0; y < frame.height; y++)
+      for (int q = 0; q < frame.width / 2; q++)
+        for (int k = 0; k < PARTITIONS; k++)
+          write_pair(frame.reference_base[k] + y * frame.stride, q, q == 0 ? 400 : (q == 1 ? 600 : 512), 300,
+                     q == 0 ? 600 : (q == 1 ? 400 : 512), 300);
+    vectors = {4{16'h0002}};
+  endfunction
+
   // Flat past frames against a current frame with one outlier and dark padding
   function automatic void build_window();
     small_geometry(20);
@@ -122,6 +137,7 @@ module tnr_model_tb;
         frame.window_width = 5;
       end
       "zero": build_zero();
+      "siting": build_siting();
       default: begin
         failures++;
         $display("MODEL FAIL: unknown scene %s", name);

@@ -1052,6 +1052,16 @@ module tnr_tb;
       for (int b = 0; b < pair_bytes; b++) memory[memory_index(line_address + 5 * pair + b)] = word[8 * b +: 8];
     endfunction
 
+    // Replace the chroma of one pair and keep its luma
+    static function void store_chroma(longint unsigned line_address, int pair, int blue, int red);
+      bit [39:0] word;
+
+      word = read_pair(line_address, pair);
+      word[9:0] = 10'(blue);
+      word[29:20] = 10'(red);
+      for (int b = 0; b < pair_bytes; b++) memory[memory_index(line_address + 5 * pair + b)] = word[8 * b +: 8];
+    endfunction
+
     static function void fill_random(longint unsigned start, longint unsigned bytes);
       for (longint unsigned a = start; a < start + bytes; a++) memory[memory_index(a)] = 8'(random_range(0, 255));
     endfunction
@@ -1369,6 +1379,49 @@ module tnr_tb;
       $display("alignment: pixels per kcycle %0d", figure);
       if (figure < THROUGHPUT_GOAL)
         fail($sformatf("worst-alignment throughput %0d pixels per kcycle is below %0d", figure, THROUGHPUT_GOAL));
+
+      quiet_bus();
+      chroma_siting();
+    endtask
+
+    // Pairs 0 and 1 of every reference line hold (Cb, Cr) = (400, 600) and (600, 400), and each block is
+    // fetched one whole pixel to the right with the full reference weight. Output pair 0 then takes both
+    // components from reference pixel 1, the mean of the two pairs: (500, 500), where chroma sited at
+    // the odd pixel would give (400, 400).
+    static task chroma_siting();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      bit [39:0] pair;
+      int expected [2] = '{500, 500};
+
+      frame = make_frame(2, 1, 16, 96);
+      frame.own_weight = 0;
+      for (int k = 0; k < CURVE_POINTS; k++) frame.curve[k] = 255;
+      fill_scene(frame, 0, 4);
+      for (int k = 0; k < PARTITIONS; k++)
+        for (int y = 0; y < frame.height; y++) begin
+          store_chroma(frame.reference_base[k] + longint'(y) * frame.stride, 0, 400, 600);
+          store_chroma(frame.reference_base[k] + longint'(y) * frame.stride, 1, 600, 400);
+        end
+      equal_vectors(frame, 2, 0, vectors);
+      $display("alignment: chroma siting, vector (2, 0) over reference pairs (400, 600) and (600, 400)");
+      run_frame(frame, vectors, 1, job);
+
+      // Hold the model to the hand value, then the design's output to both
+      filter_block(frame, 0, 0, vectors[0]);
+      for (int i = 0; i < block_size; i++) begin
+        if (output_chroma[i][0] != expected[0] || output_chroma[i][1] != expected[1])
+          fail($sformatf("chroma siting: the model gives (%0d, %0d) in row %0d, expected (%0d, %0d)",
+                         output_chroma[i][0], output_chroma[i][1], i, expected[0], expected[1]));
+        for (int b = 0; b < pair_bytes; b++) pair[8 * b +: 8] = memory_byte(output_address(frame, 0, 0, i, b));
+        if (pair[9:0] != expected[0] || pair[29:20] != expected[1])
+          fail($sformatf("chroma siting: output pair 0 of row %0d carries (Cb, Cr) = (%0d, %0d), expected (%0d, %0d)",
+                         i, pair[9:0], pair[29:20], expected[0], expected[1]));
+        else if (i == 0)
+          $display("alignment: output pair 0 carries (Cb, Cr) = (%0d, %0d) as the model gives", pair[9:0],
+                   pair[29:20]);
+      end
     endtask
 
     static task test_zero();
