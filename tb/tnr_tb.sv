@@ -692,6 +692,11 @@ module tnr_tb;
   // Register shadow of what the design holds
   bit [31:0] shadow [int];
 
+  // Outcomes of the writes that a reset sweep hits
+  int sweep_new = 0;
+  int sweep_old = 0;
+  int sweep_errors = 0;
+
   // Slots of the memory window that hold frames
   localparam int SLOT_BYTES = 'h2_0000;
   bit slot_used [int];
@@ -1283,6 +1288,15 @@ module tnr_tb;
       write_burst_length = 120;
       $display("stalls: random read and write stalls of up to 60 and 120 cycles");
       run_frame(frame, vectors, 4, job);
+
+      // Back-to-back blocks held at every block boundary, so that the fill runs ahead of the own term
+      quiet_bus();
+      frame = make_frame(4, 3, 48, 160);
+      fill_scene(frame, 1, 4);
+      random_vectors(frame, 8, vectors);
+      boundary_stall = 300;
+      $display("stalls: write back-pressure of %0d cycles at every block boundary", boundary_stall);
+      run_frame(frame, vectors, 3, job);
     endtask
 
     static task test_edges();
@@ -1314,7 +1328,7 @@ module tnr_tb;
         frame.reference_base[k] = 32'(straddling_base(frame.reference_base[k] / 4096 * 4096, frame));
     endfunction
 
-    static task crossing_frame(int stride);
+    static task boundary_frame(int stride);
       frame_config_t frame;
       bit [63:0] vectors [$];
       frame_job job;
@@ -1328,36 +1342,23 @@ module tnr_tb;
       read_lines = straddling_lines(frame.current_base, frame);
       for (int k = 0; k < PARTITIONS; k++) read_lines += straddling_lines(frame.reference_base[k], frame);
       write_lines = straddling_lines(frame.output_base, frame);
-      $display("crossing: stride %0d, %0d read lines and %0d output lines straddle 4 KB", stride, read_lines,
+      $display("boundary: stride %0d, %0d read lines and %0d output lines straddle 4 KB", stride, read_lines,
                write_lines);
-      if (read_lines == 0 || write_lines == 0) fail("crossing: the chosen bases put no line across 4 KB");
+      if (read_lines == 0 || write_lines == 0) fail("boundary: the chosen bases put no line across 4 KB");
 
       fill_scene(frame, 1, 6);
       random_vectors(frame, 12, vectors);
       read_on_4k = read_bursts_on_4k;
       write_on_4k = write_bursts_on_4k;
       run_frame(frame, vectors, 1, job);
-      $display("crossing: %0d read bursts and %0d write bursts started on a 4 KB boundary",
+      $display("boundary: %0d read bursts and %0d write bursts started on a 4 KB boundary",
                read_bursts_on_4k - read_on_4k, write_bursts_on_4k - write_on_4k);
     endtask
 
-    // The case of the review, then a stride that walks the boundary across every position of a line
-    static task test_crossing();
-      crossing_frame(4800);
-      crossing_frame(4128);
-    endtask
-
+    // A 4,800-byte stride, then a stride that walks the 4 KB boundary across every position of a line
     static task test_boundary();
-      frame_config_t frame;
-      bit [63:0] vectors [$];
-      frame_job job;
-
-      frame = make_frame(4, 3, 48, 160);
-      fill_scene(frame, 1, 4);
-      random_vectors(frame, 8, vectors);
-      boundary_stall = 300;
-      $display("boundary: write back-pressure of %0d cycles at every block boundary", boundary_stall);
-      run_frame(frame, vectors, 3, job);
+      boundary_frame(4800);
+      boundary_frame(4128);
     endtask
 
     static task test_alignment();
@@ -1754,32 +1755,72 @@ module tnr_tb;
       apb_expect(CLIP_LEVEL, first, what);
     endtask
 
-    // Assert resets at an offset into an APB write
-    static task reset_in_transfer(bit core, bit apb, real offset_ns);
+    // List every register, CTRL and the read-only ones included
+    static function void listed_registers(ref bit [11:0] addresses [$]);
+      addresses.delete();
+      for (int address = 0; address < 'h104; address += 4)
+        if (register_listed(12'(address))) addresses.push_back(12'(address));
+    endfunction
+
+    // Compare count registers with the shadow, from position first of the list on, or all of them
+    static task check_registers(int first, int count, string what);
+      bit [11:0] addresses [$];
+
+      listed_registers(addresses);
+      if (count <= 0) count = addresses.size();
+      for (int n = 0; n < count; n++) apb_expect(addresses[(first + n) % addresses.size()],
+                                                 shadow[addresses[(first + n) % addresses.size()]], what);
+    endtask
+
+    // Write random values into count registers from position first of the list on, or into all of them
+    static task scramble_registers(int first, int count);
+      bit [11:0] addresses [$];
+      bit [11:0] address;
+
+      listed_registers(addresses);
+      if (count <= 0) count = addresses.size();
+      for (int n = 0; n < count; n++) begin
+        address = addresses[(first + n) % addresses.size()];
+        if (register_mask(address) != 0 && address != CTRL)
+          apb_write(address, {16'(random_range(0, 65535)), 16'(random_range(0, 65535))});
+      end
+    endtask
+
+    // Assert resets at an offset into an OUTPUT_BASE write. The new value flips every writable bit, so a
+    // value taken while it changed would be neither old nor new. A core reset leaves every register at
+    // its reset value; an APB reset alone leaves the written one old or new and the rest as they were.
+    static task reset_in_transfer(bit core, bit apb, real offset_ns, int round);
       bit [31:0] value;
       bit [31:0] old_value;
       bit [31:0] read_value;
+      string what;
 
-      old_value = shadow[NOISE_SCALE];
-      value = old_value ^ 32'h5A5A;
+      what = $sformatf("reset %0.2f ns into a write (rst_n %0b, apb_rst_n %0b)", offset_ns, core, apb);
+      if (core) scramble_registers(2 * round, 2);
+      old_value = shadow[OUTPUT_BASE];
+      value = old_value ^ register_mask(OUTPUT_BASE);
+
       // Post both between edges, so that the transfer and the reset start from the same apb_clk edge
       @(negedge apb_clk);
       post_reset(core, apb, offset_ns, 1'b1);
-      apb_transfer(1'b1, NOISE_SCALE, value);
+      apb_transfer(1'b1, OUTPUT_BASE, value);
+      if (apb_last_error) sweep_errors++;
       wait (reset_completions == reset_requests);
       if (core) reset_shadow();
 
       // Let both halves leave reset, then read back
       repeat (6) wait_apb_edge();
-      apb_read(NOISE_SCALE, read_value);
-      if (core && read_value != register_reset(NOISE_SCALE))
-        fail($sformatf("core reset %0.1f ns into a write: NOISE_SCALE 0x%0h, expected its reset value", offset_ns,
-                       read_value));
+      apb_read(OUTPUT_BASE, read_value);
+      if (core && read_value != register_reset(OUTPUT_BASE))
+        fail($sformatf("%s: OUTPUT_BASE 0x%08h, expected its reset value", what, read_value));
       if (!core && read_value != old_value && read_value != value)
-        fail($sformatf("APB reset %0.1f ns into a write: NOISE_SCALE 0x%0h, neither old nor new", offset_ns,
-                       read_value));
-      shadow[NOISE_SCALE] = read_value;
-      check_in_step($sformatf("after a reset %0.1f ns into a write (core %0b, APB %0b)", offset_ns, core, apb));
+        fail($sformatf("%s: OUTPUT_BASE 0x%08h is neither old 0x%08h nor new 0x%08h", what, read_value, old_value,
+                       value));
+      if (read_value == value) sweep_new++;
+      else sweep_old++;
+      shadow[OUTPUT_BASE] = read_value;
+      check_registers(6 * round, 6, what);
+      check_in_step(what);
     endtask
 
     static task reset_mid_frame(bit core, bit apb, bit quiesce);
@@ -1836,7 +1877,6 @@ module tnr_tb;
     endtask
 
     static task test_resets();
-      real transfer_ns;
       bit [11:0] address;
 
       // Each reset alone and both together in mid-traffic
@@ -1880,16 +1920,54 @@ module tnr_tb;
         apb_expect(OWN_WEIGHT, shadow[OWN_WEIGHT], "after a write inside a reset");
       end
 
-      // Resets in each cycle of an APB write
+      // The design still runs a frame
+      begin
+        frame_config_t frame;
+        bit [63:0] vectors [$];
+        frame_job job;
+
+        frame = make_frame(2, 1, 16, 96);
+        fill_scene(frame, 1, 6);
+        random_vectors(frame, 8, vectors);
+        run_frame(frame, vectors, 1, job);
+      end
+    endtask
+
+    // Sweep each reset across an APB write that the clk half carries out. The sweep steps by half a clk
+    // period, so that the assertion falls in every clk cycle of the write and in both halves of each
+    // apb_clk cycle. Zero-delay simulation shows which edge first sees a reset, but it cannot show a glitch
+    // on an asynchronous path, so apb_pready and apb_pslverr are only checked to move at apb_clk edges.
+    static task test_crossing();
+      real transfer_ns;
+      real step_ns;
+      int rounds;
+      string names [3] = '{"apb_rst_n alone", "rst_n alone", "both resets"};
+
+      $display("crossing: every register written with a random value");
+      scramble_registers(0, 0);
+      check_registers(0, 0, "after the random writes");
+
       wait_apb_edge();
-      apb_write(NOISE_SCALE, 32'h1234);
+      apb_write(OUTPUT_BASE, 32'h1234_5660);
       transfer_ns = (apb_last_cycles + 1) * APB_PERIOD_NS;
-      $display("resets: APB write takes %0d apb_clk cycles, resets swept across it", apb_last_cycles);
-      for (int kind = 0; kind < 3; kind++)
-        for (real offset = 0.0; offset <= transfer_ns; offset += clk_period_ns) begin
+      $display("crossing: an APB write takes %0d apb_clk cycles", apb_last_cycles);
+      for (int kind = 0; kind < 3; kind++) begin
+        step_ns = (kind == 2) ? clk_period_ns : clk_period_ns / 2.0;
+        rounds = 0;
+        sweep_new = 0;
+        sweep_old = 0;
+        sweep_errors = 0;
+        for (real offset = 0.0; offset <= transfer_ns; offset += step_ns) begin
           wait_apb_edge();
-          reset_in_transfer(kind != 1, kind != 0, offset);
+          reset_in_transfer(kind != 0, kind != 1, offset, rounds);
+          rounds++;
         end
+        check_registers(0, 0, $sformatf("after the sweep of %s", names[kind]));
+        $display("crossing: %s asserted at %0d points %0.2f ns apart across the write, registers checked", names[kind],
+                 rounds, step_ns);
+        $display("crossing: the write completed with apb_pslverr %0d times, left the new value %0d times, the old %0d",
+                 sweep_errors, sweep_new, sweep_old);
+      end
 
       // The design still runs a frame
       begin
