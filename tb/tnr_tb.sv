@@ -248,17 +248,29 @@ module tnr_tb;
     longint read_beats_at_start;
     longint read_beats_at_end;
     longint written_beats;
+    longint last_response;
 
     function new();
       compare = 1'b1;
       first_write = -1;
       last_write = -1;
+      last_response = -1;
       written_beats = 0;
     endfunction
   endclass
 
   frame_job jobs [$];
   int jobs_started = 0;
+
+  // Watch for the first read of a frame's regions
+  longint unsigned watch_start [$];
+  longint unsigned watch_end [$];
+  longint watch_first_read = -1;
+
+  function automatic void watch_read(longint unsigned address);
+    foreach (watch_start[n])
+      if (watch_first_read < 0 && address >= watch_start[n] && address < watch_end[n]) watch_first_read = cycle;
+  endfunction
 
   // Read memory
   typedef struct {
@@ -320,6 +332,7 @@ module tnr_tb;
       read_queue.push_back(beat);
     end
     read_bursts++;
+    watch_read(address);
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
@@ -378,6 +391,7 @@ module tnr_tb;
   typedef struct {
     longint ready_cycle;
     bit [1:0] response;
+    int job;
   } write_response_t;
 
   int strobe_bytes = 16;
@@ -431,22 +445,23 @@ module tnr_tb;
       for (int j = 0; j < jobs.size() && !placed; j++)
         if (output_location(jobs[j].frame, address + b, line, column_block)) begin
           if (burst.job < 0) begin
-            burst.job = j;
+            burst.job = jobs[j].number;
             burst.line = line;
             burst.column_block = column_block;
           end
-          placed = (burst.job == j && burst.line == line && burst.column_block == column_block);
+          placed = (burst.job == jobs[j].number && burst.line == line && burst.column_block == column_block);
         end
       if (!placed)
         fail($sformatf("write strobe at 0x%0h is outside the block row of its burst at 0x%0h", address + b,
                        burst.address));
       else memory[memory_index(address + b)] = data[8 * b +: 8];
     end
-    if (burst.job >= 0) begin
-      if (jobs[burst.job].first_write < 0) jobs[burst.job].first_write = cycle;
-      jobs[burst.job].last_write = cycle;
-      jobs[burst.job].written_beats++;
-    end
+    foreach (jobs[j])
+      if (jobs[j].number == burst.job) begin
+        if (jobs[j].first_write < 0) jobs[j].first_write = cycle;
+        jobs[j].last_write = cycle;
+        jobs[j].written_beats++;
+      end
   endfunction
 
   function automatic void accept_write_burst(longint unsigned address, int length);
@@ -506,6 +521,7 @@ module tnr_tb;
           b_random = next_random(b_random);
           response.ready_cycle = cycle + 1 + (b_delay_max > 0 ? b_random % (b_delay_max + 1) : 0);
           response.response = burst.response;
+          response.job = burst.job;
           response_queue.push_back(response);
         end else begin
           write_queue.push_front(burst);
@@ -522,7 +538,11 @@ module tnr_tb;
       end
 
       // Give write responses in order
-      if (b_valid_q && wr_bready && response_queue.size() > 0) void'(response_queue.pop_front());
+      if (b_valid_q && wr_bready && response_queue.size() > 0) begin
+        response = response_queue.pop_front();
+        foreach (jobs[j])
+          if (jobs[j].number == response.job) jobs[j].last_response = cycle;
+      end
       if (b_valid_q && !wr_bready && response_queue.size() > 0)
         fail("wr_bready low while a write response is offered");
       if (!(b_valid_q && !wr_bready) || response_queue.size() == 0) begin
@@ -562,6 +582,26 @@ module tnr_tb;
     if (rst_n && reset_applied && irq === 1'b1 && irq_previous !== 1'b1) begin
       irq_rises++;
       irq_rise_idle = (write_queue.size() == 0 && response_queue.size() == 0 && read_queue.size() == 0);
+    end
+  end
+
+  // Record when the vector stream opens after a reset or the last beat of a frame
+  bit open_pending = 1'b1;
+  longint open_cycle = -1;
+  longint tlast_cycle = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      open_pending = 1'b1;
+    end else if (reset_applied) begin
+      if (vec_tready === 1'b1 && open_pending) begin
+        open_cycle = cycle;
+        open_pending = 1'b0;
+      end
+      if (vec_tvalid && vec_tready && vec_tlast) begin
+        tlast_cycle = cycle;
+        open_pending = 1'b1;
+      end
     end
   end
 
@@ -628,6 +668,7 @@ module tnr_tb;
   bit apb_last_in_reset = 1'b0;
   bit apb_last_timeout = 1'b0;
   int apb_last_cycles = 0;
+  longint arm_setup_cycle = -1;
 
   function automatic bit apb_side_in_reset();
     return !apb_rst_n || core_reset_apb_edges >= 3;
@@ -637,6 +678,8 @@ module tnr_tb;
     if (!apb_busy) begin
       // Start the setup phase of a posted transfer
       if (apb_requests != apb_completions) begin
+        if (apb_request_write && apb_request_address[11:2] == CTRL[11:2] && apb_request_data[0])
+          arm_setup_cycle = cycle;
         apb_psel <= 1'b1;
         apb_penable <= 1'b0;
         apb_pwrite <= apb_request_write;
@@ -1595,6 +1638,98 @@ module tnr_tb;
       if ((status & (ACTIVE | ARMED)) != 0)
         fail($sformatf("STATUS 0x%0h after the second frame: a third frame ran", status));
       if (read_queue.size() != 0 || write_queue.size() != 0) fail("bus traffic after the last armed frame");
+
+      quiet_bus();
+      frame_separation();
+    endtask
+
+    // Queue the next frame's vectors right behind vec_tlast and rewrite every base address, then arm, as
+    // soon as vec_tlast is accepted. The running frame's last blocks must still go to its own output, and
+    // the next frame may start only after its last write response and the 35 configuration cycles.
+    static task frame_separation();
+      frame_config_t first;
+      frame_config_t second;
+      bit [63:0] first_vectors [$];
+      bit [63:0] second_vectors [$];
+      frame_job first_job;
+      frame_job second_job;
+      longint previous_open;
+      longint previous_tlast;
+      longint rewritten;
+      longint first_tlast;
+      longint start_gap;
+
+      // Two frames alike but for their bases
+      first = make_frame(4, 2, 32, 'h1A0);
+      second = make_frame(4, 2, 32, 'h1A0);
+      fill_scene(first, 1, 6);
+      fill_scene(second, 2, 6);
+      random_vectors(first, 8, first_vectors);
+      random_vectors(second, 8, second_vectors);
+      first_job = new_job(first, first_vectors);
+      second_job = new_job(second, second_vectors);
+      program_frame(first);
+      apb_update(INT_ENABLE, FRAME_DONE);
+
+      // Watch the second frame's reads, and slow the writes so that the first frame drains for longer
+      watch_start.delete();
+      watch_end.delete();
+      watch_start.push_back(second.current_base);
+      for (int k = 0; k < PARTITIONS; k++) watch_start.push_back(second.reference_base[k]);
+      foreach (watch_start[n])
+        watch_end.push_back(watch_start[n] + longint'(16 * second.height_blocks) * second.stride);
+      watch_first_read = -1;
+      w_throttle = 40;
+      b_delay_max = 24;
+
+      // Start the first frame from idle, with the second frame's vectors queued behind its last one
+      $display("frames: next frame's vectors queued behind vec_tlast, bases rewritten once it is accepted");
+      previous_open = open_cycle;
+      previous_tlast = tlast_cycle;
+      start_frame(first_job);
+      jobs.push_back(second_job);
+      send_vectors(second_job);
+      wait (open_cycle != previous_open);
+      start_gap = open_cycle - arm_setup_cycle;
+      $display("frames: vec_tready rose %0d cycles after the setup phase of the ARM write", start_gap);
+      if (start_gap <= 35)
+        fail($sformatf("vec_tready rose %0d cycles after the ARM write, within the configuration", start_gap));
+
+      // Rewrite the bases and arm as soon as vec_tlast is accepted
+      wait (tlast_cycle != previous_tlast);
+      first_tlast = tlast_cycle;
+      previous_open = open_cycle;
+      apb_write(OUTPUT_BASE, second.output_base);
+      apb_write(CURRENT_BASE, second.current_base);
+      for (int k = 0; k < PARTITIONS; k++) apb_write(REFERENCE_BASE + 12'(4 * k), second.reference_base[k]);
+      apb_transfer(1'b1, CTRL, 32'h1);
+      rewritten = cycle;
+
+      finish_frame(frame_timeout(first, 2));
+      finish_frame(frame_timeout(second, 2));
+
+      // The rewrite must have come while the first frame still ran, or the case was not reached
+      $display("frames: bases rewritten and ARM written %0d cycles after vec_tlast, %0d before the last response",
+               rewritten - first_tlast, first_job.last_response - rewritten);
+      if (rewritten >= first_job.last_response)
+        fail("the bases were rewritten only after the first frame ended, so the case was not reached");
+
+      // The second frame starts only after the first frame's last write response
+      $display("frames: second frame's first read in cycle %0d, vec_tready rose in cycle %0d", watch_first_read,
+               open_cycle);
+      if (watch_first_read < 0) fail("the second frame's reads were never seen");
+      else if (watch_first_read <= first_job.last_response)
+        fail($sformatf("the second frame read in cycle %0d, before the last write response in cycle %0d",
+                       watch_first_read, first_job.last_response));
+      if (open_cycle == previous_open) fail("vec_tready never rose for the second frame");
+      else if (open_cycle - first_job.last_response <= 35)
+        fail($sformatf("vec_tready rose %0d cycles after the last write response, within the configuration",
+                       open_cycle - first_job.last_response));
+      else $display("frames: vec_tready rose %0d cycles after the first frame's last write response",
+                    open_cycle - first_job.last_response);
+      watch_start.delete();
+      watch_end.delete();
+      free_memory();
     endtask
 
     static task test_pan();
