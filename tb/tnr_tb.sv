@@ -276,6 +276,7 @@ module tnr_tb;
   typedef struct {
     longint unsigned address;
     bit last;
+    bit final_beat;
     bit [1:0] response;
     longint ready_cycle;
   } read_beat_t;
@@ -294,6 +295,8 @@ module tnr_tb;
   longint read_bursts = 0;
   longint read_beats = 0;
   longint read_bursts_on_4k = 0;
+  int read_outstanding = 0;
+  int outstanding_at_reset = 0;
   bit offer_in_reset = 1'b0;
   logic r_valid_q = 1'b0;
   int unsigned ar_random = 11;
@@ -326,18 +329,21 @@ module tnr_tb;
     for (int b = 0; b <= length; b++) begin
       beat.address = address + 32 * b;
       beat.last = (b == length);
+      beat.final_beat = (b == length);
       if (read_bursts == rlast_error_burst && length > 0) beat.last = (b == 0);
       beat.response = (read_bursts == read_error_burst) ? 2'b10 : 2'b00;
       beat.ready_cycle = cycle + read_latency;
       read_queue.push_back(beat);
     end
     read_bursts++;
+    read_outstanding++;
     watch_read(address);
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n || !reset_applied) begin
       read_queue.delete();
+      read_outstanding = 0;
       r_valid_q <= offer_in_reset;
       rd_arready <= 1'b0;
       rd_rlast <= 1'b0;
@@ -348,6 +354,7 @@ module tnr_tb;
 
       // Retire a read beat
       if (r_valid_q && rd_rready) begin
+        if (read_queue.size() > 0 && read_queue[0].final_beat) read_outstanding--;
         void'(read_queue.pop_front());
         read_beats++;
         if (read_beats == read_stall_at) read_stall_until = cycle + read_stall_cycles;
@@ -722,6 +729,7 @@ module tnr_tb;
     if (reset_requests != reset_completions &&
         (!reset_with_transfer || (!apb_busy && apb_requests != apb_completions))) begin
       #(reset_offset_ns);
+      outstanding_at_reset = read_outstanding;
       if (reset_core) rst_n = 1'b0;
       if (reset_apb) apb_rst_n = 1'b0;
       reset_applied = 1'b1;
@@ -1958,7 +1966,7 @@ module tnr_tb;
       check_in_step(what);
     endtask
 
-    static task reset_mid_frame(bit core, bit apb, bit quiesce);
+    static task reset_mid_frame(bit core, bit apb, bit quiesce, int outstanding = 0);
       frame_config_t frame;
       bit [63:0] vectors [$];
       frame_job job;
@@ -1976,21 +1984,31 @@ module tnr_tb;
       apb_update(INT_ENABLE, FRAME_DONE);
       start_frame(job);
       vector_gap = 30;
-      r_throttle = 20;
-      wait_cycles(random_range(300, 2000));
+      r_throttle = (outstanding > 0) ? 60 : 20;
+      if (outstanding > 0) begin
+        for (int wait_cycle = 0; wait_cycle < 4000 && read_outstanding < outstanding; wait_cycle++) wait_cycles(1);
+        if (read_outstanding < outstanding) fail($sformatf("only %0d read bursts ever outstanding, %0d wanted",
+                                                           read_outstanding, outstanding));
+      end else begin
+        wait_cycles(random_range(300, 2000));
+      end
 
-      // Quiesce first when asked
+      // Quiesce first when asked; IDLE means that the bus models hold nothing of this block
       if (quiesce) begin
         apb_write(CTRL, 32'h2);
         status = 0;
         for (int poll = 0; poll < 200 && !(status & IDLE); poll++) apb_read(STATUS, status);
         if (!(status & IDLE)) fail("STATUS.IDLE never set after STOP");
+        else if (read_outstanding != 0 || write_queue.size() != 0 || response_queue.size() != 0)
+          fail($sformatf("STATUS.IDLE with %0d read bursts, %0d write bursts and %0d write responses outstanding",
+                         read_outstanding, write_queue.size(), response_queue.size()));
       end
 
-      $display("resets: rst_n %0b, apb_rst_n %0b, STOP first %0b, in mid-traffic", core, apb, quiesce);
       offer_in_reset = core;
       pulse_reset(core, apb, random_range(0, 199) / 10.0);
       offer_in_reset = 1'b0;
+      $display("resets: rst_n %0b, apb_rst_n %0b, STOP first %0b, in mid-traffic with %0d read bursts outstanding",
+               core, apb, quiesce, outstanding_at_reset);
 
       // Access both sides in the first cycle after the release
       if (core) begin
@@ -2014,8 +2032,8 @@ module tnr_tb;
     static task test_resets();
       bit [11:0] address;
 
-      // Each reset alone and both together in mid-traffic
-      reset_mid_frame(1'b1, 1'b0, 1'b0);
+      // Each reset alone and both together in mid-traffic, the core reset alone with 20 read bursts outstanding
+      reset_mid_frame(1'b1, 1'b0, 1'b0, 20);
       reset_mid_frame(1'b0, 1'b1, 1'b0);
       reset_mid_frame(1'b1, 1'b1, 1'b0);
       reset_mid_frame(1'b1, 1'b0, 1'b1);
