@@ -418,6 +418,8 @@ module tnr_tb;
   logic aw_ready_q = 1'b0;
   logic w_ready_q = 1'b0;
   logic b_valid_q = 1'b0;
+  bit b_hold = 1'b0;
+  longint b_error_at = -1;
   int unsigned aw_random = 21;
   int unsigned w_random = 22;
   int unsigned b_random = 23;
@@ -552,8 +554,13 @@ module tnr_tb;
       end
       if (b_valid_q && !wr_bready && response_queue.size() > 0)
         fail("wr_bready low while a write response is offered");
+
+      // Offer the next response; a forced error response goes out at its cycle even while responses are held
       if (!(b_valid_q && !wr_bready) || response_queue.size() == 0) begin
-        if (response_queue.size() > 0 && response_queue[0].ready_cycle <= cycle + 1) begin
+        if (response_queue.size() > 0 && b_error_at == cycle + 1) begin
+          b_valid_q <= 1'b1;
+          wr_bresp <= 2'b10;
+        end else if (response_queue.size() > 0 && !b_hold && response_queue[0].ready_cycle <= cycle + 1) begin
           b_valid_q <= 1'b1;
           wr_bresp <= response_queue[0].response;
         end else begin
@@ -591,6 +598,17 @@ module tnr_tb;
       irq_rise_idle = (write_queue.size() == 0 && response_queue.size() == 0 && read_queue.size() == 0);
     end
   end
+
+  // Record irq edges for the INT_STATUS probe
+  bit probe_watch = 1'b0;
+  longint probe_fall = -1;
+  longint probe_rise = -1;
+
+  always @(posedge clk)
+    if (probe_watch) begin
+      if (irq === 1'b0 && irq_previous === 1'b1 && probe_fall < 0) probe_fall = cycle;
+      if (irq === 1'b1 && irq_previous === 1'b0 && probe_rise < 0) probe_rise = cycle;
+    end
 
   // Record when the vector stream opens after a reset or the last beat of a frame
   bit open_pending = 1'b1;
@@ -676,6 +694,8 @@ module tnr_tb;
   bit apb_last_timeout = 1'b0;
   int apb_last_cycles = 0;
   longint arm_setup_cycle = -1;
+  longint clear_setup_cycle = -1;
+  int b_error_delay = 0;
 
   function automatic bit apb_side_in_reset();
     return !apb_rst_n || core_reset_apb_edges >= 3;
@@ -687,6 +707,11 @@ module tnr_tb;
       if (apb_requests != apb_completions) begin
         if (apb_request_write && apb_request_address[11:2] == CTRL[11:2] && apb_request_data[0])
           arm_setup_cycle = cycle;
+        if (apb_request_write && apb_request_address[11:2] == INT_STATUS[11:2]) begin
+          clear_setup_cycle = cycle;
+          if (b_error_delay > 0) b_error_at = cycle + b_error_delay;
+          b_error_delay = 0;
+        end
         apb_psel <= 1'b1;
         apb_penable <= 1'b0;
         apb_pwrite <= apb_request_write;
@@ -1575,6 +1600,123 @@ module tnr_tb;
       wait_cycles(4);
       if (irq !== 1'b1) fail("irq low after FRAME_DONE was enabled");
       finish_frame(100);
+
+      quiet_bus();
+      status_probe();
+    endtask
+
+    // Hold write responses until one waits
+    static task wait_for_response();
+      for (int wait_cycle = 0; wait_cycle < 3000 && response_queue.size() == 0; wait_cycle++) wait_cycles(1);
+      if (response_queue.size() == 0) fail("no write response to time: the frame ended before the probe did");
+    endtask
+
+    // Time a write error response against a write of 1 that clears WRITE_ERROR, to the cycle. The ports do
+    // not show the cycle in which the clear acts, but irq does: it falls one cycle after the clear, and rises
+    // a fixed latency after an error response that finds the bit clear. A round in which irq never falls is
+    // one in which the response set the bit in the clear's own cycle, and the bit must then read 1. A fall
+    // exactly when the response's set was due means that the clear won.
+    static task status_probe();
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      bit [31:0] status;
+      int latency;
+      longint response_cycle;
+      longint set_cycle;
+      bit set;
+      int met;
+      int earlier;
+      int later;
+      int delay;
+      longint distance;
+
+      frame = make_frame(8, 3, 48, 'h1E0);
+      fill_scene(frame, 1, 6);
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      program_frame(frame);
+      apb_write(INT_ENABLE, WRITE_ERROR);
+      $display("errors: write error responses timed against writes that clear WRITE_ERROR");
+      start_frame(job);
+
+      latency = -1;
+      set = 1'b0;
+      met = 0;
+      earlier = 0;
+      later = 0;
+      distance = -1;
+      for (int round = 0; round < 32 && errors == 0; round++) begin
+        // Sweep the response across the write, then aim it at the clear's cycle as last seen. The clear's
+        // distance from the setup phase moves by a cycle with the phase of the two clocks.
+        delay = (round < 16 || distance < 0) ? 2 + round % 16 : distance - latency;
+        b_hold = 1'b1;
+        wait_for_response();
+
+        // Set the bit from clear, and measure the cycles from the response to irq
+        if (!set) begin
+          probe_rise = -1;
+          probe_watch = 1'b1;
+          wait_cycles(1);
+          b_error_at = cycle + 2;
+          response_cycle = b_error_at;
+          while (probe_rise < 0 && cycle < response_cycle + 40) wait_cycles(1);
+          probe_watch = 1'b0;
+          if (probe_rise < 0) begin
+            fail("a write error response did not raise irq");
+            break;
+          end
+          if (latency < 0) $display("errors: irq rises %0d cycles after a write error response", probe_rise -
+                                    response_cycle);
+          else if (probe_rise - response_cycle != latency)
+            fail($sformatf("irq rose %0d cycles after a write error response, earlier %0d", probe_rise -
+                           response_cycle, latency));
+          latency = int'(probe_rise - response_cycle);
+          wait_for_response();
+        end
+
+        // Clear the bit while the next error response arrives delay cycles after the write's setup phase
+        probe_fall = -1;
+        probe_rise = -1;
+        probe_watch = 1'b1;
+        b_error_delay = delay;
+        apb_write(INT_STATUS, WRITE_ERROR);
+        while (cycle < b_error_at + latency + 3) wait_cycles(1);
+        probe_watch = 1'b0;
+        apb_read(INT_STATUS, status);
+        set = (status & WRITE_ERROR) != 0;
+        set_cycle = b_error_at + latency;
+        b_hold = 1'b0;
+
+        if (probe_fall >= 0) distance = probe_fall - 1 - clear_setup_cycle;
+        if (probe_fall < 0) begin
+          met++;
+          if (!set) fail($sformatf("round %0d: irq never fell, yet WRITE_ERROR reads clear", round));
+          else $display("errors: round %0d: error response and clear met in one cycle, WRITE_ERROR stayed set", round);
+        end else if (probe_fall == set_cycle) begin
+          fail($sformatf("round %0d: the clear won over an error response in its own cycle %0d", round,
+                         probe_fall - 1));
+        end else if (probe_fall < set_cycle) begin
+          later++;
+          if (probe_rise != set_cycle || !set)
+            fail($sformatf("round %0d: irq fell in %0d, the set due in %0d gave a rise in %0d and bit %0b", round,
+                           probe_fall, set_cycle, probe_rise, set));
+        end else begin
+          earlier++;
+          if (probe_rise >= 0 || set)
+            fail($sformatf("round %0d: the set came first, yet irq rose again or WRITE_ERROR stayed set", round));
+        end
+      end
+      $display("errors: WRITE_ERROR set before the clear in %0d rounds, in its cycle in %0d, after it in %0d",
+               earlier, met, later);
+      if (met == 0) fail("no round put the error response in the clear's cycle");
+
+      // Let the frame finish with only FRAME_DONE left
+      b_hold = 1'b0;
+      if (set) apb_write(INT_STATUS, WRITE_ERROR);
+      apb_write(INT_ENABLE, FRAME_DONE);
+      finish_frame(frame_timeout(frame, 1));
+      free_memory();
     endtask
 
     static task test_frames();
