@@ -2171,6 +2171,32 @@ module tnr_tb;
       end
     endtask
 
+    // In test mode the reset pins bypass the two-stage synchronizers, so the core leaves rst_n sooner.
+    // wr_bready, high whenever the core is out of reset, shows the release.
+    static task test_mode_release();
+      int release_edges [2];
+
+      for (int mode = 0; mode < 2; mode++) begin
+        test_mode = mode[0];
+        pulse_reset(1'b1, 1'b0, random_range(0, 199) / 10.0);
+        release_edges[mode] = 0;
+        while (wr_bready !== 1'b1 && release_edges[mode] < 16) begin
+          @(negedge clk);
+          release_edges[mode]++;
+        end
+      end
+      test_mode = 1'b0;
+      $display("resets: wr_bready rises %0d clk edges after rst_n in functional mode, %0d in test mode",
+               release_edges[0], release_edges[1]);
+      if (release_edges[0] >= 16) fail("wr_bready never rose after rst_n");
+      else if (release_edges[1] >= release_edges[0])
+        fail("test mode does not bypass the reset synchronizers: the core leaves reset no sooner");
+
+      // Leave test mode through one more reset
+      pulse_reset(1'b1, 1'b0, 0.0);
+      reset_shadow();
+    endtask
+
     static task test_resets();
       bit [11:0] address;
 
@@ -2196,6 +2222,8 @@ module tnr_tb;
         access_after_release($sformatf("minimum-length reset %0d", round));
         check_shadow($sformatf("after minimum-length reset %0d", round));
       end
+
+      test_mode_release();
 
       // Transfers while each reset is held fail and change nothing
       $display("resets: APB transfers while each reset is held");
