@@ -1,7 +1,7 @@
 # Clock balance across the hierarchy, then timing repair
 
 set delay_cell sg13g2_buf_2
-set sram_lead 0.2
+set sram_lead 0.05
 
 # Mean late arrival of a clock at a list of pins, in ns
 proc ::clock_mean {pins} {
@@ -28,14 +28,14 @@ proc ::clock_pad {tap pins aim cell} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 3.78}]]
     incr count
-    set name [regsub {_delay_[0-9]+$} $tap {}]_delay_$count
+    set name [regsub {(_delay_[0-9]+)?_buffer$} $tap {}]_delay_$count
     unset_dont_touch [get_cells $tap]
     set inst [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
       -location $location -buffer_name $name -net_name $name]]]
     set_dont_touch [get_cells $tap]
-    $inst rename $name
+    $inst rename ${name}_buffer
     [[$inst findITerm X] getNet] rename $name
-    set tap $name
+    set tap ${name}_buffer
     set_dont_touch [get_cells $tap]
     estimate_parasitics -placement
     set step [expr {[clock_mean $pins] - $now}]
@@ -84,10 +84,10 @@ puts [format "Clock before balancing: top registers %.3f ns, partition registers
 # Balance the partitions against the top
 # The later side stays, and the earlier one gets a delay chain at its tap.
 if {$partition_mean > $top_mean} {
-  lassign [clock_pad clk_top $register_pins $partition_mean $delay_cell] count top_mean
+  lassign [clock_pad clk_top_buffer $register_pins $partition_mean $delay_cell] count top_mean
   puts [format "Top tree delayed by %d buffers, its registers now at %.3f ns" $count $top_mean]
 } else {
-  foreach tap {clk_west_partitions clk_east_partitions} {
+  foreach tap {clk_west_partitions_buffer clk_east_partitions_buffer} {
     lassign [clock_pad $tap [tap_loads $tap] [expr {$top_mean - $partition_latency}] $delay_cell] count arrival
     puts [format "%s delayed by %d buffers, its pins now at %.3f ns" $tap $count $arrival]
   }
@@ -95,14 +95,16 @@ if {$partition_mean > $top_mean} {
 
 # Lead each SRAM against the registers that drive it
 # Its clock pins may come up to 0.3 ns ahead of those registers, which saves
-# hold repair on its inputs. The aim of 0.2 ns leaves room for routing.
-foreach tap [get_cells clk_sram_*] {
+# hold repair on its inputs. After routing the lead came out 0.16 ns larger
+# than these placement estimates showed (0.36 ns for an aim of 0.2 ns), so
+# the aim is 0.05 ns.
+foreach tap [get_cells clk_sram_*_buffer] {
   set tap [get_full_name $tap]
   set pins [tap_loads $tap]
   set sram [get_full_name [get_cells -of_objects [lindex $pins 0]]]
   set drivers {}
   foreach pin [get_fanin -to [get_pins $sram/* -filter "direction == input"] -startpoints_only] {
-    if {[get_property $pin is_register_clock]} {
+    if {[get_property $pin is_register_clock] && [get_full_name [get_cells -of_objects $pin]] ne $sram} {
       lappend drivers $pin
     }
   }

@@ -6,15 +6,16 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_8
 
-# New buffer, its output net named after it
-# The buffer keeps its place in later steps.
+# New buffer NAME_buffer driving the net NAME
+# The buffer keeps its place in later steps. Its name differs from the
+# net's, since a parasitics file that gives both one name loses the net.
 proc ::clock_buffer {cell location name args} {
   set inst [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $cell -location $location \
     -buffer_name $name -net_name $name {*}$args]]]
-  $inst rename $name
+  $inst rename ${name}_buffer
   [[$inst findITerm X] getNet] rename $name
-  set_dont_touch [get_cells $name]
-  return $name
+  set_dont_touch [get_cells ${name}_buffer]
+  return ${name}_buffer
 }
 
 # Middle of an instance pin, in microns

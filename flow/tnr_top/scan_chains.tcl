@@ -102,7 +102,8 @@ dict for {clock setting} $domains {
 
     # Start at scan_in, behind its port buffer
     # An input that the RTL left unread has no port buffer yet, so one is
-    # added beside the chain's first flip-flop.
+    # added beside the chain's first flip-flop. Either kind is kept from
+    # timing repair, which would otherwise remove it as a plain buffer.
     set net [[$block findBTerm "scan_in\[$port\]"] getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in_$port"]
@@ -110,6 +111,7 @@ dict for {clock setting} $domains {
     }
     set loads [scan_loads $net]
     if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
+      [[lindex $loads 0] getInst] setDoNotTouch 1
       set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
     } else {
       set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer_$port"]
@@ -124,6 +126,7 @@ dict for {clock setting} $domains {
       foreach load $loads {
         $load connect $net
       }
+      $buffer setDoNotTouch 1
     }
 
     # Link each scan input to the output of the flip-flop before
