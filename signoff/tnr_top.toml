@@ -96,6 +96,12 @@ what = "constant_output"
 names = ["wr_awlen[2]", "wr_awlen[3]", "wr_awlen[4]", "wr_awlen[5]", "wr_awlen[6]", "wr_awlen[7]"]
 reason = "a write burst has at most three beats, so its length field is 0, 1 or 2"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at word addresses, and the APB slave ignores the two low address bits"
+
 # Scan of the top's own registers
 [[inserted]]
 hold = { scan_en = 0 }
