@@ -1305,7 +1305,8 @@ module tnr_tb;
       free_memory();
     endtask
 
-    // Power up with both resets high for a few cycles so that the first reset has an edge
+    // Power up with both resets falling before the first clock edge, so that the first
+    // reset has an edge and no register runs from its random start state
     static task apply_first_reset();
       wait_cycles(4);
       wait_apb_edge();
@@ -2318,6 +2319,9 @@ module tnr_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     apb_phase_ns = 1.0 + (seed % 17);
     clocks_running = 1'b1;
+    #0.5;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
     allocate_memory();
     test_random = next_random(seed * 32'h2545_F491 + 7);
     ar_random = next_random(seed + 11);
