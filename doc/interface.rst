@@ -621,3 +621,16 @@ cycle 0 of the partition's inputs:
 
 When ``pix_run`` is low every pipeline register holds, the SRAM read port is
 disabled, and the fill side carries on.
+
+Partition reset and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` low clears the partition's control state at once: ``res_valid``,
+``fill_credit`` and ``stat_slot_full`` are low from the assertion on, a block
+in progress is dropped, and a row being filled is lost. Outside test mode the
+release takes effect two clock edges after ``rst_n`` rises; with
+``test_mode`` high the synchronizer is bypassed and the release takes effect
+at once. Each configuration register keeps its reset value until its first
+``cfg_*`` write: curve point K is max(255 - 8K, 0), the clip level 0x3FF and
+the noise scale 0x100, the same as the top's registers, so a block filtered
+right after reset uses the top's reset curve.
