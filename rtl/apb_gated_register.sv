@@ -12,13 +12,11 @@ module apb_gated_register #(
   output logic [WIDTH-1:0] value
 );
 
-  // Keep the gate open in reset, so that a reset that is already low when the
-  // clocks start still loads the reset value at the first edge
   logic gated_clk;
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (write_enable || !rst_n),
+    .enable      (write_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -2319,9 +2319,15 @@ module tnr_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     apb_phase_ns = 1.0 + (seed % 17);
     clocks_running = 1'b1;
+    // Zero-delay simulators act on an asynchronous clear only at its falling
+    // edge. With the synchronizers bypassed for the first nanosecond, every
+    // register of both domains sees its reset fall before the first clock edge.
+    test_mode = 1'b1;
     #0.5;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
+    #0.5;
+    test_mode = 1'b0;
     allocate_memory();
     test_random = next_random(seed * 32'h2545_F491 + 7);
     ar_random = next_random(seed + 11);
