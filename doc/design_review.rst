@@ -27,8 +27,9 @@ way and adds its rows here.
      - serious
      - A row burst that would cross 4 KB is split into two bursts, each with
        a tag entry, on the read and the write master.
-     - ``boundary``, with a 4,800-byte stride. The memory model asserts that
-       no burst crosses 4 KB.
+     - ``boundary``, with a 4,800-byte stride and then 4,128 bytes to move
+       the boundary through a line. The memory models assert in every run
+       that no burst crosses 4 KB. Passes.
    * - R2. Port A of the current buffer is claimed twice
      - The own term re-read pixels 229 to 255 of block n on port A in cycles
        256 to 282, while the fill of block n+2 wanted both ports of that half
@@ -38,8 +39,8 @@ way and adds its rows here.
      - serious
      - No re-read. Each pixel's Y and C go down a delay line to the sum, and
        a half is released at its last read.
-     - ``stalls``, with back-to-back blocks and long write back-pressure at
-       block boundaries, checked pixel by pixel against the model.
+     - ``stalls``, with back-to-back blocks and 300-cycle write stalls at
+       block boundaries, checked pixel by pixel against the model. Passes.
    * - R3. The APB toggle handshake breaks under a reset of one domain
      - A core reset alone after an odd-numbered write clears the core's copy
        of the request while the APB side keeps it at 1, and the core runs the
@@ -53,7 +54,7 @@ way and adds its rows here.
        synchronizers and the turnaround.
      - ``resets`` and ``crossing``: each reset alone at its minimum length,
        in each cycle of an APB transfer and in mid-traffic, then an access in
-       the first cycle after the release, with read-back.
+       the first cycle after the release, with read-back. Passes.
    * - R4. Clamping the vector at the picture edge moves zero vectors
      - Zero vectors in block column 119 (x0 = 1,904) became -0.5 pel, and
        in block row 67 of a 1,080-line picture -8.5 lines. The bottom lines
@@ -62,13 +63,13 @@ way and adds its rows here.
      - Each reference row and column is clamped to the picture, which
        repeats the edge row or column.
      - ``edges``, with zero and extreme vectors (-64 and +63.5 pels) at the
-       picture edges, against the model.
+       picture edges, against the model. Passes.
    * - R5. The normalization denominator can be zero
      - Own weight 0 and all four weights 0, as after a scene cut with all
        residuals past the last curve point.
      - moderate
      - A zero denominator passes the current pixel unchanged.
-     - ``zero``, with own weight 0 and an all-zero curve.
+     - ``zero``, with own weight 0 and an all-zero curve. Passes.
    * - R6. The spine does not close at 56%
      - A 370 um spine leaves 520,000 um2 beside its two SRAMs, room for
        291,000 um2 of cells, against about 332,000 um2 for the top's 14,000
@@ -79,7 +80,8 @@ way and adds its rows here.
        packer and register file beside the SRAM strips. Outline set from the
        trial synthesis.
      - Floorplan check at global placement, utilization per region at both
-       levels.
+       levels. The top's cells came to twice the estimate, so the spine was
+       sized from them: 750 um at 55.7% (``runs/tnr_top/floorplan.rst``).
    * - R7. Read-port traffic exceeds the planned 40%
      - The payload is 43% of the port at one pixel per clock (39% at
        1080p60), but 32-byte beats over 45-byte rows give 194 beats a block
@@ -90,7 +92,7 @@ way and adds its rows here.
        share. The specification states the beat occupancy as what the memory
        fabric must serve.
      - ``workload``, which prints the beats a block and the pixels per 1,000
-       cycles at the memory model's stated latency.
+       cycles at the memory model's stated latency: 1,000 pixels.
    * - R8. The fill side cannot sustain one pixel per clock
      - Current rows of block n+2 interleaved with its reference rows stall
        the in-order read data until a current half is free, and prefetch is
@@ -101,8 +103,9 @@ way and adds its rows here.
      - Reference rows are requested as soon as their slot is free and
        current rows only once a half is released. Each destination has two
        row buffers and a credit per row.
-     - ``workload``, ``alignment`` (every row three beats) and ``stalls`` (a
-       50-cycle read stall), each at 915 pixels per 1,000 cycles or more.
+     - ``workload`` and ``alignment`` (every row three beats, 236 read beats
+       a block, and a 50-cycle read stall), each held to 915 pixels per 1,000
+       cycles or more: 1,000 and 994.
    * - R9. The latency table left out the partition's SRAM read
      - With ``pix_start`` sent with the first buffer read, the difference
        lands at cycle 5 or 6 and the sum at 32 to 33 for the accepted 5x3
@@ -110,8 +113,8 @@ way and adds its rows here.
      - moderate
      - ``pix_start`` leads the first buffer read by four cycles, and the
        table lists the partition's read stages.
-     - Latency assertion in the RTL: buffer read to sum in 32 cycles or
-       fewer.
+     - Latency assertion in the RTL, active in every testbench run: buffer
+       read to sum in 32 cycles or fewer (31 with the 5x3 window).
    * - R10. The residual window reads padding below the picture
      - In block row 67 of a 1,080-line picture the window for line 1,079
        takes line 1,080 from padding, and the line is filtered by whatever
@@ -119,8 +122,8 @@ way and adds its rows here.
      - moderate
      - Picture width and height registers. The window repeats the last
        picture line.
-     - ``edges``, with a picture height that is not a multiple of 16 and
-       random padding, against the model.
+     - ``edges``, with picture heights of 40 and 17 lines and random
+       padding, against the model. Passes.
    * - C1. Chroma of an output pair comes from two reference positions
      - Cb of an output pair came from the interpolation at its even pixel
        and Cr from that at its odd pixel, one pixel apart. An odd reference
@@ -130,8 +133,9 @@ way and adds its rows here.
      - Odd reference columns carry the mean chroma of the pairs on either
        side. Both chroma components of an output pair come from its even
        pixel's interpolation.
-     - ``alignment``, with odd and half-pel horizontal vectors, against the
-       model.
+     - ``alignment``: pairs (400, 600) and (600, 400) with a one-pixel
+       vector must give (500, 500) in output pair 0 of every row, and the
+       whole frame is compared with the model. Passes.
    * - C2. Current rows hold the read port on a simple pan
      - On a steady pan the reference slots run full, and a released half has
        its 16 current rows requested together. At 8 cycles a row to write
@@ -140,8 +144,9 @@ way and adds its rows here.
      - serious
      - One current row follows every three reference rows. The current rows'
        write time is counted in the bandwidth budget.
-     - ``pan``, with equal vectors in all blocks, at 915 pixels per 1,000
-       cycles or more.
+     - ``pan``, a two-pixel pan in every block, at full rate and at one
+       block per 279 cycles, held to 915 pixels per 1,000 cycles: 996 and
+       916, with 193.5 read beats a block.
    * - C3. Nothing separates consecutive frames
      - Base addresses written for the next frame change under the blocks of
        the running frame that are still being fetched, and software cannot
@@ -150,7 +155,9 @@ way and adds its rows here.
      - The working set is copied at frame start (``CTRL.ARM``). The vector
        stream closes after ``vec_tlast`` until the frame's last write
        response, which sets ``FRAME_DONE`` and raises ``irq``.
-     - ``frames`` and ``registers``.
+     - ``frames``: the next frame's vectors wait behind ``vec_tlast``, and
+       every base is rewritten 171 cycles after it is accepted; both frames
+       match the model. ``registers``. Passes.
    * - C4. A reset of one domain disturbs the other asynchronously
      - A reset that cleared both halves of the bridge at its assertion
        reached the other half at any point in that half's clock cycle, and
@@ -160,8 +167,11 @@ way and adds its rows here.
        the bridge half synchronously. The toggles get one more synchronizer
        stage, which keeps a toggle changed by the reset from arriving before
        the clear.
-     - ``crossing`` (each reset in each cycle of a transfer between the
-       clocks) and ``resets``.
+     - ``crossing``: each reset alone at 50 points 3.65 ns apart across an
+       ``OUTPUT_BASE`` write, and both together; the register is old or new
+       and no other moves. Passes. Zero-delay simulation cannot show an
+       asynchronous glitch, so the structure rests on the sign-off command's
+       crossing check.
    * - C5. Old AXI read data is taken as new after a core reset
      - ``rst_n`` is asserted with read bursts outstanding. The interconnect
        returns their beats after the release, and the new fetch takes them
@@ -169,5 +179,6 @@ way and adds its rows here.
      - serious
      - ``rst_n`` is specified as the reset of the AXI interfaces too.
        ``STOP`` and ``IDLE`` let software reset the block alone.
-     - ``resets``, with ``rst_n`` in mid-traffic and with ``STOP``,
-       ``IDLE`` and then ``rst_n`` alone.
+     - ``resets``, with ``rst_n`` at its minimum length while 20 read
+       bursts are outstanding, and with ``STOP``, ``IDLE`` and then ``rst_n``
+       alone, each followed by a checked frame. Passes.
