@@ -63,9 +63,15 @@ module fetch_current_writer (
         .gated_clk   (group_clock[buffer][group])
       );
 
+      // Keep each group a register of its own: an array written from ten
+      // gated clocks reads as a memory that no flow maps to flip-flops
+      logic [63:0] stored;
+
       always_ff @(posedge group_clock[buffer][group]) begin
-        row_groups[buffer][group] <= aligned_groups[group];
+        stored <= aligned_groups[group];
       end
+
+      assign row_groups[buffer][group] = stored;
     end
 
     assign row_pairs[buffer] = {row_groups[buffer][4], row_groups[buffer][3], row_groups[buffer][2], row_groups[buffer][1], row_groups[buffer][0]};
