@@ -16,23 +16,34 @@ The design is **not signed off yet**: the open items are listed below and in
 
 ## Targets and results
 
-Figures are from the sign-off command's extraction unless the run says
-otherwise. Slack is in ns at the slow corner (1.08 V, 125 C) for setup and
-the fast corner for hold, with 5% OCV and the specified uncertainty.
+The figures come from `make signoff` on a clean checkout (commit a7b5948),
+which rebuilt both levels to GDS and ran the sign-off command and the
+project's own checks. Slack is in ns with the sign-off command's extraction,
+5% OCV and the specified uncertainty: setup at the slow corner (1.08 V,
+125 C), hold at the fast one. Flat timing reads both levels' netlists and
+parasitics together.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock `clk` | 137 MHz (7.299 ns) | partition setup +0.553, hold +0.060 | `runs/tnr_ref/signoff.rst` |
-| Scan shift | 25 MHz | partition setup +3.722, hold +0.060 | `runs/tnr_ref/signoff.rst` |
-| Throughput | at least 915 pixels per 1,000 cycles | 1,000 (workload), 994 at worst alignment with a 50-cycle read stall | testbench `+test=workload`, `+test=alignment` |
-| Partition size | about 16,000 cells | 12,151 cells at the 5x3 window, the largest accepted | `make synth LEVEL=tnr_ref` |
-| Top size | about 14,000 cells of its own | 26,569 cells | `make synth LEVEL=tnr_top` |
-| Utilization | 56% in the partitions and the spine | partition 55.5%, spine 55.7% at global placement | `runs/tnr_ref/signoff.rst`, `runs/tnr_top` |
-| Clock insertion delay | under 5.1 ns | see the top's run record | `make clock-report` |
-| Clock skew across the hierarchy | within 0.6 ns | see the top's run record | `make clock-report` |
-| Hold buffers | under 10% of cell area | partition 3.2% | `runs/tnr_ref/signoff.rst` |
-| Static IR drop | under 3% per rail (1.5% at each level) | partition 0.087% | `runs/tnr_ref/signoff.rst` |
-| Read-to-sum latency | at most 32 cycles | 31 cycles by construction; an RTL assertion checks every pixel | every testbench run |
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.314, hold +0.055, TNS 0 |
+| Scan shift, flat | 25 MHz | setup +23.27, hold +0.055 |
+| Partition alone | its own budgets | setup +0.553, hold +0.060 |
+| Top with partition views | locked port budgets | setup +0.315, hold +0.048 |
+| Partition boundary, flat | closes flat | setup +1.212, hold +0.160 |
+| Clock insertion delay | under 5.1 ns | 2.415 ns (slow corner) |
+| Clock skew across the hierarchy | within 0.6 ns | 0.246 ns over 19,525 flops and SRAM clock pins |
+| Hold buffers | under 10% of cell area | 3.2% in each partition, 1.1% at the top, 2.4% of the die |
+| Static IR drop | 1.5% at each level | partition 0.087%, top 0.226% |
+| Utilization | 56% | partition 55.5%, spine 55.7% at global placement |
+| Router DRC, antennas, KLayout DRC and LVS | clean | clean at both levels |
+| Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload, 994 at worst alignment with a 50-cycle read stall |
+| Read-to-sum latency | at most 32 cycles | 31 cycles; an RTL assertion checks every pixel in every testbench run |
+| Partition size | about 16,000 cells | 12,150 cells at the 5x3 window, the largest accepted |
+| Top size | about 14,000 cells of its own | 26,657 cells |
+| Die | | 2,857 x 2,024 um, 221 mW on the workload at the typical corner |
+
+The run records in `runs/` give the history behind these figures, and
+`runs/runs.rst` holds the table of layout runs.
 
 ## Using the repository
 
