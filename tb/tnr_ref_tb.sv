@@ -752,7 +752,7 @@ module tnr_ref_tb;
         stream(6, 40, -1);
         begin
           while (luma_block < 0) @(negedge clk);
-          target = block_start[luma_block] + random_range(40, 300);
+          target = block_start[luma_block] + random_range(0, 300);
           while (run_count < target) @(negedge clk);
           pulse_reset(low_cycles);
         end
@@ -775,6 +775,7 @@ module tnr_ref_tb;
       fill_hold = 1'b1;
       start_hold = 1'b1;
       config_hold = 1'b1;
+      #(clk_period_ns * 0.15);
       rst_n = 1'b0;
       garbage = 1'b1;
       idle(6);
@@ -802,13 +803,17 @@ module tnr_ref_tb;
         queue_staged();
       end
 
+      // Release a little after a falling edge, clear of both clock edges
       for (int n = 7; n <= 11; n++) begin
         @(negedge clk);
-        if (n == 10) rst_n = 1'b1;
         if (n == 8 + edge_number) begin
           fill_hold = 1'b0;
           start_hold = 1'b0;
           config_hold = 1'b0;
+        end
+        if (n == 10) begin
+          #(clk_period_ns * 0.15);
+          rst_n = 1'b1;
         end
       end
       wait_quiet();
@@ -913,7 +918,7 @@ module tnr_ref_tb;
         queue_staged();
       end
       idle(150);
-      while (run_count - last_start < 40 + random_range(0, 200)) idle(1);
+      while (run_count - last_start < random_range(0, 240)) idle(1);
       warmup = 1'b0;
       pulse_reset(8);
       gap_percent = 0;
@@ -1154,6 +1159,11 @@ module tnr_ref_tb;
     reset_config_model();
     $timeformat(-9, 1, " ns", 0);
     $display("tnr_ref_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    // Write test_mode here as well as in the sequence. The simulator takes a
+    // port that only class code writes as a constant, and then never selected
+    // the reset bypass in the design.
+    test_mode = 1'b0;
     if (WINDOW_WIDTH != tnr_pkg::WINDOW_WIDTH || WINDOW_HEIGHT != tnr_pkg::WINDOW_HEIGHT)
       fail("the model's window differs from the design's");
     clock_running = 1'b1;
