@@ -17,6 +17,13 @@ sdc = ["constraints/tnr_ref_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Partition bench, driving tnr_ref at its own ports
+[[extra_bench]]
+top = "tnr_ref_tb"
+files = ["model/tnr_model_pkg.sv", "tb/tnr_ref_tb.sv"]
+plusargs = ["+test=blocks +seed=1", "+test=stalls +seed=2", "+test=rows +seed=3", "+test=resets +seed=4",
+            "+test=resets +seed=5", "+test=rows +seed=6"]
+
 # Port budgets, one set for all four placements; the functional constraints
 # derive them. pix_run comes first, as its budget leaves the top less time
 # than the general entry does.
