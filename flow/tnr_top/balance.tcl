@@ -13,9 +13,12 @@ proc ::clock_mean {pins} {
 }
 
 # Delay a tap until the pins behind it reach an arrival
-# Buffers go in one at a time in front of the tap, and the chain stops at
-# the count that lands nearest the aim.
+# Buffers go in one at a time in front of the tap, each a few microns from
+# the last towards the hub, so that a chain at an SRAM stays clear of the
+# pins there. The chain stops at the count that lands nearest the aim.
 proc ::clock_pad {tap pins aim cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set hub [[[ord::get_db_block] findInst clk_hub_buffer] getBBox]
   set count 0
   set step 0.0
   while 1 {
@@ -25,8 +28,11 @@ proc ::clock_pad {tap pins aim cell} {
       break
     }
     set box [[[ord::get_db_block] findInst $tap] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 3.78}]]
+    set dx [expr {([$hub xMin] - [$box xMin]) / double($dbu)}]
+    set dy [expr {([$hub yMin] - [$box yMin]) / double($dbu)}]
+    set distance [expr {max(hypot($dx, $dy), 1.0)}]
+    set location [list [expr {[$box xMin] / double($dbu) + 4.0 * $dx / $distance}] \
+      [expr {[$box yMin] / double($dbu) + 4.0 * $dy / $distance}]]
     incr count
     set name [regsub {(_delay_[0-9]+)?_buffer$} $tap {}]_delay_$count
     unset_dont_touch [get_cells $tap]

@@ -32,13 +32,15 @@ set hub_y [snap $::centre_y 0.42]
 clock_buffer $trunk_cell [list $hub_x $hub_y] clk_hub -net $port_net
 
 # Trunk from the north edge down the spine
-# Buffers stand at most 250 um apart on the centre line. They go in from the
-# hub upwards, so that each one lands right behind the port.
+# Buffers stand at most 250 um apart, 40 um east of the centre line, clear of
+# the north SRAM's pin edge and its read registers. They go in from the hub
+# upwards, so that each one lands right behind the port.
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set trunk_x [snap [expr {$hub_x + 40.0}] 0.48]
 set spans [expr {int(ceil(($die_top - $hub_y) / 250.0))}]
 for {set index 1} {$index < $spans} {incr index} {
   set y [snap [expr {$hub_y + $index * ($die_top - $hub_y) / $spans}] 0.42]
-  clock_buffer $trunk_cell [list $hub_x $y] clk_trunk_$index -net $port_net
+  clock_buffer $trunk_cell [list $trunk_x $y] clk_trunk_$index -net $port_net
 }
 puts "Clock trunk: [expr {$spans - 1}] buffers from the north edge to the hub at ($hub_x, $hub_y)"
 
@@ -56,15 +58,16 @@ foreach {side names} {west {u_ref0 u_ref2} east {u_ref1 u_ref3}} {
 }
 
 # SRAM taps
-# Each current-block SRAM gets a tap beside its clock pins, so that its edge
-# can be set ahead of the flip-flops that drive it.
+# Each current-block SRAM gets a tap in front of its clock pins, so that its
+# edge can be set ahead of the flip-flops that drive it. The tap stands 30 um
+# out, behind the read registers, which crowd the pin edge.
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
   lassign [pin_middle $name A_CLK] x y
   set side [expr {$x > [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}] ? 1 : -1}]
   set tap_name clk_sram_[string map {. _} [string range $name 0 [string first .u_macro $name]-1]]
-  lappend macro_taps [clock_buffer $tap_cell [list [snap [expr {$x + 12.0 * $side}] 0.48] [snap $y 0.42]] $tap_name \
+  lappend macro_taps [clock_buffer $tap_cell [list [snap [expr {$x + 30.0 * $side}] 0.48] [snap $y 0.42]] $tap_name \
     -load_pins [get_pins [list $name/A_CLK $name/B_CLK]]]
 }
 

@@ -75,6 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/balance.tcl
 export TNR_SDC = $(SDC_FILE)
 
+# Detailed routing ends with a second call of the router
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
+
 # Fill
 # Decap cells break the kit's Metal1 spacing, so only plain fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

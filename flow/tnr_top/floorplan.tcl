@@ -82,6 +82,18 @@ foreach {name inst orient x y side} [list \
   if {$facing ne $side} {
     error "$name: its pins face $facing, away from the centre line"
   }
+
+  # Keep cells a further 10 um off the pin edge
+  # The Metal2 pins stand 0.51 um apart, and the halo beside them is also
+  # the way for the wires that run along the SRAM. With cells at the halo's
+  # edge, the router left spacing faults at the pins.
+  set pin_keepout 10.08
+  if {$side eq "east"} {
+    set keep_left [expr {[$box xMax] + round(($::sram_halo) * $dbu)}]
+  } else {
+    set keep_left [expr {[$box xMin] - round(($::sram_halo + $pin_keepout) * $dbu)}]
+  }
+  odb::dbBlockage_create $block $keep_left [$box yMin] [expr {$keep_left + round($pin_keepout * $dbu)}] [$box yMax]
 }
 
 # Rows

@@ -19,8 +19,10 @@ set ::spine_width 750.24
 # that the top's wires can reach its port edge. The gap is two 10 um
 # columns: the nets that the upper and lower partitions share run up and
 # down it between their pins, and one column left Metal2 overflowing there.
+# The channel is 95 horizontal tracks, the most under the specification's
+# 40 um.
 set ::edge_margin 20.16
-set ::channel 40.32
+set ::channel 39.90
 set ::partition_gap 20.16
 
 # Centre band between the two SRAMs, and the SRAM halo
@@ -51,6 +53,11 @@ set ::partition_width [expr {[$::partition_master getWidth] / double($dbu)}]
 set ::partition_height [expr {[$::partition_master getHeight] / double($dbu)}]
 
 # Die and core
+# Across: two edge margins, two partitions, two gaps and the spine; up: two
+# edge margins, two partitions and the channel. With the partition's
+# 1,013.28 x 971.46 um outline that is
+#   2 x (20.16 + 1,013.28 + 20.16) + 750.24 = 2,857.44 um
+#   2 x (20.16 + 971.46) + 39.90 = 2,023.14 um
 # The core reaches close to the die edge, so that the spine's rows run the
 # full height; its margins are whole sites and rows.
 set ::core_margin_x 10.08

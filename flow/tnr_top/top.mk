@@ -60,6 +60,10 @@ TOP_ROUTE_SHORT = awk '/^global_route/ {routes++; overflow = ""} /GRT-9010/ {ove
   if (overflow == "") {print "global route: no overflow after " routes " routes"; exit 0} \
   print overflow; if (overflow !~ /all have free tracks/) exit 1}'
 
+# The last pass of the detailed router must leave no violation
+TOP_ROUTE_CLEAN = awk '/DRT-0199/ {count = $$NF} END {if (count == "") {print "no detailed route in the log"; exit 1} \
+  exit count != 0}'
+
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
 route: $(BUILD)/route.def
@@ -90,11 +94,13 @@ $(BUILD)/grt.def: $(BUILD)/grt.key
 	$(call top_export,5_1_grt,grt)
 
 # Detailed route, antenna repair and filler cells
-$(BUILD)/route.def: $(BUILD)/grt.def
+$(BUILD)/route.def: $(BUILD)/grt.def $(TOP_FLOW)/route.tcl
 	@echo "Detailed route of $(LEVEL), log in $(BUILD)/route.log"
 	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 \
 	  || { tail -30 $(BUILD)/route.log; exit 1; }
 	@$(ROUTE_SUMMARY) $(BUILD)/route.log
+	@$(TOP_ROUTE_CLEAN) $(BUILD)/route.log || { echo "Detailed route of $(LEVEL) left violations, see \
+	  $(ORFS_WORK)/reports/ihp-sg13g2/$(LEVEL)/base/5_route_drc.rpt"; exit 1; }
 	$(call top_export,5_route,route)
 
 # Final database, DEF, netlist, parasitics of each corner, and the GDS with
