@@ -255,6 +255,7 @@ module tnr_ref_tb;
   longint results_checked = 0;
 
   bit reset_seen = 1'b0;
+  int release_edges = 0;
   logic [44:0] previous_result = '0;
   bit previous_stall = 1'b0;
   bit previous_reset = 1'b1;
@@ -727,12 +728,14 @@ module tnr_ref_tb;
     endtask
 
     // Pulse rst_n from a random point in a cycle. Inputs carry random values
-    // until two cycles before the release, where the top's outputs are idle.
-    static task pulse_reset(int low_cycles);
+    // until two cycles before the release, where the top's outputs are idle,
+    // or pix_run stays low from the assertion to 20 cycles after the release.
+    static task pulse_reset(int low_cycles, bit stalled);
       @(posedge clk);
       #(clk_period_ns * (0.2 + 0.7 * real'(random_range(0, 1000)) / 1000.0));
       rst_n = 1'b0;
-      garbage = low_cycles >= 4;
+      garbage = low_cycles >= 4 && !stalled;
+      if (stalled) stall_left = low_cycles + 20;
       for (int n = 0; n < low_cycles; n++) begin
         @(posedge clk);
         if (garbage && n == low_cycles - 3) begin
@@ -745,7 +748,7 @@ module tnr_ref_tb;
     endtask
 
     // Assert rst_n in the middle of a block, with rows landing
-    static task reset_during_blocks(int low_cycles);
+    static task reset_during_blocks(int low_cycles, bit stalled);
       longint target;
 
       fork
@@ -754,11 +757,11 @@ module tnr_ref_tb;
           while (luma_block < 0) @(negedge clk);
           target = block_start[luma_block] + random_range(0, 300);
           while (run_count < target) @(negedge clk);
-          pulse_reset(low_cycles);
+          pulse_reset(low_cycles, stalled);
         end
       join
-      $display("tnr_ref_tb: rst_n pulsed for %0d cycles in pipeline cycle %0d, test_mode %b", low_cycles, target,
-               test_mode);
+      $display("tnr_ref_tb: rst_n pulsed for %0d cycles in pipeline cycle %0d, test_mode %b, stalled %b", low_cycles,
+               target, test_mode, stalled);
     endtask
 
     // Present a configuration write, a block start and a first beat so that
@@ -905,7 +908,7 @@ module tnr_ref_tb;
     endtask
 
     static task test_resets();
-      int lengths [6] = '{8, 1, 3, 12, 2, 5};
+      int lengths [8] = '{8, 1, 3, 12, 2, 5, 1, 8};
 
       $display("tnr_ref_tb: random state, then rst_n at its minimum length");
       rst_n = 1'b1;
@@ -920,7 +923,7 @@ module tnr_ref_tb;
       idle(150);
       while (run_count - last_start < random_range(0, 240)) idle(1);
       warmup = 1'b0;
-      pulse_reset(8);
+      pulse_reset(8, 1'b0);
       gap_percent = 0;
       idle_percent = 0;
       idle(40);
@@ -929,10 +932,10 @@ module tnr_ref_tb;
       write_config();
       stream(3, 0, -1);
 
-      for (int n = 0; n < 6; n++) begin
+      for (int n = 0; n < 8; n++) begin
         test_mode = n % 2;
         write_config();
-        reset_during_blocks(lengths[n]);
+        reset_during_blocks(lengths[n], n >= 4);
         idle(40);
         stream(2, 0, -1);
       end
@@ -988,7 +991,8 @@ module tnr_ref_tb;
     // Sample the cycle that ends here
     run = pix_run;
     in_reset = !rst_n;
-    reset_touched = reset_seen || in_reset;
+    release_edges = in_reset ? 0 : release_edges + 1;
+    reset_touched = reset_seen || in_reset || (!test_mode && release_edges <= 3);
     reset_seen = in_reset;
     slot_full = stat_slot_full;
     cycle++;
