@@ -28,14 +28,6 @@ lef = "$ref_views/tnr_ref.lef"
 gds = "$ref_views/tnr_ref.gds"
 lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.lib", fast = "$ref_views/tnr_ref_fast.lib" }
 
-# Decks
-# The extra rules run in tiles over the whole 5.8 mm2 die. On the first full
-# run five of their six tiles and the main deck passed with no marker, and
-# the sixth was still reading the layout when its time ran out after 100
-# minutes. The release leaves them out at this size, as here.
-[decks]
-extra_rules = false
-
 # Power
 # The chip's grid feeds each TopMetal2 strap of the top at the west and east
 # die edges, 5 um in from the edge.
