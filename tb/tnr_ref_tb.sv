@@ -267,6 +267,8 @@ module tnr_ref_tb;
   // Keep long loop bounds in variables so that the simulator does not unroll them
   int row_bytes = ROW_BYTES;
 
+  // Keep the procedures in a class of static methods. The simulator inlines a
+  // module task at every call, which took the build past 100 MB of C++.
   class bench;
 
     // Run the model on the block's slot, current luma and the configuration now held
@@ -1047,6 +1049,8 @@ module tnr_ref_tb;
         start_pending = 1'b0;
         next_slot = 2'(random_range(0, 3));
         next_last_row = 4'(random_range(0, 15));
+        // Set start_pending here and not in start_block. The simulator kept
+        // the value cleared above when only the class method set it.
         if (bench::ready_to_start(slot_full)) begin
           start_pending = 1'b1;
           id = bench::start_block();
