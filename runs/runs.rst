@@ -115,3 +115,80 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 315,156
      - ``tnr_ref/signoff.rst``
+   * - Placement on the 1,013.28 um partition, reset pins bounded
+     - ``tnr_top``
+     - 791b27f
+     - placement
+     - 0.47
+     - 0
+     -
+     -
+     -
+     - 707,400
+     - ``tnr_top/reset_pins.rst``
+   * - Gated trees built with the main tree
+     - ``tnr_top``
+     - 791b27f + trial
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tnr_top/clock_structure.rst``
+   * - Layer reserves as handed over
+     - ``tnr_top``
+     - 791b27f + trial
+     - global route
+     - 0.69
+     - 0
+     -
+     - 4,528
+     -
+     -
+     - ``tnr_top/route_overflow.rst``
+   * - Metal1 in the channels, reserves 0.35, 0.3 and 0.1
+     - ``tnr_top``
+     - 791b27f + trial
+     - detailed route
+     -
+     -
+     -
+     - 18
+     - 0
+     -
+     - ``tnr_top/route_overflow.rst``
+   * - 20 um gaps, SRAMs aimed 0.2 ns ahead
+     - ``tnr_top``
+     - de8eddc
+     - GDS, timing group of the sign-off
+     - 0.387
+     - 0
+     - 0.041
+     - 11
+     - 0
+     -
+     - ``tnr_top/clock_structure.rst``
+   * - SRAMs aimed 0.05 ns ahead
+     - ``tnr_top``
+     - 8e4637e
+     - GDS, whole sign-off
+     - 0.315
+     - 0
+     - 0.048
+     - 16
+     - 0
+     - 776,510
+     - ``tnr_top/signoff.rst``
+   * - Channel 39.90 um
+     - ``tnr_top``
+     - 8e4637e + trial
+     - detailed route, 3 violations
+     - 0.09
+     - 0
+     - 0.08
+     - 26
+     - 3
+     -
+     - ``tnr_top/sram_pin_edge.rst``
