@@ -192,3 +192,14 @@ behind the partition's records are kept with the tool notes.
      - 3
      -
      - ``tnr_top/sram_pin_edge.rst``
+   * - Keep-out in front of the SRAM pins, final
+     - ``tnr_top``
+     - 1d056a6
+     - GDS, whole sign-off
+     - 0.276
+     - 0
+     - 0.049
+     - 13
+     - 0
+     - 776,324
+     - ``tnr_top/signoff.rst``
