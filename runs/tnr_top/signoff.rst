@@ -88,9 +88,10 @@ RTL, and passed in the final one.
 What was not checked
 --------------------
 
-* The antenna ratio above: the kit's antenna deck, with diodes counted only
-  where a lower metal joins them, found no marker on the layout before the
-  last, and it is being run on the final one.
+* The antenna ratio above rests on the two checkers' readings. The kit's
+  antenna deck, changed so that a diode counts only where a lower metal
+  joins it, found no marker on the final GDS in 14 minutes, nor on the
+  layout before it.
 * The partitions' clock latency comes from their own record at the slow
   corner. The top was balanced against it at placement and not again after
   routing.
