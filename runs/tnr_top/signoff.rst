@@ -7,10 +7,12 @@ the DRC deck. It ended::
 
     SIGNOFF FAIL tnr_top (not signed off): 27 passed; failed: antenna, lvs, levels
 
-The three failures stand in ``signoff/pending``. Two are the partition's
-hand-off: its views hold a copy of its final GDS that was written before the
-GDS its own sign-off judged, and the two differ only in time stamps. The
-third is one antenna ratio of 207.31 against 200.
+Two of the failures were the partition's hand-off: its views held a copy of
+its final GDS written before the GDS that its own sign-off judged, and the
+two differed only in time stamps. A clean rebuild of both levels, in which
+the partition's sign-off judges the GDS of its views, closed them. The third
+is one antenna ratio of 207.31 against 200, which stands in
+``signoff/pending``.
 
 Figures
 -------
@@ -78,9 +80,10 @@ on these, now fixed:
   keeps both kinds from repair.
 * ``drc``: the main deck and five of the six tiles of the extra rules passed
   with no marker, and the sixth was still reading the layout when its time
-  ran out after 100 minutes. The configuration now leaves the extra rules
-  out, as a release of this size does. The main deck passed on the final
-  layout in 30 minutes.
+  ran out after 100 minutes. The final run left the extra rules out, and its
+  main deck passed in 30 minutes. The configuration holds the top to the
+  extra rules again, since the clean rebuild ran their six tiles in about
+  ten minutes each.
 
 ``gatesim`` and ``rtl`` failed in that run on causes in the bench and the
 RTL, and passed in the final one.
