@@ -2,8 +2,8 @@
 Jaconet-TNR integration
 =======================
 
-Jaconet-TNR is delivered as the hardened top level ``tnr_top``, about 2,500 x
-2,020 um, which holds four placements of the hardened reference partition
+Jaconet-TNR is delivered as the hardened top level ``tnr_top``, 2,857.44 x
+2,023.14 um, which holds four placements of the hardened reference partition
 ``tnr_ref``. You place it as one block with its AXI masters on the north
 edge, the vector stream, APB and interrupt on the west edge, and scan on the
 south edge. Ports and registers are specified in *Jaconet-TNR interface*, and

@@ -551,7 +551,8 @@ Floorplan
 Partition
 ---------
 
-The partition (R0, port edge east) is about 1,000 x 970 um. Its four SRAMs
+The partition (R0, port edge east) is 1,013.28 x 971.46 um, sized from
+the synthesized cell area of the 5x3 window at 56%. Its four SRAMs
 lie along the west side in two facing pairs, with the even-row banks in the
 north half and the odd-row banks in the south half. Each pair turns its pin
 edges toward a shared 70 um channel that holds the read and write-data
@@ -567,9 +568,11 @@ TopMetal1 vertical straps, which are its supply pins.
 Top
 ---
 
-The die is about 2,500 x 2,020 um. Two partition columns of 1,000 um and the
-440 um spine give 2,440 um, and two partition rows of 970 um with a 40 um
-channel give 1,980 um. The rest is margin at the die edge.
+The die is 2,857.44 x 2,023.14 um. Across, it is two edge margins of 20.16
+um, two partition columns of 1,013.28 um, a 20.16 um gap beside each side of
+the spine for the vertical runs of nets that the upper and lower partitions
+share, and the 750.24 um spine. Up, it is two margins, two partition rows of
+971.46 um and the 39.90 um channel between them.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +600,8 @@ output FIFO, packer, register file and current-block writer are placed in the
 columns beside the SRAMs. The AXI registers are at the north end of the
 spine. The vector and APB logic is at the west side of the center band.
 
-The upper and lower partitions are 40 um apart on each side. The west channel
+The upper and lower partitions are 39.90 um apart on each side, under the
+40 um limit for a plain channel. The west channel
 is the only path from the vector and APB pins to the spine. Its 151 wires run
 on Metal1, Metal3 and Metal5, which give 3 x 95 = 285 tracks at the 0.42 um
 pitch across 40 um.
@@ -625,21 +629,25 @@ with halos covers 722.83 x 156.97 = 113,460 um2.
      - SRAMs with halos (um2)
      - Placeable (um2)
      - Cell area at 56% (um2)
-   * - Partition, 1,000 x 970 um
-     - 970,000
+   * - Partition, 1,013.28 x 971.46 um
+     - 984,361
      - 453,850
-     - 516,150
-     - 289,000
-   * - Spine, 440 x 2,020 um
-     - 888,800
-     - 226,930
-     - 661,870
-     - 370,650
+     - 530,663 of rows
+     - 297,171
+   * - Spine, 750.24 um wide, 2,007.18 um of rows
+     - 1,505,882 of rows
+     - 227,207
+     - 1,278,675
+     - 716,058
 
-The top's 14,000 cells, about 3,600 of them flops, are estimated at 332,000
-um2. At 56% they need 592,900 um2 beside the two SRAMs, which is a spine of
-406 um. The 440 um spine keeps 34 um in hand, and both outlines are set from
-the cell area of the trial synthesis so that each region is at 56%. Hold
+The plan sized the spine for the top's estimated 14,000 cells (about
+332,000 um2), which needed 406 um. The top synthesized to 26,657 cells with
+about 7,700 flops, mostly the 256-bit read-data pipeline, the row buffers,
+the tag FIFO, the own-term delay line and the divider pipeline. With scan,
+port buffers and repair its placed cells cover 715,752 um2, and at 56%
+beside the two SRAMs with halos (227,207 um2) over 2,007 um of rows the
+spine is (715,752 / 0.56 + 227,207) / 2,007.18 = 750 um wide. The
+partition's rows hold 297,300 um2 of cells in 530,663 um2 at 56%. Hold
 buffers up to 10% of cell area would raise a region to about 62%.
 
 Pins

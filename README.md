@@ -93,6 +93,30 @@ to a larger disk.
 - `runs/runs.rst`: the table of layout runs, with a record of each run that
   decided something.
 
+## RTL freeze
+
+The RTL was frozen at commit a7b5948. The last changes before the freeze
+were the 5x3 window (nearest the partition's planned size), a kit mux for
+the reset synchronizers' test bypass (so that synthesis cannot rebuild it
+from gates that could pulse the asynchronous clears) and one register per
+current-row group in the fetch (so that the sign-off command's reading of
+the RTL could map it). Later commits change the testbench, the layout and
+the documents only.
+
 ## Open items
 
-See `signoff/pending` for the rows with their figures.
+- The cell counts differ from the plan's estimates. The partition comes to
+  12,150 cells at the largest accepted window (5x3) against about 16,000.
+  The top's own logic comes to 26,657 cells against about 14,000, mostly
+  the 256-bit read-data pipeline, the row buffers, the tag FIFO, the
+  own-term delay line and the divider pipeline, so the spine is 750 um wide
+  instead of 440 and the die 2,857 x 2,024 um instead of 2,500 x 2,020.
+- At a release the sign-off command counts only the design's own testbench
+  for mutants. The partition then catches 25 of 30 (83.3% against 85%);
+  with the partition-level testbench it catches 28 of 30, and 18 of 20 in
+  control logic. The survivors are listed in the mutant report.
+- The kit's density rules were not checked.
+- Zero-delay simulation cannot show a glitch on an asynchronous path. The
+  crossing between the reset domains rests on the structure that the
+  sign-off command's crossing check reads.
+- Flat timing uses the top's constraints for both levels.
