@@ -22,7 +22,7 @@ tnr_top,exceptions,14
 tnr_top,hold_slack_ns,0.049438
 tnr_top,max_delays_ns,67.299
 tnr_top,period_ns,7.299
-tnr_top,power_mw,69.1492
+tnr_top,power_mw,221.437
 tnr_top,setup_slack_ns,0.276476
 tnr_top,synth_cells,26657
 tnr_top,timed_endpoints,37463
