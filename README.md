@@ -16,31 +16,36 @@ The design is **not signed off yet**: the open items are listed below and in
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout (commit a7b5948),
-which rebuilt both levels to GDS and ran the sign-off command and the
-project's own checks. Slack is in ns with the sign-off command's extraction,
-5% OCV and the specified uncertainty: setup at the slow corner (1.08 V,
-125 C), hold at the fast one. Flat timing reads both levels' netlists and
-parasitics together.
+The figures come from `make signoff` on a clean checkout of commit ea0a176,
+which rebuilt both levels to GDS in 33 minutes and ran the sign-off command
+and the project's own checks. The partition gave **SIGNOFF PASS**. The top
+failed on one antenna ratio, which stands in `signoff/pending`, so the design
+is not signed off. Slack is in ns with the sign-off command's extraction, 5%
+OCV and the specified uncertainty: setup at the slow corner (1.08 V, 125 C),
+hold at the fast one. Flat timing reads both levels' netlists and parasitics
+together.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.314, hold +0.055, TNS 0 |
-| Scan shift, flat | 25 MHz | setup +23.27, hold +0.055 |
+| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.276, hold +0.054, TNS 0 |
+| Scan shift, flat | 25 MHz | setup +23.65, hold +0.054 |
 | Partition alone | its own budgets | setup +0.553, hold +0.060 |
-| Top with partition views | locked port budgets | setup +0.315, hold +0.048 |
-| Partition boundary, flat | closes flat | setup +1.212, hold +0.160 |
-| Clock insertion delay | under 5.1 ns | 2.415 ns (slow corner) |
-| Clock skew across the hierarchy | within 0.6 ns | 0.246 ns over 19,525 flops and SRAM clock pins |
-| Hold buffers | under 10% of cell area | 3.2% in each partition, 1.1% at the top, 2.4% of the die |
-| Static IR drop | 1.5% at each level | partition 0.087%, top 0.226% |
-| Utilization | 56% | partition 55.5%, spine 55.7% at global placement |
-| Router DRC, antennas, KLayout DRC and LVS | clean | clean at both levels |
+| Top with partition views | locked port budgets | setup +0.276, hold +0.049 |
+| Partition boundary, flat | closes flat | setup +1.466, hold +0.159 |
+| Clock insertion delay | under 5.1 ns | 2.385 ns (slow corner) |
+| Clock skew across the hierarchy | within 0.6 ns | 0.231 ns over 19,525 flops and SRAM clock pins |
+| Hold buffers | under 10% of cell area | 3.2% in each partition, 1.0% at the top, 2.35% of the die |
+| Static IR drop | 1.5% at each level | partition 0.087%, top 0.17% |
+| Utilization | 56% | partition 55.5%, spine 56.4% at global placement |
+| Plain channel between partitions | at most 40 um | 39.90 um |
+| Router DRC, KLayout DRC (main and extra rules), LVS | clean | clean at both levels |
+| Antennas | none | partition none; top one net at 207 against 200 (open) |
+| Scan chains | every flop on a chain | 4 chains in each partition, 21 at the top, 19,577 flops, all shifted back |
 | Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload, 994 at worst alignment with a 50-cycle read stall |
 | Read-to-sum latency | at most 32 cycles | 31 cycles; an RTL assertion checks every pixel in every testbench run |
 | Partition size | about 16,000 cells | 12,150 cells at the 5x3 window, the largest accepted |
 | Top size | about 14,000 cells of its own | 26,657 cells |
-| Die | | 2,857 x 2,024 um, 221 mW on the workload at the typical corner |
+| Die | | 2,857 x 2,023 um, 221 mW on the workload at the typical corner |
 
 The run records in `runs/` give the history behind these figures, and
 `runs/runs.rst` holds the table of layout runs.
@@ -120,3 +125,9 @@ the documents only.
   crossing between the reset domains rests on the structure that the
   sign-off command's crossing check reads.
 - Flat timing uses the top's constraints for both levels.
+- One antenna ratio at the top (net `u_ref1/fill_data[193]`, 207.31
+  against 200 on Metal4), where the sign-off command sees the diode beside
+  the partition pin joined only through Metal5 while the router's own check
+  counts it from Metal4.
+- The top's global route leaves 13 edges over the routing reserve, none
+  short of tracks; detailed routing closes with no violation.
