@@ -25,3 +25,8 @@ ir_drop_pct = 1.5                              # partition's share of 3%; the to
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline: 56% utilization around the four SRAMs gives about 1,013 x 971 um
+[[goal]]
+figure = "die_area_um2"
+max = 990000

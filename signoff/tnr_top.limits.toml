@@ -73,3 +73,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 915
+
+# Outline: 56% utilization in the partitions and the spine gives a die of about
+# 2,857 x 2,023 um with the partitions at 1,013 x 971 um and 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 5800000
