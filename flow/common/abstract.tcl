@@ -62,6 +62,19 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+
+  # Count each pin's gate area from the pin's own layer up. The abstract ties
+  # it to the layer where the partition's route first reaches a gate, so the
+  # top's antenna repair skipped top wires below that layer which a check of
+  # the gate at the pin counts.
+  set channel [open $::env(VIEW_LEF)]
+  set abstract [read $channel]
+  close $channel
+  set tied [regsub -all -line {^(\s*ANTENNAGATEAREA [0-9.]+) LAYER \S+ ;$} $abstract {\1 ;} abstract]
+  set channel [open $::env(VIEW_LEF) w]
+  puts -nonewline $channel $abstract
+  close $channel
+  puts "Gate areas counted from the pin: $tied"
 }
 
 # Pin order: each signal port with its edge, layer and place, from the south
