@@ -276,6 +276,13 @@ $(BUILD)/final.png: $(BUILD)/final.gds
 	  openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@test -s $@ && echo "Picture of $(LEVEL) in $@"
 
+# Picture of the whole die for the README, from the merged GDS of the top
+.PHONY: die-picture
+die-picture: build/tnr_top/final.gds
+	@rm -f runs/tnr_top/die.png
+	@klayout -zz -rd gds=$< -rd png=runs/tnr_top/die.png -rd width=600 -r flow/common/die_picture.py
+	@test -s runs/tnr_top/die.png
+
 # Every level to GDS from a clean checkout, the partition's hand-off views
 # before the top, then the sign-off command on each level and the project's
 # own checks

@@ -203,3 +203,14 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 776,324
      - ``tnr_top/signoff.rst``
+
+Pictures
+--------
+
+``tnr_top/die.png`` is the whole die of the top's final run above (commit
+1d056a6), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
+from the merged GDS, so that the partitions and SRAMs show their contents.
+It draws Metal1 to TopMetal1 in every cell and outlines the die, the four
+partitions and the 18 SRAMs. TopMetal2 is left out, because its supply
+straps would cover two fifths of the picture. Run the target again after a
+new top layout and commit the picture with the run's record.
