@@ -8,6 +8,13 @@ SYNTH_RUN = SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(THREADS) \
   SYNTH_SDC="$(FLOW_SDC)" SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
   $(SYNTH_TOOL) tools/synth.tcl
 
+# Synthesis that keeps every module, for the count of cells by unit only
+SYNTH_UNITS_RUN = SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD)/units SYNTH_THREADS=$(THREADS) \
+  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_RTL="$(RTL_FILES)" \
+  SYNTH_SDC="$(FLOW_SDC)" SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+  $(SYNTH_TOOL) tools/synth_units.tcl
+
 # Reference of the RTL for equivalence, without the ports that scan rewires
 SYNTH_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
   $(foreach module,$(BLACKBOXES),--blackbox $(module)) \
@@ -56,3 +63,17 @@ tools-check:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@$(TOOL_VERSIONS)
+
+# Cells of each unit at both levels, beside the flat synthesis of the flow,
+# as the specification's generated table
+.PHONY: unit-cells unit-cells-level
+unit-cells:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory synth unit-cells-level LEVEL=$$level || exit 1; done
+	@$(PYTHON) tools/unit_cells.py $(foreach level,$(LEVELS),--level $(level) build/$(level)/synth_cells.txt \
+	  build/$(level)/units/cells.txt) --out doc/unit_cells.rst
+
+unit-cells-level:
+	@echo "Synthesis of $(LEVEL) by unit, log in $(BUILD)/units/synth.log"
+	@mkdir -p $(BUILD)/units
+	@$(FLOW_ENV) $(SYNTH_UNITS_RUN) > $(BUILD)/units/synth.log 2>&1 || { tail -30 $(BUILD)/units/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/units/results.txt
