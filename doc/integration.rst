@@ -2,69 +2,121 @@
 Jaconet-TNR integration
 =======================
 
-Jaconet-TNR is delivered as the hardened top level ``tnr_top``, 2,857.44 x
-2,023.14 um, which holds four placements of the hardened reference partition
-``tnr_ref``. You place it as one block with its AXI masters on the north
+Jaconet-TNR is delivered as the hardened top level ``tnr_top``, which holds
+four placements of the hardened reference partition ``tnr_ref`` and 18 SRAMs.
+You place it as one rectangular block with its AXI masters on the north
 edge, the vector stream, APB and interrupt on the west edge, and scan on the
-south edge. Ports and registers are specified in *Jaconet-TNR interface*, and
-the design, its floorplan and its targets in *Jaconet-TNR specification*.
+south edge. Ports and registers are specified in *Jaconet-TNR interface*,
+and the design, its floorplan and its targets in *Jaconet-TNR
+specification*.
 
-Hand-off views
-==============
+Figures below that come from a layout name its run in the table of layout
+runs. The final figures will come from the release run, and each figure is
+replaced then.
 
-Build the views from a clean checkout with the Makefile. None of them is
-committed.
+Hand-off views and budgets
+==========================
+
+Die and pins
+============
+
+The die is 2,857.44 x 2,023.14 um (5.781 mm2), with its origin at the lower
+left corner. Its pins sit on three edges, each in the region that the
+floorplan gives it: the north pins over the spine, the west pins in the
+39.90 um channel between ``u_ref0`` and ``u_ref2``, and the south pins under
+the spine. The east edge has no signal pin. The positions below are those of
+the final layout of commit 1d056a6.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Levels
-     - Corners or modes
-     - Contents
-   * - GDS
-     - ``tnr_top``, ``tnr_ref``
-     -
-     - layout, the top with its four partitions and 18 SRAMs merged
-   * - LEF
-     - ``tnr_top``, ``tnr_ref``
-     -
-     - outline, pins, routing blockages and supply pins
-   * - Liberty
-     - ``tnr_top``, ``tnr_ref``
-     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
-     - timing views from the routed layout
-   * - Netlist
-     - ``tnr_top``, ``tnr_ref``
-     -
-     - Verilog of the routed layout, with scan
-   * - SPEF
-     - ``tnr_top``, ``tnr_ref``
-     - one for each corner
-     - extracted parasitics
-   * - SDC
-     - ``tnr_top``, ``tnr_ref``
-     - ``func`` and ``shift``
-     - clocks, port budgets and case analysis of each mode
-   * - Pin order
-     - ``tnr_top``, ``tnr_ref``
-     -
-     - pins of each edge in order
-   * - Clock latency
-     - ``u_ref0`` to ``u_ref3`` and the top's own sinks
-     - slow and fast
-     - insertion delay from the ``clk`` pin
+   * - Edge
+     - Ports
+     - Pins
+     - Span along the edge (um)
+     - Layers
+   * - North
+     - ``rd_*`` (303), ``wr_*`` (193), ``clk``, ``rst_n``
+     - 498
+     - x = 1,092.48 to 1,780.32
+     - Metal2 (423), Metal4 (75)
+   * - West
+     - ``vec_*`` (67), ``apb_*`` with ``apb_clk`` and ``apb_rst_n`` (83),
+       ``irq``
+     - 151
+     - y = 992.04 to 1,031.52
+     - Metal3 (75), Metal5 (76)
+   * - South
+     - ``scan_in[20:0]``, ``scan_out[20:0]``, ``scan_en``, ``test_mode``
+     - 44
+     - x = 1,033.44 to 1,823.52
+     - Metal2 (26), Metal4 (18)
 
-The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
-corner is at -40 C. The fast views use the two as the kit gives them.
+Each pin is a 0.20 x 0.72 um shape at the die edge. North and south pins
+lie on the 0.48 um grid of the vertical tracks, and west pins on the 0.42 um
+grid of the horizontal tracks, alternating between Metal3 and Metal5 so that
+151 pins fit the channel. The router's pin placer sets the order within each
+region next to the logic that each pin serves, so the bits of the read and
+write buses interleave on the north edge. Take the exact order and
+coordinates from the pin labels in the top's GDS, which carry every port
+name on its layer's text purpose.
 
-Port timing assumes a driver of the strength of ``sg13g2_buf_4`` on each
-input and a load of 10 fF on each output. Port delays count from the edge at
-the pin of the port's clock. Your side has 3.6 ns of the ``clk`` period on the
-AXI ports and ``irq``, 2.9 ns on the vector stream and 9 ns of the
-``apb_clk`` period on APB, in each direction. The insertion delay of the
-block's port registers lies inside the block's share, and the clock latency
-view gives it so that you can balance your clock tree against it.
+Power
+=====
+
+The block has one supply, ``VDD`` (1.2 V nominal), and one ground, ``VSS``.
+Its top layer of supply is a set of horizontal TopMetal2 straps across the
+whole die, which join the spine's TopMetal1 straps and every partition's
+TopMetal1 supply pins through vias. The straps run to the west and east die
+edges and are the block's supply pins there. Feed them from your grid at
+both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Centre lines
+   * - ``VSS``
+     - 40
+     - 10 um
+     - y = 17.56 + 50k um, k = 0 to 39
+   * - ``VDD``
+     - 40
+     - 10 um
+     - y = 42.56 + 50k um, k = 0 to 39
+
+Each net has 80 feed points, two for each strap, and its straps repeat every
+50 um with the other net's straps halfway between. The sign-off command's
+power check gave these figures on the testbench's workload at the typical
+corner (1.20 V, 25 C), without glitch power (``runs/tnr_top/signoff.rst``
+and ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current on each net (mA)
+   * - ``tnr_top``, its own cells and SRAMs
+     - 69.1
+     - 57.6
+   * - ``tnr_ref``, each instance
+     - 38.1
+     - 31.7
+   * - Die
+     - 221.4
+     - 184.5
+
+Shared evenly, each of the 80 feed points of a net carries 2.3 mA, and each
+edge 92 mA. Static IR drop is held to 1.5% in the partitions and 1.5% at the
+top. The top's drop is measured from these feed points and each partition's
+from its own supply pins, both with ideal supplies there. The sign-off runs
+gave 0.087% (1.04 mV) in the partition and 0.17% (2.06 mV) at the top. The
+drop of your grid up to the feed points adds to these. Power at the slow
+and fast corners, peak currents, the share of each feed point and
+electromigration of the straps were not analyzed.
 
 Clocks and resets
 =================
@@ -73,36 +125,103 @@ Clocks and resets
    :header-rows: 1
 
    * - Pin
-     - Edge
+     - Place
      - Function
      - Requirement
    * - ``clk``
-     - north
+     - north, Metal4, x = 1,428.96 um
      - core clock
      - 137 MHz, 25 MHz in shift
    * - ``apb_clk``
-     - west
+     - west, Metal5, y = 1,031.52 um
      - APB clock
      - 50 MHz, 25 MHz in shift, no phase relation to ``clk``
    * - ``rst_n``
-     - north
+     - north, Metal4, x = 1,664.64 um
      - core reset, active low
      - low for at least 8 periods of ``apb_clk`` and 8 of ``clk``
    * - ``apb_rst_n``
-     - west
+     - west, Metal5, y = 1,014.72 um
      - APB reset, active low
      - low for at least 8 periods of ``apb_clk``
+
+``clk`` enters at the centre line of the spine and runs down a trunk to a hub
+in the centre band, which drives the four partitions' clock pins and the
+top's own tree. The tree is balanced across the hierarchy, so every
+flip-flop and SRAM clock pin of the die sees the edge at about the same
+time. In the clean rebuild of commit ea0a176 the insertion delay from the
+``clk`` pin was 2.385 ns at the slow corner, with 0.231 ns of skew over the
+19,525 flip-flop and SRAM clock pins. ``apb_clk`` has its own tree from the
+mouth of the west channel, with an insertion delay of 0.854 ns in the final
+top layout. The clock latency view gives the insertion delays at each
+corner.
 
 You can assert either reset at any time, without regard to the clocks, and
 release them in either order. The clocks must run while a reset is low,
 because each reset is cleared into the other domain through synchronizers.
-Tie ``test_mode`` and ``scan_en`` low in normal operation.
+The minimum lengths cover those synchronizers and the APB handshake, as
+derived in *Jaconet-TNR specification* under "Resets". At the nominal
+clocks both come to 160 ns.
 
 ``rst_n`` is also the reset of the AXI interfaces. Reset the interconnect
 ports on ``rd_*`` and ``wr_*`` with the same signal, for at least the same
 time, so that no beat of a burst from before the reset arrives after it. To
 reset the block alone, set ``CTRL.STOP``, wait for ``STATUS.IDLE`` and then
-assert ``rst_n``.
+assert ``rst_n``. Tie ``test_mode`` and ``scan_en`` low in normal operation.
+
+Port timing
+===========
+
+The constraints of both modes are delivered with the block, and your side
+of each port has the share below of the period. A port's delay counts from
+the mean arrival of its clock at the block's registers, not from the clock
+pin. Clock the registers on your side of these interfaces with the insertion
+delay that the clock latency view gives, and the shares hold as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay in ``func``
+     - In ``shift``
+   * - AXI read and write masters (``rd_*``, ``wr_*``)
+     - ``clk``, 7.299 ns
+     - 3.6 ns
+     - 12 ns of 40 ns
+   * - ``irq``
+     - ``clk``
+     - 3.6 ns (output)
+     - 12 ns
+   * - Vector stream (``vec_*``)
+     - ``clk``
+     - 2.9 ns
+     - 12 ns
+   * - APB (``apb_p*``)
+     - ``apb_clk``, 20 ns
+     - 9 ns
+     - 12 ns
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - not used
+     - 12 ns
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``apb_clk``
+     - not used
+     - 12 ns
+
+Every minimum input and output delay is 0, so data on your side must not
+change before the edge at the block's registers. The timing assumes a
+driver of the strength of ``sg13g2_buf_4`` on each input and a load of
+10 fF on each output, with the specification's uncertainty (0.22 ns for
+setup, 50 ps for hold) and 5% on-chip variation on cells and wires. Setup
+holds at the slow corner (1.08 V, 125 C) and hold at the fast corner too.
+
+The reset pins have no hold check. Each must reach every synchronizer and
+asynchronous clear behind it within one ``clk`` period, which the block
+holds from the pin, so deliver each reset to its pin as one clean edge.
+``clk`` and ``apb_clk`` need no timing between them at the ports, since the
+block crosses between them inside.
 
 AXI masters
 ===========
@@ -231,8 +350,8 @@ to ``clk`` and back through synchronizers, and ``apb_pready`` comes a few
 transfer while either half of the bridge is in reset, completes with
 ``apb_pslverr`` and has no effect.
 
-Scan
-====
+Test mode and scan
+==================
 
 .. list-table::
    :header-rows: 1
@@ -251,22 +370,149 @@ Scan
      - test mode, which bypasses the reset synchronizers
 
 In shift, hold ``test_mode`` and ``scan_en`` high and run ``clk`` and
-``apb_clk`` at 25 MHz. The scan ports are on the south edge and have 12 ns of
-input and output delay in shift. Only the ``func`` and ``shift`` modes are
-timed. Capture with ``test_mode`` high and ``scan_en`` low has no timing view
-of its own. Run capture cycles at the shift rate.
+``apb_clk`` at 25 MHz. Every flip-flop of the die is on a chain. In the
+clean rebuild of commit ea0a176 the 19,577 flip-flops lay on chains of 737
+or 738 in the partitions, 1,921 or 1,922 in the top's ``clk`` chains and 88
+in its ``apb_clk`` chain, so a full load takes 1,922 shift cycles. With
+``test_mode`` high the reset pins reach the asynchronous clears directly.
+Only the ``func`` and ``shift`` modes are timed. Capture with ``test_mode``
+high and ``scan_en`` low has no timing view of its own, so run capture cycles
+at the shift rate.
 
-Power
-=====
+Metal fill and density
+======================
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. The top's grid is
-TopMetal1 over the spine and TopMetal2 over the whole die. Feed the TopMetal2
-straps where they end at the west and east die edges. Inside the block,
-static IR drop is held to 1.5% in the partitions and 1.5% at the top, 3% in
-all from those feed points, and the drop of your grid up to them adds to it.
+The block carries no metal fill, and the kit's density rules were not run on
+it. The chip inserts metal fill and checks density for a block handed over
+as GDS, so your fill step must cover the block. These are the things that it
+must know.
 
-Sign-off status
-===============
+The block uses every routing layer of the kit:
 
-Sign-off is in progress at both levels. Until one full rebuild signs off,
-treat the views and their figures as preliminary.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - Metal1
+     - standard cells and their supply rails in the rows of the partitions
+       and the spine, and the top's signal wires outside the spine
+   * - Metal2 to Metal5
+     - signal wires at both levels. The partitions' Metal5 also carries
+       supply straps over their SRAMs.
+   * - TopMetal1
+     - the top's signal wires and its supply straps over the spine (4 um wide,
+       every 45.6 um), and each partition's supply straps (2.2 um wide, every
+       75.6 um)
+   * - TopMetal2
+     - supply straps only, across the whole die (see "Power")
+
+No layer is left free. Over each partition only the top's TopMetal2 straps
+pass, since the partition's abstract blocks Metal1 to TopMetal1 over its
+whole outline and holds its own wiring there.
+
+The 18 SRAMs block Metal1 to Metal4 over their outlines, and their own
+layout carries the kit's SRAM marker layer. They lie in these columns and
+rows of the die, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - x
+     - y
+   * - ``u_ref0``, four
+     - 24.96 to 727.79
+     - 1,035.30 to 1,172.27, 1,242.27 to 1,379.24, 1,655.26 to 1,792.23,
+       1,862.23 to 1,999.20
+   * - ``u_ref1``, four
+     - 2,129.65 to 2,832.48
+     - as ``u_ref0``
+   * - ``u_ref2``, four
+     - 24.96 to 727.79
+     - 23.94 to 160.91, 230.91 to 367.88, 643.90 to 780.87, 850.87 to
+       987.84
+   * - ``u_ref3``, four
+     - 2,129.65 to 2,832.48
+     - as ``u_ref2``
+   * - ``u_fetch.u_current0``
+     - 1,281.60 to 1,418.57
+     - 1,141.98 to 1,844.81
+   * - ``u_fetch.u_current1``
+     - 1,438.56 to 1,575.53
+     - 178.50 to 881.33
+
+Some areas hold wires but no cells, so they have no active area, no poly and
+no Metal1 but that of wires:
+
+* the edge margins of 20.16 um between the partitions and the die edge;
+* the two channels between the upper and lower partitions, y = 991.62 to
+  1,031.52 um, of which the west one carries the 151 wires of the west pins
+  on Metal1, Metal3 and Metal5;
+* the gaps of 20.16 um between each partition and the spine, x = 1,033.44
+  to 1,053.60 um and 1,803.84 to 1,824.00 um, which carry the vertical wires
+  that the upper and lower partitions share;
+* the halos of 10.08 um around every SRAM, and a further 10.08 um in front
+  of the pin edge of each spine SRAM.
+
+The rows of the spine and the partitions are filled with the kit's plain
+fill cells, without decap cells.
+
+Antennas
+========
+
+Both levels repair antennas with diodes (``sg13g2_antennanp``) during
+routing, and the router's own check finds no violation at either level. The
+partition's sign-off antenna check passes. At the top it finds one net over
+the limit, which stands under "Known limitations". The partition's abstract
+carries the gate and diffusion areas of each of its pins by layer, so that
+the top's router judges the wires that end on a partition pin.
+
+The wires that your router adds at the block's pins end on these cells, from
+the final layout of commit 1d056a6 and the kit's cell LEF:
+
+* Each input drives one port buffer or a hold delay cell. The largest gate
+  area on an input is 1.45 um2 (``clk`` and ``scan_en``, on
+  ``sg13g2_buf_16``), and most inputs see the 0.18 um2 of
+  ``sg13g2_buf_1``. 42 inputs also have a diode beside their buffer.
+  ``apb_paddr[1:0]`` connect to nothing.
+* Each output is driven by a buffer or a hold delay cell, with 0.63 to
+  0.71 um2 of diffusion area. ``wr_awaddr[3:0]`` and ``wr_awlen[7:2]`` are
+  driven by tie cells, with 0.30 um2.
+
+The block's checks end at its pins, so judge the wires that you add against
+these areas.
+
+Known limitations
+=================
+
+The design is not signed off. These items are open, and the README and
+``signoff/pending`` list them with their figures:
+
+* One antenna ratio at the top. Net ``u_ref1/fill_data[193]`` reads 207.31
+  against 200 on Metal4 in the sign-off check, which sees the diode beside
+  the partition pin joined only through Metal5. The router's own check
+  counts that diode from Metal4 and finds no fault.
+* The kit's density rules were not run on the block, and it carries no fill.
+* The top's cells came to nearly twice their estimate, so the spine is
+  750.24 um wide and the die 2,857.44 x 2,023.14 um, against a planned
+  2,500 x 2,020 um.
+* The design's own testbench catches 25 of the partition's 30 mutants at a
+  release (83.3% against 85%). The partition-level testbench catches 28.
+* Zero-delay simulation cannot show a glitch on an asynchronous path. The
+  crossing between the two reset domains rests on the structure that the
+  sign-off command's crossing check reads.
+* Flat timing uses the top's constraints for both levels.
+* The top's global route leaves 13 edges over the routing reserve, none
+  short of tracks. Detailed routing closes with no violation.
+
+These also bound what the figures above tell you:
+
+* The partitions' clock latency comes from their own layout at the slow
+  corner. The top was balanced against it at placement and not again after
+  routing.
+* The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
+  corner is at -40 C. The fast timing uses the two as the kit gives them.
+* Capture in test mode has no timing view (see "Test mode and scan").
+* Power comes from the typical corner without glitches, and IR drop from
+  ideal supplies at the feed points (see "Power").
