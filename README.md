@@ -9,7 +9,10 @@ reference partition `tnr_ref` serves one past frame and is placed four times
 file, the current-block buffer, the four-way sum and the normalization. The
 die holds 18 two-port SRAMs of 256 x 32 bits.
 
-![Final layout of the reference partition](runs/tnr_ref/final.png)
+![The whole die: four partitions around the spine, 18 SRAMs outlined](runs/tnr_top/die.png)
+
+The die of the top's final layout (commit 1d056a6), drawn from its merged
+GDS by `make die-picture`.
 
 The design is **not signed off yet**: the open items are listed below and in
 `signoff/pending`.
@@ -44,7 +47,7 @@ together.
 | Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload, 994 at worst alignment with a 50-cycle read stall |
 | Read-to-sum latency | at most 32 cycles | 31 cycles; an RTL assertion checks every pixel in every testbench run |
 | Partition size | about 16,000 cells | 12,150 cells at the 5x3 window, the largest accepted |
-| Top size | about 14,000 cells of its own | 26,657 cells |
+| Top size | about 14,000 cells of its own | 26,657 cells (by unit in the specification's "Size") |
 | Die | | 2,857 x 2,023 um, 221 mW on the workload at the typical corner |
 
 The run records in `runs/` give the history behind these figures, and
@@ -71,6 +74,8 @@ Other targets:
 | `make views LEVEL=tnr_ref` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order, clock latency |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the project's own checks |
 | `make own-checks` | scan shift simulation, flat timing, flat clock report and the four-state reset check |
+| `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
+| `make die-picture` | the picture of the whole die above, from the top's merged GDS |
 
 `build/` holds every generated file and is never committed; it may be a link
 to a larger disk.
@@ -110,17 +115,20 @@ the documents only.
 
 ## Open items
 
-- The cell counts differ from the plan's estimates. The partition comes to
-  12,150 cells at the largest accepted window (5x3) against about 16,000.
-  The top's own logic comes to 26,657 cells against about 14,000, mostly
-  the 256-bit read-data pipeline, the row buffers, the tag FIFO, the
-  own-term delay line and the divider pipeline, so the spine is 750 um wide
-  instead of 440 and the die 2,857 x 2,024 um instead of 2,500 x 2,020.
+- The cell counts differ from the plan's estimates. The partition is a
+  quarter under its estimate at the largest accepted window (5x3), and the
+  top nearly twice over, mostly in the normalization's divider pipeline, the
+  256-bit read data, the output FIFO and packer, the current rows and the
+  row addresses. The spine is therefore 750 um wide instead of 440 and the
+  die 2,857 x 2,023 um instead of 2,500 x 2,020.
 - At a release the sign-off command counts only the design's own testbench
   for mutants. The partition then catches 25 of 30 (83.3% against 85%);
   with the partition-level testbench it catches 28 of 30, and 18 of 20 in
   control logic. The survivors are listed in the mutant report.
-- The kit's density rules were not checked.
+- The kit's density rules were not run on the block, and it carries no
+  metal fill. The chip inserts fill and checks density for the block as
+  handed over in GDS. The integration notes give the SRAM obstructions, the
+  channels and gaps that hold no cells, and the layers that the block uses.
 - Zero-delay simulation cannot show a glitch on an asynchronous path. The
   crossing between the reset domains rests on the structure that the
   sign-off command's crossing check reads.
