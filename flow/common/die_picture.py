@@ -16,7 +16,7 @@ LAYERS = [
 OUTLINE = (1000, 0)
 
 
-# Stop with an error, as KLayout takes a message to sys.exit for success
+# Exit with status 1: KLayout ends with status 0 when sys.exit gets a message
 def fail(message):
     print(message, file=sys.stderr)
     sys.exit(1)
@@ -34,8 +34,6 @@ layout = view.cellview(index).layout()
 top = layout.top_cell()
 
 # Outline the die, the partitions and every SRAM on a layer of their own
-# TopMetal2 is left out: its straps cover two fifths of the die and hide
-# everything below them.
 outline = layout.layer(*OUTLINE)
 top.shapes(outline).insert(top.bbox())
 partitions = 0
@@ -59,6 +57,8 @@ if partitions == 0:
     fail("no partition with SRAMs in the layout: is the GDS merged?")
 
 # Draw every level of the hierarchy
+# TopMetal2 is left out, because its straps cover two fifths of the die and
+# hide everything below them.
 view.max_hier()
 view.clear_layers()
 for name, layer, datatype, colour in LAYERS + [("outline", *OUTLINE, "#ffffff")]:
