@@ -343,6 +343,7 @@ test:
 	$(call ci_step,early_tnr_top,$(MAKE) --no-print-directory early LEVEL=tnr_top)
 	$(call ci_step,floorplan_tnr_ref,$(MAKE) --no-print-directory check-floorplan LEVEL=tnr_ref)
 	$(call ci_step,floorplan_bad_case,tests/cases/floorplan_bad/run)
+	$(call ci_step,handoff_sdc_bad_case,tests/cases/handoff_sdc_bad/run)
 	@passed=$$(grep -c '^PASS' $(CI)/results.txt); failed=$$(grep -c '^FAIL' $(CI)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
