@@ -197,74 +197,7 @@ $(BUILD)/final.gds: $(BUILD)/route.def $(ORFS_RESULTS)/6_final.odb
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
 endif
 
-# Timing views and abstract of a partition for the top, one corner a session,
-# from its final database once there is one, else from its placed one
-ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/final.gds),final,place)
-ABSTRACT_INPUT_place = $(BUILD)/place.def
-ABSTRACT_INPUT_final = $(BUILD)/final.gds
-ABSTRACT_INPUT = $(ABSTRACT_INPUT_$(ABSTRACT_STAGE))
-ABSTRACT_DB_place = 3_place
-ABSTRACT_DB_final = 6_final
-VIEWS = $(BUILD)/views
-VIEW_LIBS_slow = $(SLOW_LIBS)
-VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-VIEW_CORNERS = slow fast typ
-
-# The final views read the extracted parasitics of each corner and record
-# the clock latency and the pin order
-VIEW_FINAL_slow = VIEW_SPEF=$(BUILD)/final_slow.spef VIEW_LATENCY=$(VIEWS)/latency_slow.csv VIEW_PINS=$(VIEWS)/$(LEVEL)_pins.csv
-VIEW_FINAL_fast = VIEW_SPEF=$(BUILD)/final_fast.spef VIEW_LATENCY=$(VIEWS)/latency_fast.csv
-VIEW_FINAL_typ = VIEW_SPEF=$(BUILD)/final_typ.spef VIEW_LATENCY=$(VIEWS)/latency_typ.csv
-
-abstract: $(VIEWS)/$(LEVEL).lef
-
-$(VIEWS)/views.key: FORCE $(ABSTRACT_INPUT)
-	$(call stamp,$(ABSTRACT_STAGE),$(ABSTRACT_INPUT) flow/common/abstract.tcl $(SDC_FILES))
-
-# Scan shift and the reset bypass are left free, so that one model serves
-# both modes
-$(VIEWS)/$(LEVEL).lef: $(VIEWS)/views.key
-	@echo "Views of $(LEVEL) from its $(ABSTRACT_STAGE) database"
-	@rm -f $(VIEWS)/latency_*.csv
-	@for corner in $(VIEW_CORNERS); do \
-	  libs="$(VIEW_LIBS_slow)"; lef=; final="$(VIEW_FINAL_slow)"; \
-	  [ $$corner = slow ] && lef=VIEW_LEF=$(VIEWS)/$(LEVEL).tmp.lef; \
-	  [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)" && final="$(VIEW_FINAL_fast)"; \
-	  [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)" && final="$(VIEW_FINAL_typ)"; \
-	  [ $(ABSTRACT_STAGE) = final ] || final=; \
-	  env TNR_VIEW_WITHOUT_DRIVERS=1 TNR_TEST_INPUTS_FREE=1 VIEW_LIBS="$$libs" VIEW_CORNER=$$corner \
-	    VIEW_SDC=$(FLOW_SDC) VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_CLOCK_TREE=$(if $(filter final,$(ABSTRACT_STAGE)),1,0) \
-	    LAYOUT_IN=$(ORFS_RESULTS)/$(ABSTRACT_DB_$(ABSTRACT_STAGE)).odb VIEW_LIB=$(VIEWS)/$(LEVEL)_$$corner.lib $$lef $$final \
-	    $(LAYOUT_BATCH) flow/common/abstract.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
-	done
-	@if [ $(ABSTRACT_STAGE) = final ]; then \
-	  { head -1 $(VIEWS)/latency_slow.csv; for corner in slow typ fast; do tail -1 $(VIEWS)/latency_$$corner.csv; done; } \
-	    > $(VIEWS)/$(LEVEL)_clock.csv && rm $(VIEWS)/latency_*.csv && cat $(VIEWS)/$(LEVEL)_clock.csv; fi
-	@mv $(VIEWS)/$(LEVEL).tmp.lef $@
-
-# A level that holds the partition builds its views first
-ifneq ($(LEVEL),tnr_ref)
-build/tnr_ref/views/%:
-	@$(MAKE) --no-print-directory abstract LEVEL=tnr_ref
-endif
-
-# Hand-off views of the routed partition: abstract, Liberty, clock latency
-# and pin order, GDS, netlist, parasitics of each corner and the constraints
-# of each mode
-ifeq ($(LEVEL),tnr_ref)
-views: $(BUILD)/final.gds
-	@$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=final
-	@cp $(BUILD)/final.gds $(VIEWS)/$(LEVEL).gds
-	@cp $(BUILD)/final.v $(VIEWS)/$(LEVEL).v
-	@for corner in slow typ fast; do cp $(BUILD)/final_$$corner.spef $(VIEWS)/$(LEVEL)_$$corner.spef; done
-	@for mode in func shift; do \
-	  VIEW_LIBS="$(VIEW_LIBS_slow)" LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb VIEW_SDC=constraints/$(LEVEL)_$$mode.sdc \
-	    VIEW_SDC_OUT=$(VIEWS)/$(LEVEL)_$$mode.sdc $(LAYOUT_BATCH) flow/common/mode_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
-	done
-	@ls $(VIEWS)
-endif
+include flow/views.mk
 
 # Picture of the final layout, 480 pixels high and under 300 KB, for the
 # documents
@@ -276,12 +209,11 @@ $(BUILD)/final.png: $(BUILD)/final.gds
 	  openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@test -s $@ && echo "Picture of $(LEVEL) in $@"
 
-# Every level to GDS from a clean checkout, the partition's hand-off views
-# before the top, then the sign-off command on each level and the project's
-# own checks
+# Every level to GDS from a clean checkout with its hand-off views, the
+# partition before the top, then the sign-off command on each level and the
+# project's own checks
 signoff:
-	@$(MAKE) --no-print-directory views LEVEL=tnr_ref
-	@$(MAKE) --no-print-directory final LEVEL=tnr_top
+	@$(MAKE) --no-print-directory handoff
 	@failed=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; done; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks || failed=1;) \

@@ -1,4 +1,4 @@
-# Timing and abstract views of a partition, one corner a session
+# Timing and abstract views of a level, one corner a session
 
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
@@ -57,7 +57,7 @@ if {[info exists ::env(VIEW_LATENCY)]} {
   close $channel
 }
 
-# The model keeps the partition's own tree delay, and the top adds its source
+# The model keeps the level's own tree delay, and the level above adds its source
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
@@ -75,6 +75,11 @@ if {[info exists ::env(VIEW_LEF)]} {
   puts -nonewline $channel $abstract
   close $channel
   puts "Gate areas counted from the pin: $tied"
+}
+
+# Netlist with the supply connections
+if {[info exists ::env(VIEW_NETLIST_SUPPLY)]} {
+  write_verilog -include_pwr_gnd $::env(VIEW_NETLIST_SUPPLY)
 }
 
 # Pin order: each signal port with its edge, layer and place, from the south

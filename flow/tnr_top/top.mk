@@ -118,16 +118,4 @@ $(BUILD)/final.gds: $(BUILD)/route.def
 	@cp $(ORFS_RESULTS)/6_final.gds $@
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
-
-# Hand-off views of the top: GDS, netlist, parasitics of each corner and
-# the constraints of each mode
-TOP_HANDOFF = build/handoff/$(LEVEL)
-
-views: $(BUILD)/final.gds
-	@mkdir -p $(TOP_HANDOFF)
-	@cp $(BUILD)/final.gds $(TOP_HANDOFF)/$(LEVEL).gds
-	@cp $(BUILD)/final.v $(TOP_HANDOFF)/$(LEVEL).v
-	@for corner in slow typ fast; do cp $(BUILD)/final_$$corner.spef $(TOP_HANDOFF)/$(LEVEL)_$$corner.spef; done
-	@cp $(SDC_FILES) $(TOP_HANDOFF)/
-	@ls $(TOP_HANDOFF)
 endif

@@ -1,0 +1,117 @@
+# Hand-off views of each level
+
+.PHONY: abstract views handoff
+
+# Libraries of each corner. The top reads the partition's own views.
+ifeq ($(LEVEL),tnr_top)
+VIEW_PARTITION_fast = $(REF_VIEWS)/tnr_ref_fast.lib
+VIEW_PARTITION_typ = $(REF_VIEWS)/tnr_ref_typ.lib
+endif
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+  $(VIEW_PARTITION_fast)
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
+  $(VIEW_PARTITION_typ)
+VIEW_CORNERS = slow fast typ
+
+# Timing views and abstract of a level for the level above, one corner a
+# session, from its final database once there is one, else from its placed
+# one
+ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/final.gds),final,place)
+ABSTRACT_INPUT_place = $(BUILD)/place.def
+ABSTRACT_INPUT_final = $(BUILD)/final.gds
+ABSTRACT_INPUT = $(ABSTRACT_INPUT_$(ABSTRACT_STAGE))
+ABSTRACT_DB_place = 3_place
+ABSTRACT_DB_final = 6_final
+VIEWS = $(BUILD)/views
+
+# The final views read the extracted parasitics of each corner. The slow
+# session also writes the pin order and the netlist with supply pins, and the
+# partition records its clock latency behind its own pin, which the top's
+# tree balances against.
+ifeq ($(LEVEL),tnr_ref)
+VIEW_LATENCY_slow = VIEW_LATENCY=$(VIEWS)/latency_slow.csv
+VIEW_LATENCY_fast = VIEW_LATENCY=$(VIEWS)/latency_fast.csv
+VIEW_LATENCY_typ = VIEW_LATENCY=$(VIEWS)/latency_typ.csv
+endif
+VIEW_FINAL_slow = VIEW_SPEF=$(BUILD)/final_slow.spef $(VIEW_LATENCY_slow) VIEW_PINS=$(VIEWS)/$(LEVEL)_pins.csv \
+  VIEW_NETLIST_SUPPLY=$(VIEWS)/$(LEVEL)_supply.v
+VIEW_FINAL_fast = VIEW_SPEF=$(BUILD)/final_fast.spef $(VIEW_LATENCY_fast)
+VIEW_FINAL_typ = VIEW_SPEF=$(BUILD)/final_typ.spef $(VIEW_LATENCY_typ)
+
+abstract: $(VIEWS)/$(LEVEL).lef
+
+$(VIEWS)/views.key: FORCE $(ABSTRACT_INPUT)
+	$(call stamp,$(ABSTRACT_STAGE),$(ABSTRACT_INPUT) flow/common/abstract.tcl $(SDC_FILES) \
+	  $(VIEW_PARTITION_fast) $(VIEW_PARTITION_typ))
+
+# Scan shift and the reset bypass are left free, so that one model serves
+# both modes
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/views.key
+	@echo "Views of $(LEVEL) from its $(ABSTRACT_STAGE) database"
+	@rm -f $(VIEWS)/latency_*.csv
+	@for corner in $(VIEW_CORNERS); do \
+	  libs="$(VIEW_LIBS_slow)"; lef=; final="$(VIEW_FINAL_slow)"; \
+	  [ $$corner = slow ] && lef=VIEW_LEF=$(VIEWS)/$(LEVEL).tmp.lef; \
+	  [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)" && final="$(VIEW_FINAL_fast)"; \
+	  [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)" && final="$(VIEW_FINAL_typ)"; \
+	  [ $(ABSTRACT_STAGE) = final ] || final=; \
+	  env TNR_VIEW_WITHOUT_DRIVERS=1 TNR_TEST_INPUTS_FREE=1 VIEW_LIBS="$$libs" \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_SDC) VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    VIEW_CLOCK_TREE=$(if $(filter final,$(ABSTRACT_STAGE)),1,0) \
+	    LAYOUT_IN=$(ORFS_RESULTS)/$(ABSTRACT_DB_$(ABSTRACT_STAGE)).odb VIEW_LIB=$(VIEWS)/$(LEVEL)_$$corner.lib $$lef $$final \
+	    $(LAYOUT_BATCH) flow/common/abstract.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	@if [ -f $(VIEWS)/latency_slow.csv ]; then \
+	  { head -1 $(VIEWS)/latency_slow.csv; for corner in slow typ fast; do tail -1 $(VIEWS)/latency_$$corner.csv; done; } \
+	    > $(VIEWS)/$(LEVEL)_clock.csv && rm $(VIEWS)/latency_*.csv && cat $(VIEWS)/$(LEVEL)_clock.csv; fi
+	@mv $(VIEWS)/$(LEVEL).tmp.lef $@
+
+# A level that holds the partition builds its views first
+ifneq ($(LEVEL),tnr_ref)
+build/tnr_ref/views/%:
+	@$(MAKE) --no-print-directory abstract LEVEL=tnr_ref
+endif
+
+# Hand-off views of the routed level: GDS, abstract, Liberty, netlists and
+# parasitics of each corner, pin order and clock latency, and constraints of
+# each mode and corner that stand alone, each checked by reading it back in
+# the timing tool. The GDS also stands beside the abstract, where the level
+# above merges it.
+HANDOFF = build/handoff/$(LEVEL)
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+
+views: $(BUILD)/final.gds
+	@$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=final
+	@echo "Hand-off views of $(LEVEL) in $(HANDOFF)"
+	@mkdir -p $(HANDOFF)
+	@cp $(BUILD)/final.gds $(VIEWS)/$(LEVEL).gds
+	@cp $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_pins.csv $(VIEWS)/$(LEVEL)_supply.v $(HANDOFF)/
+	@cp $(BUILD)/final.v $(HANDOFF)/$(LEVEL).v
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(VIEWS)/$(LEVEL)_$$corner.lib $(BUILD)/final_$$corner.spef $(HANDOFF)/ && \
+	  mv $(HANDOFF)/final_$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef || exit 1; \
+	done
+	$(if $(filter tnr_ref,$(LEVEL)),@cp $(VIEWS)/$(LEVEL)_clock.csv $(HANDOFF)/)
+	@CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_LEF=$(HANDOFF)/$(LEVEL).lef CHECK_CELL=$(LEVEL) \
+	  CHECK_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib)" CHECK_PINS=$(HANDOFF)/$(LEVEL)_pins.csv \
+	  openroad -exit -no_splash scripts/check_abstract.tcl > $(VIEWS)/abstract_check.log 2>&1; \
+	  grep "^abstract check" $(VIEWS)/abstract_check.log | sed 's/^/  /'; grep -q "^abstract check: pass" $(VIEWS)/abstract_check.log
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
+	  sdc=$(HANDOFF)/$(LEVEL)_$${mode}_$$corner.sdc; log=$(VIEWS)/sdc_$${mode}_$$corner.log; \
+	  VIEW_LIBS="$$libs" LAYOUT_IN=$(ORFS_RESULTS)/6_final.odb VIEW_SPEF=$(BUILD)/final_$$corner.spef \
+	    VIEW_SDC=constraints/$(LEVEL)_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC_OUT=$$sdc \
+	    $(LAYOUT_BATCH) flow/common/mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  scripts/check_sdc.sh $$sdc $(BUILD)/final.v $(LEVEL) "$$libs" $(BUILD)/final_$$corner.spef \
+	    > $$log.check 2>&1 || { cat $$log.check; exit 1; }; \
+	  echo "  $$(basename $$sdc) read alone: $$(sed -n 's/^sdc check: read //p' $$log.check)"; \
+	done; done
+	@echo "Hand-off views of $(LEVEL):"
+	@cd $(HANDOFF) && ls -l $(LEVEL)* | awk '{printf "  %-28s %12d bytes\n", $$NF, $$5}'
+
+# Both levels, the partition first
+handoff:
+	@$(MAKE) --no-print-directory views LEVEL=tnr_ref
+	@$(MAKE) --no-print-directory views LEVEL=tnr_top
