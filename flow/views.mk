@@ -108,8 +108,53 @@ views: $(BUILD)/final.gds
 	    > $$log.check 2>&1 || { cat $$log.check; exit 1; }; \
 	  echo "  $$(basename $$sdc) read alone: $$(sed -n 's/^sdc check: read //p' $$log.check)"; \
 	done; done
+	$(if $(filter tnr_top,$(LEVEL)),@$(MAKE) --no-print-directory handoff-flat)
 	@echo "Hand-off views of $(LEVEL):"
 	@cd $(HANDOFF) && ls -l $(LEVEL)* | awk '{printf "  %-28s %12d bytes\n", $$NF, $$5}'
+
+# Flat views of the die from both levels' final netlists and parasitics:
+# the clock latency of each instance, as the flat clock report measures it,
+# and the partition's port budgets against its four placements
+FLAT_VIEWS = $(VIEWS)/flat
+FLAT_VIEW_SPEF_slow = slow_1p08V_125C.spef
+FLAT_VIEW_SPEF_typ = typ_1p20V_25C.spef
+FLAT_VIEW_SPEF_fast = fast_1p32V_m40C.spef
+FLAT_VIEW_SETTINGS = FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref \
+  FLAT_TOP_DIR=$(FLAT_VIEWS)/tnr_top FLAT_PARTITION_DIR=$(FLAT_VIEWS)/tnr_ref \
+  FLAT_LEFS="$(filter-out %/tnr_ref.lef,$(LEFS))" \
+  FLAT_LIBS_slow="$(filter-out %/tnr_ref_slow.lib,$(VIEW_LIBS_slow))" \
+  FLAT_LIBS_typ="$(filter-out %/tnr_ref_typ.lib,$(VIEW_LIBS_typ))" \
+  FLAT_LIBS_fast="$(filter-out %/tnr_ref_fast.lib,$(VIEW_LIBS_fast))" \
+  FLAT_SPEF_slow=$(FLAT_VIEW_SPEF_slow) FLAT_SPEF_typ=$(FLAT_VIEW_SPEF_typ) FLAT_SPEF_fast=$(FLAT_VIEW_SPEF_fast)
+
+# Clock latency of each instance at every corner. The report's targets are
+# judged by the project's own checks, so here every corner is information.
+CLOCK_VIEW_TARGETS = CLOCK_INSERTION_NS=5.1 CLOCK_SKEW_NS=0.6 HOLD_SHARE_PCT=10 HOLD_PATTERN='^hold[0-9]+$$' \
+  CLOCK_JUDGED=none
+
+.PHONY: handoff-flat
+handoff-flat:
+	@test "$(LEVEL)" = tnr_top || { echo "handoff-flat needs LEVEL=tnr_top"; exit 1; }
+	@$(foreach level,tnr_ref tnr_top,mkdir -p $(FLAT_VIEWS)/$(level)/layout $(FLAT_VIEWS)/$(level)/parasitics && \
+	  ln -sf $(abspath build/$(level)/final.v) $(FLAT_VIEWS)/$(level)/layout/final.v && \
+	  $(foreach corner,$(HANDOFF_CORNERS),ln -sf $(abspath build/$(level)/final_$(corner).spef) \
+	    $(FLAT_VIEWS)/$(level)/parasitics/$(FLAT_VIEW_SPEF_$(corner)) && ) true;)
+	@echo "Clock latency of each instance, log in $(FLAT_VIEWS)/clock.log"
+	@$(FLAT_VIEW_SETTINGS) $(CLOCK_VIEW_TARGETS) FLAT_OUT=$(FLAT_VIEWS)/clock FLAT_CORNERS="$(HANDOFF_CORNERS)" \
+	  scripts/clock_report.sh > $(FLAT_VIEWS)/clock.log 2>&1 || { tail -20 $(FLAT_VIEWS)/clock.log; exit 1; }
+	@$(PYTHON) scripts/instance_clock.py --out $(HANDOFF)/tnr_top_clock.csv \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_VIEWS)/clock/sinks_$(corner).tsv)
+	@echo "Port budgets of tnr_ref in its four placements, log in $(FLAT_VIEWS)/budgets.log"
+	@$(FLAT_VIEW_SETTINGS) FLAT_OUT=$(FLAT_VIEWS)/budgets BUDGET_CONFIG=signoff/tnr_ref.toml \
+	  BUDGET_SDC=build/handoff/tnr_ref/tnr_ref_budget scripts/port_budgets.sh > $(FLAT_VIEWS)/budgets.log 2>&1 \
+	  || { tail -30 $(FLAT_VIEWS)/budgets.log; exit 1; }
+	@sed -n '/^port budgets: worst/,$$p' $(FLAT_VIEWS)/budgets.log
+	@for mode in $(HANDOFF_MODES); do \
+	  scripts/check_sdc.sh build/handoff/tnr_ref/tnr_ref_budget_$$mode.sdc build/tnr_ref/final.v tnr_ref \
+	    "$(filter-out %/tnr_ref_slow.lib,$(VIEW_LIBS_slow))" > $(FLAT_VIEWS)/budget_$$mode.check 2>&1 \
+	    || { cat $(FLAT_VIEWS)/budget_$$mode.check; exit 1; }; \
+	  echo "  tnr_ref_budget_$$mode.sdc read alone: $$(sed -n "s/^sdc check: read \(.*)\).*/\1/p" $(FLAT_VIEWS)/budget_$$mode.check)"; \
+	done
 
 # Both levels, the partition first
 handoff:

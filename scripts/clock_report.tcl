@@ -26,7 +26,7 @@ set owners [concat $flat_instances $::env(FLAT_TOP)]
 # date before any arrival is read
 report_clock_latency
 set sinks_file [open [file join $::env(FLAT_OUT) sinks_$::env(FLAT_CORNER).tsv] w]
-puts $sinks_file "clock\tsink\towner\tearly_ns\tlate_ns"
+puts $sinks_file "clock\tsink\towner\tkind\tearly_ns\tlate_ns"
 
 # Arrival of the rising edge at every flip-flop and SRAM clock pin, midway
 # between the early and late arrivals
@@ -42,7 +42,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set owner [owner $name]
     set kind [expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? "sram" : "flop"}]
     dict lappend arrivals $owner [list $kind [expr {($early + $late) / 2}]]
-    puts $sinks_file "$clock\t$name\t$owner\t$early\t$late"
+    puts $sinks_file "$clock\t$name\t$owner\t$kind\t$early\t$late"
   }
   if {![dict size $arrivals]} {
     flat_fail "$clock reaches no flip-flop or SRAM"
