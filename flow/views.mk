@@ -160,3 +160,13 @@ handoff-flat:
 handoff:
 	@$(MAKE) --no-print-directory views LEVEL=tnr_ref
 	@$(MAKE) --no-print-directory views LEVEL=tnr_top
+
+# Copy the small text views of both levels into views/, where they are
+# committed and sign-off compares them with the built ones
+.PHONY: update-views
+update-views:
+	@for level in $(LEVELS); do \
+	  ls build/handoff/$$level/$${level}_*.csv build/handoff/$$level/$${level}_*.sdc > /dev/null || exit 1; \
+	  cp build/handoff/$$level/$${level}_*.csv build/handoff/$$level/$${level}_*.sdc views/; \
+	done
+	@git status --short views

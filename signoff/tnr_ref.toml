@@ -68,3 +68,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizer, and the tester holds rst_n during shift"
+
+# Hand-off views that are committed, against those that make views writes
+[[rebuilt]]
+committed = "views/tnr_ref_*.csv"
+built = "build/handoff/tnr_ref/tnr_ref_*.csv"
+
+[[rebuilt]]
+committed = "views/tnr_ref_*.sdc"
+built = "build/handoff/tnr_ref/tnr_ref_*.sdc"

@@ -134,3 +134,12 @@ reason = "request and acknowledge toggles of the APB bridge, each through a thre
 scheme = "qualified"
 from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_write_data", "u_regs.u_register_file.read_data"]
 reason = "address, write data and read data are held while the toggle that announces them crosses, and are taken only after its synchronizer"
+
+# Hand-off views that are committed, against those that make views writes
+[[rebuilt]]
+committed = "views/tnr_top_*.csv"
+built = "build/handoff/tnr_top/tnr_top_*.csv"
+
+[[rebuilt]]
+committed = "views/tnr_top_*.sdc"
+built = "build/handoff/tnr_top/tnr_top_*.sdc"
