@@ -9,62 +9,220 @@ edge, the vector stream, APB and interrupt on the west edge, and scan on the
 south edge. Ports and registers are specified in *Jaconet-TNR interface*, and
 the design, its floorplan and its targets in *Jaconet-TNR specification*.
 
-Hand-off views
-==============
+Hand-off views and budgets
+==========================
 
-Build the views from a clean checkout with the Makefile. None of them is
-committed.
+Each level is handed over as the views below, all taken from its final
+layout. ``make handoff`` builds both levels from a clean checkout and writes
+the views into ``build/handoff/tnr_ref`` and ``build/handoff/tnr_top``
+(``make views LEVEL=...`` builds one level). The pin order, the clock
+latency and the SDC files are small and also stand committed in ``views/``,
+where sign-off compares them with the ones just built. The sizes are those of
+``make handoff`` on the layouts of commit 9e18886.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Corners or modes
-     - Contents
-   * - GDS
-     - ``tnr_top``, ``tnr_ref``
-     -
-     - layout, the top with its four partitions and 18 SRAMs merged
-   * - LEF
-     - ``tnr_top``, ``tnr_ref``
-     -
-     - outline, pins, routing blockages and supply pins
-   * - Liberty
-     - ``tnr_top``, ``tnr_ref``
-     - slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C
-     - timing views from the routed layout
-   * - Netlist
-     - ``tnr_top``, ``tnr_ref``
-     -
-     - Verilog of the routed layout, with scan
-   * - SPEF
-     - ``tnr_top``, ``tnr_ref``
-     - one for each corner
-     - extracted parasitics
-   * - SDC
-     - ``tnr_top``, ``tnr_ref``
-     - ``func`` and ``shift``
-     - clocks, port budgets and case analysis of each mode
+     - Files of each level
+     - ``tnr_ref``
+     - ``tnr_top``
+   * - GDS, the signed-off layout (the top with its four partitions and 18
+       SRAMs merged)
+     - ``LEVEL.gds``
+     - 20.4 MB
+     - 72.6 MB
+   * - LEF abstract: outline, pins with their gate and diffusion antenna
+       areas, supply pins, obstructions on every layer the level uses
+     - ``LEVEL.lef``
+     - 0.21 MB
+     - 0.44 MB
+   * - Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C), each written in a session of its own from the
+       parasitics of its corner
+     - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - 1.4 MB each
+     - 2.3 MB each
+   * - Netlist without and with supply pins
+     - ``LEVEL.v``, ``LEVEL_supply.v``
+     - 2.9 MB, 3.8 MB
+     - 7.1 MB, 9.4 MB
+   * - SPEF of each corner
+     - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - 24.7 MB each
+     - 60.2 MB each
+   * - SDC of each mode and corner
+     - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
+     - 2.7 KB each
+     - 17 KB each
    * - Pin order
-     - ``tnr_top``, ``tnr_ref``
-     -
-     - pins of each edge in order
+     - ``LEVEL_pins.csv``
+     - 381 pins
+     - 693 pins
    * - Clock latency
-     - ``u_ref0`` to ``u_ref3`` and the top's own sinks
-     - slow and fast
-     - insertion delay from the ``clk`` pin
+     - ``LEVEL_clock.csv``
+     - from its own pin
+     - each instance and the top's own sinks
+   * - Port budgets of the partition, one SDC for each mode
+     - ``tnr_ref_budget_func.sdc``, ``tnr_ref_budget_shift.sdc``
+     - 2.9 KB each
+     -
 
 The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
-corner is at -40 C. The fast views use the two as the kit gives them.
+corner is at -40 C. The fast views use the two as the kit gives them. The
+timing views take the parasitics of the flow's own extraction, whose slow and
+fast files scale the nominal capacitance by 1.12 and 0.88.
 
-Port timing assumes a driver of the strength of ``sg13g2_buf_4`` on each
-input and a load of 10 fF on each output. Port delays count from the edge at
-the pin of the port's clock. Your side has 3.6 ns of the ``clk`` period on the
-AXI ports and ``irq``, 2.9 ns on the vector stream and 9 ns of the
-``apb_clk`` period on APB, in each direction. The insertion delay of the
-block's port registers lies inside the block's share, and the clock latency
-view gives it so that you can balance your clock tree against it.
+Constraints
+-----------
+
+The committed constraints count every port delay from the mean clock arrival
+at the level's registers, which the sign-off command finds in the built tree.
+The hand-off SDC gives the same checks as plain numbers. Each port delay
+counts from the edge at the clock pin and includes the clock's arrival at a
+register near the mean, as the file's header states. Input delays take the
+late arrival for ``-max`` and the early one for ``-min``, output delays the
+other way round. Because that arrival differs by corner, each mode has one
+file for each corner, and you must read the file of the corner that you
+time. The top's ``clk`` arrival is 2.338 ns late at the slow corner and
+0.857 ns early at the fast one, so its AXI inputs read 3.6 + 2.338 = 5.938 ns
+as their slow ``-max`` delay. Output checks lose the reconvergence credit of
+the shared clock path, a few ps, on the safe side.
+
+In ``func`` the scan and test inputs are held by case analysis, as in
+sign-off. Every file was read alone in OpenSTA, with an empty environment in
+an empty folder, against the level's netlist and parasitics of its corner:
+it names no file, sources no script, reads no variable and leaves no
+endpoint unconstrained. Its worst slack there equals the flow's own final
+timing of the level, 0.539 ns of setup at the slow corner and 0.028 ns of
+hold at the fast one for the partition, 0.203 and 0.067 ns for the top.
+
+Partition budgets
+-----------------
+
+One budget set serves all four placements of ``tnr_ref``. Its delays count
+from the mean clock arrival at the partition's flip-flops, as the
+``[[timing.port]]`` entries of its sign-off configuration give them: 3.0 ns
+on every port and 1.2 ns on ``pix_run`` in ``func``, 14 ns in ``shift``, and
+0 ns as the least delay. The budget SDCs take these figures and raise each
+one that some placement exceeds.
+
+The flat timing of both final layouts gives, for each port of each instance,
+the delay that the top's side of its paths takes. An input's delay is its
+arrival at the first cells inside the instance, less the instance's mean
+clock arrival. An output's delay is what is left of the period after the
+time that the top requires at the partition's driver. Setup delays come from
+the slow corner and hold delays from the fast one. The early and late spread
+that the top's clock path adds before the instance's clock pin is charged to
+the top, since the partition's own check does not see it. Each raised budget
+is the worst delay over the four placements, rounded up to 0.05 ns. The
+partition's own final layout must then still meet it, and it does with the
+slack left below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, ``func``
+     - Configured (ns)
+     - Worst placement (ns)
+     - Budget (ns)
+     - Partition slack left (ns)
+   * - ``fill_*`` inputs
+     - 3.0
+     - 4.081 (``u_ref2/fill_data[96]``)
+     - 4.1
+     - 1.920
+   * - ``pix_run``
+     - 1.2
+     - 2.365 (``u_ref3``)
+     - 2.4
+     - 1.558
+   * - ``pix_*`` inputs
+     - 3.0
+     - 3.586 (``u_ref1/pix_y[5]``)
+     - 3.6
+     - 2.378
+   * - ``scan_en``, ``scan_in``
+     - 3.0
+     - 4.183 (``u_ref1/scan_in[0]``)
+     - 4.2
+     - 2.050
+   * - ``stat_slot_full``
+     - 3.0
+     - 3.270 (``u_ref2``)
+     - 3.3
+     - 2.856
+   * - ``cfg_*`` inputs
+     - 3.0
+     - 2.884
+     - 3.0
+     - 3.116
+   * - ``res_*`` outputs
+     - 3.0
+     - 0.554
+     - 3.0
+     - 2.993
+
+Every other budget holds as configured, and in ``shift`` all of them do
+(``scan_in`` takes 13.993 ns of its 14 ns in ``u_ref1``). The least delays
+are all positive, so no hold budget changes. ``test_mode`` is a constant in
+both modes and is not timed in the die.
+
+The five raised budgets are wider than those that the partition signs off
+with today, because the top's paths to the partitions are slower than the
+budgets' own derivation in the constraints assumed. On ``u_ref3/pix_run``,
+for example, the top's register takes 0.76 ns from clock to output and its
+three repeaters 1.39 ns, against 0.29 and 0.38 ns there. The flat timing
+closes on them all: the worst flat setup path through ``u_ref3/pix_run`` has
+1.481 ns of slack, 0.08 ns less than the budget estimate, since the last
+repeater's slow slew at the partition pin is not part of an arrival budget.
+To sign the partition off against the budgets that hold, raise its
+``[[timing.port]]`` entries and its port constraints to the figures above.
+
+Clock latency
+-------------
+
+``tnr_top_clock.csv`` gives the arrival of each clock at the flip-flops and
+SRAM clock pins of each instance and of the top's own logic, at each corner,
+midway between early and late, as the flat clock report measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of ``clk``
+     - Flip-flops
+     - Mean at slow (ns)
+     - Mean at fast (ns)
+     - SRAM pins, mean at slow (ns)
+   * - ``u_ref0``, ``u_ref2``
+     - 2,951 each
+     - 2.186
+     - 0.887
+     - 2.141
+   * - ``u_ref1``, ``u_ref3``
+     - 2,951 each
+     - 2.179, 2.180
+     - 0.885
+     - 2.134, 2.135
+   * - top's own
+     - 7,685
+     - 2.226
+     - 0.902
+     - 2.157
+
+``apb_clk`` reaches 88 flip-flops of the top at 0.843 ns (slow) and 0.331 ns
+(fast). ``tnr_ref_clock.csv`` gives the partition's own latency behind its
+``clk`` pin, 1.182 ns at the slow corner, which the top's tree balances
+against.
+
+Not checked
+-----------
+
+The handed GDS is the signed-off file itself. The Liberty views were read
+back with the abstract, and their pins agree with it, but no tool compares
+their figures with the layout. The typical corner has no sign-off of its
+own. The budget SDCs give no input slew, so a top that drives a port more
+weakly than ``sg13g2_buf_4`` must still be timed flat.
 
 Clocks and resets
 =================
