@@ -25,14 +25,14 @@ set outside [at_mean_arrival clk]
 
 # Fill interface
 set fill_inputs [get_ports fill_* -filter "direction == input"]
-set_input_delay {*}$outside -max $input_budget $fill_inputs
+set_input_delay {*}$outside -max $fill_budget $fill_inputs
 set_input_delay {*}$outside -min 0.0 $fill_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports fill_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports fill_credit]
 
 # Pixel interface
 set pixel_inputs [get_ports {pix_start pix_slot[*] pix_last_row[*] pix_y[*]}]
-set_input_delay {*}$outside -max $input_budget $pixel_inputs
+set_input_delay {*}$outside -max $pixel_budget $pixel_inputs
 set_input_delay {*}$outside -min 0.0 $pixel_inputs
 set_input_delay {*}$outside -max $enable_budget [get_ports pix_run]
 set_input_delay {*}$outside -min 0.0 [get_ports pix_run]
@@ -42,16 +42,16 @@ set_output_delay {*}$outside -max $output_budget [get_ports res_*]
 set_output_delay {*}$outside -min 0.0 [get_ports res_*]
 
 # Configuration
-set_input_delay {*}$outside -max $input_budget [get_ports cfg_*]
+set_input_delay {*}$outside -max $config_budget [get_ports cfg_*]
 set_input_delay {*}$outside -min 0.0 [get_ports cfg_*]
 
 # Status
-set_output_delay {*}$outside -max $output_budget [get_ports stat_*]
+set_output_delay {*}$outside -max $status_budget [get_ports stat_*]
 set_output_delay {*}$outside -min 0.0 [get_ports stat_*]
 
 # Test ports
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max $input_budget $test_inputs
+set_input_delay {*}$outside -max $test_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]

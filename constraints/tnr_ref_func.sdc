@@ -17,22 +17,24 @@ if {![info exists ::env(TNR_TEST_INPUTS_FREE)]} {
 # Port budgets
 #
 # Every input but pix_run is registered at the partition boundary, and every
-# output leaves from a register there. Their far ends are registers of the
-# top, at most about 1 mm of spine channel away. At the slow corner that
-# distance costs the top:
-#   clock to Q of its register             0.29 ns
-#   1 mm of Metal4 in two buffered halves  0.38 ns (buf_8, 83 fF each)
-#   5% late derate                         0.03 ns
-#   fan-out to four instances, port skew   0.50 ns
-#   total                                  1.20 ns
-# pix_run gets exactly that, because it runs unregistered to every pipeline
-# register and the partition needs the rest of the period for its enable
-# tree. The boundary-registered inputs need only their port wire inside the
-# partition, so the top is given 3.0 ns of them. Outputs likewise leave the
-# top 3.0 ns against its own need of 0.38 ns of wire, 0.20 ns of setup and
-# the same skew allowance.
-set input_budget 3.0
-set enable_budget 1.2
+# output leaves from a register there. The budgets are what the top takes in
+# the worst of the four placements, from flat timing of the final layouts at
+# the slow corner, plus 0.4 ns for the spread between layouts of the top.
+#   fill inputs      4.08 ns   fill_data from the read-data registers
+#   pix_run          2.37 ns   unregistered, to every pipeline register
+#   other pix inputs 3.59 ns
+#   cfg inputs       2.88 ns
+#   scan inputs      4.18 ns   timed here although static in this mode
+#   stat outputs     3.27 ns
+#   other outputs    0.55 ns
+# The partition meets every budget with over 1 ns to spare, the tightest
+# being pix_run into its enable tree.
+set fill_budget 4.5
+set enable_budget 2.8
+set pixel_budget 4.0
+set config_budget 3.3
+set test_budget 4.6
+set status_budget 3.7
 set output_budget 3.0
 
 source [file join [file dirname [file normalize [info script]]] tnr_ref_common.sdc]

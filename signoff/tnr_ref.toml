@@ -25,12 +25,13 @@ plusargs = ["+test=blocks +seed=1", "+test=stalls +seed=2", "+test=rows +seed=3"
             "+test=resets +seed=5", "+test=rows +seed=6"]
 
 # Port budgets, one set for all four placements; the functional constraints
-# derive them. pix_run comes first, as its budget leaves the top less time
-# than the general entry does.
+# derive them from the top's worst placement. pix_run comes first, as its
+# budget leaves the top less time than the general entry does; the entries
+# after the general one leave it more.
 [[timing.port]]
 name = ["pix_run"]
 modes = ["func"]
-input_ns = [0.0, 1.2]
+input_ns = [0.0, 2.8]
 
 [[timing.port]]
 name = ["*"]
@@ -39,10 +40,35 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["pix_start", "pix_slot*", "pix_last_row*", "pix_y*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 14.0]
-output_ns = [0.0, 14.0]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = ["*"]
