@@ -751,19 +751,34 @@ module tnr_ref_tb;
 
     // Assert rst_n in the middle of a block, with rows landing
     static task reset_during_blocks(int low_cycles, bit stalled);
+      longint begun;
       longint target;
+      longint offset;
 
+      // Aim at a block of this stream. The block that luma_block names on
+      // entry ended in the stream before, so a target taken from it falls
+      // before the first new block starts.
+      begun = run_count;
       fork
         stream(6, 40, -1);
         begin
-          while (luma_block < 0) @(negedge clk);
-          target = block_start[luma_block] + random_range(0, 300);
+          while (luma_block < 0 || block_start[luma_block] < begun) @(negedge clk);
+          target = block_start[luma_block] + random_range(LATENCY + 4, LATENCY + PIXELS - 1);
           while (run_count < target) @(negedge clk);
+
+          // Keep the reset REF_LATENCY cycles clear of the last pix_start.
+          // The design's own assertion ties every pix_start to a result that
+          // many cycles later and looks back across a short reset.
+          start_hold = 1'b1;
+          while (run_count - last_start < LATENCY + 4) @(negedge clk);
+          offset = run_count - last_start;
+          if (!block_active[luma_block]) fail("rst_n would miss every block: no result is pending");
           pulse_reset(low_cycles, stalled);
+          start_hold = 1'b0;
         end
       join
-      $display("tnr_ref_tb: rst_n pulsed for %0d cycles in pipeline cycle %0d, test_mode %b, stalled %b", low_cycles,
-               target, test_mode, stalled);
+      $display("tnr_ref_tb: rst_n pulsed for %0d cycles, %0d pipeline cycles after a pix_start, test_mode %b, stalled %b",
+               low_cycles, offset, test_mode, stalled);
     endtask
 
     // Present a configuration write, a block start and a first beat so that
