@@ -22,33 +22,20 @@
     "sync": false
   },
   "bench": {
-    "top": "tnr_tb",
+    "top": "tnr_ref_tb",
     "files": [
-      "rtl/tnr_top.sv",
-      "rtl/top_*.sv",
-      "rtl/fetch_*.sv",
-      "rtl/filter_*.sv",
-      "rtl/apb_*.sv",
-      "rtl/bit_sync.sv",
       "model/tnr_model_pkg.sv",
-      "tb/tnr_tb.sv"
+      "tb/tnr_ref_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_ref0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls",
-      "+test=edges",
-      "+test=crossing",
-      "+test=boundary",
-      "+test=alignment",
-      "+test=zero",
-      "+test=resets",
-      "+test=errors",
-      "+test=frames",
-      "+test=pan",
-      "+test=registers"
+      "+test=blocks +seed=1",
+      "+test=stalls +seed=2",
+      "+test=rows +seed=3",
+      "+test=resets +seed=4",
+      "+test=resets +seed=5",
+      "+test=rows +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,12 +17,10 @@ sdc = ["constraints/tnr_ref_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Partition bench, driving tnr_ref at its own ports
-[[extra_bench]]
-top = "tnr_ref_tb"
-files = ["model/tnr_model_pkg.sv", "tb/tnr_ref_tb.sv"]
-plusargs = ["+test=blocks +seed=1", "+test=stalls +seed=2", "+test=rows +seed=3", "+test=resets +seed=4",
-            "+test=resets +seed=5", "+test=rows +seed=6"]
+# The top-level bench is not an extra bench here. With it the partition
+# catches no further mutant and reaches no further line or branch, while its
+# twelve runs take about a minute against under a second for the six runs of
+# the partition bench.
 
 # Port budgets, one set for all four placements; the functional constraints
 # derive them. pix_run comes first, as its budget leaves the top less time
