@@ -30,6 +30,7 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
+      "+test=workload +seed=7",
       "+test=blocks +seed=1",
       "+test=stalls +seed=2",
       "+test=rows +seed=3",

@@ -157,7 +157,9 @@ module tnr_ref_tb;
   int gap_percent = 0;
   int idle_percent = 0;
   bit random_frac = 1'b0;
+  bit back_to_back = 1'b0;
   int epoch = 0;
+  int starts = 0;
 
   // Cycle counts: every clk edge, and the pipeline cycles with pix_run high
   longint cycle = 0;
@@ -527,6 +529,10 @@ module tnr_ref_tb;
       int id;
 
       id = block_queue.pop_front();
+      if (back_to_back && run_count - last_start != PIXELS)
+        fail($sformatf("block started %0d pipeline cycles after the one before, not %0d", run_count - last_start,
+                       PIXELS));
+      starts++;
       earlier_luma_block = luma_block;
       block_start[id] = run_count;
       last_start = run_count;
@@ -862,6 +868,30 @@ module tnr_ref_tb;
       stream(6, 120, -1);
       write_config();
       stream(4, 0, -1);
+    endtask
+
+    // Run blocks back to back with pix_run high throughout, the partition's
+    // share of the top's sustained workload
+    static task test_workload();
+      int first;
+      longint begun;
+      longint checked;
+
+      write_config();
+      $display("tnr_ref_tb: workload, 32 blocks back to back");
+      first = starts;
+      begun = cycle;
+      checked = results_checked;
+      fork
+        stream(32, 0, -1);
+        begin
+          while (starts == first) @(negedge clk);
+          back_to_back = 1'b1;
+        end
+      join
+      back_to_back = 1'b0;
+      $display("tnr_ref_tb: workload: %0d results in %0d cycles, one block every %0d cycles", results_checked - checked,
+               cycle - begun, PIXELS);
     endtask
 
     static task test_stalls();
@@ -1201,6 +1231,7 @@ module tnr_ref_tb;
     end
 
     case (test_name)
+      "workload": bench::test_workload();
       "blocks": bench::test_blocks();
       "stalls": bench::test_stalls();
       "rows": bench::test_rows();
