@@ -50,6 +50,13 @@ together.
 The run records in `runs/` give the history behind these figures, and
 `runs/runs.rst` holds the table of layout runs.
 
+Each level meets the release bars on mutants with its own testbench alone.
+The partition-level testbench catches 29 of 30 mutants and 18 of 20 in
+control logic, and the top-level testbench 26 of 30 and 17 of 20. Both
+cover at least 99.6% of the RTL's lines and branches. These figures come
+from `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage`
+at commit 3533992.
+
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`:
@@ -116,10 +123,13 @@ the documents only.
   the 256-bit read-data pipeline, the row buffers, the tag FIFO, the
   own-term delay line and the divider pipeline, so the spine is 750 um wide
   instead of 440 and the die 2,857 x 2,024 um instead of 2,500 x 2,020.
-- At a release the sign-off command counts only the design's own testbench
-  for mutants. The partition then catches 25 of 30 (83.3% against 85%);
-  with the partition-level testbench it catches 28 of 30, and 18 of 20 in
-  control logic. The survivors are listed in the mutant report.
+- The partition's power now comes from the workload run of its own
+  testbench. It reads 42.2 mW at the typical corner, with 0.086% static IR
+  drop, against the 38.1 mW in `runs/signoff.csv`, which came from the
+  top-level workload (`signoff run signoff/tnr_ref.toml --only
+  gatesim,power,ir` on the partition layout built at commit 5ad41d4). The
+  record check fails on that figure until the partition's next run with
+  `--record`.
 - The kit's density rules were not checked.
 - Zero-delay simulation cannot show a glitch on an asynchronous path. The
   crossing between the reset domains rests on the structure that the
