@@ -157,7 +157,9 @@ module tnr_ref_tb;
   int gap_percent = 0;
   int idle_percent = 0;
   bit random_frac = 1'b0;
+  bit back_to_back = 1'b0;
   int epoch = 0;
+  int starts = 0;
 
   // Cycle counts: every clk edge, and the pipeline cycles with pix_run high
   longint cycle = 0;
@@ -527,6 +529,10 @@ module tnr_ref_tb;
       int id;
 
       id = block_queue.pop_front();
+      if (back_to_back && run_count - last_start != PIXELS)
+        fail($sformatf("block started %0d pipeline cycles after the one before, not %0d", run_count - last_start,
+                       PIXELS));
+      starts++;
       earlier_luma_block = luma_block;
       block_start[id] = run_count;
       last_start = run_count;
@@ -751,19 +757,34 @@ module tnr_ref_tb;
 
     // Assert rst_n in the middle of a block, with rows landing
     static task reset_during_blocks(int low_cycles, bit stalled);
+      longint begun;
       longint target;
+      longint offset;
 
+      // Aim at a block of this stream. The block that luma_block names on
+      // entry ended in the stream before, so a target taken from it falls
+      // before the first new block starts.
+      begun = run_count;
       fork
         stream(6, 40, -1);
         begin
-          while (luma_block < 0) @(negedge clk);
-          target = block_start[luma_block] + random_range(0, 300);
+          while (luma_block < 0 || block_start[luma_block] < begun) @(negedge clk);
+          target = block_start[luma_block] + random_range(LATENCY + 4, LATENCY + PIXELS - 1);
           while (run_count < target) @(negedge clk);
+
+          // Keep the reset REF_LATENCY cycles clear of the last pix_start.
+          // The design's own assertion ties every pix_start to a result that
+          // many cycles later and looks back across a short reset.
+          start_hold = 1'b1;
+          while (run_count - last_start < LATENCY + 4) @(negedge clk);
+          offset = run_count - last_start;
+          if (!block_active[luma_block]) fail("rst_n would miss every block: no result is pending");
           pulse_reset(low_cycles, stalled);
+          start_hold = 1'b0;
         end
       join
-      $display("tnr_ref_tb: rst_n pulsed for %0d cycles in pipeline cycle %0d, test_mode %b, stalled %b", low_cycles,
-               target, test_mode, stalled);
+      $display("tnr_ref_tb: rst_n pulsed for %0d cycles, %0d pipeline cycles after a pix_start, test_mode %b, stalled %b",
+               low_cycles, offset, test_mode, stalled);
     endtask
 
     // Present a configuration write, a block start and a first beat so that
@@ -847,6 +868,30 @@ module tnr_ref_tb;
       stream(6, 120, -1);
       write_config();
       stream(4, 0, -1);
+    endtask
+
+    // Run blocks back to back with pix_run high throughout, the partition's
+    // share of the top's sustained workload
+    static task test_workload();
+      int first;
+      longint begun;
+      longint checked;
+
+      write_config();
+      $display("tnr_ref_tb: workload, 32 blocks back to back");
+      first = starts;
+      begun = cycle;
+      checked = results_checked;
+      fork
+        stream(32, 0, -1);
+        begin
+          while (starts == first) @(negedge clk);
+          back_to_back = 1'b1;
+        end
+      join
+      back_to_back = 1'b0;
+      $display("tnr_ref_tb: workload: %0d results in %0d cycles, one block every %0d cycles", results_checked - checked,
+               cycle - begun, PIXELS);
     endtask
 
     static task test_stalls();
@@ -1186,6 +1231,7 @@ module tnr_ref_tb;
     end
 
     case (test_name)
+      "workload": bench::test_workload();
       "blocks": bench::test_blocks();
       "stalls": bench::test_stalls();
       "rows": bench::test_rows();

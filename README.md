@@ -53,6 +53,13 @@ together.
 The run records in `runs/` give the history behind these figures, and
 `runs/runs.rst` holds the table of layout runs.
 
+Each level meets the release bars on mutants with its own testbench alone.
+The partition-level testbench catches 29 of 30 mutants and 18 of 20 in
+control logic, and the top-level testbench 26 of 30 and 17 of 20. Both
+cover at least 99.6% of the RTL's lines and branches. These figures come
+from `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage`
+at commit 3533992.
+
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`:
@@ -121,10 +128,6 @@ the documents only.
   256-bit read data, the output FIFO and packer, the current rows and the
   row addresses. The spine is therefore 750 um wide instead of 440 and the
   die 2,857 x 2,023 um instead of 2,500 x 2,020.
-- At a release the sign-off command counts only the design's own testbench
-  for mutants. The partition then catches 25 of 30 (83.3% against 85%);
-  with the partition-level testbench it catches 28 of 30, and 18 of 20 in
-  control logic. The survivors are listed in the mutant report.
 - The kit's density rules were not run on the block, and it carries no
   metal fill. The chip inserts fill and checks density for the block as
   handed over in GDS. The integration notes give the SRAM obstructions, the
