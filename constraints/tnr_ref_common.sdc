@@ -53,7 +53,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports stat_*]
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $test_budget $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out[*]]
+set_output_delay {*}$outside -max $test_output_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 
 # Reset

@@ -19,14 +19,16 @@ if {![info exists ::env(TNR_TEST_INPUTS_FREE)]} {
 # Every input but pix_run is registered at the partition boundary, and every
 # output leaves from a register there. The budgets are what the top takes in
 # the worst of the four placements, from flat timing of the final layouts at
-# the slow corner, plus 0.4 ns for the spread between layouts of the top.
-#   fill inputs      4.08 ns   fill_data from the read-data registers
-#   pix_run          2.37 ns   unregistered, to every pipeline register
+# the slow corner, plus 0.4 ns or more for the spread between layouts of the
+# top (stat outputs moved by 0.58 ns between two layouts).
+#   fill inputs      4.10 ns   fill_data from the read-data registers
+#   pix_run          2.40 ns   unregistered, to every pipeline register
 #   other pix inputs 3.59 ns
 #   cfg inputs       2.88 ns
-#   scan inputs      4.18 ns   timed here although static in this mode
-#   stat outputs     3.27 ns
-#   other outputs    0.55 ns
+#   scan inputs      4.22 ns   timed here although static in this mode
+#   stat outputs     3.85 ns   to the top's slot status logic
+#   scan outputs     3.32 ns   timed here although unused in this mode
+#   other outputs    1.99 ns
 # The partition meets every budget with over 1 ns to spare, the tightest
 # being pix_run into its enable tree.
 set fill_budget 4.5
@@ -34,7 +36,8 @@ set enable_budget 2.8
 set pixel_budget 4.0
 set config_budget 3.3
 set test_budget 4.6
-set status_budget 3.7
+set status_budget 4.3
+set test_output_budget 3.8
 set output_budget 3.0
 
 source [file join [file dirname [file normalize [info script]]] tnr_ref_common.sdc]

@@ -19,6 +19,7 @@ set pixel_budget 16.0
 set config_budget 16.0
 set test_budget 16.0
 set status_budget 16.0
+set test_output_budget 16.0
 set output_budget 16.0
 
 source [file join [file dirname [file normalize [info script]]] tnr_ref_common.sdc]

@@ -46,6 +46,25 @@ def first_match(entries, name, mode, key):
     return None
 
 
+def port_budget(entries, name, mode, key):
+    """The budget of a port: the first entry that names it, tightened by each
+    named entry after the general one, as the sign-off configuration reads
+    them. Returns the entry that sets the label, and [min, max]."""
+    matches = [entry for entry in entries if key in entry
+               and ("modes" not in entry or mode in entry["modes"])
+               and any(fnmatch.fnmatchcase(name, pattern) for pattern in entry["name"])]
+    if not matches:
+        return None, None
+    label_entry = matches[0]
+    low, high = matches[0][key]
+    for entry in matches[1:]:
+        if entry["name"] == ["*"]:
+            continue
+        low, high = min(low, entry[key][0]), max(high, entry[key][1])
+        label_entry = entry
+    return label_entry, [low, high]
+
+
 def base_name(port):
     return re.sub(r"\[\d+\]$", "", port)
 
@@ -155,11 +174,12 @@ def main():
         for port, direction in ports.items():
             if port in skipped:
                 continue
-            entry = first_match(timing["port"], port, mode, f"{direction}_ns")
+            entry, budget = port_budget(timing["port"], port, mode, f"{direction}_ns")
             if entry is None:
                 fail(f"no {direction} budget for {port} in {mode}")
-            label = port.split("_")[0] + "_*" if "*" in entry["name"] else " ".join(entry["name"])
-            key = (label, direction, tuple(entry[f"{direction}_ns"]))
+            label = port.split("_")[0] + "_*" if "*" in entry["name"] or len(entry["name"]) > 1 \
+                else " ".join(entry["name"])
+            key = (label, direction, tuple(budget))
             groups.setdefault(key, []).append(port)
 
         for (label, direction, (budget_min, budget_max)), members in groups.items():

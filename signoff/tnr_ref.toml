@@ -60,7 +60,12 @@ input_ns = [0.0, 4.6]
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 3.7]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = ["*"]
