@@ -128,6 +128,8 @@ def main():
     parser.add_argument("--margins", required=True)
     parser.add_argument("--slack", nargs="+", required=True, help="alone_MODE_CORNER.csv of the partition alone")
     parser.add_argument("--placed", nargs="+", required=True, help="MODE_CORNER.csv of the flat die")
+    parser.add_argument("--configured", action="store_true",
+                        help="fail where a placement takes more than the configured budget")
     arguments = parser.parse_args()
 
     timing = load_config(arguments.config)
@@ -248,10 +250,14 @@ def main():
         print(f"  {mode:6} {label:14} {check:11} {configured:7.3f} {delay} {value:7.3f} {left}  {where}")
     raised = [line for line in report if abs(line[5] - line[3]) > 1e-9]
     print(f"port budgets: {len(raised)} of {len(report)} budgets raised to what the placements take")
+    if arguments.configured:
+        for mode, label, check, configured, worst, value, spare in raised:
+            failures.append(f"{mode} {label} {check}: a placement takes {worst[0]:.3f} ns at {worst[1]}, "
+                            f"beyond the configured {configured:.3f} ns")
     if failures:
         for line in failures:
             print(f"  not met: {line}")
-        fail(f"{len(failures)} derived budgets are not met by the partition alone")
+        fail(f"{len(failures)} budgets do not hold")
 
     # One SDC for each mode
     inputs = [port for port, direction in ports.items() if direction == "input"]

@@ -63,6 +63,6 @@ done
 # Derive the budgets that hold in every placement, and check that the
 # partition meets them
 python3 "$root/scripts/budget_sdc.py" --config "$BUDGET_CONFIG" --design "$root/designs/$FLAT_PARTITION.json" \
-  --sdc "$BUDGET_SDC" --margins "$FLAT_OUT/margins.csv" --slack "${slacks[@]}" --placed "${tables[@]}" \
+  --sdc "$BUDGET_SDC" --margins "$FLAT_OUT/margins.csv" --slack "${slacks[@]}" --placed "${tables[@]}" --configured \
   || fail "see above"
 echo "PORT BUDGETS PASS"
