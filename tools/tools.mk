@@ -40,10 +40,13 @@ ROUTE_SUMMARY = awk '/DRT-0199/ {violations = $$0} /ANT-0002/ {antennas = $$0} /
   END {print violations; print antennas; print wire; if (violations == "" || antennas == "") exit 1}'
 
 # Overflow left by the last global route of a stage log: the router reports
-# it as GRT-9010 after each route, and only the last route counts
+# it as GRT-9010 after each route, and only the last route counts. Edges over
+# the routing reserve that still have free tracks are printed and pass, since
+# detailed routing closes them; an edge short of tracks fails.
 ROUTE_OVERFLOW = awk '/^global_route/ {routes++; overflow = ""} /GRT-9010/ {overflow = $$0} \
-  END {if (!routes) {print "no global route in the log"; exit 1} if (overflow != "") {print overflow; exit 1} \
-  print "global route: no overflow after " routes " routes"}'
+  END {if (!routes) {print "no global route in the log"; exit 1} \
+  if (overflow == "") {print "global route: no overflow after " routes " routes"; exit 0} \
+  print overflow; if (overflow !~ /all have free tracks/) exit 1}'
 
 # Simulation
 SIM_TOOL = poppy
