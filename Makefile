@@ -163,7 +163,7 @@ $(BUILD)/grt.key: FORCE $(BUILD)/cts.def
 $(BUILD)/grt.def: $(BUILD)/grt.key $(ORFS_RESULTS)/5_1_grt.odb
 	@echo "Global route of $(LEVEL), log in $(BUILD)/grt.log"
 	@$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
-	@$(ROUTE_OVERFLOW) $(BUILD)/grt.log || { echo "Global route of $(LEVEL) left overflow, see \
+	@$(ROUTE_OVERFLOW) $(BUILD)/grt.log || { echo "Global route of $(LEVEL) left edges short of tracks, see \
 	  $(ORFS_WORK)/reports/ihp-sg13g2/$(LEVEL)/base/congestion.rpt"; exit 1; }
 	$(call stage_timing,$(ORFS_RESULTS)/5_1_grt.odb,grt,1,global_routing)
 	@LAYOUT_IN=$(ORFS_RESULTS)/5_1_grt.odb LAYOUT_DEF=$(BUILD)/grt.tmp.def $(EXPORT) > $(BUILD)/grt_export.log 2>&1 \

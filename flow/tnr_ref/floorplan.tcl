@@ -82,7 +82,7 @@ foreach {bank y orientation} [list 0 $north_upper R0 1 $north_lower MX 2 $south_
 # Routing room beside the SRAM ends
 #
 # The nets between a channel and the logic band pass the east end of the
-# SRAM between them, through the rows beside it. Cells there are kept at half
+# SRAM between them, through the rows beside it. Cells there are kept at 40%
 # density, from the far side of the channel to the band, so that global
 # routing has the tracks for about 160 nets a channel.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
