@@ -128,14 +128,38 @@ define stage_timing
 	done
 endef
 
+# ECO on the routed database
+# It starts from the copy that detailed routing keeps, the rule's first
+# input, with the level's margins. It also routes again where detailed
+# routing left violations, and fails on any violation or open that it
+# leaves: $(call eco_stage,libraries of the fast corner)
+# Its repair keeps out the cells that the platform keeps out of the flow's.
+ECO_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+ECO_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_DONT_USE="$(ECO_DONT_USE)" $(ECO_TOOL_SETTINGS)
+define eco_stage
+	@echo "ECO of $(LEVEL), log in $(BUILD)/eco.log"
+	@$(FLOW_ENV) $(ECO_SETTINGS) ECO_IN=$< ECO_OUT=$@ ECO_WORK=$(BUILD)/eco \
+	  ECO_LIBS_slow="$(SLOW_LIBS)" ECO_LIBS_fast="$(1)" ECO_SDC=$(FLOW_SDC) ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT_BATCH) flow/common/eco.tcl > $(BUILD)/eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/eco.log; exit 1; }
+	@grep "^eco: summary\|^eco:  " $(BUILD)/eco.log
+endef
+
 # Final layout of any level, as its own rules build it
 final: $(BUILD)/final.gds
 
 ifeq ($(LEVEL),tnr_ref)
-.PHONY: cts grt route
+.PHONY: cts grt eco route
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
+eco: $(ORFS_RESULTS)/5_2_route.odb
 route: $(BUILD)/route.def
+
+# ECO margins of the partition
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.03
+ECO_ANTENNA_MARGIN = 10
 
 # The flow's database of each stage. A new floorplan removes them all, and
 # the stage that made one then runs again, even where its inputs are as
@@ -170,12 +194,26 @@ $(BUILD)/grt.def: $(BUILD)/grt.key $(ORFS_RESULTS)/5_1_grt.odb
 	  || { tail -30 $(BUILD)/grt_export.log; exit 1; }
 	@mv $(BUILD)/grt.tmp.def $@
 
-# Detailed route, antenna repair and filler cells
-$(BUILD)/route.def: $(BUILD)/grt.def $(ORFS_RESULTS)/5_route.odb
+# Detailed route and antenna repair, kept as the ECO's starting point
+ROUTE_BEFORE_ECO = $(ORFS_RESULTS)/5_2_route_before_eco.odb
+
+$(ROUTE_BEFORE_ECO): $(BUILD)/grt.def
 	@echo "Detailed route of $(LEVEL), log in $(BUILD)/route.log"
-	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 \
-	  || { tail -30 $(BUILD)/route.log; exit 1; }
+	@$(ORFS) do-5_2_route > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
 	@$(ROUTE_SUMMARY) $(BUILD)/route.log
+	@mv $(ORFS_RESULTS)/5_2_route.odb $@
+
+# ECO, run again when its script or margins change
+$(BUILD)/eco.key: FORCE
+	$(call stamp,$(THREADS) $(ECO_SETTINGS),flow/common/eco.tcl)
+
+$(ORFS_RESULTS)/5_2_route.odb: $(ROUTE_BEFORE_ECO) $(BUILD)/eco.key
+	$(call eco_stage,$(VIEW_LIBS_fast))
+
+# Filler cells
+$(BUILD)/route.def: $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_route.odb
+	@echo "Filler cells of $(LEVEL), log in $(BUILD)/fill.log"
+	@$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/fill.log 2>&1 || { tail -30 $(BUILD)/fill.log; exit 1; }
 	@LAYOUT_IN=$(ORFS_RESULTS)/5_route.odb LAYOUT_DEF=$(BUILD)/route.tmp.def $(EXPORT) > $(BUILD)/route_export.log 2>&1 \
 	  || { tail -30 $(BUILD)/route_export.log; exit 1; }
 	@mv $(BUILD)/route.tmp.def $@
