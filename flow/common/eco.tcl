@@ -61,13 +61,16 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Length and size of every net's wiring, to tell which nets the router changed
+# Length, size and extent of every net's wiring, to tell which nets the
+# router changed
 proc wire_shapes {block} {
   set shapes [dict create]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      dict set shapes [$net getName] [list [$wire getLength] [$wire length]]
+      set box [$wire getBBox]
+      dict set shapes [$net getName] [list [$wire getLength] [$wire length] [$wire count] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   return $shapes
@@ -82,7 +85,10 @@ proc count_by_master {insts} {
   foreach master [lsort [dict keys $counts]] {
     lappend text "$master [dict get $counts $master]"
   }
-  return [join $text ", "]
+  if {![llength $text]} {
+    return [llength $insts]
+  }
+  return "[llength $insts] ([join $text {, }])"
 }
 
 # Lock every placed cell but the given ones, and return those locked
@@ -127,6 +133,10 @@ extract_corners
 lassign [worst_slacks] setup_before hold_before
 set antennas_before [check_antennas]
 set violations_before [router_violations $::env(ECO_WORK)/drc_before.rpt]
+set wiring_before 0
+if {[info exists ::env(ECO_WIRING_CHECK)]} {
+  set wiring_before [eval $::env(ECO_WIRING_CHECK)]
+}
 puts [format "eco: before the ECO, setup %.3f ns at slow, hold %.3f ns at fast, %d antenna and %d router violations" \
   $setup_before $hold_before $antennas_before $violations_before]
 
@@ -154,8 +164,12 @@ global_route -start_incremental
 puts "eco: repairing setup to a margin of $::env(ECO_SETUP_MARGIN) ns"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal {*}$repair_options
+set hold_options {}
+if {[info exists ::env(ECO_HOLD_ARGS)]} {
+  set hold_options $::env(ECO_HOLD_ARGS)
+}
 puts "eco: repairing hold to a margin of $::env(ECO_HOLD_MARGIN) ns"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options {*}$hold_options
 
 # Find the new and resized cells
 set added {}
@@ -272,9 +286,9 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-set wiring_faults 0
+set wiring_after 0
 if {[info exists ::env(ECO_WIRING_CHECK)]} {
-  set wiring_faults [eval $::env(ECO_WIRING_CHECK)]
+  set wiring_after [eval $::env(ECO_WIRING_CHECK)]
 }
 
 # Nets whose wiring changed
@@ -288,14 +302,16 @@ dict for {name shape} $shapes_after {
 
 # Changes and checks
 puts "eco: summary of the ECO on [$block getName]"
-puts "eco:   cells added    [llength $added] ([count_by_master $added])"
-puts "eco:   cells resized  [llength $resized] ([count_by_master $resized])"
+puts "eco:   cells added    [count_by_master $added]"
+puts "eco:   cells resized  [count_by_master $resized]"
 puts "eco:   nets rerouted  $rerouted, [dict size $touched] of them touched by the timing repair"
 puts "eco:   router violations $violations_before before, $violations after"
-puts "eco:   unrouted nets  [llength $unrouted], wiring faults $wiring_faults"
+puts "eco:   unrouted nets  [llength $unrouted]"
+puts "eco:   wiring faults  $wiring_before before, $wiring_after after"
 puts "eco:   unchanged cells moved [llength $moved]"
 
-# Stop on a fault of the result, which extraction would refuse as well
+# Stop on a fault of the result. Wiring faults of the input, such as a loop
+# of one net's wire, are left as they are, but the ECO must add none.
 set faults {}
 if {$violations} {
   lappend faults "$violations router violations"
@@ -303,8 +319,8 @@ if {$violations} {
 if {[llength $unrouted]} {
   lappend faults "[llength $unrouted] unrouted nets such as [lrange $unrouted 0 4]"
 }
-if {$wiring_faults} {
-  lappend faults "$wiring_faults wiring faults"
+if {$wiring_after > $wiring_before} {
+  lappend faults "[expr {$wiring_after - $wiring_before}] new wiring faults"
 }
 if {[llength $moved]} {
   lappend faults "[llength $moved] unchanged cells moved, such as [lrange $moved 0 4]"
@@ -315,6 +331,7 @@ if {[llength $faults]} {
 }
 
 # Timing after the ECO
+puts "eco: extracting the result"
 extract_corners
 lassign [worst_slacks] setup_after hold_after
 puts [format "eco:   setup at slow  %.3f ns before, %.3f ns after" $setup_before $setup_after]
