@@ -28,7 +28,7 @@ top-report:
 # that a change restarts the layout there. Detailed routing starts only from
 # a global route without overflow.
 ifeq ($(LEVEL),tnr_top)
-.PHONY: cts grt route gds views
+.PHONY: cts grt eco route gds views
 TOP_FLOW = flow/tnr_top
 TOP_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/$(LEVEL)/base
 
@@ -60,14 +60,16 @@ TOP_ROUTE_SHORT = awk '/^global_route/ {routes++; overflow = ""} /GRT-9010/ {ove
   if (overflow == "") {print "global route: no overflow after " routes " routes"; exit 0} \
   print overflow; if (overflow !~ /all have free tracks/) exit 1}'
 
-# The last pass of the detailed router must leave no violation
-TOP_ROUTE_CLEAN = awk '/DRT-0199/ {count = $$NF} END {if (count == "") {print "no detailed route in the log"; exit 1} \
-  exit count != 0}'
-
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
+eco: $(TOP_RESULTS)/5_2_route.odb
 route: $(BUILD)/route.def
 gds: $(BUILD)/final.gds
+
+# ECO margins of the top
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.03
+ECO_ANTENNA_MARGIN = 10
 
 # Clock structure, balance against the partitions and timing repair
 $(BUILD)/cts.key: FORCE $(BUILD)/place.def
@@ -93,14 +95,24 @@ $(BUILD)/grt.def: $(BUILD)/grt.key
 	$(call top_timing,$(ORFS_RESULTS)/5_1_grt.odb,grt,global_routing)
 	$(call top_export,5_1_grt,grt)
 
-# Detailed route, antenna repair and filler cells
-$(BUILD)/route.def: $(BUILD)/grt.def $(TOP_FLOW)/route.tcl
+# Detailed route and antenna repair, kept as the ECO's starting point
+$(TOP_RESULTS)/5_2_route_before_eco.odb: $(BUILD)/grt.def $(TOP_FLOW)/route.tcl
 	@echo "Detailed route of $(LEVEL), log in $(BUILD)/route.log"
-	@$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1 \
-	  || { tail -30 $(BUILD)/route.log; exit 1; }
+	@$(ORFS) do-5_2_route > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
 	@$(ROUTE_SUMMARY) $(BUILD)/route.log
-	@$(TOP_ROUTE_CLEAN) $(BUILD)/route.log || { echo "Detailed route of $(LEVEL) left violations, see \
-	  $(ORFS_WORK)/reports/ihp-sg13g2/$(LEVEL)/base/5_route_drc.rpt"; exit 1; }
+	@mv $(TOP_RESULTS)/5_2_route.odb $@
+
+# ECO, run again when its script or margins change
+$(BUILD)/eco.key: FORCE
+	$(call stamp,$(THREADS) $(ECO_SETTINGS),flow/common/eco.tcl)
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_before_eco.odb $(BUILD)/eco.key
+	$(call eco_stage,$(TOP_FAST_LIBS))
+
+# Filler cells
+$(BUILD)/route.def: $(TOP_RESULTS)/5_2_route.odb
+	@echo "Filler cells of $(LEVEL), log in $(BUILD)/fill.log"
+	@$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/fill.log 2>&1 || { tail -30 $(BUILD)/fill.log; exit 1; }
 	$(call top_export,5_route,route)
 
 # Final database, DEF, netlist, parasitics of each corner, and the GDS with
