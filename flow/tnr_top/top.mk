@@ -51,14 +51,10 @@ define top_export
 	@mv $(BUILD)/$(2).tmp.def $(BUILD)/$(2).def
 endef
 
-# The last global route of a stage may leave no gcell edge short of tracks.
-# Edges over the reserve that still have free tracks are printed: on this
-# die a few remain where the west channel's wires and the partitions' shared
-# nets turn at the partition corners, and detailed routing closes them.
-TOP_ROUTE_SHORT = awk '/^global_route/ {routes++; overflow = ""} /GRT-9010/ {overflow = $$0} \
-  END {if (!routes) {print "no global route in the log"; exit 1} \
-  if (overflow == "") {print "global route: no overflow after " routes " routes"; exit 0} \
-  print overflow; if (overflow !~ /all have free tracks/) exit 1}'
+# Edges over the routing reserve that still have free tracks pass the global
+# route: on this die a few remain where the west channel's wires and the
+# partitions' shared nets turn at the partition corners, and detailed
+# routing closes them.
 
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
@@ -90,7 +86,7 @@ $(BUILD)/grt.key: FORCE $(BUILD)/cts.def
 $(BUILD)/grt.def: $(BUILD)/grt.key
 	@echo "Global route of $(LEVEL), log in $(BUILD)/grt.log"
 	@$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -30 $(BUILD)/grt.log; exit 1; }
-	@$(TOP_ROUTE_SHORT) $(BUILD)/grt.log || { echo "Global route of $(LEVEL) left edges short of tracks, see \
+	@$(ROUTE_OVERFLOW) $(BUILD)/grt.log || { echo "Global route of $(LEVEL) left edges short of tracks, see \
 	  $(ORFS_WORK)/reports/ihp-sg13g2/$(LEVEL)/base/congestion.rpt"; exit 1; }
 	$(call top_timing,$(ORFS_RESULTS)/5_1_grt.odb,grt,global_routing)
 	$(call top_export,5_1_grt,grt)
