@@ -20,19 +20,21 @@ if {![info exists ::env(TNR_TEST_INPUTS_FREE)]} {
 # output leaves from a register there. The budgets are what the top takes in
 # the worst of the four placements, from flat timing of the final layouts at
 # the slow corner, plus 0.4 ns or more for the spread between layouts of the
-# top (stat outputs moved by 0.58 ns between two layouts).
+# top (stat outputs moved by 0.58 ns and pix_run by 0.83 ns between
+# layouts).
 #   fill inputs      4.10 ns   fill_data from the read-data registers
-#   pix_run          2.40 ns   unregistered, to every pipeline register
+#   pix_run          3.23 ns   unregistered, to every pipeline register
 #   other pix inputs 3.59 ns
 #   cfg inputs       2.88 ns
 #   scan inputs      4.22 ns   timed here although static in this mode
 #   stat outputs     3.85 ns   to the top's slot status logic
 #   scan outputs     3.32 ns   timed here although unused in this mode
 #   other outputs    1.99 ns
-# The partition meets every budget with over 1 ns to spare, the tightest
-# being pix_run into its enable tree.
+# pix_run leaves one register of the top for its own pipeline and all four
+# partitions, and its branches to the partitions come last in that tree.
+# The partition's tightest budget path is pix_run into its enable tree.
 set fill_budget 4.5
-set enable_budget 2.8
+set enable_budget 3.6
 set pixel_budget 4.0
 set config_budget 3.3
 set test_budget 4.6

@@ -29,7 +29,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[timing.port]]
 name = ["pix_run"]
 modes = ["func"]
-input_ns = [0.0, 2.8]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = ["*"]
