@@ -89,3 +89,22 @@ for the 55 violations found after detailed routing, which one more pass
 routed clean. Not checked: whether the
 half-density rows cost setup. The slack at global route fell from 1.05 ns in
 the trial to 0.74 ns, but the two runs also differ in their synthesis.
+
+Budgets by interface
+--------------------
+
+Synthesis with the partition's port budgets set by interface (commit
+cad808b) gave 12,164 cells, and the global route ended with five gcell edges
+one track over the reserve, all with free tracks, around (698 to 749, 317 to
+367) um beside bank 2's east end::
+
+    [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
+
+The rows beside the SRAM ends now take cells at 40% density. That left one
+edge, one track over the reserve at (698.4, 352.8) um::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+The global route gate of both levels now passes edges over the reserve that
+still have free tracks, as the top's gate already did, and stops on an edge
+short of tracks. Detailed routing of that layout ended with no violation.
