@@ -15,12 +15,14 @@ proc ::clock_mean {pins} {
 # Delay a tap until the pins behind it reach an arrival
 # Buffers go in one at a time in front of the tap, each a few microns from
 # the last towards the hub, so that a chain at an SRAM stays clear of the
-# pins there. The chain stops at the count that lands nearest the aim.
+# pins there. The chain stops at the count that lands nearest the aim. The
+# first buffer is taken to add 0.14 ns, as it did at the top tree's tap, so
+# that a gap of a few picoseconds gets no buffer.
 proc ::clock_pad {tap pins aim cell} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set hub [[[ord::get_db_block] findInst clk_hub_buffer] getBBox]
   set count 0
-  set step 0.0
+  set step 0.14
   while 1 {
     estimate_parasitics -placement
     set now [clock_mean $pins]
