@@ -6,6 +6,7 @@ THREADS ?= 6
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 SIGNOFF_DIR ?= /opt/signoff
 PYTHON ?= python3
 
