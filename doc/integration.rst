@@ -10,9 +10,10 @@ south edge. Ports and registers are specified in *Jaconet-TNR interface*,
 and the design, its floorplan and its targets in *Jaconet-TNR
 specification*.
 
-Figures below that come from a layout name its run in the table of layout
-runs. The final figures will come from the release run, and each figure is
-replaced then.
+The figures below come from the final layouts of both levels, at commit
+c69ee80, and each names the run that made it: the sign-off run of a level,
+the build of the hand-off views (``make handoff``) or the ECO stage that
+ends each level's route.
 
 Hand-off views and budgets
 ==========================
@@ -23,7 +24,7 @@ the views into ``build/handoff/tnr_ref`` and ``build/handoff/tnr_top``
 (``make views LEVEL=...`` builds one level). The pin order, the clock
 latency and the SDC files are small and also stand committed in ``views/``,
 where sign-off compares them with the ones just built. The sizes are those of
-``make handoff`` on the layouts of commit 9e18886.
+the hand-off views built from the layouts of commit c69ee80.
 
 .. list-table::
    :header-rows: 1
@@ -35,13 +36,13 @@ where sign-off compares them with the ones just built. The sizes are those of
    * - GDS, the signed-off layout (the top with its four partitions and 18
        SRAMs merged)
      - ``LEVEL.gds``
-     - 20.4 MB
-     - 72.6 MB
+     - 20.5 MB
+     - 73.1 MB
    * - LEF abstract: outline, pins with their gate and diffusion antenna
        areas, supply pins, obstructions on every layer the level uses
      - ``LEVEL.lef``
-     - 0.21 MB
-     - 0.44 MB
+     - 0.20 MB
+     - 0.45 MB
    * - Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
        (1.32 V, -40 C), each written in a session of its own from the
        parasitics of its corner
@@ -50,16 +51,16 @@ where sign-off compares them with the ones just built. The sizes are those of
      - 2.3 MB each
    * - Netlist without and with supply pins
      - ``LEVEL.v``, ``LEVEL_supply.v``
-     - 2.9 MB, 3.8 MB
-     - 7.1 MB, 9.4 MB
+     - 2.8 MB, 3.8 MB
+     - 7.1 MB, 9.5 MB
    * - SPEF of each corner
      - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - 24.7 MB each
-     - 60.2 MB each
+     - 60.7 MB each
    * - SDC of each mode and corner
      - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
-     - 2.7 KB each
-     - 17 KB each
+     - 3.2 KB (``func``), 2.7 KB (``shift``)
+     - 16.8 KB (``func``), 16.4 KB (``shift``)
    * - Pin order
      - ``LEVEL_pins.csv``
      - 381 pins
@@ -70,7 +71,7 @@ where sign-off compares them with the ones just built. The sizes are those of
      - each instance and the top's own sinks
    * - Port budgets of the partition, one SDC for each mode
      - ``tnr_ref_budget_func.sdc``, ``tnr_ref_budget_shift.sdc``
-     - 2.9 KB each
+     - 2.9 KB, 2.8 KB
      -
 
 The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
@@ -89,8 +90,8 @@ register near the mean, as the file's header states. Input delays take the
 late arrival for ``-max`` and the early one for ``-min``, output delays the
 other way round. Because that arrival differs by corner, each mode has one
 file for each corner, and you must read the file of the corner that you
-time. The top's ``clk`` arrival is 2.338 ns late at the slow corner and
-0.857 ns early at the fast one, so its AXI inputs read 3.6 + 2.338 = 5.938 ns
+time. The top's ``clk`` arrival is 2.220 ns late at the slow corner and
+0.818 ns early at the fast one, so its AXI inputs read 3.6 + 2.220 = 5.820 ns
 as their slow ``-max`` delay. Output checks lose the reconvergence credit of
 the shared clock path, a few ps, on the safe side.
 
@@ -98,91 +99,88 @@ In ``func`` the scan and test inputs are held by case analysis, as in
 sign-off. Every file was read alone in OpenSTA, with an empty environment in
 an empty folder, against the level's netlist and parasitics of its corner:
 it names no file, sources no script, reads no variable and leaves no
-endpoint unconstrained. Its worst slack there equals the flow's own final
-timing of the level, 0.539 ns of setup at the slow corner and 0.028 ns of
-hold at the fast one for the partition, 0.203 and 0.067 ns for the top.
+endpoint unconstrained. Its worst slack there agrees with the ECO stage's
+final timing of the level to within a picosecond. The files read back
+0.271 ns of setup at the slow corner and 0.064 ns of hold at the fast one
+for the partition, and 0.267 and 0.052 ns for the top.
 
 Partition budgets
 -----------------
 
-One budget set serves all four placements of ``tnr_ref``. Its delays count
-from the mean clock arrival at the partition's flip-flops, as the
-``[[timing.port]]`` entries of its sign-off configuration give them: 3.0 ns
-on every port and 1.2 ns on ``pix_run`` in ``func``, 14 ns in ``shift``, and
-0 ns as the least delay. The budget SDCs take these figures and raise each
-one that some placement exceeds.
+One budget set serves all four placements of ``tnr_ref``. The budgets are
+set by interface in the partition's constraints and in the
+``[[timing.port]]`` entries of its sign-off configuration, and they count
+from the mean clock arrival at the partition's flip-flops. Each was set from
+the delay that the top took in its worst placement, plus 0.4 ns or more for
+the spread between layouts of the top. The result and credit outputs keep
+3.0 ns, more than they need. The least delay is 0 ns on every port, and in
+``shift`` every port has 16 ns.
 
-The flat timing of both final layouts gives, for each port of each instance,
-the delay that the top's side of its paths takes. An input's delay is its
-arrival at the first cells inside the instance, less the instance's mean
-clock arrival. An output's delay is what is left of the period after the
-time that the top requires at the partition's driver. Setup delays come from
-the slow corner and hold delays from the fast one. The early and late spread
-that the top's clock path adds before the instance's clock pin is charged to
-the top, since the partition's own check does not see it. Each raised budget
-is the worst delay over the four placements, rounded up to 0.05 ns. The
-partition's own final layout must then still meet it, and it does with the
-slack left below.
+The build of the hand-off views times both final layouts flat and gives,
+for each port of each instance, the delay that the top's side of its paths
+takes. An input's delay is its arrival at the first cells inside the
+instance, less the instance's mean clock arrival. An output's delay is what
+is left of the period after the time that the top requires at the
+partition's driver. Setup delays come from the slow corner and hold delays
+from the fast one. The early and late spread that the top's clock path adds
+before the instance's clock pin is charged to the top, since the
+partition's own check does not see it. The build fails where a placement
+takes more than the configured budget, and where the partition's own layout
+would not meet a budget. The budget SDCs therefore carry the configured
+figures.
+
+In the final layouts every budget holds in all four placements, and the
+partition's own layout meets each with the slack left below:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports, ``func``
-     - Configured (ns)
-     - Worst placement (ns)
      - Budget (ns)
+     - Worst placement (ns)
      - Partition slack left (ns)
    * - ``fill_*`` inputs
-     - 3.0
-     - 4.081 (``u_ref2/fill_data[96]``)
-     - 4.1
-     - 1.920
+     - 4.5
+     - 3.643 (``u_ref2/fill_offset[4]``)
+     - 1.505
    * - ``pix_run``
-     - 1.2
-     - 2.365 (``u_ref3``)
-     - 2.4
-     - 1.558
-   * - ``pix_*`` inputs
-     - 3.0
-     - 3.586 (``u_ref1/pix_y[5]``)
      - 3.6
-     - 2.378
-   * - ``scan_en``, ``scan_in``
-     - 3.0
-     - 4.183 (``u_ref1/scan_in[0]``)
-     - 4.2
-     - 2.050
-   * - ``stat_slot_full``
-     - 3.0
-     - 3.270 (``u_ref2``)
-     - 3.3
-     - 2.856
+     - 3.469 (``u_ref3``)
+     - 1.108
+   * - ``pix_*`` inputs
+     - 4.0
+     - 3.214 (``u_ref1/pix_y[1]``)
+     - 2.110
    * - ``cfg_*`` inputs
+     - 3.3
+     - 2.377 (``u_ref3/cfg_data[10]``)
+     - 2.780
+   * - ``scan_en``, ``scan_in``
+     - 4.6
+     - 4.175 (``u_ref1/scan_in[0]``)
+     - 1.581
+   * - ``stat_slot_full``
+     - 4.3
+     - 3.946 (``u_ref1/stat_slot_full[0]``)
+     - 1.821
+   * - ``scan_out``
+     - 3.8
+     - 2.977 (``u_ref1/scan_out[3]``)
+     - 2.279
+   * - ``fill_credit``
      - 3.0
-     - 2.884
-     - 3.0
-     - 3.116
+     - 1.289 (``u_ref0``)
+     - 3.171
    * - ``res_*`` outputs
      - 3.0
-     - 0.554
-     - 3.0
-     - 2.993
+     - 0.543 (``u_ref0/res_y[16]``)
+     - 2.958
 
-Every other budget holds as configured, and in ``shift`` all of them do
-(``scan_in`` takes 13.993 ns of its 14 ns in ``u_ref1``). The least delays
-are all positive, so no hold budget changes. ``test_mode`` is a constant in
-both modes and is not timed in the die.
-
-The five raised budgets are wider than those that the partition signs off
-with today, because the top's paths to the partitions are slower than the
-budgets' own derivation in the constraints assumed. On ``u_ref3/pix_run``,
-for example, the top's register takes 0.76 ns from clock to output and its
-three repeaters 1.39 ns, against 0.29 and 0.38 ns there. The flat timing
-closes on them all: the worst flat setup path through ``u_ref3/pix_run`` has
-1.481 ns of slack, 0.08 ns less than the budget estimate, since the last
-repeater's slow slew at the partition pin is not part of an arrival budget.
-To sign the partition off against the budgets that hold, raise its
-``[[timing.port]]`` entries and its port constraints to the figures above.
+``pix_run`` is nearest its budget, with 0.13 ns to spare. In ``shift``
+``scan_in`` takes 13.985 ns of its 16 ns in ``u_ref1``. The least delays are
+all positive, the smallest 0.064 ns on ``u_ref3/res_y[6]``, so every hold
+budget of 0 ns holds. ``test_mode`` is a constant in both modes and is not
+timed in the die.
 
 Clock latency
 -------------
@@ -201,24 +199,24 @@ midway between early and late, as the flat clock report measures it.
      - SRAM pins, mean at slow (ns)
    * - ``u_ref0``, ``u_ref2``
      - 2,951 each
-     - 2.186
-     - 0.887
-     - 2.141
+     - 2.138
+     - 0.873
+     - 2.135
    * - ``u_ref1``, ``u_ref3``
      - 2,951 each
-     - 2.179, 2.180
-     - 0.885
-     - 2.134, 2.135
+     - 2.134
+     - 0.872
+     - 2.131
    * - top's own
      - 7,685
-     - 2.226
-     - 0.902
-     - 2.157
+     - 2.115
+     - 0.861
+     - 2.055
 
-``apb_clk`` reaches 88 flip-flops of the top at 0.843 ns (slow) and 0.331 ns
+``apb_clk`` reaches 88 flip-flops of the top at 0.820 ns (slow) and 0.325 ns
 (fast). ``tnr_ref_clock.csv`` gives the partition's own latency behind its
-``clk`` pin, 1.182 ns at the slow corner, which the top's tree balances
-against.
+``clk`` pin, 1.274 ns at the slow corner, which the top's tree balances
+against. Both files come from the layouts of commit c69ee80.
 
 Not checked
 -----------
@@ -237,7 +235,7 @@ left corner. Its pins sit on three edges, each in the region that the
 floorplan gives it: the north pins over the spine, the west pins in the
 39.90 um channel between ``u_ref0`` and ``u_ref2``, and the south pins under
 the spine. The east edge has no signal pin. The positions below are those of
-the final layout of commit 1d056a6.
+the final layout of commit c69ee80, as its pin order view gives them.
 
 .. list-table::
    :header-rows: 1
@@ -250,14 +248,14 @@ the final layout of commit 1d056a6.
    * - North
      - ``rd_*`` (303), ``wr_*`` (193), ``clk``, ``rst_n``
      - 498
-     - x = 1,092.48 to 1,780.32
-     - Metal2 (423), Metal4 (75)
+     - x = 1,113.12 to 1,800.48
+     - Metal2 (395), Metal4 (103)
    * - West
      - ``vec_*`` (67), ``apb_*`` with ``apb_clk`` and ``apb_rst_n`` (83),
        ``irq``
      - 151
      - y = 992.04 to 1,031.52
-     - Metal3 (75), Metal5 (76)
+     - Metal3 (76), Metal5 (75)
    * - South
      - ``scan_in[20:0]``, ``scan_out[20:0]``, ``scan_en``, ``test_mode``
      - 44
@@ -301,9 +299,11 @@ both ends.
 
 Each net has 80 feed points, two for each strap, and its straps repeat every
 50 um with the other net's straps halfway between. The sign-off command's
-power check gave these figures on the testbench's workload at the typical
-corner (1.20 V, 25 C), without glitch power (``runs/tnr_top/signoff.rst``
-and ``runs/signoff.csv``):
+power check gave these figures at the typical corner (1.20 V, 25 C),
+without glitch power, in the sign-off runs of both levels on the layouts of
+commit c69ee80 (``runs/signoff.csv``). Each level takes the workload run of
+its own testbench, and the top counts each partition with the figure of the
+partition's run.
 
 .. list-table::
    :header-rows: 1
@@ -312,23 +312,23 @@ and ``runs/signoff.csv``):
      - Power (mW)
      - Current on each net (mA)
    * - ``tnr_top``, its own cells and SRAMs
-     - 69.1
-     - 57.6
+     - 69.0
+     - 57.5
    * - ``tnr_ref``, each instance
-     - 38.1
-     - 31.7
+     - 42.5
+     - 35.5
    * - Die
-     - 221.4
-     - 184.5
+     - 239.2
+     - 199.3
 
-Shared evenly, each of the 80 feed points of a net carries 2.3 mA, and each
-edge 92 mA. Static IR drop is held to 1.5% in the partitions and 1.5% at the
+Shared evenly, each of the 80 feed points of a net carries 2.5 mA, and each
+edge 100 mA. Static IR drop is held to 1.5% in the partitions and 1.5% at the
 top. The top's drop is measured from these feed points and each partition's
 from its own supply pins, both with ideal supplies there. The sign-off runs
-gave 0.087% (1.04 mV) in the partition and 0.17% (2.06 mV) at the top. The
-drop of your grid up to the feed points adds to these. Power at the slow
-and fast corners, peak currents, the share of each feed point and
-electromigration of the straps were not analyzed.
+gave 0.103% (1.23 mV) in the partition and 0.241% (2.89 mV) at the top, both
+on ``VDD``. The drop of your grid up to the feed points adds to these. Power
+at the slow and fast corners, peak currents, the share of each feed point
+and electromigration of the straps were not analyzed.
 
 Clocks and resets
 =================
@@ -349,7 +349,7 @@ Clocks and resets
      - APB clock
      - 50 MHz, 25 MHz in shift, no phase relation to ``clk``
    * - ``rst_n``
-     - north, Metal4, x = 1,664.64 um
+     - north, Metal2, x = 1,257.60 um
      - core reset, active low
      - low for at least 8 periods of ``apb_clk`` and 8 of ``clk``
    * - ``apb_rst_n``
@@ -361,12 +361,15 @@ Clocks and resets
 in the centre band, which drives the four partitions' clock pins and the
 top's own tree. The tree is balanced across the hierarchy, so every
 flip-flop and SRAM clock pin of the die sees the edge at about the same
-time. In the clean rebuild of commit ea0a176 the insertion delay from the
-``clk`` pin was 2.385 ns at the slow corner, with 0.231 ns of skew over the
-19,525 flip-flop and SRAM clock pins. ``apb_clk`` has its own tree from the
-mouth of the west channel, with an insertion delay of 0.854 ns in the final
-top layout. The clock latency view gives the insertion delays at each
-corner.
+time. The flat clock report of the hand-off views build, on the layouts of
+commit c69ee80, gives an insertion delay of 2.253 ns from the ``clk`` pin at
+the slow corner, with 0.239 ns of skew over the 19,525 flip-flop and SRAM
+clock pins. ``apb_clk`` has its own tree from the mouth of the west channel,
+with an insertion delay of 0.831 ns. The clock latency view gives the
+insertion delays at each corner. The top's tree is balanced against the
+partitions' latency at placement. In the final layout the top's registers
+came 9 ps ahead of the partitions' there (2.367 against 2.376 ns), so its
+own tree got no delay buffer.
 
 You can assert either reset at any time, without regard to the clocks, and
 release them in either order. The clocks must run while a reset is low,
@@ -583,7 +586,7 @@ Test mode and scan
 
 In shift, hold ``test_mode`` and ``scan_en`` high and run ``clk`` and
 ``apb_clk`` at 25 MHz. Every flip-flop of the die is on a chain. In the
-clean rebuild of commit ea0a176 the 19,577 flip-flops lay on chains of 737
+final layouts of commit c69ee80 the 19,577 flip-flops lie on chains of 737
 or 738 in the partitions, 1,921 or 1,922 in the top's ``clk`` chains and 88
 in its ``apb_clk`` chain, so a full load takes 1,922 shift cycles. With
 ``test_mode`` high the reset pins reach the asynchronous clears directly.
@@ -674,20 +677,21 @@ Antennas
 ========
 
 Both levels repair antennas with diodes (``sg13g2_antennanp``) during
-routing, and the router's own check finds no violation at either level. The
-partition's sign-off antenna check passes. At the top it finds one net over
-the limit, which stands under "Known limitations". The partition's abstract
-carries the gate and diffusion areas of each of its pins by layer, so that
-the top's router judges the wires that end on a partition pin.
+routing, and the ECO stage on each routed database repairs again to a margin
+of 10% under the limit. The sign-off antenna check passes at both levels.
+The partition's abstract gives the gate area of each pin from the pin's own
+layer up, so that the top's router judges the wires that end on a partition
+input. In the final layouts the ECO stage found no violation. Its nearest
+nets are ``net4724`` in the partition, at 179.58 on Metal4, and ``_00639_``
+at the top, at 178.27 on Metal4, against a limit of 200.
 
 The wires that your router adds at the block's pins end on these cells, from
-the final layout of commit 1d056a6 and the kit's cell LEF:
+the final layout of commit c69ee80 and the top's LEF abstract:
 
 * Each input drives one port buffer or a hold delay cell. The largest gate
-  area on an input is 1.45 um2 (``clk`` and ``scan_en``, on
-  ``sg13g2_buf_16``), and most inputs see the 0.18 um2 of
-  ``sg13g2_buf_1``. 42 inputs also have a diode beside their buffer.
-  ``apb_paddr[1:0]`` connect to nothing.
+  area on an input is 1.45 um2 (``clk``, on ``sg13g2_buf_16``), and most
+  inputs see the 0.18 um2 of ``sg13g2_buf_1``. 33 inputs also have a diode
+  beside their buffer. ``apb_paddr[1:0]`` connect to nothing.
 * Each output is driven by a buffer or a hold delay cell, with 0.63 to
   0.71 um2 of diffusion area. ``wr_awaddr[3:0]`` and ``wr_awlen[7:2]`` are
   driven by tie cells, with 0.30 um2.
@@ -698,25 +702,40 @@ these areas.
 Known limitations
 =================
 
-The design is not signed off. These items are open, and the README and
-``signoff/pending`` list them with their figures:
+Both levels pass the sign-off command on the layouts of commit c69ee80, and
+``signoff/pending`` lists no open item. These are the worst slacks of the
+two sign-off runs in ``func``:
 
-* One antenna ratio at the top. Net ``u_ref1/fill_data[193]`` reads 207.31
-  against 200 on Metal4 in the sign-off check, which sees the diode beside
-  the partition pin joined only through Metal5. The router's own check
-  counts that diode from Metal4 and finds no fault.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - ``tnr_ref``
+     - 0.301
+     - 0.059
+   * - ``tnr_top``
+     - 0.365
+     - 0.059
+
+The design is not yet signed off as a whole, because the project's own
+checks were not all run on these layouts. Only the flat clock report ran, in
+the build of the hand-off views. The scan shift through every chain, flat
+timing across both levels and the four-state reset simulation last ran on
+earlier layouts. These items also remain open:
+
 * The kit's density rules were not run on the block, and it carries no fill.
 * The top's cells came to nearly twice their estimate, so the spine is
   750.24 um wide and the die 2,857.44 x 2,023.14 um, against a planned
   2,500 x 2,020 um.
-* The design's own testbench catches 25 of the partition's 30 mutants at a
-  release (83.3% against 85%). The partition-level testbench catches 28.
 * Zero-delay simulation cannot show a glitch on an asynchronous path. The
   crossing between the two reset domains rests on the structure that the
   sign-off command's crossing check reads.
 * Flat timing uses the top's constraints for both levels.
-* The top's global route leaves 13 edges over the routing reserve, none
-  short of tracks. Detailed routing closes with no violation.
+* The top's global route leaves 15 edges over the routing reserve, none
+  short of tracks. Detailed routing and the ECO stage close with no router
+  violation.
 
 These also bound what the figures above tell you:
 
