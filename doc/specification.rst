@@ -545,11 +545,11 @@ Size
 Synthesis of the frozen RTL at the 5x3 window gives the sizes below. The
 synthesized figures count standard cells in the flat netlists that the
 layout takes, without SRAMs and before scan, clock trees and repair. The
-placed figures are counted in the final DEF of each level's last layout run
-(the partition's of commit 25f0c5b, the top's of commit 1d056a6, both in the
-table of layout runs), with scan flip-flops, clock buffers, port and hold
-buffers and antenna diodes but without fill. Registers are the same in both,
-since scan insertion swaps each flip-flop for a scan flip-flop.
+placed figures are counted in the final DEF of each level, with scan
+flip-flops, clock buffers, port and hold buffers and antenna diodes but
+without fill. Both come from the sign-off runs on the final layouts of
+commit c69ee80. Registers are the same in both, since scan insertion swaps
+each flip-flop for a scan flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -561,29 +561,29 @@ since scan insertion swaps each flip-flop for a scan flip-flop.
      - Placed cells
    * - ``tnr_ref``, each
      - 16,000
-     - 12,150
+     - 12,131
      - 2,951
-     - 16,307
+     - 16,335
    * - ``tnr_top``, its own
      - 14,000
-     - 26,657
+     - 26,664
      - 7,773
-     - 35,668
+     - 36,166
    * - Unique, one partition and the top
      - 30,000
-     - 38,807
+     - 38,795
      - 10,724
-     - 51,975
+     - 52,501
    * - Die, four partitions and the top
      - 78,000
-     - 75,257
+     - 75,188
      - 19,577
-     - 100,896
+     - 101,506
 
 The partition comes out a quarter under its estimate and the top nearly
 twice over it. At synthesis the die is close to the planned total, but the
 placed die is about a third larger. Most of the added cells are buffers of
-timing repair, followed at the top by 1,566 antenna diodes, and then by the
+timing repair, followed at the top by 1,558 antenna diodes, and then by the
 clock trees, hold buffers and port buffers. The spine was widened for the
 top's cells, as derived under "Utilization".
 
@@ -739,12 +739,16 @@ with halos covers 722.83 x 156.97 = 113,460 um2.
 
 The plan sized the spine for the top's estimated 14,000 cells (about
 332,000 um2), which needed 406 um. The top synthesized to nearly twice that
-count (see "Size"). With scan,
-port buffers and repair its placed cells cover 715,752 um2, and at 56%
-beside the two SRAMs with halos (227,207 um2) over 2,007 um of rows the
-spine is (715,752 / 0.56 + 227,207) / 2,007.18 = 750 um wide. The
-partition's rows hold 297,300 um2 of cells in 530,663 um2 at 56%. Hold
-buffers up to 10% of cell area would raise a region to about 62%.
+count (see "Size"). The spine was sized from an earlier placement of the
+top, in which its cells with scan, port buffers and repair covered
+715,752 um2. At 56% beside the two SRAMs with halos (227,207 um2) over
+2,007 um of rows, the spine is (715,752 / 0.56 + 227,207) / 2,007.18 =
+750 um wide. At global placement in the final layouts of commit c69ee80 the
+top's cells cover 713,143 um2 of the spine's rows (55.8%), and the
+partition's cells 300,002 um2 of its rows (56.5%). Hold buffers up to 10% of
+cell area would raise a region to about 62%. In the final layouts they take
+3.3% of the partition's cell area and 1.2% of the top's, as the flat clock
+report of the hand-off views build gives them.
 
 Pins
 ----
