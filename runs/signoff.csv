@@ -13,16 +13,16 @@ tnr_ref,synth_cells,12131
 tnr_ref,timed_endpoints,13337
 tnr_ref,wire_length_um,1.08144e+06
 tnr_top,bench_pixels_per_kcycle,1000
-tnr_top,cell_area_um2,776324
+tnr_top,cell_area_um2,777035
 tnr_top,core_area_um2,1.50587e+06
 tnr_top,die_area_um2,5.781e+06
-tnr_top,excepted_endpoints,5682
+tnr_top,excepted_endpoints,5680
 tnr_top,exceptions,14
-tnr_top,hold_slack_ns,0.049438
+tnr_top,hold_slack_ns,0.059202
 tnr_top,max_delays_ns,67.299
 tnr_top,period_ns,7.299
-tnr_top,power_mw,221.437
-tnr_top,setup_slack_ns,0.276476
-tnr_top,synth_cells,26657
-tnr_top,timed_endpoints,37463
-tnr_top,wire_length_um,2.83296e+06
+tnr_top,power_mw,239.193
+tnr_top,setup_slack_ns,0.365217
+tnr_top,synth_cells,26664
+tnr_top,timed_endpoints,37462
+tnr_top,wire_length_um,2.79608e+06
