@@ -92,16 +92,53 @@ check passes.
 Final tree
 ----------
 
-The flat clock report (``make clock-report CHECK_STAGE=routed``) on the
-routed top and partition, with the flow's extraction, gave at the slow
-corner::
+The balance on the final layouts found the top's registers 9 ps ahead of
+the partitions' and added nothing::
 
-    owner        flops      min      max  srams      min      max
-    u_ref0        2951    2.122    2.265      8    2.110    2.202
-    tnr_top       7685    2.130    2.362      4    2.151    2.162
-    clk insertion delay 2.362 ns (under 5.1), skew 0.259 ns (within 0.6) over 19525 sinks
-    apb_clk insertion delay 0.854 ns (under 5.1), skew 0.016 ns (within 0.6) over 88 sinks
-    hold buffers 2.35% of the die's cell area (under 10%)
+    Clock before balancing: top registers 2.367 ns, partition registers 2.376 ns with Lp 1.274 ns
+    Top tree delayed by 0 buffers, its registers now at 2.367 ns
 
-The other three partitions read within 0.01 ns of ``u_ref0``. The top's own
-hold buffers are 794 cells of 7,891 um2, 1.02% of its cell area.
+The layout before it had added one ``sg13g2_buf_2`` for the same gap, since
+the padding loop took its first step blind, and that buffer left the top's
+registers 0.15 ns after the partitions' (2.511 against 2.358 ns). The loop
+now charges the first buffer the 0.14 ns that it added there.
+
+The flat clock report (``make own-checks``, on the sign-off run's netlists
+and parasitics of both levels at commit f49e0e8) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Owner
+     - Flops
+     - Slow corner, min to max (ns)
+     - Fast corner, min to max (ns)
+     - Hold buffers, share of its cell area
+   * - ``u_ref0`` to ``u_ref3``, each
+     - 2,951
+     - 2.118 to 2.333
+     - 0.900 to 1.009
+     - 727, 3.28%
+   * - ``tnr_top``
+     - 7,685
+     - 2.043 to 2.263
+     - 0.864 to 0.962
+     - 1,058, 1.15%
+
+::
+
+    clock report func slow: clk insertion delay 2.333 ns (under 5.1), skew 0.291 ns (within 0.6) over 19525 sinks
+    clock report func fast: clk insertion delay 1.009 ns (under 5.1), skew 0.145 ns (within 0.6) over 19525 sinks
+    clock report func slow: apb_clk insertion delay 0.838 ns (under 5.1), skew 0.025 ns (within 0.6) over 88 sinks
+    clock report func slow: hold buffers 2.47% of the die's cell area (under 10%)
+
+The SRAM clock pins of the partitions arrive 2.189 to 2.221 ns at the slow
+corner and those of the top 2.060 to 2.075 ns.
+
+The balance reads the partitions' latency at the slow corner only. At the
+fast corner the top's registers arrive 0.864 to 0.962 ns and the
+partitions' 0.900 to 1.009 ns, so the two sides overlap there as they do at
+the slow corner, with the top up to 0.04 ns earlier. The partitions' fast
+latency does not move the balance, and flat hold at the fast corner is
+0.059 ns over the die and 0.190 ns across the partition boundary (flat
+timing of the same run).
