@@ -203,14 +203,104 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 776,324
      - ``tnr_top/signoff.rst``
+   * - Top, partition gate areas from the pin layer
+     - ``tnr_top``
+     - 9e18886
+     - GDS, antenna check
+     - 0.276
+     - 0
+     - 0.049
+     - 13 edges, free tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - Top without the diodes at partition pins
+     - ``tnr_top``
+     - 9e18886 + trial
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 14 antenna nets open after five rounds
+     -
+     - ``closure.rst``
+   * - Partition budgets by interface
+     - ``tnr_ref``
+     - cad808b
+     - global route, stopped
+     - 0.49
+     - 0
+     - 0.06
+     - 5 edges, free tracks
+     -
+     -
+     - ``tnr_ref/route_overflow.rst``
+   * - Rows beside the SRAM ends at 40%
+     - ``tnr_ref``
+     - 6274428
+     - GDS, before the ECO
+     - -0.13
+     -
+     - 0.08
+     - 1 edge, free tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - ECO stage on that layout
+     - ``tnr_ref``
+     - 4199c7c
+     - GDS
+     - 0.10
+     - 0
+     - 0.08
+     - 1 edge, free tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - Top with the ECO stage
+     - ``tnr_top``
+     - 44e2fca
+     - hand-off views, budget check failed (pix_run 3.23 ns)
+     - 0.30
+     - 0
+     - 0.05
+     - 13 edges, free tracks
+     - 0
+     -
+     - ``closure.rst``
+   * - Final, pix_run at 3.6 ns, balance without the blind buffer
+     - ``tnr_ref``
+     - 6a0bdad
+     - GDS, whole sign-off
+     - 0.301
+     - 0
+     - 0.059
+     - 1 edge, free tracks
+     - 0
+     - 317,008
+     - ``closure.rst``
+   * - Final, pix_run at 3.6 ns, balance without the blind buffer
+     - ``tnr_top``
+     - 6a0bdad
+     - GDS, whole sign-off
+     - 0.365
+     - 0
+     - 0.059
+     - 15 edges, free tracks
+     - 0
+     - 777,035
+     - ``closure.rst``
 
 Pictures
 --------
 
-``tnr_top/die.png`` is the whole die of the top's final run above (commit
-1d056a6), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
+``tnr_top/die.png`` is the whole die of the final layouts above (commit
+6a0bdad), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
 from the merged GDS, so that the partitions and SRAMs show their contents.
 It draws Metal1 to TopMetal1 in every cell and outlines the die, the four
 partitions and the 18 SRAMs. TopMetal2 is left out, because its supply
 straps would cover two fifths of the picture. Run the target again after a
 new top layout and commit the picture with the run's record.
+``tnr_ref/final.png`` and ``tnr_top/final.png`` are each level's final
+layout of the same commit, drawn by ``make picture``.
