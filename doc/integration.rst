@@ -702,9 +702,9 @@ these areas.
 Known limitations
 =================
 
-Both levels pass the sign-off command on the layouts of commit c69ee80, and
-``signoff/pending`` lists no open item. These are the worst slacks of the
-two sign-off runs in ``func``:
+Both levels pass the sign-off command on the layouts of commit 6a0bdad
+(recorded at commit f49e0e8), and ``signoff/pending`` lists no open item.
+These are the worst slacks of the two sign-off runs in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -719,11 +719,10 @@ two sign-off runs in ``func``:
      - 0.365
      - 0.059
 
-The design is not yet signed off as a whole, because the project's own
-checks were not all run on these layouts. Only the flat clock report ran, in
-the build of the hand-off views. The scan shift through every chain, flat
-timing across both levels and the four-state reset simulation last ran on
-earlier layouts. These items also remain open:
+The project's own checks passed on the same layouts: the scan shift through
+all 21 chains, flat timing across both levels (setup 0.302 ns, hold
+0.059 ns), the flat clock report and the four-state reset simulation. These
+items remain open:
 
 * The kit's density rules were not run on the block, and it carries no fill.
 * The top's cells came to nearly twice their estimate, so the spine is
@@ -733,6 +732,10 @@ earlier layouts. These items also remain open:
   crossing between the two reset domains rests on the structure that the
   sign-off command's crossing check reads.
 * Flat timing uses the top's constraints for both levels.
+* The partition's assertion that ties each ``pix_start`` to a result
+  ``REF_LATENCY`` cycles later looks back across a reset, so a legal reset
+  shorter than that latency, soon after a ``pix_start``, makes it fire in
+  your simulation although the partition behaves as specified.
 * The top's global route leaves 15 edges over the routing reserve, none
   short of tracks. Detailed routing and the ECO stage close with no router
   violation.
@@ -741,7 +744,8 @@ These also bound what the figures above tell you:
 
 * The partitions' clock latency comes from their own layout at the slow
   corner. The top was balanced against it at placement and not again after
-  routing.
+  routing. At the fast corner the top's registers and the partitions' arrive
+  within 0.04 ns of each other's range (the top's clock record).
 * The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
   corner is at -40 C. The fast timing uses the two as the kit gives them.
 * Capture in test mode has no timing view (see "Test mode and scan").
