@@ -1,0 +1,56 @@
+Release 1.0
+===========
+
+The release runs read a clean checkout whose build folder started empty.
+The checkout was made at commit bafff7f, and ``make handoff`` built both
+levels and their hand-off views there in 15 minutes. Its final DEF and
+netlist of each level, and every text view, equal those of the working
+build byte for byte. The checkout was then brought to commit f49e0e8, which
+records the sign-off figures of those layouts and changes no input of the
+build, so ``make`` rebuilt nothing.
+
+Release runs
+------------
+
+``signoff run signoff/tnr_ref.toml --release``, 2 min 53 s::
+
+    figures: synth_cells=12131 die_area_um2=9.8436e+05 core_area_um2=9.6745e+05 cell_area_um2=3.1701e+05 wire_length_um=1.0814e+06 power_mw=42.542 period_ns=7.299 setup_slack_ns=0.30113 hold_slack_ns=0.058952 timed_endpoints=13337 exceptions=6 excepted_endpoints=862 max_delays_ns=7.299
+    SIGNOFF PASS tnr_ref: 31 passed; not applicable: frozen, levels, faults
+
+``signoff run signoff/tnr_top.toml --release``, 9 min 17 s::
+
+    figures: bench_pixels_per_kcycle=1000 synth_cells=26664 die_area_um2=5.781e+06 core_area_um2=1.5059e+06 cell_area_um2=7.7703e+05 wire_length_um=2.7961e+06 power_mw=239.19 period_ns=7.299 setup_slack_ns=0.36522 hold_slack_ns=0.059202 timed_endpoints=37462 exceptions=14 excepted_endpoints=5680 max_delays_ns=67.299
+    SIGNOFF PASS tnr_top: 32 passed; not applicable: frozen, faults
+
+At a release the mutant check counts each level's own testbench alone. It
+passed with the partition-level bench catching 29 of 30 mutants (18 of 20 in
+control logic) and the top-level bench 26 of 30 (17 of 20). The top's DRC
+at a release leaves out the kit's extra rules, which the ordinary runs below
+read. The rebuilt check compared the 10 and 8 committed text views with the
+built ones, and the record check the main figures with
+``runs/signoff.csv``.
+
+A first pair of release runs on the same checkout, made before the locked
+limits were reachable from it, gave the same verdicts with the lock check
+not applicable (6 min 40 s and 9 min 39 s).
+
+Ordinary sign-off
+-----------------
+
+``make signoff`` on the same checkout ran the ordinary sign-off of both
+levels, with the kit's extra DRC rules at the top, and the project's own
+checks, in 28 min 52 s (the layouts were already built)::
+
+    figures: synth_cells=12131 die_area_um2=9.8436e+05 core_area_um2=9.6745e+05 cell_area_um2=3.1701e+05 wire_length_um=1.0814e+06 power_mw=42.542 period_ns=7.299 setup_slack_ns=0.30113 hold_slack_ns=0.058952 timed_endpoints=13337 exceptions=6 excepted_endpoints=862 max_delays_ns=7.299
+    SIGNOFF PASS tnr_ref: 30 passed; not applicable: lock, frozen, levels, faults
+    figures: bench_pixels_per_kcycle=1000 synth_cells=26664 die_area_um2=5.781e+06 core_area_um2=1.5059e+06 cell_area_um2=7.7703e+05 wire_length_um=2.7961e+06 power_mw=239.19 period_ns=7.299 setup_slack_ns=0.36522 hold_slack_ns=0.059202 timed_endpoints=37462 exceptions=14 excepted_endpoints=5680 max_delays_ns=67.299
+    SIGNOFF PASS tnr_top: 32 passed; not applicable: frozen, faults
+    flat timing func slow: setup 0.302 ns TNS 0.000 ns (boundary 1.275), hold 0.097 ns TNS 0.000 ns (boundary 0.643): pass
+    flat timing func fast: setup 2.306 ns TNS 0.000 ns (boundary 3.874), hold 0.059 ns TNS 0.000 ns (boundary 0.190): pass
+    clock report func slow: clk insertion delay 2.333 ns (under 5.1), skew 0.291 ns (within 0.6) over 19525 sinks
+    clock report func fast: clk insertion delay 1.009 ns (under 5.1), skew 0.145 ns (within 0.6) over 19525 sinks
+    own checks: 4 passed, 0 failed
+
+The partition's run started before the locked limits were reachable from
+the checkout, so its lock check reads not applicable there; the release
+runs above passed it at both levels.

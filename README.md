@@ -11,54 +11,59 @@ die holds 18 two-port SRAMs of 256 x 32 bits.
 
 ![The whole die: four partitions around the spine, 18 SRAMs outlined](runs/tnr_top/die.png)
 
-The die of the top's final layout (commit 1d056a6), drawn from its merged
-GDS by `make die-picture`.
+The die as built at commit 6a0bdad, drawn from the top's merged GDS by
+`make die-picture`.
 
-The design is **not signed off yet**: the open items are listed below and in
-`signoff/pending`.
+## Release 1.0
+
+Release 1.0 is commit f49e0e8, whose layouts are those of commit 6a0bdad.
+A clean checkout with an empty build folder (at commit bafff7f, then brought
+to f49e0e8, which changes no input of the build) rebuilt both levels and
+their hand-off views with `make handoff` file for file as committed. On it,
+`signoff run signoff/LEVEL.toml --release` gave **SIGNOFF PASS** at both
+levels, and `make signoff` ran the ordinary sign-off of both levels, with
+the kit's extra DRC rules, and the project's own checks: **SIGNOFF PASS** at
+both levels and all four own checks passing. `signoff/pending` is empty.
+`runs/closure.rst` lists the runs with their verdict lines.
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of commit ea0a176,
-which rebuilt both levels to GDS in 33 minutes and ran the sign-off command
-and the project's own checks. The partition gave **SIGNOFF PASS**. The top
-failed on one antenna ratio, which stands in `signoff/pending`, so the design
-is not signed off. Slack is in ns with the sign-off command's extraction, 5%
-OCV and the specified uncertainty: setup at the slow corner (1.08 V, 125 C),
-hold at the fast one. Flat timing reads both levels' netlists and parasitics
-together.
+The figures come from the sign-off runs of both levels on the layouts of
+commit 6a0bdad (`signoff run signoff/LEVEL.toml --record`, recorded at
+commit f49e0e8), which a clean checkout rebuilt file for file, and from the
+project's own checks on the same layouts. Slack is in ns with the sign-off
+command's extraction, 5% OCV and the specified uncertainty: setup at the slow
+corner (1.08 V, 125 C), hold at the fast one. Flat timing reads both levels'
+netlists and parasitics together.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.276, hold +0.054, TNS 0 |
-| Scan shift, flat | 25 MHz | setup +23.65, hold +0.054 |
-| Partition alone | its own budgets | setup +0.553, hold +0.060 |
-| Top with partition views | locked port budgets | setup +0.276, hold +0.049 |
-| Partition boundary, flat | closes flat | setup +1.466, hold +0.159 |
-| Clock insertion delay | under 5.1 ns | 2.385 ns (slow corner) |
-| Clock skew across the hierarchy | within 0.6 ns | 0.231 ns over 19,525 flops and SRAM clock pins |
-| Hold buffers | under 10% of cell area | 3.2% in each partition, 1.0% at the top, 2.35% of the die |
-| Static IR drop | 1.5% at each level | partition 0.087%, top 0.17% |
-| Utilization | 56% | partition 55.5%, spine 56.4% at global placement |
+| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.302, hold +0.059, TNS 0 |
+| Scan shift, flat | 25 MHz | setup +23.642, hold +0.059 |
+| Partition alone, on its own budgets | one budget set for all four placements | setup +0.301, hold +0.059; every budget holds in all four placements |
+| Top with partition views | locked port budgets | setup +0.365, hold +0.059 |
+| Partition boundary, flat | closes flat | setup +1.275, hold +0.190 |
+| Clock insertion delay | under 5.1 ns | 2.333 ns (slow corner), 1.009 ns (fast) |
+| Clock skew across the hierarchy | within 0.6 ns | 0.291 ns (slow), 0.145 ns (fast) over 19,525 flops and SRAM clock pins |
+| Hold buffers | under 10% of cell area | 3.28% in each partition, 1.15% at the top, 2.47% of the die |
+| Static IR drop | 1.5% at each level | partition 0.103%, top 0.241% |
+| Utilization | 56% | partition 56.5%, spine 55.8% |
+| Die area | partition at most 990,000 um2, top at most 5,800,000 um2 | 984,361 um2 (1,013.28 x 971.46 um), 5,781,001 um2 (2,857.44 x 2,023.14 um) |
 | Plain channel between partitions | at most 40 um | 39.90 um |
 | Router DRC, KLayout DRC (main and extra rules), LVS | clean | clean at both levels |
-| Antennas | none | partition none; top one net at 207 against 200 (open) |
+| Antennas | none | none at either level; nearest net 10.2% under the limit |
 | Scan chains | every flop on a chain | 4 chains in each partition, 21 at the top, 19,577 flops, all shifted back |
 | Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload, 994 at worst alignment with a 50-cycle read stall |
 | Read-to-sum latency | at most 32 cycles | 31 cycles; an RTL assertion checks every pixel in every testbench run |
-| Partition size | about 16,000 cells | 12,150 cells at the 5x3 window, the largest accepted |
-| Top size | about 14,000 cells of its own | 26,657 cells (by unit in the specification's "Size") |
-| Die | | 2,857 x 2,023 um, 221 mW on the workload at the typical corner |
+| Mutants caught, each level's own testbench | release bars | partition 29 of 30 and 18 of 20 in control logic, top 26 of 30 and 17 of 20 |
+| Coverage | release bars | partition 100% of lines and branches, top 99.7% and 99.6% |
+| Partition size | about 16,000 cells | 12,131 cells at the 5x3 window, the largest accepted |
+| Top size | about 14,000 cells of its own | 26,664 cells (by unit in the specification's "Size") |
+| Power | | 239.2 mW on the workload at the typical corner, 42.5 mW of it in each partition |
 
-The run records in `runs/` give the history behind these figures, and
-`runs/runs.rst` holds the table of layout runs.
-
-Each level meets the release bars on mutants with its own testbench alone.
-The partition-level testbench catches 29 of 30 mutants and 18 of 20 in
-control logic, and the top-level testbench 26 of 30 and 17 of 20. Both
-cover at least 99.6% of the RTL's lines and branches. These figures come
-from `signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage`
-at commit 3533992.
+`runs/closure.rst` records how the last faults were closed, and
+`runs/runs.rst` holds the table of layout runs with a record of each run
+that decided something.
 
 ## Using the repository
 
@@ -69,17 +74,18 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench, coverage and mutants at both levels through the
 sign-off command, the partition's flow through global placement with its
 flow checks, equivalence of the placed partition with its RTL, the early
-sign-off of both levels and the floorplan check. It ends with a line
-`N passed, M failed`.
+sign-off of both levels, the floorplan check and the bad cases of the
+floorplan and hand-off SDC checks. It ends with a line `N passed, M failed`.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth LEVEL=tnr_ref` (or `tnr_top`) | synthesis of one level into `build/LEVEL/synth.v` |
-| `make place`, `cts`, `grt`, `route`, `final` | the layout stages of a level, each from the database before it |
-| `make views LEVEL=tnr_ref` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order, clock latency |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the project's own checks |
+| `make place`, `cts`, `grt`, `eco`, `route`, `final` | the layout stages of a level, each from the database before it; `eco` repairs timing, hold and antennas on the routed database |
+| `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets |
+| `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
+| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks |
 | `make own-checks` | scan shift simulation, flat timing, flat clock report and the four-state reset check |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make die-picture` | the picture of the whole die above, from the top's merged GDS |
@@ -120,6 +126,18 @@ current-row group in the fetch (so that the sign-off command's reading of
 the RTL could map it). Later commits change the testbench, the layout and
 the documents only.
 
+## Closed in the last round
+
+- The top's antenna fault: the partition's abstract now gives each pin's
+  gate area from the pin's own layer, so the top's repair judges every wire
+  into a partition.
+- The partition's port budgets: set by interface from the top's worst
+  placement, and the hand-off views fail where a placement exceeds them.
+- The release bars on mutants: the partition-level testbench is now the
+  partition's own bench.
+- An ECO stage on each level's routed database repairs setup, hold and
+  antennas on the extracted layout and stops on any router violation.
+
 ## Open items
 
 - The cell counts differ from the plan's estimates. The partition is a
@@ -136,9 +154,17 @@ the documents only.
   crossing between the reset domains rests on the structure that the
   sign-off command's crossing check reads.
 - Flat timing uses the top's constraints for both levels.
-- One antenna ratio at the top (net `u_ref1/fill_data[193]`, 207.31
-  against 200 on Metal4), where the sign-off command sees the diode beside
-  the partition pin joined only through Metal5 while the router's own check
-  counts it from Metal4.
-- The top's global route leaves 13 edges over the routing reserve, none
-  short of tracks; detailed routing closes with no violation.
+- The partition's assertion that ties each `pix_start` to a result
+  `REF_LATENCY` cycles later looks back across a reset: a legal reset
+  shorter than that latency, soon after a `pix_start`, makes it fire
+  although the partition behaves as specified. The testbenches keep their
+  resets clear of it. The simulator in use does not take the forward form
+  of the property, which a reset would cancel.
+- `pix_run` keeps the least margin of the partition's budgets: the top
+  takes 3.469 of its 3.6 ns in `u_ref3`.
+- Each level's global route leaves a few gcell edges over the routing
+  reserve (one in the partition, 15 at the top), none short of tracks;
+  detailed routing closes them with no violation.
+- One mutant of the top-level testbench is a real gap: a 4 KB-split final
+  row while the write-address channel is blocked at 32 outstanding. The top
+  meets its bar (26 of 30) without it.
