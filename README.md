@@ -24,7 +24,8 @@ their hand-off views with `make handoff` file for file as committed. On it,
 levels, and `make signoff` ran the ordinary sign-off of both levels, with
 the kit's extra DRC rules, and the project's own checks: **SIGNOFF PASS** at
 both levels and all four own checks passing. `signoff/pending` is empty.
-`runs/closure.rst` lists the runs with their verdict lines.
+`runs/release.rst` gives the verdict and figure lines of these runs, and
+`runs/closure.rst` the closure that led to them.
 
 ## Targets and results
 
