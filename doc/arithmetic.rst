@@ -79,11 +79,16 @@ For pixel (i, j) of partition K:
 Sum and normalization
 ---------------------
 
-With w0 = OWN_WEIGHT and the current pixel's Y and C:
+With w0 = OWN_WEIGHT, e_K = bit K of ``REFERENCE_ENABLE`` in the frame's
+working set, and the current pixel's Y and C:
 
-    n_Y = w0 Y + y_0 + y_1 + y_2 + y_3
-    n_C = w0 C + c_0 + c_1 + c_2 + c_3
-    d = w0 + w_0 + w_1 + w_2 + w_3
+    n_Y = w0 Y + e_0 y_0 + e_1 y_1 + e_2 y_2 + e_3 y_3
+    n_C = w0 C + e_0 c_0 + e_1 c_1 + e_2 c_2 + e_3 c_3
+    d = w0 + e_0 w_0 + e_1 w_1 + e_2 w_2 + e_3 w_3
+
+A disabled past frame (e_K = 0) therefore adds nothing to either sum, and
+the rule for d = 0 below reads the masked weights. The enable terms were
+added in Release 1.1. In Release 1.0 every e_K is 1.
 
 If d = 0 the output pixel is the current pixel unchanged. Otherwise the
 denominator is normalized and its reciprocal taken:
@@ -96,3 +101,8 @@ and out_C alike. The output pair of pixels 2q and 2q + 1 of a row is
 written as ``{out_Y(2q+1), out_C(2q+1), out_Y(2q), out_C(2q)}`` in the pair
 format, so that its Cb comes from the even pixel and its Cr from the odd
 one.
+
+With every past frame disabled the output equals the current pixel, bit
+for bit. For w0 > 0, d = w0 and n_Y = w0 Y, and the rounding term never
+carries into the result, since Y x (2^22 mod (w0 << s)) < 2^21 for every
+w0 from 1 to 255 and every 10-bit Y. For w0 = 0 the rule for d = 0 applies.

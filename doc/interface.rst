@@ -343,6 +343,12 @@ and has no effect. Every register lives in the ``clk`` domain and is reset by
      - RW
      - 0x40
      - bits 7:0 own weight w0
+   * - 0x04C
+     - ``REFERENCE_ENABLE``
+     - RW
+     - 0xF
+     - bit K enables past frame t-1-K, K = 0 to 3 (added in Release 1.1;
+       in Release 1.0 the address completes with ``apb_pslverr``)
    * - 0x080 + 4K
      - ``CURVE`` K, K = 0 to 32
      - RW
@@ -357,7 +363,8 @@ Frame registers and frame control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``BLOCKS``, ``PICTURE``, ``STRIDE``, the base addresses, ``NOISE_SCALE``,
-``CLIP_LEVEL``, ``OWN_WEIGHT`` and ``CURVE`` form the working set. Software
+``CLIP_LEVEL``, ``OWN_WEIGHT``, ``REFERENCE_ENABLE`` and ``CURVE`` form the
+working set. Software
 can write them at any time. A frame uses the copy taken when it starts, so
 writes during a frame take effect at the next frame.
 
@@ -382,6 +389,22 @@ the geometry, and the frame still ends at ``vec_tlast``.
 set ``STOP``, wait for ``STATUS.IDLE``, then reset. Bursts already requested
 complete, and a write burst whose address has been sent gets all of its data.
 
+Disabled past frames
+~~~~~~~~~~~~~~~~~~~~
+
+Added in Release 1.1. A past frame whose bit of ``REFERENCE_ENABLE`` is 0
+in the frame's working set contributes zero weight, zero weighted luma and
+zero weighted chroma to every pixel of the frame (see "Sum and
+normalization" under "Filter arithmetic"). Use it at a scene cut and for
+the first four frames of a stream, where a past frame holds other content.
+
+Nothing else changes. The block still fetches the disabled frame's blocks
+and its partition still computes them, so fetch order, throughput and
+latency are those of an enabled frame. Its ``REFERENCE_BASE`` must
+therefore still name a readable buffer of the frame's size, or the reads
+can end with an error response and set ``READ_ERROR``. The current frame's
+base serves.
+
 Frame geometry rules
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -404,7 +427,8 @@ Request order and conflicts
    * - Two APB writes, or a write and a read, to one register
      - Served in the order of the APB transfers; each transfer completes
        before the next can start
-   * - APB write to a working register during a frame
+   * - APB write to a working register during a frame, ``REFERENCE_ENABLE``
+       included
      - Visible to reads at once; used from the next frame start
    * - APB write of 1 to an ``INT_STATUS`` bit in the cycle that the bit
        sets
