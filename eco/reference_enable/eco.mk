@@ -95,3 +95,15 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/route.def
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.gds ;
 endif
+
+# Picture of the changed region with the new cells highlighted, for the
+# run record
+.PHONY: eco-picture
+eco-picture:
+	@$(MAKE) --no-print-directory eco-layout
+	@mkdir -p runs/tnr_top_eco
+	@PICTURE_LEFS="$(LEFS) $(REF_VIEWS)/tnr_ref.lef" PICTURE_DEF=$(ECO_BUILD)/final.def \
+	  PICTURE_PNG=runs/tnr_top_eco/changed_region.png PICTURE_PIXELS=360 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(ECO_DIR)/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_BUILD)/picture.log
