@@ -182,23 +182,60 @@ new_cell eco_apb_word19_gate sg13g2_and3_1 $x $y [list A $apb_upper B $apb_middl
 new_cell eco_apb_listed sg13g2_or2_1 $x $y [list A $listed_before B $apb_word X $listed_net]
 
 # Decode word 19 of the held address in the clk domain
+# Bits 1 and 2 of the held address already drive eight loads, so the decode
+# takes them from two terms of the released decode: bits 1 and 0 both set,
+# and bits 2, 3, 8 and 9 all clear.
 set address {}
 for {set bit 0} {$bit < 10} {incr bit} {
   dict set address $bit [pin_net [register "u_regs.held_address\[$bit\]"] Q]
 }
+proc term {address bits masters} {
+  set found {}
+  foreach iterm [[dict get $address [lindex $bits 0]] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set inputs [input_nets $inst]
+    set reads_all 1
+    foreach bit $bits {
+      if {[dict get $address $bit] ni $inputs} {
+        set reads_all 0
+      }
+    }
+    if {$reads_all} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] cells of $masters read held address bits $bits, one expected"
+  }
+  return [lindex $found 0]
+}
+set ones_cell [term $address {0 1} sg13g2_and2_1]
+if {[llength [input_nets $ones_cell]] != 2} {
+  error "[$ones_cell getName] reads more than address bits 0 and 1"
+}
+set zeros_cell [term $address {2 3} sg13g2_nor3_1]
+set high_bits [lsearch -inline -all -not -exact [input_nets $zeros_cell] [dict get $address 2]]
+set high_bits [lsearch -inline -all -not -exact $high_bits [dict get $address 3]]
+set high_inverter [[driver [lindex $high_bits 0]] getInst]
+set high_nor [[driver [lindex [input_nets $high_inverter] 0]] getInst]
+if {[[$high_inverter getMaster] getName] ni {sg13g2_inv_1 sg13g2_inv_2} || [[$high_nor getMaster] getName] ni {sg13g2_nor2_1 sg13g2_nor2_2}
+    || [lsort [lmap net [input_nets $high_nor] {$net getName}]] ne [lsort [list [[dict get $address 8] getName] [[dict get $address 9] getName]]]} {
+  error "the third input of [$zeros_cell getName] is not address bits 8 and 9 both clear"
+}
+puts "eco edit: held address terms [$ones_cell getName] (bits 1 and 0 set) and [$zeros_cell getName] (bits 2, 3, 8 and 9 clear)"
 set own_gate [cell u_regs.u_register_file.u_own_weight.u_gate.u_cell]
 lassign [location $own_gate] x y
 set upper [new_net eco_address_upper_zero]
-new_cell eco_address_upper sg13g2_nor4_1 $x $y [list A [dict get $address 9] B [dict get $address 8] \
-  C [dict get $address 7] D [dict get $address 6] Y $upper]
-set middle [new_net eco_address_middle_zero]
-new_cell eco_address_middle sg13g2_nor3_1 $x $y [list A [dict get $address 5] B [dict get $address 3] \
-  C [dict get $address 2] Y $middle]
-set lower [new_net eco_address_lower_one]
-new_cell eco_address_lower sg13g2_and3_1 $x $y [list A [dict get $address 4] B [dict get $address 1] \
-  C [dict get $address 0] X $lower]
+new_cell eco_address_upper sg13g2_nor3_1 $x $y [list A [dict get $address 7] B [dict get $address 6] \
+  C [dict get $address 5] Y $upper]
+set lower [new_net eco_address_lower_match]
+new_cell eco_address_lower sg13g2_and3_1 $x $y [list A [dict get $address 4] B [pin_net $ones_cell X] \
+  C [pin_net $zeros_cell Y] X $lower]
 set word [new_net eco_address_word19]
-new_cell eco_address_word19_gate sg13g2_and3_1 $x $y [list A $upper B $middle C $lower X $word]
+new_cell eco_address_word19_gate sg13g2_and2_1 $x $y [list A $upper B $lower X $word]
 
 # The write enable is the input that the clock gates of OWN_WEIGHT and
 # CLIP_LEVEL share
@@ -226,7 +263,27 @@ set enable_gate [new_cell u_regs.u_register_file.u_reference_enable.u_gate.u_cel
 # As synthesis does, each bit is held inverted in a flip-flop that resets
 # to 0.
 set own_bit [register "u_regs.u_register_file.u_own_weight.value\[0\]"]
-set register_reset [pin_net $own_bit RESET_B]
+
+# Reset of the new bits: the register file's reset net with the fewest loads
+set register_reset ""
+dict for {name flops} $registers {
+  if {![string match u_regs.u_register_file.* $name]} {
+    continue
+  }
+  foreach flop $flops {
+    set net [pin_net $flop RESET_B]
+    if {[string match *tie* [[[[driver $net] getInst] getMaster] getName]]} {
+      continue
+    }
+    if {$register_reset eq "" || [llength [$net getITerms]] < [llength [$register_reset getITerms]]} {
+      set register_reset $net
+    }
+  }
+}
+if {$register_reset eq "" || [llength [$register_reset getITerms]] + 4 > 9} {
+  error "no reset net of the register file has room for four more loads"
+}
+puts "eco edit: register reset [$register_reset getName], [expr {[llength [$register_reset getITerms]] - 1}] loads before"
 set scan_enable [pin_net $own_bit SCE]
 set enable_values {}
 set enable_flops {}
