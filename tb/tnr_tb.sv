@@ -412,6 +412,8 @@ module tnr_tb;
   int write_burst_chance = 0;
   int write_burst_length = 0;
   longint write_bursts = 0;
+  longint write_responses = 0;
+  longint unsigned last_aw_address = 0;
   longint write_error_burst = -1;
   longint write_bursts_on_4k = 0;
   int last_aw_line_block = -1;
@@ -419,6 +421,7 @@ module tnr_tb;
   logic w_ready_q = 1'b0;
   logic b_valid_q = 1'b0;
   bit b_hold = 1'b0;
+  int b_release = 0;
   longint b_error_at = -1;
   int unsigned aw_random = 21;
   int unsigned w_random = 22;
@@ -485,6 +488,7 @@ module tnr_tb;
     burst.address = address;
     burst.length = length + 1;
     burst.beats = 0;
+    last_aw_address = address;
     burst.response = (write_bursts == write_error_burst) ? 2'b10 : 2'b00;
     burst.job = -1;
     burst.line = -1;
@@ -549,20 +553,24 @@ module tnr_tb;
       // Give write responses in order
       if (b_valid_q && wr_bready && response_queue.size() > 0) begin
         response = response_queue.pop_front();
+        write_responses++;
         foreach (jobs[j])
           if (jobs[j].number == response.job) jobs[j].last_response = cycle;
       end
       if (b_valid_q && !wr_bready && response_queue.size() > 0)
         fail("wr_bready low while a write response is offered");
 
-      // Offer the next response; a forced error response goes out at its cycle even while responses are held
+      // Offer the next response; a forced error response goes out at its cycle even while responses are held,
+      // and so do the responses that the bench frees one at a time
       if (!(b_valid_q && !wr_bready) || response_queue.size() == 0) begin
         if (response_queue.size() > 0 && b_error_at == cycle + 1) begin
           b_valid_q <= 1'b1;
           wr_bresp <= 2'b10;
-        end else if (response_queue.size() > 0 && !b_hold && response_queue[0].ready_cycle <= cycle + 1) begin
+        end else if (response_queue.size() > 0 && (!b_hold || b_release > 0) &&
+                     response_queue[0].ready_cycle <= cycle + 1) begin
           b_valid_q <= 1'b1;
           wr_bresp <= response_queue[0].response;
+          if (b_hold) b_release--;
         end else begin
           b_valid_q <= 1'b0;
         end
@@ -980,21 +988,23 @@ module tnr_tb;
       return job;
     endfunction
 
-    static function void send_vectors(frame_job job);
+    // Queue the vector beats of a frame from beat first to beat last, or to its end
+    static function void send_vectors(frame_job job, int first = 0, int last = -1);
       vector_beat_t beat;
 
-      for (int n = 0; n <= job.last_index; n++) begin
+      if (last < 0) last = job.last_index;
+      for (int n = first; n <= last; n++) begin
         beat.data = job.vectors[n];
         beat.last = (n == job.last_index);
         vector_queue.push_back(beat);
       end
     endfunction
 
-    static task start_frame(frame_job job);
+    static task start_frame(frame_job job, int queued_beats = -1);
       job.read_beats_at_start = read_beats;
       if (jobs.size() == 0) vector_opens++;
       jobs.push_back(job);
-      send_vectors(job);
+      send_vectors(job, 0, queued_beats - 1);
       apb_transfer(1'b1, CTRL, shadow[CTRL] | 32'h1);
       if (apb_last_error) fail("ARM write completed with apb_pslverr");
     endtask
@@ -1432,10 +1442,92 @@ module tnr_tb;
                read_bursts_on_4k - read_on_4k, write_bursts_on_4k - write_on_4k);
     endtask
 
-    // A 4,800-byte stride, then a stride that walks the 4 KB boundary across every position of a line
+    // Hold every write response until the write master stops taking bursts, then free one response at a
+    // time, so that each later burst waits at the master's limit. The last row of block split_block lies
+    // across 4 KB, so that the second part of its split waits behind the first. When that block is not the
+    // frame's last, the vector stream then pauses until every write has its response, and the frame must
+    // not end before the rest of its blocks.
+    static task held_response_frame(int width_blocks, int split_block);
+      frame_config_t frame;
+      bit [63:0] vectors [$];
+      frame_job job;
+      bit [31:0] status;
+      longint unsigned region;
+      longint unsigned split_burst;
+      longint first_bursts;
+      longint bursts;
+      int quiet;
+      int limit;
+      int outstanding;
+
+      frame = make_frame(width_blocks, 1, 16, 224);
+      region = frame.output_base / 4096 * 4096;
+      for (int offset = 0; offset < 4096; offset += 32) begin
+        frame.output_base = 32'(region + offset);
+        split_burst = output_address(frame, split_block, 0, 15, 0) / 16 * 16;
+        if (split_burst % 4096 >= 4064) break;
+      end
+      fill_scene(frame, 1, 6);
+      random_vectors(frame, 8, vectors);
+      job = new_job(frame, vectors);
+      program_frame(frame);
+      apb_update(INT_ENABLE, FRAME_DONE);
+      b_hold = 1'b1;
+      b_release = 0;
+      first_bursts = write_bursts;
+      bursts = write_bursts;
+      start_frame(job, split_block + 1);
+
+      // Find how many bursts the master keeps outstanding
+      quiet = 0;
+      while (quiet < 200) begin
+        wait_cycles(1);
+        quiet = (write_bursts != bursts || write_bursts == first_bursts) ? 0 : quiet + 1;
+        bursts = write_bursts;
+      end
+      limit = int'(write_bursts - write_responses);
+
+      // Free responses one by one until the split row's first part is taken
+      while (last_aw_address != split_burst) begin
+        bursts = write_bursts;
+        b_release++;
+        for (int wait_cycle = 0; wait_cycle < 300 && write_bursts == bursts; wait_cycle++) wait_cycles(1);
+        if (write_bursts == bursts) begin
+          fail("boundary: no write burst followed a freed response");
+          break;
+        end
+      end
+      outstanding = int'(write_bursts - write_responses);
+      $display("boundary: last row of block %0d of %0d split at 0x%0h with %0d bursts outstanding, the master's limit",
+               split_block, width_blocks, split_burst + (4096 - split_burst % 4096), outstanding);
+      if (outstanding != limit)
+        fail($sformatf("boundary: the split row's first part was taken with %0d bursts outstanding, not at the limit %0d",
+                       outstanding, limit));
+      wait_cycles(100);
+      b_hold = 1'b0;
+
+      // Drain every write before the rest of the frame
+      if (split_block < width_blocks - 1) begin
+        for (int wait_cycle = 0; wait_cycle < 2000 && (write_bursts != write_responses || vec_tvalid); wait_cycle++)
+          wait_cycles(1);
+        wait_cycles(100);
+        if (write_bursts != write_responses) fail("boundary: the writes never drained in the vector pause");
+        apb_read(INT_STATUS, status);
+        $display("boundary: every write answered before block %0d was sent", split_block + 1);
+        if (status & FRAME_DONE) fail("boundary: FRAME_DONE set before the frame's last block was sent");
+        send_vectors(job, split_block + 1);
+      end
+      finish_frame(frame_timeout(frame, 4));
+      free_memory();
+    endtask
+
+    // A 4,800-byte stride, then a stride that walks the 4 KB boundary across every position of a line,
+    // then final rows split while the write master waits for responses
     static task test_boundary();
       boundary_frame(4800);
       boundary_frame(4128);
+      held_response_frame(4, 2);
+      held_response_frame(5, 4);
     endtask
 
     static task test_alignment();
