@@ -56,7 +56,7 @@ netlists and parasitics together.
 | Scan chains | every flop on a chain | 4 chains in each partition, 21 at the top, 19,577 flops, all shifted back |
 | Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload, 994 at worst alignment with a 50-cycle read stall |
 | Read-to-sum latency | at most 32 cycles | 31 cycles; an RTL assertion checks every pixel in every testbench run |
-| Mutants caught, each level's own testbench | release bars | partition 29 of 30 and 18 of 20 in control logic, top 26 of 30 and 17 of 20 |
+| Mutants caught, each level's own testbench | release bars | partition 29 of 30 and 18 of 20 in control logic, top 27 of 30 and 17 of 20 |
 | Coverage | release bars | partition 100% of lines and branches, top 99.7% and 99.6% |
 | Partition size | about 16,000 cells | 12,131 cells at the 5x3 window, the largest accepted |
 | Top size | about 14,000 cells of its own | 26,664 cells (by unit in the specification's "Size") |
@@ -72,8 +72,9 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the testbench, coverage and mutants at both levels through the
-sign-off command, the partition's flow through global placement with its
+It runs the testbench, coverage and mutants at both levels, and on the top
+of Release 1.1 as `make eco-source` patches it, through the sign-off
+command, the partition's flow through global placement with its
 flow checks, equivalence of the placed partition with its RTL, the early
 sign-off of both levels, the floorplan check and the bad cases of the
 floorplan and hand-off SDC checks. It ends with a line `N passed, M failed`.
@@ -166,6 +167,3 @@ the documents only.
 - Each level's global route leaves a few gcell edges over the routing
   reserve (one in the partition, 15 at the top), none short of tracks;
   detailed routing closes them with no violation.
-- One mutant of the top-level testbench is a real gap: a 4 KB-split final
-  row while the write-address channel is blocked at 32 outstanding. The top
-  meets its bar (26 of 30) without it.
