@@ -7,6 +7,54 @@ patience = 4
 [vars]
 ref_views = "build/tnr_ref/views"
 
+# The patched RTL's synthesis, the reference of the equivalence check, and
+# the layout that the ECO script makes from the released top's database
+[files]
+synth = "build/tnr_top_eco/synth.v"
+def = "build/tnr_top_eco/final.def"
+gds = "build/tnr_top_eco/final.gds"
+
+# What the ECO keeps from the released top's routed database before filler
+# cells
+[frozen]
+start = "build/tnr_top_eco/start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_regs.u_register_file.u_reference_enable.*",
+  "u_frame.frame_reference_enable*",
+  "eco_copy_clock_buffer",
+]
+reason = "the eight new flip-flops, the register's clock gate and the leaf buffer of the working copy join the released clock tree, beside the leaves of OWN_WEIGHT and its working copy"
+
+# Targets of the ECO, set from the plan of the change: about 240 new cells
+# (176 AND gates, 8 flip-flops with a clock gate and a leaf buffer, the
+# decodes, read-back and buffer trees) and up to 10% more from repair, no
+# released cell moved or removed, and about 450 nets whose pins change, with
+# room for the router's reroutes beside them
+[[goal]]
+figure = "cells_added"
+max = 265
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tnr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tnr_top_shift.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -15,6 +63,55 @@ name = "tnr_ref"
 lef = "$ref_views/tnr_ref.lef"
 gds = "$ref_views/tnr_ref.gds"
 lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.lib", fast = "$ref_views/tnr_ref_fast.lib" }
+
+# Power
+# The chip's grid feeds each TopMetal2 strap of the top at the west and east
+# die edges, 5 um in from the edge.
+[power]
+sources.VDD = [
+  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2852.44, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2852.44, 92.56],
+  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2852.44, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2852.44, 192.56],
+  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2852.44, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2852.44, 292.56],
+  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2852.44, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2852.44, 392.56],
+  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2852.44, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2852.44, 492.56],
+  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2852.44, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2852.44, 592.56],
+  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2852.44, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2852.44, 692.56],
+  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2852.44, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2852.44, 792.56],
+  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2852.44, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2852.44, 892.56],
+  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2852.44, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2852.44, 992.56],
+  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2852.44, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2852.44, 1092.56],
+  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2852.44, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2852.44, 1192.56],
+  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2852.44, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2852.44, 1292.56],
+  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2852.44, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2852.44, 1392.56],
+  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2852.44, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2852.44, 1492.56],
+  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2852.44, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2852.44, 1592.56],
+  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2852.44, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2852.44, 1692.56],
+  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2852.44, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2852.44, 1792.56],
+  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2852.44, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2852.44, 1892.56],
+  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2852.44, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2852.44, 1992.56],
+]
+sources.VSS = [
+  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2852.44, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2852.44, 67.56],
+  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2852.44, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2852.44, 167.56],
+  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2852.44, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2852.44, 267.56],
+  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2852.44, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2852.44, 367.56],
+  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2852.44, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2852.44, 467.56],
+  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2852.44, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2852.44, 567.56],
+  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2852.44, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2852.44, 667.56],
+  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2852.44, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2852.44, 767.56],
+  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2852.44, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2852.44, 867.56],
+  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2852.44, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2852.44, 967.56],
+  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2852.44, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2852.44, 1067.56],
+  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2852.44, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2852.44, 1167.56],
+  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2852.44, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2852.44, 1267.56],
+  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2852.44, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2852.44, 1367.56],
+  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2852.44, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2852.44, 1467.56],
+  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2852.44, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2852.44, 1567.56],
+  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2852.44, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2852.44, 1667.56],
+  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2852.44, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2852.44, 1767.56],
+  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2852.44, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2852.44, 1867.56],
+  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2852.44, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2852.44, 1967.56],
+]
 
 # Scan ports in functional mode, where they carry nothing: the share of the
 # period that they have in shift (12 ns of 40)
