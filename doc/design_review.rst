@@ -182,3 +182,59 @@ way and adds its rows here.
      - ``resets``, with ``rst_n`` at its minimum length while 20 read
        bursts are outstanding, and with ``STOP``, ``IDLE`` and then ``rst_n``
        alone, each followed by a checked frame. Passes.
+
+Review of the per-reference enable (Release 1.1)
+------------------------------------------------
+
+Release 1.1 adds ``REFERENCE_ENABLE`` as a functional ECO on the released
+top. The change was worked through the same way, against the released
+design, before its patches and its ECO script were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 25 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - E1. The APB half does not list the new address
+     - Software writes 0x1 to 0x04C. The APB half's decode does not list
+       word 19, so the transfer completes at once with ``apb_pslverr``, no
+       request crosses, and the register keeps 0xF. The Release 1.0
+       testbench even required that error.
+     - high
+     - Word 19 joins the APB half's decode (an OR term on the released
+       decode, no flip-flop), and ``apb_paddr`` stays timed to
+       ``apb_pready`` and ``apb_pslverr``. 0x04C leaves the testbench's
+       unlisted addresses and enters the register map.
+     - ``registers`` of the Release 1.1 testbench: reset value and
+       read-back of 0x04C after ``rst_n`` alone and after ``apb_rst_n``
+       alone. The sign-off command's ``slack`` and ``constrained`` checks
+       time the APB paths of the changed top.
+   * - E2. A disabled past frame is still fetched
+     - At stream start the driver sets ``REFERENCE_ENABLE`` to 0 and leaves
+       the four bases at 0. The fetch still reads 68 bursts a block from
+       address 0, which may answer with an error and set ``READ_ERROR``
+       every frame.
+     - medium
+     - The interface states that a disabled frame's base must still name a
+       readable buffer of the frame's size, and that the current frame's
+       base serves.
+     - ``zero`` of the Release 1.1 testbench: every past frame disabled with
+       every base on the current frame, at own weights 255, 1, 0 and a
+       random one; the output equals the current frame byte for byte.
+   * - E3. A resynthesized patch would not keep the released layout
+     - Copying the patched RTL's synthesized cones replaces the read-back
+       multiplexer and decode cells, and placing new cells in the final
+       layout removes filler cells, so the frozen placement fails. AND gates
+       beside the sum would add about 800 um to each of the 176 result
+       paths.
+     - medium
+     - The patch only adds cells, to the routed database before filler
+       cells. The AND gates stand beside the result registers, next to the
+       partition pins. The ECO's sign-off configuration keeps ports, pins,
+       pin order, outline, placement and the clock tree of the released
+       database, with the new flip-flops and clock cells excepted.
+     - The ECO's sign-off run (``frozen``), recorded in the ECO's run record.
