@@ -170,52 +170,3 @@ reason = "request and acknowledge toggles of the APB bridge, each through a thre
 scheme = "qualified"
 from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_write_data", "u_regs.u_register_file.read_data"]
 reason = "address, write data and read data are held while the toggle that announces them crosses, and are taken only after its synchronizer"
-
-# Mutants
-# The modules that Release 1.1 leaves as they are, each with the modules
-# inside it, hold no mutant here, so that the draw falls on the modules that
-# the change edits.
-
-[[mutants.keep]]
-module = "tnr_ref"
-reason = "the partition of Release 1.0, with the units inside it, whose own configuration and the released top's draw its mutants"
-
-[[mutants.keep]]
-module = "top_fetch"
-reason = "unchanged by Release 1.1, with the fetch units inside it; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "filter_own"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "filter_start"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "filter_normalize"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "filter_pack"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "filter_write"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "apb_toggle_sync"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "bit_sync"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "reset_sync"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "clock_gate"
-reason = "unchanged by Release 1.1; the released top's configuration draws its mutants"

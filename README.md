@@ -27,6 +27,29 @@ both levels and all four own checks passing. `signoff/pending` is empty.
 `runs/release.rst` gives the verdict and figure lines of these runs, and
 `runs/closure.rst` the closure that led to them.
 
+## Release 1.1
+
+Release 1.1 adds the `REFERENCE_ENABLE` register as a functional ECO on the
+released top. The changes to the RTL, model and testbench are patches in
+`eco/reference_enable/`, which `make eco-source` applies to a copy in
+`build/eco/source/`, and `signoff/tnr_top_eco.toml` is the changed top's
+sign-off configuration.
+
+The mutants are drawn by the sign-off command's default over every module,
+as for the released top. On the patched copy,
+`signoff run signoff/tnr_top_eco.toml --only lock,design,bench,mutants,coverage`
+gave these figures:
+
+| Check | Bar | Measured |
+|---|---|---|
+| Mutants caught | at least 85% | 27 of 30 (90%) |
+| Mutants caught in control logic | at least 70% | 17 of 20 (85%) |
+| Line coverage | at least 90% | 100% (1,202 lines) |
+| Branch coverage | at least 90% | 100% (529 branches) |
+
+Every survivor lies in a module that the change leaves as it is
+(`ref_fill`, `ref_position`, `ref_residual` and `fetch_sequencer`).
+
 ## Targets and results
 
 The figures come from the sign-off runs of both levels on the layouts of
