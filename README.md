@@ -50,6 +50,26 @@ gave these figures:
 Every survivor lies in a module that the change leaves as it is
 (`ref_fill`, `ref_position`, `ref_residual` and `fetch_sequencer`).
 
+The default draw seldom falls on the lines that the change adds, so the
+configuration also plants twelve faults in them, one at a time, each in a
+copy of the patched RTL. `signoff run signoff/tnr_top_eco.toml --only faults`
+reports each one caught by the testbench run below.
+
+| Fault | Damage | Caught by |
+|---|---|---|
+| `decode_drops_reference_enable` | word 19 left out of the APB half's decode | `test=registers` |
+| `decode_lists_word_23` | the decode lists word 23 in place of 19 | `test=registers` |
+| `write_enable_on_own_weight` | the register written at the address of `OWN_WEIGHT` | `test=registers` |
+| `reset_value_bit_0_clear` | reset value 0xE | `test=registers` |
+| `write_data_bit_3_stuck_high` | bit 3 of the written value stuck at 1 | `test=registers` |
+| `read_back_bit_2_stuck_low` | bit 2 of the read-back stuck at 0 | `test=registers` |
+| `working_copy_bit_1_stuck_high` | bit 1 of the frame's working copy stuck at 1 | `test=frames` |
+| `working_copy_every_cycle` | the working copy loaded in every cycle, not at frame start | `test=frames` |
+| `result_y_unmasked_for_reference_3` | `result_y` of `u_ref3` never masked | `test=frames` |
+| `result_c_unmasked_for_reference_2` | `result_c` of `u_ref2` never masked | `test=frames` |
+| `result_w_unmasked_for_reference_0` | `result_w` of `u_ref0` never masked | `test=frames` |
+| `result_mask_index_reversed` | partition K masked by bit 3-K | `test=frames` |
+
 ## Targets and results
 
 The figures come from the sign-off runs of both levels on the layouts of
