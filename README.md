@@ -53,7 +53,8 @@ Every survivor lies in a module that the change leaves as it is
 The default draw seldom falls on the lines that the change adds, so the
 configuration also plants twelve faults in them, one at a time, each in a
 copy of the patched RTL. `signoff run signoff/tnr_top_eco.toml --only faults`
-reports each one caught by the testbench run below.
+reports each one caught by the testbench run below. The faults run in
+every whole sign-off run of the configuration, but not in `make test`.
 
 | Fault | Damage | Caught by |
 |---|---|---|
@@ -210,3 +211,8 @@ the documents only.
 - Each level's global route leaves a few gcell edges over the routing
   reserve (one in the partition, 15 at the top), none short of tracks;
   detailed routing closes them with no violation.
+- A mutant draw over the modules that Release 1.1 changes, tried before the
+  default draw was kept, left one control mutant alive: `apb_prdata` in
+  `apb_regs.sv` loaded in each cycle instead of only at a completed read.
+  It changes the port only while the interface leaves `apb_prdata`
+  undefined, so no test written from the interface can catch it.
