@@ -8,8 +8,23 @@ ifndef LAYOUT_BATCH
 include tools/tools.mk
 endif
 
-CHECKS = build/checks
 CHECK_THREADS = 4
+
+# Top under check: the released one, or the changed top of Release 1.1
+# (CHECK_TOP=tnr_top_eco), whose build and sign-off folders carry its name
+# and whose RTL is the patched copy. Both hold the released partition, and
+# the changed top keeps the module name tnr_top. Its results go to a folder
+# of their own.
+CHECK_TOP ?= tnr_top
+CHECK_ECO_SOURCE ?= build/eco/source
+ifeq ($(CHECK_TOP),tnr_top)
+CHECKS = build/checks
+CHECK_SOURCE = .
+else
+CHECKS = build/checks/$(CHECK_TOP)
+CHECK_SOURCE = $(CHECK_ECO_SOURCE)
+endif
+check_folder = $(if $(filter tnr_top,$(1)),$(CHECK_TOP),$(1))
 
 # Data of each level: final (routed, and extracted by the sign-off run),
 # routed (the same layout as the flow extracted it), or the database after
@@ -20,14 +35,21 @@ CHECK_STAGE_tnr_ref ?= $(CHECK_STAGE)
 CHECK_STAGE_tnr_top ?= $(CHECK_STAGE)
 CHECK_DB_place = 3_place
 CHECK_DB_cts = 4_cts
-check_data = $(if $(filter final,$(CHECK_STAGE_$(1))),build/signoff/$(1),$(CHECKS)/$(CHECK_STAGE_$(1))/$(1))
+check_data = $(if $(filter final,$(CHECK_STAGE_$(1))),build/signoff/$(call check_folder,$(1)),$(CHECKS)/$(CHECK_STAGE_$(1))/$(call check_folder,$(1)))
 CHECK_DATA_tnr_ref ?= $(call check_data,tnr_ref)
 CHECK_DATA_tnr_top ?= $(call check_data,tnr_top)
 CHECK_PREPARED = $(foreach level,tnr_ref tnr_top,$(if $(filter-out final,$(CHECK_STAGE_$(level))),$(CHECK_DATA_$(level))/layout/final.v))
 CHECK_ESTIMATED = $(filter place cts,$(CHECK_STAGE_tnr_ref) $(CHECK_STAGE_tnr_top))
 
 # Netlists for the scan shift: the flow's final one, or that of the estimate
-check_netlist = $(if $(filter final routed,$(CHECK_STAGE_$(1))),build/$(1)/final.v,$(CHECK_DATA_$(1))/layout/final.v)
+check_netlist = $(if $(filter final routed,$(CHECK_STAGE_$(1))),build/$(call check_folder,$(1))/final.v,$(CHECK_DATA_$(1))/layout/final.v)
+
+# The changed top starts from the routed database, so it has no placed data
+ifneq ($(CHECK_TOP),tnr_top)
+ifneq ($(filter-out final routed,$(CHECK_STAGE_tnr_top)),)
+$(error $(CHECK_TOP) has only routed data: CHECK_STAGE_tnr_top must be final or routed)
+endif
+endif
 
 # Cell views, and the libraries of each corner
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -97,7 +119,9 @@ clock-report: $(CHECK_PREPARED)
 
 # Four-state reset check of the top
 reset-xcheck:
-	@RESET_XCHECK_OUT=$(abspath $(CHECKS)/reset_xcheck) scripts/reset_xcheck.sh
+	$(if $(filter-out .,$(CHECK_SOURCE)),@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source)
+	@RESET_XCHECK_OUT=$(abspath $(CHECKS)/reset_xcheck) RESET_XCHECK_SOURCE=$(abspath $(CHECK_SOURCE)) \
+	  scripts/reset_xcheck.sh
 
 # Every check, each run whatever the others gave
 own-checks:
@@ -105,18 +129,28 @@ own-checks:
 	for check in scan-shift flat-timing clock-report reset-xcheck; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own checks: $$((4 - failed)) passed, $$failed failed"; \
+	echo "own checks$(if $(filter-out tnr_top,$(CHECK_TOP)), of $(CHECK_TOP)): $$((4 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The same checks on the changed top of Release 1.1
+ECO_CHECKS = scan-shift-eco flat-timing-eco clock-report-eco reset-xcheck-eco own-checks-eco
+.PHONY: $(ECO_CHECKS)
+$(ECO_CHECKS):
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(@:-eco=) CHECK_TOP=tnr_top_eco
+
 # Bad inputs that each check must refuse, with a scratch copy of the
-# partition's netlist for the scan shift
+# partition's netlist for the scan shift and of the top's RTL for the reset
+# check
 check-bad-cases: override THREADS = 1
 check-bad-cases: $(CHECK_PREPARED)
+	$(if $(filter-out .,$(CHECK_SOURCE)),@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source)
 	@failed=0; \
 	tests/cases/scan_shift_bad/run $(call check_netlist,tnr_ref) || failed=$$((failed + 1)); \
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/flat_timing_bad/run || failed=$$((failed + 1)); \
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/clock_report_bad/run || failed=$$((failed + 1)); \
-	echo "bad cases: $$((3 - failed)) passed, $$failed failed"; \
+	RESET_XCHECK_BAD_OUT=$(abspath $(CHECKS)/reset_xcheck_bad) tests/cases/reset_xcheck_bad/run $(CHECK_SOURCE) \
+	  || failed=$$((failed + 1)); \
+	echo "bad cases: $$((4 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .DEFAULT_GOAL := $(if $(checks_default_goal),$(checks_default_goal),own-checks)

@@ -3,7 +3,8 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${RESET_XCHECK_OUT:-$root/build/reset_xcheck}
-top_rtl=$root/rtl/tnr_top.sv
+source_folder=${RESET_XCHECK_SOURCE:-$root}
+top_rtl=$source_folder/rtl/tnr_top.sv
 
 fail() {
   echo "RESET XCHECK FAIL: $*"
@@ -23,20 +24,22 @@ for model in $models; do
   [ -f "$model" ] || fail "missing model $model"
 done
 
-# List the top's RTL as its design description gives it, then the testbench
+# List the top's RTL as its design description gives it, taken from the
+# source folder, then the testbench
 [ -f "$top_rtl" ] || fail "missing $top_rtl"
-python3 - "$root" > "$out/files.f" <<'PYTHON' || fail "cannot list the RTL from designs/tnr_top.json"
+echo "reset xcheck: RTL from $source_folder"
+python3 - "$root" "$source_folder" > "$out/files.f" <<'PYTHON' || fail "cannot list the RTL from designs/tnr_top.json"
 import glob
 import json
 import os
 import sys
 
-root = sys.argv[1]
+root, source = sys.argv[1:3]
 with open(os.path.join(root, "designs", "tnr_top.json")) as handle:
     design = json.load(handle)
 files = []
 for pattern in design["files"]:
-    matches = sorted(glob.glob(os.path.join(root, pattern)))
+    matches = sorted(glob.glob(os.path.join(source, pattern)))
     if not matches:
         sys.exit("no file matches " + pattern)
     for path in matches:

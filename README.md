@@ -133,6 +133,7 @@ Other targets:
 | `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
 | `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks |
 | `make own-checks` | scan shift simulation, flat timing, flat clock report and the four-state reset check |
+| `make own-checks-eco` | the same four checks on the changed top of Release 1.1, from `build/tnr_top_eco`, its sign-off run and the patched RTL, with results in `build/checks/tnr_top_eco`; `scan-shift-eco`, `flat-timing-eco`, `clock-report-eco` and `reset-xcheck-eco` run one each |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make die-picture` | the picture of the whole die above, from the top's merged GDS |
 
