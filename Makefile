@@ -49,7 +49,7 @@ include tools/tools.mk
 -include tools/simulate.mk
 -include flow/tnr_top/top.mk
 -include scripts/checks.mk
--include eco/*/eco.mk
+-include eco/*/eco.mk eco/*/views.mk
 
 # Stamps that change only with the content of a stage's inputs:
 # $(call stamp,settings,files)

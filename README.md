@@ -131,6 +131,7 @@ Other targets:
 | `make place`, `cts`, `grt`, `eco`, `route`, `final` | the layout stages of a level, each from the database before it; `eco` repairs timing, hold and antennas on the routed database |
 | `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets |
 | `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
+| `make views-eco` | the same hand-off views of the changed top of Release 1.1, from the ECO's layout in `build/tnr_top_eco` into `build/handoff/tnr_top_eco`, with the partition's budgets checked in it; `make update-views-eco` copies the small ones into `views/reference_enable/` |
 | `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks |
 | `make own-checks` | scan shift simulation, flat timing, flat clock report and the four-state reset check |
 | `make own-checks-eco` | the same four checks on the changed top of Release 1.1, from `build/tnr_top_eco`, its sign-off run and the patched RTL, with results in `build/checks/tnr_top_eco`; `scan-shift-eco`, `flat-timing-eco`, `clock-report-eco` and `reset-xcheck-eco` run one each |
