@@ -258,13 +258,33 @@ die-picture: build/tnr_top/final.gds
 
 # Every level to GDS from a clean checkout with its hand-off views, the
 # partition before the top, then the sign-off command on each level and the
-# project's own checks
+# project's own checks, and last the same for the ECO of Release 1.1. Every
+# step runs whatever the others gave, and a failed one is listed in a file.
+# Keep each sign-off run on a line without a recursive make: make -n runs
+# such lines, and would start the sign-off runs.
+SIGNOFF_FAILED = build/signoff/failed_steps.txt
+SIGNOFF_ECO_FAILED = build/signoff/failed_steps_eco.txt
+
+.PHONY: signoff-eco
 signoff:
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory handoff
-	@failed=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --out build/signoff/$$level || failed=1; done; \
-	$(if $(wildcard scripts/checks.mk),$(MAKE) --no-print-directory own-checks || failed=1;) \
-	exit $$failed
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || echo "signoff $$level" >> $(SIGNOFF_FAILED); \
+	done
+	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED))
+	@$(MAKE) --no-print-directory signoff-eco || echo signoff-eco >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
+
+# The changed top from the released top's database, then its hand-off views,
+# its own sign-off run and the project's own checks on it
+signoff-eco:
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_ECO_FAILED)
+	@$(MAKE) --no-print-directory eco || { echo "The ECO of Release 1.1 failed, so nothing of it is signed off"; exit 1; }
+	@$(MAKE) --no-print-directory views-eco || echo views-eco >> $(SIGNOFF_ECO_FAILED)
+	@signoff run signoff/tnr_top_eco.toml --out build/signoff/tnr_top_eco || echo "signoff tnr_top_eco" >> $(SIGNOFF_ECO_FAILED)
+	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks-eco || echo own-checks-eco >> $(SIGNOFF_ECO_FAILED))
+	@if [ -s $(SIGNOFF_ECO_FAILED) ]; then echo "make signoff-eco failed in: $$(paste -s -d ' ' $(SIGNOFF_ECO_FAILED))"; exit 1; fi
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/$(LEVEL)/equivalence

@@ -20,6 +20,10 @@ ECO_PARTITION_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(patsubst $(CURDIR)/%,
 
 .PHONY: views-eco update-views-eco
 
+# Sessions of the timer, each on four threads
+ECO_VIEW_THREADS = 4
+views-eco $(ECO_VIEWS)/tnr_top.lef: override THREADS = $(ECO_VIEW_THREADS)
+
 # Timing views and abstract, one corner a session. The slow session also
 # writes the pin order and the netlist with supply pins. Scan shift and the
 # reset bypass are left free, so that one model serves both modes.
