@@ -11,18 +11,17 @@ endif
 CHECK_THREADS = 4
 
 # Top under check: the released one, or the changed top of Release 1.1
-# (CHECK_TOP=tnr_top_eco), whose build and sign-off folders carry its name
-# and whose RTL is the patched copy. Both hold the released partition, and
-# the changed top keeps the module name tnr_top. Its results go to a folder
-# of their own.
+# (CHECK_TOP=tnr_top_eco), whose build and sign-off folders and design
+# description carry its name. Both hold the released partition, and the
+# changed top keeps the module name tnr_top. Its results go to a folder of
+# their own, and its RTL is the patched copy.
 CHECK_TOP ?= tnr_top
-CHECK_ECO_SOURCE ?= build/eco/source
+CHECK_DESIGN ?= designs/$(CHECK_TOP).json
 ifeq ($(CHECK_TOP),tnr_top)
 CHECKS = build/checks
-CHECK_SOURCE = .
 else
 CHECKS = build/checks/$(CHECK_TOP)
-CHECK_SOURCE = $(CHECK_ECO_SOURCE)
+CHECK_PATCHED = eco-source
 endif
 check_folder = $(if $(filter tnr_top,$(1)),$(CHECK_TOP),$(1))
 
@@ -119,8 +118,8 @@ clock-report: $(CHECK_PREPARED)
 
 # Four-state reset check of the top
 reset-xcheck:
-	$(if $(filter-out .,$(CHECK_SOURCE)),@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source)
-	@RESET_XCHECK_OUT=$(abspath $(CHECKS)/reset_xcheck) RESET_XCHECK_SOURCE=$(abspath $(CHECK_SOURCE)) \
+	$(if $(CHECK_PATCHED),@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_PATCHED))
+	@RESET_XCHECK_OUT=$(abspath $(CHECKS)/reset_xcheck) RESET_XCHECK_DESIGN=$(abspath $(CHECK_DESIGN)) \
 	  scripts/reset_xcheck.sh
 
 # Every check, each run whatever the others gave
@@ -143,12 +142,12 @@ $(ECO_CHECKS):
 # check
 check-bad-cases: override THREADS = 1
 check-bad-cases: $(CHECK_PREPARED)
-	$(if $(filter-out .,$(CHECK_SOURCE)),@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source)
+	$(if $(CHECK_PATCHED),@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_PATCHED))
 	@failed=0; \
 	tests/cases/scan_shift_bad/run $(call check_netlist,tnr_ref) || failed=$$((failed + 1)); \
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/flat_timing_bad/run || failed=$$((failed + 1)); \
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/clock_report_bad/run || failed=$$((failed + 1)); \
-	RESET_XCHECK_BAD_OUT=$(abspath $(CHECKS)/reset_xcheck_bad) tests/cases/reset_xcheck_bad/run $(CHECK_SOURCE) \
+	RESET_XCHECK_BAD_OUT=$(abspath $(CHECKS)/reset_xcheck_bad) tests/cases/reset_xcheck_bad/run $(CHECK_DESIGN) \
 	  || failed=$$((failed + 1)); \
 	echo "bad cases: $$((4 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -3,8 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${RESET_XCHECK_OUT:-$root/build/reset_xcheck}
-source_folder=${RESET_XCHECK_SOURCE:-$root}
-top_rtl=$source_folder/rtl/tnr_top.sv
+design=${RESET_XCHECK_DESIGN:-$root/designs/tnr_top.json}
 
 fail() {
   echo "RESET XCHECK FAIL: $*"
@@ -24,22 +23,21 @@ for model in $models; do
   [ -f "$model" ] || fail "missing model $model"
 done
 
-# List the top's RTL as its design description gives it, taken from the
-# source folder, then the testbench
-[ -f "$top_rtl" ] || fail "missing $top_rtl"
-echo "reset xcheck: RTL from $source_folder"
-python3 - "$root" "$source_folder" > "$out/files.f" <<'PYTHON' || fail "cannot list the RTL from designs/tnr_top.json"
+# List the top's RTL as its design description gives it, then the testbench
+[ -f "$design" ] || fail "missing $design"
+echo "reset xcheck: RTL of $design"
+python3 - "$root" "$design" > "$out/files.f" <<'PYTHON' || fail "cannot list the RTL from $design"
 import glob
 import json
 import os
 import sys
 
-root, source = sys.argv[1:3]
-with open(os.path.join(root, "designs", "tnr_top.json")) as handle:
+root, description = sys.argv[1:3]
+with open(description) as handle:
     design = json.load(handle)
 files = []
 for pattern in design["files"]:
-    matches = sorted(glob.glob(os.path.join(source, pattern)))
+    matches = sorted(glob.glob(os.path.join(root, pattern)))
     if not matches:
         sys.exit("no file matches " + pattern)
     for path in matches:
@@ -47,6 +45,8 @@ for pattern in design["files"]:
             files.append(path)
 print("\n".join(files))
 PYTHON
+top_rtl=$(grep -m 1 "/tnr_top\.sv$" "$out/files.f")
+[ -n "$top_rtl" ] || fail "$design lists no tnr_top.sv"
 echo "$root/tests/reset_xcheck_tb.sv" >> "$out/files.f"
 echo "reset xcheck: $(wc -l < "$out/files.f") source files"
 
