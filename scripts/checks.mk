@@ -92,8 +92,13 @@ $(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_ref,$(stage),)))
 $(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_top,$(stage),build/tnr_ref/views/tnr_ref_slow.lib)))
 
 # The flow's own netlist and extraction of a routed level, laid out as the
-# sign-off run keeps its own
-$(CHECKS)/routed/%/layout/final.v: build/%/final.v build/%/final_slow.spef build/%/final_fast.spef
+# sign-off run keeps its own. The files are not prerequisites, because the
+# checks run on four threads and the layout stages' keys hold the thread
+# count: as prerequisites they would start the partition's layout again.
+$(CHECKS)/routed/%/layout/final.v:
+	@for file in build/$*/final.v build/$*/final_slow.spef build/$*/final_fast.spef; do \
+	  test -s $$file || { echo "missing $$file, which the layout of $* writes"; exit 1; }; \
+	done
 	@echo "Routed netlist and extraction of $* from the flow, for the checks"
 	@mkdir -p $(CHECKS)/routed/$*/layout $(CHECKS)/routed/$*/parasitics
 	@ln -sf $(abspath build/$*/final_slow.spef) $(CHECKS)/routed/$*/parasitics/slow_1p08V_125C.spef
