@@ -277,10 +277,12 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
 
 # The changed top from the released top's database, then its hand-off views,
-# its own sign-off run and the project's own checks on it
+# its own sign-off run and the project's own checks on it. The target eco is
+# the layout stage of a level, so the ECO of Release 1.1 is eco-layout.
 signoff-eco:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_ECO_FAILED)
-	@$(MAKE) --no-print-directory eco || { echo "The ECO of Release 1.1 failed, so nothing of it is signed off"; exit 1; }
+	@$(MAKE) --no-print-directory eco-layout \
+	  || { echo "The ECO of Release 1.1 failed, so nothing of it is signed off"; exit 1; }
 	@$(MAKE) --no-print-directory views-eco || echo views-eco >> $(SIGNOFF_ECO_FAILED)
 	@signoff run signoff/tnr_top_eco.toml --out build/signoff/tnr_top_eco || echo "signoff tnr_top_eco" >> $(SIGNOFF_ECO_FAILED)
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks-eco || echo own-checks-eco >> $(SIGNOFF_ECO_FAILED))

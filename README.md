@@ -133,7 +133,7 @@ Other targets:
 | `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
 | `make views-eco` | the same hand-off views of the changed top of Release 1.1, from the ECO's layout in `build/tnr_top_eco` into `build/handoff/tnr_top_eco`, with the partition's budgets checked in it; `make update-views-eco` copies the small ones into `views/reference_enable/` |
 | `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks, then `make signoff-eco`; it lists the steps that failed in `build/signoff/failed_steps.txt` |
-| `make signoff-eco` | the ECO of Release 1.1 (`make eco`), its hand-off views, the sign-off command on `signoff/tnr_top_eco.toml` and the own checks on the changed top |
+| `make signoff-eco` | the ECO of Release 1.1 (`make eco-layout`), its hand-off views, the sign-off command on `signoff/tnr_top_eco.toml` and the own checks on the changed top |
 | `make own-checks` | scan shift simulation, flat timing, flat clock report and the four-state reset check |
 | `make own-checks-eco` | the same four checks on the changed top of Release 1.1, from `build/tnr_top_eco`, its sign-off run and the patched RTL, with results in `build/checks/tnr_top_eco`; `scan-shift-eco`, `flat-timing-eco`, `clock-report-eco` and `reset-xcheck-eco` run one each |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
