@@ -247,3 +247,13 @@ fails = "bench:run/test=frames"
 name = "result_mask_index_reversed"
 build = '''grep -q "{18{reference_enable\[frame\]}}" build/eco/source/rtl/filter_sum.sv && sed -i "s/reference_enable\[frame\]/reference_enable[3 - frame]/" build/eco/source/rtl/filter_sum.sv'''
 fails = "bench:run/test=frames"
+
+# Hand-off views of the changed top that are committed, against those that
+# make views-eco writes
+[[rebuilt]]
+committed = "views/reference_enable/tnr_top_*.csv"
+built = "build/handoff/tnr_top_eco/tnr_top_*.csv"
+
+[[rebuilt]]
+committed = "views/reference_enable/tnr_top_*.sdc"
+built = "build/handoff/tnr_top_eco/tnr_top_*.sdc"

@@ -24,6 +24,9 @@ ECO_PARTITION_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(patsubst $(CURDIR)/%,
 ECO_VIEW_THREADS = 4
 views-eco $(ECO_VIEWS)/tnr_top.lef: override THREADS = $(ECO_VIEW_THREADS)
 
+# The synthesis of the patched RTL runs the level's rules with the ECO's
+# build folder, whose own rule for these views stays out of that run.
+ifneq ($(BUILD),$(ECO_VIEW_BUILD))
 # Timing views and abstract, one corner a session. The slow session also
 # writes the pin order and the netlist with supply pins. Scan shift and the
 # reset bypass are left free, so that one model serves both modes.
@@ -46,6 +49,7 @@ $(ECO_VIEWS)/tnr_top.lef: $(ECO_VIEWS)/views.key
 	    || { tail -20 $(ECO_VIEWS)/$$corner.log; exit 1; }; \
 	done
 	@mv $(ECO_VIEWS)/tnr_top.tmp.lef $@
+endif
 
 # Hand-off views of the changed top, as make views LEVEL=tnr_top writes them
 # for the released one, from the layout that the ECO has built
