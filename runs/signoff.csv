@@ -26,3 +26,17 @@ tnr_top,setup_slack_ns,0.365217
 tnr_top,synth_cells,26664
 tnr_top,timed_endpoints,37462
 tnr_top,wire_length_um,2.79608e+06
+tnr_top_eco,bench_pixels_per_kcycle,1000
+tnr_top_eco,cell_area_um2,779760
+tnr_top_eco,core_area_um2,1.50587e+06
+tnr_top_eco,die_area_um2,5.781e+06
+tnr_top_eco,excepted_endpoints,5710
+tnr_top_eco,exceptions,14
+tnr_top_eco,hold_slack_ns,0.058742
+tnr_top_eco,max_delays_ns,67.299
+tnr_top_eco,period_ns,7.299
+tnr_top_eco,power_mw,239.269
+tnr_top_eco,setup_slack_ns,0.365216
+tnr_top_eco,synth_cells,26835
+tnr_top_eco,timed_endpoints,37504
+tnr_top_eco,wire_length_um,2.80783e+06

@@ -29,47 +29,47 @@ both levels and all four own checks passing. `signoff/pending` is empty.
 
 ## Release 1.1
 
-Release 1.1 adds the `REFERENCE_ENABLE` register as a functional ECO on the
-released top. The changes to the RTL, model and testbench are patches in
-`eco/reference_enable/`, which `make eco-source` applies to a copy in
-`build/eco/source/`, and `signoff/tnr_top_eco.toml` is the changed top's
-sign-off configuration.
+Release 1.1 adds the register `REFERENCE_ENABLE` (offset 0x04C), which
+takes a past frame out of the sum, as a functional ECO on the released top.
+The partition and the released RTL, scripts and layouts stay those of
+Release 1.0, and `make` still builds them. The changes to the RTL, the
+reference model and the testbench are patches in `eco/reference_enable/`,
+which `make eco-source` applies to a copy in `build/eco/source/`. The script
+`eco/reference_enable/layout.tcl` adds 244 cells to the released top's
+routed database before filler cells, with every released cell in its place,
+and the released flow's ECO stage, filler step and GDS merge follow it.
+`signoff/tnr_top_eco.toml` is the changed top's sign-off configuration: the
+top's locked limits, a frozen table on the released database, and the
+ECO's own targets. `runs/tnr_top_eco/reference_enable.rst` records the ECO.
 
-The mutants are drawn by the sign-off command's default over every module,
-as for the released top. On the patched copy,
-`signoff run signoff/tnr_top_eco.toml --only lock,design,bench,mutants,coverage`
-gave these figures:
-
-| Check | Bar | Measured |
+| Target | Specification or ECO target | Release 1.1 |
 |---|---|---|
-| Mutants caught | at least 85% | 27 of 30 (90%) |
-| Mutants caught in control logic | at least 70% | 17 of 20 (85%) |
-| Line coverage | at least 90% | 100% (1,202 lines) |
-| Branch coverage | at least 90% | 100% (529 branches) |
+| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.302, hold +0.059, TNS 0 |
+| Scan shift, flat | 25 MHz | setup +23.459, hold +0.059 |
+| Top with partition views | locked port budgets | setup +0.365, hold +0.059 |
+| Partition boundary, flat | closes flat | setup +1.259, hold +0.205 |
+| Result registers behind the new AND gates | | setup +4.90 (slow), hold +0.20 (fast) |
+| Clock insertion delay | under 5.1 ns | 2.339 ns (slow), 1.011 ns (fast) |
+| Clock skew across the hierarchy | within 0.6 ns | 0.293 ns (slow), 0.147 ns (fast) over 19,533 sinks |
+| Hold buffers | under 10% of cell area | 2.47% of the die; the ECO added none |
+| Static IR drop at the top | 1.5% | 0.241% (VDD), 0.234% (VSS) |
+| Scan chains | every flop on a chain | 21 at the top, 19,585 flops, chain 17 at 1,929; all shifted back |
+| Cells added (frozen check) | at most 265 | 244 |
+| Cells moved or removed | none | none |
+| Nets rerouted | at most 900 | 628 |
+| Mutants caught, default draw | release bars | 27 of 30, 17 of 20 in control logic |
+| Faults planted in the changed lines | every one caught | 12 of 12 |
+| Coverage | release bars | 100% of lines and branches |
+| Power | | 239.3 mW on the workload at the typical corner |
 
-Every survivor lies in a module that the change leaves as it is
-(`ref_fill`, `ref_position`, `ref_residual` and `fetch_sequencer`).
+To build and sign off the changed top alone, once Release 1.0 is built:
 
-The default draw seldom falls on the lines that the change adds, so the
-configuration also plants twelve faults in them, one at a time, each in a
-copy of the patched RTL. `signoff run signoff/tnr_top_eco.toml --only faults`
-reports each one caught by the testbench run below. The faults run in
-every whole sign-off run of the configuration, but not in `make test`.
+    make eco-layout      # build/tnr_top_eco: the ECO's layout, netlist, parasitics and GDS
+    make views-eco       # build/handoff/tnr_top_eco: its hand-off views
+    make signoff-eco     # both, its sign-off run and the own checks on it
 
-| Fault | Damage | Caught by |
-|---|---|---|
-| `decode_drops_reference_enable` | word 19 left out of the APB half's decode | `test=registers` |
-| `decode_lists_word_23` | the decode lists word 23 in place of 19 | `test=registers` |
-| `write_enable_on_own_weight` | the register written at the address of `OWN_WEIGHT` | `test=registers` |
-| `reset_value_bit_0_clear` | reset value 0xE | `test=registers` |
-| `write_data_bit_3_stuck_high` | bit 3 of the written value stuck at 1 | `test=registers` |
-| `read_back_bit_2_stuck_low` | bit 2 of the read-back stuck at 0 | `test=registers` |
-| `working_copy_bit_1_stuck_high` | bit 1 of the frame's working copy stuck at 1 | `test=frames` |
-| `working_copy_every_cycle` | the working copy loaded in every cycle, not at frame start | `test=frames` |
-| `result_y_unmasked_for_reference_3` | `result_y` of `u_ref3` never masked | `test=frames` |
-| `result_c_unmasked_for_reference_2` | `result_c` of `u_ref2` never masked | `test=frames` |
-| `result_w_unmasked_for_reference_0` | `result_w` of `u_ref0` never masked | `test=frames` |
-| `result_mask_index_reversed` | partition K masked by bit 3-K | `test=frames` |
+`make signoff` builds and signs off Release 1.0 and then runs
+`make signoff-eco`.
 
 ## Targets and results
 
@@ -100,7 +100,7 @@ netlists and parasitics together.
 | Scan chains | every flop on a chain | 4 chains in each partition, 21 at the top, 19,577 flops, all shifted back |
 | Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload, 994 at worst alignment with a 50-cycle read stall |
 | Read-to-sum latency | at most 32 cycles | 31 cycles; an RTL assertion checks every pixel in every testbench run |
-| Mutants caught, each level's own testbench | release bars | partition 29 of 30 and 18 of 20 in control logic, top 27 of 30 and 17 of 20 |
+| Mutants caught, each level's own testbench | release bars | partition 29 of 30 and 18 of 20 in control logic, top 26 of 30 and 17 of 20 (27 of 30 since the testbench's 4 KB split case, added after the release) |
 | Coverage | release bars | partition 100% of lines and branches, top 99.7% and 99.6% |
 | Partition size | about 16,000 cells | 12,131 cells at the 5x3 window, the largest accepted |
 | Top size | about 14,000 cells of its own | 26,664 cells (by unit in the specification's "Size") |
