@@ -291,6 +291,17 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 777,035
      - ``closure.rst``
+   * - Release 1.1, per-reference enable as an ECO on the final top
+     - ``tnr_top``
+     - be4f133
+     - GDS, whole sign-off
+     - 0.365
+     - 0
+     - 0.059
+     - not reported by the incremental route
+     - 0
+     - 779,760
+     - ``tnr_top_eco/reference_enable.rst``
 
 Pictures
 --------
@@ -304,3 +315,6 @@ straps would cover two fifths of the picture. Run the target again after a
 new top layout and commit the picture with the run's record.
 ``tnr_ref/final.png`` and ``tnr_top/final.png`` are each level's final
 layout of the same commit, drawn by ``make picture``.
+
+``tnr_top_eco/changed_region.png`` shows the cells that the ECO of Release
+1.1 adds over the cell outlines of the spine, drawn by ``make eco-picture``.
