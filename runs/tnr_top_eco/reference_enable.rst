@@ -74,7 +74,10 @@ The sign-off ``frozen`` check compares the final layout with the released
 routed database before filler cells. Ports, pins, pin order, outline,
 placement and clock tree are unchanged, apart from the ten clock-tree cells
 that the configuration excepts (eight flip-flops, the clock gate and the
-leaf buffer). The targets were set from the plan's count of about 240 cells.
+leaf buffer). The targets stand in the configuration as goals. They were
+written after the first trial layouts of the ECO, from the plan's count of
+about 240 cells and about 450 nets whose pins change, not from the trials'
+figures.
 
 .. list-table::
    :header-rows: 1

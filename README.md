@@ -173,7 +173,8 @@ the reset synchronizers' test bypass (so that synthesis cannot rebuild it
 from gates that could pulse the asynchronous clears) and one register per
 current-row group in the fetch (so that the sign-off command's reading of
 the RTL could map it). Later commits change the testbench, the layout and
-the documents only.
+the documents only. The RTL change of Release 1.1 stands as a patch in
+`eco/reference_enable/`, and `rtl/` is still the frozen RTL.
 
 ## Closed in the last round
 
