@@ -54,3 +54,42 @@ checks, in 28 min 52 s (the layouts were already built)::
 The partition's run started before the locked limits were reachable from
 the checkout, so its lock check reads not applicable there; the release
 runs above passed it at both levels.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds ``REFERENCE_ENABLE`` as a functional ECO on the released
+top (``runs/tnr_top_eco/reference_enable.rst``). A clean checkout of commit
+be4f133 with an empty build folder ran ``make signoff`` in 51 minutes: it
+built both levels of Release 1.0 and their hand-off views, signed them off,
+ran the own checks, and then built the ECO, its hand-off views, its
+sign-off run and the own checks on the changed top. It ended with exit
+status 0. The released top's and the changed top's DEF and netlist, and the
+changed top's text views, equal those of the working build byte for byte.
+The Release 1.0 part gave SIGNOFF PASS at ``tnr_ref`` (31 passed) and
+``tnr_top`` (32 passed), with figure lines equal to those of the release
+runs above, and all four own checks passing. The ECO part gave::
+
+    figures: bench_pixels_per_kcycle=1000 synth_cells=26835 die_area_um2=5.781e+06 core_area_um2=1.5059e+06 cell_area_um2=7.7976e+05 wire_length_um=2.8078e+06 power_mw=239.27 period_ns=7.299 setup_slack_ns=0.36522 hold_slack_ns=0.058742 timed_endpoints=37504 exceptions=14 excepted_endpoints=5710 max_delays_ns=67.299
+    SIGNOFF PASS tnr_top_eco: 34 passed
+    SCAN SHIFT PASS: tnr_top
+    flat timing func slow: setup 0.302 ns TNS 0.000 ns (boundary 1.259), hold 0.097 ns TNS 0.000 ns (boundary 0.679): pass
+    flat timing func fast: setup 2.305 ns TNS 0.000 ns (boundary 3.869), hold 0.059 ns TNS 0.000 ns (boundary 0.205): pass
+    clock report func slow: clk insertion delay 2.339 ns (under 5.1), skew 0.293 ns (within 0.6) over 19533 sinks
+    clock report func fast: clk insertion delay 1.011 ns (under 5.1), skew 0.147 ns (within 0.6) over 19533 sinks
+    RESET XCHECK PASS
+    own checks of tnr_top_eco: 4 passed, 0 failed
+
+``signoff run signoff/tnr_top_eco.toml --release`` on the working build,
+whose layout is the same, took about 12 minutes::
+
+    figures: bench_pixels_per_kcycle=1000 synth_cells=26835 die_area_um2=5.781e+06 core_area_um2=1.5059e+06 cell_area_um2=7.7976e+05 wire_length_um=2.8078e+06 power_mw=239.27 period_ns=7.299 setup_slack_ns=0.36522 hold_slack_ns=0.058742 timed_endpoints=37504 exceptions=14 excepted_endpoints=5710 max_delays_ns=67.299
+    SIGNOFF PASS tnr_top_eco: 34 passed
+
+At the release the mutant check counted the changed top's own testbench
+alone, with the default draw: 27 of 30 caught, 17 of 20 in control logic.
+The faults check caught the 12 faults planted in the changed lines, the
+frozen check kept ports, pins, pin order, outline, placement and clock tree
+(244 cells added, none moved or removed, 628 nets rerouted), and the
+rebuilt check compared the 8 committed text views of the changed top.

@@ -8,7 +8,7 @@ the released flow's ECO stage, filler step and GDS merge follow it in a
 build folder of its own (``make eco-layout``). The partition is that of
 Release 1.0. The figures below come from the sign-off run of
 ``signoff/tnr_top_eco.toml`` (``--record``) on the layout that commit
-@COMMIT@ builds, against the released top's sign-off run on the layout of
+be4f133 builds, against the released top's sign-off run on the layout of
 commit 6a0bdad, which the same build reproduces file for file.
 
 What the script adds

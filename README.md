@@ -42,6 +42,15 @@ and the released flow's ECO stage, filler step and GDS merge follow it.
 top's locked limits, a frozen table on the released database, and the
 ECO's own targets. `runs/tnr_top_eco/reference_enable.rst` records the ECO.
 
+Release 1.1 is the commit that adds this paragraph; its layouts and every
+build input are those of commit be4f133, and later commits change
+documents only. A clean checkout of be4f133 with an empty build folder ran
+`make signoff` to exit status 0: **SIGNOFF PASS** at `tnr_ref`, `tnr_top`
+and `tnr_top_eco`, with all four own checks passing on the released and on
+the changed top. `signoff run signoff/tnr_top_eco.toml --release` gave
+**SIGNOFF PASS** (34 passed). `runs/release.rst` gives the verdict and
+figure lines of these runs. The figures below come from them.
+
 | Target | Specification or ECO target | Release 1.1 |
 |---|---|---|
 | Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.302, hold +0.059, TNS 0 |
