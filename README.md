@@ -42,7 +42,7 @@ and the released flow's ECO stage, filler step and GDS merge follow it.
 top's locked limits, a frozen table on the released database, and the
 ECO's own targets. `runs/tnr_top_eco/reference_enable.rst` records the ECO.
 
-Release 1.1 is the commit that adds this paragraph; its layouts and every
+Release 1.1 is commit c56b446; its layouts and every
 build input are those of commit be4f133, and later commits change
 documents only. A clean checkout of be4f133 with an empty build folder ran
 `make signoff` to exit status 0: **SIGNOFF PASS** at `tnr_ref`, `tnr_top`
