@@ -1,259 +1,0 @@
-include = "signoff/tnr_top.limits.toml"
-design = "designs/tnr_top_eco.json"
-patience = 4
-
-# The RTL, model and bench are the copies that make eco-source patches.
-# The partition is that of Release 1.0, with its views.
-[vars]
-ref_views = "build/tnr_ref/views"
-
-# The patched RTL's synthesis, the reference of the equivalence check, and
-# the layout that the ECO script makes from the released top's database
-[files]
-synth = "build/tnr_top_eco/synth.v"
-def = "build/tnr_top_eco/final.def"
-gds = "build/tnr_top_eco/final.gds"
-
-# What the ECO keeps from the released top's routed database before filler
-# cells
-[frozen]
-start = "build/tnr_top_eco/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_regs.u_register_file.u_reference_enable.*",
-  "u_frame.frame_reference_enable*",
-  "eco_copy_clock_buffer",
-]
-reason = "the eight new flip-flops, the register's clock gate and the leaf buffer of the working copy join the released clock tree, beside the leaves of OWN_WEIGHT and its working copy"
-
-# Targets of the ECO, set from the plan of the change: about 240 new cells
-# (176 AND gates, 8 flip-flops with a clock gate and a leaf buffer, the
-# decodes, read-back and buffer trees) and up to 10% more from repair, no
-# released cell moved or removed, and about 450 nets whose pins change, with
-# room for the router's reroutes beside them
-[[goal]]
-figure = "cells_added"
-max = 265
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 900
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tnr_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tnr_top_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "tnr_ref"
-lef = "$ref_views/tnr_ref.lef"
-gds = "$ref_views/tnr_ref.gds"
-lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.lib", fast = "$ref_views/tnr_ref_fast.lib" }
-
-# Power
-# The chip's grid feeds each TopMetal2 strap of the top at the west and east
-# die edges, 5 um in from the edge.
-[power]
-sources.VDD = [
-  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2852.44, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2852.44, 92.56],
-  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2852.44, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2852.44, 192.56],
-  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2852.44, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2852.44, 292.56],
-  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2852.44, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2852.44, 392.56],
-  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2852.44, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2852.44, 492.56],
-  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2852.44, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2852.44, 592.56],
-  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2852.44, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2852.44, 692.56],
-  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2852.44, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2852.44, 792.56],
-  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2852.44, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2852.44, 892.56],
-  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2852.44, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2852.44, 992.56],
-  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2852.44, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2852.44, 1092.56],
-  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2852.44, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2852.44, 1192.56],
-  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2852.44, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2852.44, 1292.56],
-  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2852.44, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2852.44, 1392.56],
-  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2852.44, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2852.44, 1492.56],
-  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2852.44, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2852.44, 1592.56],
-  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2852.44, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2852.44, 1692.56],
-  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2852.44, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2852.44, 1792.56],
-  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2852.44, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2852.44, 1892.56],
-  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2852.44, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2852.44, 1992.56],
-]
-sources.VSS = [
-  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2852.44, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2852.44, 67.56],
-  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2852.44, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2852.44, 167.56],
-  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2852.44, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2852.44, 267.56],
-  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2852.44, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2852.44, 367.56],
-  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2852.44, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2852.44, 467.56],
-  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2852.44, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2852.44, 567.56],
-  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2852.44, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2852.44, 667.56],
-  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2852.44, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2852.44, 767.56],
-  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2852.44, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2852.44, 867.56],
-  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2852.44, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2852.44, 967.56],
-  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2852.44, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2852.44, 1067.56],
-  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2852.44, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2852.44, 1167.56],
-  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2852.44, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2852.44, 1267.56],
-  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2852.44, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2852.44, 1367.56],
-  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2852.44, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2852.44, 1467.56],
-  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2852.44, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2852.44, 1567.56],
-  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2852.44, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2852.44, 1667.56],
-  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2852.44, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2852.44, 1767.56],
-  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2852.44, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2852.44, 1867.56],
-  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2852.44, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2852.44, 1967.56],
-]
-
-# Scan ports in functional mode, where they carry nothing: the share of the
-# period that they have in shift (12 ns of 40)
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.19]
-output_ns = [0.0, 2.19]
-
-# Constant outputs
-[[allow]]
-what = "constant_output"
-names = ["wr_awaddr[0]", "wr_awaddr[1]", "wr_awaddr[2]", "wr_awaddr[3]"]
-reason = "every write burst starts on a 16-byte boundary, so the low four address bits are always 0"
-
-[[allow]]
-what = "constant_output"
-names = ["wr_awlen[2]", "wr_awlen[3]", "wr_awlen[4]", "wr_awlen[5]", "wr_awlen[6]", "wr_awlen[7]"]
-reason = "a write burst has at most three beats, so its length field is 0, 1 or 2"
-
-# Unread inputs
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers sit at word addresses, and the APB slave ignores the two low address bits"
-
-# Scan of the top's own registers
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20]",
-         "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]"]
-stage = "layout"
-reason = "the top's four clk chains and its apb_clk chain are stitched by location after global placement"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a synchronizer in each clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "in test mode both reset pins bypass the synchronizers and clear the registers directly, and the tester holds them during shift"
-
-# APB bridge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle"]
-stages = 3
-reason = "request and acknowledge toggles of the APB bridge, each through a three-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_write_data", "u_regs.u_register_file.read_data"]
-reason = "address, write data and read data are held while the toggle that announces them crosses, and are taken only after its synchronizer"
-
-# Faults of the Release 1.1 change
-# The default mutant draw seldom falls on the few lines that the change adds,
-# so each of them is damaged here in the patched copy, and the bench must
-# catch it.
-
-# Decode without word 19
-[[fault]]
-name = "decode_drops_reference_enable"
-build = '''grep -q "| (word_address == 10'd19)" build/eco/source/rtl/apb_regs.sv && sed -i "s/| (word_address == 10'd19)/| 1'b0/" build/eco/source/rtl/apb_regs.sv'''
-fails = "bench:run/test=registers"
-
-# Decode on the wrong word
-[[fault]]
-name = "decode_lists_word_23"
-build = '''grep -q "| (word_address == 10'd19)" build/eco/source/rtl/apb_regs.sv && sed -i "s/| (word_address == 10'd19)/| (word_address == 10'd23)/" build/eco/source/rtl/apb_regs.sv'''
-fails = "bench:run/test=registers"
-
-# Write enable on another address
-[[fault]]
-name = "write_enable_on_own_weight"
-build = '''grep -q "(write_enable & (address == REFERENCE_ENABLE))" build/eco/source/rtl/apb_register_file.sv && sed -i "s/(write_enable & (address == REFERENCE_ENABLE))/(write_enable \& (address == OWN_WEIGHT))/" build/eco/source/rtl/apb_register_file.sv'''
-fails = "bench:run/test=registers"
-
-# Reset value with bit 0 clear
-[[fault]]
-name = "reset_value_bit_0_clear"
-build = '''grep -q "RESET_VALUE(4'hF)) u_reference_enable" build/eco/source/rtl/apb_register_file.sv && sed -i "s/RESET_VALUE(4'hF)) u_reference_enable/RESET_VALUE(4'hE)) u_reference_enable/" build/eco/source/rtl/apb_register_file.sv'''
-fails = "bench:run/test=registers"
-
-# Write data bit 3 stuck high
-[[fault]]
-name = "write_data_bit_3_stuck_high"
-build = '''sed -i "/u_reference_enable (/,/);/s/(write_data\[3:0\])/({1'b1, write_data[2:0]})/" build/eco/source/rtl/apb_register_file.sv && grep -q "({1'b1, write_data\[2:0\]})" build/eco/source/rtl/apb_register_file.sv'''
-fails = "bench:run/test=registers"
-
-# Read-back bit 2 stuck low
-[[fault]]
-name = "read_back_bit_2_stuck_low"
-build = '''grep -q "REFERENCE_ENABLE: read_value\[3:0\] = reference_enable;" build/eco/source/rtl/apb_register_file.sv && sed -i "s/REFERENCE_ENABLE: read_value\[3:0\] = reference_enable;/REFERENCE_ENABLE: read_value[3:0] = reference_enable \& 4'b1011;/" build/eco/source/rtl/apb_register_file.sv'''
-fails = "bench:run/test=registers"
-
-# Working copy bit 1 stuck high
-[[fault]]
-name = "working_copy_bit_1_stuck_high"
-build = '''grep -q "frame_reference_enable <= reference_enable;" build/eco/source/rtl/top_frame.sv && sed -i "s/frame_reference_enable <= reference_enable;/frame_reference_enable <= reference_enable | 4'b0010;/" build/eco/source/rtl/top_frame.sv'''
-fails = "bench:run/test=frames"
-
-# Working copy taken every cycle
-[[fault]]
-name = "working_copy_every_cycle"
-build = '''grep -q "^    frame_reference_enable <= reference_enable;" build/eco/source/rtl/top_frame.sv && sed -i -e "/^    frame_reference_enable <= reference_enable;/d" -e "s/^endmodule/  always_ff @(posedge clk) frame_reference_enable <= reference_enable;\n&/" build/eco/source/rtl/top_frame.sv'''
-fails = "bench:run/test=frames"
-
-# Y mask stuck open
-[[fault]]
-name = "result_y_unmasked_for_reference_3"
-build = '''grep -q "result_y\[18 \* frame +: 18\] <= res_y\[18 \* frame +: 18\] & {18{reference_enable\[frame\]}};" build/eco/source/rtl/filter_sum.sv && sed -i "/result_y\[18 \* frame/s/{18{reference_enable\[frame\]}}/{18{reference_enable[frame] | (frame == 3)}}/" build/eco/source/rtl/filter_sum.sv'''
-fails = "bench:run/test=frames"
-
-# C mask stuck open
-[[fault]]
-name = "result_c_unmasked_for_reference_2"
-build = '''grep -q "result_c\[18 \* frame +: 18\] <= res_c\[18 \* frame +: 18\] & {18{reference_enable\[frame\]}};" build/eco/source/rtl/filter_sum.sv && sed -i "/result_c\[18 \* frame/s/{18{reference_enable\[frame\]}}/{18{reference_enable[frame] | (frame == 2)}}/" build/eco/source/rtl/filter_sum.sv'''
-fails = "bench:run/test=frames"
-
-# Weight mask stuck open
-[[fault]]
-name = "result_w_unmasked_for_reference_0"
-build = '''grep -q "result_w\[8 \* frame +: 8\] <= res_w\[8 \* frame +: 8\] & {8{reference_enable\[frame\]}};" build/eco/source/rtl/filter_sum.sv && sed -i "/result_w\[8 \* frame/s/{8{reference_enable\[frame\]}}/{8{reference_enable[frame] | (frame == 0)}}/" build/eco/source/rtl/filter_sum.sv'''
-fails = "bench:run/test=frames"
-
-# Mask index reversed
-[[fault]]
-name = "result_mask_index_reversed"
-build = '''grep -q "{18{reference_enable\[frame\]}}" build/eco/source/rtl/filter_sum.sv && sed -i "s/reference_enable\[frame\]/reference_enable[3 - frame]/" build/eco/source/rtl/filter_sum.sv'''
-fails = "bench:run/test=frames"
-
-# Hand-off views of the changed top that are committed, against those that
-# make views-eco writes
-[[rebuilt]]
-committed = "views/reference_enable/tnr_top_*.csv"
-built = "build/handoff/tnr_top_eco/tnr_top_*.csv"
-
-[[rebuilt]]
-committed = "views/reference_enable/tnr_top_*.sdc"
-built = "build/handoff/tnr_top_eco/tnr_top_*.sdc"
