@@ -49,7 +49,6 @@ include tools/tools.mk
 -include tools/simulate.mk
 -include flow/tnr_top/top.mk
 -include scripts/checks.mk
--include eco/*/eco.mk eco/*/views.mk
 
 # Stamps that change only with the content of a stage's inputs:
 # $(call stamp,settings,files)
@@ -258,14 +257,11 @@ die-picture: build/tnr_top/final.gds
 
 # Every level to GDS from a clean checkout with its hand-off views, the
 # partition before the top, then the sign-off command on each level and the
-# project's own checks, and last the same for the ECO of Release 1.1. Every
-# step runs whatever the others gave, and a failed one is listed in a file.
-# Keep each sign-off run on a line without a recursive make: make -n runs
-# such lines, and would start the sign-off runs.
+# project's own checks. Every step runs whatever the others gave, and a
+# failed one is listed in a file. Keep each sign-off run on a line without a
+# recursive make: make -n runs such lines, and would start the sign-off runs.
 SIGNOFF_FAILED = build/signoff/failed_steps.txt
-SIGNOFF_ECO_FAILED = build/signoff/failed_steps_eco.txt
 
-.PHONY: signoff-eco
 signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory handoff
@@ -273,20 +269,7 @@ signoff:
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || echo "signoff $$level" >> $(SIGNOFF_FAILED); \
 	done
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED))
-	@$(MAKE) --no-print-directory signoff-eco || echo signoff-eco >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
-
-# The changed top from the released top's database, then its hand-off views,
-# its own sign-off run and the project's own checks on it. The target eco is
-# the layout stage of a level, so the ECO of Release 1.1 is eco-layout.
-signoff-eco:
-	@mkdir -p build/signoff && rm -f $(SIGNOFF_ECO_FAILED)
-	@$(MAKE) --no-print-directory eco-layout \
-	  || { echo "The ECO of Release 1.1 failed, so nothing of it is signed off"; exit 1; }
-	@$(MAKE) --no-print-directory views-eco || echo views-eco >> $(SIGNOFF_ECO_FAILED)
-	@signoff run signoff/tnr_top_eco.toml --out build/signoff/tnr_top_eco || echo "signoff tnr_top_eco" >> $(SIGNOFF_ECO_FAILED)
-	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks-eco || echo own-checks-eco >> $(SIGNOFF_ECO_FAILED))
-	@if [ -s $(SIGNOFF_ECO_FAILED) ]; then echo "make signoff-eco failed in: $$(paste -s -d ' ' $(SIGNOFF_ECO_FAILED))"; exit 1; fi
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/$(LEVEL)/equivalence
@@ -337,8 +320,6 @@ test:
 	@rm -rf $(CI) && mkdir -p $(CI)
 	$(call ci_step,bench_tnr_ref,signoff run signoff/tnr_ref.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_ref)
 	$(call ci_step,bench_tnr_top,signoff run signoff/tnr_top.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top)
-	$(call ci_step,bench_tnr_top_eco,{ $(MAKE) --no-print-directory eco-source && \
-	  signoff run signoff/tnr_top_eco.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top_eco; })
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
 	$(call ci_step,equivalence_tnr_ref,$(MAKE) --no-print-directory equivalence LEVEL=tnr_ref)
 	$(call ci_step,views_tnr_ref,$(MAKE) --no-print-directory abstract LEVEL=tnr_ref)

@@ -30,7 +30,8 @@ module apb_register_file (
   output logic [15:0]  noise_scale,
   output logic [9:0]   clip_level,
   output logic [7:0]   own_weight,
-  output logic [263:0] curve
+  output logic [263:0] curve,
+  output logic [3:0]   reference_enable
 );
 
   // Word addresses
@@ -47,6 +48,7 @@ module apb_register_file (
   localparam logic [9:0] NOISE_SCALE = 10'd16;
   localparam logic [9:0] CLIP_LEVEL = 10'd17;
   localparam logic [9:0] OWN_WEIGHT = 10'd18;
+  localparam logic [9:0] REFERENCE_ENABLE = 10'd19;
   localparam logic [9:0] CURVE = 10'd32;
 
   logic       write_ctrl;
@@ -206,6 +208,15 @@ module apb_register_file (
     .value        (own_weight)
   );
 
+  apb_gated_register #(.WIDTH(4), .RESET_VALUE(4'hF)) u_reference_enable (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .write_enable (write_enable & (address == REFERENCE_ENABLE)),
+    .write_data   (write_data[3:0]),
+    .value        (reference_enable)
+  );
+
   // Store the curve points
   for (genvar point = 0; point < 33; point++) begin : g_curve
     localparam int RESET_POINT = (point < 32) ? 255 - 8 * point : 0;
@@ -242,6 +253,7 @@ module apb_register_file (
       NOISE_SCALE: read_value[15:0] = noise_scale;
       CLIP_LEVEL: read_value[9:0] = clip_level;
       OWN_WEIGHT: read_value[7:0] = own_weight;
+      REFERENCE_ENABLE: read_value[3:0] = reference_enable;
       default: read_value = 32'd0;
     endcase
     for (int point = 0; point < 33; point++) begin

@@ -37,7 +37,8 @@ module apb_regs (
   output logic [15:0]  noise_scale,
   output logic [9:0]   clip_level,
   output logic [7:0]   own_weight,
-  output logic [263:0] curve
+  output logic [263:0] curve,
+  output logic [3:0]   reference_enable
 );
 
   // Reset the APB half
@@ -86,6 +87,7 @@ module apb_regs (
   assign address_listed = (word_address <= 10'd6)
                         | ((word_address >= 10'd8) & (word_address <= 10'd13))
                         | ((word_address >= 10'd16) & (word_address <= 10'd18))
+                        | (word_address == 10'd19)
                         | ((word_address >= 10'd32) & (word_address <= 10'd64));
 
   // Toggle one request per transfer
@@ -223,7 +225,8 @@ module apb_regs (
     .noise_scale        (noise_scale),
     .clip_level         (clip_level),
     .own_weight         (own_weight),
-    .curve              (curve)
+    .curve              (curve),
+    .reference_enable   (reference_enable)
   );
 
 endmodule

@@ -16,6 +16,7 @@ module filter_sum (
   input  logic [17:0] own_y,
   input  logic [17:0] own_c,
   input  logic [7:0]  own_weight,
+  input  logic [3:0]  reference_enable,
   output logic        sum_valid,
   output logic [20:0] sum_y,
   output logic [20:0] sum_c,
@@ -38,11 +39,13 @@ module filter_sum (
     .gated_clk   (sum_clk)
   );
 
-  // Register the partition results
+  // Register the partition results, zero for a disabled past frame
   always_ff @(posedge sum_clk) begin
-    result_y <= res_y;
-    result_c <= res_c;
-    result_w <= res_w;
+    for (int frame = 0; frame < 4; frame++) begin
+      result_y[18 * frame +: 18] <= res_y[18 * frame +: 18] & {18{reference_enable[frame]}};
+      result_c[18 * frame +: 18] <= res_c[18 * frame +: 18] & {18{reference_enable[frame]}};
+      result_w[8 * frame +: 8] <= res_w[8 * frame +: 8] & {8{reference_enable[frame]}};
+    end
   end
 
   // Add all five terms in one cycle

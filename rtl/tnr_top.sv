@@ -79,6 +79,7 @@ module tnr_top (
   logic [9:0]   clip_level;
   logic [7:0]   own_weight;
   logic [263:0] curve;
+  logic [3:0]   reference_enable;
 
   // Frame copy
   logic [7:0]   frame_width_blocks;
@@ -90,6 +91,7 @@ module tnr_top (
   logic [31:0]  frame_output_base;
   logic [127:0] frame_reference_base;
   logic [7:0]   frame_own_weight;
+  logic [3:0]   frame_reference_enable;
 
   // Partition buses
   logic         cfg_valid;
@@ -174,7 +176,8 @@ module tnr_top (
     .noise_scale        (noise_scale),
     .clip_level         (clip_level),
     .own_weight         (own_weight),
-    .curve              (curve)
+    .curve              (curve),
+    .reference_enable   (reference_enable)
   );
 
   top_frame u_frame (
@@ -195,6 +198,7 @@ module tnr_top (
     .clip_level           (clip_level),
     .own_weight           (own_weight),
     .curve                (curve),
+    .reference_enable     (reference_enable),
     .frame_done_event     (frame_done_event),
     .read_idle            (read_idle),
     .write_idle           (write_idle),
@@ -211,6 +215,7 @@ module tnr_top (
     .frame_output_base    (frame_output_base),
     .frame_reference_base (frame_reference_base),
     .frame_own_weight     (frame_own_weight),
+    .frame_reference_enable (frame_reference_enable),
     .cfg_valid            (cfg_valid),
     .cfg_addr             (cfg_addr),
     .cfg_data             (cfg_data)
@@ -279,6 +284,7 @@ module tnr_top (
     .stride               (frame_stride),
     .output_base          (frame_output_base),
     .own_weight           (frame_own_weight),
+    .reference_enable     (frame_reference_enable),
     .stop                 (stop),
     .block_valid          (block_valid),
     .block_ready          (block_ready),

@@ -18,6 +18,7 @@ module top_frame (
   input  logic [9:0]   clip_level,
   input  logic [7:0]   own_weight,
   input  logic [263:0] curve,
+  input  logic [3:0]   reference_enable,
   input  logic         frame_done_event,
   input  logic         read_idle,
   input  logic         write_idle,
@@ -34,6 +35,7 @@ module top_frame (
   output logic [31:0]  frame_output_base,
   output logic [127:0] frame_reference_base,
   output logic [7:0]   frame_own_weight,
+  output logic [3:0]   frame_reference_enable,
   output logic         cfg_valid,
   output logic [5:0]   cfg_addr,
   output logic [15:0]  cfg_data
@@ -99,6 +101,7 @@ module top_frame (
       reference_copy[frame] <= reference_base[32 * frame + 5 +: 27];
     end
     frame_own_weight <= own_weight;
+    frame_reference_enable <= reference_enable;
     noise_copy <= noise_scale;
     clip_copy <= clip_level;
   end

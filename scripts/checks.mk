@@ -10,18 +10,14 @@ endif
 
 CHECK_THREADS = 4
 
-# Top under check: the released one, or the changed top of Release 1.1
-# (CHECK_TOP=tnr_top_eco), whose build and sign-off folders and design
-# description carry its name. Both hold the released partition, and the
-# changed top keeps the module name tnr_top. Its results go to a folder of
-# their own, and its RTL is the patched copy.
+# Top under check, whose build and sign-off folders and design description
+# carry its name
 CHECK_TOP ?= tnr_top
 CHECK_DESIGN ?= designs/$(CHECK_TOP).json
 ifeq ($(CHECK_TOP),tnr_top)
 CHECKS = build/checks
 else
 CHECKS = build/checks/$(CHECK_TOP)
-CHECK_PATCHED = eco-source
 endif
 check_folder = $(if $(filter tnr_top,$(1)),$(CHECK_TOP),$(1))
 
@@ -123,7 +119,6 @@ clock-report: $(CHECK_PREPARED)
 
 # Four-state reset check of the top
 reset-xcheck:
-	$(if $(CHECK_PATCHED),@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_PATCHED))
 	@RESET_XCHECK_OUT=$(abspath $(CHECKS)/reset_xcheck) RESET_XCHECK_DESIGN=$(abspath $(CHECK_DESIGN)) \
 	  scripts/reset_xcheck.sh
 
@@ -136,18 +131,11 @@ own-checks:
 	echo "own checks$(if $(filter-out tnr_top,$(CHECK_TOP)), of $(CHECK_TOP)): $$((4 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The same checks on the changed top of Release 1.1
-ECO_CHECKS = scan-shift-eco flat-timing-eco clock-report-eco reset-xcheck-eco own-checks-eco
-.PHONY: $(ECO_CHECKS)
-$(ECO_CHECKS):
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(@:-eco=) CHECK_TOP=tnr_top_eco
-
 # Bad inputs that each check must refuse, with a scratch copy of the
 # partition's netlist for the scan shift and of the top's RTL for the reset
 # check
 check-bad-cases: override THREADS = 1
 check-bad-cases: $(CHECK_PREPARED)
-	$(if $(CHECK_PATCHED),@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_PATCHED))
 	@failed=0; \
 	tests/cases/scan_shift_bad/run $(call check_netlist,tnr_ref) || failed=$$((failed + 1)); \
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/flat_timing_bad/run || failed=$$((failed + 1)); \

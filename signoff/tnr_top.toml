@@ -77,6 +77,16 @@ sources.VSS = [
   ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2852.44, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2852.44, 1967.56],
 ]
 
+# Area of Release 2.0: a fifth of the placed cell area out, and the die
+# that a spine of about 624 um at 56% gives
+[[goal]]
+figure = "cell_area_um2"
+max = 625000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5530000
+
 # Scan ports in functional mode, where they carry nothing: the share of the
 # period that they have in shift (12 ns of 40)
 [[timing.port]]
@@ -134,6 +144,82 @@ reason = "request and acknowledge toggles of the APB bridge, each through a thre
 scheme = "qualified"
 from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_write_data", "u_regs.u_register_file.read_data"]
 reason = "address, write data and read data are held while the toggle that announces them crosses, and are taken only after its synchronizer"
+
+# Faults of the per-reference enable
+# The default mutant draw seldom falls on the few lines of the enable, so
+# each of them is damaged here, and the bench must catch it.
+
+# Decode without word 19
+[[fault]]
+name = "decode_drops_reference_enable"
+build = '''grep -q "| (word_address == 10'd19)" rtl/apb_regs.sv && sed -i "s/| (word_address == 10'd19)/| 1'b0/" rtl/apb_regs.sv'''
+fails = "bench:run/test=registers"
+
+# Decode on the wrong word
+[[fault]]
+name = "decode_lists_word_23"
+build = '''grep -q "| (word_address == 10'd19)" rtl/apb_regs.sv && sed -i "s/| (word_address == 10'd19)/| (word_address == 10'd23)/" rtl/apb_regs.sv'''
+fails = "bench:run/test=registers"
+
+# Write enable on another address
+[[fault]]
+name = "write_enable_on_own_weight"
+build = '''grep -q "(write_enable & (address == REFERENCE_ENABLE))" rtl/apb_register_file.sv && sed -i "s/(write_enable & (address == REFERENCE_ENABLE))/(write_enable \& (address == OWN_WEIGHT))/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# Reset value with bit 0 clear
+[[fault]]
+name = "reset_value_bit_0_clear"
+build = '''grep -q "RESET_VALUE(4'hF)) u_reference_enable" rtl/apb_register_file.sv && sed -i "s/RESET_VALUE(4'hF)) u_reference_enable/RESET_VALUE(4'hE)) u_reference_enable/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# Write data bit 3 stuck high
+[[fault]]
+name = "write_data_bit_3_stuck_high"
+build = '''sed -i "/u_reference_enable (/,/);/s/(write_data\[3:0\])/({1'b1, write_data[2:0]})/" rtl/apb_register_file.sv && grep -q "({1'b1, write_data\[2:0\]})" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# Read-back bit 2 stuck low
+[[fault]]
+name = "read_back_bit_2_stuck_low"
+build = '''grep -q "REFERENCE_ENABLE: read_value\[3:0\] = reference_enable;" rtl/apb_register_file.sv && sed -i "s/REFERENCE_ENABLE: read_value\[3:0\] = reference_enable;/REFERENCE_ENABLE: read_value[3:0] = reference_enable \& 4'b1011;/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# Working copy bit 1 stuck high
+[[fault]]
+name = "working_copy_bit_1_stuck_high"
+build = '''grep -q "frame_reference_enable <= reference_enable;" rtl/top_frame.sv && sed -i "s/frame_reference_enable <= reference_enable;/frame_reference_enable <= reference_enable | 4'b0010;/" rtl/top_frame.sv'''
+fails = "bench:run/test=frames"
+
+# Working copy taken every cycle
+[[fault]]
+name = "working_copy_every_cycle"
+build = '''grep -q "^    frame_reference_enable <= reference_enable;" rtl/top_frame.sv && sed -i -e "/^    frame_reference_enable <= reference_enable;/d" -e "s/^endmodule/  always_ff @(posedge clk) frame_reference_enable <= reference_enable;\n&/" rtl/top_frame.sv'''
+fails = "bench:run/test=frames"
+
+# Y mask stuck open
+[[fault]]
+name = "result_y_unmasked_for_reference_3"
+build = '''grep -q "result_y\[18 \* frame +: 18\] <= res_y\[18 \* frame +: 18\] & {18{reference_enable\[frame\]}};" rtl/filter_sum.sv && sed -i "/result_y\[18 \* frame/s/{18{reference_enable\[frame\]}}/{18{reference_enable[frame] | (frame == 3)}}/" rtl/filter_sum.sv'''
+fails = "bench:run/test=frames"
+
+# C mask stuck open
+[[fault]]
+name = "result_c_unmasked_for_reference_2"
+build = '''grep -q "result_c\[18 \* frame +: 18\] <= res_c\[18 \* frame +: 18\] & {18{reference_enable\[frame\]}};" rtl/filter_sum.sv && sed -i "/result_c\[18 \* frame/s/{18{reference_enable\[frame\]}}/{18{reference_enable[frame] | (frame == 2)}}/" rtl/filter_sum.sv'''
+fails = "bench:run/test=frames"
+
+# Weight mask stuck open
+[[fault]]
+name = "result_w_unmasked_for_reference_0"
+build = '''grep -q "result_w\[8 \* frame +: 8\] <= res_w\[8 \* frame +: 8\] & {8{reference_enable\[frame\]}};" rtl/filter_sum.sv && sed -i "/result_w\[8 \* frame/s/{8{reference_enable\[frame\]}}/{8{reference_enable[frame] | (frame == 0)}}/" rtl/filter_sum.sv'''
+fails = "bench:run/test=frames"
+
+# Mask index reversed
+[[fault]]
+name = "result_mask_index_reversed"
+build = '''grep -q "{18{reference_enable\[frame\]}}" rtl/filter_sum.sv && sed -i "s/reference_enable\[frame\]/reference_enable[3 - frame]/" rtl/filter_sum.sv'''
+fails = "bench:run/test=frames"
 
 # Hand-off views that are committed, against those that make views writes
 [[rebuilt]]
