@@ -87,8 +87,7 @@ working set, and the current pixel's Y and C:
     d = w0 + e_0 w_0 + e_1 w_1 + e_2 w_2 + e_3 w_3
 
 A disabled past frame (e_K = 0) therefore adds nothing to either sum, and
-the rule for d = 0 below reads the masked weights. The enable terms were
-added in Release 1.1. In Release 1.0 every e_K is 1.
+the rule for d = 0 below reads the masked weights.
 
 If d = 0 the output pixel is the current pixel unchanged. Otherwise the
 denominator is normalized and its reciprocal taken:

@@ -568,13 +568,12 @@ transfer while either half of the bridge is in reset, completes with
 Release 1.1
 ===========
 
-Release 1.1 adds ``REFERENCE_ENABLE`` (0x04C, reset 0xF) to the top as a
-functional ECO. Ports, pins, pin order, outline and every released cell's
-place are those of Release 1.0, so the top drops into the same slot of the
-chip floorplan. The partition and its views are unchanged. Take the changed
-top's views from ``make views-eco``, which writes the same set as the
-released top's into ``build/handoff/tnr_top_eco``. Its pin order, clock
-latency and SDC files stand committed in ``views/reference_enable/``.
+Release 1.1 added ``REFERENCE_ENABLE`` (0x04C, reset 0xF) to the top as a
+functional ECO on the layout of Release 1.0. Ports, pins, pin order, outline
+and every released cell's place stayed those of Release 1.0, so the top
+dropped into the same slot of the chip floorplan, and the partition and its
+views were unchanged. Its views are rebuilt from its own commit, as the
+README says.
 
 For software, ``REFERENCE_ENABLE`` joins the working set. Clear bit K to
 take past frame t-1-K out of the sum, at a scene cut and for the first four
@@ -584,10 +583,11 @@ current frame's. In Release 1.0 the address completes with
 ``apb_pslverr``, and a driver that must serve both releases can tell them
 apart by that error.
 
-The change adds 244 cells to the top (the run record of the ECO lists them
-by kind) and 8 flip-flops to the top's clk scan chain 17, which now holds
-1,929 flip-flops. The top's power on the workload is 239.3 mW at the
-typical corner, as before within 0.1 mW.
+The change added 244 cells to the top (the run record of the ECO lists them
+by kind) and 8 flip-flops to the top's clk scan chain 17, which then held
+1,929 flip-flops. The top's power on the workload was 239.3 mW at the
+typical corner, as before within 0.1 mW. From Release 2.0 on the enable is
+part of the main line's RTL.
 
 Test mode and scan
 ==================

@@ -347,8 +347,7 @@ and has no effect. Every register lives in the ``clk`` domain and is reset by
      - ``REFERENCE_ENABLE``
      - RW
      - 0xF
-     - bit K enables past frame t-1-K, K = 0 to 3 (added in Release 1.1;
-       in Release 1.0 the address completes with ``apb_pslverr``)
+     - bit K enables past frame t-1-K, K = 0 to 3
    * - 0x080 + 4K
      - ``CURVE`` K, K = 0 to 32
      - RW
@@ -392,7 +391,7 @@ complete, and a write burst whose address has been sent gets all of its data.
 Disabled past frames
 ~~~~~~~~~~~~~~~~~~~~
 
-Added in Release 1.1. A past frame whose bit of ``REFERENCE_ENABLE`` is 0
+A past frame whose bit of ``REFERENCE_ENABLE`` is 0
 in the frame's working set contributes zero weight, zero weighted luma and
 zero weighted chroma to every pixel of the frame (see "Sum and
 normalization" under "Filter arithmetic"). Use it at a scene cut and for
