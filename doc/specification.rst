@@ -642,6 +642,130 @@ the design has more than twice as many. The wide registers above account
 for most of the difference, and each of them brings its multiplexers and
 enables.
 
+Area plan
+---------
+
+Release 2.0 takes area out of the top alone, so that the spine and the die
+can narrow. Its baseline is the Release 1.0 RTL with the per-reference
+enable merged, laid out at the Release 1.0 outline: 7,781 registers in
+flat synthesis and 712,058 um2 of standard cells at global placement, where
+the final layout of Release 1.0 placed 777,035 um2. Every register is
+placed as the scan flip-flop ``sg13g2_sdfrbpq_1`` of 63.5 um2, so the
+registers take about two thirds of the placed area, and each register
+taken out saves at least that much. The goal is at most 625,000 um2 of
+placed cells, a cut of about 152,000 um2.
+
+The table gives the largest units at the baseline. Registers and area come
+from the synthesis by unit (``make unit-cells``), and the slack is the worst
+setup slack at the unit's registers in the baseline's global placement, at
+the slow corner with ideal clocks and the flow's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Area (um2)
+     - Setup slack (ns)
+   * - ``fetch_read_data``
+     - 1,275
+     - 77,298
+     - +0.31 (SRAM read register)
+   * - ``filter_normalize``
+     - 788
+     - 74,595
+     - +3.01
+   * - ``filter_write``
+     - 877
+     - 57,954
+     - +1.36
+   * - ``fetch_current_writer``
+     - 711
+     - 50,757
+     - +2.66
+   * - ``filter_own``
+     - 723
+     - 44,006
+     - +2.90
+   * - ``filter_pack``
+     - 412
+     - 38,028
+     - +0.31 (SRAM read register)
+   * - ``fetch_fifo``, both
+     - 539
+     - 37,895
+     - +0.31 (tag FIFO)
+   * - ``fetch_address``
+     - 454
+     - 37,095
+     - +2.83
+   * - ``top_frame``
+     - 548
+     - 33,032
+     - +1.92
+
+The partitions' inputs had +2.94 ns of setup slack on ``fill_*``, +2.51 ns
+on ``pix_*`` and +4.24 ns on ``cfg_*`` in the same placement. Their views
+already count the budget that each input has inside the partition, so this
+slack is what the top may spend.
+
+.. list-table:: Candidates
+   :header-rows: 1
+
+   * - Candidate
+     - Registers out
+     - Expected saving (um2)
+     - What allows it
+   * - Read data: one broadcast stage instead of two, and a skid buffer only
+       if ``rd_rready`` must come from a register
+     - 512
+     - 35,000
+     - ``fill_*`` slack of +2.94 ns at placement. ``rd_rready`` has 3.6 ns
+       of the cycle outside the block.
+   * - Current rows: one row buffer of 320 bits instead of two
+     - 320
+     - 22,000
+     - Current rows come at least 8 beats apart and take 8 cycles to write
+       (see "Bandwidth"). The workload's throughput is measured before and
+       after.
+   * - Row addresses: the seven-stage pipeline only as deep as its paths
+       need
+     - 290
+     - 19,000
+     - +2.83 ns in ``fetch_address``
+   * - Normalization: the ten-stage reciprocal pipeline only as deep as its
+       paths need, with Y and C beside it
+     - 300
+     - 20,000
+     - +3.01 ns in ``filter_normalize``
+   * - Logic: the two stride multipliers, the divider and the FIFOs' read
+       multiplexers at the size that the clock needs
+     - none
+     - 15,000
+     - The slack of each unit, as above
+
+The candidates account for about 1,400 registers and 110,000 um2. The rest
+of the cut has to come from logic, and from the repair and port buffers
+that a narrower spine with shorter wires needs less of. Each change is
+taken only where its figures allow it, and the read-to-sum latency stays
+within 32 cycles.
+
+Some registers stay, each for a reason of its own:
+
+* The tag FIFO keeps 32 bursts. That depth covers about 105 cycles of read
+  latency at the 1080p60 rate, as the integration notes promise, and a
+  shallower FIFO would pass the testbench, whose memory answers after 20
+  cycles, and still lose throughput on a slower fabric.
+* The output FIFO keeps four beats. It could shrink only against a stall
+  of the write channel that the specification and the integration notes
+  state first, and they state none.
+* The working set in ``top_frame`` stays. The configuration reaches the
+  partitions over 35 cycles after a start, and without the copy a register
+  write in those cycles would apply to the frame before the one it was
+  written for.
+* Every flip-flop cell of the kit has a reset pin, so no register saves
+  area by losing its reset.
+
 Floorplan
 =========
 

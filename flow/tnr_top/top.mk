@@ -127,3 +127,16 @@ $(BUILD)/final.gds: $(BUILD)/route.def
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
 endif
+
+# Cells, flip-flops, area and slack of each unit of the routed top, from the
+# flow's extraction: setup at the slow corner, hold at the fast one
+.PHONY: unit-report
+unit-report: build/tnr_top/final.gds
+	@for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(TOP_FAST_LIBS)"; \
+	  UNIT_CORNER=$$corner UNIT_LIBS="$$libs" UNIT_DB=$(TOP_RESULTS)/6_final.odb UNIT_SDC=constraints/tnr_top_func.sdc \
+	    UNIT_RC=$(PLATFORM_DIR)/setRC.tcl UNIT_SPEF=build/tnr_top/final_$$corner.spef UNIT_CSV=build/tnr_top/units_$$corner.csv \
+	    $(FLOW_ENV) $(LAYOUT_BATCH) scripts/unit_report.tcl > build/tnr_top/units_$$corner.log 2>&1 \
+	    || { tail -20 build/tnr_top/units_$$corner.log; exit 1; }; \
+	  grep "^unit report" build/tnr_top/units_$$corner.log; \
+	done
