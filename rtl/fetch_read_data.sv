@@ -40,21 +40,14 @@ module fetch_read_data (
 );
 
   logic         accept;
+  logic         running;
   logic         main_valid;
   logic [255:0] main_data;
   logic [1:0]   main_resp;
   logic         main_last;
   logic         main_free;
-  logic         main_load;
   logic         main_advance;
   logic         main_clock;
-  logic         skid_valid;
-  logic         skid_next;
-  logic [255:0] skid_data;
-  logic [1:0]   skid_resp;
-  logic         skid_last;
-  logic         skid_load;
-  logic         skid_clock;
 
   logic         burst_valid;
   logic [2:0]   burst_destination;
@@ -80,63 +73,37 @@ module fetch_read_data (
   logic [1:0]   current_offsets [2];
   logic [12:0]  descriptor;
 
-  logic [4:0]   stage1_valid;
-  logic [255:0] stage1_data;
-  logic         stage1_first;
-  logic         stage1_last;
-  logic [4:0]   stage1_offset;
-  logic [4:0]   stage1_row;
-  logic [1:0]   stage1_slot;
-  logic [5:0]   stage1_shift;
-  logic [1:0]   stage1_frac;
-  logic         stage1_clock;
-  logic         stage2_clock;
+  logic         fill_clock;
 
-  // Input register and skid buffer. rd_rready is registered, so a beat can
-  // still arrive in the cycle after the main register stalls; the skid
-  // register takes it and ready stays low until the skid drains.
-  assign accept = rd_rvalid && rd_rready;
+  // Input register. rd_rready comes from the register state alone: it is
+  // high while the register is empty or hands its beat on in this cycle, so
+  // no beat needs a second register. It stays low until the first edge
+  // after reset.
   assign main_free = !main_valid || main_advance;
-  assign main_load = main_free && (skid_valid || accept);
-  assign skid_load = accept && !main_free;
-  assign skid_next = skid_valid ? !main_free : skid_load;
+  assign rd_rready = running && main_free;
+  assign accept = rd_rvalid && rd_rready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      running <= 1'b0;
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      rd_rready <= 1'b0;
     end else begin
-      main_valid <= main_free ? skid_valid || accept : 1'b1;
-      skid_valid <= skid_next;
-      rd_rready <= !skid_next;
+      running <= 1'b1;
+      main_valid <= accept || !main_free;
     end
   end
 
   clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (main_clock)
   );
 
   always_ff @(posedge main_clock) begin
-    main_data <= skid_valid ? skid_data : rd_rdata;
-    main_resp <= skid_valid ? skid_resp : rd_rresp;
-    main_last <= skid_valid ? skid_last : rd_rlast;
-  end
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    skid_data <= rd_rdata;
-    skid_resp <= rd_rresp;
-    skid_last <= rd_rlast;
+    main_data <= rd_rdata;
+    main_resp <= rd_rresp;
+    main_last <= rd_rlast;
   end
 
   // Burst being received, loaded from the tag FIFO
@@ -215,65 +182,37 @@ module fetch_read_data (
 
   assign descriptor = burst_slot[1] ? reference_descriptors[2][burst_destination[1:0]] : reference_descriptors[{1'b0, burst_slot[0]}][burst_destination[1:0]];
 
-  // Stage 1 of the broadcast
+  // Broadcast register, driving the partitions and the current writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 5'd0;
+      beat_valid <= 5'd0;
       read_error_event <= 1'b0;
     end else begin
-      stage1_valid <= destination_select & {5{main_advance}};
+      beat_valid <= destination_select & {5{main_advance}};
       read_error_event <= main_advance && (main_resp != 2'd0 || main_last != burst_final);
     end
   end
 
-  clock_gate u_stage1_gate (
+  clock_gate u_fill_gate (
     .clk         (clk),
     .enable      (main_advance),
     .test_enable (scan_en),
-    .gated_clk   (stage1_clock)
+    .gated_clk   (fill_clock)
   );
 
-  always_ff @(posedge stage1_clock) begin
-    stage1_data <= main_data;
-    stage1_first <= row_start;
-    stage1_last <= burst_last && burst_final;
-    stage1_row <= burst_row;
-    stage1_slot <= burst_slot;
-    stage1_offset <= burst_destination[2] ? {current_offsets[burst_slot[0]], 3'd0} : descriptor[12:8];
-    stage1_shift <= descriptor[7:2];
-    stage1_frac <= descriptor[1:0];
-  end
-
-  // Stage 2 drives the partitions and the current writer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_valid <= 5'd0;
-    end else begin
-      beat_valid <= stage1_valid;
-    end
-  end
-
-  clock_gate u_stage2_gate (
-    .clk         (clk),
-    .enable      (stage1_valid != 5'd0),
-    .test_enable (scan_en),
-    .gated_clk   (stage2_clock)
-  );
-
-  always_ff @(posedge stage2_clock) begin
-    fill_data <= stage1_data;
-    fill_first <= stage1_first;
-    fill_last <= stage1_last;
-    fill_offset <= stage1_offset;
-    fill_row <= stage1_row;
-    fill_slot <= stage1_slot;
-    fill_shift <= stage1_shift;
-    fill_frac <= stage1_frac;
+  always_ff @(posedge fill_clock) begin
+    fill_data <= main_data;
+    fill_first <= row_start;
+    fill_last <= burst_last && burst_final;
+    fill_row <= burst_row;
+    fill_slot <= burst_slot;
+    fill_offset <= burst_destination[2] ? {current_offsets[burst_slot[0]], 3'd0} : descriptor[12:8];
+    fill_shift <= descriptor[7:2];
+    fill_frac <= descriptor[1:0];
   end
 
   // Credits and handshakes stay consistent
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && accept));
   assert property (@(posedge clk) disable iff (!rst_n) accept |-> tag_valid || burst_valid || main_valid);
   for (genvar index = 0; index < 5; index++) begin : g_credit_check
     assert property (@(posedge clk) disable iff (!rst_n) !(credit_take[index] && credits[index] == 2'd0));
