@@ -24,15 +24,13 @@ module fetch_current_writer (
 
   logic [63:0]  aligned_groups [5];
   logic [4:0]   first_groups;
-  logic [4:0]   group_enable [2];
-  logic         group_clock [2][5];
-  logic [63:0]  row_groups [2][5];
-  logic [319:0] row_pairs [2];
-  logic [3:0]   buffer_row [2];
-  logic         buffer_half [2];
-  logic [1:0]   buffer_full;
-  logic         fill_buffer;
-  logic         drain_buffer;
+  logic [4:0]   group_enable;
+  logic [4:0]   group_clock;
+  logic [63:0]  row_groups [5];
+  logic [319:0] row_pairs;
+  logic [3:0]   buffer_row;
+  logic         buffer_half;
+  logic         buffer_full;
   logic [2:0]   drain_pair;
   logic [39:0]  pair;
 
@@ -51,82 +49,83 @@ module fetch_current_writer (
     assign first_groups[group] = 3'(group) < 3'd4 - {1'b0, beat_offset};
   end
 
-  // Row buffers, written a group of eight bytes at a time
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
-    assign group_enable[buffer] = {5{beat_valid && fill_buffer == buffer}} & (beat_first ? first_groups : ~first_groups);
+  // Row buffer, written a group of eight bytes at a time
+  assign group_enable = {5{beat_valid}} & (beat_first ? first_groups : ~first_groups);
 
-    for (genvar group = 0; group < 5; group++) begin : g_group
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (group_enable[buffer][group]),
-        .test_enable (scan_en),
-        .gated_clk   (group_clock[buffer][group])
-      );
+  for (genvar group = 0; group < 5; group++) begin : g_group
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable[group]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clock[group])
+    );
 
-      // Keep each group a register of its own: an array written from ten
-      // gated clocks reads as a memory that no flow maps to flip-flops
-      logic [63:0] stored;
+    // Keep each group a register of its own: an array written from five
+    // gated clocks reads as a memory that no flow maps to flip-flops
+    logic [63:0] stored;
 
-      always_ff @(posedge group_clock[buffer][group]) begin
-        stored <= aligned_groups[group];
-      end
-
-      assign row_groups[buffer][group] = stored;
+    always_ff @(posedge group_clock[group]) begin
+      stored <= aligned_groups[group];
     end
 
-    assign row_pairs[buffer] = {row_groups[buffer][4], row_groups[buffer][3], row_groups[buffer][2], row_groups[buffer][1], row_groups[buffer][0]};
+    assign row_groups[group] = stored;
   end
 
+  assign row_pairs = {row_groups[4], row_groups[3], row_groups[2], row_groups[1], row_groups[0]};
+
   // Buffer state
+  // The credit goes back while pair 3 drains. The next row's first beat
+  // reaches the buffer at least three cycles later, with pair 6, and writes
+  // only groups 0 to 3, which pair 7 does not read. Its second beat, which
+  // writes group 4, comes after pair 7.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_buffer <= 1'b0;
-      drain_buffer <= 1'b0;
       drain_pair <= 3'd0;
-      buffer_full <= 2'b00;
-      buffer_row[0] <= 4'd0;
-      buffer_row[1] <= 4'd0;
-      buffer_half[0] <= 1'b0;
-      buffer_half[1] <= 1'b0;
+      buffer_full <= 1'b0;
+      buffer_row <= 4'd0;
+      buffer_half <= 1'b0;
       writer_credit <= 1'b0;
     end else begin
-      writer_credit <= 1'b0;
+      writer_credit <= buffer_full && drain_pair == 3'd3;
       if (beat_valid && beat_first) begin
-        buffer_row[fill_buffer] <= beat_row;
-        buffer_half[fill_buffer] <= beat_half;
+        buffer_row <= beat_row;
+        buffer_half <= beat_half;
+      end
+      if (buffer_full) begin
+        drain_pair <= drain_pair + 3'd1;
       end
       if (beat_valid && beat_last) begin
-        buffer_full[fill_buffer] <= 1'b1;
-        fill_buffer <= !fill_buffer;
-      end
-      if (buffer_full[drain_buffer]) begin
-        drain_pair <= drain_pair + 3'd1;
-        if (drain_pair == 3'd7) begin
-          buffer_full[drain_buffer] <= 1'b0;
-          drain_buffer <= !drain_buffer;
-          writer_credit <= 1'b1;
-        end
+        buffer_full <= 1'b1;
+      end else if (buffer_full && drain_pair == 3'd7) begin
+        buffer_full <= 1'b0;
       end
     end
   end
 
   // Pair {Y1, Cr, Y0, Cb} into even and odd pixel words {C, Y}
-  assign pair = row_pairs[drain_buffer][40 * drain_pair +: 40];
+  assign pair = row_pairs[40 * drain_pair +: 40];
 
+  // Take the row and the half with pair 0, since the next row's first beat
+  // can replace them before pair 7
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_half <= 1'b0;
       write_block_end <= 1'b0;
     end else begin
-      write_valid <= buffer_full[drain_buffer];
-      write_half <= buffer_half[drain_buffer];
-      write_block_end <= buffer_full[drain_buffer] && drain_pair == 3'd7 && buffer_row[drain_buffer] == 4'd15;
+      write_valid <= buffer_full;
+      if (drain_pair == 3'd0) begin
+        write_half <= buffer_half;
+      end
+      write_block_end <= buffer_full && drain_pair == 3'd7 && write_address[6:3] == 4'd15;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_address <= {buffer_row[drain_buffer], drain_pair};
+    if (drain_pair == 3'd0) begin
+      write_address[6:3] <= buffer_row;
+    end
+    write_address[2:0] <= drain_pair;
     write_even <= {pair[9:0], pair[19:10]};
     write_odd <= {pair[29:20], pair[39:30]};
   end
@@ -152,7 +151,8 @@ module fetch_current_writer (
   end
 
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) beat_valid && beat_first |-> !buffer_full[fill_buffer]);
+  assert property (@(posedge clk) disable iff (!rst_n) beat_valid && beat_first |-> !buffer_full || drain_pair >= 3'd6);
+  assert property (@(posedge clk) disable iff (!rst_n) beat_valid && !beat_first |-> !buffer_full || drain_pair == 3'd7);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

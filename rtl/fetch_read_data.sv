@@ -60,6 +60,8 @@ module fetch_read_data (
   logic         burst_final;
   logic         row_start;
 
+  localparam logic [9:0] CREDIT_LIMITS = {2'd1, 2'd2, 2'd2, 2'd2, 2'd2};
+
   logic [1:0]   credits [5];
   logic [4:0]   credit_return;
   logic [4:0]   credit_take;
@@ -141,7 +143,7 @@ module fetch_read_data (
     end
   end
 
-  // Row buffer credits, two for each partition and for the current writer
+  // Row buffer credits, two for each partition and one for the current writer
   assign credit_return = {writer_credit, fill_credit};
   assign credit_take = destination_select & {5{main_advance && row_start}};
 
@@ -152,7 +154,7 @@ module fetch_read_data (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 5; index++) begin
-        credits[index] <= 2'd2;
+        credits[index] <= CREDIT_LIMITS[2 * index +: 2];
       end
     end else begin
       for (int index = 0; index < 5; index++) begin
@@ -216,7 +218,7 @@ module fetch_read_data (
   assert property (@(posedge clk) disable iff (!rst_n) accept |-> tag_valid || burst_valid || main_valid);
   for (genvar index = 0; index < 5; index++) begin : g_credit_check
     assert property (@(posedge clk) disable iff (!rst_n) !(credit_take[index] && credits[index] == 2'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) credits[index] + {1'b0, credit_return[index]} <= 2'd2 + {1'b0, credit_take[index]});
+    assert property (@(posedge clk) disable iff (!rst_n) credits[index] + {1'b0, credit_return[index]} <= CREDIT_LIMITS[2 * index +: 2] + {1'b0, credit_take[index]});
   end
   /* verilator lint_on SYNCASYNCNET */
 
