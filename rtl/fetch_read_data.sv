@@ -40,8 +40,8 @@ module fetch_read_data (
 );
 
   logic         accept;
-  logic         running;
   logic         main_valid;
+  logic         main_valid_next;
   logic [255:0] main_data;
   logic [1:0]   main_resp;
   logic         main_last;
@@ -58,11 +58,20 @@ module fetch_read_data (
   logic         burst_last;
   logic [1:0]   burst_beat;
   logic         burst_final;
+  logic         burst_load;
   logic         row_start;
+  logic         burst_valid_next;
+  logic [2:0]   destination_next;
+  logic         first_next;
+  logic [1:0]   beat_next;
+  logic         row_start_next;
 
   localparam logic [9:0] CREDIT_LIMITS = {2'd1, 2'd2, 2'd2, 2'd2, 2'd2};
 
   logic [1:0]   credits [5];
+  logic [1:0]   credits_next [5];
+  logic [4:0]   credit_left_next;
+  logic         credit_free_next;
   logic [4:0]   credit_return;
   logic [4:0]   credit_take;
   logic [4:0]   destination_select;
@@ -77,21 +86,16 @@ module fetch_read_data (
 
   logic         fill_clock;
 
-  // Input register. rd_rready comes from the register state alone: it is
-  // high while the register is empty or hands its beat on in this cycle, so
-  // no beat needs a second register. It stays low until the first edge
-  // after reset.
+  // Input register
   assign main_free = !main_valid || main_advance;
-  assign rd_rready = running && main_free;
   assign accept = rd_rvalid && rd_rready;
+  assign main_valid_next = accept || !main_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
       main_valid <= 1'b0;
     end else begin
-      running <= 1'b1;
-      main_valid <= accept || !main_free;
+      main_valid <= main_valid_next;
     end
   end
 
@@ -115,31 +119,35 @@ module fetch_read_data (
   assign main_advance = main_valid && burst_valid && (!row_start || credit_free);
   assign burst_final = burst_beat == burst_beats - 2'd1;
   assign burst_done = main_advance && burst_final;
-  assign tag_pop = tag_valid && (!burst_valid || burst_done);
+  assign burst_load = !burst_valid || burst_done;
+  assign tag_pop = tag_valid && burst_load;
+
+  assign burst_valid_next = burst_load ? tag_valid : 1'b1;
+  assign destination_next = tag_pop ? tag_destination : burst_destination;
+  assign first_next = tag_pop ? tag_first : burst_first;
+  assign beat_next = burst_load ? 2'd0 : burst_beat + {1'b0, main_advance};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_valid <= 1'b0;
       burst_destination <= 3'd0;
+      burst_first <= 1'b0;
+      burst_beat <= 2'd0;
       burst_row <= 5'd0;
       burst_slot <= 2'd0;
       burst_beats <= 2'd0;
-      burst_first <= 1'b0;
       burst_last <= 1'b0;
-      burst_beat <= 2'd0;
-    end else if (!burst_valid || burst_done) begin
-      burst_valid <= tag_valid;
-      burst_beat <= 2'd0;
-      if (tag_valid) begin
-        burst_destination <= tag_destination;
+    end else begin
+      burst_valid <= burst_valid_next;
+      burst_destination <= destination_next;
+      burst_first <= first_next;
+      burst_beat <= beat_next;
+      if (tag_pop) begin
         burst_row <= tag_row;
         burst_slot <= tag_slot;
         burst_beats <= tag_beats;
-        burst_first <= tag_first;
         burst_last <= tag_last;
       end
-    end else if (main_advance) begin
-      burst_beat <= burst_beat + 2'd1;
     end
   end
 
@@ -149,6 +157,8 @@ module fetch_read_data (
 
   for (genvar index = 0; index < 5; index++) begin : g_credit
     assign credit_left[index] = credits[index] != 2'd0;
+    assign credits_next[index] = credits[index] + {1'b0, credit_return[index]} - {1'b0, credit_take[index]};
+    assign credit_left_next[index] = credits_next[index] != 2'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,8 +168,24 @@ module fetch_read_data (
       end
     end else begin
       for (int index = 0; index < 5; index++) begin
-        credits[index] <= credits[index] + {1'b0, credit_return[index]} - {1'b0, credit_take[index]};
+        credits[index] <= credits_next[index];
       end
+    end
+  end
+
+  // Read ready
+  // rd_rready leaves a register, so it is formed a cycle ahead from the next
+  // state of the input register, the burst and the credits: it is high
+  // while the input register will be empty or will hand its beat on. A beat
+  // therefore never waits for a second register.
+  assign row_start_next = first_next && beat_next == 2'd0;
+  assign credit_free_next = (credit_left_next & (5'd1 << destination_next)) != 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_rready <= 1'b0;
+    end else begin
+      rd_rready <= !main_valid_next || (burst_valid_next && (!row_start_next || credit_free_next));
     end
   end
 
@@ -215,6 +241,7 @@ module fetch_read_data (
 
   // Credits and handshakes stay consistent
   /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) rd_rready |-> main_free);
   assert property (@(posedge clk) disable iff (!rst_n) accept |-> tag_valid || burst_valid || main_valid);
   for (genvar index = 0; index < 5; index++) begin : g_credit_check
     assert property (@(posedge clk) disable iff (!rst_n) !(credit_take[index] && credits[index] == 2'd0));
