@@ -6,6 +6,7 @@ module fetch_fifo #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                push,
   input  logic [WIDTH-1:0]    push_data,
   input  logic                pop,
@@ -17,14 +18,26 @@ module fetch_fifo #(
   localparam int DEPTH = 1 << INDEX_BITS;
 
   logic [WIDTH-1:0]      entries [DEPTH];
+  logic [DEPTH-1:0]      entry_clock;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
 
-  // Store on push
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_data;
+  // Store on push, each entry behind its own clock gate
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_index == INDEX_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[entry])
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clock[entry]) begin
+      stored <= push_data;
     end
+
+    assign entries[entry] = stored;
   end
 
   // Pointers and fill level

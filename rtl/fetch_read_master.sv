@@ -3,6 +3,7 @@
 module fetch_read_master (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stop,
   input  logic        request_valid,
   output logic        request_taken,
@@ -84,6 +85,7 @@ module fetch_read_master (
   ) u_tags (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (request_load),
     .push_data ({destination, request_row, request_slot, burst_beats, !second_part, !request_crossing || second_part}),
     .pop       (tag_pop),

@@ -167,6 +167,7 @@ module top_fetch (
   ) u_blocks (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (block_push),
     .push_data (block_push_data),
     .pop       (block_valid && block_ready),
@@ -214,6 +215,7 @@ module top_fetch (
   fetch_read_master u_read_master (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .stop                (stop),
     .request_valid       (request_valid),
     .request_taken       (request_taken),
