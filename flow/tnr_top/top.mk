@@ -22,6 +22,26 @@ top-report:
 	  || { tail -20 build/tnr_top/place_report.txt; exit 1; }
 	@sed -n '/^Utilization by region/,/^Worst setup/p' build/tnr_top/place_report.txt | grep -v "^Worst setup"
 
+# Reset trees of a stage: loads, buffers, insertion delay, and recovery and
+# removal slack at both corners, with the functional constraints
+RESET_STAGE ?= place
+RESET_DATABASE_place = 3_place
+RESET_DATABASE_cts = 4_cts
+RESET_DATABASE_grt = 5_1_grt
+RESET_OUT = build/tnr_top/reset_$(RESET_STAGE).txt
+
+.PHONY: reset-report
+reset-report:
+	@test "$(LEVEL)" = tnr_top || { echo "reset-report needs LEVEL=tnr_top"; exit 1; }
+	@test -n "$(RESET_DATABASE_$(RESET_STAGE))" || { echo "RESET_STAGE must be place, cts or grt"; exit 1; }
+	@echo "Reset trees of tnr_top at $(RESET_STAGE), in $(RESET_OUT)"
+	@RESET_SLOW_LIBS="$(SLOW_LIBS)" RESET_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  RESET_ODB=$(TOP_RESULTS)/$(RESET_DATABASE_$(RESET_STAGE)).odb RESET_SDC=constraints/tnr_top_func.sdc \
+	  RESET_CLOCK_TREE=$(if $(filter place,$(RESET_STAGE)),0,1) RESET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  RESET_PARASITICS=$(if $(filter grt,$(RESET_STAGE)),global_routing,placement) \
+	  $(LAYOUT_BATCH) flow/tnr_top/reset_report.tcl > $(RESET_OUT) 2>&1 || { tail -20 $(RESET_OUT); exit 1; }
+	@grep "^reset:" $(RESET_OUT)
+
 # Later stages of the top
 # Each stage starts from the database of the stage before, kept in the
 # flow's results, and its key holds the settings and hooks that it reads, so
