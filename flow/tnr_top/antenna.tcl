@@ -15,7 +15,12 @@ proc ::add_diode {net x y} {
   set inst [odb::dbInst_create $block $::diode $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
+
+  # Open a net kept from repair, such as a reset tree's, for the diode alone
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 # Diodes beside the partitions' pins and the gates they drive

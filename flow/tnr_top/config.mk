@@ -63,6 +63,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 0.1
 
+# Reset trees
+# The hook builds a buffer tree from each reset synchronizer once the scan
+# chains are stitched, ahead of the repair, which would otherwise chain
+# buffers along the reset nets. The trees are kept from later repair.
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/reset_tree.tcl
+
 # Clock tree
 # The hook builds the trunk, the hub, the taps of the partitions and SRAMs
 # and the trees behind the clock gates. The step's own call then builds the
