@@ -22,12 +22,18 @@ set parasitics placement
 if {[info exists ::env(RESET_PARASITICS)]} {
   set parasitics $::env(RESET_PARASITICS)
 }
-estimate_parasitics -$parasitics
+if {[string match *.spef $parasitics]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [string map [list CORNER $corner] $parasitics]
+  }
+} else {
+  estimate_parasitics -$parasitics
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "reset report of [file tail $::env(RESET_ODB)], clock tree [expr {$tree_built ? "built" : "ideal"}],\
-  $parasitics parasitics"
+  parasitics [file tail $parasitics]"
 
 proc ::report_driver {net} {
   foreach iterm [$net getITerms] {

@@ -23,22 +23,28 @@ top-report:
 	@sed -n '/^Utilization by region/,/^Worst setup/p' build/tnr_top/place_report.txt | grep -v "^Worst setup"
 
 # Reset trees of a stage: loads, buffers, insertion delay, and recovery and
-# removal slack at both corners, with the functional constraints
+# removal slack at both corners, with the functional constraints and the
+# stage's parasitics (extracted for the final layout)
 RESET_STAGE ?= place
 RESET_DATABASE_place = 3_place
 RESET_DATABASE_cts = 4_cts
 RESET_DATABASE_grt = 5_1_grt
+RESET_DATABASE_final = 6_final
+RESET_PARASITICS_place = placement
+RESET_PARASITICS_cts = placement
+RESET_PARASITICS_grt = global_routing
+RESET_PARASITICS_final = $(abspath build/tnr_top/final_CORNER.spef)
 RESET_OUT = build/tnr_top/reset_$(RESET_STAGE).txt
 
 .PHONY: reset-report
 reset-report:
 	@test "$(LEVEL)" = tnr_top || { echo "reset-report needs LEVEL=tnr_top"; exit 1; }
-	@test -n "$(RESET_DATABASE_$(RESET_STAGE))" || { echo "RESET_STAGE must be place, cts or grt"; exit 1; }
+	@test -n "$(RESET_DATABASE_$(RESET_STAGE))" || { echo "RESET_STAGE must be place, cts, grt or final"; exit 1; }
 	@echo "Reset trees of tnr_top at $(RESET_STAGE), in $(RESET_OUT)"
 	@RESET_SLOW_LIBS="$(SLOW_LIBS)" RESET_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	  RESET_ODB=$(TOP_RESULTS)/$(RESET_DATABASE_$(RESET_STAGE)).odb RESET_SDC=constraints/tnr_top_func.sdc \
 	  RESET_CLOCK_TREE=$(if $(filter place,$(RESET_STAGE)),0,1) RESET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-	  RESET_PARASITICS=$(if $(filter grt,$(RESET_STAGE)),global_routing,placement) \
+	  RESET_PARASITICS=$(RESET_PARASITICS_$(RESET_STAGE)) \
 	  $(LAYOUT_BATCH) flow/tnr_top/reset_report.tcl > $(RESET_OUT) 2>&1 || { tail -20 $(RESET_OUT); exit 1; }
 	@grep "^reset:" $(RESET_OUT)
 
