@@ -302,6 +302,28 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 779,760
      - ``tnr_top_eco/reference_enable.rst``
+   * - Release 1.1 main line, reset left to repair
+     - ``tnr_top``
+     - 75483b0
+     - global route
+     - 0.47
+     - 0
+     - 0.08
+     - 24 edges, free tracks
+     -
+     - 776,990
+     - ``tnr_top/reset_tree.rst``
+   * - Reset tree built before the placement's repair
+     - ``tnr_top``
+     - 4593330
+     - GDS, slack and electrical sign-off checks
+     - 0.572
+     - 0
+     - 0.049
+     - 19 edges, free tracks
+     - 0
+     - 776,209
+     - ``tnr_top/reset_tree.rst``
 
 Pictures
 --------
