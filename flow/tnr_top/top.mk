@@ -45,7 +45,7 @@ reset-report:
 	  RESET_ODB=$(TOP_RESULTS)/$(RESET_DATABASE_$(RESET_STAGE)).odb RESET_SDC=constraints/tnr_top_func.sdc \
 	  RESET_CLOCK_TREE=$(if $(filter place,$(RESET_STAGE)),0,1) RESET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  RESET_PARASITICS=$(RESET_PARASITICS_$(RESET_STAGE)) \
-	  $(LAYOUT_BATCH) flow/tnr_top/reset_report.tcl > $(RESET_OUT) 2>&1 || { tail -20 $(RESET_OUT); exit 1; }
+	  $(LAYOUT_BATCH) scripts/reset_report.tcl > $(RESET_OUT) 2>&1 || { tail -20 $(RESET_OUT); exit 1; }
 	@grep "^reset:" $(RESET_OUT)
 
 # Later stages of the top
