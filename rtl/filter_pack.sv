@@ -26,9 +26,8 @@ module filter_pack (
 
   // Block base in units of 8 bytes, built by shift and add after each start
   logic [3:0]  base_step;
-  logic [7:0]  base_rows;
-  logic [18:0] base_product;
   logic [28:0] base_address;
+  logic [28:0] base_shifted;
   logic [28:0] base_addend;
 
   // Row state
@@ -51,34 +50,34 @@ module filter_pack (
   logic [1:0]  pair_beat;
   logic [7:0]  row_bytes [32];
 
-  // Multiply y by stride / 32 from the top bit of y, then add 16 y strides, 32 x and 8 x
+  // Multiply y by stride / 32 from the top bit of y, then add the base at 64 times that
+  // product, and 4 x and x. The working set holds y, x, stride and base for the whole block.
   always_comb begin
-    case (base_step)
-      4'd9:    base_addend = {4'd0, base_product, 6'd0};
-      4'd10:   base_addend = {19'd0, context_x, 2'd0};
-      default: base_addend = {21'd0, context_x};
-    endcase
+    base_shifted = {base_address[27:0], 1'b0};
+    base_addend = {21'd0, context_x};
+    if (base_step <= 4'd8) begin
+      base_addend = context_y[3'(4'd8 - base_step)] ? {18'd0, stride[15:5]} : 29'd0;
+    end else if (base_step == 4'd9) begin
+      base_shifted = {base_address[22:0], 6'd0};
+      base_addend = output_base[31:3];
+    end else begin
+      base_shifted = base_address;
+      if (base_step == 4'd10) begin
+        base_addend = {19'd0, context_x, 2'd0};
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_step <= 4'd0;
-      base_rows <= 8'd0;
-      base_product <= 19'd0;
       base_address <= 29'd0;
     end else if (context_load) begin
       base_step <= 4'd1;
-      base_rows <= context_y;
-      base_product <= 19'd0;
-      base_address <= output_base[31:3];
+      base_address <= 29'd0;
     end else if (base_step != 4'd0) begin
       base_step <= (base_step == 4'd11) ? 4'd0 : base_step + 4'd1;
-      if (base_step <= 4'd8) begin
-        base_product <= {base_product[17:0], 1'b0} + (base_rows[7] ? {8'd0, stride[15:5]} : 19'd0);
-        base_rows <= {base_rows[6:0], 1'b0};
-      end else begin
-        base_address <= base_address + base_addend;
-      end
+      base_address <= base_shifted + base_addend;
     end
   end
 
