@@ -25,16 +25,13 @@ module filter_normalize (
   logic [10:0] table_value [1024];
   logic        reciprocal_power;
   logic [10:0] reciprocal_low;
-  logic [3:0]  reciprocal_shift;
   logic [20:0] reciprocal_y;
   logic [20:0] reciprocal_c;
 
   // Multiply and round
   logic [12:0] reciprocal;
-  logic [21:0] product_y;
-  logic [21:0] product_c;
-  logic [21:0] scaled_y;
-  logic [21:0] scaled_c;
+  logic [12:0] scaled_y;
+  logic [12:0] scaled_c;
 
   clock_gate u_norm_gate (
     .clk         (clk),
@@ -62,29 +59,28 @@ module filter_normalize (
     assign table_value[fraction] = 11'((1 << 22) / (1024 + fraction));
   end
 
+  // Shift n by s as well, so that the multiply stage needs no shifter: n is at most
+  // 1023 d, so n << s stays below 2^21
   always_ff @(posedge norm_clk) begin
     reciprocal_power <= normalized[9:0] == 10'd0;
     reciprocal_low <= table_value[normalized[9:0]];
-    reciprocal_shift <= shift;
-    reciprocal_y <= sum_y;
-    reciprocal_c <= sum_c;
+    reciprocal_y <= sum_y << shift;
+    reciprocal_c <= sum_c << shift;
   end
 
   // Multiply, round half up and saturate. (n x r + 2^(21-s)) >> (22-s) is (t + 1) >> 1
-  // with t = (n x r) >> (21-s), and n x r stays below 2^33.
+  // with t = ((n << s) x r) >> 21.
   assign reciprocal = {reciprocal_power, !reciprocal_power, reciprocal_low};
-  assign product_y = 22'(({13'd0, reciprocal_y} * {21'd0, reciprocal}) >> 11);
-  assign product_c = 22'(({13'd0, reciprocal_c} * {21'd0, reciprocal}) >> 11);
-  assign scaled_y = product_y >> (4'd10 - reciprocal_shift);
-  assign scaled_c = product_c >> (4'd10 - reciprocal_shift);
+  assign scaled_y = 13'(({13'd0, reciprocal_y} * {21'd0, reciprocal}) >> 21);
+  assign scaled_c = 13'(({13'd0, reciprocal_c} * {21'd0, reciprocal}) >> 21);
 
   always_ff @(posedge norm_clk) begin
-    if (scaled_y[21:11] != 11'd0 || scaled_y[10:0] == 11'h7ff) begin
+    if (scaled_y[12:11] != 2'd0 || scaled_y[10:0] == 11'h7ff) begin
       out_y <= 10'd1023;
     end else begin
       out_y <= 10'((scaled_y[10:0] + 11'd1) >> 1);
     end
-    if (scaled_c[21:11] != 11'd0 || scaled_c[10:0] == 11'h7ff) begin
+    if (scaled_c[12:11] != 2'd0 || scaled_c[10:0] == 11'h7ff) begin
       out_c <= 10'd1023;
     end else begin
       out_c <= 10'((scaled_c[10:0] + 11'd1) >> 1);
@@ -101,5 +97,11 @@ module filter_normalize (
   end
 
   assign out_valid = valid[STAGES];
+
+  /* verilator lint_off SYNCASYNCNET */
+  // Every term of n is a weight times a 10-bit value
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pix_run && sum_valid |-> sum_y <= 21'(1023) * sum_weight && sum_c <= 21'(1023) * sum_weight);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
