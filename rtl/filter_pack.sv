@@ -45,10 +45,10 @@ module filter_pack (
   logic [9:0]  even_c;
   logic [39:0] pair;
   logic [2:0]  pair_index;
-  logic [4:0]  pair_byte;
+  logic [3:0]  pair_lane;
   logic        pair_done;
   logic [1:0]  pair_beat;
-  logic [7:0]  row_bytes [32];
+  logic [7:0]  lane_bytes [16];
 
   // Multiply y by stride / 32 from the top bit of y, then add the base at 64 times that
   // product, and 4 x and x. The working set holds y, x, stride and base for the whole block.
@@ -106,19 +106,9 @@ module filter_pack (
   end
 
   // Send each row's address ahead of its data
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_push <= 1'b0;
-      row_address <= 28'd0;
-      row_final <= 1'b0;
-    end else begin
-      row_push <= pix_run && out_valid && column == 4'd0;
-      if (pix_run && out_valid && column == 4'd0) begin
-        row_address <= row_start[28:1];
-        row_final <= block_final && pixel[7:4] == 4'd15;
-      end
-    end
-  end
+  assign row_push = pix_run && out_valid && column == 4'd0;
+  assign row_address = row_start[28:1];
+  assign row_final = block_final && pixel[7:4] == 4'd15;
 
   clock_gate u_pack_gate (
     .clk         (clk),
@@ -127,10 +117,10 @@ module filter_pack (
     .gated_clk   (pack_clk)
   );
 
-  // Pair q of the row goes to byte 8 * offset + 5q, modulo the two-beat buffer
+  // Pair q of the row goes to byte 8 * offset + 5q, modulo the one-beat buffer
   assign pair = {out_y, out_c, even_y, even_c};
   assign pair_index = column[3:1];
-  assign pair_byte = {1'b0, row_offset, 3'd0} + {2'd0, pair_index} + {pair_index, 2'd0};
+  assign pair_lane = 4'({1'b0, row_offset, 3'd0} + {2'd0, pair_index} + {pair_index, 2'd0});
 
   always_ff @(posedge pack_clk) begin
     if (out_valid && !column[0]) begin
@@ -138,14 +128,14 @@ module filter_pack (
       even_c <= out_c;
     end
     if (out_valid && column[0]) begin
-      for (int position = 0; position < 32; position++) begin
-        case (5'(position - pair_byte))
-          5'd0:    row_bytes[position] <= pair[7:0];
-          5'd1:    row_bytes[position] <= pair[15:8];
-          5'd2:    row_bytes[position] <= pair[23:16];
-          5'd3:    row_bytes[position] <= pair[31:24];
-          5'd4:    row_bytes[position] <= pair[39:32];
-          default: row_bytes[position] <= row_bytes[position];
+      for (int lane = 0; lane < 16; lane++) begin
+        case (4'(lane - pair_lane))
+          4'd0:    lane_bytes[lane] <= pair[7:0];
+          4'd1:    lane_bytes[lane] <= pair[15:8];
+          4'd2:    lane_bytes[lane] <= pair[23:16];
+          4'd3:    lane_bytes[lane] <= pair[31:24];
+          4'd4:    lane_bytes[lane] <= pair[39:32];
+          default: lane_bytes[lane] <= lane_bytes[lane];
         endcase
       end
     end
@@ -166,25 +156,27 @@ module filter_pack (
     endcase
   end
 
-  // Hand a finished beat over in the next cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_push <= 1'b0;
-      beat_index <= 2'd0;
-      beat_offset <= 1'b0;
-      beat_last <= 1'b0;
-    end else begin
-      beat_push <= pix_run && out_valid && column[0] && pair_done;
-      if (pix_run && out_valid && column[0] && pair_done) begin
-        beat_index <= pair_beat;
-        beat_offset <= row_offset;
-        beat_last <= pair_beat == 2'd2 || {1'b0, pair_beat} + 3'd1 == {1'b0, row_split};
+  // Hand a beat over with the pair that completes it. Bytes of that pair that wrap past
+  // lane 15 belong to the next beat, so the beat takes the buffer's lanes there.
+  assign beat_push = pix_run && out_valid && column[0] && pair_done;
+  assign beat_index = pair_beat;
+  assign beat_offset = row_offset;
+  assign beat_last = pair_beat == 2'd2 || {1'b0, pair_beat} + 3'd1 == {1'b0, row_split};
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      beat_data[8 * lane +: 8] = lane_bytes[lane];
+      if (lane >= int'(pair_lane)) begin
+        case (4'(lane - pair_lane))
+          4'd0:    beat_data[8 * lane +: 8] = pair[7:0];
+          4'd1:    beat_data[8 * lane +: 8] = pair[15:8];
+          4'd2:    beat_data[8 * lane +: 8] = pair[23:16];
+          4'd3:    beat_data[8 * lane +: 8] = pair[31:24];
+          4'd4:    beat_data[8 * lane +: 8] = pair[39:32];
+          default: beat_data[8 * lane +: 8] = lane_bytes[lane];
+        endcase
       end
     end
-  end
-
-  for (genvar position = 0; position < 16; position++) begin : g_beat
-    assign beat_data[8 * position +: 8] = beat_index[0] ? row_bytes[position + 16] : row_bytes[position];
   end
 
   /* verilator lint_off SYNCASYNCNET */
