@@ -68,6 +68,7 @@ module filter_write (
 
   // Data and response channels
   logic         w_free;
+  logic         data_clk;
   logic [5:0]   w_credit;
   logic         w_load;
   logic [5:0]   outstanding;
@@ -114,11 +115,23 @@ module filter_write (
     end
   end
 
-  // Store row addresses
-  always_ff @(posedge clk) begin
-    if (row_push) begin
-      row_store[row_write] <= {row_final, row_address};
+  // Store row addresses, one clock gate per entry
+  for (genvar entry = 0; entry < ROW_DEPTH; entry++) begin : g_row
+    logic        entry_clk;
+    logic [28:0] entry_row;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (row_push && row_write == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_row <= {row_final, row_address};
     end
+
+    assign row_store[entry] = entry_row;
   end
 
   assign {head_final, head_address} = row_store[row_read];
@@ -201,20 +214,32 @@ module filter_write (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_wvalid <= 1'b0;
+    end else if (w_free) begin
+      wr_wvalid <= w_load;
+    end
+  end
+
+  // Load the data channel through a clock gate of its own
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_wdata <= 128'd0;
       wr_wstrb <= 16'd0;
       wr_wlast <= 1'b0;
-    end else if (w_free) begin
-      wr_wvalid <= w_load;
-      if (w_load) begin
-        wr_wdata <= beat_store[beat_read];
-        wr_wlast <= head_tag[3];
-        case (head_tag[1:0])
-          2'd0:    wr_wstrb <= head_tag[2] ? 16'hff00 : 16'hffff;
-          2'd1:    wr_wstrb <= 16'hffff;
-          default: wr_wstrb <= head_tag[2] ? 16'hffff : 16'h00ff;
-        endcase
-      end
+    end else begin
+      wr_wdata <= beat_store[beat_read];
+      wr_wlast <= head_tag[3];
+      case (head_tag[1:0])
+        2'd0:    wr_wstrb <= head_tag[2] ? 16'hff00 : 16'hffff;
+        2'd1:    wr_wstrb <= 16'hffff;
+        default: wr_wstrb <= head_tag[2] ? 16'hffff : 16'h00ff;
+      endcase
     end
   end
 
