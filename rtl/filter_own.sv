@@ -29,10 +29,6 @@ module filter_own (
   logic [9:0]       line_y [2:SUM_STAGE];
   logic [9:0]       line_c [2:SUM_STAGE];
   logic [SUM_STAGE:1] valid;
-  logic [13:0]      low_y;
-  logic [13:0]      high_y;
-  logic [13:0]      low_c;
-  logic [13:0]      high_c;
 
   // Gate the delay line on pix_run
   clock_gate u_line_gate (
@@ -74,14 +70,10 @@ module filter_own (
   assign own_pixel_y = line_y[SUM_STAGE];
   assign own_pixel_c = line_c[SUM_STAGE];
 
-  // Multiply by the own weight in two stages
+  // Multiply by the own weight in the last stage
   always_ff @(posedge line_clk) begin
-    low_y <= {4'd0, line_y[SUM_STAGE - 2]} * {10'd0, own_weight[3:0]};
-    high_y <= {4'd0, line_y[SUM_STAGE - 2]} * {10'd0, own_weight[7:4]};
-    low_c <= {4'd0, line_c[SUM_STAGE - 2]} * {10'd0, own_weight[3:0]};
-    high_c <= {4'd0, line_c[SUM_STAGE - 2]} * {10'd0, own_weight[7:4]};
-    own_y <= {4'd0, low_y} + {high_y, 4'd0};
-    own_c <= {4'd0, low_c} + {high_c, 4'd0};
+    own_y <= {8'd0, line_y[SUM_STAGE - 1]} * {10'd0, own_weight};
+    own_c <= {8'd0, line_c[SUM_STAGE - 1]} * {10'd0, own_weight};
   end
 
   // Track valid pixels
