@@ -129,6 +129,8 @@ AXI4 write master (128 bit)
 The write master has the same form: every burst is INCR with a size of 16
 bytes and ID 0. The write data of a burst never leads its address: ``wr_wvalid`` of the
 first beat rises at the earliest in the cycle after the address handshake.
+A byte lane whose ``wr_wstrb`` bit is low carries no data, and its value is
+not specified. Release 2.0 leaves other values there than Release 1.x did.
 
 Vector stream
 ~~~~~~~~~~~~~
