@@ -145,6 +145,12 @@ scheme = "qualified"
 from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_write_data", "u_regs.u_register_file.read_data"]
 reason = "address, write data and read data are held while the toggle that announces them crosses, and are taken only after its synchronizer"
 
+# Workload at the read latency that the tag FIFO covers
+[[extra_bench]]
+top = "read_latency_tb"
+files = ["model/tnr_model_pkg.sv", "tb/tnr_tb.sv", "tests/read_latency_tb.sv"]
+plusargs = ["+read_latency=96"]
+
 # Faults of the per-reference enable
 # The default mutant draw seldom falls on the few lines of the enable, so
 # each of them is damaged here, and the bench must catch it.
