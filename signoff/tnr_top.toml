@@ -227,6 +227,17 @@ name = "result_mask_index_reversed"
 build = '''grep -q "{18{reference_enable\[frame\]}}" rtl/filter_sum.sv && sed -i "s/reference_enable\[frame\]/reference_enable[3 - frame]/" rtl/filter_sum.sv'''
 fails = "bench:run/test=frames"
 
+# Tag FIFO sized from the locked bench
+# Cap the outstanding bursts at 20, as a tag FIFO of 20 entries would. Only
+# the long read latency of the extra bench shows the throughput lost, and
+# sign-off counts a failing run of an extra bench in no item that a passing
+# run also has, so the simulation of that bench is this fault's test.
+[[fault]]
+name = "tag_fifo_20_bursts"
+build = '''grep -q '!outstanding\[5\]' rtl/fetch_read_master.sv && sed -i "s/!outstanding\[5\]/(outstanding < 6'd20)/" rtl/fetch_read_master.sv && grep -q "(outstanding < 6'd20)" rtl/fetch_read_master.sv'''
+command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL SIM_TOP=read_latency_tb"
+says = "pixels per kcycle is below 915"
+
 # Hand-off views that are committed, against those that make views writes
 [[rebuilt]]
 committed = "views/tnr_top_*.csv"
