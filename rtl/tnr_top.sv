@@ -54,6 +54,9 @@ module tnr_top (
   // Reset and control
   logic         core_rst_n;
   logic         armed;
+  logic         frame_armed;
+  logic         partitions_released;
+  logic         partition_rst_n;
   logic         stop;
   logic         frame_start;
   logic         frame_active;
@@ -139,6 +142,25 @@ module tnr_top (
     .rst_n_sync (core_rst_n)
   );
 
+  // Partition reset
+  // The partitions are released REF_LATENCY edges after the rest of the
+  // clk domain. They clock their pixel pipelines while in reset, so every
+  // reset then runs a whole pipeline's depth and leaves nothing of a block
+  // from before it, however short the pin's low time. No frame starts
+  // before they are released.
+  reset_delay #(
+    .CYCLES (tnr_pkg::REF_LATENCY)
+  ) u_partition_reset (
+    .clk           (clk),
+    .rst_n_sync    (core_rst_n),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .released      (partitions_released),
+    .rst_n_delayed (partition_rst_n)
+  );
+
+  assign frame_armed = armed && partitions_released;
+
   apb_regs u_regs (
     .apb_clk            (apb_clk),
     .apb_rst_n          (apb_rst_n),
@@ -184,7 +206,7 @@ module tnr_top (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
-    .armed                (armed),
+    .armed                (frame_armed),
     .stop                 (stop),
     .width_blocks         (width_blocks),
     .height_blocks        (height_blocks),
@@ -351,7 +373,7 @@ module tnr_top (
     .cfg_data       (cfg_data),
     .stat_slot_full (stat_slot_full[2:0]),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (partition_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:0]),
@@ -383,7 +405,7 @@ module tnr_top (
     .cfg_data       (cfg_data),
     .stat_slot_full (stat_slot_full[5:3]),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (partition_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
@@ -415,7 +437,7 @@ module tnr_top (
     .cfg_data       (cfg_data),
     .stat_slot_full (stat_slot_full[8:6]),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (partition_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
@@ -447,7 +469,7 @@ module tnr_top (
     .cfg_data       (cfg_data),
     .stat_slot_full (stat_slot_full[11:9]),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (partition_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
