@@ -2,16 +2,17 @@
 
 # Spine width
 # The spine holds every standard cell of the top beside its two SRAMs, at
-# 56% of what its rows leave free once the design is placed. From the trial
-# synthesis of the top and its first placement:
-#   synthesized cells       557,949 um2, of them 7,838 registers
-#   scan swap               + 7,838 x 14.5 um2 = 113,872 um2
-#   port buffers, scan_en tree and placement repair   + 43,931 um2
-#   placed cells A          715,752 um2
-#   SRAMs with halos        2 x (136.97 + 20.16) x (702.83 + 20.16) = 227,207 um2
-#   rows in the spine       S x 2007.18 um (531 rows)
-#   S = (A / 0.56 + 227,207) / 2007.18 = 749.9 um
-set ::spine_width 750.24
+# 56% of what its rows leave free at global placement. It is sized for the
+# placed cell area of 625,000 um2 that Release 2.0 allows in the final
+# layout. From global placement to the final layout the top's cells grew by
+# 9% at Release 1.0 (713,143 to 777,035 um2), so
+#   cells at global placement   A = 625,000 / 1.09 = 573,394 um2
+#   SRAMs with halos            2 x (136.97 + 20.16) x (702.83 + 20.16) = 227,207 um2
+#   rows in the spine           S x 2007.18 um (531 rows)
+#   S = (A / 0.56 + 227,207) / 2007.18 = 623.3 um, or 1,300 sites of 0.48 um
+# Every other coordinate of the top follows from this width and the
+# partition's outline.
+set ::spine_width 624.00
 
 # Margins
 # Partitions sit one edge margin from the die edge, the upper and lower pairs
@@ -56,8 +57,9 @@ set ::partition_height [expr {[$::partition_master getHeight] / double($dbu)}]
 # Across: two edge margins, two partitions, two gaps and the spine; up: two
 # edge margins, two partitions and the channel. With the partition's
 # 1,013.28 x 971.46 um outline that is
-#   2 x (20.16 + 1,013.28 + 20.16) + 750.24 = 2,857.44 um
+#   2 x (20.16 + 1,013.28 + 20.16) + 624.00 = 2,731.20 um
 #   2 x (20.16 + 971.46) + 39.90 = 2,023.14 um
+# which is 5,525,600 um2.
 # The core reaches close to the die edge, so that the spine's rows run the
 # full height; its margins are whole sites and rows.
 set ::core_margin_x 10.08
