@@ -48,6 +48,13 @@ reset-report:
 	  $(LAYOUT_BATCH) scripts/reset_report.tcl > $(RESET_OUT) 2>&1 || { tail -20 $(RESET_OUT); exit 1; }
 	@grep "^reset:" $(RESET_OUT)
 
+# Feed points of the power grid in the sign-off configuration, from the
+# TopMetal2 straps of the floorplan
+.PHONY: power-sources
+power-sources: build/tnr_top/floorplan.def
+	@test "$(LEVEL)" = tnr_top || { echo "power-sources needs LEVEL=tnr_top"; exit 1; }
+	@$(PYTHON) scripts/power_sources.py --def $< --config signoff/tnr_top.toml
+
 # Later stages of the top
 # Each stage starts from the database of the stage before, kept in the
 # flow's results, and its key holds the settings and hooks that it reads, so
