@@ -83,11 +83,13 @@ foreach {name inst orient x y side} [list \
     error "$name: its pins face $facing, away from the centre line"
   }
 
-  # Keep cells a further 10 um off the pin edge
+  # Keep cells a further 20 um off the pin edge
   # The Metal2 pins stand 0.51 um apart, and the halo beside them is also
   # the way for the wires that run along the SRAM. With cells at the halo's
-  # edge, the router left spacing faults at the pins.
-  set pin_keepout 10.08
+  # edge, the router left spacing faults at the pins. A 10 um keep-out
+  # closed them in the 750 um spine, but in the 624 um spine, with its
+  # cells packed closer, the same three faults came back.
+  set pin_keepout 20.16
   if {$side eq "east"} {
     set keep_left [expr {[$box xMax] + round(($::sram_halo) * $dbu)}]
   } else {
