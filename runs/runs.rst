@@ -324,6 +324,28 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 776,209
      - ``tnr_top/reset_tree.rst``
+   * - Spine 624.00 um for the area goal, Release 1.1 RTL at 69.5%
+     - ``tnr_top``
+     - 927b0c8
+     - detailed route, stopped on 3 faults
+     - 0.47
+     - 0
+     - 0.09
+     - 31
+     - 3
+     -
+     - ``tnr_top/compact_spine.rst``
+   * - Spine 624.00 um, 20 um keep-out at the SRAM pins
+     - ``tnr_top``
+     - b8e1f08
+     - GDS
+     - 0.40
+     - 0
+     - 0.06
+     - 27
+     - 0
+     - 773,941
+     - ``tnr_top/compact_spine.rst``
 
 Pictures
 --------
