@@ -213,7 +213,13 @@ wrote (7 of 7 items) and the placement. Of the goals, the die passed at
 as expected of the Release 1.1 RTL. The throughput goal had no figure,
 since the testbench was not part of that run.
 
-Not run: the rest of the sign-off command, so neither its extraction,
-slack and electrical checks nor its IR drop on the moved feed points; the
-scan-shift and reset checks; the hand-off views, whose committed pin and
-clock tables still describe the 750 um die.
+``signoff run signoff/tnr_top.toml --only power,ir`` then fed the grid at
+the same 80 points of each supply: the static drop is 0.157% on VDD and
+0.150% on VSS, against the top's 1.5% (0.241% and 0.234% at Release 1.1).
+The command marks both as estimates, since the partition's power comes
+from its Liberty alone.
+
+Not run: the rest of the sign-off command, so neither its extraction nor
+its slack and electrical checks; the scan-shift and reset checks; the
+hand-off views, whose committed pin and clock tables still describe the
+750 um die.
