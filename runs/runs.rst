@@ -315,7 +315,7 @@ behind the partition's records are kept with the tool notes.
      - ``tnr_top/reset_tree.rst``
    * - Reset tree built before the placement's repair
      - ``tnr_top``
-     - 4593330
+     - 199730c
      - GDS, slack and electrical sign-off checks
      - 0.572
      - 0
@@ -326,7 +326,7 @@ behind the partition's records are kept with the tool notes.
      - ``tnr_top/reset_tree.rst``
    * - Spine 624.00 um for the area goal, Release 1.1 RTL at 69.5%
      - ``tnr_top``
-     - 927b0c8
+     - d3c332a
      - detailed route, stopped on 3 faults
      - 0.47
      - 0
@@ -337,7 +337,7 @@ behind the partition's records are kept with the tool notes.
      - ``tnr_top/compact_spine.rst``
    * - Spine 624.00 um, 20 um keep-out at the SRAM pins
      - ``tnr_top``
-     - b8e1f08
+     - 2537231
      - GDS
      - 0.40
      - 0

@@ -10,7 +10,7 @@ three others, to find which limit binds first: the cells at 56%, or the
 vertical tracks beside the two SRAMs.
 
 Each width ran ``make place cts grt LEVEL=tnr_top THREADS=6`` and
-``make top-report LEVEL=tnr_top`` on commit 927b0c8, with
+``make top-report LEVEL=tnr_top`` on commit d3c332a, with
 ``set ::spine_width`` changed in the working copy and the 10 um keep-out in
 front of the SRAM pins. Utilization is the top's cells at global placement over
 the spine's rows less the SRAMs and halos. Overflow is the last global

@@ -48,7 +48,7 @@ partition pin and keeps it again afterwards.
 Results
 -------
 
-Before is commit 75483b0, after is commit 4593330, both from ``make place
+Before is commit 75483b0, after is commit 199730c, both from ``make place
 cts grt LEVEL=tnr_top THREADS=6`` and ``make reset-report`` at each stage in
 functional mode. Placement has ideal clocks, the clock tree stage propagated
 clocks with placement parasitics, and global routing its own parasitics.
