@@ -2,17 +2,16 @@
 
 # Spine width
 # The spine holds every standard cell of the top beside its two SRAMs, at
-# 56% of what its rows leave free at global placement. It is sized for the
-# placed cell area of 625,000 um2 that Release 2.0 allows in the final
-# layout. From global placement to the final layout the top's cells grew by
-# 9% at Release 1.0 (713,143 to 777,035 um2), so
-#   cells at global placement   A = 625,000 / 1.09 = 573,394 um2
-#   SRAMs with halos            2 x (136.97 + 20.16) x (702.83 + 20.16) = 227,207 um2
-#   rows in the spine           S x 2007.18 um (531 rows)
-#   S = (A / 0.56 + 227,207) / 2007.18 = 623.3 um, or 1,300 sites of 0.48 um
+# 56% of what its rows leave free at global placement. From the global
+# placement of the Release 2.0 netlist in a 624.00 um spine (make place and
+# make top-report):
+#   cells at global placement   A = 544,817 um2
+#   rows beside the SRAMs, their halos and pin keep-outs
+#                               R(S) = 2007.18 S - 228,527 um2 (1,023,953 at 624.00 um)
+#   S = (A / 0.56 + 228,527) / 2007.18 = 598.5 um, or 1,247 sites of 0.48 um
 # Every other coordinate of the top follows from this width and the
 # partition's outline.
-set ::spine_width 624.00
+set ::spine_width 598.56
 
 # Margins
 # Partitions sit one edge margin from the die edge, the upper and lower pairs
@@ -57,9 +56,9 @@ set ::partition_height [expr {[$::partition_master getHeight] / double($dbu)}]
 # Across: two edge margins, two partitions, two gaps and the spine; up: two
 # edge margins, two partitions and the channel. With the partition's
 # 1,013.28 x 971.46 um outline that is
-#   2 x (20.16 + 1,013.28 + 20.16) + 624.00 = 2,731.20 um
+#   2 x (20.16 + 1,013.28 + 20.16) + 598.56 = 2,705.76 um
 #   2 x (20.16 + 971.46) + 39.90 = 2,023.14 um
-# which is 5,525,600 um2.
+# which is 5,474,131 um2.
 # The core reaches close to the die edge, so that the spine's rows run the
 # full height; its margins are whole sites and rows.
 set ::core_margin_x 10.08
