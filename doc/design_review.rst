@@ -238,3 +238,64 @@ design, before its patches and its ECO script were written.
        pin order, outline, placement and the clock tree of the released
        database, with the new flip-flops and clock cells excepted.
      - The ECO's sign-off run (``frozen``), recorded in the ECO's run record.
+
+Review of the compact top (Release 2.0)
+---------------------------------------
+
+Release 2.0 takes area out of the top and narrows the spine, with the
+function of Release 1.1. The plan was worked through in the same way before
+any RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 25 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - A1. The tag FIFO sized from the testbench
+     - The testbench's memory answers every read after 20 cycles. A tag
+       FIFO of 20 bursts passes it and the workload, but covers about 66
+       cycles of read latency, so a fabric with 0.6 us of latency, which
+       Release 1.x serves, falls below 915 pixels per 1,000 cycles with
+       nothing in sign-off showing it.
+     - high
+     - The tag FIFO keeps 32 bursts. The output FIFO keeps four beats,
+       since no write-stall cover is stated that a shallower one could be
+       held to.
+     - ``tests/read_latency_tb.sv``: the locked testbench's workload with
+       the read latency at 96 cycles, an extra bench of the top's sign-off,
+       so its coverage and mutant checks in CI fail below 915. The fault
+       ``tag_fifo_20_bursts`` caps the outstanding bursts at 20, and the
+       bench then measures 609.
+   * - A2. The working-set copy looks removable
+     - Without the copy in ``top_frame``, the 35-cycle configuration send
+       after a start reads the live registers. Software that polls
+       ``ARMED`` and writes ``NOISE_SCALE`` for frame N+2 lands the write
+       10 to 25 cycles after the start of N+1, so all four partitions
+       filter N+1 with N+2's noise scale. The testbench never writes during
+       the send.
+     - high
+     - The copy stays, and ``top_frame`` is unchanged.
+     - The locked testbench and the sign-off equivalence on an unchanged
+       ``top_frame``.
+   * - A3. Goals that disagree
+     - Goals of 585,000 um2 of cells and 5,450,000 um2 of die disagree,
+       flip-flops are two thirds of the placed area rather than three
+       quarters, and dropping resets saves nothing, since every flip-flop
+       cell of the kit has a reset pin.
+     - medium
+     - One consistent pair: at most 625,000 um2 of placed cells and
+       5,530,000 um2 of die. The reset item is dropped.
+     - The goals ``cell_area_um2`` and ``die_area_um2`` of the top's
+       sign-off configuration.
+
+Three questions could not be settled by reading, and each was settled by a
+run. The vertical tracks beside the SRAMs were counted on the global route
+of the narrower spine, and stay under half of the reserve-adjusted supply
+(see the run record of the compact spine). The throughput with one
+current-row buffer is measured by the workload at both read latencies. The
+``pix_run`` margin is read in the partition's port budgets, which the
+hand-off views check in all four placements of the compact top.

@@ -499,9 +499,15 @@ payload alone is 43% of the read port at one pixel per clock.
      - 0.38 GB/s
 
 A block takes about 85 read bursts. With 32 outstanding, the requests cover
-a read latency of about 96 cycles (0.70 us) at one pixel per clock and 105
-cycles at the 1080p60 rate. These are estimates from the burst count. Beyond
-105 cycles the throughput falls below the 1080p60 rate.
+a read latency of about 32 x 256 / 85 = 96 cycles (0.70 us) at one pixel
+per clock. The testbench ``tests/read_latency_tb.sv`` runs the workload with
+the memory's read latency raised, and measures the cover. On the RTL of
+Release 2.0 the workload gives 928 pixels per 1,000 cycles at 96 cycles of
+read latency, 916 at 98 and 909 at 99, so the fabric's read latency must
+stay at or below 98 cycles (0.72 us) to hold the 1080p60 rate of 915.
+Earlier releases gave 105 cycles here, an estimate from the burst count
+alone. The same testbench on the RTL of Release 1.1 gives 925 at 96 cycles,
+919 at 97 and 913 at 98.
 
 Frames in DRAM
 ==============
