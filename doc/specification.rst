@@ -306,9 +306,13 @@ The RTL requests read bursts by these rules:
    a tag entry.
 6. At most 32 bursts are outstanding. Data returns in request order, and a
    tag FIFO gives the destination of each burst.
-7. Each destination has two row buffers (nine pairs for a reference row,
-   eight for a current row) and returns a credit per row. ``rd_rready``
-   falls only when the destination of the next beat has no free row buffer.
+7. Each partition has two row buffers for reference rows (nine pairs a
+   row), and the current-block writer has one for current rows (eight pairs
+   a row). Each returns a credit per row. The writer returns its credit
+   while the fourth of its eight pairs drains, since the next row's first
+   beat reaches the buffer at least three cycles later and writes only the
+   pairs that have drained by then. ``rd_rready`` falls only when the
+   destination of the next beat has no free row buffer.
 
 In-order return cannot deadlock, because a row is requested only when its slot
 or half is free and its row buffer can always drain. Reference prefetch runs
@@ -609,38 +613,40 @@ and drains its row buffers into the four banks two columns a cycle.
 curve points and the interpolation in a segment.
 
 The top's cells divide into three groups. The filter side (``top_filter``
-and the ``filter_*`` units, 12,731 cells) takes nearly half:
+and the ``filter_*`` units, 10,780 cells) takes half:
 
-* ``filter_normalize`` is the largest unit of the top. The reciprocal of the
-  11-bit denominator is formed in a ten-stage pipeline, six stages of it
-  dividing, and the summed Y and C travel beside it.
+* ``filter_normalize`` looks up the reciprocal of the normalized 11-bit
+  denominator in a table of 1,024 constants and multiplies the shifted sums
+  by it, in two stages.
 * ``filter_write`` holds the output FIFO of four 128-bit beats, the row
   FIFO and the write master with its 4 KB split. ``filter_pack`` places each
-  five-byte pair into a two-beat buffer at any byte offset and forms the row
+  five-byte pair into a one-beat buffer at any byte offset and forms the row
   addresses with their own stride multiplier.
 * ``filter_own`` broadcasts each pixel, carries its Y and C down the delay
   line and multiplies them by the own weight. ``filter_sum`` adds the four
   partition results and the own term in one cycle.
 
-The fetch side (``top_fetch`` and the ``fetch_*`` units, 10,795 cells) holds
+The fetch side (``top_fetch`` and the ``fetch_*`` units, 7,368 cells) holds
 the wide data paths:
 
-* ``fetch_read_data`` keeps the 256-bit read data in four registers (input,
-  skid buffer and two broadcast stages), 1,024 of its registers.
-* ``fetch_current_writer`` keeps two current rows of 320 bits each, so that
-  one row drains while the next lands.
-* ``fetch_address`` is a seven-stage pipeline that clamps each row to the
-  picture and forms its address from the stride, the base and the vector.
+* ``fetch_read_data`` keeps the 256-bit read data in two registers, the
+  input register at the north edge and one broadcast register, 512 of its
+  732 registers.
+* ``fetch_current_writer`` keeps one current row of 320 bits, which drains
+  into the current buffer before the next current row lands.
+* ``fetch_address`` clamps each row to the picture, multiplies the row by
+  the stride and adds the base and the 4 KB split, in three stages.
 * The two ``fetch_fifo`` instances are the tag FIFO of 32 bursts in the read
-  master and a four-entry FIFO of block positions.
+  master and a four-entry FIFO of block positions. Each entry has its own
+  clock gate.
 
 Frame control and the registers (``top_frame`` and the ``apb_*`` units,
-3,381 cells) hold the 46 clock-gated registers of the register file, among
+3,366 cells) hold the 47 clock-gated registers of the register file, among
 them the 33 curve points, and the working set that ``top_frame`` copies at
 each frame start. The plan counted about 3,600 flip-flops for the top, and
-the design has more than twice as many. The wide registers above account
-for most of the difference, and each of them brings its multiplexers and
-enables.
+the design has about 5,700. The largest remaining groups are the output and
+row FIFOs, the own-term delay line and the working set, each of which the
+area plan below keeps for a reason of its own.
 
 Area plan
 ---------
