@@ -47,5 +47,17 @@ if {[info exists ::env(TNR_TEST_INPUTS_FREE)]} {
   # only in test mode, where the shift period bounds them. Bound those paths
   # as there, so that repair does not rebuild the reset tree for them.
   set_max_delay -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] \
-    -through [get_pins {u_core_reset.u_bypass/A1 u_regs.u_apb_reset.u_bypass/A1}] 40.0
+    -through [get_pins {u_core_reset.u_bypass/A1 u_partition_reset.u_bypass/A1 u_regs.u_apb_reset.u_bypass/A1}] 40.0
+
+  # Partition port budgets
+  # The partitions' timing views leave the top more time on fill_* and
+  # pix_run than the budget that one set of partition constraints holds in
+  # all four placements, so repair would not see a miss of the budget. The
+  # flow times those inputs against the budget, 4.5 and 3.6 ns after the
+  # partitions' mean clock arrival. The balanced tree puts that arrival
+  # within 0.1 ns of the top registers', so the launch is counted from the
+  # top register's clock pin with 0.1 ns taken off. Each budget lies inside
+  # the setup that the view gives, so the flow's check only tightens.
+  set_max_delay -ignore_clock_latency 4.4 -to [get_pins -filter "direction == input" {u_ref*/fill_*}]
+  set_max_delay -ignore_clock_latency 3.5 -to [get_pins {u_ref*/pix_run}]
 }
