@@ -255,6 +255,16 @@ die-picture: build/tnr_top/final.gds
 	@klayout -zz -rd gds=$< -rd png=runs/tnr_top/die.png -rd width=600 -r flow/common/die_picture.py
 	@test -s runs/tnr_top/die.png
 
+# Congestion map of the top's global route, over the spine
+.PHONY: congestion-picture
+congestion-picture: build/tnr_top/grt.def
+	@PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	  build/tnr_ref/views/tnr_ref.lef" PICTURE_DEF=$< PICTURE_FASTROUTE=flow/tnr_top/fastroute.tcl \
+	  PICTURE_PNG=runs/tnr_top/congestion.png PICTURE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/congestion_picture.tcl > build/tnr_top/congestion_picture.log 2>&1 \
+	  || { tail -20 build/tnr_top/congestion_picture.log; exit 1; }
+	@test -s runs/tnr_top/congestion.png && echo "Congestion map of tnr_top in runs/tnr_top/congestion.png"
+
 # Every level to GDS from a clean checkout with its hand-off views, the
 # partition before the top, then the sign-off command on each level and the
 # project's own checks. Every step runs whatever the others gave, and a
