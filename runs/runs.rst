@@ -346,19 +346,54 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 773,941
      - ``tnr_top/compact_spine.rst``
+   * - Baseline of Release 2.0: Release 1.1 RTL merged, Release 1.0 outline
+     - ``tnr_top``
+     - 4f2ed26
+     - GDS, ECO stage
+     - 0.516
+     - 0
+     - 0.082
+     - free tracks
+     - 0
+     - 777,140
+     - ``tnr_top/area_recovery.rst``
+   * - Release 2.0 RTL, spine 598.56 um
+     - ``tnr_top``
+     - c96e0eb
+     - GDS, ECO stage; two port budgets missed
+     - 0.400
+     - 0
+     - 0.044
+     - 25 edges, free tracks
+     - 0
+     -
+     - ``tnr_top/area_recovery.rst``
+   * - Release 2.0, port budgets timed in the flow
+     - ``tnr_top``
+     - 06d49d8
+     - sign-off, SIGNOFF PASS
+     - 0.387
+     - 0
+     - 0.049
+     - 16 edges, free tracks
+     - 0
+     - 602,591
+     - ``tnr_top/area_recovery.rst``
 
 Pictures
 --------
 
-``tnr_top/die.png`` is the whole die of the final layouts above (commit
-6a0bdad), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
+``tnr_top/die.png`` is the whole die of the compact top of Release 2.0
+(commit 06d49d8), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
 from the merged GDS, so that the partitions and SRAMs show their contents.
 It draws Metal1 to TopMetal1 in every cell and outlines the die, the four
 partitions and the 18 SRAMs. TopMetal2 is left out, because its supply
 straps would cover two fifths of the picture. Run the target again after a
 new top layout and commit the picture with the run's record.
 ``tnr_ref/final.png`` and ``tnr_top/final.png`` are each level's final
-layout of the same commit, drawn by ``make picture``.
+layout of commit 6a0bdad (Release 1.0), drawn by ``make picture``.
+``tnr_top/congestion.png`` is the congestion map of the compact top's
+global route, drawn by ``make congestion-picture``.
 
 ``tnr_top_eco/changed_region.png`` shows the cells that the ECO of Release
 1.1 adds over the cell outlines of the spine, drawn by ``make eco-picture``.
