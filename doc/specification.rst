@@ -546,14 +546,18 @@ ports are on the south edge with a budget of 12 ns of the 40 ns shift period.
 Size
 ====
 
-Synthesis of the frozen RTL at the 5x3 window gives the sizes below. The
-synthesized figures count standard cells in the flat netlists that the
+Synthesis of the Release 2.0 RTL at the 5x3 window gives the sizes below.
+The synthesized figures count standard cells in the flat netlists that the
 layout takes, without SRAMs and before scan, clock trees and repair. The
 placed figures are counted in the final DEF of each level, with scan
 flip-flops, clock buffers, port and hold buffers and antenna diodes but
-without fill. Both come from the sign-off runs on the final layouts of
-commit c69ee80. Registers are the same in both, since scan insertion swaps
-each flip-flop for a scan flip-flop.
+without fill, and the placed area is their standard-cell area. The
+partition's figures come from its sign-off run on its Release 1.0 layout
+(commit c69ee80), which Release 2.0 keeps unchanged. The top's come from the
+sign-off run of the Release 2.0 top on its layout of commit 57977a6
+(``synth_cells``, ``registers``, ``placed_cells`` and ``cell_area_um2``).
+Registers are the same in both, since scan insertion swaps each flip-flop
+for a scan flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -563,33 +567,41 @@ each flip-flop for a scan flip-flop.
      - Synthesized cells
      - Registers
      - Placed cells
+     - Placed area (um2)
    * - ``tnr_ref``, each
      - 16,000
      - 12,131
      - 2,951
      - 16,335
+     - 317,008
    * - ``tnr_top``, its own
      - 14,000
-     - 26,664
-     - 7,773
-     - 36,166
+     - 21,173
+     - 5,668
+     - 29,271
+     - 602,591
    * - Unique, one partition and the top
      - 30,000
-     - 38,795
-     - 10,724
-     - 52,501
+     - 33,304
+     - 8,619
+     - 45,606
+     - 919,599
    * - Die, four partitions and the top
      - 78,000
-     - 75,188
-     - 19,577
-     - 101,506
+     - 69,697
+     - 17,472
+     - 94,611
+     - 1,870,625
 
-The partition comes out a quarter under its estimate and the top nearly
-twice over it. At synthesis the die is close to the planned total, but the
-placed die is about a third larger. Most of the added cells are buffers of
-timing repair, followed at the top by 1,558 antenna diodes, and then by the
-clock trees, hold buffers and port buffers. The spine was widened for the
-top's cells, as derived under "Utilization".
+The partition comes out a quarter under its estimate and the top about half
+again over it. At synthesis the die is 11% under the planned total, and the
+placed die is about a fifth over it. Release 1.0 placed 36,166 cells in
+777,035 um2 at the top, and Release 2.0 places 22% less area, under the goal
+of 625,000 um2. Counted by instance name in the top's final DEF, the cells
+that layout adds are mostly buffers of timing repair (about 4,000), followed
+by 1,568 antenna diodes, the clock tree (1,160 cells), port buffers (671),
+hold buffers (636) and the reset tree (192). The spine is sized for the
+top's placed cells, as derived under "Utilization".
 
 Cells by unit
 -------------
@@ -795,11 +807,22 @@ TopMetal1 vertical straps, which are its supply pins.
 Top
 ---
 
-The die is 2,857.44 x 2,023.14 um. Across, it is two edge margins of 20.16
-um, two partition columns of 1,013.28 um, a 20.16 um gap beside each side of
-the spine for the vertical runs of nets that the upper and lower partitions
-share, and the 750.24 um spine. Up, it is two margins, two partition rows of
-971.46 um and the 39.90 um channel between them.
+The die is 2,705.76 x 2,023.14 um (5,474,131 um2). Across, it is two edge
+margins of 20.16 um, two partition columns of 1,013.28 um, a 20.16 um gap
+beside each side of the spine for the vertical runs of nets that the upper
+and lower partitions share, and the 598.56 um spine:
+
+  2 x (20.16 + 1,013.28 + 20.16) + 598.56 = 2,705.76 um
+
+Up, it is two margins, two partition rows of 971.46 um and the 39.90 um
+channel between them:
+
+  2 x (20.16 + 971.46) + 39.90 = 2,023.14 um
+
+Release 1.x had a spine of 750.24 um and a die of 2,857.44 x 2,023.14 um
+(5,781,001 um2). Release 2.0 narrows the spine for the area goal of at most
+5,530,000 um2 of die, and every other coordinate of the top follows from the
+spine width and the partition's outline.
 
 .. list-table::
    :header-rows: 1
@@ -861,24 +884,36 @@ with halos covers 722.83 x 156.97 = 113,460 um2.
      - 453,850
      - 530,663 of rows
      - 297,171
-   * - Spine, 750.24 um wide, 2,007.18 um of rows
-     - 1,505,882 of rows
-     - 227,207
-     - 1,278,675
-     - 716,058
+   * - Spine, 598.56 um wide, 2,007.18 um of rows
+     - 1,201,418 of rows
+     - 228,527
+     - 972,891
+     - 544,819
 
 The plan sized the spine for the top's estimated 14,000 cells (about
 332,000 um2), which needed 406 um. The top synthesized to nearly twice that
-count (see "Size"). The spine was sized from an earlier placement of the
-top, in which its cells with scan, port buffers and repair covered
-715,752 um2. At 56% beside the two SRAMs with halos (227,207 um2) over
-2,007 um of rows, the spine is (715,752 / 0.56 + 227,207) / 2,007.18 =
-750 um wide. At global placement in the final layouts of commit c69ee80 the
-top's cells cover 713,143 um2 of the spine's rows (55.8%), and the
-partition's cells 300,002 um2 of its rows (56.5%). Hold buffers up to 10% of
-cell area would raise a region to about 62%. In the final layouts they take
-3.3% of the partition's cell area and 1.2% of the top's, as the flat clock
-report of the hand-off views build gives them.
+count, and Release 1.0 sized its spine at 750.24 um from a placement in which
+the top's cells covered 715,752 um2.
+
+Release 2.0 sizes the spine from a placement of its own netlist in a spine
+of 624.00 um. There the top's cells with scan, port buffers and repair
+covered A = 544,817 um2, which is 53.2% of the spine's 1,023,953 um2 of rows
+(the placement report of ``make top-report``). The rows that the two SRAMs
+and their halos leave grow with the spine width S as
+R(S) = 2,007.18 S - 228,527 um2, so 56% needs
+
+  S = (A / 0.56 + 228,527) / 2,007.18 = 598.5 um
+
+which is 598.56 um, or 1,247 sites of 0.48 um.
+
+In the Release 2.0 layout, placed at 598.56 um, the top's cells cover
+544,316 um2 after placement, as the placement step's own area figure gives
+them, 501 um2 less than at 624 um. Over the 972,891 um2 of rows that R(S)
+gives at 598.56 um that is 55.9%. The partition's cells cover
+300,002 um2 of its rows (56.5%) in its Release 1.0 layout. Hold buffers up
+to 10% of cell area would raise a region to about 62%. In the final layouts
+they take 3.3% of the partition's cell area and 1.1% of the top's, as the
+flat clock report of the build of the Release 2.0 views gives them.
 
 Pins
 ----
