@@ -10,10 +10,12 @@ south edge. Ports and registers are specified in *Jaconet-TNR interface*,
 and the design, its floorplan and its targets in *Jaconet-TNR
 specification*.
 
-The figures below come from the final layouts of both levels, at commit
-c69ee80, and each names the run that made it: the sign-off run of a level,
-the build of the hand-off views (``make handoff``) or the ECO stage that
-ends each level's route.
+The figures below come from the final layouts of Release 2.0, and each
+names the run that made it: the sign-off run of a level, the build of the
+hand-off views (``make handoff``), the project's own checks or the ECO stage
+that ends each level's route. The partition's layout is that of Release 1.0
+(commit c69ee80), so its figures are the partition's own from that release.
+The top's layout is the compact top of Release 2.0, built at commit 57977a6.
 
 Hand-off views and budgets
 ==========================
@@ -23,8 +25,10 @@ layout. ``make handoff`` builds both levels from a clean checkout and writes
 the views into ``build/handoff/tnr_ref`` and ``build/handoff/tnr_top``
 (``make views LEVEL=...`` builds one level). The pin order, the clock
 latency and the SDC files are small and also stand committed in ``views/``,
-where sign-off compares them with the ones just built. The sizes are those of
-the hand-off views built from the layouts of commit c69ee80.
+where sign-off compares them with the ones just built. The sizes of
+``tnr_ref`` are those of its views of Release 1.0, and the sizes of
+``tnr_top`` are those that ``make views LEVEL=tnr_top`` wrote from the
+Release 2.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -37,12 +41,12 @@ the hand-off views built from the layouts of commit c69ee80.
        SRAMs merged)
      - ``LEVEL.gds``
      - 20.5 MB
-     - 73.1 MB
+     - 64.6 MB
    * - LEF abstract: outline, pins with their gate and diffusion antenna
        areas, supply pins, obstructions on every layer the level uses
      - ``LEVEL.lef``
      - 0.20 MB
-     - 0.45 MB
+     - 0.46 MB
    * - Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
        (1.32 V, -40 C), each written in a session of its own from the
        parasitics of its corner
@@ -52,15 +56,15 @@ the hand-off views built from the layouts of commit c69ee80.
    * - Netlist without and with supply pins
      - ``LEVEL.v``, ``LEVEL_supply.v``
      - 2.8 MB, 3.8 MB
-     - 7.1 MB, 9.5 MB
+     - 5.4 MB, 7.2 MB
    * - SPEF of each corner
      - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - 24.7 MB each
-     - 60.7 MB each
+     - 53.9 MB each
    * - SDC of each mode and corner
      - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
      - 3.2 KB (``func``), 2.7 KB (``shift``)
-     - 16.8 KB (``func``), 16.4 KB (``shift``)
+     - 17.5 KB (``func``), 17.1 KB (``shift``)
    * - Pin order
      - ``LEVEL_pins.csv``
      - 381 pins
@@ -83,26 +87,31 @@ Constraints
 -----------
 
 The committed constraints count every port delay from the mean clock arrival
-at the level's registers, which the sign-off command finds in the built tree.
-The hand-off SDC gives the same checks as plain numbers. Each port delay
-counts from the edge at the clock pin and includes the clock's arrival at a
-register near the mean, as the file's header states. Input delays take the
-late arrival for ``-max`` and the early one for ``-min``, output delays the
-other way round. Because that arrival differs by corner, each mode has one
-file for each corner, and you must read the file of the corner that you
-time. The top's ``clk`` arrival is 2.220 ns late at the slow corner and
-0.818 ns early at the fast one, so its AXI inputs read 3.6 + 2.220 = 5.820 ns
-as their slow ``-max`` delay. Output checks lose the reconvergence credit of
-the shared clock path, a few ps, on the safe side.
+at the level's registers, which the sign-off command finds in the built
+tree. The hand-off SDC gives the same checks as plain numbers. Each port
+delay counts from the edge at the clock pin and includes the clock's arrival
+at a register near the mean, as the file's header states. Input delays take
+the late arrival for ``-max`` and the early one for ``-min``, output delays
+the other way round. Because that arrival differs by corner, each mode has
+one file for each corner, and you must read the file of the corner that you
+time. In the Release 2.0 views the top's ``clk`` arrival is 2.2875 ns late
+at the slow corner and 0.8452 ns early at the fast one, so its AXI inputs
+read 3.6 + 2.2875 = 5.8875 ns as their slow ``-max`` delay. Output checks
+lose the reconvergence credit of the shared clock path, a few ps, on the
+safe side.
 
 In ``func`` the scan and test inputs are held by case analysis, as in
 sign-off. Every file was read alone in OpenSTA, with an empty environment in
 an empty folder, against the level's netlist and parasitics of its corner:
 it names no file, sources no script, reads no variable and leaves no
-endpoint unconstrained. Its worst slack there agrees with the ECO stage's
-final timing of the level to within a picosecond. The files read back
-0.271 ns of setup at the slow corner and 0.064 ns of hold at the fast one
-for the partition, and 0.267 and 0.052 ns for the top.
+endpoint unconstrained. For the partition, the files of Release 1.0 read
+back 0.271 ns of setup at the slow corner and 0.064 ns of hold at the fast
+one, within a picosecond of the ECO stage's final timing. For the top, the
+build of the Release 2.0 views read back 0.293 ns of setup at the slow
+corner, as the ECO stage gives it, and 0.050 ns of hold at the fast corner,
+against 0.049 ns in the top's sign-off run. The ECO stage had reported
+0.035 ns of hold, ahead of the filler step, and the 15 ps between its figure
+and the later ones were not traced.
 
 Partition budgets
 -----------------
@@ -129,8 +138,10 @@ takes more than the configured budget, and where the partition's own layout
 would not meet a budget. The budget SDCs therefore carry the configured
 figures.
 
-In the final layouts every budget holds in all four placements, and the
-partition's own layout meets each with the slack left below:
+The build of the Release 2.0 views (``make views LEVEL=tnr_top``) found
+every budget held in all four placements of the compact top. The last column
+is the partition's own, from its Release 1.0 layout, and gives the slack
+that it leaves against each budget:
 
 .. list-table::
    :header-rows: 1
@@ -141,44 +152,47 @@ partition's own layout meets each with the slack left below:
      - Partition slack left (ns)
    * - ``fill_*`` inputs
      - 4.5
-     - 3.643 (``u_ref2/fill_offset[4]``)
+     - 3.722 (``u_ref3/fill_offset[3]``)
      - 1.505
    * - ``pix_run``
      - 3.6
-     - 3.469 (``u_ref3``)
+     - 1.757 (``u_ref1``)
      - 1.108
    * - ``pix_*`` inputs
      - 4.0
-     - 3.214 (``u_ref1/pix_y[1]``)
+     - 3.489 (``u_ref0/pix_y[7]``)
      - 2.110
    * - ``cfg_*`` inputs
      - 3.3
-     - 2.377 (``u_ref3/cfg_data[10]``)
+     - 3.147 (``u_ref1/cfg_data[3]``)
      - 2.780
    * - ``scan_en``, ``scan_in``
      - 4.6
-     - 4.175 (``u_ref1/scan_in[0]``)
+     - 4.154 (``u_ref0/scan_in[1]``)
      - 1.581
    * - ``stat_slot_full``
      - 4.3
-     - 3.946 (``u_ref1/stat_slot_full[0]``)
+     - 3.359 (``u_ref2/stat_slot_full[0]``)
      - 1.821
    * - ``scan_out``
      - 3.8
-     - 2.977 (``u_ref1/scan_out[3]``)
+     - 3.373 (``u_ref1/scan_out[3]``)
      - 2.279
    * - ``fill_credit``
      - 3.0
-     - 1.289 (``u_ref0``)
+     - 2.041 (``u_ref0``)
      - 3.171
    * - ``res_*`` outputs
      - 3.0
-     - 0.543 (``u_ref0/res_y[16]``)
+     - 0.873 (``u_ref2/res_y[17]``)
      - 2.958
 
-``pix_run`` is nearest its budget, with 0.13 ns to spare. In ``shift``
-``scan_in`` takes 13.985 ns of its 16 ns in ``u_ref1``. The least delays are
-all positive, the smallest 0.064 ns on ``u_ref3/res_y[6]``, so every hold
+``cfg_*`` is now nearest its budget, with 0.153 ns to spare. ``pix_run``,
+which had 0.13 ns to spare in Release 1.x, now takes less than half of its
+budget, because the top's layout flow times the partitions' ``fill_*`` and
+``pix_run`` inputs against their budgets. In ``shift``
+``scan_in`` takes 13.964 ns of its 16 ns in ``u_ref0``. The least delays are
+all positive, the smallest 0.104 ns on ``u_ref3/res_y[7]``, so every hold
 budget of 0 ns holds. ``test_mode`` is a constant in both modes and is not
 timed in the die.
 
@@ -199,24 +213,26 @@ midway between early and late, as the flat clock report measures it.
      - SRAM pins, mean at slow (ns)
    * - ``u_ref0``, ``u_ref2``
      - 2,951 each
-     - 2.138
-     - 0.873
-     - 2.135
+     - 2.146
+     - 0.875
+     - 2.143
    * - ``u_ref1``, ``u_ref3``
      - 2,951 each
-     - 2.134
-     - 0.872
-     - 2.131
+     - 2.143
+     - 0.874
+     - 2.140
    * - top's own
-     - 7,685
-     - 2.115
-     - 0.861
-     - 2.055
+     - 5,580
+     - 2.179
+     - 0.890
+     - 2.072
 
-``apb_clk`` reaches 88 flip-flops of the top at 0.820 ns (slow) and 0.325 ns
-(fast). ``tnr_ref_clock.csv`` gives the partition's own latency behind its
-``clk`` pin, 1.274 ns at the slow corner, which the top's tree balances
-against. Both files come from the layouts of commit c69ee80.
+``apb_clk`` reaches 88 flip-flops of the top at 0.821 ns (slow) and 0.324 ns
+(fast). These figures come from ``tnr_top_clock.csv`` as the build of the
+Release 2.0 views wrote it. ``tnr_ref_clock.csv`` gives the partition's own
+latency behind its ``clk`` pin, 1.274 ns at the slow corner, which the top's
+tree balances against. That file is the partition's, from its Release 1.0
+layout.
 
 Not checked
 -----------
@@ -230,12 +246,13 @@ weakly than ``sg13g2_buf_4`` must still be timed flat.
 Die and pins
 ============
 
-The die is 2,857.44 x 2,023.14 um (5.781 mm2), with its origin at the lower
+The die is 2,705.76 x 2,023.14 um (5.474 mm2), with its origin at the lower
 left corner. Its pins sit on three edges, each in the region that the
 floorplan gives it: the north pins over the spine, the west pins in the
 39.90 um channel between ``u_ref0`` and ``u_ref2``, and the south pins under
 the spine. The east edge has no signal pin. The positions below are those of
-the final layout of commit c69ee80, as its pin order view gives them.
+the Release 2.0 layout, as its pin order view (``tnr_top_pins.csv``, written
+by ``make views LEVEL=tnr_top``) gives them.
 
 .. list-table::
    :header-rows: 1
@@ -248,18 +265,18 @@ the final layout of commit c69ee80, as its pin order view gives them.
    * - North
      - ``rd_*`` (303), ``wr_*`` (193), ``clk``, ``rst_n``
      - 498
-     - x = 1,113.12 to 1,800.48
-     - Metal2 (395), Metal4 (103)
+     - x = 1,089.60 to 1,625.28
+     - Metal2 (401), Metal4 (97)
    * - West
      - ``vec_*`` (67), ``apb_*`` with ``apb_clk`` and ``apb_rst_n`` (83),
        ``irq``
      - 151
      - y = 992.04 to 1,031.52
-     - Metal3 (76), Metal5 (75)
+     - Metal3 (75), Metal5 (76)
    * - South
      - ``scan_in[20:0]``, ``scan_out[20:0]``, ``scan_en``, ``test_mode``
      - 44
-     - x = 1,033.44 to 1,823.52
+     - x = 1,033.44 to 1,671.84
      - Metal2 (26), Metal4 (18)
 
 Each pin is a 0.20 x 0.72 um shape at the die edge. North and south pins
@@ -279,7 +296,8 @@ Its top layer of supply is a set of horizontal TopMetal2 straps across the
 whole die, which join the spine's TopMetal1 straps and every partition's
 TopMetal1 supply pins through vias. The straps run to the west and east die
 edges and are the block's supply pins there. Feed them from your grid at
-both ends.
+both ends. The feed points lie 5 um inside each edge, at x = 5.00 um on the
+west and x = 2,700.76 um on the east.
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +318,11 @@ both ends.
 Each net has 80 feed points, two for each strap, and its straps repeat every
 50 um with the other net's straps halfway between. The sign-off command's
 power check gave these figures at the typical corner (1.20 V, 25 C),
-without glitch power, in the sign-off runs of both levels on the layouts of
-commit c69ee80 (``runs/signoff.csv``). Each level takes the workload run of
-its own testbench, and the top counts each partition with the figure of the
-partition's run.
+without glitch power. The partition's figure comes from its sign-off run on
+its Release 1.0 layout, and the die's from the sign-off run of the Release
+2.0 top, which counts each partition with the figure of the partition's run.
+Each level takes the workload run of its own testbench. The top's own figure
+is the die's less four partitions.
 
 .. list-table::
    :header-rows: 1
@@ -312,23 +331,26 @@ partition's run.
      - Power (mW)
      - Current on each net (mA)
    * - ``tnr_top``, its own cells and SRAMs
-     - 69.0
-     - 57.5
+     - 46.4
+     - 38.7
    * - ``tnr_ref``, each instance
      - 42.5
      - 35.5
    * - Die
-     - 239.2
-     - 199.3
+     - 216.6
+     - 180.5
 
-Shared evenly, each of the 80 feed points of a net carries 2.5 mA, and each
-edge 100 mA. Static IR drop is held to 1.5% in the partitions and 1.5% at the
+Release 1.x took 239.2 mW on the same workload, 69.0 mW of it in the top.
+Shared evenly, each of the 80 feed points of a net carries 2.3 mA, and each
+edge 90 mA. Static IR drop is held to 1.5% in the partitions and 1.5% at the
 top. The top's drop is measured from these feed points and each partition's
-from its own supply pins, both with ideal supplies there. The sign-off runs
-gave 0.103% (1.23 mV) in the partition and 0.241% (2.89 mV) at the top, both
-on ``VDD``. The drop of your grid up to the feed points adds to these. Power
-at the slow and fast corners, peak currents, the share of each feed point
-and electromigration of the straps were not analyzed.
+from its own supply pins, both with ideal supplies there. The partition's
+sign-off run gave 0.103% (1.23 mV) on ``VDD``. The sign-off run of the
+Release 2.0 top gave 0.198% (2.38 mV) on ``VDD`` and 0.206% (2.48 mV) on
+``VSS``, against 0.241% in Release 1.x. The drop of your grid up to the feed
+points adds to these. Power at the slow and fast corners, peak currents, the
+share of each feed point and electromigration of the straps were not
+analyzed.
 
 Clocks and resets
 =================
@@ -341,7 +363,7 @@ Clocks and resets
      - Function
      - Requirement
    * - ``clk``
-     - north, Metal4, x = 1,428.96 um
+     - north, Metal4, x = 1,353.12 um
      - core clock
      - 137 MHz, 25 MHz in shift
    * - ``apb_clk``
@@ -349,7 +371,7 @@ Clocks and resets
      - APB clock
      - 50 MHz, 25 MHz in shift, no phase relation to ``clk``
    * - ``rst_n``
-     - north, Metal2, x = 1,257.60 um
+     - north, Metal2, x = 1,601.76 um
      - core reset, active low
      - low for at least 8 periods of ``apb_clk`` and 8 of ``clk``
    * - ``apb_rst_n``
@@ -361,15 +383,17 @@ Clocks and resets
 in the centre band, which drives the four partitions' clock pins and the
 top's own tree. The tree is balanced across the hierarchy, so every
 flip-flop and SRAM clock pin of the die sees the edge at about the same
-time. The flat clock report of the hand-off views build, on the layouts of
-commit c69ee80, gives an insertion delay of 2.253 ns from the ``clk`` pin at
-the slow corner, with 0.239 ns of skew over the 19,525 flip-flop and SRAM
-clock pins. ``apb_clk`` has its own tree from the mouth of the west channel,
-with an insertion delay of 0.831 ns. The clock latency view gives the
-insertion delays at each corner. The top's tree is balanced against the
-partitions' latency at placement. In the final layout the top's registers
-came 9 ps ahead of the partitions' there (2.367 against 2.376 ns), so its
-own tree got no delay buffer.
+time. The flat clock report of the build of the Release 2.0 views gives an
+insertion delay of 2.281 ns from the ``clk`` pin at the slow corner, with
+0.226 ns of skew over the 17,420 flip-flop and SRAM clock pins. ``apb_clk``
+has its own tree from the mouth of the west channel, with an insertion delay
+of 0.832 ns. The clock latency view gives the insertion delays at each
+corner. The top's tree is balanced against the partitions' latency at
+placement. In the clock tree step of the Release 2.0 layout the partitions'
+registers came 58 ps ahead of the top's there (2.342 against 2.400 ns),
+less than half of the first delay buffer, so neither side got one. Each of
+the top's two SRAMs got 12 delay buffers to bring its clock pin near the
+registers that drive it.
 
 You can assert either reset at any time, without regard to the clocks, and
 release them in either order. The clocks must run while a reset is low,
@@ -595,6 +619,153 @@ by kind) and 8 flip-flops to the top's clk scan chain 17, which then held
 typical corner, as before within 0.1 mW. From Release 2.0 on the enable is
 part of the main line's RTL.
 
+Release 2.0
+===========
+
+Release 2.0 is the compact top. Its sign-off run counts 602,591 um2 of
+placed cells, 22% less than the 777,035 um2 of Release 1.0, and its spine
+narrows from 750.24 to 598.56 um, so the block is 151.68 um narrower. The
+partition, its layout, views and port budgets are those of Release 1.0. Ports, function, registers and port
+timing budgets are those of Release 1.1, ``REFERENCE_ENABLE`` included,
+with one exception. A write byte lane whose ``wr_wstrb`` bit is low carries
+no data, and Release 2.0 leaves other values there than Release 1.x did, as
+"AXI4 write master (128 bit)" in *Jaconet-TNR interface* states.
+
+What changes for you is the block's slot in the chip floorplan: the outline,
+the pin positions, the clock latency and the power feed points. The figures
+below compare the hand-off views that ``make views LEVEL=tnr_top`` built
+from the Release 2.0 layout with the committed views of Release 1.x (commit
+c56b446). The top of Release 1.1 has the outline and pins of Release 1.0,
+and its clock latency differs from that of Release 1.0 by 5 ps at most.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.x
+     - Release 2.0
+   * - Die and LEF ``SIZE`` (um)
+     - 2,857.44 x 2,023.14
+     - 2,705.76 x 2,023.14
+   * - Die area (mm2)
+     - 5.781
+     - 5.474
+   * - Spine width (um)
+     - 750.24
+     - 598.56
+   * - Origin of ``u_ref1`` and ``u_ref3``, x (um)
+     - 1,824.00
+     - 1,672.32
+
+The origin stays at the lower left corner and the height is unchanged.
+``u_ref0``, ``u_ref2``, the west channel and the gap west of the spine keep
+their places. The east partitions, the gap east of the spine and the east
+edge move 151.68 um west.
+
+Pin positions
+-------------
+
+Every port keeps its edge, its layer set and its 0.20 x 0.72 um shape, but
+most pins move:
+
+* North: all 498 pins move. They now span x = 1,089.60 to 1,625.28 um
+  instead of 1,113.12 to 1,800.48 um. The pin placer ordered them afresh
+  next to the logic that each serves, so a pin moves by anything from
+  646.08 um west to 378.24 um east, and 168 pins change between Metal2 and
+  Metal4. ``clk`` is at x = 1,353.12 um (was 1,428.96) and ``rst_n`` at
+  x = 1,601.76 um (was 1,257.60).
+* West: the channel between ``u_ref0`` and ``u_ref2`` is unchanged, and the
+  pins still span y = 992.04 to 1,031.52 um. 82 pins keep their place and
+  layer: every ``apb_*`` pin except ``apb_paddr[1:0]``, and ``irq``. The 67
+  vector pins are placed end for end, at y = 1,000.44 to 1,014.30 um instead
+  of 992.04 to 1,005.90 um, and each changes between Metal3 and Metal5.
+  ``apb_paddr[1:0]``, which connect to nothing, move to y = 992.04 um.
+* South: the 16 scan pins of ``u_ref0`` and ``u_ref2`` (``scan_in`` and
+  ``scan_out`` bits 0 to 3 and 8 to 11) keep their place in the gap west of
+  the spine, x = 1,033.44 to 1,036.80 um. The 16 scan pins of ``u_ref1`` and
+  ``u_ref3`` move 151.68 um west with the gap east of the spine, to
+  x = 1,668.48 to 1,671.84 um. Of the top's own, ``scan_in[20:16]`` move
+  from the east gap to the west one (x = 1,037.28 to 1,038.24 um), and
+  ``scan_out[20:16]``, ``scan_en`` and ``test_mode`` are placed afresh under
+  the spine, between x = 1,244.64 and 1,604.16 um.
+
+Take the new coordinates from ``tnr_top_pins.csv`` or from the pin labels of
+the GDS, as "Die and pins" says.
+
+Clock latency
+-------------
+
+The table gives the mean arrival of each clock at each group of sinks, in ns
+from the clock pin, as the clock latency view (``tnr_top_clock.csv``) gives
+it at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow, 1.x
+     - Slow, 2.0
+     - Typical, 1.x
+     - Typical, 2.0
+     - Fast, 1.x
+     - Fast, 2.0
+   * - ``clk``, flip-flops of ``u_ref0`` and ``u_ref2``
+     - 2.138
+     - 2.146
+     - 1.323
+     - 1.327
+     - 0.873
+     - 0.875
+   * - ``clk``, flip-flops of ``u_ref1`` and ``u_ref3``
+     - 2.134
+     - 2.143
+     - 1.321
+     - 1.326
+     - 0.872
+     - 0.874
+   * - ``clk``, the top's own flip-flops (7,685, now 5,580)
+     - 2.115
+     - 2.179
+     - 1.313
+     - 1.352
+     - 0.861
+     - 0.890
+   * - ``clk``, the top's two SRAMs
+     - 2.055
+     - 2.072
+     - 1.276
+     - 1.286
+     - 0.859
+     - 0.865
+   * - ``apb_clk``, the top's 88 flip-flops
+     - 0.820
+     - 0.821
+     - 0.505
+     - 0.502
+     - 0.325
+     - 0.324
+
+The partitions' registers arrive up to 9 ps later and the top's own up to
+64 ps later than in Release 1.x. The hand-off SDC files count every port
+delay from a register near the mean of its clock tree. For ``clk`` that
+arrival is now 2.2875 ns late and 2.0697 ns early at the slow corner
+(2.2203 and 2.0089 ns in Release 1.x), and 0.9341 and 0.8452 ns at the fast
+corner (0.9037 and 0.8176 ns). For ``apb_clk`` it moves by 2.1 ps at most.
+If you clock your side of the ports with the latency that the view gives,
+the port budgets hold as before.
+
+Power feed points
+-----------------
+
+The TopMetal2 straps keep their width, pitch and centre lines, so each net
+still has 80 feed points at the same heights. The west points stay at
+x = 5.00 um. The east points move with the east edge from x = 2,852.44 um to
+x = 2,700.76 um, 5 um inside it, as the top's sign-off configuration lists
+them.
+
 Test mode and scan
 ==================
 
@@ -615,14 +786,15 @@ Test mode and scan
      - test mode, which bypasses the reset synchronizers
 
 In shift, hold ``test_mode`` and ``scan_en`` high and run ``clk`` and
-``apb_clk`` at 25 MHz. Every flip-flop of the die is on a chain. In the
-final layouts of commit c69ee80 the 19,577 flip-flops lie on chains of 737
-or 738 in the partitions, 1,921 or 1,922 in the top's ``clk`` chains and 88
-in its ``apb_clk`` chain, so a full load takes 1,922 shift cycles. With
-``test_mode`` high the reset pins reach the asynchronous clears directly.
-Only the ``func`` and ``shift`` modes are timed. Capture with ``test_mode``
-high and ``scan_en`` low has no timing view of its own, so run capture cycles
-at the shift rate.
+``apb_clk`` at 25 MHz. Every flip-flop of the die is on a chain. The die of
+Release 2.0 holds 17,472 flip-flops. They lie on chains of 737 or 738 in the
+partitions (their Release 1.0 layout), 1,395 in each of the top's four
+``clk`` chains and 88 in its ``apb_clk`` chain, as the scan stitching of the
+top's placement step reports them, so a full load takes 1,395 shift cycles.
+With ``test_mode`` high the reset pins reach the asynchronous clears
+directly. Only the ``func`` and ``shift`` modes are timed. Capture with
+``test_mode`` high and ``scan_en`` low has no timing view of its own, so run
+capture cycles at the shift rate.
 
 Metal fill and density
 ======================
@@ -657,8 +829,8 @@ pass, since the partition's abstract blocks Metal1 to TopMetal1 over its
 whole outline and holds its own wiring there.
 
 The 18 SRAMs block Metal1 to Metal4 over their outlines, and their own
-layout carries the kit's SRAM marker layer. They lie in these columns and
-rows of the die, in um:
+layout carries the kit's SRAM marker layer. In the Release 2.0 layout they
+lie in these columns and rows of the die, in um:
 
 .. list-table::
    :header-rows: 1
@@ -671,20 +843,20 @@ rows of the die, in um:
      - 1,035.30 to 1,172.27, 1,242.27 to 1,379.24, 1,655.26 to 1,792.23,
        1,862.23 to 1,999.20
    * - ``u_ref1``, four
-     - 2,129.65 to 2,832.48
+     - 1,977.97 to 2,680.80
      - as ``u_ref0``
    * - ``u_ref2``, four
      - 24.96 to 727.79
      - 23.94 to 160.91, 230.91 to 367.88, 643.90 to 780.87, 850.87 to
        987.84
    * - ``u_ref3``, four
-     - 2,129.65 to 2,832.48
+     - 1,977.97 to 2,680.80
      - as ``u_ref2``
    * - ``u_fetch.u_current0``
-     - 1,281.60 to 1,418.57
+     - 1,205.76 to 1,342.73
      - 1,141.98 to 1,844.81
    * - ``u_fetch.u_current1``
-     - 1,438.56 to 1,575.53
+     - 1,363.20 to 1,500.17
      - 178.50 to 881.33
 
 Some areas hold wires but no cells, so they have no active area, no poly and
@@ -695,9 +867,9 @@ no Metal1 but that of wires:
   1,031.52 um, of which the west one carries the 151 wires of the west pins
   on Metal1, Metal3 and Metal5;
 * the gaps of 20.16 um between each partition and the spine, x = 1,033.44
-  to 1,053.60 um and 1,803.84 to 1,824.00 um, which carry the vertical wires
+  to 1,053.60 um and 1,652.16 to 1,672.32 um, which carry the vertical wires
   that the upper and lower partitions share;
-* the halos of 10.08 um around every SRAM, and a further 10.08 um in front
+* the halos of 10.08 um around every SRAM, and a further 20.16 um in front
   of the pin edge of each spine SRAM.
 
 The rows of the spine and the partitions are filled with the kit's plain
@@ -711,20 +883,23 @@ routing, and the ECO stage on each routed database repairs again to a margin
 of 10% under the limit. The sign-off antenna check passes at both levels.
 The partition's abstract gives the gate area of each pin from the pin's own
 layer up, so that the top's router judges the wires that end on a partition
-input. In the final layouts the ECO stage found no violation. Its nearest
-nets are ``net4724`` in the partition, at 179.58 on Metal4, and ``_00639_``
-at the top, at 178.27 on Metal4, against a limit of 200.
+input. In the final layouts the ECO stage found no violation. It judges the
+margin on the global route, so the detailed route can come closer to the
+limit of 200. The nearest net in the partition (Release 1.0) is ``net4724``,
+at 179.58 on Metal4. At the top of Release 2.0 it is ``net6591``, at 184.91
+on Metal4, 7.5% under the limit.
 
 The wires that your router adds at the block's pins end on these cells, from
-the final layout of commit c69ee80 and the top's LEF abstract:
+the top's Release 2.0 layout and its LEF abstract:
 
 * Each input drives one port buffer or a hold delay cell. The largest gate
   area on an input is 1.45 um2 (``clk``, on ``sg13g2_buf_16``), and most
-  inputs see the 0.18 um2 of ``sg13g2_buf_1``. 33 inputs also have a diode
+  inputs see the 0.18 um2 of ``sg13g2_buf_1``. 44 inputs also have a diode
   beside their buffer. ``apb_paddr[1:0]`` connect to nothing.
 * Each output is driven by a buffer or a hold delay cell, with 0.63 to
-  0.71 um2 of diffusion area. ``wr_awaddr[3:0]`` and ``wr_awlen[7:2]`` are
-  driven by tie cells, with 0.30 um2.
+  0.71 um2 of diffusion area, except ``scan_out[19]``, which
+  ``sg13g2_buf_4`` drives with 1.41 um2. ``wr_awaddr[3:0]`` and
+  ``wr_awlen[7:2]`` are driven by tie cells, with 0.30 um2.
 
 The block's checks end at its pins, so judge the wires that you add against
 these areas.
@@ -732,9 +907,12 @@ these areas.
 Known limitations
 =================
 
-Both levels pass the sign-off command on the layouts of commit 6a0bdad
-(recorded at commit f49e0e8), and ``signoff/pending`` lists no open item.
-These are the worst slacks of the two sign-off runs in ``func``:
+Both levels pass the sign-off command. The partition passed on its Release
+1.0 layout, and the top of Release 2.0 gave **SIGNOFF PASS** (32 checks
+passed) on its layout of commit 57977a6, with its area goals of at most
+625,000 um2 of placed cells (602,591 um2) and 5,530,000 um2 of die
+(5,474,131 um2) met. These are the worst slacks of the two sign-off runs in
+``func``:
 
 .. list-table::
    :header-rows: 1
@@ -746,36 +924,46 @@ These are the worst slacks of the two sign-off runs in ``func``:
      - 0.301
      - 0.059
    * - ``tnr_top``
-     - 0.365
-     - 0.059
+     - 0.387
+     - 0.049
 
-The project's own checks passed on the same layouts: the scan shift through
-all 21 chains, flat timing across both levels (setup 0.302 ns, hold
-0.059 ns), the flat clock report and the four-state reset simulation. These
-items remain open:
+The project's own checks passed on the same layouts, on the parasitics of
+the top's sign-off run: the scan shift through all 21 chains, flat timing
+across both levels (setup 0.302 ns at the slow corner, hold 0.046 ns at the
+fast one, and 1.832 and 0.215 ns at the partition boundary), the flat clock
+report (``clk`` insertion delay 2.343 ns and skew 0.262 ns at the slow
+corner, hold buffers 2.58% of the die's cell area) and the four-state reset
+simulation. These items remain open:
 
 * The kit's density rules were not run on the block, and it carries no fill.
-* The top's cells came to nearly twice their estimate, so the spine is
-  750.24 um wide and the die 2,857.44 x 2,023.14 um, against a planned
-  2,500 x 2,020 um.
+* The top's cells still exceed their estimate. Release 2.0 took about a
+  fifth of the placed cell area out, and the spine is now 598.56 um wide and
+  the die 2,705.76 x 2,023.14 um, against a planned 2,500 x 2,020 um.
 * Zero-delay simulation cannot show a glitch on an asynchronous path. The
   crossing between the two reset domains rests on the structure that the
   sign-off command's crossing check reads.
 * Flat timing uses the top's constraints for both levels.
-* The partition's assertion that ties each ``pix_start`` to a result
-  ``REF_LATENCY`` cycles later looks back across a reset, so a legal reset
-  shorter than that latency, soon after a ``pix_start``, makes it fire in
-  your simulation although the partition behaves as specified.
-* The top's global route leaves 15 edges over the routing reserve, none
-  short of tracks. Detailed routing and the ECO stage close with no router
-  violation.
+* The top's global route in the Release 2.0 layout leaves 16 edges over
+  the routing reserve, none short of tracks. Detailed routing and the ECO
+  stage close with no router violation.
+
+Release 1.x also listed the partition's assertion that ties each
+``pix_start`` to a result ``REF_LATENCY`` cycles later, which looked back
+across a reset and could fire in your simulation after a legal short reset.
+That item is closed in the RTL of Release 2.0. The top holds the partitions
+in reset for ``REF_LATENCY`` (33) ``clk`` cycles after the rest of the
+``clk`` domain is released, so every reset runs a whole pipeline's depth
+through them, and it starts no frame before they are released. A frame armed
+within those 33 cycles therefore starts no earlier than their end. In test
+mode the delay is bypassed, as the reset synchronizers are.
 
 These also bound what the figures above tell you:
 
 * The partitions' clock latency comes from their own layout at the slow
   corner. The top was balanced against it at placement and not again after
-  routing. At the fast corner the top's registers and the partitions' arrive
-  within 0.04 ns of each other's range (the top's clock record).
+  routing. At the fast corner the top's registers arrive between 0.843 and
+  0.928 ns and the partitions' between 0.847 and 0.918 ns, as the clock
+  latency view of Release 2.0 gives them.
 * The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
   corner is at -40 C. The fast timing uses the two as the kit gives them.
 * Capture in test mode has no timing view (see "Test mode and scan").
