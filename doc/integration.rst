@@ -625,11 +625,12 @@ Release 2.0
 Release 2.0 is the compact top. Its sign-off run counts 602,591 um2 of
 placed cells, 22% less than the 777,035 um2 of Release 1.0, and its spine
 narrows from 750.24 to 598.56 um, so the block is 151.68 um narrower. The
-partition, its layout, views and port budgets are those of Release 1.0. Ports, function, registers and port
-timing budgets are those of Release 1.1, ``REFERENCE_ENABLE`` included,
-with one exception. A write byte lane whose ``wr_wstrb`` bit is low carries
-no data, and Release 2.0 leaves other values there than Release 1.x did, as
-"AXI4 write master (128 bit)" in *Jaconet-TNR interface* states.
+partition, its layout, views and port budgets are those of Release 1.0.
+Ports, function, registers and port timing budgets are those of Release 1.1,
+``REFERENCE_ENABLE`` included, with one exception. A write byte lane whose
+``wr_wstrb`` bit is low carries no data, and Release 2.0 leaves other values
+there than Release 1.x did, as "AXI4 write master (128 bit)" in *Jaconet-TNR
+interface* states.
 
 What changes for you is the block's slot in the chip floorplan: the outline,
 the pin positions, the clock latency and the power feed points. The figures
