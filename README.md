@@ -9,115 +9,80 @@ reference partition `tnr_ref` serves one past frame and is placed four times
 file, the current-block buffer, the four-way sum and the normalization. The
 die holds 18 two-port SRAMs of 256 x 32 bits.
 
-![The whole die: four partitions around the spine, 18 SRAMs outlined](runs/tnr_top/die.png)
+![The compact die of Release 2.0: four partitions around a 598.56 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
 
-The die as built at commit 6a0bdad, drawn from the top's merged GDS by
-`make die-picture`.
+The die of Release 2.0 as built at commit 06d49d8, 2,705.76 x 2,023.14 um,
+drawn from the top's merged GDS by `make die-picture`.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is commit f49e0e8, whose layouts are those of commit 6a0bdad.
-A clean checkout with an empty build folder (at commit bafff7f, then brought
-to f49e0e8, which changes no input of the build) rebuilt both levels and
-their hand-off views with `make handoff` file for file as committed. On it,
-`signoff run signoff/LEVEL.toml --release` gave **SIGNOFF PASS** at both
-levels, and `make signoff` ran the ordinary sign-off of both levels, with
-the kit's extra DRC rules, and the project's own checks: **SIGNOFF PASS** at
-both levels and all four own checks passing. `signoff/pending` is empty.
-`runs/release.rst` gives the verdict and figure lines of these runs, and
-`runs/closure.rst` the closure that led to them.
+Release 2.0 is the compact top. It has the function of Release 1.1, with
+`REFERENCE_ENABLE`, now in the main line's RTL, and takes area out of the
+top's logic so that the spine narrows from 750.24 to 598.56 um. The
+partition, its layout, views and port budgets are those of Release 1.0. The
+specification's "Size" section holds the area plan with each change's
+reason, and `runs/tnr_top/area_recovery.rst` records the changes, the
+baseline against the release by unit, and what failed on the way. For chip
+integration the outline, the pin positions, the clock latency of each pin
+and the power feed points change, as the integration notes list.
 
-## Release 1.1
+The figures come from the layouts of commit 06d49d8: the sign-off run
+`signoff run signoff/tnr_top.toml --record`, whose figures stand in
+`runs/signoff.csv`, and the project's own checks (`make own-checks`) on the
+same layouts. Slack is in ns with the sign-off command's extraction, 5% OCV
+and the specified uncertainty: setup at the slow corner (1.08 V, 125 C),
+hold at the fast one. The partition's figures are those of its unchanged
+sign-off. A clean checkout with an empty build folder is then run through
+`make signoff`, and its result is given below the table.
 
-Release 1.1 adds the register `REFERENCE_ENABLE` (offset 0x04C), which
-takes a past frame out of the sum, as a functional ECO on the released top.
-The partition and the released RTL, scripts and layouts stay those of
-Release 1.0, and `make` still builds them. The changes to the RTL, the
-reference model and the testbench are patches in `eco/reference_enable/`,
-which `make eco-source` applies to a copy in `build/eco/source/`. The script
-`eco/reference_enable/layout.tcl` adds 244 cells to the released top's
-routed database before filler cells, with every released cell in its place,
-and the released flow's ECO stage, filler step and GDS merge follow it.
-`signoff/tnr_top_eco.toml` is the changed top's sign-off configuration: the
-top's locked limits, a frozen table on the released database, and the
-ECO's own targets. `runs/tnr_top_eco/reference_enable.rst` records the ECO.
+| Target | Specification or goal | Release 2.0 | Release 1.1 |
+|---|---|---|---|
+| Placed cell area of the top (goal) | at most 625,000 um2 | 602,591 um2 | 779,760 um2 |
+| Die area (goal) | at most 5,530,000 um2 | 5,474,131 um2 (2,705.76 x 2,023.14 um) | 5,781,001 um2 |
+| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.302, hold +0.046, TNS 0 | setup +0.302, hold +0.059 |
+| Scan shift, flat | 25 MHz | setup +23.050, hold +0.046 | setup +23.459, hold +0.059 |
+| Top with partition views | locked port budgets | setup +0.387, hold +0.049 | setup +0.365, hold +0.059 |
+| Partition boundary, flat | closes flat | setup +1.832, hold +0.215 | setup +1.259, hold +0.205 |
+| Partition's port budgets, all four placements | one set of budgets | every one holds; `fill_*` 3.72 of 4.5 ns, `pix_run` 1.76 of 3.6 ns | `pix_run` 3.469 of 3.6 ns |
+| Clock insertion delay | under 5.1 ns | 2.343 ns (slow), 1.012 ns (fast) | 2.339 ns, 1.011 ns |
+| Clock skew across the hierarchy | within 0.6 ns | 0.262 ns (slow), 0.128 ns (fast) over 17,420 sinks | 0.293 ns, 0.147 ns |
+| Hold buffers | under 10% of cell area | 3.28% in each partition, 1.09% at the top, 2.58% of the die | 2.47% of the die |
+| Static IR drop at the top | 1.5% | 0.206% | 0.241% |
+| Utilization in the spine | 56% | 55.9% at global placement | 55.8% |
+| Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean | clean |
+| Scan chains | every flop on a chain | 21 at the top, 17,472 flops, all shifted back | 19,585 flops |
+| Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload; 928 with the memory's read latency at 96 cycles | 1,000; 925 at 96 cycles |
+| Read-to-sum latency | at most 32 cycles | unchanged, checked by the RTL assertion on every pixel | 31 cycles |
+| Mutants caught, top's testbench | release bars | 27 of 30, 16 of 20 in control logic | 27 of 30, 17 of 20 |
+| Coverage | release bars | 100% of lines and branches | 100% |
+| Top size | about 14,000 cells of its own | 21,173 cells in synthesis, 5,668 registers | 26,835 cells |
+| Power on the workload, typical corner | | 216.6 mW | 239.3 mW |
 
-Release 1.1 is commit c56b446; its layouts and every
-build input are those of commit be4f133, and later commits change
-documents only. A clean checkout of be4f133 with an empty build folder ran
-`make signoff` to exit status 0: **SIGNOFF PASS** at `tnr_ref`, `tnr_top`
-and `tnr_top_eco`, with all four own checks passing on the released and on
-the changed top. `signoff run signoff/tnr_top_eco.toml --release` gave
-**SIGNOFF PASS** (34 passed). `runs/release.rst` gives the verdict and
-figure lines of these runs. The figures below come from them.
+A clean checkout of commit 06d49d8 with an empty build folder ran `make
+signoff` to exit status 0 in 52 minutes: **SIGNOFF PASS** at `tnr_ref` (31
+passed) and `tnr_top` (33 passed, the record check included), every port
+budget of the partition held in its four placements, and all four own checks
+passing. Its final DEFs, netlists and committed text views equal those of
+the working build byte for byte. `runs/release.rst` gives the verdict and
+figure lines. The pending list (`tb/pending`) is empty.
 
-| Target | Specification or ECO target | Release 1.1 |
-|---|---|---|
-| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.302, hold +0.059, TNS 0 |
-| Scan shift, flat | 25 MHz | setup +23.459, hold +0.059 |
-| Top with partition views | locked port budgets | setup +0.365, hold +0.059 |
-| Partition boundary, flat | closes flat | setup +1.259, hold +0.205 |
-| Result registers behind the new AND gates | | setup +4.90 (slow), hold +0.20 (fast) |
-| Clock insertion delay | under 5.1 ns | 2.339 ns (slow), 1.011 ns (fast) |
-| Clock skew across the hierarchy | within 0.6 ns | 0.293 ns (slow), 0.147 ns (fast) over 19,533 sinks |
-| Hold buffers | under 10% of cell area | 2.47% of the die; the ECO added none |
-| Static IR drop at the top | 1.5% | 0.241% (VDD), 0.234% (VSS) |
-| Scan chains | every flop on a chain | 21 at the top, 19,585 flops, chain 17 at 1,929; all shifted back |
-| Cells added (frozen check) | at most 265 | 244 |
-| Cells moved or removed | none | none |
-| Nets rerouted | at most 900 | 628 |
-| Mutants caught, default draw | release bars | 27 of 30, 17 of 20 in control logic |
-| Faults planted in the changed lines | every one caught | 12 of 12 |
-| Coverage | release bars | 100% of lines and branches |
-| Power | | 239.3 mW on the workload at the typical corner |
+## Earlier releases
 
-To build and sign off the changed top alone, once Release 1.0 is built:
+Each release rebuilds from its own commit, in a checkout of its own.
+Release 1.0 is commit f49e0e8:
 
-    make eco-layout      # build/tnr_top_eco: the ECO's layout, netlist, parasitics and GDS
-    make views-eco       # build/handoff/tnr_top_eco: its hand-off views
-    make signoff-eco     # both, its sign-off run and the own checks on it
+    git worktree add ../jaconet-1.0 f49e0e8 && cd ../jaconet-1.0
+    make signoff      # both levels to GDS, their views, sign-off and own checks
 
-`make signoff` builds and signs off Release 1.0 and then runs
-`make signoff-eco`.
+Release 1.1 is commit c56b446, which adds `REFERENCE_ENABLE` as an ECO on the
+layout of Release 1.0:
 
-## Targets and results
+    git worktree add ../jaconet-1.1 c56b446 && cd ../jaconet-1.1
+    make signoff      # Release 1.0, then the ECO of Release 1.1 and its sign-off
 
-The figures come from the sign-off runs of both levels on the layouts of
-commit 6a0bdad (`signoff run signoff/LEVEL.toml --record`, recorded at
-commit f49e0e8), which a clean checkout rebuilt file for file, and from the
-project's own checks on the same layouts. Slack is in ns with the sign-off
-command's extraction, 5% OCV and the specified uncertainty: setup at the slow
-corner (1.08 V, 125 C), hold at the fast one. Flat timing reads both levels'
-netlists and parasitics together.
-
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.302, hold +0.059, TNS 0 |
-| Scan shift, flat | 25 MHz | setup +23.642, hold +0.059 |
-| Partition alone, on its own budgets | one budget set for all four placements | setup +0.301, hold +0.059; every budget holds in all four placements |
-| Top with partition views | locked port budgets | setup +0.365, hold +0.059 |
-| Partition boundary, flat | closes flat | setup +1.275, hold +0.190 |
-| Clock insertion delay | under 5.1 ns | 2.333 ns (slow corner), 1.009 ns (fast) |
-| Clock skew across the hierarchy | within 0.6 ns | 0.291 ns (slow), 0.145 ns (fast) over 19,525 flops and SRAM clock pins |
-| Hold buffers | under 10% of cell area | 3.28% in each partition, 1.15% at the top, 2.47% of the die |
-| Static IR drop | 1.5% at each level | partition 0.103%, top 0.241% |
-| Utilization | 56% | partition 56.5%, spine 55.8% |
-| Die area | partition at most 990,000 um2, top at most 5,800,000 um2 | 984,361 um2 (1,013.28 x 971.46 um), 5,781,001 um2 (2,857.44 x 2,023.14 um) |
-| Plain channel between partitions | at most 40 um | 39.90 um |
-| Router DRC, KLayout DRC (main and extra rules), LVS | clean | clean at both levels |
-| Antennas | none | none at either level; nearest net 10.2% under the limit |
-| Scan chains | every flop on a chain | 4 chains in each partition, 21 at the top, 19,577 flops, all shifted back |
-| Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload, 994 at worst alignment with a 50-cycle read stall |
-| Read-to-sum latency | at most 32 cycles | 31 cycles; an RTL assertion checks every pixel in every testbench run |
-| Mutants caught, each level's own testbench | release bars | partition 29 of 30 and 18 of 20 in control logic, top 26 of 30 and 17 of 20 (27 of 30 since the testbench's 4 KB split case, added after the release) |
-| Coverage | release bars | partition 100% of lines and branches, top 99.7% and 99.6% |
-| Partition size | about 16,000 cells | 12,131 cells at the 5x3 window, the largest accepted |
-| Top size | about 14,000 cells of its own | 26,664 cells (by unit in the specification's "Size") |
-| Power | | 239.2 mW on the workload at the typical corner, 42.5 mW of it in each partition |
-
-`runs/closure.rst` records how the last faults were closed, and
-`runs/runs.rst` holds the table of layout runs with a record of each run
-that decided something.
+`runs/release.rst` keeps the verdict and figure lines of their sign-off runs,
+and `runs/tnr_top_eco/reference_enable.rst` the record of the ECO.
 
 ## Using the repository
 
@@ -125,12 +90,12 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the testbench, coverage and mutants at both levels, and on the top
-of Release 1.1 as `make eco-source` patches it, through the sign-off
-command, the partition's flow through global placement with its
-flow checks, equivalence of the placed partition with its RTL, the early
-sign-off of both levels, the floorplan check and the bad cases of the
-floorplan and hand-off SDC checks. It ends with a line `N passed, M failed`.
+It runs the testbench, coverage and mutants at both levels through the
+sign-off command, with the read-latency testbench as an extra bench of the
+top, the partition's flow through global placement with its flow checks,
+equivalence of the placed partition with its RTL, the early sign-off of
+both levels, the floorplan check and the bad cases of the floorplan and
+hand-off SDC checks. It ends with a line `N passed, M failed`.
 
 Other targets:
 
@@ -138,18 +103,20 @@ Other targets:
 |---|---|
 | `make synth LEVEL=tnr_ref` (or `tnr_top`) | synthesis of one level into `build/LEVEL/synth.v` |
 | `make place`, `cts`, `grt`, `eco`, `route`, `final` | the layout stages of a level, each from the database before it; `eco` repairs timing, hold and antennas on the routed database |
-| `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets |
+| `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets checked in all four placements |
 | `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
-| `make views-eco` | the same hand-off views of the changed top of Release 1.1, from the ECO's layout in `build/tnr_top_eco` into `build/handoff/tnr_top_eco`, with the partition's budgets checked in it; `make update-views-eco` copies the small ones into `views/reference_enable/` |
-| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks, then `make signoff-eco`; it lists the steps that failed in `build/signoff/failed_steps.txt` |
-| `make signoff-eco` | the ECO of Release 1.1 (`make eco-layout`), its hand-off views, the sign-off command on `signoff/tnr_top_eco.toml` and the own checks on the changed top |
+| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks; it lists the steps that failed in `build/signoff/failed_steps.txt` |
 | `make own-checks` | scan shift simulation, flat timing, flat clock report and the four-state reset check |
-| `make own-checks-eco` | the same four checks on the changed top of Release 1.1, from `build/tnr_top_eco`, its sign-off run and the patched RTL, with results in `build/checks/tnr_top_eco`; `scan-shift-eco`, `flat-timing-eco`, `clock-report-eco` and `reset-xcheck-eco` run one each |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
-| `make die-picture` | the picture of the whole die above, from the top's merged GDS |
+| `make unit-report LEVEL=tnr_top` | cells, flip-flops, area and slack of each unit of the routed top |
+| `make reset-report LEVEL=tnr_top RESET_STAGE=final` | the reset trees: loads, buffers, insertion delay, recovery and removal slack |
+| `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
+| `make die-picture`, `make congestion-picture` | the picture of the whole die above, and the congestion map of the top's global route |
 
-`build/` holds every generated file and is never committed; it may be a link
-to a larger disk.
+Pass the same `THREADS` to every target of a build folder: the layout's
+stamps hold it, and another count lays the level out again. `build/` holds
+every generated file and is never committed; it may be a link to a larger
+disk.
 
 ## What the project needs
 
@@ -164,68 +131,43 @@ to a larger disk.
 ## Documents
 
 - `doc/specification.rst`: the design, its pipeline, bandwidth, floorplan
-  and clocking, with the main sizes derived.
+  and clocking, with the main sizes and the area plan derived.
 - `doc/interface.rst`: every port and register, the resets and the
   partition protocol.
 - `doc/arithmetic.rst`: the filter arithmetic, bit by bit.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: notes for chip integration, with what Release 2.0
+  changes.
 - `doc/design_review.rst`: the review findings and the tests that cover
   them.
 - `runs/runs.rst`: the table of layout runs, with a record of each run that
   decided something.
 
-## RTL freeze
-
-The RTL was frozen at commit a7b5948. The last changes before the freeze
-were the 5x3 window (nearest the partition's planned size), a kit mux for
-the reset synchronizers' test bypass (so that synthesis cannot rebuild it
-from gates that could pulse the asynchronous clears) and one register per
-current-row group in the fetch (so that the sign-off command's reading of
-the RTL could map it). Later commits change the testbench, the layout and
-the documents only. The RTL change of Release 1.1 stands as a patch in
-`eco/reference_enable/`, and `rtl/` is still the frozen RTL.
-
-## Closed in the last round
-
-- The top's antenna fault: the partition's abstract now gives each pin's
-  gate area from the pin's own layer, so the top's repair judges every wire
-  into a partition.
-- The partition's port budgets: set by interface from the top's worst
-  placement, and the hand-off views fail where a placement exceeds them.
-- The release bars on mutants: the partition-level testbench is now the
-  partition's own bench.
-- An ECO stage on each level's routed database repairs setup, hold and
-  antennas on the extracted layout and stops on any router violation.
-
 ## Open items
 
 - The cell counts differ from the plan's estimates. The partition is a
   quarter under its estimate at the largest accepted window (5x3), and the
-  top nearly twice over, mostly in the normalization's divider pipeline, the
-  256-bit read data, the output FIFO and packer, the current rows and the
-  row addresses. The spine is therefore 750 um wide instead of 440 and the
-  die 2,857 x 2,023 um instead of 2,500 x 2,020.
+  top, at 21,173 cells, half again over its 14,000. The die is 2,706 x 2,023
+  um against the planned 2,500 x 2,020.
 - The kit's density rules were not run on the block, and it carries no
   metal fill. The chip inserts fill and checks density for the block as
-  handed over in GDS. The integration notes give the SRAM obstructions, the
-  channels and gaps that hold no cells, and the layers that the block uses.
+  handed over in GDS.
 - Zero-delay simulation cannot show a glitch on an asynchronous path. The
   crossing between the reset domains rests on the structure that the
   sign-off command's crossing check reads.
 - Flat timing uses the top's constraints for both levels.
 - The partition's assertion that ties each `pix_start` to a result
-  `REF_LATENCY` cycles later looks back across a reset: a legal reset
-  shorter than that latency, soon after a `pix_start`, makes it fire
-  although the partition behaves as specified. The testbenches keep their
-  resets clear of it. The simulator in use does not take the forward form
-  of the property, which a reset would cancel.
-- `pix_run` keeps the least margin of the partition's budgets: the top
-  takes 3.469 of its 3.6 ns in `u_ref3`.
-- Each level's global route leaves a few gcell edges over the routing
-  reserve (one in the partition, 15 at the top), none short of tracks;
-  detailed routing closes them with no violation.
-- A mutant draw over the modules that Release 1.1 changes, tried before the
-  default draw was kept, left one control mutant alive: `apb_prdata` in
-  `apb_regs.sv` loaded in each cycle instead of only at a completed read.
-  It changes the port only while the interface leaves `apb_prdata`
-  undefined, so no test written from the interface can catch it.
+  `REF_LATENCY` cycles later looks back across a reset. The top now holds
+  the partitions in reset for `REF_LATENCY` edges after the rest of its
+  clock domain, so every reset at the top's pins flushes it; a partition
+  reset alone in another integration, shorter than that, can still fire it.
+- The top's global route leaves 16 gcell edges over the routing reserve,
+  none short of tracks; detailed routing closes them with no violation.
+- Mutants that no test from the interface can catch: `apb_prdata` loaded in
+  each cycle (it differs only while the interface leaves `apb_prdata`
+  undefined), and in the current-block writer the inverted condition that
+  loads the row number of a current row, which by reading of the RTL
+  changes only what is written while no row drains. The second joined the
+  survivors of the default draw with Release 2.0, so control mutants caught
+  fell from 17 to 16 of 20; no proof of its equivalence was run.
+- Write byte lanes whose strobe is low carry other values than in Release
+  1.x; the interface leaves them unspecified.
