@@ -1,6 +1,10 @@
 Per-reference enable: the ECO on the released top
 =================================================
 
+The files and targets named here stand at commit c56b446 (Release 1.1). From
+Release 2.0 on, the enable is part of the main line's RTL, and the ECO's
+folder, configuration and targets have left the main line.
+
 Release 1.1 adds ``REFERENCE_ENABLE`` to the top as a functional ECO. The
 script ``eco/reference_enable/layout.tcl`` edits the released top's routed
 database before filler cells (``5_2_route.odb`` of the released build), and
