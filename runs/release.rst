@@ -93,3 +93,40 @@ The faults check caught the 12 faults planted in the changed lines, the
 frozen check kept ports, pins, pin order, outline, placement and clock tree
 (244 cells added, none moved or removed, 628 nets rerouted), and the
 rebuilt check compared the 8 committed text views of the changed top.
+
+Release 2.0
+===========
+
+Release 2.0 is the compact top (``runs/tnr_top/area_recovery.rst``). A
+clean checkout of commit 06d49d8 with an empty build folder ran ``make
+signoff`` in 52 minutes to exit status 0. It built both levels and their
+hand-off views, checked the partition's port budgets in the four
+placements, signed both levels off and ran the own checks. The DEFs and
+netlists of both levels and the top's committed text views equal those of
+the working build byte for byte::
+
+    PORT BUDGETS PASS
+    figures: synth_cells=12131 die_area_um2=9.8436e+05 core_area_um2=9.6745e+05 cell_area_um2=3.1701e+05 wire_length_um=1.0814e+06 power_mw=42.542 period_ns=7.299 setup_slack_ns=0.30113 hold_slack_ns=0.058952 timed_endpoints=13337 exceptions=6 excepted_endpoints=862 max_delays_ns=7.299
+    SIGNOFF PASS tnr_ref: 31 passed; not applicable: frozen, levels, faults
+    figures: bench_pixels_per_kcycle=1000 synth_cells=21173 die_area_um2=5.4741e+06 core_area_um2=1.2014e+06 cell_area_um2=6.0259e+05 wire_length_um=2.5564e+06 power_mw=216.56 period_ns=7.299 setup_slack_ns=0.3865 hold_slack_ns=0.049046 timed_endpoints=28971 exceptions=14 excepted_endpoints=5552 max_delays_ns=67.299
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    SCAN SHIFT PASS: tnr_ref
+    SCAN SHIFT PASS: tnr_top
+    FLAT TIMING PASS
+    CLOCK REPORT PASS
+    RESET XCHECK PASS
+    own checks: 4 passed, 0 failed
+
+``signoff run signoff/LEVEL.toml --release`` on the same clean build,
+each level in a run of its own::
+
+    SIGNOFF PASS tnr_ref: 31 passed; not applicable: frozen, levels, faults
+    figures: bench_pixels_per_kcycle=1000 synth_cells=21173 die_area_um2=5.4741e+06 core_area_um2=1.2014e+06 cell_area_um2=6.0259e+05 wire_length_um=2.5564e+06 power_mw=216.56 period_ns=7.299 setup_slack_ns=0.3865 hold_slack_ns=0.049046 timed_endpoints=28971 exceptions=14 excepted_endpoints=5552 max_delays_ns=67.299
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+
+At the release the mutant check counted the top's own testbench alone, the
+read-latency bench left out as the command does at a release: 27 of 30
+caught (90%), 16 of 20 in control logic (80%). The top's release run notes
+that the kit's extra DRC rules were not run, as the command leaves them out
+of a release of over 10,000 cells; the ordinary run above ran them, 862
+KLayout rules against 590, with no marker.

@@ -64,7 +64,9 @@ signoff` to exit status 0 in 52 minutes: **SIGNOFF PASS** at `tnr_ref` (31
 passed) and `tnr_top` (33 passed, the record check included), every port
 budget of the partition held in its four placements, and all four own checks
 passing. Its final DEFs, netlists and committed text views equal those of
-the working build byte for byte. `runs/release.rst` gives the verdict and
+the working build byte for byte. On the same build, `signoff run
+signoff/LEVEL.toml --release` gave **SIGNOFF PASS** at `tnr_ref` (31
+passed) and `tnr_top` (33 passed). `runs/release.rst` gives the verdict and
 figure lines. The pending list (`tb/pending`) is empty.
 
 ## Earlier releases
