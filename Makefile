@@ -62,7 +62,7 @@ endef
 # their settings and hooks apart, so that a change there restarts the layout
 # from the stage before it.
 LATER_FILES = $(wildcard flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.mk)
-PLACE_COMMON = $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl export.tcl check_flow.tcl)
+PLACE_COMMON = $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl spare_cells.tcl export.tcl check_flow.tcl)
 FLOW_FILES = $(filter-out $(LATER_FILES),$(wildcard flow/$(LEVEL)/*)) $(PLACE_COMMON) $(SDC_FILES) tools/tools.mk
 
 # Synthesis

@@ -119,13 +119,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   utl::info FLW 821 "Scan chain $chain: [llength $members] flip-flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]."
 }
 
-# Remove the tie cells and buffers that now drive nothing
+# Remove the tie cells and buffers that now drive nothing, but not the
+# spare cells
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![string match *_tie* $master_name] && ![scan_is_buffer $inst]} continue
+    if {[$inst isDoNotTouch]} continue
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

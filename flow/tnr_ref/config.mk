@@ -38,8 +38,16 @@ export TNR_TEST_INPUTS_FREE = 1
 # holds both pairs (2 x 343.94 um) and a logic band of 276 um between them,
 # so its width is 1,003.68 um on the site grid, and a margin of one row and
 # ten sites gives the die.
-export DIE_AREA = 0 0 1013.28 971.46
-export CORE_AREA = 4.8 3.78 1008.48 967.68
+#
+# Spare islands widen the core by what their cells take at the placed
+# utilization. At global placement the Release 2.0 netlist covers
+# 297,823 um2 of 530,663 um2 of rows (56.1%). Nine islands of 274 um2 add
+# 2,466 um2, which need 4,394 um2 more rows at that figure. The column of
+# rows east of the SRAMs runs the full 963.9 um of the core, so that is
+# 4.56 um, or ten sites (4.80 um): 1,008.48 um of core and 1,018.08 um of
+# die, 989,024 um2.
+export DIE_AREA = 0 0 1018.08 971.46
+export CORE_AREA = 4.8 3.78 1013.28 967.68
 export TNR_UTILIZATION = 56
 export SRAM_CHANNEL = 70
 export SRAM_END_WIDTH = 80
@@ -60,6 +68,14 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TNR_FLOW)/global_place.tcl
+
+# Spare islands, on a grid of three by three over the rows, placed after
+# global placement and before the scan chains are stitched
+export SPARE_CELLS_TCL = $(TNR_COMMON)/spare_cells.tcl
+export SPARE_PITCH = 330
+export SPARE_UNITS =
+export SPARE_CLOCK = clk
+export SPARE_RESET_CELL = u_reset_sync.u_bypass
 export SCAN_STITCH_TCL = $(TNR_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_BUFFER = sg13g2_buf_2

@@ -1,5 +1,6 @@
-# Scan chains and SRAM fences after global placement
+# Spare islands, scan chains and SRAM fences after global placement
 
+source $::env(SPARE_CELLS_TCL)
 source $::env(SCAN_STITCH_TCL)
 
 # Release the fences in front of the SRAMs. They kept every other cell out

@@ -55,7 +55,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna.tcl
 
 # Scan: flip-flops swapped before the grid, chains stitched by location
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export SCAN_CHAINS_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+
+# Spare islands, on a grid of three by nine over the spine's rows and one
+# beside each unit where late changes land, placed after global placement
+# and before the scan chains are stitched
+export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/common/spare_cells.tcl
+export SPARE_PITCH = 225
+export SPARE_UNITS = u_regs u_frame u_fetch.u_sequencer u_filter.u_write
+export SPARE_CLOCK = clk
+export SPARE_RESET_CELL = u_core_reset.u_bypass
 
 # Placement and repair
 # The spine is filled to 56%, so the placer's target sits a little above.

@@ -167,6 +167,7 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![string match *_tie* [[$inst getMaster] getName]] && ![scan_is_buffer $inst]} continue
+    if {[$inst isDoNotTouch]} continue
     set used 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

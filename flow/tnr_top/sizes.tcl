@@ -9,9 +9,12 @@
 #   rows beside the SRAMs, their halos and pin keep-outs
 #                               R(S) = 2007.18 S - 228,527 um2 (1,023,953 at 624.00 um)
 #   S = (A / 0.56 + 228,527) / 2007.18 = 598.5 um, or 1,247 sites of 0.48 um
+# Release 2.1 adds 31 spare islands of 274 um2 (27 on the grid and four at
+# the units where late changes land), 8,494 um2 in all, so
+#   S = ((A + 8,494) / 0.56 + 228,527) / 2007.18 = 606.1 um, or 1,263 sites
 # Every other coordinate of the top follows from this width and the
 # partition's outline.
-set ::spine_width 598.56
+set ::spine_width 606.24
 
 # Margins
 # Partitions sit one edge margin from the die edge, the upper and lower pairs
@@ -55,10 +58,10 @@ set ::partition_height [expr {[$::partition_master getHeight] / double($dbu)}]
 # Die and core
 # Across: two edge margins, two partitions, two gaps and the spine; up: two
 # edge margins, two partitions and the channel. With the partition's
-# 1,013.28 x 971.46 um outline that is
-#   2 x (20.16 + 1,013.28 + 20.16) + 598.56 = 2,705.76 um
+# 1,018.08 x 971.46 um outline that is
+#   2 x (20.16 + 1,018.08 + 20.16) + 606.24 = 2,723.04 um
 #   2 x (20.16 + 971.46) + 39.90 = 2,023.14 um
-# which is 5,474,131 um2.
+# which is 5,509,091 um2.
 # The core reaches close to the die edge, so that the spine's rows run the
 # full height; its margins are whole sites and rows.
 set ::core_margin_x 10.08
