@@ -238,6 +238,28 @@ endif
 
 include flow/views.mk
 
+# Spare islands of a level: positions, area, the farthest row from an
+# island, utilization with and without them, and how each one is wired
+SPARE_STAGE ?= final
+SPARE_RESET_CELL_tnr_ref = u_reset_sync.u_bypass
+SPARE_RESET_CELL_tnr_top = u_core_reset.u_bypass
+
+.PHONY: spare-report
+spare-report:
+	@$(PYTHON) scripts/spare_report.py --def $(BUILD)/$(SPARE_STAGE).def $(foreach lef,$(LEFS),--lef $(lef)) \
+	  --reset-cell $(SPARE_RESET_CELL_$(LEVEL)) $(if $(SPARE_USED),--used $(SPARE_USED)) | tee $(BUILD)/spares_$(SPARE_STAGE).txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Picture of a level's final layout with its spare islands marked, for the
+# run record
+.PHONY: spare-picture
+spare-picture: $(BUILD)/final.gds
+	@mkdir -p runs/$(LEVEL)
+	@PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=runs/$(LEVEL)/spares.png PICTURE_PIXELS=480 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/spare_picture.tcl > $(BUILD)/spare_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/spare_picture.log; exit 1; }
+	@grep "^picture:" $(BUILD)/spare_picture.log
+
 # Picture of the final layout, 480 pixels high and under 300 KB, for the
 # documents
 .PHONY: picture
@@ -338,6 +360,7 @@ test:
 	$(call ci_step,floorplan_tnr_ref,$(MAKE) --no-print-directory check-floorplan LEVEL=tnr_ref)
 	$(call ci_step,floorplan_bad_case,tests/cases/floorplan_bad/run)
 	$(call ci_step,handoff_sdc_bad_case,tests/cases/handoff_sdc_bad/run)
+	$(call ci_step,spares_bad_case,tests/cases/spares_bad/run)
 	@passed=$$(grep -c '^PASS' $(CI)/results.txt); failed=$$(grep -c '^FAIL' $(CI)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -64,7 +64,7 @@ CHECK_FLAT = FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref 
   FLAT_IDEAL_CLOCKS=$(if $(filter place,$(CHECK_STAGE_tnr_ref) $(CHECK_STAGE_tnr_top)),1,0) \
   FLAT_ESTIMATED=$(if $(CHECK_ESTIMATED),1,0)
 
-.PHONY: scan-shift flat-timing clock-report reset-xcheck own-checks check-bad-cases
+.PHONY: scan-shift flat-timing clock-report reset-xcheck spares own-checks check-bad-cases
 
 # Scan shift through every chain of each level
 scan-shift: $(CHECK_PREPARED)
@@ -122,13 +122,29 @@ reset-xcheck:
 	@RESET_XCHECK_OUT=$(abspath $(CHECKS)/reset_xcheck) RESET_XCHECK_DESIGN=$(abspath $(CHECK_DESIGN)) \
 	  scripts/reset_xcheck.sh
 
-# Every check, each run whatever the others gave
-own-checks:
+# Spare islands of both levels, each wired as a spare but for the cells that
+# a change has taken, as its layout lists them
+CHECK_SPARES_USED = $(wildcard build/$(CHECK_TOP)/spares_used.txt)
+
+spares:
 	@failed=0; \
-	for check in scan-shift flat-timing clock-report reset-xcheck; do \
+	$(PYTHON) scripts/spare_report.py --def build/tnr_ref/final.def $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+	  --reset-cell u_reset_sync.u_bypass > $(CHECKS)/spares_tnr_ref.txt || failed=1; \
+	$(PYTHON) scripts/spare_report.py --def build/$(CHECK_TOP)/final.def $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+	  --lef build/tnr_ref/views/tnr_ref.lef --reset-cell u_core_reset.u_bypass \
+	  $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) > $(CHECKS)/spares_$(CHECK_TOP).txt || failed=1; \
+	grep -h "^spares:" $(CHECKS)/spares_tnr_ref.txt $(CHECKS)/spares_$(CHECK_TOP).txt; \
+	exit $$failed
+
+# Every check, each run whatever the others gave
+OWN_CHECKS = scan-shift flat-timing clock-report reset-xcheck spares
+
+own-checks:
+	@mkdir -p $(CHECKS); failed=0; \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own checks$(if $(filter-out tnr_top,$(CHECK_TOP)), of $(CHECK_TOP)): $$((4 - failed)) passed, $$failed failed"; \
+	echo "own checks$(if $(filter-out tnr_top,$(CHECK_TOP)), of $(CHECK_TOP)): $$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Bad inputs that each check must refuse, with a scratch copy of the
@@ -142,7 +158,8 @@ check-bad-cases: $(CHECK_PREPARED)
 	FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/clock_report_bad/run || failed=$$((failed + 1)); \
 	RESET_XCHECK_BAD_OUT=$(abspath $(CHECKS)/reset_xcheck_bad) tests/cases/reset_xcheck_bad/run $(CHECK_DESIGN) \
 	  || failed=$$((failed + 1)); \
-	echo "bad cases: $$((4 - failed)) passed, $$failed failed"; \
+	tests/cases/spares_bad/run || failed=$$((failed + 1)); \
+	echo "bad cases: $$((5 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .DEFAULT_GOAL := $(if $(checks_default_goal),$(checks_default_goal),own-checks)
