@@ -1,6 +1,12 @@
 Sign-off of the top
 ===================
 
+This record describes a Release 1.0 run, on the 750 um spine and the
+Release 1.0 netlist, and its figures are that layout's. The sign-off runs
+of the later releases, on their own layouts, are in the release record
+beside this folder, under each release's heading, and the README gives
+their figures.
+
 The final layout (commit 1d056a6) went through the whole sign-off run,
 ``signoff run signoff/tnr_top.toml --record``, in 53 minutes, most of it in
 the DRC deck. It ended::
