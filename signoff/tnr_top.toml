@@ -154,6 +154,12 @@ top = "read_latency_tb"
 files = ["model/tnr_model_pkg.sv", "tb/tnr_tb.sv", "tests/read_latency_tb.sv"]
 plusargs = ["+read_latency=96"]
 
+# Normalization over every divisor
+[[extra_bench]]
+top = "normalize_tb"
+files = ["model/tnr_model_pkg.sv", "tests/normalize_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Faults of the per-reference enable
 # The default mutant draw seldom falls on the few lines of the enable, so
 # each of them is damaged here, and the bench must catch it.
@@ -240,6 +246,16 @@ name = "tag_fifo_20_bursts"
 build = '''grep -q '!outstanding\[5\]' rtl/fetch_read_master.sv && sed -i "s/!outstanding\[5\]/(outstanding < 6'd20)/" rtl/fetch_read_master.sv && grep -q "(outstanding < 6'd20)" rtl/fetch_read_master.sv'''
 command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL SIM_TOP=read_latency_tb"
 says = "pixels per kcycle is below 915"
+
+# One reciprocal table entry off by one
+# Entry 600 serves the divisors 203, 406, 812 and 1,624 alone. Only the
+# normalization bench is sure to reach it, so its simulation is this
+# fault's test.
+[[fault]]
+name = "reciprocal_entry_600_off_by_one"
+build = '''grep -q "assign table_value\[fraction\] = 11'((1 << 22) / (1024 + fraction));" rtl/filter_normalize.sv && sed -i "s|11'((1 << 22) / (1024 + fraction));|11'((1 << 22) / (1024 + fraction) + (fraction == 600 ? 1 : 0));|" rtl/filter_normalize.sv && grep -q "(fraction == 600 ? 1 : 0)" rtl/filter_normalize.sv'''
+command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/normalize.f SIM_DEFINES=FUNCTIONAL SIM_TOP=normalize_tb"
+says = "normalize_tb: mismatch"
 
 # Hand-off views that are committed, against those that make views writes
 [[rebuilt]]

@@ -93,8 +93,10 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the testbench, coverage and mutants at both levels through the
-sign-off command, with the read-latency testbench as an extra bench of the
-top, the partition's flow through global placement with its flow checks,
+sign-off command, with the read-latency testbench and the normalization's
+unit testbench (every divisor from 1 to 2,047 against the model) as extra
+benches of the top, the partition's flow through global placement with its
+flow checks,
 equivalence of the placed partition with its RTL, the early sign-off of
 both levels, the floorplan check and the bad cases of the floorplan and
 hand-off SDC checks. It ends with a line `N passed, M failed`.
