@@ -63,6 +63,14 @@ EQUIV_TOOL = eqcheck
 EQUIV_RUN = $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status
 EQUIV_JOB = tools/eqcheck.yaml
 
+# Equivalence from reset, with registers compared by behaviour rather than
+# one to one, for a changed module whose registers hold other values than
+# the RTL's. The run leaves its verdict as one word in the file verdict:
+# equivalent, different or undecided.
+EQUIV_RESET_JOB = tools/eqcheck_reset.yaml
+EQUIV_VERDICT_RUN = $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; \
+  case $$status in 0) echo equivalent;; 1) echo different;; *) echo undecided;; esac > verdict; exit $$status
+
 # Versions, for the run records
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
   $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
