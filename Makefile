@@ -12,7 +12,7 @@ PYTHON ?= python3
 
 SHELL := /bin/bash
 .SUFFIXES:
-.PHONY: all synth floorplan place final abstract timing equivalence early check-floorplan test signoff views clean FORCE
+.PHONY: all synth floorplan place final abstract timing equivalence mutant-proof early check-floorplan test signoff views clean FORCE
 all: place
 
 BUILD = build/$(LEVEL)
@@ -319,6 +319,40 @@ equivalence: $(BUILD)/place.def
 	@if [ $(words $(CLOCKS)) -gt 1 ]; then echo "control_rule: off" >> $(EQUIV_DIR)/job.yaml; fi
 	@cd $(EQUIV_DIR) && $(EQUIV_RUN)
 
+# Proof that a mutant of the current-block writer changes nothing that the
+# current-block buffer reads. The mutant is synthesized inside a harness
+# that gives the writer only beats that the fetch can send, and shows its
+# write address and data only with a write. The reference is the same
+# harness on the RTL. MUTANT is a patch of rtl/fetch_current_writer.sv.
+MUTANT ?= tests/cases/current_row_mutant/mutant.patch
+MUTANT_NAME = $(notdir $(patsubst %/,%,$(dir $(MUTANT))))
+MUTANT_BUILD = build/mutant_proof/$(MUTANT_NAME)
+MUTANT_EQUIV_DIR = $(realpath build)/mutant_proof/$(MUTANT_NAME)/equivalence
+MUTANT_HARNESS = tests/current_writer_harness.sv
+
+mutant-proof: TOP = current_writer_harness
+mutant-proof: BUILD = $(MUTANT_BUILD)
+mutant-proof: BLACKBOXES =
+mutant-proof: SCAN_OUTPUTS =
+mutant-proof: FLOW_SDC = tests/current_writer_harness.sdc
+mutant-proof: RTL_FILES = rtl/clock_gate.sv $(MUTANT_BUILD)/fetch_current_writer.sv $(MUTANT_HARNESS)
+mutant-proof:
+	@echo "Proof of the mutant $(MUTANT_NAME) against the RTL"
+	@rm -rf $(MUTANT_BUILD) && mkdir -p $(MUTANT_BUILD)
+	@patch -s -p1 -o - < $(MUTANT) > $(MUTANT_BUILD)/fetch_current_writer.sv
+	@echo "Synthesis of the mutant in its harness, log in $(BUILD)/synth.log"
+	@$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/synth_results.txt
+	@mkdir -p $(MUTANT_EQUIV_DIR)/in
+	@$(SYNTH_REFERENCE) -o $(MUTANT_EQUIV_DIR)/in/reference.v rtl/clock_gate.sv rtl/fetch_current_writer.sv \
+	  $(MUTANT_HARNESS) > $(MUTANT_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(MUTANT_EQUIV_DIR)/reference.log; exit 1; }
+	@cp $(BUILD)/synth.v $(MUTANT_EQUIV_DIR)/in/netlist.v
+	@cp -r $(BUILD)/stages $(MUTANT_EQUIV_DIR)/in/stages
+	@sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|;s|,\]|]|" \
+	  -e "s|@CLOCKS@|'clk'|" -e 's|@THREADS@|$(THREADS)|' $(EQUIV_RESET_JOB) > $(MUTANT_EQUIV_DIR)/job.yaml
+	@echo "Equivalence from reset, log in $(MUTANT_EQUIV_DIR)/run.log"
+	@cd $(MUTANT_EQUIV_DIR) && $(EQUIV_VERDICT_RUN)
+
 # Placed timing: setup at the slow corner and hold at the fast one, in
 # functional mode
 timing: $(BUILD)/place.def
@@ -354,6 +388,8 @@ test:
 	$(call ci_step,bench_tnr_top,signoff run signoff/tnr_top.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top)
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
 	$(call ci_step,equivalence_tnr_ref,$(MAKE) --no-print-directory equivalence LEVEL=tnr_ref)
+	$(call ci_step,mutant_proof,$(MAKE) --no-print-directory mutant-proof)
+	$(call ci_step,mutant_proof_bad_case,tests/cases/mutant_proof_bad/run)
 	$(call ci_step,views_tnr_ref,$(MAKE) --no-print-directory abstract LEVEL=tnr_ref)
 	$(call ci_step,early_tnr_ref,$(MAKE) --no-print-directory early LEVEL=tnr_ref)
 	$(call ci_step,early_tnr_top,$(MAKE) --no-print-directory early LEVEL=tnr_top)

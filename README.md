@@ -96,10 +96,11 @@ It runs the testbench, coverage and mutants at both levels through the
 sign-off command, with the read-latency testbench and the normalization's
 unit testbench (every divisor from 1 to 2,047 against the model) as extra
 benches of the top, the partition's flow through global placement with its
-flow checks,
-equivalence of the placed partition with its RTL, the early sign-off of
-both levels, the floorplan check and the bad cases of the floorplan and
-hand-off SDC checks. It ends with a line `N passed, M failed`.
+flow checks, equivalence of the placed partition with its RTL, the proof of
+the current-block writer's surviving mutant and its bad case, the early
+sign-off of both levels, the floorplan check and the bad cases of the
+floorplan and hand-off SDC checks. It ends with a line `N passed, M
+failed`.
 
 Other targets:
 
@@ -114,6 +115,7 @@ Other targets:
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make unit-report LEVEL=tnr_top` | cells, flip-flops, area and slack of each unit of the routed top |
 | `make reset-report LEVEL=tnr_top RESET_STAGE=final` | the reset trees: loads, buffers, insertion delay, recovery and removal slack |
+| `make mutant-proof` | the proof that the surviving mutant of the current-block writer changes nothing that the current-block buffer reads (`MUTANT=` another patch of `rtl/fetch_current_writer.sv`) |
 | `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
 | `make die-picture`, `make congestion-picture` | the picture of the whole die above, and the congestion map of the top's global route |
 
