@@ -352,9 +352,13 @@ What was not run or stays open
 * The full sign-off run of the baseline was stopped in its DRC, so the
   baseline's DRC, LVS and mutant figures are those of Release 1.1.
 * Control mutants caught fell from 17 to 16 of 20. The new survivor inverts
-  the condition that loads the row number in the current-block writer; by
-  reading of the RTL it changes only what is loaded while no row drains, and
-  no equivalence proof of it was run.
+  the condition that loads the row number in the current-block writer. It
+  changes the write address only while no row drains. No proof was run
+  with the release. A later run of ``make mutant-proof`` (commit 7776d83)
+  proved the mutant equivalent to the RTL at the current-block buffer's
+  ports, for beats that follow the fetch's row protocol, and the same proof
+  finds a difference when the write address's own load condition is
+  inverted instead.
 * The read-latency cover is 98 cycles at the 1080p60 rate (916 pixels per
   1,000 cycles at 98, 909 at 99), one cycle more than Release 1.1's, and
   short of the 105 cycles that the integration notes had estimated from

@@ -171,9 +171,14 @@ disk.
 - Mutants that no test from the interface can catch: `apb_prdata` loaded in
   each cycle (it differs only while the interface leaves `apb_prdata`
   undefined), and in the current-block writer the inverted condition that
-  loads the row number of a current row, which by reading of the RTL
-  changes only what is written while no row drains. The second joined the
-  survivors of the default draw with Release 2.0, so control mutants caught
-  fell from 17 to 16 of 20; no proof of its equivalence was run.
+  loads the row number of a current row. The second joined the survivors
+  of the default draw with Release 2.0, so control mutants caught fell from
+  17 to 16 of 20, and the sign-off command still counts it as a survivor.
+  It changes the write address only while no row drains. `make
+  mutant-proof` at commit 7776d83 proved it equivalent to the RTL at the
+  current-block buffer's ports, from reset, in 4.5 s. The proof holds for
+  beats that follow the fetch's row protocol (a first and a last beat per
+  row, both with the row number of its read request), which its harness
+  states and which rests on reading of the fetch's RTL.
 - Write byte lanes whose strobe is low carry other values than in Release
   1.x; the interface leaves them unspecified.
