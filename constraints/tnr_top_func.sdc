@@ -60,4 +60,10 @@ if {[info exists ::env(TNR_TEST_INPUTS_FREE)]} {
   # the setup that the view gives, so the flow's check only tightens.
   set_max_delay -ignore_clock_latency 4.4 -to [get_pins -filter "direction == input" {u_ref*/fill_*}]
   set_max_delay -ignore_clock_latency 3.5 -to [get_pins {u_ref*/pix_run}]
+
+  # fill_credit has the general 3.0 ns output budget. The path is timed
+  # from the partition's clock pin, through the view's 2.04 to 2.14 ns clock
+  # to output at the slow corner, so 4.9 ns leaves the top 2.8 ns of the
+  # budget after the pin, setup included.
+  set_max_delay -ignore_clock_latency 4.9 -through [get_pins {u_ref*/fill_credit}]
 }
