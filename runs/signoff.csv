@@ -1,17 +1,17 @@
 name,figure,value
-tnr_ref,cell_area_um2,317008
-tnr_ref,core_area_um2,967447
-tnr_ref,die_area_um2,984361
-tnr_ref,excepted_endpoints,862
+tnr_ref,cell_area_um2,319374
+tnr_ref,core_area_um2,972074
+tnr_ref,die_area_um2,989024
+tnr_ref,excepted_endpoints,898
 tnr_ref,exceptions,6
-tnr_ref,hold_slack_ns,0.058952
+tnr_ref,hold_slack_ns,0.069402
 tnr_ref,max_delays_ns,7.299
 tnr_ref,period_ns,7.299
-tnr_ref,power_mw,42.5424
-tnr_ref,setup_slack_ns,0.301128
+tnr_ref,power_mw,42.9238
+tnr_ref,setup_slack_ns,0.155882
 tnr_ref,synth_cells,12131
-tnr_ref,timed_endpoints,13337
-tnr_ref,wire_length_um,1.08144e+06
+tnr_ref,timed_endpoints,13409
+tnr_ref,wire_length_um,1.10229e+06
 tnr_top,bench_pixels_per_kcycle,1000
 tnr_top,cell_area_um2,602591
 tnr_top,core_area_um2,1.20142e+06
