@@ -13,16 +13,16 @@ tnr_ref,synth_cells,12131
 tnr_ref,timed_endpoints,13409
 tnr_ref,wire_length_um,1.10229e+06
 tnr_top,bench_pixels_per_kcycle,1000
-tnr_top,cell_area_um2,602591
-tnr_top,core_area_um2,1.20142e+06
-tnr_top,die_area_um2,5.47413e+06
-tnr_top,excepted_endpoints,5552
+tnr_top,cell_area_um2,608285
+tnr_top,core_area_um2,1.21683e+06
+tnr_top,die_area_um2,5.50909e+06
+tnr_top,excepted_endpoints,5676
 tnr_top,exceptions,14
-tnr_top,hold_slack_ns,0.049046
+tnr_top,hold_slack_ns,0.067165
 tnr_top,max_delays_ns,67.299
 tnr_top,period_ns,7.299
-tnr_top,power_mw,216.561
-tnr_top,setup_slack_ns,0.386504
-tnr_top,synth_cells,21173
-tnr_top,timed_endpoints,28971
-tnr_top,wire_length_um,2.55641e+06
+tnr_top,power_mw,218.816
+tnr_top,setup_slack_ns,0.448185
+tnr_top,synth_cells,21168
+tnr_top,timed_endpoints,29219
+tnr_top,wire_length_um,2.56728e+06
