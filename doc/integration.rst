@@ -767,6 +767,30 @@ x = 5.00 um. The east points move with the east edge from x = 2,852.44 um to
 x = 2,700.76 um, 5 um inside it, as the top's sign-off configuration lists
 them.
 
+Release 2.2
+===========
+
+Release 2.2 adds a frame start interrupt to the top as a change of its
+metal layers alone, made on the spare cells of Release 2.1. Every cell,
+port, pin, the pin order and the outline stay those of Release 2.1, and so
+does the partition. The change lives beside the main line, in
+``eco/frame_start``, with its own sign-off configuration
+``signoff/tnr_top_irq.toml``.
+
+For software, the new register ``FRAME_START`` (0x104) holds
+``FRAME_STARTED`` in bit 0 and ``START_ENABLE`` in bit 1, both 0 after
+``rst_n``. ``FRAME_STARTED`` sets when a frame takes its copy of the working
+set, so you can write the next frame's values as soon as it is set, without
+polling ``STATUS.ARMED``. Write 1 to bit 0 to clear it. With
+``START_ENABLE`` set, it raises ``irq`` as the ``INT_STATUS`` bits do. To
+change ``START_ENABLE`` alone, write 0 to bit 0.
+
+``INT_ENABLE`` and ``INT_STATUS`` keep their four bits, so a driver written
+for Release 2.1 sees the same ``irq`` even if it writes all ones to
+``INT_ENABLE``. In Release 2.1 the address 0x104 completes with
+``apb_pslverr``, and a driver that must serve both releases can tell them
+apart by that error.
+
 Test mode and scan
 ==================
 

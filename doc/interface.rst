@@ -355,10 +355,18 @@ and has no effect. Every register lives in the ``clk`` domain and is reset by
      - RW
      - 255 - 8K, floored at 0
      - bits 7:0 curve point K
+   * - 0x104
+     - ``FRAME_START``
+     - RW, bit 0 RW1C
+     - 0
+     - bit 0 ``FRAME_STARTED`` (a frame has started); bit 1
+       ``START_ENABLE`` (added in Release 2.2; in Release 2.1 the address
+       completes with ``apb_pslverr``)
 
 ``irq`` is high while any bit of ``INT_STATUS`` and the same bit of
-``INT_ENABLE`` are both set. It is registered, so it follows the status by
-one cycle.
+``INT_ENABLE`` are both set, and in Release 2.2 also while
+``FRAME_STARTED`` and ``START_ENABLE`` are both set. It is registered, so it
+follows the status by one cycle.
 
 Frame registers and frame control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,6 +414,23 @@ therefore still name a readable buffer of the frame's size, or the reads
 can end with an error response and set ``READ_ERROR``. The current frame's
 base serves.
 
+Frame start interrupt
+~~~~~~~~~~~~~~~~~~~~~
+
+Added in Release 2.2. ``FRAME_STARTED`` sets at the clock edge at which a
+frame starts, the edge that copies the working set and sets ``ACTIVE``. From
+then on you can write the next frame's working set. Write 1 to bit 0 of
+``FRAME_START`` to clear it. A frame start in the cycle of that write wins,
+and the bit stays 1. While ``START_ENABLE`` is 1, ``FRAME_STARTED`` raises
+``irq``, one cycle after the bit sets. When you write ``START_ENABLE``
+alone, write 0 to bit 0, or the write also clears ``FRAME_STARTED``.
+
+Both bits are 0 after ``rst_n`` and keep their value through ``apb_rst_n``
+alone. Nothing else changes against Release 2.1. ``INT_ENABLE`` keeps its
+four bits, so a driver written for Release 2.1, including one that writes
+all ones to ``INT_ENABLE``, sees the same ``irq``, registers, fetch order,
+throughput and latency as before.
+
 Frame geometry rules
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -433,6 +458,9 @@ Request order and conflicts
      - Visible to reads at once; used from the next frame start
    * - APB write of 1 to an ``INT_STATUS`` bit in the cycle that the bit
        sets
+     - The set wins; the bit stays 1
+   * - APB write of 1 to ``FRAME_STARTED`` in the cycle that a frame
+       starts (Release 2.2)
      - The set wins; the bit stays 1
    * - APB write to ``CTRL.ARM`` while ``ARMED`` is already set
      - No further effect; one frame is armed

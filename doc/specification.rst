@@ -464,6 +464,11 @@ next frame starts. No block of the next frame enters while this one drains. The
 frame ends when the write response of the last burst of its last block arrives.
 ``FRAME_DONE`` then sets and raises ``irq`` if enabled.
 
+Release 2.2 adds ``FRAME_STARTED`` in the register ``FRAME_START`` (0x104).
+It sets at the edge that copies the working set, and raises ``irq`` while
+``START_ENABLE`` is set, so that software learns without polling
+``STATUS.ARMED`` that it may write the next frame's values.
+
 To reset the block through ``rst_n`` while its interconnect keeps running, set
 ``STOP``, wait for ``STATUS.IDLE`` and then reset. The full sequence is given
 in "Frame registers and frame control" in *Jaconet-TNR interface*.
@@ -993,6 +998,36 @@ registers of each interface sit on one branch of the tree near their pins.
 
 The 3% IR-drop limit is split into 1.5% in the partitions and 1.5% at the
 top, since the drops of the two levels add.
+
+Release 2.2 on spare cells
+==========================
+
+Release 2.2 is a change of the top's metal layers alone, made on the spare
+cells that Release 2.1 places in islands over the spine. It lives beside the
+main line: its RTL, model and testbench are patches in ``eco/frame_start``
+on the main line's files, and ``make irq-source`` writes the patched copy.
+The function is that of "Frame start interrupt" in *Jaconet-TNR interface*.
+
+The register file holds ``FRAME_STARTED`` and ``START_ENABLE`` in two
+flip-flops without a clock gate, reset by the core reset of the register
+file, so that the two spare flip-flops of an island can take them. Both are
+changed only through their D pins, since the spare flip-flops stay on the
+ungated core clock, the core reset tree and the scan chains of Release 2.1.
+``FRAME_STARTED`` sets from the enable of the working set's clock gate in
+``top_frame`` (``frame_copy``).
+
+The decodes are chosen so that the change is small in gates:
+
+* The APB half lists word 65 (0x104). Its decode sees bit 0 of the word
+  address cleared while bit 6 is set. That folds word 65 onto word 64, the
+  last curve point and the only listed word with bit 6 set, and leaves every
+  other listed or unlisted word as it was. The RTL writes the list with a
+  compare, and the equivalence check proves the two equal for every address.
+* Only listed words reach the register file, and word 65 is the only one
+  there with bits 6 and 0 set. The register file therefore selects
+  ``FRAME_START`` on those two bits for the write and the read-back.
+* ``irq`` stays a register. Its D input takes the new term beside the old
+  one, so ``irq`` keeps its timing at the port.
 
 Targets
 =======
