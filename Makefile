@@ -48,6 +48,7 @@ BENCH_CHECKS = lock,design,bench,mutants,coverage
 include tools/tools.mk
 -include tools/simulate.mk
 -include flow/tnr_top/top.mk
+-include eco/*/eco.mk
 -include scripts/checks.mk
 
 # Stamps that change only with the content of a stage's inputs:

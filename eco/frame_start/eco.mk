@@ -1,0 +1,44 @@
+# Release 2.2: frame start interrupt, on the spare cells of Release 2.1
+
+IRQ_DIR = eco/frame_start
+IRQ_PATCHES = $(sort $(wildcard $(IRQ_DIR)/*.patch))
+IRQ_SOURCE = build/irq/source
+IRQ_SYNTH = build/irq/synth
+IRQ_RTL_FILES = $(IRQ_SOURCE)/rtl/pkg/tnr_pkg.sv $(filter-out $(IRQ_SOURCE)/rtl/pkg/%,$(sort $(wildcard $(IRQ_SOURCE)/rtl/*.sv)))
+IRQ_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.lstrip("+") for a in json.load(open("designs/tnr_top_irq.json"))["bench"]["plusargs"]))')
+
+.PHONY: irq-source irq-synth irq-bench
+
+# Patched copy of the RTL, model and bench
+# The copy is made again only when a main line file or a patch changes.
+irq-source: $(IRQ_SOURCE)/patched
+
+$(IRQ_SOURCE).key: FORCE
+	$(call stamp,$(IRQ_PATCHES),$(sort $(wildcard rtl/*.sv rtl/pkg/*.sv model/*.sv tb/*.sv)) $(IRQ_PATCHES))
+
+$(IRQ_SOURCE)/patched: $(IRQ_SOURCE).key
+	@echo "Patching a copy of the RTL, model and bench with $(notdir $(IRQ_PATCHES))"
+	@rm -rf $(IRQ_SOURCE) && mkdir -p $(IRQ_SOURCE)
+	@cp -r rtl model tb $(IRQ_SOURCE)/
+	@for patch in $(IRQ_PATCHES); do \
+	  patch -d $(IRQ_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# Synthesis of the patched RTL, beside the netlist patch
+irq-synth: $(IRQ_SOURCE)/patched
+	@$(MAKE) --no-print-directory synth LEVEL=tnr_top BUILD=$(IRQ_SYNTH) RTL_FILES="$(IRQ_RTL_FILES)"
+
+# Every run of the patched bench in the simulator, on the patched RTL
+# The bench ends on $$finish whatever its verdict, so each run must print
+# BENCH PASS.
+irq-bench: $(IRQ_SOURCE)/patched
+	@mkdir -p build/irq/bench
+	@failed=""; for run in $(IRQ_RUNS); do \
+	  $(MAKE) --no-print-directory sim-four-state SIM_FILES="$(IRQ_DIR)/bench.f +$$run" SIM_TOP=tnr_tb \
+	    SIM_DEFINES=FUNCTIONAL > build/irq/bench/$$run.log 2>&1; \
+	  verdict=$$(grep "^BENCH" build/irq/bench/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) failed="$$failed $$run" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "patched bench failed in:$$failed"; exit 1; fi
