@@ -42,3 +42,36 @@ irq-bench: $(IRQ_SOURCE)/patched
 	  case "$$verdict" in "BENCH PASS") ;; *) failed="$$failed $$run" ;; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "patched bench failed in:$$failed"; exit 1; fi
+
+# Patch test
+# The netlist patch runs on the main line's synthesized top (or its placed
+# DEF with PATCH_DEF) after a stand-in adds islands, and the patched netlist
+# must be equivalent to the patched RTL. The islands of the placed test stand
+# beside the register file, beside the APB half and in a far corner.
+.PHONY: irq-patch-test irq-patch-check
+PATCH_DEF ?=
+PATCH_ISLAND_POINTS ?= 0 0 0 0 0 0
+IRQ_TEST = $(realpath build)/irq/patch_test
+
+irq-patch-test: $(IRQ_SOURCE)/patched
+	@$(MAKE) --no-print-directory irq-patch-check LEVEL=tnr_top
+
+ifeq ($(LEVEL),tnr_top)
+irq-patch-check: $(if $(PATCH_DEF),$(PATCH_DEF),$(BUILD)/synth.v)
+	@echo "Netlist patch on $<, log in $(IRQ_TEST)/patch.log"
+	@rm -rf $(IRQ_TEST) && mkdir -p $(IRQ_TEST)/in
+	@PATCH_LIBS="$(SLOW_LIBS)" PATCH_LEFS="$(LEFS)" PATCH_TOP=$(TOP) PATCH_REMOVE="$(SCAN_OUTPUTS)" \
+	  $(if $(PATCH_DEF),PATCH_DEF=$(PATCH_DEF),PATCH_NETLIST=$(BUILD)/synth.v) ISLAND_POINTS="$(PATCH_ISLAND_POINTS)" \
+	  PATCH_OUT=$(IRQ_TEST)/in/netlist.v $(LAYOUT_BATCH) $(IRQ_DIR)/patch_test.tcl > $(IRQ_TEST)/patch.log 2>&1 \
+	  || { tail -20 $(IRQ_TEST)/patch.log; exit 1; }
+	@grep "^frame_start_patch: \(found\|checked\|used\|summary\)" $(IRQ_TEST)/patch.log
+	@echo "Equivalence of the patched netlist with the patched RTL"
+	@$(SYNTH_REFERENCE) -o $(IRQ_TEST)/in/reference.v $(IRQ_RTL_FILES) > $(IRQ_TEST)/reference.log 2>&1 \
+	  || { tail -20 $(IRQ_TEST)/reference.log; exit 1; }
+	@cp -r $(BUILD)/stages $(IRQ_TEST)/in/stages
+	@sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|;s|,\]|]|" \
+	  -e "s|@CLOCKS@|$(foreach clock,$(CLOCKS),'$(clock)',)|;s|,\]|]|" -e 's|@THREADS@|$(THREADS)|' \
+	  $(EQUIV_JOB) > $(IRQ_TEST)/job.yaml
+	@echo "control_rule: off" >> $(IRQ_TEST)/job.yaml
+	@cd $(IRQ_TEST) && $(EQUIV_RUN)
+endif
