@@ -1029,6 +1029,55 @@ The decodes are chosen so that the change is small in gates:
 * ``irq`` stays a register. Its D input takes the new term beside the old
   one, so ``irq`` keeps its timing at the port.
 
+``eco/frame_start/patch.tcl`` makes the change on a loaded netlist or
+routed database of the top. It finds the registers and the working set's
+clock gate by their RTL names, and the register file's write strobe and the
+APB half's address list by their logic, since synthesis and repair name
+those nets freely. It then rewires the inputs and outputs of spare cells
+from the islands nearest the logic that each group joins, and adds, removes
+or resizes no cell. The gates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Spare cells
+     - Existing nets it joins
+   * - ``FRAME_STARTED`` and ``START_ENABLE``
+     - 2 ``sg13g2_sdfrbpq_1``
+     - none; only their D pins are rewired
+   * - Select, bits 6 and 0 of the held address
+     - ``nand2``, ``inv``
+     - ``held_address[6]``, ``held_address[0]``
+   * - Write of ``FRAME_START``
+     - ``nand2``, ``inv``
+     - the register file's write strobe
+   * - Next ``START_ENABLE``
+     - ``mux2``
+     - ``held_write_data[1]``
+   * - Next ``FRAME_STARTED``
+     - ``xor2`` (as an inverter), ``a21oi``, 2 ``nor2``
+     - ``held_write_data[0]``, ``frame_copy``
+   * - ``irq``
+     - ``a21oi``, ``inv``
+     - D of the ``irq`` register, cut
+   * - Read-back, bit 0
+     - ``mux2``
+     - D of ``read_data[0]``, cut
+   * - Read-back, bit 1
+     - 2 ``nand2``, ``inv``
+     - D of ``read_data[1]``, cut
+   * - Address list, word 65 folded onto 64
+     - ``mux2``
+     - word bit 0 at the decode's gates, cut; word bit 6
+
+That is 18 of the island cells: 2 flip-flops, 4 NAND2, 4 inverters, 3
+multiplexers, 2 AOI21, 2 NOR2 and 1 XOR2, in at least three islands, since
+an island holds one multiplexer. The islands' buffers, delay cells and
+diodes stay free for the hold and antenna repairs of the routing. Where the
+write strobe is found only inverted, a NOR2 forms the write in place of the
+NAND2 and the inverter.
+
 Targets
 =======
 

@@ -1,0 +1,101 @@
+Frame start interrupt: the netlist patch on stand-in islands
+=============================================================
+
+Release 2.2 is made on the spare cells of Release 2.1, and
+``eco/frame_start/patch.tcl`` is meant for that layout's routed database.
+It was tried at commit e4ed02b on the main line's top (Release 2.0, whose
+RTL Release 2.1 keeps), with islands that
+``eco/frame_start/test_islands.tcl`` adds as a stand-in: the same cells,
+names and tie nets, and the flip-flops on the clock and reset of ``irq``'s
+register. The stand-in serves this test alone and is no part of the layout
+flow. ``make irq-patch-test`` patches the synthesized netlist
+(``build/tnr_top/synth.v``) with three unplaced islands and proves the
+result equivalent to the patched RTL (``make irq-source``). The same target
+with ``PATCH_DEF`` runs on a placed DEF.
+
+What the script found and used
+------------------------------
+
+Both runs found the same terms of the existing logic. The write strobe is
+the net through which the enable of ``INT_ENABLE``'s clock gate is exactly
+the strobe and the compare with word 2. The address list is the net before
+``apb_pslverr``'s register whose truth table over ``apb_paddr[11:2]`` is
+that of Release 2.1 (here inverted, the unlisted words)::
+
+    frame_start_patch: found net=_00796_ role=write_strobe polarity=true
+    frame_start_patch: found net=_02556_ role=address_list polarity=inverted
+    frame_start_patch: summary cells=18 islands=00,01,02 nets=34 placed=0
+
+On the placed DEF (``build/tnr_top/place.def``, where repair has buffered
+the strobe and the address pins) the strobe is a buffered copy::
+
+    frame_start_patch: found net=net9850 role=write_strobe polarity=true
+    frame_start_patch: found net=_02556_ role=address_list polarity=inverted
+    frame_start_patch: summary cells=18 islands=00,01,02 nets=34 placed=1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Used
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+   * - ``sg13g2_nand2_1``
+     - 4
+   * - ``sg13g2_inv_1``
+     - 4
+   * - ``sg13g2_mux2_1``
+     - 3
+   * - ``sg13g2_a21oi_1``
+     - 2
+   * - ``sg13g2_nor2_1``
+     - 2
+   * - ``sg13g2_xor2_1``
+     - 1
+   * - Total
+     - 18
+
+Four existing nets are cut, each between its driver and one load: the D
+inputs of ``irq``'s register and of ``read_data[0]`` and ``read_data[1]``,
+and word bit 0 at the decode's ``nor2`` (``_17924_``). 34 nets change in
+all, the islands' tie nets among them.
+
+For the placed run the islands stood at (1110, 450) and (1140, 520) um
+beside the register file, at (1060, 950) um beside ``apb_pslverr``'s
+register and at (100, 100) um in a far corner (``PATCH_ISLAND_POINTS``). The
+multiplexer of the address list went to the island beside the APB half, the
+register file's terms filled the two islands beside it, and the far island
+stayed untouched.
+
+Equivalence
+-----------
+
+The equivalence check of both patched netlists with the patched RTL passed,
+in the job of ``make equivalence`` (functional mode, ``scan_en`` and
+``test_mode`` at 0, registers free). The whole target takes 23 s. The
+check's report counts six cells of the patched netlist that only load a
+net, which it leaves out.
+
+Each check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - The islands without the patch
+     - not equivalent to the patched RTL
+   * - The kept term of ``FRAME_STARTED`` wired to write data bit 1
+     - the script stops: ``FRAME_STARTED does not compute its term``
+   * - A design without islands
+     - the script stops: ``the design has no spare islands``
+   * - Spare flip-flops on the APB half's reset
+     - the script stops: ``no free spare of type flop``
+
+Not checked
+-----------
+
+The routed database of Release 2.1, its island positions and the timing,
+routing and antennas of the 34 changed nets are the layout flow's, and were
+not run here. Nor were the sign-off checks of the changed top beyond
+``design``, ``bench`` and ``faults``.
