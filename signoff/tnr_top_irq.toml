@@ -125,6 +125,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The patch changes 34 nets of the main line's top with three islands, tie
+# nets included, and the routing holds every other net
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
 # Scan ports in functional mode, where they carry nothing: the share of the
 # period that they have in shift (12 ns of 40)
 [[timing.port]]
