@@ -14,9 +14,10 @@ ref_views = "build/tnr_ref/views"
 #   synth.v    the patched netlist, the reference of the equivalence check
 #   start.def  the routed database of Release 2.1 that the change starts from
 #   final.def  and final.gds, the changed layout
-# all in build/tnr_top_irq. The power feed points below are those of the
-# main line's configuration, and make power-sources writes them again for a
-# changed die.
+# all in build/tnr_top_irq. The power feed points below are copied from the
+# main line's configuration, and the die of Release 2.1 needs its own:
+# scripts/power_sources.py writes them between its markers from a floorplan
+# DEF (--config signoff/tnr_top_irq.toml).
 [files]
 synth = "build/tnr_top_irq/synth.v"
 def = "build/tnr_top_irq/final.def"
@@ -49,8 +50,7 @@ lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.
 
 # Power
 # The chip's grid feeds each TopMetal2 strap of the top at the west and east
-# die edges, 5 um in from the edge. The points move with the die, so they are
-# written from the floorplan by make power-sources LEVEL=tnr_top.
+# die edges, 5 um in from the edge.
 [power]
 # Generated from the floorplan by scripts/power_sources.py: begin
 sources.VDD = [
