@@ -57,10 +57,14 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+proc is_supply {iterm} {
+  expr {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}}
+}
+
 proc signal_inputs {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial] && ![is_null [$iterm getNet]]} {
+    if {[$iterm getIoType] eq "INPUT" && ![is_supply $iterm] && ![is_null [$iterm getNet]]} {
       lappend inputs $iterm
     }
   }
@@ -70,7 +74,7 @@ proc signal_inputs {inst} {
 proc signal_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial]} {
+    if {[$iterm getIoType] eq "INPUT" && ![is_supply $iterm]} {
       lappend loads $iterm
     }
   }
@@ -474,7 +478,7 @@ proc spare_free {island inst type} {
                   && [pin_root $inst RESET_B] eq [pin_root $::irq_register RESET_B]}]
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSpecial]} {
+    if {[is_supply $iterm]} {
       continue
     }
     set net [$iterm getNet]
@@ -482,7 +486,7 @@ proc spare_free {island inst type} {
       if {[is_null $net] || ([$net getName] ne $high && [$net getName] ne $low)} {
         return 0
       }
-    } elseif {![is_null $net] && [llength [signal_loads $net]] > 0} {
+    } elseif {[$iterm getIoType] eq "OUTPUT" && ![is_null $net] && [llength [signal_loads $net]] > 0} {
       return 0
     }
   }

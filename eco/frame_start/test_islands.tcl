@@ -64,7 +64,7 @@ for {set index 0} {$index < $count} {incr index} {
   foreach role {mux nand0 nand1 nor0 nor1 aoi oai xor inv0 inv1 buf delay} {
     set inst [dict get $cells $role]
     foreach iterm [$inst getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || [$iterm isSpecial]} {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
       if {[string match nand* $role] || $role eq "oai"} {
