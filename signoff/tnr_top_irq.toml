@@ -8,10 +8,11 @@ patience = 4
 ref_views = "build/tnr_ref/views"
 
 # Layout of the change
-# The layout flow of Release 2.2 fills in this part. It runs
+# make irq-synth writes synth.v, the synthesis of the patched RTL that the
+# equivalence check compares with the changed layout. The layout flow of
+# Release 2.2 fills in the rest of this part: it runs
 # eco/frame_start/patch.tcl on the routed database of Release 2.1, routes the
-# changed nets alone and writes:
-#   synth.v    the patched netlist, the reference of the equivalence check
+# changed nets alone and writes
 #   start.def  the routed database of Release 2.1 that the change starts from
 #   final.def  and final.gds, the changed layout
 # all in build/tnr_top_irq. The power feed points below are copied from the

@@ -3,7 +3,7 @@
 IRQ_DIR = eco/frame_start
 IRQ_PATCHES = $(sort $(wildcard $(IRQ_DIR)/*.patch))
 IRQ_SOURCE = build/irq/source
-IRQ_SYNTH = build/irq/synth
+IRQ_SYNTH = build/tnr_top_irq
 IRQ_RTL_FILES = $(IRQ_SOURCE)/rtl/pkg/tnr_pkg.sv $(filter-out $(IRQ_SOURCE)/rtl/pkg/%,$(sort $(wildcard $(IRQ_SOURCE)/rtl/*.sv)))
 IRQ_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.lstrip("+") for a in json.load(open("designs/tnr_top_irq.json"))["bench"]["plusargs"]))')
 
@@ -25,7 +25,8 @@ $(IRQ_SOURCE)/patched: $(IRQ_SOURCE).key
 	done
 	@touch $@
 
-# Synthesis of the patched RTL, beside the netlist patch
+# Synthesis of the patched RTL, which the sign-off configuration compares
+# with the changed layout's netlist
 irq-synth: $(IRQ_SOURCE)/patched
 	@$(MAKE) --no-print-directory synth LEVEL=tnr_top BUILD=$(IRQ_SYNTH) RTL_FILES="$(IRQ_RTL_FILES)"
 
