@@ -795,8 +795,9 @@ Floorplan
 Partition
 ---------
 
-The partition (R0, port edge east) is 1,013.28 x 971.46 um, sized from
-the synthesized cell area of the 5x3 window at 56%. Its four SRAMs
+The partition (R0, port edge east) is 1,018.08 x 971.46 um, sized from
+the synthesized cell area of the 5x3 window at 56% and, from Release 2.1,
+widened by ten sites for its spare cells. Its four SRAMs
 lie along the west side in two facing pairs, with the even-row banks in the
 north half and the odd-row banks in the south half. Each pair turns its pin
 edges toward a shared 70 um channel that holds the read and write-data
@@ -812,12 +813,12 @@ TopMetal1 vertical straps, which are its supply pins.
 Top
 ---
 
-The die is 2,705.76 x 2,023.14 um (5,474,131 um2). Across, it is two edge
-margins of 20.16 um, two partition columns of 1,013.28 um, a 20.16 um gap
+The die is 2,723.04 x 2,023.14 um (5,509,091 um2). Across, it is two edge
+margins of 20.16 um, two partition columns of 1,018.08 um, a 20.16 um gap
 beside each side of the spine for the vertical runs of nets that the upper
-and lower partitions share, and the 598.56 um spine:
+and lower partitions share, and the 606.24 um spine:
 
-  2 x (20.16 + 1,013.28 + 20.16) + 598.56 = 2,705.76 um
+  2 x (20.16 + 1,018.08 + 20.16) + 606.24 = 2,723.04 um
 
 Up, it is two margins, two partition rows of 971.46 um and the 39.90 um
 channel between them:
@@ -825,9 +826,10 @@ channel between them:
   2 x (20.16 + 971.46) + 39.90 = 2,023.14 um
 
 Release 1.x had a spine of 750.24 um and a die of 2,857.44 x 2,023.14 um
-(5,781,001 um2). Release 2.0 narrows the spine for the area goal of at most
-5,530,000 um2 of die, and every other coordinate of the top follows from the
-spine width and the partition's outline.
+(5,781,001 um2). Release 2.0 narrows the spine to 598.56 um for the area
+goal of at most 5,530,000 um2 of die (2,705.76 x 2,023.14 um), and Release
+2.1 widens both levels for their spare cells. Every other coordinate of the
+top follows from the spine width and the partition's outline.
 
 .. list-table::
    :header-rows: 1
@@ -884,16 +886,16 @@ with halos covers 722.83 x 156.97 = 113,460 um2.
      - SRAMs with halos (um2)
      - Placeable (um2)
      - Cell area at 56% (um2)
-   * - Partition, 1,013.28 x 971.46 um
-     - 984,361
+   * - Partition, 1,018.08 x 971.46 um
+     - 989,024
      - 453,850
-     - 530,663 of rows
-     - 297,171
-   * - Spine, 598.56 um wide, 2,007.18 um of rows
-     - 1,201,418 of rows
+     - 535,290 of rows
+     - 299,762
+   * - Spine, 606.24 um wide, 2,007.18 um of rows
+     - 1,216,833 of rows
      - 228,527
-     - 972,891
-     - 544,819
+     - 988,306
+     - 553,451
 
 The plan sized the spine for the top's estimated 14,000 cells (about
 332,000 um2), which needed 406 um. The top synthesized to nearly twice that
@@ -919,6 +921,43 @@ gives at 598.56 um that is 55.9%. The partition's cells cover
 to 10% of cell area would raise a region to about 62%. In the final layouts
 they take 3.3% of the partition's cell area and 1.1% of the top's, as the
 flat clock report of the build of the Release 2.0 views gives them.
+
+Spare cells
+-----------
+
+From Release 2.1 both levels carry islands of spare cells, so that a late
+change can be made in the metal masks alone. An island holds 18 cells of
+274.0 um2: two scan flip-flops with reset (``sg13g2_sdfrbpq_1``), a 2:1
+multiplexer, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, two
+inverters, a buffer of drive 4, a delay cell (``sg13g2_dlygate4sd3_1``),
+two antenna diodes and a tie-high and tie-low cell. Gate inputs are tied
+by the island's own tie cells and outputs are left open. The flip-flops are
+live: D tied low, clock on the ungated core clock, reset on the ``clk``
+domain's core reset, and on the scan chains, so a change rewires only their
+D and output and leaves the clock tree, the reset tree and full scan as they
+are.
+
+Islands stand on a regular grid over the rows, placed after global
+placement and before the scan chains are stitched, and none stands in a
+keep-out at an SRAM pin edge or in a channel between partitions. The spine
+takes a grid of three by nine and one island beside each of the APB bridge
+and register file, frame control, the fetch sequencer and the write
+control, 31 islands in all, so that no point of a row is more than about
+150 um from an island. The partition takes a grid of three by three, nine
+islands. Its rows would need about 30 islands for the same reach, which
+would widen it past its 990,000 um2, so its reach is about 235 um.
+
+Each level is widened by what its spares take at the placed utilization.
+The partition's spares add 2,466 um2, which at its Release 1.0 figure of
+56.1% need 4,394 um2 more rows; its east column of rows runs the 963.9 um of
+the core, so it grows by ten sites (4.80 um). The spine's 8,494 um2 of
+spares give
+
+  S = ((A + 8,494) / 0.56 + 228,527) / 2,007.18 = 606.1 um
+
+which is 606.24 um, or 1,263 sites. After placement, the Release 2.1
+layouts cover 56.05% of the partition's rows and 55.88% of the spine's with
+the spares (55.59% and 55.02% without), as ``make spare-report`` gives them.
 
 Pins
 ----
