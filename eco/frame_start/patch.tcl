@@ -417,7 +417,8 @@ if {[llength $bit_0_loads] == 0 || $bit_6_net eq ""} {
 
 # Spare islands
 # Each island holds the cells below, named spare_NN_ROLE, with its inputs on
-# the tie nets spare_NN_high and spare_NN_low and its outputs open.
+# the nets of its own tie cells and its outputs open. The tie nets are found
+# from those cells, whatever their names.
 array set role_type {
   flop0 flop flop1 flop mux mux nand0 nand nand1 nand nor0 nor nor1 nor aoi aoi oai oai xor xor
   inv0 inv inv1 inv buf buf delay delay diode0 diode diode1 diode high high low low
@@ -440,6 +441,14 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $islands] == 0} {
   patch_error "the design has no spare islands"
+}
+proc tie_net {island level} {
+  set pin [expr {$level eq "high" ? "L_HI" : "L_LO"}]
+  set net [[[dict get $::islands $island $level] findITerm $pin] getNet]
+  if {[is_null $net]} {
+    patch_error "the $level tie cell of island $island drives no net"
+  }
+  return $net
 }
 
 # Source of a clock or reset pin through buffers and inverters, with the
@@ -469,8 +478,8 @@ proc pin_root {inst pin} {
 # on the clock and reset of irq's register, the ungated core clock and the
 # register file's core reset.
 proc spare_free {island inst type} {
-  set high spare_${island}_high
-  set low spare_${island}_low
+  set high [[tie_net $island high] getName]
+  set low [[tie_net $island low] getName]
   if {$type eq "flop"} {
     set d [[$inst findITerm D] getNet]
     return [expr {![is_null $d] && [$d getName] eq $low
@@ -597,14 +606,6 @@ proc move_pin {iterm net} {
   report_change connect $net $iterm
 }
 
-proc tie_of {inst level} {
-  set net [$::block findNet spare_[island_of $inst]_$level]
-  if {[is_null $net]} {
-    patch_error "no tie net spare_[island_of $inst]_$level"
-  }
-  return $net
-}
-
 # Put a spare gate of a type on the given input nets, and return its
 # output net, a new one of the given name. An input given as high or low
 # goes to its own island's tie, and inputs not given stay tied.
@@ -612,7 +613,7 @@ proc gate {order type inputs name} {
   set inst [take_spare $order $type]
   foreach {pin net} $inputs {
     if {$net eq "high" || $net eq "low"} {
-      set net [tie_of $inst $net]
+      set net [tie_net [island_of $inst] $net]
     }
     move_pin [$inst findITerm $pin] $net
   }

@@ -18,6 +18,11 @@ if {[info exists ::env(PATCH_DEF)]} {
 source eco/frame_start/test_islands.tcl
 source eco/frame_start/patch.tcl
 
+# Write the patched layout for a check that reads DEF
+if {[info exists ::env(PATCH_DEF_OUT)]} {
+  write_def $::env(PATCH_DEF_OUT)
+}
+
 # Write the netlist without the ports that scan adds or rewires
 set block [ord::get_db_block]
 foreach base $::env(PATCH_REMOVE) {
