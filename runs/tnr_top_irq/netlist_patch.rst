@@ -60,7 +60,12 @@ inputs of ``irq``'s register and of ``read_data[0]`` and ``read_data[1]``,
 and word bit 0 at the decode's ``nor2`` (``_17924_``). 34 nets change in
 all, the islands' tie nets among them.
 
-For the placed run the islands stood at (1110, 450) and (1140, 520) um
+The same target ran on the routed top as well (``build/tnr_top/final.def``,
+from ``make final LEVEL=tnr_top`` at commit a2c1b46). It found the same
+write strobe (``net9850``) and address list, took the same islands and cells,
+and cut the same four nets.
+
+For the placed and routed runs the islands stood at (1110, 450) and (1140, 520) um
 beside the register file, at (1060, 950) um beside ``apb_pslverr``'s
 register and at (100, 100) um in a far corner (``PATCH_ISLAND_POINTS``). The
 multiplexer of the address list went to the island beside the APB half, the
@@ -75,6 +80,24 @@ in the job of ``make equivalence`` (functional mode, ``scan_en`` and
 ``test_mode`` at 0, registers free). The whole target takes 23 s. The
 check's report counts six cells of the patched netlist that only load a
 net, which it leaves out.
+
+The sign-off command's own ``equiv`` and ``rtl`` checks ran on the patched
+routed top too, through a scratch configuration whose ``[files]`` named that
+DEF. ``equiv`` compares it with ``build/tnr_top_irq/synth.v``
+(``make irq-synth``), ``rtl`` with the patched RTL. Both first stopped while
+reading the netlist back, because the stand-in names each tie net as its tie
+cell (``spare_00_high``), and a Verilog module cannot hold a cell and a wire
+of one name::
+
+    ERROR: Cannot add cell `\spare_00_high' because a signal with the same name was already created
+
+With the tie nets renamed in the DEF, ``equiv`` passed 6 of 6 items and
+``rtl`` 7 of 7, with the spare flip-flops standing for the new registers.
+``rtl`` notes that 61 of its 19,208 compare points rest on random cycles,
+all in ``u_fetch.u_address.product``, outside the change. The layout of
+Release 2.1 must therefore give its tie nets names other than those of its
+tie cells. The script finds the tie nets from the tie cells, so it takes
+either naming.
 
 Each check was seen to fail on a bad input:
 
@@ -97,5 +120,9 @@ Not checked
 
 The routed database of Release 2.1, its island positions and the timing,
 routing and antennas of the 34 changed nets are the layout flow's, and were
-not run here. Nor were the sign-off checks of the changed top beyond
-``design``, ``bench`` and ``faults``.
+not run here. Of the changed top's sign-off, only ``design``, ``bench``,
+``coverage``, ``mutants`` and ``faults`` ran on its own configuration, and
+all passed: every line and branch of the patched RTL is covered, the
+mutant bars hold (90% of all drawn mutants and 80% of those in control
+logic caught, with no mutant drawn on the change's lines, which the seven
+faults cover instead), and each fault fails the registers run.
