@@ -45,10 +45,10 @@ irq-bench: $(IRQ_SOURCE)/patched
 	if [ -n "$$failed" ]; then echo "patched bench failed in:$$failed"; exit 1; fi
 
 # Patch test
-# The netlist patch runs on the main line's synthesized top (or its placed
-# DEF with PATCH_DEF) after a stand-in adds islands, and the patched netlist
-# must be equivalent to the patched RTL. The islands of the placed test stand
-# beside the register file, beside the APB half and in a far corner.
+# The netlist patch runs on the main line's synthesized top, or on a placed
+# or routed DEF given as PATCH_DEF, after a stand-in adds islands, and the
+# patched netlist must be equivalent to the patched RTL. PATCH_ISLAND_POINTS
+# holds one point in um for each island, which a DEF's islands stand on.
 .PHONY: irq-patch-test irq-patch-check
 PATCH_DEF ?=
 PATCH_ISLAND_POINTS ?= 0 0 0 0 0 0
