@@ -1117,7 +1117,8 @@ diodes stay free for the hold and antenna repairs of the routing. Where the
 write strobe is found only inverted, a NOR2 forms the write in place of the
 NAND2 and the inverter.
 
-The islands' tie nets must not carry the names of their tie cells, because
+The islands' tie cells (``spare_NN_tiehi``, ``spare_NN_tielo``) and tie
+nets (``spare_NN_high``, ``spare_NN_low``) carry different names, because
 sign-off reads the netlist back as Verilog, where a cell and a wire of one
 module cannot share a name. The script finds the tie nets from the tie
 cells, whatever their names.

@@ -3,7 +3,7 @@ Frame start interrupt: the netlist patch on stand-in islands
 
 Release 2.2 is made on the spare cells of Release 2.1, and
 ``eco/frame_start/patch.tcl`` is meant for that layout's routed database.
-It was tried at commit e4ed02b on the main line's top (Release 2.0, whose
+It was tried at commit 4e6fab4 on the main line's top (Release 2.0, whose
 RTL Release 2.1 keeps), with islands that
 ``eco/frame_start/test_islands.tcl`` adds as a stand-in: the same cells,
 names and tie nets, and the flip-flops on the clock and reset of ``irq``'s
@@ -61,7 +61,7 @@ and word bit 0 at the decode's ``nor2`` (``_17924_``). 34 nets change in
 all, the islands' tie nets among them.
 
 The same target ran on the routed top as well (``build/tnr_top/final.def``,
-from ``make final LEVEL=tnr_top`` at commit a2c1b46). It found the same
+from ``make final LEVEL=tnr_top`` at commit 73083b0). It found the same
 write strobe (``net9850``) and address list, took the same islands and cells,
 and cut the same four nets.
 
@@ -95,9 +95,9 @@ With the tie nets renamed in the DEF, ``equiv`` passed 6 of 6 items and
 ``rtl`` 7 of 7, with the spare flip-flops standing for the new registers.
 ``rtl`` notes that 61 of its 19,208 compare points rest on random cycles,
 all in ``u_fetch.u_address.product``, outside the change. The layout of
-Release 2.1 must therefore give its tie nets names other than those of its
-tie cells. The script finds the tie nets from the tie cells, so it takes
-either naming.
+Release 2.1 therefore names its tie cells ``spare_NN_tiehi`` and
+``spare_NN_tielo``, apart from their nets. The script finds the tie nets
+from the tie cells, so it takes either naming.
 
 Each check was seen to fail on a bad input:
 
