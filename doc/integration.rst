@@ -10,12 +10,12 @@ south edge. Ports and registers are specified in *Jaconet-TNR interface*,
 and the design, its floorplan and its targets in *Jaconet-TNR
 specification*.
 
-The figures below come from the final layouts of Release 2.0, and each
+The figures below come from the final layouts of Release 2.1, and each
 names the run that made it: the sign-off run of a level, the build of the
 hand-off views (``make handoff``), the project's own checks or the ECO stage
-that ends each level's route. The partition's layout is that of Release 1.0
-(commit c69ee80), so its figures are the partition's own from that release.
-The top's layout is the compact top of Release 2.0, built at commit 57977a6.
+that ends each level's route. Release 2.1 gives both levels new layouts with
+spare cells, built at commit c75c3f5, so the partition's figures are those
+of its Release 2.1 layout and no longer those of Release 1.0.
 
 Hand-off views and budgets
 ==========================
@@ -25,10 +25,8 @@ layout. ``make handoff`` builds both levels from a clean checkout and writes
 the views into ``build/handoff/tnr_ref`` and ``build/handoff/tnr_top``
 (``make views LEVEL=...`` builds one level). The pin order, the clock
 latency and the SDC files are small and also stand committed in ``views/``,
-where sign-off compares them with the ones just built. The sizes of
-``tnr_ref`` are those of its views of Release 1.0, and the sizes of
-``tnr_top`` are those that ``make views LEVEL=tnr_top`` wrote from the
-Release 2.0 layout.
+where sign-off compares them with the ones just built. The sizes below are
+those that ``make views`` wrote from the Release 2.1 layouts of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +38,8 @@ Release 2.0 layout.
    * - GDS, the signed-off layout (the top with its four partitions and 18
        SRAMs merged)
      - ``LEVEL.gds``
-     - 20.5 MB
-     - 64.6 MB
+     - 20.6 MB
+     - 64.0 MB
    * - LEF abstract: outline, pins with their gate and diffusion antenna
        areas, supply pins, obstructions on every layer the level uses
      - ``LEVEL.lef``
@@ -56,15 +54,15 @@ Release 2.0 layout.
    * - Netlist without and with supply pins
      - ``LEVEL.v``, ``LEVEL_supply.v``
      - 2.8 MB, 3.8 MB
-     - 5.4 MB, 7.2 MB
+     - 5.5 MB, 7.3 MB
    * - SPEF of each corner
      - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - 24.7 MB each
-     - 53.9 MB each
+     - 25.0 MB each
+     - 53.7 MB each
    * - SDC of each mode and corner
      - ``LEVEL_func_slow.sdc`` to ``LEVEL_shift_fast.sdc``
      - 3.2 KB (``func``), 2.7 KB (``shift``)
-     - 17.5 KB (``func``), 17.1 KB (``shift``)
+     - 17.0 KB (``func``), 16.5 KB (``shift``)
    * - Pin order
      - ``LEVEL_pins.csv``
      - 381 pins
@@ -94,9 +92,9 @@ at a register near the mean, as the file's header states. Input delays take
 the late arrival for ``-max`` and the early one for ``-min``, output delays
 the other way round. Because that arrival differs by corner, each mode has
 one file for each corner, and you must read the file of the corner that you
-time. In the Release 2.0 views the top's ``clk`` arrival is 2.2875 ns late
-at the slow corner and 0.8452 ns early at the fast one, so its AXI inputs
-read 3.6 + 2.2875 = 5.8875 ns as their slow ``-max`` delay. Output checks
+time. In the Release 2.1 views the top's ``clk`` arrival is 2.3200 ns late
+at the slow corner and 0.8538 ns early at the fast one, so its AXI inputs
+read 3.6 + 2.3200 = 5.9200 ns as their slow ``-max`` delay. Output checks
 lose the reconvergence credit of the shared clock path, a few ps, on the
 safe side.
 
@@ -104,14 +102,38 @@ In ``func`` the scan and test inputs are held by case analysis, as in
 sign-off. Every file was read alone in OpenSTA, with an empty environment in
 an empty folder, against the level's netlist and parasitics of its corner:
 it names no file, sources no script, reads no variable and leaves no
-endpoint unconstrained. For the partition, the files of Release 1.0 read
-back 0.271 ns of setup at the slow corner and 0.064 ns of hold at the fast
-one, within a picosecond of the ECO stage's final timing. For the top, the
-build of the Release 2.0 views read back 0.293 ns of setup at the slow
-corner, as the ECO stage gives it, and 0.050 ns of hold at the fast corner,
-against 0.049 ns in the top's sign-off run. The ECO stage had reported
-0.035 ns of hold, ahead of the filler step, and the 15 ps between its figure
-and the later ones were not traced.
+endpoint unconstrained. The build of the Release 2.1 views read back these
+worst slacks in ``func``, given here next to the ECO stage's final timing
+and the sign-off run of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and check
+     - Hand-off SDC (ns)
+     - ECO stage (ns)
+     - Sign-off run (ns)
+   * - ``tnr_ref``, setup at slow
+     - 0.178
+     - 0.178
+     - 0.156
+   * - ``tnr_ref``, hold at fast
+     - 0.063
+     - 0.054
+     - 0.069
+   * - ``tnr_top``, setup at slow
+     - 0.349
+     - 0.349
+     - 0.448
+   * - ``tnr_top``, hold at fast
+     - 0.039
+     - 0.051
+     - 0.067
+
+The hand-off files give the ECO stage's setup at both levels, while the
+sign-off runs give 22 ps less in the partition and 99 ps more at the top.
+At the top the hand-off files also give 28 ps less hold than the sign-off
+run. These differences were not traced.
 
 Partition budgets
 -----------------
@@ -138,10 +160,10 @@ takes more than the configured budget, and where the partition's own layout
 would not meet a budget. The budget SDCs therefore carry the configured
 figures.
 
-The build of the Release 2.0 views (``make views LEVEL=tnr_top``) found
-every budget held in all four placements of the compact top. The last column
-is the partition's own, from its Release 1.0 layout, and gives the slack
-that it leaves against each budget:
+The build of the Release 2.1 views (``make views LEVEL=tnr_top``) found
+every budget held in all four placements of the top. The last column is the
+partition's own, from its Release 2.1 layout, and gives the slack that it
+leaves against each budget:
 
 .. list-table::
    :header-rows: 1
@@ -152,47 +174,50 @@ that it leaves against each budget:
      - Partition slack left (ns)
    * - ``fill_*`` inputs
      - 4.5
-     - 3.722 (``u_ref3/fill_offset[3]``)
-     - 1.505
+     - 3.643 (``u_ref3/fill_data[236]``)
+     - 1.307
    * - ``pix_run``
      - 3.6
-     - 1.757 (``u_ref1``)
-     - 1.108
+     - 1.761 (``u_ref2``)
+     - 1.147
    * - ``pix_*`` inputs
      - 4.0
-     - 3.489 (``u_ref0/pix_y[7]``)
-     - 2.110
+     - 3.292 (``u_ref1/pix_y[0]``)
+     - 2.113
    * - ``cfg_*`` inputs
      - 3.3
-     - 3.147 (``u_ref1/cfg_data[3]``)
-     - 2.780
+     - 3.215 (``u_ref1/cfg_data[3]``)
+     - 2.789
    * - ``scan_en``, ``scan_in``
      - 4.6
-     - 4.154 (``u_ref0/scan_in[1]``)
-     - 1.581
+     - 4.036 (``u_ref0/scan_in[2]``)
+     - 1.566
    * - ``stat_slot_full``
      - 4.3
-     - 3.359 (``u_ref2/stat_slot_full[0]``)
-     - 1.821
+     - 3.898 (``u_ref1/stat_slot_full[2]``)
+     - 1.885
    * - ``scan_out``
      - 3.8
-     - 3.373 (``u_ref1/scan_out[3]``)
-     - 2.279
+     - 2.875 (``u_ref1/scan_out[0]``)
+     - 2.335
    * - ``fill_credit``
      - 3.0
-     - 2.041 (``u_ref0``)
-     - 3.171
+     - 1.838 (``u_ref3``)
+     - 3.150
    * - ``res_*`` outputs
      - 3.0
-     - 0.873 (``u_ref2/res_y[17]``)
-     - 2.958
+     - 0.990 (``u_ref0/res_y[14]``)
+     - 2.977
 
-``cfg_*`` is now nearest its budget, with 0.153 ns to spare. ``pix_run``,
-which had 0.13 ns to spare in Release 1.x, now takes less than half of its
-budget, because the top's layout flow times the partitions' ``fill_*`` and
-``pix_run`` inputs against their budgets. In ``shift``
-``scan_in`` takes 13.964 ns of its 16 ns in ``u_ref0``. The least delays are
-all positive, the smallest 0.104 ns on ``u_ref3/res_y[7]``, so every hold
+``cfg_*`` is nearest its budget, with 0.085 ns to spare. ``pix_run``, which
+had 0.13 ns to spare in Release 1.x, takes less than half of its budget,
+because the top's layout flow times the partitions' ``fill_*`` and
+``pix_run`` inputs against their budgets. From Release 2.1 the flow also
+bounds the top's side of the path through each ``fill_credit`` output, which
+took 2.041 ns in Release 2.0. These bounds are in the layout flow's
+constraints only, and the hand-off SDC keeps the budgets above. In ``shift``
+``scan_in`` takes 13.846 ns of its 16 ns in ``u_ref0``. The least delays are
+all positive, the smallest 0.111 ns on ``u_ref3/scan_in[2]``, so every hold
 budget of 0 ns holds. ``test_mode`` is a constant in both modes and is not
 timed in the die.
 
@@ -211,27 +236,37 @@ midway between early and late, as the flat clock report measures it.
      - Mean at slow (ns)
      - Mean at fast (ns)
      - SRAM pins, mean at slow (ns)
-   * - ``u_ref0``, ``u_ref2``
-     - 2,951 each
-     - 2.146
-     - 0.875
-     - 2.143
-   * - ``u_ref1``, ``u_ref3``
-     - 2,951 each
-     - 2.143
-     - 0.874
-     - 2.140
+   * - ``u_ref0``
+     - 2,969
+     - 2.265
+     - 0.918
+     - 2.206
+   * - ``u_ref1``
+     - 2,969
+     - 2.273
+     - 0.919
+     - 2.213
+   * - ``u_ref2``
+     - 2,969
+     - 2.265
+     - 0.918
+     - 2.205
+   * - ``u_ref3``
+     - 2,969
+     - 2.274
+     - 0.920
+     - 2.214
    * - top's own
-     - 5,580
-     - 2.179
-     - 0.890
-     - 2.072
+     - 5,642
+     - 2.210
+     - 0.899
+     - 2.167
 
-``apb_clk`` reaches 88 flip-flops of the top at 0.821 ns (slow) and 0.324 ns
+``apb_clk`` reaches 88 flip-flops of the top at 0.925 ns (slow) and 0.359 ns
 (fast). These figures come from ``tnr_top_clock.csv`` as the build of the
-Release 2.0 views wrote it. ``tnr_ref_clock.csv`` gives the partition's own
-latency behind its ``clk`` pin, 1.274 ns at the slow corner, which the top's
-tree balances against. That file is the partition's, from its Release 1.0
+Release 2.1 views wrote it. ``tnr_ref_clock.csv`` gives the partition's own
+latency behind its ``clk`` pin, 1.408 ns at the slow corner, which the top's
+tree balances against. That file is the partition's, from its Release 2.1
 layout.
 
 Not checked
@@ -246,12 +281,12 @@ weakly than ``sg13g2_buf_4`` must still be timed flat.
 Die and pins
 ============
 
-The die is 2,705.76 x 2,023.14 um (5.474 mm2), with its origin at the lower
+The die is 2,723.04 x 2,023.14 um (5.509 mm2), with its origin at the lower
 left corner. Its pins sit on three edges, each in the region that the
 floorplan gives it: the north pins over the spine, the west pins in the
 39.90 um channel between ``u_ref0`` and ``u_ref2``, and the south pins under
 the spine. The east edge has no signal pin. The positions below are those of
-the Release 2.0 layout, as its pin order view (``tnr_top_pins.csv``, written
+the Release 2.1 layout, as its pin order view (``tnr_top_pins.csv``, written
 by ``make views LEVEL=tnr_top``) gives them.
 
 .. list-table::
@@ -265,8 +300,8 @@ by ``make views LEVEL=tnr_top``) gives them.
    * - North
      - ``rd_*`` (303), ``wr_*`` (193), ``clk``, ``rst_n``
      - 498
-     - x = 1,089.60 to 1,625.28
-     - Metal2 (401), Metal4 (97)
+     - x = 1,154.88 to 1,664.64
+     - Metal2 (412), Metal4 (86)
    * - West
      - ``vec_*`` (67), ``apb_*`` with ``apb_clk`` and ``apb_rst_n`` (83),
        ``irq``
@@ -276,7 +311,7 @@ by ``make views LEVEL=tnr_top``) gives them.
    * - South
      - ``scan_in[20:0]``, ``scan_out[20:0]``, ``scan_en``, ``test_mode``
      - 44
-     - x = 1,033.44 to 1,671.84
+     - x = 1,038.24 to 1,684.32
      - Metal2 (26), Metal4 (18)
 
 Each pin is a 0.20 x 0.72 um shape at the die edge. North and south pins
@@ -297,7 +332,7 @@ whole die, which join the spine's TopMetal1 straps and every partition's
 TopMetal1 supply pins through vias. The straps run to the west and east die
 edges and are the block's supply pins there. Feed them from your grid at
 both ends. The feed points lie 5 um inside each edge, at x = 5.00 um on the
-west and x = 2,700.76 um on the east.
+west and x = 2,718.04 um on the east.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +354,8 @@ Each net has 80 feed points, two for each strap, and its straps repeat every
 50 um with the other net's straps halfway between. The sign-off command's
 power check gave these figures at the typical corner (1.20 V, 25 C),
 without glitch power. The partition's figure comes from its sign-off run on
-its Release 1.0 layout, and the die's from the sign-off run of the Release
-2.0 top, which counts each partition with the figure of the partition's run.
+its Release 2.1 layout, and the die's from the sign-off run of the Release
+2.1 top, which counts each partition with the figure of the partition's run.
 Each level takes the workload run of its own testbench. The top's own figure
 is the die's less four partitions.
 
@@ -331,26 +366,27 @@ is the die's less four partitions.
      - Power (mW)
      - Current on each net (mA)
    * - ``tnr_top``, its own cells and SRAMs
-     - 46.4
-     - 38.7
+     - 47.1
+     - 39.3
    * - ``tnr_ref``, each instance
-     - 42.5
-     - 35.5
+     - 42.9
+     - 35.8
    * - Die
-     - 216.6
-     - 180.5
+     - 218.8
+     - 182.3
 
-Release 1.x took 239.2 mW on the same workload, 69.0 mW of it in the top.
-Shared evenly, each of the 80 feed points of a net carries 2.3 mA, and each
-edge 90 mA. Static IR drop is held to 1.5% in the partitions and 1.5% at the
-top. The top's drop is measured from these feed points and each partition's
-from its own supply pins, both with ideal supplies there. The partition's
-sign-off run gave 0.103% (1.23 mV) on ``VDD``. The sign-off run of the
-Release 2.0 top gave 0.198% (2.38 mV) on ``VDD`` and 0.206% (2.48 mV) on
-``VSS``, against 0.241% in Release 1.x. The drop of your grid up to the feed
-points adds to these. Power at the slow and fast corners, peak currents, the
-share of each feed point and electromigration of the straps were not
-analyzed.
+Release 1.x took 239.2 mW on the same workload, 69.0 mW of it in the top,
+and Release 2.0 took 216.6 mW. Shared evenly, each of the 80 feed points of
+a net carries 2.3 mA, and each edge 91 mA. Static IR drop is held to 1.5% in
+the partitions and 1.5% at the top. The top's drop is measured from these
+feed points and each partition's from its own supply pins, both with ideal
+supplies there. The partition's sign-off run gave 0.097% (1.17 mV) on
+``VDD`` and 0.107% (1.29 mV) on ``VSS``. The sign-off run of the Release 2.1
+top gave 0.222% (2.67 mV) on ``VDD`` and 0.264% (3.16 mV) on ``VSS``,
+against 0.206% in Release 2.0 and 0.241% in Release 1.x. The drop of your
+grid up to the feed points adds to these. Power at the slow and fast
+corners, peak currents, the share of each feed point and electromigration
+of the straps were not analyzed.
 
 Clocks and resets
 =================
@@ -363,7 +399,7 @@ Clocks and resets
      - Function
      - Requirement
    * - ``clk``
-     - north, Metal4, x = 1,353.12 um
+     - north, Metal4, x = 1,361.76 um
      - core clock
      - 137 MHz, 25 MHz in shift
    * - ``apb_clk``
@@ -371,7 +407,7 @@ Clocks and resets
      - APB clock
      - 50 MHz, 25 MHz in shift, no phase relation to ``clk``
    * - ``rst_n``
-     - north, Metal2, x = 1,601.76 um
+     - north, Metal2, x = 1,645.44 um
      - core reset, active low
      - low for at least 8 periods of ``apb_clk`` and 8 of ``clk``
    * - ``apb_rst_n``
@@ -383,16 +419,16 @@ Clocks and resets
 in the centre band, which drives the four partitions' clock pins and the
 top's own tree. The tree is balanced across the hierarchy, so every
 flip-flop and SRAM clock pin of the die sees the edge at about the same
-time. The flat clock report of the build of the Release 2.0 views gives an
-insertion delay of 2.281 ns from the ``clk`` pin at the slow corner, with
-0.226 ns of skew over the 17,420 flip-flop and SRAM clock pins. ``apb_clk``
+time. The flat clock report of the build of the Release 2.1 views gives an
+insertion delay of 2.360 ns from the ``clk`` pin at the slow corner, with
+0.258 ns of skew over the 17,554 flip-flop and SRAM clock pins. ``apb_clk``
 has its own tree from the mouth of the west channel, with an insertion delay
-of 0.832 ns. The clock latency view gives the insertion delays at each
+of 0.940 ns. The clock latency view gives the insertion delays at each
 corner. The top's tree is balanced against the partitions' latency at
-placement. In the clock tree step of the Release 2.0 layout the partitions'
-registers came 58 ps ahead of the top's there (2.342 against 2.400 ns),
-less than half of the first delay buffer, so neither side got one. Each of
-the top's two SRAMs got 12 delay buffers to bring its clock pin near the
+placement. In the clock tree step of the Release 2.1 layout the partitions'
+registers came 42 ps after the top's there (2.476 against 2.434 ns), less
+than half of the first delay buffer, so neither side got one. Each of the
+top's two SRAMs got 13 delay buffers to bring its clock pin near the
 registers that drive it.
 
 You can assert either reset at any time, without regard to the clocks, and
@@ -526,9 +562,10 @@ A block takes about 85 read bursts. With 32 outstanding, the requests cover
 a read latency of about 32 x 256 / 85 = 96 cycles (0.70 us) at one pixel
 per clock. The testbench ``tests/read_latency_tb.sv`` runs the workload with
 the memory's read latency raised, and measures the cover. On the RTL of
-Release 2.0 the workload gives 928 pixels per 1,000 cycles at 96 cycles of
-read latency, 916 at 98 and 909 at 99, so the fabric's read latency must
-stay at or below 98 cycles (0.72 us) to hold the 1080p60 rate of 915.
+Release 2.0, which Release 2.1 keeps, the workload gives 928 pixels per
+1,000 cycles at 96 cycles of read latency, 916 at 98 and 909 at 99, so the
+fabric's read latency must stay at or below 98 cycles (0.72 us) to hold the
+1080p60 rate of 915.
 Earlier releases gave 105 cycles here, an estimate from the burst count
 alone. The same testbench on the RTL of Release 1.1 gives 925 at 96 cycles,
 919 at 97 and 913 at 98.
@@ -693,8 +730,9 @@ most pins move:
   ``scan_out[20:16]``, ``scan_en`` and ``test_mode`` are placed afresh under
   the spine, between x = 1,244.64 and 1,604.16 um.
 
-Take the new coordinates from ``tnr_top_pins.csv`` or from the pin labels of
-the GDS, as "Die and pins" says.
+Take the coordinates of the release that you integrate from its
+``tnr_top_pins.csv`` or from the pin labels of its GDS, as "Die and pins"
+says.
 
 Clock latency
 -------------
@@ -764,7 +802,235 @@ Power feed points
 The TopMetal2 straps keep their width, pitch and centre lines, so each net
 still has 80 feed points at the same heights. The west points stay at
 x = 5.00 um. The east points move with the east edge from x = 2,852.44 um to
-x = 2,700.76 um, 5 um inside it, as the top's sign-off configuration lists
+x = 2,700.76 um, 5 um inside it, as the top's sign-off configuration of
+Release 2.0 listed them.
+
+Release 2.1
+===========
+
+Release 2.1 places islands of spare cells in both levels, so that a late
+change of the block can be made in its metal layers alone. Nothing
+functional changes. The RTL, ports, registers and port timing budgets are
+those of Release 2.0, and so are the partition's port budgets. The sign-off
+run of each level passed the testbench of Release 2.0 unchanged. With
+``scan_en`` low it proved the routed netlist equal to the synthesized one,
+and equal to the RTL but for a few compare points that rest on random
+simulation (61 of 19,202 at the top and 57 of 10,134 in the partition).
+Both levels take new layouts, built at commit c75c3f5, and are wider by what
+their spares need.
+
+What changes for you is again the block's slot in the chip floorplan: the
+outline, the pin positions, the clock latency and the east power feed
+points. The scan chains also grow by the spare flip-flops. The figures below
+compare the hand-off views that ``make handoff`` built from the Release 2.1
+layouts with the committed views of Release 2.0 (commit 75ee80d).
+
+Spare cells
+-----------
+
+Every island holds the same 18 cells, 274.0 um2 in all: two scan flip-flops
+with reset (``sg13g2_sdfrbpq_1``), a 2:1 multiplexer, two NAND2, two NOR2,
+an AOI21, an OAI21, an XOR2, two inverters, a buffer of drive 4, a delay
+cell (``sg13g2_dlygate4sd3_1``), two antenna diodes (``sg13g2_antennanp``),
+and a tie-high and a tie-low cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells
+     - Area (um2)
+     - Placement
+     - Farthest row point from an island (um)
+   * - ``tnr_ref``, each instance
+     - 9
+     - 162
+     - 2,465.8
+     - a grid of three by three over the partition's rows
+     - 234.6
+   * - ``tnr_top``
+     - 31
+     - 558
+     - 8,493.2
+     - a grid of three by nine over the spine's rows, and one island beside
+       each of the APB bridge and register file, frame control, the fetch
+       sequencer and the write control
+     - 154.3
+   * - Die
+     - 67
+     - 1,206
+     - 18,356.4
+     -
+     -
+
+The top's islands lie in the spine, between x = 1,151 and 1,564 um. No
+island stands in a channel between partitions or in the keep-out at an
+SRAM pin edge. ``make spare-report`` gives every island's position and the
+scan chain of each spare flip-flop, in ``runs/tnr_top/spares.txt`` and, in
+the partition's own coordinates, ``runs/tnr_ref/spares.txt``.
+
+Spare cells are named ``spare_NN_ROLE``. ``NN`` is the island's number, 00
+to 30 in the top and 00 to 08 in each partition (inside the instance, as in
+``u_ref2/spare_04_flop0``). ``ROLE`` is one of ``flop0``, ``flop1``,
+``mux``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``,
+``xor``, ``inv0``, ``inv1``, ``buf``, ``delay``, ``diode0``, ``diode1``,
+``tiehi`` and ``tielo``. Each island ties the inputs of its gates to its own
+nets ``spare_NN_high`` and ``spare_NN_low``, and leaves every gate output
+open. The gates, diodes and tie cells are kept from removal and resizing.
+
+The spare flip-flops are live cells, unlike the gates. Each has D tied low,
+its clock on the ungated core clock and its reset on the ``clk`` domain's
+core reset, and sits on a scan chain. The die therefore holds 134 more
+flip-flops than in Release 2.0, 2 in each island, and the ``clk`` tree has
+134 more sinks. Generate your test patterns from the Release 2.1 netlist
+(see "Test mode and scan").
+
+The spares serve the chip's metal-only changes. When your base layers are
+frozen, a change inside the block can still be made on them in the block's
+metal layers alone. The spare gates and flip-flops take the new logic, and
+the spare diodes and delay cells serve the antenna and hold repairs of the
+new wires. The block then keeps every cell and its place, its outline, pins,
+pin order and clock tree, so it stays in its slot and only your metal masks
+over it change. Release 2.2 is such a change. No port reaches a spare, and
+the abstract blocks routing over the block, so the spares can be used only
+through a change of the block's own layout.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Die and LEF ``SIZE`` of ``tnr_top`` (um)
+     - 2,705.76 x 2,023.14
+     - 2,723.04 x 2,023.14
+   * - Die area (mm2)
+     - 5.474
+     - 5.509
+   * - LEF ``SIZE`` of ``tnr_ref`` (um)
+     - 1,013.28 x 971.46
+     - 1,018.08 x 971.46
+   * - Spine width (um)
+     - 598.56
+     - 606.24
+   * - Gap west of the spine, x (um)
+     - 1,033.44 to 1,053.60
+     - 1,038.24 to 1,058.40
+   * - Gap east of the spine, x (um)
+     - 1,652.16 to 1,672.32
+     - 1,664.64 to 1,684.80
+   * - Origin of ``u_ref1`` and ``u_ref3``, x (um)
+     - 1,672.32
+     - 1,684.80
+
+The origin stays at the lower left corner and the height is unchanged.
+``u_ref0`` and ``u_ref2`` keep their origins and grow 4.80 um east, so the
+west gap moves 4.80 um east. The spine widens by 7.68 um, and the east gap,
+the east partitions and the east edge move 12.48 um east. Inside the
+partition every pin moves 4.80 um east with its port edge and keeps its
+height and layer, and the SRAMs keep their places.
+
+Pin positions
+-------------
+
+Every port keeps its edge, its 0.20 x 0.72 um shape and, on the west and
+south edges, its layer. These pins move:
+
+* North: all 498 pins move. They now span x = 1,154.88 to 1,664.64 um
+  instead of 1,089.60 to 1,625.28 um. The pin placer ordered them afresh, so
+  a pin moves by anything from 354.24 um west to 520.80 um east, and 153
+  pins change between Metal2 and Metal4. The read address channel
+  (``rd_ar*``) now lies at the west end, x = 1,154.88 to 1,203.84 um, and
+  the write address channel (``wr_aw*``) toward the east end, x = 1,524.48
+  to 1,663.20 um. ``clk`` is at x = 1,361.76 um (was 1,353.12) and
+  ``rst_n`` at x = 1,645.44 um (was 1,601.76).
+* West: none. All 151 pins keep their place and layer in the unchanged
+  channel between ``u_ref0`` and ``u_ref2``.
+* South: all 44 pins move. The 16 scan pins of ``u_ref0`` and ``u_ref2``
+  move 4.80 um east with the west gap, to x = 1,038.24 to 1,041.60 um, and
+  the 16 of ``u_ref1`` and ``u_ref3`` move 12.48 um east with the east gap,
+  to x = 1,680.96 to 1,684.32 um. Of the top's own, ``scan_in[20:16]`` move
+  4.80 um east, to x = 1,042.08 to 1,043.04 um. ``scan_out[20:16]`` move
+  from the west half of the spine to its east half, x = 1,633.44 to
+  1,643.04 um (was 1,244.64 to 1,287.84). ``scan_en`` is at
+  x = 1,368.96 um (was 1,359.36) and ``test_mode`` at x = 1,651.68 um (was
+  1,604.16).
+
+Clock latency
+-------------
+
+The table gives the mean arrival of each clock at each group of sinks, in ns
+from the clock pin, as the clock latency views of the two releases give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow, 2.0
+     - Slow, 2.1
+     - Typical, 2.0
+     - Typical, 2.1
+     - Fast, 2.0
+     - Fast, 2.1
+   * - ``clk``, flip-flops of ``u_ref0`` and ``u_ref2``
+     - 2.146
+     - 2.265
+     - 1.327
+     - 1.403
+     - 0.875
+     - 0.918
+   * - ``clk``, flip-flops of ``u_ref1`` and ``u_ref3``
+     - 2.143
+     - 2.273, 2.274
+     - 1.326
+     - 1.407, 1.408
+     - 0.874
+     - 0.919, 0.920
+   * - ``clk``, the top's own flip-flops (5,580, now 5,642)
+     - 2.179
+     - 2.210
+     - 1.352
+     - 1.370
+     - 0.890
+     - 0.899
+   * - ``clk``, the top's two SRAMs
+     - 2.072
+     - 2.167
+     - 1.286
+     - 1.345
+     - 0.865
+     - 0.905
+   * - ``apb_clk``, the top's 88 flip-flops
+     - 0.821
+     - 0.925
+     - 0.502
+     - 0.563
+     - 0.324
+     - 0.359
+
+At the slow corner the partitions' registers arrive 119 to 131 ps later than
+in Release 2.0. Their own tree behind the ``clk`` pin grew from 1.274 to
+1.408 ns in the new partition layout, and the top's tree was balanced
+against it. The top's own registers arrive 31 ps later and its ``apb_clk``
+registers 104 ps later. In the hand-off SDC files the ``clk`` arrival is
+now 2.3200 ns late and 2.0991 ns early at the slow corner (2.2875 and
+2.0697 ns in Release 2.0), and 0.9436 and 0.8538 ns at the fast corner
+(0.9341 and 0.8452 ns). The ``apb_clk`` arrival is 0.9711 and 0.8786 ns at
+the slow corner (0.8625 and 0.7803 ns), and 0.3771 and 0.3412 ns at the
+fast corner (0.3404 and 0.3080 ns). If you clock your side of the ports
+with the latency that the view gives, the port budgets hold as before.
+
+Power feed points
+-----------------
+
+The TopMetal2 straps keep their width, pitch and centre lines, so each net
+still has 80 feed points at the same heights. The west points stay at
+x = 5.00 um. The east points move with the east edge from x = 2,700.76 um to
+x = 2,718.04 um, 5 um inside it, as the top's sign-off configuration lists
 them.
 
 Release 2.2
@@ -811,12 +1077,13 @@ Test mode and scan
      - test mode, which bypasses the reset synchronizers
 
 In shift, hold ``test_mode`` and ``scan_en`` high and run ``clk`` and
-``apb_clk`` at 25 MHz. Every flip-flop of the die is on a chain. The die of
-Release 2.0 holds 17,472 flip-flops. They lie on chains of 737 or 738 in the
-partitions (their Release 1.0 layout), 1,395 in each of the top's four
-``clk`` chains and 88 in its ``apb_clk`` chain, as the scan stitching of the
-top's placement step reports them, so a full load takes 1,395 shift cycles.
-With ``test_mode`` high the reset pins reach the asynchronous clears
+``apb_clk`` at 25 MHz. Every flip-flop of the die is on a chain, the spare
+flip-flops included. The die of Release 2.1 holds 17,606 flip-flops, 134
+more than Release 2.0. They lie on chains of 742 or 743 in the partitions,
+1,410 or 1,411 in each of the top's four ``clk`` chains and 88 in its
+``apb_clk`` chain, as the scan stitching of each level's placement step
+reports them, so a full load takes 1,411 shift cycles (1,395 in Release
+2.0). With ``test_mode`` high the reset pins reach the asynchronous clears
 directly. Only the ``func`` and ``shift`` modes are timed. Capture with
 ``test_mode`` high and ``scan_en`` low has no timing view of its own, so run
 capture cycles at the shift rate.
@@ -854,7 +1121,7 @@ pass, since the partition's abstract blocks Metal1 to TopMetal1 over its
 whole outline and holds its own wiring there.
 
 The 18 SRAMs block Metal1 to Metal4 over their outlines, and their own
-layout carries the kit's SRAM marker layer. In the Release 2.0 layout they
+layout carries the kit's SRAM marker layer. In the Release 2.1 layout they
 lie in these columns and rows of the die, in um:
 
 .. list-table::
@@ -868,20 +1135,20 @@ lie in these columns and rows of the die, in um:
      - 1,035.30 to 1,172.27, 1,242.27 to 1,379.24, 1,655.26 to 1,792.23,
        1,862.23 to 1,999.20
    * - ``u_ref1``, four
-     - 1,977.97 to 2,680.80
+     - 1,995.25 to 2,698.08
      - as ``u_ref0``
    * - ``u_ref2``, four
      - 24.96 to 727.79
      - 23.94 to 160.91, 230.91 to 367.88, 643.90 to 780.87, 850.87 to
        987.84
    * - ``u_ref3``, four
-     - 1,977.97 to 2,680.80
+     - 1,995.25 to 2,698.08
      - as ``u_ref2``
    * - ``u_fetch.u_current0``
-     - 1,205.76 to 1,342.73
+     - 1,214.40 to 1,351.37
      - 1,141.98 to 1,844.81
    * - ``u_fetch.u_current1``
-     - 1,363.20 to 1,500.17
+     - 1,371.84 to 1,508.81
      - 178.50 to 881.33
 
 Some areas hold wires but no cells, so they have no active area, no poly and
@@ -891,8 +1158,8 @@ no Metal1 but that of wires:
 * the two channels between the upper and lower partitions, y = 991.62 to
   1,031.52 um, of which the west one carries the 151 wires of the west pins
   on Metal1, Metal3 and Metal5;
-* the gaps of 20.16 um between each partition and the spine, x = 1,033.44
-  to 1,053.60 um and 1,652.16 to 1,672.32 um, which carry the vertical wires
+* the gaps of 20.16 um between each partition and the spine, x = 1,038.24
+  to 1,058.40 um and 1,664.64 to 1,684.80 um, which carry the vertical wires
   that the upper and lower partitions share;
 * the halos of 10.08 um around every SRAM, and a further 20.16 um in front
   of the pin edge of each spine SRAM.
@@ -908,23 +1175,36 @@ routing, and the ECO stage on each routed database repairs again to a margin
 of 10% under the limit. The sign-off antenna check passes at both levels.
 The partition's abstract gives the gate area of each pin from the pin's own
 layer up, so that the top's router judges the wires that end on a partition
-input. In the final layouts the ECO stage found no violation. It judges the
-margin on the global route, so the detailed route can come closer to the
-limit of 200. The nearest net in the partition (Release 1.0) is ``net4724``,
-at 179.58 on Metal4. At the top of Release 2.0 it is ``net6591``, at 184.91
-on Metal4, 7.5% under the limit.
+input. The ECO stage judges the margin on the global route, so the detailed
+route can come closer to the limit of 200. In the Release 2.1 partition it
+found no violation, and the nearest net is ``net4618``, at 179.64 on Metal4.
+
+At the top of Release 2.1 the router's own check in the ECO stage reports
+two nets over the limit, which the sign-off check passes. They are
+``net6569`` and ``net6570``, which carry bit 13 of the configuration data
+to ``u_ref0`` and ``u_ref2`` and to ``u_ref1`` and ``u_ref3``. The check
+gives ratios of 283.51 to 284.58 on Metal3 at the four partition pins
+``cfg_data[13]``. The repair left both nets as they were and reported that
+they lead into blocks::
+
+    eco:     net6570                                  Metal3        284.58    200.00   -42.3%
+    eco:     net6569                                  Metal3        283.51    200.00   -41.8%
+
+The two checks disagree on these nets, and the cause was not traced. The
+next nearest net is ``u_fetch.u_read_data.fill_data[0]``, at 179.50 on
+Metal4, 10.2% under the limit.
 
 The wires that your router adds at the block's pins end on these cells, from
-the top's Release 2.0 layout and its LEF abstract:
+the top's Release 2.1 layout and its LEF abstract:
 
 * Each input drives one port buffer or a hold delay cell. The largest gate
   area on an input is 1.45 um2 (``clk``, on ``sg13g2_buf_16``), and most
-  inputs see the 0.18 um2 of ``sg13g2_buf_1``. 44 inputs also have a diode
+  inputs see the 0.18 um2 of ``sg13g2_buf_1``. 58 inputs also have a diode
   beside their buffer. ``apb_paddr[1:0]`` connect to nothing.
-* Each output is driven by a buffer or a hold delay cell, with 0.63 to
-  0.71 um2 of diffusion area, except ``scan_out[19]``, which
-  ``sg13g2_buf_4`` drives with 1.41 um2. ``wr_awaddr[3:0]`` and
-  ``wr_awlen[7:2]`` are driven by tie cells, with 0.30 um2.
+* Each output is driven by a buffer or a hold delay cell, with 0.71 um2 of
+  diffusion area, except ``scan_out[19]``, which ``sg13g2_buf_4`` drives
+  with 1.41 um2. ``wr_awaddr[3:0]`` and ``wr_awlen[7:2]`` are driven by tie
+  cells, with 0.30 um2.
 
 The block's checks end at its pins, so judge the wires that you add against
 these areas.
@@ -932,12 +1212,22 @@ these areas.
 Known limitations
 =================
 
-Both levels pass the sign-off command. The partition passed on its Release
-1.0 layout, and the top of Release 2.0 gave **SIGNOFF PASS** (32 checks
-passed) on its layout of commit 57977a6, with its area goals of at most
-625,000 um2 of placed cells (602,591 um2) and 5,530,000 um2 of die
-(5,474,131 um2) met. These are the worst slacks of the two sign-off runs in
-``func``:
+Both levels pass every check of the sign-off command on their Release 2.1
+layouts, though the top's in two runs. The partition gave **SIGNOFF PASS**
+(31 checks passed) with its die of 989,024 um2 within the locked
+990,000 um2. The top's run (``signoff run signoff/tnr_top.toml --record``)
+passed 31 checks and failed ``levels`` alone, because the partition's report
+that it read came from a run made before the committed views had been
+brought to the new layout::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tnr_ref: build/signoff/tnr_ref/report.json says FAIL
+
+After the partition's run had passed, ``levels`` passed on its own
+(``--only levels``). The whole top run was not repeated. The top met its
+area goals of at most 625,000 um2 of placed cells (608,280 um2) and
+5,530,000 um2 of die (5,509,091 um2). These are the worst slacks of the two
+sign-off runs in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -946,31 +1236,40 @@ passed) on its layout of commit 57977a6, with its area goals of at most
      - Setup at slow (ns)
      - Hold at fast (ns)
    * - ``tnr_ref``
-     - 0.301
-     - 0.059
+     - 0.156
+     - 0.069
    * - ``tnr_top``
-     - 0.387
-     - 0.049
+     - 0.448
+     - 0.067
 
-The project's own checks passed on the same layouts, on the parasitics of
-the top's sign-off run: the scan shift through all 21 chains, flat timing
-across both levels (setup 0.302 ns at the slow corner, hold 0.046 ns at the
-fast one, and 1.832 and 0.215 ns at the partition boundary), the flat clock
-report (``clk`` insertion delay 2.343 ns and skew 0.262 ns at the slow
-corner, hold buffers 2.58% of the die's cell area) and the four-state reset
-simulation. These items remain open:
+The project's own checks (``make own-checks``) passed all five on the same
+layouts, on the parasitics of the two sign-off runs: the scan shift through
+all 21 chains, flat timing across both levels (setup 0.156 ns at the slow
+corner, hold 0.048 ns at the fast one, and 2.001 and 0.187 ns at the
+partition boundary), the flat clock report (``clk`` insertion delay
+2.425 ns and skew 0.282 ns at the slow corner, hold buffers 2.66% of the
+die's cell area, 3.46% in each partition and 0.99% at the top), the
+four-state reset simulation and the spare report (no fault in any island).
+The flat setup of 0.156 ns is the partition's own worst path. These items
+remain open:
 
 * The kit's density rules were not run on the block, and it carries no fill.
 * The top's cells still exceed their estimate. Release 2.0 took about a
-  fifth of the placed cell area out, and the spine is now 598.56 um wide and
-  the die 2,705.76 x 2,023.14 um, against a planned 2,500 x 2,020 um.
+  fifth of the placed cell area out, and with the spares of Release 2.1 the
+  spine is 606.24 um wide and the die 2,723.04 x 2,023.14 um, against a
+  planned 2,500 x 2,020 um.
 * Zero-delay simulation cannot show a glitch on an asynchronous path. The
   crossing between the two reset domains rests on the structure that the
   sign-off command's crossing check reads.
 * Flat timing uses the top's constraints for both levels.
-* The top's global route in the Release 2.0 layout leaves 16 edges over
+* The top's global route in the Release 2.1 layout leaves 31 edges over
   the routing reserve, none short of tracks. Detailed routing and the ECO
   stage close with no router violation.
+* The router's antenna check flags the two nets of ``cfg_data[13]`` at the
+  top, which the sign-off check passes (see "Antennas").
+* The top's sign-off passed ``levels`` in a run of its own, after its full
+  run had failed on a partition report written before the views were
+  updated.
 
 Release 1.x also listed the partition's assertion that ties each
 ``pix_start`` to a result ``REF_LATENCY`` cycles later, which looked back
@@ -986,9 +1285,9 @@ These also bound what the figures above tell you:
 
 * The partitions' clock latency comes from their own layout at the slow
   corner. The top was balanced against it at placement and not again after
-  routing. At the fast corner the top's registers arrive between 0.843 and
-  0.928 ns and the partitions' between 0.847 and 0.918 ns, as the clock
-  latency view of Release 2.0 gives them.
+  routing. At the fast corner the top's registers arrive between 0.856 and
+  0.930 ns and the partitions' between 0.893 and 0.948 ns, as the clock
+  latency view of Release 2.1 gives them.
 * The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
   corner is at -40 C. The fast timing uses the two as the kit gives them.
 * Capture in test mode has no timing view (see "Test mode and scan").
