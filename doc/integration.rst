@@ -1225,7 +1225,7 @@ brought to the new layout::
 
 After the partition's run had passed, ``levels`` passed on its own
 (``--only levels``). The whole top run was not repeated. The top met its
-area goals of at most 625,000 um2 of placed cells (608,280 um2) and
+area goals of at most 625,000 um2 of placed cells (608,285 um2) and
 5,530,000 um2 of die (5,509,091 um2). These are the worst slacks of the two
 sign-off runs in ``func``:
 
