@@ -149,7 +149,7 @@ the own checks, all five of which passed.
      - Release 2.0
    * - Top's placed cell area
      - at most 625,000 um2
-     - 608,280 um2
+     - 608,285 um2
      - 602,591 um2
    * - Die area
      - at most 5,530,000 um2

@@ -354,7 +354,7 @@ What was not run or stays open
 * Control mutants caught fell from 17 to 16 of 20. The new survivor inverts
   the condition that loads the row number in the current-block writer. It
   changes the write address only while no row drains. No proof was run
-  with the release. A later run of ``make mutant-proof`` (commit 7776d83)
+  with the release. A later run of ``make mutant-proof`` (commit a32b006)
   proved the mutant equivalent to the RTL at the current-block buffer's
   ports, for beats that follow the fetch's row protocol, and the same proof
   finds a difference when the write address's own load condition is
