@@ -50,6 +50,7 @@ include tools/tools.mk
 -include flow/tnr_top/top.mk
 -include eco/*/eco.mk
 -include scripts/checks.mk
+-include eco/*/layout.mk
 
 # Stamps that change only with the content of a stage's inputs:
 # $(call stamp,settings,files)
