@@ -379,6 +379,17 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 602,591
      - ``tnr_top/area_recovery.rst``
+   * - Trial metal-only edit on the Release 2.0 top, other nets held
+     - ``tnr_top``
+     - 0b15025 + trial
+     - 6 nets routed; sign-off frozen, routing and antenna checks
+     - 0.293
+     - 0
+     - 0.049
+     -
+     - 0
+     - unchanged
+     - ``tnr_top_irq/metal_routing.rst``
 
 Pictures
 --------
