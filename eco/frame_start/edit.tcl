@@ -1,6 +1,6 @@
 # Netlist patch on the released top
 
-set start [clock seconds]
+set start_time [clock seconds]
 
 # Read the slow corner's Liberty first, since the patch finds nets by their
 # logic
@@ -27,13 +27,14 @@ proc cell_state {inst} {
 }
 
 # Record every cell and the pins of every net
-set cells [dict create]
+# The names are kept apart from those that a patch script may set.
+set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [cell_state $inst]
+  dict set start_cells [$inst getName] [cell_state $inst]
 }
-set pins [dict create]
+set start_pins [dict create]
 foreach net [$block getNets] {
-  dict set pins [$net getName] [net_pins $net]
+  dict set start_pins [$net getName] [net_pins $net]
 }
 
 # Count the wiring faults of the start, which the routing must not add to
@@ -56,13 +57,13 @@ set block [ord::get_db_block]
 set faults {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells $name]} {
+  if {![dict exists $start_cells $name]} {
     lappend faults "added $name"
-  } elseif {[dict get $cells $name] ne [cell_state $inst]} {
-    lappend faults "changed $name from [dict get $cells $name] to [cell_state $inst]"
+  } elseif {[dict get $start_cells $name] ne [cell_state $inst]} {
+    lappend faults "changed $name from [dict get $start_cells $name] to [cell_state $inst]"
   }
 }
-dict for {name state} $cells {
+dict for {name state} $start_cells {
   if {[$block findInst $name] eq "NULL"} {
     lappend faults "removed $name"
   }
@@ -80,11 +81,11 @@ set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial]} continue
-  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
     lappend changed $name
   }
 }
-dict for {name before} $pins {
+dict for {name before} $start_pins {
   if {[$block findNet $name] eq "NULL"} {
     error "the patch removed net $name"
   }
@@ -104,4 +105,4 @@ puts "irq edit: summary"
 puts "irq edit:   cells added, removed, moved or resized 0"
 puts "irq edit:   nets changed [llength $changed]"
 write_db $::env(IRQ_PATCHED)
-puts "irq edit:   run time [expr {[clock seconds] - $start}] s"
+puts "irq edit:   run time [expr {[clock seconds] - $start_time}] s"
