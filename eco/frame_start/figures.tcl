@@ -66,7 +66,7 @@ proc layer_lengths {net} {
 
 # Slack through each routed net that the layout has
 set channel [open $::env(FIGURES_NETS)]
-set names [split [string trim [read $channel]] \n]
+set names [lmap line [split [string trim [read $channel]] \n] {lindex [split $line \t] 0}]
 close $channel
 foreach name $names {
   set net [$block findNet $name]

@@ -9,6 +9,10 @@ IRQ_PATCH ?= $(IRQ_DIR)/patch.tcl
 # net's path must keep 30 ps or take a spare delay cell.
 IRQ_HOLD_MARGIN = 0.03
 
+# A held clock net that blocks a routed net stops the routing, unless this is
+# 1: the clock net is then routed again with the changed nets.
+IRQ_RELEASE_CLOCKS ?= 0
+
 .PHONY: irq-layout irq-record irq-picture
 
 # Changed top from the top's final layout
@@ -52,7 +56,7 @@ $(IRQ_BUILD)/patched.odb: $(IRQ_BUILD)/edit.key $(IRQ_BUILD)/start.def
 # Routing of the changed nets with every other net held, and the mends of
 # antenna and hold misses by spare cells
 $(IRQ_BUILD)/route.key: FORCE
-	$(call stamp,$(THREADS) $(IRQ_HOLD_MARGIN) $(IRQ_TOOL_SETTINGS),$(IRQ_DIR)/route.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/sizes.tcl)
+	$(call stamp,$(THREADS) $(IRQ_HOLD_MARGIN) $(IRQ_RELEASE_CLOCKS) $(IRQ_TOOL_SETTINGS),$(IRQ_DIR)/route.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/sizes.tcl)
 
 $(IRQ_BUILD)/final.odb: $(IRQ_BUILD)/patched.odb $(IRQ_BUILD)/route.key
 	@echo "Routing of the changed nets, log in $(IRQ_BUILD)/route.log"
@@ -60,7 +64,8 @@ $(IRQ_BUILD)/final.odb: $(IRQ_BUILD)/patched.odb $(IRQ_BUILD)/route.key
 	  IRQ_START_FAULTS=$(IRQ_BUILD)/start_faults.txt IRQ_ROUTED=$@ \
 	  IRQ_ROUTED_NETS=$(IRQ_BUILD)/routed_nets.txt IRQ_WORK=$(IRQ_BUILD)/work IRQ_LIBS="$(TOP_FAST_LIBS)" \
 	  IRQ_SDC=$(FLOW_SDC) IRQ_RC=$(PLATFORM_DIR)/setRC.tcl IRQ_LAYERS=$(TOP_FLOW)/fastroute.tcl \
-	  IRQ_RULES=$(PLATFORM_DIR)/rcx_patterns.rules IRQ_HOLD_MARGIN=$(IRQ_HOLD_MARGIN) $(IRQ_TOOL_SETTINGS) \
+	  IRQ_RULES=$(PLATFORM_DIR)/rcx_patterns.rules IRQ_HOLD_MARGIN=$(IRQ_HOLD_MARGIN) \
+	  IRQ_RELEASE_CLOCKS=$(IRQ_RELEASE_CLOCKS) $(IRQ_TOOL_SETTINGS) \
 	  $(LAYOUT_BATCH) $(IRQ_DIR)/route.tcl > $(IRQ_BUILD)/route.log 2>&1 || { tail -30 $(IRQ_BUILD)/route.log; exit 1; }
 	@grep "^irq route:  " $(IRQ_BUILD)/route.log
 

@@ -12,7 +12,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # Highlight the routed nets and the spare cells on them
 set block [ord::get_db_block]
 set channel [open $::env(PICTURE_NETS)]
-set names [split [string trim [read $channel]] \n]
+set names [lmap line [split [string trim [read $channel]] \n] {lindex [split $line \t] 0}]
 close $channel
 set x_min 1e12
 set y_min 1e12

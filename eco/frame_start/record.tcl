@@ -83,8 +83,11 @@ proc def_sections {path} {
 }
 set start_def [def_sections $build/start.def]
 set final_def [def_sections $build/final.def]
-set routed [read_lines $build/routed_nets.txt]
-set changed [read_lines $build/changed_nets.txt]
+set origins [dict create]
+foreach line [read_lines $build/routed_nets.txt] {
+  dict set origins {*}[split $line \t]
+}
+set routed [dict keys $origins]
 
 # Compare cells and nets with the start
 set cells_changed 0
@@ -114,9 +117,9 @@ say ""
 
 # Changed nets
 say "Routed nets (slack through the net: setup at slow, hold at fast, in ns)"
-say [format "%-44s %6s %9s %9s %9s %9s %9s  %s" net origin "um before" "um after" "setup bf" "setup af" "hold bf" "hold af"]
+say [format "%-44s %8s %9s %9s %9s %9s %9s %9s  %s" net origin "um before" "um after" "setup bf" "setup af" "hold bf" "hold af" layers]
 foreach name $routed {
-  set origin [expr {$name in $changed ? "patch" : "mend"}]
+  set origin [dict get $origins $name]
   set row {}
   foreach layout {start final} {
     if {[dict exists $data($layout,slow) net $name]} {
@@ -135,7 +138,7 @@ foreach name $routed {
     }
   }
   set layers [lindex [dict get $data(final,slow) net $name] 2]
-  say [format "%-44s %6s %9s %9s %9s %9s %9s %9s  %s" $name $origin {*}$row $layers]
+  say [format "%-44s %8s %9s %9s %9s %9s %9s %9s  %s" $name $origin {*}$row $layers]
 }
 say ""
 

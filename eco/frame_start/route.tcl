@@ -84,7 +84,8 @@ puts "irq route: routed nets take the clock nets' rule $rule_name"
 
 # Route the given nets anew, with every other wire in place
 # The router's own options must keep it from curing an antenna with a new
-# cell, and a changed cell count stops the run.
+# cell, and a changed cell count stops the run. A net without a spacing rule
+# of its own takes the clock nets' one.
 set route_options {}
 if {[info exists ::env(IRQ_ROUTE_ARGS)]} {
   set route_options $::env(IRQ_ROUTE_ARGS)
@@ -101,7 +102,10 @@ proc route_nets {names} {
     }
   }
   foreach name $names {
-    [$::block findNet $name] setNonDefaultRule $::spacing_rule
+    set net [$::block findNet $name]
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $::spacing_rule
+    }
   }
   global_route -end_incremental
   detailed_route {*}$::route_options -verbose 1 -output_drc $::env(IRQ_WORK)/route_drc_$::route_round.rpt
@@ -188,18 +192,41 @@ proc touch {net} {
   lappend ::touched [$net getName]
 }
 
+# Router violations of the whole design, each with the nets that it names
+proc router_violations {} {
+  set report $::env(IRQ_WORK)/drc.rpt
+  drt::check_drc -output_file $report
+  set violations {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    switch -regexp -matchvar match -- $line {
+      {^violation type: (.*)$} {
+        lappend violations [list [string trim [lindex $match 1]] {}]
+      }
+      {^\s+srcs: (.*)$} {
+        set nets {}
+        foreach source [lindex $match 1] {
+          if {[string match net:* $source]} {
+            lappend nets [string range $source 4 end]
+          }
+        }
+        lset violations end 1 $nets
+      }
+      {^\s+bbox = } - {^\s*$} {}
+      default {
+        close $channel
+        error "unread line of the router report: $line"
+      }
+    }
+  }
+  close $channel
+  return $violations
+}
+
 # Router faults on the routed nets
 proc route_faults {} {
   set faults {}
-  set report $::env(IRQ_WORK)/drc.rpt
-  drt::check_drc -output_file $report
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set violations [regexp -all -line {^violation type:} $text]
-  if {!$violations && [string trim $text] ne ""} {
-    error "unread router report $report"
-  }
+  set violations [llength [router_violations]]
   if {$violations} {
     lappend faults "$violations router violations"
   }
@@ -230,7 +257,7 @@ proc antenna_pins {name} {
   set channel [open $report]
   while {[gets $channel line] >= 0} {
     switch -regexp -matchvar match -- $line {
-      {^\s+Pin: (\S+)} {
+      {^\s+Pin:\s+(\S+)} {
         set pin [lindex $match 1]
       }
       {area ratio:\s+([0-9.]+)} {
@@ -279,10 +306,18 @@ proc extract_fast {} {
 proc hold_misses {} {
   extract_fast
   set misses [dict create]
+  set queries {}
   foreach name [dict keys $::routed] {
     set net [get_nets -quiet $name]
     if {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]} continue
-    foreach path [find_timing_paths -through $net -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    lappend queries [list -through $net]
+  }
+  foreach name $::released_clocks {
+    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]]
+    lappend queries [list -from $cells] [list -to $cells]
+  }
+  foreach query $queries {
+    foreach path [find_timing_paths {*}$query -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $::env(IRQ_HOLD_MARGIN)] {
       set pin [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
@@ -324,8 +359,46 @@ proc mend_antennas {} {
   }
 }
 
-# Route the changed nets and mend their antennas
+# Route the changed nets
+# Where a held wire leaves a routed net no way through, the router leaves a
+# violation between the two. The held net named there is then routed again
+# with the changed ones, and the record lists it. A clock net is released
+# only with IRQ_RELEASE_CLOCKS set to 1, since the clock tree is meant to
+# stay as it is.
 route_nets [dict keys $routed]
+set released_clocks {}
+for {set round 0} {$round < 3} {incr round} {
+  set violations [router_violations]
+  if {![llength $violations]} break
+  set release {}
+  foreach violation $violations {
+    lassign $violation type nets
+    puts "irq route: violation $type between [join $nets {, }]"
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [dict exists $routed $name] || $name in $release} continue
+      if {[$net getSigType] eq "CLOCK"} {
+        if {!$::env(IRQ_RELEASE_CLOCKS)} {
+          error "the held clock net $name blocks a routed net; take another spare, or set IRQ_RELEASE_CLOCKS=1 to route it again"
+        }
+        lappend released_clocks $name
+      }
+      lappend release $name
+    }
+  }
+  if {![llength $release]} {
+    error "[llength $violations] router violations between routed nets alone"
+  }
+  foreach name $release {
+    set net [$block findNet $name]
+    $net setWireType [lindex [dict get $held $name] 0]
+    dict set routed $name released
+    puts "irq route: released held net $name"
+  }
+  route_nets [concat $release [lsort -unique [concat {*}[lmap violation $violations {lindex $violation 1}]]]]
+}
+
+# Mend the antennas of the routed nets
 mend_antennas
 
 # Mend hold misses with spare delay cells
@@ -397,6 +470,7 @@ puts "irq route:   nets routed [dict size $routed] ([dict size [dict filter $rou
 puts "irq route:   held nets rewired [llength $moved]"
 puts "irq route:   spare diodes used [llength $diodes_used] [lsort $diodes_used]"
 puts "irq route:   spare delay cells used [llength $delays_used] [lsort $delays_used]"
+puts "irq route:   held nets released [llength [dict keys [dict filter $routed value released]]] [lsort [dict keys [dict filter $routed value released]]]"
 puts "irq route:   routing rounds $route_round"
 if {[llength $faults]} {
   write_db [file rootname $::env(IRQ_ROUTED)]_failed.odb
@@ -405,7 +479,7 @@ if {[llength $faults]} {
 
 set channel [open $::env(IRQ_ROUTED_NETS) w]
 foreach name [lsort [dict keys $routed]] {
-  puts $channel $name
+  puts $channel "$name\t[dict get $routed $name]"
 }
 close $channel
 write_db $::env(IRQ_ROUTED)
