@@ -390,6 +390,18 @@ behind the partition's records are kept with the tool notes.
      - 0
      - unchanged
      - ``tnr_top_irq/metal_routing.rst``
+   * - Trial metal-only edits on the Release 2.1 top, clock net released
+       and hold mended by a spare delay cell in the second
+     - ``tnr_top``
+     - 323ef85 + trial
+     - 6 and 10 nets routed; sign-off frozen, routing and antenna checks
+     - 0.349
+     - 0
+     - 0.051
+     -
+     - 0
+     - unchanged
+     - ``tnr_top_irq/metal_routing.rst``
 
 Pictures
 --------

@@ -158,6 +158,88 @@ named the trial's ``start.def`` and ``final.def``, passed all seven items
 and ``nets_rerouted`` 6. Its ``routing`` (6 of 6) and ``antenna`` checks
 passed on the trial's ``final.def``.
 
+On the Release 2.1 top
+----------------------
+
+The same runs were repeated on the Release 2.1 top, with its 31 spare
+islands (558 spare cells), on the working copy of commit 323ef85, which
+merges the main line, after ``make final`` of both levels. The trial edit there picks other gates,
+since the netlist differs. It changed 6 nets, which routed in 7 s with no
+other net rewired. Clock arrival changed by at most 1.9 ps at the slow
+corner and 0.6 ps at the fast one, and the worst slack stayed at 0.349 ns
+(setup) and 0.051 ns (hold).
+
+A second trial, the same edit without its guard against SRAM cones
+(``trial_sram.tcl``, kept in the build folder only), exercised the mends.
+One moved pin was ``_16267_/A1``, through whose pin the old net
+``net7923`` reached its driver under a held clock wire on Metal2. Routed
+anew, that net could reach its driver only across the clock wire, and the
+router left a short after 12 rounds (and after a second call)::
+
+    irq route: violation Short between net7923, clknet_leaf_23__00625_
+    Error: route.tcl, 399 the held clock net clknet_leaf_23__00625_ blocks a routed net; take another spare, or set IRQ_RELEASE_CLOCKS=1 to route it again
+
+With ``IRQ_RELEASE_CLOCKS=1`` the clock net was routed again with the
+changed ones, and the new path into the SRAM took a spare delay cell::
+
+    irq route: released held net clknet_leaf_23__00625_
+    irq route: hold -0.056 ns at u_fetch.u_current1.u_macro/B_ADDR[1] mended by spare_07_delay, 95 um away
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial edit
+     - Trial in front of an SRAM, clock net released
+   * - Nets changed by the edit
+     - 6
+     - 6
+   * - Nets routed (mends and released nets included)
+     - 6
+     - 10
+   * - Held nets rewired
+     - 0
+     - 0
+   * - Spare cells used
+     - 0
+     - 1 (``spare_07_delay``, island 07)
+   * - Largest change of clock arrival, slow / fast (ps)
+     - +1.9 / +0.6
+     - +2.8 / +1.0, at a register of the released clock net
+   * - Worst setup at slow, start and changed top (ns)
+     - 0.349, 0.349
+     - 0.349, 0.349
+   * - Worst hold at fast, start and changed top (ns)
+     - 0.051, 0.051
+     - 0.051, 0.051
+   * - Routing time (s)
+     - 7
+     - 25
+
+The mend took the delay cell's input off its island's tie net
+(``spare_07_low``, routed again), put it on the SRAM's old address net
+``_00869_`` and drove ``B_ADDR[1]`` from the new net ``irq_hold_0``, whose
+worst hold is then 0.245 ns. On the second trial the sign-off command's
+``frozen`` check of ``signoff/tnr_top_irq.toml`` passed all seven items
+with ``nets_rerouted`` 10 and no cell added, removed, resized or moved,
+and its ``routing`` (6 of 6) and ``antenna`` checks passed.
+
+No antenna violation arose on either trial, even with the router's own
+antenna cure turned off. The diode mend ran only in a scratch copy of the
+routing script that reported one pin (``_16275_/A``) as over its limit: it
+took ``spare_13_diode1``, 73 um away, routed the net again and passed its
+checks.
+
+The netlist patch itself, ``eco/frame_start/patch.tcl``, stopped on this
+top before it changed anything::
+
+    frame_start_patch: found net=net7693 role=write_strobe polarity=true
+    frame_start_patch: error: no net before apb_pslverr's register lists the words of Release 2.1
+
+In this top's synthesis the address list and the reset's error term share
+one gate (``_02868_``, whose cone holds ``apb_paddr[11:2]``, both resets and
+``test_mode``), so that no net lists the words alone.
+
 Checks seen to fail
 -------------------
 
@@ -175,11 +257,15 @@ Checks seen to fail
        spares
      - the routing step stops: ``no free spare delay cell for the hold
        miss at u_fetch.u_current1.u_macro/B_ADDR[1] (-0.088 ns)``
+   * - A routed net that can reach its driver only across a held clock
+       wire (Release 2.1)
+     - the routing step stops and names the clock net
 
 Not checked
 -----------
 
-The Release 2.0 top has no spare cells, so the mends by spare diodes and
-delay cells did not run here, and no antenna violation arose on the trial's
-nets. The trial's timing misses nothing, but its logic is not the design's,
-so only ``frozen``, ``routing`` and ``antenna`` of the sign-off ran.
+The Release 2.2 layout itself was not made, since the netlist patch stops on
+the Release 2.1 top. No real antenna violation was mended, and the release
+of a held signal net (rather than a clock net) did not occur. The trials'
+logic is not the design's, so only ``frozen``, ``routing`` and ``antenna``
+of the sign-off ran on them.
