@@ -130,3 +130,35 @@ caught (90%), 16 of 20 in control logic (80%). The top's release run notes
 that the kit's extra DRC rules were not run, as the command leaves them out
 of a release of over 10,000 cells; the ordinary run above ran them, 862
 KLayout rules against 590, with no marker.
+
+Release 2.1
+===========
+
+Release 2.1 puts spare cells into both levels (``runs/spare_cells.rst``). A
+clean checkout of commit 0c37373 with an empty build folder ran ``make
+signoff`` in 35 minutes to exit status 0, with both levels laid out afresh
+for their spares. The DEFs and netlists of both levels equal those of the
+working build byte for byte::
+
+    PORT BUDGETS PASS
+    figures: synth_cells=12131 die_area_um2=9.8902e+05 core_area_um2=9.7207e+05 cell_area_um2=3.1937e+05 wire_length_um=1.1023e+06 power_mw=42.924 period_ns=7.299 setup_slack_ns=0.15588 hold_slack_ns=0.069402 timed_endpoints=13409 exceptions=6 excepted_endpoints=898 max_delays_ns=7.299
+    SIGNOFF PASS tnr_ref: 31 passed; not applicable: frozen, levels, faults
+    figures: bench_pixels_per_kcycle=1000 synth_cells=21168 die_area_um2=5.5091e+06 core_area_um2=1.2168e+06 cell_area_um2=6.0828e+05 wire_length_um=2.5673e+06 power_mw=218.82 period_ns=7.299 setup_slack_ns=0.44819 hold_slack_ns=0.067165 timed_endpoints=29219 exceptions=14 excepted_endpoints=5676 max_delays_ns=67.299
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    SCAN SHIFT PASS: tnr_ref
+    SCAN SHIFT PASS: tnr_top
+    FLAT TIMING PASS
+    CLOCK REPORT PASS
+    RESET XCHECK PASS
+    spares: pass, 0 faults in 9 islands
+    spares: pass, 0 faults in 31 islands
+    own checks: 5 passed, 0 failed
+
+``signoff run signoff/LEVEL.toml --release`` on the same clean build, each
+level in a run of its own::
+
+    SIGNOFF PASS tnr_ref: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+
+The release's mutant check counted the top's own testbench alone, as at
+Release 2.0: 27 of 30 caught, 16 of 20 in control logic.
