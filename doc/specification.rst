@@ -1072,7 +1072,12 @@ The decodes are chosen so that the change is small in gates:
 routed database of the top. It finds the registers and the working set's
 clock gate by their RTL names, and the register file's write strobe and the
 APB half's address list by their logic, since synthesis and repair name
-those nets freely. It then rewires the inputs and outputs of spare cells
+those nets freely. Where the layout's repair has merged the list's last
+gates with the bridge's reset terms, as in the Release 2.1 layout, no net
+lists the words alone. The script then takes the whole cone of
+``apb_pslverr``'s register as the decode, folds word bit 0 at its gates, and
+checks that register's input over all 18 of its leaves against the input
+before the change with word 65 read as 64. It then rewires the inputs and outputs of spare cells
 from the islands nearest the logic that each group joins, and adds, removes
 or resizes no cell. The gates are:
 

@@ -357,14 +357,8 @@ foreach net [fanin_nets $error_input 16] {
     break
   }
 }
-if {$list_net eq ""} {
-  patch_error "no net before apb_pslverr's register lists the words of Release 2.1"
-}
-puts "$prefix found net=[$list_net getName] role=address_list polarity=[expr {$list_true ? "true" : "inverted"}]"
-
-# Nets of the decode, and the nets that carry one address bit into it
-set decode [fanin_nets $list_net 64]
-set decode_names [net_names $decode]
+set bit_0_name [[lindex $paddr 0] getName]
+set bit_6_name [[lindex $paddr 6] getName]
 proc single_bit {net} {
   set leaves [cone_leaves $net]
   if {[llength $leaves] != 1} {
@@ -373,23 +367,49 @@ proc single_bit {net} {
   return [lindex $leaves 0]
 }
 
-# The decode must feed nothing but the list, or the address that it sees
-# could not be changed alone
-foreach net $decode {
-  if {$net eq $list_net || [single_bit $net] ne ""} {
-    continue
-  }
-  foreach iterm [signal_loads $net] {
-    set out [output_net [$iterm getInst]]
-    if {$out eq "" || [lsearch -exact $decode_names [$out getName]] < 0} {
-      patch_error "decode net [$net getName] also feeds [[$iterm getInst] getName]"
+if {$list_net ne ""} {
+  puts "$prefix found net=[$list_net getName] role=address_list polarity=[expr {$list_true ? "true" : "inverted"}]"
+
+  # Nets of the decode, and the nets that carry one address bit into it
+  set decode [fanin_nets $list_net 64]
+  set decode_names [net_names $decode]
+
+  # The decode must feed nothing but the list, or the address that it sees
+  # could not be changed alone
+  foreach net $decode {
+    if {$net eq $list_net || [single_bit $net] ne ""} {
+      continue
+    }
+    foreach iterm [signal_loads $net] {
+      set out [output_net [$iterm getInst]]
+      if {$out eq "" || [lsearch -exact $decode_names [$out getName]] < 0} {
+        patch_error "decode net [$net getName] also feeds [[$iterm getInst] getName]"
+      }
     }
   }
+} else {
+  # Where timing repair has merged the list's last gates with the bridge's
+  # reset terms, no net lists the words alone. The decode is then the cone
+  # of apb_pslverr's register, whose table over all its leaves is kept to
+  # check the fold below. The address reaches nothing else there, since in
+  # the RTL it feeds only the list and the held address.
+  set decode [fanin_nets $error_input 16]
+  set decode_names [net_names $decode]
+  set error_leaves [cone_leaves $error_input]
+  if {[llength $error_leaves] > 20} {
+    patch_error "apb_pslverr's register has [llength $error_leaves] leaves, too many to check the fold"
+  }
+  foreach name [list $bit_0_name $bit_6_name] {
+    if {[lsearch -exact $error_leaves $name] < 0} {
+      patch_error "apb_pslverr's register does not read $name"
+    }
+  }
+  set error_cut [lmap name $error_leaves {$block findNet $name}]
+  set error_before [truth_table $error_input $error_cut]
+  puts "$prefix found net=[$error_input getName] role=address_list_in_error leaves=[llength $error_leaves]"
 }
 
 # Loads of the decode on word bit 0, and word bit 6 to fold word 65 onto 64
-set bit_0_name [[lindex $paddr 0] getName]
-set bit_6_name [[lindex $paddr 6] getName]
 set bit_0_loads {}
 set bit_6_net ""
 foreach net $decode {
@@ -421,7 +441,7 @@ if {[llength $bit_0_loads] == 0 || $bit_6_net eq ""} {
 # from those cells, whatever their names.
 array set role_type {
   flop0 flop flop1 flop mux mux nand0 nand nand1 nand nor0 nor nor1 nor aoi aoi oai oai xor xor
-  inv0 inv inv1 inv buf buf delay delay diode0 diode diode1 diode high high low low
+  inv0 inv inv1 inv buf buf delay delay diode0 diode diode1 diode high high low low tiehi high tielo low
 }
 array set type_master {
   flop sg13g2_sdfrbpq_1 mux sg13g2_mux2_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 aoi sg13g2_a21oi_1
@@ -437,7 +457,8 @@ foreach inst [$block getInsts] {
   if {![info exists role_type($role)] || [[$inst getMaster] getName] ne $type_master($role_type($role))} {
     patch_error "spare cell [$inst getName] is not a spare of its role"
   }
-  dict set islands $island $role $inst
+  # Tie cells go by the level that they drive
+  dict set islands $island [string map {tiehi high tielo low} $role] $inst
 }
 if {[dict size $islands] == 0} {
   patch_error "the design has no spare islands"
@@ -552,10 +573,17 @@ proc island_order {anchors} {
   return $order
 }
 
+# Spare cells that a layout found it cannot reach are listed in
+# PATCH_AVOID and left alone.
 set taken [dict create]
+set avoided {}
+if {[info exists ::env(PATCH_AVOID)]} {
+  set avoided $::env(PATCH_AVOID)
+}
 proc take_spare {order type} {
   foreach island $order {
     dict for {role inst} [dict get $::islands $island] {
+      if {[$inst getName] in $::avoided} continue
       if {$::role_type($role) eq $type && ![dict exists $::taken [$inst getName]]
           && [spare_free $island $inst $type]} {
         dict set ::taken [$inst getName] $type
@@ -593,10 +621,20 @@ proc new_net {name} {
   return $net
 }
 
+# The spare gates and their tie nets are kept from the flow's repairs, and
+# a kept cell or net refuses new connections, so each keeps its mark but
+# for the move itself.
 proc move_pin {iterm net} {
   set old [$iterm getNet]
   if {![is_null $old] && [$old getName] eq [$net getName]} {
     return
+  }
+  set kept {}
+  foreach object [list [$iterm getInst] $old $net] {
+    if {![is_null $object] && [$object isDoNotTouch]} {
+      lappend kept $object
+      $object setDoNotTouch 0
+    }
   }
   if {![is_null $old]} {
     report_change disconnect $old $iterm
@@ -604,6 +642,9 @@ proc move_pin {iterm net} {
   }
   $iterm connect $net
   report_change connect $net $iterm
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
 }
 
 # Put a spare gate of a type on the given input nets, and return its
@@ -619,7 +660,10 @@ proc gate {order type inputs name} {
   }
   set output [$inst findITerm $::type_output($type)]
   set net [new_net $name]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $output connect $net
+  $inst setDoNotTouch $kept
   report_change connect $net $output
   return $net
 }
@@ -722,7 +766,22 @@ check_term read_data\[0\] $read_next_0 [list $read_input_0 $address_6 $address_0
   "(\$b(1) && \$b(2)) ? \$b(3) : \$b(0)"
 check_term read_data\[1\] $read_next_1 [list $read_input_1 $address_6 $address_0 $enable] \
   "\$b(0) || (\$b(1) && \$b(2) && \$b(3))"
-check_term address_list $list_net $paddr [expr {$list_true ? $listed_after : "!($listed_after)"}]
+if {$list_net ne ""} {
+  check_term address_list $list_net $paddr [expr {$list_true ? $listed_after : "!($listed_after)"}]
+} else {
+  # apb_pslverr's input must now read every address as the list of Release
+  # 2.1 reads it with word 65 folded onto 64, whatever its other leaves
+  set bit_0_index [lsearch -exact $error_leaves $bit_0_name]
+  set bit_6_index [lsearch -exact $error_leaves $bit_6_name]
+  set error_after [truth_table $error_input $error_cut]
+  for {set row 0} {$row < [string length $error_after]} {incr row} {
+    set folded_row [expr {(($row >> $bit_6_index) & 1) ? ($row & ~(1 << $bit_0_index)) : $row}]
+    if {[string index $error_after $row] ne [string index $error_before $folded_row]} {
+      patch_error "apb_pslverr's input does not fold word 65 onto 64"
+    }
+  }
+  puts "$::prefix checked address_list_in_error rows=[string length $error_after]"
+}
 
 if {[cell_census] ne $census_before} {
   patch_error "the cells of the design changed"
