@@ -9,6 +9,13 @@ IRQ_PATCH ?= $(IRQ_DIR)/patch.tcl
 # net's path must keep 30 ps or take a spare delay cell.
 IRQ_HOLD_MARGIN = 0.03
 
+# Spare cells that the patch must leave alone
+# On the Release 2.1 top the multiplexer of island 12 abuts the island's tie
+# cell, and the router could not bring word bit 0 to its A0 pin without a
+# short against the tie net on Metal1, in four rounds with its neighbours'
+# nets released. The patch then takes the multiplexer of the next island.
+IRQ_PATCH_AVOID = spare_12_mux
+
 # A held clock net that blocks a routed net stops the routing, unless this is
 # 1: the clock net is then routed again with the changed nets.
 IRQ_RELEASE_CLOCKS ?= 0
@@ -38,7 +45,7 @@ IRQ_RESULTS = $(IRQ_BUILD)/orfs/results/ihp-sg13g2/tnr_top/base
 # Start of the comparison, as DEF and netlist
 $(IRQ_BUILD)/edit.key: FORCE
 	@test -f $(IRQ_PATCH) || { echo "No patch $(IRQ_PATCH); IRQ_PATCH=$(IRQ_DIR)/trial_edit.tcl runs the trial edit"; exit 1; }
-	$(call stamp,$(THREADS) $(IRQ_TOOL_SETTINGS),$(IRQ_START) $(IRQ_DIR)/edit.tcl $(IRQ_PATCH) $(SLOW_LIBS))
+	$(call stamp,$(THREADS) $(IRQ_TOOL_SETTINGS) $(IRQ_PATCH_AVOID),$(IRQ_START) $(IRQ_DIR)/edit.tcl $(IRQ_PATCH) $(SLOW_LIBS))
 
 $(IRQ_BUILD)/start.def: $(IRQ_BUILD)/edit.key
 	@LAYOUT_IN=$(IRQ_START) LAYOUT_DEF=$(IRQ_BUILD)/start.tmp.def LAYOUT_NETLIST=$(IRQ_BUILD)/start.v $(EXPORT) \
@@ -48,7 +55,7 @@ $(IRQ_BUILD)/start.def: $(IRQ_BUILD)/edit.key
 # Patch of the netlist, which must leave every cell as it is
 $(IRQ_BUILD)/patched.odb: $(IRQ_BUILD)/edit.key $(IRQ_BUILD)/start.def
 	@echo "Patch of the top by $(IRQ_PATCH), log in $(IRQ_BUILD)/edit.log"
-	@IRQ_LIBS="$(SLOW_LIBS)" IRQ_START=$(IRQ_START) IRQ_PATCH=$(IRQ_PATCH) IRQ_PATCHED=$@ \
+	@IRQ_LIBS="$(SLOW_LIBS)" IRQ_START=$(IRQ_START) IRQ_PATCH=$(IRQ_PATCH) IRQ_PATCHED=$@ PATCH_AVOID="$(IRQ_PATCH_AVOID)" \
 	  IRQ_CHANGED=$(IRQ_BUILD)/changed_nets.txt IRQ_START_FAULTS=$(IRQ_BUILD)/start_faults.txt $(IRQ_TOOL_SETTINGS) \
 	  $(LAYOUT_BATCH) $(IRQ_DIR)/edit.tcl > $(IRQ_BUILD)/edit.log 2>&1 || { tail -30 $(IRQ_BUILD)/edit.log; exit 1; }
 	@grep "^irq edit:  " $(IRQ_BUILD)/edit.log
@@ -68,6 +75,10 @@ $(IRQ_BUILD)/final.odb: $(IRQ_BUILD)/patched.odb $(IRQ_BUILD)/route.key
 	  IRQ_RELEASE_CLOCKS=$(IRQ_RELEASE_CLOCKS) $(IRQ_TOOL_SETTINGS) \
 	  $(LAYOUT_BATCH) $(IRQ_DIR)/route.tcl > $(IRQ_BUILD)/route.log 2>&1 || { tail -30 $(IRQ_BUILD)/route.log; exit 1; }
 	@grep "^irq route:  " $(IRQ_BUILD)/route.log
+	@{ sed -n 's/^frame_start_patch: connect .* cell=\(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(IRQ_BUILD)/edit.log; \
+	  sed -n 's/^irq route:   spare \(diodes\|delay cells\) used [0-9]* //p' $(IRQ_BUILD)/route.log | tr ' ' '\n'; } \
+	  | grep . | sort -u > $(IRQ_BUILD)/spares_used.txt
+	@echo "Spare cells taken by the change: $$(wc -l < $(IRQ_BUILD)/spares_used.txt), in $(IRQ_BUILD)/spares_used.txt"
 
 # DEF, netlist, parasitics of each corner, timing, and the GDS with the
 # partitions' and SRAMs' layouts merged in, as the top's rules make them

@@ -101,9 +101,11 @@ proc route_nets {names} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # An island's tie nets stay inside the island, among its tightly packed
+  # pins, and keep the plain spacing.
   foreach name $names {
     set net [$::block findNet $name]
-    if {[$net getNonDefaultRule] eq "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL" && ![regexp {^spare_\d+_(high|low)$} $name]} {
       $net setNonDefaultRule $::spacing_rule
     }
   }
@@ -201,7 +203,10 @@ proc router_violations {} {
   while {[gets $channel line] >= 0} {
     switch -regexp -matchvar match -- $line {
       {^violation type: (.*)$} {
-        lappend violations [list [string trim [lindex $match 1]] {}]
+        lappend violations [list [string trim [lindex $match 1]] {} {}]
+      }
+      {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} {
+        lset violations end 2 [lrange $match 1 4]
       }
       {^\s+srcs: (.*)$} {
         set nets {}
@@ -212,7 +217,7 @@ proc router_violations {} {
         }
         lset violations end 1 $nets
       }
-      {^\s+bbox = } - {^\s*$} {}
+      {^\s*$} {}
       default {
         close $channel
         error "unread line of the router report: $line"
@@ -367,16 +372,32 @@ proc mend_antennas {} {
 # stay as it is.
 route_nets [dict keys $routed]
 set released_clocks {}
-for {set round 0} {$round < 3} {incr round} {
+set retried 0
+for {set round 0} {$round < 4} {incr round} {
   set violations [router_violations]
   if {![llength $violations]} break
   set release {}
+  set inside {}
   foreach violation $violations {
     lassign $violation type nets
     puts "irq route: violation $type between [join $nets {, }]"
+    set held_named 0
     foreach name $nets {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [dict exists $routed $name] || $name in $release} continue
+      if {$net ne "NULL" && ![dict exists $routed [$net getName]]} {
+        set held_named 1
+      }
+    }
+    if {!$held_named} {
+      lappend inside $violation
+    }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+
+      # The report gives names without the database's escapes
+      set name [$net getName]
+      if {[dict exists $routed $name] || $name in $release} continue
       if {[$net getSigType] eq "CLOCK"} {
         if {!$::env(IRQ_RELEASE_CLOCKS)} {
           error "the held clock net $name blocks a routed net; take another spare, or set IRQ_RELEASE_CLOCKS=1 to route it again"
@@ -386,8 +407,37 @@ for {set round 0} {$round < 3} {incr round} {
       lappend release $name
     }
   }
+  # A violation between routed nets alone lies at a spare cell's pins. The
+  # router first goes on from its own wires, which often closes it. Where a
+  # second call leaves it, held wires of the neighbours leave no way in, and
+  # the held nets of the cells within 1.5 um of it are released.
+  if {[llength $inside] && !$retried} {
+    set retried 1
+  } elseif {[llength $inside]} {
+    set retried 0
+    foreach violation $inside {
+      set box [lindex $violation 2]
+      if {![llength $box]} continue
+      lassign [lmap value $box {expr {round($value * $dbu)}}] x_low y_low x_high y_high
+      set reach [expr {round(1.5 * $dbu)}]
+      foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMax] < $x_low - $reach || [$inst_box xMin] > $x_high + $reach
+            || [$inst_box yMax] < $y_low - $reach || [$inst_box yMin] > $y_high + $reach} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+          set name [$net getName]
+          if {[dict exists $routed $name] || $name in $release} continue
+          lappend release $name
+        }
+      }
+    }
+  }
+  # With nothing left to release, the router goes on from its own wires,
+  # which can close the route; the checks after the last round judge it.
   if {![llength $release]} {
-    error "[llength $violations] router violations between routed nets alone"
+    puts "irq route: [llength $violations] violations between routed nets alone, routed again"
   }
   foreach name $release {
     set net [$block findNet $name]
