@@ -9,16 +9,13 @@ ref_views = "build/tnr_ref/views"
 
 # Layout of the change
 # make irq-synth writes synth.v, the synthesis of the patched RTL that the
-# equivalence check compares with the changed layout. The layout flow of
-# Release 2.2 fills in the rest of this part: it runs
-# eco/frame_start/patch.tcl on the routed database of Release 2.1, routes the
-# changed nets alone and writes
-#   start.def  the routed database of Release 2.1 that the change starts from
-#   final.def  and final.gds, the changed layout
-# all in build/tnr_top_irq. The power feed points below are copied from the
-# main line's configuration, and the die of Release 2.1 needs its own:
-# scripts/power_sources.py writes them between its markers from a floorplan
-# DEF (--config signoff/tnr_top_irq.toml).
+# equivalence check compares with the changed layout. make irq-layout runs
+# eco/frame_start/patch.tcl on the routed database of Release 2.1, routes
+# the changed nets alone and writes start.def, the layout of Release 2.1
+# that the change starts from, and final.def and final.gds, the changed
+# layout, all in build/tnr_top_irq. The power feed points are those of the
+# Release 2.1 die, which scripts/power_sources.py writes between its markers
+# from the top's floorplan (--config signoff/tnr_top_irq.toml).
 [files]
 synth = "build/tnr_top_irq/synth.v"
 def = "build/tnr_top_irq/final.def"
@@ -55,48 +52,48 @@ lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.
 [power]
 # Generated from the floorplan by scripts/power_sources.py: begin
 sources.VDD = [
-  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2700.76, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2700.76, 92.56],
-  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2700.76, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2700.76, 192.56],
-  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2700.76, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2700.76, 292.56],
-  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2700.76, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2700.76, 392.56],
-  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2700.76, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2700.76, 492.56],
-  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2700.76, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2700.76, 592.56],
-  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2700.76, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2700.76, 692.56],
-  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2700.76, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2700.76, 792.56],
-  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2700.76, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2700.76, 892.56],
-  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2700.76, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2700.76, 992.56],
-  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2700.76, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2700.76, 1092.56],
-  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2700.76, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2700.76, 1192.56],
-  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2700.76, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2700.76, 1292.56],
-  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2700.76, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2700.76, 1392.56],
-  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2700.76, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2700.76, 1492.56],
-  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2700.76, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2700.76, 1592.56],
-  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2700.76, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2700.76, 1692.56],
-  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2700.76, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2700.76, 1792.56],
-  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2700.76, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2700.76, 1892.56],
-  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2700.76, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2700.76, 1992.56],
+  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2718.04, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2718.04, 92.56],
+  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2718.04, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2718.04, 192.56],
+  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2718.04, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2718.04, 292.56],
+  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2718.04, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2718.04, 392.56],
+  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2718.04, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2718.04, 492.56],
+  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2718.04, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2718.04, 592.56],
+  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2718.04, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2718.04, 692.56],
+  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2718.04, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2718.04, 792.56],
+  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2718.04, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2718.04, 892.56],
+  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2718.04, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2718.04, 992.56],
+  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2718.04, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2718.04, 1092.56],
+  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2718.04, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2718.04, 1192.56],
+  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2718.04, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2718.04, 1292.56],
+  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2718.04, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2718.04, 1392.56],
+  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2718.04, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2718.04, 1492.56],
+  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2718.04, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2718.04, 1592.56],
+  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2718.04, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2718.04, 1692.56],
+  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2718.04, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2718.04, 1792.56],
+  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2718.04, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2718.04, 1892.56],
+  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2718.04, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2718.04, 1992.56],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2700.76, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2700.76, 67.56],
-  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2700.76, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2700.76, 167.56],
-  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2700.76, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2700.76, 267.56],
-  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2700.76, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2700.76, 367.56],
-  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2700.76, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2700.76, 467.56],
-  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2700.76, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2700.76, 567.56],
-  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2700.76, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2700.76, 667.56],
-  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2700.76, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2700.76, 767.56],
-  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2700.76, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2700.76, 867.56],
-  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2700.76, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2700.76, 967.56],
-  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2700.76, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2700.76, 1067.56],
-  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2700.76, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2700.76, 1167.56],
-  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2700.76, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2700.76, 1267.56],
-  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2700.76, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2700.76, 1367.56],
-  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2700.76, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2700.76, 1467.56],
-  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2700.76, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2700.76, 1567.56],
-  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2700.76, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2700.76, 1667.56],
-  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2700.76, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2700.76, 1767.56],
-  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2700.76, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2700.76, 1867.56],
-  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2700.76, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2700.76, 1967.56],
+  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2718.04, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2718.04, 67.56],
+  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2718.04, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2718.04, 167.56],
+  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2718.04, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2718.04, 267.56],
+  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2718.04, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2718.04, 367.56],
+  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2718.04, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2718.04, 467.56],
+  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2718.04, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2718.04, 567.56],
+  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2718.04, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2718.04, 667.56],
+  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2718.04, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2718.04, 767.56],
+  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2718.04, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2718.04, 867.56],
+  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2718.04, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2718.04, 967.56],
+  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2718.04, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2718.04, 1067.56],
+  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2718.04, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2718.04, 1167.56],
+  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2718.04, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2718.04, 1267.56],
+  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2718.04, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2718.04, 1367.56],
+  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2718.04, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2718.04, 1467.56],
+  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2718.04, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2718.04, 1567.56],
+  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2718.04, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2718.04, 1667.56],
+  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2718.04, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2718.04, 1767.56],
+  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2718.04, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2718.04, 1867.56],
+  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2718.04, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2718.04, 1967.56],
 ]
 # Generated from the floorplan by scripts/power_sources.py: end
 
@@ -126,11 +123,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch changes 34 nets of the main line's top with three islands, tie
-# nets included, and the routing holds every other net
+# The patch changes 34 nets, tie nets included. The routing holds every
+# other net but those that the router must release beside a spare cell's
+# pins, 12 on the Release 2.1 top (runs/tnr_top_irq/frame_start.rst), so the
+# bound leaves room for 16
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 50
 
 # Scan ports in functional mode, where they carry nothing: the share of the
 # period that they have in shift (12 ns of 40)
