@@ -405,6 +405,8 @@ test:
 	@rm -rf $(CI) && mkdir -p $(CI)
 	$(call ci_step,bench_tnr_ref,signoff run signoff/tnr_ref.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_ref)
 	$(call ci_step,bench_tnr_top,signoff run signoff/tnr_top.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top)
+	$(call ci_step,bench_tnr_top_irq,$(MAKE) --no-print-directory irq-source && \
+	  signoff run signoff/tnr_top_irq.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top_irq)
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
 	$(call ci_step,equivalence_tnr_ref,$(MAKE) --no-print-directory equivalence LEVEL=tnr_ref)
 	$(call ci_step,mutant_proof,$(MAKE) --no-print-directory mutant-proof)

@@ -381,7 +381,7 @@ behind the partition's records are kept with the tool notes.
      - ``tnr_top/area_recovery.rst``
    * - Trial metal-only edit on the Release 2.0 top, other nets held
      - ``tnr_top``
-     - 0b15025 + trial
+     - e8d894c + trial
      - 6 nets routed; sign-off frozen, routing and antenna checks
      - 0.293
      - 0
@@ -393,7 +393,7 @@ behind the partition's records are kept with the tool notes.
    * - Trial metal-only edits on the Release 2.1 top, clock net released
        and hold mended by a spare delay cell in the second
      - ``tnr_top``
-     - 323ef85 + trial
+     - 8c6b525 + trial
      - 6 and 10 nets routed; sign-off frozen, routing and antenna checks
      - 0.349
      - 0

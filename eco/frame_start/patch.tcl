@@ -448,7 +448,7 @@ array set type_master {
   oai sg13g2_o21ai_1 xor sg13g2_xor2_1 inv sg13g2_inv_1 buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1
   diode sg13g2_antennanp high sg13g2_tiehi low sg13g2_tielo
 }
-array set type_output {flop Q mux X nand Y nor Y aoi Y oai Y xor X inv Y}
+array set type_output {flop Q mux X nand Y nor Y aoi Y oai Y xor X inv Y buf X}
 set islands {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> island role]} {
@@ -747,6 +747,46 @@ set read_enable_n [gate $file_order nand [list A $select B $enable] read_enable_
 set read_input_1_n [gate $file_order inv [list A $read_input_1] read_input_1_n]
 set read_next_1 [gate $file_order nand [list A $read_input_1_n B $read_enable_n] read_next_1]
 move_pin [$read_register_1 findITerm D] $read_next_1
+
+# Fanout of the existing nets
+# A net that the change leaves with more than the library's eight loads
+# gets a spare buffer from the island nearest its driver. The buffer takes
+# the spare loads of the net and as many of the other loads nearest the
+# driver as the limit needs, so the net keeps its function and no cell
+# changes.
+set fanout_limit 8
+foreach name [lsort [dict keys $changed]] {
+  set net [$block findNet $name]
+  if {[is_null $net] || [string match frame_start_* $name] || [regexp {^spare_\d+_} $name]} continue
+  set loads [signal_loads $net]
+  if {[llength $loads] <= $fanout_limit} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    patch_error "net $name has [llength $loads] loads and no driver to buffer"
+  }
+  set order [island_order [list [$driver getInst]]]
+  lassign [centre [$driver getInst]] buffer_x buffer_y
+  set spare_loads {}
+  set other_loads {}
+  foreach iterm $loads {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      lappend spare_loads $iterm
+    } else {
+      lassign [centre [$iterm getInst]] load_x load_y
+      lappend other_loads [list [expr {abs($load_x - $buffer_x) + abs($load_y - $buffer_y)}] $iterm]
+    }
+  }
+  set moved $spare_loads
+  foreach item [lsort -integer -index 0 $other_loads] {
+    if {[llength $loads] - [llength $moved] + 1 <= $fanout_limit} break
+    lappend moved [lindex $item 1]
+  }
+  set copy [gate $order buf [list A $net] [string map {\\ {} [ _ ] {} . _} $name]_copy]
+  foreach iterm $moved {
+    move_pin $iterm $copy
+  }
+  puts "$prefix buffered net=$name loads=[llength $loads] moved=[llength $moved] copy=[$copy getName]"
+}
 
 # Check every changed term on the nets that it joins
 proc check_term {what net cut expression} {

@@ -6,7 +6,7 @@ netlist patch rewires spare cells, and ``make irq-layout`` then routes the
 nets whose pins changed while every other net keeps its wires exactly. This
 record gives the trial of that routing on the Release 2.0 top, which has no
 spare cells, with ``eco/frame_start/trial_edit.tcl`` in place of the patch.
-The runs were made on the working copy of commit 0b15025 after ``make final
+The runs were made on the working copy of commit e8d894c after ``make final
 LEVEL=tnr_top`` at THREADS=6::
 
     make irq-record IRQ_PATCH=eco/frame_start/trial_edit.tcl
@@ -162,7 +162,7 @@ On the Release 2.1 top
 ----------------------
 
 The same runs were repeated on the Release 2.1 top, with its 31 spare
-islands (558 spare cells), on the working copy of commit 323ef85, which
+islands (558 spare cells), on the working copy of commit 8c6b525, which
 merges the main line, after ``make final`` of both levels. The trial edit there picks other gates,
 since the netlist differs. It changed 6 nets, which routed in 7 s with no
 other net rewired. Clock arrival changed by at most 1.9 ps at the slow
