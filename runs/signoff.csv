@@ -26,3 +26,17 @@ tnr_top,setup_slack_ns,0.448185
 tnr_top,synth_cells,21168
 tnr_top,timed_endpoints,29219
 tnr_top,wire_length_um,2.56728e+06
+tnr_top_irq,bench_pixels_per_kcycle,1000
+tnr_top_irq,cell_area_um2,608285
+tnr_top_irq,core_area_um2,1.21683e+06
+tnr_top_irq,die_area_um2,5.50909e+06
+tnr_top_irq,excepted_endpoints,5688
+tnr_top_irq,exceptions,14
+tnr_top_irq,hold_slack_ns,0.066069
+tnr_top_irq,max_delays_ns,67.299
+tnr_top_irq,period_ns,7.299
+tnr_top_irq,power_mw,218.818
+tnr_top_irq,setup_slack_ns,0.447607
+tnr_top_irq,synth_cells,21150
+tnr_top_irq,timed_endpoints,29223
+tnr_top_irq,wire_length_um,2.57132e+06
