@@ -299,3 +299,106 @@ of the narrower spine, and stay under half of the reserve-adjusted supply
 current-row buffer is measured by the workload at both read latencies. The
 ``pix_run`` margin is read in the partition's port budgets, which the
 hand-off views check in all four placements of the compact top.
+
+Review of the spare cells and the metal-only change (Releases 2.1 and 2.2)
+-------------------------------------------------------------------------
+
+Release 2.1 puts spare cells into both levels, and Release 2.2 makes the
+first metal-only change on them, a frame start interrupt. The plan of both
+was worked through in the same way before the layouts changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 25 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - S1. A new wire breaks the antenna rule
+     - A new net runs 150 to 300 um on Metal2 or Metal3 to a drive-1 spare
+       gate and breaks the antenna rule. Repairing it with new diodes adds
+       cells, which a metal-only change forbids.
+     - high
+     - Two antenna diodes in every island. New wires climb to an upper
+       layer near their sinks, and a violation left takes an island's
+       diode.
+     - The changed top's sign-off antenna check (0 nets), and the routing
+       step, which mends any antenna left after the router's metal bridges
+       with the nearest free island diode; none was needed.
+   * - S2. Routing the change moves other wires
+     - Detailed routing of the changed database also reroutes neighbouring
+       nets and clock trunk branches. With 0.046 ns of flat hold, a moved
+       branch to a partition clock pin or an SRAM read register can lose
+       it, while the frozen clock tree (cells, places, sinks) still passes.
+     - high
+     - Only the changed nets are routed, every other net held, and each
+       island holds a delay cell for a hold repair.
+     - The change's record: clock arrival at all 5,738 sinks of the top
+       within +11.7 ps (slow) and +3.3 ps (fast), worst hold 0.0512 to
+       0.0514 ns, no held net rewired; 12 neighbours of spare pins were
+       released and routed again, none a clock net.
+   * - S3. A resynthesized cone needs cells the islands lack
+     - Resynthesizing the changed RTL rebuilds the ``irq`` cone and the read
+       multiplexer over about 40 registers and the address. Copying those
+       cones takes dozens of gates of types that the islands do not hold,
+       and sweeping the old ones removes cells.
+     - high
+     - The patch is written as a change on existing nets, mapped onto the
+       island cell types only, and the whole netlist is proved equivalent to
+       the changed RTL.
+     - The changed top's sign-off ``equiv`` and ``rtl`` checks, and the
+       record's count of 19 spare cells by type and island.
+   * - S4. A driver of Release 2.1 gets a stuck ``irq``
+     - With the enable in bit 4 of ``INT_ENABLE``, a Release 2.1 driver
+       that writes all ones there gets ``irq`` held high by the new status
+       at every frame start, since it clears only the bits it knows.
+     - high
+     - The status and its enable sit in a new register at an address that
+       completed with ``apb_pslverr`` in Release 2.1 (``FRAME_START``,
+       0x104), added to the APB half's address list.
+     - The patched testbench's registers run: a frame with
+       ``INT_ENABLE`` written all ones and ``FRAME_START`` untouched gives
+       Release 2.1's ``irq``, and the new register completes without
+       ``apb_pslverr``; the faults of the changed top's configuration.
+   * - S5. Kept spare flip-flops stop the clock tree
+     - Spare flip-flops kept from removal and resizing stop the clock tree
+       builder, and a spare flip-flop on the APB half's reset would be
+       cleared by ``apb_rst_n``, so the new register's reset would not match
+       the RTL.
+     - high
+     - Only gates, diodes and ties are kept. The spare flip-flops are live
+       sinks of the ungated core clock, on the core reset of the ``clk``
+       domain and on the scan chains, created before the chains are
+       stitched.
+     - The own checks' scan shift with every spare flip-flop on a chain
+       (17,606 flip-flops at the top), the flat clock report's 17,554
+       sinks, and the spare report, which fails a spare flip-flop whose
+       reset does not come from the core reset synchronizer.
+   * - S6. No sign-off record of the spares
+     - The sign-off command lists no spare cells, so nothing in its report
+       shows where they are.
+     - low
+     - The project's own spare report records them.
+     - ``make spare-report`` and the own check ``spares``: positions, area,
+       reach and wiring of every island, with a bad case in CI.
+   * - S7. Utilization measured before the spares exist
+     - Utilization is measured at global placement, before the spares are
+       placed.
+     - low
+     - Utilization is measured after they are placed, with and without
+       them.
+     - The spare report on the placed and final layouts, in the spare
+       record: 56.05% and 55.59% in the partition, 55.88% and 55.02% in
+       the spine.
+   * - S8. The partition cannot reach 56% within its area
+     - The partition stands at 56.5% on the site grid. Widening it by
+       4.80 um for its spares gives about 989,000 um2 against its locked
+       990,000, while exactly 56% would need about 9.7 um and break that
+       limit.
+     - low
+     - The partition keeps its Release 1.0 utilization and grows by ten
+       sites.
+     - The partition's sign-off: 989,024 um2 of die, and 56.05% of its rows
+       after placement against 56.1% in Release 1.0.

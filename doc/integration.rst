@@ -650,6 +650,16 @@ current frame's. In Release 1.0 the address completes with
 ``apb_pslverr``, and a driver that must serve both releases can tell them
 apart by that error.
 
+For the layout, only wires and vias change, on Metal1 to TopMetal1 in the
+west half of the spine: 47 nets, 35 of the change and 12 neighbours of the
+19 spare cells that it takes. ``make irq-layout`` writes the changed top's
+GDS with the partitions merged, its netlist and the parasitics of each
+corner in ``build/tnr_top_irq``. Timing views of the changed top are not
+written. Its pins keep their places and the arcs of Release 2.1's views
+hold for every port but ``apb_paddr``, whose decode now runs through a
+spare multiplexer, so time the APB half flat or against the budget of its
+own SDC.
+
 The change added 244 cells to the top (the run record of the ECO lists them
 by kind) and 8 flip-flops to the top's clk scan chain 17, which then held
 1,929 flip-flops. The top's power on the workload was 239.3 mW at the
@@ -1056,6 +1066,16 @@ for Release 2.1 sees the same ``irq`` even if it writes all ones to
 ``INT_ENABLE``. In Release 2.1 the address 0x104 completes with
 ``apb_pslverr``, and a driver that must serve both releases can tell them
 apart by that error.
+
+For the layout, only wires and vias change, on Metal1 to TopMetal1 in the
+west half of the spine: 47 nets, 35 of the change and 12 neighbours of the
+19 spare cells that it takes. ``make irq-layout`` writes the changed top's
+GDS with the partitions merged, its netlist and the parasitics of each
+corner in ``build/tnr_top_irq``. Timing views of the changed top are not
+written. Its pins keep their places and the arcs of Release 2.1's views
+hold for every port but ``apb_paddr``, whose decode now runs through a
+spare multiplexer, so time the APB half flat or against the budget of its
+own SDC.
 
 Test mode and scan
 ==================
