@@ -301,7 +301,7 @@ current-row buffer is measured by the workload at both read latencies. The
 hand-off views check in all four placements of the compact top.
 
 Review of the spare cells and the metal-only change (Releases 2.1 and 2.2)
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 Release 2.1 puts spare cells into both levels, and Release 2.2 makes the
 first metal-only change on them, a frame start interrupt. The plan of both

@@ -405,9 +405,41 @@ behind the partition's records are kept with the tool notes.
 
 Pictures
 --------
+   * - Release 2.1, spare islands, partition
+     - ``tnr_ref``
+     - 0c37373
+     - sign-off, SIGNOFF PASS
+     - 0.156
+     - 0
+     - 0.069
+     - 
+     - 0
+     - 319,374
+     - ``spare_cells.rst``
+   * - Release 2.1, spare islands and fill_credit in the flow, top
+     - ``tnr_top``
+     - 0c37373
+     - sign-off, SIGNOFF PASS
+     - 0.448
+     - 0
+     - 0.067
+     - 
+     - 0
+     - 608,285
+     - ``spare_cells.rst``
+   * - Release 2.2, metal-only change on the Release 2.1 top
+     - ``tnr_top``
+     - 87c383f
+     - sign-off, SIGNOFF PASS; 47 nets routed
+     - 0.448
+     - 0
+     - 0.066
+     - 
+     - 0
+     - 608,285
+     - ``tnr_top_irq/frame_start.rst``
 
-``tnr_top/die.png`` is the whole die of the compact top of Release 2.0
-(commit 06d49d8), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
+``tnr_top/die.png`` is the whole die of Release 2.1 (commit 0c37373), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
 from the merged GDS, so that the partitions and SRAMs show their contents.
 It draws Metal1 to TopMetal1 in every cell and outlines the die, the four
 partitions and the 18 SRAMs. TopMetal2 is left out, because its supply
@@ -420,3 +452,8 @@ global route, drawn by ``make congestion-picture``.
 
 ``tnr_top_eco/changed_region.png`` shows the cells that the ECO of Release
 1.1 adds over the cell outlines of the spine, drawn by ``make eco-picture``.
+
+``tnr_ref/spares.png`` and ``tnr_top/spares.png`` mark each level's spare
+islands of Release 2.1 (``make spare-picture``), and
+``tnr_top_irq/changed_region.png`` shows the nets and spare pins of the
+change of Release 2.2 (``make irq-picture``).
