@@ -162,3 +162,35 @@ level in a run of its own::
 
 The release's mutant check counted the top's own testbench alone, as at
 Release 2.0: 27 of 30 caught, 16 of 20 in control logic.
+
+Release 2.2
+===========
+
+Release 2.2 is the frame start interrupt, a change of the metal layers
+alone on the spare cells of Release 2.1 (``runs/tnr_top_irq/frame_start.rst``).
+A clean checkout of commit 87c383f with an empty build folder ran ``make
+signoff`` in 52 minutes to exit status 0. It built Release 2.1 at both
+levels with its views, signed both off and ran the own checks, then
+synthesized the patched RTL, made the change on the top's final layout,
+signed the changed top off and ran the own checks on it. The DEFs and
+netlists of both levels and of the changed top, and the list of spare cells
+that the change takes, equal those of the working build byte for byte::
+
+    PORT BUDGETS PASS
+    SIGNOFF PASS tnr_ref: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    own checks: 5 passed, 0 failed
+    irq route:   nets routed 47 (35 changed by the patch)
+    irq route:   held nets rewired 0
+    Spare cells taken by the change: 19, in build/tnr_top_irq/spares_used.txt
+    SIGNOFF PASS tnr_top_irq: 33 passed; not applicable: rebuilt
+    own checks of tnr_top_irq: 5 passed, 0 failed
+
+``signoff run signoff/tnr_top_irq.toml --release`` on the working build of
+the same layouts::
+
+    SIGNOFF PASS tnr_top_irq: 33 passed; not applicable: rebuilt
+
+The release's mutant check counted the changed top's own testbench alone:
+27 of 30 caught, 16 of 20 in control logic. No mutant fell on the lines of
+the change, which its seven faults cover.

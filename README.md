@@ -9,69 +9,126 @@ reference partition `tnr_ref` serves one past frame and is placed four times
 file, the current-block buffer, the four-way sum and the normalization. The
 die holds 18 two-port SRAMs of 256 x 32 bits.
 
-![The compact die of Release 2.0: four partitions around a 598.56 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
+![The die of Release 2.1: four partitions around a 606.24 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
 
-The die of Release 2.0 as built at commit 06d49d8, 2,705.76 x 2,023.14 um,
+The die of Release 2.1 as built at commit 0c37373, 2,723.04 x 2,023.14 um,
 drawn from the top's merged GDS by `make die-picture`.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the compact top. It has the function of Release 1.1, with
-`REFERENCE_ENABLE`, now in the main line's RTL, and takes area out of the
-top's logic so that the spine narrows from 750.24 to 598.56 um. The
-partition, its layout, views and port budgets are those of Release 1.0. The
-specification's "Size" section holds the area plan with each change's
-reason, and `runs/tnr_top/area_recovery.rst` records the changes, the
-baseline against the release by unit, and what failed on the way. For chip
-integration the outline, the pin positions, the clock latency of each pin
-and the power feed points change, as the integration notes list.
+Release 2.1 is Release 2.0 with spare cells, so that a late change can be
+made in the metal masks alone. The RTL, the testbench and the partition's
+port budgets are those of Release 2.0. Both levels carry islands of 18
+spare cells (274.0 um2 each: two scan flip-flops with reset, a 2:1 mux, two
+NAND2, two NOR2, an AOI21, an OAI21, an XOR2, two inverters, a drive-4
+buffer, a delay cell, two antenna diodes and a tie pair), 31 in the spine
+and 9 in each partition. The spare flip-flops are live on the core clock,
+the core reset and the scan chains; the gates' inputs are tied and their
+outputs open. Each level is widened by what its spares take at its placed
+utilization, so the partition grows to 1,018.08 x 971.46 um and the spine
+to 606.24 um. The specification's "Spare cells" section derives both, and
+`runs/spare_cells.rst` records the islands, their reach and the runs.
 
-The figures come from the layouts of commit 06d49d8: the sign-off run
-`signoff run signoff/tnr_top.toml --record`, whose figures stand in
+The figures come from the layouts of commit 0c37373: the sign-off runs
+`signoff run signoff/LEVEL.toml --record`, whose figures stand in
 `runs/signoff.csv`, and the project's own checks (`make own-checks`) on the
 same layouts. Slack is in ns with the sign-off command's extraction, 5% OCV
 and the specified uncertainty: setup at the slow corner (1.08 V, 125 C),
-hold at the fast one. The partition's figures are those of its unchanged
-sign-off. A clean checkout with an empty build folder is then run through
-`make signoff`, and its result is given below the table.
+hold at the fast one.
 
-| Target | Specification or goal | Release 2.0 | Release 1.1 |
+| Target | Specification or goal | Release 2.1 | Release 2.0 |
 |---|---|---|---|
-| Placed cell area of the top (goal) | at most 625,000 um2 | 602,591 um2 | 779,760 um2 |
-| Die area (goal) | at most 5,530,000 um2 | 5,474,131 um2 (2,705.76 x 2,023.14 um) | 5,781,001 um2 |
-| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.302, hold +0.046, TNS 0 | setup +0.302, hold +0.059 |
-| Scan shift, flat | 25 MHz | setup +23.050, hold +0.046 | setup +23.459, hold +0.059 |
-| Top with partition views | locked port budgets | setup +0.387, hold +0.049 | setup +0.365, hold +0.059 |
-| Partition boundary, flat | closes flat | setup +1.832, hold +0.215 | setup +1.259, hold +0.205 |
-| Partition's port budgets, all four placements | one set of budgets | every one holds; `fill_*` 3.72 of 4.5 ns, `pix_run` 1.76 of 3.6 ns | `pix_run` 3.469 of 3.6 ns |
-| Clock insertion delay | under 5.1 ns | 2.343 ns (slow), 1.012 ns (fast) | 2.339 ns, 1.011 ns |
-| Clock skew across the hierarchy | within 0.6 ns | 0.262 ns (slow), 0.128 ns (fast) over 17,420 sinks | 0.293 ns, 0.147 ns |
-| Hold buffers | under 10% of cell area | 3.28% in each partition, 1.09% at the top, 2.58% of the die | 2.47% of the die |
-| Static IR drop at the top | 1.5% | 0.206% | 0.241% |
-| Utilization in the spine | 56% | 55.9% at global placement | 55.8% |
+| Placed cell area of the top (goal) | at most 625,000 um2 | 608,285 um2, spares included | 602,591 um2 |
+| Die area (goal) | at most 5,530,000 um2 | 5,509,091 um2 (2,723.04 x 2,023.14 um) | 5,474,131 um2 |
+| Partition's die area | at most 990,000 um2 | 989,024 um2 (1,018.08 x 971.46 um) | 984,361 um2 |
+| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.156, hold +0.048, TNS 0 | setup +0.302, hold +0.046 |
+| Scan shift, flat | 25 MHz | setup +22.823, hold +0.048 | setup +23.050, hold +0.046 |
+| Top with partition views | locked port budgets | setup +0.448, hold +0.067 | setup +0.387, hold +0.049 |
+| Partition on its own budgets | sign-off | setup +0.156, hold +0.069 | setup +0.301, hold +0.059 |
+| Partition's port budgets, all four placements | one set of budgets | every one holds; `fill_*` 3.64 of 4.5 ns in, 1.84 of 3.0 ns out; `pix_run` 1.76 of 3.6 ns | every one holds |
+| Clock insertion delay | under 5.1 ns | 2.425 ns (slow), 1.038 ns (fast) | 2.343 ns, 1.012 ns |
+| Clock skew across the hierarchy | within 0.6 ns | 0.282 ns (slow), 0.129 ns (fast) over 17,554 sinks | 0.262 ns, 0.128 ns over 17,420 |
+| Hold buffers | under 10% of cell area | 3.46% in each partition, 0.99% at the top, 2.66% of the die | 2.58% of the die |
+| Static IR drop at the top | 1.5% | 0.264% | 0.206% |
+| Utilization after placement, with / without spares | 56% | spine 55.88% / 55.02%, partition 56.05% / 55.59% | spine 55.9%, partition 56.1% |
+| Spare islands, cells, area | | top 31, 558, 8,493 um2; partition 9, 162, 2,466 um2 | none |
+| Farthest row point from an island | about 150 um | top 154.3 um, partition 234.6 um | |
 | Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
 | Router DRC, KLayout DRC, LVS, antennas | clean | clean | clean |
-| Scan chains | every flop on a chain | 21 at the top, 17,472 flops, all shifted back | 19,585 flops |
-| Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload; 928 with the memory's read latency at 96 cycles | 1,000; 925 at 96 cycles |
-| Read-to-sum latency | at most 32 cycles | unchanged, checked by the RTL assertion on every pixel | 31 cycles |
-| Mutants caught, top's testbench | release bars | 27 of 30, 16 of 20 in control logic | 27 of 30, 17 of 20 |
+| Scan chains | every flop on a chain | 21 at the top, 17,606 flops, all shifted back | 17,472 flops |
+| Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload; 928 at 96 cycles of read latency | the same |
+| Mutants caught, top's testbench | release bars | 27 of 30, 16 of 20 in control logic | the same |
 | Coverage | release bars | 100% of lines and branches | 100% |
-| Top size | about 14,000 cells of its own | 21,173 cells in synthesis, 5,668 registers | 26,835 cells |
-| Power on the workload, typical corner | | 216.6 mW | 239.3 mW |
+| Power on the workload, typical corner | | 218.8 mW | 216.6 mW |
 
-A clean checkout of commit 06d49d8 with an empty build folder ran `make
-signoff` to exit status 0 in 52 minutes: **SIGNOFF PASS** at `tnr_ref` (31
+A clean checkout of commit 0c37373 with an empty build folder ran `make
+signoff` to exit status 0 in 35 minutes: **SIGNOFF PASS** at `tnr_ref` (31
 passed) and `tnr_top` (33 passed, the record check included), every port
-budget of the partition held in its four placements, and all four own checks
-passing. Its final DEFs, netlists and committed text views equal those of
-the working build byte for byte. On the same build, `signoff run
-signoff/LEVEL.toml --release` gave **SIGNOFF PASS** at `tnr_ref` (31
-passed) and `tnr_top` (33 passed). `runs/release.rst` gives the verdict and
-figure lines. The pending list (`tb/pending`) is empty.
+budget of the partition held in its four placements, and all five own
+checks passing, the spare check among them. Its final DEFs and netlists
+equal those of the working build byte for byte. On the same build, `signoff
+run signoff/LEVEL.toml --release` gave **SIGNOFF PASS** at both levels.
+`runs/release.rst` gives the verdict and figure lines. The pending list
+(`tb/pending`) is empty.
 
-## Earlier releases
+## Release 2.2
 
-Each release rebuilds from its own commit, in a checkout of its own.
+Release 2.2 adds a frame start interrupt as a change of the metal layers
+alone, on the spare cells of Release 2.1. The new register `FRAME_START`
+(0x104, which completes with `apb_pslverr` in Release 2.1) holds
+`FRAME_STARTED`, set in the cycle a frame starts and cleared by writing 1,
+and its enable `START_ENABLE`; `irq` is also high while both are set. A
+driver written for Release 2.1 sees the same `irq`, registers, fetch order,
+throughput and latency. The interface, the specification and the
+integration notes describe the register; the main line's RTL, model and
+testbench stay those of Release 2.1.
+
+The change lives beside the main line in `eco/frame_start`: patches of the
+RTL, model and testbench, the netlist patch, which rewires spare cells on
+existing nets, and the layout step, which routes the changed nets with every
+other net held. `signoff/tnr_top_irq.toml` signs the changed top off, with
+a `[frozen]` section against the Release 2.1 layout and seven faults of the
+change. `runs/tnr_top_irq/frame_start.rst` records the change on the
+Release 2.1 layout.
+
+The figures come from the changed layout of commit 87c383f: the sign-off
+run `signoff run signoff/tnr_top_irq.toml --record`, the change's record
+(`make irq-record`) and the own checks on the changed top.
+
+| Target | Specification or goal | Release 2.2 |
+|---|---|---|
+| Cells added, removed, resized, moved (`[frozen]`) | 0 | 0, 0, 0, 0; base layers, placement, pins, pin order, outline and clock tree kept |
+| Spare cells used | island cell types only | 19 of 558 in islands 03, 04 and 13: 2 flip-flops, 4 NAND2, 4 inverters, 3 muxes, 2 AOI21, 2 NOR2, 1 XOR2, 1 buffer |
+| Nets routed | the changed nets, every other held | 47: 35 of the patch and 12 neighbours of spare pins; no clock net |
+| Equivalence with the patched RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 |
+| Top with partition views | locked port budgets | setup +0.448, hold +0.066 |
+| Core clock `clk`, flat | 137 MHz | setup +0.156, hold +0.048 |
+| Clock arrival at the top's sinks against Release 2.1 | | within +11.7 ps (slow), +3.3 ps (fast) |
+| Antennas, router DRC, KLayout DRC, LVS | clean | clean, no spare diode needed |
+| Faults of the change | each caught | 7 of 7 |
+| Cell area, die | goals of Release 2.0 | 608,285 um2, 5,509,091 um2 |
+
+A clean checkout of commit 87c383f with an empty build folder ran `make
+signoff` to exit status 0 in 52 minutes: Release 2.1 with **SIGNOFF PASS**
+at `tnr_ref` (31 passed) and `tnr_top` (33 passed) and its five own checks,
+then the change with **SIGNOFF PASS** at `tnr_top_irq` (33 passed, the
+record check included) and five own checks on the changed top. Its layouts
+equal those of the working build byte for byte, and `signoff run
+signoff/tnr_top_irq.toml --release` gave **SIGNOFF PASS** (33 passed).
+
+## Building each release
+
+Release 2.1 and Release 2.2 build from this commit, in one run:
+
+    make signoff      # Release 2.1 at both levels, then the change of Release 2.2
+
+The change alone, once the top of Release 2.1 is built:
+
+    make irq-synth irq-layout    # patched RTL's synthesis, then the changed layout in build/tnr_top_irq
+    signoff run signoff/tnr_top_irq.toml --out build/signoff/tnr_top_irq
+    make own-checks CHECK_TOP=tnr_top_irq
+
+Each earlier release rebuilds from its own commit, in a checkout of its own.
 Release 1.0 is commit f49e0e8:
 
     git worktree add ../jaconet-1.0 f49e0e8 && cd ../jaconet-1.0
@@ -83,8 +140,15 @@ layout of Release 1.0:
     git worktree add ../jaconet-1.1 c56b446 && cd ../jaconet-1.1
     make signoff      # Release 1.0, then the ECO of Release 1.1 and its sign-off
 
+Release 2.0, the compact top with `REFERENCE_ENABLE` in the main line's
+RTL, is commit 75ee80d, whose layouts are those of commit 06d49d8:
+
+    git worktree add ../jaconet-2.0 75ee80d && cd ../jaconet-2.0
+    make signoff      # both levels to GDS, their views, sign-off and own checks
+
 `runs/release.rst` keeps the verdict and figure lines of their sign-off runs,
-and `runs/tnr_top_eco/reference_enable.rst` the record of the ECO.
+`runs/tnr_top_eco/reference_enable.rst` the record of the ECO of Release 1.1,
+and `runs/tnr_top/area_recovery.rst` that of the area work of Release 2.0.
 
 ## Using the repository
 
@@ -92,14 +156,15 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the testbench, coverage and mutants at both levels through the
-sign-off command, with the read-latency testbench and the normalization's
-unit testbench (every divisor from 1 to 2,047 against the model) as extra
-benches of the top, the partition's flow through global placement with its
-flow checks, equivalence of the placed partition with its RTL, the proof of
-the current-block writer's surviving mutant and its bad case, the early
+It runs the testbench, coverage and mutants at both levels and at the
+changed top of Release 2.2 through the sign-off command, with the
+read-latency testbench and the normalization's unit testbench (every
+divisor from 1 to 2,047 against the model) as extra benches of the top, the
+partition's flow through global placement with its flow checks and spare
+islands, equivalence of the placed partition with its RTL, the proof of the
+current-block writer's surviving mutant and its bad case, the early
 sign-off of both levels, the floorplan check and the bad cases of the
-floorplan and hand-off SDC checks. It ends with a line `N passed, M
+floorplan, hand-off SDC and spare checks. It ends with a line `N passed, M
 failed`.
 
 Other targets:
@@ -110,14 +175,19 @@ Other targets:
 | `make place`, `cts`, `grt`, `eco`, `route`, `final` | the layout stages of a level, each from the database before it; `eco` repairs timing, hold and antennas on the routed database |
 | `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets checked in all four placements |
 | `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
-| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks; it lists the steps that failed in `build/signoff/failed_steps.txt` |
-| `make own-checks` | scan shift simulation, flat timing, flat clock report and the four-state reset check |
+| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks, then the change of Release 2.2 with its own sign-off run and own checks (`make signoff-irq`); it lists the steps that failed in `build/signoff/failed_steps.txt` |
+| `make own-checks` (`CHECK_TOP=tnr_top_irq` for the changed top) | scan shift simulation, flat timing, flat clock report, the four-state reset check and the spare check |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make unit-report LEVEL=tnr_top` | cells, flip-flops, area and slack of each unit of the routed top |
 | `make reset-report LEVEL=tnr_top RESET_STAGE=final` | the reset trees: loads, buffers, insertion delay, recovery and removal slack |
 | `make mutant-proof` | the proof that the surviving mutant of the current-block writer changes nothing that the current-block buffer reads (`MUTANT=` another patch of `rtl/fetch_current_writer.sv`) |
 | `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
 | `make die-picture`, `make congestion-picture` | the picture of the whole die above, and the congestion map of the top's global route |
+| `make spare-report LEVEL=... SPARE_STAGE=place` (or `final`), `make spare-picture` | the spare islands of a level: positions, area, reach, utilization with and without them, how each is wired, and a picture |
+| `make irq-source`, `irq-synth`, `irq-bench` | Release 2.2: the patched copy of the RTL, model and testbench, its synthesis, and every run of the patched testbench |
+| `make irq-layout`, `irq-record`, `irq-picture` | Release 2.2: the change on the top's final layout in `build/tnr_top_irq`, its record against the start and a picture of the changed nets |
+| `make irq-patch-test` | the netlist patch on the synthesized top with stand-in islands, and its equivalence with the patched RTL |
+| `make mutant-proof` | the equivalence proof of the current-block writer's surviving mutant |
 
 Pass the same `THREADS` to every target of a build folder: the layout's
 stamps hold it, and another count lays the level out again. `build/` holds
@@ -152,8 +222,22 @@ disk.
 
 - The cell counts differ from the plan's estimates. The partition is a
   quarter under its estimate at the largest accepted window (5x3), and the
-  top, at 21,173 cells, half again over its 14,000. The die is 2,706 x 2,023
+  top, at 21,168 cells, half again over its 14,000. The die is 2,723 x 2,023
   um against the planned 2,500 x 2,020.
+- The partition's spare islands reach only 234.6 um, against about 150 um
+  in the spine. Its rows would need about 30 islands for 150 um, over
+  8,000 um2, which would widen the partition past its locked 990,000 um2;
+  nine islands keep it at 989,024 um2.
+- The router's own antenna check in the top's ECO stage flags two nets that
+  carry `cfg_data[13]` into `u_ref0` and `u_ref2` (`net6569`, `net6570`),
+  at 284 against 200 on Metal3, which it cannot repair because they lead
+  into the partitions. The sign-off command's antenna check passes the top
+  with no violation, and the stricter antenna deck on the top's GDS was not
+  run. Release 2.0's layout had no such net.
+- Release 2.2 routes 12 held nets again besides its own 35: the neighbours
+  of three spare pins that the router could not reach with their wires
+  fixed. No clock net was among them, and the patch leaves the multiplexer
+  of island 12 alone, which the router could not reach beside its tie cell.
 - The kit's density rules were not run on the block, and it carries no
   metal fill. The chip inserts fill and checks density for the block as
   handed over in GDS.
@@ -175,7 +259,7 @@ disk.
   of the default draw with Release 2.0, so control mutants caught fell from
   17 to 16 of 20, and the sign-off command still counts it as a survivor.
   It changes the write address only while no row drains. `make
-  mutant-proof` at commit 7776d83 proved it equivalent to the RTL at the
+  mutant-proof` at commit a32b006 proved it equivalent to the RTL at the
   current-block buffer's ports, from reset, in 4.5 s. The proof holds for
   beats that follow the fetch's row protocol (a first and a last beat per
   row, both with the row number of its read request), which its harness
