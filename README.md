@@ -211,12 +211,13 @@ disk.
 - `doc/interface.rst`: every port and register, the resets and the
   partition protocol.
 - `doc/arithmetic.rst`: the filter arithmetic, bit by bit.
-- `doc/integration.rst`: notes for chip integration, with what Release 2.0
+- `doc/integration.rst`: notes for chip integration, with what each release
   changes.
 - `doc/design_review.rst`: the review findings and the tests that cover
   them.
 - `runs/runs.rst`: the table of layout runs, with a record of each run that
-  decided something.
+  decided something; `runs/spare_cells.rst` and
+  `runs/tnr_top_irq/frame_start.rst` are those of Releases 2.1 and 2.2.
 
 ## Open items
 
