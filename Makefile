@@ -310,13 +310,14 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
 
 # Release 2.2: the patched RTL's synthesis, the change on the top's final
-# layout, its own sign-off run and the project's own checks on the changed
-# top
+# layout, its hand-off views, its own sign-off run and the project's own
+# checks on the changed top
 signoff-irq:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_IRQ_FAILED)
 	@$(MAKE) --no-print-directory irq-synth || echo irq-synth >> $(SIGNOFF_IRQ_FAILED)
 	@$(MAKE) --no-print-directory irq-layout \
 	  || { echo "The change of Release 2.2 failed, so nothing of it is signed off"; exit 1; }
+	@$(MAKE) --no-print-directory irq-views || echo irq-views >> $(SIGNOFF_IRQ_FAILED)
 	@signoff run signoff/tnr_top_irq.toml --out build/signoff/tnr_top_irq || echo "signoff tnr_top_irq" >> $(SIGNOFF_IRQ_FAILED)
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks CHECK_TOP=tnr_top_irq \
 	  || echo own-checks-irq >> $(SIGNOFF_IRQ_FAILED))

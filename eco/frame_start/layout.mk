@@ -20,7 +20,7 @@ IRQ_PATCH_AVOID = spare_12_mux
 # 1: the clock net is then routed again with the changed nets.
 IRQ_RELEASE_CLOCKS ?= 0
 
-.PHONY: irq-layout irq-record irq-picture
+.PHONY: irq-layout irq-record irq-picture irq-views update-irq-views
 
 # Changed top from the top's final layout
 irq-layout:
@@ -37,6 +37,30 @@ irq-picture: irq-layout
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(IRQ_DIR)/picture.tcl > $(IRQ_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(IRQ_BUILD)/picture.log; exit 1; }
 	@grep "^picture:" $(IRQ_BUILD)/picture.log
+
+# Hand-off views of the changed top, by the views rules of every level,
+# under the name tnr_top_irq and with the cell still named tnr_top. They
+# read the changed top as irq-layout leaves it and build none of it, so that
+# a views run never patches or routes again. The partition is the main
+# line's, so its budgets in the changed top must equal its released ones.
+IRQ_HANDOFF = build/handoff/tnr_top_irq
+IRQ_VIEW_INPUTS = $(addprefix $(IRQ_BUILD)/,final.odb final.gds final.v $(foreach corner,slow typ fast,final_$(corner).spef))
+IRQ_VIEW_SETTINGS = LEVEL=tnr_top VIEW_NAME=tnr_top_irq VIEW_SOURCE=$(IRQ_BUILD) VIEW_LAYOUT= \
+  ABSTRACT_STAGE=final ABSTRACT_DB_final=$(IRQ_BUILD)/final.odb \
+  VIEW_BUDGETS=$(IRQ_BUILD)/views/flat/budgets/tnr_ref_budget VIEW_BUDGETS_RELEASED=build/handoff/tnr_ref/tnr_ref_budget
+
+irq-views:
+	@for file in $(IRQ_VIEW_INPUTS) build/handoff/tnr_ref/tnr_ref_budget_func.sdc; do \
+	  test -s $$file || { echo "irq-views: no $$file, which make irq-layout or make handoff writes"; exit 1; }; done
+	@$(MAKE) --no-print-directory abstract $(IRQ_VIEW_SETTINGS)
+	@$(MAKE) --no-print-directory handoff-views $(IRQ_VIEW_SETTINGS)
+
+# Copy the small text views into views/ for the changed top's sign-off to
+# compare
+update-irq-views:
+	@ls $(IRQ_HANDOFF)/tnr_top_irq_*.csv $(IRQ_HANDOFF)/tnr_top_irq_*.sdc > /dev/null || exit 1
+	@cp $(IRQ_HANDOFF)/tnr_top_irq_*.csv $(IRQ_HANDOFF)/tnr_top_irq_*.sdc views/
+	@git status --short views
 
 ifeq ($(LEVEL),tnr_top)
 IRQ_START = $(TOP_RESULTS)/6_final.odb
