@@ -257,11 +257,21 @@ build = '''grep -q "assign table_value\[fraction\] = 11'((1 << 22) / (1024 + fra
 command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/normalize.f SIM_DEFINES=FUNCTIONAL SIM_TOP=normalize_tb"
 says = "normalize_tb: mismatch"
 
-# Hand-off views that are committed, against those that make views writes
+# Hand-off views that are committed, against those that make views writes.
+# The names leave out the views of Release 2.2's top, which stand beside
+# them.
 [[rebuilt]]
-committed = "views/tnr_top_*.csv"
-built = "build/handoff/tnr_top/tnr_top_*.csv"
+committed = "views/tnr_top_pins.csv"
+built = "build/handoff/tnr_top/tnr_top_pins.csv"
 
 [[rebuilt]]
-committed = "views/tnr_top_*.sdc"
-built = "build/handoff/tnr_top/tnr_top_*.sdc"
+committed = "views/tnr_top_clock.csv"
+built = "build/handoff/tnr_top/tnr_top_clock.csv"
+
+[[rebuilt]]
+committed = "views/tnr_top_func_*.sdc"
+built = "build/handoff/tnr_top/tnr_top_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/tnr_top_shift_*.sdc"
+built = "build/handoff/tnr_top/tnr_top_shift_*.sdc"

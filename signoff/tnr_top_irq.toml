@@ -243,3 +243,13 @@ fails = "bench:run/test=registers"
 name = "int_enable_bit_4_enables_frame_started"
 build = '''grep -q "(frame_started & start_enable)" build/irq/source/rtl/apb_register_file.sv && sed -i -e "s/logic \[3:0\] int_enable;/logic [4:0] int_enable;/" -e "s/.WIDTH(4), .RESET_VALUE(4'h0)) u_int_enable/.WIDTH(5), .RESET_VALUE(5'h0)) u_int_enable/" -e "/u_int_enable (/,/);/s/(write_data\[3:0\])/(write_data[4:0])/" -e "s/|(int_status & int_enable)/|(int_status \& int_enable[3:0])/" -e "s/(frame_started & start_enable)/(frame_started \& int_enable[4])/" build/irq/source/rtl/apb_register_file.sv'''
 fails = "bench:run/test=registers"
+
+# Hand-off views of the changed top that are committed, against those that
+# make irq-views writes
+[[rebuilt]]
+committed = "views/tnr_top_irq_*.csv"
+built = "build/handoff/tnr_top_irq/tnr_top_irq_*.csv"
+
+[[rebuilt]]
+committed = "views/tnr_top_irq_*.sdc"
+built = "build/handoff/tnr_top_irq/tnr_top_irq_*.sdc"
