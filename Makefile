@@ -419,6 +419,7 @@ test:
 	$(call ci_step,floorplan_bad_case,tests/cases/floorplan_bad/run)
 	$(call ci_step,handoff_sdc_bad_case,tests/cases/handoff_sdc_bad/run)
 	$(call ci_step,spares_bad_case,tests/cases/spares_bad/run)
+	$(call ci_step,mask_compare_bad_case,tests/cases/mask_compare_bad/run)
 	@passed=$$(grep -c '^PASS' $(CI)/results.txt); failed=$$(grep -c '^FAIL' $(CI)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
