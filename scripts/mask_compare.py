@@ -281,8 +281,7 @@ def main():
 
     # Table, then the verdict
     lines = [
-        f"Layer by layer comparison of {os.path.basename(arguments.old)} (old) and "
-        f"{os.path.basename(arguments.new)} (new), top cell {top_old.name}",
+        f"Layer by layer comparison of {arguments.old} (old) and {arguments.new} (new), top cell {top_old.name}",
         "Each layer is flattened and merged, and the area of old XOR new is given. Texts are not compared.",
     ] + arguments.note + [
         "",
@@ -300,8 +299,9 @@ def main():
         fail("the layouts compare equal cell by cell, yet their layers differ")
     table = "\n".join(lines) + "\n"
     print(table, end="")
-    method = f"whole die in tiles of {arguments.tile_um:g} um" if arguments.flat else "cell by cell"
-    footer = f"Compared {method} on {arguments.threads} threads in {time.time() - start:.1f} s.\n"
+    method = f"the whole die in tiles of {arguments.tile_um:g} um on {arguments.threads} threads" if arguments.flat \
+        else "cell by cell"
+    footer = f"Compared {method} in {time.time() - start:.1f} s.\n"
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(table + "\n" + footer)
