@@ -116,6 +116,26 @@ record check included) and five own checks on the changed top. Its layouts
 equal those of the working build byte for byte, and `signoff run
 signoff/tnr_top_irq.toml --release` gave **SIGNOFF PASS** (33 passed).
 
+### Hand-off of Release 2.2
+
+The hand-off of Release 2.2 is commit f9e771c, on the layouts of commit
+87c383f. `make irq-views` writes the changed top's views into
+`build/handoff/tnr_top_irq`, as `make views` does for the top: GDS, LEF,
+Liberty and parasitics at the slow, typical and fast corners, netlists with
+and without supplies, pin order, the flat clock latency of each instance and
+the constraints of each mode and corner, each read back alone. The small
+ones stand in `views/tnr_top_irq_*` and sign-off compares them. In that run
+the pin order equals Release 2.1's, the clock latency and port delays lie
+within 2 ps of Release 2.1's at 17,642 sinks, and the partition's budgets
+are those released.
+
+`make irq-masks` compares the changed top's GDS with Release 2.1's layer by
+layer, partitions and SRAMs merged in (`scripts/mask_compare.py`, which
+fails on any base layer that differs, with a bad case in CI). The masks
+that the change redraws are Metal1 to Metal5, TopMetal1 and Via1 to TopVia1,
+11 of 40 layers. No base layer (wells, active, poly, implants, contacts),
+TopVia2 or TopMetal2 differs. `runs/tnr_top_irq/masks.txt` holds the table.
+
 ## Building each release
 
 Release 2.1 and Release 2.2 build from this commit, in one run:
