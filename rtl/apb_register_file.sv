@@ -10,6 +10,7 @@ module apb_register_file (
   input  logic [31:0]  write_data,
   output logic [31:0]  read_data,
   input  logic         frame_start,
+  input  logic         frame_copy,
   input  logic         frame_active,
   input  logic         idle,
   input  logic         frame_done_event,
@@ -105,12 +106,42 @@ module apb_register_file (
     end
   end
 
+  // Decode FRAME_START on two address bits
+  // Only listed words reach the register file, and word 65 is the only one
+  // with bits 6 and 0 set, so these two bits select it.
+  logic frame_select;
+  logic write_frame_start;
+  logic frame_started;
+  logic start_enable;
+
+  assign frame_select = address[6] & address[0];
+  assign write_frame_start = write_enable & frame_select;
+
+  // Set FRAME_STARTED at the working set copy, clear it by writing 1
+  // The clear is applied first, so that a frame start in the same cycle wins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_started <= 1'b0;
+    end else begin
+      frame_started <= (frame_started & ~(write_frame_start & write_data[0])) | frame_copy;
+    end
+  end
+
+  // Hold its interrupt enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_enable <= 1'b0;
+    end else if (write_frame_start) begin
+      start_enable <= write_data[1];
+    end
+  end
+
   // Raise irq a cycle after the status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(int_status & int_enable);
+      irq <= |(int_status & int_enable) | (frame_started & start_enable);
     end
   end
 
@@ -260,6 +291,9 @@ module apb_register_file (
       if (address == CURVE + 10'(point)) begin
         read_value[7:0] = curve[8 * point +: 8];
       end
+    end
+    if (frame_select) begin
+      read_value[1:0] = {start_enable, frame_started};
     end
   end
 

@@ -20,6 +20,7 @@ module apb_regs (
   output logic         armed,
   output logic         stop,
   input  logic         frame_start,
+  input  logic         frame_copy,
   input  logic         frame_active,
   input  logic         idle,
   input  logic         frame_done_event,
@@ -88,7 +89,8 @@ module apb_regs (
                         | ((word_address >= 10'd8) & (word_address <= 10'd13))
                         | ((word_address >= 10'd16) & (word_address <= 10'd18))
                         | (word_address == 10'd19)
-                        | ((word_address >= 10'd32) & (word_address <= 10'd64));
+                        | ((word_address >= 10'd32) & (word_address <= 10'd64))
+                        | (word_address == 10'd65);
 
   // Toggle one request per transfer
   logic access_phase;
@@ -205,6 +207,7 @@ module apb_regs (
     .write_data         (held_write_data),
     .read_data          (held_read_data),
     .frame_start        (frame_start),
+    .frame_copy         (frame_copy),
     .frame_active       (frame_active),
     .idle               (idle),
     .frame_done_event   (frame_done_event),

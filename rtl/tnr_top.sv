@@ -59,6 +59,7 @@ module tnr_top (
   logic         partition_rst_n;
   logic         stop;
   logic         frame_start;
+  logic         frame_copy;
   logic         frame_active;
   logic         idle;
   logic         vec_enable;
@@ -181,6 +182,7 @@ module tnr_top (
     .armed              (armed),
     .stop               (stop),
     .frame_start        (frame_start),
+    .frame_copy         (frame_copy),
     .frame_active       (frame_active),
     .idle               (idle),
     .frame_done_event   (frame_done_event),
@@ -225,6 +227,7 @@ module tnr_top (
     .read_idle            (read_idle),
     .write_idle           (write_idle),
     .frame_start          (frame_start),
+    .frame_copy           (frame_copy),
     .frame_active         (frame_active),
     .idle                 (idle),
     .vec_enable           (vec_enable),

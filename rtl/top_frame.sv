@@ -23,6 +23,7 @@ module top_frame (
   input  logic         read_idle,
   input  logic         write_idle,
   output logic         frame_start,
+  output logic         frame_copy,
   output logic         frame_active,
   output logic         idle,
   output logic         vec_enable,
@@ -58,6 +59,7 @@ module top_frame (
 
   // Start when armed, idle and not stopped
   assign start_now = armed && !frame_active && !stop;
+  assign frame_copy = start_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
