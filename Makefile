@@ -48,9 +48,7 @@ BENCH_CHECKS = lock,design,bench,mutants,coverage
 include tools/tools.mk
 -include tools/simulate.mk
 -include flow/tnr_top/top.mk
--include eco/*/eco.mk
 -include scripts/checks.mk
--include eco/*/layout.mk
 
 # Stamps that change only with the content of a stage's inputs:
 # $(call stamp,settings,files)
@@ -296,9 +294,6 @@ congestion-picture: build/tnr_top/grt.def
 # recursive make: make -n runs such lines, and would start the sign-off runs.
 SIGNOFF_FAILED = build/signoff/failed_steps.txt
 
-SIGNOFF_IRQ_FAILED = build/signoff/failed_steps_irq.txt
-
-.PHONY: signoff-irq
 signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory handoff
@@ -306,22 +301,7 @@ signoff:
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || echo "signoff $$level" >> $(SIGNOFF_FAILED); \
 	done
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED))
-	@$(MAKE) --no-print-directory signoff-irq || echo signoff-irq >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
-
-# Release 2.2: the patched RTL's synthesis, the change on the top's final
-# layout, its hand-off views, its own sign-off run and the project's own
-# checks on the changed top
-signoff-irq:
-	@mkdir -p build/signoff && rm -f $(SIGNOFF_IRQ_FAILED)
-	@$(MAKE) --no-print-directory irq-synth || echo irq-synth >> $(SIGNOFF_IRQ_FAILED)
-	@$(MAKE) --no-print-directory irq-layout \
-	  || { echo "The change of Release 2.2 failed, so nothing of it is signed off"; exit 1; }
-	@$(MAKE) --no-print-directory irq-views || echo irq-views >> $(SIGNOFF_IRQ_FAILED)
-	@signoff run signoff/tnr_top_irq.toml --out build/signoff/tnr_top_irq || echo "signoff tnr_top_irq" >> $(SIGNOFF_IRQ_FAILED)
-	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks CHECK_TOP=tnr_top_irq \
-	  || echo own-checks-irq >> $(SIGNOFF_IRQ_FAILED))
-	@if [ -s $(SIGNOFF_IRQ_FAILED) ]; then echo "make signoff-irq failed in: $$(paste -s -d ' ' $(SIGNOFF_IRQ_FAILED))"; exit 1; fi
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/$(LEVEL)/equivalence
@@ -406,8 +386,6 @@ test:
 	@rm -rf $(CI) && mkdir -p $(CI)
 	$(call ci_step,bench_tnr_ref,signoff run signoff/tnr_ref.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_ref)
 	$(call ci_step,bench_tnr_top,signoff run signoff/tnr_top.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top)
-	$(call ci_step,bench_tnr_top_irq,$(MAKE) --no-print-directory irq-source && \
-	  signoff run signoff/tnr_top_irq.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top_irq)
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
 	$(call ci_step,equivalence_tnr_ref,$(MAKE) --no-print-directory equivalence LEVEL=tnr_ref)
 	$(call ci_step,mutant_proof,$(MAKE) --no-print-directory mutant-proof)

@@ -236,6 +236,55 @@ name = "result_mask_index_reversed"
 build = '''grep -q "{18{reference_enable\[frame\]}}" rtl/filter_sum.sv && sed -i "s/reference_enable\[frame\]/reference_enable[3 - frame]/" rtl/filter_sum.sv'''
 fails = "bench:run/test=frames"
 
+# Faults of the frame start interrupt
+# The default mutant draw seldom falls on the few lines of FRAME_START, so
+# each of them is damaged here, and the registers run of the bench must
+# catch it.
+
+# Status never sets
+[[fault]]
+name = "frame_started_never_sets"
+build = '''grep -q "| frame_copy;" rtl/apb_register_file.sv && sed -i "s/| frame_copy;/| 1'b0;/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# Clear ignored
+[[fault]]
+name = "frame_started_clear_ignored"
+build = '''grep -q "(frame_started & ~(write_frame_start & write_data\[0\]))" rtl/apb_register_file.sv && sed -i "s/(frame_started & ~(write_frame_start & write_data\[0\]))/frame_started/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# Clear beats a set in its cycle
+[[fault]]
+name = "frame_started_clear_beats_set"
+build = '''grep -q "frame_started <= (frame_started & ~(write_frame_start & write_data\[0\])) | frame_copy;" rtl/apb_register_file.sv && sed -i "s/frame_started <= (frame_started & ~(write_frame_start & write_data\[0\])) | frame_copy;/frame_started <= (frame_started | frame_copy) \& ~(write_frame_start \& write_data[0]);/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# Enable ignored
+[[fault]]
+name = "start_enable_ignored"
+build = '''grep -q "| (frame_started & start_enable);" rtl/apb_register_file.sv && sed -i "s/| (frame_started & start_enable);/| frame_started;/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# irq without the new term
+[[fault]]
+name = "irq_lacks_frame_started"
+build = '''grep -q " | (frame_started & start_enable);" rtl/apb_register_file.sv && sed -i "s/ | (frame_started & start_enable);/;/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
+# Address still unlisted
+[[fault]]
+name = "frame_start_address_unlisted"
+build = '''grep -q "| (word_address == 10'd65);" rtl/apb_regs.sv && sed -i -e "s/| (word_address == 10'd65);/;/" -e "s/(word_address <= 10'd64))\$/(word_address <= 10'd64));/" rtl/apb_regs.sv'''
+fails = "bench:run/test=registers"
+
+# Enable in bit 4 of INT_ENABLE
+# A fifth INT_ENABLE bit takes the place of START_ENABLE, while INT_ENABLE
+# still reads back four bits.
+[[fault]]
+name = "int_enable_bit_4_enables_frame_started"
+build = '''grep -q "(frame_started & start_enable)" rtl/apb_register_file.sv && sed -i -e "s/logic \[3:0\] int_enable;/logic [4:0] int_enable;/" -e "s/.WIDTH(4), .RESET_VALUE(4'h0)) u_int_enable/.WIDTH(5), .RESET_VALUE(5'h0)) u_int_enable/" -e "/u_int_enable (/,/);/s/(write_data\[3:0\])/(write_data[4:0])/" -e "s/|(int_status & int_enable)/|(int_status \& int_enable[3:0])/" -e "s/(frame_started & start_enable)/(frame_started \& int_enable[4])/" rtl/apb_register_file.sv'''
+fails = "bench:run/test=registers"
+
 # Tag FIFO sized from the locked bench
 # Cap the outstanding bursts at 20, as a tag FIFO of 20 entries would. Only
 # the long read latency of the extra bench shows the throughput lost, and

@@ -1,9 +1,0 @@
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
--y build/irq/source/rtl
-+libext+.sv
-build/irq/source/rtl/pkg/tnr_pkg.sv
-build/irq/source/model/tnr_model_pkg.sv
-build/irq/source/tb/tnr_tb.sv
