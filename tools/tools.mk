@@ -46,11 +46,6 @@ ROUTE_SUMMARY = awk '/DRT-0199/ {violations = $$0} /ANT-0002/ {antennas = $$0} /
 ECO_TOOL_SETTINGS = ECO_REPAIR_ARGS="-skip_cell_moves -skip_placing_again" ECO_HOLD_ARGS=-hold_missed_only \
   ECO_WIRING_CHECK=check_wiring
 
-# The router's own options for routing a metal-only change: its detailed
-# route runs without timing, so that no repeater cures an antenna, and cures
-# antennas with metal bridges alone; the wiring check is the one above
-IRQ_TOOL_SETTINGS = IRQ_ROUTE_ARGS="-no_timing -bridge_antennas" IRQ_WIRING_CHECK=check_wiring
-
 # Overflow left by the last global route of a stage log: the router reports
 # it as GRT-9010 after each route, and only the last route counts. Edges over
 # the routing reserve that still have free tracks are printed and pass, since
