@@ -650,16 +650,6 @@ current frame's. In Release 1.0 the address completes with
 ``apb_pslverr``, and a driver that must serve both releases can tell them
 apart by that error.
 
-For the layout, only wires and vias change, on Metal1 to TopMetal1 in the
-west half of the spine: 47 nets, 35 of the change and 12 neighbours of the
-19 spare cells that it takes. ``make irq-layout`` writes the changed top's
-GDS with the partitions merged, its netlist and the parasitics of each
-corner in ``build/tnr_top_irq``. Timing views of the changed top are not
-written. Its pins keep their places and the arcs of Release 2.1's views
-hold for every port but ``apb_paddr``, whose decode now runs through a
-spare multiplexer, so time the APB half flat or against the budget of its
-own SDC.
-
 The change added 244 cells to the top (the run record of the ECO lists them
 by kind) and 8 flip-flops to the top's clk scan chain 17, which then held
 1,929 flip-flops. The top's power on the workload was 239.3 mW at the
@@ -1049,9 +1039,9 @@ Release 2.2
 Release 2.2 adds a frame start interrupt to the top as a change of its
 metal layers alone, made on the spare cells of Release 2.1. Every cell,
 port, pin, the pin order and the outline stay those of Release 2.1, and so
-does the partition. The change lives beside the main line, in
-``eco/frame_start``, with its own sign-off configuration
-``signoff/tnr_top_irq.toml``.
+does the partition. The change lived beside the main line with its own
+sign-off configuration. From Release 3.0 the interrupt is part of the main
+line's RTL, and Release 2.2 with its layout is built from its own commit.
 
 For software, the new register ``FRAME_START`` (0x104) holds
 ``FRAME_STARTED`` in bit 0 and ``START_ENABLE`` in bit 1, both 0 after
@@ -1067,15 +1057,14 @@ for Release 2.1 sees the same ``irq`` even if it writes all ones to
 ``apb_pslverr``, and a driver that must serve both releases can tell them
 apart by that error.
 
-For the layout, only wires and vias change, on Metal1 to TopMetal1 in the
+For the layout, only wires and vias changed, on Metal1 to TopMetal1 in the
 west half of the spine: 47 nets, 35 of the change and 12 neighbours of the
-19 spare cells that it takes. ``make irq-layout`` writes the changed top's
-GDS with the partitions merged, its netlist and the parasitics of each
-corner in ``build/tnr_top_irq``. Timing views of the changed top are not
-written. Its pins keep their places and the arcs of Release 2.1's views
-hold for every port but ``apb_paddr``, whose decode now runs through a
-spare multiplexer, so time the APB half flat or against the budget of its
-own SDC.
+19 spare cells that it took. Its build wrote the changed top's GDS with the
+partitions merged, its netlist and the parasitics of each corner, but no
+timing views. Its pins kept their places and the arcs of Release 2.1's views
+held for every port but ``apb_paddr``, whose decode ran through a spare
+multiplexer, so time the APB half of Release 2.2 flat or against the budget
+of its own SDC.
 
 Test mode and scan
 ==================

@@ -360,12 +360,13 @@ and has no effect. Every register lives in the ``clk`` domain and is reset by
      - RW, bit 0 RW1C
      - 0
      - bit 0 ``FRAME_STARTED`` (a frame has started); bit 1
-       ``START_ENABLE`` (added in Release 2.2; in Release 2.1 the address
-       completes with ``apb_pslverr``)
+       ``START_ENABLE`` (added in Release 2.2 and part of the main line
+       from Release 3.0; in Release 2.1 the address completes with
+       ``apb_pslverr``)
 
 ``irq`` is high while any bit of ``INT_STATUS`` and the same bit of
-``INT_ENABLE`` are both set, and in Release 2.2 also while
-``FRAME_STARTED`` and ``START_ENABLE`` are both set. It is registered, so it
+``INT_ENABLE`` are both set, and also while ``FRAME_STARTED`` and
+``START_ENABLE`` are both set. It is registered, so it
 follows the status by one cycle.
 
 Frame registers and frame control
@@ -417,7 +418,8 @@ base serves.
 Frame start interrupt
 ~~~~~~~~~~~~~~~~~~~~~
 
-Added in Release 2.2. ``FRAME_STARTED`` sets at the clock edge at which a
+Added in Release 2.2, and part of the main line from Release 3.0.
+``FRAME_STARTED`` sets at the clock edge at which a
 frame starts, the edge that copies the working set and sets ``ACTIVE``. From
 then on you can write the next frame's working set. Write 1 to bit 0 of
 ``FRAME_START`` to clear it. A frame start in the cycle of that write wins,
@@ -460,7 +462,7 @@ Request order and conflicts
        sets
      - The set wins; the bit stays 1
    * - APB write of 1 to ``FRAME_STARTED`` in the cycle that a frame
-       starts (Release 2.2)
+       starts
      - The set wins; the bit stays 1
    * - APB write to ``CTRL.ARM`` while ``ARMED`` is already set
      - No further effect; one frame is armed

@@ -464,10 +464,11 @@ next frame starts. No block of the next frame enters while this one drains. The
 frame ends when the write response of the last burst of its last block arrives.
 ``FRAME_DONE`` then sets and raises ``irq`` if enabled.
 
-Release 2.2 adds ``FRAME_STARTED`` in the register ``FRAME_START`` (0x104).
-It sets at the edge that copies the working set, and raises ``irq`` while
-``START_ENABLE`` is set, so that software learns without polling
-``STATUS.ARMED`` that it may write the next frame's values.
+``FRAME_STARTED`` in the register ``FRAME_START`` (0x104) sets at the edge
+that copies the working set, and raises ``irq`` while ``START_ENABLE`` is
+set, so that software learns without polling ``STATUS.ARMED`` that it may
+write the next frame's values. Release 2.2 added the register as a metal-only
+change, and from Release 3.0 it is part of the main line.
 
 To reset the block through ``rst_n`` while its interconnect keeps running, set
 ``STOP``, wait for ``STATUS.IDLE`` and then reset. The full sequence is given
@@ -1038,95 +1039,35 @@ registers of each interface sit on one branch of the tree near their pins.
 The 3% IR-drop limit is split into 1.5% in the partitions and 1.5% at the
 top, since the drops of the two levels add.
 
-Release 2.2 on spare cells
-==========================
-
-Release 2.2 is a change of the top's metal layers alone, made on the spare
-cells that Release 2.1 places in islands over the spine. It lives beside the
-main line: its RTL, model and testbench are patches in ``eco/frame_start``
-on the main line's files, and ``make irq-source`` writes the patched copy.
-The function is that of "Frame start interrupt" in *Jaconet-TNR interface*.
+Frame start interrupt
+=====================
 
 The register file holds ``FRAME_STARTED`` and ``START_ENABLE`` in two
 flip-flops without a clock gate, reset by the core reset of the register
-file, so that the two spare flip-flops of an island can take them. Both are
-changed only through their D pins, since the spare flip-flops stay on the
-ungated core clock, the core reset tree and the scan chains of Release 2.1.
-``FRAME_STARTED`` sets from the enable of the working set's clock gate in
-``top_frame`` (``frame_copy``).
+file. ``FRAME_STARTED`` sets from the enable of the working set's clock gate
+in ``top_frame`` (``frame_copy``). The function is that of "Frame start
+interrupt" in *Jaconet-TNR interface*.
 
-The decodes are chosen so that the change is small in gates:
+The decodes are those that Release 2.2 chose to keep the change small in
+gates:
 
-* The APB half lists word 65 (0x104). Its decode sees bit 0 of the word
-  address cleared while bit 6 is set. That folds word 65 onto word 64, the
-  last curve point and the only listed word with bit 6 set, and leaves every
-  other listed or unlisted word as it was. The RTL writes the list with a
-  compare, and the equivalence check proves the two equal for every address.
+* The APB half lists word 65 (0x104) with a compare beside the other listed
+  words.
 * Only listed words reach the register file, and word 65 is the only one
   there with bits 6 and 0 set. The register file therefore selects
   ``FRAME_START`` on those two bits for the write and the read-back.
 * ``irq`` stays a register. Its D input takes the new term beside the old
   one, so ``irq`` keeps its timing at the port.
 
-``eco/frame_start/patch.tcl`` makes the change on a loaded netlist or
-routed database of the top. It finds the registers and the working set's
-clock gate by their RTL names, and the register file's write strobe and the
-APB half's address list by their logic, since synthesis and repair name
-those nets freely. Where the layout's repair has merged the list's last
-gates with the bridge's reset terms, as in the Release 2.1 layout, no net
-lists the words alone. The script then takes the whole cone of
-``apb_pslverr``'s register as the decode, folds word bit 0 at its gates, and
-checks that register's input over all 18 of its leaves against the input
-before the change with word 65 read as 64. It then rewires the inputs and outputs of spare cells
-from the islands nearest the logic that each group joins, and adds, removes
-or resizes no cell. The gates are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Spare cells
-     - Existing nets it joins
-   * - ``FRAME_STARTED`` and ``START_ENABLE``
-     - 2 ``sg13g2_sdfrbpq_1``
-     - none; only their D pins are rewired
-   * - Select, bits 6 and 0 of the held address
-     - ``nand2``, ``inv``
-     - ``held_address[6]``, ``held_address[0]``
-   * - Write of ``FRAME_START``
-     - ``nand2``, ``inv``
-     - the register file's write strobe
-   * - Next ``START_ENABLE``
-     - ``mux2``
-     - ``held_write_data[1]``
-   * - Next ``FRAME_STARTED``
-     - ``xor2`` (as an inverter), ``a21oi``, 2 ``nor2``
-     - ``held_write_data[0]``, ``frame_copy``
-   * - ``irq``
-     - ``a21oi``, ``inv``
-     - D of the ``irq`` register, cut
-   * - Read-back, bit 0
-     - ``mux2``
-     - D of ``read_data[0]``, cut
-   * - Read-back, bit 1
-     - 2 ``nand2``, ``inv``
-     - D of ``read_data[1]``, cut
-   * - Address list, word 65 folded onto 64
-     - ``mux2``
-     - word bit 0 at the decode's gates, cut; word bit 6
-
-That is 18 of the island cells: 2 flip-flops, 4 NAND2, 4 inverters, 3
-multiplexers, 2 AOI21, 2 NOR2 and 1 XOR2, in at least three islands, since
-an island holds one multiplexer. The islands' buffers, delay cells and
-diodes stay free for the hold and antenna repairs of the routing. Where the
-write strobe is found only inverted, a NOR2 forms the write in place of the
-NAND2 and the inverter.
-
-The islands' tie cells (``spare_NN_tiehi``, ``spare_NN_tielo``) and tie
-nets (``spare_NN_high``, ``spare_NN_low``) carry different names, because
-sign-off reads the netlist back as Verilog, where a cell and a wire of one
-module cannot share a name. The script finds the tie nets from the tie
-cells, whatever their names.
+Release 2.2 made this change on the spare cells of Release 2.1, as a change
+of the top's metal layers alone, with its RTL, model and testbench as patches
+beside the main line. Its netlist patch rewired 18 island cells (2
+``sg13g2_sdfrbpq_1`` for the two bits, 4 NAND2, 4 inverters, 3 multiplexers,
+2 AOI21, 2 NOR2 and 1 XOR2) and added, removed or resized no cell. In the
+APB half it folded word 65 onto word 64 at the address list's gates, which
+equivalence proved equal to the compare for every address. Release 3.0
+brings the function into the main line's RTL, model and testbench, bit for
+bit, and Release 2.2 is built from its own commit.
 
 Targets
 =======
