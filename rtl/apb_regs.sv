@@ -123,13 +123,19 @@ module apb_regs (
   logic [9:0]  held_address;
   logic        held_write;
   logic [31:0] held_write_data;
+  logic        request_clk;
 
-  always_ff @(posedge apb_clk) begin
-    if (request_start) begin
-      held_address <= word_address;
-      held_write <= apb_pwrite;
-      held_write_data <= apb_pwdata;
-    end
+  clock_gate u_request_gate (
+    .clk         (apb_clk),
+    .enable      (request_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    held_address <= word_address;
+    held_write <= apb_pwrite;
+    held_write_data <= apb_pwdata;
   end
 
   // Answer the access phase
@@ -141,11 +147,17 @@ module apb_regs (
 
   // Return the read word
   logic [31:0] held_read_data;
+  logic        return_clk;
 
-  always_ff @(posedge apb_clk) begin
-    if (transfer_done & ~held_write & ~bridge_in_reset) begin
-      apb_prdata <= held_read_data;
-    end
+  clock_gate u_return_gate (
+    .clk         (apb_clk),
+    .enable      (transfer_done & ~held_write & ~bridge_in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    apb_prdata <= held_read_data;
   end
 
   // Cross the toggles

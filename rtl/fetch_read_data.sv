@@ -192,19 +192,35 @@ module fetch_read_data (
   // Descriptor tables, written with each row's address request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        for (int part = 0; part < 4; part++) begin
-          reference_descriptors[slot][part] <= 13'd0;
-        end
-      end
       current_offsets[0] <= 2'd0;
       current_offsets[1] <= 2'd0;
-    end else if (descriptor_write) begin
-      if (descriptor_reference) begin
-        reference_descriptors[descriptor_slot][descriptor_part] <= {descriptor_offset, descriptor_shift, descriptor_frac};
-      end else begin
-        current_offsets[descriptor_slot[0]] <= descriptor_offset[4:3];
+    end else if (descriptor_write && !descriptor_reference) begin
+      current_offsets[descriptor_slot[0]] <= descriptor_offset[4:3];
+    end
+  end
+
+  // Gate each reference descriptor on its own write
+  for (genvar slot = 0; slot < 3; slot++) begin : g_descriptor_slot
+    for (genvar part = 0; part < 4; part++) begin : g_descriptor_part
+      logic        descriptor_clock;
+      logic [12:0] entry;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (descriptor_write && descriptor_reference && descriptor_slot == 2'(slot) && descriptor_part == 2'(part)),
+        .test_enable (scan_en),
+        .gated_clk   (descriptor_clock)
+      );
+
+      always_ff @(posedge descriptor_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          entry <= 13'd0;
+        end else begin
+          entry <= {descriptor_offset, descriptor_shift, descriptor_frac};
+        end
       end
+
+      assign reference_descriptors[slot][part] = entry;
     end
   end
 

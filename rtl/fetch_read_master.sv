@@ -38,6 +38,7 @@ module fetch_read_master (
   logic        tag_empty;
   logic [5:0]  tag_count;
   logic [2:0]  destination;
+  logic        address_clk;
 
   // A row whose beats run past a 4 KB boundary goes out as two bursts
   assign burst_beats = second_part ? request_beats - request_first_beats : request_first_beats;
@@ -50,18 +51,32 @@ module fetch_read_master (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_arvalid <= 1'b0;
+    end else begin
+      if (request_load) begin
+        rd_arvalid <= 1'b1;
+      end else if (rd_arready) begin
+        rd_arvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Gate the address register on each request taken
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rd_araddr <= 32'd0;
       rd_arlen <= 8'd0;
       second_part <= 1'b0;
     end else begin
-      if (request_load) begin
-        rd_arvalid <= 1'b1;
-        rd_araddr <= second_part ? {request_address[31:12] + 20'd1, 12'd0} : {request_address, 5'd0};
-        rd_arlen <= {6'd0, burst_beats - 2'd1};
-        second_part <= request_crossing && !second_part;
-      end else if (rd_arready) begin
-        rd_arvalid <= 1'b0;
-      end
+      rd_araddr <= second_part ? {request_address[31:12] + 20'd1, 12'd0} : {request_address, 5'd0};
+      rd_arlen <= {6'd0, burst_beats - 2'd1};
+      second_part <= request_crossing && !second_part;
     end
   end
 

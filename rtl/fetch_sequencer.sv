@@ -156,6 +156,7 @@ module fetch_sequencer (
   fetch_block_counter u_reference_position (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (frame_start),
     .advance       (head_pop),
     .width_blocks  (width_blocks),
@@ -167,6 +168,7 @@ module fetch_sequencer (
   fetch_block_counter u_current_position (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (frame_start),
     .advance       (launch_current && current_row == 4'd15),
     .width_blocks  (width_blocks),

@@ -117,6 +117,7 @@ module fetch_vector (
   fetch_block_counter u_position (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (frame_start),
     .advance       (beat_valid),
     .width_blocks  (width_blocks),

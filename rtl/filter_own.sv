@@ -25,6 +25,7 @@ module filter_own (
   logic             line_clk;
   logic             was_running;
   logic [19:0]      held_word;
+  logic             hold_clk;
   logic [19:0]      read_word;
   logic [9:0]       line_y [2:SUM_STAGE];
   logic [9:0]       line_c [2:SUM_STAGE];
@@ -48,10 +49,15 @@ module filter_own (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (was_running && !pix_run) begin
-      held_word <= current_read_data[19:0];
-    end
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (was_running && !pix_run),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_word <= current_read_data[19:0];
   end
 
   assign read_word = was_running ? current_read_data[19:0] : held_word;

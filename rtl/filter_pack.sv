@@ -29,6 +29,8 @@ module filter_pack (
   logic [28:0] base_address;
   logic [28:0] base_shifted;
   logic [28:0] base_addend;
+  logic        base_load;
+  logic        base_clk;
 
   // Row state
   logic [7:0]  pixel;
@@ -38,6 +40,8 @@ module filter_pack (
   logic [28:0] row_start;
   logic        row_offset;
   logic [1:0]  row_split;            // beats in the first burst of a row split at 4 KB, else 0
+  logic        row_load;
+  logic        row_clk;
 
   // Pair assembly
   logic        pack_clk;
@@ -68,14 +72,23 @@ module filter_pack (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign base_load = context_load || base_step != 4'd0;
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_load),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_step <= 4'd0;
       base_address <= 29'd0;
     end else if (context_load) begin
       base_step <= 4'd1;
       base_address <= 29'd0;
-    end else if (base_step != 4'd0) begin
+    end else begin
       base_step <= (base_step == 4'd11) ? 4'd0 : base_step + 4'd1;
       base_address <= base_shifted + base_addend;
     end
@@ -88,20 +101,34 @@ module filter_pack (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel <= 8'd0;
-      next_row <= 29'd0;
       block_final <= 1'b0;
-      row_offset <= 1'b0;
-      row_split <= 2'd0;
     end else if (pix_run && out_valid) begin
       pixel <= pixel + 8'd1;
       if (pixel == 8'd0) begin
         block_final <= context_last;
       end
-      if (column == 4'd0) begin
-        next_row <= row_start + {16'd0, stride[15:5], 2'd0};
-        row_offset <= row_start[0];
-        row_split <= (row_start[8:1] == 8'd254) ? 2'd2 : (row_start[8:1] == 8'd255) ? 2'd1 : 2'd0;
-      end
+    end
+  end
+
+  // Gate the row start on the first pixel of each row
+  assign row_load = pix_run && out_valid && column == 4'd0;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_row <= 29'd0;
+      row_offset <= 1'b0;
+      row_split <= 2'd0;
+    end else begin
+      next_row <= row_start + {16'd0, stride[15:5], 2'd0};
+      row_offset <= row_start[0];
+      row_split <= (row_start[8:1] == 8'd254) ? 2'd2 : (row_start[8:1] == 8'd255) ? 2'd1 : 2'd0;
     end
   end
 

@@ -3,6 +3,7 @@
 module filter_start (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        frame_start,
   input  logic        pix_run,
   input  logic [11:0] picture_height,
@@ -42,6 +43,7 @@ module filter_start (
   logic [START_TO_READ-1:1] start_delay;
   logic        block_half;
   logic        read_active;
+  logic        context_clk;
 
   // Slot full in all four partitions
   always_comb begin
@@ -111,6 +113,20 @@ module filter_start (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_start <= 1'b0;
+    end else begin
+      block_start <= start_now;
+    end
+  end
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (start_now),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pix_slot <= 2'd0;
       pix_last_row <= 4'd0;
       block_half <= 1'b0;
@@ -118,15 +134,12 @@ module filter_start (
       context_y <= 8'd0;
       context_last <= 1'b0;
     end else begin
-      block_start <= start_now;
-      if (start_now) begin
-        pix_slot <= slot;
-        pix_last_row <= last_row;
-        block_half <= half;
-        context_x <= block_x;
-        context_y <= block_y;
-        context_last <= block_last;
-      end
+      pix_slot <= slot;
+      pix_last_row <= last_row;
+      block_half <= half;
+      context_x <= block_x;
+      context_y <= block_y;
+      context_last <= block_last;
     end
   end
 

@@ -65,6 +65,9 @@ module filter_write (
   logic         second_length;
   logic         second_final;
   logic [1:0]   first_length;
+  logic         aw_load;
+  logic         address_clk;
+  logic         second_clk;
 
   // Data and response channels
   logic         w_free;
@@ -173,32 +176,63 @@ module filter_write (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_awvalid <= 1'b0;
-      aw_address <= 28'd0;
-      aw_length <= 2'd0;
-      aw_final <= 1'b0;
       second_pending <= 1'b0;
-      second_page <= 20'd0;
-      second_length <= 1'b0;
-      second_final <= 1'b0;
     end else if (aw_free) begin
       if (aw_allowed && second_pending) begin
         wr_awvalid <= 1'b1;
-        aw_address <= {second_page, 8'd0};
-        aw_length <= {1'b0, second_length};
-        aw_final <= second_final;
         second_pending <= 1'b0;
       end else if (row_pop) begin
         wr_awvalid <= 1'b1;
-        aw_address <= head_address;
-        aw_length <= first_length;
-        aw_final <= head_final && first_length == 2'd2;
         second_pending <= first_length != 2'd2;
-        second_page <= head_address[27:8] + 20'd1;
-        second_length <= first_length == 2'd0;
-        second_final <= head_final;
       end else begin
         wr_awvalid <= 1'b0;
       end
+    end
+  end
+
+  // Gate the burst address on each new burst
+  assign aw_load = aw_free && ((aw_allowed && second_pending) || row_pop);
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (aw_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_address <= 28'd0;
+      aw_length <= 2'd0;
+      aw_final <= 1'b0;
+    end else if (aw_allowed && second_pending) begin
+      aw_address <= {second_page, 8'd0};
+      aw_length <= {1'b0, second_length};
+      aw_final <= second_final;
+    end else begin
+      aw_address <= head_address;
+      aw_length <= first_length;
+      aw_final <= head_final && first_length == 2'd2;
+    end
+  end
+
+  // Gate the second burst's page on each row taken
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (row_pop),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_page <= 20'd0;
+      second_length <= 1'b0;
+      second_final <= 1'b0;
+    end else begin
+      second_page <= head_address[27:8] + 20'd1;
+      second_length <= first_length == 2'd0;
+      second_final <= head_final;
     end
   end
 

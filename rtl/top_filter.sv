@@ -80,6 +80,7 @@ module top_filter (
   filter_start u_start (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .frame_start          (frame_start),
     .pix_run              (pix_run),
     .picture_height       (picture_height),

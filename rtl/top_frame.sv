@@ -51,6 +51,7 @@ module top_frame (
   logic [26:0]  reference_copy [4];
   logic         copy_clk;
   logic         curve_clk;
+  logic         send_clk;
   logic         sending;
   logic [5:0]   cfg_index;
   logic [263:0] curve_shift;
@@ -139,8 +140,6 @@ module top_frame (
       sending <= 1'b0;
       cfg_index <= 6'd0;
       cfg_valid <= 1'b0;
-      cfg_addr <= 6'd0;
-      cfg_data <= 16'd0;
     end else begin
       cfg_valid <= sending;
       if (start_now) begin
@@ -149,14 +148,30 @@ module top_frame (
       end else if (sending) begin
         sending <= cfg_index != 6'(CFG_NOISE_SCALE);
         cfg_index <= cfg_index + 6'd1;
-        cfg_addr <= cfg_index;
-        if (cfg_index == 6'(CFG_NOISE_SCALE)) begin
-          cfg_data <= noise_copy;
-        end else if (cfg_index == 6'(CFG_CLIP_LEVEL)) begin
-          cfg_data <= {6'd0, clip_copy};
-        end else begin
-          cfg_data <= {8'd0, curve_shift[7:0]};
-        end
+      end
+    end
+  end
+
+  // Gate the address and data of the send
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (sending),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr <= 6'd0;
+      cfg_data <= 16'd0;
+    end else begin
+      cfg_addr <= cfg_index;
+      if (cfg_index == 6'(CFG_NOISE_SCALE)) begin
+        cfg_data <= noise_copy;
+      end else if (cfg_index == 6'(CFG_CLIP_LEVEL)) begin
+        cfg_data <= {6'd0, clip_copy};
+      end else begin
+        cfg_data <= {8'd0, curve_shift[7:0]};
       end
     end
   end
