@@ -549,6 +549,72 @@ Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with
 their test enable on ``scan_en``, which keeps gated registers shifting. Scan
 ports are on the south edge with a budget of 12 ns of the 40 ns shift period.
 
+Every register group of the top of 8 bits or more that loads in only a
+small share of the cycles sits behind its own clock gate, whose enable is
+the group's load condition. From Release 3.0 these groups, which loaded on
+an enable before, are gated too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gate enable
+     - Loads
+   * - ``top_frame``
+     - ``cfg_addr``, ``cfg_data``
+     - ``sending``
+     - 35 cycles a frame
+   * - ``filter_pack``
+     - ``base_step``, ``base_address``
+     - ``context_load`` or ``base_step`` not 0
+     - 12 cycles a block
+   * - ``filter_pack``
+     - ``next_row``, ``row_offset``, ``row_split``
+     - first pixel of a row
+     - 16 cycles a block
+   * - ``filter_write``
+     - ``aw_address``, ``aw_length``, ``aw_final``
+     - a new write burst
+     - about 16 cycles a block
+   * - ``filter_write``
+     - ``second_page``, ``second_length``, ``second_final``
+     - ``row_pop``
+     - 16 cycles a block
+   * - ``fetch_read_master``
+     - ``rd_araddr``, ``rd_arlen``, ``second_part``
+     - ``request_load``
+     - one read burst, about 85 cycles a block
+   * - ``fetch_read_data``
+     - each of the 12 reference descriptors
+     - a descriptor write to that slot and partition
+     - 17 cycles in three blocks
+   * - ``filter_start``
+     - block descriptor, ``context_x``, ``context_y``
+     - ``start_now``
+     - one cycle a block
+   * - ``fetch_block_counter`` (three instances)
+     - ``block_x``, ``block_y``
+     - ``clear`` or ``advance``
+     - one cycle a block
+   * - ``filter_own``
+     - ``held_word``
+     - first cycle of a stall
+     - once a stall
+   * - ``apb_regs``
+     - ``held_address``, ``held_write``, ``held_write_data``
+     - ``request_start``
+     - once an APB transfer
+   * - ``apb_regs``
+     - ``apb_prdata``
+     - completion of a read
+     - once an APB read
+
+The shares are counted from the RTL for a block of 256 cycles at one pixel
+a clock, not measured. Groups that load in every running cycle (the pixel
+pipeline, the delay lines, the start gap counter and the current buffer's
+read address) keep their enable.
+
 Size
 ====
 
