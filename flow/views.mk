@@ -194,8 +194,7 @@ handoff:
 
 # Copy the small text views of both levels into views/, where they are
 # committed and sign-off compares them with the built ones. make handoff
-# writes them; those of Release 2.2's top come from make irq-views and are
-# copied by make update-irq-views.
+# writes them.
 .PHONY: update-views
 update-views:
 	@for level in $(LEVELS); do \
