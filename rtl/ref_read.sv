@@ -70,17 +70,6 @@ module ref_read (
     held_phase <= position_phase;
   end
 
-  // Enable the read only while an address is held, so that a stall keeps the output
-  logic reading;
-
-  always_ff @(posedge run_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reading <= 1'b0;
-    end else begin
-      reading <= position_valid;
-    end
-  end
-
   // Address each bank beside its pins
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     localparam bit ROW_ODD = bank >= 2;
@@ -98,12 +87,48 @@ module ref_read (
       address <= 8'(position_slot * 8'd81 + half_row * 8'd9 + {4'd0, half_column});
     end
 
-    // Register the read data with no logic after the pins
-    always_ff @(posedge run_clk) begin
+    // Read the bank only for a tap that the phase weighs: the pixel's own
+    // bank always, the next column at a half-pel fx, the next row at fy
+    logic column_tap;
+    logic row_tap;
+    logic wanted;
+    logic need;
+    logic need_at_read;
+
+    assign column_tap = COLUMN_ODD != position[0];
+    assign row_tap = ROW_ODD != position[4];
+    assign wanted = position_valid && (!column_tap || position_phase[0]) && (!row_tap || position_phase[1]);
+
+    // Keep the need of the read at the last running edge for the data register
+    always_ff @(posedge run_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        need <= 1'b0;
+        need_at_read <= 1'b0;
+      end else begin
+        need <= wanted;
+        need_at_read <= need;
+      end
+    end
+
+    // Gate pix_run after the need register, so that a stall never reads
+    // the next pixel's words into the output that the pipeline still holds
+    assign bank_enable[bank] = pix_run && need;
+
+    // Register the read data with no logic after the pins. A bank that was
+    // not read keeps its word, which the interpolation does not select.
+    logic data_clk;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (pix_run && need_at_read),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       data <= bank_data[bank];
     end
 
-    assign bank_enable[bank] = pix_run && reading;
     assign bank_address[bank] = address;
     assign neighbourhood[bank] = data;
   end
