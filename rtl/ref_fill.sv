@@ -197,19 +197,31 @@ module ref_fill (
     localparam bit ROW_ODD = bank >= 2;
     localparam bit COLUMN_ODD = bank % 2 == 1;
 
+    logic        write_next;
     logic        write;
+    logic        word_clk;
     logic [7:0]  address;
     logic [29:0] data;
+
+    assign write_next = drain_busy && source_row[0] == ROW_ODD && (!COLUMN_ODD || drain_step != 4'd8);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write <= 1'b0;
       end else begin
-        write <= drain_busy && source_row[0] == ROW_ODD && (!COLUMN_ODD || drain_step != 4'd8);
+        write <= write_next;
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Take the address and data only for a write
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (write_next),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
       address <= word;
       data <= column_pixels[COLUMN_ODD];
     end

@@ -123,7 +123,18 @@ module tnr_ref #(
     fill_frac_q <= fill_frac;
   end
 
-  always_ff @(posedge clk) begin
+  // Take the address and data only with a write, which ref_config reads
+  // alone through cfg_valid_q
+  logic cfg_clk;
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_addr_q <= cfg_addr;
     cfg_data_q <= cfg_data;
   end
