@@ -155,19 +155,29 @@ module ref_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_begin || drain_busy) begin
-      drain_position <= next_position;
-    end
+  // Step only while draining. The gate opens in reset, so that a
+  // simulation from a random start that sees no reset edge still clears
+  // the pixel selects at the clock.
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_begin || drain_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_position <= next_position;
   end
 
   // Reset the pixel selects so that the write data is known from power-up
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_index <= 4'd0;
       fetched_odd <= 1'b0;
       repeated <= 1'b0;
-    end else if (drain_begin || drain_busy) begin
+    end else begin
       pair_index <= next_fetched[4:1];
       fetched_odd <= next_fetched[0];
       repeated <= next_position < 7'sd0 || next_position >= 7'sd17;
