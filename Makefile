@@ -364,6 +364,12 @@ timing: $(BUILD)/place.def
 	  $(TIMING_SUMMARY) $(BUILD)/timing_$$corner.txt; \
 	done
 
+# Stall cases of the partition's read path, with results checked against
+# the model
+.PHONY: ref-stall
+ref-stall:
+	@$(MAKE) --no-print-directory sim-four-state SIM_FILES=tests/ref_stall.f SIM_DEFINES=FUNCTIONAL SIM_TOP=ref_stall_tb
+
 # Constraints and taps before routing, judged by the sign-off command
 early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/ci/early_$(LEVEL)
@@ -385,6 +391,7 @@ endef
 test:
 	@rm -rf $(CI) && mkdir -p $(CI)
 	$(call ci_step,bench_tnr_ref,signoff run signoff/tnr_ref.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_ref)
+	$(call ci_step,ref_stall,$(MAKE) --no-print-directory ref-stall)
 	$(call ci_step,bench_tnr_top,signoff run signoff/tnr_top.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top)
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
 	$(call ci_step,equivalence_tnr_ref,$(MAKE) --no-print-directory equivalence LEVEL=tnr_ref)
