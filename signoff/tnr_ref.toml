@@ -98,6 +98,37 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizer, and the tester holds rst_n during shift"
 
+# Faults of the bank-selective read and the clock gates of Release 3.0
+# A read register that takes a word at every running edge takes the word
+# that it already holds, so no result shows it. Only the stall bench, which
+# watches that register's clock, sees it, and its simulation is that
+# fault's test.
+[[fault]]
+name = "read_ignores_pix_run"
+patch = "tests/faults/read_ignores_pix_run.patch"
+fails = "bench:run/test=stalls,seed=2"
+
+[[fault]]
+name = "read_phase_swapped"
+patch = "tests/faults/read_phase_swapped.patch"
+fails = "bench:run/test=workload,seed=7"
+
+[[fault]]
+name = "read_register_loads_unread"
+patch = "tests/faults/read_register_loads_unread.patch"
+command = "make -s ref-stall"
+says = "read register clock"
+
+[[fault]]
+name = "fill_word_gate_off"
+patch = "tests/faults/fill_word_gate_off.patch"
+fails = "bench:run/test=workload,seed=7"
+
+[[fault]]
+name = "config_gate_off"
+patch = "tests/faults/config_gate_off.patch"
+fails = "bench:run/test=workload,seed=7"
+
 # Hand-off views that are committed, against those that make views writes
 [[rebuilt]]
 committed = "views/tnr_ref_*.csv"
