@@ -419,6 +419,13 @@ A partition bank is selected by ``{row[0], col[0]}`` of the reference pixel.
 A 2x2 neighborhood then takes one word from each bank in one cycle. Each
 bank holds three slots of 81 words.
 
+Only the banks that the block's phase weighs are read: one bank when both
+``fx`` and ``fy`` are 0, the two of a row or a column when one of them is 1,
+and all four when both are. Each bank's ``B_MEN`` is a need register beside
+its address register, ANDed with ``pix_run``. A bank that is not read keeps
+its read register through a clock gate, and the interpolation never selects
+it. The pipeline depth is unchanged.
+
 .. list-table::
    :header-rows: 1
 
