@@ -250,6 +250,17 @@ spare-report:
 	  --reset-cell $(SPARE_RESET_CELL_$(LEVEL)) $(if $(SPARE_USED),--used $(SPARE_USED)) | tee $(BUILD)/spares_$(SPARE_STAGE).txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# Power of a level's sign-off run by unit and by kind, from the power
+# check's per-instance report. The top counts each partition copy at the
+# power of the partition's own run, read from its report beside.
+POWER_SIGNOFF ?= build/signoff
+POWER_UNIT_DEPTH_tnr_ref = 1
+POWER_UNIT_DEPTH_tnr_top = 2
+
+.PHONY: power-units
+power-units:
+	@$(PYTHON) scripts/power_units.py $(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv --depth $(POWER_UNIT_DEPTH_$(LEVEL))
+
 # Picture of a level's final layout with its spare islands marked, for the
 # run record
 .PHONY: spare-picture
@@ -405,6 +416,7 @@ test:
 	$(call ci_step,handoff_sdc_bad_case,tests/cases/handoff_sdc_bad/run)
 	$(call ci_step,spares_bad_case,tests/cases/spares_bad/run)
 	$(call ci_step,mask_compare_bad_case,tests/cases/mask_compare_bad/run)
+	$(call ci_step,power_units_bad_case,tests/cases/power_units_bad/run)
 	@passed=$$(grep -c '^PASS' $(CI)/results.txt); failed=$$(grep -c '^FAIL' $(CI)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
