@@ -261,6 +261,45 @@ POWER_UNIT_DEPTH_tnr_top = 2
 power-units:
 	@$(PYTHON) scripts/power_units.py $(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv --depth $(POWER_UNIT_DEPTH_$(LEVEL))
 
+# Registers of 8 bits or more with the share of clock cycles in which each
+# takes a new value on the workload: the bench's first run on a flat copy of
+# the RTL whose register enables are named, so that the dump holds them. The
+# top leaves out the partitions' registers, which the partition's run counts.
+ACTIVITY = build/activity/$(LEVEL)
+ACTIVITY_CLOCKS = $(CLOCKS)
+ACTIVITY_EXCLUDE_tnr_top = ^u_ref[0-9]
+ACTIVITY_BENCH = $(call design_field,[json.load(open(sys.argv[1]))["bench"]["top"]])
+ACTIVITY_BENCH_FILES = $(call design_field,json.load(open(sys.argv[1]))["bench"]["files"])
+ACTIVITY_PLUSARGS = $(call design_field,json.load(open(sys.argv[1]))["bench"]["plusargs"][:1])
+ACTIVITY_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+ACTIVITY_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: register-activity
+register-activity:
+	@rm -rf $(ACTIVITY) && mkdir -p $(ACTIVITY)
+	@echo "Register count of $(LEVEL): flat RTL, log in $(ACTIVITY)/design.log"
+	@REGISTER_LIBS="$(ACTIVITY_LIBS)" REGISTER_RTL="$(RTL_FILES)" REGISTER_TOP=$(TOP) REGISTER_OUT=$(ACTIVITY) \
+	  yosys -q -c scripts/register_design.tcl > $(ACTIVITY)/design.log 2>&1 || { tail -20 $(ACTIVITY)/design.log; exit 1; }
+	@$(PYTHON) scripts/register_activity.py list $(ACTIVITY)/design.json --top $(TOP) --clocks $(ACTIVITY_CLOCKS) \
+	  $(if $(ACTIVITY_EXCLUDE_$(LEVEL)),--exclude '$(ACTIVITY_EXCLUDE_$(LEVEL))') \
+	  --registers $(ACTIVITY)/registers.json --probed $(ACTIVITY)/probed.json
+	@yosys -q -p "read_json $(ACTIVITY)/probed.json; write_verilog -noattr $(ACTIVITY)/probed.v" > $(ACTIVITY)/probed.log 2>&1 \
+	  || { tail -20 $(ACTIVITY)/probed.log; exit 1; }
+	@{ echo rtl/pkg/tnr_pkg.sv; echo $(ACTIVITY)/probed.v; for file in $(ACTIVITY_BENCH_FILES); do echo $$file; done; } \
+	  > $(ACTIVITY)/files.f
+	@echo "Workload run of $(ACTIVITY_BENCH) ($(ACTIVITY_PLUSARGS)), log in $(ACTIVITY)/sim.log"
+	@$(MAKE) --no-print-directory -s -f tools/simulate.mk sim-four-state SIM_FILES=$(ACTIVITY)/files.f \
+	  SIM_MODELS="$(ACTIVITY_MODELS)" SIM_DEFINES=FUNCTIONAL SIM_TOP=$(ACTIVITY_BENCH) SIM_THREADS=$(THREADS) \
+	  SIM_PLUSARGS="$(ACTIVITY_PLUSARGS)" SIM_DUMP=$(ACTIVITY)/workload.vcd > $(ACTIVITY)/sim.log 2>&1 \
+	  || { tail -20 $(ACTIVITY)/sim.log; exit 1; }
+	@grep -q "BENCH PASS" $(ACTIVITY)/sim.log || { tail -20 $(ACTIVITY)/sim.log; echo "the workload run did not pass"; exit 1; }
+	@$(PYTHON) scripts/register_activity.py count $(ACTIVITY)/workload.vcd --registers $(ACTIVITY)/registers.json \
+	  --scope $(ACTIVITY_BENCH).dut --output $(ACTIVITY)/activity.json | tee $(ACTIVITY)/activity.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@rm -f $(ACTIVITY)/workload.vcd
+
 # Picture of a level's final layout with its spare islands marked, for the
 # run record
 .PHONY: spare-picture
