@@ -267,7 +267,7 @@ power-units:
 # top leaves out the partitions' registers, which the partition's run counts.
 ACTIVITY = build/activity/$(LEVEL)
 ACTIVITY_CLOCKS = $(CLOCKS)
-ACTIVITY_EXCLUDE_tnr_top = ^u_ref[0-9]
+ACTIVITY_EXCLUDE_tnr_top = rtl/(tnr_ref|ref_[a-z_]+)[.]sv$$
 ACTIVITY_BENCH = $(call design_field,[json.load(open(sys.argv[1]))["bench"]["top"]])
 ACTIVITY_BENCH_FILES = $(call design_field,json.load(open(sys.argv[1]))["bench"]["files"])
 ACTIVITY_PLUSARGS = $(call design_field,json.load(open(sys.argv[1]))["bench"]["plusargs"][:1])

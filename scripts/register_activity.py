@@ -70,6 +70,12 @@ def list_registers(args):
     drivers = drivers_of(module)
     gates = {name: cell for name, cell in module["cells"].items() if cell["type"] == CLOCK_GATE}
     excluded = re.compile(args.exclude) if args.exclude else None
+    scope_files = defaultdict(set)
+    for name, item in list(module["netnames"].items()) + list(module["cells"].items()):
+        source = item.get("attributes", {}).get("src", "").split(":")[0]
+        name = re.sub(r"^\$driver\$", "", name)
+        if source and not name.startswith("$"):
+            scope_files[name.rsplit(".", 1)[0] if "." in name else ""].add(source)
 
     # Group register bits by the wire they drive, their clock and enable
     groups = defaultdict(lambda: {"bits": [], "cells": 0})
@@ -81,15 +87,17 @@ def list_registers(args):
         clock_bit = cell["connections"]["CLK"][0]
         enable_bit = cell["connections"]["EN"][0] if cell["type"].endswith("e") else None
         polarity = int(str(cell["parameters"].get("EN_POLARITY", "1")), 2) if enable_bit is not None else 1
+        source = cell["attributes"].get("src", "").split(":")[0]
+        if excluded and excluded.search(source):
+            continue
         for bit in cell["connections"]["Q"]:
             if not isinstance(bit, int) or not names.get(bit):
                 fail(f"{name} drives a bit with no name")
-            # Take the name in the register's own scope where there is one
-            scope = name.rsplit(".", 1)[0] + "." if "." in name else ""
-            wire, index = min(names[bit], key=lambda entry: (not entry[0].startswith(scope),
+            # Take the name in a scope of the register's own source file, since
+            # flattening also gives it the names of the ports that it drives
+            wire, index = min(names[bit], key=lambda entry: (
+                source not in scope_files[entry[0].rsplit(".", 1)[0] if "." in entry[0] else ""],
                                                               -entry[0].count("."), len(entry[0])))
-            if excluded and excluded.match(wire):
-                continue
             group = groups[(wire, clock_bit, enable_bit, polarity)]
             group["bits"].append(index)
             group["cells"] += 1
@@ -297,7 +305,7 @@ def main():
     listing.add_argument("json")
     listing.add_argument("--top", required=True)
     listing.add_argument("--clocks", nargs="+", required=True)
-    listing.add_argument("--exclude", help="pattern of wire names to leave out")
+    listing.add_argument("--exclude", help="pattern of the source files whose registers are left out")
     listing.add_argument("--registers", required=True)
     listing.add_argument("--probed", required=True)
     counting = commands.add_parser("count", help="load share of each register in a dump")

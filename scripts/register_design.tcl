@@ -9,11 +9,14 @@ foreach lib $::env(REGISTER_LIBS) {
 read_slang --ignore-assertions {*}$::env(REGISTER_RTL) --top $::env(REGISTER_TOP)
 hierarchy -top $::env(REGISTER_TOP)
 
-# Flatten, map arrays to registers and find each register's enable
+# Flatten, map arrays to registers and find each register's enable. The
+# simulator takes no bit-wise or one-hot multiplexer cells, so map them too.
 yosys proc
 flatten
 memory -nomap
 memory_map
+bwmuxmap
+demuxmap
 opt_expr
 opt_clean
 opt_dff -nosdff
