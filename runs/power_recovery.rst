@@ -1,0 +1,504 @@
+Power recovery of Release 3.0
+=============================
+
+Release 3.0 takes power out of the design of Release 2.1 with its function,
+speed and area held. The figure is the top's sign-off ``power_mw`` on the
+workload at the typical corner (1.20 V, 25 C). It is the top's own cells and
+SRAMs on the top's workload run plus each of the four partition copies at
+the power of the partition's own sign-off run.
+
+Baseline: Release 2.1
+---------------------
+
+Every figure in this section comes from the sign-off runs of the clean
+checkout of commit 87c383f, whose ``tnr_ref`` and ``tnr_top`` layouts are
+the Release 2.1 layouts. Their ``report.json`` gives the categories, and
+``make power-units`` on their ``power/instances.tsv`` gives the units. No
+sign-off run was repeated for this record. The top's run counts 9,735 cycles
+of ``+test=workload`` (71,069 ns), and the partition's run counts 8,464
+cycles of ``+test=workload +seed=7`` (61,787 ns, 32 blocks).
+
+By category
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Partition
+     - Top
+   * - ``power_mw``
+     - 42.924
+     - 218.816
+   * - ``clock_power_mw``
+     - 5.598
+     - 12.397
+   * - ``sequential_power_mw``
+     - 14.693
+     - 19.443
+   * - ``combinational_power_mw``
+     - 3.398
+     - 8.702
+   * - ``macro_power_mw``
+     - 19.235
+     - 178.274
+   * - ``internal_power_mw``
+     - 37.050
+     - 34.005
+   * - ``switching_power_mw``
+     - 5.869
+     - 13.107
+   * - ``leakage_power_mw``
+     - 0.005
+     - 0.008
+   * - ``workload_energy_nj``
+     - 2,652.1
+     - 15,551.1
+
+The top's macro figure holds its two SRAMs (6.578 mW) and the four
+partition copies at 42.924 mW each (171.695 mW). Its internal, switching
+and leakage figures cover its own cells and SRAMs alone (47.120 mW), so the
+top's figure is built as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Share
+   * - Top's own cells
+     - 40.542
+     - 18.5%
+   * - Top's two SRAMs
+     - 6.578
+     - 3.0%
+   * - Four partition copies (4 x 42.924)
+     - 171.695
+     - 78.5%
+   * - ``power_mw``
+     - 218.816
+     -
+
+The kinds of ``make power-units`` give each of the runs' categories to
+0.001 mW. Clock buffers and gates are the cells that the tree builder and
+the team's clock scripts name with ``clk``, and the ``clock_gate``
+wrappers' cells. Fill, tap and antenna cells draw under 1 uW at either
+level.
+
+By unit
+~~~~~~~
+
+Flat synthesis keeps the hierarchy in the names of registers, clock gates
+and SRAMs, but not in those of logic gates or of the cells that the layout
+adds. A unit's row therefore holds its registers, and logic gates appear
+apart (the level's own cells, and the repair, hold and port buffers).
+
+.. list-table:: Partition (``make power-units LEVEL=tnr_ref``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - mW
+     - Share
+   * - Clock tree buffers
+     - 521
+     - 5.252
+     - 12.2%
+   * - Four SRAMs (``g_bank[0..3].u_sram.u_macro``)
+     - 4
+     - 19.235
+     - 44.8%
+   * - ``u_output``
+     - 617
+     - 4.323
+     - 10.1%
+   * - ``u_residual``
+     - 500
+     - 3.412
+     - 7.9%
+   * - Own cells of ``tnr_ref`` (1.461 mW registers, 1.810 mW logic)
+     - 8,617
+     - 3.271
+     - 7.6%
+   * - ``u_fill``
+     - 1,063
+     - 1.641
+     - 3.8%
+   * - ``u_read``
+     - 203
+     - 1.220
+     - 2.8%
+   * - ``u_interp``
+     - 147
+     - 0.879
+     - 2.0%
+   * - ``u_config``
+     - 290
+     - 0.810
+     - 1.9%
+   * - Repair buffers
+     - 1,796
+     - 0.752
+     - 1.8%
+   * - ``u_weight``
+     - 99
+     - 0.664
+     - 1.5%
+   * - Hold buffers
+     - 768
+     - 0.503
+     - 1.2%
+   * - Clock gates
+     - 134
+     - 0.345
+     - 0.8%
+   * - Port buffers
+     - 372
+     - 0.334
+     - 0.8%
+   * - Others (``u_start_line``, spares, ``u_reset_sync``, SRAM ties)
+     - 1,204
+     - 0.283
+     - 0.7%
+
+.. list-table:: Top (``make power-units LEVEL=tnr_top``), partition copies left out
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - mW
+     - Share of 218.816
+   * - Clock tree buffers
+     - 1,164
+     - 12.104
+     - 5.5%
+   * - ``u_filter.u_own``
+     - 758
+     - 5.162
+     - 2.4%
+   * - Repair buffers
+     - 3,912
+     - 4.839
+     - 2.2%
+   * - ``u_fetch.u_read_data``
+     - 806
+     - 4.644
+     - 2.1%
+   * - Own cells of ``tnr_top`` (logic)
+     - 14,263
+     - 3.412
+     - 1.6%
+   * - Two SRAMs (``u_fetch.u_current0/1.u_macro``)
+     - 2
+     - 6.578
+     - 3.0%
+   * - ``u_filter.u_sum``
+     - 261
+     - 1.978
+     - 0.9%
+   * - ``u_filter.u_write``
+     - 969
+     - 1.270
+     - 0.6%
+   * - ``u_filter.u_pack``
+     - 241
+     - 1.197
+     - 0.5%
+   * - ``u_fetch.u_writer``
+     - 432
+     - 1.030
+     - 0.5%
+   * - ``u_fetch.u_address``
+     - 186
+     - 0.765
+     - 0.3%
+   * - ``u_filter.u_normalize``
+     - 88
+     - 0.702
+     - 0.3%
+   * - ``u_fetch.u_read_master``
+     - 575
+     - 0.595
+     - 0.3%
+   * - Others (19 units, SRAM ties, spares, clock gates, port and hold
+       buffers)
+     - 4,294
+     - 2.847
+     - 1.3%
+
+SRAM reads and writes
+~~~~~~~~~~~~~~~~~~~~~
+
+The power check weighs each ``when`` condition of an SRAM clock pin by the
+product of the duties of ``MEN``, ``WEN`` and ``REN`` that
+``activity/activity.tcl`` gives those pins, as if they were independent. A
+read costs 26.006 pJ, a write 33.450 pJ, and an idle edge 0.504 pJ with the
+write enable high or 0.302 pJ with the read enable high, at 137.0 MHz.
+
+In the partition the write and read enables are constant (``A_WEN`` high and
+``B_WEN`` low), so the weighting is exact. The annotation gives these
+duties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - ``A_MEN`` (writes)
+     - ``B_MEN`` (reads)
+     - Writes (mW)
+     - Reads (mW)
+   * - 0
+     - 0.306
+     - 0.968
+     - 1.403
+     - 3.448
+   * - 1
+     - 0.272
+     - 0.968
+     - 1.247
+     - 3.448
+   * - 2
+     - 0.272
+     - 0.968
+     - 1.247
+     - 3.448
+   * - 3
+     - 0.242
+     - 0.968
+     - 1.109
+     - 3.448
+   * - Partition
+     -
+     -
+     - 5.007
+     - 13.794
+
+Reads are 13.79 mW and writes 5.01 mW of the partition's 19.235 mW of
+SRAMs. Idle edges add 0.21 mW and the data and address pins with leakage
+the remaining 0.23 mW. Each bank is read in 96.8% of cycles, which is every
+cycle in which the partition returns a result (8,192 of 8,464), so the four
+copies read for 55.2 mW of the die's 218.8 mW.
+
+At the top, port A of each current-block SRAM writes (``A_MEN`` 0.210) and
+port B both reads and writes, with ``B_REN`` the inverse of ``B_WEN``
+(``B_MEN`` 0.631, ``B_WEN`` 0.579, ``B_REN`` 0.421). Because the check
+takes these as independent, it gives 48.8% of port B's edges to enable
+pairs that never occur (both high or both low) and weighs port B at
+2.19 mW. By
+cycles, port B reads in 42.1% and writes in 21.0% of cycles (its enable's
+duty less its read share), which gives 1.50 mW of reads and 0.96 mW of
+writes, 2.49 mW. The top's SRAMs are therefore about 0.6 mW above the
+3.29 mW each that the check reports, a 0.3% error in the die's figure that
+the check keeps.
+
+Wide registers without a clock gate
+-----------------------------------
+
+``make register-activity LEVEL=...`` lists, from a flat copy of the RTL,
+every register of 8 bits or more with its clock gate and enable, and runs
+the level's first workload run on that copy in the simulator with every
+enable named. It counts the share of clock cycles in which a register takes
+a new value (loads) and in which its enable is true. Registers behind gates
+of one kind, such as the 90 row-buffer bytes, are counted as one group. Both
+runs passed their benches: the partition's (``+test=workload +seed=7``,
+8,464 cycles, 13 s) and the top's (``+test=workload``, 9,733 core and 3,552
+APB cycles, 46 s). The top's count leaves out the partitions' registers.
+
+.. list-table:: Ungated registers of 8 bits or more
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Load
+     - Loads
+     - Enabled
+   * - ``tnr_ref`` ``cfg_data_q``
+     - 16
+     - every cycle
+     - 100.0%
+     - 100.0%
+   * - ``tnr_ref`` ``u_fill.g_bank[*].address``
+     - 4 x 8
+     - every cycle
+     - 61.6%
+     - 100.0%
+   * - ``tnr_ref`` ``u_fill.g_bank[*].data``
+     - 4 x 30
+     - every cycle
+     - 41.2%
+     - 100.0%
+   * - ``u_fetch.read_word``
+     - 20
+     - every cycle
+     - 84.2%
+     - 100.0%
+   * - ``u_fetch.u_read_data.credits``
+     - 10
+     - every cycle
+     - 38.8%
+     - 100.0%
+   * - ``u_fetch.u_read_data.reference_descriptors``
+     - 156
+     - enable
+     - 1.3%
+     - 22.6%
+   * - ``u_fetch.u_read_master.rd_araddr``
+     - 32
+     - enable
+     - 27.9%
+     - 27.9%
+   * - ``u_fetch.u_writer.write_even``, ``write_odd``
+     - 2 x 20
+     - every cycle
+     - 44.3%
+     - 100.0%
+   * - ``u_filter.u_own.held_word``
+     - 20
+     - enable
+     - 0.0%
+     - 0.0%
+   * - ``u_filter.u_own.valid``
+     - 30
+     - enable
+     - 0.6%
+     - 100.0%
+   * - ``u_filter.u_pack.base_address``
+     - 29
+     - enable
+     - 1.6%
+     - 3.9%
+   * - ``u_filter.u_pack.next_row``
+     - 29
+     - enable
+     - 5.3%
+     - 5.3%
+   * - ``u_filter.u_pack.pixel``
+     - 8
+     - enable
+     - 84.2%
+     - 84.2%
+   * - ``u_filter.u_start.current_read_address``, ``gap``
+     - 2 x 8
+     - enable
+     - 84.2%
+     - 84.2%
+   * - ``u_filter.u_start.context_x``, ``context_y``
+     - 2 x 8
+     - enable
+     - 0.3%
+     - 0.3%
+   * - ``u_filter.u_write.second_page``
+     - 20
+     - enable
+     - 0.7%
+     - 5.3%
+   * - ``u_filter.u_write.wr_awaddr``
+     - 28
+     - enable
+     - 5.3%
+     - 5.3%
+   * - ``u_frame.cfg_data``
+     - 16
+     - enable
+     - 0.4%
+     - 0.4%
+   * - Block positions of ``u_fetch.u_sequencer`` (two) and
+       ``u_fetch.u_vector``, ``block_x`` and ``block_y``
+     - 6 x 8
+     - enable
+     - 0.3% / 0.0%
+     - 0.3% / 0.1%
+   * - ``u_regs.apb_prdata`` (``apb_clk``)
+     - 32
+     - enable
+     - 0.0%
+     - 0.0%
+   * - ``u_regs.held_address``, ``held_write_data`` (``apb_clk``)
+     - 10, 32
+     - enable
+     - 1.4%
+     - 1.4%
+
+The partition's ``cfg_data_q`` loads in every cycle on its own bench
+because that bench drives random data on ``cfg_data`` while ``cfg_valid`` is
+low (``cfg_valid`` is high in 0.5% of the time). In the die it follows the
+top's ``u_frame.cfg_data``, which changes in 0.4% of cycles. The fill's
+per-bank address and data take a new value in 41 to 62% of cycles, but the
+bank writes only in 24 to 31% of them (``A_MEN``), so the other loads are
+not needed.
+
+For comparison, the gated groups of the partition load in the share of
+cycles that their gates are open, or less: the fill input ``fill_data_q``
+(256 bits) 15.3%, the row buffers (720 bits) 15.3%, the curve points and
+configuration 0.0 to 0.4% with the gates open in 0.2 to 0.6%. The pixel
+pipeline behind the run gates (``u_read``, ``u_interp``, ``u_residual``,
+``u_weight``, ``u_output`` with its 480-bit delay line) loads in 27 to 99%
+of cycles with its gates open in every cycle, because ``pix_run`` is high
+through the whole partition run. At the top, ``u_fetch.u_read_data.main_data``
+and ``u_fetch.u_writer.beat_data`` (256 bits each) load in 63.8% of cycles,
+the read tags (448 bits) in 27.9%, the write entries (512 bits) in 15.8%,
+the register file and frame copies in under 0.4%, and the filter's pixel
+path (``u_filter.u_own``, ``u_sum``, ``u_normalize``) in 78 to 85%.
+
+Candidates for clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group is a candidate where it is wide and needs a new value in a small
+share of cycles. Registers that already load only on their enable, such as
+``held_word``, ``apb_prdata`` or the block positions, gain only the clock
+pin's power from a gate, so they follow the wider groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Needed in
+     - Enable for the gate
+   * - ``tnr_ref`` ``u_fill.g_bank[*].address`` and ``data``
+     - 4 x 38 (x 4 copies)
+     - 24 to 31% (bank writes)
+     - the bank's write in the next cycle
+   * - ``tnr_ref`` ``cfg_data_q``
+     - 16 (x 4 copies)
+     - 0.5%
+     - ``cfg_valid``
+   * - ``u_fetch.u_read_data.reference_descriptors``
+     - 156
+     - 1.3%
+     - its enable (22.6%)
+   * - ``u_frame.cfg_data`` with ``cfg_addr``
+     - 16 + 6
+     - 0.4%
+     - its enable
+   * - ``u_filter.u_pack.base_address``, ``next_row``
+     - 58
+     - 1.6 to 5.3%
+     - their enables
+   * - ``u_filter.u_write.wr_awaddr``, ``second_page``
+     - 48
+     - 0.7 to 5.3%
+     - their enables
+   * - ``u_filter.u_own.valid``, ``held_word``
+     - 50
+     - 0.6%
+     - their enables
+   * - ``u_regs.held_address``, ``held_write_data``, ``apb_prdata``
+     - 74 (``apb_clk``)
+     - 1.4%
+     - their enables
+
+``u_fetch.u_read_master.rd_araddr`` (27.9%), ``u_fetch.u_writer.write_even``
+and ``write_odd`` (44.3%), ``u_fetch.u_read_data.credits`` (38.8%),
+``u_fetch.read_word`` and the filter's start and pixel counters (84.2%) load
+too often to gain much from a gate.
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+The shares are those of the two workload runs alone. The register count
+reads a flat copy of the RTL made by the open synthesis tool, not the
+netlist, so it does not show registers that synthesis merged or removed.
+No sign-off run was repeated, and the clock power that each candidate's
+gate would save was not estimated. The partition's own workload holds
+``pix_run`` high throughout, so it shows no stall.
