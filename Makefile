@@ -420,6 +420,33 @@ timing: $(BUILD)/place.def
 ref-stall:
 	@$(MAKE) --no-print-directory sim-four-state SIM_FILES=tests/ref_stall.f SIM_DEFINES=FUNCTIONAL SIM_TOP=ref_stall_tb
 
+# Power estimate of a layout stage (cts, grt or final) at the typical
+# corner, for judging a change to the flow. It is no sign-off figure. The
+# activity comes from a sign-off run's annotation, named by POWER_ACTIVITY,
+# and is copied into a plain list of names, densities and duties.
+POWER_STAGE ?= final
+POWER_DB_cts = 4_cts
+POWER_DB_grt = 5_1_grt
+POWER_DB_final = 6_final
+POWER_PARASITICS_cts = placement
+POWER_PARASITICS_grt = global_routing
+POWER_PARASITICS_final = $(abspath $(BUILD)/final_typ.spef)
+POWER_ACTIVITY ?= build/signoff/$(LEVEL)/activity/activity.tcl
+POWER_OUT = $(BUILD)/power_$(POWER_STAGE).txt
+
+.PHONY: power-estimate
+power-estimate:
+	@test -n "$(POWER_DB_$(POWER_STAGE))" || { echo "POWER_STAGE must be cts, grt or final"; exit 1; }
+	@test -f $(POWER_ACTIVITY) || { echo "No activity annotation at $(POWER_ACTIVITY)"; exit 1; }
+	@echo "Power estimate of $(LEVEL) at $(POWER_STAGE), in $(POWER_OUT)"
+	@sed -n 's/^set "::so::activity(\(.*\))" {\([^ ]*\) \([^ ]*\)}$$/\1 \2 \3/p' $(POWER_ACTIVITY) \
+	  | sed 's/\\\([][$$]\)/\1/g' > $(BUILD)/power_activity.txt
+	@LAYOUT_IN=$(ORFS_RESULTS)/$(POWER_DB_$(POWER_STAGE)).odb POWER_LIBS="$(VIEW_LIBS_typ)" POWER_SDC=$(FLOW_SDC) \
+	  POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_PARASITICS=$(POWER_PARASITICS_$(POWER_STAGE)) \
+	  POWER_ACTIVITY=$(BUILD)/power_activity.txt $(FLOW_ENV) $(LAYOUT_BATCH) scripts/power_estimate.tcl > $(POWER_OUT) 2>&1 \
+	  || { tail -20 $(POWER_OUT); exit 1; }
+	@grep "^power:" $(POWER_OUT)
+
 # Constraints and taps before routing, judged by the sign-off command
 early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/ci/early_$(LEVEL)
