@@ -125,7 +125,12 @@ proc ::tree_level {name} {
     return $levels($name)
   }
   set levels($name) 0
-  set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set input {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend input $pin
+    }
+  }
   set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
   if {[llength $driver] == 1 && [llength [get_property $driver clocks]] > 0} {
     set upstream [get_full_name [get_cells -of_objects $driver]]
