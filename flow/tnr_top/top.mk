@@ -102,7 +102,7 @@ ECO_ANTENNA_MARGIN = 10
 
 # Clock structure, balance against the partitions and timing repair
 $(BUILD)/cts.key: FORCE $(BUILD)/place.def
-	$(call stamp,$(THREADS),$(BUILD)/place.def $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/balance.tcl \
+	$(call stamp,$(THREADS),$(BUILD)/place.def $(TOP_FLOW)/clock.mk $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/balance.tcl \
 	  $(REF_VIEWS)/tnr_ref_slow.lib $(REF_VIEWS)/tnr_ref_fast.lib $(REF_VIEWS)/tnr_ref_clock.csv)
 
 $(BUILD)/cts.def: $(BUILD)/cts.key
