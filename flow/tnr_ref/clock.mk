@@ -10,8 +10,14 @@
 # 0.16 ns. The tool settings' hook hands the bound to the tree builder. No
 # buffer distance is given: the builder's least, 151 um, made the tree
 # 0.6 ns longer with no gain in skew.
+#
+# The slew aim at the registers is 0.18 ns at the slow corner, above the
+# 0.1 ns that the builder takes from the libraries, so that fewer and
+# smaller buffers drive the leaves. That keeps the typical corner's clock
+# slew, which sign-off bounds at 0.15 ns, near 0.12 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE)
+export CTS_MAX_SLEW = 0.18
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_slew $(CTS_MAX_SLEW)
 export CTS_MAX_SKEW = 0.1
 export PRE_CTS_TCL = $(CTS_SKEW_TCL)
 
