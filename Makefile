@@ -353,6 +353,18 @@ signoff:
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
 
+# Antenna check of a level's final GDS with a stricter copy of the kit's
+# deck, made at run time in the level's build folder. The GDS is not a
+# prerequisite, so that the check runs on a copied layout and fails when
+# there is none.
+ANTENNA_TIMEOUT ?= 5400
+
+.PHONY: antenna-strict
+antenna-strict:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/antenna_strict.py --gds $(BUILD)/final.gds --top $(TOP) --work $(BUILD)/antenna_strict \
+	  --threads $(THREADS) --timeout $(ANTENNA_TIMEOUT) | tee $(BUILD)/antenna_strict.txt; test $${PIPESTATUS[0]} -eq 0
+
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(realpath build)/$(LEVEL)/equivalence
 
@@ -483,6 +495,7 @@ test:
 	$(call ci_step,spares_bad_case,tests/cases/spares_bad/run)
 	$(call ci_step,mask_compare_bad_case,tests/cases/mask_compare_bad/run)
 	$(call ci_step,power_units_bad_case,tests/cases/power_units_bad/run)
+	$(call ci_step,antenna_strict_bad_case,tests/cases/antenna_strict_bad/run)
 	@passed=$$(grep -c '^PASS' $(CI)/results.txt); failed=$$(grep -c '^FAIL' $(CI)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
