@@ -1,0 +1,89 @@
+Antennas with the stricter deck
+===============================
+
+The sign-off command checks antennas with the kit's deck, which takes any
+diffusion on a net as its protection diode, even one that only a higher
+metal joins. ``make antenna-strict LEVEL=...`` runs a copy of that deck,
+made at run time in the level's build folder, in which a layer's area counts
+against the gate until a diode or driver is joined through that layer or
+one below it. Every gate is then held to the limit without a diode, 200 for
+metal and 20 for vias. A ratio up to 1.1 times the limit may stand, and the
+target fails on anything above it.
+
+The bad case in ``tests/cases/antenna_strict_bad`` draws a gate with 150 um
+of Metal2 and a diffusion that only Metal3 joins. The kit's deck passes that
+layout, and the stricter one reports the gate at 301.6 on Metal2 and fails.
+
+Release 2.1
+-----------
+
+The deck ran on copies of the Release 2.1 build's final GDS of each level,
+the partition first, with two threads:
+
+.. code-block:: text
+
+   make antenna-strict LEVEL=tnr_ref THREADS=2
+   antenna strict: deck finished in 2.9 min
+   antenna strict: .../build/tnr_ref/antenna_strict/antenna_strict.lyrdb, top cell tnr_ref, 0 violations on 0 gates
+   antenna strict: PASS
+
+   make antenna-strict LEVEL=tnr_top THREADS=2
+   antenna strict: deck finished in 11.9 min
+   antenna strict: .../build/tnr_top/antenna_strict/antenna_strict.lyrdb, top cell tnr_top, 0 violations on 0 gates
+   antenna strict: PASS
+
+The top's GDS holds the four partition copies and the SRAMs merged in
+(3.5 million Metal3 shapes, against 0.39 million in the partition alone),
+so the top's run judges every net across the partition edges with the
+partition's own wires and gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates over 220 (fail)
+     - Gates from 200 to 220 (may stand)
+     - Run time with two threads
+   * - ``tnr_ref``
+     - 0
+     - 0
+     - 2 min 54 s
+   * - ``tnr_top``
+     - 0
+     - 0
+     - 11 min 54 s
+
+The router's flag on ``cfg_data[13]``
+-------------------------------------
+
+The router's own check on the same top reports two nets over the limit,
+both on ``cfg_data[13]``, one into the west partitions and one into the
+east ones. Its repair could not mend them (from the ECO log of that
+build)::
+
+    eco:     net6570   Metal3   284.58   200.00   -42.3%
+    eco:     net6569   Metal3   283.51   200.00   -41.8%
+    [WARNING GRT-0243] Unable to repair antennas on 2 net(s), net6569 among them.
+
+The ratio comes almost whole from inside the partition. Its view gives the
+pin 50.90 um2 of Metal3 (``ANTENNAPARTIALMETALAREA``) against a gate area
+of 0.1807 um2, which is 281.7. Inside the partition the pin's wire runs
+252 um west on Metal3, from the port edge to x = 765 um, and climbs to
+Metal4 there. Its only gate is the input buffer ``input3906``, 600 um from
+the pin, which the wire reaches through Metal4 and which the partition's
+own diode ``ANTENNA_25`` protects from Metal3 up. The partition's view
+counts every pin's gate area from the pin's own layer, so the router sees
+that gate on the 50.90 um2 of Metal3. The top's diodes for these pins
+(``partition_diode_10`` and ``partition_diode_772`` on net6569) stand at
+the spine edge, 20 um from the pins, and the top joined them to the pins
+through Metal4 and Metal5, so the router finds no diode on Metal3 either.
+
+In the GDS the 252 um of Metal3 carry no gate, as the buffer joins the net
+only through Metal4, and the stricter deck finds nothing there. The flag is
+therefore a count of the view and not a fault of the layout. It still
+shows a weak point of the partition: three of its inputs carry more Metal3
+on the pin side than 200 times their gate area (``cfg_data[10]`` 325,
+``cfg_data[11]`` 288 and ``cfg_data[13]`` 282, against 196 for the next,
+``fill_data[24]``). A top that reached a gate of its own on such a pin
+through Metal3, with its diode joined higher, would break the rule in the
+layout as well.
