@@ -61,7 +61,7 @@ endef
 # Files of the floorplan and placement. The later stages of a level keep
 # their settings and hooks apart, so that a change there restarts the layout
 # from the stage before it.
-LATER_FILES = $(wildcard flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.mk)
+LATER_FILES = $(wildcard flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.mk flow/$(LEVEL)/antenna.tcl)
 PLACE_COMMON = $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl spare_cells.tcl export.tcl check_flow.tcl)
 FLOW_FILES = $(filter-out $(LATER_FILES),$(wildcard flow/$(LEVEL)/*)) $(PLACE_COMMON) $(SDC_FILES) tools/tools.mk
 
@@ -183,7 +183,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.key $(ORFS_RESULTS)/4_cts.odb
 # Global route with repair and antenna diodes. Detailed routing starts only
 # from a global route without overflow.
 $(BUILD)/grt.key: FORCE $(BUILD)/cts.def
-	$(call stamp,$(THREADS),$(BUILD)/cts.def flow/$(LEVEL)/route.mk)
+	$(call stamp,$(THREADS),$(BUILD)/cts.def flow/$(LEVEL)/route.mk flow/$(LEVEL)/antenna.tcl)
 
 $(BUILD)/grt.def: $(BUILD)/grt.key $(ORFS_RESULTS)/5_1_grt.odb
 	@echo "Global route of $(LEVEL), log in $(BUILD)/grt.log"

@@ -6,6 +6,9 @@
 export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# Diodes at the inputs whose gates lie far inside, placed before the route
+export PRE_GLOBAL_ROUTE_TCL = $(TNR_FLOW)/antenna.tcl
+
 # Detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64
