@@ -90,6 +90,19 @@ max = 625000
 figure = "die_area_um2"
 max = 5530000
 
+# Release 3.0: a tenth under Release 2.1's 218.8 mW on the workload at the
+# typical corner, the four partition copies counted at the partition's own
+# run
+[[goal]]
+figure = "power_mw"
+max = 196.9
+
+# Energy of one pixel on the workload, whose run filters 32 blocks of 256
+# pixels
+[[goal]]
+figure = "energy_per_pixel_nj"
+value = "workload_energy_nj / 8192"
+
 # Scan ports in functional mode, where they carry nothing: the share of the
 # period that they have in shift (12 ns of 40)
 [[timing.port]]
