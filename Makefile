@@ -261,6 +261,20 @@ POWER_UNIT_DEPTH_tnr_top = 2
 power-units:
 	@$(PYTHON) scripts/power_units.py $(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv --depth $(POWER_UNIT_DEPTH_$(LEVEL))
 
+# Power of u_ref0 on the top's workload, on the partition's own layout,
+# beside the partition's own run. POWER_OWN names another folder of that run.
+POWER_CROSS = build/signoff/tnr_ref_top_workload
+POWER_OWN ?= build/signoff/tnr_ref
+
+.PHONY: power-cross-check
+power-cross-check:
+	@echo "Power of u_ref0 on the top's workload, log in $(POWER_CROSS).log"
+	@mkdir -p build/signoff
+	@signoff run signoff/tnr_ref_top_workload.toml --only power --out $(POWER_CROSS) > $(POWER_CROSS).log 2>&1 \
+	  || { tail -20 $(POWER_CROSS).log; exit 1; }
+	@grep "^PASS\|^FAIL\|^figures" $(POWER_CROSS).log
+	@$(PYTHON) scripts/power_cross_check.py $(POWER_OWN) $(POWER_CROSS)
+
 # Registers of 8 bits or more with the share of clock cycles in which each
 # takes a new value on the workload: the bench's first run on a flat copy of
 # the RTL whose register enables are named, so that the dump holds them. The
@@ -496,6 +510,7 @@ test:
 	$(call ci_step,mask_compare_bad_case,tests/cases/mask_compare_bad/run)
 	$(call ci_step,power_units_bad_case,tests/cases/power_units_bad/run)
 	$(call ci_step,antenna_strict_bad_case,tests/cases/antenna_strict_bad/run)
+	$(call ci_step,power_cross_check_bad_case,tests/cases/power_cross_check_bad/run)
 	@passed=$$(grep -c '^PASS' $(CI)/results.txt); failed=$$(grep -c '^FAIL' $(CI)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
