@@ -502,3 +502,170 @@ netlist, so it does not show registers that synthesis merged or removed.
 No sign-off run was repeated, and the clock power that each candidate's
 gate would save was not estimated. The partition's own workload holds
 ``pix_run`` high throughout, so it shows no stall.
+
+Partition power on the top's workload
+-------------------------------------
+
+The top's ``power_mw`` counts each partition copy at the power of the
+partition's own run (``+test=workload +seed=7``), not at what the copy draws
+on the top's workload. To see how far the two differ, ``u_ref0`` was run on
+the top's workload through ``signoff/tnr_ref_top_workload.toml``. That
+configuration keeps the partition's layout files and limits, and takes the
+top-level bench with the rest of the RTL as its bench, with the instance
+``dut.u_ref0`` and the top's first run (``+test=workload``, which takes
+the bench's default seed 1). In that run all four copies are simulated as
+the partition's final netlist. You repeat both runs on a partition layout
+with these two commands:
+
+.. code-block:: sh
+
+   signoff run signoff/tnr_ref.toml --only power --out build/signoff/tnr_ref_power
+   make power-cross-check THREADS=2 POWER_OWN=build/signoff/tnr_ref_power
+
+The second command writes ``build/signoff/tnr_ref_top_workload`` and
+prints both runs' figures and the read duty of each bank, taken from
+``activity/activity.tcl``. In all four runs below the bench printed
+``BENCH PASS`` on the final netlist (the top's run with ``all 32 blocks
+match the model``), and the power check passed with every pin annotated and
+the clock at 7.3 ns.
+
+The runs were made on two partition layouts:
+
+- Release 3.0: the partition layout built for the integration branch at
+  commit 4da19bb (the partition RTL of commit 234ecc8). Its stage keys
+  were made with four threads. With that count set to two in the copy, they
+  match this branch's RTL and flow files, and ``make -n final`` has nothing
+  to rebuild. Runs ``build/signoff/tnr_ref_power`` and
+  ``build/signoff/tnr_ref_top_workload``.
+- Release 2.1: the partition layout of the clean-checkout build of commit
+  87c383f, with the partition RTL of commit 92b6ad1. Around it stand the
+  top RTL of that commit with the four files that carry the frame-start
+  interrupt taken from this branch, and the Release 2.2 bench. Runs
+  ``build/signoff/r21_tnr_ref_power`` and
+  ``build/signoff/r21_tnr_ref_top_workload``. The partition's own run gives
+  42.924 mW, the figure of the baseline above.
+
+.. list-table:: ``u_ref0`` on its own workload and on the top's
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 own
+     - 2.1 top
+     - 3.0 own
+     - 3.0 top
+   * - ``power_mw``
+     - 42.924
+     - 38.814
+     - 34.485
+     - 31.424
+   * - ``clock_power_mw``
+     - 5.598
+     - 5.573
+     - 5.251
+     - 5.167
+   * - ``sequential_power_mw``
+     - 14.693
+     - 13.444
+     - 12.883
+     - 12.306
+   * - ``combinational_power_mw``
+     - 3.398
+     - 2.935
+     - 3.201
+     - 2.883
+   * - ``macro_power_mw``
+     - 19.235
+     - 16.863
+     - 13.150
+     - 11.068
+   * - ``internal_power_mw``
+     - 37.050
+     - 33.203
+     - 29.045
+     - 26.150
+   * - ``switching_power_mw``
+     - 5.869
+     - 5.607
+     - 5.435
+     - 5.270
+   * - ``leakage_power_mw``
+     - 0.005
+     - 0.005
+     - 0.005
+     - 0.005
+   * - ``workload_ns``
+     - 61,787
+     - 71,069
+     - 61,787
+     - 71,069
+   * - ``workload_energy_nj``
+     - 2,652.1
+     - 2,758.5
+     - 2,130.7
+     - 2,233.3
+   * - ``B_MEN`` duty, each bank
+     - 0.968
+     - 0.841
+     - 0.544
+     - 0.440
+   * - Bank reads per pixel
+     - 4.00
+     - 4.00
+     - 2.25
+     - 2.09
+   * - Cycles with ``res_valid`` low
+     - 272
+     - 1,543
+     - 272
+     - 1,543
+
+The four banks have the same ``B_MEN`` duty in every run. Reads per pixel
+are the duty times the run's cycles (8,464 and 9,735) times four banks,
+over the 8,192 results.
+
+What explains the difference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs give ``u_ref0`` the same work. Each returns 8,192 results (32
+blocks of 256 pixels) and writes 9,248 words into its banks (289 a block).
+``pix_run`` is high throughout the partition's run and rises once, near the
+start, in the top's run (duty 0.999993), so neither run stalls. The figures
+differ for two reasons.
+
+The top's run is 15% longer. It spends 1,543 cycles in which the partition
+returns no result, against 272 in the partition's own run. Its log gives
+1,000 pixels per 1,000 cycles from the first write to the last
+(``FIGURE pixels_per_kcycle 1000``), so the blocks stream back to back, and
+these cycles lie before the first result (reset, the frame's set-up and the
+first fetch) and after the last. In those cycles the clock tree and the
+register clock pins still draw power, while the SRAMs and the logic hardly
+do. Averaged over the longer run, the data path's power falls and the clock
+power stays almost as it was. In energy the order turns: at Release 3.0 the
+top's run takes 102.6 nJ more (clock 42.8 nJ, sequential 78.6 nJ and
+combinational 7.1 nJ more, macro 25.9 nJ less).
+
+At Release 3.0, ``u_ref0`` also reads fewer banks on the top's workload.
+The partition's bench puts the four phase pairs in turn, which gives
+exactly 2.25 reads per pixel (72 bank-blocks over 32 blocks). The top's
+bench draws its vectors at random, and ``u_ref0``'s 32 vectors need 67
+bank-blocks, or 2.09 reads per pixel. That is 1,280 fewer reads, about
+33 nJ at 26.0 pJ a read. At Release 2.1 every bank is read for every pixel,
+so there the longer run alone explains the difference.
+
+The saving of Release 3.0 holds on either workload. It is 8.44 mW (19.7%)
+on the partition's own run and 7.39 mW (19.0%) on the top's workload. The
+top's ``power_mw`` counts every copy at 34.485 mW, which is 3.06 mW (9.7%)
+above what ``u_ref0`` draws on the top's workload. About 0.47 mW of that
+comes from the fewer reads (33 nJ over 71,069 ns) and the rest from the
+same work spread over the longer run. The top's figure therefore does not
+understate ``u_ref0``.
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+Only ``u_ref0`` was run on the top's workload. The other three copies have
+vectors of their own, so their read counts and power were not measured.
+The top's run was not split into its start, its blocks and its drain, so
+the share of the 1,543 cycles without a result that each part takes was
+not measured. The activity comes from a run without cell delays, so glitch
+power is left out, as in every power check here.
