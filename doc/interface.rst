@@ -201,7 +201,9 @@ bits 1:0 of ``apb_paddr`` are ignored.
    * - ``apb_prdata``
      - out
      - 32
-     - Read data, valid while ``apb_pready`` is high
+     - Read data, valid while ``apb_pready`` is high. It holds the word of
+       the last completed read until the next read completes, and neither
+       a write nor a transfer that ends with ``apb_pslverr`` changes it.
    * - ``apb_pready``
      - out
      - 1
