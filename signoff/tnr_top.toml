@@ -173,6 +173,12 @@ top = "normalize_tb"
 files = ["model/tnr_model_pkg.sv", "tests/normalize_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Frame of 129 block rows, with the APB read data watched at every edge
+[[extra_bench]]
+top = "tall_frame_tb"
+files = ["tests/tall_frame_tb.sv"]
+plusargs = ["+read_latency=20"]
+
 # Faults of the per-reference enable
 # The default mutant draw seldom falls on the few lines of the enable, so
 # each of them is damaged here, and the bench must catch it.
