@@ -325,6 +325,22 @@ build = '''grep -q "assign table_value\[fraction\] = 11'((1 << 22) / (1024 + fra
 command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/normalize.f SIM_DEFINES=FUNCTIONAL SIM_TOP=normalize_tb"
 says = "normalize_tb: mismatch"
 
+# Faults that only the tall frame bench shows
+# The locked bench's pictures have fewer than 128 block rows, and it takes
+# apb_prdata only with apb_pready, so the simulation of the tall frame bench
+# is the test of both.
+[[fault]]
+name = "block_row_bit_7_low"
+patch = "tests/faults/block_row_bit_7_low.patch"
+command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/tall_frame.f SIM_DEFINES=FUNCTIONAL SIM_TOP=tall_frame_tb"
+says = "current block row 128 never read"
+
+[[fault]]
+name = "read_data_gate_test_high"
+patch = "tests/faults/read_data_gate_test_high.patch"
+command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/tall_frame.f SIM_DEFINES=FUNCTIONAL SIM_TOP=tall_frame_tb"
+says = "apb_prdata changed from"
+
 # Hand-off views that are committed, against those that make views writes.
 # The names leave out the views of Release 2.2's top, which stand beside
 # them.
