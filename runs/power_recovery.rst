@@ -669,3 +669,75 @@ The top's run was not split into its start, its blocks and its drain, so
 the share of the 1,543 cycles without a result that each part takes was
 not measured. The activity comes from a run without cell delays, so glitch
 power is left out, as in every power check here.
+
+Mutant survivors
+----------------
+
+``signoff run signoff/tnr_top.toml --only lock,design,bench,mutants,coverage``
+was run on the Release 3.0 RTL before and after the tall frame bench
+(``tests/tall_frame_tb.sv``) was added as an extra bench of the top. The
+RTL and the draw are the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All mutants caught
+     - Control mutants caught
+   * - Before (commit 0b582e5)
+     - 26 of 30
+     - 17 of 20
+   * - After (commit 761d8a9)
+     - 27 of 30
+     - 18 of 20
+
+Two survivors were new in Release 3.0. Mutant 2 holds the test pin of
+``u_regs.u_return_gate`` at 1, so ``apb_prdata`` loads at every ``apb_clk``
+edge and takes the read word a few edges before ``apb_pready`` rises.
+Mutant 102 holds bit 7 of the next ``block_y`` of
+``u_fetch.u_sequencer.u_current_position`` at 0, which shows only in a
+picture of more than 128 block rows. The tall frame bench runs one frame of
+2 x 129 blocks and watches ``apb_prdata`` at every edge, and catches both.
+
+The five that remain can't be caught at the top's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+   * - 5
+     - ``ref_fill.sv:183``, bit 5 of ``next_position`` inverted in
+       ``next_position < 7'sd0`` (``u_ref1``)
+     - The comparison reads only the sign bit (bit 6) of the 7-bit value,
+       so the mutant is equivalent. The proof did not finish within its
+       minute on the whole top.
+   * - 6
+     - ``fetch_sequencer.sv:106``, ``reference_part`` never reset
+     - Every frame start clears the counter before the first reference row
+       is launched, and nothing reads it outside a frame.
+   * - 27
+     - ``ref_position.sv:19``, ``active`` stuck at 1 in the count condition
+       of ``u_ref2.u_residual.u_sum_position``
+     - The position keeps counting after a block's last pixel, so the
+       partition's ``res_valid`` rises again between blocks. The top reads
+       ``res_valid`` only in an assertion, which the mutant check leaves
+       out, and takes ``res_*`` only in the cycles of its own count.
+   * - 103
+     - ``ref_position.sv:21``, ``index != 8'd255`` stuck at 1 in
+       ``u_ref2.u_residual.u_row_position``
+     - The row position stays active between blocks, which changes only
+       the line buffer entries written between blocks. The window of a
+       block never reads rows from outside it.
+   * - 108
+     - ``ref_residual.sv:33``, ``!rst_n`` stuck at 0 in the enable of
+       ``u_ref0.u_residual.u_run_gate``
+     - The gate is opened in reset only for a simulation from a random
+       start that sees no reset edge. Every reset in RTL simulation falls
+       asynchronously, so the registers clear without the clock.
+
+The reasons for mutants 6, 27, 103 and 108 were found by reading the RTL.
+No proof was run for them, and the partition's own bench, which sees
+``res_valid`` at its ports, was not run for this record. The faults check of
+the top, with the two new faults, was not run either.
