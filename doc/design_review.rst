@@ -402,3 +402,81 @@ was worked through in the same way before the layouts changed.
        sites.
      - The partition's sign-off: 989,024 um2 of die, and 56.05% of its rows
        after placement against 56.1% in Release 1.0.
+
+Review of the power recovery (Release 3.0)
+------------------------------------------
+
+Release 3.0 takes power out of the die on the workload and brings the frame
+start interrupt of Release 2.2 into the main line. Its plan was worked
+through in the same way before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 25 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - P1. A stall reads the next pixel's words
+     - A read enable taken only from a register beside the SRAM pins holds
+       through a stall, since that register runs on the ``pix_run`` gated
+       clock. Pixel 37 at phase (1,1) is read at edge E1, ``pix_run`` falls
+       before E2, and at E2 all four banks read the address of pixel 38,
+       so pixel 37 is filtered with the wrong neighbourhood. The workload
+       runs never stall.
+     - high
+     - ``B_MEN`` of each bank is its need register AND ``pix_run``. The
+       read register of a bank holds unless its bank was read at the last
+       running edge. ``pix_run`` is timed through that gate to the four
+       ``B_MEN`` pins within its 3.6 ns budget.
+     - The partition's stall bench (``make ref-stall``, in CI): stalls of
+       one cycle, seven cycles and random lengths at every phase pair and
+       parity, each result against the model, with assertions on
+       ``B_MEN`` during a stall, the banks read per phase and the read
+       registers. The fault "``B_MEN`` without ``pix_run``" fails the
+       locked bench's ``stalls`` run and the stall bench. The port budgets
+       of ``pix_run`` in all four placements.
+   * - P2. The figure rests on an unnamed stimulus
+     - About four fifths of the top's ``power_mw`` (171.7 of 218.8 mW)
+       comes from the partition's own run. A changed seed or test there
+       would move the figure with no change of the design.
+     - medium
+     - Both runs keep Release 2.1's stimulus, plusargs, seed and period,
+       and the partition's bench is locked with the top's. The figure is
+       stated as the top's own power plus four partition runs.
+     - ``make power-cross-check``: ``u_ref0`` on the top's workload through
+       a partition configuration whose bench names the instance, beside
+       the partition's own run (``runs/power_recovery.rst``).
+   * - P3. Gating list and goal not derived
+     - The plan listed groups that are gated already, and bank-selective
+       reads alone give about 20 mW of a 33 mW goal, with no estimate for
+       the rest.
+     - medium
+     - The baseline lists the ungated registers of 8 bits or more with
+       their load share, measured on both workloads. The goal is 10%
+       (196.9 mW) and every justified means is taken.
+     - ``make register-activity`` and ``make power-units`` on the Release
+       2.1 runs, and the top's sign-off goal ``power_mw`` at most
+       196.9 mW.
+   * - P4. Equivalence with Release 2.2 cannot hold at the SRAM pins
+     - Bank-selective reads change ``ref_read``'s and the partition's SRAM
+       enable pins by design, so a proof at those ports gives a
+       counterexample.
+     - medium
+     - Units changed only by clock gating are proved at their ports from
+       reset. The read path is proved at its interpolated luma and chroma
+       with the SRAM outputs as shared free inputs. The enable pins rest on
+       the benches and the stall cases.
+     - ``make gating-proofs`` and ``make read-path-proof`` against the RTL
+       of Release 2.2, with their bad cases in CI.
+
+Three questions could not be settled by reading, and each was settled by a
+run. The partition's read duty on the workload is 0.968 at Release 2.1 and
+0.544 at Release 3.0, from the sign-off runs' activity. The unread banks'
+read registers, which have no reset, leave no unknown at a result in a
+four-state simulation of the routed partition netlist on the stall bench
+(``make ref-gate-xcheck``, one of the project's own checks). Hold at
+the new ``B_MEN`` drivers is in the partition's sign-off at the fast corner,
+whose worst hold slack is listed in ``runs/power_recovery.rst``.
