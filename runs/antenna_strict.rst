@@ -87,3 +87,93 @@ on the pin side than 200 times their gate area (``cfg_data[10]`` 325,
 ``fill_data[24]``). A top that reached a gate of its own on such a pin
 through Metal3, with its diode joined higher, would break the rule in the
 layout as well.
+
+Mend
+----
+
+The cause sits in the partition, so the mend does too. Its global-route
+hook (``flow/tnr_ref/antenna.tcl``) puts a diode beside every input pin
+whose nearest gate lies over 100 um from the pin, at the core edge that the
+pin faces, and legalizes it. A 0.18 um2 gate takes about 180 um of Metal3
+at the limit, so 100 um leaves the rest to the top's wire. The Release 2.1
+netlist has 88 such inputs, mostly configuration, fill data and pixel
+inputs whose registers stand far inside, which adds 88 diodes of
+5.44 um2 (479 um2). The diode then lies on the pin's own wire, and the
+partition's router joins it there below Metal4. The abstract gives those
+pins their diffusion area from Metal3, so the top's router counts the diode
+on the same layer as the gate, whichever way the top joins its own diode. This mends both nets on ``cfg_data[13]``, and it
+also covers ``cfg_data[10]`` and ``cfg_data[11]``, which the top happened
+to join through Metal3.
+
+The top's diodes at the partition pins stay as they are. The top's hook
+already places one beside every partition input before global routing, and
+the pins of ``cfg_data[10]`` show that they work when the top joins them
+through the pin's layer.
+
+Result
+------
+
+Both levels were laid out again from synthesis with two threads, the
+partition with ``make views LEVEL=tnr_ref THREADS=2`` (86 s) and the top
+with ``make gds LEVEL=tnr_top THREADS=2`` (355 s), and the deck ran on the
+new GDS of each. A second run of both gave the same figures. A control
+run of the same commands without the hook gave a final DEF of each level
+equal byte for byte to that of Release 2.1, so the differences below come
+from the hook alone. The top was synthesized
+again too, because the partition's Liberty views changed with its pins.
+
+The partition's view now gives the four inputs with the most Metal3 on the
+pin side a diffusion area from Metal3::
+
+    PIN cfg_data[13]
+      ANTENNAPARTIALMETALAREA 41.384900 LAYER Metal3 ;
+      ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
+      ANTENNAGATEAREA 0.180700 ;
+
+and the router's check in the top's ECO stage finds no net over the limit::
+
+    eco:   antennas       0 violations before, 0 after, 0 diodes added
+    eco:     net11902                                 Metal4        184.99    200.00     7.5%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - With the pin diodes
+   * - Stricter deck, partition: gates over 220 / from 200 to 220
+     - 0 / 0 (2.9 min)
+     - 0 / 0 (2.6 min)
+   * - Stricter deck, top: gates over 220 / from 200 to 220
+     - 0 / 0 (11.9 min)
+     - 0 / 0 (11.2 min)
+   * - Router's check on the top, nets over the limit
+     - 2 (284.58 and 283.51 on Metal3)
+     - 0 (nearest 184.99 on Metal4)
+   * - Partition inputs over 200 on Metal3 with no diffusion there
+     - 3
+     - 0
+   * - Diodes placed at the partition's pins before routing, each copy
+     - 0
+     - 88 (479 um2)
+   * - Partition: setup at slow / hold at fast, final (ns)
+     - 0.18 / 0.05
+     - 0.07 / 0.07
+   * - Top: setup at slow / hold at fast, final (ns)
+     - 0.35 / 0.05
+     - 0.11 / 0.04
+   * - Standard-cell area, partition / top, final (um2)
+     - 319,374 / 608,285
+     - 319,752 / 610,268
+   * - Top cells after synthesis
+     - 21,174
+     - 21,127
+
+Both levels still meet timing in the flow, but setup fell by 0.11 ns in the
+partition and 0.24 ns in the top. The worst paths are not on the new
+diodes' nets: in the partition a fill register path from
+``u_fill.pair_index[2]`` to ``u_fill.g_bank[3].data[3]``, and in the top
+the reciprocal in ``u_filter.u_normalize``. The placement and routing moved
+around them. The sign-off command, flat timing and the other own checks
+were not run on the new layouts, so the new setup figures are the flow's
+own and not yet signed off.

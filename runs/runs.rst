@@ -402,9 +402,6 @@ behind the partition's records are kept with the tool notes.
      - 0
      - unchanged
      - ``tnr_top_irq/metal_routing.rst``
-
-Pictures
---------
    * - Release 2.1, spare islands, partition
      - ``tnr_ref``
      - 0c37373
@@ -438,6 +435,31 @@ Pictures
      - 0
      - 608,285
      - ``tnr_top_irq/frame_start.rst``
+   * - Diodes at the partition's far-reaching inputs, partition
+     - ``tnr_ref``
+     - e9a9766
+     - final
+     - 0.07
+     - 0
+     - 0.07
+     - 1 edge, free tracks
+     - 0
+     - 319,752
+     - ``antenna_strict.rst``
+   * - Diodes at the partition's far-reaching inputs, top
+     - ``tnr_top``
+     - e9a9766
+     - final
+     - 0.11
+     - 0
+     - 0.04
+     - 21 edges, free tracks
+     - 0
+     - 610,268
+     - ``antenna_strict.rst``
+
+Pictures
+--------
 
 ``tnr_top/die.png`` is the whole die of Release 2.1 (commit 0c37373), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
 from the merged GDS, so that the partitions and SRAMs show their contents.
