@@ -1199,9 +1199,18 @@ they lead into blocks::
     eco:     net6570                                  Metal3        284.58    200.00   -42.3%
     eco:     net6569                                  Metal3        283.51    200.00   -41.8%
 
-The two checks disagree on these nets, and the cause was not traced. The
-next nearest net is ``u_fetch.u_read_data.fill_data[0]``, at 179.50 on
+The next nearest net is ``u_fetch.u_read_data.fill_data[0]``, at 179.50 on
 Metal4, 10.2% under the limit.
+
+The two checks disagree because the router counts the gate from the pin's
+layer. Inside the partition the wire of ``cfg_data[13]`` runs 252 um on
+Metal3 from the pin and reaches its buffer only through Metal4, so the
+Metal3 piece carries no gate in the layout. A stricter copy of the kit's
+deck, which counts a diode only from the layer that joins it, passes both
+Release 2.1 layouts (``make antenna-strict``). Later partitions put a diode
+beside every input whose nearest gate lies over 100 um from its pin, and
+their abstracts then give those pins a diffusion area from Metal3, so that
+the top's router passes them as well.
 
 The wires that your router adds at the block's pins end on these cells, from
 the top's Release 2.1 layout and its LEF abstract:

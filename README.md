@@ -202,6 +202,7 @@ Other targets:
 | `make reset-report LEVEL=tnr_top RESET_STAGE=final` | the reset trees: loads, buffers, insertion delay, recovery and removal slack |
 | `make mutant-proof` | the proof that the surviving mutant of the current-block writer changes nothing that the current-block buffer reads (`MUTANT=` another patch of `rtl/fetch_current_writer.sv`) |
 | `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
+| `make antenna-strict LEVEL=...` | a stricter copy of the kit's antenna deck, made at run time, on the level's `build/LEVEL/final.gds`, with a table of the gates over the limit |
 | `make die-picture`, `make congestion-picture` | the picture of the whole die above, and the congestion map of the top's global route |
 | `make spare-report LEVEL=... SPARE_STAGE=place` (or `final`), `make spare-picture` | the spare islands of a level: positions, area, reach, utilization with and without them, how each is wired, and a picture |
 | `make irq-source`, `irq-synth`, `irq-bench` | Release 2.2: the patched copy of the RTL, model and testbench, its synthesis, and every run of the patched testbench |
@@ -250,11 +251,16 @@ disk.
   8,000 um2, which would widen the partition past its locked 990,000 um2;
   nine islands keep it at 989,024 um2.
 - The router's own antenna check in the top's ECO stage flags two nets that
-  carry `cfg_data[13]` into `u_ref0` and `u_ref2` (`net6569`, `net6570`),
+  carry `cfg_data[13]` into the four partitions (`net6569`, `net6570`),
   at 284 against 200 on Metal3, which it cannot repair because they lead
-  into the partitions. The sign-off command's antenna check passes the top
-  with no violation, and the stricter antenna deck on the top's GDS was not
-  run. Release 2.0's layout had no such net.
+  into the partitions. The sign-off command's antenna check and the
+  stricter antenna deck (`make antenna-strict`) pass both Release 2.1
+  layouts with no gate over the limit, since the partition's Metal3 on that
+  pin carries no gate. The partition's flow now puts a diode beside every
+  input whose nearest gate lies over 100 um from its pin. A layout of both
+  levels with it passed the router's check and the stricter deck, with
+  setup at 0.07 ns (partition) and 0.11 ns (top) in the flow, and has not
+  been signed off (`runs/antenna_strict.rst`).
 - Release 2.2 routes 12 held nets again besides its own 35: the neighbours
   of three spare pins that the router could not reach with their wires
   fixed. No clock net was among them, and the patch leaves the multiplexer
