@@ -58,12 +58,11 @@ The router's flag on ``cfg_data[13]``
 
 The router's own check on the same top reports two nets over the limit,
 both on ``cfg_data[13]``, one into the west partitions and one into the
-east ones. Its repair could not mend them (from the ECO log of that
-build)::
+east ones. Its repair left both as they were, because they lead into the
+partitions (from the ECO log of that build)::
 
     eco:     net6570   Metal3   284.58   200.00   -42.3%
     eco:     net6569   Metal3   283.51   200.00   -41.8%
-    [WARNING GRT-0243] Unable to repair antennas on 2 net(s), net6569 among them.
 
 The ratio comes almost whole from inside the partition. Its view gives the
 pin 50.90 um2 of Metal3 (``ANTENNAPARTIALMETALAREA``) against a gate area
