@@ -35,6 +35,7 @@ module ref_stall_tb;
   // Run options
   real clk_period_ns = 7.299;
   int unsigned seed = 1;
+  int first_phase = 0;
 
   // Clock
   logic clk = 1'b0;
@@ -229,13 +230,27 @@ module ref_stall_tb;
   logic [3:0] load_expected = '0;
   logic [3:0][29:0] read_words;
 
+  // A netlist (GATE_LEVEL) has no read_enable or neighbourhood bus, so
+  // take the enables at the macros' B_MEN pins there and leave out the
+  // checks of the read registers
+  logic [3:0] read_enable;
+
+`ifdef GATE_LEVEL
+  assign read_enable = {dut.\g_bank[3].u_sram.u_macro .B_MEN, dut.\g_bank[2].u_sram.u_macro .B_MEN,
+                        dut.\g_bank[1].u_sram.u_macro .B_MEN, dut.\g_bank[0].u_sram.u_macro .B_MEN};
+`else
+  assign read_enable = dut.read_enable;
+`endif
+
   always @(negedge clk) begin
     logic [3:0] banks;
     logic [3:0] read_now;
     int pixel;
 
-    read_now = dut.read_enable;
+    read_now = read_enable;
+`ifndef GATE_LEVEL
     for (int bank = 0; bank < 4; bank++) read_words[bank] = dut.neighbourhood[bank];
+`endif
     if (!rst_n) begin
       read_at_last_run = '0;
       load_expected = '0;
@@ -382,6 +397,7 @@ module ref_stall_tb;
 
   // Read data registers: each takes a clock edge exactly after its bank was
   // read at the last running edge, and holds otherwise
+`ifndef GATE_LEVEL
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     always @(posedge clk) begin
       #(clk_period_ns * 0.25);
@@ -394,6 +410,38 @@ module ref_stall_tb;
       end
     end
   end
+`endif
+
+  // Unknowns at the ports of a netlist that starts from X: the valid and
+  // the control outputs in every cycle after reset, the results whenever
+  // res_valid is high. scan_out is left out, since it follows the last flop
+  // of a chain, which can hold data that has no reset.
+`ifdef GATE_LEVEL
+  longint known_cycles = 0;
+  longint valid_cycles = 0;
+  longint known_results = 0;
+  int unknowns = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      known_cycles++;
+      if ($isunknown({res_valid, fill_credit, stat_slot_full})) begin
+        unknowns++;
+        fail($sformatf("UNKNOWN control output in cycle %0d: res_valid %b fill_credit %b stat_slot_full %b", cycle,
+                       res_valid, fill_credit, stat_slot_full));
+      end
+      if (res_valid === 1'b1) begin
+        valid_cycles++;
+        if (pix_run) known_results++;
+        if ($isunknown({res_y, res_c, res_w})) begin
+          unknowns++;
+          fail($sformatf("UNKNOWN result with res_valid high in cycle %0d: res_y %h res_c %h res_w %h", cycle, res_y,
+                         res_c, res_w));
+        end
+      end
+    end
+  end
+`endif
 
   // Write one configuration register
   task automatic write_config(int address, int data);
@@ -454,16 +502,17 @@ module ref_stall_tb;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("first_phase=%d", first_phase));
     void'($urandom(seed));
     allocate_memory();
     for (int k = 0; k < CURVE_POINTS; k++) config_curve[k] = (255 - 8 * k > 0) ? 255 - 8 * k : 0;
     $display("ref_stall_tb: seed %0d, %0d blocks, stalls at %0d pixels", seed, BLOCKS, POINTS);
 
-    // Phases in turn with one-cycle stalls, then with long ones, then
-    // in another order with stalls of random length
+    // Phases in turn from +first_phase with one-cycle stalls, then with
+    // long ones, then in another order with stalls of random length
     for (int n = 0; n < BLOCKS; n++) begin
       block_slot[n] = n % SLOTS;
-      block_phase[n] = (n < 8) ? n % 4 : PHASE_ORDER[n % 4];
+      block_phase[n] = (n < 8) ? (n + first_phase) % 4 : PHASE_ORDER[n % 4];
       block_stall[n] = (n < 4) ? 1 : (n < 8) ? LONG_STALL : $urandom_range(2, 9);
       block_last[n] = (n % 5 == 4) ? $urandom_range(14) : 15;
     end
@@ -507,6 +556,10 @@ module ref_stall_tb;
     repeat (40) @(posedge clk);
     $display("ref_stall_tb: %0d blocks, %0d cycles, %0d of them stalled, %0.2f banks read per pixel", blocks_done,
              cycle, stalled_cycles, real'(reads) / real'(read_cycles));
+`ifdef GATE_LEVEL
+    $display("ref_stall_tb: unknown check: %0d cycles after reset, %0d with res_valid high (%0d results), %0d unknown",
+             known_cycles, valid_cycles, known_results, unknowns);
+`endif
     if (errors == 0) $display("STALL BENCH PASS");
     else $display("STALL BENCH FAIL: %0d errors", errors);
     $finish;
