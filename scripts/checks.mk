@@ -64,7 +64,7 @@ CHECK_FLAT = FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref 
   FLAT_IDEAL_CLOCKS=$(if $(filter place,$(CHECK_STAGE_tnr_ref) $(CHECK_STAGE_tnr_top)),1,0) \
   FLAT_ESTIMATED=$(if $(CHECK_ESTIMATED),1,0)
 
-.PHONY: scan-shift flat-timing clock-report reset-xcheck spares own-checks check-bad-cases
+.PHONY: scan-shift flat-timing clock-report reset-xcheck ref-gate-xcheck spares own-checks check-bad-cases
 
 # Scan shift through every chain of each level
 scan-shift: $(CHECK_PREPARED)
@@ -122,6 +122,14 @@ reset-xcheck:
 	@RESET_XCHECK_OUT=$(abspath $(CHECKS)/reset_xcheck) RESET_XCHECK_DESIGN=$(abspath $(CHECK_DESIGN)) \
 	  scripts/reset_xcheck.sh
 
+# Stall bench on the partition's routed netlist in four states from X, with
+# no unknown allowed at a result or a control output
+NETLIST ?= build/tnr_ref/final.v
+
+ref-gate-xcheck:
+	@PDK_ROOT=$(PDK_ROOT) REF_GATE_XCHECK_OUT=$(abspath $(CHECKS)/ref_gate_xcheck) \
+	  REF_GATE_XCHECK_NETLIST=$(abspath $(NETLIST)) REF_GATE_XCHECK_THREADS=$(THREADS) scripts/ref_gate_xcheck.sh
+
 # Spare islands of both levels, each wired as a spare but for the cells that
 # a change has taken, as its layout lists them
 CHECK_SPARES_USED = $(wildcard build/$(CHECK_TOP)/spares_used.txt)
@@ -137,7 +145,7 @@ spares:
 	exit $$failed
 
 # Every check, each run whatever the others gave
-OWN_CHECKS = scan-shift flat-timing clock-report reset-xcheck spares
+OWN_CHECKS = scan-shift flat-timing clock-report reset-xcheck ref-gate-xcheck spares
 
 own-checks:
 	@mkdir -p $(CHECKS); failed=0; \
