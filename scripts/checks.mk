@@ -156,8 +156,8 @@ own-checks:
 	test $$failed -eq 0
 
 # Bad inputs that each check must refuse, with a scratch copy of the
-# partition's netlist for the scan shift and of the top's RTL for the reset
-# check
+# partition's netlist for the scan shift and the stall run from X, and of the
+# top's RTL for the reset check
 check-bad-cases: override THREADS = 1
 check-bad-cases: $(CHECK_PREPARED)
 	@failed=0; \
@@ -167,7 +167,9 @@ check-bad-cases: $(CHECK_PREPARED)
 	RESET_XCHECK_BAD_OUT=$(abspath $(CHECKS)/reset_xcheck_bad) tests/cases/reset_xcheck_bad/run $(CHECK_DESIGN) \
 	  || failed=$$((failed + 1)); \
 	tests/cases/spares_bad/run || failed=$$((failed + 1)); \
-	echo "bad cases: $$((5 - failed)) passed, $$failed failed"; \
+	REF_GATE_XCHECK_BAD_OUT=$(abspath $(CHECKS)/ref_gate_xcheck_bad) REF_GATE_XCHECK_THREADS=$(THREADS) \
+	  tests/cases/ref_gate_xcheck_bad/run $(abspath $(NETLIST)) || failed=$$((failed + 1)); \
+	echo "bad cases: $$((6 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .DEFAULT_GOAL := $(if $(checks_default_goal),$(checks_default_goal),own-checks)
