@@ -196,7 +196,7 @@ Other targets:
 | `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets checked in all four placements |
 | `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
 | `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks, then the change of Release 2.2 with its own sign-off run and own checks (`make signoff-irq`); it lists the steps that failed in `build/signoff/failed_steps.txt` |
-| `make own-checks` (`CHECK_TOP=tnr_top_irq` for the changed top) | scan shift simulation, flat timing, flat clock report, the four-state reset check and the spare check |
+| `make own-checks` (`CHECK_TOP=tnr_top_irq` for the changed top) | scan shift simulation, flat timing, flat clock report, the four-state reset check, the partition's stall bench on its routed netlist from X (`make ref-gate-xcheck`, `NETLIST=` for another netlist) and the spare check |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make unit-report LEVEL=tnr_top` | cells, flip-flops, area and slack of each unit of the routed top |
 | `make reset-report LEVEL=tnr_top RESET_STAGE=final` | the reset trees: loads, buffers, insertion delay, recovery and removal slack |
