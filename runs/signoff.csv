@@ -1,31 +1,32 @@
 name,figure,value
-tnr_ref,cell_area_um2,319374
+tnr_ref,cell_area_um2,318340
 tnr_ref,core_area_um2,972074
 tnr_ref,die_area_um2,989024
-tnr_ref,excepted_endpoints,898
+tnr_ref,excepted_endpoints,918
 tnr_ref,exceptions,6
-tnr_ref,hold_slack_ns,0.069402
+tnr_ref,hold_slack_ns,0.079764
 tnr_ref,max_delays_ns,7.299
 tnr_ref,period_ns,7.299
-tnr_ref,power_mw,42.9238
-tnr_ref,setup_slack_ns,0.155882
-tnr_ref,synth_cells,12131
-tnr_ref,timed_endpoints,13409
-tnr_ref,wire_length_um,1.10229e+06
+tnr_ref,power_mw,33.2225
+tnr_ref,setup_slack_ns,0.31149
+tnr_ref,synth_cells,12142
+tnr_ref,timed_endpoints,13473
+tnr_ref,wire_length_um,1.13649e+06
 tnr_top,bench_pixels_per_kcycle,1000
-tnr_top,cell_area_um2,608285
+tnr_top,cell_area_um2,612001
 tnr_top,core_area_um2,1.21683e+06
 tnr_top,die_area_um2,5.50909e+06
-tnr_top,excepted_endpoints,5676
+tnr_top,energy_per_pixel_nj,1.53949
+tnr_top,excepted_endpoints,5546
 tnr_top,exceptions,14
-tnr_top,hold_slack_ns,0.067165
+tnr_top,hold_slack_ns,0.05806
 tnr_top,max_delays_ns,67.299
 tnr_top,period_ns,7.299
-tnr_top,power_mw,218.816
-tnr_top,setup_slack_ns,0.448185
-tnr_top,synth_cells,21168
-tnr_top,timed_endpoints,29219
-tnr_top,wire_length_um,2.56728e+06
+tnr_top,power_mw,177.454
+tnr_top,setup_slack_ns,0.400911
+tnr_top,synth_cells,20185
+tnr_top,timed_endpoints,29259
+tnr_top,wire_length_um,2.51127e+06
 tnr_top_irq,bench_pixels_per_kcycle,1000
 tnr_top_irq,cell_area_um2,608285
 tnr_top_irq,core_area_um2,1.21683e+06
