@@ -354,8 +354,8 @@ Each net has 80 feed points, two for each strap, and its straps repeat every
 50 um with the other net's straps halfway between. The sign-off command's
 power check gave these figures at the typical corner (1.20 V, 25 C),
 without glitch power. The partition's figure comes from its sign-off run on
-its Release 2.1 layout, and the die's from the sign-off run of the Release
-2.1 top, which counts each partition with the figure of the partition's run.
+its Release 3.0 layout, and the die's from the sign-off run of the Release
+3.0 top, which counts each partition with the figure of the partition's run.
 Each level takes the workload run of its own testbench. The top's own figure
 is the die's less four partitions.
 
@@ -365,25 +365,31 @@ is the die's less four partitions.
    * - Load
      - Power (mW)
      - Current on each net (mA)
+     - Release 2.1 (mW)
    * - ``tnr_top``, its own cells and SRAMs
+     - 44.6
+     - 37.1
      - 47.1
-     - 39.3
    * - ``tnr_ref``, each instance
+     - 33.2
+     - 27.7
      - 42.9
-     - 35.8
    * - Die
+     - 177.5
+     - 147.9
      - 218.8
-     - 182.3
 
-Release 1.x took 239.2 mW on the same workload, 69.0 mW of it in the top,
-and Release 2.0 took 216.6 mW. Shared evenly, each of the 80 feed points of
-a net carries 2.3 mA, and each edge 91 mA. Static IR drop is held to 1.5% in
-the partitions and 1.5% at the top. The top's drop is measured from these
-feed points and each partition's from its own supply pins, both with ideal
-supplies there. The partition's sign-off run gave 0.097% (1.17 mV) on
-``VDD`` and 0.107% (1.29 mV) on ``VSS``. The sign-off run of the Release 2.1
-top gave 0.222% (2.67 mV) on ``VDD`` and 0.264% (3.16 mV) on ``VSS``,
-against 0.206% in Release 2.0 and 0.241% in Release 1.x. The drop of your
+Release 1.x took 239.2 mW on the same workload and Release 2.0 216.6 mW.
+Release 3.0 reads only the SRAM banks that a pixel's phase needs and gates
+the clock of wide registers that seldom load, so a partition reads its
+banks in 54% of the workload's cycles against 97% before. Shared evenly,
+each of the 80 feed points of a net carries 1.8 mA, and each edge 74 mA.
+Static IR drop is held to 1.5% in the partitions and 1.5% at the top. The
+top's drop is measured from these feed points and each partition's from its
+own supply pins, both with ideal supplies there. The partition's sign-off
+run of Release 3.0 gave 0.091% (1.09 mV) on ``VDD`` and 0.085% (1.03 mV)
+on ``VSS``. The top's gave 0.195% (2.34 mV) on ``VDD`` and 0.169%
+(2.02 mV) on ``VSS``, against 0.264% in Release 2.1. The drop of your
 grid up to the feed points adds to these. Power at the slow and fast
 corners, peak currents, the share of each feed point and electromigration
 of the straps were not analyzed.
@@ -1059,12 +1065,40 @@ apart by that error.
 
 For the layout, only wires and vias changed, on Metal1 to TopMetal1 in the
 west half of the spine: 47 nets, 35 of the change and 12 neighbours of the
-19 spare cells that it took. Its build wrote the changed top's GDS with the
-partitions merged, its netlist and the parasitics of each corner, but no
-timing views. Its pins kept their places and the arcs of Release 2.1's views
+19 spare cells that it took. Its hand-off, at a commit of its own, holds the
+changed top's GDS with the partitions merged, its netlists, the parasitics
+and Liberty of each corner and the constraints of each mode and corner. Its
+pins kept their places and the arcs of Release 2.1's views
 held for every port but ``apb_paddr``, whose decode ran through a spare
 multiplexer, so time the APB half of Release 2.2 flat or against the budget
 of its own SDC.
+
+Release 3.0
+===========
+
+Release 3.0 is a new set of masks for both levels with less power on the
+workload and the frame start interrupt of Release 2.2 in its RTL. The
+registers, their reset values, the ports of both levels, the outlines of
+the die and the partition, the spare islands, the power straps and feed
+points, the partition's pins and its port budgets are those of Release 2.1
+and 2.2. A driver written for Release 2.2 runs unchanged.
+
+Each partition now enables the read port of an SRAM bank only in a cycle
+whose pixel needs that bank: one bank at an integer position, two at a half
+pel in one direction, four at a half pel in both. Wide registers that
+seldom load have clock gates of their own at both levels, with their test
+enable on ``scan_en``. The scan chains keep their ports and lengths per
+chain, and every gated register shifts with ``scan_en`` high.
+
+For the layout, every cell was placed and routed again, so take every view
+of this release anew. The partition's registers are clocked about 0.12 ns
+later behind its ``clk`` pin than in Release 2.1 (1.524 ns mean at the slow
+corner, from 1.408 ns), because its clock tree now aims at 0.18 ns of slew
+at the registers instead of 0.1 ns. The top's tree allows for that, and its
+registers and the partitions' lie between 2.295 and 2.541 ns at the slow
+corner. The top's AXI ports keep the north edge over the spine and its test
+ports the south edge, but the router placed them again within those edges
+for the new logic, so take their positions from ``views/tnr_top_pins.csv``.
 
 Test mode and scan
 ==================
