@@ -7,6 +7,156 @@ workload at the typical corner (1.20 V, 25 C). It is the top's own cells and
 SRAMs on the top's workload run plus each of the four partition copies at
 the power of the partition's own sign-off run.
 
+Release 3.0 draws 177.45 mW against 218.82 mW, 18.9% less and 19.45 mW
+under the goal of 196.9 mW. Each partition takes 33.22 mW against 42.92 mW,
+and the top's own cells and SRAMs 44.56 mW against 47.12 mW. A pixel of the
+workload takes 1.540 nJ against 1.898 nJ. These are the sign-off runs of the
+Release 3.0 layouts (commit 33bd8e2), both SIGNOFF PASS.
+
+Release 3.0, step by step
+-------------------------
+
+Each step was laid out to the final layout and measured by the sign-off
+command's power check on the partition's own workload run. The step of the
+read path is commit 4a118ab, laid out alone for this record. The gating step
+is the layout of commit 1bd5fda, and the last row the final layout of
+commit 33bd8e2. Slack is the sign-off slack of the partition on its own
+budgets (setup slow, hold fast), not run for the gating step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, mW
+     - Power
+     - Clock
+     - Sequential
+     - Combinational
+     - SRAMs
+     - Setup / hold, ns
+   * - Release 2.1
+     - 42.924
+     - 5.598
+     - 14.693
+     - 3.398
+     - 19.235
+     - +0.156 / +0.069
+   * - Bank-selective reads
+     - 36.159
+     - 5.083
+     - 14.368
+     - 3.424
+     - 13.284
+     - +0.355 / +0.072
+   * - Clock gates on the fill's write words, configuration and drain
+     - 34.485
+     - 5.251
+     - 12.883
+     - 3.201
+     - 13.150
+     - not run
+   * - Clock tree aimed at 0.18 ns of slew, diodes at far inputs
+     - 33.223
+     - 4.062
+     - 12.819
+     - 3.191
+     - 13.150
+     - +0.311 / +0.080
+
+Bank-selective reads saved 6.77 mW a partition, 27.1 mW on the die. The
+read enable's duty fell from 0.968 to 0.544, as 2.25 of 4 banks predict, and
+the SRAMs' figure fell by 5.95 mW. The read registers of unread banks hold,
+which took 0.3 mW off the sequential figure. The step added 7 flip-flops and
+4 clock gates. The clock gates of the fill's write address and data, the
+configuration input and the fill's drain saved 1.67 mW more, mostly in the
+flip-flops (1.49 mW). Their synthesis gave 618,263 um2 against 617,469 um2
+before both steps, and the partition's placed utilization went from 56.05%
+to 56.34%, within half a point.
+
+The clock tree's aim of 0.18 ns of slew at the slow corner took 1.19 mW out
+of the partition's tree, with 558 buffers against 521. Its registers are
+clocked 0.12 ns later behind the partition's pin, 1.524 ns mean at the slow
+corner, and the largest slew at a register is 0.102 ns. The diodes that the
+antenna mend puts at far inputs (``runs/antenna_strict.rst``) cost no power.
+``runs/clock_power.rst`` records the tree trials at both levels, among them
+the top's, which broke setup, and the repair step's power recovery, which
+saved under 0.04 mW at either level and was left out.
+
+At the top, the new clock gates took 2.04 mW out of the gated units'
+flip-flops, by ``make power-units`` on both top runs: 0.58 mW in the
+read-data unit, 0.32 mW in the pack unit, 0.27 mW in the write master and
+0.87 mW in seven others. The top's clock tree buffers drew 11.32 mW against
+12.10 mW. Its cell area is 612,001 um2 against 608,285 um2, within the goal
+of 625,000 um2, and its synthesis 20,185 cells against 21,168.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 2.1 partition
+     - Release 3.0 partition
+     - Release 2.1 top
+     - Release 3.0 top
+   * - ``power_mw``
+     - 42.924
+     - 33.223
+     - 218.816
+     - 177.454
+   * - ``clock_power_mw``
+     - 5.598
+     - 4.062
+     - 12.397
+     - 11.669
+   * - ``sequential_power_mw``
+     - 14.693
+     - 12.819
+     - 19.443
+     - 17.392
+   * - ``combinational_power_mw``
+     - 3.398
+     - 3.191
+     - 8.702
+     - 8.927
+   * - ``macro_power_mw``
+     - 19.235
+     - 13.150
+     - 178.274
+     - 139.466
+   * - ``internal_power_mw``
+     - 37.050
+     - 27.534
+     - 34.005
+     - 31.589
+   * - ``switching_power_mw``
+     - 5.869
+     - 5.684
+     - 13.107
+     - 12.966
+   * - ``leakage_power_mw``
+     - 0.005
+     - 0.005
+     - 0.008
+     - 0.009
+   * - ``workload_energy_nj``
+     - 2,652.1
+     - 2,052.7
+     - 15,551.1
+     - 12,611.5
+
+The top's categories count its own cells, and its macro figure holds its
+two SRAMs (6.58 mW in both releases) and the four partition copies. On the
+top's workload, ``make power-cross-check`` gives ``u_ref0`` 30.19 mW on the
+final partition layout against the partition's own 33.22 mW, with a read
+duty of 0.440 against 0.544. So the top's figure counts each copy 3.0 mW
+above what ``u_ref0`` draws there, as at Release 2.1.
+
+What the steps cost, besides the area above: the top's worst setup slack
+with the partition's views is +0.401 ns against +0.448 ns, and the flat
+hold slack at the fast corner +0.024 ns against +0.048 ns (``make
+own-checks``, flat timing). Insertion delay is 2.575 ns against 2.425 ns and
+skew 0.241 ns against 0.282 ns over 17,584 sinks (flat clock report). No
+repair downsized a cell for power, so the margin of 0.146 ns that downsizing
+must keep was not spent.
+
 Baseline: Release 2.1
 ---------------------
 
