@@ -73,7 +73,7 @@ before both steps, and the partition's placed utilization went from 56.05%
 to 56.34%, within half a point.
 
 The clock tree's aim of 0.18 ns of slew at the slow corner took 1.19 mW out
-of the partition's tree, with 558 buffers against 521. Its registers are
+of the partition's clock figure. Its registers are
 clocked 0.12 ns later behind the partition's pin, 1.524 ns mean at the slow
 corner, and the largest slew at a register is 0.102 ns. The diodes that the
 antenna mend puts at far inputs (``runs/antenna_strict.rst``) cost no power.
