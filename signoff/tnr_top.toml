@@ -35,48 +35,48 @@ lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.
 [power]
 # Generated from the floorplan by scripts/power_sources.py: begin
 sources.VDD = [
-  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2718.04, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2718.04, 92.56],
-  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2718.04, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2718.04, 192.56],
-  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2718.04, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2718.04, 292.56],
-  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2718.04, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2718.04, 392.56],
-  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2718.04, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2718.04, 492.56],
-  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2718.04, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2718.04, 592.56],
-  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2718.04, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2718.04, 692.56],
-  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2718.04, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2718.04, 792.56],
-  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2718.04, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2718.04, 892.56],
-  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2718.04, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2718.04, 992.56],
-  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2718.04, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2718.04, 1092.56],
-  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2718.04, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2718.04, 1192.56],
-  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2718.04, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2718.04, 1292.56],
-  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2718.04, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2718.04, 1392.56],
-  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2718.04, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2718.04, 1492.56],
-  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2718.04, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2718.04, 1592.56],
-  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2718.04, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2718.04, 1692.56],
-  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2718.04, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2718.04, 1792.56],
-  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2718.04, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2718.04, 1892.56],
-  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2718.04, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2718.04, 1992.56],
+  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2709.40, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2709.40, 92.56],
+  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2709.40, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2709.40, 192.56],
+  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2709.40, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2709.40, 292.56],
+  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2709.40, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2709.40, 392.56],
+  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2709.40, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2709.40, 492.56],
+  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2709.40, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2709.40, 592.56],
+  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2709.40, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2709.40, 692.56],
+  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2709.40, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2709.40, 792.56],
+  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2709.40, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2709.40, 892.56],
+  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2709.40, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2709.40, 992.56],
+  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2709.40, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2709.40, 1092.56],
+  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2709.40, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2709.40, 1192.56],
+  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2709.40, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2709.40, 1292.56],
+  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2709.40, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2709.40, 1392.56],
+  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2709.40, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2709.40, 1492.56],
+  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2709.40, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2709.40, 1592.56],
+  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2709.40, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2709.40, 1692.56],
+  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2709.40, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2709.40, 1792.56],
+  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2709.40, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2709.40, 1892.56],
+  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2709.40, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2709.40, 1992.56],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2718.04, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2718.04, 67.56],
-  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2718.04, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2718.04, 167.56],
-  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2718.04, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2718.04, 267.56],
-  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2718.04, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2718.04, 367.56],
-  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2718.04, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2718.04, 467.56],
-  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2718.04, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2718.04, 567.56],
-  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2718.04, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2718.04, 667.56],
-  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2718.04, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2718.04, 767.56],
-  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2718.04, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2718.04, 867.56],
-  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2718.04, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2718.04, 967.56],
-  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2718.04, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2718.04, 1067.56],
-  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2718.04, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2718.04, 1167.56],
-  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2718.04, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2718.04, 1267.56],
-  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2718.04, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2718.04, 1367.56],
-  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2718.04, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2718.04, 1467.56],
-  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2718.04, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2718.04, 1567.56],
-  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2718.04, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2718.04, 1667.56],
-  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2718.04, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2718.04, 1767.56],
-  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2718.04, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2718.04, 1867.56],
-  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2718.04, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2718.04, 1967.56],
+  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2709.40, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2709.40, 67.56],
+  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2709.40, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2709.40, 167.56],
+  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2709.40, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2709.40, 267.56],
+  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2709.40, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2709.40, 367.56],
+  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2709.40, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2709.40, 467.56],
+  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2709.40, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2709.40, 567.56],
+  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2709.40, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2709.40, 667.56],
+  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2709.40, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2709.40, 767.56],
+  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2709.40, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2709.40, 867.56],
+  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2709.40, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2709.40, 967.56],
+  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2709.40, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2709.40, 1067.56],
+  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2709.40, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2709.40, 1167.56],
+  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2709.40, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2709.40, 1267.56],
+  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2709.40, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2709.40, 1367.56],
+  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2709.40, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2709.40, 1467.56],
+  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2709.40, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2709.40, 1567.56],
+  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2709.40, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2709.40, 1667.56],
+  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2709.40, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2709.40, 1767.56],
+  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2709.40, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2709.40, 1867.56],
+  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2709.40, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2709.40, 1967.56],
 ]
 # Generated from the floorplan by scripts/power_sources.py: end
 

@@ -12,9 +12,13 @@
 # Release 2.1 adds 31 spare islands of 274 um2 (27 on the grid and four at
 # the units where late changes land), 8,494 um2 in all, so
 #   S = ((A + 8,494) / 0.56 + 228,527) / 2007.18 = 606.1 um, or 1,263 sites
+# Release 3.0's clock gates take the enable multiplexers out of the top's
+# wide registers. Its placement in the 606.24 um spine held A = 542,604 um2
+# with the spares, 54.90% of the rows, so to hold Release 2.1's 55.88%
+#   S = (542,604 / 0.5588 + 228,527) / 2007.18 = 597.6 um, or 1,245 sites
 # Every other coordinate of the top follows from this width and the
 # partition's outline.
-set ::spine_width 606.24
+set ::spine_width 597.60
 
 # Margins
 # Partitions sit one edge margin from the die edge, the upper and lower pairs
@@ -59,9 +63,9 @@ set ::partition_height [expr {[$::partition_master getHeight] / double($dbu)}]
 # Across: two edge margins, two partitions, two gaps and the spine; up: two
 # edge margins, two partitions and the channel. With the partition's
 # 1,018.08 x 971.46 um outline that is
-#   2 x (20.16 + 1,018.08 + 20.16) + 606.24 = 2,723.04 um
+#   2 x (20.16 + 1,018.08 + 20.16) + 597.60 = 2,714.40 um
 #   2 x (20.16 + 971.46) + 39.90 = 2,023.14 um
-# which is 5,509,091 um2.
+# which is 5,491,611 um2.
 # The core reaches close to the die edge, so that the spine's rows run the
 # full height; its margins are whole sites and rows.
 set ::core_margin_x 10.08
