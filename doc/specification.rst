@@ -887,12 +887,12 @@ TopMetal1 vertical straps, which are its supply pins.
 Top
 ---
 
-The die is 2,723.04 x 2,023.14 um (5,509,091 um2). Across, it is two edge
+The die is 2,714.40 x 2,023.14 um (5,491,611 um2). Across, it is two edge
 margins of 20.16 um, two partition columns of 1,018.08 um, a 20.16 um gap
 beside each side of the spine for the vertical runs of nets that the upper
-and lower partitions share, and the 606.24 um spine:
+and lower partitions share, and the 597.60 um spine:
 
-  2 x (20.16 + 1,018.08 + 20.16) + 606.24 = 2,723.04 um
+  2 x (20.16 + 1,018.08 + 20.16) + 597.60 = 2,714.40 um
 
 Up, it is two margins, two partition rows of 971.46 um and the 39.90 um
 channel between them:
@@ -965,11 +965,11 @@ with halos covers 722.83 x 156.97 = 113,460 um2.
      - 453,850
      - 535,290 of rows
      - 299,762
-   * - Spine, 606.24 um wide, 2,007.18 um of rows
-     - 1,216,833 of rows
+   * - Spine, 597.60 um wide, 2,007.18 um of rows
+     - 1,199,491 of rows
      - 228,527
-     - 988,306
-     - 553,451
+     - 970,964
+     - 543,740
 
 The plan sized the spine for the top's estimated 14,000 cells (about
 332,000 um2), which needed 406 um. The top synthesized to nearly twice that
@@ -1032,6 +1032,17 @@ spares give
 which is 606.24 um, or 1,263 sites. After placement, the Release 2.1
 layouts cover 56.05% of the partition's rows and 55.88% of the spine's with
 the spares (55.59% and 55.02% without), as ``make spare-report`` gives them.
+
+Release 3.0's clock gates take the enable multiplexers out of the top's
+wide registers, so its cells took 542,604 um2 after placement in the
+606.24 um spine, 54.90% of the rows. To hold Release 2.1's figure the spine
+narrows to
+
+  S = (542,604 / 0.5588 + 228,527) / 2,007.18 = 597.6 um
+
+which is 597.60 um, or 1,245 sites. The Release 3.0 layouts then cover
+56.34% of the partition's rows and 55.94% of the spine's with the spares
+(55.88% and 55.07% without).
 
 Pins
 ----
