@@ -9,10 +9,82 @@ reference partition `tnr_ref` serves one past frame and is placed four times
 file, the current-block buffer, the four-way sum and the normalization. The
 die holds 18 two-port SRAMs of 256 x 32 bits.
 
-![The die of Release 2.1: four partitions around a 606.24 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
+![The die of Release 3.0: four partitions around a 597.60 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
 
-The die of Release 2.1 as built at commit 0c37373, 2,723.04 x 2,023.14 um,
+The die of Release 3.0 as built at commit 1728535, 2,714.40 x 2,023.14 um,
 drawn from the top's merged GDS by `make die-picture`.
+
+## Release 3.0
+
+Release 3.0 takes a fifth of the power out of the die on the workload and
+brings the frame start interrupt of Release 2.2 into the main line's RTL,
+model and testbench. A driver written for Release 2.2 runs unchanged. Each
+partition now reads only the SRAM banks that a pixel's half-pel phase
+weighs (one, two or four of four), with each bank's read enable taken from
+a need register beside its pins and gated by `pix_run`, so a stall reads
+nothing. Wide registers that seldom load got clock gates of their own at
+both levels, and the partition's clock tree aims at 0.18 ns of slew instead
+of 0.1 ns. The spine narrows to 597.60 um to keep Release 2.1's utilization
+with the smaller top, and the partition puts a diode beside each input far
+from its gate. `runs/power_recovery.rst` records the baseline, each step
+with its saving and cost, and the final figures.
+
+The figures come from the layouts of commit 1728535: the sign-off runs
+`signoff run signoff/LEVEL.toml --record`, whose figures stand in
+`runs/signoff.csv`, and the project's own checks (`make own-checks`) on the
+same layouts. Slack is in ns with the sign-off command's extraction, 5% OCV
+and the specified uncertainty: setup at the slow corner (1.08 V, 125 C),
+hold at the fast one. Power is the sign-off command's power check at the
+typical corner (1.20 V, 25 C) on each level's workload run.
+
+| Target | Specification or goal | Release 3.0 | Release 2.1 |
+|---|---|---|---|
+| Power on the workload (goal) | at most 196.9 mW | 177.43 mW | 218.8 mW |
+| Energy of one pixel on the workload | | 1.539 nJ | 1.898 nJ |
+| Placed cell area of the top (goal) | at most 625,000 um2 | 608,795 um2, spares included | 608,285 um2 |
+| Die area (goal) | at most 5,530,000 um2 | 5,491,611 um2 (2,714.40 x 2,023.14 um) | 5,509,091 um2 |
+| Partition's die area | at most 990,000 um2 | 989,024 um2 (1,018.08 x 971.46 um) | the same |
+| Utilization after placement, with / without spares | 56% | spine 55.94% / 55.07%, partition 56.34% / 55.88% | spine 55.88% / 55.02%, partition 56.05% / 55.59% |
+| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.183, hold +0.036, TNS 0 | setup +0.156, hold +0.048 |
+| Scan shift, flat | 25 MHz | setup +24.159, hold +0.036 | setup +22.823, hold +0.048 |
+| Top with partition views | locked port budgets | setup +0.184, hold +0.064 | setup +0.448, hold +0.067 |
+| Partition on its own budgets | sign-off | setup +0.311, hold +0.080 | setup +0.156, hold +0.069 |
+| Partition's port budgets, all four placements | one set of budgets | every one holds; `fill_*` 3.62 of 4.5 ns in, 1.78 of 3.0 ns out; `pix_run` 1.73 of 3.6 | `fill_*` 3.64 of 4.5 ns in, 1.84 of 3.0 out; `pix_run` 1.76 of 3.6 |
+| Clock insertion delay | under 5.1 ns | 2.535 ns (slow), 1.073 ns (fast) | 2.425 ns (slow), 1.038 ns (fast) |
+| Clock skew across the hierarchy | within 0.6 ns | 0.263 ns (slow), 0.137 ns (fast) over 17,584 sinks | 0.282 ns (slow), 0.129 ns (fast) over 17,554 sinks |
+| Hold buffers | under 10% of cell area | 2.60% of the die | 2.66% of the die |
+| Static IR drop at the top | 1.5% | 0.181% | 0.264% |
+| Spare islands | | top 31, partition 9, reach 151.3 / 233.6 um | top 31, partition 9, reach 154.3 / 234.6 um |
+| Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean; stricter antenna deck 0 gates over the limit at both levels | clean |
+| Scan chains | every flop on a chain | 21 at the top, 17,636 flops, all shifted back | 17,606 flops |
+| Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload | 1,000 |
+| Mutants caught, top's testbench | release bars | 27 of 30, 18 of 20 in control logic (26 and 17 with the locked bench alone) | 27 of 30, 16 of 20 |
+| Coverage | release bars | 100% of lines and branches | 100% |
+
+Power by level and category, from the sign-off runs of Release 2.1 (commit
+87c383f's clean checkout) and Release 3.0. The top's figure is its own
+cells and SRAMs on the top's workload plus four partition copies at the
+partition's own run.
+
+| mW | Partition 2.1 | Partition 3.0 | Die 2.1 | Die 3.0 |
+|---|---|---|---|---|
+| `power_mw` | 42.924 | 33.223 | 218.816 | 177.43 |
+| clock | 5.598 | 4.062 | 12.397 | 11.721 |
+| sequential | 14.693 | 12.819 | 19.443 | 17.475 |
+| combinational | 3.398 | 3.191 | 8.702 | 8.766 |
+| macros (SRAMs; at the die also the partitions) | 19.235 | 13.150 | 178.274 | 139.466 |
+| internal | 37.050 | 27.534 | 34.005 | 31.633 |
+| switching | 5.869 | 5.684 | 13.107 | 12.896 |
+| leakage | 0.005 | 0.005 | 0.008 | 0.009 |
+| energy on the workload (nJ) | 2,652.1 | 2,052.7 | 15,551.1 | 12,609.7 |
+
+The die's clock, sequential, combinational, internal, switching and leakage
+figures count the top's own cells. The top's own cells and SRAMs take
+44.54 mW against 47.12 mW. The workload filters 32 blocks of 256 pixels,
+so a pixel takes 1.539 nJ against 1.898 nJ.
+
+@CLEAN@
 
 ## Release 2.1
 
@@ -29,37 +101,8 @@ utilization, so the partition grows to 1,018.08 x 971.46 um and the spine
 to 606.24 um. The specification's "Spare cells" section derives both, and
 `runs/spare_cells.rst` records the islands, their reach and the runs.
 
-The figures come from the layouts of commit 0c37373: the sign-off runs
-`signoff run signoff/LEVEL.toml --record`, whose figures stand in
-`runs/signoff.csv`, and the project's own checks (`make own-checks`) on the
-same layouts. Slack is in ns with the sign-off command's extraction, 5% OCV
-and the specified uncertainty: setup at the slow corner (1.08 V, 125 C),
-hold at the fast one.
-
-| Target | Specification or goal | Release 2.1 | Release 2.0 |
-|---|---|---|---|
-| Placed cell area of the top (goal) | at most 625,000 um2 | 608,285 um2, spares included | 602,591 um2 |
-| Die area (goal) | at most 5,530,000 um2 | 5,509,091 um2 (2,723.04 x 2,023.14 um) | 5,474,131 um2 |
-| Partition's die area | at most 990,000 um2 | 989,024 um2 (1,018.08 x 971.46 um) | 984,361 um2 |
-| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.156, hold +0.048, TNS 0 | setup +0.302, hold +0.046 |
-| Scan shift, flat | 25 MHz | setup +22.823, hold +0.048 | setup +23.050, hold +0.046 |
-| Top with partition views | locked port budgets | setup +0.448, hold +0.067 | setup +0.387, hold +0.049 |
-| Partition on its own budgets | sign-off | setup +0.156, hold +0.069 | setup +0.301, hold +0.059 |
-| Partition's port budgets, all four placements | one set of budgets | every one holds; `fill_*` 3.64 of 4.5 ns in, 1.84 of 3.0 ns out; `pix_run` 1.76 of 3.6 ns | every one holds |
-| Clock insertion delay | under 5.1 ns | 2.425 ns (slow), 1.038 ns (fast) | 2.343 ns, 1.012 ns |
-| Clock skew across the hierarchy | within 0.6 ns | 0.282 ns (slow), 0.129 ns (fast) over 17,554 sinks | 0.262 ns, 0.128 ns over 17,420 |
-| Hold buffers | under 10% of cell area | 3.46% in each partition, 0.99% at the top, 2.66% of the die | 2.58% of the die |
-| Static IR drop at the top | 1.5% | 0.264% | 0.206% |
-| Utilization after placement, with / without spares | 56% | spine 55.88% / 55.02%, partition 56.05% / 55.59% | spine 55.9%, partition 56.1% |
-| Spare islands, cells, area | | top 31, 558, 8,493 um2; partition 9, 162, 2,466 um2 | none |
-| Farthest row point from an island | about 150 um | top 154.3 um, partition 234.6 um | |
-| Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
-| Router DRC, KLayout DRC, LVS, antennas | clean | clean | clean |
-| Scan chains | every flop on a chain | 21 at the top, 17,606 flops, all shifted back | 17,472 flops |
-| Throughput | at least 915 pixels per 1,000 cycles | 1,000 on the workload; 928 at 96 cycles of read latency | the same |
-| Mutants caught, top's testbench | release bars | 27 of 30, 16 of 20 in control logic | the same |
-| Coverage | release bars | 100% of lines and branches | 100% |
-| Power on the workload, typical corner | | 218.8 mW | 216.6 mW |
+Its figures come from the layouts of commit 0c37373, and the table of
+Release 3.0 above gives them beside its own.
 
 A clean checkout of commit 0c37373 with an empty build folder ran `make
 signoff` to exit status 0 in 35 minutes: **SIGNOFF PASS** at `tnr_ref` (31
@@ -68,8 +111,7 @@ budget of the partition held in its four placements, and all five own
 checks passing, the spare check among them. Its final DEFs and netlists
 equal those of the working build byte for byte. On the same build, `signoff
 run signoff/LEVEL.toml --release` gave **SIGNOFF PASS** at both levels.
-`runs/release.rst` gives the verdict and figure lines. The pending list
-(`tb/pending`) is empty.
+`runs/release.rst` gives the verdict and figure lines.
 
 ## Release 2.2
 
@@ -79,14 +121,14 @@ alone, on the spare cells of Release 2.1. The new register `FRAME_START`
 `FRAME_STARTED`, set in the cycle a frame starts and cleared by writing 1,
 and its enable `START_ENABLE`; `irq` is also high while both are set. A
 driver written for Release 2.1 sees the same `irq`, registers, fetch order,
-throughput and latency. The interface, the specification and the
-integration notes describe the register; the main line's RTL, model and
-testbench stay those of Release 2.1.
+throughput and latency. Release 3.0 brings the register into the main
+line's RTL, model and testbench.
 
-The change lives beside the main line in `eco/frame_start`: patches of the
+Up to commit f9e771c the change lived beside the main line in
+`eco/frame_start`: patches of the
 RTL, model and testbench, the netlist patch, which rewires spare cells on
 existing nets, and the layout step, which routes the changed nets with every
-other net held. `signoff/tnr_top_irq.toml` signs the changed top off, with
+other net held. `signoff/tnr_top_irq.toml` signed the changed top off, with
 a `[frozen]` section against the Release 2.1 layout and seven faults of the
 change. `runs/tnr_top_irq/frame_start.rst` records the change on the
 Release 2.1 layout.
@@ -138,17 +180,28 @@ TopVia2 or TopMetal2 differs. `runs/tnr_top_irq/masks.txt` holds the table.
 
 ## Building each release
 
-Release 2.1 and Release 2.2 build from this commit, in one run:
+Release 3.0 builds from this commit:
 
-    make signoff      # Release 2.1 at both levels, then the change of Release 2.2
-
-The change alone, once the top of Release 2.1 is built:
-
-    make irq-synth irq-layout    # patched RTL's synthesis, then the changed layout in build/tnr_top_irq
-    signoff run signoff/tnr_top_irq.toml --out build/signoff/tnr_top_irq
-    make own-checks CHECK_TOP=tnr_top_irq
+    make signoff      # both levels to GDS, their views, sign-off and own checks
 
 Each earlier release rebuilds from its own commit, in a checkout of its own.
+Release 2.1 is commit 0c37373:
+
+    git worktree add ../jaconet-2.1 0c37373 && cd ../jaconet-2.1
+    make signoff      # both levels to GDS, their views, sign-off and own checks
+
+Release 2.2 is the change of commit 87c383f on the layouts of Release 2.1,
+and its hand-off, with the changed top's views, is commit f9e771c:
+
+    git worktree add ../jaconet-2.2 f9e771c && cd ../jaconet-2.2
+    make signoff      # Release 2.1, then the change of Release 2.2, its views and its sign-off
+    make irq-masks    # the masks that the change redraws
+
+The sign-off command's `lock` check compares a checkout with the locked
+files of the day, so at a commit before Release 3.0 it fails on the
+testbench, which is now Release 2.2's. Each release's own sign-off runs are
+recorded in `runs/release.rst`.
+
 Release 1.0 is commit f49e0e8:
 
     git worktree add ../jaconet-1.0 f49e0e8 && cd ../jaconet-1.0
@@ -176,15 +229,14 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the testbench, coverage and mutants at both levels and at the
-changed top of Release 2.2 through the sign-off command, with the
-read-latency testbench and the normalization's unit testbench (every
-divisor from 1 to 2,047 against the model) as extra benches of the top, the
-partition's flow through global placement with its flow checks and spare
-islands, equivalence of the placed partition with its RTL, the proof of the
-current-block writer's surviving mutant and its bad case, the early
-sign-off of both levels, the floorplan check and the bad cases of the
-floorplan, hand-off SDC and spare checks. It ends with a line `N passed, M
+It runs the testbench, coverage and mutants at both levels through the
+sign-off command, with the read-latency, normalization and tall-frame
+testbenches as extra benches of the top, the partition's stall bench
+against the model, the partition's flow through global placement with its
+flow checks and spare islands, equivalence of the placed partition with its
+RTL, the proof of the current-block writer's surviving mutant, the early
+sign-off of both levels, the floorplan check, and the bad cases of the
+project's own checks and scripts. It ends with a line `N passed, M
 failed`.
 
 Other targets:
@@ -195,20 +247,21 @@ Other targets:
 | `make place`, `cts`, `grt`, `eco`, `route`, `final` | the layout stages of a level, each from the database before it; `eco` repairs timing, hold and antennas on the routed database |
 | `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets checked in all four placements |
 | `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
-| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks, then the change of Release 2.2 with its own sign-off run and own checks (`make signoff-irq`); it lists the steps that failed in `build/signoff/failed_steps.txt` |
-| `make own-checks` (`CHECK_TOP=tnr_top_irq` for the changed top) | scan shift simulation, flat timing, flat clock report, the four-state reset check, the partition's stall bench on its routed netlist from X (`make ref-gate-xcheck`, `NETLIST=` for another netlist) and the spare check |
+| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks; it lists the steps that failed in `build/signoff/failed_steps.txt` |
+| `make own-checks` | scan shift simulation, flat timing, flat clock report, the four-state reset check, the partition's stall bench on its routed netlist from X (`make ref-gate-xcheck`, `NETLIST=` for another netlist) and the spare check |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make unit-report LEVEL=tnr_top` | cells, flip-flops, area and slack of each unit of the routed top |
 | `make reset-report LEVEL=tnr_top RESET_STAGE=final` | the reset trees: loads, buffers, insertion delay, recovery and removal slack |
 | `make mutant-proof` | the proof that the surviving mutant of the current-block writer changes nothing that the current-block buffer reads (`MUTANT=` another patch of `rtl/fetch_current_writer.sv`) |
 | `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
 | `make antenna-strict LEVEL=...` | a stricter copy of the kit's antenna deck, made at run time, on the level's `build/LEVEL/final.gds`, with a table of the gates over the limit |
+| `make ref-stall` | the partition's stall bench: `pix_run` stalls at every phase pair against the model, with the read enables and read registers checked |
+| `make power-units LEVEL=...` | the power of a level's sign-off run by unit and by kind, from the power check's per-instance table |
+| `make register-activity LEVEL=...` | the registers of 8 bits or more with their clock gate and the share of cycles in which each loads on the workload |
+| `make power-estimate LEVEL=... POWER_STAGE=cts` (or `grt`, `final`) | a power estimate of a layout stage for judging a flow change, with the clock tree by level; not a sign-off figure |
+| `make power-cross-check` | `u_ref0`'s power on the top's workload beside the partition's own run |
 | `make die-picture`, `make congestion-picture` | the picture of the whole die above, and the congestion map of the top's global route |
 | `make spare-report LEVEL=... SPARE_STAGE=place` (or `final`), `make spare-picture` | the spare islands of a level: positions, area, reach, utilization with and without them, how each is wired, and a picture |
-| `make irq-source`, `irq-synth`, `irq-bench` | Release 2.2: the patched copy of the RTL, model and testbench, its synthesis, and every run of the patched testbench |
-| `make irq-layout`, `irq-record`, `irq-picture` | Release 2.2: the change on the top's final layout in `build/tnr_top_irq`, its record against the start and a picture of the changed nets |
-| `make irq-patch-test` | the netlist patch on the synthesized top with stand-in islands, and its equivalence with the patched RTL |
-| `make mutant-proof` | the equivalence proof of the current-block writer's surviving mutant |
 
 Pass the same `THREADS` to every target of a build folder: the layout's
 stamps hold it, and another count lays the level out again. `build/` holds
@@ -244,26 +297,22 @@ disk.
 
 - The cell counts differ from the plan's estimates. The partition is a
   quarter under its estimate at the largest accepted window (5x3), and the
-  top, at 21,168 cells, half again over its 14,000. The die is 2,723 x 2,023
-  um against the planned 2,500 x 2,020.
-- The partition's spare islands reach only 234.6 um, against about 150 um
+  top, at 20,185 cells, nearly half again over its 14,000. The die is
+  2,714 x 2,023 um against the planned 2,500 x 2,020.
+- The partition's spare islands reach only 233.6 um, against about 150 um
   in the spine. Its rows would need about 30 islands for 150 um, over
   8,000 um2, which would widen the partition past its locked 990,000 um2;
   nine islands keep it at 989,024 um2.
-- The router's own antenna check in the top's ECO stage flags two nets that
-  carry `cfg_data[13]` into the four partitions (`net6569`, `net6570`),
-  at 284 against 200 on Metal3, which it cannot repair because they lead
-  into the partitions. The sign-off command's antenna check and the
-  stricter antenna deck (`make antenna-strict`) pass both Release 2.1
-  layouts with no gate over the limit, since the partition's Metal3 on that
-  pin carries no gate. The partition's flow now puts a diode beside every
-  input whose nearest gate lies over 100 um from its pin. A layout of both
-  levels with it passed the router's check and the stricter deck, with
-  setup at 0.07 ns (partition) and 0.11 ns (top) in the flow, and has not
-  been signed off (`runs/antenna_strict.rst`).
-- Release 2.2 routes 12 held nets again besides its own 35: the neighbours
+- Release 2.1's router check flagged two nets of `cfg_data[13]` into the
+  partitions at 284 against 200 on Metal3, while the sign-off command's
+  check and the stricter antenna deck (`make antenna-strict`) passed. The
+  partition's flow now puts a diode beside every input whose nearest gate
+  lies over 100 um from its pin, and on Release 3.0 the router's check
+  finds no net over the limit and the stricter deck no gate at either
+  level (`runs/antenna_strict.rst`).
+- Release 2.2 routed 12 held nets again besides its own 35: the neighbours
   of three spare pins that the router could not reach with their wires
-  fixed. No clock net was among them, and the patch leaves the multiplexer
+  fixed. No clock net was among them, and the patch left the multiplexer
   of island 12 alone, which the router could not reach beside its tie cell.
 - The kit's density rules were not run on the block, and it carries no
   metal fill. The chip inserts fill and checks density for the block as
@@ -279,17 +328,15 @@ disk.
   reset alone in another integration, shorter than that, can still fire it.
 - The top's global route leaves 16 gcell edges over the routing reserve,
   none short of tracks; detailed routing closes them with no violation.
-- Mutants that no test from the interface can catch: `apb_prdata` loaded in
-  each cycle (it differs only while the interface leaves `apb_prdata`
-  undefined), and in the current-block writer the inverted condition that
-  loads the row number of a current row. The second joined the survivors
-  of the default draw with Release 2.0, so control mutants caught fell from
-  17 to 16 of 20, and the sign-off command still counts it as a survivor.
-  It changes the write address only while no row drains. `make
-  mutant-proof` at commit a32b006 proved it equivalent to the RTL at the
-  current-block buffer's ports, from reset, in 4.5 s. The proof holds for
-  beats that follow the fetch's row protocol (a first and a last beat per
-  row, both with the row number of its read request), which its harness
-  states and which rests on reading of the fetch's RTL.
+- Five mutants of the top's default draw survive every test (27 of 30
+  caught, 18 of 20 in control logic; 26 and 17 with the locked testbench
+  alone, as a release counts them). Each shows at no port of the top: a
+  comparison in the fill that reads only the sign bit, a reference part
+  that every frame start clears before use, two that change a partition's
+  results only between blocks, and one that shows only in a simulation
+  with no reset edge. `runs/power_recovery.rst` gives each with its reason,
+  which rests on reading the RTL; no proof was run for them. The
+  current-block writer's mutant of Release 2.0 left the draw with the new
+  RTL, and `make mutant-proof` still proves it equivalent.
 - Write byte lanes whose strobe is low carry other values than in Release
   1.x; the interface leaves them unspecified.
