@@ -291,7 +291,9 @@ disk.
   them.
 - `runs/runs.rst`: the table of layout runs, with a record of each run that
   decided something; `runs/spare_cells.rst` and
-  `runs/tnr_top_irq/frame_start.rst` are those of Releases 2.1 and 2.2.
+  `runs/tnr_top_irq/frame_start.rst` are those of Releases 2.1 and 2.2, and
+  `runs/power_recovery.rst`, `runs/clock_power.rst` and
+  `runs/antenna_strict.rst` those of Release 3.0.
 
 ## Open items
 
