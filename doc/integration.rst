@@ -281,12 +281,12 @@ weakly than ``sg13g2_buf_4`` must still be timed flat.
 Die and pins
 ============
 
-The die is 2,723.04 x 2,023.14 um (5.509 mm2), with its origin at the lower
+The die is 2,714.40 x 2,023.14 um (5.492 mm2), with its origin at the lower
 left corner. Its pins sit on three edges, each in the region that the
 floorplan gives it: the north pins over the spine, the west pins in the
 39.90 um channel between ``u_ref0`` and ``u_ref2``, and the south pins under
 the spine. The east edge has no signal pin. The positions below are those of
-the Release 2.1 layout, as its pin order view (``tnr_top_pins.csv``, written
+the Release 3.0 layout, as its pin order view (``tnr_top_pins.csv``, written
 by ``make views LEVEL=tnr_top``) gives them.
 
 .. list-table::
@@ -300,8 +300,8 @@ by ``make views LEVEL=tnr_top``) gives them.
    * - North
      - ``rd_*`` (303), ``wr_*`` (193), ``clk``, ``rst_n``
      - 498
-     - x = 1,154.88 to 1,664.64
-     - Metal2 (412), Metal4 (86)
+     - x = 1,092.00 to 1,637.28
+     - Metal2 (405), Metal4 (93)
    * - West
      - ``vec_*`` (67), ``apb_*`` with ``apb_clk`` and ``apb_rst_n`` (83),
        ``irq``
@@ -311,7 +311,7 @@ by ``make views LEVEL=tnr_top``) gives them.
    * - South
      - ``scan_in[20:0]``, ``scan_out[20:0]``, ``scan_en``, ``test_mode``
      - 44
-     - x = 1,038.24 to 1,684.32
+     - x = 1,038.24 to 1,675.68
      - Metal2 (26), Metal4 (18)
 
 Each pin is a 0.20 x 0.72 um shape at the die edge. North and south pins
@@ -332,7 +332,7 @@ whole die, which join the spine's TopMetal1 straps and every partition's
 TopMetal1 supply pins through vias. The straps run to the west and east die
 edges and are the block's supply pins there. Feed them from your grid at
 both ends. The feed points lie 5 um inside each edge, at x = 5.00 um on the
-west and x = 2,718.04 um on the east.
+west and x = 2,709.40 um on the east.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +388,8 @@ Static IR drop is held to 1.5% in the partitions and 1.5% at the top. The
 top's drop is measured from these feed points and each partition's from its
 own supply pins, both with ideal supplies there. The partition's sign-off
 run of Release 3.0 gave 0.091% (1.09 mV) on ``VDD`` and 0.085% (1.03 mV)
-on ``VSS``. The top's gave 0.195% (2.34 mV) on ``VDD`` and 0.169%
-(2.02 mV) on ``VSS``, against 0.264% in Release 2.1. The drop of your
+on ``VSS``. The top's gave 0.178% (2.14 mV) on ``VDD`` and 0.181%
+(2.17 mV) on ``VSS``, against 0.264% in Release 2.1. The drop of your
 grid up to the feed points adds to these. Power at the slow and fast
 corners, peak currents, the share of each feed point and electromigration
 of the straps were not analyzed.
@@ -1095,10 +1095,18 @@ of this release anew. The partition's registers are clocked about 0.12 ns
 later behind its ``clk`` pin than in Release 2.1 (1.524 ns mean at the slow
 corner, from 1.408 ns), because its clock tree now aims at 0.18 ns of slew
 at the registers instead of 0.1 ns. The top's tree allows for that, and its
-registers and the partitions' lie between 2.295 and 2.541 ns at the slow
-corner. The top's AXI ports keep the north edge over the spine and its test
-ports the south edge, but the router placed them again within those edges
-for the new logic, so take their positions from ``views/tnr_top_pins.csv``.
+registers and the partitions' lie between 2.245 and 2.503 ns at the slow
+corner. The ``apb_clk`` registers now sit behind clock gates of their own and
+are clocked at 1.441 ns mean, from 0.925 ns. The top's AXI ports keep the
+north edge over the spine and its test ports the south edge, but the router
+placed them again within those edges for the new logic, so take their
+positions from ``views/tnr_top_pins.csv``.
+
+The spine is 8.64 um narrower (597.60 um), because the clock gates took the
+enable multiplexers out of the top's logic and the spine keeps its
+utilization. The die is therefore 2,714.40 x 2,023.14 um, every partition
+east of the spine sits 8.64 um further west, and the east feed points of the
+power straps move with the east edge to x = 2,709.40 um.
 
 Test mode and scan
 ==================
