@@ -1272,21 +1272,12 @@ these areas.
 Known limitations
 =================
 
-Both levels pass every check of the sign-off command on their Release 2.1
-layouts, though the top's in two runs. The partition gave **SIGNOFF PASS**
-(31 checks passed) with its die of 989,024 um2 within the locked
-990,000 um2. The top's run (``signoff run signoff/tnr_top.toml --record``)
-passed 31 checks and failed ``levels`` alone, because the partition's report
-that it read came from a run made before the committed views had been
-brought to the new layout::
-
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail tnr_ref: build/signoff/tnr_ref/report.json says FAIL
-
-After the partition's run had passed, ``levels`` passed on its own
-(``--only levels``). The whole top run was not repeated. The top met its
-area goals of at most 625,000 um2 of placed cells (608,285 um2) and
-5,530,000 um2 of die (5,509,091 um2). These are the worst slacks of the two
+Both levels pass every check of the sign-off command on their Release 3.0
+layouts. The partition gave **SIGNOFF PASS** (31 checks passed) with its
+die of 989,024 um2 within the locked 990,000 um2, and the top **SIGNOFF
+PASS** (32 checks passed) with 608,795 um2 of placed cells and 5,491,611 um2
+of die, within its goals of 625,000 and 5,530,000 um2, and 177.43 mW on the
+workload within its goal of 196.9 mW. These are the worst slacks of the two
 sign-off runs in ``func``:
 
 .. list-table::
@@ -1296,40 +1287,34 @@ sign-off runs in ``func``:
      - Setup at slow (ns)
      - Hold at fast (ns)
    * - ``tnr_ref``
-     - 0.156
-     - 0.069
+     - 0.311
+     - 0.080
    * - ``tnr_top``
-     - 0.448
-     - 0.067
+     - 0.184
+     - 0.064
 
-The project's own checks (``make own-checks``) passed all five on the same
+The project's own checks (``make own-checks``) passed all six on the same
 layouts, on the parasitics of the two sign-off runs: the scan shift through
-all 21 chains, flat timing across both levels (setup 0.156 ns at the slow
-corner, hold 0.048 ns at the fast one, and 2.001 and 0.187 ns at the
-partition boundary), the flat clock report (``clk`` insertion delay
-2.425 ns and skew 0.282 ns at the slow corner, hold buffers 2.66% of the
-die's cell area, 3.46% in each partition and 0.99% at the top), the
-four-state reset simulation and the spare report (no fault in any island).
-The flat setup of 0.156 ns is the partition's own worst path. These items
-remain open:
+all 21 chains (17,636 flip-flops), flat timing across both levels (setup
+0.183 ns at the slow corner, hold 0.036 ns at the fast one, and 1.667 and
+0.212 ns at the partition boundary), the flat clock report (``clk``
+insertion delay 2.535 ns and skew 0.263 ns at the slow corner, hold buffers
+2.60% of the die's cell area), the four-state reset simulation, the
+partition's stall bench on its routed netlist from X and the spare report
+(no fault in any island). These items remain open:
 
 * The kit's density rules were not run on the block, and it carries no fill.
-* The top's cells still exceed their estimate. Release 2.0 took about a
-  fifth of the placed cell area out, and with the spares of Release 2.1 the
-  spine is 606.24 um wide and the die 2,723.04 x 2,023.14 um, against a
-  planned 2,500 x 2,020 um.
+* The top's cells still exceed their estimate. The spine is 597.60 um wide
+  and the die 2,714.40 x 2,023.14 um, against a planned 2,500 x 2,020 um.
 * Zero-delay simulation cannot show a glitch on an asynchronous path. The
   crossing between the two reset domains rests on the structure that the
   sign-off command's crossing check reads.
 * Flat timing uses the top's constraints for both levels.
-* The top's global route in the Release 2.1 layout leaves 31 edges over
+* The top's global route in the Release 3.0 layout leaves 16 edges over
   the routing reserve, none short of tracks. Detailed routing and the ECO
   stage close with no router violation.
-* The router's antenna check flags the two nets of ``cfg_data[13]`` at the
-  top, which the sign-off check passes (see "Antennas").
-* The top's sign-off passed ``levels`` in a run of its own, after its full
-  run had failed on a partition report written before the views were
-  updated.
+* The power figures come from zero-delay activity, so glitch power is left
+  out, and from the typical corner alone.
 
 Release 1.x also listed the partition's assertion that ties each
 ``pix_start`` to a result ``REF_LATENCY`` cycles later, which looked back
@@ -1345,9 +1330,9 @@ These also bound what the figures above tell you:
 
 * The partitions' clock latency comes from their own layout at the slow
   corner. The top was balanced against it at placement and not again after
-  routing. At the fast corner the top's registers arrive between 0.856 and
-  0.930 ns and the partitions' between 0.893 and 0.948 ns, as the clock
-  latency view of Release 2.1 gives them.
+  routing. At the fast corner the top's registers arrive between 0.923 and
+  1.018 ns and the partitions' between 0.896 and 0.982 ns, as the clock
+  latency view of Release 3.0 gives them.
 * The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
   corner is at -40 C. The fast timing uses the two as the kit gives them.
 * Capture in test mode has no timing view (see "Test mode and scan").
