@@ -457,11 +457,55 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 610,268
      - ``antenna_strict.rst``
+   * - Release 3.0, bank-selective reads alone, partition
+     - ``tnr_ref``
+     - 4a118ab
+     - final; power, slack and clocks checks
+     - 0.355
+     - 0
+     - 0.072
+     - 
+     - 
+     - 
+     - ``power_recovery.rst``
+   * - Release 3.0, 606.24 um spine, partition
+     - ``tnr_ref``
+     - 0b87e11
+     - sign-off, SIGNOFF PASS
+     - 0.311
+     - 0
+     - 0.080
+     - 1 edge, free tracks
+     - 0
+     - 318,340
+     - ``power_recovery.rst``
+   * - Release 3.0, 606.24 um spine, top
+     - ``tnr_top``
+     - e8875ac
+     - sign-off, SIGNOFF PASS; spine at 54.90% after placement
+     - 0.401
+     - 0
+     - 0.058
+     - 12 edges, free tracks
+     - 0
+     - 612,001
+     - ``power_recovery.rst``
+   * - Release 3.0, 597.60 um spine, top
+     - ``tnr_top``
+     - 7c9480e
+     - sign-off, SIGNOFF PASS
+     - 0.184
+     - 0
+     - 0.064
+     - 16 edges, free tracks
+     - 0
+     - 608,795
+     - ``power_recovery.rst``
 
 Pictures
 --------
 
-``tnr_top/die.png`` is the whole die of Release 2.1 (commit 0c37373), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
+``tnr_top/die.png`` is the whole die of Release 3.0 (commit 1728535), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
 from the merged GDS, so that the partitions and SRAMs show their contents.
 It draws Metal1 to TopMetal1 in every cell and outlines the die, the four
 partitions and the 18 SRAMs. TopMetal2 is left out, because its supply
