@@ -71,6 +71,18 @@ EQUIV_RESET_JOB = tools/eqcheck_reset.yaml
 EQUIV_VERDICT_RUN = $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; \
   case $$status in 0) echo equivalent;; 1) echo different;; *) echo undecided;; esac > verdict; exit $$status
 
+# Equivalence from reset of a changed unit with its earlier version, on the
+# template below with the unit's clocks, resets and held inputs filled in.
+# The job's own budget (PROOF_BUDGET) stops the search, and timeout stops a
+# run that overruns it by more than two minutes. The verdict file gets
+# equivalent, different, undecided (no answer, or out of time) or failed
+# (a refused input, or a tool that could not run).
+EQUIV_PROOF_JOB = tools/eqcheck_proof.yaml
+EQUIV_PROOF_RUN = timeout --kill-after=30 $$(( $(PROOF_BUDGET) + 120 )) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+  status=$$?; grep -h "Verdict" run.log; \
+  case $$status in 0) echo equivalent;; 1) echo different;; 2|124|137) echo undecided;; *) echo failed;; esac > verdict; \
+  exit $$status
+
 # Versions, for the run records
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
   $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
