@@ -429,6 +429,110 @@ mutant-proof:
 	@echo "Equivalence from reset, log in $(MUTANT_EQUIV_DIR)/run.log"
 	@cd $(MUTANT_EQUIV_DIR) && $(EQUIV_VERDICT_RUN)
 
+# Proofs of Release 3.0's power changes against Release 2.2, from reset at
+# the ports of one unit or harness. Release 2.2's RTL is the main line's at
+# RELEASE_22 with that commit's frame-start patch applied: the patch changes
+# top units only, so the partition's RTL is the commit's as it stands.
+# PROOF_PATCH is a patch of the new RTL, for a bad case.
+RELEASE_22 = 92b6ad1
+RELEASE_22_PATCH = eco/frame_start/rtl.patch
+
+# Units whose only change from Release 2.2 is clock gating
+GATING_UNITS = ref_fill
+
+PROOF_BUDGET = 600
+PROOF_PATCH ?=
+PROOF_CASE = $(notdir $(patsubst %/,%,$(dir $(PROOF_PATCH))))
+PROOF_BUILD = build/proofs/$(or $(PROOF_CASE),$(PROOF_NAME))
+PROOF_CLOCKS = clk:7.299 apb_clk:20.0
+PROOF_RESETS = rst_n apb_rst_n
+PROOF_CONSTANTS = scan_en test_mode
+PROOF_SUMMARY = build/proofs/gating_summary.txt
+proof_files = $(wildcard $(addprefix $(PROOF_BUILD)/$(1)/rtl/,$(PROOF_FILES))) $(PROOF_HARNESS)
+
+.PHONY: gating-proof gating-proofs read-path-proof proof proof-run
+
+gating-proof:
+	@test -n "$(UNIT)" || { echo "gating-proof needs a unit: make gating-proof UNIT=name"; exit 1; }
+	@$(MAKE) --no-print-directory proof PROOF_NAME=gating_$(UNIT) PROOF_TOP=$(UNIT) PROOF_FILES="pkg/*.sv *.sv" \
+	  PROOF_HARNESS=
+
+# Every gating proof runs, and the summary lists each verdict
+gating-proofs:
+	@test -n "$(strip $(GATING_UNITS))" || { echo "GATING_UNITS lists no unit to prove"; exit 1; }
+	@mkdir -p build/proofs && rm -f $(PROOF_SUMMARY)
+	@for unit in $(GATING_UNITS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory gating-proof UNIT=$$unit; \
+	  verdict=$$(cat build/proofs/gating_$$unit/equivalence/verdict 2> /dev/null || echo failed); \
+	  echo "$$unit $$verdict $$(( $$(date +%s) - start )) s" >> $(PROOF_SUMMARY); \
+	done
+	@echo "Gating proofs against Release 2.2:"
+	@sed 's/^/  /' $(PROOF_SUMMARY)
+	@undecided=$$(awk '$$2 == "undecided" {print $$1}' $(PROOF_SUMMARY) | paste -s -d ' '); \
+	  test -z "$$undecided" || echo "undecided, so not proved: $$undecided"; \
+	  missed=$$(awk '$$2 != "equivalent" {print $$1}' $(PROOF_SUMMARY) | paste -s -d ' '); \
+	  test -z "$$missed" || { echo "gating proofs failed: $$missed"; exit 1; }
+
+# The read path from the banks' outputs to the interpolated pixel
+read-path-proof:
+	@$(MAKE) --no-print-directory proof PROOF_NAME=read_path PROOF_TOP=read_path_harness \
+	  PROOF_FILES="clock_gate.sv ref_read.sv ref_interp.sv" PROOF_HARNESS=tests/read_path_harness.sv
+
+# Take both versions of the RTL into the proof's folder
+proof:
+	@echo "Proof of $(PROOF_TOP) against Release 2.2$(if $(PROOF_PATCH), with $(PROOF_PATCH) applied)"
+	@command -v git > /dev/null || { echo "git is missing, so Release 2.2's RTL cannot be read from commit $(RELEASE_22)"; exit 1; }
+	@git rev-parse -q --verify "$(RELEASE_22)^{commit}" > /dev/null \
+	  || { echo "commit $(RELEASE_22) of Release 2.2 is missing from this repository"; exit 1; }
+	@rm -rf $(PROOF_BUILD) && mkdir -p $(PROOF_BUILD)/release_22 $(PROOF_BUILD)/release_30
+	@set -o pipefail; git archive $(RELEASE_22) rtl $(RELEASE_22_PATCH) | tar -x -C $(PROOF_BUILD)/release_22 \
+	  || { echo "cannot read rtl and $(RELEASE_22_PATCH) of commit $(RELEASE_22)"; exit 1; }
+	@patch -s -p1 -d $(PROOF_BUILD)/release_22 -i $(RELEASE_22_PATCH) \
+	  || { echo "the frame-start patch of commit $(RELEASE_22) does not apply to its RTL"; exit 1; }
+	@cp -r rtl $(PROOF_BUILD)/release_30/
+	$(if $(PROOF_PATCH),@patch -s -p1 -d $(PROOF_BUILD)/release_30 -i $(abspath $(PROOF_PATCH)) \
+	  || { echo "$(PROOF_PATCH) does not apply to the RTL"; exit 1; })
+	@$(MAKE) --no-print-directory proof-run
+
+# Reference of Release 2.2 first, whose inputs give the job its clocks,
+# resets and held inputs, then the new RTL's synthesis and the proof
+proof-run: TOP = $(PROOF_TOP)
+proof-run: BUILD = $(PROOF_BUILD)/synth
+proof-run: BLACKBOXES =
+proof-run: SCAN_OUTPUTS =
+proof-run: FLOW_SDC = $(PROOF_BUILD)/clocks.sdc
+proof-run: RTL_FILES = $(call proof_files,release_30)
+proof-run:
+	@test -n "$(call proof_files,release_22)" -a -n "$(RTL_FILES)" || { echo "no RTL files for $(PROOF_TOP)"; exit 1; }
+	@echo "Reference of Release 2.2, log in $(PROOF_BUILD)/equivalence/reference.log"
+	@mkdir -p $(PROOF_BUILD)/equivalence/in $(BUILD)
+	@$(SYNTH_REFERENCE) -o $(PROOF_BUILD)/equivalence/in/reference.v $(call proof_files,release_22) \
+	  > $(PROOF_BUILD)/equivalence/reference.log 2>&1 || { tail -20 $(PROOF_BUILD)/equivalence/reference.log; exit 1; }
+	@inputs=$$(sed -n 's/^ *input \(\[[0-9:]*\] \)\{0,1\}\([A-Za-z0-9_]*\);$$/\2/p' $(PROOF_BUILD)/equivalence/in/reference.v); \
+	  test -n "$$inputs" || { echo "no inputs read from the reference of $(PROOF_TOP)"; exit 1; }; \
+	  clocks=; resets=; constants=; : > $(FLOW_SDC); \
+	  for clock in $(PROOF_CLOCKS); do \
+	    name=$${clock%%:*}; grep -qx $$name <<< "$$inputs" || continue; \
+	    clocks="$$clocks'$$name', "; \
+	    echo "create_clock -name $$name -period $${clock#*:} [get_ports $$name]" >> $(FLOW_SDC); \
+	  done; \
+	  for name in $(PROOF_RESETS); do grep -qx $$name <<< "$$inputs" && resets="$$resets$$name: 0, "; done; \
+	  for name in $(PROOF_CONSTANTS); do grep -qx $$name <<< "$$inputs" && constants="$$constants$$name: 0, "; done; \
+	  test -n "$$clocks" || { echo "$(PROOF_TOP) has none of the clocks $(PROOF_CLOCKS)"; exit 1; }; \
+	  echo "$(PROOF_TOP): clocks $${clocks%, }, resets $${resets%, }, held $${constants%, }"; \
+	  sed -e 's|@TOP@|$(PROOF_TOP)|' -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|;s|,\]|]|" \
+	    -e "s|@CLOCKS@|$${clocks%, }|" -e "s|@RESETS@|$${resets%, }|" -e "s|@CONSTANTS@|$${constants%, }|" \
+	    -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(PROOF_BUDGET)|' $(EQUIV_PROOF_JOB) > $(PROOF_BUILD)/equivalence/job.yaml; \
+	  if [ $$(grep -c create_clock $(FLOW_SDC)) -gt 1 ]; then echo "control_rule: off" >> $(PROOF_BUILD)/equivalence/job.yaml; fi
+	@echo "Synthesis of the new $(PROOF_TOP), log in $(BUILD)/synth.log"
+	@$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/synth_results.txt
+	@cp $(BUILD)/synth.v $(PROOF_BUILD)/equivalence/in/netlist.v
+	@cp -r $(BUILD)/stages $(PROOF_BUILD)/equivalence/in/stages
+	@echo "Equivalence from reset, log in $(PROOF_BUILD)/equivalence/run.log"
+	@cd $$(realpath $(PROOF_BUILD)/equivalence) && $(EQUIV_PROOF_RUN)
+
 # Placed timing: setup at the slow corner and hold at the fast one, in
 # functional mode
 timing: $(BUILD)/place.def
