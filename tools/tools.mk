@@ -83,6 +83,11 @@ EQUIV_PROOF_RUN = timeout --kill-after=30 $$(( $(PROOF_BUDGET) + 120 )) $(EQUIV_
   case $$status in 0) echo equivalent;; 1) echo different;; 2|124|137) echo undecided;; *) echo failed;; esac > verdict; \
   exit $$status
 
+# A job line for a design whose clears all come from a reset synchronizer:
+# their clear ends after a clock edge, never at one, so the checker takes no
+# edge as the end of a clear
+EQUIV_SYNCHRONIZED_CLEARS = race: hold
+
 # Versions, for the run records
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
   $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
