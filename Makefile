@@ -438,10 +438,25 @@ RELEASE_22 = 92b6ad1
 RELEASE_22_PATCH = eco/frame_start/rtl.patch
 
 # Units whose only change from Release 2.2 is clock gating
-GATING_UNITS = ref_fill
+GATING_UNITS = ref_fill tnr_ref
+
+# A unit whose outputs are read only under an enable is proved in a harness
+# that shows them only then. A unit whose submodules changed in other ways
+# keeps their Release 2.2 files, since those changes have proofs of their own.
+GATING_HARNESS_ref_fill = tests/fill_write_harness.sv
+GATING_RELEASE_22_FILES_tnr_ref = ref_read.sv ref_fill.sv
+
+# The partition clears every register from its reset synchronizer, whose
+# output changes after a clock edge. The proof is told so, because at an
+# edge that ended the clear ref_config's registers, whose gates are open in
+# reset, would take the configuration input registers, which now hold their
+# last write where Release 2.2 loaded them in every cycle.
+GATING_SYNCHRONIZED_CLEARS_tnr_ref = yes
 
 PROOF_BUDGET = 600
 PROOF_PATCH ?=
+PROOF_RELEASE_22_FILES ?=
+PROOF_SYNCHRONIZED_CLEARS ?=
 PROOF_CASE = $(notdir $(patsubst %/,%,$(dir $(PROOF_PATCH))))
 PROOF_BUILD = build/proofs/$(or $(PROOF_CASE),$(PROOF_NAME))
 PROOF_CLOCKS = clk:7.299 apb_clk:20.0
@@ -454,8 +469,10 @@ proof_files = $(wildcard $(addprefix $(PROOF_BUILD)/$(1)/rtl/,$(PROOF_FILES))) $
 
 gating-proof:
 	@test -n "$(UNIT)" || { echo "gating-proof needs a unit: make gating-proof UNIT=name"; exit 1; }
-	@$(MAKE) --no-print-directory proof PROOF_NAME=gating_$(UNIT) PROOF_TOP=$(UNIT) PROOF_FILES="pkg/*.sv *.sv" \
-	  PROOF_HARNESS=
+	@$(MAKE) --no-print-directory proof PROOF_NAME=gating_$(UNIT) PROOF_FILES="pkg/*.sv *.sv" \
+	  PROOF_TOP=$(if $(GATING_HARNESS_$(UNIT)),$(basename $(notdir $(GATING_HARNESS_$(UNIT)))),$(UNIT)) \
+	  PROOF_HARNESS="$(GATING_HARNESS_$(UNIT))" PROOF_RELEASE_22_FILES="$(GATING_RELEASE_22_FILES_$(UNIT))" \
+	  PROOF_SYNCHRONIZED_CLEARS=$(GATING_SYNCHRONIZED_CLEARS_$(UNIT))
 
 # Every gating proof runs, and the summary lists each verdict
 gating-proofs:
@@ -477,7 +494,7 @@ gating-proofs:
 # The read path from the banks' outputs to the interpolated pixel
 read-path-proof:
 	@$(MAKE) --no-print-directory proof PROOF_NAME=read_path PROOF_TOP=read_path_harness \
-	  PROOF_FILES="clock_gate.sv ref_read.sv ref_interp.sv" PROOF_HARNESS=tests/read_path_harness.sv
+	  PROOF_FILES="clock_gate.sv ref_read.sv ref_interp.sv ref_start_line.sv ref_position.sv" PROOF_HARNESS=tests/read_path_harness.sv
 
 # Take both versions of the RTL into the proof's folder
 proof:
@@ -491,6 +508,10 @@ proof:
 	@patch -s -p1 -d $(PROOF_BUILD)/release_22 -i $(RELEASE_22_PATCH) \
 	  || { echo "the frame-start patch of commit $(RELEASE_22) does not apply to its RTL"; exit 1; }
 	@cp -r rtl $(PROOF_BUILD)/release_30/
+	@for file in $(PROOF_RELEASE_22_FILES); do \
+	  echo "Release 2.2's rtl/$$file in the new RTL, as it is proved on its own"; \
+	  cp $(PROOF_BUILD)/release_22/rtl/$$file $(PROOF_BUILD)/release_30/rtl/$$file || exit 1; \
+	done
 	$(if $(PROOF_PATCH),@patch -s -p1 -d $(PROOF_BUILD)/release_30 -i $(abspath $(PROOF_PATCH)) \
 	  || { echo "$(PROOF_PATCH) does not apply to the RTL"; exit 1; })
 	@$(MAKE) --no-print-directory proof-run
@@ -525,6 +546,7 @@ proof-run:
 	    -e "s|@CLOCKS@|$${clocks%, }|" -e "s|@RESETS@|$${resets%, }|" -e "s|@CONSTANTS@|$${constants%, }|" \
 	    -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(PROOF_BUDGET)|' $(EQUIV_PROOF_JOB) > $(PROOF_BUILD)/equivalence/job.yaml; \
 	  if [ $$(grep -c create_clock $(FLOW_SDC)) -gt 1 ]; then echo "control_rule: off" >> $(PROOF_BUILD)/equivalence/job.yaml; fi
+	$(if $(PROOF_SYNCHRONIZED_CLEARS),@echo "$(EQUIV_SYNCHRONIZED_CLEARS)" >> $(PROOF_BUILD)/equivalence/job.yaml)
 	@echo "Synthesis of the new $(PROOF_TOP), log in $(BUILD)/synth.log"
 	@$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/synth_results.txt
