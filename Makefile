@@ -437,8 +437,11 @@ mutant-proof:
 RELEASE_22 = 92b6ad1
 RELEASE_22_PATCH = eco/frame_start/rtl.patch
 
-# Units whose only change from Release 2.2 is clock gating
-GATING_UNITS = ref_fill tnr_ref
+# Units whose only change from Release 2.2 is clock gating. filter_start
+# and fetch_block_counter gained a scan_en port for their gates, so they are
+# proved inside top_filter, fetch_sequencer and fetch_vector.
+GATING_UNITS = ref_fill tnr_ref top_frame apb_regs fetch_read_data fetch_read_master fetch_sequencer fetch_vector \
+  filter_own filter_pack filter_write top_filter
 
 # A unit whose outputs are read only under an enable is proved in a harness
 # that shows them only then. A unit whose submodules changed in other ways
