@@ -498,23 +498,33 @@ gating-proofs:
 # The read path from the banks' outputs to the interpolated pixel
 read-path-proof:
 	@$(MAKE) --no-print-directory proof PROOF_NAME=read_path PROOF_TOP=read_path_harness \
-	  PROOF_FILES="clock_gate.sv ref_read.sv ref_interp.sv ref_start_line.sv ref_position.sv" PROOF_HARNESS=tests/read_path_harness.sv
+	  PROOF_FILES="clock_gate.sv ref_read.sv ref_interp.sv" PROOF_HARNESS=tests/read_path_harness.sv
 
-# The same read-path harness under the model checker, whose property-directed
-# reachability needs no relation between the two designs' registers
+# The same read-path harness under the model checker: both releases in one
+# miter, reduced by signal correspondence and proved by property-directed
+# reachability, which needs no relation between the two designs' registers
 MODEL_CHECK_TIMEOUT = 1800
 
 read-path-model-check:
 	@$(MAKE) --no-print-directory proof PROOF_NAME=read_path_model PROOF_TOP=read_path_harness PROOF_STEP=model-check-run
 
 model-check-run:
-	@rm -rf $(PROOF_BUILD)/model && mkdir -p $(PROOF_BUILD)/model
-	@cp tests/read_path.sby tests/read_path_miter.sv tests/clock_gate_model.sv tests/read_path_harness.sv $(PROOF_BUILD)/model/
-	@echo "Model check of the read path, at most $(MODEL_CHECK_TIMEOUT) s, log in $(PROOF_BUILD)/model/model_check.log"
+	@rm -rf $(PROOF_BUILD)/model && mkdir -p $(PROOF_BUILD)/model/release_22 $(PROOF_BUILD)/model/release_30
+	@for release in release_22 release_30; do \
+	  cp $(PROOF_BUILD)/$$release/rtl/ref_read.sv $(PROOF_BUILD)/$$release/rtl/ref_interp.sv tests/clock_gate_model.sv \
+	    tests/read_path_harness.sv $(PROOF_BUILD)/model/$$release/; \
+	done
+	@cp tests/read_path_miter.sv tests/read_path.sby $(PROOF_BUILD)/model/
+	@echo "Miter of the read path, log in $(PROOF_BUILD)/model/miter.log"
 	@# Run ABC with a short TMPDIR, since it can hang on a long one
-	@cd $(PROOF_BUILD)/model && TMPDIR=/tmp timeout --kill-after=30 $(MODEL_CHECK_TIMEOUT) sby -f read_path.sby > model_check.log 2>&1; \
-	  status=$$?; grep "DONE" model_check.log; \
-	  if grep -q "DONE (PASS" model_check.log; then echo equivalent; elif grep -q "DONE (FAIL" model_check.log; then echo different; \
+	@cd $(PROOF_BUILD)/model && TMPDIR=/tmp sby -f read_path.sby > miter.log 2>&1 \
+	  || { tail -20 miter.log; echo failed > verdict; exit 1; }
+	@echo "Model check of the read path, at most $(MODEL_CHECK_TIMEOUT) s, log in $(PROOF_BUILD)/model/model_check.log"
+	@cd $(PROOF_BUILD)/model && TMPDIR=/tmp timeout --kill-after=30 $(MODEL_CHECK_TIMEOUT) \
+	  yosys-abc -c "read_aiger read_path/model/design_aiger.aig; fold; strash; scorr; pdr -v" > model_check.log 2>&1; \
+	  status=$$?; grep "^Property proved\|was asserted in frame" model_check.log; \
+	  if grep -q "^Property proved" model_check.log; then echo equivalent; \
+	  elif grep -q "was asserted in frame" model_check.log; then echo different; \
 	  elif [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo undecided; else echo failed; fi > verdict; \
 	  echo "read path: $$(cat verdict)"; test "$$(cat verdict)" = equivalent
 
@@ -630,7 +640,8 @@ check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --config flow/$(LEVEL)/config.mk \
 	  $(foreach lef,$(LEFS),--lef $(lef))
 
-# Continuous integration: every step runs, and the summary counts them
+# Continuous integration: every step runs, and the summary counts them. The
+# read-path proofs run outside it, as they take ten minutes or more.
 CI = build/ci
 define ci_step
 	@start=$$(date +%s); \

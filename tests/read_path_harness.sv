@@ -52,13 +52,16 @@ module read_path_harness (
   );
 
   // Mark the 256 pixels of each block at the interpolation's output
-  // Pixel 0 leaves the interpolation six running edges after the edge that
-  // takes block_start. Outside a block the bank outputs are words that no
+  // A block_start at a running edge begins 256 pixels, counted as the
+  // partition's read counts them, and pixel 0 leaves the interpolation six
+  // running edges later. Outside a block the bank outputs are words that no
   // pixel asked for, which Release 2.2 interpolated and the partition never
   // sums, so the comparison covers the pixels of blocks alone.
   logic       run_clk;
-  logic [5:1] start_delayed;
-  logic [7:0] pixel_index;
+  logic       block_busy;
+  logic [7:0] block_index;
+  logic       pixel_addressed;
+  logic [6:1] pixel_line;
 
   clock_gate u_run_gate (
     .clk         (clk),
@@ -67,22 +70,21 @@ module read_path_harness (
     .gated_clk   (run_clk)
   );
 
-  ref_start_line #(
-    .DEPTH (5)
-  ) u_start_line (
-    .clk     (run_clk),
-    .rst_n   (rst_n),
-    .start   (block_start),
-    .delayed (start_delayed)
-  );
+  assign pixel_addressed = block_start || block_busy;
 
-  ref_position u_position (
-    .clk    (run_clk),
-    .rst_n  (rst_n),
-    .start  (start_delayed[5]),
-    .index  (pixel_index),
-    .active (pixel_valid)
-  );
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_busy <= 1'b0;
+      block_index <= 8'd0;
+      pixel_line <= '0;
+    end else begin
+      block_index <= block_start ? 8'd1 : block_index + 8'd1;
+      block_busy <= block_start || block_busy && block_index != 8'd255;
+      pixel_line <= {pixel_line[5:1], pixel_addressed};
+    end
+  end
+
+  assign pixel_valid = pixel_line[6];
 
   assign luma = pixel_valid ? pixel_luma : 10'd0;
   assign chroma = pixel_valid ? pixel_chroma : 10'd0;
