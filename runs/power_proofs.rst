@@ -78,12 +78,8 @@ too, in 1 to 46 s.
 ``ref_fill`` at its ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plain proof of ``ref_fill`` was different::
-
-    Found difference for PO: bank_address[11] (index 0)
-    diagnosis: suspect: g_bank[0].u_word_gate.u_cell (sg13g2_slgcp_1) net _00001_
-
-The gated write address and data now hold the last write's word, where
+The plain proof of ``ref_fill`` was different at ``bank_address[11]``, with
+bank 0's new word gate as the suspect (``tools/proof_logs.rst``). The gated write address and data now hold the last write's word, where
 Release 2.2 loaded them in every cycle. Port A reads them only while its
 enable is high, so ``tests/fill_write_harness.sv`` shows them only then, as
 the current-writer harness does for the current-block buffer. The bad case
@@ -100,8 +96,8 @@ opens its gates in reset, and the checker lets a clock edge count as the one
 at which a clear ends. At such an edge the configuration registers would take
 the input registers' data, which now hold their last write. In the partition
 every clear comes from the reset synchronizer, whose output changes after a
-clock edge, never at one. With the checker told so (``race: hold``) the proof
-is equivalent. Scan mode, where ``test_mode`` bypasses the synchronizer, is
+clock edge, never at one. With the checker told so (``tools/README.rst``) the
+proof is equivalent. Scan mode, where ``test_mode`` bypasses the synchronizer, is
 held off in every proof.
 
 ``top_frame`` is different
@@ -112,12 +108,8 @@ The new send gate opens on ``sending``. Release 2.2 loaded ``cfg_addr`` and
 running send (a ``frame_done_event`` within the 35 cycles of the send, and a
 new start at once) now loads the next point of the old curve where Release
 2.2 held the last one. Both sends are then overwritten by the new frame's
-send. The checker's diagnosis::
-
-    Found difference for PO: cfg_addr[0] (index 0)
-    diagnosis: suspect: u_send_gate.u_cell (sg13g2_slgcp_1) net _0002_; a change here can mend all
-
-An enable of ``sending && !start_now`` was proved equivalent with a patch of
+send. The checker named ``cfg_addr[0]`` and the new ``u_send_gate`` as the
+only suspect (``tools/proof_logs.rst``). An enable of ``sending && !start_now`` was proved equivalent with a patch of
 the RTL. The RTL itself is unchanged here, and ``top_frame`` stays in
 ``GATING_UNITS``, so ``make gating-proofs`` and its CI step fail until the
 gate or the argument that such a frame cannot occur is settled.
@@ -152,13 +144,13 @@ proof.
      - undecided at 556 s, no relation found between the registers, and
        no trace that parts the designs
    * - the same job, by hand
-     - ``unset_registers: coupled``, 300 s
+     - registers without a reset starting equal in both designs, 300 s
      - undecided at 271 s
    * - the same job, by hand
-     - ``unset_registers: chosen_after_reset``, 300 s
+     - registers without a reset free after the reset, 300 s
      - undecided at 270 s
    * - the same job, by hand
-     - ``race: hold``, 300 s
+     - no edge taken as the end of a clear, 300 s
      - undecided at 270 s
    * - bad case, column tap judged by the row's parity
      - equivalence checker
