@@ -201,11 +201,11 @@ CI
 read-path proofs stay out of it: the equivalence checker spends its 600 s
 budget to end undecided, and the model check takes about 13 minutes.
 
-Not run
--------
+Open and not run
+----------------
 
-The harness that counts as the read counts was not run under the equivalence
-checker to the end of its budget. The gating proofs hold ``scan_en`` and
+Under the equivalence checker the harness that counts as the read counts also
+ended undecided, at 545 s of its 600 s budget. The gating proofs hold ``scan_en`` and
 ``test_mode`` at 0, so the gates' test enables rest on the scan shift
 simulation. The proofs cover the RTL: the netlists are compared with it by the
 flow's own equivalence step.
