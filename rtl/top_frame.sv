@@ -153,9 +153,10 @@ module top_frame (
   end
 
   // Gate the address and data of the send
+  // A start holds them, as the send's own register did before the gate.
   clock_gate u_send_gate (
     .clk         (clk),
-    .enable      (sending),
+    .enable      (sending && !start_now),
     .test_enable (scan_en),
     .gated_clk   (send_clk)
   );
