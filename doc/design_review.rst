@@ -469,8 +469,12 @@ through in the same way before the RTL changed.
        reset. The read path is proved at its interpolated luma and chroma
        with the SRAM outputs as shared free inputs. The enable pins rest on
        the benches and the stall cases.
-     - ``make gating-proofs`` and ``make read-path-proof`` against the RTL
-       of Release 2.2, with their bad cases in CI.
+     - ``make gating-proofs`` against the RTL of Release 2.2 (every gated
+       unit equivalent, ``top_frame`` after its send gate was mended), in
+       CI with its bad case. The read path on block pixels: ``make
+       read-path-model-check`` proves it equivalent in about 13 minutes,
+       while ``make read-path-proof`` ends undecided and is listed so
+       (``runs/power_proofs.rst``).
 
 Three questions could not be settled by reading, and each was settled by a
 run. The partition's read duty on the workload is 0.968 at Release 2.1 and

@@ -41,7 +41,7 @@ times include both syntheses.
      - 43
    * - ``top_frame``
      - its ports
-     - different
+     - equivalent, after the gate's enable was mended (first different)
      - 1
    * - ``apb_regs``
      - its ports (both clocks and resets)
@@ -100,19 +100,20 @@ clock edge, never at one. With the checker told so (``tools/README.rst``) the
 proof is equivalent. Scan mode, where ``test_mode`` bypasses the synchronizer, is
 held off in every proof.
 
-``top_frame`` is different
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+``top_frame`` was different
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The new send gate opens on ``sending``. Release 2.2 loaded ``cfg_addr`` and
-``cfg_data`` only while sending and not starting, so a start that meets a
-running send (a ``frame_done_event`` within the 35 cycles of the send, and a
-new start at once) now loads the next point of the old curve where Release
-2.2 held the last one. Both sends are then overwritten by the new frame's
-send. The checker named ``cfg_addr[0]`` and the new ``u_send_gate`` as the
-only suspect (``tools/proof_logs.rst``). An enable of ``sending && !start_now`` was proved equivalent with a patch of
-the RTL. The RTL itself is unchanged here, and ``top_frame`` stays in
-``GATING_UNITS``, so ``make gating-proofs`` and its CI step fail until the
-gate or the argument that such a frame cannot occur is settled.
+The send gate first opened on ``sending``. Release 2.2 loaded ``cfg_addr``
+and ``cfg_data`` only while sending and not starting, so a start that meets
+a running send (a ``frame_done_event`` within the 35 cycles of the send, and
+a new start at once) would load the next point of the old curve where
+Release 2.2 held the last one. The checker named ``cfg_addr[0]`` and the new
+``u_send_gate`` as the only suspect (``tools/proof_logs.rst``). In the top
+such a start cannot come, because a frame's vectors are enabled only once
+its send is done, so it cannot end within the send. The unit must still
+equal Release 2.2 at its ports, so the gate now opens on ``sending &&
+!start_now`` (commit 279cb77), and ``make gating-proof UNIT=top_frame``
+proves it equivalent from reset.
 
 Read path
 ---------
@@ -197,8 +198,7 @@ CI
 --
 
 ``make test`` runs the gating proofs (about 110 s) and both bad cases (about
-10 s). Its gating step fails on ``top_frame`` until that unit is settled. The
-read-path proofs stay out of it: the equivalence checker spends its 600 s
+10 s). The read-path proofs stay out of it: the equivalence checker spends its 600 s
 budget to end undecided, and the model check takes about 13 minutes.
 
 Open and not run
