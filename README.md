@@ -332,6 +332,15 @@ disk.
   reset alone in another integration, shorter than that, can still fire it.
 - The top's global route leaves 16 gcell edges over the routing reserve,
   none short of tracks; detailed routing closes them with no violation.
+- The read path of Release 3.0 (`ref_read` with the interpolation) is
+  proved equal to Release 2.2's at the interpolated luma and chroma of every
+  block pixel by the open model checker (`make read-path-model-check`, about
+  13 minutes), while the equivalence tool ends undecided within its
+  600 s budget (`make read-path-proof`), which stays listed as undecided.
+  Outside block pixels the two releases differ by design, and that the
+  partition uses no result there rests on the testbenches. Both proofs run
+  outside CI. The gating proofs hold `scan_en` at 0, so the new gates' test
+  enables rest on the scan shift simulation.
 - Five mutants of the top's default draw survive every test (27 of 30
   caught, 18 of 20 in control logic; 26 and 17 with the locked testbench
   alone, as a release counts them). Each shows at no port of the top: a
