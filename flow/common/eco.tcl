@@ -122,8 +122,45 @@ proc router_violations {report} {
   return $count
 }
 
-proc detailed_route_eco {} {
-  detailed_route -output_drc $::env(ECO_WORK)/route_drc.rpt -verbose 1
+proc detailed_route_eco {{seed 0}} {
+  detailed_route -output_drc $::env(ECO_WORK)/route_drc.rpt -verbose 1 -or_seed $seed
+}
+
+# Signal nets of the violations in a router report, with the nets of the
+# macro pins within 2 um of each violation
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]
+  set reach [expr {round(2.0 * $dbu)}]
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set left [expr {round($x1 * $dbu) - $reach}]
+    set bottom [expr {round($y1 * $dbu) - $reach}]
+    set right [expr {round($x2 * $dbu) + $reach}]
+    set top [expr {round($y2 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set box [$iterm getBBox]
+        if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Timing before the ECO
@@ -263,6 +300,33 @@ while {$antenna_rounds < 3} {
   if {![check_antennas]} {
     break
   }
+}
+
+# Route the nets at each router violation that is left again from scratch
+# Knots between neighbouring pins of an SRAM survived the router's rounds on
+# their old wires, in the same place at each call. Fresh wires for them and
+# for the nets of the pins beside them, with another seed for the router's
+# choices in each round, give it other ways in.
+set clear_rounds 0
+while {$clear_rounds < 3} {
+  if {![router_violations $::env(ECO_WORK)/drc_knots.rpt]} {
+    break
+  }
+  set knots [violation_nets $::env(ECO_WORK)/drc_knots.rpt]
+  if {![llength $knots]} {
+    break
+  }
+  incr clear_rounds
+  puts "eco: clearing round $clear_rounds routes [llength $knots] nets at router violations again: [join [lmap net $knots {$net getName}] { }]"
+  global_route -start_incremental
+  foreach net $knots {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route_eco $clear_rounds
 }
 
 # Placement and supplies of the result. Every cell that keeps its master
