@@ -194,3 +194,30 @@ the same layouts::
 The release's mutant check counted the changed top's own testbench alone:
 27 of 30 caught, 16 of 20 in control logic. No mutant fell on the lines of
 the change, which its seven faults cover.
+
+Release 2.2, hand-off
+=====================
+
+The hand-off of Release 2.2 is commit f9e771c: the layouts of commit 87c383f
+with the changed top's views (``make irq-views``) and the table of the masks
+that the change redraws (``runs/tnr_top_irq/masks.txt``). A clean checkout of
+f9e771c with an empty build folder ran ``make signoff`` in 71 minutes, beside
+other runs. The DEFs of the Release 2.1 top and of the changed top equal
+those of the working build byte for byte, and the changed top's text views
+equal the committed ``views/tnr_top_irq_*`` files. The own checks passed at
+both tops::
+
+    PORT BUDGETS PASS
+    own checks: 5 passed, 0 failed
+    irq route:   nets routed 47 (35 changed by the patch)
+    Spare cells taken by the change: 19, in build/tnr_top_irq/spares_used.txt
+    own checks of tnr_top_irq: 5 passed, 0 failed
+
+Every sign-off run failed its ``lock`` check alone, and the tops ``levels``,
+which follows from the partition's verdict. The locked testbench is now
+Release 2.2's, with the ``FRAME_START`` cases, while the checkout holds
+Release 2.1's::
+
+    SIGNOFF FAIL tnr_ref (not signed off): 30 passed; failed: lock; not applicable: frozen, levels, faults
+    SIGNOFF FAIL tnr_top (not signed off): 31 passed; failed: lock, levels; not applicable: frozen
+    SIGNOFF FAIL tnr_top_irq (not signed off): 32 passed; failed: lock, levels
