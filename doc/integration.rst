@@ -1095,9 +1095,9 @@ of this release anew. The partition's registers are clocked about 0.12 ns
 later behind its ``clk`` pin than in Release 2.1 (1.524 ns mean at the slow
 corner, from 1.408 ns), because its clock tree now aims at 0.18 ns of slew
 at the registers instead of 0.1 ns. The top's tree allows for that, and its
-registers and the partitions' lie between 2.245 and 2.503 ns at the slow
+registers and the partitions' lie between 2.264 and 2.497 ns at the slow
 corner. The ``apb_clk`` registers now sit behind clock gates of their own and
-are clocked at 1.441 ns mean, from 0.925 ns. The top's AXI ports keep the
+are clocked at 1.301 ns mean, from 0.925 ns. The top's AXI ports keep the
 north edge over the spine and its test ports the south edge, but the router
 placed them again within those edges for the new logic, so take their
 positions from ``views/tnr_top_pins.csv``.
@@ -1330,8 +1330,8 @@ These also bound what the figures above tell you:
 
 * The partitions' clock latency comes from their own layout at the slow
   corner. The top was balanced against it at placement and not again after
-  routing. At the fast corner the top's registers arrive between 0.923 and
-  1.018 ns and the partitions' between 0.896 and 0.982 ns, as the clock
+  routing. At the fast corner the top's registers arrive between 0.918 and
+  1.009 ns and the partitions' between 0.898 and 0.978 ns, as the clock
   latency view of Release 3.0 gives them.
 * The kit characterizes the SRAM's fast view at -55 C, while the cells' fast
   corner is at -40 C. The fast timing uses the two as the kit gives them.

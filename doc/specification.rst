@@ -1041,8 +1041,8 @@ narrows to
   S = (542,604 / 0.5588 + 228,527) / 2,007.18 = 597.6 um
 
 which is 597.60 um, or 1,245 sites. The Release 3.0 layouts then cover
-56.34% of the partition's rows and 55.94% of the spine's with the spares
-(55.88% and 55.07% without).
+56.34% of the partition's rows and 55.90% of the spine's with the spares
+(55.88% and 55.02% without).
 
 Pins
 ----

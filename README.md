@@ -44,12 +44,12 @@ typical corner (1.20 V, 25 C) on each level's workload run.
 | Placed cell area of the top (goal) | at most 625,000 um2 | 608,795 um2, spares included | 608,285 um2 |
 | Die area (goal) | at most 5,530,000 um2 | 5,491,611 um2 (2,714.40 x 2,023.14 um) | 5,509,091 um2 |
 | Partition's die area | at most 990,000 um2 | 989,024 um2 (1,018.08 x 971.46 um) | the same |
-| Utilization after placement, with / without spares | 56% | spine 55.94% / 55.07%, partition 56.34% / 55.88% | spine 55.88% / 55.02%, partition 56.05% / 55.59% |
+| Utilization after placement, with / without spares | 56% | spine 55.90% / 55.02%, partition 56.34% / 55.88% | spine 55.88% / 55.02%, partition 56.05% / 55.59% |
 | Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.183, hold +0.036, TNS 0 | setup +0.156, hold +0.048 |
 | Scan shift, flat | 25 MHz | setup +24.159, hold +0.036 | setup +22.823, hold +0.048 |
 | Top with partition views | locked port budgets | setup +0.184, hold +0.064 | setup +0.448, hold +0.067 |
 | Partition on its own budgets | sign-off | setup +0.311, hold +0.080 | setup +0.156, hold +0.069 |
-| Partition's port budgets, all four placements | one set of budgets | every one holds; `fill_*` 3.62 of 4.5 ns in, 1.78 of 3.0 ns out; `pix_run` 1.73 of 3.6 | `fill_*` 3.64 of 4.5 ns in, 1.84 of 3.0 out; `pix_run` 1.76 of 3.6 |
+| Partition's port budgets, all four placements | one set of budgets | every one holds; `fill_*` 3.83 of 4.5 ns in, 1.88 of 3.0 ns out; `pix_run` 1.96 of 3.6 | `fill_*` 3.64 of 4.5 ns in, 1.84 of 3.0 out; `pix_run` 1.76 of 3.6 |
 | Clock insertion delay | under 5.1 ns | 2.535 ns (slow), 1.073 ns (fast) | 2.425 ns (slow), 1.038 ns (fast) |
 | Clock skew across the hierarchy | within 0.6 ns | 0.263 ns (slow), 0.137 ns (fast) over 17,584 sinks | 0.282 ns (slow), 0.129 ns (fast) over 17,554 sinks |
 | Hold buffers | under 10% of cell area | 2.60% of the die | 2.66% of the die |
