@@ -13,20 +13,20 @@ tnr_ref,synth_cells,12142
 tnr_ref,timed_endpoints,13473
 tnr_ref,wire_length_um,1.13649e+06
 tnr_top,bench_pixels_per_kcycle,1000
-tnr_top,cell_area_um2,608795
+tnr_top,cell_area_um2,608846
 tnr_top,core_area_um2,1.19949e+06
 tnr_top,die_area_um2,5.49161e+06
-tnr_top,energy_per_pixel_nj,1.53926
-tnr_top,excepted_endpoints,5546
+tnr_top,energy_per_pixel_nj,1.53906
+tnr_top,excepted_endpoints,5548
 tnr_top,exceptions,14
-tnr_top,hold_slack_ns,0.064295
+tnr_top,hold_slack_ns,0.083293
 tnr_top,max_delays_ns,67.299
 tnr_top,period_ns,7.299
-tnr_top,power_mw,177.428
-tnr_top,setup_slack_ns,0.183626
-tnr_top,synth_cells,20185
-tnr_top,timed_endpoints,29259
-tnr_top,wire_length_um,2.527e+06
+tnr_top,power_mw,177.405
+tnr_top,setup_slack_ns,0.131195
+tnr_top,synth_cells,20211
+tnr_top,timed_endpoints,29260
+tnr_top,wire_length_um,2.51549e+06
 tnr_top_irq,bench_pixels_per_kcycle,1000
 tnr_top_irq,cell_area_um2,608285
 tnr_top_irq,core_area_um2,1.21683e+06
