@@ -367,7 +367,7 @@ is the die's less four partitions.
      - Current on each net (mA)
      - Release 2.1 (mW)
    * - ``tnr_top``, its own cells and SRAMs
-     - 44.6
+     - 44.5
      - 37.1
      - 47.1
    * - ``tnr_ref``, each instance
@@ -375,8 +375,8 @@ is the die's less four partitions.
      - 27.7
      - 42.9
    * - Die
-     - 177.5
-     - 147.9
+     - 177.4
+     - 147.8
      - 218.8
 
 Release 1.x took 239.2 mW on the same workload and Release 2.0 216.6 mW.
@@ -388,7 +388,7 @@ Static IR drop is held to 1.5% in the partitions and 1.5% at the top. The
 top's drop is measured from these feed points and each partition's from its
 own supply pins, both with ideal supplies there. The partition's sign-off
 run of Release 3.0 gave 0.091% (1.09 mV) on ``VDD`` and 0.085% (1.03 mV)
-on ``VSS``. The top's gave 0.178% (2.14 mV) on ``VDD`` and 0.181%
+on ``VSS``. The top's gave 0.186% (2.23 mV) on ``VDD`` and 0.181%
 (2.17 mV) on ``VSS``, against 0.264% in Release 2.1. The drop of your
 grid up to the feed points adds to these. Power at the slow and fast
 corners, peak currents, the share of each feed point and electromigration
@@ -1275,8 +1275,8 @@ Known limitations
 Both levels pass every check of the sign-off command on their Release 3.0
 layouts. The partition gave **SIGNOFF PASS** (31 checks passed) with its
 die of 989,024 um2 within the locked 990,000 um2, and the top **SIGNOFF
-PASS** (32 checks passed) with 608,795 um2 of placed cells and 5,491,611 um2
-of die, within its goals of 625,000 and 5,530,000 um2, and 177.43 mW on the
+PASS** (32 checks passed) with 608,846 um2 of placed cells and 5,491,611 um2
+of die, within its goals of 625,000 and 5,530,000 um2, and 177.40 mW on the
 workload within its goal of 196.9 mW. These are the worst slacks of the two
 sign-off runs in ``func``:
 
@@ -1290,16 +1290,16 @@ sign-off runs in ``func``:
      - 0.311
      - 0.080
    * - ``tnr_top``
-     - 0.184
-     - 0.064
+     - 0.131
+     - 0.083
 
 The project's own checks (``make own-checks``) passed all six on the same
 layouts, on the parasitics of the two sign-off runs: the scan shift through
 all 21 chains (17,636 flip-flops), flat timing across both levels (setup
-0.183 ns at the slow corner, hold 0.036 ns at the fast one, and 1.667 and
-0.212 ns at the partition boundary), the flat clock report (``clk``
-insertion delay 2.535 ns and skew 0.263 ns at the slow corner, hold buffers
-2.60% of the die's cell area), the four-state reset simulation, the
+0.131 ns at the slow corner, hold 0.053 ns at the fast one, and 1.688 and
+0.198 ns at the partition boundary), the flat clock report (``clk``
+insertion delay 2.521 ns and skew 0.238 ns at the slow corner, hold buffers
+2.62% of the die's cell area), the four-state reset simulation, the
 partition's stall bench on its routed netlist from X and the spare report
 (no fault in any island). These items remain open:
 

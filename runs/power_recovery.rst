@@ -7,11 +7,11 @@ workload at the typical corner (1.20 V, 25 C). It is the top's own cells and
 SRAMs on the top's workload run plus each of the four partition copies at
 the power of the partition's own sign-off run.
 
-Release 3.0 draws 177.45 mW against 218.82 mW, 18.9% less and 19.45 mW
+Release 3.0 draws 177.40 mW against 218.82 mW, 18.9% less and 19.50 mW
 under the goal of 196.9 mW. Each partition takes 33.22 mW against 42.92 mW,
-and the top's own cells and SRAMs 44.56 mW against 47.12 mW. A pixel of the
-workload takes 1.540 nJ against 1.898 nJ. These are the sign-off runs of the
-Release 3.0 layouts (commit 33bd8e2), both SIGNOFF PASS.
+and the top's own cells and SRAMs 44.51 mW against 47.12 mW. A pixel of the
+workload takes 1.539 nJ against 1.898 nJ. These are the sign-off runs of the
+Release 3.0 layouts (commit c2d2c92), both SIGNOFF PASS.
 
 Release 3.0, step by step
 -------------------------
@@ -20,7 +20,7 @@ Each step was laid out to the final layout and measured by the sign-off
 command's power check on the partition's own workload run. The step of the
 read path is commit 4a118ab, laid out alone for this record. The gating step
 is the layout of commit 1bd5fda, and the last row the final layout of
-commit 33bd8e2. Slack is the sign-off slack of the partition on its own
+commit c2d2c92. Slack is the sign-off slack of the partition on its own
 budgets (setup slow, hold fast), not run for the gating step.
 
 .. list-table::
@@ -81,12 +81,13 @@ antenna mend puts at far inputs (``runs/antenna_strict.rst``) cost no power.
 the top's, which broke setup, and the repair step's power recovery, which
 saved under 0.04 mW at either level and was left out.
 
-At the top, the new clock gates took 2.04 mW out of the gated units'
-flip-flops, by ``make power-units`` on both top runs: 0.58 mW in the
-read-data unit, 0.32 mW in the pack unit, 0.27 mW in the write master and
-0.87 mW in seven others. The top's clock tree buffers drew 11.32 mW against
-12.10 mW. Its cell area is 612,001 um2 against 608,285 um2, within the goal
-of 625,000 um2, and its synthesis 20,185 cells against 21,168.
+At the top, the new clock gates took 2.03 mW out of the gated units'
+flip-flops, by ``make power-units`` on both top runs: 0.57 mW in the
+read-data unit, 0.32 mW in the pack unit, 0.26 mW in the write master and
+0.88 mW in seven others. The top's clock tree buffers drew 11.43 mW against
+12.10 mW. Its cell area is 608,846 um2 against 608,285 um2, within the goal
+of 625,000 um2, in a spine narrowed from 606.24 to 597.60 um to keep its
+utilization, and its synthesis 20,211 cells against 21,168.
 
 .. list-table::
    :header-rows: 1
@@ -100,37 +101,37 @@ of 625,000 um2, and its synthesis 20,185 cells against 21,168.
      - 42.924
      - 33.223
      - 218.816
-     - 177.454
+     - 177.405
    * - ``clock_power_mw``
      - 5.598
      - 4.062
      - 12.397
-     - 11.669
+     - 11.787
    * - ``sequential_power_mw``
      - 14.693
      - 12.819
      - 19.443
-     - 17.392
+     - 17.398
    * - ``combinational_power_mw``
      - 3.398
      - 3.191
      - 8.702
-     - 8.927
+     - 8.758
    * - ``macro_power_mw``
      - 19.235
      - 13.150
      - 178.274
-     - 139.466
+     - 139.462
    * - ``internal_power_mw``
      - 37.050
      - 27.534
      - 34.005
-     - 31.589
+     - 31.697
    * - ``switching_power_mw``
      - 5.869
      - 5.684
      - 13.107
-     - 12.966
+     - 12.809
    * - ``leakage_power_mw``
      - 0.005
      - 0.005
@@ -140,7 +141,7 @@ of 625,000 um2, and its synthesis 20,185 cells against 21,168.
      - 2,652.1
      - 2,052.7
      - 15,551.1
-     - 12,611.5
+     - 12,608.0
 
 The top's categories count its own cells, and its macro figure holds its
 two SRAMs (6.58 mW in both releases) and the four partition copies. On the
@@ -150,10 +151,10 @@ duty of 0.440 against 0.544. So the top's figure counts each copy 3.0 mW
 above what ``u_ref0`` draws there, as at Release 2.1.
 
 What the steps cost, besides the area above: the top's worst setup slack
-with the partition's views is +0.401 ns against +0.448 ns, and the flat
-hold slack at the fast corner +0.024 ns against +0.048 ns (``make
-own-checks``, flat timing). Insertion delay is 2.575 ns against 2.425 ns and
-skew 0.241 ns against 0.282 ns over 17,584 sinks (flat clock report). No
+with the partition's views is +0.131 ns against +0.448 ns, and the flat
+hold slack at the fast corner +0.053 ns against +0.048 ns (``make
+own-checks``, flat timing). Insertion delay is 2.521 ns against 2.425 ns and
+skew 0.238 ns against 0.282 ns over 17,584 sinks (flat clock report). No
 repair downsized a cell for power, so the margin of 0.146 ns that downsizing
 must keep was not spent.
 

@@ -501,11 +501,22 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 608,795
      - ``power_recovery.rst``
+   * - Release 3.0, send gate mended, ECO knots cleared by a fresh route, top
+     - ``tnr_top``
+     - 2d6e2fd
+     - sign-off, SIGNOFF PASS; ECO 3 router violations before, 0 after
+     - 0.131
+     - 0
+     - 0.083
+     - 16 edges, free tracks
+     - 0
+     - 608,846
+     - ``power_recovery.rst``
 
 Pictures
 --------
 
-``tnr_top/die.png`` is the whole die of Release 3.0 (commit 1728535), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
+``tnr_top/die.png`` is the whole die of Release 3.0 (commit c2d2c92), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
 from the merged GDS, so that the partitions and SRAMs show their contents.
 It draws Metal1 to TopMetal1 in every cell and outlines the die, the four
 partitions and the 18 SRAMs. TopMetal2 is left out, because its supply

@@ -11,7 +11,7 @@ die holds 18 two-port SRAMs of 256 x 32 bits.
 
 ![The die of Release 3.0: four partitions around a 597.60 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
 
-The die of Release 3.0 as built at commit 1728535, 2,714.40 x 2,023.14 um,
+The die of Release 3.0 as built at commit c2d2c92, 2,714.40 x 2,023.14 um,
 drawn from the top's merged GDS by `make die-picture`.
 
 ## Release 3.0
@@ -29,7 +29,7 @@ with the smaller top, and the partition puts a diode beside each input far
 from its gate. `runs/power_recovery.rst` records the baseline, each step
 with its saving and cost, and the final figures.
 
-The figures come from the layouts of commit 1728535: the sign-off runs
+The figures come from the layouts of commit c2d2c92: the sign-off runs
 `signoff run signoff/LEVEL.toml --record`, whose figures stand in
 `runs/signoff.csv`, and the project's own checks (`make own-checks`) on the
 same layouts. Slack is in ns with the sign-off command's extraction, 5% OCV
@@ -39,22 +39,22 @@ typical corner (1.20 V, 25 C) on each level's workload run.
 
 | Target | Specification or goal | Release 3.0 | Release 2.1 |
 |---|---|---|---|
-| Power on the workload (goal) | at most 196.9 mW | 177.43 mW | 218.8 mW |
+| Power on the workload (goal) | at most 196.9 mW | 177.40 mW | 218.8 mW |
 | Energy of one pixel on the workload | | 1.539 nJ | 1.898 nJ |
-| Placed cell area of the top (goal) | at most 625,000 um2 | 608,795 um2, spares included | 608,285 um2 |
+| Placed cell area of the top (goal) | at most 625,000 um2 | 608,846 um2, spares included | 608,285 um2 |
 | Die area (goal) | at most 5,530,000 um2 | 5,491,611 um2 (2,714.40 x 2,023.14 um) | 5,509,091 um2 |
 | Partition's die area | at most 990,000 um2 | 989,024 um2 (1,018.08 x 971.46 um) | the same |
 | Utilization after placement, with / without spares | 56% | spine 55.90% / 55.02%, partition 56.34% / 55.88% | spine 55.88% / 55.02%, partition 56.05% / 55.59% |
-| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.183, hold +0.036, TNS 0 | setup +0.156, hold +0.048 |
-| Scan shift, flat | 25 MHz | setup +24.159, hold +0.036 | setup +22.823, hold +0.048 |
-| Top with partition views | locked port budgets | setup +0.184, hold +0.064 | setup +0.448, hold +0.067 |
+| Core clock `clk`, flat | 137 MHz (7.299 ns) | setup +0.131, hold +0.053, TNS 0 | setup +0.156, hold +0.048 |
+| Scan shift, flat | 25 MHz | setup +24.379, hold +0.053 | setup +22.823, hold +0.048 |
+| Top with partition views | locked port budgets | setup +0.131, hold +0.083 | setup +0.448, hold +0.067 |
 | Partition on its own budgets | sign-off | setup +0.311, hold +0.080 | setup +0.156, hold +0.069 |
 | Partition's port budgets, all four placements | one set of budgets | every one holds; `fill_*` 3.83 of 4.5 ns in, 1.88 of 3.0 ns out; `pix_run` 1.96 of 3.6 | `fill_*` 3.64 of 4.5 ns in, 1.84 of 3.0 out; `pix_run` 1.76 of 3.6 |
-| Clock insertion delay | under 5.1 ns | 2.535 ns (slow), 1.073 ns (fast) | 2.425 ns (slow), 1.038 ns (fast) |
-| Clock skew across the hierarchy | within 0.6 ns | 0.263 ns (slow), 0.137 ns (fast) over 17,584 sinks | 0.282 ns (slow), 0.129 ns (fast) over 17,554 sinks |
-| Hold buffers | under 10% of cell area | 2.60% of the die | 2.66% of the die |
-| Static IR drop at the top | 1.5% | 0.181% | 0.264% |
-| Spare islands | | top 31, partition 9, reach 151.3 / 233.6 um | top 31, partition 9, reach 154.3 / 234.6 um |
+| Clock insertion delay | under 5.1 ns | 2.521 ns (slow), 1.070 ns (fast) | 2.425 ns (slow), 1.038 ns (fast) |
+| Clock skew across the hierarchy | within 0.6 ns | 0.238 ns (slow), 0.128 ns (fast) over 17,584 sinks | 0.282 ns (slow), 0.129 ns (fast) over 17,554 sinks |
+| Hold buffers | under 10% of cell area | 2.62% of the die | 2.66% of the die |
+| Static IR drop at the top | 1.5% | 0.186% | 0.264% |
+| Spare islands | | top 31, partition 9, reach 151.1 / 233.6 um | top 31, partition 9, reach 154.3 / 234.6 um |
 | Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
 | Router DRC, KLayout DRC, LVS, antennas | clean | clean; stricter antenna deck 0 gates over the limit at both levels | clean |
 | Scan chains | every flop on a chain | 21 at the top, 17,636 flops, all shifted back | 17,606 flops |
@@ -69,19 +69,19 @@ partition's own run.
 
 | mW | Partition 2.1 | Partition 3.0 | Die 2.1 | Die 3.0 |
 |---|---|---|---|---|
-| `power_mw` | 42.924 | 33.223 | 218.816 | 177.43 |
-| clock | 5.598 | 4.062 | 12.397 | 11.721 |
-| sequential | 14.693 | 12.819 | 19.443 | 17.475 |
-| combinational | 3.398 | 3.191 | 8.702 | 8.766 |
-| macros (SRAMs; at the die also the partitions) | 19.235 | 13.150 | 178.274 | 139.466 |
-| internal | 37.050 | 27.534 | 34.005 | 31.633 |
-| switching | 5.869 | 5.684 | 13.107 | 12.896 |
+| `power_mw` | 42.924 | 33.223 | 218.816 | 177.405 |
+| clock | 5.598 | 4.062 | 12.397 | 11.787 |
+| sequential | 14.693 | 12.819 | 19.443 | 17.398 |
+| combinational | 3.398 | 3.191 | 8.702 | 8.758 |
+| macros (SRAMs; at the die also the partitions) | 19.235 | 13.150 | 178.274 | 139.462 |
+| internal | 37.050 | 27.534 | 34.005 | 31.697 |
+| switching | 5.869 | 5.684 | 13.107 | 12.809 |
 | leakage | 0.005 | 0.005 | 0.008 | 0.009 |
-| energy on the workload (nJ) | 2,652.1 | 2,052.7 | 15,551.1 | 12,609.7 |
+| energy on the workload (nJ) | 2,652.1 | 2,052.7 | 15,551.1 | 12,608.0 |
 
 The die's clock, sequential, combinational, internal, switching and leakage
 figures count the top's own cells. The top's own cells and SRAMs take
-44.54 mW against 47.12 mW. The workload filters 32 blocks of 256 pixels,
+44.51 mW against 47.12 mW. The workload filters 32 blocks of 256 pixels,
 so a pixel takes 1.539 nJ against 1.898 nJ.
 
 @CLEAN@
