@@ -176,3 +176,24 @@ the reciprocal in ``u_filter.u_normalize``. The placement and routing moved
 around them. The sign-off command, flat timing and the other own checks
 were not run on the new layouts, so the new setup figures are the flow's
 own and not yet signed off.
+
+Release 3.0
+-----------
+
+The pin diodes are part of Release 3.0's partition flow. The deck ran on
+the final GDS of both levels of Release 3.0 (the layouts of commit c2d2c92),
+with six threads beside other runs::
+
+    make antenna-strict LEVEL=tnr_ref THREADS=6
+    antenna strict: deck finished in 3.2 min
+    antenna strict: 0 gates over 1.1 times the limit, 0 within it
+    antenna strict: PASS
+
+    make antenna-strict LEVEL=tnr_top THREADS=6
+    antenna strict: deck finished in 15.2 min
+    antenna strict: 0 gates over 1.1 times the limit, 0 within it
+    antenna strict: PASS
+
+The router's check in the top's ECO stage found no net over the limit
+either (``eco:   antennas       0 violations before, 0 after, 0 diodes
+added``), and the sign-off command's antenna check passed at both levels.
