@@ -221,3 +221,34 @@ Release 2.1's::
     SIGNOFF FAIL tnr_ref (not signed off): 30 passed; failed: lock; not applicable: frozen, levels, faults
     SIGNOFF FAIL tnr_top (not signed off): 31 passed; failed: lock, levels; not applicable: frozen
     SIGNOFF FAIL tnr_top_irq (not signed off): 32 passed; failed: lock, levels
+
+Release 3.0
+===========
+
+Release 3.0 is the power recovery with Release 2.2's frame start interrupt
+in the main line's RTL (``runs/power_recovery.rst``). A clean checkout of
+commit c2d2c92 with an empty build folder ran ``make signoff`` in 63 minutes
+to exit status 0. It built both levels to GDS with their views, signed both
+off and ran the own checks. The final DEFs and netlists of both levels
+equal those of the working build byte for byte::
+
+    PORT BUDGETS PASS
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    own checks: 6 passed, 0 failed
+
+The top's figure line of its recording run on the same layouts::
+
+    figures: bench_pixels_per_kcycle=1000 synth_cells=20211 die_area_um2=5.4916e+06 core_area_um2=1.1995e+06 cell_area_um2=6.0885e+05 wire_length_um=2.5155e+06 power_mw=177.4 period_ns=7.299 setup_slack_ns=0.1312 hold_slack_ns=0.083293 timed_endpoints=29260 exceptions=14 excepted_endpoints=5548 max_delays_ns=67.299 energy_per_pixel_nj=1.5391
+
+``signoff run signoff/LEVEL.toml --release`` on the working build of the
+same layouts, each level in a run of its own::
+
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+
+The release's mutant check counted the top's own testbench alone: 26 of 30
+caught, 17 of 20 in control logic. An earlier clean checkout of the top
+before its send gate was mended failed its ``record`` check on two excepted
+endpoints against the figures then recorded, and was stopped; the figures
+were recorded again from the final layout before this run.

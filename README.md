@@ -84,7 +84,15 @@ figures count the top's own cells. The top's own cells and SRAMs take
 44.51 mW against 47.12 mW. The workload filters 32 blocks of 256 pixels,
 so a pixel takes 1.539 nJ against 1.898 nJ.
 
-@CLEAN@
+A clean checkout of commit c2d2c92 with an empty build folder ran `make
+signoff` to exit status 0 in 63 minutes: **SIGNOFF PASS** at `tnr_ref` (32
+passed, the record check included) and `tnr_top` (33 passed, the power goal
+included), every port budget of the partition held in its four placements,
+and all six own checks passing. Its final DEFs and netlists equal those of
+the working build byte for byte. On that working build, `signoff run
+signoff/LEVEL.toml --release` gave **SIGNOFF PASS** at both levels (32 and
+33 passed). `signoff lock` passes, and the pending list (`tb/pending`) is
+empty. `runs/release.rst` gives the verdict and figure lines.
 
 ## Release 2.1
 
