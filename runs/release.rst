@@ -248,7 +248,9 @@ same layouts, each level in a run of its own::
     SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
 
 The release's mutant check counted the top's own testbench alone: 26 of 30
-caught, 17 of 20 in control logic. An earlier clean checkout of the top
-before its send gate was mended failed its ``record`` check on two excepted
-endpoints against the figures then recorded, and was stopped; the figures
-were recorded again from the final layout before this run.
+caught, 17 of 20 in control logic. A clean checkout of commit 2d6e2fd, with
+the same layouts, was stopped during the top's sign-off run: a release run
+on the working build had failed ``record`` on two excepted endpoints
+(5,548 against 5,546 recorded from the layout before the send gate was
+mended). The figures were recorded again from the final layout (commit
+c2d2c92) before this run.
