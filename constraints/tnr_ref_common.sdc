@@ -59,7 +59,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 # Reset
 # rst_n is asserted asynchronously and released through the partition's own
 # synchronizer, so it gets no hold check. Its assertion must still reach
-# every register it clears within one core period.
+# every register it clears within one period of the clock.
 set_false_path -hold -from [get_ports rst_n]
 # Bound on the reset's spread, with the hold check above removed
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 7.299
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [get_property [get_clocks clk] period]

@@ -1,7 +1,13 @@
 # Reference partition, functional mode
 
 # Core clock
-create_clock -name clk -period 7.299 [get_ports clk]
+# The 150 MHz grade is timed by default. TNR_PERIOD gives another grade,
+# 7.299 ns for 137 MHz, on the same layout.
+set core_period 6.667
+if {[info exists ::env(TNR_PERIOD)]} {
+  set core_period $::env(TNR_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Test inputs
 # Functional mode holds scan shift and the reset bypass off. The layout flow

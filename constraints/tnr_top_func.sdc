@@ -1,7 +1,13 @@
 # Jaconet-TNR top, functional mode
 
 # Clocks
-create_clock -name clk -period 7.299 [get_ports clk]
+# The 150 MHz grade is timed by default. TNR_PERIOD gives another grade,
+# 7.299 ns for 137 MHz, on the same layout.
+set core_period 6.667
+if {[info exists ::env(TNR_PERIOD)]} {
+  set core_period $::env(TNR_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
 
 # Test inputs
@@ -26,7 +32,7 @@ set irq_budget 3.6
 set scan_budget 2.19
 
 # Crossing bounds: one period of the clock that samples the crossing
-set to_core_bound 7.299
+set to_core_bound $core_period
 set to_apb_bound 20.0
 
 source [file join [file dirname [file normalize [info script]]] tnr_top_common.sdc]

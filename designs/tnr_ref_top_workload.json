@@ -12,8 +12,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.299,
-      "target_ns": 7.299
+      "period_ns": 6.667,
+      "target_ns": 6.667
     }
   ],
   "reset": {

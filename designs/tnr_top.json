@@ -8,8 +8,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.299,
-      "target_ns": 7.299
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "apb_clk",

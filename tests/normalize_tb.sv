@@ -19,7 +19,7 @@ module normalize_tb;
   } pixel_t;
 
   // Run options
-  real clk_period_ns = 7.299;
+  real clk_period_ns = 6.667;
   int unsigned seed = 1;
   int stall_percent = 25;
   int gap_percent = 10;

@@ -33,7 +33,7 @@ module ref_stall_tb;
   localparam int PHASE_ORDER [4] = '{3, 0, 2, 1};
 
   // Run options
-  real clk_period_ns = 7.299;
+  real clk_period_ns = 6.667;
   int unsigned seed = 1;
   int first_phase = 0;
 

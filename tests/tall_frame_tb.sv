@@ -32,7 +32,7 @@ module tall_frame_tb;
   localparam logic [11:0] UNLISTED = 12'h01C;
 
   // Run options
-  real clk_period_ns = 7.299;
+  real clk_period_ns = 6.667;
   int read_latency = 20;
 
   logic         clk = 1'b0;
