@@ -47,6 +47,12 @@ puts "flat timing $flat_label: worst paths of the die"
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 
+# List the setup endpoints under a slack, when asked
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_MODE) eq "func" && $::env(FLAT_CORNER) eq "slow"} {
+  source [file join [file dirname [file normalize [info script]]] endpoint_list.tcl]
+  write_endpoint_list $::env(FLAT_ENDPOINTS) $::env(FLAT_ENDPOINT_SLACK_MAX)
+}
+
 set verdict pass
 if {$setup_worst < 0 || $hold_worst < 0} {
   set verdict FAIL
