@@ -23,24 +23,22 @@ if {![info exists ::env(TNR_TEST_INPUTS_FREE)]} {
 # Port budgets
 #
 # Every input but pix_run is registered at the partition boundary, and every
-# output leaves from a register there. The budgets are what the top takes in
-# the worst of the four placements, from flat timing of the final layouts at
-# the slow corner, plus 0.4 ns or more for the spread between layouts of the
-# top (stat outputs moved by 0.58 ns and pix_run by 0.83 ns between
-# layouts).
-#   fill inputs      4.10 ns   fill_data from the read-data registers
-#   pix_run          3.23 ns   unregistered, to every pipeline register
-#   other pix inputs 3.59 ns
-#   cfg inputs       2.88 ns
-#   scan inputs      4.22 ns   timed here although static in this mode
-#   stat outputs     3.85 ns   to the top's slot status logic
-#   scan outputs     3.32 ns   timed here although unused in this mode
-#   other outputs    1.99 ns
-# pix_run leaves one register of the top for its own pipeline and all four
-# partitions, and its branches to the partitions come last in that tree.
-# The partition's tightest budget path is pix_run into its enable tree.
-set fill_budget 4.5
-set enable_budget 3.6
+# output leaves from a register there. The budgets hold in all four
+# placements. The top's worst arrival over them in the Release 3.0 layout,
+# from its flat views at the slow corner, is beside each.
+#   fill inputs      4.4 ns   3.83 ns, fill_data from the read-data registers
+#   pix_run          3.0 ns   1.96 ns, unregistered, to every pipeline register
+#   other pix inputs 4.0 ns   3.19 ns
+#   cfg inputs       3.3 ns   2.74 ns
+#   scan inputs      4.6 ns   4.31 ns, timed here although static in this mode
+#   stat outputs     4.3 ns   3.05 ns, to the top's slot status logic
+#   scan outputs     3.8 ns   2.96 ns, timed here although unused in this mode
+#   other outputs    3.0 ns   1.88 ns
+# At 6.667 ns pix_run and the fill inputs give the partition 0.6 and 0.1 ns
+# more than at 7.299 ns. pix_run reaches the SRAM read enables, whose setup
+# on their falling edge is 0.5 to 1 ns, and the fill inputs feed the drain.
+set fill_budget 4.4
+set enable_budget 3.0
 set pixel_budget 4.0
 set config_budget 3.3
 set test_budget 4.6

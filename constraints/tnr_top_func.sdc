@@ -59,13 +59,13 @@ if {[info exists ::env(TNR_TEST_INPUTS_FREE)]} {
   # The partitions' timing views leave the top more time on fill_* and
   # pix_run than the budget that one set of partition constraints holds in
   # all four placements, so repair would not see a miss of the budget. The
-  # flow times those inputs against the budget, 4.5 and 3.6 ns after the
+  # flow times those inputs against the budget, 4.4 and 3.0 ns after the
   # partitions' mean clock arrival. The balanced tree puts that arrival
   # within 0.1 ns of the top registers', so the launch is counted from the
   # top register's clock pin with 0.1 ns taken off. Each budget lies inside
   # the setup that the view gives, so the flow's check only tightens.
-  set_max_delay -ignore_clock_latency 4.4 -to [get_pins -filter "direction == input" {u_ref*/fill_*}]
-  set_max_delay -ignore_clock_latency 3.5 -to [get_pins {u_ref*/pix_run}]
+  set_max_delay -ignore_clock_latency 4.3 -to [get_pins -filter "direction == input" {u_ref*/fill_*}]
+  set_max_delay -ignore_clock_latency 2.9 -to [get_pins {u_ref*/pix_run}]
 
   # fill_credit has the general 3.0 ns output budget. The path is timed
   # from the partition's clock pin, through the view's 2.04 to 2.14 ns clock

@@ -23,13 +23,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # the partition bench.
 
 # Port budgets, one set for all four placements; the functional constraints
-# derive them from the top's worst placement. pix_run comes first, as its
-# budget leaves the top less time than the general entry does; the entries
-# after the general one leave it more.
+# derive them from the top's worst placement. pix_run comes first, as a
+# named entry after the general one could only leave the top more time.
 [[timing.port]]
 name = ["pix_run"]
 modes = ["func"]
-input_ns = [0.0, 3.6]
+input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["*"]
@@ -40,7 +39,7 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["fill_*"]
 modes = ["func"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = ["pix_start", "pix_slot*", "pix_last_row*", "pix_y*"]
