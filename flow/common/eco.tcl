@@ -222,7 +222,19 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-puts "eco: the repair added [llength $added] cells and resized [llength $resized]"
+
+# Cells that the repair moved while keeping their master are changed too, so
+# that they are legalized and their nets routed again
+set relocated {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $changed $name] && [dict exists $places $name] &&
+      [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend relocated $inst
+    dict set changed $name 1
+  }
+}
+puts "eco: the repair added [llength $added] cells, resized [llength $resized] and moved [llength $relocated]"
 
 # Find the nets whose pins changed, and every net of a changed cell
 set touched [dict create]
@@ -368,6 +380,7 @@ dict for {name shape} $shapes_after {
 puts "eco: summary of the ECO on [$block getName]"
 puts "eco:   cells added    [count_by_master $added]"
 puts "eco:   cells resized  [count_by_master $resized]"
+puts "eco:   cells moved    [count_by_master $relocated]"
 puts "eco:   nets rerouted  $rerouted, [dict size $touched] of them touched by the timing repair"
 puts "eco:   router violations $violations_before before, $violations after"
 puts "eco:   unrouted nets  [llength $unrouted]"
