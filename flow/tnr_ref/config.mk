@@ -67,6 +67,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Drop the buffers that timing-driven placement sizes against ideal clocks.
+# At 6.667 ns it kept 2,400 um2 of them, which took the rows to 56.9%, and
+# the repair after the clock tree sizes those nets again on the real tree.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(TNR_FLOW)/global_place.tcl
 
 # Spare islands, on a grid of three by three over the rows, placed after
