@@ -111,7 +111,8 @@ module top_fetch (
   logic [31:0]  unused_port_a [2];
   logic [31:0]  port_b_data [2];
   logic         read_half;
-  logic [19:0]  read_word;
+  logic         word_half;
+  logic [19:0]  read_word [2];
   logic [23:0]  unused_port_b;
 
   // Vector stream
@@ -344,8 +345,10 @@ module top_fetch (
     .b_read_data  (port_b_data[1])
   );
 
-  // Read register. The read data arrive 5.3 ns after the clock at the slow
-  // corner, so the half select is the only logic in front of the register.
+  // Read registers, one beside each half. The read data arrive 5.6 ns after
+  // the clock at the slow corner and the two halves lie about 1 mm apart, so
+  // each half's word is taken at its own SRAM and the half is chosen after
+  // the registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_half <= 1'b0;
@@ -355,11 +358,13 @@ module top_fetch (
   end
 
   always_ff @(posedge clk) begin
-    read_word <= read_half ? port_b_data[1][19:0] : port_b_data[0][19:0];
+    word_half <= read_half;
+    read_word[0] <= port_b_data[0][19:0];
+    read_word[1] <= port_b_data[1][19:0];
   end
 
   // Bits 31:20 of every word are written as zero
-  assign current_read_data = {12'd0, read_word};
+  assign current_read_data = {12'd0, word_half ? read_word[1] : read_word[0]};
   assign unused_port_b = {port_b_data[1][31:20], port_b_data[0][31:20]};
 
   // A half is never written and read in one cycle
