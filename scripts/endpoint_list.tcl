@@ -21,10 +21,18 @@ if {[info exists ::env(ENDPOINT_DB)]} {
     read_liberty $lib
   }
   read_db $::env(ENDPOINT_DB)
-  set ::clock_tree_built 1
-  read_sdc $::env(ENDPOINT_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(ENDPOINT_SPEF)
+
+  # Placed data is timed with ideal clocks and estimated wires
+  if {$::env(ENDPOINT_SPEF) eq "placement"} {
+    read_sdc $::env(ENDPOINT_SDC)
+    source $::env(ENDPOINT_RC)
+    estimate_parasitics -placement
+  } else {
+    set ::clock_tree_built 1
+    read_sdc $::env(ENDPOINT_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(ENDPOINT_SPEF)
+  }
   report_worst_slack -max
   write_endpoint_list $::env(ENDPOINT_OUT) $::env(ENDPOINT_SLACK_MAX)
 }
