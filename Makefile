@@ -364,8 +364,31 @@ signoff:
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || echo "signoff $$level" >> $(SIGNOFF_FAILED); \
 	done
+	@$(MAKE) --no-print-directory grade-137 || echo grade-137 >> $(SIGNOFF_FAILED)
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
+
+# The 137 MHz grade on the same layouts: one timing and one power run at
+# each level at 7.299 ns, each in its own folder, the top's power with the
+# partition's power at that period. The die's power must stay within the
+# 137 MHz goal of Release 3.0.
+GRADE_137 = build/grade_137
+GRADE_137_POWER_MW = 196.9
+
+.PHONY: grade-137
+grade-137:
+	@mkdir -p $(GRADE_137)
+	@failed=0; \
+	signoff run signoff/tnr_ref.toml -D grade=_137 --only timing --out $(GRADE_137)/tnr_ref_timing || failed=1; \
+	signoff run signoff/tnr_ref.toml -D grade=_137 --only power --out $(GRADE_137)/tnr_ref_power || failed=1; \
+	signoff run signoff/tnr_top.toml -D grade=_137 -D ref_report=$(GRADE_137)/tnr_ref_power/report.json \
+	  --only timing --out $(GRADE_137)/tnr_top_timing || failed=1; \
+	signoff run signoff/tnr_top.toml -D grade=_137 -D ref_report=$(GRADE_137)/tnr_ref_power/report.json \
+	  --only power --out $(GRADE_137)/tnr_top_power || failed=1; \
+	$(PYTHON) scripts/grade_figures.py --period 7.299 --max-power $(GRADE_137_POWER_MW) \
+	  --timing $(GRADE_137)/tnr_ref_timing/report.json $(GRADE_137)/tnr_top_timing/report.json \
+	  --power $(GRADE_137)/tnr_top_power/report.json | tee $(GRADE_137)/figures.txt; \
+	test $${PIPESTATUS[0]} -eq 0 -a $$failed -eq 0
 
 # Antenna check of a level's final GDS with a stricter copy of the kit's
 # deck, made at run time in the level's build folder. The GDS is not a
@@ -673,6 +696,7 @@ test:
 	$(call ci_step,power_units_bad_case,tests/cases/power_units_bad/run)
 	$(call ci_step,antenna_strict_bad_case,tests/cases/antenna_strict_bad/run)
 	$(call ci_step,power_cross_check_bad_case,tests/cases/power_cross_check_bad/run)
+	$(call ci_step,grade_figures_bad_case,tests/cases/grade_figures_bad/run)
 	@passed=$$(grep -c '^PASS' $(CI)/results.txt); failed=$$(grep -c '^FAIL' $(CI)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -1,5 +1,10 @@
 include = "signoff/tnr_ref.limits.toml"
-design = "designs/tnr_ref.json"
+design = "designs/tnr_ref$grade.json"
+
+# The 150 MHz grade by default; -D grade=_137 times the same layout and
+# runs its workload at the 137 MHz grade's 7.299 ns
+[vars]
+grade = ""
 
 [files]
 synth = "build/tnr_ref/synth.v"
@@ -8,7 +13,7 @@ gds = "build/tnr_ref/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tnr_ref_func.sdc"]
+sdc = ["constraints/tnr_ref_func$grade.sdc"]
 
 [[mode]]
 name = "shift"

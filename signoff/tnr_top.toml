@@ -1,10 +1,15 @@
 include = "signoff/tnr_top.limits.toml"
-design = "designs/tnr_top.json"
+design = "designs/tnr_top$grade.json"
 patience = 4
 
-# The partition's views, as its flow writes them
+# The partition's views, as its flow writes them, and its sign-off report,
+# whose power counts for each copy. The 150 MHz grade by default; -D
+# grade=_137 times the same layout and runs its workload at the 137 MHz
+# grade's 7.299 ns, with the partition's report of that grade.
 [vars]
 ref_views = "build/tnr_ref/views"
+ref_report = "build/signoff/tnr_ref/report.json"
+grade = ""
 
 [files]
 synth = "build/tnr_top/synth.v"
@@ -13,7 +18,7 @@ gds = "build/tnr_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tnr_top_func.sdc"]
+sdc = ["constraints/tnr_top_func$grade.sdc"]
 
 [[mode]]
 name = "shift"
@@ -27,6 +32,7 @@ name = "tnr_ref"
 lef = "$ref_views/tnr_ref.lef"
 gds = "$ref_views/tnr_ref.gds"
 lib = { slow = "$ref_views/tnr_ref_slow.lib", typical = "$ref_views/tnr_ref_typ.lib", fast = "$ref_views/tnr_ref_fast.lib" }
+report = "$ref_report"
 
 # Power
 # The chip's grid feeds each TopMetal2 strap of the top at the west and east
