@@ -133,6 +133,11 @@ name = "config_gate_off"
 patch = "tests/faults/config_gate_off.patch"
 fails = "bench:run/test=workload,seed=7"
 
+# Period of the 150 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
 # Hand-off views that are committed, against those that make views writes
 [[rebuilt]]
 committed = "views/tnr_ref_*.csv"

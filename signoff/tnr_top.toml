@@ -96,18 +96,26 @@ max = 625000
 figure = "die_area_um2"
 max = 5530000
 
-# Release 3.0: a tenth under Release 2.1's 218.8 mW on the workload at the
-# typical corner, the four partition copies counted at the partition's own
-# run
+# Period of the 150 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+# Power on the workload at the typical corner, the four partition copies
+# counted at the partition's own run. Release 3.0 held 196.9 mW at 7.299 ns.
+# The workload's 9,737 cycles take 64.92 us at 6.667 ns, so 200.0 mW is
+# 1.585 nJ a pixel, 3% over Release 3.0's 1.539 nJ, which leaves room for
+# the sizing that closes the faster clock.
 [[goal]]
 figure = "power_mw"
-max = 196.9
+max = 200.0
 
 # Energy of one pixel on the workload, whose run filters 32 blocks of 256
 # pixels
 [[goal]]
 figure = "energy_per_pixel_nj"
 value = "workload_energy_nj / 8192"
+max = 1.585
 
 # Scan ports in functional mode, where they carry nothing: the share of the
 # period that they have in shift (12 ns of 40)
