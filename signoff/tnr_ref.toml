@@ -133,6 +133,13 @@ name = "config_gate_off"
 patch = "tests/faults/config_gate_off.patch"
 fails = "bench:run/test=workload,seed=7"
 
+# A stage on the read-to-sum path without REF_LATENCY following it
+# The partition bench takes each result in the cycle that REF_LATENCY gives.
+[[fault]]
+name = "output_stage_without_latency"
+patch = "tests/faults/output_stage_without_latency.patch"
+fails = "bench:run/test=workload,seed=7"
+
 # Period of the 150 MHz grade
 [[goal]]
 figure = "period_ns"

@@ -355,6 +355,14 @@ patch = "tests/faults/read_data_gate_test_high.patch"
 command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/tall_frame.f SIM_DEFINES=FUNCTIONAL SIM_TOP=tall_frame_tb"
 says = "apb_prdata changed from"
 
+# One partition deeper than the others
+# The sum adds the four partitions' results of one pixel in one cycle, so a
+# copy whose results come a cycle late spoils every filtered pixel.
+[[fault]]
+name = "partition_2_one_cycle_deeper"
+patch = "tests/faults/partition_2_one_cycle_deeper.patch"
+fails = "bench:run/test=workload"
+
 # Hand-off views that are committed, against those that make views writes.
 # The names leave out the views of Release 2.2's top, which stand beside
 # them.
