@@ -452,13 +452,32 @@ mutant-proof:
 	@echo "Equivalence from reset, log in $(MUTANT_EQUIV_DIR)/run.log"
 	@cd $(MUTANT_EQUIV_DIR) && $(EQUIV_VERDICT_RUN)
 
-# Proofs of Release 3.0's power changes against Release 2.2, from reset at
-# the ports of one unit or harness. Release 2.2's RTL is the main line's at
-# RELEASE_22 with that commit's frame-start patch applied: the patch changes
-# top units only, so the partition's RTL is the commit's as it stands.
-# PROOF_PATCH is a patch of the new RTL, for a bad case.
+# Proofs from reset at the ports of one unit or harness, between the RTL of
+# two releases. Release 2.2's RTL is the main line's at RELEASE_22 with that
+# commit's frame-start patch applied: the patch changes top units only, so
+# the partition's RTL is the commit's as it stands. Release 3.0's is the RTL
+# at RELEASE_30. The proofs of Release 3.0's power changes take Release 2.2
+# as the reference and Release 3.0 as the design; those of Release 4.0's
+# timing changes take Release 3.0 as the reference and the working RTL as
+# the design. PROOF_PATCH is a patch of the design's RTL, for a bad case.
 RELEASE_22 = 92b6ad1
 RELEASE_22_PATCH = eco/frame_start/rtl.patch
+RELEASE_30 = c2d2c92
+PROOF_REFERENCE = 22
+PROOF_REFERENCE_COMMIT_22 = $(RELEASE_22)
+PROOF_REFERENCE_PATCH_22 = $(RELEASE_22_PATCH)
+PROOF_DESIGN_COMMIT_22 = $(RELEASE_30)
+PROOF_DESIGN_NAME_22 = 30
+PROOF_REFERENCE_COMMIT_30 = $(RELEASE_30)
+PROOF_REFERENCE_PATCH_30 =
+PROOF_DESIGN_COMMIT_30 =
+PROOF_DESIGN_NAME_30 = 40
+PROOF_OLD = release_$(PROOF_REFERENCE)
+PROOF_NEW = release_$(PROOF_DESIGN_NAME_$(PROOF_REFERENCE))
+PROOF_OLD_COMMIT = $(PROOF_REFERENCE_COMMIT_$(PROOF_REFERENCE))
+PROOF_OLD_PATCH = $(PROOF_REFERENCE_PATCH_$(PROOF_REFERENCE))
+PROOF_NEW_COMMIT = $(PROOF_DESIGN_COMMIT_$(PROOF_REFERENCE))
+proof_release = Release $(patsubst release_%,%,$(subst 0,.0,$(subst 22,2.2,$(1))))
 
 # Units whose only change from Release 2.2 is clock gating. filter_start
 # and fetch_block_counter gained a scan_en port for their gates, so they are
@@ -470,7 +489,7 @@ GATING_UNITS = ref_fill tnr_ref top_frame apb_regs fetch_read_data fetch_read_ma
 # that shows them only then. A unit whose submodules changed in other ways
 # keeps their Release 2.2 files, since those changes have proofs of their own.
 GATING_HARNESS_ref_fill = tests/fill_write_harness.sv
-GATING_RELEASE_22_FILES_tnr_ref = ref_read.sv ref_fill.sv
+GATING_REFERENCE_FILES_tnr_ref = ref_read.sv ref_fill.sv
 
 # The partition clears every register from its reset synchronizer, whose
 # output changes after a clock edge. The proof is told so, because at an
@@ -481,7 +500,7 @@ GATING_SYNCHRONIZED_CLEARS_tnr_ref = yes
 
 PROOF_BUDGET = 600
 PROOF_PATCH ?=
-PROOF_RELEASE_22_FILES ?=
+PROOF_REFERENCE_FILES ?=
 PROOF_SYNCHRONIZED_CLEARS ?=
 PROOF_STEP ?= proof-run
 PROOF_CASE = $(notdir $(patsubst %/,%,$(dir $(PROOF_PATCH))))
@@ -498,7 +517,7 @@ gating-proof:
 	@test -n "$(UNIT)" || { echo "gating-proof needs a unit: make gating-proof UNIT=name"; exit 1; }
 	@$(MAKE) --no-print-directory proof PROOF_NAME=gating_$(UNIT) PROOF_FILES="pkg/*.sv *.sv" \
 	  PROOF_TOP=$(if $(GATING_HARNESS_$(UNIT)),$(basename $(notdir $(GATING_HARNESS_$(UNIT)))),$(UNIT)) \
-	  PROOF_HARNESS="$(GATING_HARNESS_$(UNIT))" PROOF_RELEASE_22_FILES="$(GATING_RELEASE_22_FILES_$(UNIT))" \
+	  PROOF_HARNESS="$(GATING_HARNESS_$(UNIT))" PROOF_REFERENCE_FILES="$(GATING_REFERENCE_FILES_$(UNIT))" \
 	  PROOF_SYNCHRONIZED_CLEARS=$(GATING_SYNCHRONIZED_CLEARS_$(UNIT))
 
 # Every gating proof runs, and the summary lists each verdict
@@ -517,6 +536,36 @@ gating-proofs:
 	  test -z "$$undecided" || echo "undecided, so not proved: $$undecided"; \
 	  missed=$$(awk '$$2 != "equivalent" {print $$1}' $(PROOF_SUMMARY) | paste -s -d ' '); \
 	  test -z "$$missed" || { echo "gating proofs failed: $$missed"; exit 1; }
+
+# Proofs of Release 4.0's timing changes against Release 3.0, for each unit
+# whose change keeps its latency. A unit whose submodules changed in ways
+# that the benches cover instead keeps their Release 3.0 files.
+SPEED_UNITS = top_fetch
+SPEED_REFERENCE_FILES_top_fetch =
+SPEED_SUMMARY = build/proofs/speed_summary.txt
+
+.PHONY: speed-proof speed-proofs
+
+speed-proof:
+	@test -n "$(UNIT)" || { echo "speed-proof needs a unit: make speed-proof UNIT=name"; exit 1; }
+	@$(MAKE) --no-print-directory proof PROOF_REFERENCE=30 PROOF_NAME=speed_$(UNIT) PROOF_FILES="pkg/*.sv *.sv" \
+	  PROOF_TOP=$(UNIT) PROOF_REFERENCE_FILES="$(SPEED_REFERENCE_FILES_$(UNIT))"
+
+# Every speed proof runs, and the summary lists each verdict
+speed-proofs:
+	@mkdir -p build/proofs && rm -f $(SPEED_SUMMARY)
+	@for unit in $(SPEED_UNITS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory speed-proof UNIT=$$unit; \
+	  verdict=$$(cat build/proofs/speed_$$unit/equivalence/verdict 2> /dev/null || echo failed); \
+	  echo "$$unit $$verdict $$(( $$(date +%s) - start )) s" >> $(SPEED_SUMMARY); \
+	done
+	@echo "Proofs against Release 3.0:"
+	@sed 's/^/  /' $(SPEED_SUMMARY)
+	@undecided=$$(awk '$$2 == "undecided" {print $$1}' $(SPEED_SUMMARY) | paste -s -d ' '); \
+	  test -z "$$undecided" || echo "undecided, so not proved: $$undecided"; \
+	  missed=$$(awk '$$2 != "equivalent" {print $$1}' $(SPEED_SUMMARY) | paste -s -d ' '); \
+	  test -z "$$missed" || { echo "speed proofs failed: $$missed"; exit 1; }
 
 # The read path from the banks' outputs to the interpolated pixel
 read-path-proof:
@@ -553,37 +602,40 @@ model-check-run:
 
 # Take both versions of the RTL into the proof's folder
 proof:
-	@echo "Proof of $(PROOF_TOP) against Release 2.2$(if $(PROOF_PATCH), with $(PROOF_PATCH) applied)"
-	@command -v git > /dev/null || { echo "git is missing, so Release 2.2's RTL cannot be read from commit $(RELEASE_22)"; exit 1; }
-	@git rev-parse -q --verify "$(RELEASE_22)^{commit}" > /dev/null \
-	  || { echo "commit $(RELEASE_22) of Release 2.2 is missing from this repository"; exit 1; }
-	@rm -rf $(PROOF_BUILD) && mkdir -p $(PROOF_BUILD)/release_22 $(PROOF_BUILD)/release_30
-	@set -o pipefail; git archive $(RELEASE_22) rtl $(RELEASE_22_PATCH) | tar -x -C $(PROOF_BUILD)/release_22 \
-	  || { echo "cannot read rtl and $(RELEASE_22_PATCH) of commit $(RELEASE_22)"; exit 1; }
-	@patch -s -p1 -d $(PROOF_BUILD)/release_22 -i $(RELEASE_22_PATCH) \
-	  || { echo "the frame-start patch of commit $(RELEASE_22) does not apply to its RTL"; exit 1; }
-	@cp -r rtl $(PROOF_BUILD)/release_30/
-	@for file in $(PROOF_RELEASE_22_FILES); do \
-	  echo "Release 2.2's rtl/$$file in the new RTL, as it is proved on its own"; \
-	  cp $(PROOF_BUILD)/release_22/rtl/$$file $(PROOF_BUILD)/release_30/rtl/$$file || exit 1; \
+	@echo "Proof of $(PROOF_TOP) in $(call proof_release,$(PROOF_NEW)) against $(call proof_release,$(PROOF_OLD))$(if $(PROOF_PATCH), with $(PROOF_PATCH) applied)"
+	@command -v git > /dev/null || { echo "git is missing, so the releases' RTL cannot be read from their commits"; exit 1; }
+	@for commit in $(PROOF_OLD_COMMIT) $(PROOF_NEW_COMMIT); do \
+	  git rev-parse -q --verify "$$commit^{commit}" > /dev/null \
+	    || { echo "commit $$commit of a release is missing from this repository"; exit 1; }; \
 	done
-	$(if $(PROOF_PATCH),@patch -s -p1 -d $(PROOF_BUILD)/release_30 -i $(abspath $(PROOF_PATCH)) \
+	@rm -rf $(PROOF_BUILD) && mkdir -p $(PROOF_BUILD)/$(PROOF_OLD) $(PROOF_BUILD)/$(PROOF_NEW)
+	@set -o pipefail; git archive $(PROOF_OLD_COMMIT) rtl $(PROOF_OLD_PATCH) | tar -x -C $(PROOF_BUILD)/$(PROOF_OLD) \
+	  || { echo "cannot read rtl $(PROOF_OLD_PATCH) of commit $(PROOF_OLD_COMMIT)"; exit 1; }
+	$(if $(PROOF_OLD_PATCH),@patch -s -p1 -d $(PROOF_BUILD)/$(PROOF_OLD) -i $(PROOF_OLD_PATCH) \
+	  || { echo "the patch $(PROOF_OLD_PATCH) of commit $(PROOF_OLD_COMMIT) does not apply to its RTL"; exit 1; })
+	$(if $(PROOF_NEW_COMMIT),@set -o pipefail; git archive $(PROOF_NEW_COMMIT) rtl | tar -x -C $(PROOF_BUILD)/$(PROOF_NEW) \
+	  || { echo "cannot read rtl of commit $(PROOF_NEW_COMMIT)"; exit 1; },@cp -r rtl $(PROOF_BUILD)/$(PROOF_NEW)/)
+	@for file in $(PROOF_REFERENCE_FILES); do \
+	  echo "$(call proof_release,$(PROOF_OLD))'s rtl/$$file in the design's RTL, as it is proved on its own"; \
+	  cp $(PROOF_BUILD)/$(PROOF_OLD)/rtl/$$file $(PROOF_BUILD)/$(PROOF_NEW)/rtl/$$file || exit 1; \
+	done
+	$(if $(PROOF_PATCH),@patch -s -p1 -d $(PROOF_BUILD)/$(PROOF_NEW) -i $(abspath $(PROOF_PATCH)) \
 	  || { echo "$(PROOF_PATCH) does not apply to the RTL"; exit 1; })
 	@$(MAKE) --no-print-directory $(PROOF_STEP)
 
-# Reference of Release 2.2 first, whose inputs give the job its clocks,
+# Reference first, whose inputs give the job its clocks,
 # resets and held inputs, then the new RTL's synthesis and the proof
 proof-run: TOP = $(PROOF_TOP)
 proof-run: BUILD = $(PROOF_BUILD)/synth
 proof-run: BLACKBOXES =
 proof-run: SCAN_OUTPUTS =
 proof-run: FLOW_SDC = $(PROOF_BUILD)/clocks.sdc
-proof-run: RTL_FILES = $(call proof_files,release_30)
+proof-run: RTL_FILES = $(call proof_files,$(PROOF_NEW))
 proof-run:
-	@test -n "$(call proof_files,release_22)" -a -n "$(RTL_FILES)" || { echo "no RTL files for $(PROOF_TOP)"; exit 1; }
-	@echo "Reference of Release 2.2, log in $(PROOF_BUILD)/equivalence/reference.log"
+	@test -n "$(call proof_files,$(PROOF_OLD))" -a -n "$(RTL_FILES)" || { echo "no RTL files for $(PROOF_TOP)"; exit 1; }
+	@echo "Reference of $(call proof_release,$(PROOF_OLD)), log in $(PROOF_BUILD)/equivalence/reference.log"
 	@mkdir -p $(PROOF_BUILD)/equivalence/in $(BUILD)
-	@$(SYNTH_REFERENCE) -o $(PROOF_BUILD)/equivalence/in/reference.v $(call proof_files,release_22) \
+	@$(SYNTH_REFERENCE) -o $(PROOF_BUILD)/equivalence/in/reference.v $(call proof_files,$(PROOF_OLD)) \
 	  > $(PROOF_BUILD)/equivalence/reference.log 2>&1 || { tail -20 $(PROOF_BUILD)/equivalence/reference.log; exit 1; }
 	@inputs=$$(sed -n 's/^ *input \(\[[0-9:]*\] \)\{0,1\}\([A-Za-z0-9_]*\);$$/\2/p' $(PROOF_BUILD)/equivalence/in/reference.v); \
 	  test -n "$$inputs" || { echo "no inputs read from the reference of $(PROOF_TOP)"; exit 1; }; \
@@ -685,6 +737,8 @@ test:
 	$(call ci_step,gating_proofs,$(MAKE) --no-print-directory gating-proofs)
 	$(call ci_step,gating_proof_bad_case,tests/cases/gating_proof_bad/run)
 	$(call ci_step,read_path_bad_case,tests/cases/read_path_bad/run)
+	$(call ci_step,speed_proofs,$(MAKE) --no-print-directory speed-proofs)
+	$(call ci_step,speed_proof_bad_case,tests/cases/speed_proof_bad/run)
 	$(call ci_step,views_tnr_ref,$(MAKE) --no-print-directory abstract LEVEL=tnr_ref)
 	$(call ci_step,early_tnr_ref,$(MAKE) --no-print-directory early LEVEL=tnr_ref)
 	$(call ci_step,early_tnr_top,$(MAKE) --no-print-directory early LEVEL=tnr_top)
