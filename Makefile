@@ -530,7 +530,7 @@ gating-proofs:
 	  verdict=$$(cat build/proofs/gating_$$unit/equivalence/verdict 2> /dev/null || echo failed); \
 	  echo "$$unit $$verdict $$(( $$(date +%s) - start )) s" >> $(PROOF_SUMMARY); \
 	done
-	@echo "Gating proofs against Release 2.2:"
+	@echo "Gating proofs of Release 3.0 against Release 2.2:"
 	@sed 's/^/  /' $(PROOF_SUMMARY)
 	@undecided=$$(awk '$$2 == "undecided" {print $$1}' $(PROOF_SUMMARY) | paste -s -d ' '); \
 	  test -z "$$undecided" || echo "undecided, so not proved: $$undecided"; \
