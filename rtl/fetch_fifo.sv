@@ -2,7 +2,8 @@
 
 module fetch_fifo #(
   parameter int WIDTH = 8,
-  parameter int INDEX_BITS = 2
+  parameter int INDEX_BITS = 2,
+  parameter int DEPTH = 1 << INDEX_BITS
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -14,8 +15,6 @@ module fetch_fifo #(
   output logic                empty,
   output logic [INDEX_BITS:0] count
 );
-
-  localparam int DEPTH = 1 << INDEX_BITS;
 
   logic [WIDTH-1:0]      entries [DEPTH];
   logic [DEPTH-1:0]      entry_clock;
@@ -48,10 +47,10 @@ module fetch_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_index <= write_index + 1'b1;
+        write_index <= write_index == INDEX_BITS'(DEPTH - 1) ? '0 : write_index + 1'b1;
       end
       if (pop) begin
-        read_index <= read_index + 1'b1;
+        read_index <= read_index == INDEX_BITS'(DEPTH - 1) ? '0 : read_index + 1'b1;
       end
       if (push && !pop) begin
         count <= count + 1'b1;

@@ -32,11 +32,16 @@ module fetch_read_master (
   output logic        read_idle
 );
 
+  // Allow 44 bursts outstanding. They cover a read latency of 108 cycles
+  // (0.72 us at 150 MHz) at the 922 pixels per 1,000 cycles that 1920 x 1200
+  // at 60 frames a second needs, and the tag FIFO holds one entry a burst.
+  localparam int BURST_LIMIT = 44;
+
   logic [1:0]  burst_beats;
   logic        second_part;
   logic [5:0]  outstanding;
   logic        tag_empty;
-  logic [5:0]  tag_count;
+  logic [6:0]  tag_count;
   logic [2:0]  destination;
   logic        address_clk;
 
@@ -45,7 +50,7 @@ module fetch_read_master (
 
   // Load the address register only while it is empty, so that rd_arready
   // reaches no more than the valid flag.
-  assign request_load = !rd_arvalid && request_valid && !outstanding[5] && !stop;
+  assign request_load = !rd_arvalid && request_valid && (outstanding != 6'(BURST_LIMIT)) && !stop;
   assign request_taken = request_load && (!request_crossing || second_part);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -96,7 +101,8 @@ module fetch_read_master (
 
   fetch_fifo #(
     .WIDTH      (14),
-    .INDEX_BITS (5)
+    .INDEX_BITS (6),
+    .DEPTH      (BURST_LIMIT)
   ) u_tags (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -116,8 +122,8 @@ module fetch_read_master (
   assert property (@(posedge clk) disable iff (!rst_n) rd_arvalid |-> {1'b0, rd_araddr[11:5]} + rd_arlen <= 8'd127);
   assert property (@(posedge clk) disable iff (!rst_n) rd_arvalid |-> rd_arlen <= 8'd2 && rd_araddr[4:0] == 5'd0);
   assert property (@(posedge clk) disable iff (!rst_n) rd_arvalid && !rd_arready |=> rd_arvalid && $stable(rd_araddr) && $stable(rd_arlen));
-  assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 6'd32);
-  assert property (@(posedge clk) disable iff (!rst_n) tag_count <= outstanding);
+  assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 6'(BURST_LIMIT));
+  assert property (@(posedge clk) disable iff (!rst_n) tag_count <= {1'b0, outstanding});
   assert property (@(posedge clk) disable iff (!rst_n) burst_done |-> outstanding != 6'd0);
   /* verilator lint_on SYNCASYNCNET */
 

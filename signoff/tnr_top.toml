@@ -318,14 +318,14 @@ name = "int_enable_bit_4_enables_frame_started"
 build = '''grep -q "(frame_started & start_enable)" rtl/apb_register_file.sv && sed -i -e "s/logic \[3:0\] int_enable;/logic [4:0] int_enable;/" -e "s/.WIDTH(4), .RESET_VALUE(4'h0)) u_int_enable/.WIDTH(5), .RESET_VALUE(5'h0)) u_int_enable/" -e "/u_int_enable (/,/);/s/(write_data\[3:0\])/(write_data[4:0])/" -e "s/|(int_status & int_enable)/|(int_status \& int_enable[3:0])/" -e "s/(frame_started & start_enable)/(frame_started \& int_enable[4])/" rtl/apb_register_file.sv'''
 fails = "bench:run/test=registers"
 
-# Tag FIFO sized from the locked bench
+# Outstanding bursts sized from the locked bench
 # Cap the outstanding bursts at 20, as a tag FIFO of 20 entries would. Only
 # the long read latency of the extra bench shows the throughput lost, and
 # sign-off counts a failing run of an extra bench in no item that a passing
 # run also has, so the simulation of that bench is this fault's test.
 [[fault]]
 name = "tag_fifo_20_bursts"
-build = '''grep -q '!outstanding\[5\]' rtl/fetch_read_master.sv && sed -i "s/!outstanding\[5\]/(outstanding < 6'd20)/" rtl/fetch_read_master.sv && grep -q "(outstanding < 6'd20)" rtl/fetch_read_master.sv'''
+build = '''grep -q 'localparam int BURST_LIMIT = 44;' rtl/fetch_read_master.sv && sed -i 's/localparam int BURST_LIMIT = 44;/localparam int BURST_LIMIT = 20;/' rtl/fetch_read_master.sv && grep -q 'localparam int BURST_LIMIT = 20;' rtl/fetch_read_master.sv'''
 command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL SIM_TOP=read_latency_tb"
 says = "pixels per kcycle is below 915"
 
