@@ -16,7 +16,7 @@ module fetch_fifo #(
   output logic [INDEX_BITS:0] count
 );
 
-  logic [WIDTH-1:0]      entries [DEPTH];
+  logic [WIDTH-1:0]      entries [1 << INDEX_BITS];
   logic [DEPTH-1:0]      entry_clock;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
@@ -37,6 +37,12 @@ module fetch_fifo #(
     end
 
     assign entries[entry] = stored;
+  end
+
+  // Read the indices past the last entry as zero, so that the head is
+  // defined for every index
+  for (genvar entry = DEPTH; entry < 1 << INDEX_BITS; entry++) begin : g_unused
+    assign entries[entry] = '0;
   end
 
   // Pointers and fill level
