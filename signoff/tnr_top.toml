@@ -110,6 +110,11 @@ max = 6.667
 figure = "power_mw"
 max = 200.0
 
+# Release 4.0: 1920 x 1200 at 60 frames a second at 150 MHz, tighter than the locked 915
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 922
+
 # Energy of one pixel on the workload, whose run filters 32 blocks of 256
 # pixels
 [[goal]]
@@ -175,11 +180,12 @@ scheme = "qualified"
 from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_write_data", "u_regs.u_register_file.read_data"]
 reason = "address, write data and read data are held while the toggle that announces them crosses, and are taken only after its synchronizer"
 
-# Workload at the read latency that the tag FIFO covers
+# Two frames back to back at the fabric's read latency of 0.72 us, 108
+# cycles at 150 MHz, which fail below 922 pixels per 1,000 cycles
 [[extra_bench]]
 top = "read_latency_tb"
-files = ["model/tnr_model_pkg.sv", "tb/tnr_tb.sv", "tests/read_latency_tb.sv"]
-plusargs = ["+read_latency=96"]
+files = ["model/tnr_model_pkg.sv", "tests/read_latency_tb.sv"]
+plusargs = ["+read_latency=108"]
 
 # Normalization over every divisor
 [[extra_bench]]
@@ -326,8 +332,17 @@ fails = "bench:run/test=registers"
 [[fault]]
 name = "tag_fifo_20_bursts"
 build = '''grep -q 'localparam int BURST_LIMIT = 44;' rtl/fetch_read_master.sv && sed -i 's/localparam int BURST_LIMIT = 44;/localparam int BURST_LIMIT = 20;/' rtl/fetch_read_master.sv && grep -q 'localparam int BURST_LIMIT = 20;' rtl/fetch_read_master.sv'''
-command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL SIM_TOP=read_latency_tb"
-says = "pixels per kcycle is below 915"
+command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL SIM_TOP=read_latency_tb SIM_PLUSARGS=+read_latency=108"
+says = "pixels per kcycle is below 922"
+
+# Outstanding bursts of Release 3.0
+# The 32 bursts of Release 3.0 cover about 96 cycles of read latency, enough
+# for 137 MHz but not for the 108 cycles of the same fabric at 150 MHz.
+[[fault]]
+name = "burst_limit_32"
+build = '''grep -q 'localparam int BURST_LIMIT = 44;' rtl/fetch_read_master.sv && sed -i 's/localparam int BURST_LIMIT = 44;/localparam int BURST_LIMIT = 32;/' rtl/fetch_read_master.sv && grep -q 'localparam int BURST_LIMIT = 32;' rtl/fetch_read_master.sv'''
+command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL SIM_TOP=read_latency_tb SIM_PLUSARGS=+read_latency=108"
+says = "pixels per kcycle is below 922"
 
 # One reciprocal table entry off by one
 # Entry 600 serves the divisors 203, 406, 812 and 1,624 alone. Only the

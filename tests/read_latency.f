@@ -6,5 +6,4 @@
 +libext+.sv
 rtl/pkg/tnr_pkg.sv
 model/tnr_model_pkg.sv
-tb/tnr_tb.sv
 tests/read_latency_tb.sv
