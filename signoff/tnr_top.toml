@@ -187,6 +187,13 @@ top = "read_latency_tb"
 files = ["model/tnr_model_pkg.sv", "tests/read_latency_tb.sv"]
 plusargs = ["+read_latency=108"]
 
+# A frame of 75 block rows and 1,200 lines without padding, three blocks
+# wide, at the 4,800-byte stride of a 1920 x 1200 frame
+[[extra_bench]]
+top = "frame_1200_tb"
+files = ["model/tnr_model_pkg.sv", "tests/frame_1200_tb.sv"]
+plusargs = ["+read_latency=108"]
+
 # Normalization over every divisor
 [[extra_bench]]
 top = "normalize_tb"
@@ -377,6 +384,16 @@ says = "apb_prdata changed from"
 name = "partition_2_one_cycle_deeper"
 patch = "tests/faults/partition_2_one_cycle_deeper.patch"
 fails = "bench:run/test=workload"
+
+# Fault that only the 1200-line frame shows
+# Its lines run to 5.76 MB past a base, while the other benches stay within
+# about 2 MB, so the simulation of the 1200-line frame bench is the test of a
+# line offset cut at 4 MB.
+[[fault]]
+name = "line_offset_cut_at_4_mb"
+build = '''grep -q "product <= {11'd0, clamp_line} \* {12'd0, line_stride};" rtl/fetch_address.sv && sed -i "s/product <= {11'd0, clamp_line} \* {12'd0, line_stride};/product <= {6'd0, 17'({11'd0, clamp_line} * {12'd0, line_stride})};/" rtl/fetch_address.sv && grep -q "product <= {6'd0, 17'(" rtl/fetch_address.sv'''
+command = "make -s -f tools/simulate.mk sim-four-state SIM_FILES=tests/frame_1200.f SIM_DEFINES=FUNCTIONAL SIM_TOP=frame_1200_tb SIM_PLUSARGS=+read_latency=108"
+says = "differ from the model"
 
 # Hand-off views that are committed, against those that make views writes.
 # The names leave out the views of Release 2.2's top, which stand beside
