@@ -730,6 +730,8 @@ test:
 	$(call ci_step,bench_tnr_ref,signoff run signoff/tnr_ref.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_ref)
 	$(call ci_step,ref_stall,$(MAKE) --no-print-directory ref-stall)
 	$(call ci_step,bench_tnr_top,signoff run signoff/tnr_top.toml --only $(BENCH_CHECKS) --out $(CI)/bench_tnr_top)
+	$(call ci_step,read_latency_108,$(MAKE) --no-print-directory -s -f tools/simulate.mk sim-four-state \
+	  SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL SIM_TOP=read_latency_tb SIM_PLUSARGS=+read_latency=108)
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
 	$(call ci_step,equivalence_tnr_ref,$(MAKE) --no-print-directory equivalence LEVEL=tnr_ref)
 	$(call ci_step,mutant_proof,$(MAKE) --no-print-directory mutant-proof)
