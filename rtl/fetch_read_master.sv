@@ -40,6 +40,8 @@ module fetch_read_master (
   logic [1:0]  burst_beats;
   logic        second_part;
   logic [5:0]  outstanding;
+  logic [5:0]  outstanding_next;
+  logic        at_limit;
   logic        tag_empty;
   logic [6:0]  tag_count;
   logic [2:0]  destination;
@@ -50,7 +52,7 @@ module fetch_read_master (
 
   // Load the address register only while it is empty, so that rd_arready
   // reaches no more than the valid flag.
-  assign request_load = !rd_arvalid && request_valid && (outstanding != 6'(BURST_LIMIT)) && !stop;
+  assign request_load = !rd_arvalid && request_valid && !at_limit && !stop;
   assign request_taken = request_load && (!request_crossing || second_part);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,11 +88,17 @@ module fetch_read_master (
   end
 
   // Bursts requested and not yet received in full
+  // The limit is registered from the next count, so that the request stays
+  // one flip-flop deep as it was with the 32-burst limit's top bit.
+  assign outstanding_next = outstanding + {5'd0, request_load} - {5'd0, burst_done};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= 6'd0;
+      at_limit <= 1'b0;
     end else begin
-      outstanding <= outstanding + {5'd0, request_load} - {5'd0, burst_done};
+      outstanding <= outstanding_next;
+      at_limit <= outstanding_next == 6'(BURST_LIMIT);
     end
   end
 
@@ -123,6 +131,7 @@ module fetch_read_master (
   assert property (@(posedge clk) disable iff (!rst_n) rd_arvalid |-> rd_arlen <= 8'd2 && rd_araddr[4:0] == 5'd0);
   assert property (@(posedge clk) disable iff (!rst_n) rd_arvalid && !rd_arready |=> rd_arvalid && $stable(rd_araddr) && $stable(rd_arlen));
   assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 6'(BURST_LIMIT));
+  assert property (@(posedge clk) disable iff (!rst_n) at_limit == (outstanding == 6'(BURST_LIMIT)));
   assert property (@(posedge clk) disable iff (!rst_n) tag_count <= {1'b0, outstanding});
   assert property (@(posedge clk) disable iff (!rst_n) burst_done |-> outstanding != 6'd0);
   /* verilator lint_on SYNCASYNCNET */
