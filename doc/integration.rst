@@ -530,7 +530,7 @@ read master and 16-byte beats on the write master.
      - read data must return in request order
      - write data follows its address, at the earliest in the next cycle
    * - Outstanding
-     - up to 32 bursts
+     - up to 44 bursts
      - not specified
    * - Back-pressure
      - ``rd_rready`` can fall in a burst
@@ -564,17 +564,53 @@ payload alone is 43% of the read port at one pixel per clock.
      - 17%
      - 0.38 GB/s
 
-A block takes about 85 read bursts. With 32 outstanding, the requests cover
-a read latency of about 32 x 256 / 85 = 96 cycles (0.70 us) at one pixel
-per clock. The testbench ``tests/read_latency_tb.sv`` runs the workload with
-the memory's read latency raised, and measures the cover. On the RTL of
-Release 2.0, which Release 2.1 keeps, the workload gives 928 pixels per
-1,000 cycles at 96 cycles of read latency, 916 at 98 and 909 at 99, so the
-fabric's read latency must stay at or below 98 cycles (0.72 us) to hold the
-1080p60 rate of 915.
-Earlier releases gave 105 cycles here, an estimate from the burst count
-alone. The same testbench on the RTL of Release 1.1 gives 925 at 96 cycles,
-919 at 97 and 913 at 98.
+A block takes about 85 read bursts in its 256 cycles at one pixel per clock.
+The read master keeps up to 44 bursts outstanding, so your fabric must
+accept 44 read bursts on ID 0 before it returns data for the first. A fabric
+that accepts fewer holds ``rd_arready`` low and costs throughput, as a longer
+latency does. Release 3.0 kept up to 32 bursts outstanding.
+
+The fabric's read latency, from the cycle in which a read address is
+accepted to the cycle in which its first data beat is taken, must stay at or
+below 0.72 us, which is 108 cycles at 150 MHz and 98 cycles at 137 MHz. A
+1920 x 1200 picture at 60 frames a second needs 922 pixels per 1,000 cycles
+at 150 MHz, and 1080p60 needs 915 at 137 MHz. The testbench
+``tests/read_latency_tb.sv`` runs two frames of the workload back to back
+with the memory's read latency raised, the second frame armed while the
+first runs. It measures the throughput from the first write of the first
+frame to the last write of the second, so the run includes the frame
+boundary, where the pipeline drains and fills again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read latency (cycles)
+     - 44 bursts (Release 4.0)
+     - 32 bursts (Release 3.0)
+   * - 96
+     - 964
+     - 906
+   * - 98
+     - 961
+     - 893
+   * - 105
+     - 942
+     - 850
+   * - 108
+     - 932
+     - 831
+   * - 110
+     - 926
+     - 817
+
+The figures are pixels per 1,000 cycles from ``make -s -f tools/simulate.mk
+sim-four-state SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL
+SIM_TOP=read_latency_tb SIM_PLUSARGS=+read_latency=N``, on commit bb12deb
+for 44 bursts and with the same testbench on the RTL of commit c51f95c for
+32 bursts. Each frame alone, counted from its first write to its last as the
+workload of the locked testbench counts it, gives 955 at 108 cycles with 44
+bursts and 852 with 32. At 108 cycles and 44 bursts, 420 cycles pass
+between the last write of one frame and the first write of the next.
 
 Frames in DRAM
 ==============
@@ -583,7 +619,8 @@ A frame is 10-bit 4:2:2 in five-byte pairs, as given in "Filter arithmetic"
 in *Jaconet-TNR specification*. Lines start on 32-byte boundaries at the
 stride in ``STRIDE``. The current and output frames must hold 16 x
 ``HEIGHT_BLOCKS`` lines, which is 1,088 lines of 4,800 bytes (5,222,400
-bytes) at 1080p. Output blocks are written in full, padding lines included.
+bytes) at 1080p, and 1,200 lines (5,760,000 bytes) at 1920 x 1200, where no
+line is padding. Output blocks are written in full, padding lines included.
 Past frames are earlier output frames, and a past frame's base must not equal
 the output base of the running frame.
 
