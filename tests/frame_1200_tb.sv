@@ -154,7 +154,7 @@ module frame_1200_tb;
   burst_t reads [$];
   int read_beat = 0;
   longint read_bursts = 0;
-  longint split_bursts = 0;
+  longint boundary_bursts = 0;
 
   always @(posedge clk) begin
     burst_t burst;
@@ -166,7 +166,7 @@ module frame_1200_tb;
       burst.beats = int'(rd_arlen) + 1;
       reads.push_back(burst);
       read_bursts++;
-      if (rd_araddr[11:0] == 12'd0) split_bursts++;
+      if (rd_araddr[11:0] == 12'd0) boundary_bursts++;
     end
     if (rd_rvalid && rd_rready) begin
       read_beat++;
@@ -393,8 +393,8 @@ module frame_1200_tb;
     transfer(1'b1, INT_STATUS, FRAME_DONE);
     transfer(1'b0, STATUS, 32'h0);
     if (read_word[1:0] != 2'b00) fail($sformatf("STATUS 0x%0h after the frame, expected neither ACTIVE nor ARMED", read_word));
-    $display("frame_1200_tb: frame done, %0d read bursts (%0d split at 4 KB), %0d write bursts, %0d pixels per kcycle",
-             read_bursts, split_bursts, write_bursts, int'(256 * longint'(BLOCKS) * 1000 / (last_write - first_write + 1)));
+    $display("frame_1200_tb: frame done, %0d read bursts (%0d on a 4 KB boundary), %0d write bursts, %0d pixels per kcycle",
+             read_bursts, boundary_bursts, write_bursts, int'(256 * longint'(BLOCKS) * 1000 / (last_write - first_write + 1)));
     if (vector_beats != BLOCKS) fail($sformatf("%0d vector beats taken", vector_beats));
     if (write_beats != 48 * BLOCKS) fail($sformatf("%0d write beats, expected %0d", write_beats, 48 * BLOCKS));
 
