@@ -253,10 +253,10 @@ by 2 um2, so the unit's figure is the one to book in the area ledger.
 ``signoff run signoff/tnr_top.toml --only lock,design,bench`` passes on
 commit bb12deb (bench 16 of 16, ``bench_pixels_per_kcycle`` 1,000), so the
 locked testbench runs unchanged on the new fetch. ``signoff run
-signoff/tnr_top.toml --only lock,design,bench,faults`` on commit c03aba3
-caught 25 faults of 25, among them ``burst_limit_32`` (831),
-``tag_fifo_20_bursts`` (534) and ``line_offset_cut_at_4_mb``, which only the
-1200-line frame bench shows.
+signoff/tnr_top.toml --only lock,design,bench,faults`` caught 25 faults of 25
+on commit c03aba3 and again on commit 1f89d4c, among them
+``burst_limit_32`` (831), ``tag_fifo_20_bursts`` (534) and
+``line_offset_cut_at_4_mb``, which only the 1200-line frame bench shows.
 
 Open
 ----
