@@ -269,7 +269,8 @@ any RTL changed.
        the read latency at 96 cycles, an extra bench of the top's sign-off,
        so its coverage and mutant checks in CI fail below 915. The fault
        ``tag_fifo_20_bursts`` caps the outstanding bursts at 20, and the
-       bench then measures 609.
+       bench then measures 609. From Release 4.0 the bench runs two
+       frames at 108 cycles of latency and fails below 922 (finding G2).
    * - A2. The working-set copy looks removable
      - Without the copy in ``top_frame``, the 35-cycle configuration send
        after a start reads the live registers. Software that polls

@@ -19,7 +19,7 @@ AXI4 read master (256 bit)
 The read master carries no ID, size, burst, cache, protection or lock
 signals. An interconnect must take every burst as INCR with a size of
 32 bytes and ID 0, and must return read data in the order of the requests.
-At most 32 read bursts are outstanding.
+At most 44 read bursts are outstanding.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@ Jaconet-TNR specification
 =========================
 
 Jaconet-TNR is the temporal noise reducer of a 1080p60 endoscopy camera
-processor, built in IHP SG13G2 for a core clock of 137 MHz. It filters each
+processor, built in IHP SG13G2 for a core clock of 150 MHz, which the same
+layout also serves at 137 MHz. It filters each
 16x16 block of the current frame against four motion-aligned past frames and
 takes one pixel per clock in steady state. What is seen at the ports and
 registers is specified in *Jaconet-TNR interface*, which wins wherever this
@@ -61,7 +62,7 @@ Clocks and modes
      - Clocks
    * - ``clk``
      - north edge
-     - 7.299 ns (137 MHz)
+     - 6.667 ns (150 MHz), or 7.299 ns (137 MHz)
      - 40 ns
      - core, both AXI masters, vector stream, partitions
    * - ``apb_clk``
@@ -304,7 +305,7 @@ The RTL requests read bursts by these rules:
    reference rows.
 5. A row that would cross a 4 KB boundary is split into two bursts, each with
    a tag entry.
-6. At most 32 bursts are outstanding. Data returns in request order, and a
+6. At most 44 bursts are outstanding. Data returns in request order, and a
    tag FIFO gives the destination of each burst.
 7. Each partition has two row buffers for reference rows (nine pairs a
    row), and the current-block writer has one for current rows (eight pairs
@@ -324,7 +325,13 @@ Bandwidth
 
 At one pixel per clock a block takes 256 cycles. 1080p60 needs 8,160 blocks
 60 times a second, which at 137 MHz is 279 cycles a block (279.8, rounded
-down) or 915 pixels per 1,000 cycles.
+down) or 915 pixels per 1,000 cycles. A 1920x1200 sensor at 60 frames a
+second needs 120 x 75 blocks, 138.24 Mpixel/s, which at 150 MHz is 922
+pixels per 1,000 cycles.
+
+The fabric's read latency is a time, at most 0.72 us: 98 cycles at 137 MHz
+and 108 cycles at 150 MHz. The fetch keeps enough read bursts outstanding to
+cover 108 cycles at the 150 MHz rate.
 
 A current row of 40 bytes starts at byte 0, 8, 16 or 24 of a beat and always
 takes two beats. A reference row of 45 bytes
@@ -449,9 +456,14 @@ Three slots of 81 words take 243 of the 256 words. Port A writes a slot that
 port B is not reading, and a current half is refilled only after its last
 read. No word is addressed on both ports in one cycle.
 
-Clock-to-output is about 5.3 ns at the slow corner. After 0.22 ns of setup
-uncertainty that leaves about 1.8 ns of the 7.299 ns period, and each read
-data bit goes straight into a register beside the pins. Address and data hold
+Clock-to-output is 5.25 to 5.39 ns at the slow corner by load and slew, and
+5.66 ns with the 5% late derate. After 0.22 ns of setup uncertainty, the
+register's setup and the derate on the clock path, about 0.5 ns of the
+6.667 ns period is left for wire and skew, so each read data bit goes
+straight into a register beside the pins. The two halves of the top's
+current-block buffer lie about 1 mm apart, and each has a read register of
+its own; the half is chosen after the registers. ``B_MEN`` of a partition
+bank is checked on its falling edge, with 0.5 to 1 ns of setup. Address and data hold
 is up to 1.03 ns at the slow corner. To keep the hold buffers at the SRAM
 inputs few, the SRAM clock pins may be clocked up to 0.3 ns ahead of the
 flops that drive them.
@@ -727,7 +739,7 @@ the wide data paths:
   into the current buffer before the next current row lands.
 * ``fetch_address`` clamps each row to the picture, multiplies the row by
   the stride and adds the base and the 4 KB split, in three stages.
-* The two ``fetch_fifo`` instances are the tag FIFO of 32 bursts in the read
+* The two ``fetch_fifo`` instances are the tag FIFO of 44 bursts in the read
   master and a four-entry FIFO of block positions. Each entry has its own
   clock gate.
 
@@ -849,10 +861,11 @@ within 32 cycles.
 
 Some registers stay, each for a reason of its own:
 
-* The tag FIFO keeps 32 bursts. That depth covers about 105 cycles of read
-  latency at the 1080p60 rate, as the integration notes promise, and a
-  shallower FIFO would pass the testbench, whose memory answers after 20
-  cycles, and still lose throughput on a slower fabric.
+* The tag FIFO keeps 44 bursts. That depth covers the fabric's 0.72 us of
+  read latency, 108 cycles at 150 MHz, at the 1920x1200p60 rate, as the
+  integration notes promise, and a shallower FIFO would pass the testbench,
+  whose memory answers after 20 cycles, and still lose throughput on the
+  fabric.
 * The output FIFO keeps four beats. It could shrink only against a stall
   of the write channel that the specification and the integration notes
   state first, and they state none.
@@ -1114,7 +1127,7 @@ close in flat timing.
 
 Port budgets are counted from the mean clock arrival at the port registers,
 not from the edge at the ``clk`` pin, so the insertion delay does not eat
-into them. An AXI output register has 7.299 - 3.6 - 0.22 = 3.48 ns for its
+into them. An AXI output register has 6.667 - 3.6 - 0.22 = 2.85 ns for its
 clock-to-output, its own lateness against that mean and the wire to the pin.
 What binds is therefore the spread of the port registers' arrivals, which
 must stay within 3% of the period or 500 ps of their mean, so the port
@@ -1165,7 +1178,7 @@ checked at the fast corner too.
    * - Target
      - Value
    * - Core clock ``clk``
-     - 137 MHz (7.299 ns)
+     - 150 MHz (6.667 ns), and 137 MHz (7.299 ns) on the same layout
    * - APB clock ``apb_clk``
      - 50 MHz (20 ns), asynchronous
    * - Scan shift
@@ -1193,7 +1206,8 @@ checked at the fast corner too.
    * - Channels between partitions
      - at most 40 um
    * - Throughput
-     - at least 915 pixels per 1,000 cycles
+     - at least 922 pixels per 1,000 cycles at 150 MHz with 108 cycles of
+       read latency, and 915 at 137 MHz
    * - Buffer read to sum
      - at most 32 cycles
 
