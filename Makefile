@@ -539,9 +539,13 @@ gating-proofs:
 
 # Proofs of Release 4.0's timing changes against Release 3.0, for each unit
 # whose change keeps its latency. A unit whose submodules changed in ways
-# that the benches cover instead keeps their Release 3.0 files.
+# that the benches cover instead keeps their Release 3.0 files: the read
+# master allows more bursts outstanding, which changes when it requests.
+# With Release 3.0's read master the tag FIFO is 32 deep again, so the
+# proof of top_fetch also covers the changed FIFO at every depth that the
+# fetch builds.
 SPEED_UNITS = top_fetch
-SPEED_REFERENCE_FILES_top_fetch =
+SPEED_REFERENCE_FILES_top_fetch = fetch_read_master.sv
 SPEED_SUMMARY = build/proofs/speed_summary.txt
 
 .PHONY: speed-proof speed-proofs
