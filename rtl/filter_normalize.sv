@@ -14,7 +14,7 @@ module filter_normalize (
   output logic [9:0]  out_c
 );
 
-  localparam int STAGES = 2;
+  localparam int STAGES = 3;
 
   logic        norm_clk;
   logic [STAGES:1] valid;
@@ -28,10 +28,14 @@ module filter_normalize (
   logic [20:0] reciprocal_y;
   logic [20:0] reciprocal_c;
 
-  // Multiply and round
+  // Multiply
   logic [12:0] reciprocal;
   logic [12:0] scaled_y;
   logic [12:0] scaled_c;
+
+  // Round
+  logic [12:0] product_y;
+  logic [12:0] product_c;
 
   clock_gate u_norm_gate (
     .clk         (clk),
@@ -68,22 +72,29 @@ module filter_normalize (
     reciprocal_c <= sum_c << shift;
   end
 
-  // Multiply, round half up and saturate. (n x r + 2^(21-s)) >> (22-s) is (t + 1) >> 1
-  // with t = ((n << s) x r) >> 21.
+  // Multiply. (n x r + 2^(21-s)) >> (22-s) is (t + 1) >> 1 with
+  // t = ((n << s) x r) >> 21. The product is registered before the rounding,
+  // since the multiply alone fills most of the 6.667 ns period.
   assign reciprocal = {reciprocal_power, !reciprocal_power, reciprocal_low};
   assign scaled_y = 13'(({13'd0, reciprocal_y} * {21'd0, reciprocal}) >> 21);
   assign scaled_c = 13'(({13'd0, reciprocal_c} * {21'd0, reciprocal}) >> 21);
 
   always_ff @(posedge norm_clk) begin
-    if (scaled_y[12:11] != 2'd0 || scaled_y[10:0] == 11'h7ff) begin
+    product_y <= scaled_y;
+    product_c <= scaled_c;
+  end
+
+  // Round half up and saturate
+  always_ff @(posedge norm_clk) begin
+    if (product_y[12:11] != 2'd0 || product_y[10:0] == 11'h7ff) begin
       out_y <= 10'd1023;
     end else begin
-      out_y <= 10'((scaled_y[10:0] + 11'd1) >> 1);
+      out_y <= 10'((product_y[10:0] + 11'd1) >> 1);
     end
-    if (scaled_c[12:11] != 2'd0 || scaled_c[10:0] == 11'h7ff) begin
+    if (product_c[12:11] != 2'd0 || product_c[10:0] == 11'h7ff) begin
       out_c <= 10'd1023;
     end else begin
-      out_c <= 10'((scaled_c[10:0] + 11'd1) >> 1);
+      out_c <= 10'((product_c[10:0] + 11'd1) >> 1);
     end
   end
 
