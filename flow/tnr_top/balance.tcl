@@ -58,6 +58,46 @@ proc ::tap_loads {tap} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Downsize the leaf buffers of the top's tree
+# The tree builder puts sg13g2_buf_16 at nearly every leaf of eight sinks or
+# fewer, whose edges then rise in under 0.04 ns. Each leaf takes the
+# smallest buffer that keeps the slew at its sinks within the aim at the slow
+# corner, which saves area and clock power. The balance below counts the
+# leaves' new delay.
+set leaf_slew_aim 0.12
+
+proc ::leaf_slew {leaf} {
+  set worst 0.0
+  foreach pin [tap_loads $leaf] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set pending {}
+foreach cell [get_cells clkbuf_leaf_*] {
+  if {[get_property $cell ref_name] eq "sg13g2_buf_16"} {
+    lappend pending [get_full_name $cell]
+  }
+}
+foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  foreach leaf $pending {
+    replace_cell [get_cells $leaf] $size
+  }
+  estimate_parasitics -placement
+  set over {}
+  foreach leaf $pending {
+    if {[leaf_slew $leaf] > $leaf_slew_aim} {
+      lappend over $leaf
+    }
+  }
+  puts [format "Clock leaves: %d take %s" [expr {[llength $pending] - [llength $over]}] $size]
+  set pending $over
+  if {![llength $pending]} {
+    break
+  }
+}
+
 # Partition latency Lp, from the views
 # The partition's clock record gives the mean arrival of its registers
 # behind its clock pin, at each corner.
