@@ -318,9 +318,10 @@ while {$antenna_rounds < 3} {
 # Knots between neighbouring pins of an SRAM survived the router's rounds on
 # their old wires, in the same place at each call. Fresh wires for them and
 # for the nets of the pins beside them, with another seed for the router's
-# choices in each round, give it other ways in.
+# choices in each round, give it other ways in. The 150 MHz top kept 9, 4
+# and 1 of its 11 knots after three rounds, so up to six are run.
 set clear_rounds 0
-while {$clear_rounds < 3} {
+while {$clear_rounds < 6} {
   if {![router_violations $::env(ECO_WORK)/drc_knots.rpt]} {
     break
   }
