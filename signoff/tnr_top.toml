@@ -41,48 +41,48 @@ report = "$ref_report"
 [power]
 # Generated from the floorplan by scripts/power_sources.py: begin
 sources.VDD = [
-  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2709.40, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2709.40, 92.56],
-  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2709.40, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2709.40, 192.56],
-  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2709.40, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2709.40, 292.56],
-  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2709.40, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2709.40, 392.56],
-  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2709.40, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2709.40, 492.56],
-  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2709.40, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2709.40, 592.56],
-  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2709.40, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2709.40, 692.56],
-  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2709.40, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2709.40, 792.56],
-  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2709.40, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2709.40, 892.56],
-  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2709.40, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2709.40, 992.56],
-  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2709.40, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2709.40, 1092.56],
-  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2709.40, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2709.40, 1192.56],
-  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2709.40, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2709.40, 1292.56],
-  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2709.40, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2709.40, 1392.56],
-  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2709.40, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2709.40, 1492.56],
-  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2709.40, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2709.40, 1592.56],
-  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2709.40, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2709.40, 1692.56],
-  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2709.40, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2709.40, 1792.56],
-  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2709.40, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2709.40, 1892.56],
-  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2709.40, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2709.40, 1992.56],
+  ["TopMetal2", 5.00, 42.56], ["TopMetal2", 2723.80, 42.56], ["TopMetal2", 5.00, 92.56], ["TopMetal2", 2723.80, 92.56],
+  ["TopMetal2", 5.00, 142.56], ["TopMetal2", 2723.80, 142.56], ["TopMetal2", 5.00, 192.56], ["TopMetal2", 2723.80, 192.56],
+  ["TopMetal2", 5.00, 242.56], ["TopMetal2", 2723.80, 242.56], ["TopMetal2", 5.00, 292.56], ["TopMetal2", 2723.80, 292.56],
+  ["TopMetal2", 5.00, 342.56], ["TopMetal2", 2723.80, 342.56], ["TopMetal2", 5.00, 392.56], ["TopMetal2", 2723.80, 392.56],
+  ["TopMetal2", 5.00, 442.56], ["TopMetal2", 2723.80, 442.56], ["TopMetal2", 5.00, 492.56], ["TopMetal2", 2723.80, 492.56],
+  ["TopMetal2", 5.00, 542.56], ["TopMetal2", 2723.80, 542.56], ["TopMetal2", 5.00, 592.56], ["TopMetal2", 2723.80, 592.56],
+  ["TopMetal2", 5.00, 642.56], ["TopMetal2", 2723.80, 642.56], ["TopMetal2", 5.00, 692.56], ["TopMetal2", 2723.80, 692.56],
+  ["TopMetal2", 5.00, 742.56], ["TopMetal2", 2723.80, 742.56], ["TopMetal2", 5.00, 792.56], ["TopMetal2", 2723.80, 792.56],
+  ["TopMetal2", 5.00, 842.56], ["TopMetal2", 2723.80, 842.56], ["TopMetal2", 5.00, 892.56], ["TopMetal2", 2723.80, 892.56],
+  ["TopMetal2", 5.00, 942.56], ["TopMetal2", 2723.80, 942.56], ["TopMetal2", 5.00, 992.56], ["TopMetal2", 2723.80, 992.56],
+  ["TopMetal2", 5.00, 1042.56], ["TopMetal2", 2723.80, 1042.56], ["TopMetal2", 5.00, 1092.56], ["TopMetal2", 2723.80, 1092.56],
+  ["TopMetal2", 5.00, 1142.56], ["TopMetal2", 2723.80, 1142.56], ["TopMetal2", 5.00, 1192.56], ["TopMetal2", 2723.80, 1192.56],
+  ["TopMetal2", 5.00, 1242.56], ["TopMetal2", 2723.80, 1242.56], ["TopMetal2", 5.00, 1292.56], ["TopMetal2", 2723.80, 1292.56],
+  ["TopMetal2", 5.00, 1342.56], ["TopMetal2", 2723.80, 1342.56], ["TopMetal2", 5.00, 1392.56], ["TopMetal2", 2723.80, 1392.56],
+  ["TopMetal2", 5.00, 1442.56], ["TopMetal2", 2723.80, 1442.56], ["TopMetal2", 5.00, 1492.56], ["TopMetal2", 2723.80, 1492.56],
+  ["TopMetal2", 5.00, 1542.56], ["TopMetal2", 2723.80, 1542.56], ["TopMetal2", 5.00, 1592.56], ["TopMetal2", 2723.80, 1592.56],
+  ["TopMetal2", 5.00, 1642.56], ["TopMetal2", 2723.80, 1642.56], ["TopMetal2", 5.00, 1692.56], ["TopMetal2", 2723.80, 1692.56],
+  ["TopMetal2", 5.00, 1742.56], ["TopMetal2", 2723.80, 1742.56], ["TopMetal2", 5.00, 1792.56], ["TopMetal2", 2723.80, 1792.56],
+  ["TopMetal2", 5.00, 1842.56], ["TopMetal2", 2723.80, 1842.56], ["TopMetal2", 5.00, 1892.56], ["TopMetal2", 2723.80, 1892.56],
+  ["TopMetal2", 5.00, 1942.56], ["TopMetal2", 2723.80, 1942.56], ["TopMetal2", 5.00, 1992.56], ["TopMetal2", 2723.80, 1992.56],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2709.40, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2709.40, 67.56],
-  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2709.40, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2709.40, 167.56],
-  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2709.40, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2709.40, 267.56],
-  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2709.40, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2709.40, 367.56],
-  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2709.40, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2709.40, 467.56],
-  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2709.40, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2709.40, 567.56],
-  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2709.40, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2709.40, 667.56],
-  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2709.40, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2709.40, 767.56],
-  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2709.40, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2709.40, 867.56],
-  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2709.40, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2709.40, 967.56],
-  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2709.40, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2709.40, 1067.56],
-  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2709.40, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2709.40, 1167.56],
-  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2709.40, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2709.40, 1267.56],
-  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2709.40, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2709.40, 1367.56],
-  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2709.40, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2709.40, 1467.56],
-  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2709.40, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2709.40, 1567.56],
-  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2709.40, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2709.40, 1667.56],
-  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2709.40, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2709.40, 1767.56],
-  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2709.40, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2709.40, 1867.56],
-  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2709.40, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2709.40, 1967.56],
+  ["TopMetal2", 5.00, 17.56], ["TopMetal2", 2723.80, 17.56], ["TopMetal2", 5.00, 67.56], ["TopMetal2", 2723.80, 67.56],
+  ["TopMetal2", 5.00, 117.56], ["TopMetal2", 2723.80, 117.56], ["TopMetal2", 5.00, 167.56], ["TopMetal2", 2723.80, 167.56],
+  ["TopMetal2", 5.00, 217.56], ["TopMetal2", 2723.80, 217.56], ["TopMetal2", 5.00, 267.56], ["TopMetal2", 2723.80, 267.56],
+  ["TopMetal2", 5.00, 317.56], ["TopMetal2", 2723.80, 317.56], ["TopMetal2", 5.00, 367.56], ["TopMetal2", 2723.80, 367.56],
+  ["TopMetal2", 5.00, 417.56], ["TopMetal2", 2723.80, 417.56], ["TopMetal2", 5.00, 467.56], ["TopMetal2", 2723.80, 467.56],
+  ["TopMetal2", 5.00, 517.56], ["TopMetal2", 2723.80, 517.56], ["TopMetal2", 5.00, 567.56], ["TopMetal2", 2723.80, 567.56],
+  ["TopMetal2", 5.00, 617.56], ["TopMetal2", 2723.80, 617.56], ["TopMetal2", 5.00, 667.56], ["TopMetal2", 2723.80, 667.56],
+  ["TopMetal2", 5.00, 717.56], ["TopMetal2", 2723.80, 717.56], ["TopMetal2", 5.00, 767.56], ["TopMetal2", 2723.80, 767.56],
+  ["TopMetal2", 5.00, 817.56], ["TopMetal2", 2723.80, 817.56], ["TopMetal2", 5.00, 867.56], ["TopMetal2", 2723.80, 867.56],
+  ["TopMetal2", 5.00, 917.56], ["TopMetal2", 2723.80, 917.56], ["TopMetal2", 5.00, 967.56], ["TopMetal2", 2723.80, 967.56],
+  ["TopMetal2", 5.00, 1017.56], ["TopMetal2", 2723.80, 1017.56], ["TopMetal2", 5.00, 1067.56], ["TopMetal2", 2723.80, 1067.56],
+  ["TopMetal2", 5.00, 1117.56], ["TopMetal2", 2723.80, 1117.56], ["TopMetal2", 5.00, 1167.56], ["TopMetal2", 2723.80, 1167.56],
+  ["TopMetal2", 5.00, 1217.56], ["TopMetal2", 2723.80, 1217.56], ["TopMetal2", 5.00, 1267.56], ["TopMetal2", 2723.80, 1267.56],
+  ["TopMetal2", 5.00, 1317.56], ["TopMetal2", 2723.80, 1317.56], ["TopMetal2", 5.00, 1367.56], ["TopMetal2", 2723.80, 1367.56],
+  ["TopMetal2", 5.00, 1417.56], ["TopMetal2", 2723.80, 1417.56], ["TopMetal2", 5.00, 1467.56], ["TopMetal2", 2723.80, 1467.56],
+  ["TopMetal2", 5.00, 1517.56], ["TopMetal2", 2723.80, 1517.56], ["TopMetal2", 5.00, 1567.56], ["TopMetal2", 2723.80, 1567.56],
+  ["TopMetal2", 5.00, 1617.56], ["TopMetal2", 2723.80, 1617.56], ["TopMetal2", 5.00, 1667.56], ["TopMetal2", 2723.80, 1667.56],
+  ["TopMetal2", 5.00, 1717.56], ["TopMetal2", 2723.80, 1717.56], ["TopMetal2", 5.00, 1767.56], ["TopMetal2", 2723.80, 1767.56],
+  ["TopMetal2", 5.00, 1817.56], ["TopMetal2", 2723.80, 1817.56], ["TopMetal2", 5.00, 1867.56], ["TopMetal2", 2723.80, 1867.56],
+  ["TopMetal2", 5.00, 1917.56], ["TopMetal2", 2723.80, 1917.56], ["TopMetal2", 5.00, 1967.56], ["TopMetal2", 2723.80, 1967.56],
 ]
 # Generated from the floorplan by scripts/power_sources.py: end
 

@@ -16,9 +16,13 @@
 # wide registers. Its placement in the 606.24 um spine held A = 542,604 um2
 # with the spares, 54.90% of the rows, so to hold Release 2.1's 55.88%
 #   S = (542,604 / 0.5588 + 228,527) / 2007.18 = 597.6 um, or 1,245 sites
+# Release 4.0's tag FIFO of 44 bursts, the current-block read registers, the
+# normalization's product stage and the repair at 6.667 ns took A to
+# 559,922 um2 in the 597.60 um spine, 57.7% of the rows, so for 56%
+#   S = (559,922 / 0.56 + 228,527) / 2007.18 = 612.0 um, or 1,275 sites
 # Every other coordinate of the top follows from this width and the
 # partition's outline.
-set ::spine_width 597.60
+set ::spine_width 612.00
 
 # Margins
 # Partitions sit one edge margin from the die edge, the upper and lower pairs
