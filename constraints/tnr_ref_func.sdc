@@ -24,26 +24,28 @@ if {![info exists ::env(TNR_TEST_INPUTS_FREE)]} {
 #
 # Every input but pix_run is registered at the partition boundary, and every
 # output leaves from a register there. The budgets hold in all four
-# placements. The top's worst arrival over them in the Release 3.0 layout,
-# from its flat views at the slow corner, is beside each.
-#   fill inputs      4.4 ns   3.83 ns, fill_data from the read-data registers
-#   pix_run          3.0 ns   1.96 ns, unregistered, to every pipeline register
-#   other pix inputs 4.0 ns   3.19 ns
-#   cfg inputs       3.3 ns   2.74 ns
-#   scan inputs      4.6 ns   4.31 ns, timed here although static in this mode
-#   stat outputs     4.3 ns   3.05 ns, to the top's slot status logic
-#   scan outputs     3.8 ns   2.96 ns, timed here although unused in this mode
-#   other outputs    3.0 ns   1.88 ns
-# At 6.667 ns pix_run and the fill inputs give the partition 0.6 and 0.1 ns
-# more than at 7.299 ns. pix_run reaches the SRAM read enables, whose setup
-# on their falling edge is 0.5 to 1 ns, and the fill inputs feed the drain.
+# placements. Beside each is the top's worst arrival over them in the first
+# 150 MHz layout of the 612.00 um spine, from its flat views at the slow
+# corner.
+#   fill inputs      4.4 ns   3.56 ns, fill_data from the read-data registers
+#   pix_run          3.0 ns   1.43 ns, unregistered, to every pipeline register
+#   other pix inputs 4.0 ns   3.11 ns
+#   cfg inputs       3.3 ns   2.98 ns
+#   scan inputs      4.6 ns   4.14 ns, timed here although static in this mode
+#   stat outputs     4.6 ns   4.35 ns, to the top's slot status logic
+#   scan outputs     4.6 ns   4.37 ns, timed here although unused in this mode
+#   other outputs    3.0 ns   2.54 ns
+# Against Release 3.0 at 7.299 ns, pix_run and the fill inputs give the
+# partition 0.6 and 0.1 ns more, for the SRAM read enables, whose setup on
+# their falling edge is 0.5 to 1 ns, and for the drain. The stat and scan
+# outputs give the top 0.3 and 0.8 ns more, which the wider spine takes.
 set fill_budget 4.4
 set enable_budget 3.0
 set pixel_budget 4.0
 set config_budget 3.3
 set test_budget 4.6
-set status_budget 4.3
-set test_output_budget 3.8
+set status_budget 4.6
+set test_output_budget 4.6
 set output_budget 3.0
 
 source [file join [file dirname [file normalize [info script]]] tnr_ref_common.sdc]

@@ -64,12 +64,12 @@ input_ns = [0.0, 4.6]
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 4.3]
+output_ns = [0.0, 4.6]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 3.8]
+output_ns = [0.0, 4.6]
 
 [[timing.port]]
 name = ["*"]
