@@ -605,7 +605,7 @@ boundary, where the pipeline drains and fills again.
 
 The figures are pixels per 1,000 cycles from ``make -s -f tools/simulate.mk
 sim-four-state SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL
-SIM_TOP=read_latency_tb SIM_PLUSARGS=+read_latency=N``, on commit bb12deb
+SIM_TOP=read_latency_tb SIM_PLUSARGS=+read_latency=N``, on commit 19d7f3d
 for 44 bursts and with the same testbench on the RTL of commit c51f95c for
 32 bursts. Each frame alone, counted from its first write to its last as the
 workload of the locked testbench counts it, gives 955 at 108 cycles with 44

@@ -50,7 +50,7 @@ The figures at 96, 98 and 99 cycles repeat the curve in the plan. That run
 is one frame of 32 blocks, counted from its first write to its last, so it
 holds no frame boundary. The next frame starts only after the last write
 response of the one before, and the pipeline drains and fills again there.
-The testbench was rewritten as a bench of the top (commit e673ea7) that runs
+The testbench was rewritten as a bench of the top (commit a888e69) that runs
 two frames of the workload's geometry back to back, the second armed while
 the first runs, checks both against the model and counts from the first
 write of the first frame to the last write of the second. It reads the
@@ -63,7 +63,7 @@ Candidates
 ----------
 
 Both candidates were measured with uncommitted changes in a copy of the RTL
-of commit c51f95c, run with the two-frame testbench of commit e673ea7 as
+of commit c51f95c, run with the two-frame testbench of commit a888e69 as
 above. Areas come from the synthesis script ``tools/synth.tcl`` run on the
 changed units alone, with the flow's slow library and don't-use list and a
 6.667 ns clock with no port delays.
@@ -202,7 +202,7 @@ Choice
 The deeper limit is the only candidate that meets 922. At 44 bursts the
 worst of eight seeds gives 929, and the figure stays at 922 or above up to
 110 cycles. At 43 the worst seed gives 926, and at 42 one seed misses. The
-committed RTL (commits 12dde77, 6052ee3 and bb12deb) reads the FIFO's
+committed RTL (commits 93205b2, 4d51314 and 19d7f3d) reads the FIFO's
 indices past its 44th entry as zero, which keeps its head defined, and takes
 the limit from a flag registered from the next count, so that the request
 waits on one flip-flop as it did on the top bit of the 32-burst count. The
@@ -217,7 +217,7 @@ Final figures
 
    * - Figure
      - Release 3.0 (c51f95c)
-     - Release 4.0 fetch (bb12deb)
+     - Release 4.0 fetch (19d7f3d)
    * - Two frames at 108 cycles
      - 831
      - 932 (929 to 934 over seeds 1 to 8)
@@ -244,17 +244,17 @@ The throughput figures come from the commands above with
 ``SIM_PLUSARGS=+read_latency=N``, the 1200-line frame from ``make -s -f
 tools/simulate.mk sim-four-state SIM_FILES=tests/frame_1200.f
 SIM_DEFINES=FUNCTIONAL SIM_TOP=frame_1200_tb SIM_PLUSARGS=+read_latency=108``
-with the testbench of commit 9b04528 at both commits, and the top synthesis
+with the testbench of commit b3a53b2 at both commits, and the top synthesis
 from the flow's script on each commit with the partition's Liberty and LEF
 left out, since no partition views were built. That top figure moved by
-839 um2 between commits c03aba3 and bb12deb, whose read masters alone differ
+839 um2 between commits f837ca6 and 19d7f3d, whose read masters alone differ
 by 2 um2, so the unit's figure is the one to book in the area ledger.
 
 ``signoff run signoff/tnr_top.toml --only lock,design,bench`` passes on
-commit bb12deb (bench 16 of 16, ``bench_pixels_per_kcycle`` 1,000), so the
+commit 19d7f3d (bench 16 of 16, ``bench_pixels_per_kcycle`` 1,000), so the
 locked testbench runs unchanged on the new fetch. ``signoff run
 signoff/tnr_top.toml --only lock,design,bench,faults`` caught 25 faults of 25
-on commit c03aba3 and again on commit 1f89d4c, among them
+on commit f837ca6 and again on commit 7d515bc, among them
 ``burst_limit_32`` (831), ``tag_fifo_20_bursts`` (534) and
 ``line_offset_cut_at_4_mb``, which only the 1200-line frame bench shows.
 
