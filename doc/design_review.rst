@@ -485,3 +485,86 @@ four-state simulation of the routed partition netlist on the stall bench
 (``make ref-gate-xcheck``, one of the project's own checks). Hold at
 the new ``B_MEN`` drivers is in the partition's sign-off at the fast corner,
 whose worst hold slack is listed in ``runs/power_recovery.rst``.
+
+Review of the 150 MHz speed grade (Release 4.0)
+-----------------------------------------------
+
+Release 4.0 closes the same design at 6.667 ns, so that one layout serves a
+1920x1200p60 camera head at 150 MHz and the 1080p60 head at 137 MHz. Its
+plan was worked through in the same way before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 25 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - G1. No room in the partition for a stage
+     - The partition stood at 989,024 of its 990,000 um2 and at 56.34% of
+       its rows against the 56.5% ceiling. Spending the read-to-sum path's
+       spare cycle adds 29 to 57 flip-flops, 1,840 to 3,600 um2, which
+       takes the rows to about 57.0% before any sizing.
+     - high
+     - An area ledger at each level. The partition adds a register only
+       where one is removed, and the spare cycle only where the ledger pays
+       for it. The read-to-sum path needed no stage, so ``REF_LATENCY``
+       stays 48 and the partition adds no register.
+     - The ledger and the utilization after placement in
+       ``runs/speed_grade.rst``: the partition's rows at 55.85% with the
+       spares in the same outline, and its final cells by kind against
+       Release 3.0.
+   * - G2. The tag FIFO's depth is a power of two
+     - Any limit above 32 outstanding bursts built 64 entries, about
+       30,000 um2 with its gates and multiplexer, against the top's
+       16,154 um2 of cell headroom, while 32 bursts give about 850 pixels
+       per 1,000 cycles at 108 cycles of latency.
+     - high
+     - A tag FIFO whose depth need not be a power of two, decided from the
+       read-latency testbench with its area before the RTL changed: 44
+       bursts (932 at 108 cycles, 10,646 um2). Issuing a released half's
+       current rows first gave at most 842. One ledger holds the FIFO, the
+       other stages and the sizing.
+     - The read-latency testbench of two frames at 108 cycles, an extra
+       bench of the top and a CI step, failing below 922, with the fault
+       that leaves the limit at 32 (831). ``runs/speed_grade_fetch.rst``.
+   * - G3. The power goal and the 137 MHz grade
+     - The workload's 9,737 cycles take 64.92 us at 6.667 ns, so the cap of
+       1.585 nJ a pixel is 200.0 mW, over the 196.9 mW goal that "every
+       other target holds" kept, and no run at 7.299 ns would show the
+       137 MHz grade against its goal.
+     - medium
+     - The 150 MHz goal is ``power_mw`` at most 200.0 mW with
+       ``energy_per_pixel_nj`` at most 1.585. Both power runs move to
+       6.667 ns with their stimulus, test and seed held. The same layouts
+       are timed and their power run at 7.299 ns.
+     - The goals in both sign-off configurations, and ``make grade-137``:
+       one timing and one power run at each level at 7.299 ns, holding the
+       die to 196.9 mW (``scripts/grade_figures.py``, with a bad case in
+       CI).
+   * - G4. The SRAM bound left out the derate and the clock lead
+     - With the 5% late derate the SRAM's clock-to-output is 5.66 ns, so
+       about 0.53 ns remains for wire and skew, and ``B_MEN``'s
+       falling-edge setup, which a stall uses, is 0.46 to 0.97 ns. The
+       plan also barred any offset between SRAM and register clocks, while
+       the top's SRAM read registers rested on a lead of 0.07 to 0.08 ns.
+     - medium
+     - The bound with the derated arc and the falling-edge check. Each
+       current-block half got its own read register beside its pins, and
+       ``pix_run``'s budget in the partition fell from 3.6 to 3.0 ns. The
+       lead of up to 0.3 ns stays a means; the lead of Release 3.0 sufficed,
+       so no extra SRAM-input hold was spent at the fast corner.
+     - The SRAM pin and ``B_MEN`` paths in the baseline and the final
+       timing of ``runs/speed_grade.rst``, and the proof of the read
+       registers against Release 3.0 (``make speed-proofs``, in CI with a
+       bad case).
+
+Four questions could not be settled by reading. The baseline settled how
+many paths lay within 0.632 ns at each level and the slack of ``pix_run``
+to ``B_MEN`` and of the top's SRAM read registers. The fabric's bandwidth
+at 1200p60 was not measured: the testbenches' memory answers every read at
+a fixed latency. The per-frame overhead rests on the two-frame
+read-latency testbench, which counts one frame boundary for every 32
+blocks against one for every 9,000 in a 1920x1200 frame.

@@ -160,9 +160,9 @@ takes more than the configured budget, and where the partition's own layout
 would not meet a budget. The budget SDCs therefore carry the configured
 figures.
 
-The build of the Release 2.1 views (``make views LEVEL=tnr_top``) found
-every budget held in all four placements of the top. The last column is the
-partition's own, from its Release 2.1 layout, and gives the slack that it
+The build of the Release 4.0 views (``make handoff``) found every budget
+held in all four placements of the top at 6.667 ns. The last column is the
+partition's own, from its Release 4.0 layout, and gives the slack that it
 leaves against each budget:
 
 .. list-table::
@@ -173,53 +173,55 @@ leaves against each budget:
      - Worst placement (ns)
      - Partition slack left (ns)
    * - ``fill_*`` inputs
-     - 4.5
-     - 3.643 (``u_ref3/fill_data[236]``)
-     - 1.307
+     - 4.4
+     - 4.113 (``u_ref3/fill_offset[4]``)
+     - 0.677
    * - ``pix_run``
-     - 3.6
-     - 1.761 (``u_ref2``)
-     - 1.147
+     - 3.0
+     - 1.043 (``u_ref2``)
+     - 0.288
    * - ``pix_*`` inputs
      - 4.0
-     - 3.292 (``u_ref1/pix_y[0]``)
-     - 2.113
+     - 3.110 (``u_ref0/pix_y[5]``)
+     - 1.345
    * - ``cfg_*`` inputs
      - 3.3
-     - 3.215 (``u_ref1/cfg_data[3]``)
-     - 2.789
+     - 2.742 (``u_ref1/cfg_valid``)
+     - 1.288
    * - ``scan_en``, ``scan_in``
      - 4.6
-     - 4.036 (``u_ref0/scan_in[2]``)
-     - 1.566
+     - 4.143 (``u_ref0/scan_in[1]``)
+     - 0.958
    * - ``stat_slot_full``
-     - 4.3
-     - 3.898 (``u_ref1/stat_slot_full[2]``)
-     - 1.885
+     - 4.6
+     - 3.114 (``u_ref0/stat_slot_full[2]``)
+     - 0.862
    * - ``scan_out``
-     - 3.8
-     - 2.875 (``u_ref1/scan_out[0]``)
-     - 2.335
+     - 4.6
+     - 3.605 (``u_ref1/scan_out[3]``)
+     - 0.903
    * - ``fill_credit``
      - 3.0
-     - 1.838 (``u_ref3``)
-     - 3.150
+     - 2.789 (``u_ref3``)
+     - 2.444
    * - ``res_*`` outputs
      - 3.0
-     - 0.990 (``u_ref0/res_y[14]``)
-     - 2.977
+     - 1.762 (``u_ref0/res_y[2]``)
+     - 2.085
 
-``cfg_*`` is nearest its budget, with 0.085 ns to spare. ``pix_run``, which
-had 0.13 ns to spare in Release 1.x, takes less than half of its budget,
-because the top's layout flow times the partitions' ``fill_*`` and
-``pix_run`` inputs against their budgets. From Release 2.1 the flow also
-bounds the top's side of the path through each ``fill_credit`` output, which
-took 2.041 ns in Release 2.0. These bounds are in the layout flow's
-constraints only, and the hand-off SDC keeps the budgets above. In ``shift``
-``scan_in`` takes 13.846 ns of its 16 ns in ``u_ref0``. The least delays are
-all positive, the smallest 0.111 ns on ``u_ref3/scan_in[2]``, so every hold
-budget of 0 ns holds. ``test_mode`` is a constant in both modes and is not
-timed in the die.
+Against Release 3.0 the budgets give the partition 0.6 ns more on
+``pix_run``, which reaches the SRAM read enables whose setup on the falling
+edge is 0.5 to 1 ns, and 0.1 ns more on the fill inputs. They give the top
+0.3 ns more after ``stat_slot_full`` and 0.8 ns more after ``scan_out``,
+which the first layout of the wider spine took. ``pix_run`` leaves the
+partition the least, 0.288 ns. The top's layout flow times the partitions'
+``fill_*`` and ``pix_run`` inputs against their budgets less 0.1 ns, and
+bounds the top's side of the path through each ``fill_credit`` output.
+These bounds are in the layout flow's constraints only, and the hand-off SDC
+keeps the budgets above. In ``shift`` ``scan_in`` takes 13.953 ns of its
+16 ns in ``u_ref0``. The least delays are all positive, the smallest
+0.089 ns on ``u_ref3/scan_in[1]``, so every hold budget of 0 ns holds.
+``test_mode`` is a constant in both modes and is not timed in the die.
 
 Clock latency
 -------------
@@ -281,12 +283,12 @@ weakly than ``sg13g2_buf_4`` must still be timed flat.
 Die and pins
 ============
 
-The die is 2,714.40 x 2,023.14 um (5.492 mm2), with its origin at the lower
+The die is 2,728.80 x 2,023.14 um (5.521 mm2), with its origin at the lower
 left corner. Its pins sit on three edges, each in the region that the
 floorplan gives it: the north pins over the spine, the west pins in the
 39.90 um channel between ``u_ref0`` and ``u_ref2``, and the south pins under
 the spine. The east edge has no signal pin. The positions below are those of
-the Release 3.0 layout, as its pin order view (``tnr_top_pins.csv``, written
+the Release 4.0 layout, as its pin order view (``tnr_top_pins.csv``, written
 by ``make views LEVEL=tnr_top``) gives them.
 
 .. list-table::
@@ -300,19 +302,19 @@ by ``make views LEVEL=tnr_top``) gives them.
    * - North
      - ``rd_*`` (303), ``wr_*`` (193), ``clk``, ``rst_n``
      - 498
-     - x = 1,092.00 to 1,637.28
-     - Metal2 (405), Metal4 (93)
+     - x = 1,061.76 to 1,671.36
+     - Metal2 (385), Metal4 (113)
    * - West
      - ``vec_*`` (67), ``apb_*`` with ``apb_clk`` and ``apb_rst_n`` (83),
        ``irq``
      - 151
      - y = 992.04 to 1,031.52
-     - Metal3 (75), Metal5 (76)
+     - Metal3 (76), Metal5 (75)
    * - South
      - ``scan_in[20:0]``, ``scan_out[20:0]``, ``scan_en``, ``test_mode``
      - 44
-     - x = 1,038.24 to 1,675.68
-     - Metal2 (26), Metal4 (18)
+     - x = 1,038.24 to 1,690.08
+     - Metal2 (25), Metal4 (19)
 
 Each pin is a 0.20 x 0.72 um shape at the die edge. North and south pins
 lie on the 0.48 um grid of the vertical tracks, and west pins on the 0.42 um
@@ -332,7 +334,7 @@ whole die, which join the spine's TopMetal1 straps and every partition's
 TopMetal1 supply pins through vias. The straps run to the west and east die
 edges and are the block's supply pins there. Feed them from your grid at
 both ends. The feed points lie 5 um inside each edge, at x = 5.00 um on the
-west and x = 2,709.40 um on the east.
+west and x = 2,723.80 um on the east.
 
 .. list-table::
    :header-rows: 1
@@ -1144,6 +1146,39 @@ enable multiplexers out of the top's logic and the spine keeps its
 utilization. The die is therefore 2,714.40 x 2,023.14 um, every partition
 east of the spine sits 8.64 um further west, and the east feed points of the
 power straps move with the east edge to x = 2,709.40 um.
+
+Release 4.0
+===========
+
+Release 4.0 is a new set of masks for both levels, closed at 6.667 ns
+(150 MHz) so that one layout serves a 1920x1200p60 camera head at 150 MHz
+and the 1080p60 head at 137 MHz. The registers, their reset values, every
+written byte, the interrupts, the ports of both levels, the partition's
+outline and pins, and the spare islands are those of Release 3.0. A driver
+written for Release 3.0 runs unchanged.
+
+What changes at the ports is timing alone. An output beat leaves one cycle
+later after the sum, because the normalization registers its product
+before the rounding. The fetch keeps up to 44 read bursts outstanding, so
+the fabric must accept 44 (see the section on the AXI masters). The
+external delays in ns are as before, so at 6.667 ns each port path has
+0.632 ns less on the block's side. Give ``clk`` 6.667 ns for the 150 MHz
+grade or 7.299 ns for the 137 MHz grade; the same views serve both, and
+``constraints/tnr_top_func_137.sdc`` sets the 137 MHz period on the same
+constraints.
+
+For the layout, every cell was placed and routed again, so take every view
+of this release anew. The spine is 14.40 um wider (612.00 um) for the
+tag FIFO, the new registers and the repair at 6.667 ns, so the die is
+2,728.80 x 2,023.14 um, every partition east of the spine sits 14.40 um
+further east, and the east feed points of the power straps move with the
+east edge to x = 2,723.80 um. The top's AXI and test pins keep their edges
+and were placed again within them, so take their positions from
+``views/tnr_top_pins.csv``. The leaves of the top's clock tree are smaller
+buffers, and its registers and the partitions' lie between 2.210 and
+2.539 ns at the slow corner; the partition's registers are clocked
+1.476 ns mean behind its ``clk`` pin. The partition's port budgets changed
+as the table above gives.
 
 Test mode and scan
 ==================

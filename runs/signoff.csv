@@ -1,32 +1,32 @@
 name,figure,value
-tnr_ref,cell_area_um2,318340
+tnr_ref,cell_area_um2,324794
 tnr_ref,core_area_um2,972074
 tnr_ref,die_area_um2,989024
-tnr_ref,excepted_endpoints,918
+tnr_ref,excepted_endpoints,914
 tnr_ref,exceptions,6
-tnr_ref,hold_slack_ns,0.079764
-tnr_ref,max_delays_ns,7.299
-tnr_ref,period_ns,7.299
-tnr_ref,power_mw,33.2225
-tnr_ref,setup_slack_ns,0.31149
-tnr_ref,synth_cells,12142
-tnr_ref,timed_endpoints,13473
-tnr_ref,wire_length_um,1.13649e+06
+tnr_ref,hold_slack_ns,0.078426
+tnr_ref,max_delays_ns,46.667
+tnr_ref,period_ns,6.667
+tnr_ref,power_mw,36.6668
+tnr_ref,setup_slack_ns,0.126189
+tnr_ref,synth_cells,12196
+tnr_ref,timed_endpoints,13471
+tnr_ref,wire_length_um,1.11225e+06
 tnr_top,bench_pixels_per_kcycle,1000
-tnr_top,cell_area_um2,608846
-tnr_top,core_area_um2,1.19949e+06
-tnr_top,die_area_um2,5.49161e+06
-tnr_top,energy_per_pixel_nj,1.53906
-tnr_top,excepted_endpoints,5548
+tnr_top,cell_area_um2,606412
+tnr_top,core_area_um2,1.22839e+06
+tnr_top,die_area_um2,5.52074e+06
+tnr_top,energy_per_pixel_nj,1.53394
+tnr_top,excepted_endpoints,5562
 tnr_top,exceptions,14
-tnr_top,hold_slack_ns,0.083293
-tnr_top,max_delays_ns,67.299
-tnr_top,period_ns,7.299
-tnr_top,power_mw,177.405
-tnr_top,setup_slack_ns,0.131195
-tnr_top,synth_cells,20211
-tnr_top,timed_endpoints,29260
-tnr_top,wire_length_um,2.51549e+06
+tnr_top,hold_slack_ns,0.067937
+tnr_top,max_delays_ns,66.667
+tnr_top,period_ns,6.667
+tnr_top,power_mw,191.255
+tnr_top,setup_slack_ns,0.163388
+tnr_top,synth_cells,20731
+tnr_top,timed_endpoints,30176
+tnr_top,wire_length_um,2.58392e+06
 tnr_top_irq,bench_pixels_per_kcycle,1000
 tnr_top_irq,cell_area_um2,608285
 tnr_top_irq,core_area_um2,1.21683e+06

@@ -148,3 +148,160 @@ What the paths show:
   +0.790 ns at the falling-edge check in the routed partition.
 - SRAM read registers of the partition. No miss: +0.127 ns at
   ``g_bank[2]`` in the routed partition.
+
+Memory latency
+--------------
+
+At 108 cycles of read latency the Release 3.0 fetch gives 831 pixels per
+1,000 cycles over two frames. A limit of 44 read bursts, with a tag FIFO of
+44 entries, gives 932, and issuing a released half's current rows first
+gave at most 842. The limit costs 10,646 um2 and 172 registers in the read
+master. ``runs/speed_grade_fetch.rst`` records the curve, the candidates and
+the choice.
+
+Changes and what each gained
+----------------------------
+
+Slack is the flat slow-corner setup slack of the class, in ns, from the
+baseline above and from the final layouts (``make flat-timing`` with
+``FLAT_ENDPOINTS``). Area is cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Class
+     - Slack before, after
+     - Area
+     - Energy and latency
+   * - Top, each current-block half's read word in a register beside its
+       SRAM, the half chosen after the registers (``top_fetch``)
+     - SRAM pins
+     - -0.338, +0.259
+     - 21 flip-flops, about 1,300
+     - latency unchanged, proved equivalent to Release 3.0
+       (``make speed-proofs``)
+   * - Top, the normalization's product registered before the rounding
+       (``filter_normalize``)
+     - normalization and packer
+     - -0.501, +0.152
+     - 27 flip-flops, about 1,600
+     - one cycle more from the sum to an output beat, which the locked
+       bench and the extra benches pass
+   * - Top, fetch addresses synthesized at 6.667 ns, no RTL change
+     - fetch and addresses
+     - -0.284, +0.074
+     - in the synthesis below
+     - none
+   * - Partition, drain synthesized and repaired at 6.667 ns, no RTL change;
+       the drain select was not copied per bank
+     - fill and drain
+     - -0.322, +0.424 (partition alone)
+     - in the repair below
+     - none
+   * - Partition budgets split again: ``pix_run`` 3.0 ns, ``fill_*``
+       4.4 ns, ``stat_*`` and ``scan_out*`` 4.6 ns
+     - ``pix_run`` to ``B_MEN``, port paths
+     - ``B_MEN`` +0.790 at 3.6 ns, +0.490 at 3.0 ns in the final
+       partition, whose SRAM read registers keep +0.126 (+0.127 at the
+       baseline)
+     - none
+     - none
+   * - Partition placement without the buffers that timing-driven
+       placement sizes against ideal clocks (``GPL_KEEP_OVERFLOW = 0``)
+     - all
+     - placed rows 56.9% with them, 55.85% without
+     - -2,647 at placement
+     - none
+   * - Top clock tree: each leaf buffer the smallest that keeps its sinks'
+       slew within 0.12 ns at the slow corner (``balance.tcl``)
+     - all
+     - none needed
+     - -21,616 (1,223 clock cells of 50,634 um2 become 1,273 of 29,018)
+     - clock power, see the final figures
+   * - Spine 612.00 um instead of 597.60 um
+     - all
+     - none needed
+     - rows +28,904, die +29,133 um2
+     - none
+   * - ECO: cells that the repair moves count as changed; up to six rounds
+       of routing the nets at router knots again
+     - none
+     - the top's last router knot cleared in round five
+     - none
+     - none
+
+The read-to-sum path needed no change. ``REF_LATENCY`` stays 48, the sum is
+still in cycle 31 of 32 at the 5x3 window, the four partitions stay in
+lockstep, and the spare cycle is not spent, so the partition's ledger pays
+for no stage on that path.
+
+The SRAM clock lead stays as at Release 3.0: each top SRAM is aimed 0.05 ns
+ahead of the registers that drive it at the tree stage. With its read
+register beside its pins the current block's read met 6.667 ns without a
+larger lead, so the extra SRAM-input hold that a larger lead would put at
+the fast corner was not spent.
+
+Area ledger
+-----------
+
+Cell area of each final layout by kind, from the final DEF and the cells'
+LEF sizes, in um2. The totals equal the sign-off command's ``cell_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Partition 3.0
+     - Partition 4.0
+     - Top 3.0
+     - Top 4.0
+   * - Logic and registers
+     - 279,788
+     - 281,121
+     - 508,629
+     - 524,607
+   * - Repair buffers
+     - 17,848
+     - 22,548
+     - 32,487
+     - 34,290
+   * - Hold buffers
+     - 10,233
+     - 10,547
+     - 8,373
+     - 9,749
+   * - Clock tree
+     - 7,270
+     - 7,432
+     - 50,634
+     - 29,018
+   * - Antenna diodes
+     - 735
+     - 680
+     - 229
+     - 256
+   * - Spare islands
+     - 2,466
+     - 2,466
+     - 8,493
+     - 8,493
+   * - Total
+     - 318,340
+     - 324,794
+     - 608,846
+     - 606,412
+
+The partition adds no register (2,958 in its synthesized netlist at both
+releases), so its ledger has no register to pay for. Its rows after
+placement hold 298,959 um2 (55.85% with the spares, 55.39% without) against
+301,606 um2 (56.34%) at Release 3.0, within the 990,000 um2 outline. Its
+final cells grow by 6,454 um2, of which the repair after the clock tree takes
+4,700 and the synthesis at 6.667 ns and its sizing 1,333.
+
+The top adds 220 registers (5,670 to 5,890 in its synthesized netlist): 172
+in the read master, 21 at the current-block SRAMs and 27 in the
+normalization. The logic grows by 15,978 um2, the tag FIFO's 10,646 among
+it. The smaller clock leaves take 21,616 um2 out, so the top's cells come to
+606,412 um2 against the goal of 625,000. The spine's rows after placement
+hold 559,955 um2 (56.00% with the spares, 55.15% without) in 612.00 um.
