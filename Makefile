@@ -418,39 +418,56 @@ equivalence: $(BUILD)/place.def
 	@if [ $(words $(CLOCKS)) -gt 1 ]; then echo "control_rule: off" >> $(EQUIV_DIR)/job.yaml; fi
 	@cd $(EQUIV_DIR) && $(EQUIV_RUN)
 
-# Proof that a mutant of the current-block writer changes nothing that the
-# current-block buffer reads. The mutant is synthesized inside a harness
-# that gives the writer only beats that the fetch can send, and shows its
-# write address and data only with a write. The reference is the same
-# harness on the RTL. MUTANT is a patch of rtl/fetch_current_writer.sv.
+# Proofs that a mutant which survives the benches changes nothing at the
+# ports of a unit or harness, from reset. MUTANT is a patch of the RTL in a
+# folder of tests/cases, whose mutant.mk names the unit or harness
+# (MUTANT_TOP), the RTL files that it reads (MUTANT_FILES, below rtl/), any
+# harness file (MUTANT_HARNESS) and any module left as a box that is
+# compared at its pins (MUTANT_BLACKBOXES). The golden side is the RTL as it
+# stands, and the mutant is synthesized as the flow does.
 MUTANT ?= tests/cases/current_row_mutant/mutant.patch
 MUTANT_NAME = $(notdir $(patsubst %/,%,$(dir $(MUTANT))))
 MUTANT_BUILD = build/mutant_proof/$(MUTANT_NAME)
-MUTANT_EQUIV_DIR = $(realpath build)/mutant_proof/$(MUTANT_NAME)/equivalence
-MUTANT_HARNESS = tests/current_writer_harness.sv
+MUTANT_TOP =
+MUTANT_FILES =
+MUTANT_HARNESS =
+MUTANT_BLACKBOXES =
+MUTANT_SYNCHRONIZED_CLEARS =
+-include $(dir $(MUTANT))mutant.mk
 
-mutant-proof: TOP = current_writer_harness
-mutant-proof: BUILD = $(MUTANT_BUILD)
-mutant-proof: BLACKBOXES =
-mutant-proof: SCAN_OUTPUTS =
-mutant-proof: FLOW_SDC = tests/current_writer_harness.sdc
-mutant-proof: RTL_FILES = rtl/clock_gate.sv $(MUTANT_BUILD)/fetch_current_writer.sv $(MUTANT_HARNESS)
 mutant-proof:
-	@echo "Proof of the mutant $(MUTANT_NAME) against the RTL"
-	@rm -rf $(MUTANT_BUILD) && mkdir -p $(MUTANT_BUILD)
-	@patch -s -p1 -o - < $(MUTANT) > $(MUTANT_BUILD)/fetch_current_writer.sv
-	@echo "Synthesis of the mutant in its harness, log in $(BUILD)/synth.log"
-	@$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
-	@$(SYNTH_SUMMARY) $(BUILD)/synth_results.txt
-	@mkdir -p $(MUTANT_EQUIV_DIR)/in
-	@$(SYNTH_REFERENCE) -o $(MUTANT_EQUIV_DIR)/in/reference.v rtl/clock_gate.sv rtl/fetch_current_writer.sv \
-	  $(MUTANT_HARNESS) > $(MUTANT_EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(MUTANT_EQUIV_DIR)/reference.log; exit 1; }
-	@cp $(BUILD)/synth.v $(MUTANT_EQUIV_DIR)/in/netlist.v
-	@cp -r $(BUILD)/stages $(MUTANT_EQUIV_DIR)/in/stages
-	@sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|;s|,\]|]|" \
-	  -e "s|@CLOCKS@|'clk'|" -e 's|@THREADS@|$(THREADS)|' $(EQUIV_RESET_JOB) > $(MUTANT_EQUIV_DIR)/job.yaml
-	@echo "Equivalence from reset, log in $(MUTANT_EQUIV_DIR)/run.log"
-	@cd $(MUTANT_EQUIV_DIR) && $(EQUIV_VERDICT_RUN)
+	@test -f $(MUTANT) || { echo "no mutant patch at $(MUTANT)"; exit 1; }
+	@test -n "$(MUTANT_TOP)" -a -n "$(MUTANT_FILES)" \
+	  || { echo "$(dir $(MUTANT))mutant.mk names no unit (MUTANT_TOP) or no RTL files (MUTANT_FILES)"; exit 1; }
+	@echo "Proof of the mutant $(MUTANT_NAME) at the ports of $(MUTANT_TOP)"
+	@sed -n 1p $(MUTANT)
+	@rm -rf $(MUTANT_BUILD) && mkdir -p $(MUTANT_BUILD)/golden $(MUTANT_BUILD)/mutant
+	@cp -r rtl $(MUTANT_BUILD)/golden/ && cp -r rtl $(MUTANT_BUILD)/mutant/
+	@patch -s -p1 -d $(MUTANT_BUILD)/mutant -i $(abspath $(MUTANT)) || { echo "$(MUTANT) does not apply to the RTL"; exit 1; }
+	@$(MAKE) --no-print-directory proof-run PROOF_BUILD=$(MUTANT_BUILD) PROOF_TOP=$(MUTANT_TOP) \
+	  PROOF_FILES="$(MUTANT_FILES)" PROOF_HARNESS="$(MUTANT_HARNESS)" PROOF_BLACKBOXES="$(MUTANT_BLACKBOXES)" \
+	  PROOF_GOLDEN=golden PROOF_CANDIDATE=mutant PROOF_GOLDEN_NAME="the RTL" \
+	  PROOF_SYNCHRONIZED_CLEARS=$(MUTANT_SYNCHRONIZED_CLEARS)
+
+# Every proof of a surviving mutant runs, and the summary lists each verdict
+MUTANT_CASES = current_row_mutant
+MUTANT_SUMMARY = build/mutant_proof/summary.txt
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@mkdir -p build/mutant_proof && rm -f $(MUTANT_SUMMARY)
+	@for case in $(MUTANT_CASES); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory mutant-proof MUTANT=tests/cases/$$case/mutant.patch; \
+	  verdict=$$(cat build/mutant_proof/$$case/equivalence/verdict 2> /dev/null || echo failed); \
+	  echo "$$case $$verdict $$(( $$(date +%s) - start )) s" >> $(MUTANT_SUMMARY); \
+	done
+	@echo "Proofs of surviving mutants:"
+	@sed 's/^/  /' $(MUTANT_SUMMARY)
+	@undecided=$$(awk '$$2 == "undecided" {print $$1}' $(MUTANT_SUMMARY) | paste -s -d ' '); \
+	  test -z "$$undecided" || echo "undecided, so not proved: $$undecided"; \
+	  missed=$$(awk '$$2 != "equivalent" {print $$1}' $(MUTANT_SUMMARY) | paste -s -d ' '); \
+	  test -z "$$missed" || { echo "mutant proofs failed: $$missed"; exit 1; }
 
 # Proofs from reset at the ports of one unit or harness, between the RTL of
 # two releases. Release 2.2's RTL is the main line's at RELEASE_22 with that
@@ -627,19 +644,25 @@ proof:
 	  || { echo "$(PROOF_PATCH) does not apply to the RTL"; exit 1; })
 	@$(MAKE) --no-print-directory $(PROOF_STEP)
 
-# Reference first, whose inputs give the job its clocks,
-# resets and held inputs, then the new RTL's synthesis and the proof
+# Reference of the golden side first (the reference release's folder unless
+# PROOF_GOLDEN names another), whose inputs give the job its clocks, resets
+# and held inputs, then the candidate's synthesis and the proof
+PROOF_GOLDEN ?= $(PROOF_OLD)
+PROOF_GOLDEN_NAME ?= $(call proof_release,$(PROOF_OLD))
+PROOF_CANDIDATE ?= $(PROOF_NEW)
+PROOF_BLACKBOXES ?=
+
 proof-run: TOP = $(PROOF_TOP)
 proof-run: BUILD = $(PROOF_BUILD)/synth
-proof-run: BLACKBOXES =
+proof-run: BLACKBOXES = $(PROOF_BLACKBOXES)
 proof-run: SCAN_OUTPUTS =
 proof-run: FLOW_SDC = $(PROOF_BUILD)/clocks.sdc
-proof-run: RTL_FILES = $(call proof_files,$(PROOF_NEW))
+proof-run: RTL_FILES = $(call proof_files,$(PROOF_CANDIDATE))
 proof-run:
-	@test -n "$(call proof_files,$(PROOF_OLD))" -a -n "$(RTL_FILES)" || { echo "no RTL files for $(PROOF_TOP)"; exit 1; }
-	@echo "Reference of $(call proof_release,$(PROOF_OLD)), log in $(PROOF_BUILD)/equivalence/reference.log"
+	@test -n "$(call proof_files,$(PROOF_GOLDEN))" -a -n "$(RTL_FILES)" || { echo "no RTL files for $(PROOF_TOP)"; exit 1; }
+	@echo "Reference of $(PROOF_GOLDEN_NAME), log in $(PROOF_BUILD)/equivalence/reference.log"
 	@mkdir -p $(PROOF_BUILD)/equivalence/in $(BUILD)
-	@$(SYNTH_REFERENCE) -o $(PROOF_BUILD)/equivalence/in/reference.v $(call proof_files,$(PROOF_OLD)) \
+	@$(SYNTH_REFERENCE) -o $(PROOF_BUILD)/equivalence/in/reference.v $(call proof_files,$(PROOF_GOLDEN)) \
 	  > $(PROOF_BUILD)/equivalence/reference.log 2>&1 || { tail -20 $(PROOF_BUILD)/equivalence/reference.log; exit 1; }
 	@inputs=$$(sed -n 's/^ *input \(\[[0-9:]*\] \)\{0,1\}\([A-Za-z0-9_]*\);$$/\2/p' $(PROOF_BUILD)/equivalence/in/reference.v); \
 	  test -n "$$inputs" || { echo "no inputs read from the reference of $(PROOF_TOP)"; exit 1; }; \
@@ -658,7 +681,7 @@ proof-run:
 	    -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(PROOF_BUDGET)|' $(EQUIV_PROOF_JOB) > $(PROOF_BUILD)/equivalence/job.yaml; \
 	  if [ $$(grep -c create_clock $(FLOW_SDC)) -gt 1 ]; then echo "control_rule: off" >> $(PROOF_BUILD)/equivalence/job.yaml; fi
 	$(if $(PROOF_SYNCHRONIZED_CLEARS),@echo "$(EQUIV_SYNCHRONIZED_CLEARS)" >> $(PROOF_BUILD)/equivalence/job.yaml)
-	@echo "Synthesis of the new $(PROOF_TOP), log in $(BUILD)/synth.log"
+	@echo "Synthesis of the candidate $(PROOF_TOP), log in $(BUILD)/synth.log"
 	@$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/synth_results.txt
 	@cp $(BUILD)/synth.v $(PROOF_BUILD)/equivalence/in/netlist.v
