@@ -63,14 +63,6 @@ EQUIV_TOOL = eqcheck
 EQUIV_RUN = $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status
 EQUIV_JOB = tools/eqcheck.yaml
 
-# Equivalence from reset, with registers compared by behaviour rather than
-# one to one, for a changed module whose registers hold other values than
-# the RTL's. The run leaves its verdict as one word in the file verdict:
-# equivalent, different or undecided.
-EQUIV_RESET_JOB = tools/eqcheck_reset.yaml
-EQUIV_VERDICT_RUN = $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; \
-  case $$status in 0) echo equivalent;; 1) echo different;; *) echo undecided;; esac > verdict; exit $$status
-
 # Equivalence from reset of a changed unit with its earlier version, on the
 # template below with the unit's clocks, resets and held inputs filled in.
 # The job's own budget (PROOF_BUDGET) stops the search, and timeout stops a
