@@ -433,7 +433,13 @@ MUTANT_FILES =
 MUTANT_HARNESS =
 MUTANT_BLACKBOXES =
 MUTANT_SYNCHRONIZED_CLEARS =
+MUTANT_MITER =
+MUTANT_BOXES =
+MUTANT_BOX_CELLS =
+MUTANT_SHARED =
+MUTANT_ZERO_START =
 -include $(dir $(MUTANT))mutant.mk
+MUTANT_MITER_TOP = $(basename $(notdir $(MUTANT_MITER)))
 
 mutant-proof:
 	@test -f $(MUTANT) || { echo "no mutant patch at $(MUTANT)"; exit 1; }
@@ -449,8 +455,69 @@ mutant-proof:
 	  PROOF_GOLDEN=golden PROOF_CANDIDATE=mutant PROOF_GOLDEN_NAME="the RTL" \
 	  PROOF_SYNCHRONIZED_CLEARS=$(MUTANT_SYNCHRONIZED_CLEARS)
 
-# Every proof of a surviving mutant runs, and the summary lists each verdict
+# The same harness under the model checker, for a mutant whose proof needs
+# a relation that the equivalence checker does not find, such as a state
+# that differs only while nothing reads it. MUTANT_MITER holds both sides
+# with reset over the first two edges and unreset registers at any value.
+# Clock gates and the reset synchronizer's multiplexer cell take the models
+# in tests/, and the macros of MUTANT_BOX_CELLS are cut out: their outputs
+# are free, and each net of MUTANT_SHARED (below the harness) is the same on
+# both sides, which holds while the mutant leaves the macros' pins alone.
+# Registers without a reset start at any value, or at zero on both sides
+# with MUTANT_ZERO_START.
+MUTANT_MODELS = tests/clock_gate_model.sv tests/mux_cell_model.sv
+MUTANT_MODEL_BUILD = build/mutant_model/$(MUTANT_NAME)
+MUTANT_MODEL = $(MUTANT_MODEL_BUILD)/model
+mutant_model_sources = $(filter-out %/clock_gate.sv,$(wildcard $(addprefix $(MUTANT_MODEL_BUILD)/$(1)/rtl/,$(MUTANT_FILES))))
+mutant_model_files = $(addprefix $(1)/,$(notdir $(call mutant_model_sources,$(1)) $(MUTANT_MODELS) $(MUTANT_HARNESS)))
+
+.PHONY: mutant-model-check mutant-model-run
+mutant-model-check:
+	@test -f $(MUTANT) || { echo "no mutant patch at $(MUTANT)"; exit 1; }
+	@test -n "$(MUTANT_MITER)" || { echo "$(dir $(MUTANT))mutant.mk names no miter (MUTANT_MITER)"; exit 1; }
+	@echo "Model check of the mutant $(MUTANT_NAME) in $(MUTANT_MITER_TOP)"
+	@sed -n 1p $(MUTANT)
+	@rm -rf $(MUTANT_MODEL_BUILD) && mkdir -p $(MUTANT_MODEL_BUILD)/golden $(MUTANT_MODEL_BUILD)/mutant
+	@cp -r rtl $(MUTANT_MODEL_BUILD)/golden/ && cp -r rtl $(MUTANT_MODEL_BUILD)/mutant/
+	@patch -s -p1 -d $(MUTANT_MODEL_BUILD)/mutant -i $(abspath $(MUTANT)) || { echo "$(MUTANT) does not apply to the RTL"; exit 1; }
+	@$(MAKE) --no-print-directory mutant-model-run MUTANT=$(MUTANT)
+
+# Both sides' files in the model folder, then the miter and the proof
+mutant-model-run:
+	@mkdir -p $(MUTANT_MODEL)/golden $(MUTANT_MODEL)/mutant
+	@cp $(call mutant_model_sources,golden) $(MUTANT_MODELS) $(MUTANT_HARNESS) $(MUTANT_MODEL)/golden/
+	@cp $(call mutant_model_sources,mutant) $(MUTANT_MODELS) $(MUTANT_HARNESS) $(MUTANT_MODEL)/mutant/
+	@cp $(MUTANT_MITER) $(MUTANT_BOXES) $(MUTANT_MODEL)/
+	@share="$(if $(MUTANT_BOX_CELLS),delete $(addprefix t:,$(MUTANT_BOX_CELLS))\ncd $(MUTANT_MITER_TOP)\n)"; index=0; \
+	  for net in $(MUTANT_SHARED); do \
+	    share="$$share""rename \\\\u_golden.$$net shared_golden_$$index\nrename \\\\u_mutant.$$net shared_mutant_$$index\n"; \
+	    share="$$share""connect -set shared_mutant_$$index shared_golden_$$index\n"; index=$$((index + 1)); \
+	  done; \
+	  test -z "$(MUTANT_BOX_CELLS)" || share="$$share""cd ..\n"; \
+	  boxes="$(foreach box,$(MUTANT_BOXES),read_verilog -lib $(notdir $(box))\n)"; \
+	  sed -e 's|@TOP@|$(MUTANT_TOP)|g' -e 's|@MITER@|$(notdir $(MUTANT_MITER))|g' -e 's|@MITER_TOP@|$(MUTANT_MITER_TOP)|g' \
+	    -e 's|@GOLDEN_FILES@|$(call mutant_model_files,golden)|' -e 's|@MUTANT_FILES@|$(call mutant_model_files,mutant)|' \
+	    -e "s|@BOXES@|$$boxes|" -e "s|@SHARE@|$$share|" -e 's|@BOX_FILES@|$(notdir $(MUTANT_BOXES))|' \
+	    -e 's|@START@|$(if $(MUTANT_ZERO_START),setundef -zero -init)|' \
+	    tests/mutant_miter.sby > $(MUTANT_MODEL)/miter.sby
+	@echo "Miter, log in $(MUTANT_MODEL)/miter.log"
+	@# Run ABC with a short TMPDIR, since it can hang on a long one
+	@cd $(MUTANT_MODEL) && TMPDIR=/tmp sby -f miter.sby > miter.log 2>&1 \
+	  || { tail -20 miter.log; echo failed > verdict; exit 1; }
+	@echo "Model check, at most $(MODEL_CHECK_TIMEOUT) s, log in $(MUTANT_MODEL)/model_check.log"
+	@cd $(MUTANT_MODEL) && TMPDIR=/tmp timeout --kill-after=30 $(MODEL_CHECK_TIMEOUT) \
+	  yosys-abc -c "read_aiger miter/model/design_aiger.aig; fold; strash; scorr; pdr -v" > model_check.log 2>&1; \
+	  status=$$?; grep "^Property proved\|was asserted in frame" model_check.log; \
+	  if grep -q "^Property proved" model_check.log; then echo equivalent; \
+	  elif grep -q "was asserted in frame" model_check.log; then echo different; \
+	  elif [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo undecided; else echo failed; fi > verdict; \
+	  echo "$(MUTANT_NAME): $$(cat verdict)"; test "$$(cat verdict)" = equivalent
+
+# Every proof of a surviving mutant runs, by the equivalence checker for
+# the cases of MUTANT_CASES and by the model checker for those of
+# MUTANT_MODEL_CASES, and the summary lists each verdict
 MUTANT_CASES = current_row_mutant
+MUTANT_MODEL_CASES = part_reset_mutant
 MUTANT_SUMMARY = build/mutant_proof/summary.txt
 
 .PHONY: mutant-proofs
@@ -460,13 +527,19 @@ mutant-proofs:
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory mutant-proof MUTANT=tests/cases/$$case/mutant.patch; \
 	  verdict=$$(cat build/mutant_proof/$$case/equivalence/verdict 2> /dev/null || echo failed); \
-	  echo "$$case $$verdict $$(( $$(date +%s) - start )) s" >> $(MUTANT_SUMMARY); \
+	  echo "$$case equivalence $$verdict $$(( $$(date +%s) - start )) s" >> $(MUTANT_SUMMARY); \
+	done
+	@for case in $(MUTANT_MODEL_CASES); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory mutant-model-check MUTANT=tests/cases/$$case/mutant.patch; \
+	  verdict=$$(cat build/mutant_model/$$case/model/verdict 2> /dev/null || echo failed); \
+	  echo "$$case model $$verdict $$(( $$(date +%s) - start )) s" >> $(MUTANT_SUMMARY); \
 	done
 	@echo "Proofs of surviving mutants:"
 	@sed 's/^/  /' $(MUTANT_SUMMARY)
-	@undecided=$$(awk '$$2 == "undecided" {print $$1}' $(MUTANT_SUMMARY) | paste -s -d ' '); \
+	@undecided=$$(awk '$$3 == "undecided" {print $$1}' $(MUTANT_SUMMARY) | paste -s -d ' '); \
 	  test -z "$$undecided" || echo "undecided, so not proved: $$undecided"; \
-	  missed=$$(awk '$$2 != "equivalent" {print $$1}' $(MUTANT_SUMMARY) | paste -s -d ' '); \
+	  missed=$$(awk '$$3 != "equivalent" {print $$1}' $(MUTANT_SUMMARY) | paste -s -d ' '); \
 	  test -z "$$missed" || { echo "mutant proofs failed: $$missed"; exit 1; }
 
 # Proofs from reset at the ports of one unit or harness, between the RTL of
