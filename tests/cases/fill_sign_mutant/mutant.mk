@@ -1,0 +1,3 @@
+# Fill unit at its ports
+MUTANT_TOP = ref_fill
+MUTANT_FILES = pkg/*.sv *.sv
