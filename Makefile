@@ -434,12 +434,15 @@ MUTANT_HARNESS =
 MUTANT_BLACKBOXES =
 MUTANT_SYNCHRONIZED_CLEARS =
 MUTANT_MITER =
-MUTANT_BOXES =
-MUTANT_BOX_CELLS =
-MUTANT_SHARED =
 MUTANT_ZERO_START =
+MUTANT_MODEL_TOP =
+MUTANT_MODEL_FILES =
+MUTANT_MODEL_HARNESS =
 -include $(dir $(MUTANT))mutant.mk
 MUTANT_MITER_TOP = $(basename $(notdir $(MUTANT_MITER)))
+model_top = $(or $(MUTANT_MODEL_TOP),$(MUTANT_TOP))
+model_files = $(or $(MUTANT_MODEL_FILES),$(MUTANT_FILES))
+model_harness = $(or $(MUTANT_MODEL_HARNESS),$(MUTANT_HARNESS))
 
 mutant-proof:
 	@test -f $(MUTANT) || { echo "no mutant patch at $(MUTANT)"; exit 1; }
@@ -455,21 +458,20 @@ mutant-proof:
 	  PROOF_GOLDEN=golden PROOF_CANDIDATE=mutant PROOF_GOLDEN_NAME="the RTL" \
 	  PROOF_SYNCHRONIZED_CLEARS=$(MUTANT_SYNCHRONIZED_CLEARS)
 
-# The same harness under the model checker, for a mutant whose proof needs
-# a relation that the equivalence checker does not find, such as a state
-# that differs only while nothing reads it. MUTANT_MITER holds both sides
-# with reset over the first two edges and unreset registers at any value.
-# Clock gates and the reset synchronizer's multiplexer cell take the models
-# in tests/, and the macros of MUTANT_BOX_CELLS are cut out: their outputs
-# are free, and each net of MUTANT_SHARED (below the harness) is the same on
-# both sides, which holds while the mutant leaves the macros' pins alone.
-# Registers without a reset start at any value, or at zero on both sides
-# with MUTANT_ZERO_START.
+# A harness under the model checker, for a mutant whose proof needs a
+# relation that the equivalence checker does not find, such as a state that
+# differs only while nothing reads it. MUTANT_MITER holds both sides with
+# reset over the first two edges. The case's mutant.mk may name a harness
+# of its own for it (MUTANT_MODEL_TOP, MUTANT_MODEL_FILES and
+# MUTANT_MODEL_HARNESS). Clock gates and the reset synchronizer's
+# multiplexer cell take the models in tests/. Registers without a reset
+# start at any value, or at zero on both sides with MUTANT_ZERO_START, as
+# the sign-off command's own mutant proofs start.
 MUTANT_MODELS = tests/clock_gate_model.sv tests/mux_cell_model.sv
 MUTANT_MODEL_BUILD = build/mutant_model/$(MUTANT_NAME)
 MUTANT_MODEL = $(MUTANT_MODEL_BUILD)/model
-mutant_model_sources = $(filter-out %/clock_gate.sv,$(wildcard $(addprefix $(MUTANT_MODEL_BUILD)/$(1)/rtl/,$(MUTANT_FILES))))
-mutant_model_files = $(addprefix $(1)/,$(notdir $(call mutant_model_sources,$(1)) $(MUTANT_MODELS) $(MUTANT_HARNESS)))
+mutant_model_sources = $(filter-out %/clock_gate.sv,$(wildcard $(addprefix $(MUTANT_MODEL_BUILD)/$(1)/rtl/,$(model_files))))
+mutant_model_files = $(addprefix $(1)/,$(notdir $(call mutant_model_sources,$(1)) $(MUTANT_MODELS) $(model_harness)))
 
 .PHONY: mutant-model-check mutant-model-run
 mutant-model-check:
@@ -485,21 +487,13 @@ mutant-model-check:
 # Both sides' files in the model folder, then the miter and the proof
 mutant-model-run:
 	@mkdir -p $(MUTANT_MODEL)/golden $(MUTANT_MODEL)/mutant
-	@cp $(call mutant_model_sources,golden) $(MUTANT_MODELS) $(MUTANT_HARNESS) $(MUTANT_MODEL)/golden/
-	@cp $(call mutant_model_sources,mutant) $(MUTANT_MODELS) $(MUTANT_HARNESS) $(MUTANT_MODEL)/mutant/
-	@cp $(MUTANT_MITER) $(MUTANT_BOXES) $(MUTANT_MODEL)/
-	@share="$(if $(MUTANT_BOX_CELLS),delete $(addprefix t:,$(MUTANT_BOX_CELLS))\ncd $(MUTANT_MITER_TOP)\n)"; index=0; \
-	  for net in $(MUTANT_SHARED); do \
-	    share="$$share""rename \\\\u_golden.$$net shared_golden_$$index\nrename \\\\u_mutant.$$net shared_mutant_$$index\n"; \
-	    share="$$share""connect -set shared_mutant_$$index shared_golden_$$index\n"; index=$$((index + 1)); \
-	  done; \
-	  test -z "$(MUTANT_BOX_CELLS)" || share="$$share""cd ..\n"; \
-	  boxes="$(foreach box,$(MUTANT_BOXES),read_verilog -lib $(notdir $(box))\n)"; \
-	  sed -e 's|@TOP@|$(MUTANT_TOP)|g' -e 's|@MITER@|$(notdir $(MUTANT_MITER))|g' -e 's|@MITER_TOP@|$(MUTANT_MITER_TOP)|g' \
-	    -e 's|@GOLDEN_FILES@|$(call mutant_model_files,golden)|' -e 's|@MUTANT_FILES@|$(call mutant_model_files,mutant)|' \
-	    -e "s|@BOXES@|$$boxes|" -e "s|@SHARE@|$$share|" -e 's|@BOX_FILES@|$(notdir $(MUTANT_BOXES))|' \
-	    -e 's|@START@|$(if $(MUTANT_ZERO_START),setundef -zero -init)|' \
-	    tests/mutant_miter.sby > $(MUTANT_MODEL)/miter.sby
+	@cp $(call mutant_model_sources,golden) $(MUTANT_MODELS) $(model_harness) $(MUTANT_MODEL)/golden/
+	@cp $(call mutant_model_sources,mutant) $(MUTANT_MODELS) $(model_harness) $(MUTANT_MODEL)/mutant/
+	@cp $(MUTANT_MITER) $(MUTANT_MODEL)/
+	@sed -e 's|@TOP@|$(model_top)|g' -e 's|@MITER@|$(notdir $(MUTANT_MITER))|g' -e 's|@MITER_TOP@|$(MUTANT_MITER_TOP)|g' \
+	  -e 's|@GOLDEN_FILES@|$(call mutant_model_files,golden)|' -e 's|@MUTANT_FILES@|$(call mutant_model_files,mutant)|' \
+	  -e 's|@START@|$(if $(MUTANT_ZERO_START),memory -nomap\nmemory_map\nzinit -all)|' \
+	  tests/mutant_miter.sby > $(MUTANT_MODEL)/miter.sby
 	@echo "Miter, log in $(MUTANT_MODEL)/miter.log"
 	@# Run ABC with a short TMPDIR, since it can hang on a long one
 	@cd $(MUTANT_MODEL) && TMPDIR=/tmp sby -f miter.sby > miter.log 2>&1 \
