@@ -511,7 +511,7 @@ mutant-model-run:
 # the cases of MUTANT_CASES and by the model checker for those of
 # MUTANT_MODEL_CASES, and the summary lists each verdict
 MUTANT_CASES = current_row_mutant fill_sign_mutant
-MUTANT_MODEL_CASES = part_reset_mutant
+MUTANT_MODEL_CASES = part_reset_mutant sum_count_mutant
 MUTANT_SUMMARY = build/mutant_proof/summary.txt
 
 .PHONY: mutant-proofs
