@@ -434,6 +434,7 @@ MUTANT_HARNESS =
 MUTANT_BLACKBOXES =
 MUTANT_SYNCHRONIZED_CLEARS =
 MUTANT_MITER =
+MUTANT_BENCH =
 MUTANT_ZERO_START =
 MUTANT_MODEL_TOP =
 MUTANT_MODEL_FILES =
@@ -506,6 +507,26 @@ mutant-model-run:
 	  elif grep -q "was asserted in frame" model_check.log; then echo different; \
 	  elif [ $$status -eq 124 ] || [ $$status -eq 137 ]; then echo undecided; else echo failed; fi > verdict; \
 	  echo "$(MUTANT_NAME): $$(cat verdict)"; test "$$(cat verdict)" = equivalent
+
+# A surviving mutant that a bench must catch: the bench target named by
+# MUTANT_BENCH in the case's mutant.mk runs on a copy of the RTL with the
+# mutant in (BENCH_DIR), and some run must end with the bench's own BENCH
+# FAIL, not with a simulator that could not run
+MUTANT_BENCH_BUILD = build/mutant_bench/$(MUTANT_NAME)
+
+.PHONY: mutant-bench
+mutant-bench:
+	@test -f $(MUTANT) || { echo "no mutant patch at $(MUTANT)"; exit 1; }
+	@test -n "$(MUTANT_BENCH)" || { echo "$(dir $(MUTANT))mutant.mk names no bench (MUTANT_BENCH)"; exit 1; }
+	@echo "Bench $(MUTANT_BENCH) on the mutant $(MUTANT_NAME)"
+	@sed -n 1p $(MUTANT)
+	@rm -rf $(MUTANT_BENCH_BUILD) && mkdir -p $(MUTANT_BENCH_BUILD)
+	@cp -r rtl model tests $(MUTANT_BENCH_BUILD)/
+	@patch -s -p1 -d $(MUTANT_BENCH_BUILD) -i $(abspath $(MUTANT)) || { echo "$(MUTANT) does not apply to the RTL"; exit 1; }
+	@$(MAKE) --no-print-directory $(MUTANT_BENCH) BENCH_DIR=$(MUTANT_BENCH_BUILD) BENCH_LOGS=$(MUTANT_BENCH_BUILD); \
+	  caught=$$(grep -l "^BENCH FAIL" $(MUTANT_BENCH_BUILD)/*.log 2> /dev/null | wc -l); \
+	  if [ $$caught -gt 0 ]; then echo "$(MUTANT_NAME): caught by $(MUTANT_BENCH) in $$caught runs"; \
+	  else echo "$(MUTANT_NAME): no run of $(MUTANT_BENCH) ended with BENCH FAIL"; exit 1; fi
 
 # Every proof of a surviving mutant runs, by the equivalence checker for
 # the cases of MUTANT_CASES and by the model checker for those of
@@ -772,6 +793,29 @@ timing: $(BUILD)/place.def
 .PHONY: ref-stall
 ref-stall:
 	@$(MAKE) --no-print-directory sim-four-state SIM_FILES=tests/ref_stall.f SIM_DEFINES=FUNCTIONAL SIM_TOP=ref_stall_tb
+
+# Power-up of the partition from random starts: reset and pix_run low from
+# time zero, so that no clear sees an edge, then idle running and two blocks
+# against the model. The first runs bypass the reset synchronizer, as test
+# mode does, so that the partition's own clears see no edge either.
+REF_POWER_UP_RUNS = 1:+bypass 2:+bypass 3:+bypass 4:+bypass 5: 6:
+BENCH_DIR = .
+BENCH_LOGS = build
+
+.PHONY: ref-power-up
+ref-power-up:
+	@failed=0; \
+	for run in $(REF_POWER_UP_RUNS); do \
+	  seed=$${run%%:*}; options=$${run#*:}; \
+	  if $(MAKE) --no-print-directory -C $(BENCH_DIR) -f $(abspath tools/simulate.mk) sim-four-state \
+	    SIM_FILES=tests/ref_power_up.f SIM_DEFINES=FUNCTIONAL SIM_TOP=ref_power_up_tb SIM_THREADS=1 \
+	    SIM_SEED=$$seed SIM_RANDOM_START=tnr_ref SIM_PLUSARGS="$$options +seed=$$seed" \
+	    > $(abspath $(BENCH_LOGS))/ref_power_up_$$seed.log 2>&1 && grep -q "^BENCH PASS" $(abspath $(BENCH_LOGS))/ref_power_up_$$seed.log; \
+	  then echo "power-up run seed $$seed $$options: pass"; \
+	  else echo "power-up run seed $$seed $$options: FAIL, log in $(BENCH_LOGS)/ref_power_up_$$seed.log"; \
+	    grep -m 3 "ERROR\|Error" $(abspath $(BENCH_LOGS))/ref_power_up_$$seed.log | sed 's/^/  /'; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "power-up runs: $$failed of $(words $(REF_POWER_UP_RUNS)) failed"; test $$failed -eq 0
 
 # Power estimate of a layout stage (cts, grt or final) at the typical
 # corner, for judging a change to the flow. It is no sign-off figure. The

@@ -27,6 +27,26 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # twelve runs take about a minute against under a second for the six runs of
 # the partition bench.
 
+# Power-up from a random start, with rst_n and pix_run low from time zero so
+# that no clear sees an edge, then idle running and two blocks against the
+# model. The simulator's own options draw every register at random; the
+# first eight runs bypass the reset synchronizer, as test mode does.
+[[extra_bench]]
+top = "ref_power_up_tb"
+files = ["model/tnr_model_pkg.sv", "tests/ref_power_up_tb.sv"]
+plusargs = [
+  "+verilator+rand+reset+2 +verilator+seed+1 +bypass +seed=1",
+  "+verilator+rand+reset+2 +verilator+seed+2 +bypass +seed=2",
+  "+verilator+rand+reset+2 +verilator+seed+3 +bypass +seed=3",
+  "+verilator+rand+reset+2 +verilator+seed+4 +bypass +seed=4",
+  "+verilator+rand+reset+2 +verilator+seed+5 +bypass +seed=5",
+  "+verilator+rand+reset+2 +verilator+seed+6 +bypass +seed=6",
+  "+verilator+rand+reset+2 +verilator+seed+7 +bypass +seed=7",
+  "+verilator+rand+reset+2 +verilator+seed+8 +bypass +seed=8",
+  "+verilator+rand+reset+2 +verilator+seed+9 +seed=9",
+  "+verilator+rand+reset+2 +verilator+seed+10 +seed=10",
+]
+
 # Port budgets, one set for all four placements; the functional constraints
 # derive them from the top's worst placement. pix_run comes first, as a
 # named entry after the general one could only leave the top more time.

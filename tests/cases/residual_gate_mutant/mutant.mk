@@ -10,3 +10,6 @@ MUTANT_MODEL_FILES = pkg/tnr_pkg.sv ref_residual.sv ref_position.sv ref_start_li
 MUTANT_MODEL_HARNESS = tests/residual_sum_harness.sv
 MUTANT_MITER = tests/residual_sum_miter.sv
 MUTANT_ZERO_START = yes
+
+# Partition power-up bench, which sees the mutant at res_valid
+MUTANT_BENCH = ref-power-up

@@ -260,12 +260,16 @@ Other targets:
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make unit-report LEVEL=tnr_top` | cells, flip-flops, area and slack of each unit of the routed top |
 | `make reset-report LEVEL=tnr_top RESET_STAGE=final` | the reset trees: loads, buffers, insertion delay, recovery and removal slack |
-| `make mutant-proof` | the proof that the surviving mutant of the current-block writer changes nothing that the current-block buffer reads (`MUTANT=` another patch of `rtl/fetch_current_writer.sv`) |
+| `make mutant-proof MUTANT=tests/cases/NAME/mutant.patch` | the equivalence proof from reset that a surviving mutant changes nothing at the ports of the unit or harness that the case's `mutant.mk` names; by default the current-block writer's mutant |
+| `make mutant-model-check MUTANT=...` | the same question for the model checker, on the case's miter of the harness on the RTL and on the mutant |
+| `make mutant-proofs` | every case of `MUTANT_CASES` and `MUTANT_MODEL_CASES` in the Makefile, with a summary of verdicts in `build/mutant_proof/summary.txt` |
+| `make mutant-bench MUTANT=...` | the bench that the case names, on a copy of the RTL with the mutant in; it passes when the bench fails |
 | `make gating-proofs`, `make gating-proof UNIT=name` | the proofs from reset that each unit of Release 3.0 changed only by clock gating equals its Release 2.2 version at its ports (`GATING_UNITS` in the Makefile), with a summary of verdicts in `build/proofs/gating_summary.txt` |
 | `make read-path-proof`, `make read-path-model-check` | the read path of Release 3.0 (`ref_read` with the interpolation) against Release 2.2 at the interpolated luma and chroma of every block's pixels, by the equivalence checker and by the model checker; `PROOF_PATCH=` applies a patch of the RTL first |
 | `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
 | `make antenna-strict LEVEL=...` | a stricter copy of the kit's antenna deck, made at run time, on the level's `build/LEVEL/final.gds`, with a table of the gates over the limit |
 | `make ref-stall` | the partition's stall bench: `pix_run` stalls at every phase pair against the model, with the read enables and read registers checked |
+| `make ref-power-up` | the partition's power-up bench from random starts with no reset edge, `rst_n` and `pix_run` low from time zero, then idle running and two blocks against the model |
 | `make power-units LEVEL=...` | the power of a level's sign-off run by unit and by kind, from the power check's per-instance table |
 | `make register-activity LEVEL=...` | the registers of 8 bits or more with their clock gate and the share of cycles in which each loads on the workload |
 | `make power-estimate LEVEL=... POWER_STAGE=cts` (or `grt`, `final`) | a power estimate of a layout stage for judging a flow change, with the clock tree by level; not a sign-off figure |
