@@ -854,7 +854,9 @@ check-floorplan: $(BUILD)/place.def
 	  $(foreach lef,$(LEFS),--lef $(lef))
 
 # Continuous integration: every step runs, and the summary counts them. The
-# read-path proofs run outside it, as they take ten minutes or more.
+# read-path proofs run outside it, as they take ten minutes or more, and so
+# do the mutant proofs that end undecided (the partition as the top reads it
+# for mutants 27, 103 and 108, and the residual window for 103 and 108).
 CI = build/ci
 define ci_step
 	@start=$$(date +%s); \
@@ -872,8 +874,15 @@ test:
 	  SIM_FILES=tests/read_latency.f SIM_DEFINES=FUNCTIONAL SIM_TOP=read_latency_tb SIM_PLUSARGS=+read_latency=108)
 	$(call ci_step,flow_tnr_ref,$(MAKE) --no-print-directory place LEVEL=tnr_ref)
 	$(call ci_step,equivalence_tnr_ref,$(MAKE) --no-print-directory equivalence LEVEL=tnr_ref)
-	$(call ci_step,mutant_proof,$(MAKE) --no-print-directory mutant-proof)
+	$(call ci_step,mutant_proofs,$(MAKE) --no-print-directory mutant-proofs)
 	$(call ci_step,mutant_proof_bad_case,tests/cases/mutant_proof_bad/run)
+	$(call ci_step,fill_sign_bad_case,tests/cases/fill_sign_bad/run)
+	$(call ci_step,sequencer_harness_bad_case,tests/cases/sequencer_harness_bad/run)
+	$(call ci_step,partition_harness_bad_case,tests/cases/partition_harness_bad/run)
+	$(call ci_step,ref_power_up,$(MAKE) --no-print-directory ref-power-up)
+	$(call ci_step,sum_count_mutant_bench,$(MAKE) --no-print-directory mutant-bench MUTANT=tests/cases/sum_count_mutant/mutant.patch)
+	$(call ci_step,residual_gate_mutant_bench,$(MAKE) --no-print-directory mutant-bench MUTANT=tests/cases/residual_gate_mutant/mutant.patch)
+	$(call ci_step,mutant_bench_bad_case,tests/cases/mutant_bench_bad/run)
 	$(call ci_step,gating_proofs,$(MAKE) --no-print-directory gating-proofs)
 	$(call ci_step,gating_proof_bad_case,tests/cases/gating_proof_bad/run)
 	$(call ci_step,read_path_bad_case,tests/cases/read_path_bad/run)
