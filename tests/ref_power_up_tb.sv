@@ -107,7 +107,6 @@ module ref_power_up_tb;
   longint block_start [BLOCKS] = '{default: 0};
   bit block_started [BLOCKS] = '{default: 1'b0};
   int block_results [BLOCKS] = '{default: 0};
-  int blocks_started = 0;
   int blocks_done = 0;
   int credits = 2;
 
@@ -183,7 +182,6 @@ module ref_power_up_tb;
   // is high exactly in the cycles of each block's results.
   longint cycle = 0;
   longint run_count = 0;
-  bit run_started = 1'b0;
 
   always @(posedge clk) begin
     longint index;
