@@ -387,7 +387,8 @@ grade-137:
 	  --only power --out $(GRADE_137)/tnr_top_power || failed=1; \
 	$(PYTHON) scripts/grade_figures.py --period 7.299 --max-power $(GRADE_137_POWER_MW) \
 	  --timing $(GRADE_137)/tnr_ref_timing/report.json $(GRADE_137)/tnr_top_timing/report.json \
-	  --power $(GRADE_137)/tnr_top_power/report.json | tee $(GRADE_137)/figures.txt; \
+	  --power $(GRADE_137)/tnr_top_power/report.json --partition-power $(GRADE_137)/tnr_ref_power/report.json \
+	  | tee $(GRADE_137)/figures.txt; \
 	test $${PIPESTATUS[0]} -eq 0 -a $$failed -eq 0
 
 # Antenna check of a level's final GDS with a stricter copy of the kit's

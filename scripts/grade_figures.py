@@ -36,6 +36,9 @@ def main():
     parser.add_argument("--power", required=True, help="report of the top's power run")
     parser.add_argument("--period", type=float, required=True, help="the grade's period in ns")
     parser.add_argument("--max-power", type=float, required=True, help="the grade's power limit in mW")
+    parser.add_argument("--partition", default="tnr_ref", help="the hardened partition's name")
+    parser.add_argument("--partition-power", required=True, help="report of the partition's power run")
+    parser.add_argument("--copies", type=int, default=4, help="copies of the partition in the die")
     args = parser.parse_args()
 
     for path in args.timing:
@@ -49,8 +52,28 @@ def main():
     figures = report(args.power, ["power"])
     power = figure(figures, "power_mw", args.power)
     energy = figure(figures, "workload_energy_nj", args.power)
+
+    # Count each partition copy at its own run's power where the top's run
+    # did not, as it does not for a partition run with some checks left out
+    with open(args.power) as handle:
+        notes = json.load(handle)["checks"]["power"].get("notes", [])
+    counted = [note for note in notes if note.startswith(f"each {args.partition} counts with")]
+    uncounted = [note for note in notes if note.startswith(f"the power of {args.partition} is only")]
+    if counted:
+        print(f"grade figures: {args.power}: {counted[0]}")
+    elif uncounted:
+        partition = report(args.partition_power, ["power"])
+        partition_power = figure(partition, "power_mw", args.partition_power)
+        partition_energy = figure(partition, "workload_energy_nj", args.partition_power)
+        print(f"grade figures: {args.power}: top {power:.2f} mW without the partitions, "
+              f"and {args.copies} copies of {partition_power:.2f} mW from {args.partition_power}")
+        power += args.copies * partition_power
+        energy += args.copies * partition_energy
+    else:
+        sys.exit(f"grade figures: {args.power} does not say how it counts {args.partition}")
+
     verdict = "pass" if power <= args.max_power else "FAIL"
-    print(f"grade figures: {args.power}: die power {power:.2f} mW (at most {args.max_power}), "
+    print(f"grade figures: die power {power:.2f} mW (at most {args.max_power}), "
           f"workload energy {energy:.1f} nJ: {verdict}")
     if verdict != "pass":
         sys.exit(1)
