@@ -198,9 +198,9 @@ the simulator's own random starts, eight of them with the bypass.
 In silicon the two are alike after any reset, but neither proof from reset
 closed. The equivalence checker on the partition as the top reads it was
 undecided within its 600 s budget, and the model checker on the residual
-window had no answer after 1,800 s (frame 182). During reset the RTL's gate clocks the
-unreset residual, line and column registers while the mutant's does not, and
-the proof would need the same line invariant as mutant 103.
+window had no answer after 1,800 s (frame 182). During reset the RTL's gate
+clocks the unreset residual, line and column registers while the mutant's
+does not, and the proof would need the same line invariant as mutant 103.
 
 Mutant checks before and after
 ------------------------------
