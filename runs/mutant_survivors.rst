@@ -20,6 +20,10 @@ and the proofs and benches of this record with ``make mutant-proofs``,
 RTL and a ``mutant.mk`` naming its harness and bench). The draw follows the
 RTL, so after the changes of the fetch and the partition for Release 4.0 the
 survivors can differ, and a patch that no longer applies fails its proof.
+The sign-off run of the top on the Release 4.0 RTL and layouts (``signoff
+run signoff/tnr_top.toml --record``) caught 27 of 30 and 18 of 20 again,
+and its survivors are the same five mutants, the sum position one drawn as
+number 26 there.
 
 The survivors
 -------------
