@@ -64,11 +64,11 @@ def main():
     elif uncounted:
         partition = report(args.partition_power, ["power"])
         partition_power = figure(partition, "power_mw", args.partition_power)
-        partition_energy = figure(partition, "workload_energy_nj", args.partition_power)
         print(f"grade figures: {args.power}: top {power:.2f} mW without the partitions, "
               f"and {args.copies} copies of {partition_power:.2f} mW from {args.partition_power}")
         power += args.copies * partition_power
-        energy += args.copies * partition_energy
+        # The die's energy is its power over the top's workload
+        energy = power * figure(figures, "workload_ns", args.power) / 1e3
     else:
         sys.exit(f"grade figures: {args.power} does not say how it counts {args.partition}")
 
