@@ -892,3 +892,7 @@ The reasons for mutants 6, 27, 103 and 108 were found by reading the RTL.
 No proof was run for them, and the partition's own bench, which sees
 ``res_valid`` at its ports, was not run for this record. The faults check of
 the top, with the two new faults, was not run either.
+
+Release 4.0 gives each of the five a proof, a bench at the partition's
+ports, or both, and lists what stays undecided, in
+``runs/mutant_survivors.rst``.

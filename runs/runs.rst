@@ -512,20 +512,130 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 608,846
      - ``power_recovery.rst``
+   * - Release 3.0 timed at 6.667 ns, partition
+     - ``tnr_ref``
+     - c51f95c
+     - sign-off timing only
+     - -0.321
+     - -2.359
+     - 0.080
+     -
+     -
+     - 318,340
+     - ``speed_grade.rst``
+   * - Release 3.0 timed at 6.667 ns, top with views
+     - ``tnr_top``
+     - c51f95c
+     - sign-off timing only
+     - -0.501
+     - -13.05
+     - 0.083
+     -
+     -
+     - 608,846
+     - ``speed_grade.rst``
+   * - Synthesized at 6.667 ns, budgets split again, placement buffers kept, partition
+     - ``tnr_ref``
+     - f78e782
+     - GDS; rows 56.9% after placement
+     - 0.11 (flow)
+     - 0
+     - 0.076 (flow)
+     - none
+     - 0
+     - 323,157
+     - ``speed_grade.rst``
+   * - Placement buffers dropped, partition
+     - ``tnr_ref``
+     - 18ddc76
+     - sign-off timing
+     - 0.267
+     - 0
+     - 0.073
+     - none
+     - 0
+     - 324,562
+     - ``speed_grade.rst``
+   * - Current-block read registers, 32 bursts, top
+     - ``tnr_top``
+     - 036d05f
+     - sign-off timing
+     - 0.128
+     - 0
+     - 0.051
+     - 7 edges, free tracks
+     - 0
+     - 612,760
+     - ``speed_grade.rst``
+   * - 44 read bursts, top
+     - ``tnr_top``
+     - 19d7f3d
+     - GDS; spine 57.7%, cells over the goal
+     - -0.17 (flow)
+     - -2.17 (flow)
+     - 0.04 (flow)
+     - free tracks
+     - 0
+     - 629,524
+     - ``speed_grade.rst``
+   * - Normalization stage, smaller clock leaves, top
+     - ``tnr_top``
+     - e977510
+     - sign-off timing; ECO knot cleared in round 5
+     - 0.104
+     - 0
+     - 0.065
+     - free tracks
+     - 0
+     - 608,555
+     - ``speed_grade.rst``
+   * - 612.00 um spine, top
+     - ``tnr_top``
+     - 717a253
+     - sign-off timing; two partition budgets missed
+     - 0.074
+     - 0
+     - 0.073
+     - free tracks
+     - 0
+     - 604,040
+     - ``speed_grade.rst``
+   * - Release 4.0, stat and scan outputs 4.6 ns, partition
+     - ``tnr_ref``
+     - 14d06ab
+     - sign-off, SIGNOFF PASS
+     - 0.126
+     - 0
+     - 0.078
+     - none
+     - 0
+     - 324,794
+     - ``speed_grade.rst``
+   * - Release 4.0, stat and scan outputs 4.6 ns, top
+     - ``tnr_top``
+     - 14d06ab
+     - sign-off, SIGNOFF PASS
+     - 0.163
+     - 0
+     - 0.068
+     - free tracks
+     - 0
+     - 606,412
+     - ``speed_grade.rst``
 
 Pictures
 --------
 
-``tnr_top/die.png`` is the whole die of Release 3.0 (commit c2d2c92), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
+``tnr_top/die.png`` is the whole die of Release 4.0 (commit 4262234), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
 from the merged GDS, so that the partitions and SRAMs show their contents.
 It draws Metal1 to TopMetal1 in every cell and outlines the die, the four
 partitions and the 18 SRAMs. TopMetal2 is left out, because its supply
 straps would cover two fifths of the picture. Run the target again after a
 new top layout and commit the picture with the run's record.
 ``tnr_ref/final.png`` and ``tnr_top/final.png`` are each level's final
-layout of commit 6a0bdad (Release 1.0), drawn by ``make picture``.
-``tnr_top/congestion.png`` is the congestion map of the compact top's
-global route, drawn by ``make congestion-picture``.
+layout of Release 4.0 (commit 4262234), drawn by ``make picture``.
+``tnr_top/congestion.png`` is the congestion map of the Release 4.0 top's
+global route (commit 4262234), drawn by ``make congestion-picture``.
 
 ``tnr_top_eco/changed_region.png`` shows the cells that the ECO of Release
 1.1 adds over the cell outlines of the spine, drawn by ``make eco-picture``.

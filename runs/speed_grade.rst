@@ -305,3 +305,66 @@ normalization. The logic grows by 15,978 um2, the tag FIFO's 10,646 among
 it. The smaller clock leaves take 21,616 um2 out, so the top's cells come to
 606,412 um2 against the goal of 625,000. The spine's rows after placement
 hold 559,955 um2 (56.00% with the spares, 55.15% without) in 612.00 um.
+
+Final figures
+-------------
+
+Sign-off runs on the final layouts (commit 14d06ab's layout inputs), with
+``--record``:
+
+::
+
+    SIGNOFF PASS tnr_ref: 31 passed; not applicable: frozen, levels, record
+    figures: ... cell_area_um2=3.2479e+05 power_mw=36.667 period_ns=6.667
+      setup_slack_ns=0.12619 hold_slack_ns=0.078426
+    SIGNOFF PASS tnr_top: 32 passed; not applicable: frozen, record
+    figures: bench_pixels_per_kcycle=1000 die_area_um2=5.5207e+06 cell_area_um2=6.0641e+05
+      power_mw=191.25 period_ns=6.667 setup_slack_ns=0.16339 hold_slack_ns=0.067937
+      energy_per_pixel_nj=1.5339
+
+``make own-checks`` on the same runs passed all six. Flat timing gives
++0.126 ns setup and +0.055 ns hold in functional mode, the clock report
+2.591 ns of insertion and 0.353 ns of skew at the slow corner over 17,804
+sinks, and hold buffers take 2.72% of the die's cell area. The worst setup
+endpoints of the die lie in the fetch's request address (+0.126 flat).
+
+``make grade-137`` on the same layouts at 7.299 ns::
+
+    grade figures: build/grade_137/tnr_ref_timing/report.json: period 7.299 ns, setup +0.758 ns, hold +0.078 ns
+    grade figures: build/grade_137/tnr_top_timing/report.json: period 7.299 ns, setup +0.795 ns, hold +0.068 ns
+    grade figures: build/grade_137/tnr_top_power/report.json: top 41.02 mW without the partitions, and 4 copies of 33.49 mW
+    grade figures: die power 174.99 mW (at most 196.9), workload energy 12440.3 nJ: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 at 7.299 ns
+     - Release 4.0 at 7.299 ns
+     - Release 4.0 at 6.667 ns
+   * - Die power on the workload
+     - 177.40 mW
+     - 174.99 mW
+     - 191.25 mW
+   * - Energy of one pixel
+     - 1.539 nJ
+     - 1.519 nJ
+     - 1.534 nJ
+   * - Partition's power
+     - 33.22 mW
+     - 33.49 mW
+     - 36.67 mW
+   * - Top's own cells and SRAMs
+     - 44.51 mW
+     - 41.02 mW
+     - 44.58 mW
+
+At 7.299 ns the die takes 2.41 mW less than Release 3.0: the top's own clock
+power falls from 11.79 to 7.87 mW with the smaller clock leaves, while the
+new registers, the repair and the partitions' sizing add about 1.5 mW. At 6.667 ns the die stays
+under the 200.0 mW goal and the 1.585 nJ a pixel that it allows.
+
+What was not done: the SRAM clock lead was not raised, the drain select was
+not copied per bank, and the read-to-sum path's spare cycle was not spent,
+since no path needed them. The 137 MHz grade was not timed flat; its
+sign-off timing of each level passed.

@@ -1,18 +1,92 @@
 # Jaconet-TNR
 
 Jaconet-TNR is the temporal noise reducer of a 1080p60 endoscopy camera
-processor, in IHP SG13G2 at 137 MHz. Each 16x16 block of 10-bit 4:2:2 video is
-averaged with four motion-aligned past frames at one pixel per clock. The
-reference partition `tnr_ref` serves one past frame and is placed four times
-(`u_ref0` to `u_ref3`) around a central spine that holds the top level
-`tnr_top`: AXI4 read and write masters, the vector stream, the APB register
-file, the current-block buffer, the four-way sum and the normalization. The
-die holds 18 two-port SRAMs of 256 x 32 bits.
+processor, in IHP SG13G2. It closes at 150 MHz for 1920x1200p60 sensors, and
+the same layout serves 1080p60 at 137 MHz. Each 16x16 block of 10-bit 4:2:2
+video is averaged with four motion-aligned past frames at one pixel per
+clock. The reference partition `tnr_ref` serves one past frame and is placed
+four times (`u_ref0` to `u_ref3`) around a central spine that holds the top
+level `tnr_top`: AXI4 read and write masters, the vector stream, the APB
+register file, the current-block buffer, the four-way sum and the
+normalization. The die holds 18 two-port SRAMs of 256 x 32 bits.
 
-![The die of Release 3.0: four partitions around a 597.60 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
+![The die of Release 4.0: four partitions around a 612.00 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
 
-The die of Release 3.0 as built at commit c2d2c92, 2,714.40 x 2,023.14 um,
-drawn from the top's merged GDS by `make die-picture`.
+The die of Release 4.0 as built at commit 4262234, 2,728.80 x 2,023.14 um,
+drawn from the top's merged GDS by `make die-picture`. `runs/tnr_ref/final.png`
+and `runs/tnr_top/final.png` show each level's final layout of the same
+commit (`make picture`), and `runs/tnr_top/congestion.png` the top's global
+route (`make congestion-picture`).
+
+## Release 4.0
+
+Release 4.0 is Release 3.0 closed at 6.667 ns (150 MHz), so that one layout
+serves a camera head with a 1920x1200 sensor at 60 frames a second (138.24
+Mpixel/s, 922 pixels per 1,000 cycles at 150 MHz) and the 1080p60 head at
+137 MHz. Every written byte, register and interrupt is Release 3.0's, and
+the locked testbench of Release 3.0 passes unchanged. An output beat leaves
+one cycle later after the sum. What changed:
+
+- The fetch keeps up to 44 read bursts outstanding, with a tag FIFO of 44
+  entries, so that it gives 932 pixels per 1,000 cycles at the fabric's
+  0.72 us of read latency (108 cycles at 150 MHz) over a run with a frame
+  boundary, against 831 with Release 3.0's 32.
+- Each current-block half has its own read register beside its SRAM, and
+  the normalization registers its product before the rounding.
+- The partition's port budgets were split again for 6.667 ns, the spine is
+  612.00 um wide for 56% of its rows, and the leaves of the top's clock tree
+  take the smallest buffer that keeps their slew within 0.12 ns, which takes
+  21,616 um2 of clock buffers out of the top.
+- `make grade-137` times both levels and runs their power at 7.299 ns on the
+  same layouts.
+
+`runs/speed_grade.rst` records the baseline, each change with the slack it
+gained and its cost, and the area ledger of both levels;
+`runs/speed_grade_fetch.rst` records the read-latency work. The figures come
+from the layouts of commit 4262234: the sign-off runs `signoff run
+signoff/LEVEL.toml --record` (figures in `runs/signoff.csv`), `make
+grade-137`, and the project's own checks (`make own-checks`). Slack is in ns
+with the sign-off command's extraction, 5% OCV and the specified
+uncertainty: setup at the slow corner (1.08 V, 125 C), hold at the fast one.
+Power is the sign-off command's power check at the typical corner (1.20 V,
+25 C) on each level's workload run, the top counting four partition copies
+at the partition's own run.
+
+| Target | Specification or goal | Release 4.0 at 6.667 ns | Release 4.0 at 7.299 ns | Release 3.0 at 7.299 ns | Release 3.0 at 6.667 ns |
+|---|---|---|---|---|---|
+| Partition on its own budgets | sign-off | setup +0.126, hold +0.078 | setup +0.758, hold +0.078 | setup +0.311, hold +0.080 | setup -0.321 (23 endpoints) |
+| Top with partition views | sign-off | setup +0.163, hold +0.068 | setup +0.795, hold +0.068 | setup +0.131, hold +0.083 | setup -0.501 (52 endpoints) |
+| Core clock `clk`, flat | period of the grade | setup +0.126, hold +0.055, TNS 0 | not run flat | setup +0.131, hold +0.053 | setup -0.501, TNS -22.599 |
+| Scan shift, flat | 25 MHz | setup +24.289, hold +0.055 | the same, as shift runs at 40 ns in both grades | setup +24.379, hold +0.053 | the same |
+| Power on the workload (goal) | 200.0 mW at 150 MHz, 196.9 mW at 137 MHz | 191.25 mW | 174.99 mW | 177.40 mW | not run |
+| Energy of one pixel on the workload (goal) | at most 1.585 nJ at 150 MHz | 1.534 nJ | 1.519 nJ | 1.539 nJ | not run |
+| Throughput at 108 cycles of read latency | at least 922 pixels per 1,000 cycles | 932 (two frames) | | 831 | 831 |
+| Throughput on the workload | at least 922 | 1,000 | 1,000 | 1,000 | 1,000 |
+| Cell area of the top (goal) | at most 625,000 um2 | 606,412 um2, spares included | the same | 608,846 um2 | |
+| Die area (goal) | at most 5,530,000 um2 | 5,520,744 um2 (2,728.80 x 2,023.14 um) | the same | 5,491,611 um2 | |
+| Partition's die area | at most 990,000 um2 | 989,024 um2 (1,018.08 x 971.46 um) | the same | the same | |
+| Partition's cell area | | 324,794 um2 | the same | 318,340 um2 | |
+| Utilization after placement, with / without spares | 55.5% to 56.5% | spine 56.00% / 55.15%, partition 55.85% / 55.39% | the same | spine 55.90% / 55.02%, partition 56.34% / 55.88% | |
+| Registers in the synthesized netlists | ledger | top 5,890, partition 2,958 | the same | top 5,670, partition 2,958 | |
+| Partition's port budgets, all four placements | one set | every one holds; `pix_run` 1.04 of 3.0 ns, `fill_*` 4.11 of 4.4 in | | every one holds at 3.6 and 4.5 ns | |
+| Clock insertion delay | under 5.1 ns | 2.591 ns (slow) | | 2.521 ns | |
+| Clock skew across the hierarchy | within 0.6 ns | 0.353 ns (slow) over 17,804 sinks | | 0.238 ns over 17,584 sinks | |
+| Hold buffers | under 10% of cell area | 2.72% of the die | | 2.62% | |
+| Static IR drop at the top | 1.5% | 0.225% | | 0.186% | |
+| Read to sum | at most 32 cycles, partitions in lockstep | cycle 31 of 32, `REF_LATENCY` 48 | | the same | |
+| Spare islands | | top 31, partition 9, reach 153.6 / 235.1 um | | reach 151.1 / 233.6 um | |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean | | clean | |
+| Mutants caught, top's testbench | release bars | 27 of 30, 18 of 20 in control logic | | 27 of 30, 18 of 20 | |
+| Coverage | release bars | 100% of lines and branches | | 100% | |
+
+The Release 3.0 columns at 6.667 ns are its layouts timed at the new period
+(the baseline of `runs/speed_grade.rst`); their power was not run. The
+137 MHz power adds four partition runs of 33.49 mW to the top's own
+41.02 mW, since the top's power run at that period leaves the partitions
+out. At 150 MHz the partition takes 36.67 mW and the top's own cells and
+SRAMs 44.58 mW.
+
+@CLEANRUN@
 
 ## Release 3.0
 
@@ -188,11 +262,17 @@ TopVia2 or TopMetal2 differs. `runs/tnr_top_irq/masks.txt` holds the table.
 
 ## Building each release
 
-Release 3.0 builds from this commit:
+Release 4.0 builds from this commit:
 
-    make signoff      # both levels to GDS, their views, sign-off and own checks
+    make signoff      # both levels to GDS, their views, sign-off at 150 MHz, the 137 MHz runs and own checks
 
 Each earlier release rebuilds from its own commit, in a checkout of its own.
+Release 3.0 is commit c2d2c92, whose layouts its later commits of records
+and documents leave as they are:
+
+    git worktree add ../jaconet-3.0 c2d2c92 && cd ../jaconet-3.0
+    make signoff      # both levels to GDS, their views, sign-off and own checks
+
 Release 2.1 is commit 0c37373:
 
     git worktree add ../jaconet-2.1 0c37373 && cd ../jaconet-2.1
@@ -207,7 +287,7 @@ and its hand-off, with the changed top's views, is commit f9e771c:
 
 The sign-off command's `lock` check compares a checkout with the locked
 files of the day, so at a commit before Release 3.0 it fails on the
-testbench, which is now Release 2.2's. Each release's own sign-off runs are
+testbench, which was Release 2.2's from Release 3.0 on. Each release's own sign-off runs are
 recorded in `runs/release.rst`.
 
 Release 1.0 is commit f49e0e8:
@@ -238,12 +318,15 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the testbench, coverage and mutants at both levels through the
-sign-off command, with the read-latency, normalization and tall-frame
-testbenches as extra benches of the top, the partition's stall bench
-against the model, the partition's flow through global placement with its
-flow checks and spare islands, equivalence of the placed partition with its
-RTL, the proof of the current-block writer's surviving mutant, the early
-sign-off of both levels, the floorplan check, and the bad cases of the
+sign-off command, with the read-latency, normalization, tall-frame and
+1200-line frame testbenches as extra benches of the top and the power-up
+bench as one of the partition, the read-latency testbench at 108 cycles on
+its own, the partition's stall bench against the model, the partition's
+flow through global placement with its flow checks and spare islands,
+equivalence of the placed partition with its RTL, the mutant proofs and
+benches of the surviving mutants, the gating proofs of Release 3.0 against
+Release 2.2, the proofs of Release 4.0's units against Release 3.0, the
+early sign-off of both levels, the floorplan check, and the bad cases of the
 project's own checks and scripts. It ends with a line `N passed, M
 failed`.
 
@@ -255,7 +338,7 @@ Other targets:
 | `make place`, `cts`, `grt`, `eco`, `route`, `final` | the layout stages of a level, each from the database before it; `eco` repairs timing, hold and antennas on the routed database |
 | `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets checked in all four placements |
 | `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
-| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels and the project's own checks; it lists the steps that failed in `build/signoff/failed_steps.txt` |
+| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels, `make grade-137` and the project's own checks; it lists the steps that failed in `build/signoff/failed_steps.txt` |
 | `make own-checks` | scan shift simulation, flat timing, flat clock report, the four-state reset check, the partition's stall bench on its routed netlist from X (`make ref-gate-xcheck`, `NETLIST=` for another netlist) and the spare check |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make unit-report LEVEL=tnr_top` | cells, flip-flops, area and slack of each unit of the routed top |
@@ -264,6 +347,8 @@ Other targets:
 | `make mutant-model-check MUTANT=...` | the same question for the model checker, on the case's miter of the harness on the RTL and on the mutant |
 | `make mutant-proofs` | every case of `MUTANT_CASES` and `MUTANT_MODEL_CASES` in the Makefile, with a summary of verdicts in `build/mutant_proof/summary.txt` |
 | `make mutant-bench MUTANT=...` | the bench that the case names, on a copy of the RTL with the mutant in; it passes when the bench fails |
+| `make speed-proofs`, `make speed-proof UNIT=name` | the proofs from reset that each unit whose Release 4.0 change keeps its latency equals its Release 3.0 version at its ports (`SPEED_UNITS` in the Makefile), with a summary in `build/proofs/speed_summary.txt` |
+| `make grade-137` | the 137 MHz grade on the same layouts: one timing and one power run at each level at 7.299 ns, each in its own folder under `build/grade_137`, and the die's power against 196.9 mW |
 | `make gating-proofs`, `make gating-proof UNIT=name` | the proofs from reset that each unit of Release 3.0 changed only by clock gating equals its Release 2.2 version at its ports (`GATING_UNITS` in the Makefile), with a summary of verdicts in `build/proofs/gating_summary.txt` |
 | `make read-path-proof`, `make read-path-model-check` | the read path of Release 3.0 (`ref_read` with the interpolation) against Release 2.2 at the interpolated luma and chroma of every block's pixels, by the equivalence checker and by the model checker; `PROOF_PATCH=` applies a patch of the RTL first |
 | `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
@@ -307,15 +392,17 @@ disk.
   decided something; `runs/spare_cells.rst` and
   `runs/tnr_top_irq/frame_start.rst` are those of Releases 2.1 and 2.2, and
   `runs/power_recovery.rst`, `runs/clock_power.rst` and
-  `runs/antenna_strict.rst` those of Release 3.0.
+  `runs/antenna_strict.rst` those of Release 3.0, and
+  `runs/speed_grade.rst`, `runs/speed_grade_fetch.rst` and
+  `runs/mutant_survivors.rst` those of Release 4.0.
 
 ## Open items
 
 - The cell counts differ from the plan's estimates. The partition is a
   quarter under its estimate at the largest accepted window (5x3), and the
-  top, at 20,185 cells, nearly half again over its 14,000. The die is
-  2,714 x 2,023 um against the planned 2,500 x 2,020.
-- The partition's spare islands reach only 233.6 um, against about 150 um
+  top, at 20,731 cells, nearly half again over its 14,000. The die is
+  2,729 x 2,023 um against the planned 2,500 x 2,020.
+- The partition's spare islands reach only 235.1 um, against about 150 um
   in the spine. Its rows would need about 30 islands for 150 um, over
   8,000 um2, which would widen the partition past its locked 990,000 um2;
   nine islands keep it at 989,024 um2.
@@ -325,7 +412,8 @@ disk.
   partition's flow now puts a diode beside every input whose nearest gate
   lies over 100 um from its pin, and on Release 3.0 the router's check
   finds no net over the limit and the stricter deck no gate at either
-  level (`runs/antenna_strict.rst`).
+  level (`runs/antenna_strict.rst`). On Release 4.0 the stricter deck
+  finds no gate over the limit in the partition; @ANTTOP@
 - Release 2.2 routed 12 held nets again besides its own 35: the neighbours
   of three spare pins that the router could not reach with their wires
   fixed. No clock net was among them, and the patch left the multiplexer
@@ -353,15 +441,25 @@ disk.
   partition uses no result there rests on the testbenches. Both proofs run
   outside CI. The gating proofs hold `scan_en` at 0, so the new gates' test
   enables rest on the scan shift simulation.
-- Five mutants of the top's default draw survive every test (27 of 30
-  caught, 18 of 20 in control logic; 26 and 17 with the locked testbench
-  alone, as a release counts them). Each shows at no port of the top: a
-  comparison in the fill that reads only the sign bit, a reference part
-  that every frame start clears before use, two that change a partition's
-  results only between blocks, and one that shows only in a simulation
-  with no reset edge. `runs/power_recovery.rst` gives each with its reason,
-  which rests on reading the RTL; no proof was run for them. The
-  current-block writer's mutant of Release 2.0 left the draw with the new
-  RTL, and `make mutant-proof` still proves it equivalent.
+- Five mutants of the top's default draw survive the top's tests (27 of 30
+  caught, 18 of 20 in control logic). `runs/mutant_survivors.rst` gives
+  each with the test or proof that now covers it and what stays undecided.
+- The top's setup slack at 6.667 ns is +0.126 ns flat and +0.163 ns with
+  the partition's views, under the 2% margin (0.133 ns) that the plan sets
+  for downsizing; no downsizing was used. Its worst path is the fetch's
+  request address.
+- The 1200-line frame testbench runs a strip three blocks wide with all 75
+  block rows and the 4,800-byte stride of a 1920x1200 frame, since a full
+  frame of 9,000 blocks would take 2.3 million cycles in every gate-level
+  and mutant run.
+- The read-latency testbench counts one frame boundary for every 32
+  blocks, against one for every 9,000 in a 1920x1200 frame, so it charges
+  the boundary far more than the product sees. The fabric's bandwidth at
+  1200p60 was not measured: the testbenches' memory answers at a fixed
+  latency.
+- The top's flow bounds the path through each partition's `fill_credit`
+  output more tightly than the budget, and its final layout misses that
+  bound by 0.05 ns at `rd_rready`; the path passes the budget in the views
+  and flat by over 1 ns.
 - Write byte lanes whose strobe is low carry other values than in Release
   1.x; the interface leaves them unspecified.
