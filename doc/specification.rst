@@ -1057,6 +1057,17 @@ which is 597.60 um, or 1,245 sites. The Release 3.0 layouts then cover
 56.34% of the partition's rows and 55.90% of the spine's with the spares
 (55.88% and 55.02% without).
 
+Release 4.0's tag FIFO of 44 bursts, the current-block read registers, the
+normalization's product stage and the repair at 6.667 ns took the top's
+cells after placement to 559,922 um2, 57.7% of the 597.60 um spine's rows,
+so for 56% the spine widens to
+
+  S = (559,922 / 0.56 + 228,527) / 2,007.18 = 612.0 um
+
+which is 612.00 um, or 1,275 sites. The Release 4.0 layouts then cover
+55.85% of the partition's rows and 56.00% of the spine's with the spares
+(55.39% and 55.15% without).
+
 Pins
 ----
 
