@@ -413,7 +413,7 @@ disk.
   lies over 100 um from its pin, and on Release 3.0 the router's check
   finds no net over the limit and the stricter deck no gate at either
   level (`runs/antenna_strict.rst`). On Release 4.0 the stricter deck
-  finds no gate over the limit in the partition; @ANTTOP@
+  finds no gate over the limit at either level (`make antenna-strict`).
 - Release 2.2 routed 12 held nets again besides its own 35: the neighbours
   of three spare pins that the router could not reach with their wires
   fixed. No clock net was among them, and the patch left the multiplexer
