@@ -197,3 +197,17 @@ with six threads beside other runs::
 The router's check in the top's ECO stage found no net over the limit
 either (``eco:   antennas       0 violations before, 0 after, 0 diodes
 added``), and the sign-off command's antenna check passed at both levels.
+
+Release 4.0
+-----------
+
+The final layouts of Release 4.0 (commit 4262234's inputs), with the
+default six threads beside other runs::
+
+    make antenna-strict LEVEL=tnr_ref
+    antenna strict: 0 gates over 1.1 times the limit, 0 within it
+    antenna strict: PASS
+
+    make antenna-strict LEVEL=tnr_top
+    antenna strict: 0 gates over 1.1 times the limit, 0 within it
+    antenna strict: PASS
