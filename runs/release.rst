@@ -254,3 +254,40 @@ on the working build had failed ``record`` on two excepted endpoints
 (5,548 against 5,546 recorded from the layout before the send gate was
 mended). The figures were recorded again from the final layout (commit
 c2d2c92) before this run.
+
+Release 4.0
+===========
+
+Release 4.0 is the 150 MHz speed grade (``runs/speed_grade.rst``). A clean
+checkout of commit 4262234 with an empty build folder ran ``make signoff``
+in 37 minutes to exit status 0. It built both levels to GDS with their
+views, signed both off at 6.667 ns, ran the 137 MHz grade's timing and
+power runs, and ran the own checks. The final DEFs and netlists of both
+levels equal those of the working build byte for byte::
+
+    PORT BUDGETS PASS
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    grade figures: build/grade_137/tnr_ref_timing/report.json: period 7.299 ns, setup +0.758 ns, hold +0.078 ns
+    grade figures: build/grade_137/tnr_top_timing/report.json: period 7.299 ns, setup +0.795 ns, hold +0.068 ns
+    grade figures: build/grade_137/tnr_top_power/report.json: top 41.02 mW without the partitions, and 4 copies of 33.49 mW from build/grade_137/tnr_ref_power/report.json
+    grade figures: die power 174.99 mW (at most 196.9), workload energy 11193.9 nJ: pass
+    own checks: 6 passed, 0 failed
+
+The energy on that line adds the partition run's energy, whose workload is
+a run of its own. Commit 179d4a0 takes the die's power over the top's
+workload instead, which gives 12,440.3 nJ from the same reports, 1.519 nJ a
+pixel. The power and its verdict are unchanged.
+
+The top's figure line of its recording run on the same layouts::
+
+    figures: bench_pixels_per_kcycle=1000 synth_cells=20731 die_area_um2=5.5207e+06 core_area_um2=1.2284e+06 cell_area_um2=6.0641e+05 wire_length_um=2.5839e+06 power_mw=191.25 period_ns=6.667 setup_slack_ns=0.16339 hold_slack_ns=0.067937 timed_endpoints=30176 exceptions=14 excepted_endpoints=5562 max_delays_ns=66.667 energy_per_pixel_nj=1.5339
+
+``signoff run signoff/LEVEL.toml --release`` on the working build of the
+same layouts, each level in a run of its own::
+
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+
+CI on a clean checkout of commit 4262234 (``.ci/run`` with an empty home,
+beside the clean sign-off run) passed 32 steps in 14.6 minutes.

@@ -86,7 +86,16 @@ The Release 3.0 columns at 6.667 ns are its layouts timed at the new period
 out. At 150 MHz the partition takes 36.67 mW and the top's own cells and
 SRAMs 44.58 mW.
 
-@CLEANRUN@
+A clean checkout of commit 4262234 with an empty build folder ran `make
+signoff` to exit status 0 in 37 minutes: **SIGNOFF PASS** at `tnr_ref` (32
+passed, the record check included) and `tnr_top` (33 passed, every goal
+included), every port budget of the partition held in its four placements,
+the 137 MHz runs passed, and all six own checks passed. Its final DEFs and
+netlists equal those of the working build byte for byte. On that working
+build, `signoff run signoff/LEVEL.toml --release` gave **SIGNOFF PASS** at
+both levels (32 and 33 passed).
+`signoff lock` passes, and the pending list (`tb/pending`) is empty.
+`runs/release.rst` gives the verdict and figure lines.
 
 ## Release 3.0
 
