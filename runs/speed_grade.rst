@@ -163,8 +163,8 @@ Changes and what each gained
 ----------------------------
 
 Slack is the flat slow-corner setup slack of the class, in ns, from the
-baseline above and from the final layouts (``make flat-timing`` with
-``FLAT_ENDPOINTS``). Area is cell area in um2.
+baseline above and from the final layouts (``make own-checks`` with
+``FLAT_ENDPOINTS`` set). Area is cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +177,20 @@ baseline above and from the final layouts (``make flat-timing`` with
    * - Top, each current-block half's read word in a register beside its
        SRAM, the half chosen after the registers (``top_fetch``)
      - SRAM pins
-     - -0.338, +0.259
+     - -0.338, +0.265
      - 21 flip-flops, about 1,300
      - latency unchanged, proved equivalent to Release 3.0
        (``make speed-proofs``)
    * - Top, the normalization's product registered before the rounding
        (``filter_normalize``)
      - normalization and packer
-     - -0.501, +0.152
+     - -0.501, +0.310
      - 27 flip-flops, about 1,600
      - one cycle more from the sum to an output beat, which the locked
        bench and the extra benches pass
    * - Top, fetch addresses synthesized at 6.667 ns, no RTL change
      - fetch and addresses
-     - -0.284, +0.074
+     - -0.284, +0.163
      - in the synthesis below
      - none
    * - Partition, drain synthesized and repaired at 6.667 ns, no RTL change;
@@ -325,8 +325,14 @@ Sign-off runs on the final layouts (commit 14d06ab's layout inputs), with
 ``make own-checks`` on the same runs passed all six. Flat timing gives
 +0.126 ns setup and +0.055 ns hold in functional mode, the clock report
 2.591 ns of insertion and 0.353 ns of skew at the slow corner over 17,804
-sinks, and hold buffers take 2.72% of the die's cell area. The worst setup
-endpoints of the die lie in the fetch's request address (+0.126 flat).
+sinks, and hold buffers take 2.72% of the die's cell area. The die's worst
+setup endpoints are the partition's SRAM read registers (+0.126 flat, as in
+the partition alone), and the top's the fetch's request address (+0.163).
+The classes of the flat run under 0.5 ns: SRAM pins 464 endpoints from
++0.126 (the top's current-block read registers from +0.265), fetch and
+addresses 6 from +0.163, normalization and packer 7 from +0.310, fill and
+drain 32 from +0.425, read-to-sum pipeline 13 from +0.439, port paths 1 at
++0.489.
 
 ``make grade-137`` on the same layouts at 7.299 ns::
 

@@ -453,10 +453,10 @@ disk.
 - Five mutants of the top's default draw survive the top's tests (27 of 30
   caught, 18 of 20 in control logic). `runs/mutant_survivors.rst` gives
   each with the test or proof that now covers it and what stays undecided.
-- The top's setup slack at 6.667 ns is +0.126 ns flat and +0.163 ns with
-  the partition's views, under the 2% margin (0.133 ns) that the plan sets
-  for downsizing; no downsizing was used. Its worst path is the fetch's
-  request address.
+- The die's setup slack at 6.667 ns is +0.126 ns flat, at the partition's
+  SRAM read registers, under the 2% margin (0.133 ns) that the plan sets
+  for downsizing; no downsizing was used. The top's own worst path, the
+  fetch's request address, has +0.163 ns.
 - The 1200-line frame testbench runs a strip three blocks wide with all 75
   block rows and the 4,800-byte stride of a 1920x1200 frame, since a full
   frame of 9,000 blocks would take 2.3 million cycles in every gate-level
