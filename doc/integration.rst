@@ -367,31 +367,37 @@ is the die's less four partitions.
    * - Load
      - Power (mW)
      - Current on each net (mA)
-     - Release 2.1 (mW)
+     - Release 3.0 (mW)
    * - ``tnr_top``, its own cells and SRAMs
+     - 44.6
+     - 37.2
      - 44.5
-     - 37.1
-     - 47.1
    * - ``tnr_ref``, each instance
+     - 36.7
+     - 30.6
      - 33.2
-     - 27.7
-     - 42.9
    * - Die
+     - 191.3
+     - 159.4
      - 177.4
-     - 147.8
-     - 218.8
+
+The table is for 150 MHz. At 137 MHz the same layouts take 41.0 mW in the
+top's own cells and SRAMs, 33.5 mW in each partition and 175.0 mW in the
+die, against Release 3.0's 177.4 mW, since the top's clock leaves are
+smaller.
 
 Release 1.x took 239.2 mW on the same workload and Release 2.0 216.6 mW.
 Release 3.0 reads only the SRAM banks that a pixel's phase needs and gates
 the clock of wide registers that seldom load, so a partition reads its
 banks in 54% of the workload's cycles against 97% before. Shared evenly,
-each of the 80 feed points of a net carries 1.8 mA, and each edge 74 mA.
+each of the 80 feed points of a net carries 2.0 mA at 150 MHz, and each
+edge 80 mA.
 Static IR drop is held to 1.5% in the partitions and 1.5% at the top. The
 top's drop is measured from these feed points and each partition's from its
 own supply pins, both with ideal supplies there. The partition's sign-off
-run of Release 3.0 gave 0.091% (1.09 mV) on ``VDD`` and 0.085% (1.03 mV)
-on ``VSS``. The top's gave 0.186% (2.23 mV) on ``VDD`` and 0.181%
-(2.17 mV) on ``VSS``, against 0.264% in Release 2.1. The drop of your
+run of Release 4.0 at 150 MHz gave 0.084% (1.01 mV) on ``VDD`` and 0.095%
+(1.14 mV) on ``VSS``. The top's gave 0.225% (2.69 mV) on ``VDD`` and
+0.208% (2.49 mV) on ``VSS``, against 0.186% in Release 3.0. The drop of your
 grid up to the feed points adds to these. Power at the slow and fast
 corners, peak currents, the share of each feed point and electromigration
 of the straps were not analyzed.
@@ -1344,13 +1350,13 @@ these areas.
 Known limitations
 =================
 
-Both levels pass every check of the sign-off command on their Release 3.0
-layouts. The partition gave **SIGNOFF PASS** (31 checks passed) with its
-die of 989,024 um2 within the locked 990,000 um2, and the top **SIGNOFF
-PASS** (32 checks passed) with 608,846 um2 of placed cells and 5,491,611 um2
-of die, within its goals of 625,000 and 5,530,000 um2, and 177.40 mW on the
-workload within its goal of 196.9 mW. These are the worst slacks of the two
-sign-off runs in ``func``:
+Both levels pass every check of the sign-off command on their Release 4.0
+layouts at 6.667 ns. The partition gave **SIGNOFF PASS** (32 checks passed)
+with its die of 989,024 um2 within the locked 990,000 um2, and the top
+**SIGNOFF PASS** (33 checks passed) with 606,412 um2 of placed cells and
+5,520,744 um2 of die, within its goals of 625,000 and 5,530,000 um2, and
+191.25 mW on the workload within its goal of 200.0 mW. These are the worst
+slacks of the two sign-off runs in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -1359,30 +1365,31 @@ sign-off runs in ``func``:
      - Setup at slow (ns)
      - Hold at fast (ns)
    * - ``tnr_ref``
-     - 0.311
-     - 0.080
+     - 0.126
+     - 0.078
    * - ``tnr_top``
-     - 0.131
-     - 0.083
+     - 0.163
+     - 0.068
 
-The project's own checks (``make own-checks``) passed all six on the same
-layouts, on the parasitics of the two sign-off runs: the scan shift through
-all 21 chains (17,636 flip-flops), flat timing across both levels (setup
-0.131 ns at the slow corner, hold 0.053 ns at the fast one, and 1.688 and
-0.198 ns at the partition boundary), the flat clock report (``clk``
-insertion delay 2.521 ns and skew 0.238 ns at the slow corner, hold buffers
-2.62% of the die's cell area), the four-state reset simulation, the
-partition's stall bench on its routed netlist from X and the spare report
-(no fault in any island). These items remain open:
+At 7.299 ns the same layouts give +0.758 and +0.795 ns of setup, with the
+same hold. The project's own checks (``make own-checks``) passed all six on
+the same layouts, on the parasitics of the two sign-off runs: the scan shift
+through all 21 chains (17,856 flip-flops), flat timing across both levels
+(setup 0.126 ns at the slow corner, hold 0.055 ns at the fast one, and
+1.198 and 0.211 ns at the partition boundary), the flat clock report
+(``clk`` insertion delay 2.591 ns and skew 0.353 ns at the slow corner,
+hold buffers 2.72% of the die's cell area), the four-state reset
+simulation, the partition's stall bench on its routed netlist from X and
+the spare report (no fault in any island). These items remain open:
 
 * The kit's density rules were not run on the block, and it carries no fill.
-* The top's cells still exceed their estimate. The spine is 597.60 um wide
-  and the die 2,714.40 x 2,023.14 um, against a planned 2,500 x 2,020 um.
+* The top's cells still exceed their estimate. The spine is 612.00 um wide
+  and the die 2,728.80 x 2,023.14 um, against a planned 2,500 x 2,020 um.
 * Zero-delay simulation cannot show a glitch on an asynchronous path. The
   crossing between the two reset domains rests on the structure that the
   sign-off command's crossing check reads.
 * Flat timing uses the top's constraints for both levels.
-* The top's global route in the Release 3.0 layout leaves 16 edges over
+* The top's global route in the Release 4.0 layout leaves 11 edges over
   the routing reserve, none short of tracks. Detailed routing and the ECO
   stage close with no router violation.
 * The power figures come from zero-delay activity, so glitch power is left

@@ -618,7 +618,7 @@ behind the partition's records are kept with the tool notes.
      - 0.163
      - 0
      - 0.068
-     - free tracks
+     - 11 edges, free tracks
      - 0
      - 606,412
      - ``speed_grade.rst``
