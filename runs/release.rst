@@ -290,4 +290,6 @@ same layouts, each level in a run of its own::
     SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
 
 CI on a clean checkout of commit 4262234 (``.ci/run`` with an empty home,
-beside the clean sign-off run) passed 32 steps in 14.6 minutes.
+beside the clean sign-off run) passed 32 steps in 14.6 minutes, and on
+commit f78dc13, which adds the corrected energy of the 137 MHz grade and
+records, 32 steps in 13.9 minutes.
