@@ -18,19 +18,24 @@ def fail(message):
 
 
 def load_config(path):
-    """The configuration with its included limits, whose entries come first."""
+    """The configuration with the files that it includes, whose entries come first."""
     try:
         with open(path, "rb") as handle:
             config = tomllib.load(handle)
-        included = {}
-        if "include" in config:
-            with open(config["include"], "rb") as handle:
-                included = tomllib.load(handle)
+        includes = config.get("include", [])
+        if isinstance(includes, str):
+            includes = [includes]
+        included = []
+        for name in includes:
+            with open(name, "rb") as handle:
+                included.append(tomllib.load(handle))
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read {path}: {error}")
     timing = {}
     for key in ("clock", "port"):
-        timing[key] = included.get("timing", {}).get(key, []) + config.get("timing", {}).get(key, [])
+        timing[key] = []
+        for part in included + [config]:
+            timing[key] += part.get("timing", {}).get(key, [])
     return timing
 
 
