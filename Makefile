@@ -15,8 +15,17 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan place final abstract timing equivalence mutant-proof early check-floorplan test signoff views clean FORCE
 all: place
 
+# Levels of the two products. The square outline lays out the standard's
+# modules, so a level's module is its name without the outline.
+SQUARE_LEVELS = tnr_ref_square tnr_top_square
+MODULE = $(patsubst %_square,%,$(LEVEL))
+OUTLINE = $(if $(filter %_square,$(LEVEL)),square,standard)
+OUTLINE_SUFFIX = $(if $(filter square,$(OUTLINE)),_square)
+PARTITION_LEVEL = tnr_ref$(OUTLINE_SUFFIX)
+TOP_LEVEL = tnr_top$(OUTLINE_SUFFIX)
+
 BUILD = build/$(LEVEL)
-TOP = $(LEVEL)
+TOP = $(MODULE)
 
 # Kit views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -28,21 +37,25 @@ LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.le
   $(SRAM_DIR)/lef/$(SRAM).lef $(EXTRA_LEFS)
 
 # Design description of the level
-design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join($(1)))' designs/$(LEVEL).json)
+design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join($(1)))' designs/$(MODULE).json)
 RTL_FILES ?= $(wildcard $(call design_field,json.load(open(sys.argv[1]))["files"]))
 CLOCKS = $(call design_field,c["port"] for c in json.load(open(sys.argv[1]))["clocks"])
 
 # Settings of each level
-FLOW_SDC = constraints/$(LEVEL)_func.sdc
-SDC_FILES = $(wildcard constraints/$(LEVEL)_*.sdc)
+# The square partition has constraints of its own, which start from the
+# standard's
+CONSTRAINTS_tnr_ref_square = constraints/square
+CONSTRAINTS = $(or $(CONSTRAINTS_$(LEVEL)),constraints)
+FLOW_SDC = $(CONSTRAINTS)/$(MODULE)_func.sdc
+SDC_FILES = $(wildcard constraints/$(MODULE)_*.sdc $(if $(CONSTRAINTS_$(LEVEL)),$(CONSTRAINTS)/$(MODULE)_*.sdc))
 FLOW_ENV = TNR_TEST_INPUTS_FREE=1
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 BLACKBOXES_tnr_top = tnr_ref
-BLACKBOXES = $(BLACKBOXES_$(LEVEL))
+BLACKBOXES = $(BLACKBOXES_$(MODULE))
 SCAN_OUTPUTS = scan_out
 EARLY_INPUT_tnr_ref = $(BUILD)/place.def
 EARLY_INPUT_tnr_top = $(BUILD)/synth.v
-EARLY_INPUT = $(EARLY_INPUT_$(LEVEL))
+EARLY_INPUT = $(EARLY_INPUT_$(MODULE))
 BENCH_CHECKS = lock,design,bench,mutants,coverage
 
 include tools/tools.mk
@@ -60,14 +73,27 @@ endef
 
 # Files of the floorplan and placement. The later stages of a level keep
 # their settings and hooks apart, so that a change there restarts the layout
-# from the stage before it.
-LATER_FILES = $(wildcard flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.mk flow/$(LEVEL)/antenna.tcl)
+# from the stage before it. A square level's settings start from the
+# standard level's, whose files it reads too.
+FLOW_DIRS = flow/$(LEVEL) $(if $(filter square,$(OUTLINE)),flow/$(MODULE))
+LATER_FILES = $(wildcard $(foreach dir,$(FLOW_DIRS),$(dir)/clock.mk $(dir)/cts.tcl $(dir)/route.mk $(dir)/antenna.tcl))
 PLACE_COMMON = $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl spare_cells.tcl export.tcl check_flow.tcl)
-FLOW_FILES = $(filter-out $(LATER_FILES),$(wildcard flow/$(LEVEL)/*)) $(PLACE_COMMON) $(SDC_FILES) tools/tools.mk
+FLOW_FILES = $(filter-out $(LATER_FILES),$(wildcard $(addsuffix /*,$(FLOW_DIRS)))) $(PLACE_COMMON) $(SDC_FILES) tools/tools.mk
 
 # Synthesis
 synth: $(BUILD)/synth.v
 
+# The square outline lays out the standard level's netlist, which is copied
+# only when its content changes
+ifeq ($(OUTLINE),square)
+$(BUILD)/synth.v: FORCE
+	@$(MAKE) --no-print-directory synth LEVEL=$(MODULE)
+	@mkdir -p $(BUILD)
+	@if ! cmp -s build/$(MODULE)/synth.v $@; then \
+	  echo "Netlist of $(MODULE) taken for $(LEVEL)"; rm -rf $(BUILD)/stages; \
+	  cp -r build/$(MODULE)/stages $(BUILD)/stages && cp build/$(MODULE)/synth_results.txt $(BUILD)/ && \
+	  cp build/$(MODULE)/synth.v $@; fi
+else
 $(BUILD)/synth.key: FORCE $(EXTRA_SLOW_LIBS) $(EXTRA_LEFS)
 	$(call stamp,$(TOP) $(SYNTH_DONT_USE) $(BLACKBOXES) $(FLOW_ENV),$(RTL_FILES) $(SDC_FILES) \
 	  $(SLOW_LIBS) $(LEFS) tools/synth.tcl tools/tools.mk)
@@ -77,6 +103,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.key
 	@test -n "$(RTL_FILES)" || { echo "No RTL files for $(LEVEL)"; exit 1; }
 	@$(FLOW_ENV) $(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/synth_results.txt
+endif
 
 # Layout through the ORFS flow, on our netlist and hooks
 ORFS_WORK = $(BUILD)/orfs
@@ -150,7 +177,7 @@ endef
 # Final layout of any level, as its own rules build it
 final: $(BUILD)/final.gds
 
-ifeq ($(LEVEL),tnr_ref)
+ifeq ($(MODULE),tnr_ref)
 .PHONY: cts grt eco route
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
@@ -169,7 +196,7 @@ $(addprefix $(ORFS_RESULTS)/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb):
 
 # Clock tree and the timing repair behind it
 $(BUILD)/cts.key: FORCE $(BUILD)/place.def
-	$(call stamp,$(THREADS),$(BUILD)/place.def flow/$(LEVEL)/clock.mk flow/$(LEVEL)/cts.tcl $(LAYOUT_HOOK_FILES))
+	$(call stamp,$(THREADS),$(BUILD)/place.def $(filter %/clock.mk %/cts.tcl,$(LATER_FILES)) $(LAYOUT_HOOK_FILES))
 
 $(BUILD)/cts.def: $(BUILD)/cts.key $(ORFS_RESULTS)/4_cts.odb
 	@echo "Clock tree of $(LEVEL), log in $(BUILD)/cts.log"
@@ -183,7 +210,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.key $(ORFS_RESULTS)/4_cts.odb
 # Global route with repair and antenna diodes. Detailed routing starts only
 # from a global route without overflow.
 $(BUILD)/grt.key: FORCE $(BUILD)/cts.def
-	$(call stamp,$(THREADS),$(BUILD)/cts.def flow/$(LEVEL)/route.mk flow/$(LEVEL)/antenna.tcl)
+	$(call stamp,$(THREADS),$(BUILD)/cts.def $(filter %/route.mk %/antenna.tcl,$(LATER_FILES)))
 
 $(BUILD)/grt.def: $(BUILD)/grt.key $(ORFS_RESULTS)/5_1_grt.odb
 	@echo "Global route of $(LEVEL), log in $(BUILD)/grt.log"
@@ -247,7 +274,7 @@ SPARE_RESET_CELL_tnr_top = u_core_reset.u_bypass
 .PHONY: spare-report
 spare-report:
 	@$(PYTHON) scripts/spare_report.py --def $(BUILD)/$(SPARE_STAGE).def $(foreach lef,$(LEFS),--lef $(lef)) \
-	  --reset-cell $(SPARE_RESET_CELL_$(LEVEL)) $(if $(SPARE_USED),--used $(SPARE_USED)) | tee $(BUILD)/spares_$(SPARE_STAGE).txt; \
+	  --reset-cell $(SPARE_RESET_CELL_$(MODULE)) $(if $(SPARE_USED),--used $(SPARE_USED)) | tee $(BUILD)/spares_$(SPARE_STAGE).txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # Power of a level's sign-off run by unit and by kind, from the power
@@ -259,7 +286,7 @@ POWER_UNIT_DEPTH_tnr_top = 2
 
 .PHONY: power-units
 power-units:
-	@$(PYTHON) scripts/power_units.py $(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv --depth $(POWER_UNIT_DEPTH_$(LEVEL))
+	@$(PYTHON) scripts/power_units.py $(POWER_SIGNOFF)/$(LEVEL)/power/instances.tsv --depth $(POWER_UNIT_DEPTH_$(MODULE))
 
 # Power of u_ref0 on the top's workload, on the partition's own layout,
 # beside the partition's own run. POWER_OWN names another folder of that run.
@@ -334,56 +361,73 @@ $(BUILD)/final.png: $(BUILD)/final.gds
 	  openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@test -s $@ && echo "Picture of $(LEVEL) in $@"
 
-# Picture of the whole die for the README, from the merged GDS of the top
+# Picture of the whole die for the README, from the merged GDS of a top
+# level (tnr_top unless LEVEL names the square one)
+PICTURE_TOP = $(if $(filter tnr_top_square,$(LEVEL)),tnr_top_square,tnr_top)
+PICTURE_PARTITION = $(subst top,ref,$(PICTURE_TOP))
+
 .PHONY: die-picture
-die-picture: build/tnr_top/final.gds
-	@rm -f runs/tnr_top/die.png
-	@klayout -zz -rd gds=$< -rd png=runs/tnr_top/die.png -rd width=600 -r flow/common/die_picture.py
-	@test -s runs/tnr_top/die.png
+die-picture: build/$(PICTURE_TOP)/final.gds
+	@rm -f runs/$(PICTURE_TOP)/die.png
+	@mkdir -p runs/$(PICTURE_TOP)
+	@klayout -zz -rd gds=$< -rd png=runs/$(PICTURE_TOP)/die.png -rd width=600 -r flow/common/die_picture.py
+	@test -s runs/$(PICTURE_TOP)/die.png
 
-# Congestion map of the top's global route, over the spine
+# Congestion map of a top's global route, over the spine. The route's
+# settings read the spine's width from the level's settings.
+PICTURE_SPINE_WIDTH = $(shell sed -n 's/^export SPINE_WIDTH = //p' flow/$(PICTURE_TOP)/config.mk)
+
 .PHONY: congestion-picture
-congestion-picture: build/tnr_top/grt.def
+congestion-picture: build/$(PICTURE_TOP)/grt.def
+	@mkdir -p runs/$(PICTURE_TOP)
 	@PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef \
-	  build/tnr_ref/views/tnr_ref.lef" PICTURE_DEF=$< PICTURE_FASTROUTE=flow/tnr_top/fastroute.tcl \
-	  PICTURE_PNG=runs/tnr_top/congestion.png PICTURE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash -threads $(THREADS) scripts/congestion_picture.tcl > build/tnr_top/congestion_picture.log 2>&1 \
-	  || { tail -20 build/tnr_top/congestion_picture.log; exit 1; }
-	@test -s runs/tnr_top/congestion.png && echo "Congestion map of tnr_top in runs/tnr_top/congestion.png"
+	  build/$(PICTURE_PARTITION)/views/$(PICTURE_PARTITION).lef" PICTURE_DEF=$< PICTURE_FASTROUTE=flow/tnr_top/fastroute.tcl \
+	  SPINE_WIDTH=$(PICTURE_SPINE_WIDTH) PICTURE_PNG=runs/$(PICTURE_TOP)/congestion.png PICTURE_PIXELS=480 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/congestion_picture.tcl \
+	  > build/$(PICTURE_TOP)/congestion_picture.log 2>&1 || { tail -20 build/$(PICTURE_TOP)/congestion_picture.log; exit 1; }
+	@test -s runs/$(PICTURE_TOP)/congestion.png && echo "Congestion map of $(PICTURE_TOP) in runs/$(PICTURE_TOP)/congestion.png"
 
-# Every level to GDS from a clean checkout with its hand-off views, the
-# partition before the top, then the sign-off command on each level and the
-# project's own checks. Every step runs whatever the others gave, and a
-# failed one is listed in a file. Keep each sign-off run on a line without a
-# recursive make: make -n runs such lines, and would start the sign-off runs.
+# Every level of both products to GDS from a clean checkout with its
+# hand-off views, the partition before the top, then the sign-off command on
+# each level and the project's own checks on each product. Every step runs
+# whatever the others gave, and a failed one is listed in a file. Keep each
+# sign-off run on a line without a recursive make: make -n runs such lines,
+# and would start the sign-off runs.
 SIGNOFF_FAILED = build/signoff/failed_steps.txt
 
 signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory handoff
-	@for level in $(LEVELS); do \
+	@$(MAKE) --no-print-directory handoff-square
+	@for level in $(LEVELS) $(SQUARE_LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || echo "signoff $$level" >> $(SIGNOFF_FAILED); \
 	done
 	@$(MAKE) --no-print-directory grade-137 || echo grade-137 >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory grade-137 GRADE_PRODUCT=square || echo grade-137-square >> $(SIGNOFF_FAILED)
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED))
+	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks CHECK_PRODUCT=square \
+	  || echo own-checks-square >> $(SIGNOFF_FAILED))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
 
 # The 137 MHz grade on the same layouts: one timing and one power run at
 # each level at 7.299 ns, each in its own folder, the top's power with the
 # partition's power at that period. The die's power must stay within the
-# 137 MHz goal of Release 3.0.
-GRADE_137 = build/grade_137
+# 137 MHz goal of Release 3.0. GRADE_PRODUCT=square runs the square
+# product's levels.
+GRADE_PRODUCT ?= standard
+GRADE_SUFFIX = $(if $(filter square,$(GRADE_PRODUCT)),_square)
+GRADE_137 = build/grade_137$(if $(GRADE_SUFFIX),/square)
 GRADE_137_POWER_MW = 196.9
 
 .PHONY: grade-137
 grade-137:
 	@mkdir -p $(GRADE_137)
 	@failed=0; \
-	signoff run signoff/tnr_ref.toml -D grade=_137 --only timing --out $(GRADE_137)/tnr_ref_timing || failed=1; \
-	signoff run signoff/tnr_ref.toml -D grade=_137 --only power --out $(GRADE_137)/tnr_ref_power || failed=1; \
-	signoff run signoff/tnr_top.toml -D grade=_137 -D ref_report=$(GRADE_137)/tnr_ref_power/report.json \
+	signoff run signoff/tnr_ref$(GRADE_SUFFIX).toml -D grade=_137 --only timing --out $(GRADE_137)/tnr_ref_timing || failed=1; \
+	signoff run signoff/tnr_ref$(GRADE_SUFFIX).toml -D grade=_137 --only power --out $(GRADE_137)/tnr_ref_power || failed=1; \
+	signoff run signoff/tnr_top$(GRADE_SUFFIX).toml -D grade=_137 -D ref_report=$(GRADE_137)/tnr_ref_power/report.json \
 	  --only timing --out $(GRADE_137)/tnr_top_timing || failed=1; \
-	signoff run signoff/tnr_top.toml -D grade=_137 -D ref_report=$(GRADE_137)/tnr_ref_power/report.json \
+	signoff run signoff/tnr_top$(GRADE_SUFFIX).toml -D grade=_137 -D ref_report=$(GRADE_137)/tnr_ref_power/report.json \
 	  --only power --out $(GRADE_137)/tnr_top_power || failed=1; \
 	$(PYTHON) scripts/grade_figures.py --period 7.299 --max-power $(GRADE_137_POWER_MW) \
 	  --timing $(GRADE_137)/tnr_ref_timing/report.json $(GRADE_137)/tnr_top_timing/report.json \
@@ -894,6 +938,13 @@ test:
 	$(call ci_step,early_tnr_top,$(MAKE) --no-print-directory early LEVEL=tnr_top)
 	$(call ci_step,floorplan_tnr_ref,$(MAKE) --no-print-directory check-floorplan LEVEL=tnr_ref)
 	$(call ci_step,floorplan_bad_case,tests/cases/floorplan_bad/run)
+	$(call ci_step,flow_tnr_ref_square,$(MAKE) --no-print-directory place LEVEL=tnr_ref_square)
+	$(call ci_step,floorplan_tnr_ref_square,$(MAKE) --no-print-directory check-floorplan LEVEL=tnr_ref_square)
+	$(call ci_step,early_tnr_ref_square,$(MAKE) --no-print-directory early LEVEL=tnr_ref_square)
+	$(call ci_step,views_tnr_ref_square,$(MAKE) --no-print-directory abstract LEVEL=tnr_ref_square)
+	$(call ci_step,early_tnr_top_square,$(MAKE) --no-print-directory early LEVEL=tnr_top_square)
+	$(call ci_step,floorplan_stacked_bad_case,tests/cases/floorplan_stacked_bad/run)
+	$(call ci_step,top_floorplan_bad_case,tests/cases/top_floorplan_bad/run)
 	$(call ci_step,handoff_sdc_bad_case,tests/cases/handoff_sdc_bad/run)
 	$(call ci_step,spares_bad_case,tests/cases/spares_bad/run)
 	$(call ci_step,mask_compare_bad_case,tests/cases/mask_compare_bad/run)

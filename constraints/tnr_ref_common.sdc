@@ -27,7 +27,7 @@ set outside [at_mean_arrival clk]
 set fill_inputs [get_ports fill_* -filter "direction == input"]
 set_input_delay {*}$outside -max $fill_budget $fill_inputs
 set_input_delay {*}$outside -min 0.0 $fill_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports fill_credit]
+set_output_delay {*}$outside -max $credit_budget [get_ports fill_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports fill_credit]
 
 # Pixel interface

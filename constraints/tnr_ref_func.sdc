@@ -48,4 +48,11 @@ set status_budget 4.6
 set test_output_budget 4.6
 set output_budget 3.0
 
+# fill_credit takes the general output budget here. The square outline's
+# constraints give it another through TNR_CREDIT_BUDGET.
+set credit_budget $output_budget
+if {[info exists ::env(TNR_CREDIT_BUDGET)]} {
+  set credit_budget $::env(TNR_CREDIT_BUDGET)
+}
+
 source [file join [file dirname [file normalize [info script]]] tnr_ref_common.sdc]

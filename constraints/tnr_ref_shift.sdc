@@ -21,5 +21,6 @@ set test_budget 16.0
 set status_budget 16.0
 set test_output_budget 16.0
 set output_budget 16.0
+set credit_budget 16.0
 
 source [file join [file dirname [file normalize [info script]]] tnr_ref_common.sdc]

@@ -3,9 +3,9 @@
 .PHONY: abstract views handoff
 
 # Libraries of each corner. The top reads the partition's own views.
-ifeq ($(LEVEL),tnr_top)
-VIEW_PARTITION_fast = $(REF_VIEWS)/tnr_ref_fast.lib
-VIEW_PARTITION_typ = $(REF_VIEWS)/tnr_ref_typ.lib
+ifeq ($(MODULE),tnr_top)
+VIEW_PARTITION_fast = $(REF_VIEWS)/$(REF_VIEW_NAME)_fast.lib
+VIEW_PARTITION_typ = $(REF_VIEWS)/$(REF_VIEW_NAME)_typ.lib
 endif
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
@@ -39,7 +39,7 @@ VIEW_LAYOUT = $(ABSTRACT_INPUT)
 # session also writes the pin order and the netlist with supply pins, and the
 # partition records its clock latency behind its own pin, which the top's
 # tree balances against.
-ifeq ($(LEVEL),tnr_ref)
+ifeq ($(MODULE),tnr_ref)
 VIEW_LATENCY_slow = VIEW_LATENCY=$(VIEWS)/latency_slow.csv
 VIEW_LATENCY_fast = VIEW_LATENCY=$(VIEWS)/latency_fast.csv
 VIEW_LATENCY_typ = VIEW_LATENCY=$(VIEWS)/latency_typ.csv
@@ -78,17 +78,19 @@ $(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/views.key
 	@mv $(VIEWS)/$(VIEW_NAME).tmp.lef $@
 
 # A level that holds the partition builds its views first
-ifneq ($(LEVEL),tnr_ref)
-build/tnr_ref/views/%:
-	@$(MAKE) --no-print-directory abstract LEVEL=tnr_ref
+ifneq ($(MODULE),tnr_ref)
+build/$(PARTITION_LEVEL)/views/%:
+	@$(MAKE) --no-print-directory abstract LEVEL=$(PARTITION_LEVEL)
 endif
 
 # Hand-off views of the routed level: GDS, abstract, Liberty, netlists and
 # parasitics of each corner, pin order and clock latency, and constraints of
 # each mode and corner that stand alone, each checked by reading it back in
 # the timing tool. The GDS also stands beside the abstract, where the level
-# above merges it.
-HANDOFF = build/handoff/$(VIEW_NAME)
+# above merges it. The square product's views stand in a folder of their
+# own, apart from the standard's.
+HANDOFF_ROOT = build/handoff$(if $(filter square,$(OUTLINE)),/square)
+HANDOFF = $(HANDOFF_ROOT)/$(VIEW_NAME)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
@@ -110,8 +112,8 @@ handoff-views:
 	  cp $(VIEWS)/$(VIEW_NAME)_$$corner.lib $(HANDOFF)/ && \
 	  cp $(VIEW_SOURCE)/final_$$corner.spef $(HANDOFF)/$(VIEW_NAME)_$$corner.spef || exit 1; \
 	done
-	$(if $(filter tnr_ref,$(LEVEL)),@cp $(VIEWS)/$(VIEW_NAME)_clock.csv $(HANDOFF)/)
-	@CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_LEF=$(HANDOFF)/$(VIEW_NAME).lef CHECK_CELL=$(LEVEL) \
+	$(if $(filter tnr_ref,$(MODULE)),@cp $(VIEWS)/$(VIEW_NAME)_clock.csv $(HANDOFF)/)
+	@CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_LEF=$(HANDOFF)/$(VIEW_NAME).lef CHECK_CELL=$(MODULE) \
 	  CHECK_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW_NAME)_$(corner).lib)" \
 	  CHECK_PINS=$(HANDOFF)/$(VIEW_NAME)_pins.csv \
 	  openroad -exit -no_splash scripts/check_abstract.tcl > $(VIEWS)/abstract_check.log 2>&1; \
@@ -120,13 +122,13 @@ handoff-views:
 	  libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
 	  sdc=$(HANDOFF)/$(VIEW_NAME)_$${mode}_$$corner.sdc; log=$(VIEWS)/sdc_$${mode}_$$corner.log; \
 	  VIEW_LIBS="$$libs" LAYOUT_IN=$(ABSTRACT_DB_final) VIEW_SPEF=$(VIEW_SOURCE)/final_$$corner.spef \
-	    VIEW_SDC=constraints/$(LEVEL)_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC_OUT=$$sdc \
+	    VIEW_SDC=$(CONSTRAINTS)/$(MODULE)_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC_OUT=$$sdc \
 	    $(LAYOUT_BATCH) flow/common/mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  scripts/check_sdc.sh $$sdc $(VIEW_SOURCE)/final.v $(LEVEL) "$$libs" $(VIEW_SOURCE)/final_$$corner.spef \
+	  scripts/check_sdc.sh $$sdc $(VIEW_SOURCE)/final.v $(MODULE) "$$libs" $(VIEW_SOURCE)/final_$$corner.spef \
 	    > $$log.check 2>&1 || { cat $$log.check; exit 1; }; \
 	  echo "  $$(basename $$sdc) read alone: $$(sed -n 's/^sdc check: read //p' $$log.check)"; \
 	done; done
-	$(if $(filter tnr_top,$(LEVEL)),@$(MAKE) --no-print-directory handoff-flat)
+	$(if $(filter tnr_top,$(MODULE)),@$(MAKE) --no-print-directory handoff-flat)
 	@echo "Hand-off views of $(VIEW_NAME):"
 	@cd $(HANDOFF) && ls -l $(VIEW_NAME)* | awk '{printf "  %-32s %12d bytes\n", $$NF, $$5}'
 
@@ -139,10 +141,10 @@ FLAT_VIEW_SPEF_typ = typ_1p20V_25C.spef
 FLAT_VIEW_SPEF_fast = fast_1p32V_m40C.spef
 FLAT_VIEW_SETTINGS = FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref \
   FLAT_TOP_DIR=$(FLAT_VIEWS)/tnr_top FLAT_PARTITION_DIR=$(FLAT_VIEWS)/tnr_ref \
-  FLAT_LEFS="$(filter-out %/tnr_ref.lef,$(LEFS))" \
-  FLAT_LIBS_slow="$(filter-out %/tnr_ref_slow.lib,$(VIEW_LIBS_slow))" \
-  FLAT_LIBS_typ="$(filter-out %/tnr_ref_typ.lib,$(VIEW_LIBS_typ))" \
-  FLAT_LIBS_fast="$(filter-out %/tnr_ref_fast.lib,$(VIEW_LIBS_fast))" \
+  FLAT_LEFS="$(filter-out %/$(REF_VIEW_NAME).lef,$(LEFS))" \
+  FLAT_LIBS_slow="$(filter-out %/$(REF_VIEW_NAME)_slow.lib,$(VIEW_LIBS_slow))" \
+  FLAT_LIBS_typ="$(filter-out %/$(REF_VIEW_NAME)_typ.lib,$(VIEW_LIBS_typ))" \
+  FLAT_LIBS_fast="$(filter-out %/$(REF_VIEW_NAME)_fast.lib,$(VIEW_LIBS_fast))" \
   FLAT_SPEF_slow=$(FLAT_VIEW_SPEF_slow) FLAT_SPEF_typ=$(FLAT_VIEW_SPEF_typ) FLAT_SPEF_fast=$(FLAT_VIEW_SPEF_fast)
 
 # Clock latency of each instance at every corner. The report's targets are
@@ -152,53 +154,62 @@ CLOCK_VIEW_TARGETS = CLOCK_INSERTION_NS=5.1 CLOCK_SKEW_NS=0.6 HOLD_SHARE_PCT=10 
 
 # Port budgets of the partition. A changed top writes them beside its flat
 # views and must give the budgets that the partition was handed off with.
-VIEW_BUDGETS = build/handoff/tnr_ref/tnr_ref_budget
+VIEW_BUDGETS = $(HANDOFF_ROOT)/$(PARTITION_LEVEL)/$(PARTITION_LEVEL)_budget
 VIEW_BUDGETS_RELEASED =
 
 .PHONY: handoff-flat
 handoff-flat:
-	@test "$(LEVEL)" = tnr_top || { echo "handoff-flat needs LEVEL=tnr_top"; exit 1; }
+	@test "$(MODULE)" = tnr_top || { echo "handoff-flat needs a top level"; exit 1; }
 	@$(foreach level,tnr_ref tnr_top,mkdir -p $(FLAT_VIEWS)/$(level)/layout $(FLAT_VIEWS)/$(level)/parasitics && \
-	  ln -sf $(abspath $(if $(filter tnr_top,$(level)),$(VIEW_SOURCE),build/$(level)))/final.v \
+	  ln -sf $(abspath $(if $(filter tnr_top,$(level)),$(VIEW_SOURCE),build/$(PARTITION_LEVEL)))/final.v \
 	    $(FLAT_VIEWS)/$(level)/layout/final.v && \
 	  $(foreach corner,$(HANDOFF_CORNERS),ln -sf \
-	    $(abspath $(if $(filter tnr_top,$(level)),$(VIEW_SOURCE),build/$(level)))/final_$(corner).spef \
+	    $(abspath $(if $(filter tnr_top,$(level)),$(VIEW_SOURCE),build/$(PARTITION_LEVEL)))/final_$(corner).spef \
 	    $(FLAT_VIEWS)/$(level)/parasitics/$(FLAT_VIEW_SPEF_$(corner)) && ) true;)
 	@echo "Clock latency of each instance, log in $(FLAT_VIEWS)/clock.log"
 	@$(FLAT_VIEW_SETTINGS) $(CLOCK_VIEW_TARGETS) FLAT_OUT=$(FLAT_VIEWS)/clock FLAT_CORNERS="$(HANDOFF_CORNERS)" \
 	  scripts/clock_report.sh > $(FLAT_VIEWS)/clock.log 2>&1 || { tail -20 $(FLAT_VIEWS)/clock.log; exit 1; }
 	@$(PYTHON) scripts/instance_clock.py --out $(HANDOFF)/$(VIEW_NAME)_clock.csv \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_VIEWS)/clock/sinks_$(corner).tsv)
-	@echo "Port budgets of tnr_ref in its four placements, log in $(FLAT_VIEWS)/budgets.log"
+	@echo "Port budgets of $(PARTITION_LEVEL) in its four placements, log in $(FLAT_VIEWS)/budgets.log"
 	@mkdir -p $(dir $(VIEW_BUDGETS))
-	@$(FLAT_VIEW_SETTINGS) FLAT_OUT=$(FLAT_VIEWS)/budgets BUDGET_CONFIG=signoff/tnr_ref.toml \
+	@$(FLAT_VIEW_SETTINGS) FLAT_OUT=$(FLAT_VIEWS)/budgets BUDGET_CONFIG=signoff/$(PARTITION_LEVEL).toml \
+	  PARTITION_SDC_DIR=$(or $(CONSTRAINTS_$(PARTITION_LEVEL)),constraints) \
 	  BUDGET_SDC=$(VIEW_BUDGETS) scripts/port_budgets.sh > $(FLAT_VIEWS)/budgets.log 2>&1 \
 	  || { tail -30 $(FLAT_VIEWS)/budgets.log; exit 1; }
 	@sed -n '/^port budgets: worst/,$$p' $(FLAT_VIEWS)/budgets.log
 	@for mode in $(HANDOFF_MODES); do \
-	  scripts/check_sdc.sh $(VIEW_BUDGETS)_$$mode.sdc build/tnr_ref/final.v tnr_ref \
-	    "$(filter-out %/tnr_ref_slow.lib,$(VIEW_LIBS_slow))" > $(FLAT_VIEWS)/budget_$$mode.check 2>&1 \
+	  scripts/check_sdc.sh $(VIEW_BUDGETS)_$$mode.sdc build/$(PARTITION_LEVEL)/final.v tnr_ref \
+	    "$(filter-out %/$(REF_VIEW_NAME)_slow.lib,$(VIEW_LIBS_slow))" > $(FLAT_VIEWS)/budget_$$mode.check 2>&1 \
 	    || { cat $(FLAT_VIEWS)/budget_$$mode.check; exit 1; }; \
-	  echo "  tnr_ref_budget_$$mode.sdc read alone: $$(sed -n "s/^sdc check: read \(.*)\).*/\1/p" $(FLAT_VIEWS)/budget_$$mode.check)"; \
+	  echo "  $(PARTITION_LEVEL)_budget_$$mode.sdc read alone: $$(sed -n "s/^sdc check: read \(.*)\).*/\1/p" $(FLAT_VIEWS)/budget_$$mode.check)"; \
 	done
 	$(if $(VIEW_BUDGETS_RELEASED),@for mode in $(HANDOFF_MODES); do \
 	  cmp -s $(VIEW_BUDGETS)_$$mode.sdc $(VIEW_BUDGETS_RELEASED)_$$mode.sdc \
-	    || { echo "  the budgets of tnr_ref in $$mode mode differ from $(VIEW_BUDGETS_RELEASED)_$$mode.sdc"; exit 1; }; \
-	  echo "  tnr_ref_budget_$$mode.sdc equals the released one"; \
+	    || { echo "  the budgets of $(PARTITION_LEVEL) in $$mode mode differ from $(VIEW_BUDGETS_RELEASED)_$$mode.sdc"; exit 1; }; \
+	  echo "  $(PARTITION_LEVEL)_budget_$$mode.sdc equals the released one"; \
 	done)
 
-# Both levels, the partition first
+# Both levels of a product, the partition first
+.PHONY: handoff-square
 handoff:
 	@$(MAKE) --no-print-directory views LEVEL=tnr_ref
 	@$(MAKE) --no-print-directory views LEVEL=tnr_top
 
-# Copy the small text views of both levels into views/, where they are
-# committed and sign-off compares them with the built ones. make handoff
-# writes them.
+handoff-square:
+	@$(MAKE) --no-print-directory views LEVEL=tnr_ref_square
+	@$(MAKE) --no-print-directory views LEVEL=tnr_top_square
+
+# Copy the small text views of every level into views/, the square
+# product's into views/square/, where they are committed and sign-off
+# compares them with the built ones. make handoff and make handoff-square
+# write them.
 .PHONY: update-views
 update-views:
-	@for level in $(LEVELS); do \
-	  ls build/handoff/$$level/$${level}_*.csv build/handoff/$$level/$${level}_*.sdc > /dev/null || exit 1; \
-	  cp build/handoff/$$level/$${level}_*.csv build/handoff/$$level/$${level}_*.sdc views/; \
+	@for level in $(LEVELS) $(SQUARE_LEVELS); do \
+	  folder=build/handoff/$$level; committed=views; \
+	  case $$level in *_square) folder=build/handoff/square/$$level; committed=views/square;; esac; \
+	  ls $$folder/$${level}_*.csv $$folder/$${level}_*.sdc > /dev/null || exit 1; \
+	  mkdir -p $$committed && cp $$folder/$${level}_*.csv $$folder/$${level}_*.sdc $$committed/; \
 	done
 	@git status --short views

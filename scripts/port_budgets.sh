@@ -51,7 +51,7 @@ for mode in func shift; do
     echo "port budgets: $FLAT_PARTITION alone, $mode at the $corner corner, log in $log"
     rm -f "$table"
     FLAT_LIBS=${!libs} FLAT_PARTITION_SPEF=$FLAT_PARTITION_DIR/parasitics/${!spef} \
-      PORT_SDC=$root/constraints/${FLAT_PARTITION}_$mode.sdc PORT_TABLE=$table \
+      PORT_SDC=${PARTITION_SDC_DIR:-$root/constraints}/${FLAT_PARTITION}_$mode.sdc PORT_TABLE=$table \
       $FLAT_RUN "$root/scripts/port_slack.tcl" > "$log" 2>&1
     status=$?
     grep "^port slack:" "$log"

@@ -101,7 +101,7 @@ foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
 # Partition latency Lp, from the views
 # The partition's clock record gives the mean arrival of its registers
 # behind its clock pin, at each corner.
-set record [open [file join $::env(REF_VIEWS) tnr_ref_clock.csv]]
+set record [open [file join $::env(REF_VIEWS) $::env(REF_VIEW_NAME)_clock.csv]]
 set header [split [gets $record] ,]
 set partition_latency ""
 while {[gets $record line] >= 0} {

@@ -20,14 +20,39 @@ export TNR_TEST_INPUTS_FREE = 1
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export REF_VIEWS ?= $(PROJECT_DIR)/build/tnr_ref/views
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(REF_VIEWS)/tnr_ref.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(REF_VIEWS)/tnr_ref.gds
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(REF_VIEWS)/tnr_ref_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(REF_VIEWS)/tnr_ref_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(REF_VIEWS)/tnr_ref_typ.lib
+export REF_VIEW_NAME ?= tnr_ref
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(REF_VIEWS)/$(REF_VIEW_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(REF_VIEWS)/$(REF_VIEW_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(REF_VIEWS)/$(REF_VIEW_NAME)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(REF_VIEWS)/$(REF_VIEW_NAME)_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(REF_VIEWS)/$(REF_VIEW_NAME)_typ.lib
 export CORNERS = slow fast
 
 # Floorplan, power grid and ports
+#
+# Spine width
+# The spine holds every standard cell of the top beside its two SRAMs, at
+# 56% of what its rows leave free at global placement. From the global
+# placement of the Release 2.0 netlist in a 624.00 um spine (make place and
+# make top-report):
+#   cells at global placement   A = 544,817 um2
+#   rows beside the SRAMs, their halos and pin keep-outs
+#                               R(S) = 2007.18 S - 228,527 um2 (1,023,953 at 624.00 um)
+#   S = (A / 0.56 + 228,527) / 2007.18 = 598.5 um, or 1,247 sites of 0.48 um
+# Release 2.1 adds 31 spare islands of 274 um2 (27 on the grid and four at
+# the units where late changes land), 8,494 um2 in all, so
+#   S = ((A + 8,494) / 0.56 + 228,527) / 2007.18 = 606.1 um, or 1,263 sites
+# Release 3.0's clock gates take the enable multiplexers out of the top's
+# wide registers. Its placement in the 606.24 um spine held A = 542,604 um2
+# with the spares, 54.90% of the rows, so to hold Release 2.1's 55.88%
+#   S = (542,604 / 0.5588 + 228,527) / 2007.18 = 597.6 um, or 1,245 sites
+# Release 4.0's tag FIFO of 44 bursts, the current-block read registers, the
+# normalization's product stage and the repair at 6.667 ns took A to
+# 559,922 um2 in the 597.60 um spine, 57.7% of the rows, so for 56%
+#   S = (559,922 / 0.56 + 228,527) / 2007.18 = 612.0 um, or 1,275 sites
+# Every other coordinate of the top follows from this width and the
+# partition's outline (flow/tnr_top/sizes.tcl).
+export SPINE_WIDTH = 612.00
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl

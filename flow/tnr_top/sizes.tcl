@@ -1,28 +1,7 @@
 # Top floorplan sizes
 
-# Spine width
-# The spine holds every standard cell of the top beside its two SRAMs, at
-# 56% of what its rows leave free at global placement. From the global
-# placement of the Release 2.0 netlist in a 624.00 um spine (make place and
-# make top-report):
-#   cells at global placement   A = 544,817 um2
-#   rows beside the SRAMs, their halos and pin keep-outs
-#                               R(S) = 2007.18 S - 228,527 um2 (1,023,953 at 624.00 um)
-#   S = (A / 0.56 + 228,527) / 2007.18 = 598.5 um, or 1,247 sites of 0.48 um
-# Release 2.1 adds 31 spare islands of 274 um2 (27 on the grid and four at
-# the units where late changes land), 8,494 um2 in all, so
-#   S = ((A + 8,494) / 0.56 + 228,527) / 2007.18 = 606.1 um, or 1,263 sites
-# Release 3.0's clock gates take the enable multiplexers out of the top's
-# wide registers. Its placement in the 606.24 um spine held A = 542,604 um2
-# with the spares, 54.90% of the rows, so to hold Release 2.1's 55.88%
-#   S = (542,604 / 0.5588 + 228,527) / 2007.18 = 597.6 um, or 1,245 sites
-# Release 4.0's tag FIFO of 44 bursts, the current-block read registers, the
-# normalization's product stage and the repair at 6.667 ns took A to
-# 559,922 um2 in the 597.60 um spine, 57.7% of the rows, so for 56%
-#   S = (559,922 / 0.56 + 228,527) / 2007.18 = 612.0 um, or 1,275 sites
-# Every other coordinate of the top follows from this width and the
-# partition's outline.
-set ::spine_width 612.00
+# Spine width, derived with the outline in the level's settings
+set ::spine_width $::env(SPINE_WIDTH)
 
 # Margins
 # Partitions sit one edge margin from the die edge, the upper and lower pairs

@@ -1,26 +1,28 @@
 # Top level: partition views and targets of the top alone
 
-# Partition views, as the partition's flow writes them
-export REF_VIEWS ?= $(abspath build/tnr_ref/views)
-ifeq ($(LEVEL),tnr_top)
-EXTRA_SLOW_LIBS = $(REF_VIEWS)/tnr_ref_slow.lib
-EXTRA_LEFS = $(REF_VIEWS)/tnr_ref.lef
+# Partition views, as the partition's flow writes them, named after the
+# partition's level
+export REF_VIEWS = $(abspath build/$(PARTITION_LEVEL)/views)
+export REF_VIEW_NAME = $(PARTITION_LEVEL)
+ifeq ($(MODULE),tnr_top)
+EXTRA_SLOW_LIBS = $(REF_VIEWS)/$(REF_VIEW_NAME)_slow.lib
+EXTRA_LEFS = $(REF_VIEWS)/$(REF_VIEW_NAME).lef
 endif
 
 # Utilization by region and boundary timing of the placed top
-TOP_RESULTS = build/tnr_top/orfs/results/ihp-sg13g2/tnr_top/base
+TOP_RESULTS = build/$(TOP_LEVEL)/orfs/results/ihp-sg13g2/$(TOP_LEVEL)/base
 TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(REF_VIEWS)/tnr_ref_fast.lib
+  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(REF_VIEWS)/$(REF_VIEW_NAME)_fast.lib
 
 .PHONY: top-report
 top-report:
-	@test "$(LEVEL)" = tnr_top || { echo "top-report needs LEVEL=tnr_top"; exit 1; }
-	@echo "Placed timing and utilization of tnr_top, in build/tnr_top/place_report.txt"
+	@test "$(MODULE)" = tnr_top || { echo "top-report needs a top level"; exit 1; }
+	@echo "Placed timing and utilization of $(LEVEL), in $(BUILD)/place_report.txt"
 	@TOP_SLOW_LIBS="$(SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_ODB=$(TOP_RESULTS)/3_place.odb \
 	  TOP_SDC=constraints/tnr_top_func.sdc TOP_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-	  $(LAYOUT_BATCH) flow/tnr_top/report.tcl > build/tnr_top/place_report.txt 2>&1 \
-	  || { tail -20 build/tnr_top/place_report.txt; exit 1; }
-	@sed -n '/^Utilization by region/,/^Worst setup/p' build/tnr_top/place_report.txt | grep -v "^Worst setup"
+	  $(LAYOUT_BATCH) flow/tnr_top/report.tcl > $(BUILD)/place_report.txt 2>&1 \
+	  || { tail -20 $(BUILD)/place_report.txt; exit 1; }
+	@sed -n '/^Utilization by region/,/^Worst setup/p' $(BUILD)/place_report.txt | grep -v "^Worst setup"
 
 # Reset trees of a stage: loads, buffers, insertion delay, and recovery and
 # removal slack at both corners, with the functional constraints and the
@@ -33,14 +35,14 @@ RESET_DATABASE_final = 6_final
 RESET_PARASITICS_place = placement
 RESET_PARASITICS_cts = placement
 RESET_PARASITICS_grt = global_routing
-RESET_PARASITICS_final = $(abspath build/tnr_top/final_CORNER.spef)
-RESET_OUT = build/tnr_top/reset_$(RESET_STAGE).txt
+RESET_PARASITICS_final = $(abspath $(BUILD)/final_CORNER.spef)
+RESET_OUT = $(BUILD)/reset_$(RESET_STAGE).txt
 
 .PHONY: reset-report
 reset-report:
-	@test "$(LEVEL)" = tnr_top || { echo "reset-report needs LEVEL=tnr_top"; exit 1; }
+	@test "$(MODULE)" = tnr_top || { echo "reset-report needs a top level"; exit 1; }
 	@test -n "$(RESET_DATABASE_$(RESET_STAGE))" || { echo "RESET_STAGE must be place, cts, grt or final"; exit 1; }
-	@echo "Reset trees of tnr_top at $(RESET_STAGE), in $(RESET_OUT)"
+	@echo "Reset trees of $(LEVEL) at $(RESET_STAGE), in $(RESET_OUT)"
 	@RESET_SLOW_LIBS="$(SLOW_LIBS)" RESET_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	  RESET_ODB=$(TOP_RESULTS)/$(RESET_DATABASE_$(RESET_STAGE)).odb RESET_SDC=constraints/tnr_top_func.sdc \
 	  RESET_CLOCK_TREE=$(if $(filter place,$(RESET_STAGE)),0,1) RESET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
@@ -51,16 +53,16 @@ reset-report:
 # Feed points of the power grid in the sign-off configuration, from the
 # TopMetal2 straps of the floorplan
 .PHONY: power-sources
-power-sources: build/tnr_top/floorplan.def
-	@test "$(LEVEL)" = tnr_top || { echo "power-sources needs LEVEL=tnr_top"; exit 1; }
-	@$(PYTHON) scripts/power_sources.py --def $< --config signoff/tnr_top.toml
+power-sources: $(BUILD)/floorplan.def
+	@test "$(MODULE)" = tnr_top || { echo "power-sources needs a top level"; exit 1; }
+	@$(PYTHON) scripts/power_sources.py --def $< --config signoff/$(LEVEL).toml
 
 # Later stages of the top
 # Each stage starts from the database of the stage before, kept in the
 # flow's results, and its key holds the settings and hooks that it reads, so
 # that a change restarts the layout there. Detailed routing starts only from
 # a global route without overflow.
-ifeq ($(LEVEL),tnr_top)
+ifeq ($(MODULE),tnr_top)
 .PHONY: cts grt eco route gds views
 TOP_FLOW = flow/tnr_top
 TOP_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/$(LEVEL)/base
@@ -103,7 +105,7 @@ ECO_ANTENNA_MARGIN = 10
 # Clock structure, balance against the partitions and timing repair
 $(BUILD)/cts.key: FORCE $(BUILD)/place.def
 	$(call stamp,$(THREADS),$(BUILD)/place.def $(TOP_FLOW)/clock.mk $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/balance.tcl \
-	  $(REF_VIEWS)/tnr_ref_slow.lib $(REF_VIEWS)/tnr_ref_fast.lib $(REF_VIEWS)/tnr_ref_clock.csv)
+	  $(REF_VIEWS)/$(REF_VIEW_NAME)_slow.lib $(REF_VIEWS)/$(REF_VIEW_NAME)_fast.lib $(REF_VIEWS)/$(REF_VIEW_NAME)_clock.csv)
 
 $(BUILD)/cts.def: $(BUILD)/cts.key
 	@echo "Clock tree of $(LEVEL), log in $(BUILD)/cts.log"
@@ -164,12 +166,12 @@ endif
 # Cells, flip-flops, area and slack of each unit of the routed top, from the
 # flow's extraction: setup at the slow corner, hold at the fast one
 .PHONY: unit-report
-unit-report: build/tnr_top/final.gds
+unit-report: $(BUILD)/final.gds
 	@for corner in slow fast; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(TOP_FAST_LIBS)"; \
 	  UNIT_CORNER=$$corner UNIT_LIBS="$$libs" UNIT_DB=$(TOP_RESULTS)/6_final.odb UNIT_SDC=constraints/tnr_top_func.sdc \
-	    UNIT_RC=$(PLATFORM_DIR)/setRC.tcl UNIT_SPEF=build/tnr_top/final_$$corner.spef UNIT_CSV=build/tnr_top/units_$$corner.csv \
-	    $(FLOW_ENV) $(LAYOUT_BATCH) scripts/unit_report.tcl > build/tnr_top/units_$$corner.log 2>&1 \
-	    || { tail -20 build/tnr_top/units_$$corner.log; exit 1; }; \
-	  grep "^unit report" build/tnr_top/units_$$corner.log; \
+	    UNIT_RC=$(PLATFORM_DIR)/setRC.tcl UNIT_SPEF=$(BUILD)/final_$$corner.spef UNIT_CSV=$(BUILD)/units_$$corner.csv \
+	    $(FLOW_ENV) $(LAYOUT_BATCH) scripts/unit_report.tcl > $(BUILD)/units_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/units_$$corner.log; exit 1; }; \
+	  grep "^unit report" $(BUILD)/units_$$corner.log; \
 	done
