@@ -2,14 +2,22 @@
 """Floorplan and scan check of a placed partition"""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 
 
 def read_config(path):
+    """Exported settings, with those of an included file first, so that the
+    including file's own settings take their place"""
     settings = {}
+    folder = os.path.dirname(os.path.abspath(path))
     for line in open(path):
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(os.path.join(folder, included.group(1))))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).replace("$$", "$")
@@ -188,7 +196,10 @@ def main():
                  f"{len(intruders)} cells and {len(rows_inside)} rows within {halo / units:g} um of an SRAM"
                  + (f", such as {intruders[:3]}" if intruders else ""))
 
-    # Macros: banks 0 and 1 north, 2 and 3 south, each pair facing across the channel
+    # Macros: each pair facing across the channel on the west side, banks 0
+    # and 1 north of banks 2 and 3. The standard outline puts the pairs in
+    # the north and south halves, the square one stacks both in the north.
+    arrangement = settings.get("SRAM_ARRANGEMENT", "split")
     banks = {}
     for name, component in macros.items():
         number = re.search(r"(\d+)", name)
@@ -197,6 +208,8 @@ def main():
     faults = []
     if sorted(banks) != [0, 1, 2, 3] or len(macros) != 4:
         faults.append(f"expected four SRAMs numbered 0 to 3, found {sorted(macros)}")
+    elif arrangement not in ("split", "stacked"):
+        faults.append(f"the SRAM arrangement {arrangement} has no check")
     else:
         channel = round(float(settings["SRAM_CHANNEL"]) * units)
         middle = (die_bottom + die_top) / 2
@@ -208,15 +221,22 @@ def main():
                 if pin_edge != wanted:
                     faults.append(f"bank {bank} ({component['orient']}) has its pins to the {pin_edge}, not the {wanted}")
                 centre = (box(component)[1] + box(component)[3]) / 2
-                if (centre > middle) != (half == "north"):
+                if arrangement == "split" and (centre > middle) != (half == "north"):
                     faults.append(f"bank {bank} is not in the {half} half")
                 if box(component)[0] - die_left > halo:
                     faults.append(f"bank {bank} is not along the west side")
             gap = box(banks[upper])[1] - box(banks[lower])[3]
             if abs(gap - channel) > 0.01 * units:
                 faults.append(f"banks {upper} and {lower} face each other across {gap / units:g} um, not {channel / units:g}")
+        if box(banks[1])[1] < box(banks[2])[3]:
+            faults.append("banks 2 and 3 do not lie below banks 0 and 1")
+        if arrangement == "stacked" and die_top - box(banks[0])[3] > 2 * halo:
+            faults.append("bank 0 does not stand at the north edge")
+        if arrangement == "stacked" and box(banks[1])[1] - box(banks[2])[3] > 2 * halo:
+            faults.append("the pairs do not stand back to back")
+    placed = {"split": "banks 0 and 1 north, 2 and 3 south", "stacked": "both pairs stacked in the north"}
     report.check("macros", not faults, "; ".join(faults) if faults else
-                 "banks 0 and 1 north, 2 and 3 south, each pair facing across its channel on the west side")
+                 f"{placed.get(arrangement, arrangement)}, each pair facing across its channel on the west side")
 
     # Ports: signal pins on the east edge, in the south half, buses bit by bit northwards
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
