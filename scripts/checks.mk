@@ -10,16 +10,19 @@ endif
 
 CHECK_THREADS = 4
 
-# Top under check, whose build and sign-off folders and design description
-# carry its name
-CHECK_TOP ?= tnr_top
-CHECK_DESIGN ?= designs/$(CHECK_TOP).json
+# Levels under check, whose build and sign-off folders carry their names.
+# CHECK_PRODUCT=square takes the square outline's partition and top.
+CHECK_PRODUCT ?= standard
+CHECK_SUFFIX = $(if $(filter square,$(CHECK_PRODUCT)),_square)
+CHECK_TOP ?= tnr_top$(CHECK_SUFFIX)
+CHECK_PARTITION ?= tnr_ref$(CHECK_SUFFIX)
+CHECK_DESIGN ?= designs/tnr_top.json
 ifeq ($(CHECK_TOP),tnr_top)
 CHECKS = build/checks
 else
 CHECKS = build/checks/$(CHECK_TOP)
 endif
-check_folder = $(if $(filter tnr_top,$(1)),$(CHECK_TOP),$(1))
+check_folder = $(if $(filter tnr_top,$(1)),$(CHECK_TOP),$(if $(filter tnr_ref,$(1)),$(CHECK_PARTITION),$(1)))
 
 # Data of each level: final (routed, and extracted by the sign-off run),
 # routed (the same layout as the flow extracted it), or the database after
@@ -39,8 +42,8 @@ CHECK_ESTIMATED = $(filter place cts,$(CHECK_STAGE_tnr_ref) $(CHECK_STAGE_tnr_to
 # Netlists for the scan shift: the flow's final one, or that of the estimate
 check_netlist = $(if $(filter final routed,$(CHECK_STAGE_$(1))),build/$(call check_folder,$(1))/final.v,$(CHECK_DATA_$(1))/layout/final.v)
 
-# The changed top starts from the routed database, so it has no placed data
-ifneq ($(CHECK_TOP),tnr_top)
+# A changed top starts from the routed database, so it has no placed data
+ifneq ($(CHECK_TOP),tnr_top$(CHECK_SUFFIX))
 ifneq ($(filter-out final routed,$(CHECK_STAGE_tnr_top)),)
 $(error $(CHECK_TOP) has only routed data: CHECK_STAGE_tnr_top must be final or routed)
 endif
@@ -77,7 +80,7 @@ scan-shift: $(CHECK_PREPARED)
 # Netlist and estimated parasitics of a level before routing
 define check_estimate_rule
 $(CHECKS)/$(2)/$(1)/layout/final.v: override THREADS = $(CHECK_THREADS)
-$(CHECKS)/$(2)/$(1)/layout/final.v: build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/$(CHECK_DB_$(2)).odb
+$(CHECKS)/$(2)/$(1)/layout/final.v: build/$(call check_folder,$(1))/orfs/results/ihp-sg13g2/$(call check_folder,$(1))/base/$(CHECK_DB_$(2)).odb
 	@echo "Netlist and parasitic estimate of $(1) after $(2), for the checks"
 	@mkdir -p $(CHECKS)/$(2)
 	@FLAT_LIBS="$(CHECK_LIBS_slow) $(3)" FLAT_DB=$$< FLAT_RC=$(CHECK_PLATFORM)/setRC.tcl \
@@ -85,7 +88,7 @@ $(CHECKS)/$(2)/$(1)/layout/final.v: build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 	  || { tail -20 $(CHECKS)/$(2)/$(1).log; exit 1; }
 endef
 $(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_ref,$(stage),)))
-$(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_top,$(stage),build/tnr_ref/views/tnr_ref_slow.lib)))
+$(foreach stage,place cts,$(eval $(call check_estimate_rule,tnr_top,$(stage),build/$(CHECK_PARTITION)/views/$(CHECK_PARTITION)_slow.lib)))
 
 # The flow's own netlist and extraction of a routed level, laid out as the
 # sign-off run keeps its own. The files are not prerequisites, because the
@@ -124,7 +127,7 @@ reset-xcheck:
 
 # Stall bench on the partition's routed netlist in four states from X, with
 # no unknown allowed at a result or a control output
-NETLIST ?= build/tnr_ref/final.v
+NETLIST ?= build/$(CHECK_PARTITION)/final.v
 
 ref-gate-xcheck:
 	@PDK_ROOT=$(PDK_ROOT) REF_GATE_XCHECK_OUT=$(abspath $(CHECKS)/ref_gate_xcheck) \
@@ -136,16 +139,28 @@ CHECK_SPARES_USED = $(wildcard build/$(CHECK_TOP)/spares_used.txt)
 
 spares:
 	@failed=0; \
-	$(PYTHON) scripts/spare_report.py --def build/tnr_ref/final.def $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
-	  --reset-cell u_reset_sync.u_bypass > $(CHECKS)/spares_tnr_ref.txt || failed=1; \
+	$(PYTHON) scripts/spare_report.py --def build/$(CHECK_PARTITION)/final.def $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+	  --reset-cell u_reset_sync.u_bypass > $(CHECKS)/spares_$(CHECK_PARTITION).txt || failed=1; \
 	$(PYTHON) scripts/spare_report.py --def build/$(CHECK_TOP)/final.def $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
-	  --lef build/tnr_ref/views/tnr_ref.lef --reset-cell u_core_reset.u_bypass \
+	  --lef build/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef --reset-cell u_core_reset.u_bypass \
 	  $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) > $(CHECKS)/spares_$(CHECK_TOP).txt || failed=1; \
-	grep -h "^spares:" $(CHECKS)/spares_tnr_ref.txt $(CHECKS)/spares_$(CHECK_TOP).txt; \
+	grep -h "^spares:" $(CHECKS)/spares_$(CHECK_PARTITION).txt $(CHECKS)/spares_$(CHECK_TOP).txt; \
 	exit $$failed
 
+# Floorplan of the routed top: the 2x2 arrangement, channels of at most
+# 40 um, rows across the spine alone and over its full height, and the port
+# sides. The square product's die must fit its 2,400 x 2,400 um slot.
+CHECK_DIE_LIMITS = $(if $(filter square,$(CHECK_PRODUCT)),--max-width 2400 --max-height 2400)
+
+.PHONY: top-floorplan
+top-floorplan:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/check_top_floorplan.py --def build/$(CHECK_TOP)/final.def \
+	  --lef build/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef $(CHECK_DIE_LIMITS) > $(CHECKS)/top_floorplan.txt; \
+	  status=$$?; cat $(CHECKS)/top_floorplan.txt; exit $$status
+
 # Every check, each run whatever the others gave
-OWN_CHECKS = scan-shift flat-timing clock-report reset-xcheck ref-gate-xcheck spares
+OWN_CHECKS = scan-shift flat-timing clock-report reset-xcheck ref-gate-xcheck spares top-floorplan
 
 own-checks:
 	@mkdir -p $(CHECKS); failed=0; \
@@ -167,9 +182,10 @@ check-bad-cases: $(CHECK_PREPARED)
 	RESET_XCHECK_BAD_OUT=$(abspath $(CHECKS)/reset_xcheck_bad) tests/cases/reset_xcheck_bad/run $(CHECK_DESIGN) \
 	  || failed=$$((failed + 1)); \
 	tests/cases/spares_bad/run || failed=$$((failed + 1)); \
+	tests/cases/top_floorplan_bad/run || failed=$$((failed + 1)); \
 	REF_GATE_XCHECK_BAD_OUT=$(abspath $(CHECKS)/ref_gate_xcheck_bad) REF_GATE_XCHECK_THREADS=$(THREADS) \
 	  tests/cases/ref_gate_xcheck_bad/run $(abspath $(NETLIST)) || failed=$$((failed + 1)); \
-	echo "bad cases: $$((6 - failed)) passed, $$failed failed"; \
+	echo "bad cases: $$((7 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .DEFAULT_GOAL := $(if $(checks_default_goal),$(checks_default_goal),own-checks)
