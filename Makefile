@@ -361,6 +361,21 @@ $(BUILD)/final.png: $(BUILD)/final.gds
 	  openroad -exit -no_splash flow/common/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@test -s $@ && echo "Picture of $(LEVEL) in $@"
 
+# Wire of the top's main buses by layer at its final route: the read data
+# at the partitions' fill pins, the write data at the north ports and the
+# current block's SRAM words
+.PHONY: bus-layers
+bus-layers:
+	@test "$(MODULE)" = tnr_top || { echo "bus-layers needs a top level"; exit 1; }
+	@BUS_DB=$(ORFS_RESULTS)/6_final.odb $(LAYOUT_BATCH) scripts/bus_layers.tcl > $(BUILD)/bus_layers.log 2>&1 \
+	  || { tail -20 $(BUILD)/bus_layers.log; exit 1; }
+	@awk '/^bus group:/ {sub(/^bus group: /, ""); group = $$0; if (!(group in nets)) order[++groups] = group; nets[group]++} \
+	  /Layer [A-Za-z0-9]+: / {sub(/um$$/, "", $$3); layer = $$2; sub(/:$$/, "", layer); wire[group, layer] += $$3; total[group] += $$3} \
+	  END {printf "%-40s %5s %9s %9s %9s %9s %9s %9s\n", "group", "nets", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "total um"; \
+	  for (i = 1; i <= groups; i++) {g = order[i]; printf "%-40s %5d %9.0f %9.0f %9.0f %9.0f %9.0f %9.0f\n", g, nets[g], \
+	  wire[g, "Metal2"], wire[g, "Metal3"], wire[g, "Metal4"], wire[g, "Metal5"], wire[g, "TopMetal1"], total[g]}}' \
+	  $(BUILD)/bus_layers.log | tee $(BUILD)/bus_layers.txt
+
 # Picture of the whole die for the README, from the merged GDS of a top
 # level (tnr_top unless LEVEL names the square one)
 PICTURE_TOP = $(if $(filter tnr_top_square,$(LEVEL)),tnr_top_square,tnr_top)
