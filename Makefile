@@ -376,6 +376,14 @@ bus-layers:
 	  wire[g, "Metal2"], wire[g, "Metal3"], wire[g, "Metal4"], wire[g, "Metal5"], wire[g, "TopMetal1"], total[g]}}' \
 	  $(BUILD)/bus_layers.log | tee $(BUILD)/bus_layers.txt
 
+# Area ledger: the standard-cell area of every routed level of both
+# products by kind, fill left out
+.PHONY: area-ledger
+area-ledger:
+	@$(PYTHON) scripts/area_ledger.py $(foreach level,$(LEVELS) $(SQUARE_LEVELS),$(level)=build/$(level)/final.def) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	  --lef build/tnr_ref/views/tnr_ref.lef --lef build/tnr_ref_square/views/tnr_ref_square.lef
+
 # Picture of the whole die for the README, from the merged GDS of a top
 # level (tnr_top unless LEVEL names the square one)
 PICTURE_TOP = $(if $(filter tnr_top_square,$(LEVEL)),tnr_top_square,tnr_top)
