@@ -568,3 +568,67 @@ at 1200p60 was not measured: the testbenches' memory answers every read at
 a fixed latency. The per-frame overhead rests on the two-frame
 read-latency testbench, which counts one frame boundary for every 32
 blocks against one for every 9,000 in a 1920x1200 frame.
+
+Review of the square outline (Release 5.0)
+------------------------------------------
+
+Release 5.0 builds a second product, the same design in a die that fits a
+2,400 x 2,400 um slot, beside the standard outline, from one RTL. Its plan
+was worked through in the same way before the floorplans were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 25 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - D1. A fill-side stage would break the standard product's goals
+     - The plan's means included a register stage in the spine on the fill
+       side, and an RTL change goes into both products. The fill side is
+       282 bits, about 17,900 um2 of scan flip-flops. The standard spine
+       holds 559,955 um2 on 999,867 um2 of rows (56.00%), so it would go to
+       57.8%, and widening it back to 56.5% gives a die of about
+       5,544,000 um2, over the standard's 5,530,000 goal. A partition stage
+       of 128 bits (about 8,100 um2) fits neither the 3,480 um2 of cells to
+       56.5% nor the 976 um2 of die under the locked 990,000.
+     - high
+     - No spine stage by default, and the read-beat registers that exist
+       placed down the spine. A new stage only as a parameter whose
+       standard value leaves Release 4.0's netlists unchanged, paid for in
+       the square product's ledger, and a partition change paid for by a
+       register removed. Each level of both products keeps an area ledger.
+     - The trial in ``runs/square_outline.rst``, with utilization with
+       spares, cell area and die area of both products against every goal.
+       Global route and timing called for no stage, so the RTL is
+       unchanged and the read-latency testbench at 108 cycles runs on it
+       in CI; the ledger shows both products against Release 4.0.
+   * - D2. The square partition's views match the standard's rebuilt names
+     - The views flow names each view after its level, so the square
+       partition's committed views (``tnr_ref_square_pins.csv``,
+       ``tnr_ref_square_func_slow.sdc``) match the standard partition's
+       rebuilt patterns ``views/tnr_ref_*.csv`` and ``views/tnr_ref_*.sdc``.
+       The standard build has no such files, so the rebuilt check fails at
+       ``tnr_ref`` and the standard product loses SIGNOFF PASS.
+     - medium
+     - The square product's views stand in ``views/square`` and its
+       hand-off in ``build/handoff/square``, and each level's rebuilt
+       entries name only its own views.
+     - With both products' views committed, ``signoff run
+       signoff/tnr_ref.toml --only rebuilt`` with its own ``--out`` passes
+       its 10 items, and so do both products' full sign-off runs.
+
+The review could not settle six questions by reading; the trial settled
+them. An upright partition SRAM's Metal4 supply stripes, parallel to the
+Metal5 straps, were joined only by stacked vias to the core's TopMetal1
+straps, and the chosen arrangement keeps the standard SRAM grid. The
+stacked arrangement with the pairs 20 um apart filled 56.63% of its rows,
+and back to back across one halo 56.04%. Its east column carried the
+channels' nets with no overflow. The square partition's clock reaches its
+registers at 1.56 ns on average at the slow corner (1.48 ns in the
+standard), and the top's tree balances it. The square top's repair took
+the cell area given in the ledger. The read-latency figure with an added
+fill-side cycle was not measured, since no stage was added; the figure
+without one stays 932 pixels per 1,000 cycles.

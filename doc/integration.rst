@@ -1186,6 +1186,108 @@ buffers, and its registers and the partitions' lie between 2.210 and
 1.476 ns mean behind its ``clk`` pin. The partition's port budgets changed
 as the table above gives.
 
+Release 5.0
+===========
+
+Release 5.0 keeps the standard block of Release 4.0, whose layouts and
+views are unchanged, and adds a second block for a 2,400 x 2,400 um slot:
+the same design, netlists, registers, ports, port edges, clocks, modes and
+external delays in a square outline. Take the views of the block that fits
+your floor. Each serves 150 MHz and 137 MHz as Release 4.0 does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard block
+     - Square block
+   * - Top level, as built
+     - ``tnr_top``
+     - ``tnr_top_square``, cell ``tnr_top``
+   * - Partition, as built
+     - ``tnr_ref``
+     - ``tnr_ref_square``, cell ``tnr_ref``
+   * - Hand-off views
+     - ``build/handoff/tnr_top``, ``build/handoff/tnr_ref``
+     - ``build/handoff/square/tnr_top_square``,
+       ``build/handoff/square/tnr_ref_square``
+   * - Committed text views
+     - ``views/``
+     - ``views/square/``
+   * - Die
+     - 2,728.80 x 2,023.14 um
+     - 2,309.28 x 2,393.58 um
+   * - Partition
+     - 1,018.08 x 971.46 um
+     - 855.84 x 1,156.68 um
+
+The square block's views carry the level's name in their file names
+(``tnr_top_square.lef``, ``tnr_ref_square_slow.lib``), while the cells in
+them keep the module names ``tnr_top`` and ``tnr_ref``, so a floor holds
+one block or the other, never both. ``make handoff-square`` builds them as
+``make handoff`` builds the standard block's.
+
+Square die and pins
+-------------------
+
+The partitions stand in the same 2x2 arrangement, mirrored as before, with
+39.90 um channels and 20.16 um edge margins, around a 516.96 um spine that
+runs the full height. The pins keep their edges and regions, and the
+router's pin placer set them again within those regions
+(``views/square/tnr_top_square_pins.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span along the edge (um)
+     - Layers
+   * - North
+     - 498
+     - x = 894.24 to 1,415.52
+     - Metal2 (382), Metal4 (116)
+   * - West
+     - 151
+     - y = 1,177.26 to 1,216.74
+     - Metal3 (76), Metal5 (75)
+   * - South
+     - 44
+     - x = 876.00 to 1,432.80
+     - Metal2 (26), Metal4 (18)
+
+The clock enters at the north edge at x = 1,154.88 um. The square
+partition's SRAM pairs are stacked in its north-west, so in the die the
+upper partitions hold their SRAMs along the north edge and the lower ones
+along the south edge, with the logic toward the channel.
+
+Square die power and clock
+--------------------------
+
+The TopMetal2 straps keep their width, pitch and first centre lines, so
+the square die has 47 ``VDD`` and 48 ``VSS`` straps up to y = 2,367.56 um,
+each fed at x = 5.00 um on the west and x = 2,304.28 um on the east, as
+``signoff/tnr_top_square.toml`` lists them (``make power-sources
+LEVEL=tnr_top_square``). On the workload at the typical corner the square
+die takes 189.9 mW at 150 MHz (its own cells and SRAMs 45.3 mW, each
+partition 36.2 mW) and 173.7 mW at 137 MHz. Its static IR drop at the top
+is 0.25% on ``VDD`` and 0.17% on ``VSS``, and in the partition 0.09% and
+0.19%.
+
+The square partition's registers are clocked 1.560 ns mean behind its
+``clk`` pin at the slow corner (1.476 ns in the standard one). In the
+square die the registers of the top and the partitions lie between 2.353
+and 2.659 ns at the slow corner (``views/square/tnr_top_square_clock.csv``).
+
+Square partition budgets
+------------------------
+
+The square partition's budgets are the standard partition's but for
+``fill_credit``, whose output budget is 3.3 ns instead of 3.0, because its
+way to the fetch's credit counter is about 1.2 mm long in the square die.
+Every budget holds in all four placements, ``fill_credit`` at 2.94 of
+3.3 ns (``views/square/tnr_ref_square_budget_func.sdc``).
+
 Test mode and scan
 ==================
 

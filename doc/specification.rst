@@ -1068,6 +1068,45 @@ which is 612.00 um, or 1,275 sites. The Release 4.0 layouts then cover
 55.85% of the partition's rows and 56.00% of the spine's with the spares
 (55.39% and 55.15% without).
 
+Square outline
+--------------
+
+From Release 5.0 the same netlists are also laid out in a die that fits a
+2,400 x 2,400 um slot, with the memory fabric to the north and the vector
+and APB sources to the west as before. Its levels are ``tnr_ref_square``
+and ``tnr_top_square``, which lay out the modules ``tnr_ref`` and
+``tnr_top``, with the instances, orientations, port edges and port groups
+of the standard outline.
+
+Height binds. Two edge margins and the 39.90 um channel leave a partition
+at most 1,159.8 um tall, and 306 rows of 3.78 um give 1,156.68 um. At that
+height the standard partition's 989,024 um2 is 855.1 um wide, so the square
+partition is 855.84 x 1,156.68 um (989,933 um2), with the standard core
+margins. Its four SRAMs stand in the north-west in the same facing pairs,
+stacked: banks 0 and 1 at the north edge, banks 2 and 3 below them, the
+pairs back to back across one halo. The logic takes a band of about 440 um
+to the south, next to the ports, and a column of 133 um to the east, which
+also carries the channels' nets past the SRAM ends.
+
+The spine's rows in a die 2,393.58 um high run 629 rows (2,377.62 um), and
+its SRAMs block the same 228,527 um2 as in the standard spine, so
+R(S) = 2,377.62 S - 228,527 um2, and Release 4.0's 559,955 um2 of placed
+cells with the spares fill 56% at
+
+  S = (559,955 / 0.56 + 228,527) / 2,377.62 = 516.7 um
+
+which is 516.96 um, or 1,077 sites. The die is then
+
+  2 x (20.16 + 855.84 + 20.16) + 516.96 = 2,309.28 um across
+  2 x (20.16 + 1,156.68) + 39.90 = 2,393.58 um up
+
+which is 5,527,446 um2. The square layouts cover 56.04% of the
+partition's rows and 55.97% of the spine's with the spares (55.58% and
+55.26% without). The spine's SRAMs, its center band and every script of
+the top are those of the standard outline, and the square partition gives
+``fill_credit`` an output budget of 3.3 ns for the longer way to the
+fetch's credit counter.
+
 Pins
 ----
 

@@ -622,6 +622,83 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 606,412
      - ``speed_grade.rst``
+   * - Release 5.0 trial, square partition, SRAM pairs stacked 20 um apart
+     - ``tnr_ref_square``
+     - 8dcd797 + trial
+     - GDS
+     - -0.04
+     - -0.11
+     - 0.04
+     - none
+     - 0
+     -
+     - ``square_outline.rst``
+   * - Release 5.0 trial, square partition, SRAM pairs upright
+     - ``tnr_ref_square``
+     - 8dcd797 + trial
+     - GDS
+     - -0.15
+     - -0.73
+     - 0.08
+     - none
+     - 0
+     -
+     - ``square_outline.rst``
+   * - Square partition, pairs back to back
+     - ``tnr_ref_square``
+     - 8dcd797 + trial
+     - sign-off timing
+     - 0.130
+     - 0
+     - 0.073
+     - none
+     - 0
+     -
+     - ``square_outline.rst``
+   * - Square top on that partition, first route
+     - ``tnr_top_square``
+     - 5679b09 + trial
+     - GDS, flat port budgets
+     - 0.10
+     - 0
+     - 0.05
+     - 27 edges, free tracks
+     - 0
+     -
+     - ``square_outline.rst``
+   * - Square partition, ``fill_credit`` budget 3.3 ns
+     - ``tnr_ref_square``
+     - 8dcd797 + trial
+     - sign-off timing
+     - -0.040
+     - -0.047
+     - 0.063
+     - none
+     - 0
+     -
+     - ``square_outline.rst``
+   * - Release 5.0, square partition, repair 0.2 ns over
+     - ``tnr_ref_square``
+     - 8dcd797
+     - sign-off
+     - 0.211
+     - 0
+     - 0.079
+     - none
+     - 0
+     - 322,867
+     - ``square_outline.rst``
+   * - Release 5.0, square top
+     - ``tnr_top_square``
+     - 5679b09
+     - sign-off
+     - 0.119
+     - 0
+     - 0.077
+     - 13 edges, free tracks
+     - 0
+     - 604,360
+     - ``square_outline.rst``
 
 Pictures
 --------
@@ -636,6 +713,13 @@ new top layout and commit the picture with the run's record.
 layout of Release 4.0 (commit 4262234), drawn by ``make picture``.
 ``tnr_top/congestion.png`` is the congestion map of the Release 4.0 top's
 global route (commit 4262234), drawn by ``make congestion-picture``.
+
+``tnr_ref_square/final.png`` and ``tnr_top_square/final.png`` are the
+square product's final layouts of Release 5.0 (commit 5679b09), drawn by
+``make picture``, ``tnr_top_square/die.png`` its whole die (``make
+die-picture LEVEL=tnr_top_square``) and ``tnr_top_square/congestion.png``
+the square top's global route (``make congestion-picture
+LEVEL=tnr_top_square``).
 
 ``tnr_top_eco/changed_region.png`` shows the cells that the ECO of Release
 1.1 adds over the cell outlines of the spine, drawn by ``make eco-picture``.

@@ -2,7 +2,9 @@
 
 Jaconet-TNR is the temporal noise reducer of a 1080p60 endoscopy camera
 processor, in IHP SG13G2. It closes at 150 MHz for 1920x1200p60 sensors, and
-the same layout serves 1080p60 at 137 MHz. Each 16x16 block of 10-bit 4:2:2
+the same layout serves 1080p60 at 137 MHz. It comes in two outlines built
+from one RTL: the standard block of 2,728.80 x 2,023.14 um and a square
+block of 2,309.28 x 2,393.58 um for a 2,400 x 2,400 um slot. Each 16x16 block of 10-bit 4:2:2
 video is averaged with four motion-aligned past frames at one pixel per
 clock. The reference partition `tnr_ref` serves one past frame and is placed
 four times (`u_ref0` to `u_ref3`) around a central spine that holds the top
@@ -17,6 +19,89 @@ drawn from the top's merged GDS by `make die-picture`. `runs/tnr_ref/final.png`
 and `runs/tnr_top/final.png` show each level's final layout of the same
 commit (`make picture`), and `runs/tnr_top/congestion.png` the top's global
 route (`make congestion-picture`).
+
+## Release 5.0
+
+Release 5.0 builds two products from one main line and one RTL. The
+standard outline is Release 4.0 as it stands: rebuilt from this main line,
+its final DEFs and netlists equal Release 4.0's byte for byte. The square
+outline lays the same netlists out in a die of 2,309.28 x 2,393.58 um,
+which fits a 2,400 x 2,400 um slot with the memory fabric to the north and
+the vector and APB sources to the west. Its levels are `tnr_ref_square`
+and `tnr_top_square`, which lay out the modules `tnr_ref` and `tnr_top`
+with Release 4.0's instances, clocks, modes, ports and port prefixes, and
+are signed off by `signoff/tnr_ref_square.toml` and
+`signoff/tnr_top_square.toml`. Each product serves 150 MHz and 137 MHz on
+one layout. What the square outline changes:
+
+- The partition is 855.84 x 1,156.68 um (306 rows), with its two facing
+  SRAM pairs stacked back to back in the north-west and the logic in a
+  band to the south and a column to the east. The trial placed both
+  arrangements that the plan allows and chose this one over the pairs
+  turned upright side by side, whose drain into the far bank missed by
+  0.149 ns.
+- The spine is 516.96 um wide and runs the die's full 2,393.58 um, with
+  the standard top's scripts, SRAM places and center band.
+- The square partition gives `fill_credit` an output budget of 3.3 ns
+  (3.0 in the standard one), as the square die's credit counter stands
+  about 1.2 mm from the port groups, and its timing repair aims 0.2 ns
+  over, for the drain into the north pair's write data.
+- The RTL, the netlists and every register are Release 4.0's. No stage was
+  added, since the square top's global route had no overflow and its
+  timing closed.
+
+`runs/square_outline.rst` records the trial of both floorplans, the
+choice, each change with its slack and cost, the area ledger and the final
+figures. The square product's pictures are `runs/tnr_top_square/die.png`,
+`runs/tnr_ref_square/final.png`, `runs/tnr_top_square/final.png` and
+`runs/tnr_top_square/congestion.png`, of commit 5679b09.
+
+The figures come from the layouts of commit 5679b09 (later commits are
+records and documents): the sign-off runs `signoff run signoff/LEVEL.toml`
+(figures in `runs/signoff.csv`), `make grade-137` with `GRADE_PRODUCT=square`
+for the square product, and the project's own checks (`make own-checks`,
+with `CHECK_PRODUCT=square`). The standard product's layouts are those of
+Release 4.0, and so are its figures. Slack is in ns with the sign-off
+command's extraction, 5% OCV and the specified uncertainty: setup at the
+slow corner (1.08 V, 125 C), hold at the fast one. Power is the sign-off
+command's power check at the typical corner (1.20 V, 25 C) on each level's
+workload run, the top counting four partition copies at the partition's
+own run.
+
+| Target | Specification or goal | Standard outline | Square outline |
+|---|---|---|---|
+| Die outline (goal) | square: each side at most 2,400.00 um | 2,728.80 x 2,023.14 um | 2,309.28 x 2,393.58 um |
+| Die area (goal) | standard at most 5,530,000, square at most 5,580,000 um2 | 5,520,744 um2 | 5,527,446 um2 |
+| Partition's outline | at most 990,000 um2 | 1,018.08 x 971.46 um, 989,024 um2 | 855.84 x 1,156.68 um, 989,933 um2 |
+| Spine | | 612.00 um | 516.96 um |
+| Utilization after placement, with / without spares | 55.5% to 56.5% | spine 56.00% / 55.15%, partition 55.85% / 55.39% | spine 55.97% / 55.26%, partition 56.04% / 55.58% |
+| Partition on its own budgets, 6.667 ns | sign-off | setup +0.126, hold +0.078 | setup +0.211, hold +0.079 |
+| Partition at 7.299 ns | sign-off timing | setup +0.758, hold +0.078 | setup +0.843, hold +0.079 |
+| Top with partition views, 6.667 ns | sign-off | setup +0.163, hold +0.068 | setup +0.119, hold +0.077 |
+| Top at 7.299 ns | sign-off timing | setup +0.795, hold +0.068 | setup +0.751, hold +0.077 |
+| Core clock `clk`, flat, 6.667 ns | setup and hold, both corners | setup +0.126, hold +0.055 | setup +0.119, hold +0.069 |
+| Scan shift, flat | 25 MHz | setup +24.289, hold +0.055 | setup +24.510, hold +0.069 |
+| Power on the workload, 150 MHz (goal) | at most 200.0 mW | 191.25 mW | 189.88 mW |
+| Energy of one pixel, 150 MHz (goal) | at most 1.585 nJ | 1.534 nJ | 1.523 nJ |
+| Power on the workload, 137 MHz (goal) | at most 196.9 mW | 174.99 mW | 173.74 mW |
+| Energy of one pixel, 137 MHz | | 1.519 nJ | 1.508 nJ |
+| Throughput at 108 cycles of read latency | at least 922 pixels per 1,000 cycles | 932, one RTL | 932, one RTL |
+| Cell area of the top (goal) | at most 625,000 um2 | 606,412 um2 | 604,360 um2 |
+| Partition's cell area | ledger | 324,794 um2 | 322,867 um2 |
+| Partition's port budgets, all four placements | one set each | every one holds | every one holds; `fill_credit` 2.94 of 3.3 ns, `fill_*` 4.31 of 4.4 in |
+| Clock insertion delay, slow | under 5.1 ns | 2.591 ns | 2.692 ns |
+| Clock skew across the hierarchy, slow | within 0.6 ns | 0.353 ns over 17,804 sinks | 0.296 ns over 17,794 sinks |
+| Hold buffers | under 10% of cell area | 2.72% of the die | 2.70% of the die |
+| Static IR drop | 1.5% at each level | top 0.225%, partition 0.095% | top 0.251%, partition 0.194% |
+| Spare islands, reach | | top 31, partition 9; 153.7 / 235.1 um | top 26, partition 9; 172.2 / 251.9 um |
+| Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean | clean |
+
+The standard column is Release 4.0's, whose table below gives the Release
+3.0 figures beside it. The square die's spine has 26 spare islands (22 on
+its grid and four at the units where late changes land) against 31 in the
+standard spine, since the grid's pitch of 225 um fits two columns in
+516.96 um.
 
 ## Release 4.0
 
@@ -271,8 +356,24 @@ TopVia2 or TopMetal2 differs. `runs/tnr_top_irq/masks.txt` holds the table.
 
 ## Building each release
 
-Release 4.0 builds from this commit:
+Release 5.0 builds from this commit, both products in one run:
 
+    make signoff      # all four levels to GDS, their views, sign-off at 150 MHz, the 137 MHz runs and own checks of both products
+
+Each product can also be built alone:
+
+    make handoff                                  # the standard product's levels to GDS with their views
+    make handoff-square                           # the square product's
+    signoff run signoff/tnr_ref_square.toml --out build/signoff/tnr_ref_square
+    signoff run signoff/tnr_top_square.toml --out build/signoff/tnr_top_square
+    make grade-137 GRADE_PRODUCT=square           # the square product at 7.299 ns
+    make own-checks CHECK_PRODUCT=square          # the own checks of the square product
+
+The standard product's layouts are Release 4.0's. Release 4.0 itself
+rebuilds from commit 4262234, whose later commits are records and
+documents:
+
+    git worktree add ../jaconet-4.0 4262234 && cd ../jaconet-4.0
     make signoff      # both levels to GDS, their views, sign-off at 150 MHz, the 137 MHz runs and own checks
 
 Each earlier release rebuilds from its own commit, in a checkout of its own.
@@ -335,8 +436,9 @@ flow through global placement with its flow checks and spare islands,
 equivalence of the placed partition with its RTL, the mutant proofs and
 benches of the surviving mutants, the gating proofs of Release 3.0 against
 Release 2.2, the proofs of Release 4.0's units against Release 3.0, the
-early sign-off of both levels, the floorplan check, and the bad cases of the
-project's own checks and scripts. It ends with a line `N passed, M
+early sign-off of both levels, the floorplan check, the square partition's
+placement with its floorplan check and the early sign-off of both square
+levels, and the bad cases of the project's own checks and scripts. It ends with a line `N passed, M
 failed`.
 
 Other targets:
@@ -346,9 +448,11 @@ Other targets:
 | `make synth LEVEL=tnr_ref` (or `tnr_top`) | synthesis of one level into `build/LEVEL/synth.v` |
 | `make place`, `cts`, `grt`, `eco`, `route`, `final` | the layout stages of a level, each from the database before it; `eco` repairs timing, hold and antennas on the routed database |
 | `make views LEVEL=tnr_ref` (or `tnr_top`) | hand-off views of one level in `build/handoff/LEVEL`: GDS, LEF with antenna areas, Liberty per corner, netlist with and without supplies, SPEF per corner, SDC per mode and corner, pin order, clock latency, and the partition's budgets checked in all four placements |
-| `make handoff` | the hand-off views of both levels; `make update-views` copies the small ones into `views/` |
-| `make signoff` | every level from a clean checkout to GDS with its views, then the sign-off command on both levels, `make grade-137` and the project's own checks; it lists the steps that failed in `build/signoff/failed_steps.txt` |
-| `make own-checks` | scan shift simulation, flat timing, flat clock report, the four-state reset check, the partition's stall bench on its routed netlist from X (`make ref-gate-xcheck`, `NETLIST=` for another netlist) and the spare check |
+| `make handoff`, `make handoff-square` | the hand-off views of both levels of a product, the square product's in `build/handoff/square`; `make update-views` copies the small ones into `views/` and `views/square/` |
+| `make signoff` | every level of both products from a clean checkout to GDS with its views, then the sign-off command on all four levels, `make grade-137` and the project's own checks on each product; it lists the steps that failed in `build/signoff/failed_steps.txt` |
+| `make own-checks` (`CHECK_PRODUCT=square` for the square product) | scan shift simulation, flat timing, flat clock report, the four-state reset check, the partition's stall bench on its routed netlist from X (`make ref-gate-xcheck`, `NETLIST=` for another netlist), the spare check and the top's floorplan check (arrangement, channels, spine rows, port sides and, for the square die, the slot) |
+| `make area-ledger` | the standard-cell area of all four routed levels by kind |
+| `make bus-layers LEVEL=tnr_top` (or `tnr_top_square`) | the routed wire of the top's read data at the fill pins, write data at the north ports and current-block SRAM words, by layer |
 | `make unit-cells` | synthesis of both levels by unit, and the specification's generated table of cells |
 | `make unit-report LEVEL=tnr_top` | cells, flip-flops, area and slack of each unit of the routed top |
 | `make reset-report LEVEL=tnr_top RESET_STAGE=final` | the reset trees: loads, buffers, insertion delay, recovery and removal slack |
@@ -357,7 +461,7 @@ Other targets:
 | `make mutant-proofs` | every case of `MUTANT_CASES` and `MUTANT_MODEL_CASES` in the Makefile, with a summary of verdicts in `build/mutant_proof/summary.txt` |
 | `make mutant-bench MUTANT=...` | the bench that the case names, on a copy of the RTL with the mutant in; it passes when the bench fails |
 | `make speed-proofs`, `make speed-proof UNIT=name` | the proofs from reset that each unit whose Release 4.0 change keeps its latency equals its Release 3.0 version at its ports (`SPEED_UNITS` in the Makefile), with a summary in `build/proofs/speed_summary.txt` |
-| `make grade-137` | the 137 MHz grade on the same layouts: one timing and one power run at each level at 7.299 ns, each in its own folder under `build/grade_137`, and the die's power against 196.9 mW |
+| `make grade-137` (`GRADE_PRODUCT=square` for the square product) | the 137 MHz grade on the same layouts: one timing and one power run at each level at 7.299 ns, each in its own folder under `build/grade_137` (`build/grade_137/square`), and the die's power against 196.9 mW |
 | `make gating-proofs`, `make gating-proof UNIT=name` | the proofs from reset that each unit of Release 3.0 changed only by clock gating equals its Release 2.2 version at its ports (`GATING_UNITS` in the Makefile), with a summary of verdicts in `build/proofs/gating_summary.txt` |
 | `make read-path-proof`, `make read-path-model-check` | the read path of Release 3.0 (`ref_read` with the interpolation) against Release 2.2 at the interpolated luma and chroma of every block's pixels, by the equivalence checker and by the model checker; `PROOF_PATCH=` applies a patch of the RTL first |
 | `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
@@ -368,7 +472,7 @@ Other targets:
 | `make register-activity LEVEL=...` | the registers of 8 bits or more with their clock gate and the share of cycles in which each loads on the workload |
 | `make power-estimate LEVEL=... POWER_STAGE=cts` (or `grt`, `final`) | a power estimate of a layout stage for judging a flow change, with the clock tree by level; not a sign-off figure |
 | `make power-cross-check` | `u_ref0`'s power on the top's workload beside the partition's own run |
-| `make die-picture`, `make congestion-picture` | the picture of the whole die above, and the congestion map of the top's global route |
+| `make die-picture`, `make congestion-picture` (`LEVEL=tnr_top_square` for the square die) | the picture of the whole die above, and the congestion map of the top's global route |
 | `make spare-report LEVEL=... SPARE_STAGE=place` (or `final`), `make spare-picture` | the spare islands of a level: positions, area, reach, utilization with and without them, how each is wired, and a picture |
 
 Pass the same `THREADS` to every target of a build folder: the layout's
@@ -403,9 +507,27 @@ disk.
   `runs/power_recovery.rst`, `runs/clock_power.rst` and
   `runs/antenna_strict.rst` those of Release 3.0, and
   `runs/speed_grade.rst`, `runs/speed_grade_fetch.rst` and
-  `runs/mutant_survivors.rst` those of Release 4.0.
+  `runs/mutant_survivors.rst` those of Release 4.0, and
+  `runs/square_outline.rst` that of Release 5.0.
 
 ## Open items
+
+- The square product's figures come from a build with this commit's
+  scripts, while the standard product's are Release 4.0's; the clean
+  checkout's run of both products is recorded in `runs/release.rst`.
+- The square die's setup slack at 6.667 ns is +0.119 ns flat, at the
+  top's own paths, under the plan's 2% margin for downsizing (0.133 ns), as
+  the standard die's +0.126 ns is; no downsizing was used.
+- The square spine carries 26 spare islands against the standard's 31,
+  reaching every row within 172.2 um, and the square partition's nine
+  reach 251.9 um. The stricter antenna deck ran on the square partition
+  only (`runs/square_outline.rst`).
+- The square partition's `fill_credit` budget (3.3 ns) differs from the
+  standard one's (3.0 ns), so the two partitions' constraints are not
+  interchangeable.
+- The upright SRAM arrangement of the trial stays a setting of the square
+  partition's flow (`SRAM_ARRANGEMENT`), with no floorplan check of its
+  own; only the stacked one is built and checked.
 
 - The cell counts differ from the plan's estimates. The partition is a
   quarter under its estimate at the largest accepted window (5x3), and the
