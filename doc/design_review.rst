@@ -623,7 +623,10 @@ was worked through in the same way before the floorplans were written.
 The review could not settle six questions by reading; the trial settled
 them. An upright partition SRAM's Metal4 supply stripes, parallel to the
 Metal5 straps, were joined only by stacked vias to the core's TopMetal1
-straps, and the chosen arrangement keeps the standard SRAM grid. The
+straps, and the chosen arrangement keeps the standard SRAM grid. In the
+516.96 um spine the south SRAM's supply pins reach the spine's TopMetal1
+straps as the north one's do: the flow's grid checks find every supply pin
+joined, and the square top's static drop is 0.25%. The
 stacked arrangement with the pairs 20 um apart filled 56.63% of its rows,
 and back to back across one halo 56.04%. Its east column carried the
 channels' nets with no overflow. The square partition's clock reaches its

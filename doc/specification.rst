@@ -47,7 +47,9 @@ Levels and instances
 
 Instance ``u_refK`` serves past frame t-1-K. The partition is hardened once
 and placed four times, and one set of port budgets must hold in all four
-placements. The sizes of both levels are given under "Size".
+placements. The sizes of both levels are given under "Size". The square
+outline lays out the same two modules as the levels ``tnr_ref_square`` and
+``tnr_top_square`` ("Square outline", under "Floorplan").
 
 Clocks and modes
 ================
