@@ -470,7 +470,8 @@ rows over the full height, 693 ports on their edges).
      - 0.225% / 0.095%
      - 0.251% / 0.194%
 
-What was not run on the square product: flat timing at 7.299 ns (each
-level's sign-off timing at that period passed), and the stricter antenna
-deck on the square top. The kit's density rules were not run on either
+The stricter antenna deck (``make antenna-strict``, ``runs/antenna_strict.rst``)
+finds no gate over the limit at either square level. What was not run on
+the square product: flat timing at 7.299 ns (each level's sign-off timing
+at that period passed). The kit's density rules were not run on either
 product.

@@ -95,7 +95,7 @@ own run.
 | Static IR drop | 1.5% at each level | top 0.225%, partition 0.095% | top 0.251%, partition 0.194% |
 | Spare islands, reach | | top 31, partition 9; 153.7 / 235.1 um | top 26, partition 9; 172.2 / 251.9 um |
 | Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
-| Router DRC, KLayout DRC, LVS, antennas | clean | clean | clean |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean; stricter antenna deck 0 gates | clean; stricter antenna deck 0 gates |
 
 The standard column is Release 4.0's, whose table below gives the Release
 3.0 figures beside it. The square die's spine has 26 spare islands (22 on
@@ -520,8 +520,7 @@ disk.
   the standard die's +0.126 ns is; no downsizing was used.
 - The square spine carries 26 spare islands against the standard's 31,
   reaching every row within 172.2 um, and the square partition's nine
-  reach 251.9 um. The stricter antenna deck ran on the square partition
-  only (`runs/square_outline.rst`).
+  reach 251.9 um.
 - The square partition's `fill_credit` budget (3.3 ns) differs from the
   standard one's (3.0 ns), so the two partitions' constraints are not
   interchangeable.
