@@ -116,8 +116,9 @@ EXPORT = $(LAYOUT_BATCH) flow/common/export.tcl
 floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/place.def
 
-$(BUILD)/layout.key: FORCE $(BUILD)/synth.v
-	$(call stamp,$(THREADS),$(BUILD)/synth.v $(FLOW_FILES))
+# A top is placed again when the partition's abstract or timing views change
+$(BUILD)/layout.key: FORCE $(BUILD)/synth.v $(LAYOUT_VIEW_FILES)
+	$(call stamp,$(THREADS),$(BUILD)/synth.v $(FLOW_FILES) $(LAYOUT_VIEW_FILES))
 
 # A new floorplan starts the flow's databases afresh, so the keys of the
 # later stages go with them

@@ -49,10 +49,14 @@ set test_output_budget 4.6
 set output_budget 3.0
 
 # fill_credit takes the general output budget here. The square outline's
-# constraints give it another through TNR_CREDIT_BUDGET.
+# constraints give it and the fill inputs their own through
+# TNR_CREDIT_BUDGET and TNR_FILL_BUDGET.
 set credit_budget $output_budget
 if {[info exists ::env(TNR_CREDIT_BUDGET)]} {
   set credit_budget $::env(TNR_CREDIT_BUDGET)
+}
+if {[info exists ::env(TNR_FILL_BUDGET)]} {
+  set fill_budget $::env(TNR_FILL_BUDGET)
 }
 
 source [file join [file dirname [file normalize [info script]]] tnr_ref_common.sdc]

@@ -25,8 +25,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Port budgets, one set for all four placements of the square die; the
 # functional constraints derive them from the top's worst placement. pix_run
 # comes first, as a named entry after the general one could only leave the
-# top more time. fill_credit gets 3.3 ns, as the square die's credit
-# counter stands far from the port groups.
+# top more time. fill_credit gets 3.3 ns and the fill inputs 4.6 ns, as
+# the square die's fetch stands far from the port groups.
 [[timing.port]]
 name = ["pix_run"]
 modes = ["func"]
@@ -46,7 +46,7 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["fill_*"]
 modes = ["func"]
-input_ns = [0.0, 4.4]
+input_ns = [0.0, 4.6]
 
 [[timing.port]]
 name = ["pix_start", "pix_slot*", "pix_last_row*", "pix_y*"]

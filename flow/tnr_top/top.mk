@@ -7,6 +7,8 @@ export REF_VIEW_NAME = $(PARTITION_LEVEL)
 ifeq ($(MODULE),tnr_top)
 EXTRA_SLOW_LIBS = $(REF_VIEWS)/$(REF_VIEW_NAME)_slow.lib
 EXTRA_LEFS = $(REF_VIEWS)/$(REF_VIEW_NAME).lef
+LAYOUT_VIEW_FILES = $(REF_VIEWS)/$(REF_VIEW_NAME).lef $(REF_VIEWS)/$(REF_VIEW_NAME)_slow.lib \
+  $(REF_VIEWS)/$(REF_VIEW_NAME)_fast.lib
 endif
 
 # Utilization by region and boundary timing of the placed top
