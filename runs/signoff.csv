@@ -12,19 +12,19 @@ tnr_ref,setup_slack_ns,0.126189
 tnr_ref,synth_cells,12196
 tnr_ref,timed_endpoints,13471
 tnr_ref,wire_length_um,1.11225e+06
-tnr_ref_square,cell_area_um2,322867
+tnr_ref_square,cell_area_um2,324382
 tnr_ref_square,core_area_um2,972431
 tnr_ref_square,die_area_um2,989933
 tnr_ref_square,excepted_endpoints,914
 tnr_ref_square,exceptions,6
-tnr_ref_square,hold_slack_ns,0.078848
+tnr_ref_square,hold_slack_ns,0.083245
 tnr_ref_square,max_delays_ns,46.667
 tnr_ref_square,period_ns,6.667
-tnr_ref_square,power_mw,36.1555
-tnr_ref_square,setup_slack_ns,0.210707
+tnr_ref_square,power_mw,36.1511
+tnr_ref_square,setup_slack_ns,0.25185
 tnr_ref_square,synth_cells,12196
 tnr_ref_square,timed_endpoints,13471
-tnr_ref_square,wire_length_um,1.04108e+06
+tnr_ref_square,wire_length_um,1.01805e+06
 tnr_top,bench_pixels_per_kcycle,1000
 tnr_top,cell_area_um2,606412
 tnr_top,core_area_um2,1.22839e+06

@@ -14,7 +14,7 @@ set_clock_uncertainty -hold 0.050 [get_clocks {clk}]
 # Inputs
 set_input_delay -max 3.300 -clock [get_clocks {clk}] [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
 set_input_delay -min 0.000 -clock [get_clocks {clk}] [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
-set_input_delay -max 4.400 -clock [get_clocks {clk}] [get_ports {fill_first fill_last fill_valid fill_data[*] fill_frac[*] fill_offset[*] fill_row[*] fill_shift[*]
+set_input_delay -max 4.600 -clock [get_clocks {clk}] [get_ports {fill_first fill_last fill_valid fill_data[*] fill_frac[*] fill_offset[*] fill_row[*] fill_shift[*]
     fill_slot[*]}]
 set_input_delay -min 0.000 -clock [get_clocks {clk}] [get_ports {fill_first fill_last fill_valid fill_data[*] fill_frac[*] fill_offset[*] fill_row[*] fill_shift[*]
     fill_slot[*]}]

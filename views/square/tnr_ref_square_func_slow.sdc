@@ -3,7 +3,7 @@
 #
 # Port delays count from the edge at the clock pin. Each includes the
 # clock's arrival at a register near the mean of its tree at this corner:
-#   clk late 1.6085 ns, early 1.4553 ns
+#   clk late 1.3148 ns, early 1.1896 ns
 current_design tnr_ref
 ###############################################################################
 # Timing Constraints
@@ -12,19 +12,18 @@ create_clock -name clk -period 6.6670 [get_ports {clk}]
 set_clock_uncertainty -setup 0.2200 clk
 set_clock_uncertainty -hold 0.0500 clk
 set_propagated_clock [get_clocks {clk}]
-set_input_delay 1.4553 -clock [get_clocks {clk}] -min -add_delay [get_ports {cfg_addr[*] cfg_data[*] cfg_valid fill_data[*] fill_first fill_frac[*] fill_last fill_offset[*]
+set_input_delay 1.1896 -clock [get_clocks {clk}] -min -add_delay [get_ports {cfg_addr[*] cfg_data[*] cfg_valid fill_data[*] fill_first fill_frac[*] fill_last fill_offset[*]
     fill_row[*] fill_shift[*] fill_slot[*] fill_valid pix_last_row[*] pix_run pix_slot[*] pix_start
     pix_y[*] scan_en scan_in[*] test_mode}]
-set_input_delay 4.9085 -clock [get_clocks {clk}] -max -add_delay [get_ports {cfg_addr[*] cfg_data[*] cfg_valid}]
-set_input_delay 6.0085 -clock [get_clocks {clk}] -max -add_delay [get_ports {fill_data[*] fill_first fill_frac[*] fill_last fill_offset[*] fill_row[*] fill_shift[*] fill_slot[*]
-    fill_valid}]
-set_input_delay 5.6085 -clock [get_clocks {clk}] -max -add_delay [get_ports {pix_last_row[*] pix_slot[*] pix_start pix_y[*]}]
-set_input_delay 4.6085 -clock [get_clocks {clk}] -max -add_delay [get_ports {pix_run}]
-set_input_delay 6.2085 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_en scan_in[*] test_mode}]
-set_output_delay -1.6085 -clock [get_clocks {clk}] -min -add_delay [get_ports {fill_credit res_c[*] res_valid res_w[*] res_y[*] scan_out[*] stat_slot_full[*]}]
-set_output_delay 1.8447 -clock [get_clocks {clk}] -max -add_delay [get_ports {fill_credit}]
-set_output_delay 1.5447 -clock [get_clocks {clk}] -max -add_delay [get_ports {res_c[*] res_valid res_w[*] res_y[*]}]
-set_output_delay 3.1447 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_out[*] stat_slot_full[*]}]
+set_input_delay 4.6148 -clock [get_clocks {clk}] -max -add_delay [get_ports {cfg_addr[*] cfg_data[*] cfg_valid}]
+set_input_delay 5.9148 -clock [get_clocks {clk}] -max -add_delay [get_ports {fill_data[*] fill_first fill_frac[*] fill_last fill_offset[*] fill_row[*] fill_shift[*] fill_slot[*]
+    fill_valid scan_en scan_in[*] test_mode}]
+set_input_delay 5.3148 -clock [get_clocks {clk}] -max -add_delay [get_ports {pix_last_row[*] pix_slot[*] pix_start pix_y[*]}]
+set_input_delay 4.3148 -clock [get_clocks {clk}] -max -add_delay [get_ports {pix_run}]
+set_output_delay -1.3148 -clock [get_clocks {clk}] -min -add_delay [get_ports {fill_credit res_c[*] res_valid res_w[*] res_y[*] scan_out[*] stat_slot_full[*]}]
+set_output_delay 2.1104 -clock [get_clocks {clk}] -max -add_delay [get_ports {fill_credit}]
+set_output_delay 1.8104 -clock [get_clocks {clk}] -max -add_delay [get_ports {res_c[*] res_valid res_w[*] res_y[*]}]
+set_output_delay 3.4104 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_out[*] stat_slot_full[*]}]
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_n}] 6.6670
 set_false_path -hold\

@@ -3,7 +3,7 @@
 #
 # Port delays count from the edge at the clock pin. Each includes the
 # clock's arrival at a register near the mean of its tree at this corner:
-#   clk late 0.6254 ns, early 0.5659 ns
+#   clk late 0.5242 ns, early 0.4742 ns
 current_design tnr_ref
 ###############################################################################
 # Timing Constraints
@@ -12,14 +12,14 @@ create_clock -name clk -period 40.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 0.2200 clk
 set_clock_uncertainty -hold 0.0500 clk
 set_propagated_clock [get_clocks {clk}]
-set_input_delay 0.5659 -clock [get_clocks {clk}] -min -add_delay [get_ports {cfg_addr[*] cfg_data[*] cfg_valid fill_data[*] fill_first fill_frac[*] fill_last fill_offset[*]
+set_input_delay 0.4742 -clock [get_clocks {clk}] -min -add_delay [get_ports {cfg_addr[*] cfg_data[*] cfg_valid fill_data[*] fill_first fill_frac[*] fill_last fill_offset[*]
     fill_row[*] fill_shift[*] fill_slot[*] fill_valid pix_last_row[*] pix_run pix_slot[*] pix_start
     pix_y[*] scan_en scan_in[*] test_mode}]
-set_input_delay 16.6254 -clock [get_clocks {clk}] -max -add_delay [get_ports {cfg_addr[*] cfg_data[*] cfg_valid fill_data[*] fill_first fill_frac[*] fill_last fill_offset[*]
+set_input_delay 16.5242 -clock [get_clocks {clk}] -max -add_delay [get_ports {cfg_addr[*] cfg_data[*] cfg_valid fill_data[*] fill_first fill_frac[*] fill_last fill_offset[*]
     fill_row[*] fill_shift[*] fill_slot[*] fill_valid pix_last_row[*] pix_run pix_slot[*] pix_start
     pix_y[*] scan_en scan_in[*] test_mode}]
-set_output_delay -0.6254 -clock [get_clocks {clk}] -min -add_delay [get_ports {fill_credit res_c[*] res_valid res_w[*] res_y[*] scan_out[*] stat_slot_full[*]}]
-set_output_delay 15.4341 -clock [get_clocks {clk}] -max -add_delay [get_ports {fill_credit res_c[*] res_valid res_w[*] res_y[*] scan_out[*] stat_slot_full[*]}]
+set_output_delay -0.5242 -clock [get_clocks {clk}] -min -add_delay [get_ports {fill_credit res_c[*] res_valid res_w[*] res_y[*] scan_out[*] stat_slot_full[*]}]
+set_output_delay 15.5258 -clock [get_clocks {clk}] -max -add_delay [get_ports {fill_credit res_c[*] res_valid res_w[*] res_y[*] scan_out[*] stat_slot_full[*]}]
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_n}] 40.0000
 set_false_path -hold\
