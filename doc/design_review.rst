@@ -626,12 +626,13 @@ Metal5 straps, were joined only by stacked vias to the core's TopMetal1
 straps, and the chosen arrangement keeps the standard SRAM grid. In the
 516.96 um spine the south SRAM's supply pins reach the spine's TopMetal1
 straps as the north one's do: the flow's grid checks find every supply pin
-joined, and the square top's static drop is 0.25%. The
+joined, and the square top's static drop is 0.175%. The
 stacked arrangement with the pairs 20 um apart filled 56.63% of its rows,
-and back to back across one halo 56.04%. Its east column carried the
+and back to back across one halo 56.00%. Its east column carried the
 channels' nets with no overflow. The square partition's clock reaches its
-registers at 1.56 ns on average at the slow corner (1.48 ns in the
-standard), and the top's tree balances it. The square top's repair took
+registers at 1.25 ns on average at the slow corner (1.48 ns in the
+standard), and the top's tree balances it, with 0.489 ns of skew across
+the square die against 0.353 ns in the standard one. The square top's repair took
 the cell area given in the ledger. The read-latency figure with an added
 fill-side cycle was not measured, since no stage was added; the figure
 without one stays 932 pixels per 1,000 cycles.

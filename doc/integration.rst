@@ -1245,8 +1245,8 @@ router's pin placer set them again within those regions
      - Layers
    * - North
      - 498
-     - x = 894.24 to 1,415.52
-     - Metal2 (382), Metal4 (116)
+     - x = 894.24 to 1,406.40
+     - Metal2 (373), Metal4 (125)
    * - West
      - 151
      - y = 1,177.26 to 1,216.74
@@ -1269,24 +1269,25 @@ the square die has 47 ``VDD`` and 48 ``VSS`` straps up to y = 2,367.56 um,
 each fed at x = 5.00 um on the west and x = 2,304.28 um on the east, as
 ``signoff/tnr_top_square.toml`` lists them (``make power-sources
 LEVEL=tnr_top_square``). On the workload at the typical corner the square
-die takes 189.9 mW at 150 MHz (its own cells and SRAMs 45.3 mW, each
+die takes 189.8 mW at 150 MHz (its own cells and SRAMs 45.2 mW, each
 partition 36.2 mW) and 173.7 mW at 137 MHz. Its static IR drop at the top
-is 0.25% on ``VDD`` and 0.17% on ``VSS``, and in the partition 0.09% and
-0.19%.
+is 0.17% on ``VDD`` and on ``VSS``, and in the partition 0.12% and 0.17%.
 
-The square partition's registers are clocked 1.560 ns mean behind its
+The square partition's registers are clocked 1.248 ns mean behind its
 ``clk`` pin at the slow corner (1.476 ns in the standard one). In the
-square die the registers of the top and the partitions lie between 2.353
-and 2.659 ns at the slow corner (``views/square/tnr_top_square_clock.csv``).
+square die the registers of the top and the partitions lie between 2.363
+and 2.876 ns at the slow corner (``views/square/tnr_top_square_clock.csv``).
 
 Square partition budgets
 ------------------------
 
-The square partition's budgets are the standard partition's but for
-``fill_credit``, whose output budget is 3.3 ns instead of 3.0, because its
-way to the fetch's credit counter is about 1.2 mm long in the square die.
-Every budget holds in all four placements, ``fill_credit`` at 2.94 of
-3.3 ns (``views/square/tnr_ref_square_budget_func.sdc``).
+The square partition's budgets are the standard partition's but for the
+fill interface: ``fill_credit``'s output budget is 3.3 ns instead of 3.0
+and the fill inputs' 4.6 ns instead of 4.4, because the way between the
+port groups and the fetch at the spine's north end is about 1.2 mm long in
+the square die. Every budget holds in all four placements, ``fill_credit``
+at 2.95 of 3.3 ns and ``fill_data`` at 4.12 of 4.6 ns
+(``views/square/tnr_ref_square_budget_func.sdc``).
 
 Test mode and scan
 ==================

@@ -1102,12 +1102,13 @@ which is 516.96 um, or 1,077 sites. The die is then
   2 x (20.16 + 855.84 + 20.16) + 516.96 = 2,309.28 um across
   2 x (20.16 + 1,156.68) + 39.90 = 2,393.58 um up
 
-which is 5,527,446 um2. The square layouts cover 56.04% of the
-partition's rows and 55.97% of the spine's with the spares (55.58% and
-55.26% without). The spine's SRAMs, its center band and every script of
-the top are those of the standard outline, and the square partition gives
-``fill_credit`` an output budget of 3.3 ns for the longer way to the
-fetch's credit counter.
+which is 5,527,446 um2. The square layouts cover 56.00% of the
+partition's rows and 55.95% of the spine's with the spares (55.54% and
+55.24% without). The spine's SRAMs, its center band and every script of
+the top are those of the standard outline. The square partition gives its
+fill inputs 4.6 ns and ``fill_credit`` 3.3 ns of budget (4.4 and 3.0 ns in
+the standard one), for the longer way between the port groups and the
+fetch at the spine's north end.
 
 Pins
 ----

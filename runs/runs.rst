@@ -677,7 +677,7 @@ behind the partition's records are kept with the tool notes.
      - 0
      -
      - ``square_outline.rst``
-   * - Release 5.0, square partition, repair 0.2 ns over
+   * - Square partition, repair 0.2 ns over
      - ``tnr_ref_square``
      - 8dcd797
      - sign-off
@@ -688,16 +688,49 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 322,867
      - ``square_outline.rst``
-   * - Release 5.0, square top
+   * - Square top on that partition, placed with the first partition's views
      - ``tnr_top_square``
      - 5679b09
-     - sign-off
+     - sign-off, 31 passed, ``levels`` after the partition's run
      - 0.119
      - 0
      - 0.077
      - 13 edges, free tracks
      - 0
      - 604,360
+     - ``square_outline.rst``
+   * - The same top from a clean checkout
+     - ``tnr_top_square``
+     - 37cb4dc
+     - views, flat port budgets failed (``fill_data`` 4.452 of 4.4 ns)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``square_outline.rst``
+   * - Release 5.0, square partition, fill inputs 4.6 ns
+     - ``tnr_ref_square``
+     - f0273f7
+     - sign-off, SIGNOFF PASS
+     - 0.252
+     - 0
+     - 0.083
+     - none
+     - 0
+     - 324,382
+     - ``square_outline.rst``
+   * - Release 5.0, square top
+     - ``tnr_top_square``
+     - f0273f7
+     - sign-off, SIGNOFF PASS
+     - 0.108
+     - 0
+     - 0.038
+     - 19 edges, free tracks
+     - 0
+     - 608,102
      - ``square_outline.rst``
 
 Pictures
@@ -715,7 +748,7 @@ layout of Release 4.0 (commit 4262234), drawn by ``make picture``.
 global route (commit 4262234), drawn by ``make congestion-picture``.
 
 ``tnr_ref_square/final.png`` and ``tnr_top_square/final.png`` are the
-square product's final layouts of Release 5.0 (commit 5679b09), drawn by
+square product's final layouts of Release 5.0 (commit f0273f7), drawn by
 ``make picture``, ``tnr_top_square/die.png`` its whole die (``make
 die-picture LEVEL=tnr_top_square``) and ``tnr_top_square/congestion.png``
 the square top's global route (``make congestion-picture

@@ -55,17 +55,17 @@ tnr_top_irq,synth_cells,21150
 tnr_top_irq,timed_endpoints,29223
 tnr_top_irq,wire_length_um,2.57132e+06
 tnr_top_square,bench_pixels_per_kcycle,1000
-tnr_top_square,cell_area_um2,604360
+tnr_top_square,cell_area_um2,608102
 tnr_top_square,core_area_um2,1.22913e+06
 tnr_top_square,die_area_um2,5.52745e+06
-tnr_top_square,energy_per_pixel_nj,1.52291
+tnr_top_square,energy_per_pixel_nj,1.52243
 tnr_top_square,excepted_endpoints,5538
 tnr_top_square,exceptions,14
-tnr_top_square,hold_slack_ns,0.076866
+tnr_top_square,hold_slack_ns,0.037739
 tnr_top_square,max_delays_ns,66.667
 tnr_top_square,period_ns,6.667
-tnr_top_square,power_mw,189.879
-tnr_top_square,setup_slack_ns,0.11855
+tnr_top_square,power_mw,189.819
+tnr_top_square,setup_slack_ns,0.108259
 tnr_top_square,synth_cells,20731
 tnr_top_square,timed_endpoints,30134
-tnr_top_square,wire_length_um,2.60986e+06
+tnr_top_square,wire_length_um,2.63633e+06

@@ -200,13 +200,13 @@ The buses that the plan named, by layer at the final route
      - 498,022
    * - Read data at the partitions' fill pins
      - square
-     - 527
-     - 81,884
-     - 87,131
-     - 130,746
-     - 134,560
-     - 12,843
-     - 455,898
+     - 539
+     - 85,308
+     - 78,278
+     - 168,481
+     - 148,597
+     - 11,190
+     - 498,906
    * - Write data at the north ports
      - standard
      - 128
@@ -219,12 +219,12 @@ The buses that the plan named, by layer at the final route
    * - Write data at the north ports
      - square
      - 128
-     - 1,700
-     - 3,546
-     - 793
-     - 1,150
+     - 2,332
+     - 438
+     - 815
+     - 26
      - 0
-     - 8,302
+     - 3,757
    * - Current block SRAM words
      - standard
      - 128
@@ -237,12 +237,12 @@ The buses that the plan named, by layer at the final route
    * - Current block SRAM words
      - square
      - 128
-     - 1,522
-     - 1,718
-     - 568
-     - 2,722
-     - 25
-     - 7,679
+     - 862
+     - 1,689
+     - 1,201
+     - 2,840
+     - 0
+     - 7,776
 
 Neither overflow nor timing at global route called for the plan's other
 means: the SRAMs' places, the pin order and the long buses' layers stayed
@@ -290,11 +290,28 @@ Changes and what each gained
      - partition at sign-off +0.211 ns setup, +0.079 ns hold
      - cells 322,867 um2, 1,927 um2 under the standard partition;
        56.04% of the rows with the spares
+   * - Fill inputs 4.6 ns in the square partition, and the partition's
+       views in a top's layout stamp
+     - The first square top built from a clean checkout (commit 37cb4dc)
+       took 4.452 ns of
+       the 4.4 ns fill input budget at ``u_ref3``'s ``fill_data[237]``. The
+       working build's top had been placed with the first square
+       partition's views, since a top's layout stamp held none of the
+       partition's views, while the clean build placed it with the final
+       ones. The partition had 0.774 ns to spare on those inputs.
+     - partition at sign-off +0.252 ns setup, +0.083 ns hold; in the
+       square top ``fill_data`` takes 4.12 of 4.6 ns and ``fill_credit``
+       2.95 of 3.3 ns, and the top signs off at +0.108 / +0.038 ns
+     - partition cells 324,382 um2, 412 um2 under the standard one;
+       56.00% of the rows with the spares. A changed partition view now
+       places its top again.
 
-The square top needed no change of its own. On the final partition's
-views it balanced the partitions with one delay buffer at each tap (the
-standard needs none), routed with no violation, and its ECO resized two
-cells.
+The square top needed no change of its own. It routed with no violation,
+its global route leaving 19 gcell edges over the adjusted capacity, all
+with free tracks (109% of what detailed routing can fill at the tightest
+area, on 0.1% of the die), and its ECO resized one cell. Built from a
+clean checkout, all four levels' final DEFs and netlists equal the
+working build's.
 
 Area ledger
 -----------
@@ -314,39 +331,39 @@ columns.
      - ``tnr_top_square``
    * - Flip-flops and latches
      - 187,936
-     - 187,872
+     - 187,939
      - 374,376
-     - 374,207
+     - 374,387
    * - Logic
      - 70,952
-     - 71,007
+     - 70,921
      - 118,486
-     - 118,468
+     - 118,633
    * - Repair and port buffers
      - 30,259
-     - 28,867
+     - 30,957
      - 44,651
-     - 44,259
+     - 47,929
    * - Clock tree
      - 11,873
-     - 11,420
+     - 11,668
      - 33,644
-     - 33,741
+     - 33,418
    * - Hold buffers
      - 10,547
-     - 10,397
+     - 9,616
      - 9,749
-     - 9,609
+     - 9,832
    * - Tie cells
      - 10,081
-     - 10,088
+     - 10,139
      - 8,484
-     - 8,462
+     - 8,375
    * - Antenna diodes
      - 680
-     - 751
+     - 675
      - 8,529
-     - 8,491
+     - 8,404
    * - Spare islands
      - 2,466
      - 2,466
@@ -354,16 +371,17 @@ columns.
      - 7,123
    * - Cells without fill
      - 324,794
-     - 322,867
+     - 324,382
      - 606,412
-     - 604,360
+     - 608,102
 
 Registers are the same in both products (2,958 in the partition's
 synthesized netlist, 5,890 in the top's), since both lay out one netlist.
-The square spine has 26 spare islands against 31, which accounts for most
-of its 2,052 um2 less.
+The square top spends 3,278 um2 more on repair and port buffers for its
+longer buses and 1,370 um2 less on spare islands (26 against 31), 1,690 um2
+more in all.
 
-Every goal of both products against the square layouts:
+Every goal of both products against the final layouts:
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +401,7 @@ Every goal of both products against the square layouts:
    * - Top's cell area
      - at most 625,000 um2
      - 606,412
-     - 604,360
+     - 608,102
    * - Partition's die area
      - at most 990,000 um2
      - 989,024
@@ -391,45 +409,38 @@ Every goal of both products against the square layouts:
    * - Utilization with spares after placement
      - 55.5% to 56.5%
      - spine 56.00%, partition 55.85%
-     - spine 55.97%, partition 56.04%
+     - spine 55.95%, partition 56.00%
 
 Final figures
 -------------
 
-Sign-off runs on the final square layouts (the layout inputs of commit
-5679b09): the partition's figures recorded in ``runs/signoff.csv`` by a
-run of the checks that make them with ``--record``, then its full run, and
-the top's full run with ``--record``::
+Sign-off runs on the final square layouts (commit f0273f7's layout
+inputs), each with ``--record`` for its figures in ``runs/signoff.csv``,
+then ``--release`` on the same layouts, each level in a run of its own::
 
     SIGNOFF PASS tnr_ref_square: 32 passed; not applicable: frozen, levels
-    figures: synth_cells=12196 die_area_um2=9.8993e+05 core_area_um2=9.7243e+05 cell_area_um2=3.2287e+05
-      wire_length_um=1.0411e+06 power_mw=36.156 period_ns=6.667 setup_slack_ns=0.21071 hold_slack_ns=0.078848
-    SIGNOFF FAIL tnr_top_square (not signed off): 31 passed; failed: levels; not applicable: frozen, record
+    figures: synth_cells=12196 die_area_um2=9.8993e+05 core_area_um2=9.7243e+05 cell_area_um2=3.2438e+05
+      wire_length_um=1.018e+06 power_mw=36.151 period_ns=6.667 setup_slack_ns=0.25185 hold_slack_ns=0.083245
+    SIGNOFF PASS tnr_top_square: 33 passed; not applicable: frozen
     figures: bench_pixels_per_kcycle=1000 synth_cells=20731 die_area_um2=5.5274e+06 core_area_um2=1.2291e+06
-      cell_area_um2=6.0436e+05 wire_length_um=2.6099e+06 power_mw=189.88 period_ns=6.667
-      setup_slack_ns=0.11855 hold_slack_ns=0.076866 energy_per_pixel_nj=1.5229
-
-The top's one failure was its ``levels`` check, which read the
-partition's report of the first full run, failed then for want of a
-record row alone. After the partition's full run passed, ``signoff run
-signoff/tnr_top_square.toml --only levels`` passed (1 of 1). The clean
-checkout's run of both products is in ``runs/release.rst``.
+      cell_area_um2=6.081e+05 wire_length_um=2.6363e+06 power_mw=189.82 period_ns=6.667
+      setup_slack_ns=0.10826 hold_slack_ns=0.037739 energy_per_pixel_nj=1.5224
 
 ``make grade-137 GRADE_PRODUCT=square`` on the same layouts::
 
-    grade figures: build/grade_137/square/tnr_ref_timing/report.json: period 7.299 ns, setup +0.843 ns, hold +0.079 ns
-    grade figures: build/grade_137/square/tnr_top_timing/report.json: period 7.299 ns, setup +0.751 ns, hold +0.077 ns
-    grade figures: build/grade_137/square/tnr_top_power/report.json: top 41.64 mW without the partitions, and 4 copies of 33.03 mW
-    grade figures: die power 173.74 mW (at most 196.9), workload energy 12351.5 nJ: pass
+    grade figures: build/grade_137/square/tnr_ref_timing/report.json: period 7.299 ns, setup +0.884 ns, hold +0.083 ns
+    grade figures: build/grade_137/square/tnr_top_timing/report.json: period 7.299 ns, setup +0.740 ns, hold +0.038 ns
+    grade figures: build/grade_137/square/tnr_top_power/report.json: top 41.60 mW without the partitions, and 4 copies of 33.02 mW
+    grade figures: die power 173.68 mW (at most 196.9), workload energy 12347.4 nJ: pass
 
 ``make own-checks CHECK_PRODUCT=square`` passed all seven: scan shift
 through all 21 chains of the square die, flat timing (functional setup
-+0.119 ns at the slow corner, hold +0.069 ns at the fast one; shift
-+24.510 ns and +0.069 ns), the clock report (``clk`` insertion 2.692 ns,
-skew 0.296 ns over 17,794 sinks at the slow corner, hold buffers 2.70% of
++0.108 ns at the slow corner, hold +0.039 ns at the fast one; shift
++24.356 ns and +0.039 ns), the clock report (``clk`` insertion 2.909 ns,
+skew 0.489 ns over 17,794 sinks at the slow corner, hold buffers 2.53% of
 the die's cell area), the reset check from X, the partition's stall bench
 on its routed netlist from X, the spare check (top 26 islands reaching
-172.1 um, partition 9 reaching 252.3 um) and the top floorplan check (die
+172.8 um, partition 9 reaching 253.0 um) and the top floorplan check (die
 2,309.28 x 2,393.58 um, channels of 39.90 um, the 2x2 arrangement, spine
 rows over the full height, 693 ports on their edges).
 
@@ -441,37 +452,46 @@ rows over the full height, 693 ports on their edges).
      - Square
    * - Partition setup / hold, 6.667 ns
      - +0.126 / +0.078
-     - +0.211 / +0.079
+     - +0.252 / +0.083
    * - Top setup / hold with views, 6.667 ns
      - +0.163 / +0.068
-     - +0.119 / +0.077
+     - +0.108 / +0.038
    * - Flat setup / hold, 6.667 ns
      - +0.126 / +0.055
-     - +0.119 / +0.069
+     - +0.108 / +0.039
    * - Partition / top setup at 7.299 ns
      - +0.758 / +0.795
-     - +0.843 / +0.751
+     - +0.884 / +0.740
    * - Die power, 150 / 137 MHz
      - 191.25 / 174.99 mW
-     - 189.88 / 173.74 mW
+     - 189.82 / 173.68 mW
    * - Energy of one pixel, 150 / 137 MHz
      - 1.534 / 1.519 nJ
-     - 1.523 / 1.508 nJ
+     - 1.522 / 1.507 nJ
    * - Partition's power, 150 MHz
      - 36.67 mW
-     - 36.16 mW
+     - 36.15 mW
    * - Clock insertion / skew, slow
      - 2.591 / 0.353 ns
-     - 2.692 / 0.296 ns
+     - 2.909 / 0.489 ns
    * - Hold buffers
      - 2.72%
-     - 2.70%
+     - 2.53%
    * - Static IR drop, top / partition
      - 0.225% / 0.095%
-     - 0.251% / 0.194%
+     - 0.175% / 0.170%
+
+The square die's clock is 0.32 ns longer and its skew 0.14 ns wider than
+the standard's: the trunk runs 370 um further from the north edge to the
+hub, and the latest top registers (2.876 ns at the slow corner) sit at the
+spine's ends. Both stay within the targets of 5.1 and 0.6 ns. The die's
+worst setup paths are the top's own (+0.108 ns flat), and its worst hold
+is +0.039 ns at the fast corner.
 
 The stricter antenna deck (``make antenna-strict``, ``runs/antenna_strict.rst``)
-finds no gate over the limit at either square level. What was not run on
-the square product: flat timing at 7.299 ns (each level's sign-off timing
-at that period passed). The kit's density rules were not run on either
-product.
+finds no gate over the limit at either square level of the layouts before
+the fill budget change; it was not run again on the final ones. What was
+not run on the square product: flat timing at 7.299 ns (each level's
+sign-off timing at that period passed). The kit's density rules were not
+run on either product. The clean checkout's run of both products is in
+``runs/release.rst``.

@@ -42,10 +42,12 @@ one layout. What the square outline changes:
   0.149 ns.
 - The spine is 516.96 um wide and runs the die's full 2,393.58 um, with
   the standard top's scripts, SRAM places and center band.
-- The square partition gives `fill_credit` an output budget of 3.3 ns
-  (3.0 in the standard one), as the square die's credit counter stands
-  about 1.2 mm from the port groups, and its timing repair aims 0.2 ns
-  over, for the drain into the north pair's write data.
+- The square partition gives `fill_credit` an output budget of 3.3 ns and
+  its fill inputs 4.6 ns (3.0 and 4.4 in the standard one), as the square
+  die's fetch stands about 1.2 mm from the port groups, and its timing
+  repair aims 0.2 ns over, for the drain into the north pair's write data.
+- A top is placed again when its partition's views change, so that a
+  working build follows the same path as a clean one.
 - The RTL, the netlists and every register are Release 4.0's. No stage was
   added, since the square top's global route had no overflow and its
   timing closed.
@@ -54,9 +56,9 @@ one layout. What the square outline changes:
 choice, each change with its slack and cost, the area ledger and the final
 figures. The square product's pictures are `runs/tnr_top_square/die.png`,
 `runs/tnr_ref_square/final.png`, `runs/tnr_top_square/final.png` and
-`runs/tnr_top_square/congestion.png`, of commit 5679b09.
+`runs/tnr_top_square/congestion.png`, of commit f0273f7.
 
-The figures come from the layouts of commit 5679b09 (later commits are
+The figures come from the layouts of commit f0273f7 (later commits are
 records and documents): the sign-off runs `signoff run signoff/LEVEL.toml`
 (figures in `runs/signoff.csv`), `make grade-137` with `GRADE_PRODUCT=square`
 for the square product, and the project's own checks (`make own-checks`,
@@ -74,26 +76,26 @@ own run.
 | Die area (goal) | standard at most 5,530,000, square at most 5,580,000 um2 | 5,520,744 um2 | 5,527,446 um2 |
 | Partition's outline | at most 990,000 um2 | 1,018.08 x 971.46 um, 989,024 um2 | 855.84 x 1,156.68 um, 989,933 um2 |
 | Spine | | 612.00 um | 516.96 um |
-| Utilization after placement, with / without spares | 55.5% to 56.5% | spine 56.00% / 55.15%, partition 55.85% / 55.39% | spine 55.97% / 55.26%, partition 56.04% / 55.58% |
-| Partition on its own budgets, 6.667 ns | sign-off | setup +0.126, hold +0.078 | setup +0.211, hold +0.079 |
-| Partition at 7.299 ns | sign-off timing | setup +0.758, hold +0.078 | setup +0.843, hold +0.079 |
-| Top with partition views, 6.667 ns | sign-off | setup +0.163, hold +0.068 | setup +0.119, hold +0.077 |
-| Top at 7.299 ns | sign-off timing | setup +0.795, hold +0.068 | setup +0.751, hold +0.077 |
-| Core clock `clk`, flat, 6.667 ns | setup and hold, both corners | setup +0.126, hold +0.055 | setup +0.119, hold +0.069 |
-| Scan shift, flat | 25 MHz | setup +24.289, hold +0.055 | setup +24.510, hold +0.069 |
-| Power on the workload, 150 MHz (goal) | at most 200.0 mW | 191.25 mW | 189.88 mW |
-| Energy of one pixel, 150 MHz (goal) | at most 1.585 nJ | 1.534 nJ | 1.523 nJ |
-| Power on the workload, 137 MHz (goal) | at most 196.9 mW | 174.99 mW | 173.74 mW |
-| Energy of one pixel, 137 MHz | | 1.519 nJ | 1.508 nJ |
+| Utilization after placement, with / without spares | 55.5% to 56.5% | spine 56.00% / 55.15%, partition 55.85% / 55.39% | spine 55.95% / 55.24%, partition 56.00% / 55.54% |
+| Partition on its own budgets, 6.667 ns | sign-off | setup +0.126, hold +0.078 | setup +0.252, hold +0.083 |
+| Partition at 7.299 ns | sign-off timing | setup +0.758, hold +0.078 | setup +0.884, hold +0.083 |
+| Top with partition views, 6.667 ns | sign-off | setup +0.163, hold +0.068 | setup +0.108, hold +0.038 |
+| Top at 7.299 ns | sign-off timing | setup +0.795, hold +0.068 | setup +0.740, hold +0.038 |
+| Core clock `clk`, flat, 6.667 ns | setup and hold, both corners | setup +0.126, hold +0.055 | setup +0.108, hold +0.039 |
+| Scan shift, flat | 25 MHz | setup +24.289, hold +0.055 | setup +24.356, hold +0.039 |
+| Power on the workload, 150 MHz (goal) | at most 200.0 mW | 191.25 mW | 189.82 mW |
+| Energy of one pixel, 150 MHz (goal) | at most 1.585 nJ | 1.534 nJ | 1.522 nJ |
+| Power on the workload, 137 MHz (goal) | at most 196.9 mW | 174.99 mW | 173.68 mW |
+| Energy of one pixel, 137 MHz | | 1.519 nJ | 1.507 nJ |
 | Throughput at 108 cycles of read latency | at least 922 pixels per 1,000 cycles | 932, one RTL | 932, one RTL |
-| Cell area of the top (goal) | at most 625,000 um2 | 606,412 um2 | 604,360 um2 |
-| Partition's cell area | ledger | 324,794 um2 | 322,867 um2 |
-| Partition's port budgets, all four placements | one set each | every one holds | every one holds; `fill_credit` 2.94 of 3.3 ns, `fill_*` 4.31 of 4.4 in |
-| Clock insertion delay, slow | under 5.1 ns | 2.591 ns | 2.692 ns |
-| Clock skew across the hierarchy, slow | within 0.6 ns | 0.353 ns over 17,804 sinks | 0.296 ns over 17,794 sinks |
-| Hold buffers | under 10% of cell area | 2.72% of the die | 2.70% of the die |
-| Static IR drop | 1.5% at each level | top 0.225%, partition 0.095% | top 0.251%, partition 0.194% |
-| Spare islands, reach | | top 31, partition 9; 153.7 / 235.1 um | top 26, partition 9; 172.2 / 251.9 um |
+| Cell area of the top (goal) | at most 625,000 um2 | 606,412 um2 | 608,102 um2 |
+| Partition's cell area | ledger | 324,794 um2 | 324,382 um2 |
+| Partition's port budgets, all four placements | one set each | every one holds | every one holds; `fill_credit` 2.95 of 3.3 ns, `fill_*` 4.12 of 4.6 in |
+| Clock insertion delay, slow | under 5.1 ns | 2.591 ns | 2.909 ns |
+| Clock skew across the hierarchy, slow | within 0.6 ns | 0.353 ns over 17,804 sinks | 0.489 ns over 17,794 sinks |
+| Hold buffers | under 10% of cell area | 2.72% of the die | 2.53% of the die |
+| Static IR drop | 1.5% at each level | top 0.225%, partition 0.095% | top 0.175%, partition 0.170% |
+| Spare islands, reach | | top 31, partition 9; 153.7 / 235.1 um | top 26, partition 9; 170.7 / 252.7 um |
 | Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
 | Router DRC, KLayout DRC, LVS, antennas | clean | clean; stricter antenna deck 0 gates | clean; stricter antenna deck 0 gates |
 
@@ -515,15 +517,17 @@ disk.
 - The square product's figures come from a build with this commit's
   scripts, while the standard product's are Release 4.0's; the clean
   checkout's run of both products is recorded in `runs/release.rst`.
-- The square die's setup slack at 6.667 ns is +0.119 ns flat, at the
+- The square die's setup slack at 6.667 ns is +0.108 ns flat, at the
   top's own paths, under the plan's 2% margin for downsizing (0.133 ns), as
-  the standard die's +0.126 ns is; no downsizing was used.
+  the standard die's +0.126 ns is; no downsizing was used. Its hold slack
+  is +0.039 ns flat at the fast corner, and its clock skew 0.489 ns of the
+  0.6 ns allowed.
+- The square partition's `fill_*` input budget (4.6 ns) and `fill_credit`
+  budget (3.3 ns) differ from the standard one's (4.4 and 3.0 ns), so the
+  two partitions' constraints are not interchangeable.
 - The square spine carries 26 spare islands against the standard's 31,
-  reaching every row within 172.2 um, and the square partition's nine
-  reach 251.9 um.
-- The square partition's `fill_credit` budget (3.3 ns) differs from the
-  standard one's (3.0 ns), so the two partitions' constraints are not
-  interchangeable.
+  reaching every row within 170.7 um, and the square partition's nine
+  reach 252.7 um.
 - The upright SRAM arrangement of the trial stays a setting of the square
   partition's flow (`SRAM_ARRANGEMENT`), with no floorplan check of its
   own; only the stacked one is built and checked.
