@@ -293,8 +293,8 @@ Changes and what each gained
    * - Fill inputs 4.6 ns in the square partition, and the partition's
        views in a top's layout stamp
      - The first square top built from a clean checkout (commit 37cb4dc)
-       took 4.452 ns of
-       the 4.4 ns fill input budget at ``u_ref3``'s ``fill_data[237]``. The
+       took 4.452 ns of the 4.4 ns fill input budget at ``u_ref3``'s
+       ``fill_data[237]``. The
        working build's top had been placed with the first square
        partition's views, since a top's layout stamp held none of the
        partition's views, while the clean build placed it with the final
