@@ -216,15 +216,18 @@ Release 5.0
 -----------
 
 The standard product's layouts are Release 4.0's. The final layouts of the
-square product (commit 5679b09's inputs), with the default six threads
+square product (commit f0273f7's inputs), with the default six threads
 beside other runs::
 
     make antenna-strict LEVEL=tnr_ref_square
-    antenna strict: deck finished in 3.3 min
+    antenna strict: deck finished in 3.0 min
     antenna strict: 0 gates over 1.1 times the limit, 0 within it
     antenna strict: PASS
 
     make antenna-strict LEVEL=tnr_top_square
-    antenna strict: deck finished in 13.4 min
+    antenna strict: deck finished in 10.4 min
     antenna strict: 0 gates over 1.1 times the limit, 0 within it
     antenna strict: PASS
+
+The deck gave the same verdict on the square layouts of commit 5679b09,
+before the square partition's fill budget changed.

@@ -489,9 +489,8 @@ worst setup paths are the top's own (+0.108 ns flat), and its worst hold
 is +0.039 ns at the fast corner.
 
 The stricter antenna deck (``make antenna-strict``, ``runs/antenna_strict.rst``)
-finds no gate over the limit at either square level of the layouts before
-the fill budget change; it was not run again on the final ones. What was
-not run on the square product: flat timing at 7.299 ns (each level's
+finds no gate over the limit at either square level. What was not run on
+the square product: flat timing at 7.299 ns (each level's
 sign-off timing at that period passed). The kit's density rules were not
 run on either product. The clean checkout's run of both products is in
 ``runs/release.rst``.
