@@ -293,3 +293,58 @@ CI on a clean checkout of commit 4262234 (``.ci/run`` with an empty home,
 beside the clean sign-off run) passed 32 steps in 14.6 minutes, and on
 commit f78dc13, which adds the corrected energy of the 137 MHz grade and
 records, 32 steps in 13.9 minutes.
+
+Release 5.0
+===========
+
+Release 5.0 adds the square outline beside the standard one
+(``runs/square_outline.rst``). A clean checkout of commit 0c29e40 with an
+empty build folder ran ``make signoff`` in 70 minutes to exit status 0. It
+built all four levels to GDS with their views, held every port budget of
+each partition in its four placements, signed all four levels off at
+6.667 ns, ran the 137 MHz grade of both products, and ran the own checks
+of both. The final DEFs and netlists of all four levels equal those of the
+working build byte for byte, and those of the standard levels equal
+Release 4.0's::
+
+    PORT BUDGETS PASS
+    PORT BUDGETS PASS
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    SIGNOFF PASS tnr_ref_square: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top_square: 33 passed; not applicable: frozen
+    grade figures: die power 174.99 mW (at most 196.9), workload energy 12440.3 nJ: pass
+    grade figures: build/grade_137/square/tnr_ref_timing/report.json: period 7.299 ns, setup +0.884 ns, hold +0.083 ns
+    grade figures: build/grade_137/square/tnr_top_timing/report.json: period 7.299 ns, setup +0.740 ns, hold +0.038 ns
+    grade figures: die power 173.68 mW (at most 196.9), workload energy 12347.4 nJ: pass
+    own checks: 7 passed, 0 failed
+    own checks of tnr_top_square: 7 passed, 0 failed
+
+The own checks now hold seven: the top floorplan check joins them. Flat
+timing of the standard die read +0.126 ns setup and +0.055 ns hold, and of
+the square die +0.108 ns and +0.039 ns; the clock report 2.591 ns of
+insertion and 0.353 ns of skew in the standard die and 2.909 ns and
+0.489 ns in the square one, at the slow corner.
+
+``signoff run signoff/LEVEL.toml --release``, each level in a run of its
+own, on the working build (``tnr_ref``, ``tnr_ref_square``,
+``tnr_top_square``) and on the clean checkout's build (``tnr_top``, whose
+working build held a partition report older than its partition's GDS)::
+
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_ref_square: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top_square: 33 passed; not applicable: frozen
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+
+CI on a clean checkout of commit fdf1efd (``.ci/run`` with an empty home)
+passed 39 steps in 14.9 minutes.
+
+With both products' views committed, ``signoff run signoff/tnr_ref.toml
+--only rebuilt`` with its own ``--out`` passed its 10 items (review
+finding D2). ``signoff lock`` passes.
+
+An earlier clean checkout, of commit 37cb4dc, failed at the square top's
+views: its flat budget run found ``fill_data`` taking 4.452 of 4.4 ns. The
+working build's square top had been placed with the first square
+partition's views. Commit f0273f7 gives the square partition's fill
+inputs 4.6 ns and places a top again when its partition's views change.

@@ -100,7 +100,18 @@ own run.
 | Router DRC, KLayout DRC, LVS, antennas | clean | clean; stricter antenna deck 0 gates | clean; stricter antenna deck 0 gates |
 
 The standard column is Release 4.0's, whose table below gives the Release
-3.0 figures beside it. The square die's spine has 26 spare islands (22 on
+3.0 figures beside it.
+
+A clean checkout of commit 0c29e40 with an empty build folder ran `make
+signoff` to exit status 0 in 70 minutes: **SIGNOFF PASS** at `tnr_ref` (32
+passed), `tnr_top` (33), `tnr_ref_square` (32) and `tnr_top_square` (33,
+every goal included), every port budget of both partitions held in their
+four placements, both products' 137 MHz runs passed, and the own checks of
+both products passed (7 of 7 each). Its final DEFs and netlists of all four
+levels equal those of the working build byte for byte, and the standard
+levels' equal Release 4.0's. `signoff run signoff/LEVEL.toml --release`
+passes at all four levels, and `signoff lock` passes. `runs/release.rst`
+gives the verdict and figure lines. The square die's spine has 26 spare islands (22 on
 its grid and four at the units where late changes land) against 31 in the
 standard spine, since the grid's pitch of 225 um fits two columns in
 516.96 um.
@@ -514,9 +525,6 @@ disk.
 
 ## Open items
 
-- The square product's figures come from a build with this commit's
-  scripts, while the standard product's are Release 4.0's; the clean
-  checkout's run of both products is recorded in `runs/release.rst`.
 - The square die's setup slack at 6.667 ns is +0.108 ns flat, at the
   top's own paths, under the plan's 2% margin for downsizing (0.133 ns), as
   the standard die's +0.126 ns is; no downsizing was used. Its hold slack
