@@ -28,10 +28,11 @@ export CORE_AREA = 4.8 3.78 851.04 1152.9
 export POST_FLOORPLAN_TCL = $(TNR_SQUARE_FLOW)/floorplan.tcl
 export PDN_TCL = $(TNR_SQUARE_FLOW)/pdn.tcl
 
-# SRAM arrangement in the north of the core: stacked (the facing pairs one
-# above the other, pins facing north and south) or upright (the pairs turned
-# to face east and west, side by side)
-export SRAM_ARRANGEMENT ?= stacked
+# SRAM arrangement in the north of the core, which the floorplan check
+# reads: the facing pairs stacked one above the other, pins facing north and
+# south. The trial's upright pairs are no setting of this flow; the layouts
+# of commit f0273f7 rebuild them with SRAM_ARRANGEMENT=upright.
+export SRAM_ARRANGEMENT = stacked
 
 # Timing repair aims 0.2 ns over. The drain into the north pair's write-data
 # registers crosses about 500 um from the logic band, and its slack after

@@ -56,15 +56,13 @@ utl::info FLW 802 "Placed [llength $ports] ports on the east edge up to y = [for
 # two SRAMs of a pair for the read and write-data registers. The logic takes
 # the band to the south, next to the ports, and the column to the east.
 #
-# Stacked: the pairs lie one above the other along the west side, banks 0
-# and 1 to the north. In each pair the upper SRAM is upright with its pins
-# facing south and the lower one mirrored to face north, as in the standard
-# outline. Each channel reaches the logic past the SRAMs' east ends.
-#
-# Upright: the pairs stand turned by a quarter, side by side from the west
-# side, banks 0 and 1 to the west. In each pair the west SRAM faces east and
-# the east one west, so each channel runs north to south and opens onto the
-# logic band at its south end.
+# The pairs are stacked: they lie one above the other along the west side,
+# banks 0 and 1 to the north. In each pair the upper SRAM is upright with its
+# pins facing south and the lower one mirrored to face north, as in the
+# standard outline. Each channel reaches the logic past the SRAMs' east ends.
+# The outline's trial also laid the pairs out turned by a quarter, side by
+# side; that arrangement is no setting of this flow, and the layouts of
+# commit f0273f7 rebuild it with SRAM_ARRANGEMENT=upright.
 set channel $::env(SRAM_CHANNEL)
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set banks {}
@@ -79,30 +77,19 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3}} {
   utl::error FLW 804 "Expected SRAM banks 0 to 3, found [lsort [dict keys $banks]]."
 }
 set master [[dict get $banks 0] getMaster]
-set length [expr {[$master getWidth] / double($dbu)}]
 set depth [expr {[$master getHeight] / double($dbu)}]
 
 set arrangement $::env(SRAM_ARRANGEMENT)
-if {$arrangement eq "stacked"} {
-  # The pairs stand back to back across one halo, as no pin faces the gap
-  set pair_step [expr {2 * $depth + $channel + $halo_y}]
-  set places {}
-  foreach {upper lower} {0 1 2 3} pair {0 1} {
-    set upper_y [expr {$core_top - $depth - $pair * $pair_step}]
-    set lower_y [expr {$upper_y - $channel - $depth}]
-    lappend places $upper $core_left $upper_y R0 south $lower $core_left $lower_y MX north
-  }
-} elseif {$arrangement eq "upright"} {
-  set pair_step [expr {2 * $depth + $channel + $halo_x}]
-  set y [expr {$core_top - $length}]
-  set places {}
-  foreach {west east} {0 1 2 3} pair {0 1} {
-    set west_x [expr {$core_left + $pair * $pair_step}]
-    set east_x [expr {$west_x + $depth + $channel}]
-    lappend places $west $west_x $y R90 east $east $east_x $y MXR90 west
-  }
-} else {
-  utl::error FLW 807 "SRAM_ARRANGEMENT must be stacked or upright, not $arrangement."
+if {$arrangement ne "stacked"} {
+  utl::error FLW 807 "SRAM_ARRANGEMENT must be stacked, not $arrangement."
+}
+# The pairs stand back to back across one halo, as no pin faces the gap
+set pair_step [expr {2 * $depth + $channel + $halo_y}]
+set places {}
+foreach {upper lower} {0 1 2 3} pair {0 1} {
+  set upper_y [expr {$core_top - $depth - $pair * $pair_step}]
+  set lower_y [expr {$upper_y - $channel - $depth}]
+  lappend places $upper $core_left $upper_y R0 south $lower $core_left $lower_y MX north
 }
 
 # Side of an instance's signal pins
@@ -138,18 +125,16 @@ utl::info FLW 809 "Placed the SRAMs $arrangement in the north-west of the core."
 
 # Routing room beside the SRAM ends
 #
-# Stacked, the nets between a channel and the logic pass the east ends of the
-# SRAMs, through the rows of the east column. Cells there are kept at 40%
-# density, from the north channel down to the logic band, so that global
-# routing has the tracks for about 160 nets a channel.
-if {$arrangement eq "stacked"} {
-  set north [[dict get $banks 0] getBBox]
-  set south [[dict get $banks 3] getBBox]
-  set x_low [expr {[$north xMax] + round($halo_x * $dbu)}]
-  set x_high [expr {$x_low + round($::env(SRAM_END_WIDTH) * $dbu)}]
-  set blockage [odb::dbBlockage_create $block $x_low [$south yMin] $x_high [$north yMin]]
-  $blockage setMaxDensity $::env(SRAM_END_DENSITY)
-}
+# The nets between a channel and the logic pass the east ends of the SRAMs,
+# through the rows of the east column. Cells there are kept at 40% density,
+# from the north channel down to the logic band, so that global routing has
+# the tracks for about 160 nets a channel.
+set north [[dict get $banks 0] getBBox]
+set south [[dict get $banks 3] getBBox]
+set x_low [expr {[$north xMax] + round($halo_x * $dbu)}]
+set x_high [expr {$x_low + round($::env(SRAM_END_WIDTH) * $dbu)}]
+set blockage [odb::dbBlockage_create $block $x_low [$south yMin] $x_high [$north yMin]]
+$blockage setMaxDensity $::env(SRAM_END_DENSITY)
 
 # Scan flip-flops
 source $::env(SCAN_SWAP_TCL)

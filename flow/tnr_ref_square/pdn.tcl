@@ -24,8 +24,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # side: VDD! over the 47 um next to the pin edge, VDDARRAY! over the rest,
 # VSS! across the whole SRAM. Facing north or south, the stripes run
 # upright and Metal5 straps every 17 um, VDD and VSS in turn, cross each
-# of them. Turned by a quarter, the stripes run east to west along Metal5,
-# so TopMetal1 straps every 17 um cross them and reach them by via stacks.
+# of them.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -37,6 +36,3 @@ define_pdn_grid -name sram -macro -cells $srams -orient {R0 R180 MX MY} -voltage
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 34.0 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
-
-define_pdn_grid -name sram_turned -macro -cells $srams -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE -halo 2.0
-add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
