@@ -413,7 +413,8 @@ congestion-picture: build/$(PICTURE_TOP)/grt.def
 
 # Every level of both products to GDS from a clean checkout with its
 # hand-off views, the partition before the top, then the sign-off command on
-# each level and the project's own checks on each product. Every step runs
+# each level, the 137 MHz grade and the project's own checks on each
+# product, and the flat die's endpoints at both grades side by side. Every step runs
 # whatever the others gave, and a failed one is listed in a file. Keep each
 # sign-off run on a line without a recursive make: make -n runs such lines,
 # and would start the sign-off runs.
@@ -431,21 +432,31 @@ signoff:
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED))
 	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory own-checks CHECK_PRODUCT=square \
 	  || echo own-checks-square >> $(SIGNOFF_FAILED))
+	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory grade-compare || echo grade-compare >> $(SIGNOFF_FAILED))
+	$(if $(wildcard scripts/checks.mk),@$(MAKE) --no-print-directory grade-compare CHECK_PRODUCT=square \
+	  || echo grade-compare-square >> $(SIGNOFF_FAILED))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in: $$(paste -s -d ' ' $(SIGNOFF_FAILED))"; exit 1; fi
 
 # The 137 MHz grade on the same layouts: one timing and one power run at
 # each level at 7.299 ns, each in its own folder, the top's power with the
 # partition's power at that period. The die's power must stay within the
-# 137 MHz goal of Release 3.0. GRADE_PRODUCT=square runs the square
-# product's levels.
+# 137 MHz goal of Release 3.0. The die is then timed flat at 7.299 ns on the
+# timing runs' extraction, in both modes at both corners, with the flat
+# clock report, as the own checks time it at 6.667 ns. GRADE_PRODUCT=square
+# runs the square product's levels. Every step runs whatever the others
+# gave, and a failed one is listed in a file; each recursive make stands on
+# a line of its own, so that make -n starts no sign-off run.
 GRADE_PRODUCT ?= standard
 GRADE_SUFFIX = $(if $(filter square,$(GRADE_PRODUCT)),_square)
 GRADE_137 = build/grade_137$(if $(GRADE_SUFFIX),/square)
 GRADE_137_POWER_MW = 196.9
+GRADE_137_FAILED = $(GRADE_137)/failed_steps.txt
+GRADE_137_FLAT = CHECK_PRODUCT=$(GRADE_PRODUCT) CHECK_GRADE=_137 CHECKS=$(GRADE_137) \
+  CHECK_DATA_tnr_ref=$(GRADE_137)/tnr_ref_timing CHECK_DATA_tnr_top=$(GRADE_137)/tnr_top_timing
 
 .PHONY: grade-137
 grade-137:
-	@mkdir -p $(GRADE_137)
+	@mkdir -p $(GRADE_137) && rm -f $(GRADE_137_FAILED) $(GRADE_137)/figures.txt
 	@failed=0; \
 	signoff run signoff/tnr_ref$(GRADE_SUFFIX).toml -D grade=_137 --only timing --out $(GRADE_137)/tnr_ref_timing || failed=1; \
 	signoff run signoff/tnr_ref$(GRADE_SUFFIX).toml -D grade=_137 --only power --out $(GRADE_137)/tnr_ref_power || failed=1; \
@@ -457,7 +468,15 @@ grade-137:
 	  --timing $(GRADE_137)/tnr_ref_timing/report.json $(GRADE_137)/tnr_top_timing/report.json \
 	  --power $(GRADE_137)/tnr_top_power/report.json --partition-power $(GRADE_137)/tnr_ref_power/report.json \
 	  | tee $(GRADE_137)/figures.txt; \
-	test $${PIPESTATUS[0]} -eq 0 -a $$failed -eq 0
+	test $${PIPESTATUS[0]} -eq 0 -a $$failed -eq 0 || echo "sign-off runs" >> $(GRADE_137_FAILED)
+	@$(MAKE) --no-print-directory flat-timing $(GRADE_137_FLAT) || echo "flat timing" >> $(GRADE_137_FAILED)
+	@$(MAKE) --no-print-directory clock-report $(GRADE_137_FLAT) || echo "clock report" >> $(GRADE_137_FAILED)
+	@for summary in flat_timing clock_report; do \
+	  sed -n 's/^\(flat timing\|clock report\) \(func\|shift\) \(slow\|fast\): \(.*\(setup\|insertion delay\|hold buffers [0-9]\).*\)/grade figures: flat \2 \3: \4/p' \
+	    $(GRADE_137)/$$summary/summary.txt 2>/dev/null | tee -a $(GRADE_137)/figures.txt; \
+	done
+	@if [ -s $(GRADE_137_FAILED) ]; then echo "grade-137 failed in: $$(paste -s -d ',' $(GRADE_137_FAILED))"; exit 1; fi
+	@echo "grade-137 of the $(GRADE_PRODUCT) product: pass"
 
 # Antenna check of a level's final GDS with a stricter copy of the kit's
 # deck, made at run time in the level's build folder. The GDS is not a
@@ -976,6 +995,9 @@ test:
 	$(call ci_step,antenna_strict_bad_case,tests/cases/antenna_strict_bad/run)
 	$(call ci_step,power_cross_check_bad_case,tests/cases/power_cross_check_bad/run)
 	$(call ci_step,grade_figures_bad_case,tests/cases/grade_figures_bad/run)
+	$(call ci_step,flat_timing_bad_case,FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/flat_timing_bad/run)
+	$(call ci_step,clock_report_bad_case,FLAT_RUN="$(LAYOUT_BATCH)" tests/cases/clock_report_bad/run)
+	$(call ci_step,grade_compare_bad_case,tests/cases/grade_compare_bad/run)
 	@passed=$$(grep -c '^PASS' $(CI)/results.txt); failed=$$(grep -c '^FAIL' $(CI)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 

@@ -59,8 +59,25 @@ CHECK_LIBS_slow = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(CHECK_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
+# Grade of the flat runs and the clock report: the 150 MHz grade by
+# default, CHECK_GRADE=_137 for the requirements' 137 MHz clock. Each
+# grade's functional constraints give the core clock its period, which the
+# runs confirm; scan shift has the same constraints at both grades.
+CHECK_GRADE ?=
+CHECK_PERIOD_ = 6.667
+CHECK_PERIOD__137 = 7.299
+CHECK_PERIOD = $(CHECK_PERIOD_$(CHECK_GRADE))
+ifeq ($(CHECK_PERIOD),)
+$(error CHECK_GRADE must be empty or _137, not $(CHECK_GRADE))
+endif
+
+# Every setup endpoint of the flat die in functional mode at the slow
+# corner, listed with its slack, so that the grades can be compared
+CHECK_ENDPOINT_SLACK = 1000
+
 # Settings of every flat run
-CHECK_FLAT = FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref \
+CHECK_FLAT = FLAT_SDC_func=constraints/tnr_top_func$(CHECK_GRADE).sdc FLAT_SDC_shift=constraints/tnr_top_shift.sdc \
+  FLAT_PERIOD=$(CHECK_PERIOD) FLAT_RUN="$(LAYOUT_BATCH)" FLAT_TOP=tnr_top FLAT_PARTITION=tnr_ref \
   FLAT_TOP_DIR=$(CHECK_DATA_tnr_top) FLAT_PARTITION_DIR=$(CHECK_DATA_tnr_ref) FLAT_LEFS="$(CHECK_LEFS)" \
   FLAT_LIBS_slow="$(CHECK_LIBS_slow)" FLAT_LIBS_fast="$(CHECK_LIBS_fast)" \
   FLAT_SPEF_slow=slow_1p08V_125C.spef FLAT_SPEF_fast=fast_1p32V_m40C.spef \
@@ -108,7 +125,24 @@ $(CHECKS)/routed/%/layout/final.v:
 flat-timing: override THREADS = $(CHECK_THREADS)
 flat-timing: $(CHECK_PREPARED)
 	@$(CHECK_FLAT) FLAT_OUT=$(CHECKS)/flat_timing FLAT_MODES="func shift" FLAT_CORNERS="slow fast" \
-	  scripts/flat_timing.sh
+	  FLAT_ENDPOINTS=$(CHECKS)/flat_timing/endpoints_func_slow.tsv \
+	  FLAT_ENDPOINT_SLACK_MAX=$(CHECK_ENDPOINT_SLACK) scripts/flat_timing.sh
+
+# Setup endpoints of the flat die at the 137 MHz grade beside those at the
+# 150 MHz grade, by class, with every endpoint whose slack does not grow by
+# the 0.632 ns of period. The lists come from the own flat check and from
+# make grade-137 of the same product; the report is information, and fails
+# only when it cannot read them.
+CHECK_GRADE_FOLDER = build/grade_137$(if $(CHECK_SUFFIX),/square)
+
+.PHONY: grade-compare
+grade-compare:
+	@mkdir -p $(CHECK_GRADE_FOLDER)
+	@$(PYTHON) scripts/grade_compare.py \
+	  --base $(CHECKS)/flat_timing/endpoints_func_slow.tsv --base-period $(CHECK_PERIOD_) \
+	  --grade $(CHECK_GRADE_FOLDER)/flat_timing/endpoints_func_slow.tsv --grade-period $(CHECK_PERIOD__137) \
+	  --sinks $(CHECK_GRADE_FOLDER)/clock_report/sinks_slow.tsv \
+	  > $(CHECK_GRADE_FOLDER)/grade_compare.txt; status=$$?; cat $(CHECK_GRADE_FOLDER)/grade_compare.txt; exit $$status
 
 # Clock insertion delay, skew and hold buffers of the flat die, against the
 # specification's targets at the slow corner. Hold buffers are the cells that
@@ -183,9 +217,10 @@ check-bad-cases: $(CHECK_PREPARED)
 	  || failed=$$((failed + 1)); \
 	tests/cases/spares_bad/run || failed=$$((failed + 1)); \
 	tests/cases/top_floorplan_bad/run || failed=$$((failed + 1)); \
+	tests/cases/grade_compare_bad/run || failed=$$((failed + 1)); \
 	REF_GATE_XCHECK_BAD_OUT=$(abspath $(CHECKS)/ref_gate_xcheck_bad) REF_GATE_XCHECK_THREADS=$(THREADS) \
 	  tests/cases/ref_gate_xcheck_bad/run $(abspath $(NETLIST)) || failed=$$((failed + 1)); \
-	echo "bad cases: $$((7 - failed)) passed, $$failed failed"; \
+	echo "bad cases: $$((8 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .DEFAULT_GOAL := $(if $(checks_default_goal),$(checks_default_goal),own-checks)

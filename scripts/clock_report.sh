@@ -27,7 +27,7 @@ for corner in $FLAT_CORNERS; do
   [ -n "${!libs:-}" ] && [ -n "${!spef:-}" ] || fail "$libs or $spef is not set"
   log=$FLAT_OUT/$corner.log
   echo "clock report: the $corner corner, log in $log"
-  FLAT_CORNER=$corner FLAT_LIBS=${!libs} FLAT_SDC=${FLAT_SDC_DIR:-$root/constraints}/${FLAT_TOP}_func.sdc \
+  FLAT_CORNER=$corner FLAT_LIBS=${!libs} FLAT_SDC=${FLAT_SDC_func:-${FLAT_SDC_DIR:-$root/constraints}/${FLAT_TOP}_func.sdc} \
     FLAT_TOP_SPEF=$FLAT_TOP_DIR/parasitics/${!spef} FLAT_PARTITION_SPEF=$FLAT_PARTITION_DIR/parasitics/${!spef} \
     $FLAT_RUN "$root/scripts/clock_report.tcl" > "$log" 2>&1
   status=$?

@@ -16,6 +16,7 @@ export FLAT_TOP FLAT_PARTITION FLAT_IDEAL_CLOCKS=${FLAT_IDEAL_CLOCKS:-0}
 export FLAT_TOP_NETLIST=$FLAT_TOP_DIR/layout/final.v
 export FLAT_PARTITION_NETLIST=$FLAT_PARTITION_DIR/layout/final.v
 echo "flat timing: $FLAT_TOP from $FLAT_TOP_DIR, $FLAT_PARTITION from $FLAT_PARTITION_DIR"
+[ -n "${FLAT_PERIOD:-}" ] && echo "flat timing: the functional constraints must give ${FLAT_CLOCK:-clk} a period of $FLAT_PERIOD ns"
 [ "${FLAT_ESTIMATED:-0}" = 1 ] && echo "flat timing: parasitics estimated before routing, not a sign-off"
 [ "$FLAT_IDEAL_CLOCKS" = 1 ] && echo "flat timing: ideal clocks, not a sign-off"
 
@@ -27,9 +28,13 @@ for mode in $FLAT_MODES; do
     libs=FLAT_LIBS_$corner
     spef=FLAT_SPEF_$corner
     [ -n "${!libs:-}" ] && [ -n "${!spef:-}" ] || fail "$libs or $spef is not set"
+    # The mode's constraints: FLAT_SDC_<mode> when set, else the top's in
+    # FLAT_SDC_DIR or the project's constraints
+    sdc=FLAT_SDC_$mode
+    sdc=${!sdc:-${FLAT_SDC_DIR:-$root/constraints}/${FLAT_TOP}_$mode.sdc}
     log=$FLAT_OUT/${mode}_$corner.log
-    echo "flat timing: $mode at the $corner corner, log in $log"
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS=${!libs} FLAT_SDC=${FLAT_SDC_DIR:-$root/constraints}/${FLAT_TOP}_$mode.sdc \
+    echo "flat timing: $mode at the $corner corner with $sdc, log in $log"
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS=${!libs} FLAT_SDC=$sdc \
       FLAT_TOP_SPEF=$FLAT_TOP_DIR/parasitics/${!spef} FLAT_PARTITION_SPEF=$FLAT_PARTITION_DIR/parasitics/${!spef} \
       $FLAT_RUN "$root/scripts/flat_timing.tcl" > "$log" 2>&1
     status=$?

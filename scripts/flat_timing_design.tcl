@@ -95,3 +95,19 @@ read_sdc $::env(FLAT_SDC)
 if {!$flat_ideal} {
   set_propagated_clock [all_clocks]
 }
+
+# A grade's run must time the period that it names: in functional mode the
+# constraints give the core clock that period
+if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne "" && $::env(FLAT_MODE) eq "func"} {
+  set flat_clock_name [expr {[info exists ::env(FLAT_CLOCK)] ? $::env(FLAT_CLOCK) : "clk"}]
+  set flat_clock [get_clocks -quiet $flat_clock_name]
+  if {$flat_clock eq ""} {
+    flat_fail "$::env(FLAT_SDC) defines no clock $flat_clock_name"
+  }
+  set flat_period [get_property $flat_clock period]
+  if {![string is double -strict $flat_period] || abs($flat_period - $::env(FLAT_PERIOD)) > 0.0005} {
+    flat_fail "$::env(FLAT_SDC) gives $flat_clock_name a period of [format %.3f $flat_period] ns, not the grade's\
+      $::env(FLAT_PERIOD) ns"
+  }
+  puts "flat timing $flat_label: $flat_clock_name at [format %.3f $flat_period] ns"
+}
