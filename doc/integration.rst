@@ -1289,6 +1289,38 @@ the square die. Every budget holds in all four placements, ``fill_credit``
 at 2.95 of 3.3 ns and ``fill_data`` at 4.12 of 4.6 ns
 (``views/square/tnr_ref_square_budget_func.sdc``).
 
+Release 5.1
+===========
+
+Release 5.1 keeps both blocks of Release 5.0 as they are and times each die
+flat at 137 MHz as well as at 150 MHz. Worst flat slack in ns over the die,
+with the top's constraints, extracted parasitics and 5% OCV, setup at the
+slow corner and hold at the fast one (``make own-checks`` and ``make
+grade-137`` of each product; ``runs/flat_137.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Functional, 6.667 ns
+     - Functional, 7.299 ns
+     - Scan shift, 40 ns
+   * - Standard
+     - setup +0.126, hold +0.055
+     - setup +0.757, hold +0.055
+     - setup +24.289, hold +0.055
+   * - Square
+     - setup +0.108, hold +0.039
+     - setup +0.740, hold +0.039
+     - setup +24.356, hold +0.039
+
+Every path captured by ``clk`` gains the full 0.632 ns at 137 MHz, so a
+floor that runs the block at 137 MHz has that much more room on every
+core-clock path and the same hold margins. Paths timed on ``apb_clk``
+keep their slack, as its 20 ns do not change with the grade. The clock
+tree's arrivals do not depend on the grade: the tables of the hand-off's
+``_clock.csv`` views hold at both.
+
 Test mode and scan
 ==================
 

@@ -732,6 +732,50 @@ behind the partition's records are kept with the tool notes.
      - 0
      - 608,102
      - ``square_outline.rst``
+   * - Release 5.1, square partition laid out again without the upright arrangement in its flow
+     - ``tnr_ref_square``
+     - fb48ac9
+     - GDS and views, final DEF and netlist equal to Release 5.0's, so its figures are Release 5.0's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``flat_137.rst``
+   * - Release 5.1, square top on those views
+     - ``tnr_top_square``
+     - fb48ac9
+     - GDS and views, final DEF and netlist equal to Release 5.0's, so its figures are Release 5.0's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``flat_137.rst``
+   * - Release 5.1, standard die flat at 7.299 ns (``make grade-137``)
+     - ``tnr_top`` with four ``tnr_ref``
+     - 6fe88c5
+     - flat timing and clock report of the routed layouts
+     - 0.757
+     - 0
+     - 0.055
+     -
+     -
+     -
+     - ``flat_137.rst``
+   * - Release 5.1, square die flat at 7.299 ns (``make grade-137 GRADE_PRODUCT=square``)
+     - ``tnr_top_square`` with four ``tnr_ref_square``
+     - 6fe88c5
+     - flat timing and clock report of the routed layouts
+     - 0.740
+     - 0
+     - 0.039
+     -
+     -
+     -
+     - ``flat_137.rst``
 
 Pictures
 --------

@@ -34,7 +34,9 @@ Trial of the partition
 Release 4.0's partition netlist was laid out in the square outline in both
 arrangements that the plan allows, with the standard partition's flow and
 budgets (``make final LEVEL=tnr_ref_square``, ``SRAM_ARRANGEMENT=stacked``
-or ``upright``, with the two pairs 20 um apart, one halo each):
+or ``upright``, with the two pairs 20 um apart, one halo each; from
+Release 5.1 the flow builds the stacked arrangement alone, and that of
+commit f0273f7 still takes ``upright``):
 
 - Stacked: the facing pairs one above the other along the west side, pins
   facing north and south as in the standard partition, the logic in a band

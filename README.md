@@ -20,6 +20,47 @@ and `runs/tnr_top/final.png` show each level's final layout of the same
 commit (`make picture`), and `runs/tnr_top/congestion.png` the top's global
 route (`make congestion-picture`).
 
+## Release 5.1
+
+Release 5.1 times both products' dies flat at the requirements' 137 MHz
+clock (7.299 ns) on Release 5.0's layouts, whose final DEFs and netlists it
+keeps byte for byte. `make grade-137` now also times the whole die flat at
+7.299 ns on its timing runs' extraction, in functional and scan shift modes
+at the slow and fast corners, and writes the flat clock report at the same
+period; a failing or unfinished flat run fails the grade. `make
+grade-compare` sets every setup path of the flat die at both grades side by
+side, by class and by capturing clock, and names each path whose slack does
+not grow by the 0.632 ns of period. The square partition's flow no longer
+offers the upright SRAM arrangement of the trial; the flow of commit
+f0273f7 rebuilds it.
+
+Figures of `make grade-137` (both products) on the working build of commit
+6fe88c5, whose layouts are Release 5.0's, recorded in `runs/flat_137.rst`.
+Flat slack in ns, TNS 0 in every run:
+
+| Flat die at 7.299 ns | Target | Standard outline | Square outline |
+|---|---|---|---|
+| Functional, slow corner | setup and hold met | setup +0.757, hold +0.154 | setup +0.740, hold +0.169 |
+| Functional, fast corner | setup and hold met | setup +2.535, hold +0.055 | setup +2.417, hold +0.039 |
+| Scan shift, slow corner (40 ns) | setup and hold met | setup +24.289, hold +0.154 | setup +24.356, hold +0.169 |
+| Scan shift, fast corner (40 ns) | setup and hold met | setup +26.485, hold +0.055 | setup +26.510, hold +0.039 |
+| Worst path through a partition pin, functional | | setup +1.830 (slow), hold +0.211 (fast) | setup +1.925 (slow), hold +0.216 (fast) |
+| `clk` insertion delay, slow (fast) | under 5.1 ns | 2.591 (1.102) ns | 2.909 (1.235) ns |
+| `clk` skew across the hierarchy, slow (fast) | within 0.6 ns | 0.353 (0.150) ns over 17,804 sinks | 0.489 (0.178) ns over 17,794 sinks |
+| `clk` arrival per instance, slow: `u_ref0` to `u_ref3`; `tnr_top` | | 2.423 to 2.591; 2.238 to 2.575 ns | 2.529 to 2.692; 2.421 to 2.909 ns |
+| Hold buffers, each partition; top; die | under 10% of cell area | 3.25%; 1.61%; 2.72% | 2.96%; 1.62%; 2.53% |
+
+At 6.667 ns the same dies give functional setup +0.126 and +0.108 ns flat,
+and the same hold. Every one of the 39,365 (square 39,345) setup paths
+captured by `clk` gains exactly the 0.632 ns of period, so no multicycle,
+half-cycle or period-scaled bound sets a worst path; the worst path is the
+same at both grades. The 215 paths in each die that do not gain are all
+timed on `apb_clk`, whose 20 ns are the same at both grades, with +7.289 ns
+or more, and four paths from the reset pins gain the full step because the
+constraints bound them by one core period. No path misses, and nothing was
+changed for the grade. The clock reports at 7.299 ns equal those at
+6.667 ns line for line.
+
 ## Release 5.0
 
 Release 5.0 builds two products from one main line and one RTL. The
@@ -369,9 +410,9 @@ TopVia2 or TopMetal2 differs. `runs/tnr_top_irq/masks.txt` holds the table.
 
 ## Building each release
 
-Release 5.0 builds from this commit, both products in one run:
+Release 5.1 builds from this commit, both products in one run:
 
-    make signoff      # all four levels to GDS, their views, sign-off at 150 MHz, the 137 MHz runs and own checks of both products
+    make signoff      # all four levels to GDS, their views, sign-off at 150 MHz, the 137 MHz runs with the flat die, own checks and grade comparison of both products
 
 Each product can also be built alone:
 
@@ -379,8 +420,13 @@ Each product can also be built alone:
     make handoff-square                           # the square product's
     signoff run signoff/tnr_ref_square.toml --out build/signoff/tnr_ref_square
     signoff run signoff/tnr_top_square.toml --out build/signoff/tnr_top_square
-    make grade-137 GRADE_PRODUCT=square           # the square product at 7.299 ns
+    make grade-137 GRADE_PRODUCT=square           # the square product at 7.299 ns, levels and flat die
     make own-checks CHECK_PRODUCT=square          # the own checks of the square product
+    make grade-compare CHECK_PRODUCT=square       # its flat setup paths at both grades side by side
+
+Release 5.0's layouts are those of Release 5.1: its commit f0273f7 also
+rebuilds the upright SRAM arrangement of the square partition's trial
+(`SRAM_ARRANGEMENT=upright`).
 
 The standard product's layouts are Release 4.0's. Release 4.0 itself
 rebuilds from commit 4262234, whose later commits are records and
@@ -474,7 +520,8 @@ Other targets:
 | `make mutant-proofs` | every case of `MUTANT_CASES` and `MUTANT_MODEL_CASES` in the Makefile, with a summary of verdicts in `build/mutant_proof/summary.txt` |
 | `make mutant-bench MUTANT=...` | the bench that the case names, on a copy of the RTL with the mutant in; it passes when the bench fails |
 | `make speed-proofs`, `make speed-proof UNIT=name` | the proofs from reset that each unit whose Release 4.0 change keeps its latency equals its Release 3.0 version at its ports (`SPEED_UNITS` in the Makefile), with a summary in `build/proofs/speed_summary.txt` |
-| `make grade-137` (`GRADE_PRODUCT=square` for the square product) | the 137 MHz grade on the same layouts: one timing and one power run at each level at 7.299 ns, each in its own folder under `build/grade_137` (`build/grade_137/square`), and the die's power against 196.9 mW |
+| `make grade-137` (`GRADE_PRODUCT=square` for the square product) | the 137 MHz grade on the same layouts: one timing and one power run at each level at 7.299 ns, each in its own folder under `build/grade_137` (`build/grade_137/square`), the die's power against 196.9 mW, and the die's flat timing in both modes at both corners with the flat clock report at 7.299 ns |
+| `make grade-compare` (`CHECK_PRODUCT=square`) | every setup path of the flat die at 6.667 and 7.299 ns side by side, by class and capturing clock, with each path whose slack does not grow by the 0.632 ns of period; after `make flat-timing` and `make grade-137` of the same product |
 | `make gating-proofs`, `make gating-proof UNIT=name` | the proofs from reset that each unit of Release 3.0 changed only by clock gating equals its Release 2.2 version at its ports (`GATING_UNITS` in the Makefile), with a summary of verdicts in `build/proofs/gating_summary.txt` |
 | `make read-path-proof`, `make read-path-model-check` | the read path of Release 3.0 (`ref_read` with the interpolation) against Release 2.2 at the interpolated luma and chroma of every block's pixels, by the equivalence checker and by the model checker; `PROOF_PATCH=` applies a patch of the RTL first |
 | `make power-sources LEVEL=tnr_top` | the chip's feed points in the top's sign-off configuration, from the floorplan |
@@ -521,7 +568,8 @@ disk.
   `runs/antenna_strict.rst` those of Release 3.0, and
   `runs/speed_grade.rst`, `runs/speed_grade_fetch.rst` and
   `runs/mutant_survivors.rst` those of Release 4.0, and
-  `runs/square_outline.rst` that of Release 5.0.
+  `runs/square_outline.rst` that of Release 5.0, and `runs/flat_137.rst`
+  that of Release 5.1.
 
 ## Open items
 
@@ -536,9 +584,6 @@ disk.
 - The square spine carries 26 spare islands against the standard's 31,
   reaching every row within 170.7 um, and the square partition's nine
   reach 252.7 um.
-- The upright SRAM arrangement of the trial stays a setting of the square
-  partition's flow (`SRAM_ARRANGEMENT`), with no floorplan check of its
-  own; only the stacked one is built and checked.
 
 - The cell counts differ from the plan's estimates. The partition is a
   quarter under its estimate at the largest accepted window (5x3), and the
@@ -567,6 +612,10 @@ disk.
   crossing between the reset domains rests on the structure that the
   sign-off command's crossing check reads.
 - Flat timing uses the top's constraints for both levels.
+- The grade comparison keeps one path for each endpoint and state of the
+  exceptions, its worst startpoint's, so another path to the same endpoint
+  is compared only through that worst one. It names clock gates' enables
+  "no clock sink", as the clock report lists flip-flops and SRAMs only.
 - The partition's assertion that ties each `pix_start` to a result
   `REF_LATENCY` cycles later looks back across a reset. The top now holds
   the partitions in reset for `REF_LATENCY` edges after the rest of its
