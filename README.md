@@ -219,7 +219,9 @@ at the partition's own run.
 | Coverage | release bars | 100% of lines and branches | | 100% | |
 
 The Release 3.0 columns at 6.667 ns are its layouts timed at the new period
-(the baseline of `runs/speed_grade.rst`); their power was not run. The
+(the baseline of `runs/speed_grade.rst`); their power was not run. Release
+5.1 timed these layouts flat at 7.299 ns as well: setup +0.757 ns and hold
++0.055 ns (Release 5.1 above). The
 137 MHz power adds four partition runs of 33.49 mW to the top's own
 41.02 mW, since the top's power run at that period leaves the partitions
 out. At 150 MHz the partition takes 36.67 mW and the top's own cells and
