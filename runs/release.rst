@@ -348,3 +348,62 @@ views: its flat budget run found ``fill_data`` taking 4.452 of 4.4 ns. The
 working build's square top had been placed with the first square
 partition's views. Commit f0273f7 gives the square partition's fill
 inputs 4.6 ns and places a top again when its partition's views change.
+
+Release 5.1
+===========
+
+Release 5.1 times both products' dies flat at 7.299 ns on Release 5.0's
+layouts (``flat_137.rst``). A clean checkout of commit 6fe88c5 with an
+empty build folder ran ``make signoff`` in 66 minutes to exit status 0. It
+built all four levels to GDS with their views, held every port budget of
+each partition in its four placements, signed all four levels off at
+6.667 ns, ran the 137 MHz grade of both products with the flat die, ran the
+own checks of both and compared both dies' setup paths at the two grades.
+The final DEFs and netlists of all four levels equal Release 5.0's (commit
+f0273f7) byte for byte::
+
+    PORT BUDGETS PASS
+    PORT BUDGETS PASS
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    SIGNOFF PASS tnr_ref_square: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top_square: 33 passed; not applicable: frozen
+    grade figures: die power 174.99 mW (at most 196.9), workload energy 12440.3 nJ: pass
+    grade figures: flat func slow: setup 0.757 ns TNS 0.000 ns (boundary 1.830), hold 0.154 ns TNS 0.000 ns (boundary 0.629): pass
+    grade figures: flat func fast: setup 2.535 ns TNS 0.000 ns (boundary 3.770), hold 0.055 ns TNS 0.000 ns (boundary 0.211): pass
+    grade figures: flat shift slow: setup 24.289 ns TNS 0.000 ns (boundary 24.721), hold 0.154 ns TNS 0.000 ns (boundary 0.629): pass
+    grade figures: flat shift fast: setup 26.485 ns TNS 0.000 ns (boundary 26.661), hold 0.055 ns TNS 0.000 ns (boundary 0.211): pass
+    grade figures: flat func slow: clk insertion delay 2.591 ns (under 5.1), skew 0.353 ns (within 0.6) over 17804 sinks
+    grade-137 of the standard product: pass
+    grade figures: die power 173.68 mW (at most 196.9), workload energy 12347.4 nJ: pass
+    grade figures: flat func slow: setup 0.740 ns TNS 0.000 ns (boundary 1.925), hold 0.169 ns TNS 0.000 ns (boundary 0.666): pass
+    grade figures: flat func fast: setup 2.417 ns TNS 0.000 ns (boundary 3.814), hold 0.039 ns TNS 0.000 ns (boundary 0.216): pass
+    grade figures: flat shift slow: setup 24.356 ns TNS 0.000 ns (boundary 24.858), hold 0.169 ns TNS 0.000 ns (boundary 0.666): pass
+    grade figures: flat shift fast: setup 26.510 ns TNS 0.000 ns (boundary 26.705), hold 0.039 ns TNS 0.000 ns (boundary 0.216): pass
+    grade figures: flat func slow: clk insertion delay 2.909 ns (under 5.1), skew 0.489 ns (within 0.6) over 17794 sinks
+    grade-137 of the square product: pass
+    own checks: 7 passed, 0 failed
+    own checks of tnr_top_square: 7 passed, 0 failed
+    grade compare: 40605 paths at 6.667 ns, 40605 at 7.299 ns; the step is 0.632 ns
+    grade compare: 215 paths did not grow by the step
+    grade compare: 0 paths miss at 7.299 ns
+    grade compare: 40584 paths at 6.667 ns, 40584 at 7.299 ns; the step is 0.632 ns
+    grade compare: 215 paths did not grow by the step
+    grade compare: 0 paths miss at 7.299 ns
+
+The grade's flat figures and the comparison equal those of the working
+build in ``flat_137.rst``.
+
+``signoff run signoff/LEVEL.toml --release`` on the clean checkout's
+build, each level in a run of its own with its own ``--out`` (6.6 minutes
+for each partition, 14.2 for each top)::
+
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_ref_square: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    SIGNOFF PASS tnr_top_square: 33 passed; not applicable: frozen
+
+``signoff lock`` passes. CI on a clean checkout of commit 6fe88c5
+(``.ci/run`` with an empty home) passed 42 steps in 14.7 minutes; the
+three new steps are the bad cases of the flat timing, the clock report and
+the grade comparison.

@@ -61,6 +61,18 @@ constraints bound them by one core period. No path misses, and nothing was
 changed for the grade. The clock reports at 7.299 ns equal those at
 6.667 ns line for line.
 
+A clean checkout of commit 6fe88c5 with an empty build folder ran `make
+signoff` to exit status 0 in 66 minutes: **SIGNOFF PASS** at `tnr_ref` (32
+passed), `tnr_top` (33), `tnr_ref_square` (32) and `tnr_top_square` (33,
+every goal included), every port budget held, both products' 137 MHz
+grades passed with their flat runs at 7.299 ns, the own checks of both
+products passed (7 of 7 each), and both grade comparisons ran. Its final
+DEFs and netlists of all four levels equal Release 5.0's byte for byte, and
+its flat figures equal the table's. `signoff run signoff/LEVEL.toml
+--release` passes at all four levels on that build, and `signoff lock`
+passes. `runs/release.rst` gives the verdict and figure lines. The other
+figures of both products are Release 5.0's, below.
+
 ## Release 5.0
 
 Release 5.0 builds two products from one main line and one RTL. The
