@@ -240,7 +240,8 @@ module filter_write (
   assign wr_awaddr = {aw_address, 4'd0};
   assign wr_awlen = {6'd0, aw_length};
 
-  // Send data only for bursts whose address has been accepted
+  // Send data for each burst whose address is on the address channel or has
+  // been accepted: AXI4 lets a slave wait for WVALID before AWREADY
   assign w_free = !wr_wvalid || wr_wready;
   assign w_load = w_free && beat_count != 3'd0 && w_credit != 6'd0;
   assign beat_pop = w_load;
@@ -281,7 +282,7 @@ module filter_write (
     if (!rst_n) begin
       w_credit <= 6'd0;
     end else begin
-      w_credit <= w_credit + {5'd0, aw_handshake} - {5'd0, w_load && head_tag[3]};
+      w_credit <= w_credit + {5'd0, aw_load} - {5'd0, w_load && head_tag[3]};
     end
   end
 

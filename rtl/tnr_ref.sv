@@ -347,13 +347,27 @@ module tnr_ref #(
     .res_w        (res_w)
   );
 
-  // Results follow pix_start by REF_LATENCY cycles of pix_run, counted on the gated clock
+  // Results follow pix_start by REF_LATENCY cycles of pix_run, counted on the
+  // gated clock, which also runs in reset. A reset drops the blocks in the
+  // pipeline, so each check starts only once the reset has been high at
+  // every edge of a window as long as REF_LATENCY or longer: held_N is high
+  // when it was high at each of the last N edges.
   // verilator lint_off TICKCOUNT
-  assert property (@(posedge pixel_clk) disable iff (!reset_n)
-    $past(pix_start, REF_LATENCY) |-> res_valid);
+  let held_1 = $past(reset_n, 1);
+  let held_2 = held_1 && $past(held_1, 1);
+  let held_4 = held_2 && $past(held_2, 2);
+  let held_8 = held_4 && $past(held_4, 4);
+  let held_16 = held_8 && $past(held_8, 8);
+  let held_32 = held_16 && $past(held_16, 16);
+  let held_64 = held_32 && $past(held_32, 32);
+  let held_128 = held_64 && $past(held_64, 64);
+  let settled = REF_LATENCY <= 32 ? held_32 : REF_LATENCY <= 64 ? held_64 : held_128;
 
   assert property (@(posedge pixel_clk) disable iff (!reset_n)
-    $rose(res_valid) |-> $past(pix_start, REF_LATENCY));
+    settled && $past(pix_start, REF_LATENCY) |-> res_valid);
+
+  assert property (@(posedge pixel_clk) disable iff (!reset_n)
+    settled && $rose(res_valid) |-> $past(pix_start, REF_LATENCY));
   // verilator lint_on TICKCOUNT
 
   // The slot rule keeps the two ports of a bank on different words

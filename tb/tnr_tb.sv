@@ -403,8 +403,15 @@ module tnr_tb;
     int job;
   } write_response_t;
 
+  typedef struct {
+    bit [127:0] data;
+    bit [15:0] strobe;
+    bit last;
+  } write_beat_t;
+
   int strobe_bytes = 16;
   write_burst_t write_queue [$];
+  write_beat_t early_beats [$];
   write_response_t response_queue [$];
   int aw_throttle = 0;
   int w_throttle = 0;
@@ -519,42 +526,55 @@ module tnr_tb;
     return (line / 16) * 4096 + column_block;
   endfunction
 
-  always @(posedge clk or negedge rst_n) begin
+  // Store a write beat in the oldest burst whose address has been taken
+  function automatic void take_write_beat(bit [127:0] data, bit [15:0] strobe, bit last);
     write_burst_t burst;
+    write_response_t response;
+
+    burst = write_queue.pop_front();
+    store_write_beat(burst, data, strobe);
+    if (last !== (burst.beats == burst.length - 1))
+      fail($sformatf("wr_wlast is %0b on beat %0d of a %0d-beat burst at 0x%0h", last, burst.beats,
+                     burst.length, burst.address));
+    burst.beats++;
+    if (burst.beats == burst.length) begin
+      b_random = next_random(b_random);
+      response.ready_cycle = cycle + 1 + (b_delay_max > 0 ? b_random % (b_delay_max + 1) : 0);
+      response.response = burst.response;
+      response.job = burst.job;
+      response_queue.push_back(response);
+    end else begin
+      write_queue.push_front(burst);
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
     write_response_t response;
 
     if (!rst_n || !reset_applied) begin
       write_queue.delete();
+      early_beats.delete();
       response_queue.delete();
       aw_ready_q <= 1'b0;
       w_ready_q <= 1'b0;
       b_valid_q <= offer_in_reset;
       wr_bresp <= 2'b00;
     end else begin
-      // Write data must follow its address
-      if (wr_wvalid && write_queue.size() == 0) fail("wr_wvalid high before the address of its burst was accepted");
-
-      // Store a write beat
-      if (wr_wvalid && wr_wready && write_queue.size() > 0) begin
-        burst = write_queue.pop_front();
-        store_write_beat(burst, wr_wdata, wr_wstrb);
-        if (wr_wlast !== (burst.beats == burst.length - 1))
-          fail($sformatf("wr_wlast is %0b on beat %0d of a %0d-beat burst at 0x%0h", wr_wlast, burst.beats,
-                         burst.length, burst.address));
-        burst.beats++;
-        if (burst.beats == burst.length) begin
-          b_random = next_random(b_random);
-          response.ready_cycle = cycle + 1 + (b_delay_max > 0 ? b_random % (b_delay_max + 1) : 0);
-          response.response = burst.response;
-          response.job = burst.job;
-          response_queue.push_back(response);
-        end else begin
-          write_queue.push_front(burst);
-        end
+      // Store a write beat; AXI4 lets write data lead its address, so keep such a beat until the address comes
+      if (wr_wvalid && wr_wready) begin
+        if (write_queue.size() > 0) take_write_beat(wr_wdata, wr_wstrb, wr_wlast);
+        else early_beats.push_back('{wr_wdata, wr_wstrb, wr_wlast});
       end
 
-      // Take a write address
-      if (wr_awvalid && wr_awready) accept_write_burst(wr_awaddr, wr_awlen);
+      // Take a write address, with the beats that came ahead of it
+      if (wr_awvalid && wr_awready) begin
+        accept_write_burst(wr_awaddr, wr_awlen);
+        while (early_beats.size() > 0 && write_queue.size() > 0) begin
+          write_beat_t beat;
+          beat = early_beats.pop_front();
+          take_write_beat(beat.data, beat.strobe, beat.last);
+        end
+      end
 
       // Hold back a new block at its first address
       if (boundary_stall > 0 && wr_awvalid && !wr_awready && write_block(wr_awaddr) != last_aw_line_block) begin
@@ -620,7 +640,8 @@ module tnr_tb;
     irq_previous <= irq;
     if (rst_n && reset_applied && irq === 1'b1 && irq_previous !== 1'b1) begin
       irq_rises++;
-      irq_rise_idle = (write_queue.size() == 0 && response_queue.size() == 0 && read_queue.size() == 0);
+      irq_rise_idle = (write_queue.size() == 0 && early_beats.size() == 0 && response_queue.size() == 0 &&
+                       read_queue.size() == 0);
     end
   end
 
@@ -1952,7 +1973,8 @@ module tnr_tb;
       apb_read(STATUS, status);
       if ((status & (ACTIVE | ARMED)) != 0)
         fail($sformatf("STATUS 0x%0h after the second frame: a third frame ran", status));
-      if (read_queue.size() != 0 || write_queue.size() != 0) fail("bus traffic after the last armed frame");
+      if (read_queue.size() != 0 || write_queue.size() != 0 || early_beats.size() != 0)
+        fail("bus traffic after the last armed frame");
 
       quiet_bus();
       frame_separation();
@@ -2664,9 +2686,10 @@ module tnr_tb;
         status = 0;
         for (int poll = 0; poll < 200 && !(status & IDLE); poll++) apb_read(STATUS, status);
         if (!(status & IDLE)) fail("STATUS.IDLE never set after STOP");
-        else if (read_outstanding != 0 || write_queue.size() != 0 || response_queue.size() != 0)
-          fail($sformatf("STATUS.IDLE with %0d read bursts, %0d write bursts and %0d write responses outstanding",
-                         read_outstanding, write_queue.size(), response_queue.size()));
+        else if (read_outstanding != 0 || write_queue.size() != 0 || early_beats.size() != 0 ||
+                 response_queue.size() != 0)
+          fail($sformatf("STATUS.IDLE with %0d read bursts, %0d write bursts, %0d write beats and %0d write responses outstanding",
+                         read_outstanding, write_queue.size(), early_beats.size(), response_queue.size()));
       end
 
       offer_in_reset = core;
