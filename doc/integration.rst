@@ -452,6 +452,16 @@ The minimum lengths cover those synchronizers and the APB handshake, as
 derived in *Jaconet-TNR specification* under "Resets". At the nominal
 clocks both come to 160 ns.
 
+The top holds the partitions in reset for ``REF_LATENCY`` (33) ``clk``
+cycles after the rest of the ``clk`` domain is released, and it starts no
+frame before they are released. A frame armed within those 33 cycles
+therefore starts no earlier than their end. In test mode the delay is
+bypassed, as the reset synchronizers are. The partition's assertions that
+tie each ``pix_start`` to a result ``REF_LATENCY`` cycles later check only
+once 64 cycles with ``pix_run`` high (the smallest power of two not below
+``REF_LATENCY``) have passed since the partition's reset ended, so a legal
+reset at any time does not fire them in your simulation.
+
 ``rst_n`` is also the reset of the AXI interfaces. Reset the interconnect
 ports on ``rd_*`` and ``wr_*`` with the same signal, for at least the same
 time, so that no beat of a burst from before the reset arrives after it. To
@@ -536,7 +546,8 @@ read master and 16-byte beats on the write master.
      - not crossed, a row is split into two bursts there
    * - Order
      - read data must return in request order
-     - write data follows its address, at the earliest in the next cycle
+     - a burst's first data beat is valid at the earliest in the cycle after
+       its address first appears, and can come before ``wr_awready``
    * - Outstanding
      - up to 44 bursts
      - not specified
@@ -670,7 +681,8 @@ while the current frame runs. It starts as soon as the current one ends.
      - a write response is not OKAY
    * - 3
      - ``VECTOR_ERROR``
-     - ``vec_tlast`` comes with a block other than the last of the geometry
+     - ``vec_tlast`` comes with any beat but the frame's
+       (``WIDTH_BLOCKS`` x ``HEIGHT_BLOCKS``)th
 
 ``irq`` is a level in the ``clk`` domain. It is high while a bit is set in
 both ``INT_STATUS`` and ``INT_ENABLE``, one cycle after the status. After an
@@ -678,10 +690,10 @@ error you can bring the block to a known state by setting ``STOP``, waiting
 for ``IDLE`` and resetting ``rst_n``.
 
 The APB slave follows APB3 with 12-bit byte addresses. Each transfer crosses
-to ``clk`` and back through synchronizers, and ``apb_pready`` comes a few
-``apb_clk`` periods after the access phase begins. An unlisted address, or a
-transfer while either half of the bridge is in reset, completes with
-``apb_pslverr`` and has no effect.
+to ``clk`` and back through synchronizers, and ``apb_pready`` rises at most
+4 ``clk`` periods plus 5 ``apb_clk`` periods after the access phase begins.
+An unlisted address, or a transfer while either half of the bridge is in
+reset, completes with ``apb_pslverr`` and has no effect.
 
 Release 1.1
 ===========
@@ -1529,16 +1541,6 @@ the spare report (no fault in any island). These items remain open:
   stage close with no router violation.
 * The power figures come from zero-delay activity, so glitch power is left
   out, and from the typical corner alone.
-
-Release 1.x also listed the partition's assertion that ties each
-``pix_start`` to a result ``REF_LATENCY`` cycles later, which looked back
-across a reset and could fire in your simulation after a legal short reset.
-That item is closed in the RTL of Release 2.0. The top holds the partitions
-in reset for ``REF_LATENCY`` (33) ``clk`` cycles after the rest of the
-``clk`` domain is released, so every reset runs a whole pipeline's depth
-through them, and it starts no frame before they are released. A frame armed
-within those 33 cycles therefore starts no earlier than their end. In test
-mode the delay is bypassed, as the reset synchronizers are.
 
 These also bound what the figures above tell you:
 

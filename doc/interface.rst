@@ -59,7 +59,8 @@ At most 44 read bursts are outstanding.
    * - ``rd_rresp``
      - in
      - 2
-     - Response; any value other than OKAY sets ``READ_ERROR``
+     - Response. Any value other than OKAY sets ``READ_ERROR``, and the beat
+       is used as it came.
    * - ``rd_rlast``
      - in
      - 1
@@ -127,8 +128,9 @@ AXI4 write master (128 bit)
      - Response; any value other than OKAY sets ``WRITE_ERROR``
 
 The write master has the same form: every burst is INCR with a size of 16
-bytes and ID 0. The write data of a burst never leads its address: ``wr_wvalid`` of the
-first beat rises at the earliest in the cycle after the address handshake.
+bytes and ID 0. ``wr_wvalid`` of a burst's first beat rises at the earliest
+in the cycle after the one in which ``wr_awvalid`` first presents that
+burst's address, so the data can come before ``wr_awready``.
 A byte lane whose ``wr_wstrb`` bit is low carries no data, and its value is
 not specified. Release 2.0 leaves other values there than Release 1.x did.
 
@@ -266,7 +268,8 @@ Register map
 
 Registers are 32 bits wide at word addresses. Bits not listed read as 0 and
 ignore writes. An address that is not listed completes with ``apb_pslverr``
-and has no effect. Every register lives in the ``clk`` domain and is reset by
+and has no effect. A write to ``STATUS`` completes without error and has no
+effect. Every register lives in the ``clk`` domain and is reset by
 ``rst_n`` alone.
 
 .. list-table::
@@ -288,8 +291,8 @@ and has no effect. Every register lives in the ``clk`` domain and is reset by
      - RO
      - 0x4
      - bit 0 ``ACTIVE`` (a frame is running); bit 1 ``ARMED``; bit 2
-       ``IDLE`` (no read or write burst outstanding and no write burst
-       begun but unfinished)
+       ``IDLE`` (no address valid and no burst awaiting its data or its
+       write response)
    * - 0x008
      - ``INT_ENABLE``
      - RW
@@ -366,6 +369,10 @@ and has no effect. Every register lives in the ``clk`` domain and is reset by
        from Release 3.0; in Release 2.1 the address completes with
        ``apb_pslverr``)
 
+A bit of ``INT_STATUS`` sets at most three cycles after the handshake that
+causes it, later for ``READ_ERROR`` by any wait of its beat for a row
+buffer.
+
 ``irq`` is high while any bit of ``INT_STATUS`` and the same bit of
 ``INT_ENABLE`` are both set, and also while ``FRAME_STARTED`` and
 ``START_ENABLE`` are both set. It is registered, so it
@@ -387,15 +394,18 @@ writes during a frame take effect at the next frame.
    over ``cfg_*`` (35 cycles), and only after that is ``vec_tready`` raised.
 3. Vector beats are accepted while the vector FIFO (four entries) has room
    and until the beat with ``vec_tlast`` has been accepted. From then on
-   ``vec_tready`` stays low until the next frame starts.
+   ``vec_tready`` stays low until the next frame starts. An entry is freed
+   when the fetch takes the last reference row of its block into its
+   address pipeline, four or more cycles before ``rd_arvalid`` presents
+   that row.
 4. The frame ends when the write response of the last burst of the block
    that carried ``vec_tlast`` has arrived. ``FRAME_DONE`` sets and ``ACTIVE``
    clears. If ``ARMED`` is set by then, the next frame starts in the
    following cycles.
 
-``VECTOR_ERROR`` sets when ``vec_tlast`` comes with a block whose index is
-not ``WIDTH_BLOCKS`` x ``HEIGHT_BLOCKS`` - 1. Block coordinates wrap modulo
-the geometry, and the frame still ends at ``vec_tlast``.
+``VECTOR_ERROR`` sets when ``vec_tlast`` comes with any beat but the
+frame's (``WIDTH_BLOCKS`` x ``HEIGHT_BLOCKS``)th. Block coordinates wrap
+modulo the geometry, and the frame still ends at ``vec_tlast``.
 
 ``STOP`` lets software quiesce the block before a reset of ``rst_n`` alone:
 set ``STOP``, wait for ``STATUS.IDLE``, then reset. Bursts already requested
@@ -439,12 +449,12 @@ Frame geometry rules
 ~~~~~~~~~~~~~~~~~~~~
 
 The picture width is a multiple of 16 of at least 32 and equals 16 x
-``WIDTH_BLOCKS``. The picture height is at least 16 and at most 16 x
-``HEIGHT_BLOCKS``; the lines from the picture height to 16 x
-``HEIGHT_BLOCKS`` - 1 are padding that software allocates in the current
-and output frames. The stride is a multiple of 32 and at least the bytes of
-one line (5/2 x width). Bases are multiples of 32. Output blocks are written
-in full, padding lines included.
+``WIDTH_BLOCKS``. The picture height is more than
+16 x (``HEIGHT_BLOCKS`` - 1) and at most 16 x ``HEIGHT_BLOCKS``. The lines
+from the picture height to 16 x ``HEIGHT_BLOCKS`` - 1 are padding that
+software allocates in the current and output frames. The stride is a
+multiple of 32 and at least the bytes of one line (5/2 x width). Bases are
+multiples of 32. Output blocks are written in full, padding lines included.
 
 Request order and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -499,13 +509,13 @@ Resets
        masters, the pipeline, the partitions, and the ``clk`` half of the
        APB bridge. The ``apb_clk`` half of the bridge is cleared
        synchronously within 3 ``apb_clk`` edges of the assertion and held
-       until 3 ``apb_clk`` edges after the release.
+       through the second or third edge of its clock after the release.
      - SRAM contents (never read before they are written again)
    * - ``apb_rst_n``
      - 8 periods of ``apb_clk``
      - The ``apb_clk`` half of the APB bridge. The ``clk`` half is cleared
-       synchronously within 3 ``clk`` edges of the assertion and held until
-       3 ``clk`` edges after the release.
+       synchronously within 3 ``clk`` edges of the assertion and held
+       through the second or third edge of its clock after the release.
      - Registers, the running frame and both AXI masters
 
 ``rst_n`` is also the reset of the AXI interfaces: the interconnect ports
@@ -515,9 +525,11 @@ arrives after it. To reset this block without its interconnect, set
 ``STOP`` and wait for ``IDLE`` first.
 
 While either half of the bridge is in reset, an APB transfer completes in
-its access phase with ``apb_pslverr`` high and has no effect. A write whose
-request crossed to the ``clk`` half before an ``apb_rst_n`` assertion can
-still take effect. During ``rst_n`` low, ``rd_arvalid``, ``rd_rready``,
+its access phase with ``apb_pslverr`` high and has no effect. Once both
+resets are high, a transfer whose access phase is first sampled at the
+fourth ``apb_clk`` edge after the later release, or later, is served. A
+write whose request crossed to the ``clk`` half before an ``apb_rst_n``
+assertion can still take effect. During ``rst_n`` low, ``rd_arvalid``, ``rd_rready``,
 ``wr_awvalid``, ``wr_wvalid``, ``wr_bready``, ``vec_tready`` and ``irq`` are
 low, and no port accepts a transfer. ``apb_pready`` and ``apb_pslverr``
 change only at ``apb_clk`` edges.
@@ -567,8 +579,8 @@ except ``fill_valid``, ``scan_in`` and ``rst_n``.
    * - ``fill_shift``
      - in
      - 6
-     - Signed column shift s: reference column j takes fetched pixel
-       clamp(s + j, 0, 17)
+     - Signed column shift s, taken with each row: reference column j takes
+       fetched pixel clamp(s + j, 0, 17)
    * - ``fill_frac``
      - in
      - 2
@@ -650,16 +662,19 @@ Fill protocol
 A reference row arrives as two or three beats for one partition, in order,
 the first with ``fill_first`` and the last with ``fill_last``. The row's 45
 bytes (nine pairs) start at byte ``fill_offset`` of the first beat and run
-on through the next beats. All descriptor inputs are held for the whole row.
-Rows of one slot arrive in order 0 to 16. The partition has two row buffers;
-the top keeps a credit count of two for each partition, takes one at each
-first beat and gets one back with each ``fill_credit`` pulse, and never
-sends a first beat without a credit.
+on through the next beats. An odd fetched pixel p takes the mean chroma of
+pairs (p - 1)/2 and min((p + 1)/2, 8), rounded up at one half. All
+descriptor inputs are held for the whole row. Rows of one slot arrive in
+order 0 to 16, and slots may be filled in any order. The partition has two
+row buffers; the top keeps a credit count of two for each partition, takes
+one at each first beat and gets one back with each ``fill_credit`` pulse,
+and never sends a first beat without a credit.
 
 ``stat_slot_full`` bit S clears within two cycles after ``pix_start`` names
-slot S and sets once row 16 of slot S is written. The top starts a block only when
-the bit of its slot is set in all four partitions, and sends row 0 of a slot
-only after the block that last used the slot has had its last pixel read.
+slot S, whether or not ``pix_run`` is high in them, and sets once row 16 of
+slot S is written. The top starts a block only when the bit of its slot is
+set in all four partitions, and sends row 0 of a slot only after the block
+that last used the slot has had its last pixel read.
 
 Pixel timing
 ~~~~~~~~~~~~
@@ -676,18 +691,23 @@ cycle 0 of the partition's inputs:
   earliest. Blocks never share the window: rows and columns outside the
   block are replicated from its edge.
 
-When ``pix_run`` is low every pipeline register holds, the SRAM read port is
-disabled, and the fill side carries on.
+``pix_start``, ``pix_slot``, ``pix_last_row`` and ``pix_y`` are taken only
+in cycles with ``pix_run`` high. When ``pix_run`` is low every pipeline
+register holds, the SRAM read port is disabled, and the fill side carries
+on.
 
 Partition reset and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` low clears the partition's control state at once: ``res_valid``,
 ``fill_credit`` and ``stat_slot_full`` are low from the assertion on, a block
-in progress is dropped, and a row being filled is lost. Outside test mode the
-release takes effect two clock edges after ``rst_n`` rises; with
+in progress is dropped, and a row being filled is lost. ``rst_n`` must stay
+low for at least one ``clk`` period. Outside test mode the release takes
+effect two clock edges after ``rst_n`` rises; with
 ``test_mode`` high the synchronizer is bypassed and the release takes effect
 at once. Each configuration register keeps its reset value until its first
 ``cfg_*`` write: curve point K is max(255 - 8K, 0), the clip level 0x3FF and
 the noise scale 0x100, the same as the top's registers, so a block filtered
-right after reset uses the top's reset curve.
+right after reset uses the top's reset curve. A ``cfg_*`` write can come at
+any time outside reset. One that comes while a block is in the pipeline has
+an unspecified effect on that block.

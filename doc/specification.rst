@@ -120,9 +120,11 @@ in the current and output frames. Reference coordinates are clamped to the
 picture row by row and column by column. A reference block that reaches
 past an edge repeats the edge row or column, and a zero vector stays zero.
 
-A reference row is fetched as nine pairs (45 bytes), which hold its 17
-columns and the chroma that their interpolation needs at either column
-parity. Reference pixels carry both chroma components so that chroma is
+Reference row i is fetched as nine pairs (45 bytes) from pair
+clamp(x0 // 2, 0, W/2 - 9) of line clamp(y0 + i, 0, H - 1), with x0 and y0
+as defined under "Filter arithmetic". The nine pairs hold its 17 columns
+and the chroma that their interpolation needs at either column parity.
+Reference pixels carry both chroma components so that chroma is
 interpolated with the same 2x2 weights as luma.
 
 Pipeline
@@ -304,9 +306,12 @@ The RTL requests read bursts by these rules:
 3. The 16 current rows of block n are requested only once its half is free,
    when block n-2 has had its last pixel read.
 4. While rows of both kinds wait, one current row follows every three
-   reference rows.
+   reference rows. The count of reference rows since the last current row
+   stops at three and restarts at a frame start, so a current row that
+   starts waiting after three or more reference rows goes next.
 5. A row that would cross a 4 KB boundary is split into two bursts, each with
-   a tag entry.
+   a tag entry, which are requested back to back with no other burst
+   between them.
 6. At most 44 bursts are outstanding. Data returns in request order, and a
    tag FIFO gives the destination of each burst.
 7. Each partition has two row buffers for reference rows (nine pairs a
@@ -314,8 +319,9 @@ The RTL requests read bursts by these rules:
    a row). Each returns a credit per row. The writer returns its credit
    while the fourth of its eight pairs drains, since the next row's first
    beat reaches the buffer at least three cycles later and writes only the
-   pairs that have drained by then. ``rd_rready`` falls only when the
-   destination of the next beat has no free row buffer.
+   pairs that have drained by then. Outside reset and the first cycle after
+   it, ``rd_rready`` is low only while the beat in the top's input register
+   starts a row whose destination has no free row buffer.
 
 In-order return cannot deadlock, because a row is requested only when its slot
 or half is free and its row buffer can always drain. Reference prefetch runs
@@ -526,10 +532,10 @@ interface*.
 
 Each reset reaches the other half of the bridge through a two-stage
 synchronizer and the register that clears it. That half is cleared within
-three edges of its own clock and held until three edges after the release,
-which keeps an asynchronous edge out of its domain. The toggle synchronizers
-have three stages, one more than that reset path, and a toggle that the reset
-changes cannot reach the other half before its clear does.
+three edges of its own clock and held through the second or third edge after
+the release, which keeps an asynchronous edge out of its domain. The toggle
+synchronizers have three stages, one more than that reset path, and a toggle
+that the reset changes cannot reach the other half before its clear does.
 
 The lengths give these margins:
 
@@ -1260,7 +1266,10 @@ checked at the fast corner too.
      - at most 40 um
    * - Throughput
      - at least 922 pixels per 1,000 cycles at 150 MHz with 108 cycles of
-       read latency, and 915 at 137 MHz
+       read latency, and 915 at 137 MHz, on two frames of 8 x 4 blocks with
+       random vectors run back to back, as the read-latency testbench runs
+       them. Vectors that put every reference row in three beats give less,
+       and at 150 MHz and 108 cycles of read latency they can fall under 922.
    * - Buffer read to sum
      - at most 32 cycles
 

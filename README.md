@@ -224,7 +224,7 @@ at the partition's own run.
 | Clock skew across the hierarchy | within 0.6 ns | 0.353 ns (slow) over 17,804 sinks | | 0.238 ns over 17,584 sinks | |
 | Hold buffers | under 10% of cell area | 2.72% of the die | | 2.62% | |
 | Static IR drop at the top | 1.5% | 0.225% | | 0.186% | |
-| Read to sum | at most 32 cycles, partitions in lockstep | cycle 31 of 32, `REF_LATENCY` 48 | | the same | |
+| Read to sum | at most 32 cycles, partitions in lockstep | cycle 31 of 32, `REF_LATENCY` 33 | | the same | |
 | Spare islands | | top 31, partition 9, reach 153.6 / 235.1 um | | reach 151.1 / 233.6 um | |
 | Router DRC, KLayout DRC, LVS, antennas | clean | clean | | clean | |
 | Mutants caught, top's testbench | release bars | 27 of 30, 18 of 20 in control logic | | 27 of 30, 18 of 20 | |
@@ -630,11 +630,6 @@ disk.
   exceptions, its worst startpoint's, so another path to the same endpoint
   is compared only through that worst one. It names clock gates' enables
   "no clock sink", as the clock report lists flip-flops and SRAMs only.
-- The partition's assertion that ties each `pix_start` to a result
-  `REF_LATENCY` cycles later looks back across a reset. The top now holds
-  the partitions in reset for `REF_LATENCY` edges after the rest of its
-  clock domain, so every reset at the top's pins flushes it; a partition
-  reset alone in another integration, shorter than that, can still fire it.
 - The top's global route leaves 16 gcell edges over the routing reserve,
   none short of tracks; detailed routing closes them with no violation.
 - The read path of Release 3.0 (`ref_read` with the interpolation) is
