@@ -905,6 +905,60 @@ ref-power-up:
 	done; \
 	echo "power-up runs: $$failed of $(words $(REF_POWER_UP_RUNS)) failed"; test $$failed -eq 0
 
+# Protocol benches: each run SEED:PLUSARGS, with commas between plusargs,
+# runs tests/NAME.f in BENCH_DIR with its log in PROTOCOL_LOGS. A run passes
+# when the simulator exits 0, so that no assertion or $$error fired, and the
+# bench's own checks end with BENCH PASS.
+# $(call protocol_runs,NAME,RUNS)
+PROTOCOL_LOGS = build/protocol_tests
+
+define protocol_runs
+	@mkdir -p $(PROTOCOL_LOGS); failed=0; index=0; \
+	for run in $(2); do \
+	  index=$$((index + 1)); seed=$${run%%:*}; options=$${run#*:}; options=$${options//,/ }; \
+	  log=$(abspath $(PROTOCOL_LOGS))/$(1)_$$index.log; start=$$(date +%s); \
+	  echo "$(1) run $$index: seed $$seed $$options"; \
+	  if $(MAKE) --no-print-directory -C $(BENCH_DIR) -f $(abspath tools/simulate.mk) sim-four-state \
+	    SIM_FILES=tests/$(1).f SIM_DEFINES=FUNCTIONAL SIM_TOP=$(1)_tb SIM_THREADS=1 SIM_SEED=$$seed \
+	    SIM_PLUSARGS="$$options +seed=$$seed" > $$log 2>&1 && grep -q "^BENCH PASS" $$log; \
+	  then echo "$(1) run $$index: pass in $$(( $$(date +%s) - start )) s"; \
+	  else echo "$(1) run $$index: FAIL in $$(( $$(date +%s) - start )) s, log in $$log"; \
+	    grep -m 3 "ERROR\|Error" $$log | sed 's/^/  /'; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$(1): PASS, $(words $(2)) runs"; \
+	else echo "$(1): FAIL, $$failed of $(words $(2)) runs"; exit 1; fi
+endef
+
+# Write data ahead of its address: a write slave that raises wr_awready only
+# after a beat, or the last beat, of the burst whose address waits, and two
+# frames, the second with rows split at 4 KB and held by STOP for a while,
+# every byte written checked against the model
+WRITE_ORDER_RUNS = 1: 2:+address_wait=last
+
+.PHONY: write-order
+write-order:
+	$(call protocol_runs,write_order,$(WRITE_ORDER_RUNS))
+
+# Partition reset sweep: a reset of one cycle in each cycle 0 to
+# REF_LATENCY of a block, and of 2, 3 and 8 cycles in three of them, each
+# followed by blocks against the model, through the reset synchronizer and
+# with it bypassed
+REF_RESET_SWEEP_RUNS = 1: 2:+bypass
+
+.PHONY: ref-reset-sweep
+ref-reset-sweep:
+	$(call protocol_runs,ref_reset_sweep,$(REF_RESET_SWEEP_RUNS))
+
+# Test-mode reset sweep of the top: a reset in each cycle 0 to REF_LATENCY
+# of a partition's block, one clk period long in one run and the
+# specification's minimum of 8 periods in the other, each followed by a
+# frame against the model
+TOP_RESET_SWEEP_RUNS = 1: 2:+reset_cycles=8
+
+.PHONY: top-reset-sweep
+top-reset-sweep:
+	$(call protocol_runs,top_reset_sweep,$(TOP_RESET_SWEEP_RUNS))
+
 # Power estimate of a layout stage (cts, grt or final) at the typical
 # corner, for judging a change to the flow. It is no sign-off figure. The
 # activity comes from a sign-off run's annotation, named by POWER_ACTIVITY,
@@ -968,6 +1022,12 @@ test:
 	$(call ci_step,sequencer_harness_bad_case,tests/cases/sequencer_harness_bad/run)
 	$(call ci_step,partition_harness_bad_case,tests/cases/partition_harness_bad/run)
 	$(call ci_step,ref_power_up,$(MAKE) --no-print-directory ref-power-up)
+	$(call ci_step,write_order,$(MAKE) --no-print-directory write-order)
+	$(call ci_step,write_order_bad_case,tests/cases/write_order_bad/run)
+	$(call ci_step,ref_reset_sweep,$(MAKE) --no-print-directory ref-reset-sweep)
+	$(call ci_step,ref_reset_sweep_bad_case,tests/cases/ref_reset_sweep_bad/run)
+	$(call ci_step,top_reset_sweep,$(MAKE) --no-print-directory top-reset-sweep)
+	$(call ci_step,top_reset_sweep_bad_case,tests/cases/top_reset_sweep_bad/run)
 	$(call ci_step,sum_count_mutant_bench,$(MAKE) --no-print-directory mutant-bench MUTANT=tests/cases/sum_count_mutant/mutant.patch)
 	$(call ci_step,residual_gate_mutant_bench,$(MAKE) --no-print-directory mutant-bench MUTANT=tests/cases/residual_gate_mutant/mutant.patch)
 	$(call ci_step,mutant_bench_bad_case,tests/cases/mutant_bench_bad/run)

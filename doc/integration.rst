@@ -455,12 +455,13 @@ clocks both come to 160 ns.
 The top holds the partitions in reset for ``REF_LATENCY`` (33) ``clk``
 cycles after the rest of the ``clk`` domain is released, and it starts no
 frame before they are released. A frame armed within those 33 cycles
-therefore starts no earlier than their end. In test mode the delay is
-bypassed, as the reset synchronizers are. The partition's assertions that
-tie each ``pix_start`` to a result ``REF_LATENCY`` cycles later check only
-once 64 cycles with ``pix_run`` high (the smallest power of two not below
-``REF_LATENCY``) have passed since the partition's reset ended, so a legal
-reset at any time does not fire them in your simulation.
+therefore starts no earlier than their end. In test mode the partitions'
+reset bypasses the delay, as it bypasses the reset synchronizers, while a
+frame still starts no earlier than 33 cycles after the release. The
+partition's assertions that tie each ``pix_start`` to a result
+``REF_LATENCY`` cycles later check only once the partition's reset has been
+high for ``REF_LATENCY`` cycles with ``pix_run`` high, so a legal reset at
+any time does not fire them in your simulation.
 
 ``rst_n`` is also the reset of the AXI interfaces. Reset the interconnect
 ports on ``rd_*`` and ``wr_*`` with the same signal, for at least the same

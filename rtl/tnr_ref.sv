@@ -349,9 +349,13 @@ module tnr_ref #(
 
   // Results follow pix_start by REF_LATENCY cycles of pix_run, counted on the
   // gated clock, which also runs in reset. A reset drops the blocks in the
-  // pipeline, so each check starts only once the reset has been high at
-  // every edge of a window as long as REF_LATENCY or longer: held_N is high
-  // when it was high at each of the last N edges.
+  // pipeline, so each check starts only once the reset has been high at each
+  // of the last REF_LATENCY edges. held_N covers the last N edges, and a
+  // window of CHECK_WINDOW edges with a copy CHECK_SHIFT edges older covers
+  // REF_LATENCY exactly.
+  localparam int CHECK_WINDOW = REF_LATENCY >= 64 ? 64 : REF_LATENCY >= 32 ? 32 : REF_LATENCY >= 16 ? 16 : 8;
+  localparam int CHECK_SHIFT = REF_LATENCY - CHECK_WINDOW;
+
   // verilator lint_off TICKCOUNT
   let held_1 = $past(reset_n, 1);
   let held_2 = held_1 && $past(held_1, 1);
@@ -360,8 +364,8 @@ module tnr_ref #(
   let held_16 = held_8 && $past(held_8, 8);
   let held_32 = held_16 && $past(held_16, 16);
   let held_64 = held_32 && $past(held_32, 32);
-  let held_128 = held_64 && $past(held_64, 64);
-  let settled = REF_LATENCY <= 32 ? held_32 : REF_LATENCY <= 64 ? held_64 : held_128;
+  let held_window = CHECK_WINDOW == 64 ? held_64 : CHECK_WINDOW == 32 ? held_32 : CHECK_WINDOW == 16 ? held_16 : held_8;
+  let settled = held_window && (CHECK_SHIFT == 0 || $past(held_window, CHECK_SHIFT > 0 ? CHECK_SHIFT : 1));
 
   assert property (@(posedge pixel_clk) disable iff (!reset_n)
     settled && $past(pix_start, REF_LATENCY) |-> res_valid);
