@@ -122,8 +122,12 @@ proc router_violations {report} {
   return $count
 }
 
-proc detailed_route_eco {{seed 0}} {
-  detailed_route -output_drc $::env(ECO_WORK)/route_drc.rpt -verbose 1 -or_seed $seed
+proc detailed_route_eco {{seed 0} {first {}}} {
+  set options {}
+  if {[llength $first] && [info exists ::env(ECO_FIRST_NETS_OPTION)]} {
+    lappend options $::env(ECO_FIRST_NETS_OPTION) $first
+  }
+  detailed_route -output_drc $::env(ECO_WORK)/route_drc.rpt -verbose 1 -or_seed $seed {*}$options
 }
 
 # Signal nets of the violations in a router report, with the nets of the
@@ -319,7 +323,11 @@ while {$antenna_rounds < 3} {
 # their old wires, in the same place at each call. Fresh wires for them and
 # for the nets of the pins beside them, with another seed for the router's
 # choices in each round, give it other ways in. The 150 MHz top kept 9, 4
-# and 1 of its 11 knots after three rounds, so up to six are run.
+# and 1 of its 11 knots after three rounds, so up to six are run. The
+# cleared nets are routed first, so that they choose their ways into the
+# pins before their neighbours take them. Three tie and data pins of an SRAM
+# at 0.51 um kept one knot through six rounds without that, as all three
+# jogged on the one track beside the macro.
 set clear_rounds 0
 while {$clear_rounds < 6} {
   if {![router_violations $::env(ECO_WORK)/drc_knots.rpt]} {
@@ -339,7 +347,7 @@ while {$clear_rounds < 6} {
     }
   }
   global_route -end_incremental
-  detailed_route_eco $clear_rounds
+  detailed_route_eco $clear_rounds [lmap net $knots {$net getName}]
 }
 
 # Placement and supplies of the result. Every cell that keeps its master
