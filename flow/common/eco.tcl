@@ -126,6 +126,9 @@ proc detailed_route_eco {{seed 0} {first {}}} {
   set options {}
   if {[llength $first] && [info exists ::env(ECO_FIRST_NETS_OPTION)]} {
     lappend options $::env(ECO_FIRST_NETS_OPTION) $first
+    if {[info exists ::env(ECO_KNOT_ROUTE_ARGS)]} {
+      lappend options {*}$::env(ECO_KNOT_ROUTE_ARGS)
+    }
   }
   detailed_route -output_drc $::env(ECO_WORK)/route_drc.rpt -verbose 1 -or_seed $seed {*}$options
 }
@@ -324,10 +327,11 @@ while {$antenna_rounds < 3} {
 # for the nets of the pins beside them, with another seed for the router's
 # choices in each round, give it other ways in. The 150 MHz top kept 9, 4
 # and 1 of its 11 knots after three rounds, so up to six are run. The
-# cleared nets are routed first, so that they choose their ways into the
-# pins before their neighbours take them. Three tie and data pins of an SRAM
-# at 0.51 um kept one knot through six rounds without that, as all three
-# jogged on the one track beside the macro.
+# cleared nets are routed first and by their guides alone, not by slack,
+# so that they choose their ways into the pins before their neighbours take
+# them. Three tie and data pins of an SRAM at 0.51 um kept one knot through
+# six rounds without that, as all three jogged on the one track beside the
+# macro, and so they did when routed first by slack.
 set clear_rounds 0
 while {$clear_rounds < 6} {
   if {![router_violations $::env(ECO_WORK)/drc_knots.rpt]} {
