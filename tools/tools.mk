@@ -43,9 +43,9 @@ ROUTE_SUMMARY = awk '/DRT-0199/ {violations = $$0} /ANT-0002/ {antennas = $$0} /
 # moves no cell that it keeps and places nothing again, its hold repair pads
 # only the ends that miss the margin, its wiring check finds opens, which
 # the design rule check leaves out, and its detailed route takes the nets
-# cleared at a knot first
+# cleared at a knot first, without timing
 ECO_TOOL_SETTINGS = ECO_REPAIR_ARGS="-skip_cell_moves -skip_placing_again" ECO_HOLD_ARGS=-hold_missed_only \
-  ECO_WIRING_CHECK=check_wiring ECO_FIRST_NETS_OPTION=-first_nets
+  ECO_WIRING_CHECK=check_wiring ECO_FIRST_NETS_OPTION=-first_nets ECO_KNOT_ROUTE_ARGS=-no_timing
 
 # Overflow left by the last global route of a stage log: the router reports
 # it as GRT-9010 after each route, and only the last route counts. Edges over
