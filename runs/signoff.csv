@@ -26,20 +26,20 @@ tnr_ref_square,synth_cells,12196
 tnr_ref_square,timed_endpoints,13471
 tnr_ref_square,wire_length_um,1.01805e+06
 tnr_top,bench_pixels_per_kcycle,1000
-tnr_top,cell_area_um2,606412
+tnr_top,cell_area_um2,608446
 tnr_top,core_area_um2,1.22839e+06
 tnr_top,die_area_um2,5.52074e+06
-tnr_top,energy_per_pixel_nj,1.53394
-tnr_top,excepted_endpoints,5562
+tnr_top,energy_per_pixel_nj,1.53533
+tnr_top,excepted_endpoints,5556
 tnr_top,exceptions,14
-tnr_top,hold_slack_ns,0.067937
+tnr_top,hold_slack_ns,0.070157
 tnr_top,max_delays_ns,66.667
 tnr_top,period_ns,6.667
-tnr_top,power_mw,191.255
-tnr_top,setup_slack_ns,0.163388
-tnr_top,synth_cells,20731
-tnr_top,timed_endpoints,30176
-tnr_top,wire_length_um,2.58392e+06
+tnr_top,power_mw,191.428
+tnr_top,setup_slack_ns,0.303106
+tnr_top,synth_cells,20774
+tnr_top,timed_endpoints,30173
+tnr_top,wire_length_um,2.5405e+06
 tnr_top_irq,bench_pixels_per_kcycle,1000
 tnr_top_irq,cell_area_um2,608285
 tnr_top_irq,core_area_um2,1.21683e+06
@@ -55,17 +55,17 @@ tnr_top_irq,synth_cells,21150
 tnr_top_irq,timed_endpoints,29223
 tnr_top_irq,wire_length_um,2.57132e+06
 tnr_top_square,bench_pixels_per_kcycle,1000
-tnr_top_square,cell_area_um2,608102
+tnr_top_square,cell_area_um2,611231
 tnr_top_square,core_area_um2,1.22913e+06
 tnr_top_square,die_area_um2,5.52745e+06
-tnr_top_square,energy_per_pixel_nj,1.52243
-tnr_top_square,excepted_endpoints,5538
+tnr_top_square,energy_per_pixel_nj,1.52316
+tnr_top_square,excepted_endpoints,5536
 tnr_top_square,exceptions,14
-tnr_top_square,hold_slack_ns,0.037739
+tnr_top_square,hold_slack_ns,0.072847
 tnr_top_square,max_delays_ns,66.667
 tnr_top_square,period_ns,6.667
-tnr_top_square,power_mw,189.819
-tnr_top_square,setup_slack_ns,0.108259
-tnr_top_square,synth_cells,20731
-tnr_top_square,timed_endpoints,30134
-tnr_top_square,wire_length_um,2.63633e+06
+tnr_top_square,power_mw,189.911
+tnr_top_square,setup_slack_ns,0.186249
+tnr_top_square,synth_cells,20774
+tnr_top_square,timed_endpoints,30133
+tnr_top_square,wire_length_um,2.60621e+06

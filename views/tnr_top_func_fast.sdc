@@ -3,8 +3,8 @@
 #
 # Port delays count from the edge at the clock pin. Each includes the
 # clock's arrival at a register near the mean of its tree at this corner:
-#   apb_clk late 0.5485 ns, early 0.4962 ns
-#   clk late 1.0060 ns, early 0.9102 ns
+#   apb_clk late 0.5248 ns, early 0.4748 ns
+#   clk late 1.0042 ns, early 0.9086 ns
 current_design tnr_top
 ###############################################################################
 # Timing Constraints
@@ -17,37 +17,37 @@ create_clock -name apb_clk -period 20.0000 [get_ports {apb_clk}]
 set_clock_uncertainty -setup 0.2200 apb_clk
 set_clock_uncertainty -hold 0.0500 apb_clk
 set_propagated_clock [get_clocks {apb_clk}]
-set_input_delay 0.4962 -clock [get_clocks {apb_clk}] -min -add_delay [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite scan_in[20]}]
-set_input_delay 9.5485 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
-set_input_delay 0.5485 -clock [get_clocks {apb_clk}] -rise -max -add_delay [get_ports {apb_rst_n}]
-set_input_delay 0.5485 -clock [get_clocks {apb_clk}] -fall -max -add_delay [get_ports {apb_rst_n}]
-set_input_delay 0.9102 -clock [get_clocks {clk}] -min -add_delay [get_ports {rd_arready rd_rdata[*] rd_rlast rd_rresp[*] rd_rvalid scan_in[0] scan_in[1] scan_in[2]
+set_input_delay 0.4748 -clock [get_clocks {apb_clk}] -min -add_delay [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite scan_in[20]}]
+set_input_delay 9.5248 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
+set_input_delay 0.5248 -clock [get_clocks {apb_clk}] -rise -max -add_delay [get_ports {apb_rst_n}]
+set_input_delay 0.5248 -clock [get_clocks {apb_clk}] -fall -max -add_delay [get_ports {apb_rst_n}]
+set_input_delay 0.9086 -clock [get_clocks {clk}] -min -add_delay [get_ports {rd_arready rd_rdata[*] rd_rlast rd_rresp[*] rd_rvalid scan_in[0] scan_in[1] scan_in[2]
     scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
     scan_in[19] vec_tdata[*] vec_tlast vec_tvalid wr_awready wr_bresp[*] wr_bvalid wr_wready}]
-set_input_delay 4.6060 -clock [get_clocks {clk}] -max -add_delay [get_ports {rd_arready rd_rdata[*] rd_rlast rd_rresp[*] rd_rvalid wr_awready wr_bresp[*] wr_bvalid
+set_input_delay 4.6042 -clock [get_clocks {clk}] -max -add_delay [get_ports {rd_arready rd_rdata[*] rd_rlast rd_rresp[*] rd_rvalid wr_awready wr_bresp[*] wr_bvalid
     wr_wready}]
-set_input_delay 1.0060 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {rst_n}]
-set_input_delay 1.0060 -clock [get_clocks {clk}] -fall -max -add_delay [get_ports {rst_n}]
-set_input_delay 3.1960 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+set_input_delay 1.0042 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {rst_n}]
+set_input_delay 1.0042 -clock [get_clocks {clk}] -fall -max -add_delay [get_ports {rst_n}]
+set_input_delay 3.1942 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
     scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set_input_delay 2.7385 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {scan_in[20]}]
-set_input_delay 3.9060 -clock [get_clocks {clk}] -max -add_delay [get_ports {vec_tdata[*] vec_tlast vec_tvalid}]
-set_output_delay -0.5485 -clock [get_clocks {apb_clk}] -min -add_delay [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[20]}]
-set_output_delay 8.5038 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -1.0060 -clock [get_clocks {clk}] -min -add_delay [get_ports {irq rd_araddr[*] rd_arlen[*] rd_arvalid rd_rready scan_out[0] scan_out[1] scan_out[2]
+set_input_delay 2.7148 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {scan_in[20]}]
+set_input_delay 3.9042 -clock [get_clocks {clk}] -max -add_delay [get_ports {vec_tdata[*] vec_tlast vec_tvalid}]
+set_output_delay -0.5248 -clock [get_clocks {apb_clk}] -min -add_delay [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[20]}]
+set_output_delay 8.5252 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -1.0042 -clock [get_clocks {clk}] -min -add_delay [get_ports {irq rd_araddr[*] rd_arlen[*] rd_arvalid rd_rready scan_out[0] scan_out[1] scan_out[2]
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
     scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]
     scan_out[19] vec_tready wr_awaddr[*] wr_awlen[*] wr_awvalid wr_bready wr_wdata[*] wr_wlast
     wr_wstrb[*] wr_wvalid}]
-set_output_delay 2.6898 -clock [get_clocks {clk}] -max -add_delay [get_ports {irq rd_araddr[*] rd_arlen[*] rd_arvalid rd_rready wr_awaddr[*] wr_awlen[*] wr_awvalid
+set_output_delay 2.6914 -clock [get_clocks {clk}] -max -add_delay [get_ports {irq rd_araddr[*] rd_arlen[*] rd_arvalid rd_rready wr_awaddr[*] wr_awlen[*] wr_awvalid
     wr_bready wr_wdata[*] wr_wlast wr_wstrb[*] wr_wvalid}]
-set_output_delay 1.2798 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+set_output_delay 1.2814 -clock [get_clocks {clk}] -max -add_delay [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
     scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_output_delay 1.6938 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {scan_out[20]}]
-set_output_delay 1.9898 -clock [get_clocks {clk}] -max -add_delay [get_ports {vec_tready}]
+set_output_delay 1.7152 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {scan_out[20]}]
+set_output_delay 1.9914 -clock [get_clocks {clk}] -max -add_delay [get_ports {vec_tready}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {apb_clk}]\
     -to [get_cells {u_regs.u_request_sync.stages[0]$_DFF_PN0_}] 6.6670
@@ -61,8 +61,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.apb_prdata[14]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[15]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[16]$_DFF_P_}]\
+           [get_cells {u_regs.apb_prdata[16]$_DFF_P__4958}]\
            [get_cells {u_regs.apb_prdata[17]$_DFF_P_}]\
-           [get_cells {u_regs.apb_prdata[17]$_DFF_P__4959}]\
            [get_cells {u_regs.apb_prdata[18]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[19]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[1]$_DFF_P_}]\
@@ -72,9 +72,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.apb_prdata[22]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[23]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[24]$_DFF_P_}]\
-           [get_cells {u_regs.apb_prdata[24]$_DFF_P__4967}]\
            [get_cells {u_regs.apb_prdata[25]$_DFF_P_}]\
-           [get_cells {u_regs.apb_prdata[25]$_DFF_P__4968}]\
            [get_cells {u_regs.apb_prdata[26]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[27]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[28]$_DFF_P_}]\
@@ -82,9 +80,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.apb_prdata[2]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[30]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[31]$_DFF_P_}]\
+           [get_cells {u_regs.apb_prdata[31]$_DFF_P__4975}]\
            [get_cells {u_regs.apb_prdata[3]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[4]$_DFF_P_}]\
-           [get_cells {u_regs.apb_prdata[4]$_DFF_P__4977}]\
            [get_cells {u_regs.apb_prdata[5]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[6]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[7]$_DFF_P_}]\
@@ -95,8 +93,8 @@ set_max_delay -ignore_clock_latency\
     -to [get_cells {u_regs.u_acknowledge_sync.stages[0]$_DFF_PN0_}] 20.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_regs.held_address[0]$_DFF_P_}]\
-           [get_cells {u_regs.held_address[0]$_DFF_P__4985}]\
            [get_cells {u_regs.held_address[1]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[1]$_DFF_P__4986}]\
            [get_cells {u_regs.held_address[2]$_DFF_P_}]\
            [get_cells {u_regs.held_address[3]$_DFF_P_}]\
            [get_cells {u_regs.held_address[4]$_DFF_P_}]\
@@ -104,7 +102,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.held_address[6]$_DFF_P_}]\
            [get_cells {u_regs.held_address[7]$_DFF_P_}]\
            [get_cells {u_regs.held_address[8]$_DFF_P_}]\
-           [get_cells {u_regs.held_address[8]$_DFF_P__4993}]\
            [get_cells {u_regs.held_address[9]$_DFF_P_}]\
            [get_cells {u_regs.held_write$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[0]$_DFF_P_}]\
@@ -112,9 +109,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.held_write_data[11]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[12]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[13]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[13]$_DFF_P__5000}]\
            [get_cells {u_regs.held_write_data[14]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[15]$_DFF_P_}]\
-           [get_cells {u_regs.held_write_data[15]$_DFF_P__5002}]\
            [get_cells {u_regs.held_write_data[16]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[17]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[18]$_DFF_P_}]\
@@ -131,6 +128,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.held_write_data[27]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[28]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[29]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[29]$_DFF_P__5017}]\
            [get_cells {u_regs.held_write_data[2]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[2]$_DFF_P__5018}]\
            [get_cells {u_regs.held_write_data[30]$_DFF_P_}]\
@@ -138,12 +136,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.held_write_data[3]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[3]$_DFF_P__5021}]\
            [get_cells {u_regs.held_write_data[4]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[4]$_DFF_P__5022}]\
            [get_cells {u_regs.held_write_data[5]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[5]$_DFF_P__5023}]\
            [get_cells {u_regs.held_write_data[6]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[7]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[8]$_DFF_P_}]\
-           [get_cells {u_regs.held_write_data[9]$_DFF_P_}]\
-           [get_cells {u_regs.held_write_data[9]$_DFF_P__5027}]]\
+           [get_cells {u_regs.held_write_data[9]$_DFF_P_}]]\
     -to [get_clocks {clk}] 6.6670
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {apb_rst_n}]\
@@ -161,8 +160,8 @@ set_false_path -hold\
            [get_cells {u_regs.apb_prdata[14]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[15]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[16]$_DFF_P_}]\
+           [get_cells {u_regs.apb_prdata[16]$_DFF_P__4958}]\
            [get_cells {u_regs.apb_prdata[17]$_DFF_P_}]\
-           [get_cells {u_regs.apb_prdata[17]$_DFF_P__4959}]\
            [get_cells {u_regs.apb_prdata[18]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[19]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[1]$_DFF_P_}]\
@@ -172,9 +171,7 @@ set_false_path -hold\
            [get_cells {u_regs.apb_prdata[22]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[23]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[24]$_DFF_P_}]\
-           [get_cells {u_regs.apb_prdata[24]$_DFF_P__4967}]\
            [get_cells {u_regs.apb_prdata[25]$_DFF_P_}]\
-           [get_cells {u_regs.apb_prdata[25]$_DFF_P__4968}]\
            [get_cells {u_regs.apb_prdata[26]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[27]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[28]$_DFF_P_}]\
@@ -182,9 +179,9 @@ set_false_path -hold\
            [get_cells {u_regs.apb_prdata[2]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[30]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[31]$_DFF_P_}]\
+           [get_cells {u_regs.apb_prdata[31]$_DFF_P__4975}]\
            [get_cells {u_regs.apb_prdata[3]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[4]$_DFF_P_}]\
-           [get_cells {u_regs.apb_prdata[4]$_DFF_P__4977}]\
            [get_cells {u_regs.apb_prdata[5]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[6]$_DFF_P_}]\
            [get_cells {u_regs.apb_prdata[7]$_DFF_P_}]\
@@ -193,8 +190,8 @@ set_false_path -hold\
            [get_cells {u_regs.u_acknowledge_sync.stages[0]$_DFF_PN0_}]]
 set_false_path -hold\
     -from [list [get_cells {u_regs.held_address[0]$_DFF_P_}]\
-           [get_cells {u_regs.held_address[0]$_DFF_P__4985}]\
            [get_cells {u_regs.held_address[1]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[1]$_DFF_P__4986}]\
            [get_cells {u_regs.held_address[2]$_DFF_P_}]\
            [get_cells {u_regs.held_address[3]$_DFF_P_}]\
            [get_cells {u_regs.held_address[4]$_DFF_P_}]\
@@ -202,7 +199,6 @@ set_false_path -hold\
            [get_cells {u_regs.held_address[6]$_DFF_P_}]\
            [get_cells {u_regs.held_address[7]$_DFF_P_}]\
            [get_cells {u_regs.held_address[8]$_DFF_P_}]\
-           [get_cells {u_regs.held_address[8]$_DFF_P__4993}]\
            [get_cells {u_regs.held_address[9]$_DFF_P_}]\
            [get_cells {u_regs.held_write$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[0]$_DFF_P_}]\
@@ -210,9 +206,9 @@ set_false_path -hold\
            [get_cells {u_regs.held_write_data[11]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[12]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[13]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[13]$_DFF_P__5000}]\
            [get_cells {u_regs.held_write_data[14]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[15]$_DFF_P_}]\
-           [get_cells {u_regs.held_write_data[15]$_DFF_P__5002}]\
            [get_cells {u_regs.held_write_data[16]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[17]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[18]$_DFF_P_}]\
@@ -229,6 +225,7 @@ set_false_path -hold\
            [get_cells {u_regs.held_write_data[27]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[28]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[29]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[29]$_DFF_P__5017}]\
            [get_cells {u_regs.held_write_data[2]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[2]$_DFF_P__5018}]\
            [get_cells {u_regs.held_write_data[30]$_DFF_P_}]\
@@ -236,12 +233,13 @@ set_false_path -hold\
            [get_cells {u_regs.held_write_data[3]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[3]$_DFF_P__5021}]\
            [get_cells {u_regs.held_write_data[4]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[4]$_DFF_P__5022}]\
            [get_cells {u_regs.held_write_data[5]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[5]$_DFF_P__5023}]\
            [get_cells {u_regs.held_write_data[6]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[7]$_DFF_P_}]\
            [get_cells {u_regs.held_write_data[8]$_DFF_P_}]\
-           [get_cells {u_regs.held_write_data[9]$_DFF_P_}]\
-           [get_cells {u_regs.held_write_data[9]$_DFF_P__5027}]]\
+           [get_cells {u_regs.held_write_data[9]$_DFF_P_}]]\
     -to [get_clocks {clk}]
 set_false_path -hold\
     -from [list [get_ports {apb_rst_n}]\
