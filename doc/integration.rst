@@ -1334,6 +1334,54 @@ keep their slack, as its 20 ns do not change with the grade. The clock
 tree's arrivals do not depend on the grade: the tables of the hand-off's
 ``_clock.csv`` views hold at both.
 
+Release 5.2
+===========
+
+Release 5.2 mends the write master and the partition's latency assertions,
+and lays both tops out again. The partitions' layouts and views are those
+of Release 5.1.
+
+The write master now raises ``wr_wvalid`` without waiting for
+``wr_awready``, as AXI4 requires of a master, so the first beat of a burst
+can reach your interconnect before its address has been taken (*Jaconet-TNR
+interface*, "AXI4 write master"). An interconnect or memory controller
+that is AXI4 compliant takes this as it comes. A write slave that waits for
+``WVALID`` before it raises ``AWREADY``, which made Release 5.1 hang, now
+gets its data. A protocol monitor of your own that flags write data ahead
+of its address must allow it.
+
+The partition's latency assertions no longer fire after a legal reset, so
+in your simulation a partition, or the top in test mode, can be reset at
+any time for the specified length.
+
+Both tops keep their outlines, floorplans, port edges and port regions,
+but the pin placer moved 641 of the standard top's 694 pins and 573 of the
+square top's within their regions. Take the pin order views
+(``tnr_top_pins.csv``, ``tnr_top_square_pins.csv``), the LEF abstracts, the
+clock latency views and the SDC views of this release. Worst flat slack in
+ns over each die (``make own-checks`` and ``make grade-137`` of each
+product):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Functional, 6.667 ns
+     - Functional, 7.299 ns
+     - Scan shift, 40 ns
+   * - Standard
+     - setup +0.126, hold +0.076
+     - setup +0.757, hold +0.076
+     - setup +24.506, hold +0.076
+   * - Square
+     - setup +0.174, hold +0.049
+     - setup +0.806, hold +0.049
+     - setup +24.286, hold +0.049
+
+The ``clk`` insertion delay at the slow corner is 2.602 ns in the standard
+die and 2.693 ns in the square one, with a skew of 0.341 and 0.360 ns
+across the hierarchy.
+
 Test mode and scan
 ==================
 

@@ -776,27 +776,84 @@ behind the partition's records are kept with the tool notes.
      -
      -
      - ``flat_137.rst``
+   * - Release 5.2, square top from the mended write master
+     - ``tnr_top_square``
+     - d3fb93e
+     - ECO, one router violation left after six clearing rounds
+     - 0.203
+     - 0
+     - 0.037
+     - 16 edges, free tracks
+     - 1
+     -
+     - ``write_master_order.rst``
+   * - Release 5.2, square top, cleared nets routed first by slack
+     - ``tnr_top_square``
+     - e6398b8
+     - ECO, the same violation left after six clearing rounds
+     - 0.203
+     - 0
+     - 0.037
+     - 16 edges, free tracks
+     - 1
+     -
+     - ``write_master_order.rst``
+   * - Release 5.2, standard top
+     - ``tnr_top``
+     - b21a177
+     - sign-off, every check passed but the comparison with the views committed before
+     - 0.303
+     - 0
+     - 0.070
+     - 15 edges, free tracks
+     - 0
+     - 608,446
+     - ``write_master_order.rst``
+   * - Release 5.2, square top, cleared nets routed first without timing
+     - ``tnr_top_square``
+     - b21a177
+     - sign-off, every check passed but the comparison with the views committed before
+     - 0.186
+     - 0
+     - 0.073
+     - 16 edges, free tracks
+     - 0
+     - 611,231
+     - ``write_master_order.rst``
+   * - Release 5.2, both partitions
+     - ``tnr_ref``, ``tnr_ref_square``
+     - b21a177
+     - GDS and views, final DEFs and netlists equal to Release 5.1's
+     - 0.126, 0.252
+     - 0
+     - 0.078, 0.083
+     -
+     - 0
+     - 324,794, 324,382
+     - ``write_master_order.rst``
 
 Pictures
 --------
 
-``tnr_top/die.png`` is the whole die of Release 4.0 (commit 4262234), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
+``tnr_top/die.png`` is the whole die of Release 5.2 (commit b21a177), drawn by ``make die-picture`` with ``flow/common/die_picture.py``
 from the merged GDS, so that the partitions and SRAMs show their contents.
 It draws Metal1 to TopMetal1 in every cell and outlines the die, the four
 partitions and the 18 SRAMs. TopMetal2 is left out, because its supply
 straps would cover two fifths of the picture. Run the target again after a
 new top layout and commit the picture with the run's record.
-``tnr_ref/final.png`` and ``tnr_top/final.png`` are each level's final
-layout of Release 4.0 (commit 4262234), drawn by ``make picture``.
-``tnr_top/congestion.png`` is the congestion map of the Release 4.0 top's
-global route (commit 4262234), drawn by ``make congestion-picture``.
+``tnr_ref/final.png`` is the partition's final layout of Release 4.0
+(commit 4262234), which Release 5.2 keeps, and ``tnr_top/final.png`` the
+top's of Release 5.2 (commit b21a177), drawn by ``make picture``.
+``tnr_top/congestion.png`` is the congestion map of the Release 5.2 top's
+global route (commit b21a177), drawn by ``make congestion-picture``.
 
-``tnr_ref_square/final.png`` and ``tnr_top_square/final.png`` are the
-square product's final layouts of Release 5.0 (commit f0273f7), drawn by
-``make picture``, ``tnr_top_square/die.png`` its whole die (``make
-die-picture LEVEL=tnr_top_square``) and ``tnr_top_square/congestion.png``
-the square top's global route (``make congestion-picture
-LEVEL=tnr_top_square``).
+``tnr_ref_square/final.png`` is the square partition's final layout of
+Release 5.0 (commit f0273f7), which Release 5.2 keeps, and
+``tnr_top_square/final.png`` the square top's of Release 5.2 (commit
+b21a177), drawn by ``make picture``, ``tnr_top_square/die.png`` its whole
+die (``make die-picture LEVEL=tnr_top_square``) and
+``tnr_top_square/congestion.png`` the square top's global route (``make
+congestion-picture LEVEL=tnr_top_square``).
 
 ``tnr_top_eco/changed_region.png`` shows the cells that the ECO of Release
 1.1 adds over the cell outlines of the spine, drawn by ``make eco-picture``.
