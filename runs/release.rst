@@ -407,3 +407,66 @@ for each partition, 14.2 for each top)::
 (``.ci/run`` with an empty home) passed 42 steps in 14.7 minutes; the
 three new steps are the bad cases of the flat timing, the clock report and
 the grade comparison.
+
+
+Release 5.2
+===========
+
+Release 5.2 mends the write master and the partition's latency assertions
+and lays both tops out again (``write_master_order.rst``). A clean checkout
+of commit eff7c7b with an empty build folder ran ``make signoff`` in 97
+minutes to exit status 0, while release runs of the tops ran beside it. It
+built all four levels to GDS with their views, held every port budget of
+each partition in its four placements, signed all four levels off at
+6.667 ns, ran the 137 MHz grade of both products with the flat die, ran the
+own checks of both and compared both dies' setup paths at the two grades.
+The final DEFs and netlists of all four levels equal those of the working
+build of commit b21a177 byte for byte, and the partitions' equal Release
+5.1's::
+
+    PORT BUDGETS PASS
+    PORT BUDGETS PASS
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    SIGNOFF PASS tnr_ref_square: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top_square: 33 passed; not applicable: frozen
+    grade figures: die power 175.15 mW (at most 196.9), workload energy 12451.9 nJ: pass
+    grade figures: flat func slow: setup 0.757 ns TNS 0.000 ns (boundary 1.930), hold 0.192 ns TNS 0.000 ns (boundary 0.672): pass
+    grade figures: flat func fast: setup 2.512 ns TNS 0.000 ns (boundary 3.832), hold 0.076 ns TNS 0.000 ns (boundary 0.219): pass
+    grade figures: flat shift slow: setup 24.506 ns TNS 0.000 ns (boundary 24.821), hold 0.192 ns TNS 0.000 ns (boundary 0.672): pass
+    grade figures: flat shift fast: setup 26.527 ns TNS 0.000 ns (boundary 26.723), hold 0.076 ns TNS 0.000 ns (boundary 0.219): pass
+    grade-137 of the standard product: pass
+    grade figures: die power 173.77 mW (at most 196.9), workload energy 12353.6 nJ: pass
+    grade figures: flat func slow: setup 0.806 ns TNS 0.000 ns (boundary 1.985), hold 0.169 ns TNS 0.000 ns (boundary 0.752): pass
+    grade figures: flat func fast: setup 2.428 ns TNS 0.000 ns (boundary 3.828), hold 0.049 ns TNS 0.000 ns (boundary 0.226): pass
+    grade figures: flat shift slow: setup 24.286 ns TNS 0.000 ns (boundary 24.876), hold 0.169 ns TNS 0.000 ns (boundary 0.752): pass
+    grade figures: flat shift fast: setup 26.459 ns TNS 0.000 ns (boundary 26.719), hold 0.049 ns TNS 0.000 ns (boundary 0.226): pass
+    grade-137 of the square product: pass
+    own checks: 7 passed, 0 failed
+    own checks of tnr_top_square: 7 passed, 0 failed
+    grade compare: 40603 paths at 6.667 ns, 40603 at 7.299 ns; the step is 0.632 ns
+    grade compare: 215 paths did not grow by the step
+    grade compare: 0 paths miss at 7.299 ns
+    grade compare: 40583 paths at 6.667 ns, 40583 at 7.299 ns; the step is 0.632 ns
+    grade compare: 215 paths did not grow by the step
+    grade compare: 0 paths miss at 7.299 ns
+
+The flat figures and the grade's equal those of the working build, on
+which the README's table was read.
+
+``signoff run signoff/LEVEL.toml --release``, each level in a run of its
+own with its own ``--out``. The tops ran on the clean checkout's build,
+after its sign-off of their partitions (12.5 and 12.8 minutes). The
+partitions ran on the working build, a checkout of the same commit with the
+same final layouts (8.5 and 8.4 minutes)::
+
+    SIGNOFF PASS tnr_ref: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_ref_square: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS tnr_top: 33 passed; not applicable: frozen
+    SIGNOFF PASS tnr_top_square: 33 passed; not applicable: frozen
+
+A first pair of release runs of the tops on the working build failed only
+the levels check, which found that ``rtl/tnr_ref.sv`` had changed since
+that build's sign-off of the partition: those partition runs were made
+before the commit that made the assertions' window exact. ``signoff lock``
+passes.

@@ -12,13 +12,97 @@ level `tnr_top`: AXI4 read and write masters, the vector stream, the APB
 register file, the current-block buffer, the four-way sum and the
 normalization. The die holds 18 two-port SRAMs of 256 x 32 bits.
 
-![The die of Release 4.0: four partitions around a 612.00 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
+![The die of Release 5.2: four partitions around a 612.00 um spine, 18 SRAMs outlined](runs/tnr_top/die.png)
 
-The die of Release 4.0 as built at commit 4262234, 2,728.80 x 2,023.14 um,
-drawn from the top's merged GDS by `make die-picture`. `runs/tnr_ref/final.png`
-and `runs/tnr_top/final.png` show each level's final layout of the same
-commit (`make picture`), and `runs/tnr_top/congestion.png` the top's global
-route (`make congestion-picture`).
+The die of Release 5.2 as built at commit b21a177, 2,728.80 x 2,023.14 um,
+drawn from the top's merged GDS by `make die-picture`. `runs/tnr_top/final.png`
+shows the top's final layout of the same commit (`make picture`),
+`runs/tnr_ref/final.png` the partition's, which is Release 4.0's, and
+`runs/tnr_top/congestion.png` the top's global route (`make
+congestion-picture`).
+
+## Release 5.2
+
+Release 5.2 mends two faults of the RTL and lays both products out again
+from it. The write master counted a burst's data credit only at its address
+handshake, so it never raised `wr_wvalid` before `wr_awready`, and against
+an AXI4 slave that waits for the data before it takes the address the
+block hung. It now counts the credit when the burst's address is loaded
+onto the address channel, so the first beat can follow one cycle after the
+address first appears. The partition's assertions that tie each
+`pix_start` to a result `REF_LATENCY` cycles later looked back across a
+reset and fired after a legal reset that dropped a block. They now check
+only once the reset has been high for `REF_LATENCY` cycles of the pixel
+clock, and the RTL gains no register for it. The partitions' final DEFs
+and netlists equal Release 5.1's byte for byte. Both tops were laid out
+again, and the ECO stage now routes the nets at a router violation first
+and without timing when it routes them again, which closed one knot beside
+an SRAM of the square top. The tops' pins stay on their edges and in their
+regions, but most of them moved within those, so use the new pin order
+views. `runs/write_master_order.rst` records both faults, their tests, the
+knot and the figures before and after.
+
+The figures come from the layouts of commit b21a177 (later commits are
+records and documents): the sign-off runs `signoff run signoff/LEVEL.toml
+--record` (figures in `runs/signoff.csv`), `make grade-137` of each
+product, the project's own checks (`make own-checks` of each product) and
+the spare report at placement. Slack is in ns with the sign-off command's
+extraction, 5% OCV and the specified uncertainty: setup at the slow corner
+(1.08 V, 125 C), hold at the fast one. Power is the sign-off command's
+power check at the typical corner (1.20 V, 25 C) on each level's workload
+run, the top counting four partition copies at the partition's own run.
+
+| Target | Specification or goal | Standard outline | Square outline |
+|---|---|---|---|
+| Die outline (goal) | square: each side at most 2,400.00 um | 2,728.80 x 2,023.14 um | 2,309.28 x 2,393.58 um |
+| Die area (goal) | standard at most 5,530,000, square at most 5,580,000 um2 | 5,520,744 um2 | 5,527,446 um2 |
+| Partition's outline | at most 990,000 um2 | 1,018.08 x 971.46 um, 989,024 um2 | 855.84 x 1,156.68 um, 989,933 um2 |
+| Utilization after placement, with / without spares | 55.5% to 56.5% | spine 55.97% / 55.13%, partition 55.85% / 55.39% | spine 55.85% / 55.13%, partition 56.00% / 55.54% |
+| Partition on its own budgets, 6.667 ns | sign-off | setup +0.126, hold +0.078 | setup +0.252, hold +0.083 |
+| Partition at 7.299 ns | sign-off timing | setup +0.758, hold +0.078 | setup +0.884, hold +0.083 |
+| Top with partition views, 6.667 ns | sign-off | setup +0.303, hold +0.070 | setup +0.186, hold +0.073 |
+| Top at 7.299 ns | sign-off timing | setup +0.935, hold +0.070 | setup +0.818, hold +0.073 |
+| Core clock `clk`, flat, 6.667 ns | setup and hold, both corners | setup +0.126, hold +0.076 | setup +0.174, hold +0.049 |
+| Core clock `clk`, flat, 7.299 ns | setup and hold, both corners | setup +0.757, hold +0.076 | setup +0.806, hold +0.049 |
+| Scan shift, flat | 25 MHz | setup +24.506, hold +0.076 | setup +24.286, hold +0.049 |
+| Power on the workload, 150 MHz (goal) | at most 200.0 mW | 191.43 mW | 189.91 mW |
+| Energy of one pixel, 150 MHz (goal) | at most 1.585 nJ | 1.535 nJ | 1.523 nJ |
+| Power on the workload, 137 MHz (goal) | at most 196.9 mW | 175.15 mW | 173.77 mW |
+| Throughput at 108 cycles of read latency | at least 922 pixels per 1,000 cycles | 932, one RTL | 932, one RTL |
+| Throughput on the workload | at least 922 | 1,000 | 1,000 |
+| Cell area of the top (goal) | at most 625,000 um2 | 608,446 um2 | 611,231 um2 |
+| Partition's cell area | ledger | 324,794 um2 | 324,382 um2 |
+| Cells after synthesis, top; partition | estimates 14,000; 16,000 | 20,774; 12,196 | the same |
+| Partition's port budgets, all four placements | one set each | every one holds; `fill_credit` 2.87 of 3.0 ns | every one holds; `fill_credit` 2.60 of 3.3 ns |
+| Clock insertion delay, slow (fast) | under 5.1 ns | 2.602 (1.078) ns | 2.693 (1.143) ns |
+| Clock skew across the hierarchy, slow (fast) | within 0.6 ns | 0.341 (0.127) ns over 17,804 sinks | 0.360 (0.154) ns over 17,794 sinks |
+| Hold buffers | under 10% of cell area | 2.74% of the die | 2.62% of the die |
+| Static IR drop | 1.5% at each level | top 0.250%, partition 0.095% | top 0.206%, partition 0.170% |
+| Spare islands, reach in the final layout | | top 31, partition 9; 152.5 / 235.1 um | top 26, partition 9; 170.6 / 253.0 um |
+| Plain channel between partitions | at most 40 um | 39.90 um | 39.90 um |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean | clean |
+| Mutants caught, top's testbench; partition's | release bars | 27 of 30, 18 of 20 in control logic; 29 of 30, 18 of 20 | the same |
+| Coverage | release bars | 100% of lines and branches | 100% |
+
+The 137 MHz power adds four partition runs of 33.49 mW (square 33.02 mW)
+to the top's own 41.18 mW (41.68 mW). The throughput at 108 cycles is the
+read-latency testbench's over two frames, run by `make test` on the RTL of
+this release. The
+flat setup slack at 6.667 ns of the standard die is at the partition's SRAM
+read registers, as in Release 5.1, and that of the square die at the top's
+own paths.
+
+A clean checkout of commit eff7c7b with an empty build folder ran `make
+signoff` to exit status 0 in 97 minutes, with release runs beside it:
+**SIGNOFF PASS** at `tnr_ref` (32 passed), `tnr_top` (33), `tnr_ref_square`
+(32) and `tnr_top_square` (33, every goal included), every port budget
+held, both products' 137 MHz grades passed with their flat runs, the own
+checks of both products passed (7 of 7 each), and both grade comparisons
+ran with no path missing at 7.299 ns. Its final DEFs and netlists of all
+four levels equal those of the working build byte for byte.
+`signoff run signoff/LEVEL.toml --release` passes at all four levels, and
+`signoff lock` passes. `runs/release.rst` gives the verdict and figure
+lines.
 
 ## Release 5.1
 
@@ -424,7 +508,7 @@ TopVia2 or TopMetal2 differs. `runs/tnr_top_irq/masks.txt` holds the table.
 
 ## Building each release
 
-Release 5.1 builds from this commit, both products in one run:
+Release 5.2 builds from this commit, both products in one run:
 
     make signoff      # all four levels to GDS, their views, sign-off at 150 MHz, the 137 MHz runs with the flat die, own checks and grade comparison of both products
 
@@ -437,6 +521,12 @@ Each product can also be built alone:
     make grade-137 GRADE_PRODUCT=square           # the square product at 7.299 ns, levels and flat die
     make own-checks CHECK_PRODUCT=square          # the own checks of the square product
     make grade-compare CHECK_PRODUCT=square       # its flat setup paths at both grades side by side
+
+Release 5.1 rebuilds from commit 970b1a7, with Release 5.0's layouts and
+the write master and partition assertions that Release 5.2 mends:
+
+    git worktree add ../jaconet-5.1 970b1a7 && cd ../jaconet-5.1
+    make signoff      # all four levels to GDS, their views, sign-off, the 137 MHz runs with the flat die, own checks and grade comparison
 
 Release 5.0's layouts are those of Release 5.1: its commit f0273f7 also
 rebuilds the upright SRAM arrangement of the square partition's trial
@@ -469,8 +559,9 @@ and its hand-off, with the changed top's views, is commit f9e771c:
     make irq-masks    # the masks that the change redraws
 
 The sign-off command's `lock` check compares a checkout with the locked
-files of the day, so at a commit before Release 3.0 it fails on the
-testbench, which was Release 2.2's from Release 3.0 on. Each release's own sign-off runs are
+files of the day, so at a commit before Release 5.2 it fails on the
+testbench, whose locked copy now keeps write beats that come ahead of their
+address, and before Release 3.0 also on the testbench of Release 2.2. Each release's own sign-off runs are
 recorded in `runs/release.rst`.
 
 Release 1.0 is commit f49e0e8:
@@ -504,7 +595,8 @@ It runs the testbench, coverage and mutants at both levels through the
 sign-off command, with the read-latency, normalization, tall-frame and
 1200-line frame testbenches as extra benches of the top and the power-up
 bench as one of the partition, the read-latency testbench at 108 cycles on
-its own, the partition's stall bench against the model, the partition's
+its own, the partition's stall bench against the model, the write order
+bench and the reset sweeps of the partition and of the top in test mode, the partition's
 flow through global placement with its flow checks and spare islands,
 equivalence of the placed partition with its RTL, the mutant proofs and
 benches of the surviving mutants, the gating proofs of Release 3.0 against
@@ -542,6 +634,9 @@ Other targets:
 | `make antenna-strict LEVEL=...` | a stricter copy of the kit's antenna deck, made at run time, on the level's `build/LEVEL/final.gds`, with a table of the gates over the limit |
 | `make ref-stall` | the partition's stall bench: `pix_run` stalls at every phase pair against the model, with the read enables and read registers checked |
 | `make ref-power-up` | the partition's power-up bench from random starts with no reset edge, `rst_n` and `pix_run` low from time zero, then idle running and two blocks against the model |
+| `make write-order` | the top against a write slave that raises `wr_awready` only after a beat, or the last beat, of the burst whose address waits: two frames, one with rows split at 4 KB and a `STOP` in mid-frame, every byte checked against the model |
+| `make ref-reset-sweep` | the partition reset in each cycle 0 to `REF_LATENCY` of a block, through its synchronizer and bypassed, each reset followed by blocks against the model |
+| `make top-reset-sweep` | the top in test mode reset in each cycle 0 to `REF_LATENCY` of a partition's block, for one and for eight clock periods, each reset followed by a frame against the model |
 | `make power-units LEVEL=...` | the power of a level's sign-off run by unit and by kind, from the power check's per-instance table |
 | `make register-activity LEVEL=...` | the registers of 8 bits or more with their clock gate and the share of cycles in which each loads on the workload |
 | `make power-estimate LEVEL=... POWER_STAGE=cts` (or `grt`, `final`) | a power estimate of a layout stage for judging a flow change, with the clock tree by level; not a sign-off figure |
@@ -582,26 +677,33 @@ disk.
   `runs/antenna_strict.rst` those of Release 3.0, and
   `runs/speed_grade.rst`, `runs/speed_grade_fetch.rst` and
   `runs/mutant_survivors.rst` those of Release 4.0, and
-  `runs/square_outline.rst` that of Release 5.0, and `runs/flat_137.rst`
-  that of Release 5.1.
+  `runs/square_outline.rst` that of Release 5.0, `runs/flat_137.rst`
+  that of Release 5.1, and `runs/write_master_order.rst` that of Release
+  5.2.
 
 ## Open items
 
-- The square die's setup slack at 6.667 ns is +0.108 ns flat, at the
-  top's own paths, under the plan's 2% margin for downsizing (0.133 ns), as
-  the standard die's +0.126 ns is; no downsizing was used. Its hold slack
-  is +0.039 ns flat at the fast corner, and its clock skew 0.489 ns of the
-  0.6 ns allowed.
+- The standard die's setup slack at 6.667 ns is +0.126 ns flat, at the
+  partition's SRAM read registers, under the plan's 2% margin for
+  downsizing (0.133 ns); no downsizing was used. The square die has
+  +0.174 ns flat. The square die's hold slack is +0.049 ns flat at the fast
+  corner, and its clock skew 0.360 ns of the 0.6 ns allowed.
+- The flow places the tops' pins at each layout, within the edge and
+  region that it gives each group of ports. The layouts of Release 5.2
+  moved 641 of the standard top's 694 pins and 573 of the square top's
+  within their regions, so a floor built on Release 5.1's pin order views
+  must be routed to the new ones. Pins fixed at an earlier release's places
+  were not tried.
 - The square partition's `fill_*` input budget (4.6 ns) and `fill_credit`
   budget (3.3 ns) differ from the standard one's (4.4 and 3.0 ns), so the
   two partitions' constraints are not interchangeable.
 - The square spine carries 26 spare islands against the standard's 31,
-  reaching every row within 170.7 um, and the square partition's nine
-  reach 252.7 um.
+  reaching every row of the final layout within 170.6 um, and the square
+  partition's nine reach 253.0 um.
 
 - The cell counts differ from the plan's estimates. The partition is a
   quarter under its estimate at the largest accepted window (5x3), and the
-  top, at 20,731 cells, nearly half again over its 14,000. The die is
+  top, at 20,774 cells, nearly half again over its 14,000. The die is
   2,729 x 2,023 um against the planned 2,500 x 2,020.
 - The partition's spare islands reach only 235.1 um, against about 150 um
   in the spine. Its rows would need about 30 islands for 150 um, over
@@ -630,8 +732,10 @@ disk.
   exceptions, its worst startpoint's, so another path to the same endpoint
   is compared only through that worst one. It names clock gates' enables
   "no clock sink", as the clock report lists flip-flops and SRAMs only.
-- The top's global route leaves 16 gcell edges over the routing reserve,
-  none short of tracks; detailed routing closes them with no violation.
+- The tops' global routes leave 15 gcell edges (square 16) over the
+  routing reserve, none short of tracks; detailed routing closes them, and
+  the ECO stage routes the nets at the one violation that the square top's
+  detailed route leaves again until none is left.
 - The read path of Release 3.0 (`ref_read` with the interpolation) is
   proved equal to Release 2.2's at the interpolated luma and chroma of every
   block pixel by the open model checker (`make read-path-model-check`, about
@@ -642,12 +746,9 @@ disk.
   outside CI. The gating proofs hold `scan_en` at 0, so the new gates' test
   enables rest on the scan shift simulation.
 - Five mutants of the top's default draw survive the top's tests (27 of 30
-  caught, 18 of 20 in control logic). `runs/mutant_survivors.rst` gives
-  each with the test or proof that now covers it and what stays undecided.
-- The die's setup slack at 6.667 ns is +0.126 ns flat, at the partition's
-  SRAM read registers, under the 2% margin (0.133 ns) that the plan sets
-  for downsizing; no downsizing was used. The top's own worst path, the
-  fetch's request address, has +0.163 ns.
+  caught, 18 of 20 in control logic), the same five on the RTL of Release
+  5.2. `runs/mutant_survivors.rst` gives each with the test or proof that
+  now covers it and what stays undecided.
 - The 1200-line frame testbench runs a strip three blocks wide with all 75
   block rows and the 4,800-byte stride of a 1920x1200 frame, since a full
   frame of 9,000 blocks would take 2.3 million cycles in every gate-level
