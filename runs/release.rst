@@ -470,3 +470,17 @@ the levels check, which found that ``rtl/tnr_ref.sv`` had changed since
 that build's sign-off of the partition: those partition runs were made
 before the commit that made the assertions' window exact. ``signoff lock``
 passes.
+
+On a second machine, a clean checkout of commit d243e42 (records and
+documents over eff7c7b) with an empty build folder ran ``make signoff`` to
+exit status 0 in 89 minutes: **SIGNOFF PASS** at all four levels (32, 33,
+32 and 33 passed), both 137 MHz grades passed with the power and flat
+figures above, the own checks passed (7 of 7 each), and both grade
+comparisons found no path missing at 7.299 ns. Its final DEFs of all four
+levels equal Release 5.2's byte for byte. ``signoff run
+signoff/LEVEL.toml --release`` then passed at all four levels on that
+build, each level with its own ``--out``, with the figures of the table
+(``tnr_top`` setup +0.303 ns, hold +0.070 ns, 191.43 mW;
+``tnr_top_square`` +0.186 ns, +0.073 ns, 189.91 mW), and ``signoff lock``
+passed. ``.ci/run`` on a clean checkout of the same commit passed 48 of 48
+steps.

@@ -100,6 +100,9 @@ held, both products' 137 MHz grades passed with their flat runs, the own
 checks of both products passed (7 of 7 each), and both grade comparisons
 ran with no path missing at 7.299 ns. Its final DEFs and netlists of all
 four levels equal those of the working build byte for byte.
+A clean checkout of commit d243e42 on a second machine repeated the
+`make signoff` run (89 minutes) with the same verdicts and figures and the
+same final DEFs.
 `signoff run signoff/LEVEL.toml --release` passes at all four levels, and
 `signoff lock` passes. `runs/release.rst` gives the verdict and figure
 lines.
