@@ -692,7 +692,9 @@ for ``IDLE`` and resetting ``rst_n``.
 
 The APB slave follows APB3 with 12-bit byte addresses. Each transfer crosses
 to ``clk`` and back through synchronizers, and ``apb_pready`` rises at most
-4 ``clk`` periods plus 5 ``apb_clk`` periods after the access phase begins.
+4 ``clk`` periods plus 5 ``apb_clk`` periods after the access phase begins
+or, if either reset asserts during the transfer, by the third ``apb_clk``
+edge after the assertion.
 An unlisted address, or a transfer while either half of the bridge is in
 reset, completes with ``apb_pslverr`` and has no effect.
 
