@@ -484,3 +484,11 @@ build, each level with its own ``--out``, with the figures of the table
 ``tnr_top_square`` +0.186 ns, +0.073 ns, 189.91 mW), and ``signoff lock``
 passed. ``.ci/run`` on a clean checkout of the same commit passed 48 of 48
 steps.
+
+Commit ec29469 changes one sentence of the integration notes ("Software"):
+the APB completion bound now names the case of a reset asserting during the
+transfer, when ``apb_pready`` rises by the third ``apb_clk`` edge after the
+assertion, with ``apb_pslverr``. No RTL, constraint or layout changed, so
+Release 5.2's layouts and sign-off figures stand; no layout or sign-off run
+was made for it. ``.ci/run`` on a clean checkout of commit ec29469 passed 48
+of 48 steps.
